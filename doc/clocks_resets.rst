@@ -1,0 +1,62 @@
+Clock and Reset Plan
+====================
+
+Clocks
+------
+
+The design has eleven clocks. They are unrelated for timing purposes, and each is constrained on its own.
+
+====================  =========  =================================================================  ==========================
+Clock                 Frequency  Source                                                             Constraint
+====================  =========  =================================================================  ==========================
+``net_rxc[3:0]``      125 MHz    network PHY RXC on PCLKT pins, banks 7 and 6                       ``FREQUENCY PORT``
+``gw_rxc[3:0]``       125 MHz    gateway PHY RXC on PCLKT pins, banks 2 and 3                       ``FREQUENCY PORT``
+``tx_clk``            125 MHz    PLL1 (lower left) CLKOP                                            derived from ``osc_125``
+``sram_clk``          150 MHz    PLL2 CLKOP                                                         derived from ``osc_125``
+``core_clk``          90 MHz     PLL2 CLKOS                                                         derived from ``osc_125``
+====================  =========  =================================================================  ==========================
+
+PLL2 also drives ``sram_capture_clk`` (CLKOS2, 150 MHz), the SRAM read-capture clock. It has the frequency of ``sram_clk`` and a fixed phase set in the I/O budget, and it clocks only the input registers of the SRAM data pins.
+
+==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
+PLL         CLKI     CLKI_DIV    CLKFB_DIV    CLKOP_DIV    CLKOS_DIV    CLKOS2_DIV  VCO
+==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
+PLL1        125 MHz  1           1            5            n/a          n/a         625 MHz
+PLL2        125 MHz  5           6            3            5            3           450 MHz
+==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
+
+The SPI target samples SCK, CS_n and MOSI in ``core_clk`` through synchronizers, so SCK (8 MHz at most) is not a clock. MDC is ``core_clk`` divided by 36 (2.5 MHz), and MDIO is launched and sampled on clock enables aligned with MDC's edges.
+
+Clock crossings
+---------------
+
+Every crossing is listed here. Each one is either an asynchronous FIFO with Gray-coded pointers through two-flop synchronizers, or a two-flop synchronizer on a single bit or a Gray-coded count. Each synchronizer's first flop carries the attribute that keeps it out of logic optimization, and the routed delay from the launching flop to that first flop must stay below one period of the faster clock; the run records in ``runs/`` give the measured figure.
+
+=================================  ==========================  ===================  ==================================
+From                               To                          Kind                 Carries
+=================================  ==========================  ===================  ==================================
+``net_rxc[n]``                     ``core_clk``                FIFO, 512 x 36       received frames (RX FIFO)
+``core_clk``                       ``tx_clk``                  FIFO, 4,096 x 36     cut-through frames
+``core_clk``                       ``tx_clk``                  FIFO, 1,024 x 36     shimmed fragments
+``gw_rxc[n]``                      ``tx_clk``                  FIFO, 1,024 x 36     return-path frames
+``core_clk``                       ``sram_clk``                FIFO                 SRAM requests
+``sram_clk``                       ``core_clk``                FIFO                 SRAM read data
+``sram_capture_clk``               ``sram_clk``                register transfer    read data, same frequency, fixed phase
+``core_clk``                       ``net_rxc[n]``              Gray count, 10 bits  gtime
+``core_clk``                       ``tx_clk``                  bit                  ``undecided_long[n]``
+``tx_clk``                         ``core_clk``                Gray counts          transmit frame and underrun counts
+``gw_rxc[n]``                      ``core_clk``                Gray counts          return-path counters
+``net_rxc[n]``, ``gw_rxc[n]``      ``core_clk``                toggle bit           clock watchdog
+any domain                         each FIFO peer              bit, both ways       flush request and acknowledge
+``host_rst_n``, PLL lock           every domain                reset synchronizer   asynchronous assert, synchronous release
+SCK, CS_n, MOSI                    ``core_clk``                bit                  SPI target inputs
+=================================  ==========================  ===================  ==================================
+
+Resets
+------
+
+Each domain has one reset synchronizer with asynchronous assertion and a three-flop synchronous release. Its sources are the host reset pin, PLL lock, and the domain's own: the port reset bits of ``CONTROL`` for the receive domains, the storage-reset bit for ``core_clk`` and ``sram_clk``, and the clock watchdog for the receive domains.
+
+The watchdog of each receive clock runs in ``core_clk`` and is reset only by PLL lock. It samples a toggle flop of the receive domain through a synchronizer and declares the clock stopped after 90 core cycles (1 us) without a change. A stopped domain is held in reset until its clock has run again for 1 us.
+
+Every crossing FIFO is reset as a unit. A domain in reset drives a flush request to each FIFO peer. The peer clears its pointer, aborts its work in flight and acknowledges, and the domain leaves reset only after every peer has acknowledged. A domain held in reset acknowledges through its reset term, so a stopped receive clock never holds up the reset of any other domain. The effect of each domain's reset alone is given in the specification, section Resets.

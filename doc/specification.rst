@@ -1,0 +1,347 @@
+IPv6 Fragment Screen Specification
+==================================
+
+The fragment screen is an inline card between four network-side and four gateway-side gigabit PHYs. Network port n and gateway port n form pair n. Every frame that arrives on a network port is walked, screened and sent to the gateway port of its pair, and every frame that arrives on a gateway port goes back to its network port through the return-path checks. The device is an LFE5U-85F, speed grade 8, in the CABGA381 package. Datagram state is kept in an external 1M x 36 ZBT SRAM, and a host configures the card through an SPI target.
+
+This document gives the behaviour you can see at the ports and registers, the formats of the state the design keeps, and the arithmetic behind its sizes. It is written so that the reference model and the RTL can be built from it independently. Ports, registers and counters are listed in the interface specification, and pins in the pin and bank plan.
+
+Clocks and time
+---------------
+
+Eleven clocks run in the design. They are unrelated for timing purposes, and every crossing between them is an asynchronous FIFO with Gray-coded pointers or a two-flop synchronizer on one bit or on a Gray-coded count.
+
+========================  =========  ============================================================
+Clock                     Frequency  Logic
+========================  =========  ============================================================
+``net_rxc[3:0]``          125 MHz    network RGMII capture, receive MAC, RX FIFO write side
+``gw_rxc[3:0]``           125 MHz    gateway RGMII capture, receive MAC, return-path checks
+``tx_clk``                125 MHz    all eight transmit MACs and egress FIFO read sides
+``sram_clk``              150 MHz    SRAM controller, SECDED
+``core_clk``              90 MHz     walkers, trackers, index, release engine, egress merge, host
+========================  =========  ============================================================
+
+Two time bases are used for decisions.
+
+The byte stamp is a 32-bit counter in each receive domain. It counts one per receive clock cycle, which is one byte time (8 ns), and it is zero after the domain's reset. The stamp of a frame is the counter value in the cycle in which its SFD is seen. Only differences between stamps of one port are used, so every rate decision depends on the stimulus alone and the reference model reproduces it exactly.
+
+The global time ``gtime`` is a 10-bit counter in ``core_clk`` that advances every 2,880 cycles (32 us) and wraps. It is Gray-coded and synchronized into every receive domain, and the receive MAC latches it at the SFD. Ages of datagrams and of ring blocks are ``(gtime_now - gtime_then) mod 1024`` in 32 us units. The timeout register ``TIMEOUT`` holds T in milliseconds (1 to 25), and the threshold in units is ``thr = ceil(T * 125 / 4)``.
+
+Frame path
+----------
+
+Receive
+~~~~~~~
+
+The receive MAC strips the preamble and SFD, checks the FCS and packs the frame into 36-bit stream words for the core. A frame keeps its FCS. Frames longer than 1,536 bytes (destination address to FCS) are cut at 1,536 bytes and marked truncated.
+
+Every frame inside the core carries two pad bytes of zero in front of the destination address. The IPv6 header therefore starts on a word boundary (padded offset 16, 20 or 24 for zero, one or two VLAN tags), and so does every extension header. The pad never leaves the device.
+
+Every frame FIFO uses one word format, ``{tag[3:0], data[31:0]}``. The earliest byte is ``data[31:24]``.
+
+======  ========  ==================================================================================
+Tag     Name      Data
+======  ========  ==================================================================================
+0x1     SOF       byte stamp at SFD (RX FIFO only)
+0x2     DATA      four bytes
+0x4-7   LAST      last word, ``tag[1:0] + 1`` valid bytes, left-justified (pad bytes count as valid)
+0x8     EOF       status (RX FIFO only): [31] FCS good, [30] RX_ER seen, [29] truncated,
+                  [28] overflow, [25:16] gtime at SFD, [15:0] length in bytes without the pad
+0xF     ABORT     the frame was cut off; the transmit MAC ends it with TX_ER
+======  ========  ==================================================================================
+
+A frame in the RX FIFO is SOF, DATA words, one LAST word and EOF. If the RX FIFO is full, the frame is cut with overflow set in its EOF word.
+
+Classification
+~~~~~~~~~~~~~~
+
+The walker of each network port reads the Ethernet header and, for IPv6, walks the extension-header chain. The EtherType is at padded offset 14, and each VLAN tag (0x8100 or 0x88A8) adds four bytes. At most two tags are read.
+
+The walker treats these Next Header values as extension headers:
+
+==========  =====================  =========================================
+Value       Header                 Length
+==========  =====================  =========================================
+0           Hop-by-Hop Options     ``(byte1 + 1) * 8``
+43          Routing                ``(byte1 + 1) * 8``
+60          Destination Options    ``(byte1 + 1) * 8``
+51          Authentication         ``(byte1 + 2) * 4``, must be a multiple of 8
+135         Mobility               ``(byte1 + 1) * 8``
+139         HIP                    ``(byte1 + 1) * 8``
+140         Shim6                  ``(byte1 + 1) * 8``
+44          Fragment               8
+==========  =====================  =========================================
+
+Any other value is an upper-layer protocol and ends the walk. Value 59 (No Next Header) ends it with four zero bytes as the upper-layer header.
+
+Each frame meets these decisions in order:
+
+#. A frame shorter than 64 bytes is a runt. It is dropped and counted in ``rx_runts``, and it never starts on the gateway side.
+#. A frame whose EtherType is 0x88B5, at the outer position or after one or two tags, is dropped and counted in ``drop_shim``. A network sender can therefore never present a forged shim to the gateway.
+#. A frame whose EtherType after the tags is not 0x86DD is unfragmented.
+#. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented, and the decision is taken as soon as that byte arrives. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment.
+
+Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
+
+Cut-through path
+~~~~~~~~~~~~~~~~
+
+The walker writes every word of every frame into the cut-through FIFO of its pair (4,096 words) and into its fragment buffer at the same time. A word in the cut-through FIFO becomes visible to the transmit side only when the walker commits it. On a cut-through decision the walker commits once 64 bytes are written or the frame has ended, and then after every word. On any other decision it rewinds the words it wrote. The transmit MAC therefore sees a cut-through frame only once it has reached its start threshold, and runts never start.
+
+While the current frame is undecided and 64 or more of its bytes have arrived, the walker raises ``undecided_long``. The transmit MAC starts no fragment while this signal is high, so a frame with a long extension-header chain waits behind at most one fragment, just like any other unfragmented frame.
+
+The walker handles one stream word per cycle. It needs 19 cycles for a 64-byte frame (SOF, 17 words, EOF) against the 57.6 cycles that a minimum frame with an 8-byte receive gap takes on the wire.
+
+Fragment checks
+~~~~~~~~~~~~~~~
+
+Fragments are store-and-forward. When the whole fragment has arrived, the walker applies these tests in order and counts the first that fails:
+
+=====  ====================================================================================  =====================
+Step   Test                                                                                  Counter
+=====  ====================================================================================  =====================
+a      FCS bad, RX_ER, truncation or overflow, Payload Length past the frame, no data,       ``drop_bad_fragment``
+       M = 1 with a data length that is not a multiple of 8, offset x 8 + data length
+       above 65,535
+b      atomic fragment (offset 0, M = 0)                                                     ``drop_atomic``
+c      first fragment (offset 0, M = 1) with Payload Length below ``MIN_FIRST``              ``drop_small_first``
+d      fragment-rate policer refuses                                                         ``drop_rate``
+e      no room in the fragment buffer or the job FIFO                                        ``drop_buffer_full``
+=====  ====================================================================================  =====================
+
+A fragment that passes all five goes to the tracker of its port as a job. Step a makes sure that a damaged fragment never reaches the policers, the tracker or the egress, where its FCS would be recomputed. Step e never fires within the specification's rates (see Derivations).
+
+For a first fragment the walker walks on into the fragmentable part and hands the tracker the result: done with the upper-layer protocol and its first four bytes, paused at the next header, or malformed.
+
+Policers
+~~~~~~~~
+
+Both policers are token buckets in 1/16 byte-time units and use only the port's byte stamps. The state is a level L, the last stamp S and a fresh flag that a reset of the port's receive domain sets. At an event with stamp s:
+
+#. If fresh, L becomes the depth and the flag clears. Otherwise ``L = min(depth, L + 16 * ((s - S) mod 2^32))``.
+#. S becomes s.
+#. If L is at least the cost, L drops by the cost and the event is admitted. Otherwise it is refused and L stays.
+
+==================  =============================  =============================  ======================================
+Policer             Cost                           Default cost                   Default depth
+==================  =============================  =============================  ======================================
+Fragment rate       ``FRAG_COST`` per fragment     6,667 (299,985 fragments/s)    53,336 (``FRAG_DEPTH``, eight fragments)
+Held data           ``HELD_COST`` x frame length   80 per byte (25 MB/s)          655,360 (``HELD_DEPTH``, 8 KiB)
+==================  =============================  =============================  ======================================
+
+The fragment-rate policer sees every fragment that reaches step d. The held-data policer sees only fragments that the tracker is about to hold, with the fragment's own stamp, so in-order traffic whose walk completes in the first fragment is never charged.
+
+The walk
+~~~~~~~~
+
+Inside the fragmentable part every header starts at a multiple of 8 bytes, so a walk position X is kept in 8-byte units. A walk step at (NH, X) is:
+
+- upper-layer NH: bytes X to X+3 are needed; the walk is done with protocol NH and those four bytes (NH = 59 is done at once with four zero bytes);
+- extension NH: bytes X and X+1 are needed; the next NH is byte X and X advances by the header length;
+- NH = 44, or an Authentication Header length that is not a multiple of 8: the chain is malformed.
+
+A step whose bytes lie past the end of the fragment being walked pauses the walk at (NH, X). A step whose bytes lie past the end of the last fragment (M = 0) makes the chain malformed.
+
+The chain may use only the first three fragments in offset order. While paused, the walk keeps (NH, X, k, E): k is the order index of the fragment it walked last, and E is where that fragment ends. The fragment that continues the walk is the one whose offset is E. If X lies beyond that fragment as well, the walk skips it (k + 1, new E). A walk that needs a fourth fragment poisons the datagram and counts ``drop_span``.
+
+Tracker
+~~~~~~~
+
+Each network port has a tracker that takes one job at a time. Jobs and cut-through charges reach it in arrival order. For a job the tracker does the following, in order:
+
+#. It hashes the key (port, source, destination, identification) and looks it up in the datagram index. For each candidate that matches, in candidate order, it reads the descriptor and compares the full key. If the datagram is poisoned, the fragment is dropped (``drop_poisoned``).
+#. If the key is not found, the tracker inserts it. If no candidate slot is free, the fragment is dropped (``drop_index_full``). Otherwise it writes a new descriptor with one open hole and no walk.
+#. The fragment covers ``[offset, offset + ceil(length / 8) - 1]`` in 8-byte units. It must lie inside one hole, and a fragment with M = 0 must lie in the open hole at the end. Otherwise the datagram is poisoned: the fragment counts ``drop_overlap`` and each held record counts ``drop_poisoned``. Duplicates are overlaps.
+#. The new hole list may hold at most three holes. A fragment that would need more is dropped (``drop_holes``) and nothing changes.
+#. The walk advances. The first fragment brings the walker's result (k = 1, E = its end). A later fragment whose offset equals E resumes a paused walk. After either, the walk continues through held records whose offset equals the new E, read from the SRAM. A malformed chain poisons the datagram (``drop_malformed``), and so does a walk that needs a fourth fragment (``drop_span``).
+#. If the walk is done, before or by this fragment, the fragment passes when the egress credit pays for it and is dropped otherwise (``drop_egress``). If this fragment completed the walk, the held records are released in arrival order, each charged in turn. The hole update stands in every case.
+#. If the walk is not done, the fragment is held. A datagram that already holds 64 records is poisoned (``drop_records``). If the held-data policer refuses, the fragment is dropped (``drop_held_rate``) but its hole update stands. If the ring refuses the write, the fragment is dropped (``drop_ring``). Otherwise the fragment is written to the port's ring (``frag_held``).
+#. When no hole remains and the walk is done, the index entry is deleted (``dgram_complete``).
+
+A poisoned datagram stays in the index until it ages out, and its later fragments count ``drop_poisoned``. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``.
+
+Because a record is freed only when no hole remains and the walk is done, a paused walk can never lose the held fragment that it needs next.
+
+Egress credit
+~~~~~~~~~~~~~
+
+Each pair keeps two credits in byte times, driven by the stamps of its network port. C1 is capped at ``CREDIT_CAP`` (default 73,728) and bounds everything that is decided to leave. C2 is capped at ``FAST_CAP`` (default 4,096) and bounds the cut-through frames and passing fragments, which wait in on-chip buffers. Events are taken in arrival order. Each event first adds the elapsed byte times to both credits, capped (fresh: both start at their caps), and both credits are floored at -1,048,576.
+
+=====================  ===================  ======================================================
+Event                  Cost                 Rule
+=====================  ===================  ======================================================
+cut-through frame      length + 20          charged to C1 and C2, never refused
+passing fragment       length + 28          passes when C1 and C2 both cover the cost, then both pay
+released record        length + 28          at the stamp of the completing fragment, after it,
+                                            in arrival order; passes when C1 covers it, then C1 pays
+=====================  ===================  ======================================================
+
+The 20 and 28 are preamble, gap and, for fragments, the shim. Released records wait in the SRAM and are read as the egress drains, so only C1 bounds them.
+
+Shim
+~~~~
+
+A fragment that passes, or a held record that is released, leaves with an eight-byte shim inserted directly after the source MAC address. The egress drops the original FCS and appends a new one.
+
+=====  ===========================================================================
+Byte   Content
+=====  ===========================================================================
+0-1    EtherType 0x88B5
+2      [7:4] version 1, [3] first fragment (offset 0), [2] last fragment (M = 0),
+       [1] released from hold, [0] zero
+3      upper-layer protocol
+4-7    first four bytes of the upper-layer header (ports for TCP and UDP, type and
+       code for ICMPv6, the SPI for ESP)
+=====  ===========================================================================
+
+Transmit
+~~~~~~~~
+
+The gateway transmitter of pair n chooses between frames. It starts a cut-through frame when the cut-through FIFO is not empty. Otherwise it starts a fragment from the fragment egress FIFO, unless ``undecided_long`` is high. Inside the egress merge, passing fragments go ahead of released records. A frame is sent as seven 0x55 bytes, 0xD5 and the frame bytes, followed by a gap of 12 byte times, or 11 while the cut-through and fragment FIFOs together hold more than 1,024 bytes. The shorter gap absorbs the 200 ppm between a receive clock and ``tx_clk``.
+
+A cut-through underrun or an ABORT word ends the frame with TX_ER for its remaining byte times, and the rest of that frame is discarded (``tx_underruns``).
+
+Return path
+~~~~~~~~~~~
+
+Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``).
+
+Datagram state
+--------------
+
+Datagram index
+~~~~~~~~~~~~~~
+
+The index holds 16,384 entries in four banks. Each bank is eight 1K x 18 block RAMs in true dual-port mode, organized as 2,048 buckets of two 36-bit entries. A key has one bucket in each bank, which gives eight candidates, numbered ``i = 2 * bank + way``. The slot number ``{bank, bucket, way}`` is also the descriptor number.
+
+========  ================================
+Bits      Field
+========  ================================
+35        valid
+34:33     port
+32:29     port epoch
+28        poisoned
+27:18     creation time (gtime)
+17:0      tag
+========  ================================
+
+The hash of bank b uses its own 32-bit key ``K_b`` (``HASH_KEY0`` to ``HASH_KEY3``). The key words are the source in four 32-bit words from the most significant, the destination likewise, the identification, and the port in the low two bits of the tenth word. Starting from ``h = K_b``, each word w gives ``h = rotl32(h xor w, 7) + K_b``. Then ``h = h xor (h >> 15)`` and ``h = h + rotl32(h, 11)``, all modulo 2^32. The bucket is ``h[10:0]`` and the tag is ``h[28:11]``.
+
+Port A of every bank serves the four trackers in round-robin order, one operation at a time. Each operation reads all four banks and writes at most one entry, and the next operation starts after the previous one's write, so two inserts can never claim one slot.
+
+- A lookup matches a candidate that is valid and has the requesting port, the port's current epoch, the tag and an age below ``thr``.
+- An insert takes the first candidate that is invalid or whose age is at least ``thr + 32``, and writes it with the fragment's gtime. Entries of an old epoch are not free. Claiming a valid aged entry counts ``dgram_timeout`` on that entry's port, unless it is poisoned.
+- Delete and poison write one entry.
+
+Port B serves the sweep, which reads every entry at least once per millisecond. It clears a valid entry of an old epoch (``dgram_flushed``) and a valid entry whose age is at least ``thr + 32`` (``dgram_timeout`` unless poisoned). A sweep write is dropped if port A wrote the same bucket between the sweep's read and write, and the entry is looked at again on the next pass.
+
+An entry is timed out for lookups at ``thr`` but becomes free only at ``thr + 32`` (1.024 ms later). A tracker is never more than 1 ms behind its input, so a tracker that is in the middle of a descriptor read-modify-write can never see its slot claimed by another tracker.
+
+External SRAM
+~~~~~~~~~~~~~
+
+Every SRAM access is two beats of 36 bits, which carry a 64-bit word and 8 SECDED check bits (codeword bits 35:0 in the first beat). The data space is 512K words of 8 bytes.
+
+=========================  ======================================================
+Words                      Contents
+=========================  ======================================================
+0 to 131,071               16,384 descriptors of 64 bytes (descriptor d at 8d)
+131,072 + 98,304 p         the held-record ring of network port p (768 KB each)
+=========================  ======================================================
+
+A descriptor holds the source and destination (words 0 to 3) and the identification (word 4, bits 63:32). All mutable state sits in the rest of word 4 and in words 5 to 7, and only changed words are written back:
+
+- three holes of 13-bit first and last 8-byte units (last = 8191 is the open end);
+- the walk state: not started, paused (NH, X, k, E) or done (protocol, four bytes);
+- the address of the last held record (17 bits) and the record count (7 bits);
+- two candidate records, the held records with the two smallest nonzero offsets (offset and address), which are exactly the second and third fragments in offset order whenever those are held;
+- the poisoned flag.
+
+A held record starts with an 8-byte header and continues with the padded frame, two buffer words per SRAM word. It takes ``1 + ceil((length + 2) / 8)`` words.
+
+=======  ==========================================================
+Bits     Header field
+=======  ==========================================================
+63:47    previous record of the same datagram (ring address)
+46:36    frame length
+35:25    padded offset of the fragmentable data
+24:12    fragment offset (8-byte units)
+11:1     data length
+0        M flag
+=======  ==========================================================
+
+Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a write into a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
+
+To release, the release engine follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains.
+
+SRAM controller
+~~~~~~~~~~~~~~~
+
+Five requesters share the SRAM: the four trackers and the release engine. Requests enter one ordered queue in ``core_clk`` through a round-robin arbiter and are served in the order they were accepted. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
+
+Time-outs, flush and resets
+---------------------------
+
+Time-out
+~~~~~~~~
+
+A datagram is timed out when its age reaches ``thr``. A fragment that arrives for it after that no longer matches its entry and starts a new datagram. The old entry is cleared by the sweep or claimed by an insert once its age reaches ``thr + 32``, and ``dgram_timeout`` counts it then, exactly once, unless it was poisoned. Held records of a timed-out datagram are never released and age out of their ring.
+
+Because ages are counted in 32 us units and the receive ports drift against ``core_clk``, a time-out can move by up to 50 us against the stamps. The reference model refuses stimulus that puts a fragment within 50 us of a time-out boundary.
+
+Port flush
+~~~~~~~~~~
+
+When a receive clock stops (no edge seen by a watchdog in ``core_clk`` for 1 us), or the host sets a port's reset bit, that port's receive domain is held in reset. The tracker of a network port aborts its work, and then the index increments the port's 4-bit epoch. Lookups match only the current epoch, so the port resumes as soon as its clock returns, and the sweep clears the old entries and counts each in ``dgram_flushed``. A second increment waits for one full sweep pass, so an epoch value is never reused while old entries remain. None of this uses the SRAM, so the other ports see no change.
+
+Resets
+~~~~~~
+
+Each clock domain has its own reset synchronizer, driven by the host reset pin, PLL lock and the domain's own sources. No port accepts a transfer while the logic behind it is in reset. Every crossing FIFO is reset as a unit: a domain in reset sends a flush request to the other side, which clears its pointer, aborts its work in flight and acknowledges. A domain leaves reset only when every FIFO peer has acknowledged. A domain held in reset acknowledges through its reset alone, so a port whose receive clock has stopped never holds up the reset of another domain.
+
+===================  ===========================================================================================
+Domain reset alone   Effect
+===================  ===========================================================================================
+one receive clock    as a port flush; a cut-through frame in progress ends with TX_ER
+``tx_clk``           every transmitter aborts its frame with TX_ER; frames queued in the FIFOs are dropped
+``sram_clk``         storage reset: index cleared, rings emptied, every valid entry counted as flushed;
+                     outstanding reads complete as uncorrectable; cut-through traffic continues
+``core_clk``         storage reset as above, registers return to their defaults
+===================  ===========================================================================================
+
+A storage reset clears the index through port B in 2,048 cycles (23 us) while the trackers show not-ready.
+
+Derivations
+-----------
+
+Unfragmented latency
+~~~~~~~~~~~~~~~~~~~~
+
+The latency of a cut-through frame is measured from its first byte at the receive pins to its first byte at the transmit pins. A fragment can start only while no cut-through frame has reached its threshold and no undecided frame has 64 bytes, so a cut-through frame waits behind at most one fragment. The largest fragment on the wire is 1,536 + 8 (shim) + 8 (preamble) + 12 (gap) = 1,564 byte times, or 12.51 us. The frame itself needs 64 bytes (0.51 us) to reach its threshold, and the pipeline (receive MAC, two crossings, walker, preamble) adds about 0.4 us. The bound is 13.4 us against the 16 us limit. While a backlog from one fragment remains, no further fragment starts, so backlogs never add up.
+
+Tracker budget
+~~~~~~~~~~~~~~
+
+At 300,000 fragments per second a tracker has 300 cycles per fragment. A typical fragment takes the hash (10 cycles), one index operation (up to 16 cycles of round-robin wait), one descriptor read (about 30 cycles for eight words) and a write-back of at most four words. A resume walk through two held records adds about four SRAM round trips of 25 cycles.
+
+SRAM bandwidth and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fragment either creates a descriptor (64 bytes written, nothing read) or updates one (64 bytes read, at most 32 bytes written), so descriptor traffic is at most 96 bytes per fragment, 0.92 Gb/s at 1.2 M fragments/s. Held data is 25 MB/s per port at most, written and read once. A record adds 8 header bytes, 2 pad bytes and rounding to 8 bytes, and the worst record rate is reached with 87-byte fragments: 287,356 fragments/s x 104 bytes = 29.9 MB/s per port, or 1.91 Gb/s for four ports both ways. Header reads for release add 0.07 Gb/s and resume reads at most 0.19 Gb/s. The total of 3.09 Gb/s is below the 3.36 Gb/s that the requirements allow at 70% efficiency of the 4.8 Gb/s raw rate.
+
+A ring of 786,432 bytes lasts 26.3 ms at 29.9 MB/s. It must outlive the largest time-out (25 ms, ``thr`` = 782 units = 25.02 ms) plus the reuse margin of 21 units (0.67 ms), so 25.7 ms, which leaves 0.6 ms (18 KB) for the held-data burst (8 KiB of frames), one block of 4 KB and one skipped record at the ring end. The requirements state 30 ms of held traffic from 3 MB at 100 MB/s; that figure assumes no header and no rounding. With them, 30 ms holds for fragments of 306 bytes and more, and the worst case is the 26.3 ms above. The external figure of 30 ms is kept as the requirement, and this arithmetic is recorded against it.
+
+At 1.2 M new datagrams per second the 16,384 index entries last 13.7 ms.
+
+Buffers
+~~~~~~~
+
+The fragment buffer of each port (16 KB) holds fragments waiting for the tracker, passing fragments waiting for the wire, and held fragments waiting for their SRAM write. Large fragments arrive at most every 1,564 byte times (1,126 cycles), far slower than the tracker, and the policer admits at most eight small fragments in a burst. Passing fragments and cut-through frames together are bounded by ``FAST_CAP`` plus one frame. The sum stays below 12 KB.
+
+The cut-through FIFO (16 KB) holds at most ``FAST_CAP`` (4 KB), one frame in transmission, one undecided frame and one released record in transmission, about 8.6 KB.
+
+The cap of C1 is the wire time of the largest datagram (45 fragments of 1,514 bytes plus shim, preamble and gap, about 69 KB), rounded up to 72 KiB, so a reordered datagram of any size passes on an idle port. Everything decided to leave is bounded by elapsed time plus the cap, so an admitted fragment leaves within 0.6 ms.
+
+Index exhaustion
+~~~~~~~~~~~~~~~~
+
+With eight candidates per key in four independent banks, an insert fails only when both entries of its bucket are taken in all four banks. At occupancy u, a bucket is full with probability close to u squared, so an insert fails with probability close to u to the eighth power: 0.4% at 50%, 1.7% at 60%, 5.8% at 70%, 17% at 80% and 43% at 90%. The reference model computes the exact curve for the real hash, and the exhaustion test compares the design against it.
