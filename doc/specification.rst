@@ -80,7 +80,7 @@ Each frame meets these decisions in order:
 #. A frame whose EtherType after the tags is not 0x86DD is unfragmented.
 #. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented, and the decision is taken as soon as that byte arrives. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment.
 
-Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
+Every frame counts in ``rx_frames``, runts and errored frames included. Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
 
 Cut-through path
 ~~~~~~~~~~~~~~~~
@@ -141,7 +141,7 @@ Inside the fragmentable part every header starts at a multiple of 8 bytes, so a 
 
 A step whose bytes lie past the end of the fragment being walked pauses the walk at (NH, X). A step whose bytes lie past the end of the last fragment (M = 0) makes the chain malformed.
 
-The chain may use only the first three fragments in offset order. While paused, the walk keeps (NH, X, k, E): k is the order index of the fragment it walked last, and E is where that fragment ends. The fragment that continues the walk is the one whose offset is E. If X lies beyond that fragment as well, the walk skips it (k + 1, new E). A walk that needs a fourth fragment poisons the datagram and counts ``drop_span``.
+The chain may use only the first three fragments in offset order. While paused, the walk keeps (NH, X, k, E): k is the order index of the fragment it walked last, and E is where that fragment ends. The fragment that continues the walk is the one whose offset is E. If X lies beyond that fragment as well, the walk skips it (k + 1, new E). A walk that needs a fourth fragment poisons the datagram and counts ``drop_span``. This is detected when the walk actually reaches the end of the third fragment with its chain unfinished; a chain that runs past the last fragment is malformed instead.
 
 Tracker
 ~~~~~~~
@@ -157,7 +157,7 @@ Each network port has a tracker that takes one job at a time. Jobs and cut-throu
 #. If the walk is not done, the fragment is held. A datagram that already holds 64 records is poisoned (``drop_records``). If the held-data policer refuses, the fragment is dropped (``drop_held_rate``) but its hole update stands. If the ring refuses the write, the fragment is dropped (``drop_ring``). Otherwise the fragment is written to the port's ring (``frag_held``).
 #. When no hole remains and the walk is done, the index entry is deleted (``dgram_complete``).
 
-A poisoned datagram stays in the index until it ages out, and its later fragments count ``drop_poisoned``. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``.
+Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. A poisoned datagram stays in the index until it ages out, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``.
 
 Because a record is freed only when no hole remains and the walk is done, a paused walk can never lose the held fragment that it needs next.
 
@@ -203,7 +203,7 @@ A cut-through underrun or an ABORT word ends the frame with TX_ER for its remain
 Return path
 ~~~~~~~~~~~
 
-Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``).
+Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``). A dropped frame counts only the first of these reasons, in the order given.
 
 Datagram state
 --------------
@@ -269,9 +269,9 @@ Bits     Header field
 0        M flag
 =======  ==========================================================
 
-Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a write into a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
+Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a record that enters a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. The tracker scans its block table in idle cycles and marks every block older than ``thr + 21`` as free, so the 10-bit age of an idle block never wraps into a false refusal. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
 
-To release, the release engine follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains.
+To release, the release engine follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk loses the chain: every record of the release counts ``drop_poisoned`` and none is charged to the credit.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
@@ -302,7 +302,7 @@ Each clock domain has its own reset synchronizer, driven by the host reset pin, 
 Domain reset alone   Effect
 ===================  ===========================================================================================
 one receive clock    as a port flush; a cut-through frame in progress ends with TX_ER
-``tx_clk``           every transmitter aborts its frame with TX_ER; frames queued in the FIFOs are dropped
+``tx_clk``           every transmitter aborts its frame with TX_ER; frames queued in the FIFOs are dropped, uncounted
 ``sram_clk``         storage reset: index cleared, rings emptied, every valid entry counted as flushed;
                      outstanding reads complete as uncorrectable; cut-through traffic continues
 ``core_clk``         storage reset as above, registers return to their defaults

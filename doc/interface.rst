@@ -1,0 +1,211 @@
+Interface Specification
+=======================
+
+This document lists what you see at the pins and through the registers of the fragment screen: every top-level port, every register, every counter, the SPI frame, MDIO, and the outcome wherever two requests can meet on one address or resource. The behaviour behind it is in the specification.
+
+Ports
+-----
+
+Port n of a bus uses bits ``4n+3:4n`` of ``*_rxd`` and ``*_txd`` and bit n of the other buses. Pin lists follow port order (bit 0 first).
+
+=================  ===  ====  ========  =========  ===========================================  ================================================================
+Port               Dir  Bank  Standard  Clock      Pins                                         Use
+=================  ===  ====  ========  =========  ===========================================  ================================================================
+``osc_125``        in   6     LVCMOS25  itself     P3                                           125 MHz oscillator, PLL input
+``net_rxc[3:0]``   in   7, 6  LVCMOS25  itself     F2 G3 H2 G2                                  network RGMII receive clocks
+``net_rx_ctl``     in   7, 6  LVCMOS25  net_rxc    E2 F3 G1 F1                                  RX_DV rising, RX_DV xor RX_ER falling
+``net_rxd[15:0]``  in   7, 6  LVCMOS25  net_rxc    H3 H5 G5 H4 E1 D2 D1 C1 J4 J5 J3 K3 K2 J1    receive data, DDR
+                                                   H1 K1
+``net_txc[3:0]``   out  7, 6  LVCMOS25  tx_clk     F4 E4 M4 L3                                  transmit clocks, edge-aligned
+``net_tx_ctl``     out  7, 6  LVCMOS25  tx_clk     E3 D5 N5 L2                                  TX_EN rising, TX_EN xor TX_ER falling
+``net_txd[15:0]``  out  7, 6  LVCMOS25  tx_clk     E5 F5 C3 D3 C4 B4 A3 B3 N4 P5 N3 M3 N2 M1    transmit data, DDR
+                                                   L1 N1
+``gw_rxc[3:0]``    in   2, 3  LVCMOS25  itself     J20 J19 L19 L20                              gateway RGMII receive clocks
+``gw_rx_ctl``      in   2, 3  LVCMOS25  gw_rxc     K20 K19 M19 M20                              as ``net_rx_ctl``
+``gw_rxd[15:0]``   in   2, 3  LVCMOS25  gw_rxc     J18 K18 G19 H20 E20 F19 F20 G20 L16 L17      receive data, DDR
+                                                   L18 M18 N16 M17 N18 P17
+``gw_txc[3:0]``    out  2, 3  LVCMOS25  tx_clk     H18 F17 N19 T19                              transmit clocks
+``gw_tx_ctl``      out  2, 3  LVCMOS25  tx_clk     H17 G18 N20 R18                              as ``net_tx_ctl``
+``gw_txd[15:0]``   out  2, 3  LVCMOS25  tx_clk     J17 J16 G16 H16 E18 F18 D18 E17 P19 P18      transmit data, DDR
+                                                   P20 R20 U19 T18 U18 U17
+``net_mdc``        out  7     LVCMOS25  core_clk   A2                                           network MDIO clock, 2.5 MHz
+``net_mdio``       io   7     LVCMOS25  net_mdc    B1                                           network MDIO data
+``gw_mdc``         out  2     LVCMOS25  core_clk   C20                                          gateway MDIO clock
+``gw_mdio``        io   2     LVCMOS25  gw_mdc     D19                                          gateway MDIO data
+``net_phy_rst_n``  out  7, 6  LVCMOS25  core_clk   B5 C5 K4 L4                                  network PHY resets, active low
+``gw_phy_rst_n``   out  2, 3  LVCMOS25  core_clk   E16 F16 N17 R16                              gateway PHY resets
+``net_phy_int_n``  in   7     LVCMOS25  async      C2                                           network PHY interrupt, wired-OR
+``gw_phy_int_n``   in   2     LVCMOS25  async      E19                                          gateway PHY interrupt
+``sram_a[19:0]``   out  0, 1  LVCMOS33  sram_clk   E10 B9 C10 A9 B10 A10 A11 B11 C11 D12 E12    SRAM address; bit 0 selects the beat
+                                                   A12 A13 B13 C13 D13 E13 A14 C14 D14
+``sram_dq[35:0]``  io   0, 1  LVCMOS33  sram_clk   A6 B6 E6 D6 E7 D7 C6 C7 E8 D8 C8 B8 A7 A8    SRAM data, 36 bits per beat
+                                                   D9 E9 C9 D10 E14 A15 B15 C15 D15 E15 A16
+                                                   B16 C16 D16 B17 C17 A17 B18 A18 B19 A19 B20
+``sram_clk``       out  1     LVCMOS33  sram_clk   D11                                          SRAM clock, 150 MHz
+``sram_ce_n``      out  1     LVCMOS33  sram_clk   C12                                          chip enable
+``sram_we_n``      out  1     LVCMOS33  sram_clk   B12                                          write enable
+``sram_adv_ld_n``  out  1     LVCMOS33  sram_clk   E11                                          load new address (low)
+``host_sck``       in   8     LVCMOS33  sampled    R1                                           SPI clock, 8 MHz at most
+``host_cs_n``      in   8     LVCMOS33  sampled    T1                                           SPI chip select
+``host_mosi``      in   8     LVCMOS33  sampled    U1                                           SPI data in
+``host_miso``      out  8     LVCMOS33  core_clk   V1                                           SPI data out, high impedance while CS_n is high
+``host_int_n``     out  8     LVCMOS33  core_clk   U2                                           interrupt, active low
+``host_rst_n``     in   8     LVCMOS33  async      T3                                           whole-chip reset, active low
+=================  ===  ====  ========  =========  ===========================================  ================================================================
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Reads of unused addresses return zero and writes to them are ignored.
+
+==========  ==============  ======  ============  ===================================================================================
+Address     Name            Access  Reset         Effect
+==========  ==============  ======  ============  ===================================================================================
+0x0000      ``ID``          RO      0x49505346    identifies the screen
+0x0004      ``VERSION``     RO      0x00010000    register map version 1.0
+0x0008      ``CONTROL``     RW      0             [0] storage reset, write 1 to start, reads 0; [11:8] network port reset, level;
+                                                  [15:12] gateway port reset, level
+0x000C      ``STATUS``      RO      n/a           [0] PLL locked; [1] storage ready; [11:8] network receive clock running;
+                                                  [15:12] gateway receive clock running
+0x0010      ``MIN_FIRST``   RW      256           smallest Payload Length of a first fragment, bits [15:0]
+0x0014      ``TIMEOUT``     RW      10            datagram time-out in ms; writes outside 1 to 25 are clamped
+0x0018      ``FRAG_COST``   RW      6,667         fragment-rate policer cost, 1/16 byte times, bits [23:0]
+0x001C      ``FRAG_DEPTH``  RW      53,336        fragment-rate policer depth
+0x0020      ``HELD_COST``   RW      80            held-data policer cost per byte, 1/16 byte times, bits [15:0]
+0x0024      ``HELD_DEPTH``  RW      655,360       held-data policer depth
+0x0028      ``CREDIT_CAP``  RW      73,728        egress credit C1 cap, byte times
+0x002C      ``FAST_CAP``    RW      4,096         egress credit C2 cap, byte times
+0x0030      ``HASH_KEY0``   RW      0x9E3779B9    hash key of bank 0; keys 1 to 3 follow at 0x0034 (0x7F4A7C15), 0x0038
+                                                  (0x85EBCA6B) and 0x003C (0xC2B2AE35); new keys take effect at the next
+                                                  storage reset
+0x0040      ``MDIO_CMD``    RW      0             a write starts a frame: [30] bus (0 network, 1 gateway), [29:28] op (01 write,
+                                                  10 read), [25:21] PHY address, [20:16] register, [15:0] write data
+0x0044      ``MDIO_STATUS`` RO      0             [31] busy, [15:0] data of the last read
+0x0048      ``PHY_RESET``   RW      0             [3:0] network PHY resets asserted, [7:4] gateway PHY resets asserted
+0x004C      ``IRQ_STATUS``  RO      n/a           [0] network PHY interrupt, [1] gateway PHY interrupt (pin levels)
+0x0050      ``IRQ_ENABLE``  RW      0             ``host_int_n`` is low while any enabled status bit is set
+==========  ==============  ======  ============  ===================================================================================
+
+Counters
+--------
+
+Counters are 32-bit, read-only, wrap at 2^32 and return to zero on a ``core_clk`` reset. Network port p has its counters at 0x1000 + 0x100 p + 4 c, gateway port p at 0x1400 + 0x100 p + 4 c, and the global counters at 0x1800 + 4 c.
+
+===  ======================  ============================================================================
+c    Network port counter    Counts
+===  ======================  ============================================================================
+0    ``rx_frames``           frames received
+1    ``rx_fcs_errors``       frames with a bad FCS
+2    ``rx_errors``           frames with RX_ER
+3    ``rx_runts``            frames shorter than 64 bytes, dropped
+4    ``rx_giants``           frames cut at 1,536 bytes
+5    ``ct_frames``           unfragmented frames sent cut-through
+6    ``fragments``           frames with a fragment header
+7    ``drop_shim``           frames carrying EtherType 0x88B5, dropped
+8    ``drop_malformed``      malformed chains, dropped or poisoning their datagram
+9    ``drop_bad_fragment``   fragments with a bad FCS, RX_ER, truncation or illegal lengths
+10   ``drop_atomic``         atomic fragments
+11   ``drop_small_first``    first fragments below ``MIN_FIRST``
+12   ``drop_rate``           fragments refused by the fragment-rate policer
+13   ``drop_buffer_full``    fragments with no room in the fragment buffer
+14   ``drop_index_full``     new datagrams with no free index slot
+15   ``drop_overlap``        fragments that overlap, poisoning their datagram
+16   ``drop_holes``          fragments that would need more than three holes
+17   ``drop_span``           header chains that need a fourth fragment
+18   ``drop_records``        datagrams that would hold a 65th record
+19   ``drop_held_rate``      fragments refused by the held-data policer
+20   ``drop_poisoned``       fragments and held records of poisoned datagrams, uncorrectable reads
+21   ``drop_egress``         fragments and records the egress credit could not pay for
+22   ``drop_ring``           fragments refused by the ring's age check
+23   ``frag_passed``         fragments passed at once
+24   ``frag_held``           fragments written to the ring
+25   ``frag_released``       held records sent
+26   ``dgram_complete``      datagrams completed and freed
+27   ``dgram_timeout``       datagrams timed out
+28   ``dgram_flushed``       datagrams removed by a port flush or storage reset
+29   ``tx_frames``           frames sent on gateway port p
+30   ``tx_underruns``        frames ended with TX_ER on gateway port p
+31   ``rx_overflow``         frames cut because a receive FIFO was full
+===  ======================  ============================================================================
+
+===  ======================  ============================================================================
+c    Gateway port counter    Counts
+===  ======================  ============================================================================
+0    ``rx_frames``           frames received
+1    ``rx_fcs_errors``       frames with a bad FCS, dropped
+2    ``rx_errors``           frames with RX_ER, dropped
+3    ``rx_runts``            frames shorter than 64 bytes, dropped
+4    ``rx_giants``           frames longer than 1,526 bytes, dropped
+5    ``return_forwarded``    frames sent on to network port p
+6    ``drop_shim_return``    frames carrying EtherType 0x88B5, dropped
+7    ``tx_frames``           frames sent on network port p
+8    ``tx_underruns``        frames ended with TX_ER on network port p
+9    ``rx_overflow``         frames dropped because the return FIFO was full
+===  ======================  ============================================================================
+
+===  ========================  ==============================================================
+c    Global counter            Counts
+===  ========================  ==============================================================
+0    ``sram_corrected``        SRAM words with a corrected single-bit error
+1    ``sram_uncorrectable``    SRAM words with an uncorrectable error
+2    ``charge_overflow``       cut-through charges lost because the charge FIFO was full
+===  ========================  ==============================================================
+
+SPI target
+----------
+
+The host reaches the registers through SPI mode 0 (data sampled on the rising edge of SCK, changed on the falling edge), most significant bit first, with SCK up to 8 MHz. SCK, CS_n and MOSI are sampled in ``core_clk`` (90 MHz) through two-flop synchronizers, so SCK must stay high and low for at least 55 ns each.
+
+A transfer starts when CS_n falls and ends when it rises.
+
+======  ==================  ===================================================================
+Byte    Write               Read
+======  ==================  ===================================================================
+0       0x02                0x03
+1       address [15:8]      address [15:8]
+2       address [7:0]       address [7:0]
+3       data [31:24]        turnaround, MISO undefined
+4 on    data, four bytes    data [31:24] of the first word on MISO, then the rest
+        per word
+======  ==================  ===================================================================
+
+Address bits [1:0] are ignored. Each further word in the same transfer goes to the next address (plus 4). A write takes effect when its fourth data byte has been received. A transfer cut short by CS_n leaves any incomplete word unwritten. An unknown command byte makes the target ignore the rest of the transfer.
+
+MDIO
+----
+
+Each MDIO bus carries clause 22 frames: 32 bits of preamble, start 01, op, five bits of PHY address, five bits of register address, turnaround and 16 data bits. MDC is ``core_clk`` / 36 (2.5 MHz). The screen changes MDIO 10 core cycles after the falling edge of MDC and samples it at the rising edge, which gives 100 ns of setup and 300 ns of hold at the PHY. A write to ``MDIO_CMD`` while ``MDIO_STATUS.busy`` is set is ignored.
+
+Meeting requests
+----------------
+
+These are the places where two requests can meet on one address or resource, with the outcome.
+
+==================================================  ==============================================================================
+Requests                                            Outcome
+==================================================  ==============================================================================
+two trackers insert into one bucket                 Port A serves one operation at a time and each reads all four banks before
+                                                    it writes. The second insert sees the first one's entry and takes the next
+                                                    free candidate. The order between the trackers is round-robin and free.
+an insert and the sweep on one slot                 The sweep's clear is dropped if port A wrote the bucket after the sweep read
+                                                    it. An entry is cleared only at age ``thr + 32``, when an insert may also
+                                                    claim it. Either way it is counted once.
+a fragment and the sweep on one record              A lookup ignores an entry whose age is at least ``thr``, and the sweep clears
+                                                    it only at ``thr + 32``. A tracker that has matched the entry finishes its
+                                                    read-modify-write long before anyone may clear or claim the slot.
+a port flush and that port's fragments in flight    The tracker aborts its job (the fragment is not counted as passed) before
+                                                    the epoch changes; later fragments of the port start new datagrams.
+a resume read and the write of the same record      The tracker issues both on its own SRAM port, and the controller serves
+                                                    requests in the order accepted, so the read always returns the new record.
+two requesters on one SRAM word                     Cannot happen: descriptors belong to the tracker of their port and rings to
+                                                    their port; the release engine only reads records.
+a register write during traffic                     Takes effect for frames whose decision comes after the write. Frames already
+                                                    decided keep the old setting. Which frames those are is free.
+a counter read during its increment                 The read returns the count as it was at most 2 us before the read. An
+                                                    increment is never lost.
+an SPI access during a ``core_clk`` reset           Ignored; MISO reads as ones. The host must wait 50 us after the reset ends.
+an SPI access right after a ``core_clk`` reset      An access whose CS_n falls after the reset has ended is served normally;
+                                                    registers then hold their reset values.
+a write to ``CONTROL`` storage reset during          The storage reset starts at once; fragments in the trackers are dropped and
+traffic                                             the counters of the removed datagrams move to ``dgram_flushed``.
+==================================================  ==============================================================================

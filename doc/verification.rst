@@ -1,0 +1,142 @@
+Verification
+============
+
+Reference model
+---------------
+
+The reference model is a Python program written from the specification alone, independent of the RTL. For one test case it decides every frame that each port sends, on each output path and in order, every drop reason and the final value of every counter. The testbench compares the design's output with it frame by frame and counter by counter.
+
+Run the model on a case with::
+
+   python3 model/run_model.py tests/cases/NAME.json OUT.json
+
+It prints its progress and a summary, and exits with 0 when it has written ``OUT.json``, 1 when the case file is malformed, and 2 when it refuses the case. A refusal names the frame and the rule that made the outcome timing-dependent. The model uses only the standard library, and each short case takes it a fraction of a second.
+
+Its arithmetic is checked by its own tests, with values worked by hand::
+
+   python3 -m pytest tests/model
+
+Time
+~~~~
+
+The model knows time only from the stimulus. A frame's stamp is the sum of the gaps, 8 preamble bytes per frame and the previous frame lengths on its port, as the case format defines. All ports start together at 0 ns, and a port's stamp is converted to nanoseconds with its own clock offset, 8 ns / (1 + ppm x 10^-6) per byte time. The policers and the egress credit use only stamp differences of one port, so the model reproduces them exactly.
+
+The ages of index entries and ring blocks are counted in ``gtime`` units of 32 us, whose phase against the traffic is unknown. The model therefore measures each age in nanoseconds between the SFD times of the frames involved and compares it with ``thr`` and ``thr + 32`` in nanoseconds. The timeout sweep removes an entry within 2.1 ms after it reaches ``thr + 32`` or after its port's flush, because a sweep pass takes at most 1 ms and a dropped sweep write waits for the next pass. Index operations from different ports are ordered by the end time of their frames. The counters are read within 2 ms after ``tail_ns`` has passed from the end of the last input frame on any port.
+
+A stopped receive clock pauses that port's byte stream. The rest of the frame in progress is sent after the clock restarts, and every later byte moves by the stop's duration.
+
+Refused cases
+~~~~~~~~~~~~~
+
+The model refuses a case when a decision depends on a timing that the stimulus does not fix. Change the case rather than the margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Reason
+   * - An age at a lookup, insert or ring write is within 50 us of ``thr`` or ``thr + 32``
+     - ``gtime`` phase, synchronizers and the tracker's delay move the boundary by up to about 40 us
+   * - A ring block would be reused after 32.768 ms or more
+     - its 10-bit age has wrapped (see the interpretations below)
+   * - An insert's outcome depends on another port's index operation within 0.5 us, on an entry the sweep may or may not have removed, or on a slot chosen while such a race was open
+     - the order of index operations between ports is not fixed
+   * - The estimated cut-through backlog of a gateway port passes 12,000 bytes, or a return backlog 3,000 bytes
+     - the 16 KiB cut-through FIFO or the 4 KiB return FIFO could overflow
+   * - The estimated end of transmission comes after the counter read
+     - ``tail_ns`` is too short
+   * - An ``sram_error`` event carries a time
+     - the model only knows errors injected from the start of traffic
+
+Optional frames and counters not compared
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Around a reset or a stopped clock the model marks frames optional and sets counters to null. An optional frame may be missing from the output, and may also appear cut, ending with TX_ER. A null counter is not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Frames marked optional
+   * - Stopped RX clock
+     - frames of that port from 2 us before the stop to 11 us after the restart, and fragments of a network port that ended up to 30 us before the stop
+   * - Network or gateway port reset
+     - frames of that port from 2 us before to 50 us after the reset, and fragments that ended up to 30 us before it
+   * - ``sram`` reset
+     - fragments from 30 us before to 50 us after the reset, and released records leaving in that window
+   * - ``core`` reset
+     - every input frame and every gateway output in that window
+   * - ``tx`` reset
+     - every output frame in that window, and input frames crossing it
+
+Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A flush or storage reset ends this spread.
+
+After a ``core`` reset the counters restart from 0 and the registers return to their defaults, so a case with a core reset writes no registers. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``.
+
+Expected output
+~~~~~~~~~~~~~~~
+
+``OUT.json`` holds one object with these keys.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Contents
+   * - ``ports.gwN.ct``, ``.pass``, ``.released``
+     - frames leaving gateway port N on each path, in order
+   * - ``ports.netN.return``
+     - frames leaving network port N from the return path, in order
+   * - ``ports.<port>.counters``
+     - the counter block of that port at its register address, by name, with null where not compared
+   * - ``global.counters``
+     - the global counters
+   * - ``index_curve``
+     - for each percent of index occupancy, the inserts tried and the inserts refused
+   * - ``notes``
+     - the reason for every optional frame, null counter and refusal margin, and the estimated worst cut-through latency
+
+Each frame is ``{"hex": ..., "optional": ...}``, with the bytes from the destination address to the FCS. A cut-through frame that the gateway port must end with TX_ER (a receive error or a frame truncated at 1,536 bytes) also has ``"tx_er": true``. Its bytes are those received and are not compared, because the point at which TX_ER starts depends on the crossing.
+
+Interpretations
+~~~~~~~~~~~~~~~
+
+Where the specification leaves a choice open, the model makes the following one. The RTL must agree.
+
+- ``rx_frames`` counts every frame that reaches the walker, runts and errored frames included. ``rx_fcs_errors`` and ``rx_errors`` count frames by their status, whatever the decision. A frame truncated at 1,536 bytes leaves ``rx_fcs_errors`` uncompared.
+- The return path counts a dropped frame once, under the first reason that applies, in the order shim EtherType, bad FCS, receive error, runt, giant.
+- An unfragmented frame is decided at the byte that names an upper-layer protocol, even when the extension header that holds this byte runs past the packet end.
+- A chain that needs a fourth fragment is poisoned when that fragment is actually needed, that is when a fragment or held record starts at the paused end while the walk has used three fragments. A walk that runs past the end of the last fragment is malformed.
+- Every poisoning (overlap, malformed chain, span, 65th record, uncorrectable read) counts the datagram's held records in ``drop_poisoned``.
+- A ring refusal (``drop_ring``) keeps the hole update, as a held-rate refusal does. Both also keep the walk progress made on the refused fragment, so a chain resumed by a fragment that is then refused stays paused beyond it.
+- The ring's age check applies to each block that a record enters other than the block holding the previous record. Read literally, every record after the first in a block would be refused.
+- A ring block's 10-bit age wraps after 32.768 ms, so a block untouched for longer looks young again and a write into it would be refused. The model refuses such cases. The design should treat a block older than ``thr + 32`` as free, for example by letting the sweep clear it.
+- An ``sram_error`` event corrupts every word written to its region from the start of traffic. With double-bit errors in a ring, a release command loses every record to ``drop_poisoned`` without charging the credit, because the record headers cannot be read, and a resume walk through a held record poisons its datagram. With double-bit errors in the descriptors, the first descriptor read of a datagram poisons it. ``sram_corrected`` and ``sram_uncorrectable`` depend on the number of words the design reads and are not compared.
+- ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
+- Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
+- ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
+
+Test cases
+~~~~~~~~~~
+
+``tools/gen_cases.py`` writes the cases in ``tests/cases/`` and the table below from fixed seeds, so that every run produces the same files. Each case names its generator and carries a one-line description, its seed, and ``latency_limit_ns`` where unfragmented frames must leave within 16 us. The long cases, marked ``"long": true``, are written only with ``--long``, into ``build/model/cases-long/`` by default, because they run for milliseconds of traffic and take megabytes each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Effect
+   * - ``python3 tools/gen_cases.py``
+     - writes the short cases and this table
+   * - ``python3 tools/gen_cases.py --long``
+     - also writes the long cases
+   * - ``python3 tools/gen_cases.py --model``
+     - also runs the model on every case written and fails if it refuses one
+   * - ``python3 tools/gen_cases.py --check``
+     - fails if the committed cases or this table differ from what the generator writes
+
+.. include:: case_list.rst

@@ -1,0 +1,1288 @@
+# Fragment screen reference model
+
+import zlib
+
+BYTE_NS = 8.0
+GTIME_NS = 32_000
+AGE_MARGIN_NS = 50_000
+SWEEP_NS = 2_100_000
+NEAR_OP_NS = 500
+STOP_WATCHDOG_NS = 1_000
+STOP_AFTER_NS = 10_000
+RESET_BEFORE_NS = 2_000
+RESET_AFTER_NS = 50_000
+FLUSH_QUEUE_NS = 30_000
+READ_WINDOW_NS = 2_000_000
+CT_FIFO_LIMIT = 12_000
+RETURN_FIFO_LIMIT = 3_000
+
+STAMP_MOD = 1 << 32
+CREDIT_FLOOR = -1_048_576
+RING_WORDS = 98_304
+RING_BLOCK_WORDS = 512
+RING_BLOCKS = RING_WORDS // RING_BLOCK_WORDS
+MAX_RECORDS = 64
+MAX_HOLES = 3
+OPEN_END = 8191
+GTIME_WRAP_NS = 1024 * GTIME_NS
+
+EXTENSION_HEADERS = (0, 43, 60, 51, 135, 139, 140)
+FRAGMENT_HEADER = 44
+NO_NEXT_HEADER = 59
+AUTH_HEADER = 51
+TAG_TYPES = (0x8100, 0x88A8)
+SHIM_TYPE = 0x88B5
+IPV6_TYPE = 0x86DD
+
+NET_COUNTERS = (
+    "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
+    "ct_frames", "fragments", "drop_shim", "drop_malformed",
+    "drop_bad_fragment", "drop_atomic", "drop_small_first", "drop_rate",
+    "drop_buffer_full", "drop_index_full", "drop_overlap", "drop_holes",
+    "drop_span", "drop_records", "drop_held_rate", "drop_poisoned",
+    "drop_egress", "drop_ring", "frag_passed", "frag_held",
+    "frag_released", "dgram_complete", "dgram_timeout", "dgram_flushed",
+    "tx_frames", "tx_underruns", "rx_overflow")
+GW_COUNTERS = (
+    "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
+    "return_forwarded", "drop_shim_return", "tx_frames", "tx_underruns",
+    "rx_overflow")
+GLOBAL_COUNTERS = ("sram_corrected", "sram_uncorrectable", "charge_overflow")
+
+TRACKER_COUNTERS = (
+    "drop_index_full", "drop_overlap", "drop_holes", "drop_span",
+    "drop_records", "drop_held_rate", "drop_poisoned", "drop_egress",
+    "drop_ring", "drop_malformed", "frag_passed", "frag_held",
+    "frag_released", "dgram_complete", "tx_frames", "tx_underruns")
+CUT_FRAME_COUNTERS = (
+    "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
+    "ct_frames", "fragments", "drop_malformed", "drop_bad_fragment",
+    "rx_overflow", "tx_frames", "tx_underruns")
+
+REGISTER_DEFAULTS = {
+    0x0010: 256, 0x0014: 10, 0x0018: 6667, 0x001C: 53336,
+    0x0020: 80, 0x0024: 2621440, 0x0028: 73728, 0x002C: 4096,
+    0x0030: 0x9E3779B9, 0x0034: 0x7F4A7C15, 0x0038: 0x85EBCA6B,
+    0x003C: 0xC2B2AE35,
+}
+REGISTER_NAMES = {
+    "min_first": 0x0010, "timeout": 0x0014, "frag_cost": 0x0018,
+    "frag_depth": 0x001C, "held_cost": 0x0020, "held_depth": 0x0024,
+    "credit_cap": 0x0028, "fast_cap": 0x002C,
+}
+CONTROL = 0x0008
+
+NET_PORTS = tuple(f"net{p}" for p in range(4))
+GW_PORTS = tuple(f"gw{p}" for p in range(4))
+DOMAINS = ("core", "sram", "tx") + NET_PORTS + GW_PORTS
+
+
+class Refused(Exception):
+    """The case puts a decision on a timing the model cannot know."""
+
+
+class CaseError(Exception):
+    """The case file breaks the case format."""
+
+
+# Arithmetic
+
+def rotl32(value, amount):
+    value &= 0xFFFFFFFF
+    return ((value << amount) | (value >> (32 - amount))) & 0xFFFFFFFF
+
+
+def key_words(source, destination, ident, port):
+    words = []
+    for address in (source, destination):
+        for i in range(4):
+            words.append(int.from_bytes(address[4 * i:4 * i + 4], "big"))
+    words.append(ident & 0xFFFFFFFF)
+    words.append(port & 3)
+    return words
+
+
+def bank_hash(words, key):
+    h = key & 0xFFFFFFFF
+    for word in words:
+        h = (rotl32(h ^ word, 7) + key) & 0xFFFFFFFF
+    h ^= h >> 15
+    h = (h + rotl32(h, 11)) & 0xFFFFFFFF
+    return h & 0x7FF, (h >> 11) & 0x3FFFF
+
+
+def candidate_slots(buckets):
+    slots = []
+    for i in range(8):
+        bank = i >> 1
+        slots.append((bank << 12) | (buckets[bank] << 1) | (i & 1))
+    return slots
+
+
+def fcs(data):
+    return zlib.crc32(data).to_bytes(4, "little")
+
+
+def fcs_ok(frame):
+    return len(frame) >= 4 and fcs(frame[:-4]) == frame[-4:]
+
+
+def shim_bytes(first, last, released, proto, ulp):
+    flags = 0x10 | (first << 3) | (last << 2) | (released << 1)
+    return bytes([0x88, 0xB5, flags, proto & 0xFF]) + (ulp & 0xFFFFFFFF).to_bytes(4, "big")
+
+
+def shimmed_frame(frame, first, last, released, proto, ulp):
+    body = frame[:-4]
+    out = body[:12] + shim_bytes(first, last, released, proto, ulp) + body[12:]
+    return out + fcs(out)
+
+
+def record_words(length):
+    return 1 + (length + 2 + 7) // 8
+
+
+def timeout_units(timeout_ms):
+    return (timeout_ms * 125 + 3) // 4
+
+
+# Token bucket and egress credit, kept as intervals so that an event
+# that may or may not have happened widens the state instead of guessing.
+
+class TokenBucket:
+    def __init__(self, depth):
+        self.depth = depth
+        self.low = self.high = depth
+        self.fresh = True
+        self.stamp = 0
+
+    def event(self, stamp, cost, doubtful=False):
+        if self.fresh:
+            self.low = self.high = self.depth
+            self.fresh = False
+        else:
+            grow = 16 * ((stamp - self.stamp) % STAMP_MOD)
+            self.low = min(self.depth, self.low + grow)
+            self.high = min(self.depth, self.high + grow)
+        self.stamp = stamp
+        low, high = self.low, self.high
+        if low >= cost:
+            admit, new_low, new_high = True, low - cost, high - cost
+        elif high < cost:
+            admit, new_low, new_high = False, low, high
+        else:
+            admit, new_low, new_high = None, min(low, 0), max(cost - 1, high - cost)
+        if doubtful:
+            new_low, new_high = min(new_low, low), max(new_high, high)
+        self.low, self.high = new_low, new_high
+        return admit
+
+
+class EgressCredit:
+    def __init__(self, cap, fast_cap):
+        self.caps = (cap, fast_cap)
+        self.low = [cap, fast_cap]
+        self.high = [cap, fast_cap]
+        self.fresh = True
+        self.stamp = 0
+
+    def advance(self, stamp):
+        if self.fresh:
+            self.low = list(self.caps)
+            self.high = list(self.caps)
+            self.fresh = False
+        else:
+            grow = (stamp - self.stamp) % STAMP_MOD
+            for i in range(2):
+                self.low[i] = min(self.caps[i], self.low[i] + grow)
+                self.high[i] = min(self.caps[i], self.high[i] + grow)
+        self.stamp = stamp
+
+    def _spend(self, which, cost, outcome, doubtful):
+        for i in which:
+            low, high = self.low[i], self.high[i]
+            if outcome is True:
+                new_low, new_high = low - cost, high - cost
+            elif outcome is False:
+                new_low, new_high = low, high
+            else:
+                new_low, new_high = low - cost, high
+            if doubtful:
+                new_low, new_high = min(new_low, low), max(new_high, high)
+            self.low[i] = max(CREDIT_FLOOR, new_low)
+            self.high[i] = max(CREDIT_FLOOR, new_high)
+
+    def _decide(self, which, cost):
+        if all(self.low[i] >= cost for i in which):
+            return True
+        if any(self.high[i] < cost for i in which):
+            return False
+        return None
+
+    def cut_through(self, stamp, length, doubtful=False):
+        self.advance(stamp)
+        self._spend((0, 1), length + 20, True, doubtful)
+
+    def passing(self, stamp, length, doubtful=False):
+        self.advance(stamp)
+        cost = length + 28
+        outcome = self._decide((0, 1), cost)
+        self._spend((0, 1), cost, outcome, doubtful)
+        return outcome
+
+    def release(self, length, doubtful=False):
+        cost = length + 28
+        outcome = self._decide((0,), cost)
+        self._spend((0,), cost, outcome, doubtful)
+        return outcome
+
+
+# Header-chain walk
+
+def walk_fragment(next_header, position, start, data, last):
+    """Walk one fragment's data from byte `position` of the fragmentable part.
+
+    Returns ("done", proto, ulp), ("malformed",) or ("paused", nh, position).
+    """
+    end = start + len(data)
+    while True:
+        if next_header == NO_NEXT_HEADER:
+            return ("done", NO_NEXT_HEADER, 0)
+        if next_header == FRAGMENT_HEADER:
+            return ("malformed",)
+        need = 2 if next_header in EXTENSION_HEADERS else 4
+        if position + need > end:
+            if position >= end and not last:
+                return ("paused", next_header, position)
+            return ("malformed",)
+        here = position - start
+        if next_header not in EXTENSION_HEADERS:
+            return ("done", next_header, int.from_bytes(data[here:here + 4], "big"))
+        if next_header == AUTH_HEADER:
+            length = (data[here + 1] + 2) * 4
+            if length % 8:
+                return ("malformed",)
+        else:
+            length = (data[here + 1] + 1) * 8
+        next_header = data[here]
+        position += length
+
+
+def classify(frame, truncated, min_first):
+    """Walker decisions 1 to 4 and the field tests of 5a to 5c."""
+    length = len(frame)
+    if length < 64:
+        return {"kind": "runt"}
+    position = 12
+    ethertype = int.from_bytes(frame[12:14], "big")
+    for _ in range(2):
+        if ethertype == SHIM_TYPE:
+            return {"kind": "shim"}
+        if ethertype not in TAG_TYPES:
+            break
+        position += 4
+        ethertype = int.from_bytes(frame[position:position + 2], "big")
+    if ethertype == SHIM_TYPE:
+        return {"kind": "shim"}
+    if ethertype != IPV6_TYPE:
+        return {"kind": "ct"}
+
+    l3 = position + 2
+    frame_end = length - 4
+    payload_length = int.from_bytes(frame[l3 + 4:l3 + 6], "big")
+    raw_end = l3 + 40 + payload_length
+    packet_end = min(raw_end, frame_end)
+    next_header = frame[l3 + 6]
+    position = l3 + 40
+    while True:
+        if next_header == FRAGMENT_HEADER:
+            if position + 8 > packet_end:
+                return {"kind": "malformed"}
+            break
+        if next_header not in EXTENSION_HEADERS:
+            return {"kind": "ct"}
+        if position + 2 > packet_end:
+            return {"kind": "malformed"}
+        if next_header == AUTH_HEADER:
+            header_length = (frame[position + 1] + 2) * 4
+            if header_length % 8:
+                return {"kind": "malformed"}
+        else:
+            header_length = (frame[position + 1] + 1) * 8
+        next_header = frame[position]
+        position += header_length
+
+    field = int.from_bytes(frame[position + 2:position + 4], "big")
+    job = {
+        "kind": "fragment",
+        "l3": l3,
+        "nh": frame[position],
+        "offset": field >> 3,
+        "more": field & 1,
+        "ident": int.from_bytes(frame[position + 4:position + 8], "big"),
+        "data_pos": position + 8,
+        "payload_length": payload_length,
+        "source": bytes(frame[l3 + 8:l3 + 24]),
+        "destination": bytes(frame[l3 + 24:l3 + 40]),
+    }
+    data_len = raw_end - job["data_pos"]
+    job["data_len"] = data_len
+    bad = (raw_end > frame_end or data_len <= 0
+           or (job["more"] and data_len % 8)
+           or job["offset"] * 8 + data_len > 65535)
+    if bad:
+        job["test"] = "bad"
+    elif job["offset"] == 0 and not job["more"]:
+        job["test"] = "atomic"
+    elif job["offset"] == 0 and payload_length < min_first:
+        job["test"] = "small_first"
+    else:
+        job["test"] = "ok"
+        job["data"] = bytes(frame[job["data_pos"]:raw_end])
+        if job["offset"] == 0:
+            job["walk"] = walk_fragment(job["nh"], 0, 0, job["data"], False)
+    job["fcs_bad"] = False
+    return job
+
+
+def return_check(frame, rx_er):
+    """Return-path checks in their listed order; the first match is the reason."""
+    length = len(frame)
+    if length >= 14:
+        position = 12
+        ethertype = int.from_bytes(frame[12:14], "big")
+        for _ in range(2):
+            if ethertype == SHIM_TYPE or ethertype not in TAG_TYPES:
+                break
+            position += 4
+            if position + 2 > length:
+                break
+            ethertype = int.from_bytes(frame[position:position + 2], "big")
+        if ethertype == SHIM_TYPE:
+            return "drop_shim_return"
+    if not fcs_ok(frame):
+        return "rx_fcs_errors"
+    if rx_er:
+        return "rx_errors"
+    if length < 64:
+        return "rx_runts"
+    if length > 1526:
+        return "rx_giants"
+    return "return_forwarded"
+
+
+# Hole list
+
+def place_fragment(holes, first, last, more):
+    """Returns the new hole list, or None for an overlap."""
+    for index, (start, end) in enumerate(holes):
+        if start <= first and last <= end:
+            if not more and end != OPEN_END:
+                return None
+            new = holes[:index]
+            if first > start:
+                new.append((start, first - 1))
+            if last < end and (more or end != OPEN_END):
+                new.append((last + 1, end))
+            return new + holes[index + 1:]
+    return None
+
+
+# State of one datagram, one index entry and one port
+
+class Record:
+    def __init__(self, frame, offset, data, more):
+        self.frame = frame
+        self.offset = offset
+        self.data = data
+        self.more = more
+
+
+class Datagram:
+    def __init__(self, port, key):
+        self.port = port
+        self.key = key
+        self.holes = [(0, OPEN_END)]
+        self.walk = ("none",)
+        self.records = []
+        self.poisoned = False
+        self.doubt = None
+        self.entry = None
+
+
+class Entry:
+    def __init__(self, slot, port, epoch, tag, ctime, datagram, fuzzy):
+        self.slot = slot
+        self.port = port
+        self.epoch = epoch
+        self.tag = tag
+        self.ctime = ctime
+        self.datagram = datagram
+        self.fuzzy = fuzzy
+        self.flush_time = None
+
+
+class NetPort:
+    def __init__(self, number, registers):
+        self.number = number
+        self.epoch = 0
+        self.fresh(registers)
+        self.ring_reset()
+        self.tainted = {}
+
+    def ring_reset(self):
+        self.head = 0
+        self.head_block = None
+        self.block_time = [None] * RING_BLOCKS
+
+    def fresh(self, registers):
+        self.frag_bucket = TokenBucket(registers["frag_depth"])
+        self.held_bucket = TokenBucket(registers["held_depth"])
+        self.credit = EgressCredit(registers["credit_cap"], registers["fast_cap"])
+
+
+class Frame:
+    def __init__(self, port, number, data, rx_er):
+        self.port = port
+        self.number = number
+        self.data = data
+        self.rx_er = rx_er
+        self.doubt = None
+        self.cut = False
+
+
+class Output:
+    def __init__(self, port, path, data, optional, tx_er, ready, source=None):
+        self.port = port
+        self.path = path
+        self.data = data
+        self.optional = optional
+        self.tx_er = tx_er
+        self.ready = ready
+        self.source = source
+        self.tx_start = None
+        self.tx_end = None
+
+    def as_json(self):
+        item = {"hex": self.data.hex(), "optional": bool(self.optional)}
+        if self.tx_er:
+            item["tx_er"] = True
+        return item
+
+
+class ScreenModel:
+    def __init__(self, case):
+        self.case = case
+        self.notes = []
+        self.registers = dict(REGISTER_DEFAULTS)
+        self.hash_keys = [REGISTER_DEFAULTS[0x30 + 4 * b] for b in range(4)]
+        self.counters = {}
+        self.nulls = set()
+        for name in NET_PORTS:
+            self.counters[name] = dict.fromkeys(NET_COUNTERS, 0)
+        for name in GW_PORTS:
+            self.counters[name] = dict.fromkeys(GW_COUNTERS, 0)
+        self.counters["global"] = dict.fromkeys(GLOBAL_COUNTERS, 0)
+        self.outputs = []
+        self.entries = {}
+        self.slot_changes = {}
+        self.fuzzy_groups = []
+        self.index_log = []
+        self.sram_errors = {}
+        self.read_config()
+        self.ports = [NetPort(p, self.config) for p in range(4)]
+
+    # Configuration and counters
+
+    def read_config(self):
+        config = {name: self.registers[address] for name, address in REGISTER_NAMES.items()}
+        config["timeout"] = min(25, max(1, config["timeout"]))
+        config["thr_ns"] = timeout_units(config["timeout"]) * GTIME_NS
+        config["free_ns"] = (timeout_units(config["timeout"]) + 32) * GTIME_NS
+        self.config = config
+
+    def write_register(self, address, value):
+        value &= 0xFFFFFFFF
+        if address == CONTROL:
+            if value & 1:
+                self.hash_keys = [self.registers[0x30 + 4 * b] for b in range(4)]
+            if value & 0xFF00:
+                raise CaseError("port reset bits written before traffic would hold a port in reset")
+            return
+        if address == 0x0014:
+            value = min(25, max(1, value))
+        if address in REGISTER_DEFAULTS:
+            self.registers[address] = value
+        self.read_config()
+
+    def count(self, block, name, doubt=None, amount=1):
+        self.counters[block][name] = (self.counters[block][name] + amount) & 0xFFFFFFFF
+        if doubt:
+            self.nulls.add((block, name))
+
+    def null(self, block, names):
+        for name in names:
+            if name in self.counters[block]:
+                self.nulls.add((block, name))
+
+    def note(self, text):
+        if text not in self.notes:
+            self.notes.append(text)
+
+    # Stimulus timing
+
+    def build_timeline(self):
+        try:
+            self.read_stimulus()
+        except (KeyError, TypeError, ValueError) as error:
+            raise CaseError(f"malformed case: {error!r}") from error
+
+    def read_stimulus(self):
+        ports = self.case.get("ports", {})
+        for name in ports:
+            if name not in NET_PORTS + GW_PORTS:
+                raise CaseError(f"unknown port {name}")
+        stops = {}
+        self.resets = []
+        for event in self.case.get("events", []):
+            kind = event.get("kind")
+            if kind == "rx_clock_stop":
+                port = event["port"]
+                if port not in NET_PORTS + GW_PORTS:
+                    raise CaseError(f"rx_clock_stop on unknown port {port}")
+                stops.setdefault(port, []).append((float(event["at_ns"]), float(event["duration_ns"])))
+            elif kind == "reset":
+                if event.get("domain") not in DOMAINS:
+                    raise CaseError(f"reset of unknown domain {event.get('domain')}")
+                self.resets.append((float(event["at_ns"]), event["domain"]))
+            elif kind == "sram_error":
+                if "at_ns" in event:
+                    raise Refused("sram_error with at_ns: the model only knows errors injected from the start")
+                region = event.get("region")
+                bits = event.get("bits")
+                if region not in ("descriptors", "ring0", "ring1", "ring2", "ring3") or bits not in (1, 2):
+                    raise CaseError(f"bad sram_error event {event}")
+                self.sram_errors[region] = bits
+            else:
+                raise CaseError(f"unknown event kind {kind}")
+        self.stops = stops
+        self.frames = []
+        self.port_frames = {}
+        for name in NET_PORTS + GW_PORTS:
+            spec = ports.get(name, {})
+            ppm = float(spec.get("ppm", 0))
+            period = BYTE_NS / (1.0 + ppm * 1e-6)
+            frame_list = []
+            position = 0
+            for number, item in enumerate(spec.get("frames", [])):
+                gap = int(item.get("gap", 12))
+                if gap < 8:
+                    raise CaseError(f"{name} frame {number}: gap {gap} below 8")
+                data = bytes.fromhex(item["hex"])
+                if not data:
+                    raise CaseError(f"{name} frame {number}: empty frame")
+                frame = Frame(name, number, data, bool(item.get("rx_er", False)))
+                position += gap
+                frame.start_pos = position
+                frame.stamp = position + 8
+                frame.end_pos = frame.stamp + len(data)
+                position = frame.end_pos
+                frame_list.append(frame)
+            port_stops = self.place_stops(sorted(stops.get(name, [])), period)
+            for frame in frame_list:
+                frame.start_ns = self.to_ns(frame.start_pos, period, port_stops)
+                frame.sfd_ns = self.to_ns(frame.stamp, period, port_stops)
+                frame.end_ns = self.to_ns(frame.end_pos, period, port_stops)
+                frame.period = period
+            self.port_frames[name] = frame_list
+            self.frames.extend(frame_list)
+        self.last_ns = max((f.end_ns for f in self.frames), default=0.0)
+
+    @staticmethod
+    def place_stops(stops, period):
+        placed = []
+        shift = 0.0
+        for at_ns, duration in stops:
+            position = (at_ns - shift) / period
+            placed.append((position, duration))
+            shift += duration
+        return placed
+
+    @staticmethod
+    def to_ns(position, period, stops):
+        ns = position * period
+        for stop_position, duration in stops:
+            if position > stop_position:
+                ns += duration
+        return ns
+
+    # Uncertainty windows
+
+    def mark_windows(self):
+        self.windows = []
+        for name, port_stops in self.stops.items():
+            for at_ns, duration in port_stops:
+                low = at_ns - RESET_BEFORE_NS
+                high = at_ns + duration + STOP_WATCHDOG_NS + STOP_AFTER_NS
+                self.windows.append({"kind": "stop", "domain": name, "low": low, "high": high,
+                                     "at": at_ns + STOP_WATCHDOG_NS,
+                                     "why": f"{name} RX clock stopped at {at_ns:.0f} ns"})
+        for at_ns, domain in self.resets:
+            self.windows.append({"kind": "reset", "domain": domain,
+                                 "low": at_ns - RESET_BEFORE_NS,
+                                 "high": at_ns + RESET_AFTER_NS, "at": at_ns,
+                                 "why": f"{domain} reset at {at_ns:.0f} ns"})
+        self.windows.sort(key=lambda w: w["low"])
+
+        for frame in self.frames:
+            fragment = False
+            if frame.port.startswith("net") and len(frame.data) >= 64:
+                fragment = classify(frame.data[:1536], False, 0)["kind"] == "fragment"
+            for window in self.windows:
+                if self.window_hits_frame(window, frame, fragment):
+                    frame.doubt = f"frame near the {window['why']}"
+                    frame.cut = window["domain"] != "sram"
+                    break
+
+    @staticmethod
+    def window_hits_frame(window, frame, fragment):
+        domain = window["domain"]
+        network = frame.port.startswith("net")
+        overlaps = frame.start_ns < window["high"] and frame.end_ns > window["low"]
+        queued = fragment and window["low"] - FLUSH_QUEUE_NS < frame.end_ns <= window["low"]
+        if domain == "core":
+            return overlaps or queued
+        if domain == "sram":
+            return fragment and (overlaps or queued)
+        if domain == "tx":
+            return overlaps and not fragment
+        if domain == frame.port:
+            return overlaps or (network and queued)
+        return False
+
+    # Main run
+
+    def run(self):
+        try:
+            registers = [(int(address), int(value)) for address, value in self.case.get("registers", [])]
+        except (TypeError, ValueError) as error:
+            raise CaseError(f"malformed register list: {error!r}") from error
+        for address, value in registers:
+            self.write_register(address, value)
+        self.ports = [NetPort(p, self.config) for p in range(4)]
+        self.build_timeline()
+        self.mark_windows()
+
+        actions = []
+        for window in self.windows:
+            actions.append((window["low"], 0, window))
+        for frame in self.frames:
+            actions.append((frame.end_ns, 1, frame))
+        actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
+
+        for _, kind, item in actions:
+            if kind == 0:
+                self.apply_window(item)
+            elif item.port.startswith("net"):
+                self.net_frame(item)
+            else:
+                self.gw_frame(item)
+
+        self.schedule_tx()
+        self.finish()
+        return self.expect()
+
+    def apply_window(self, window):
+        domain = window["domain"]
+        at = window["at"]
+        if domain.startswith("net"):
+            port = int(domain[3])
+            self.port_flush(port, at)
+            self.ports[port].fresh(self.config)
+            self.note(f"{window['why']}: frames of {domain} between {window['low']:.0f} and "
+                      f"{window['high']:.0f} ns are optional")
+        elif domain.startswith("gw"):
+            self.note(f"{window['why']}: frames of {domain} between {window['low']:.0f} and "
+                      f"{window['high']:.0f} ns are optional")
+        elif domain == "tx":
+            self.note(f"{window['why']}: frames leaving between {window['low']:.0f} and "
+                      f"{window['high']:.0f} ns are optional")
+        elif domain in ("sram", "core"):
+            if domain == "core":
+                for block in self.counters:
+                    for name in self.counters[block]:
+                        self.counters[block][name] = 0
+                self.nulls.clear()
+                self.registers = dict(REGISTER_DEFAULTS)
+                self.read_config()
+                for port in self.ports:
+                    port.fresh(self.config)
+            self.storage_reset(window["low"], window["high"], domain == "core")
+            self.null("global", ("sram_corrected", "sram_uncorrectable"))
+            self.note(f"{window['why']}: storage reset, frames between {window['low']:.0f} and "
+                      f"{window['high']:.0f} ns are optional")
+
+    # Network port: walker
+
+    def net_frame(self, frame):
+        port = int(frame.port[3])
+        state = self.ports[port]
+        block = frame.port
+        doubt = frame.doubt
+        if frame.cut:
+            self.null(block, CUT_FRAME_COUNTERS)
+        walker_doubt = doubt if frame.cut else None
+
+        data = frame.data
+        truncated = len(data) > 1536
+        if truncated:
+            data = data[:1536]
+            self.null(block, ("rx_fcs_errors",))
+            self.note(f"{block}: a frame above 1,536 bytes is truncated, so rx_fcs_errors is not compared")
+        good_fcs = not truncated and fcs_ok(data)
+        self.count(block, "rx_frames", walker_doubt)
+        if not good_fcs and not truncated:
+            self.count(block, "rx_fcs_errors", walker_doubt)
+        if frame.rx_er:
+            self.count(block, "rx_errors", walker_doubt)
+        if truncated:
+            self.count(block, "rx_giants", walker_doubt)
+
+        result = classify(data, truncated, self.config["min_first"])
+        kind = result["kind"]
+        if kind == "runt":
+            self.count(block, "rx_runts", walker_doubt)
+            return
+        if kind == "shim":
+            self.count(block, "drop_shim", walker_doubt)
+            return
+        if kind == "malformed":
+            self.count(block, "drop_malformed", walker_doubt)
+            return
+        if kind == "ct":
+            self.count(block, "ct_frames", walker_doubt)
+            state.credit.cut_through(frame.stamp, len(data), frame.cut)
+            aborted = frame.rx_er or truncated
+            ready = frame.sfd_ns + min(len(data), 64) * frame.period + 1_200
+            self.outputs.append(Output(f"gw{port}", "ct", data, bool(doubt), aborted, ready, frame))
+            return
+
+        self.count(block, "fragments", walker_doubt)
+        if not good_fcs or frame.rx_er or truncated or result["test"] == "bad":
+            self.count(block, "drop_bad_fragment", walker_doubt)
+            return
+        if result["test"] == "atomic":
+            self.count(block, "drop_atomic", walker_doubt)
+            return
+        if result["test"] == "small_first":
+            self.count(block, "drop_small_first", walker_doubt)
+            return
+        admit = state.frag_bucket.event(frame.stamp, self.config["frag_cost"], frame.cut)
+        if admit is None:
+            doubt = doubt or "fragment-rate policer state depends on an earlier optional frame"
+            self.null(block, ("drop_rate",))
+            self.null(block, TRACKER_COUNTERS)
+        if admit is False:
+            self.count(block, "drop_rate", walker_doubt or (doubt if admit is None else None))
+            return
+        self.track(port, frame, result, doubt)
+
+    # Network port: tracker
+
+    def track(self, port, frame, job, doubt):
+        state = self.ports[port]
+        block = f"net{port}"
+        key = (job["source"], job["destination"], job["ident"])
+        if not doubt and key in state.tainted:
+            doubt = state.tainted[key]
+        t = frame.sfd_ns
+
+        found, entry = self.lookup(port, key, t)
+        if found == "uncorrectable":
+            self.poison(entry.datagram, doubt)
+            self.count(block, "drop_poisoned", doubt)
+            return
+        if found == "found":
+            datagram = entry.datagram
+            if datagram.doubt and not doubt:
+                doubt = datagram.doubt
+            if datagram.poisoned:
+                self.count(block, "drop_poisoned", doubt)
+                if doubt:
+                    self.null(block, TRACKER_COUNTERS)
+                return
+        else:
+            datagram = Datagram(port, key)
+            entry = self.insert(port, key, t, frame.end_ns, datagram, bool(doubt))
+            if entry is None:
+                if doubt:
+                    state.tainted[key] = doubt
+                    self.null(block, TRACKER_COUNTERS)
+                self.count(block, "drop_index_full", doubt)
+                return
+            datagram.entry = entry
+        if doubt:
+            state.tainted[key] = doubt
+            datagram.doubt = doubt
+            entry.fuzzy = True
+            self.null(block, TRACKER_COUNTERS)
+
+        first = job["offset"]
+        last = first + (job["data_len"] + 7) // 8 - 1
+        holes = place_fragment(datagram.holes, first, last, job["more"])
+        if holes is None:
+            self.poison(datagram, doubt)
+            self.count(block, "drop_overlap", doubt)
+            return
+        if len(holes) > MAX_HOLES:
+            self.count(block, "drop_holes", doubt)
+            return
+        datagram.holes = holes
+
+        completed = False
+        if datagram.walk[0] != "done":
+            progressed = False
+            if first == 0:
+                walk = job["walk"]
+                if walk[0] == "paused":
+                    datagram.walk = ("paused", walk[1], walk[2] // 8, 1, len(job["data"]) // 8)
+                else:
+                    datagram.walk = walk
+                progressed = True
+            elif datagram.walk[0] == "paused" and first == datagram.walk[4]:
+                datagram.walk = self.walk_on(datagram.walk, first, job["data"], job["more"])
+                progressed = True
+            if progressed and datagram.walk[0] == "paused":
+                datagram.walk = self.walk_held(datagram)
+            status = datagram.walk[0]
+            if status in ("malformed", "span", "uncorrectable"):
+                self.poison(datagram, doubt)
+                reason = {"malformed": "drop_malformed", "span": "drop_span",
+                          "uncorrectable": "drop_poisoned"}[status]
+                self.count(block, reason, doubt)
+                return
+            completed = status == "done"
+
+        if datagram.walk[0] == "done":
+            proto, ulp = datagram.walk[1], datagram.walk[2]
+            outcome = state.credit.passing(frame.stamp, len(frame.data), bool(doubt))
+            if outcome is None:
+                self.null(block, ("frag_passed", "drop_egress", "frag_released", "tx_frames"))
+                doubt = doubt or "egress credit depends on an earlier optional frame"
+            if outcome is False:
+                self.count(block, "drop_egress", doubt)
+            else:
+                self.count(block, "frag_passed", doubt)
+                out = shimmed_frame(frame.data, first == 0, not job["more"], 0, proto, ulp)
+                self.outputs.append(Output(f"gw{port}", "pass", out, bool(doubt) or outcome is None,
+                                           False, frame.end_ns + 1_500, frame))
+            if completed:
+                self.release(port, datagram, frame, doubt)
+            if not datagram.holes:
+                self.delete(datagram, frame.end_ns)
+                self.count(block, "dgram_complete", doubt)
+                if doubt:
+                    self.null(block, ("dgram_timeout", "dgram_flushed"))
+            return
+
+        if len(datagram.records) >= MAX_RECORDS:
+            self.poison(datagram, doubt)
+            self.count(block, "drop_records", doubt)
+            return
+        admit = state.held_bucket.event(frame.stamp, self.config["held_cost"] * len(frame.data),
+                                        bool(doubt))
+        if admit is None:
+            self.null(block, TRACKER_COUNTERS)
+            doubt = doubt or "held-data policer state depends on an earlier optional frame"
+            state.tainted[key] = doubt
+            datagram.doubt = doubt
+            entry.fuzzy = True
+        if admit is False:
+            self.count(block, "drop_held_rate", doubt)
+            return
+        if not self.ring_write(state, len(frame.data), t):
+            self.count(block, "drop_ring", doubt)
+            return
+        datagram.records.append(Record(frame, first, job["data"], job["more"]))
+        self.count(block, "frag_held", doubt)
+
+    def walk_on(self, walk, offset, data, more):
+        _, next_header, x_units, order, end = walk
+        if order >= 3:
+            return ("span",)
+        result = walk_fragment(next_header, x_units * 8, offset * 8, data, not more)
+        if result[0] == "paused":
+            return ("paused", result[1], result[2] // 8, order + 1, offset + len(data) // 8)
+        return result
+
+    def walk_held(self, datagram):
+        walk = datagram.walk
+        bits = self.sram_errors.get(f"ring{datagram.port}", 0)
+        while walk[0] == "paused":
+            record = next((r for r in datagram.records if r.offset == walk[4]), None)
+            if record is None:
+                return walk
+            if bits == 2:
+                return ("uncorrectable",)
+            walk = self.walk_on(walk, record.offset, record.data, record.more)
+        return walk
+
+    def release(self, port, datagram, frame, doubt):
+        block = f"net{port}"
+        state = self.ports[port]
+        proto, ulp = datagram.walk[1], datagram.walk[2]
+        bits = self.sram_errors.get(f"ring{port}", 0)
+        for number, record in enumerate(datagram.records):
+            if bits == 2:
+                self.count(block, "drop_poisoned", doubt)
+                continue
+            outcome = state.credit.release(len(record.frame.data), bool(doubt))
+            record_doubt = doubt
+            if outcome is None:
+                self.null(block, ("frag_released", "drop_egress", "tx_frames"))
+                record_doubt = doubt or "egress credit depends on an earlier optional frame"
+            if outcome is False:
+                self.count(block, "drop_egress", record_doubt)
+                continue
+            self.count(block, "frag_released", record_doubt)
+            out = shimmed_frame(record.frame.data, record.offset == 0, not record.more, 1, proto, ulp)
+            self.outputs.append(Output(f"gw{port}", "released", out, bool(record_doubt), False,
+                                       frame.end_ns + 2_000 + 400 * number, record.frame))
+        datagram.records = []
+
+    def poison(self, datagram, doubt):
+        block = f"net{datagram.port}"
+        datagram.poisoned = True
+        if datagram.records:
+            self.count(block, "drop_poisoned", doubt, len(datagram.records))
+        datagram.records = []
+
+    # Held-record ring
+
+    def ring_write(self, state, length, t):
+        words = record_words(length)
+        head = state.head
+        if head + words > RING_WORDS:
+            head = 0
+        blocks = range(head // RING_BLOCK_WORDS, (head + words - 1) // RING_BLOCK_WORDS + 1)
+        for block in blocks:
+            if block == state.head_block and head == state.head:
+                continue
+            written = state.block_time[block]
+            if written is None:
+                continue
+            age = t - written
+            if age >= GTIME_WRAP_NS - AGE_MARGIN_NS:
+                raise Refused(f"net{state.number} ring block {block} was last written {age / 1e6:.3f} ms "
+                              f"earlier, so its 10-bit age wraps")
+            if abs(age - self.config["free_ns"]) < AGE_MARGIN_NS:
+                raise Refused(f"net{state.number} ring block {block} reuse at {t:.0f} ns is within "
+                              f"{AGE_MARGIN_NS / 1000:.0f} us of the thr + 32 boundary")
+            if age < self.config["free_ns"]:
+                return False
+        for block in blocks:
+            state.block_time[block] = t
+        state.head = head + words
+        state.head_block = blocks[-1]
+        return True
+
+    # Datagram index
+
+    def hashes(self, port, key):
+        words = key_words(key[0], key[1], key[2], port)
+        return [bank_hash(words, self.hash_keys[b]) for b in range(4)]
+
+    def lookup(self, port, key, t):
+        state = self.ports[port]
+        hashes = self.hashes(port, key)
+        slots = candidate_slots([h[0] for h in hashes])
+        matches = []
+        for i, slot in enumerate(slots):
+            entry = self.entries.get(slot)
+            if entry is None or entry.port != port or entry.epoch != state.epoch:
+                continue
+            if entry.tag != hashes[i >> 1][1]:
+                continue
+            age = t - entry.ctime
+            if abs(age - self.config["thr_ns"]) < AGE_MARGIN_NS:
+                raise Refused(f"net{port} lookup at {t:.0f} ns finds an entry {age / 1000:.1f} us old, "
+                              f"within {AGE_MARGIN_NS / 1000:.0f} us of the time-out")
+            if age < self.config["thr_ns"]:
+                matches.append(entry)
+        for entry in matches:
+            if self.sram_errors.get("descriptors") == 2:
+                return "uncorrectable", entry
+            if entry.datagram.key == key:
+                return "found", entry
+        return "none", None
+
+    def entry_fate(self, entry):
+        """Counter and time window of the sweep's removal of an entry left in the index."""
+        aged = entry.ctime + self.config["free_ns"]
+        timeout = (None if entry.datagram.poisoned else "dgram_timeout",
+                   aged - AGE_MARGIN_NS, aged + SWEEP_NS + AGE_MARGIN_NS)
+        if entry.flush_time is None:
+            return [timeout]
+        flushed = ("dgram_flushed", entry.flush_time, entry.flush_time + SWEEP_NS + AGE_MARGIN_NS)
+        if timeout[2] < entry.flush_time:
+            return [timeout]
+        if timeout[1] > entry.flush_time:
+            return [flushed]
+        return [timeout, flushed]
+
+    def settle_entry(self, entry, t_low, t_high, reset=False, discard_before=False):
+        """Counts an entry's removal, judged against the interval [t_low, t_high].
+
+        The sweep removes an entry at a time the model knows only to within a
+        window; a removal wholly before t_low is counted as the sweep's, one
+        wholly after t_high leaves the entry present (flushed by a storage
+        reset, or still live at the counter read), anything else is null.
+        """
+        block = f"net{entry.port}"
+        fates = self.entry_fate(entry)
+        doubt = bool(entry.fuzzy or entry.datagram.doubt)
+        names = [name for name, _, _ in fates if name]
+        if all(high < t_low for _, _, high in fates):
+            if discard_before:
+                return
+            if len(fates) > 1:
+                self.null(block, names)
+                return
+            for name in names:
+                self.count(block, name, doubt)
+            return
+        if all(low > t_high for _, low, _ in fates):
+            if reset:
+                self.count(block, "dgram_flushed", doubt)
+            return
+        self.null(block, names + (["dgram_flushed"] if reset else []))
+        self.note(f"{block}: an index entry leaves the index too close to a flush, storage reset "
+                  f"or the counter read, so {', '.join(sorted(set(names)))} are not compared")
+
+    def slot_status(self, slot, port, t, op_time):
+        entry = self.entries.get(slot)
+        fuzzy = any(slot in group for group in self.fuzzy_groups)
+        changed = self.slot_changes.get(slot)
+        near = changed is not None and changed[1] != port and abs(changed[0] - op_time) < NEAR_OP_NS
+        if entry is None:
+            return ("unsure" if fuzzy or near else "free"), True
+        if entry.flush_time is not None:
+            removal = min(entry.flush_time, entry.ctime + self.config["free_ns"]) + SWEEP_NS
+            if t >= removal + AGE_MARGIN_NS:
+                self.remove_entry(entry, t)
+                self.settle_entry(entry, t, t)
+                return ("unsure" if fuzzy or near else "free"), True
+            return "unsure" if t >= entry.flush_time else "busy", False
+        age = t - entry.ctime
+        nominal = age >= self.config["free_ns"]
+        if abs(age - self.config["free_ns"]) < AGE_MARGIN_NS:
+            return "unsure", nominal
+        if entry.fuzzy or fuzzy or near:
+            return "unsure", nominal
+        return ("free" if nominal else "busy"), nominal
+
+    def insert(self, port, key, t, op_time, datagram, fuzzy):
+        state = self.ports[port]
+        hashes = self.hashes(port, key)
+        slots = candidate_slots([h[0] for h in hashes])
+        self.fuzzy_groups = [g for g in self.fuzzy_groups if any(s in self.entries for s in g)]
+        statuses = [self.slot_status(slot, port, t, op_time) for slot in slots]
+        certain_free = any(s[0] == "free" for s in statuses)
+        unsure = [slot for slot, s in zip(slots, statuses) if s[0] == "unsure"]
+        chosen = next((i for i, s in enumerate(statuses) if s[1]), None)
+        occupancy = len(self.entries)
+        if not certain_free and unsure:
+            raise Refused(f"net{port} insert at {op_time:.0f} ns: whether a candidate is free depends on "
+                          f"the order of index operations or the sweep")
+        self.index_log.append((occupancy, chosen is None))
+        if chosen is None:
+            return None
+        slot = slots[chosen]
+        old = self.entries.get(slot)
+        if old is not None:
+            self.remove_entry(old, op_time)
+            old_block = f"net{old.port}"
+            if not old.datagram.poisoned:
+                self.count(old_block, "dgram_timeout", old.fuzzy or old.datagram.doubt)
+        earlier_unsure = [s for s in unsure if slots.index(s) < chosen]
+        if earlier_unsure:
+            self.fuzzy_groups.append(set(earlier_unsure) | {slot})
+        entry = Entry(slot, port, state.epoch, hashes[chosen >> 1][1], t, datagram, fuzzy)
+        self.entries[slot] = entry
+        self.slot_changes[slot] = (op_time, port)
+        return entry
+
+    def remove_entry(self, entry, op_time):
+        if self.entries.get(entry.slot) is entry:
+            del self.entries[entry.slot]
+            self.slot_changes[entry.slot] = (op_time, entry.port)
+
+    def delete(self, datagram, op_time):
+        if datagram.entry is not None:
+            self.remove_entry(datagram.entry, op_time)
+
+    def port_flush(self, port, at):
+        state = self.ports[port]
+        state.epoch += 1
+        for entry in self.entries.values():
+            if entry.port == port and entry.flush_time is None:
+                entry.flush_time = at
+
+    def storage_reset(self, low, high, discard_before):
+        for entry in list(self.entries.values()):
+            self.settle_entry(entry, low, high, reset=True, discard_before=discard_before)
+        self.entries = {}
+        self.fuzzy_groups = []
+        self.slot_changes = {}
+        self.hash_keys = [self.registers[0x30 + 4 * b] for b in range(4)]
+        for state in self.ports:
+            state.ring_reset()
+
+    # Gateway port: return path
+
+    def gw_frame(self, frame):
+        port = int(frame.port[2])
+        block = frame.port
+        doubt = frame.doubt
+        if doubt:
+            self.null(block, GW_COUNTERS)
+        data = frame.data
+        if len(data) > 1536:
+            data = data[:1536]
+        self.count(block, "rx_frames", doubt)
+        reason = return_check(data, frame.rx_er)
+        self.count(block, reason, doubt)
+        if reason == "return_forwarded":
+            self.outputs.append(Output(f"net{port}", "return", data, bool(doubt), False,
+                                       frame.end_ns + 800, frame))
+
+    # Transmit estimate, used for tx and core resets and FIFO limits
+
+    def schedule_tx(self):
+        self.max_latency = 0.0
+        for name in NET_PORTS + GW_PORTS:
+            queue = [o for o in self.outputs if o.port == name]
+            if queue:
+                self.schedule_port(name, queue)
+        self.tx_done = max((o.tx_end for o in self.outputs), default=0.0)
+
+        for window in self.windows:
+            if window["domain"] not in ("tx", "core", "sram"):
+                continue
+            for out in self.outputs:
+                if window["domain"] == "sram" and out.path != "released":
+                    continue
+                if window["domain"] == "core" and out.path == "return":
+                    continue
+                if out.ready <= window["high"] and out.tx_end >= window["low"]:
+                    out.optional = True
+                    if out.path == "return":
+                        self.null(f"gw{out.port[3]}", ("tx_frames", "tx_underruns", "return_forwarded"))
+                    else:
+                        self.null(f"net{out.port[2]}", ("tx_frames", "tx_underruns", "frag_released",
+                                                        "drop_poisoned"))
+
+    def schedule_port(self, name, queue):
+        first = sorted([o for o in queue if o.path in ("ct", "return")], key=lambda o: o.ready)
+        second = sorted([o for o in queue if o.path in ("pass", "released")], key=lambda o: o.ready)
+        sums = []
+        for items in (first, second):
+            total = [0]
+            for o in items:
+                total.append(total[-1] + len(o.data))
+            sums.append(total)
+        limit = CT_FIFO_LIMIT if name.startswith("gw") else RETURN_FIFO_LIMIT
+        t = 0.0
+        sent = [0, 0]
+        arrived = [0, 0]
+        lists = (first, second)
+        while sent[0] < len(first) or sent[1] < len(second):
+            for k in range(2):
+                while arrived[k] < len(lists[k]) and lists[k][arrived[k]].ready <= t:
+                    arrived[k] += 1
+            if arrived[0] > sent[0]:
+                k = 0
+            elif arrived[1] > sent[1]:
+                k = 1
+            else:
+                t = min(lists[k][sent[k]].ready for k in range(2) if sent[k] < len(lists[k]))
+                continue
+            item = lists[k][sent[k]]
+            sent[k] += 1
+            waiting = sum(sums[m][arrived[m]] - sums[m][sent[m]] for m in range(2))
+            if k == 0:
+                backlog = (t - item.ready) / BYTE_NS
+                if backlog > limit:
+                    raise Refused(f"{name} transmit backlog would reach {backlog:.0f} bytes at "
+                                  f"{t:.0f} ns, beyond its FIFO")
+            gap = 11 if waiting > 1024 else 12
+            item.tx_start = t
+            item.tx_end = t + (8 + len(item.data) + gap) * BYTE_NS
+            if item.path == "ct" and item.source is not None:
+                self.max_latency = max(self.max_latency, t - item.source.start_ns)
+            t = item.tx_end
+
+    # Final counts
+
+    def finish(self):
+        tail = float(self.case.get("tail_ns", 200_000))
+        read_low = self.last_ns + tail
+        read_high = read_low + READ_WINDOW_NS
+        if self.tx_done > read_low:
+            raise Refused(f"tail_ns too short: frames still leave at {self.tx_done:.0f} ns, "
+                          f"after the counters are read at {read_low:.0f} ns")
+        for entry in list(self.entries.values()):
+            self.settle_entry(entry, read_low, read_high)
+
+        core_resets = [w["low"] for w in self.windows if w["domain"] == "core"]
+        for out in self.outputs:
+            if any(out.tx_end < low for low in core_resets):
+                continue
+            if out.port.startswith("gw"):
+                block = f"net{out.port[2]}"
+                self.count(block, "tx_frames", out.optional)
+                if out.tx_er:
+                    self.count(block, "tx_underruns", out.optional)
+            else:
+                self.count(f"gw{out.port[3]}", "tx_frames", out.optional)
+        if self.sram_errors:
+            self.null("global", ("sram_corrected", "sram_uncorrectable"))
+            self.note("SRAM error injection: sram_corrected and sram_uncorrectable depend on how many "
+                      "words the design reads, so they are not compared")
+        if self.max_latency:
+            self.note(f"estimated worst cut-through latency {self.max_latency / 1000:.1f} us")
+
+    def expect(self):
+        ports = {}
+        for name in GW_PORTS:
+            paths = {"ct": [], "pass": [], "released": []}
+            for out in self.outputs:
+                if out.port == name:
+                    paths[out.path].append(out.as_json())
+            paths["counters"] = self.counter_block(name)
+            ports[name] = paths
+        for name in NET_PORTS:
+            frames = [o.as_json() for o in self.outputs if o.port == name]
+            ports[name] = {"return": frames, "counters": self.counter_block(name)}
+        curve = {}
+        for occupancy, refused in self.index_log:
+            level = min(99, occupancy * 100 // 16384)
+            bucket = curve.setdefault(level, [0, 0])
+            bucket[0] += 1
+            bucket[1] += refused
+        return {
+            "name": self.case.get("name", ""),
+            "ports": ports,
+            "global": {"counters": self.counter_block("global")},
+            "index_curve": [[level, n, refused] for level, (n, refused) in sorted(curve.items())],
+            "notes": self.notes,
+        }
+
+    def counter_block(self, block):
+        return {name: (None if (block, name) in self.nulls else value)
+                for name, value in self.counters[block].items()}
+
+
+def run_case(case):
+    model = ScreenModel(case)
+    return model.run()

@@ -1,0 +1,1377 @@
+#!/usr/bin/env python3
+# Test case generator
+
+import argparse
+import itertools
+import json
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import time
+import zlib
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+LONG_DIR = os.path.join(ROOT, "build", "model", "cases-long")
+DOC_LIST = os.path.join(ROOT, "doc", "case_list.rst")
+GENERATOR = "tools/gen_cases.py"
+
+ETH_IPV4 = 0x0800
+ETH_IPV6 = 0x86DD
+ETH_SHIM = 0x88B5
+TAG_C = 0x8100
+TAG_S = 0x88A8
+
+HOP_BY_HOP, ROUTING, DEST_OPTIONS, AUTH, FRAGMENT = 0, 43, 60, 51, 44
+TCP, UDP, ICMPV6, ESP, NO_NEXT = 6, 17, 58, 50, 59
+
+FRAG_SPACING = 420
+LINE_GAP = 12
+
+
+# Addresses
+
+def mac(side, port, host=0):
+    return bytes([0x02, 0x00, 0x5E, side, port, host])
+
+
+def ipv6(network, host):
+    return bytes.fromhex("20010db8") + network.to_bytes(4, "big") + bytes(6) + host.to_bytes(2, "big")
+
+
+def ipv4(network, host):
+    return bytes([198, 51, network & 0xFF, host & 0xFF])
+
+
+# Frame builders
+
+def fcs(data):
+    return zlib.crc32(data).to_bytes(4, "little")
+
+
+def ethernet(payload, ethertype, port=0, tags=(), pad=True, bad_fcs=False, dst=None, src=None):
+    header = (dst or mac(0x20, port, 1)) + (src or mac(0x10, port, 1))
+    for tpid, vid in tags:
+        header += tpid.to_bytes(2, "big") + vid.to_bytes(2, "big")
+    body = header + ethertype.to_bytes(2, "big") + payload
+    if pad and len(body) < 60:
+        body += bytes(60 - len(body))
+    check = fcs(body)
+    if bad_fcs:
+        check = bytes([check[0] ^ 0xFF]) + check[1:]
+    return body + check
+
+
+def checksum(data):
+    if len(data) % 2:
+        data += b"\0"
+    total = sum(int.from_bytes(data[i:i + 2], "big") for i in range(0, len(data), 2))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return (~total) & 0xFFFF
+
+
+def upper_checksum(source, destination, proto, segment):
+    pseudo = source + destination + len(segment).to_bytes(4, "big") + bytes(3) + bytes([proto])
+    return checksum(pseudo + segment)
+
+
+def tcp(source, destination, sport, dport, payload, sequence=1):
+    header = bytearray(sport.to_bytes(2, "big") + dport.to_bytes(2, "big")
+                       + sequence.to_bytes(4, "big") + (1).to_bytes(4, "big")
+                       + bytes([0x50, 0x18]) + (65535).to_bytes(2, "big") + bytes(4))
+    segment = bytes(header) + payload
+    header[16:18] = upper_checksum(source, destination, TCP, segment).to_bytes(2, "big")
+    return bytes(header) + payload
+
+
+def udp(source, destination, sport, dport, payload):
+    length = 8 + len(payload)
+    header = bytearray(sport.to_bytes(2, "big") + dport.to_bytes(2, "big")
+                       + length.to_bytes(2, "big") + bytes(2))
+    header[6:8] = upper_checksum(source, destination, UDP, bytes(header) + payload).to_bytes(2, "big")
+    return bytes(header) + payload
+
+
+def icmpv6_echo(source, destination, ident, sequence, payload):
+    message = bytearray(bytes([128, 0, 0, 0]) + ident.to_bytes(2, "big") + sequence.to_bytes(2, "big"))
+    message[2:4] = upper_checksum(source, destination, ICMPV6, bytes(message) + payload).to_bytes(2, "big")
+    return bytes(message) + payload
+
+
+def esp(spi, sequence, payload):
+    return spi.to_bytes(4, "big") + sequence.to_bytes(4, "big") + payload
+
+
+def pad_options(count):
+    options = b""
+    while count > 0:
+        if count == 1:
+            options += b"\0"
+            count = 0
+        else:
+            size = min(count - 2, 255)
+            options += bytes([1, size]) + bytes(size)
+            count -= size + 2
+    return options
+
+
+def extension(kind, next_header, length, raw_length=None):
+    if kind == AUTH:
+        field = length // 4 - 2 if raw_length is None else raw_length
+        body = bytes([next_header, field, 0, 0]) + (0x1000 + length).to_bytes(4, "big") + (1).to_bytes(4, "big")
+        return body + bytes(length - len(body))
+    field = length // 8 - 1 if raw_length is None else raw_length
+    if kind == ROUTING:
+        body = bytes([next_header, field, 253, 0])
+        return body + bytes(length - 4)
+    return bytes([next_header, field]) + pad_options(length - 2)
+
+
+def chain(headers, last):
+    """Extension headers [(kind, length), ...] linked in order, ending with next header `last`."""
+    data = b""
+    kinds = [kind for kind, _ in headers] + [last]
+    for i, (kind, length) in enumerate(headers):
+        data += extension(kind, kinds[i + 1], length)
+    return kinds[0], data
+
+
+def ipv6_packet(source, destination, next_header, payload, payload_length=None):
+    length = len(payload) if payload_length is None else payload_length
+    header = (bytes([0x60, 0, 0, 0]) + length.to_bytes(2, "big") + bytes([next_header, 64])
+              + source + destination)
+    return header + payload
+
+
+def ipv4_packet(source, destination, proto, payload, ident=1):
+    header = bytearray(bytes([0x45, 0]) + (20 + len(payload)).to_bytes(2, "big") + ident.to_bytes(2, "big")
+                       + bytes([0x40, 0, 64, proto, 0, 0]) + source + destination)
+    header[10:12] = checksum(bytes(header)).to_bytes(2, "big")
+    return bytes(header) + payload
+
+
+def fragment_header(next_header, offset, more, ident):
+    return bytes([next_header, 0]) + ((offset << 3) | more).to_bytes(2, "big") + ident.to_bytes(4, "big")
+
+
+class Datagram:
+    """An IPv6 datagram cut into fragments, with an optional unfragmentable chain."""
+
+    def __init__(self, source, destination, ident, fragmentable_nh, fragmentable,
+                 unfragmentable=(), port=0, tags=()):
+        self.source = source
+        self.destination = destination
+        self.ident = ident
+        self.fragmentable_nh = fragmentable_nh
+        self.fragmentable = fragmentable
+        self.port = port
+        self.tags = tags
+        self.first_nh, self.unfragmentable = chain(list(unfragmentable), FRAGMENT)
+
+    def piece(self, start, end, more=None, ident=None, bad_fcs=False, payload_length=None):
+        if more is None:
+            more = int(end < len(self.fragmentable))
+        data = self.fragmentable[start:end]
+        header = fragment_header(self.fragmentable_nh, start // 8, more,
+                                 self.ident if ident is None else ident)
+        payload = self.unfragmentable + header + data
+        packet = ipv6_packet(self.source, self.destination, self.first_nh, payload, payload_length)
+        return ethernet(packet, ETH_IPV6, self.port, self.tags, bad_fcs=bad_fcs)
+
+    def cut(self, sizes):
+        """Fragments of the given data sizes in offset order; the last one takes the rest."""
+        frames = []
+        start = 0
+        for size in sizes:
+            frames.append(self.piece(start, start + size))
+            start += size
+        if start < len(self.fragmentable):
+            frames.append(self.piece(start, len(self.fragmentable)))
+        return frames
+
+    def even(self, size):
+        count = -(-len(self.fragmentable) // size)
+        return self.cut([size] * (count - 1))
+
+
+def upper_payload(kind, source, destination, size, number):
+    fill = bytes((number + i) & 0xFF for i in range(size))
+    if kind == TCP:
+        return tcp(source, destination, 40000 + number % 1000, 443, fill, number)
+    if kind == UDP:
+        return udp(source, destination, 50000 + number % 1000, 53, fill)
+    if kind == ICMPV6:
+        return icmpv6_echo(source, destination, number & 0xFFFF, 1, fill)
+    if kind == ESP:
+        return esp(0x10000 + number, 1, fill)
+    return fill
+
+
+def unfragmented_ipv6(port, number, kind=TCP, size=200, headers=(), tags=(), bad_fcs=False):
+    source, destination = ipv6(port + 1, number), ipv6(0x100 + port, 1)
+    first, data = chain(list(headers), kind)
+    payload = data + upper_payload(kind, source, destination, size, number)
+    return ethernet(ipv6_packet(source, destination, first, payload), ETH_IPV6, port, tags, bad_fcs=bad_fcs)
+
+
+def unfragmented_ipv4(port, number, size=200, tags=(), proto=17):
+    source, destination = ipv4(port, number), ipv4(100 + port, 1)
+    payload = bytes((number + i) & 0xFF for i in range(size))
+    return ethernet(ipv4_packet(source, destination, proto, payload, number), ETH_IPV4, port, tags)
+
+
+def sized_ipv4(port, number, length):
+    """An IPv4 UDP frame of exactly `length` bytes including FCS (length >= 64)."""
+    return unfragmented_ipv4(port, number, length - 14 - 20 - 4)
+
+
+def return_frame(port, number, length=300, ethertype=ETH_IPV4, tags=(), bad_fcs=False):
+    payload = bytes((number * 7 + i) & 0xFF for i in range(length - 18 - 4 * len(tags)))
+    return ethernet(payload, ethertype, port, tags, pad=False, bad_fcs=bad_fcs,
+                    dst=mac(0x10, port, 1), src=mac(0x20, port, 1))
+
+
+def new_datagram(port, number, size, kind=TCP, headers=(), unfragmentable=(), tags=()):
+    source, destination = ipv6(port + 1, number), ipv6(0x100 + port, 1)
+    first, data = chain(list(headers), kind)
+    payload = data + upper_payload(kind, source, destination, size, number)
+    return Datagram(source, destination, 0x1000_0000 + port * 0x100_0000 + number, first, payload,
+                    unfragmentable, port, tags)
+
+
+# Port streams and cases
+
+class Port:
+    def __init__(self, ppm=0):
+        self.ppm = ppm
+        self.frames = []
+        self.position = 0
+        self.idle = 0
+        self.last_fragment = None
+
+    def send(self, frame, gap=LINE_GAP, rx_er=False):
+        gap = max(8, gap + self.idle)
+        self.idle = 0
+        item = {"gap": gap, "hex": frame.hex()}
+        if rx_er:
+            item["rx_er"] = True
+        self.frames.append(item)
+        self.position += gap + 8 + len(frame)
+        return self.position - len(frame)
+
+    def wait(self, byte_times):
+        self.idle += int(byte_times)
+
+    def until(self, position):
+        """Makes the next frame's preamble start no earlier than `position` byte times."""
+        need = position - self.position - self.idle - LINE_GAP
+        if need > 0:
+            self.idle += int(need)
+
+    def now(self):
+        return self.position + self.idle
+
+    def ns(self, position=None):
+        position = self.now() if position is None else position
+        return position * 8.0 / (1 + self.ppm * 1e-6)
+
+    def fragment(self, frame, spacing=FRAG_SPACING, gap=LINE_GAP):
+        if self.last_fragment is not None:
+            self.until(self.last_fragment + spacing - 8)
+        stamp = self.send(frame, gap)
+        self.last_fragment = stamp
+        return stamp
+
+    def fill(self, until, port, numbers, size=200, gap=LINE_GAP):
+        """Sends unfragmented frames while they fit before `until` byte times."""
+        while self.now() + gap + 8 + size <= until:
+            self.send(sized_ipv4(port, next(numbers), size), gap)
+
+
+class Case:
+    def __init__(self, name, description, seed=None, long=False, latency=None):
+        self.name = name
+        self.description = description
+        self.seed = seed
+        self.long = long
+        self.latency = latency
+        self.ports = {}
+        self.registers = []
+        self.events = []
+        self.tail_ns = 200_000
+        self.random = random.Random(seed)
+
+    def port(self, name, ppm=0):
+        if name not in self.ports:
+            self.ports[name] = Port(ppm)
+        return self.ports[name]
+
+    def as_json(self):
+        data = {"name": self.name, "description": self.description,
+                "generated_by": GENERATOR}
+        if self.seed is not None:
+            data["seed"] = self.seed
+        if self.long:
+            data["long"] = True
+        if self.latency:
+            data["latency_limit_ns"] = self.latency
+        data["registers"] = [[address, value] for address, value in self.registers]
+        data["ports"] = {name: {"ppm": port.ppm, "frames": port.frames}
+                         for name, port in sorted(self.ports.items())}
+        data["events"] = self.events
+        data["tail_ns"] = self.tail_ns
+        return data
+
+
+def counter(start=1):
+    number = start
+    while True:
+        yield number
+        number += 1
+
+
+CASES = []
+
+
+def case(function):
+    CASES.append(function)
+    return function
+
+
+# Traffic patterns
+
+def mixed_unfragmented(port, number, rng):
+    """One unfragmented frame of a randomly chosen kind."""
+    choice = rng.randrange(12)
+    size = rng.choice((64, 120, 300, 700, 1000, 1400))
+    if choice == 0:
+        return sized_ipv4(port, number, max(64, size))
+    if choice == 1:
+        return unfragmented_ipv4(port, number, size=rng.randrange(26, 1400), tags=((TAG_C, 100 + port),))
+    if choice == 2:
+        return unfragmented_ipv4(port, number, size=rng.randrange(26, 1400),
+                                 tags=((TAG_S, 200 + port), (TAG_C, 100 + port)))
+    if choice == 3:
+        return unfragmented_ipv6(port, number, TCP, rng.randrange(0, 1400))
+    if choice == 4:
+        return unfragmented_ipv6(port, number, UDP, rng.randrange(0, 1300),
+                                 headers=((HOP_BY_HOP, 8), (DEST_OPTIONS, 24)))
+    if choice == 5:
+        return unfragmented_ipv6(port, number, ICMPV6, rng.randrange(0, 1300), headers=((ROUTING, 24),))
+    if choice == 6:
+        return unfragmented_ipv6(port, number, ESP, rng.randrange(8, 1300), headers=((AUTH, 24),))
+    if choice == 7:
+        return unfragmented_ipv6(port, number, TCP, rng.randrange(0, 1300), tags=((TAG_C, 100 + port),))
+    if choice == 8:
+        return unfragmented_ipv6(port, number, UDP, rng.randrange(0, 1300),
+                                 tags=((TAG_S, 200 + port), (TAG_C, 100 + port)),
+                                 headers=((DEST_OPTIONS, 16),))
+    if choice == 9:
+        return unfragmented_ipv6(port, number, NO_NEXT, 0, headers=((HOP_BY_HOP, 8),))
+    if choice == 10:
+        return sized_ipv4(port, number, 1518)
+    return unfragmented_ipv6(port, number, TCP, 1518 - 14 - 40 - 20 - 4)
+
+
+def upper_kind(number):
+    return (TCP, UDP, ICMPV6, ESP)[number % 4]
+
+
+def datagram_set(port, numbers, count, rng, min_size=600, max_size=4000, headers=(), most=6):
+    """Datagrams of two to `most` fragments, cut into near-equal pieces of at least 256 bytes."""
+    result = []
+    for _ in range(count):
+        number = next(numbers)
+        dgram = new_datagram(port, number, rng.randrange(min_size, max_size), upper_kind(number),
+                             headers=headers)
+        total = len(dgram.fragmentable)
+        pieces = rng.randrange(2, most + 1)
+        share = -(-total // pieces)
+        size = max(256, min(1448, (share + 7) // 8 * 8))
+        cuts = []
+        while sum(cuts) + size < total:
+            cuts.append(size)
+        if not cuts:
+            cuts = [256]
+        result.append(dgram.cut(cuts))
+    return result
+
+
+def send_fragments(port, frames, rng=None, fill_port=None, numbers=None, fill_size=200):
+    """Sends fragments at the policer's pace, with unfragmented fill between them when asked."""
+    for frame in frames:
+        if fill_port is not None and port.last_fragment is not None:
+            port.fill(port.last_fragment + FRAG_SPACING - 8 - 12, fill_port, numbers,
+                      rng.choice((64, 128, fill_size)) if rng else fill_size)
+        port.fragment(frame)
+
+
+def background(c, ports, until_ns, rng, numbers):
+    """Unfragmented traffic at line rate on the given ports until `until_ns`."""
+    for name in ports:
+        port = c.port(name)
+        index = int(name[-1])
+        while port.ns() < until_ns:
+            if name.startswith("gw"):
+                port.send(return_frame(index, next(numbers), rng.randrange(64, 1519)))
+            else:
+                port.send(mixed_unfragmented(index, next(numbers), rng))
+
+
+# Short cases
+
+@case
+def unfragmented_line_rate():
+    c = Case("unfragmented_line_rate",
+             "Unfragmented IPv4, IPv6 and VLAN frames at line rate on all eight ports with drifting "
+             "clocks; the gateway ports return traffic including a shim-type frame, a runt, a bad FCS, "
+             "an errored frame and a giant, which the return path drops.", seed=101)
+    rng = c.random
+    numbers = counter()
+    for p, ppm in enumerate((-100, -35, 40, 100)):
+        port = c.port(f"net{p}", ppm)
+        while port.ns() < 120_000:
+            port.send(mixed_unfragmented(p, next(numbers), rng))
+        for _ in range(60):
+            port.send(sized_ipv4(p, next(numbers), 64), gap=8)
+        while port.ns() < 300_000:
+            port.send(mixed_unfragmented(p, next(numbers), rng))
+    for p, ppm in enumerate((60, -90, 0, 25)):
+        port = c.port(f"gw{p}", ppm)
+        specials = [
+            return_frame(p, 9001, 200, ETH_SHIM),
+            return_frame(p, 9002, 60),
+            return_frame(p, 9003, 500, bad_fcs=True),
+            return_frame(p, 9004, 300, ETH_SHIM, tags=((TAG_C, 7),)),
+            return_frame(p, 9005, 1530),
+        ]
+        while port.ns() < 300_000:
+            if specials and rng.random() < 0.03:
+                port.send(specials.pop(0))
+            elif rng.random() < 0.01:
+                port.send(return_frame(p, next(numbers), 400), rx_er=True)
+            else:
+                port.send(return_frame(p, next(numbers), rng.randrange(64, 1519)))
+        for frame in specials:
+            port.send(frame)
+    return c
+
+
+@case
+def in_order_datagrams():
+    c = Case("in_order_datagrams",
+             "Datagrams of two to six fragments in offset order on every network port, TCP, UDP, "
+             "ICMPv6 and ESP, some with extension headers, with unfragmented fill between fragments.",
+             seed=102, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-20, 10, 50, -60)[p])
+        headers = (((DEST_OPTIONS, 16),), (), ((ROUTING, 24), (DEST_OPTIONS, 8)), ((AUTH, 24),))[p]
+        for frames in datagram_set(p, numbers, 24, rng, headers=headers):
+            send_fragments(port, frames, rng, p, numbers)
+    return c
+
+
+@case
+def reordered_datagrams():
+    c = Case("reordered_datagrams",
+             "Datagrams of two to five fragments in random arrival orders, three datagrams interleaved "
+             "at a time, on every network port.", seed=103, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (30, -30, 0, 80)[p])
+        for _ in range(8):
+            group = []
+            for frames in datagram_set(p, numbers, 3, rng, 600, 3600, most=5):
+                order = frames[:]
+                rng.shuffle(order)
+                group.append(order)
+            merged = []
+            while any(group):
+                pick = rng.choice([g for g in group if g])
+                merged.append(pick.pop(0))
+            send_fragments(port, merged, rng, p, numbers)
+    return c
+
+
+def split_datagram(port, number, headers, size=600, kind=TCP):
+    return new_datagram(port, number, size, kind, headers=headers)
+
+
+@case
+def split_chain_orders():
+    c = Case("split_chain_orders",
+             "Header chains split over two and over three fragments, in every arrival order of "
+             "three-fragment datagrams, including a chain that skips a whole middle fragment.", seed=104)
+    numbers = counter()
+    chains = {
+        "two": ((DEST_OPTIONS, 264),),
+        "three": ((DEST_OPTIONS, 264), (ROUTING, 256)),
+        "skip": ((DEST_OPTIONS, 600),),
+    }
+    for p, (name, headers) in enumerate(chains.items()):
+        port = c.port(f"net{p}")
+        for kind in (TCP, UDP, ICMPV6, ESP):
+            for order in itertools.permutations(range(3)):
+                dgram = split_datagram(p, next(numbers), headers, kind=kind)
+                frames = dgram.cut([256, 256])
+                send_fragments(port, [frames[i] for i in order], None, p, numbers)
+    port = c.port("net3")
+    for order in ((0, 1), (1, 0)):
+        for kind in (TCP, UDP, ICMPV6, ESP):
+            dgram = split_datagram(3, next(numbers), ((DEST_OPTIONS, 264),), size=100, kind=kind)
+            frames = dgram.cut([256])
+            send_fragments(port, [frames[i] for i in order], None, 3, numbers)
+    return c
+
+
+@case
+def overlap_duplicate():
+    c = Case("overlap_duplicate",
+             "Duplicate first, middle and last fragments, partial overlaps, a second last fragment, "
+             "a fragment past the datagram end and a last fragment short of a held one; later fragments "
+             "of each poisoned datagram are dropped.", seed=105)
+    numbers = counter()
+    port = c.port("net0")
+
+    def dgram():
+        return new_datagram(0, next(numbers), 2000)
+
+    d = dgram()
+    f = d.cut([512, 512, 512])
+    send_fragments(port, [f[0], f[0], f[1], f[2], f[3]], None, 0, numbers)
+    d = dgram()
+    f = d.cut([512, 512, 512])
+    send_fragments(port, [f[1], f[1], f[0], f[3], f[2]], None, 0, numbers)
+    d = dgram()
+    send_fragments(port, [d.piece(0, 512), d.piece(504, 1008), d.piece(1008, len(d.fragmentable))],
+                   None, 0, numbers)
+    d = dgram()
+    f = d.cut([1024])
+    send_fragments(port, [f[1], f[1], f[0]], None, 0, numbers)
+    d = dgram()
+    f = d.cut([1024])
+    longer = Datagram(d.source, d.destination, d.ident, d.fragmentable_nh, d.fragmentable + bytes(200), port=0)
+    send_fragments(port, [f[1], longer.piece(2048, 2112, more=1), f[0]], None, 0, numbers)
+    d = dgram()
+    send_fragments(port, [d.piece(1024, 1536), d.piece(512, 768, more=0), d.piece(0, 512)], None, 0, numbers)
+    d = dgram()
+    f = d.cut([512, 512, 512])
+    send_fragments(port, f + [f[2]], None, 0, numbers)
+    return c
+
+
+@case
+def atomic_and_small_first():
+    c = Case("atomic_and_small_first",
+             "Atomic fragments and first fragments below, at and above the minimum size, with and "
+             "without an unfragmentable hop-by-hop header; the rest of each refused datagram stays held.",
+             seed=106)
+    numbers = counter()
+    port = c.port("net1")
+    for kind in (TCP, UDP):
+        d = new_datagram(1, next(numbers), 400, kind)
+        send_fragments(port, [d.piece(0, len(d.fragmentable), more=0)], None, 1, numbers)
+    for first in (240, 248, 256):
+        d = new_datagram(1, next(numbers), 900)
+        send_fragments(port, d.cut([first]), None, 1, numbers)
+    for first in (232, 240):
+        d = new_datagram(1, next(numbers), 900, unfragmentable=((HOP_BY_HOP, 8),))
+        send_fragments(port, d.cut([first]), None, 1, numbers)
+    d = new_datagram(1, next(numbers), 900)
+    f = d.cut([240])
+    send_fragments(port, [f[1], f[0]], None, 1, numbers)
+    return c
+
+
+@case
+def holes_over_three():
+    c = Case("holes_over_three",
+             "A datagram of eight fragments whose arrival order needs four holes; the fragment that "
+             "would make the fourth hole is dropped and the datagram completes when it is resent.",
+             seed=107)
+    numbers = counter()
+    port = c.port("net2")
+    d = new_datagram(2, next(numbers), 2000)
+    f = d.even(256)
+    order = [f[1], f[3], f[5], f[7], f[5], f[0], f[2], f[4], f[5], f[6]]
+    send_fragments(port, order, None, 2, numbers)
+    return c
+
+
+@case
+def chain_span_four():
+    c = Case("chain_span_four",
+             "A header chain that needs a fourth fragment, in order and reversed: the datagram is "
+             "poisoned, its held fragments and its later fragments are dropped.", seed=108)
+    numbers = counter()
+    port = c.port("net3")
+    headers = ((DEST_OPTIONS, 264), (DEST_OPTIONS, 256), (DEST_OPTIONS, 256))
+    for reverse in (False, True):
+        d = new_datagram(3, next(numbers), 400, headers=headers)
+        f = d.cut([256, 256, 256])
+        send_fragments(port, f[::-1] if reverse else f, None, 3, numbers)
+    return c
+
+
+@case
+def records_64_and_65():
+    c = Case("records_64_and_65",
+             "Datagrams whose first fragment comes last: one with 64 held records is released whole; "
+             "one that would hold a 65th record is poisoned.", seed=109)
+    numbers = counter()
+    port = c.port("net0")
+    for count in (65, 66):
+        d = new_datagram(0, next(numbers), 256 + 64 * (count - 1) - 20)
+        f = d.cut([256] + [64] * (count - 2))
+        send_fragments(port, f[1:] + f[:1], None, 0, numbers)
+    return c
+
+
+def sram_traffic(c, port_number, numbers, rng):
+    port = c.port(f"net{port_number}")
+    for order in ((1, 0), (2, 1, 0), (0, 1, 2), (1, 2, 0)):
+        d = new_datagram(port_number, next(numbers), 1500)
+        f = d.cut([512, 512])
+        if len(order) == 2:
+            f = d.cut([512])
+        send_fragments(port, [f[i] for i in order], rng, port_number, numbers)
+    for order in ((1, 0), (2, 1, 0)):
+        headers = ((DEST_OPTIONS, 264),) if len(order) == 2 else ((DEST_OPTIONS, 264), (ROUTING, 256))
+        d = new_datagram(port_number, next(numbers), 500, headers=headers)
+        f = d.cut([256, 256]) if len(order) == 3 else d.cut([256])
+        send_fragments(port, [f[i] for i in order], rng, port_number, numbers)
+
+
+@case
+def sram_single_bit_ring():
+    c = Case("sram_single_bit_ring",
+             "Single-bit errors on every word written to network port 0's ring while datagrams are "
+             "held, resumed through held records and released; every fragment leaves intact.", seed=110)
+    numbers = counter()
+    sram_traffic(c, 0, numbers, c.random)
+    sram_traffic(c, 1, numbers, c.random)
+    c.events.append({"kind": "sram_error", "region": "ring0", "bits": 1})
+    return c
+
+
+@case
+def sram_double_bit_ring():
+    c = Case("sram_double_bit_ring",
+             "Double-bit errors on every word written to network port 0's ring: held records are "
+             "dropped as poisoned at release, a resume through a held record poisons its datagram, and "
+             "port 1 is unaffected.", seed=111)
+    numbers = counter()
+    sram_traffic(c, 0, numbers, c.random)
+    sram_traffic(c, 1, numbers, c.random)
+    c.events.append({"kind": "sram_error", "region": "ring0", "bits": 2})
+    return c
+
+
+@case
+def sram_double_bit_descriptors():
+    c = Case("sram_double_bit_descriptors",
+             "Double-bit errors on every descriptor write: a datagram's first fragment is handled, "
+             "and the descriptor read for its next fragment poisons it.", seed=112)
+    numbers = counter()
+    sram_traffic(c, 2, numbers, c.random)
+    c.events.append({"kind": "sram_error", "region": "descriptors", "bits": 2})
+    return c
+
+
+@case
+def rx_clock_stop_network():
+    c = Case("rx_clock_stop_network",
+             "Network port 1's receive clock stops for 20 us in the middle of a frame and restarts; "
+             "its held datagrams are flushed and counted, it recovers alone, and the other ports "
+             "run on.", seed=113, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    port = c.port("net1")
+    d = new_datagram(1, next(numbers), 2000)
+    f = d.cut([512, 512])
+    send_fragments(port, [f[1], f[2]], rng, 1, numbers)
+    port.wait(2000)
+    while port.ns() < 100_000:
+        port.send(mixed_unfragmented(1, next(numbers), rng))
+    port.send(sized_ipv4(1, next(numbers), 1518))
+    stop_ns = port.ns(port.position - 700)
+    c.events.append({"at_ns": round(stop_ns), "kind": "rx_clock_stop", "port": "net1", "duration_ns": 20_000})
+    port.wait(3000)
+    for frames in datagram_set(1, numbers, 4, rng):
+        send_fragments(port, frames, rng, 1, numbers)
+    background(c, ("net0", "net2", "gw1"), port.ns() + 20_000, rng, numbers)
+    c.tail_ns = 2_400_000
+    return c
+
+
+@case
+def rx_clock_stop_gateway():
+    c = Case("rx_clock_stop_gateway",
+             "Gateway port 2's receive clock stops for 10 us in the middle of a return frame; the cut "
+             "frame is never forwarded and the return path recovers.", seed=114)
+    rng = c.random
+    numbers = counter()
+    port = c.port("gw2")
+    while port.ns() < 60_000:
+        port.send(return_frame(2, next(numbers), rng.randrange(64, 1519)))
+    port.send(return_frame(2, next(numbers), 1400))
+    c.events.append({"at_ns": round(port.ns(port.position - 600)), "kind": "rx_clock_stop", "port": "gw2",
+                     "duration_ns": 10_000})
+    while port.ns() < 160_000:
+        port.send(return_frame(2, next(numbers), rng.randrange(64, 1519)))
+    background(c, ("gw3", "net2"), 160_000, rng, numbers)
+    return c
+
+
+@case
+def bad_fragments():
+    c = Case("bad_fragments",
+             "Fragments with a bad FCS, a receive error, a payload length past the frame, no data, "
+             "an unaligned length, an end past 65,535 and a truncated giant are dropped and never "
+             "forwarded; good copies then complete their datagrams.", seed=115)
+    numbers = counter()
+    port = c.port("net2")
+    first = new_datagram(2, next(numbers), 1500)
+    pieces = first.cut([512, 512])
+    send_fragments(port, [first.piece(0, 512, bad_fcs=True), first.piece(512, 1024, bad_fcs=True),
+                          pieces[2]], None, 2, numbers)
+    port.until(port.last_fragment + FRAG_SPACING)
+    port.send(pieces[1], rx_er=True)
+    send_fragments(port, [pieces[0], pieces[1]], None, 2, numbers)
+
+    second = new_datagram(2, next(numbers), 1500)
+    send_fragments(port, [
+        second.piece(0, 512, payload_length=8 + 512 + 40),
+        second.piece(512, 512, more=1),
+        second.piece(512, 1020, more=1),
+    ], None, 2, numbers)
+    large = Datagram(second.source, second.destination, second.ident + 0x100, TCP, bytes(65600), port=2)
+    giant = new_datagram(2, next(numbers), 3000)
+    send_fragments(port, [large.piece(65032, 65544, more=1), giant.piece(0, 1544)], None, 2, numbers)
+    send_fragments(port, [second.piece(0, 512), second.piece(512, len(second.fragmentable))],
+                   None, 2, numbers)
+    return c
+
+
+@case
+def forged_shim():
+    c = Case("forged_shim",
+             "Network frames carrying the shim EtherType at the outer position and after one and two "
+             "tags are dropped; one behind three tags is not a shim position and passes.", seed=116)
+    numbers = counter()
+    rng = c.random
+    port = c.port("net0")
+    fake = bytes([0x18, TCP, 0x01, 0xBB, 0x01, 0xBB]) + bytes(120)
+    frames = [
+        ethernet(fake, ETH_SHIM, 0),
+        ethernet(fake, ETH_SHIM, 0, tags=((TAG_C, 5),)),
+        ethernet(fake, ETH_SHIM, 0, tags=((TAG_S, 6), (TAG_C, 5))),
+        ethernet(fake, ETH_SHIM, 0, tags=((TAG_S, 6), (TAG_C, 5), (TAG_C, 4))),
+    ]
+    for frame in frames:
+        port.send(mixed_unfragmented(0, next(numbers), rng))
+        port.send(frame)
+        port.send(mixed_unfragmented(0, next(numbers), rng))
+    return c
+
+
+@case
+def hop_by_hop_1200():
+    c = Case("hop_by_hop_1200",
+             "1,518-byte unfragmented frames with a 1,200-byte hop-by-hop header, then destination "
+             "options, then TCP, under fragment load on the same port; each must leave within 16 us.",
+             seed=117, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    port = c.port("net1")
+    datagrams = datagram_set(1, numbers, 30, rng, 1200, 4000)
+    queue = []
+    for frames in datagrams:
+        order = frames[:]
+        rng.shuffle(order)
+        queue.extend(order)
+    sent = 0
+    while queue:
+        port.fragment(queue.pop(0))
+        sent += 1
+        if sent % 4 == 0:
+            port.send(unfragmented_ipv6(1, next(numbers), TCP, 1518 - 14 - 40 - 1200 - 16 - 20 - 4,
+                                        headers=((HOP_BY_HOP, 1200), (DEST_OPTIONS, 16))))
+    return c
+
+
+@case
+def malformed_chains():
+    c = Case("malformed_chains",
+             "Malformed header chains: an extension header past the packet end, a bad AH length, a "
+             "fragment header past the end, a second fragment header and a bad AH length inside the "
+             "fragmentable part, and a chain running past the last fragment.", seed=118)
+    numbers = counter()
+    port = c.port("net2")
+    source, destination = ipv6(3, 1), ipv6(0x102, 1)
+    first, data = chain([(HOP_BY_HOP, 8)], DEST_OPTIONS)
+    cut = ipv6_packet(source, destination, first, data + extension(DEST_OPTIONS, ROUTING, 64)[:20])
+    port.send(ethernet(cut, ETH_IPV6, 2))
+    bad_ah = ipv6_packet(source, destination, AUTH, extension(AUTH, TCP, 20, raw_length=3) + bytes(60))
+    port.send(ethernet(bad_ah, ETH_IPV6, 2))
+    short = ipv6_packet(source, destination, DEST_OPTIONS, extension(DEST_OPTIONS, FRAGMENT, 8) + bytes(4))
+    port.send(ethernet(short, ETH_IPV6, 2))
+    d = new_datagram(2, next(numbers), 800, headers=((DEST_OPTIONS, 16), (FRAGMENT, 8)))
+    send_fragments(port, d.cut([512]), None, 2, numbers)
+    d = new_datagram(2, next(numbers), 800)
+    _, data = chain([(DEST_OPTIONS, 16)], AUTH)
+    d.fragmentable = data + extension(AUTH, TCP, 20, raw_length=3) + d.fragmentable[36:]
+    d.fragmentable_nh = DEST_OPTIONS
+    send_fragments(port, d.cut([512]), None, 2, numbers)
+    for reverse in (False, True):
+        d = new_datagram(2, next(numbers), 40, headers=((DEST_OPTIONS, 264), (DEST_OPTIONS, 400)))
+        claimed = bytearray(d.fragmentable)
+        claimed[265] = 99
+        d.fragmentable = bytes(claimed)
+        f = d.cut([256])
+        send_fragments(port, f[::-1] if reverse else f, None, 2, numbers)
+    for frame in (ethernet(short, ETH_IPV6, 2, tags=((TAG_C, 9),)),):
+        port.send(frame)
+    return c
+
+
+@case
+def core_reset_rx_stopped():
+    c = Case("core_reset_rx_stopped",
+             "A core reset while network port 2's receive clock is stopped; the reset completes, "
+             "port 2 recovers when its clock returns, and the other ports run normally afterwards.",
+             seed=119, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    c.events.append({"at_ns": 100_000, "kind": "rx_clock_stop", "port": "net2", "duration_ns": 150_000})
+    c.events.append({"at_ns": 150_000, "kind": "reset", "domain": "core"})
+    for p in range(4):
+        port = c.port(f"net{p}")
+        while port.ns() < 400_000:
+            for frames in datagram_set(p, numbers, 1, rng, 600, 2000, most=3):
+                order = frames[:]
+                rng.shuffle(order)
+                send_fragments(port, order, rng, p, numbers)
+            port.send(mixed_unfragmented(p, next(numbers), rng))
+    background(c, GW_NAMES, 400_000, rng, numbers)
+    return c
+
+
+# Design review cases
+
+@case
+def r1_in_order_line_rate():
+    c = Case("r1_in_order_line_rate",
+             "Two-fragment datagrams of 1,514-byte frames in offset order, back to back at line rate, "
+             "walk done in the first fragment: nothing is held, and the shims' 8 bytes per fragment "
+             "against the fast cap cost exactly one egress drop in 500.", seed=201)
+    numbers = counter()
+    port = c.port("net0")
+    for _ in range(250):
+        d = new_datagram(0, next(numbers), 2 * 1448 - 20)
+        for frame in d.cut([1448]):
+            port.send(frame)
+    return c
+
+
+@case
+def r1_reversed_held_cap():
+    c = Case("r1_reversed_held_cap",
+             "The same datagrams with the second fragment first: held data is capped at 200 Mb/s "
+             "and the excess is counted as held-rate drops.", seed=202)
+    numbers = counter()
+    port = c.port("net0")
+    for _ in range(250):
+        d = new_datagram(0, next(numbers), 2 * 1448 - 20)
+        for frame in d.cut([1448])[::-1]:
+            port.send(frame)
+    return c
+
+
+@case
+def r3_split_chain_last_first():
+    c = Case("r3_split_chain_last_first",
+             "Chains split over two fragments arriving 2-1 and over three fragments arriving 3-2-1; "
+             "every fragment reaches the gateway with its shim.", seed=203)
+    numbers = counter()
+    port = c.port("net1")
+    for kind in (TCP, UDP, ICMPV6, ESP):
+        d = new_datagram(1, next(numbers), 300, kind, headers=((DEST_OPTIONS, 264),))
+        send_fragments(port, d.cut([256])[::-1], None, 1, numbers)
+        d = new_datagram(1, next(numbers), 300, kind, headers=((DEST_OPTIONS, 264), (ROUTING, 256)))
+        send_fragments(port, d.cut([256, 256])[::-1], None, 1, numbers)
+    return c
+
+
+@case
+def r4_largest_datagram():
+    c = Case("r4_largest_datagram",
+             "A 65,160-byte datagram of 45 fragments, first fragment last, on an idle port, spaced to "
+             "stay inside the held-data rate: every fragment is delivered.", seed=204)
+    numbers = counter()
+    port = c.port("net2")
+    d = new_datagram(2, next(numbers), 45 * 1448 - 20)
+    frames = d.cut([1448] * 44)
+    for frame in frames[1:] + frames[:1]:
+        port.send(frame, gap=2600)
+    c.tail_ns = 800_000
+    return c
+
+
+def colliding_keys(count_per_port, bank_key=0x9E3779B9):
+    """Datagrams on all four ports whose keys share one bucket of bank 0 under the default key."""
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    from screen_model import bank_hash, key_words
+    target = None
+    found = {p: [] for p in range(4)}
+    for p in range(4):
+        number = 1
+        while len(found[p]) < count_per_port:
+            d = new_datagram(p, number, 900)
+            bucket, _ = bank_hash(key_words(d.source, d.destination, d.ident, p), bank_key)
+            if target is None:
+                target = bucket
+            if bucket == target:
+                found[p].append(d)
+            number += 1
+    return target, found
+
+
+@case
+def r5_bucket_collision():
+    target, found = colliding_keys(2)
+    c = Case("r5_bucket_collision",
+             f"Eight datagrams, two per network port, whose keys share bank-0 bucket {target} under the "
+             f"default hash key, inserted in the same cycles on all four ports; each is held, then "
+             f"completed.", seed=205)
+    for p in range(4):
+        port = c.port(f"net{p}")
+        for d in found[p]:
+            frames = d.cut([512])
+            port.fragment(frames[1])
+        for d in found[p]:
+            frames = d.cut([512])
+            port.fragment(frames[0])
+    return c
+
+
+@case
+def r6_fragments_between_ct():
+    c = Case("r6_fragments_between_ct",
+             "1,518-byte unfragmented frames each followed by a 98-byte passing fragment and 30 idle "
+             "byte times: every fragment leaves and every unfragmented frame stays within 16 us.",
+             seed=206, latency=16_000)
+    numbers = counter()
+    port = c.port("net3")
+    d = new_datagram(3, next(numbers), 256 + 60 * 32 + 64 - 20)
+    frames = d.cut([256] + [32] * 60)
+    port.send(frames[0])
+    for frame in frames[1:-1]:
+        port.send(sized_ipv4(3, next(numbers), 1518), gap=30)
+        port.send(frame, gap=12)
+    port.send(frames[-1], gap=30)
+    return c
+
+
+# Resets of one clock domain
+
+GW_NAMES = ("gw0", "gw1", "gw2", "gw3")
+NET_NAMES = ("net0", "net1", "net2", "net3")
+
+
+def reset_case(domain, seed):
+    where = {
+        "core": "the core clock domain (a storage reset, registers back to their defaults)",
+        "sram": "the SRAM clock domain (a storage reset; cut-through continues)",
+        "tx": "the transmit clock domain (every egress aborts its frame)",
+    }.get(domain, f"the receive clock domain of {domain.replace('net', 'network port ').replace('gw', 'gateway port ')}")
+    c = Case(f"reset_{domain}", f"Reset of {where} alone, in mid-traffic with held datagrams, "
+             f"and traffic continuing from the first microsecond after.", seed=seed)
+    rng = c.random
+    numbers = counter()
+    c.events.append({"at_ns": 80_000, "kind": "reset", "domain": domain})
+    for p in range(4):
+        port = c.port(f"net{p}", (-50, 0, 30, 90)[p])
+        while port.ns() < 180_000:
+            for frames in datagram_set(p, numbers, 1, rng, 600, 2400, most=3):
+                order = frames[:]
+                rng.shuffle(order)
+                send_fragments(port, order, rng, p, numbers)
+            port.send(mixed_unfragmented(p, next(numbers), rng))
+    for p in range(4):
+        port = c.port(f"gw{p}", (20, -40, 70, -10)[p])
+        while port.ns() < 180_000:
+            port.send(return_frame(p, next(numbers), rng.randrange(64, 1519)))
+    return c
+
+
+for _number, _domain in enumerate(("core", "sram", "tx") + NET_NAMES + GW_NAMES):
+    CASES.append(lambda domain=_domain, seed=301 + _number: reset_case(domain, seed))
+
+
+# Further short cases
+
+@case
+def frag_rate_burst():
+    c = Case("frag_rate_burst",
+             "A burst of 40 small fragments back to back: the fragment-rate policer admits its depth "
+             "of eight and then one per 3.33 us, and counts the rest.", seed=120, latency=16_000)
+    numbers = counter()
+    port = c.port("net3")
+    for _ in range(40):
+        d = new_datagram(3, next(numbers), 600)
+        port.send(d.piece(256, 320))
+    for _ in range(40):
+        port.send(sized_ipv4(3, next(numbers), 200))
+    return c
+
+
+@case
+def errored_unfragmented():
+    c = Case("errored_unfragmented",
+             "Unfragmented frames with a receive error (port 0) or above 1,536 bytes (port 1) end "
+             "with TX_ER at the gateway; frames with a bad FCS leave unchanged with it and are counted.",
+             seed=121)
+    rng = c.random
+    numbers = counter()
+    for p in range(2):
+        port = c.port(f"net{p}")
+        for i in range(12):
+            port.send(mixed_unfragmented(p, next(numbers), rng))
+            if i % 2 == 0:
+                port.send(unfragmented_ipv6(p, next(numbers), UDP, 300, bad_fcs=True))
+            elif p == 0:
+                port.send(sized_ipv4(p, next(numbers), 400), rx_er=True)
+            else:
+                port.send(sized_ipv4(p, next(numbers), 1600))
+    return c
+
+
+@case
+def egress_caps():
+    c = Case("egress_caps",
+             "Egress credit with small caps from the registers: a burst of passing fragments is cut "
+             "by the fast cap and a large release by the credit cap, and both count egress overload.",
+             seed=122)
+    c.registers = [[0x0028, 6000], [0x002C, 1600]]
+    numbers = counter()
+    port = c.port("net1")
+    for _ in range(3):
+        d = new_datagram(1, next(numbers), 3 * 1448 - 20)
+        for frame in d.cut([1448, 1448]):
+            port.send(frame, gap=8)
+    port.wait(3000)
+    for _ in range(2):
+        d = new_datagram(1, next(numbers), 6 * 1000 - 20)
+        frames = d.cut([1000] * 5)
+        for frame in frames[1:] + frames[:1]:
+            port.fragment(frame)
+        port.wait(20_000)
+    return c
+
+
+# Long cases, outside CI
+
+@case
+def long_fragment_flood():
+    c = Case("long_fragment_flood",
+             "Fragment floods of about 640,000 small fragments per second, twice the rated rate, on "
+             "every network port for 2 ms, with 1,518-byte unfragmented frames among them that must "
+             "stay within 16 us.",
+             seed=401, long=True, latency=16_000)
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-70, -20, 20, 70)[p])
+        sent = 0
+        while port.ns() < 2_000_000:
+            d = new_datagram(p, next(numbers), 600)
+            port.send(d.piece(256 + 32 * (sent % 8), 288 + 32 * (sent % 8)))
+            sent += 1
+            if sent % 20 == 0:
+                port.send(sized_ipv4(p, next(numbers), 1518))
+    return c
+
+
+@case
+def long_index_exhaustion():
+    c = Case("long_index_exhaustion",
+             "Held fragments of new datagrams at the rated 300,000 per second on all four network "
+             "ports, interleaved 0.83 us apart, with a 25 ms time-out: the index fills after about "
+             "14 ms and refuses inserts along the model's exhaustion curve.",
+             seed=402, long=True)
+    c.registers = [[0x0014, 25]]
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}")
+        port.wait(p * 105)
+        while port.ns() < 20_000_000:
+            d = new_datagram(p, next(numbers), 600)
+            port.fragment(d.piece(256, 264, more=1), spacing=FRAG_SPACING)
+    c.tail_ns = 200_000
+    return c
+
+
+@case
+def long_timeouts():
+    c = Case("long_timeouts",
+             "Time-outs with TIMEOUT = 1: datagrams completed inside the time-out, fragments arriving "
+             "after it (treated as new), entries claimed after thr + 32, never-completed and poisoned "
+             "datagrams aging out of the index.", seed=403, long=True)
+    c.registers = [[0x0014, 1]]
+    numbers = counter()
+    plan = [
+        (100, 600), (200, 1500), (300, None), (400, 2600), (500, 1400),
+    ]
+    for p in range(4):
+        port = c.port(f"net{p}")
+        events = []
+        for index, (early, late) in enumerate(plan):
+            d = new_datagram(p, next(numbers), 1000)
+            f = d.cut([512])
+            base = index * 15
+            if index == 3:
+                events.append((early + base, f[0]))
+                events.append((late + base, f[1]))
+            elif index == 4:
+                events.append((early + base, f[1]))
+                events.append((early + base + 300, f[1]))
+                events.append((late + base, f[0]))
+            else:
+                events.append((early + base, f[1]))
+                if late is not None:
+                    events.append((late + base, f[0]))
+        for at_us, frame in sorted(events, key=lambda e: e[0]):
+            port.until(at_us * 125)
+            port.fragment(frame)
+    c.tail_ns = 6_000_000
+    return c
+
+
+@case
+def long_rated_load():
+    c = Case("long_rated_load",
+             "Rated load for 3 ms: all eight ports at line rate, each network port carrying about "
+             "290,000 fragments per second, a third of them reordered and held, among unfragmented "
+             "frames.", seed=404, long=True, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-90, -30, 30, 90)[p])
+        while port.ns() < 3_000_000:
+            for frames in datagram_set(p, numbers, 1, rng, 300, 1400, most=3):
+                order = frames[::-1] if rng.random() < 0.33 else frames
+                send_fragments(port, order, rng, p, numbers, 400)
+    background(c, GW_NAMES, 3_000_000, rng, numbers)
+    return c
+
+
+@case
+def long_split_chains_rated():
+    c = Case("long_split_chains_rated",
+             "Chains split over two and three fragments in every arrival order at the rated fragment "
+             "rate on all network ports (MIN_FIRST lowered to 64 so that the chains split at 128 bytes), "
+             "with 64-byte unfragmented fill at alternating 8- and 16-byte gaps.",
+             seed=405, long=True, latency=16_000)
+    c.registers = [[0x0010, 64]]
+    numbers = counter()
+    orders = list(itertools.permutations(range(3)))
+    for p in range(4):
+        port = c.port(f"net{p}")
+        index = 0
+        while port.ns() < 2_000_000:
+            headers = ((DEST_OPTIONS, 136),) if index % 2 else ((DEST_OPTIONS, 136), (ROUTING, 128))
+            d = new_datagram(p, next(numbers), 200, upper_kind(index), headers=headers)
+            frames = d.cut([128, 128])
+            for i in orders[index % 6]:
+                target = (port.last_fragment or 0) + FRAG_SPACING - 8 - 12
+                gap = 8
+                while port.now() + gap + 8 + 64 <= target:
+                    port.send(sized_ipv4(p, next(numbers), 64), gap)
+                    gap = 24 - gap
+                port.fragment(frames[i])
+            index += 1
+    return c
+
+
+@case
+def long_ring_flood():
+    c = Case("long_ring_flood",
+             "Held last fragments of new datagrams at the worst ring size (89-byte frames) and "
+             "exactly 200 Mb/s on one port for 30 ms with a 25 ms time-out: the ring never refuses "
+             "a write, and every datagram times out.", seed=406, long=True)
+    c.registers = [[0x0014, 25]]
+    numbers = counter()
+    port = c.port("net0")
+    while port.ns() < 30_000_000:
+        d = new_datagram(0, next(numbers), 600)
+        port.fragment(d.piece(512, 535, more=0), spacing=445)
+    c.tail_ns = 30_000_000
+    return c
+
+
+@case
+def long_ring_refusal():
+    c = Case("long_ring_refusal",
+             "Held data at line rate with the held-data policer opened up (HELD_COST 1) and a 25 ms "
+             "time-out: the ring wraps after about 6 ms onto blocks younger than the time-out and "
+             "refuses the writes, counting them.", seed=407, long=True)
+    c.registers = [[0x0014, 25], [0x0020, 1]]
+    numbers = counter()
+    port = c.port("net1")
+    while port.ns() < 7_500_000:
+        d = new_datagram(1, next(numbers), 3000)
+        port.fragment(d.piece(1448, 2896, more=1), spacing=FRAG_SPACING)
+    return c
+
+
+# Output
+
+def case_text(data):
+    """JSON with one frame per line, so that a changed frame shows as one changed line."""
+    lines = ["{"]
+    keys = [k for k in data if k != "ports"]
+    for key in keys[:keys.index("registers") + 1]:
+        lines.append(f" {json.dumps(key)}: {json.dumps(data[key])},")
+    lines.append(' "ports": {')
+    names = list(data["ports"])
+    for n, name in enumerate(names):
+        port = data["ports"][name]
+        lines.append(f'  {json.dumps(name)}: {{"ppm": {json.dumps(port["ppm"])}, "frames": [')
+        for i, frame in enumerate(port["frames"]):
+            lines.append("   " + json.dumps(frame) + ("," if i + 1 < len(port["frames"]) else ""))
+        lines.append("  ]}" + ("," if n + 1 < len(names) else ""))
+    lines.append(" },")
+    rest = keys[keys.index("registers") + 1:]
+    for i, key in enumerate(rest):
+        lines.append(f" {json.dumps(key)}: {json.dumps(data[key])}" + ("," if i + 1 < len(rest) else ""))
+    lines.append("}")
+    text = "\n".join(lines) + "\n"
+    assert json.loads(text) == data
+    return text
+
+
+def case_list_rst(cases):
+    """The case table of the verification guide, made from the case descriptions."""
+    lines = [
+        ".. Generated by tools/gen_cases.py from the case descriptions; do not edit.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "   :widths: 28 8 64",
+        "",
+        "   * - Case",
+        "     - Run",
+        "     - What it checks",
+    ]
+    for item in cases:
+        lines.append(f"   * - ``{item.name}``")
+        lines.append(f"     - {'long' if item.long else 'CI'}")
+        lines.append(f"     - {item.description}")
+    return "\n".join(lines) + "\n"
+
+
+def traffic_ns(item):
+    return max((port.ns(port.position) for port in item.ports.values()), default=0)
+
+
+def build(include_long):
+    cases = []
+    for maker in CASES:
+        item = maker()
+        if item.long and not include_long:
+            cases.append(item)
+            continue
+        frames = sum(len(p.frames) for p in item.ports.values())
+        print(f"gen_cases: {item.name}: seed {item.seed}, {frames} frames on {len(item.ports)} ports, "
+              f"{traffic_ns(item) / 1000:.0f} us of traffic", flush=True)
+        cases.append(item)
+    return cases
+
+
+def run_model(path):
+    with tempfile.TemporaryDirectory() as scratch:
+        out = os.path.join(scratch, "expect.json")
+        started = time.perf_counter()
+        result = subprocess.run([sys.executable, os.path.join(ROOT, "model", "run_model.py"), path, out],
+                                capture_output=True, text=True)
+        elapsed = time.perf_counter() - started
+        summary = None
+        if result.returncode == 0:
+            with open(out) as handle:
+                summary = json.load(handle)
+        return result, elapsed, summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases and the case list.")
+    parser.add_argument("--long", action="store_true", help="also write the long cases")
+    parser.add_argument("--long-dir", default=LONG_DIR, help="folder for the long cases")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the committed files instead of writing them")
+    parser.add_argument("--model", action="store_true", help="run the reference model on every case written")
+    args = parser.parse_args()
+
+    cases = build(args.long)
+    outputs = []
+    for item in cases:
+        if item.long and not args.long:
+            continue
+        folder = args.long_dir if item.long else CASE_DIR
+        outputs.append((os.path.join(folder, f"{item.name}.json"), case_text(item.as_json()), item))
+    outputs.append((DOC_LIST, case_list_rst(cases), None))
+
+    if args.check:
+        stale = []
+        for path, text, item in outputs:
+            if item is not None and item.long:
+                continue
+            try:
+                with open(path) as handle:
+                    same = handle.read() == text
+            except OSError:
+                same = False
+            print(f"gen_cases: check {os.path.relpath(path, ROOT)}: {'up to date' if same else 'STALE'}")
+            if not same:
+                stale.append(path)
+        committed = {f for f in os.listdir(CASE_DIR) if f.endswith(".json")} if os.path.isdir(CASE_DIR) else set()
+        expected = {f"{item.name}.json" for item in cases if not item.long}
+        for extra in sorted(committed - expected):
+            print(f"gen_cases: check tests/cases/{extra}: not made by the generator")
+            stale.append(extra)
+        if stale:
+            print(f"gen_cases: FAIL: {len(stale)} files differ from the generator's output")
+            return 1
+        print("gen_cases: PASS: cases and case list match the generator")
+        return 0
+
+    for path, text, _ in outputs:
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        with open(path, "w") as handle:
+            handle.write(text)
+        print(f"gen_cases: wrote {os.path.relpath(path, ROOT)} ({len(text) // 1024} KiB)")
+
+    if args.model:
+        failures = 0
+        for path, _, item in outputs:
+            if item is None:
+                continue
+            result, elapsed, summary = run_model(path)
+            if result.returncode != 0:
+                failures += 1
+                print(f"gen_cases: model FAILED on {item.name} ({elapsed:.2f} s): {result.stderr.strip()}")
+                continue
+            print(f"gen_cases: model accepts {item.name} in {elapsed:.2f} s")
+        if failures:
+            print(f"gen_cases: FAIL: the model refused or failed {failures} cases")
+            return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
