@@ -1,0 +1,23 @@
+// Two-flop bit synchronizer
+`default_nettype none
+
+module sync_bit #(
+  parameter WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire [WIDTH-1:0] in,
+  output wire [WIDTH-1:0] out
+);
+
+  reg [WIDTH-1:0] meta, stable;
+
+  always @(posedge clk) begin
+    meta   <= in;
+    stable <= meta;
+  end
+
+  assign out = stable;
+
+endmodule
+
+`default_nettype wire

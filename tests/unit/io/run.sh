@@ -1,0 +1,92 @@
+#!/bin/bash
+# I/O unit tests: lint, crossing FIFO, CRC, port loopback and resets
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${IO_BUILD:-$root/build/io/unit}
+mkdir -p "$out"
+cd "$root"
+
+passed=0
+failed=0
+
+pass() { echo "  ok: $1"; passed=$((passed + 1)); }
+fail() { echo "  FAILED: $1"; failed=$((failed + 1)); }
+
+for tool in verilator iverilog vvp; do
+  if ! command -v $tool > /dev/null; then
+    echo "missing tool: $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+rtl="rtl/common/*.v rtl/io/*.v rtl/mac/*.v"
+models="tb/sim/ecp5_prims.v"
+
+# Lint every module of the area as its own top
+echo "lint"
+for top in sync_bit reset_sync gray_counter gray_count_sync crc32 xfifo fwft_stage \
+           domain_reset clock_gen rgmii_rx rgmii_tx rx_watchdog reset_ctrl \
+           mac_rx mac_tx return_check net_port gw_port; do
+  if verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $top \
+       $rtl $models > "$out/lint_$top.log" 2>&1; then
+    pass "lint $top"
+  else
+    fail "lint $top (see $out/lint_$top.log)"
+  fi
+done
+if verilator --lint-only -Wall -GBYTES=4 rtl/common/crc32.v > "$out/lint_crc32_word.log" 2>&1; then
+  pass "lint crc32 word step"
+else
+  fail "lint crc32 word step"
+fi
+
+# Run one Icarus simulation and look for its PASS line
+simulate() {
+  local name=$1 top=$2 limit=$3
+  shift 3
+  echo "simulate $name"
+  if ! iverilog -g2005 -o "$out/$name.vvp" -s $top "$@" > "$out/$name.build.log" 2>&1; then
+    fail "$name does not build (see $out/$name.build.log)"
+    return
+  fi
+  timeout $limit vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1
+  grep -E "^  |^ERROR|^PASS|^FAIL" "$out/$name.log" | head -40
+  if grep -q "^PASS" "$out/$name.log" && ! grep -q "ERROR" "$out/$name.log"; then
+    pass "$name"
+  else
+    fail "$name (see $out/$name.log)"
+  fi
+}
+
+simulate crc32 tb_crc32 60 tests/unit/io/tb_crc32.v rtl/common/crc32.v
+
+for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9 0 4000 5555" "9 1 3333 5555"; do
+  set -- $config
+  simulate "xfifo_a$1_c$2_w$3_r$4" tb_xfifo 600 \
+    -Ptb_xfifo.ADDR_BITS=$1 -Ptb_xfifo.AUTO_COMMIT=$2 -Ptb_xfifo.WR_HALF=$3 -Ptb_xfifo.RD_HALF=$4 \
+    tests/unit/io/tb_xfifo.v rtl/common/xfifo.v
+done
+
+simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
+simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models
+
+# The PLL and DDR models must also run in Verilator with --timing
+echo "verilator reset"
+if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reset \
+     -Mdir "$out/verilator_reset" -o tb_reset tests/unit/io/tb_reset.v $rtl $models \
+     > "$out/verilator_reset.build.log" 2>&1; then
+  timeout 600 "$out/verilator_reset/tb_reset" > "$out/verilator_reset.log" 2>&1
+  grep -E "^  |^ERROR|^PASS|^FAIL" "$out/verilator_reset.log"
+  if grep -q "^PASS" "$out/verilator_reset.log" && ! grep -q "ERROR" "$out/verilator_reset.log"; then
+    pass "verilator reset"
+  else
+    fail "verilator reset (see $out/verilator_reset.log)"
+  fi
+else
+  fail "verilator reset does not build (see $out/verilator_reset.build.log)"
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
