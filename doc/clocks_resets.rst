@@ -16,13 +16,15 @@ Clock                 Frequency  Source                                         
 ``core_clk``          90 MHz     PLL2 CLKOS                                                         derived from ``osc_125``
 ====================  =========  =================================================================  ==========================
 
-PLL2 also drives ``sram_capture_clk`` (CLKOS2, 150 MHz), the SRAM read-capture clock. It has the frequency of ``sram_clk`` and a fixed phase set in the I/O budget, and it clocks only the input registers of the SRAM data pins.
+SRAM read data is captured in the input registers of the data pins on ``sram_clk`` itself, three cycles after the address leaves. An ECP5 I/O cell has one clock for its input, output and tristate registers, and nextpnr refuses a separate capture clock on a bidirectional pin, so the phase-shifted capture clock of the first plan is not used. The I/O budget shows that the read data window covers the capture edge at 150 MHz.
+
+PLL1 takes the oscillator on its dedicated input pin. PLL2 takes its reference from PLL1's CLKOS output (125 MHz) through the fabric, which keeps PLL1's dedicated input path. Feeding PLL2 from the same pin made nextpnr route the oscillator through the fabric to both PLLs.
 
 ==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
 PLL         CLKI     CLKI_DIV    CLKFB_DIV    CLKOP_DIV    CLKOS_DIV    CLKOS2_DIV  VCO
 ==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
 PLL1        125 MHz  1           1            5            n/a          n/a         625 MHz
-PLL2        125 MHz  5           6            3            5            3           450 MHz
+PLL2        125 MHz  5           6            3            5            n/a         450 MHz
 ==========  =======  ==========  ===========  ===========  ===========  ==========  =========================
 
 The SPI target samples SCK, CS_n and MOSI in ``core_clk`` through synchronizers, so SCK (8 MHz at most) is not a clock. MDC is ``core_clk`` divided by 36 (2.5 MHz), and MDIO is launched and sampled on clock enables aligned with MDC's edges.
@@ -41,7 +43,6 @@ From                               To                          Kind             
 ``gw_rxc[n]``                      ``tx_clk``                  FIFO, 1,024 x 36     return-path frames
 ``core_clk``                       ``sram_clk``                FIFO                 SRAM requests
 ``sram_clk``                       ``core_clk``                FIFO                 SRAM read data
-``sram_capture_clk``               ``sram_clk``                register transfer    read data, same frequency, fixed phase
 ``core_clk``                       ``net_rxc[n]``              Gray count, 10 bits  gtime
 ``core_clk``                       ``tx_clk``                  bit                  ``undecided_long[n]``
 ``tx_clk``                         ``core_clk``                Gray counts          transmit frame and underrun counts

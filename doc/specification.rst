@@ -78,7 +78,7 @@ Each frame meets these decisions in order:
 #. A frame shorter than 64 bytes is a runt. It is dropped and counted in ``rx_runts``, and it never starts on the gateway side.
 #. A frame whose EtherType is 0x88B5, at the outer position or after one or two tags, is dropped and counted in ``drop_shim``. A network sender can therefore never present a forged shim to the gateway.
 #. A frame whose EtherType after the tags is not 0x86DD is unfragmented.
-#. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented, and the decision is taken as soon as that byte arrives. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment.
+#. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented. Without extension headers the decision is taken as soon as that byte arrives. After extension headers it is taken when the first word of the upper-layer header has arrived, because only then is the last extension header known to end inside the frame. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment. A fragment header that runs past the packet end makes the frame malformed rather than a bad fragment. Next Header 59 ends the walk and 44 in the fragmentable part is malformed at once, even where the fragment ends before that header's bytes.
 
 Every frame counts in ``rx_frames``, runts and errored frames included. Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
 
@@ -89,7 +89,7 @@ The walker writes every word of every frame into the cut-through FIFO of its pai
 
 While the current frame is undecided and 64 or more of its bytes have arrived, the walker raises ``undecided_long``. The transmit MAC starts no fragment while this signal is high, so a frame with a long extension-header chain waits behind at most one fragment, just like any other unfragmented frame.
 
-The walker handles one stream word per cycle. It needs 19 cycles for a 64-byte frame (SOF, 17 words, EOF) against the 57.6 cycles that a minimum frame with an 8-byte receive gap takes on the wire.
+The walker handles one stream word per cycle. A 64-byte cut-through frame takes it 24 cycles (31 behind a queued job), and a short admitted fragment 30 to 37 cycles, against the 57.6 cycles that a minimum frame with an 8-byte receive gap takes on the wire. These figures come from the walker's unit test with a saturated RX FIFO.
 
 Fragment checks
 ~~~~~~~~~~~~~~~
@@ -239,7 +239,7 @@ An entry is timed out for lookups at ``thr`` but becomes free only at ``thr + 32
 External SRAM
 ~~~~~~~~~~~~~
 
-Every SRAM access is two beats of 36 bits, which carry a 64-bit word and 8 SECDED check bits (codeword bits 35:0 in the first beat). The data space is 512K words of 8 bytes.
+Every SRAM access is two beats of 36 bits, which carry a 64-bit word and 8 SECDED check bits (codeword bits 35:0 in the first beat, see SRAM controller). The data space is 512K words of 8 bytes.
 
 =========================  ======================================================
 Words                      Contents
@@ -275,6 +275,8 @@ To release, the release engine follows the previous-record links back from the l
 
 SRAM controller
 ~~~~~~~~~~~~~~~
+
+The controller issues ZBT cycles back to back and inserts one idle cycle between a write and a following read, because otherwise the FPGA and the SRAM would drive the data bus together for about 2 ns at 150 MHz. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins.
 
 Five requesters share the SRAM: the four trackers and the release engine. Requests enter one ordered queue in ``core_clk`` through a round-robin arbiter and are served in the order they were accepted. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
 

@@ -300,4 +300,73 @@ endmodule
 /* verilator lint_on BLKSEQ */
 /* verilator lint_on ZERODLY */
 
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+
+// With GSR enabled a register starts at its set or reset value, as it does
+// after configuration. Sets and clears are synchronous and override SP.
+module OFS1P3IX #(parameter GSR = "ENABLED") (
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  input  wire CD,
+  output reg  Q
+);
+
+  initial Q = (GSR == "ENABLED") ? 1'b0 : 1'bx;
+
+  always @(posedge SCLK)
+    if (CD) Q <= 1'b0;
+    else if (SP) Q <= D;
+
+endmodule
+
+module OFS1P3JX #(parameter GSR = "ENABLED") (
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  input  wire PD,
+  output reg  Q
+);
+
+  initial Q = (GSR == "ENABLED") ? 1'b1 : 1'bx;
+
+  always @(posedge SCLK)
+    if (PD) Q <= 1'b1;
+    else if (SP) Q <= D;
+
+endmodule
+
+module IFS1P3IX #(parameter GSR = "ENABLED") (
+  input  wire D,
+  input  wire SP,
+  input  wire SCLK,
+  input  wire CD,
+  output reg  Q
+);
+
+  initial Q = (GSR == "ENABLED") ? 1'b0 : 1'bx;
+
+  always @(posedge SCLK)
+    if (CD) Q <= 1'b0;
+    else if (SP) Q <= D;
+
+endmodule
+
+// T high releases the pad
+module BB (
+  input  wire I,
+  input  wire T,
+  output wire O,
+  inout  wire B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
+
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on DECLFILENAME */
+
 `default_nettype wire
