@@ -269,7 +269,7 @@ Bits     Header field
 0        M flag
 =======  ==========================================================
 
-Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a record that enters a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. The tracker scans its block table in idle cycles and marks every block older than ``thr + 21`` as free, so the 10-bit age of an idle block never wraps into a false refusal. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
+Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a record that enters a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. The tracker forgets a block once its age reaches 960 units (30.7 ms), before the 10-bit age can wrap, so an idle block never causes a false refusal. Since ``thr + 21`` is at most 803 units, a block is refused exactly while its true age is below ``thr + 21``. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
 
 To release, the release engine follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk loses the chain: every record of the release counts ``drop_poisoned`` and none is charged to the credit.
 

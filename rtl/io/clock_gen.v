@@ -1,13 +1,10 @@
 // Clock generation
 `default_nettype none
 
-module clock_gen #(
-  parameter CAPTURE_PHASE_EIGHTHS = 0
-) (
+module clock_gen (
   input  wire osc_125,
   output wire tx_clk,
   output wire sram_clk,
-  output wire sram_capture_clk,
   output wire core_clk,
   output wire locked
 );
@@ -62,14 +59,11 @@ module clock_gen #(
   assign tx_clk = tx_feedback;
 
   // PLL2, VCO 450 MHz: sram_clk on CLKOP, core_clk on CLKOS
-  // The capture clock on CLKOS2 is shifted in steps of one eighth of a VCO
-  // period (278 ps, 15 degrees of sram_clk).
   wire sram_feedback;
 
   (* FREQUENCY_PIN_CLKI = "125" *)
   (* FREQUENCY_PIN_CLKOP = "150" *)
   (* FREQUENCY_PIN_CLKOS = "90" *)
-  (* FREQUENCY_PIN_CLKOS2 = "150" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -91,11 +85,7 @@ module clock_gen #(
     .CLKOS_ENABLE("ENABLED"),
     .CLKOS_DIV(5),
     .CLKOS_CPHASE(4),
-    .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"),
-    .CLKOS2_DIV(3),
-    .CLKOS2_CPHASE(2 + CAPTURE_PHASE_EIGHTHS / 8),
-    .CLKOS2_FPHASE(CAPTURE_PHASE_EIGHTHS % 8)
+    .CLKOS_FPHASE(0)
   ) pll_sram (
     .CLKI(sram_reference),
     .CLKFB(sram_feedback),
@@ -105,8 +95,7 @@ module clock_gen #(
     .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
     .CLKOP(sram_feedback),
     .CLKOS(core_clk),
-    .CLKOS2(sram_capture_clk),
-    .CLKOS3(),
+    .CLKOS2(), .CLKOS3(),
     .LOCK(core_locked),
     .INTLOCK(), .REFCLK(), .CLKINTFB()
   );

@@ -15,13 +15,13 @@ done
 # Small top: both PLLs with a counter on every output
 cat > pll_top.v <<'EOF'
 module pll_top (input wire osc_125, output wire [4:0] status);
-  wire tx_clk, sram_clk, capture_clk, core_clk, locked;
+  wire tx_clk, sram_clk, core_clk, locked;
   clock_gen clocks (.osc_125(osc_125), .tx_clk(tx_clk), .sram_clk(sram_clk),
-                    .sram_capture_clk(capture_clk), .core_clk(core_clk), .locked(locked));
+                    .core_clk(core_clk), .locked(locked));
   reg [7:0] a, b, c, d;
   always @(posedge tx_clk) a <= a + 1'b1;
   always @(posedge sram_clk) b <= b + 1'b1;
-  always @(posedge capture_clk) c <= c + 1'b1;
+  always @(posedge sram_clk) c <= c - 1'b1;
   always @(posedge core_clk) d <= d + 1'b1;
   assign status = {a[7], b[7], c[7], d[7], locked};
 endmodule
@@ -70,7 +70,7 @@ done
 cat > io_top.v <<'EOF'
 module io_top (input wire rxc, input wire [3:0] rxd, input wire rx_ctl, input wire osc_125,
                output wire txc, output wire [3:0] txd, output wire tx_ctl);
-  wire rx_clk, rx_valid, rx_error, tx_clk, sram_clk, capture_clk, core_clk, locked;
+  wire rx_clk, rx_valid, rx_error, tx_clk, sram_clk, core_clk, locked;
   wire [7:0] rx_data;
   reg  [7:0] rx_held, tx_held;
   reg        valid_held, error_held, tx_valid, tx_error;
@@ -79,7 +79,7 @@ module io_top (input wire rxc, input wire [3:0] rxd, input wire rx_ctl, input wi
   always @(posedge rx_clk) {rx_held, valid_held, error_held} <= {rx_data, rx_valid, rx_error};
   always @(posedge tx_clk) {tx_held, tx_valid, tx_error} <= {rx_held, valid_held, error_held};
   clock_gen clocks (.osc_125(osc_125), .tx_clk(tx_clk), .sram_clk(sram_clk),
-                    .sram_capture_clk(capture_clk), .core_clk(core_clk), .locked(locked));
+                    .core_clk(core_clk), .locked(locked));
   rgmii_tx transmit (.tx_clk(tx_clk), .tx_data(tx_held), .tx_enable(tx_valid), .tx_error(tx_error),
                      .txc(txc), .txd(txd), .tx_ctl(tx_ctl));
 endmodule

@@ -10,13 +10,13 @@ module tb_loopback;
   // Clocks and resets
   reg  osc_125 = 0;
   reg  host_rst_n = 0;
-  wire tx_clk, sram_clk, capture_clk, core_clk, locked;
+  wire tx_clk, sram_clk, core_clk, locked;
 
   always #4000 osc_125 = ~osc_125;
 
   clock_gen clocks (
     .osc_125(osc_125), .tx_clk(tx_clk), .sram_clk(sram_clk),
-    .sram_capture_clk(capture_clk), .core_clk(core_clk), .locked(locked));
+    .core_clk(core_clk), .locked(locked));
 
   // Receive pins: network port +125 ppm, gateway port -125 ppm
   wire       net_rxc, net_rx_ctl, gw_rxc, gw_rx_ctl;

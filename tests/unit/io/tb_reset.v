@@ -79,13 +79,13 @@ module tb_reset;
   // Clocks
   reg osc_125 = 0;
   reg host_rst_n = 0;
-  wire tx_clk, sram_clk, capture_clk, core_clk, locked;
+  wire tx_clk, sram_clk, core_clk, locked;
 
   always #4000 osc_125 = ~osc_125;
 
   clock_gen clocks (
     .osc_125(osc_125), .tx_clk(tx_clk), .sram_clk(sram_clk),
-    .sram_capture_clk(capture_clk), .core_clk(core_clk), .locked(locked));
+    .core_clk(core_clk), .locked(locked));
 
   reg [7:0] rx_clk = 0;
   reg [7:0] rx_run = 8'hFF;

@@ -1,0 +1,67 @@
+# Egress unit tests
+
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/egress
+RTL   := $(ROOT)/rtl
+IVERILOG := iverilog -g2012 -Wall -Wno-timescale
+
+.PHONY: all merge release flush lint synth pnr clean
+
+all: lint merge release flush
+
+# Lint every module
+lint:
+	@echo "== lint rtl/egress"
+	verilator --lint-only -Wall --top-module egress_merge $(RTL)/egress/egress_merge.v $(RTL)/common/crc32.v
+	verilator --lint-only -Wall --top-module release_engine $(RTL)/egress/release_engine.v $(RTL)/egress/release_context.v
+
+# Egress merge against Python-computed frames
+merge:
+	@echo "== egress merge"
+	@mkdir -p $(BUILD)/merge
+	python3 gen_merge_vectors.py $(BUILD)/merge 240 1
+	$(IVERILOG) -o $(BUILD)/merge/tb.vvp tb_egress_merge.v $(RTL)/egress/egress_merge.v \
+	  $(RTL)/common/crc32.v $(RTL)/common/xfifo.v
+	cd $(BUILD)/merge && vvp -n tb.vvp $$(cat plusargs) | tee run.log
+	@grep -q '^PASS' $(BUILD)/merge/run.log
+
+# Release engine against a behavioural SRAM
+release:
+	@echo "== release engine"
+	@mkdir -p $(BUILD)/release
+	python3 gen_release_vectors.py $(BUILD)/release 1
+	$(IVERILOG) -o $(BUILD)/release/tb.vvp tb_release_engine.v $(RTL)/egress/release_engine.v \
+	  $(RTL)/egress/release_context.v
+	cd $(BUILD)/release && vvp -n tb.vvp $$(cat plusargs) | tee run.log
+	@grep -q '^PASS' $(BUILD)/release/run.log
+
+# Release engine flush with records waiting
+flush:
+	@echo "== release engine flush"
+	@mkdir -p $(BUILD)/flush
+	$(IVERILOG) -o $(BUILD)/flush/tb.vvp tb_release_flush.v $(RTL)/egress/release_engine.v \
+	  $(RTL)/egress/release_context.v
+	cd $(BUILD)/flush && vvp -n tb.vvp | tee run.log
+	@grep -q '^PASS' $(BUILD)/flush/run.log
+
+# Synthesis of each module, each placed and routed alone
+SYNTH := $(BUILD)/synth
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed 1
+
+synth: $(SYNTH)/egress_merge.json $(SYNTH)/release_engine.json
+
+$(SYNTH)/egress_merge.json: $(RTL)/egress/egress_merge.v $(RTL)/common/crc32.v
+	@mkdir -p $(SYNTH)
+	yosys -q -l $(SYNTH)/egress_merge.log -p "read_verilog $^; synth_ecp5 -top egress_merge; tee -o $(SYNTH)/egress_merge.stat stat; write_json $@"
+
+$(SYNTH)/release_engine.json: $(RTL)/egress/release_engine.v $(RTL)/egress/release_context.v
+	@mkdir -p $(SYNTH)
+	yosys -q -l $(SYNTH)/release_engine.log -p "read_verilog $^; synth_ecp5 -top release_engine; tee -o $(SYNTH)/release_engine.stat stat; write_json $@"
+
+pnr: $(SYNTH)/egress_merge.json $(SYNTH)/release_engine.json
+	$(NEXTPNR) --json $(SYNTH)/egress_merge.json --report $(SYNTH)/egress_merge_pnr.json -l $(SYNTH)/egress_merge_pnr.log
+	$(NEXTPNR) --json $(SYNTH)/release_engine.json --report $(SYNTH)/release_engine_pnr.json -l $(SYNTH)/release_engine_pnr.log
+	@for module in egress_merge release_engine; do grep "Max frequency" $(SYNTH)/$${module}_pnr.log | tail -n 1; done
+
+clean:
+	rm -rf $(BUILD)/merge $(BUILD)/release $(BUILD)/flush $(SYNTH)
