@@ -1,19 +1,100 @@
 # Fragment screen build and test
 BUILD   ?= build
 PYTHON  ?= python3
+SEED    ?= 1
+SEEDS   ?= 1 2 3 4
+RTL     := $(shell grep -v -e '^\#' -e '^+' flow/rtl.f)
+INCDIRS := $(patsubst +incdir+%,-I%,$(shell grep '^+incdir+' flow/rtl.f))
+CASES   := $(sort $(wildcard tests/cases/*.json))
 
-.PHONY: test pins pins-selftest
+.PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host \
+        unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
+        pins pins-selftest mutants model release gate fourstate coverage clean
 
-test: pins pins-selftest
+# Everything CI runs
+test: pins pins-selftest lint unit model-test cases-check sim synth pack mutants
+	@echo "test: all checks passed"
 
-# check the pin plan against the package database
+# Lint the whole design
+lint:
+	@mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps $(INCDIRS) --top-module screen_top \
+	  $(RTL) tb/sim/ecp5_prims.v 2>&1 | tee $(BUILD)/lint/lint.log
+	@! grep -q '^%' $(BUILD)/lint/lint.log || (echo "lint: warnings or errors above"; exit 1)
+	@echo "lint: clean"
+
+# Unit tests of each block
+unit: unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host unit-tb
+
+unit-io:
+	cd tests/unit/io && ./run.sh
+unit-walk:
+	$(MAKE) -C tests/unit/walk all
+unit-track:
+	$(MAKE) -C tests/unit/track test
+unit-index:
+	$(MAKE) -C tests/unit/index test
+unit-sram:
+	$(MAKE) -C tests/unit/sram all
+unit-egress:
+	$(MAKE) -C tests/unit/egress all
+unit-host:
+	$(MAKE) -C tests/unit/host all
+unit-tb:
+	tests/unit/tb/run_selfcheck.sh
+
+# Reference model tests and case freshness
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+cases-check:
+	$(PYTHON) tools/gen_cases.py --check
+
+# Top-level testbench on every CI case
+sim:
+	tb/run_cases.sh $(CASES)
+
+# Synthesis, packing, place and route, bitstream
+$(BUILD)/synth/screen.json: $(RTL) flow/rtl.f flow/synth.sh
+	$(PYTHON) flow/stage.py synth $@ $(RTL) flow/rtl.f flow/synth.sh -- flow/synth.sh flow/rtl.f $@
+
+synth: $(BUILD)/synth/screen.json
+
+pack: $(BUILD)/synth/screen.json
+	flow/pack.sh $(BUILD)/synth/screen.json $(BUILD)/pack
+
+pnr: $(BUILD)/synth/screen.json
+	flow/pnr.sh $(SEED) $(BUILD)/synth/screen.json $(BUILD)/pnr
+	$(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$(SEED)
+
+pnr-seeds: $(BUILD)/synth/screen.json
+	@for seed in $(SEEDS); do flow/pnr.sh $$seed $(BUILD)/synth/screen.json $(BUILD)/pnr & done; wait
+	@for seed in $(SEEDS); do $(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$$seed || true; done
+
+bit:
+	flow/bit.sh $(BUILD)/pnr/seed$(SEED)
+
+crossings:
+	$(PYTHON) tools/crossing_check.py $(BUILD)/pnr/seed$(SEED)
+
+# Pin plan against the package database
 pins:
 	$(PYTHON) tools/check_pins.py --lpf constraints/screen.lpf --top rtl/screen_top.v
 
-# check that the pin check fails on a broken copy of the constraints
+# The pin check must fail on a broken copy of the constraints
 pins-selftest:
 	@mkdir -p $(BUILD)/pins
 	sed -e 's/SITE "P3"/SITE "P4"/' -e 's/SITE "R1"/SITE "W2"/' constraints/screen.lpf > $(BUILD)/pins/broken.lpf
 	@if $(PYTHON) tools/check_pins.py --lpf $(BUILD)/pins/broken.lpf --top rtl/screen_top.v > $(BUILD)/pins/broken.log; then \
 		echo "pins-selftest: the check passed a broken pin plan"; exit 1; \
 	else echo "pins-selftest: the check rejected the broken pin plan as it should"; fi
+
+# Planted bugs must each be caught
+mutants:
+	$(PYTHON) tools/mutate.py run
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C protocol all
+
+clean:
+	rm -rf $(BUILD)/*

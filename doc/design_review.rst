@@ -1,0 +1,150 @@
+Design Review
+=============
+
+Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, and rows B1 to B4 from faults found while building the design.
+
+Test cases are named as in ``tests/cases`` (CI) or as the long cases that ``tools/gen_cases.py --long`` writes. Unit tests are named by their folder under ``tests/unit`` and their scenario, case or target, and the protocol model by its file under ``protocol``. Where no test exists yet, the row says so.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Two-fragment datagrams of 1,514-byte frames in offset order at line rate, walk complete in the first fragment. A held-data bucket at the walker's output cannot know which fragments the tracker will hold. Charged for every fragment it drops about three in five good second fragments, and charged for none it lets reversed traffic hold 494 Mb/s on one port.
+     - high
+     - The fragment-count policer (300,000 per second) stays at the walker. The 200 Mb/s held-data policer moves into the tracker and is charged only at the hold decision, with the fragment's own SFD stamp, so the reference model still reproduces it.
+     - ``r1_in_order_line_rate``, ``r1_reversed_held_cap``; tracker unit scenarios ``held_policer_in_order`` and ``held_policer_reversed``
+   * - R2
+     - A chain split over two fragments whose second fragment reaches the line-rate walker before the paused walk has been read from SRAM. Walking it again there, with re-injected held fragments, needs 91 to 94 million walker cycles per second at 90 MHz, and reading whole held fragments twice raises SRAM traffic to 3.7 to 4.3 Gb/s.
+     - high
+     - A resume walker beside each tracker continues the walk after the descriptor read, on the fragment's copy in the fragment buffer, and reads only record headers and the words at header boundaries from SRAM. The line-rate walker accepts a minimum frame every 56 cycles, enough for an 8-byte receive gap.
+     - ``split_chain_orders``, ``r3_split_chain_last_first``, long case ``long_split_chains_rated``; walker unit cases ``line_rate`` and ``saturate``. The SRAM demand of the long run against the budget is not reported yet.
+   * - R3
+     - A chain split over two fragments arriving last first. The first fragment fills the last hole, and the record is freed in the same write that stores the paused walk, so the held fragment is orphaned until it times out.
+     - high
+     - A record is freed only when no hole remains, the walk is done and no held record is waiting for release.
+     - ``r3_split_chain_last_first``; tracker unit scenario ``split_chain_orders``; protocol model ``record.m``
+   * - R4
+     - A datagram of 64 KB in 45 fragments, first fragment last, on an idle port. The release is charged at once against a credit cap sized for a 9 KB egress queue, and 39 fragments are dropped.
+     - high
+     - The cap of C1 is the wire time of the largest datagram (``CREDIT_CAP`` 73,728 byte times), and admitted fragments wait in the fragment buffer or in SRAM instead of the egress queue. Charging releases at the arrival of each fragment was not taken, because a release could then lag its charge by the whole hold time and the backlog bound would be lost.
+     - ``r4_largest_datagram``; tracker unit scenario ``credit_largest_datagram``
+   * - R5
+     - Two trackers insert in adjacent cycles with keys that hash to the same free slot. With one cycle of read latency both find it free and both claim it, about 1.5 times per second at rated load.
+     - high
+     - An insert holds port A of all four index banks from its read to its write, so inserts never interleave.
+     - ``r5_bucket_collision``. The model of the index pipeline and the index RTL are not written yet.
+   * - R6
+     - 1,518-byte unfragmented frames, each followed by a 100-byte passing fragment and 30 idle byte times. The idle time is shorter than the cut-through delay, so a fragment that may start only when the cut-through path is empty and the ingress idle never starts, although the credit admits every one.
+     - high
+     - The transmit MAC decides between frames and starts a fragment unless a cut-through frame has reached its start threshold. A cut-through frame still waits behind at most one fragment.
+     - ``r6_fragments_between_ct``
+   * - R7
+     - RXC stops 700 bytes into a frame. The RX FIFO's write pointer is reset and its read pointer is not, and after recovery the core reads stale words as frames. An ``sram_clk`` reset leaves the SRAM request and reply FIFOs the same way, and a tracker waits for ever.
+     - high
+     - Every crossing FIFO is reset as a unit with a flush request and acknowledge. Work in flight is aborted (a frame ends with TX_ER, an SRAM read completes as aborted), and the transmit MAC ends a frame with TX_ER on underrun.
+     - ``reset_net0`` to ``reset_net3``, ``reset_gw0`` to ``reset_gw3``, ``reset_sram``, ``reset_tx``, ``reset_core``, ``rx_clock_stop_network``; I/O unit test ``tb_reset``; SRAM unit test ``subsystem`` (a request in the first core cycle after a core reset)
+   * - R8
+     - A core reset returns the allocation state to its defaults while index entries and descriptors keep their contents. A new datagram reuses held storage that an old record still names, and its bytes leave under the old record's shim.
+     - high
+     - A ``core_clk`` reset is a storage reset, like an ``sram_clk`` reset. The index is cleared through port B while the trackers show not ready, and every entry is counted as flushed.
+     - ``reset_core``; protocol model ``record.m`` (storage reset)
+   * - R9
+     - A flood of 121-byte held fragments of new datagrams at 200 Mb/s per port uses all 24,576 cells of 128 bytes in 14.9 ms at 75% index occupancy, half the 30 ms of the requirements, and the plan gave no drop reason for it.
+     - medium
+     - Cells and free list give way to one record ring per port, reclaimed by age, with an 8-byte header and the frame rounded to 8 bytes. The time-out is capped at 25 ms so that a ring never wraps onto a live record, and a refused write counts ``drop_ring``. The 30 ms hold for fragments of 306 bytes and more, as derived in the specification, section SRAM bandwidth and capacity.
+     - long cases ``long_ring_flood`` and ``long_ring_refusal``; tracker unit scenario ``ring_reuse``
+   * - R10
+     - First-free insertion into four single-slot candidates refuses about 2% of new datagrams at 50% occupancy and 22% at 72%. A 512 x 36 block RAM is also only pseudo dual-port on ECP5.
+     - medium
+     - Each bank is 2,048 buckets of two entries in 1K x 18 true dual-port block RAM, so a key has eight candidates. The specification derives the exhaustion curve.
+     - long case ``long_index_exhaustion``, compared with the model's exhaustion curve
+   * - R11
+     - Three-fragment split chains arriving in reverse at rated load, with whole held fragments read twice and linked-list searches, need 4.1 to 4.3 Gb/s of SRAM. A chain split over 50 fragments needs 3.8 Gb/s for the search alone.
+     - high
+     - Resume reads take headers only (R2), a chain may use three fragments and a datagram may hold 64 records (each limit counted when exceeded), a record is read once at release, and the descriptor write-back carries only changed words. The specification derives 3.09 Gb/s at worst against 3.36 Gb/s.
+     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load``; SRAM unit test ``subsystem`` (controller efficiency with every requester busy). SRAM demand measured in the rated-load run is not reported yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The receive clock of one port stops. Its domain is held in reset, and a core reset waits for every FIFO peer to acknowledge, so that one port keeps the whole core in reset.
+     - high
+     - The receive clock watchdog sits outside the core reset and is reset only at power-on and PLL lock. A domain held in reset acknowledges through its own reset term, so a stopped clock never blocks the reset of another domain.
+     - ``core_reset_rx_stopped``, ``rx_clock_stop_network``, ``rx_clock_stop_gateway``; I/O unit test ``tb_reset`` (core reset with RX clock 2 stopped)
+   * - S2
+     - With only the 72 KB egress credit, a burst of passing fragments and cut-through frames is admitted at arrival and queues in the fragment buffer and cut-through FIFO, whose 16 KB it can exceed.
+     - high
+     - A second credit C2, capped at ``FAST_CAP`` (4,096 byte times), is paid by cut-through frames and passing fragments. Passing fragments go ahead of released records in the egress merge, and the transmit gap shrinks from 12 to 11 bytes while the total backlog is above 1,024 bytes.
+     - ``egress_caps``, ``r1_in_order_line_rate``; tracker unit scenario ``credit_fast_cap_and_floor``; egress unit test ``tb_egress_merge``
+   * - S3
+     - A resume walk reads a held record whose write is still queued behind another requester, and walks on stale ring contents.
+     - high
+     - The tracker writes its own records through its own SRAM port, and the controller serves requests in the order it accepted them, so a resume read always follows the record's write.
+     - protocol model ``record.m``; SRAM unit test ``subsystem`` (replies in acceptance order); ``split_chain_orders``, ``sram_double_bit_ring``
+   * - S4
+     - A fragment damaged on the wire is held and sent on with a recomputed FCS, so the gateway receives a corrupted fragment with a valid FCS.
+     - high
+     - The walker drops a fragment with a bad FCS, a receive error, a truncation or a bad length as ``drop_bad_fragment``, before the policers.
+     - ``bad_fragments``; walker unit case ``fragments``
+   * - S5
+     - A sender on the network side puts the shim EtherType 0x88B5 into a frame, and the gateway takes its bytes for the screen's metadata.
+     - high
+     - Every network port drops a frame with the shim EtherType at the outer position or after one or two tags (``drop_shim``). The return path drops such frames as well (``drop_shim_return``).
+     - ``forged_shim``, ``unfragmented_line_rate``; walker unit case ``basic``
+   * - S6
+     - A 1,518-byte unfragmented frame with a 1,200-byte hop-by-hop header stays undecided until its upper-layer header arrives. Meanwhile it does not hold back fragments at the transmit MAC, so several can start ahead of it and its latency passes 16 us.
+     - high
+     - ``undecided_long`` stops new fragments at the transmit MAC once 64 bytes of an undecided frame have arrived.
+     - ``hop_by_hop_1200``; walker unit case ``long_chain``
+
+Faults found while building
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - A ring block left untouched for more than 32.8 ms has a 10-bit age that wraps and looks young again. The next record that enters it after a quiet spell is refused as ``drop_ring`` although the block is free.
+     - medium
+     - The tracker scans its block table in idle cycles and marks every block older than ``thr + 21`` free, long before its age can wrap.
+     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``). A quiet spell longer than 32.8 ms is not tested yet.
+   * - B2
+     - Minimum frames with receive gaps of 8 bytes, sustained. They arrive every 80 byte times and leave every 83 at the shortened transmit gap, so the cut-through backlog grows until the FIFO overflows.
+     - low
+     - None. A gap of 8 bytes is a transient shrink of the 12-byte gap and outside the line rate when sustained. The overflow is counted in ``rx_overflow`` and the cut frame ends with TX_ER.
+     - walker unit cases ``ct_overrun`` (overrun ends with ABORT and counts) and ``line_rate`` (8-byte gaps through the walker)
+   * - B3
+     - Held records of 87-byte fragments reach 29.9 MB/s per port, and a ring then lasts 26.3 ms, less than the 25 ms time-out, the 1.024 ms free margin of the index and the held-data burst together.
+     - medium
+     - A ring block is reused once it is ``thr + 21`` units old (0.67 ms after the longest time-out), and ``HELD_DEPTH`` defaults to 8 KiB, which leaves 0.6 ms.
+     - long case ``long_ring_flood``
+   * - B4
+     - After a core reset, a counter kept in a receive or transmit domain and crossing as a Gray count would be counted again from its running value.
+     - medium
+     - The Gray-count converters resynchronize after a core reset without counting the old value.
+     - not written yet (``reset_core`` leaves these counters uncompared)

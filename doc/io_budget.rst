@@ -1,0 +1,143 @@
+I/O Timing Budget
+=================
+
+Every signal of the eight RGMII ports and of the SRAM is registered in its I/O cell. The RGMII ports use IDDRX1F on receive and ODDRX1F on transmit, with TXC leaving through its own ODDRX1F. The SRAM address, controls and data use the output, tristate and input flip-flops of their I/O cells, and the SRAM clock is forwarded by an ODDRX1F. Because no fabric path touches a pin, the budgets below depend only on the I/O cells, the clock network, the board and the external parts.
+
+Figures marked *assumed* are data sheet or board values typed in without a routed or measured value behind them. You must replace each one with the value of the chosen part and board. This budget is refined after the first place and route of the whole design, which gives the routed clock insertion delays and I/O-cell placement. Until then every margin here is a calculation from assumed figures.
+
+All times are in nanoseconds. A positive margin passes.
+
+Figures
+-------
+
+The ECP5 figures are of the kind listed for speed grade 8 in the ECP5 and ECP5-5G Family Data Sheet, section External Switching Characteristics, and in the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section on generic DDR interfaces. The RGMII figures are from the RGMII specification version 2.0, section Timing Specifics.
+
+=====================  ===============================================================  ===========  ===========  ========
+Symbol                 Meaning                                                          Min          Max          Status
+=====================  ===============================================================  ===========  ===========  ========
+``t_ins``              PCLKT pad to I/O-cell clock through the primary clock network    2.20         3.00         assumed
+``t_in``               data pad to I/O-cell input register, no delay cell               0.40         0.70         assumed
+``t_su_io``            setup at an I/O-cell input register (IDDRX1F, IFS1P3IX)          0.10                      assumed
+``t_h_io``             hold at an I/O-cell input register                               0.10                      assumed
+``t_su_ctr``           setup at the pins, DDR receive centred at the pins, SCLK mode    0.52                      assumed
+``t_h_ctr``            hold at the pins, same mode                                      0.52                      assumed
+``t_co_io``            I/O-cell clock to pad, ODDRX1F or output flip-flop               1.80         2.80         assumed
+``s_out``              pin-to-pin skew of I/O-cell outputs on one clock                 -0.30        0.30         assumed
+``d_pll``              duty-cycle error of a PLL output at the I/O cells                -0.15        0.15         assumed
+``u_clk``              skew and jitter from a launch edge to a capture edge             -0.30        0.30         assumed
+``T_setup``            RGMII data before the clock at a transmitter with delay          1.20                      RGMII 2.0
+``T_hold``             RGMII data after the clock at a transmitter with delay           1.20                      RGMII 2.0
+``T_skew``             RGMII data to clock skew at an aligned transmitter               -0.50        0.50         RGMII 2.0
+``b_rgmii``            RGMII clock to data trace mismatch                               -0.10        0.10         assumed
+``t_fc``, ``t_fd``     SRAM clock trace, SRAM data and address traces (each)            0.40         0.60         assumed
+``b_sram``             SRAM clock to address or data trace mismatch                     -0.10        0.10         assumed
+``t_CO``               SRAM clock to data valid                                                      3.50         assumed
+``t_OH``               SRAM data hold after clock                                       1.50                      assumed
+``t_S``, ``t_H``       SRAM setup and hold of address, controls and data                1.50, 0.50                assumed
+``t_CLZ``, ``t_CHZ``   SRAM clock to output driven, clock to output released            1.50         3.00         assumed
+=====================  ===============================================================  ===========  ===========  ========
+
+The SRAM figures are typical of a 1M x 36 pipelined ZBT part of the 166 MHz speed grade, run at 150 MHz (``T`` = 6.667, ``T/2`` = 3.333). The SRAM model of the testbench uses the faster figures of a 200 MHz grade (``t_CO`` 3.0, ``t_OH`` 1.3), and the results for those figures are given where they differ.
+
+RGMII receive
+-------------
+
+The PHY adds its internal receive delay, so RXC reaches the pins centred in the data eye. Each RXC pin is a PCLKT input and drives the IDDRX1F cells of its RXD and RX_CTL pins through the primary clock network. The same budget holds for the rising and the falling edge, because ``T_setup`` and ``T_hold`` apply to both and the at-pin figures of the DDR mode include the duty-cycle error of the clock network.
+
+The clock insertion delay ``t_ins`` is much longer than the data path ``t_in``, so the capture point moves late by ``t_ins - t_in``. Without a delay cell the requirement at the pins is a setup of ``t_su_io + t_in,max - t_ins,min`` = -1.40 (data may arrive after the pin edge) and a hold of ``t_h_io + t_ins,max - t_in,min`` = 2.70.
+
+========================================================  ========  ========
+Term                                                      Setup     Hold
+========================================================  ========  ========
+PHY window at its pins (``T_setup``, ``T_hold``)          1.20      1.20
+trace mismatch (``b_rgmii``)                              -0.10     -0.10
+window at the FPGA pins                                   1.10      1.10
+requirement, DELAYG in SCLK_CENTERED mode (``t_*_ctr``)   -0.52     -0.52
+**margin with the delay cell**                            **0.58**  **0.58**
+requirement without a delay cell                          1.40      -2.70
+**margin without a delay cell**                           2.50      **-1.60**
+========================================================  ========  ========
+
+The receive path therefore needs a DELAYG cell in SCLK_CENTERED mode on each RXD and RX_CTL input, ahead of its IDDRX1F. The delay moves the data by about the clock insertion delay, and the data sheet's at-pin window for this mode then applies. Without it the capture fails hold by 1.6 ns on every port.
+
+RGMII transmit
+--------------
+
+The FPGA sends TXC edge-aligned with TXD and TX_CTL, and the PHY adds its internal transmit delay. TXC leaves through an ODDRX1F with D0 = 1 and D1 = 0, on the same ``tx_clk`` and in the same DQ group as its data, so ``t_co_io`` is common to clock and data and cancels. Only the skew between the pins remains. The PHY is assumed to accept the skew ``T_skew`` of an aligned RGMII transmitter when its internal delay is on, which its data sheet must confirm.
+
+========================================================  ===========  ===========
+Term                                                      Data early   Data late
+========================================================  ===========  ===========
+allowed skew at the PHY pins (``T_skew``)                 0.50         0.50
+ODDRX1F output skew, data to TXC (``s_out``)              -0.30        -0.30
+trace mismatch (``b_rgmii``)                              -0.10        -0.10
+**margin**                                                **0.10**     **0.10**
+========================================================  ===========  ===========
+
+The TXC high time is half the ``tx_clk`` period with the PLL duty-cycle error, 4.00 ± 0.15, against the 3.60 minimum of a 45% duty cycle, a margin of 0.25.
+
+SRAM address, controls and write data
+-------------------------------------
+
+The SRAM clock is forwarded inverted. Its ODDRX1F has D0 = 0 and D1 = 1, so the SRAM sees a rising edge half a period after the ``sram_clk`` edge that launched the address, controls and data. Clock and signals leave through the same kind of I/O cell, so their clock-to-out cancels and each margin is half a period less the skews and the SRAM requirement.
+
+==================================================  ==========  ==========
+Term                                                Setup       Hold
+==================================================  ==========  ==========
+half period from launch to the SRAM edge            3.333       3.333
+duty-cycle error of ``sram_clk`` (``d_pll``)        -0.150      -0.150
+output skew, clock to signal (``s_out``)            -0.300      -0.300
+trace mismatch (``b_sram``)                         -0.100      -0.100
+SRAM requirement (``t_S``, ``t_H``)                 -1.500      -0.500
+**margin**                                          **1.283**   **2.283**
+==================================================  ==========  ==========
+
+A ZBT write takes its data two SRAM edges after the address, so the write data has the same budget two cycles later.
+
+SRAM read capture
+-----------------
+
+Read data is captured in the input flip-flops of the 36 data cells on ``sram_clk`` itself, at the third edge after the one that launched the read address (``3T`` = 20.000). An ECP5 I/O cell has one clock for its input, output and tristate flip-flops, and nextpnr refuses a separate capture clock on a bidirectional pin, so a phase-shifted PLL output cannot clock the capture. The captured word moves into the fabric at the next ``sram_clk`` edge, on a path that nextpnr times with the rest of the domain.
+
+Count time from the ``sram_clk`` edge that launches a read address. The SRAM samples that address at ``T/2`` plus the clock path and drives the data after its next edge. With the round trip ``t_rt = t_co_io + t_fc + t_fd + t_in`` (3.00 to 4.70), the data at the capture register is valid
+
+- from ``T/2 + d_pll,max + T + t_CO + t_rt,max`` = 18.350,
+- until ``T/2 - d_pll,max + 2T + t_OH + t_rt,min`` = 21.017.
+
+The window is 2.667 wide.
+
+=========================================================  ==========  ==========
+Term                                                       Setup       Hold
+=========================================================  ==========  ==========
+capture edge against the start and end of the window       1.650       1.017
+input register (``t_su_io``, ``t_h_io``)                   -0.100      -0.100
+clock skew and jitter (``u_clk``)                          -0.300      -0.300
+**margin**                                                 **1.250**   **0.617**
+=========================================================  ==========  ==========
+
+With the faster SRAM figures of the testbench model the margins are 1.750 for setup and 0.417 for hold. The SRAM unit test also checks the capture in simulation with round trips of 3.0 and 5.7 ns.
+
+The capture edge is not centred. The centre of the window, with the register and clock terms taken off each end, lies at 19.683, which is 0.317 before the capture edge and a phase of 342.9 degrees in the third ``sram_clk`` period. A PLL output for the capture could be shifted in eighths of a VCO period (278 ps, which is 45 degrees of the 450 MHz VCO and 15 degrees of ``sram_clk``), and the nearest step would be 23 eighths, 345 degrees (``CLKOS2_CPHASE`` = 4, ``CLKOS2_FPHASE`` = 7).
+
+==============================  ===========  ============  =========  =========
+Capture phase                   Eighths      Edge          Setup      Hold
+==============================  ===========  ============  =========  =========
+315 degrees                     21           19.167        0.417      1.450
+330 degrees                     22           19.444        0.694      1.172
+345 degrees                     23           19.722        0.972      0.894
+**0 degrees (sram_clk)**        **0**        **20.000**    **1.250**  **0.617**
+==============================  ===========  ============  =========  =========
+
+Of the settings that are whole multiples of 45 degrees of ``sram_clk`` (three eighths), 0 degrees is the best, and it is the edge the design uses. A shifted capture would gain 0.28 of hold margin only if all 36 data cells, outputs included, moved to the shifted clock, and that would shorten the read-to-write turnaround below by 0.58.
+
+Bus turnaround
+--------------
+
+After a write the controller leaves one idle cycle before a read (``WRITE_TO_READ_GAP`` = 1). The FPGA then releases the data pins 4.28 before the SRAM can drive them. Without the idle cycle the two would overlap by 2.38, so the gap is required.
+
+A write that directly follows a read is not separated. The SRAM releases the pins up to ``t_CHZ`` after the edge that follows the read data, and the FPGA drives its write data from the cycle after. With the assumed figures the drivers can overlap by up to 0.22. The overlap costs supply current and does not corrupt data, because the SRAM samples the write data about 3.3 later. It occurs only when ``t_CHZ`` is at its maximum while the FPGA outputs are fast. If the board's supply noise budget does not allow it, a read-to-write idle cycle removes it at a cost in SRAM bandwidth.
+
+Refinement after place and route
+--------------------------------
+
+The first place and route of the whole design gives the routed clock insertion delays of the RGMII and SRAM I/O cells and the I/O-cell placement of every signal. Each budget above is then recomputed with those figures in place of ``t_ins``, ``s_out`` and ``u_clk``, and the read capture edge is checked again. The board figures remain assumed until the layout exists.
