@@ -84,9 +84,12 @@ pins:
 pins-selftest:
 	@mkdir -p $(BUILD)/pins
 	sed -e 's/SITE "P3"/SITE "P4"/' -e 's/SITE "R1"/SITE "W2"/' constraints/screen.lpf > $(BUILD)/pins/broken.lpf
-	@if $(PYTHON) tools/check_pins.py --lpf $(BUILD)/pins/broken.lpf --top rtl/screen_top.v > $(BUILD)/pins/broken.log; then \
-		echo "pins-selftest: the check passed a broken pin plan"; exit 1; \
-	else echo "pins-selftest: the check rejected the broken pin plan as it should"; fi
+	sed -e 's/SITE "K2"/SITE "L5"/' constraints/screen.lpf > $(BUILD)/pins/moved.lpf
+	@for plan in broken moved; do \
+		if $(PYTHON) tools/check_pins.py --lpf $(BUILD)/pins/$$plan.lpf --top rtl/screen_top.v > $(BUILD)/pins/$$plan.log; then \
+			echo "pins-selftest: the check passed the $$plan pin plan"; exit 1; \
+		else echo "pins-selftest: the check rejected the $$plan pin plan as it should"; fi; \
+	done
 
 # Planted bugs must each be caught
 mutants:

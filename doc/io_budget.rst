@@ -1,7 +1,7 @@
 I/O Timing Budget
 =================
 
-Every signal of the eight RGMII ports and of the SRAM is registered in its I/O cell. The RGMII ports use IDDRX1F on receive and ODDRX1F on transmit, with TXC leaving through its own ODDRX1F. The SRAM address, controls and data use the output, tristate and input flip-flops of their I/O cells, and the SRAM clock is forwarded by an ODDRX1F. Because no fabric path touches a pin, the budgets below depend only on the I/O cells, the clock network, the board and the external parts.
+Every signal of the eight RGMII ports and of the SRAM is registered in its I/O cell. The RGMII ports use IDDRX1F on receive, each behind a DELAYG input delay, and ODDRX1F on transmit, with TXC leaving through its own ODDRX1F. The SRAM address, controls and data use the output, tristate and input flip-flops of their I/O cells, and the SRAM clock is forwarded by an ODDRX1F. Because no fabric path touches a pin, the budgets below depend only on the I/O cells, the clock network, the board and the external parts.
 
 Figures marked *assumed* are data sheet or board values typed in without a routed or measured value behind them. You must replace each one with the value of the chosen part and board. This budget is refined after the first place and route of the whole design, which gives the routed clock insertion delays and I/O-cell placement. Until then every margin here is a calculation from assumed figures.
 
@@ -10,13 +10,17 @@ All times are in nanoseconds. A positive margin passes.
 Figures
 -------
 
-The ECP5 figures are of the kind listed for speed grade 8 in the ECP5 and ECP5-5G Family Data Sheet, section External Switching Characteristics, and in the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section on generic DDR interfaces. The RGMII figures are from the RGMII specification version 2.0, section Timing Specifics.
+The ECP5 figures are of the kind listed for speed grade 8 in the ECP5 and ECP5-5G Family Data Sheet, section External Switching Characteristics, and in the ECP5 and ECP5-5G High-Speed I/O Interface technical note, section on generic DDR interfaces. Figures marked *Trellis* are taken from the Project Trellis timing database for speed grade 8 (``timing/speed_8/cells.json``), which was extracted from the vendor tool's timing output. The RGMII figures are from the RGMII specification version 2.0, section Timing Specifics.
 
 =====================  ===============================================================  ===========  ===========  ========
 Symbol                 Meaning                                                          Min          Max          Status
 =====================  ===============================================================  ===========  ===========  ========
 ``t_ins``              PCLKT pad to I/O-cell clock through the primary clock network    2.20         3.00         assumed
 ``t_in``               data pad to I/O-cell input register, no delay cell               0.40         0.70         assumed
+``t_pad``              LVCMOS25 pad to I/O logic input (PAD to PADDI)                   0.826        0.876        Trellis
+``t_su_dd``            setup at the IDDRX1F data input                                  0.305                     Trellis
+``t_h_dd``             hold at the IDDRX1F data input                                   0.197                     Trellis
+``t_tap``              one tap of a DELAYG, nothing added at 0 taps                     0.025        0.025        assumed
 ``t_su_io``            setup at an I/O-cell input register (IDDRX1F, IFS1P3IX)          0.10                      assumed
 ``t_h_io``             hold at an I/O-cell input register                               0.10                      assumed
 ``t_su_ctr``           setup at the pins, DDR receive centred at the pins, SCLK mode    0.52                      assumed
@@ -42,9 +46,9 @@ The SRAM figures are typical of a 1M x 36 pipelined ZBT part of the 166 MHz spee
 RGMII receive
 -------------
 
-The PHY adds its internal receive delay, so RXC reaches the pins centred in the data eye. Each RXC pin is a PCLKT input and drives the IDDRX1F cells of its RXD and RX_CTL pins through the primary clock network. The same budget holds for the rising and the falling edge, because ``T_setup`` and ``T_hold`` apply to both and the at-pin figures of the DDR mode include the duty-cycle error of the clock network.
+The PHY adds its internal receive delay, so RXC reaches the pins centred in the data eye. Each RXC pin is a PCLKT input and drives the IDDRX1F cells of its RXD and RX_CTL pins through the primary clock network. The clock insertion delay ``t_ins`` is much longer than the data path, so each RXD and RX_CTL input passes a DELAYG cell in SCLK_CENTERED mode between its pad and its IDDRX1F. The same budget holds for the rising and the falling edge, because ``T_setup`` and ``T_hold`` apply to both and the at-pin figures of the DDR mode include the duty-cycle error of the clock network.
 
-The clock insertion delay ``t_ins`` is much longer than the data path ``t_in``, so the capture point moves late by ``t_ins - t_in``. Without a delay cell the requirement at the pins is a setup of ``t_su_io + t_in,max - t_ins,min`` = -1.40 (data may arrive after the pin edge) and a hold of ``t_h_io + t_ins,max - t_in,min`` = 2.70.
+The data sheet gives the window that the pins need in this mode (``t_su_ctr``, ``t_h_ctr``), and this window sets the margin.
 
 ========================================================  ========  ========
 Term                                                      Setup     Hold
@@ -53,12 +57,27 @@ PHY window at its pins (``T_setup``, ``T_hold``)          1.20      1.20
 trace mismatch (``b_rgmii``)                              -0.10     -0.10
 window at the FPGA pins                                   1.10      1.10
 requirement, DELAYG in SCLK_CENTERED mode (``t_*_ctr``)   -0.52     -0.52
-**margin with the delay cell**                            **0.58**  **0.58**
-requirement without a delay cell                          1.40      -2.70
-**margin without a delay cell**                           2.50      **-1.60**
+**margin**                                                **0.58**  **0.58**
 ========================================================  ========  ========
 
-The receive path therefore needs a DELAYG cell in SCLK_CENTERED mode on each RXD and RX_CTL input, ahead of its IDDRX1F. The delay moves the data by about the clock insertion delay, and the data sheet's at-pin window for this mode then applies. Without it the capture fails hold by 1.6 ns on every port.
+nextpnr 0.11 packs each DELAYG into the I/O logic of its own pin, beside the IDDRX1F, and writes 39 taps (``DEL_VALUE``) for SCLK_CENTERED. A ``DEL_VALUE`` given on the instance replaces those 39 taps, even a value of 0, so ``rgmii_rx.v`` sets ``DEL_MODE`` alone. The I/O unit tests place the receivers of network and gateway port 0 on their pins from ``constraints/screen.lpf`` and check each delay, its 39 taps in the bitstream and the capture clock from the PCLKT pin.
+
+Check by components
+~~~~~~~~~~~~~~~~~~~
+
+The requirement can also be built from the parts of the path: the pad, the delay cell, the IDDRX1F and the clock network. With ``d`` the tap count times ``t_tap``, the requirement at the pins is a setup of ``t_su_dd + t_pad,max + d - t_ins,min`` and a hold of ``t_h_dd + t_ins,max - t_pad,min - d``, against the 1.10 window on each side. Each tap moves 0.025 of margin from setup to hold.
+
+==============================  ====  =====  =============  =============
+Delay setting                   Taps  d      Setup margin   Hold margin
+==============================  ====  =====  =============  =============
+no delay cell                   0     0.000  2.119          **-1.271**
+**SCLK_CENTERED (the design)**  39    0.975  1.144          **-0.296**
+SCLK_ALIGNED                    50    1.250  0.869          **-0.021**
+SCLK_ZEROHOLD                   59    1.475  0.644          0.204
+USER_DEFINED, window centred    68    1.700  0.419          0.429
+==============================  ====  =====  =============  =============
+
+With the assumed insertion delay, SCLK_CENTERED fails hold by 0.30, so the two views disagree. With 39 taps of ``t_tap``, the data sheet window in SCLK_CENTERED mode can hold only if ``t_ins`` lies between 1.64 and 2.12, wholly below the assumed 2.20 to 3.00. At least one of ``t_ins``, ``t_tap`` and the data sheet window is therefore wrong. The design keeps SCLK_CENTERED, because the data sheet characterises that mode with the real clock network and delay line, while the component check rests on two assumed figures. A routed design cannot settle it, because nextpnr times the primary clock network at zero and the I/O logic with fixed placeholder figures (500 ps clock to output, 100 ps setup). You must take ``t_ins`` and ``t_tap`` from the data sheet of the chosen part. If ``t_ins`` is as assumed, set ``DEL_MODE`` to USER_DEFINED with a ``DEL_VALUE`` of 51 to 84 taps, of which 68 centres the window.
 
 RGMII transmit
 --------------

@@ -61,14 +61,50 @@ def read_lpf(path):
     return sites, iotypes, freqs
 
 
+def read_port_table(path):
+    lines = open(path).read().splitlines()
+    for start in range(len(lines) - 2):
+        border = lines[start]
+        if not re.match(r"=+( +=+)+\s*$", border):
+            continue
+        spans = [match.start() for match in re.finditer(r"=+", border)]
+        header = [lines[start + 1][a:b].strip() for a, b in zip(spans, spans[1:] + [None])]
+        if "Port" in header and "Pins" in header and lines[start + 2] == border:
+            break
+    else:
+        raise SystemExit("check_pins: no table with Port and Pins columns in %s" % path)
+    edges = list(zip(spans, spans[1:] + [None]))
+    port_column = edges[header.index("Port")]
+    pins_column = edges[header.index("Pins")]
+
+    # collect rows, a blank Port cell continues the row above
+    entries = []
+    for number in range(start + 3, len(lines)):
+        line = lines[number]
+        if line == border:
+            return entries
+        port = line[port_column[0]:port_column[1]].strip()
+        pins = line[pins_column[0]:pins_column[1]].split()
+        if port:
+            match = re.match(r"``(\w+)(?:\[(\d+):(\d+)\])?``$", port)
+            if not match:
+                raise SystemExit("check_pins: line %d of %s: port %s not understood" % (number + 1, path, port))
+            entries.append({"name": match.group(1), "line": number + 1, "pins": pins,
+                            "range": (int(match.group(2)), int(match.group(3))) if match.group(2) else None})
+        elif entries:
+            entries[-1]["pins"] += pins
+    raise SystemExit("check_pins: port table in %s has no closing border" % path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lpf", default="constraints/screen.lpf")
     parser.add_argument("--top", default="rtl/screen_top.v")
+    parser.add_argument("--ports", default="doc/interface.rst", help="document with the frozen port table")
     parser.add_argument("--db", default=DEFAULT_DB)
     args = parser.parse_args()
 
-    for path in (args.lpf, args.top, args.db):
+    for path in (args.lpf, args.top, args.ports, args.db):
         if not os.path.isfile(path):
             raise SystemExit("check_pins: missing input %s" % path)
     database = json.load(open(args.db))
@@ -142,6 +178,38 @@ def main():
             fail(errors, "%s in bank %d, expected one of %s" % (port, info["bank"], sorted(SIDE_BANKS[group])))
         if info["bank"] == 8 and function.startswith(FLASH_FUNCTIONS):
             fail(errors, "%s on %s takes configuration flash pin %s" % (port, sites[port][0], function))
+
+    # check every site against the frozen pin list
+    print("checking sites against the port table of %s" % args.ports)
+    bits = collections.OrderedDict()
+    for port in ports:
+        bits.setdefault(port.split("[")[0], []).append(port)
+    frozen = {}
+    for entry in read_port_table(args.ports):
+        name = entry["name"]
+        if name not in bits:
+            fail(errors, "port table line %d lists %s, which is not a top-level port" % (entry["line"], name))
+            continue
+        width = len(bits[name])
+        if entry["range"] and entry["range"] != (width - 1, 0):
+            fail(errors, "port table line %d gives %s[%d:%d], the top level has %d bits"
+                 % ((entry["line"], name) + entry["range"] + (width,)))
+        if len(entry["pins"]) != width:
+            fail(errors, "port table line %d gives %d pins for %s, which has %d bits"
+                 % (entry["line"], len(entry["pins"]), name, width))
+            continue
+        for port, pin in zip(bits[name], entry["pins"]):
+            if port in frozen:
+                fail(errors, "port table lists %s twice" % port)
+            frozen[port] = pin
+    moved = 0
+    for port in ports:
+        if port not in frozen:
+            fail(errors, "%s is missing from the port table" % port)
+        elif port in sites and sites[port][0] != frozen[port]:
+            fail(errors, "%s on %s, the port table has %s" % (port, sites[port][0], frozen[port]))
+            moved += 1
+    print("  %d of %d signals listed, %d on another pin" % (len(frozen), len(ports), moved))
 
     print("checking the total")
     total = len([p for p in ports if p in sites])

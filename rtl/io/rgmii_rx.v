@@ -11,26 +11,28 @@ module rgmii_rx (
   output wire       rx_error
 );
 
-  wire ctl_rise, ctl_fall;
+  wire [4:0] pins = {rx_ctl, rxd};
+  wire [4:0] delayed;
+  wire [4:0] rise, fall;
 
-  // Capture both edges of RXC in the I/O cells
-  // The PHY delays RXC into the data eye, so no input delay is added here.
+  // Delay each input, then capture both edges of RXC in the I/O cell
+  // The delay makes up for the insertion delay of RXC on the primary clock
+  // network. DEL_VALUE must stay unset, because nextpnr replaces the tap
+  // count of the mode with any DEL_VALUE given, even 0.
   genvar i;
   generate
-    for (i = 0; i < 4; i = i + 1) begin : data_bit
+    for (i = 0; i < 5; i = i + 1) begin : pin
+      DELAYG #(.DEL_MODE("SCLK_CENTERED")) delay (.A(pins[i]), .Z(delayed[i]));
       IDDRX1F capture (
-        .D(rxd[i]), .SCLK(rxc), .RST(1'b0),
-        .Q0(rx_data[i]), .Q1(rx_data[i+4]));
+        .D(delayed[i]), .SCLK(rxc), .RST(1'b0),
+        .Q0(rise[i]), .Q1(fall[i]));
     end
   endgenerate
 
-  IDDRX1F capture_ctl (
-    .D(rx_ctl), .SCLK(rxc), .RST(1'b0),
-    .Q0(ctl_rise), .Q1(ctl_fall));
-
   // Decode RX_DV and RX_ER
-  assign rx_valid = ctl_rise;
-  assign rx_error = ctl_rise ^ ctl_fall;
+  assign rx_data = {fall[3:0], rise[3:0]};
+  assign rx_valid = rise[4];
+  assign rx_error = rise[4] ^ fall[4];
   assign rx_clk = rxc;
 
 endmodule

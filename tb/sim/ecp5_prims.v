@@ -293,6 +293,46 @@ module ODDRX1F (
 
 endmodule
 
+// Input delay: Z follows A after a transport delay of 25 ps a tap, with
+// DEL_VALUE taps in USER_DEFINED mode and otherwise the tap count that the
+// nextpnr packer writes for DEL_MODE (SCLK_CENTERED 39, for example). Each
+// level has its own block with a constant right-hand side, because Verilator
+// reads the right-hand side of a delayed assignment when the delay ends.
+module DELAYG #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0
+) (
+  input  wire A,
+  output reg  Z
+);
+
+  localparam integer TAP_PS = 25;
+  localparam integer TAPS =
+    (DEL_MODE == "USER_DEFINED")        ? DEL_VALUE :
+    (DEL_MODE == "SCLK_CENTERED")       ? 39 :
+    (DEL_MODE == "SCLK_ALIGNED")        ? 50 :
+    (DEL_MODE == "SCLK_ZEROHOLD")       ? 59 :
+    (DEL_MODE == "ECLK_CENTERED")       ? 11 :
+    (DEL_MODE == "ECLK_ALIGNED")        ? 21 :
+    (DEL_MODE == "ECLKBRIDGE_CENTERED") ? 29 :
+    (DEL_MODE == "ECLKBRIDGE_ALIGNED")  ? 39 :
+    (DEL_MODE == "DQS_ALIGNED_X2")      ? 6 :
+    (DEL_MODE == "DQS_CMD_CLK")         ? 9 : -1;
+
+  initial begin
+    Z = 1'b0;
+    if (TAPS < 0 || TAPS > 127) begin
+      $display("ERROR: DELAYG %m has DEL_MODE %0s and DEL_VALUE %0d", DEL_MODE, DEL_VALUE);
+      $finish;
+    end
+  end
+
+  always @(posedge A) if (A === 1'b1) Z <= #(TAPS * TAP_PS) 1'b1;
+  always @(negedge A) if (A === 1'b0) Z <= #(TAPS * TAP_PS) 1'b0;
+  always @(A) if (A !== 1'b0 && A !== 1'b1) Z <= #(TAPS * TAP_PS) 1'bx;
+
+endmodule
+
 /* verilator lint_on DECLFILENAME */
 /* verilator lint_on UNUSEDPARAM */
 /* verilator lint_on UNUSEDSIGNAL */

@@ -22,6 +22,18 @@ module ooc_iddr (
 
 endmodule
 
+module ooc_delay #(
+  parameter DEL_MODE = "USER_DEFINED",
+  parameter integer DEL_VALUE = 0
+) (
+  input  wire A,
+  output wire Z
+);
+
+  assign Z = A;
+
+endmodule
+
 module ooc_oddr (
   input  wire D0,
   input  wire D1,

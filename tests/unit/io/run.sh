@@ -1,5 +1,5 @@
 #!/bin/bash
-# I/O unit tests: lint, crossing FIFO, CRC, port loopback and resets
+# I/O unit tests: lint, crossing FIFO, CRC, port loopback, resets and delay cells
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -61,6 +61,7 @@ simulate() {
 }
 
 simulate crc32 tb_crc32 60 tests/unit/io/tb_crc32.v rtl/common/crc32.v
+simulate delay tb_delay 60 tests/unit/io/tb_delay.v $models
 
 for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9 0 4000 5555" "9 1 3333 5555"; do
   set -- $config
@@ -72,20 +73,37 @@ done
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models
 
-# The PLL and DDR models must also run in Verilator with --timing
-echo "verilator reset"
-if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_reset \
-     -Mdir "$out/verilator_reset" -o tb_reset tests/unit/io/tb_reset.v $rtl $models \
-     > "$out/verilator_reset.build.log" 2>&1; then
-  timeout 600 "$out/verilator_reset/tb_reset" > "$out/verilator_reset.log" 2>&1
-  grep -E "^  |^ERROR|^PASS|^FAIL" "$out/verilator_reset.log"
-  if grep -q "^PASS" "$out/verilator_reset.log" && ! grep -q "ERROR" "$out/verilator_reset.log"; then
-    pass "verilator reset"
-  else
-    fail "verilator reset (see $out/verilator_reset.log)"
+# Run one testbench in Verilator with --timing and look for its PASS line
+verilate() {
+  local name=$1 top=$2
+  shift 2
+  echo "verilator $name"
+  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module $top \
+       -Mdir "$out/verilator_$name" -o $top "$@" > "$out/verilator_$name.build.log" 2>&1; then
+    fail "verilator $name does not build (see $out/verilator_$name.build.log)"
+    return
   fi
+  timeout 600 "$out/verilator_$name/$top" > "$out/verilator_$name.log" 2>&1
+  grep -E "^  |^ERROR|^PASS|^FAIL" "$out/verilator_$name.log"
+  if grep -q "^PASS" "$out/verilator_$name.log" && ! grep -q "ERROR" "$out/verilator_$name.log"; then
+    pass "verilator $name"
+  else
+    fail "verilator $name (see $out/verilator_$name.log)"
+  fi
+}
+
+# The PLL, DDR and delay models must also run in Verilator
+verilate reset tb_reset tests/unit/io/tb_reset.v $rtl $models
+verilate delay tb_delay tests/unit/io/tb_delay.v $models
+
+# Place the receive cells on their real pins and check the delay cells
+echo "receive delay cells"
+if IO_BUILD="$out/delay" tests/unit/io/delay_cells.sh > "$out/delay_cells.log" 2>&1; then
+  grep -E "^[a-z]|^  (rejected|check_delay_cells: passed)" "$out/delay_cells.log"
+  pass "receive delay cells"
 else
-  fail "verilator reset does not build (see $out/verilator_reset.build.log)"
+  cat "$out/delay_cells.log"
+  fail "receive delay cells (see $out/delay_cells.log)"
 fi
 
 echo "$passed passed, $failed failed"

@@ -34,12 +34,12 @@ for top in xfifo crc32 gray_count_sync fwft_stage clock_gen reset_ctrl rx_watchd
 done
 
 # Time the port wrappers alone. Out of context there are no pads, so the
-# DDR I/O cells are replaced by fabric flops for this run only; the pin
-# timing belongs to the I/O budget.
+# DDR I/O cells are replaced by fabric flops and the input delays by wires
+# for this run only; the pin timing belongs to the I/O budget.
 for top in net_port gw_port; do
   echo "timing $top at $target_mhz MHz, out of context"
   yosys -p "read_verilog $sources tests/unit/io/ooc_ddr_fabric.v; chtype -map IDDRX1F ooc_iddr;
-            chtype -map ODDRX1F ooc_oddr; synth_ecp5 -top $top -json $out/${top}_ooc.json" \
+            chtype -map DELAYG ooc_delay; chtype -map ODDRX1F ooc_oddr; synth_ecp5 -top $top -json $out/${top}_ooc.json" \
     > "$out/${top}_ooc.synth.log" 2>&1 || { echo "$top: synthesis failed"; failed=1; continue; }
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq $target_mhz --seed 1 \
     --json "$out/${top}_ooc.json" > "$out/${top}_ooc.pnr.log" 2>&1
