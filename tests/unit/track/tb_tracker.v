@@ -255,7 +255,7 @@ module tb_tracker;
     for (i = 0; i < 131072; i = i + 1)
       unreadable[i] = 1'b0;
 
-  // Behavioural index with the contract's matching and insert rules
+  // Behavioural index with the specification's matching and insert rules
   reg  [35:0] index_entry [0:16383];
   reg  [3:0]  epoch [0:3];
   integer     index_delay = 0;

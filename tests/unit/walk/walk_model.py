@@ -109,7 +109,7 @@ def be32(buf, at):
 
 
 def classify(frame, min_first):
-    """Contract order up to step 5c. Returns (verdict, fields)."""
+    """Specification order up to step 5c. Returns (verdict, fields)."""
     data = frame["data"]
     length = len(data)
     if length < 64:
