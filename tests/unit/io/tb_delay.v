@@ -1,4 +1,6 @@
 // Input delay model testbench
+// Read before the primitive models, which delay only with this defined
+`define DELAYG_TIMING
 `timescale 1ps/1ps
 
 module tb_delay;

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Four-state run of screen_top in Icarus
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+dut=${1:-rtl}
+out=$root/build/tb/icarus/$dut
+mkdir -p "$out"
+
+case "$dut" in
+  rtl)
+    mapfile -t design < <(find "$root/rtl" -name '*.v' | sort)
+    design+=("$root/tb/sim/ecp5_prims.v")
+    ;;
+  standin)
+    design=("$root/tb/standin/screen_top.v")
+    ;;
+  *)
+    echo "usage: tb/icarus/run_xcheck.sh [rtl|standin]" >&2
+    exit 2
+    ;;
+esac
+for file in "${design[@]}"; do
+  [ -f "$file" ] || { echo "xcheck: missing $file" >&2; exit 1; }
+done
+sram_model=$root/tb/models/zbt_sram.v
+[ -f "$sram_model" ] || sram_model=$root/tb/standin/zbt_sram.v
+
+echo "xcheck: compiling $dut with Icarus"
+rm -f "$out/xcheck.vvp" "$out/xcheck.log"
+includes=()
+for folder in $(find "$root/rtl" -name '*.vh' -printf '%h\n' 2>/dev/null | sort -u); do includes+=(-I "$folder"); done
+iverilog -g2005 -Wall -Wno-timescale -o "$out/xcheck.vvp" -s xcheck_tb "${includes[@]}" \
+  "$root/tb/icarus/xcheck_tb.v" "${design[@]}" "$sram_model" 2>&1 | grep -v "^$" | head -40 || true
+[ -s "$out/xcheck.vvp" ] || { echo "xcheck: compilation failed" >&2; exit 1; }
+
+echo "xcheck: running"
+vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
+grep -q "xcheck: verdict PASS" "$out/xcheck.log"

@@ -1,0 +1,164 @@
+// Top-level testbench shell for screen_top
+`timescale 1ps/1ps
+`default_nettype none
+
+module tb_top (
+  input  wire [3:0]  net_rxc,
+  input  wire [15:0] net_rxd,
+  input  wire [3:0]  net_rx_ctl,
+  output wire [3:0]  net_txc,
+  output wire [15:0] net_txd,
+  output wire [3:0]  net_tx_ctl,
+  input  wire [3:0]  gw_rxc,
+  input  wire [15:0] gw_rxd,
+  input  wire [3:0]  gw_rx_ctl,
+  output wire [3:0]  gw_txc,
+  output wire [15:0] gw_txd,
+  output wire [3:0]  gw_tx_ctl,
+  output wire        net_mdc,
+  input  wire        net_mdio_drive,
+  input  wire        net_mdio_value,
+  output wire        net_mdio_line,
+  output wire        gw_mdc,
+  input  wire        gw_mdio_drive,
+  input  wire        gw_mdio_value,
+  output wire        gw_mdio_line,
+  output wire [3:0]  net_phy_rst_n,
+  output wire [3:0]  gw_phy_rst_n,
+  input  wire        net_phy_int_n,
+  input  wire        gw_phy_int_n,
+  input  wire        host_sck,
+  input  wire        host_cs_n,
+  input  wire        host_mosi,
+  output wire        host_miso,
+  output wire        host_int_n,
+  input  wire        host_rst_n,
+  input  wire        sram_inject_enable,
+  input  wire [19:0] sram_inject_first,
+  input  wire [19:0] sram_inject_last,
+  input  wire [35:0] sram_inject_mask,
+  output wire [31:0] sram_inject_count,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Used only by the reset hooks chosen at build time
+  input  wire [2:0]  domain_reset,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire [2:0]  domain_reset_hooks
+);
+
+  // 125 MHz board oscillator
+  reg osc_125;
+  initial osc_125 = 1'b0;
+  always #4000 osc_125 = ~osc_125;
+
+  // Board nets with pull-ups
+  wire        net_mdio;
+  wire        gw_mdio;
+  wire        miso_pin;
+  wire [35:0] sram_dq;
+  pullup (net_mdio);
+  pullup (gw_mdio);
+  pullup (miso_pin);
+
+  // PHY side of the MDIO buses
+  assign net_mdio = net_mdio_drive ? net_mdio_value : 1'bz;
+  assign gw_mdio = gw_mdio_drive ? gw_mdio_value : 1'bz;
+  assign net_mdio_line = net_mdio;
+  assign gw_mdio_line = gw_mdio;
+  assign host_miso = miso_pin;
+
+  wire [19:0] sram_a;
+  wire        sram_clk;
+  wire        sram_ce_n;
+  wire        sram_we_n;
+  wire        sram_adv_ld_n;
+
+  screen_top dut (
+    .osc_125       (osc_125),
+    .net_rxc       (net_rxc),
+    .net_rxd       (net_rxd),
+    .net_rx_ctl    (net_rx_ctl),
+    .net_txc       (net_txc),
+    .net_txd       (net_txd),
+    .net_tx_ctl    (net_tx_ctl),
+    .gw_rxc        (gw_rxc),
+    .gw_rxd        (gw_rxd),
+    .gw_rx_ctl     (gw_rx_ctl),
+    .gw_txc        (gw_txc),
+    .gw_txd        (gw_txd),
+    .gw_tx_ctl     (gw_tx_ctl),
+    .net_mdc       (net_mdc),
+    .net_mdio      (net_mdio),
+    .gw_mdc        (gw_mdc),
+    .gw_mdio       (gw_mdio),
+    .net_phy_rst_n (net_phy_rst_n),
+    .gw_phy_rst_n  (gw_phy_rst_n),
+    .net_phy_int_n (net_phy_int_n),
+    .gw_phy_int_n  (gw_phy_int_n),
+    .sram_a        (sram_a),
+    .sram_dq       (sram_dq),
+    .sram_clk      (sram_clk),
+    .sram_ce_n     (sram_ce_n),
+    .sram_we_n     (sram_we_n),
+    .sram_adv_ld_n (sram_adv_ld_n),
+    .host_sck      (host_sck),
+    .host_cs_n     (host_cs_n),
+    .host_mosi     (host_mosi),
+    .host_miso     (miso_pin),
+    .host_int_n    (host_int_n),
+    .host_rst_n    (host_rst_n)
+  );
+
+  zbt_sram sram (
+    .clk           (sram_clk),
+    .a             (sram_a),
+    .dq            (sram_dq),
+    .ce_n          (sram_ce_n),
+    .we_n          (sram_we_n),
+    .adv_ld_n      (sram_adv_ld_n),
+    .inject_enable (sram_inject_enable),
+    .inject_first  (sram_inject_first),
+    .inject_last   (sram_inject_last),
+    .inject_mask   (sram_inject_mask),
+    .inject_count  (sram_inject_count)
+  );
+
+  // Domain resets that the pins cannot reach. Each hook is a net inside the
+  // design, named at build time, that is forced high while the request is set.
+  // Name the driving net in the parent, never a submodule's input port,
+  // because a released input port keeps its forced value in Verilator.
+`ifdef TB_CORE_RESET
+  always @(domain_reset[0])
+    if (domain_reset[0])
+      force `TB_CORE_RESET = 1'b1;
+    else
+      release `TB_CORE_RESET;
+  assign domain_reset_hooks[0] = 1'b1;
+`else
+  assign domain_reset_hooks[0] = 1'b0;
+`endif
+
+`ifdef TB_SRAM_RESET
+  always @(domain_reset[1])
+    if (domain_reset[1])
+      force `TB_SRAM_RESET = 1'b1;
+    else
+      release `TB_SRAM_RESET;
+  assign domain_reset_hooks[1] = 1'b1;
+`else
+  assign domain_reset_hooks[1] = 1'b0;
+`endif
+
+`ifdef TB_TX_RESET
+  always @(domain_reset[2])
+    if (domain_reset[2])
+      force `TB_TX_RESET = 1'b1;
+    else
+      release `TB_TX_RESET;
+  assign domain_reset_hooks[2] = 1'b1;
+`else
+  assign domain_reset_hooks[2] = 1'b0;
+`endif
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,302 @@
+#!/usr/bin/env python3
+"""Observed against expected output of one top-level case."""
+
+import argparse
+import json
+import sys
+import zlib
+
+GATEWAY_PORTS = ["gw0", "gw1", "gw2", "gw3"]
+NETWORK_PORTS = ["net0", "net1", "net2", "net3"]
+GATEWAY_PATHS = ["ct", "pass", "released"]
+NETWORK_PATHS = ["return"]
+SHIM_ETHERTYPE = "88b5"
+MIN_IDLE_BYTES = 11
+
+
+class Unusable(Exception):
+    pass
+
+
+def load(path, what):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Unusable(f"cannot read {what} {path}: {error}")
+
+
+def path_of(port, frame):
+    """Sort a frame into its path by the shim EtherType and released flag."""
+    if port in NETWORK_PORTS:
+        return "return"
+    data = frame["hex"]
+    if len(data) >= 30 and data[24:28] == SHIM_ETHERTYPE:
+        flags = int(data[28:30], 16)
+        return "released" if flags & 0x02 else "pass"
+    return "ct"
+
+
+def fcs_ok(data):
+    raw = bytes.fromhex(data)
+    return len(raw) >= 5 and zlib.crc32(raw[:-4]) == int.from_bytes(raw[-4:], "little")
+
+
+def observed_ok(frame):
+    return frame.get("preamble_ok", False) and not frame.get("incomplete", False)
+
+
+def matches(expected, observed):
+    """A frame expected clean must arrive exactly. A frame seen with TX_ER can
+    only stand for one expected with TX_ER or an optional one, and the bytes
+    before the error must agree with it."""
+    if not observed_ok(observed):
+        return False
+    if not observed.get("tx_er", False):
+        return not expected.get("tx_er", False) and observed["hex"] == expected["hex"]
+    if not (expected.get("optional", False) or expected.get("tx_er", False)):
+        return False
+    good = 2 * max(observed.get("error_at", 0), 0)
+    return expected["hex"].startswith(observed["hex"][:good])
+
+
+def first_difference(a, b):
+    for index in range(0, min(len(a), len(b)), 2):
+        if a[index:index + 2] != b[index:index + 2]:
+            return index // 2
+    return min(len(a), len(b)) // 2
+
+
+def describe(frame):
+    data = frame["hex"]
+    text = f"{len(data) // 2} bytes"
+    if frame.get("tx_er"):
+        text += f", TX_ER from byte {frame.get('error_at')}"
+    if not frame.get("preamble_ok", True):
+        text += ", bad preamble"
+    if frame.get("incomplete"):
+        text += ", incomplete at end of run"
+    if "start_ns" in frame:
+        text += f", at {frame['start_ns'] / 1000:.3f} us"
+    if not frame.get("tx_er") and observed_ok(frame) and not fcs_ok(data):
+        text += ", FCS bad"
+    return text
+
+
+def skip_optional(expected, states):
+    """Close a set of expected positions over optional frames."""
+    closed = set()
+    work = list(states)
+    while work:
+        position = work.pop()
+        if position in closed:
+            continue
+        closed.add(position)
+        if position < len(expected) and expected[position].get("optional", False):
+            work.append(position + 1)
+    return closed
+
+
+def align(expected, observed):
+    """Match observed frames to expected ones in order, where optional
+    expected frames may be absent. Returns None or a problem description."""
+    states = skip_optional(expected, {0})
+    for index, frame in enumerate(observed):
+        following = {p + 1 for p in states if p < len(expected) and matches(expected[p], frame)}
+        if not following:
+            return diagnose(expected, observed, min(states), index)
+        states = skip_optional(expected, following)
+    if len(expected) not in states:
+        position = min(states)
+        missing = [p for p in range(position, len(expected)) if not expected[p].get("optional", False)]
+        return (f"missing frame: expected #{missing[0]} ({describe(expected[missing[0]])}) never appeared, "
+                f"{len(missing)} required frame(s) missing at the end")
+    return None
+
+
+def diagnose(expected, observed, position, index):
+    frame = observed[index]
+    if position >= len(expected):
+        return f"extra frame: observed #{index} ({describe(frame)}) after every expected frame"
+    want = expected[position]
+    if position + 1 < len(expected) and matches(expected[position + 1], frame):
+        return f"missing frame: expected #{position} ({describe(want)}) absent before observed #{index}"
+    if index + 1 < len(observed) and matches(want, observed[index + 1]):
+        return f"extra frame: observed #{index} ({describe(frame)}) before expected #{position}"
+    if not observed_ok(frame) or frame.get("tx_er"):
+        return f"unexpected frame: observed #{index} ({describe(frame)}) where expected #{position} ({describe(want)})"
+    offset = first_difference(want["hex"], frame["hex"])
+    return (f"frame differs: observed #{index} ({describe(frame)}) against expected #{position} "
+            f"({describe(want)}), first difference at byte {offset}")
+
+
+def expected_ports(expect):
+    ports = expect.get("ports", expect)
+    if not isinstance(ports, dict):
+        raise Unusable("expected output has no ports")
+    return ports
+
+
+def expected_counters(expect):
+    counters = dict(expect.get("counters", {}))
+    if isinstance(expect.get("global"), dict) and isinstance(expect["global"].get("counters"), dict):
+        counters.setdefault("global", {}).update(expect["global"]["counters"])
+    for port, entry in expected_ports(expect).items():
+        if isinstance(entry, dict) and isinstance(entry.get("counters"), dict):
+            counters.setdefault(port, {}).update(entry["counters"])
+    return counters
+
+
+def compare_frames(expect, observed, report):
+    ports = expected_ports(expect)
+    for port in GATEWAY_PORTS + NETWORK_PORTS:
+        paths = GATEWAY_PATHS if port in GATEWAY_PORTS else NETWORK_PATHS
+        seen = observed["ports"].get(port, {}).get("frames", [])
+        sorted_frames = {path: [] for path in paths}
+        for frame in seen:
+            sorted_frames[path_of(port, frame)].append(frame)
+        for path in paths:
+            want = ports.get(port, {}).get(path, [])
+            got = sorted_frames[path]
+            if not want and not got:
+                continue
+            optional = sum(1 for frame in want if frame.get("optional", False))
+            problem = align(want, got)
+            line = f"{port} {path}: {len(want)} expected ({optional} optional), {len(got)} observed"
+            if problem:
+                report.fail(f"{line}: {problem}")
+            else:
+                report.ok(line)
+
+
+def compare_counters(expect, observed, report):
+    want = expected_counters(expect)
+    got = observed.get("counters", {})
+    if want and not got:
+        report.fail("counters: none were read back")
+        return
+    compared = 0
+    skipped = 0
+    unread = set(observed.get("counters_not_read", []))
+    for group in sorted(want):
+        for name, value in want[group].items():
+            if value is None or group in unread:
+                skipped += 1
+                continue
+            compared += 1
+            actual = got.get(group, {}).get(name)
+            if actual is None:
+                report.fail(f"counter {group}.{name}: not read back")
+            elif actual != value:
+                report.fail(f"counter {group}.{name}: observed {actual}, expected {value}")
+    note = f", groups not read: {' '.join(sorted(unread))}" if unread else ""
+    report.ok(f"counters: {compared} compared, {skipped} not compared{note}")
+
+
+def check_latency(case, observed, limit_ns, report):
+    """Latency of a cut-through frame: first byte out minus first byte in."""
+    for index, port in enumerate(GATEWAY_PORTS):
+        source = NETWORK_PORTS[index]
+        inputs = case.get("ports", {}).get(source, {}).get("frames", [])
+        sent = observed.get("sent", {}).get(source, [])
+        frames = [f for f in observed["ports"].get(port, {}).get("frames", [])
+                  if path_of(port, f) == "ct" and observed_ok(f) and not f.get("tx_er")]
+        cursor = 0
+        worst = None
+        late = 0
+        for frame in frames:
+            position = cursor
+            while position < len(inputs) and inputs[position]["hex"].lower() != frame["hex"]:
+                position += 1
+            if position == len(inputs) or position >= len(sent) or sent[position].get("first_byte_ns") is None:
+                continue
+            cursor = position + 1
+            latency = frame["first_byte_ns"] - sent[position]["first_byte_ns"]
+            worst = latency if worst is None else max(worst, latency)
+            if latency > limit_ns:
+                late += 1
+                if late <= 3:
+                    report.fail(f"latency {port}: frame #{position} of {source} took {latency:.0f} ns, "
+                                f"limit {limit_ns} ns")
+        if worst is not None:
+            line = f"latency {port}: {len(frames)} cut-through frames, worst {worst:.0f} ns, limit {limit_ns} ns"
+            if late:
+                report.fail(f"{line}, {late} over")
+            else:
+                report.ok(line)
+
+
+def check_spacing(observed, report):
+    for port in GATEWAY_PORTS + NETWORK_PORTS:
+        frames = observed["ports"].get(port, {}).get("frames", [])
+        short = [i for i, f in enumerate(frames) if i > 0 and f.get("idle_before", 0) < MIN_IDLE_BYTES]
+        if short:
+            report.fail(f"{port}: {len(short)} frame(s) follow fewer than {MIN_IDLE_BYTES} idle bytes, "
+                        f"first #{short[0]} after {frames[short[0]]['idle_before']}")
+
+
+class Report:
+    def __init__(self, quiet):
+        self.quiet = quiet
+        self.problems = []
+
+    def ok(self, line):
+        if not self.quiet:
+            print(f"compare: ok   {line}")
+
+    def fail(self, line):
+        self.problems.append(line)
+        print(f"compare: FAIL {line}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--observed", required=True)
+    parser.add_argument("--expect", required=True)
+    parser.add_argument("--case", help="case JSON, needed for the latency check")
+    parser.add_argument("--latency-limit-ns", type=float, help="override the case's latency_limit_ns")
+    parser.add_argument("--quiet", action="store_true", help="print problems only")
+    args = parser.parse_args()
+
+    report = Report(args.quiet)
+    try:
+        observed = load(args.observed, "observed output")
+        expect = load(args.expect, "expected output")
+        case = load(args.case, "case") if args.case else {}
+        if "ports" not in observed or "sim" not in observed:
+            raise Unusable(f"{args.observed} is not harness output")
+        name = observed.get("case", "?")
+        print(f"compare: case {name}")
+
+        if not observed["sim"].get("completed", False):
+            report.fail("the simulation did not complete")
+        for message in observed.get("errors", []):
+            report.fail(f"testbench: {message}")
+
+        compare_frames(expect, observed, report)
+        compare_counters(expect, observed, report)
+
+        limit = args.latency_limit_ns if args.latency_limit_ns is not None else case.get("latency_limit_ns")
+        if limit is not None:
+            if not args.case:
+                raise Unusable("a latency limit needs --case")
+            check_latency(case, observed, limit, report)
+        check_spacing(observed, report)
+    except Unusable as error:
+        print(f"compare: ERROR {error}")
+        print("compare: verdict ERROR")
+        return 2
+    except (KeyError, TypeError, ValueError) as error:
+        print(f"compare: ERROR malformed input: {error!r}")
+        print("compare: verdict ERROR")
+        return 2
+
+    if report.problems:
+        print(f"compare: verdict FAIL ({len(report.problems)} problems)")
+        return 1
+    print("compare: verdict PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
