@@ -85,14 +85,19 @@ module mac_tx #(
   assign ct_read   = fetch & ~from_frag;
   assign frag_read = fetch & from_frag;
 
+  // A frame is on the wire, with more of it still to come
+  wire in_frame = tx_enable && (state == PREAMBLE || state == SEND || state == TAIL);
+
   always @(posedge clk) begin
     frame_done   <= 1'b0;
     frame_failed <= 1'b0;
 
     if (rst) begin
+      // End a frame cut by the reset with one byte of TX_ER, so that the PHY
+      // cannot pass on what was sent of it as a shorter good frame
       state     <= IDLE;
-      tx_enable <= 1'b0;
-      tx_error  <= 1'b0;
+      tx_enable <= in_frame;
+      tx_error  <= in_frame;
       tx_data   <= 8'h00;
       from_frag <= 1'b0;
     end else begin

@@ -71,6 +71,7 @@ for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9
 done
 
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
+simulate port_resets tb_port_resets 900 tests/unit/io/tb_port_resets.v tests/unit/io/rgmii_models.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models
 
 # Run one testbench in Verilator with --timing and look for its PASS line
