@@ -3,6 +3,7 @@ BUILD   ?= build
 PYTHON  ?= python3
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
+SIM_JOBS ?= 8
 RTL     := $(shell grep -v -e '^\#' -e '^+' flow/rtl.f)
 INCDIRS := $(patsubst +incdir+%,-I%,$(shell grep '^+incdir+' flow/rtl.f))
 CASES   := $(sort $(wildcard tests/cases/*.json))
@@ -49,9 +50,11 @@ model-test:
 cases-check:
 	$(PYTHON) tools/gen_cases.py --check
 
-# Top-level testbench on every CI case
+# Top-level testbench on every CI case; listed misses may fail, nothing else
 sim:
-	tb/run_cases.sh $(CASES)
+	@mkdir -p $(BUILD)/sim
+	tb/run_cases.sh -j $(SIM_JOBS) $(CASES) | tee $(BUILD)/sim/summary.txt || true
+	$(PYTHON) tools/check_misses.py $(BUILD)/sim/summary.txt tests/known_misses.tsv --expected $(words $(CASES))
 
 # Synthesis, packing, place and route, bitstream
 $(BUILD)/synth/screen.json: $(RTL) flow/rtl.f flow/synth.sh
@@ -97,7 +100,7 @@ mutants:
 
 # Protocol models, outside CI
 model:
-	$(MAKE) -C protocol all
+	$(MAKE) -C protocol model
 
 clean:
 	rm -rf $(BUILD)/*

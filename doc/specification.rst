@@ -87,7 +87,7 @@ Cut-through path
 
 The walker writes every word of every frame into the cut-through FIFO of its pair (4,096 words) and into its fragment buffer at the same time. A word in the cut-through FIFO becomes visible to the transmit side only when the walker commits it. On a cut-through decision the walker commits once 64 bytes are written or the frame has ended, and then after every word. On any other decision it rewinds the words it wrote. The transmit MAC therefore sees a cut-through frame only once it has reached its start threshold, and runts never start.
 
-While the current frame is undecided and 64 or more of its bytes have arrived, the walker raises ``undecided_long``. The transmit MAC starts no fragment while this signal is high, so a frame with a long extension-header chain waits behind at most one fragment, just like any other unfragmented frame.
+While the current frame is undecided and 64 or more of its bytes have arrived, the walker raises ``undecided_long``. The transmit MAC starts no fragment while this signal is high, so a frame with a long extension-header chain waits behind at most one fragment, just like any other unfragmented frame. A frame that is known to be a fragment does not count as undecided here, because it can never go cut-through and would otherwise keep fragments from leaving at line rate.
 
 The walker handles one stream word per cycle. A 64-byte cut-through frame takes it 24 cycles (31 behind a queued job), and a short admitted fragment 30 to 37 cycles, against the 57.6 cycles that a minimum frame with an 8-byte receive gap takes on the wire. These figures come from the walker's unit test with a saturated RX FIFO.
 
@@ -157,7 +157,7 @@ Each network port has a tracker that takes one job at a time. Jobs and cut-throu
 #. If the walk is not done, the fragment is held. A datagram that already holds 64 records is poisoned (``drop_records``). If the held-data policer refuses, the fragment is dropped (``drop_held_rate``) but its hole update stands. If the ring refuses the write, the fragment is dropped (``drop_ring``). Otherwise the fragment is written to the port's ring (``frag_held``).
 #. When no hole remains and the walk is done, the index entry is deleted (``dgram_complete``).
 
-Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. A poisoned datagram stays in the index until it ages out, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``.
+Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. The last descriptor write-back of a job enters the SRAM queue before the index entry is deleted. A port flush withdraws any index request that port A has not granted, and the tracker acknowledges the flush only after every granted answer and outstanding read has returned. A poisoned datagram stays in the index until it ages out, counts no ``dgram_*`` counter when it does, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``. Where the uncorrectable word is in the descriptor itself, its record count cannot be known, so the held records of that datagram are dropped without being counted.
 
 Because a record is freed only when no hole remains and the walk is done, a paused walk can never lose the held fragment that it needs next.
 
@@ -229,10 +229,12 @@ The hash of bank b uses its own 32-bit key ``K_b`` (``HASH_KEY0`` to ``HASH_KEY3
 Port A of every bank serves the four trackers in round-robin order, one operation at a time. Each operation reads all four banks and writes at most one entry, and the next operation starts after the previous one's write, so two inserts can never claim one slot.
 
 - A lookup matches a candidate that is valid and has the requesting port, the port's current epoch, the tag and an age below ``thr``.
-- An insert takes the first candidate that is invalid or whose age is at least ``thr + 32``, and writes it with the fragment's gtime. Entries of an old epoch are not free. Claiming a valid aged entry counts ``dgram_timeout`` on that entry's port, unless it is poisoned.
+- An insert takes the first candidate that is invalid or whose age, measured at the index's own gtime, is at least ``thr + 32``, and writes it with the fragment's gtime. The index's gtime is used for this test because an entry of another port written after the fragment arrived would otherwise look aged across the 10-bit wrap. Entries of an old epoch are not free. Claiming a valid aged entry counts ``dgram_timeout`` on that entry's port, unless it is poisoned.
 - Delete and poison write one entry.
 
-Port B serves the sweep, which reads every entry at least once per millisecond. It clears a valid entry of an old epoch (``dgram_flushed``) and a valid entry whose age is at least ``thr + 32`` (``dgram_timeout`` unless poisoned). A sweep write is dropped if port A wrote the same bucket between the sweep's read and write, and the entry is looked at again on the next pass.
+The index pipeline and the datagram record protocol were model-checked in Murphi before their RTL was written. The protocol model document gives the configurations, what each leaves out, and the rules the checking added, which this section includes.
+
+Port B serves the sweep, which reads every entry at least once per millisecond. It clears a valid entry of an old epoch (``dgram_flushed``) and a valid entry whose age is at least ``thr + 32`` (``dgram_timeout`` unless poisoned). A sweep write is dropped if port A wrote the same bucket between the sweep's read and write, or reads it in the cycle of the sweep's write, and the entry is looked at again on the next pass. The sweep counts an entry only when its write goes through.
 
 An entry is timed out for lookups at ``thr`` but becomes free only at ``thr + 32`` (1.024 ms later). A tracker is never more than 1 ms behind its input, so a tracker that is in the middle of a descriptor read-modify-write can never see its slot claimed by another tracker.
 
@@ -293,24 +295,31 @@ Because ages are counted in 32 us units and the receive ports drift against ``co
 Port flush
 ~~~~~~~~~~
 
-When a receive clock stops (no edge seen by a watchdog in ``core_clk`` for 1 us), or the host sets a port's reset bit, that port's receive domain is held in reset. The tracker of a network port aborts its work, and then the index increments the port's 4-bit epoch. Lookups match only the current epoch, so the port resumes as soon as its clock returns, and the sweep clears the old entries and counts each in ``dgram_flushed``. A second increment waits for one full sweep pass, so an epoch value is never reused while old entries remain. None of this uses the SRAM, so the other ports see no change.
+When a receive clock stops (no edge seen by a watchdog in ``core_clk`` for 1 us), or the host sets a port's reset bit, that port's receive domain is held in reset. The tracker of a network port aborts its work, and then the index increments the port's 4-bit epoch. Lookups match only the current epoch, so the port resumes as soon as its clock returns, and the sweep clears the old entries and counts each in ``dgram_flushed``. A second increment waits for one full sweep pass in which no write to an old-epoch entry was dropped, so an epoch value is never reused while old entries remain. None of this uses the SRAM, so the other ports see no change.
 
 Resets
 ~~~~~~
 
 Each clock domain has its own reset synchronizer, driven by the host reset pin, PLL lock and the domain's own sources. No port accepts a transfer while the logic behind it is in reset. Every crossing FIFO is reset as a unit: a domain in reset sends a flush request to the other side, which clears its pointer, aborts its work in flight and acknowledges. A domain leaves reset only when every FIFO peer has acknowledged. A domain held in reset acknowledges through its reset alone, so a port whose receive clock has stopped never holds up the reset of another domain.
 
-===================  ===========================================================================================
-Domain reset alone   Effect
-===================  ===========================================================================================
-one receive clock    as a port flush; a cut-through frame in progress ends with TX_ER
-``tx_clk``           every transmitter aborts its frame with TX_ER; frames queued in the FIFOs are dropped, uncounted
-``sram_clk``         storage reset: index cleared, rings emptied, every valid entry counted as flushed;
-                     outstanding reads complete as uncorrectable; cut-through traffic continues
-``core_clk``         storage reset as above, registers return to their defaults
-===================  ===========================================================================================
+=========================  =====================================================================================
+Domain reset alone         Effect
+=========================  =====================================================================================
+network receive clock      as a port flush; a cut-through frame in progress ends with TX_ER
+gateway receive clock      the return FIFO is flushed: return frames queued in it are lost, and one in
+                           transmission on the network port ends with TX_ER
+``tx_clk``                 every transmitter aborts its frame with TX_ER; frames queued in the FIFOs are dropped,
+                           uncounted
+``sram_clk``               storage reset: index cleared, rings emptied, every valid entry counted as flushed;
+                           outstanding reads complete as uncorrectable; cut-through traffic continues
+``core_clk``               storage reset as above, registers and counters return to their defaults; the
+                           cut-through and fragment FIFOs are flushed, so their queued frames are lost and a
+                           gateway frame in transmission ends with TX_ER
+=========================  =====================================================================================
 
-A storage reset clears the index through port B in 2,048 cycles (23 us) while the trackers show not-ready.
+A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset clears the index through port B in 2,048 cycles (23 us) while the trackers show not-ready. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
+
+Counters of the receive and transmit domains cross into ``core_clk`` as Gray counts. The converter in ``core_clk`` takes the synchronized count as its starting point whenever either side is in reset, so a core reset never counts again what was counted before it, and a count that returns to zero in a receive or transmit reset is never read as growth.
 
 Derivations
 -----------

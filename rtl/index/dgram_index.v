@@ -1,0 +1,551 @@
+// Datagram index
+`default_nettype none
+
+module dgram_index (
+  input  wire         clk,
+  input  wire         rst,
+
+  // Configuration and time
+  input  wire [4:0]   timeout_ms,
+  input  wire [9:0]   gtime_now,
+
+  // Tracker requests, tracker n in slice n
+  input  wire [3:0]   req_valid,
+  output wire [3:0]   req_ready,
+  input  wire [7:0]   req_op,
+  input  wire [7:0]   req_port,
+  input  wire [39:0]  req_gtime,
+  input  wire [175:0] req_buckets,
+  input  wire [287:0] req_tags,
+  input  wire [55:0]  req_slot,
+  output reg  [3:0]   rsp_valid,
+  output wire [31:0]  rsp_match,
+  output wire [31:0]  rsp_poison,
+  output wire [55:0]  rsp_slot,
+  output wire [3:0]   rsp_full,
+
+  // Port flush and storage reset
+  input  wire [3:0]   epoch_request,
+  output reg  [3:0]   epoch_done,
+  input  wire         storage_reset,
+  output wire         ready,
+
+  // Events
+  output reg  [3:0]   dgram_timeout,
+  output reg  [3:0]   dgram_flushed
+);
+
+  localparam [1:0] OP_LOOKUP = 2'd0;
+  localparam [1:0] OP_INSERT = 2'd1;
+  localparam [1:0] OP_DELETE = 2'd2;
+  localparam [1:0] OP_POISON = 2'd3;
+
+  // Time-out threshold ceil(T * 125 / 4) and the free age 32 units later
+  reg  [9:0]  threshold;
+  reg  [9:0]  free_age;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits 1:0 are the remainder of the division by four
+  wire [11:0] timeout_units = {timeout_ms, 7'd0} - {6'd0, timeout_ms, 1'b0} - {7'd0, timeout_ms} + 12'd3;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk) begin
+    threshold <= timeout_units[11:2];
+    free_age  <= timeout_units[11:2] + 10'd32;
+  end
+
+  // Port epochs
+  reg  [15:0] epoch;
+  reg  [7:0]  bump_guard;
+  reg         pass_clean;
+
+  function [3:0] epoch_of;
+    input [15:0] epochs;
+    input [1:0]  port;
+    begin
+      epoch_of = epochs[4*port +: 4];
+    end
+  endfunction
+
+  // Storage clear state
+  reg         clear_request;
+  reg         clearing;
+  reg         clear_load;
+  reg         clear_check;
+  reg  [10:0] clear_bucket;
+
+  assign ready = !clear_request && !clearing;
+
+  // Port A stages: read all banks, register the entries, decide, write at most one entry
+  reg         a_read;
+  reg         a_load;
+  reg         a_decide;
+  reg         a_write;
+  reg  [1:0]  op_requester;
+  reg  [1:0]  op_code;
+  reg  [1:0]  op_port;
+  reg  [9:0]  op_gtime;
+  reg  [43:0] op_buckets;
+  reg  [71:0] op_tags;
+  reg  [13:0] op_slot;
+
+  wire op_by_slot = (op_code == OP_DELETE) || (op_code == OP_POISON);
+  wire [1:0] slot_bank = op_slot[13:12];
+
+  // Round-robin grant, taken only once the previous operation is writing. No operation starts while the
+  // sweep decides, so none reads a bucket in the cycle the sweep writes it.
+  reg         b_decide;
+  reg  [1:0]  last_grant;
+  reg  [3:0]  grant;
+  reg  [1:0]  grant_index;
+  wire        grant_allowed = !a_read && !a_load && !a_decide && !b_decide && !clear_request && !clearing;
+  reg  [1:0]  candidate_port;
+  integer     step;
+
+  always @* begin
+    grant          = 4'd0;
+    grant_index    = 2'd0;
+    candidate_port = 2'd0;
+    for (step = 4; step >= 1; step = step - 1) begin
+      candidate_port = last_grant + step[1:0];
+      if (req_valid[candidate_port]) begin
+        grant       = 4'd1 << candidate_port;
+        grant_index = candidate_port;
+      end
+    end
+  end
+
+  assign req_ready = grant_allowed ? grant : 4'd0;
+  wire accept = grant_allowed && (req_valid != 4'd0);
+
+  // Block RAM ports
+  wire [43:0] port_a_bucket;
+  reg  [3:0]  port_a_enable;
+  wire [7:0]  port_a_write;
+  reg  [35:0] port_a_data;
+  wire [10:0] port_b_bucket;
+  wire        port_b_enable;
+  wire [7:0]  port_b_write;
+  wire [287:0] a_rdata;
+  wire [287:0] b_rdata;
+
+  // Register the read data before any decision, because the block RAM output is slow
+  reg  [287:0] a_entries;
+  reg  [287:0] b_entries;
+
+  always @(posedge clk) begin
+    a_entries <= a_rdata;
+    b_entries <= b_rdata;
+  end
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : bank_bucket
+      assign port_a_bucket[11*g +: 11] = op_by_slot ? op_slot[11:1] : op_buckets[11*g +: 11];
+    end
+
+    // Bank g/2, way g%2: 2,048 entries in true dual-port block RAM
+    for (g = 0; g < 8; g = g + 1) begin : way_ram
+      // Collisions between the ports never reach the decisions, so their outcome is left undefined
+      (* no_rw_check *)
+      reg [35:0] cells [0:2047];
+      reg [35:0] a_data;
+      reg [35:0] b_data;
+      integer n;
+
+      initial
+        for (n = 0; n < 2048; n = n + 1)
+          cells[n] = 36'd0;
+
+      always @(posedge clk)
+        if (port_a_enable[g/2]) begin
+          if (port_a_write[g])
+            cells[port_a_bucket[11*(g/2) +: 11]] <= port_a_data;
+          a_data <= cells[port_a_bucket[11*(g/2) +: 11]];
+        end
+
+      always @(posedge clk)
+        if (port_b_enable) begin
+          if (port_b_write[g])
+            cells[port_b_bucket] <= 36'd0;
+          b_data <= cells[port_b_bucket];
+        end
+
+      assign a_rdata[36*g +: 36] = a_data;
+      assign b_rdata[36*g +: 36] = b_data;
+    end
+  endgenerate
+
+  // Port A decision on the entries read
+  reg  [7:0]  match_now;
+  reg  [7:0]  free_now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The poison bit is registered straight from the read data
+  reg  [35:0] entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg  [9:0]  age_request;
+  reg  [9:0]  age_now;
+  integer     lane;
+
+  always @* begin
+    entry       = 36'd0;
+    age_request = 10'd0;
+    age_now     = 10'd0;
+    for (lane = 0; lane < 8; lane = lane + 1) begin
+      entry       = a_entries[36*lane +: 36];
+      age_request = op_gtime - entry[27:18];
+      age_now     = gtime_now - entry[27:18];
+      match_now[lane] = entry[35] && entry[34:33] == op_port && entry[32:29] == epoch_of(epoch, op_port) &&
+                        entry[17:0] == op_tags[18*(lane/2) +: 18] && age_request < threshold;
+      free_now[lane]  = !entry[35] || (entry[32:29] == epoch_of(epoch, entry[34:33]) && age_now >= free_age);
+    end
+  end
+
+  wire [2:0]  target_lane = {slot_bank, op_slot[0]};
+  wire [35:0] target = a_entries[36*target_lane +: 36];
+
+  reg  [7:0]  a_match;
+  reg  [7:0]  a_poison;
+  reg  [7:0]  a_free;
+  reg  [7:0]  a_valid;
+  reg  [15:0] a_port;
+  reg         a_owned;
+  reg  [35:0] a_target;
+  integer     read_lane;
+
+  always @(posedge clk) begin
+    a_match  <= match_now;
+    a_free   <= free_now;
+    a_target <= target;
+    a_owned  <= target[35] && target[34:33] == op_port;
+    for (read_lane = 0; read_lane < 8; read_lane = read_lane + 1) begin
+      a_valid[read_lane]        <= a_entries[36*read_lane + 35];
+      a_poison[read_lane]       <= a_entries[36*read_lane + 28];
+      a_port[2*read_lane +: 2]  <= a_entries[36*read_lane + 33 +: 2];
+    end
+  end
+
+  // First free candidate of an insert
+  reg  [2:0]  chosen;
+  reg         any_free;
+  integer     priority_lane;
+
+  always @* begin
+    chosen   = 3'd0;
+    any_free = 1'b0;
+    for (priority_lane = 7; priority_lane >= 0; priority_lane = priority_lane - 1)
+      if (a_free[priority_lane]) begin
+        chosen   = priority_lane[2:0];
+        any_free = 1'b1;
+      end
+  end
+
+  // Port A write
+  reg  [7:0]  write_mask;
+  integer     bank;
+
+  always @* begin
+    write_mask = 8'd0;
+    case (op_code)
+      OP_INSERT: write_mask[chosen] = any_free;
+      OP_DELETE, OP_POISON: write_mask[target_lane] = a_owned;
+      default: ;
+    endcase
+    case (op_code)
+      OP_INSERT: port_a_data = {1'b1, op_port, epoch_of(epoch, op_port), 1'b0, op_gtime,
+                                op_tags[18*chosen[2:1] +: 18]};
+      OP_POISON: port_a_data = a_target | 36'h010000000;
+      default:   port_a_data = 36'd0;
+    endcase
+    for (bank = 0; bank < 4; bank = bank + 1)
+      port_a_enable[bank] = (a_read && (!op_by_slot || slot_bank == bank[1:0])) ||
+                            (a_write && write_mask[2*bank +: 2] != 2'b00);
+  end
+
+  assign port_a_write = a_write ? write_mask : 8'd0;
+
+  // Response
+  reg  [7:0]  response_match;
+  reg  [7:0]  response_poison;
+  reg  [13:0] response_slot;
+  reg         response_full;
+
+  assign rsp_match  = {4{response_match}};
+  assign rsp_poison = {4{response_poison}};
+  assign rsp_slot   = {4{response_slot}};
+  assign rsp_full   = {4{response_full}};
+
+  // Events waiting to be counted, as masks over the eight entries of a bucket
+  reg  [7:0]  event_timeout;
+  reg  [7:0]  event_flushed;
+  reg  [15:0] event_port;
+  reg         claim_event;
+  reg  [1:0]  claim_port;
+
+  always @(posedge clk) begin
+    rsp_valid   <= 4'd0;
+    claim_event <= 1'b0;
+
+    if (accept) begin
+      op_requester <= grant_index;
+      op_code      <= req_op[2*grant_index +: 2];
+      op_port      <= req_port[2*grant_index +: 2];
+      op_gtime     <= req_gtime[10*grant_index +: 10];
+      op_buckets   <= req_buckets[44*grant_index +: 44];
+      op_tags      <= req_tags[72*grant_index +: 72];
+      op_slot      <= req_slot[14*grant_index +: 14];
+      last_grant   <= grant_index;
+    end
+    a_read   <= accept;
+    a_load   <= a_read;
+    a_decide <= a_load;
+    a_write  <= a_decide;
+
+    // Answer and count the claim of an aged entry
+    if (a_write) begin
+      rsp_valid[op_requester] <= 1'b1;
+      response_match  <= (op_code == OP_LOOKUP) ? a_match : 8'd0;
+      response_poison <= (op_code == OP_LOOKUP) ? (a_match & a_poison) : 8'd0;
+      response_full   <= (op_code == OP_INSERT) && !any_free;
+      response_slot   <= (op_code == OP_INSERT) ?
+                         {chosen[2:1], op_buckets[11*chosen[2:1] +: 11], chosen[0]} : op_slot;
+      claim_event     <= (op_code == OP_INSERT) && any_free && a_valid[chosen] && !a_poison[chosen];
+      claim_port      <= a_port[2*chosen +: 2];
+    end
+
+    if (rst) begin
+      a_read     <= 1'b0;
+      a_load     <= 1'b0;
+      a_decide   <= 1'b0;
+      a_write    <= 1'b0;
+      rsp_valid  <= 4'd0;
+      last_grant <= 2'd0;
+    end
+  end
+
+  // Sweep on port B: read a bucket of every bank, decide, clear what has expired
+  reg  [10:0] sweep_bucket;
+  reg         b_load;
+  reg         b_write;
+  reg  [7:0]  sweep_clear;
+  reg  [7:0]  sweep_old;
+  reg  [7:0]  sweep_poison;
+  reg  [15:0] sweep_port;
+  reg  [3:0]  sweep_hazard;
+  reg  [3:0]  port_a_touch;
+  wire        backlog;
+
+  wire sweep_read = !clear_request && !clearing && !b_load && !b_decide && !b_write && !backlog;
+  wire pass_start = sweep_read && sweep_bucket == 11'd0;
+
+  // An operation touches its buckets from its read to its write. A sweep step that meets one drops its
+  // write, because a read before the sweep's write followed by a write after it would count the entry twice.
+  // Every operation in flight in the write cycle was already in flight while the sweep decided.
+  integer     touch_bank;
+
+  always @* begin
+    for (touch_bank = 0; touch_bank < 4; touch_bank = touch_bank + 1)
+      port_a_touch[touch_bank] = (a_read || a_load || a_decide || a_write) &&
+                                 (!op_by_slot || slot_bank == touch_bank[1:0]) &&
+                                 port_a_bucket[11*touch_bank +: 11] == sweep_bucket;
+  end
+
+  wire [3:0] sweep_keep = ~sweep_hazard;
+  wire [7:0] sweep_commit = sweep_clear & {{2{sweep_keep[3]}}, {2{sweep_keep[2]}},
+                                           {2{sweep_keep[1]}}, {2{sweep_keep[0]}}};
+
+  assign port_b_bucket = clearing ? clear_bucket : sweep_bucket;
+  assign port_b_enable = clearing || sweep_read || (b_write && sweep_commit != 8'd0);
+  assign port_b_write  = clearing ? 8'hFF : (b_write ? sweep_commit : 8'd0);
+
+  // Expired entries of the bucket read
+  reg  [7:0]  old_now;
+  reg  [7:0]  expired_now;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The sweep needs no tag, and it takes the poison bit straight from the read data
+  reg  [35:0] swept;
+  /* verilator lint_on UNUSEDSIGNAL */
+  reg  [9:0]  swept_age;
+  integer     sweep_lane;
+
+  always @* begin
+    swept     = 36'd0;
+    swept_age = 10'd0;
+    for (sweep_lane = 0; sweep_lane < 8; sweep_lane = sweep_lane + 1) begin
+      swept     = b_entries[36*sweep_lane +: 36];
+      swept_age = gtime_now - swept[27:18];
+      old_now[sweep_lane]     = swept[35] && swept[32:29] != epoch_of(epoch, swept[34:33]);
+      expired_now[sweep_lane] = swept[35] && (swept[32:29] != epoch_of(epoch, swept[34:33]) ||
+                                              swept_age >= free_age);
+    end
+  end
+
+  integer flag_lane;
+
+  always @(posedge clk) begin
+    b_load   <= sweep_read;
+    b_decide <= b_load;
+    b_write  <= b_decide;
+
+    // Track port A around the step
+    if (sweep_read)
+      sweep_hazard <= port_a_touch;
+    else if (b_load || b_decide)
+      sweep_hazard <= sweep_hazard | port_a_touch;
+
+    if (b_decide) begin
+      sweep_old   <= old_now;
+      sweep_clear <= expired_now;
+      for (flag_lane = 0; flag_lane < 8; flag_lane = flag_lane + 1) begin
+        sweep_poison[flag_lane]       <= b_entries[36*flag_lane + 28];
+        sweep_port[2*flag_lane +: 2]  <= b_entries[36*flag_lane + 33 +: 2];
+      end
+    end
+
+    if (b_write)
+      sweep_bucket <= sweep_bucket + 11'd1;
+
+    if (rst) begin
+      b_load       <= 1'b0;
+      b_decide     <= 1'b0;
+      b_write      <= 1'b0;
+      sweep_bucket <= 11'd0;
+    end
+  end
+
+  // Storage clear: every bucket of every bank in 2,048 cycles, reading the old entries as they are cleared.
+  // The last buckets are still being counted for two cycles after ready rises.
+  wire clear_start = clear_request && !a_read && !a_load && !a_decide && !a_write &&
+                     !b_load && !b_decide && !b_write;
+
+  always @(posedge clk) begin
+    clear_load  <= clearing;
+    clear_check <= clear_load;
+    if (storage_reset)
+      clear_request <= 1'b1;
+    else if (clear_start)
+      clear_request <= 1'b0;
+    if (clear_start) begin
+      clearing     <= 1'b1;
+      clear_bucket <= 11'd0;
+    end else if (clearing) begin
+      clear_bucket <= clear_bucket + 11'd1;
+      if (clear_bucket == 11'd2047)
+        clearing <= 1'b0;
+    end
+
+    if (rst) begin
+      clear_request <= 1'b1;
+      clearing      <= 1'b0;
+      clear_load    <= 1'b0;
+      clear_check   <= 1'b0;
+    end
+  end
+
+  // Epoch bump, once a full clean pass has followed the previous one
+  integer flush_port;
+
+  always @(posedge clk) begin
+    if (pass_start) begin
+      pass_clean <= 1'b1;
+      for (flush_port = 0; flush_port < 4; flush_port = flush_port + 1)
+        if (bump_guard[2*flush_port +: 2] == 2'd2)
+          bump_guard[2*flush_port +: 2] <= 2'd1;
+        else if (bump_guard[2*flush_port +: 2] == 2'd1 && pass_clean)
+          bump_guard[2*flush_port +: 2] <= 2'd0;
+    end
+    if (b_write && (sweep_clear & sweep_old & ~sweep_commit) != 8'd0)
+      pass_clean <= 1'b0;
+    if (clearing && clear_bucket == 11'd2047)
+      bump_guard <= 8'd0;
+
+    // Take each request level once. It must be held until epoch_done, which stays high until it falls.
+    for (flush_port = 0; flush_port < 4; flush_port = flush_port + 1) begin
+      if (!epoch_request[flush_port]) begin
+        epoch_done[flush_port] <= 1'b0;
+      end else if (!epoch_done[flush_port] && bump_guard[2*flush_port +: 2] == 2'd0) begin
+        epoch[4*flush_port +: 4]      <= epoch[4*flush_port +: 4] + 4'd1;
+        bump_guard[2*flush_port +: 2] <= 2'd2;
+        epoch_done[flush_port]        <= 1'b1;
+      end
+    end
+
+    if (rst) begin
+      epoch      <= 16'd0;
+      bump_guard <= 8'd0;
+      pass_clean <= 1'b1;
+      epoch_done <= 4'd0;
+    end
+  end
+
+  // Collect the events of a sweep step or a cleared bucket
+  integer event_lane;
+
+  always @(posedge clk) begin
+    event_timeout <= 8'd0;
+    event_flushed <= 8'd0;
+    if (b_write) begin
+      event_timeout <= sweep_commit & ~sweep_old & ~sweep_poison;
+      event_flushed <= sweep_commit & sweep_old;
+      event_port    <= sweep_port;
+    end else if (clear_check) begin
+      for (event_lane = 0; event_lane < 8; event_lane = event_lane + 1) begin
+        event_flushed[event_lane]       <= b_entries[36*event_lane + 35];
+        event_port[2*event_lane +: 2]   <= b_entries[36*event_lane + 33 +: 2];
+      end
+    end
+    if (rst) begin
+      event_timeout <= 8'd0;
+      event_flushed <= 8'd0;
+    end
+  end
+
+  // Pending counts, one pulse per line per cycle. The sweep waits while any count is high; a storage
+  // clear does not wait, so a full index on one port can leave 16,384 pulses to send after it.
+  reg  [59:0] pending_timeout;
+  reg  [59:0] pending_flushed;
+  reg  [15:0] add_timeout;
+  reg  [15:0] add_flushed;
+  reg  [3:0]  high;
+  integer     port;
+  integer     count_lane;
+  integer     count_port;
+
+  assign backlog = high != 4'd0;
+
+  always @* begin
+    for (port = 0; port < 4; port = port + 1) begin
+      add_timeout[4*port +: 4] = {3'd0, claim_event && claim_port == port[1:0]};
+      add_flushed[4*port +: 4] = 4'd0;
+      for (count_lane = 0; count_lane < 8; count_lane = count_lane + 1)
+        if (event_port[2*count_lane +: 2] == port[1:0]) begin
+          add_timeout[4*port +: 4] = add_timeout[4*port +: 4] + {3'd0, event_timeout[count_lane]};
+          add_flushed[4*port +: 4] = add_flushed[4*port +: 4] + {3'd0, event_flushed[count_lane]};
+        end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (count_port = 0; count_port < 4; count_port = count_port + 1) begin
+      dgram_timeout[count_port] <= pending_timeout[15*count_port +: 15] != 15'd0;
+      dgram_flushed[count_port] <= pending_flushed[15*count_port +: 15] != 15'd0;
+      pending_timeout[15*count_port +: 15] <= pending_timeout[15*count_port +: 15] +
+                                              {11'd0, add_timeout[4*count_port +: 4]} -
+                                              {14'd0, pending_timeout[15*count_port +: 15] != 15'd0};
+      pending_flushed[15*count_port +: 15] <= pending_flushed[15*count_port +: 15] +
+                                              {11'd0, add_flushed[4*count_port +: 4]} -
+                                              {14'd0, pending_flushed[15*count_port +: 15] != 15'd0};
+      high[count_port] <= pending_timeout[15*count_port + 4 +: 11] != 11'd0 ||
+                          pending_flushed[15*count_port + 4 +: 11] != 11'd0;
+    end
+    if (rst) begin
+      pending_timeout <= 60'd0;
+      pending_flushed <= 60'd0;
+      dgram_timeout   <= 4'd0;
+      dgram_flushed   <= 4'd0;
+      high            <= 4'd0;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
