@@ -64,14 +64,20 @@ Around a reset or a stopped clock the model marks frames optional and sets count
      - frames of that port from 2 us before the stop to 11 us after the restart, and fragments of a network port that ended up to 30 us before the stop
    * - Network or gateway port reset
      - frames of that port from 2 us before to 50 us after the reset, and fragments that ended up to 30 us before it
+   * - Gateway port reset or stopped clock
+     - also the return frames of the pair that can be queued or on the wire in that window
    * - ``sram`` reset
-     - fragments from 30 us before to 50 us after the reset, and released records leaving in that window
+     - fragments from 30 us before to 50 us after the reset, and released records that can leave in that window
    * - ``core`` reset
-     - every input frame and every gateway output in that window
+     - every input frame and every gateway output that can be queued or on the wire in that window
    * - ``tx`` reset
-     - every output frame in that window, and input frames crossing it
+     - every output frame that can be queued or on the wire in that window, and input frames crossing it
 
-Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A flush or storage reset ends this spread.
+The model applies a reset's flush after the frames that end before the reset acts, and marks the rest. A port reset is a write of CONTROL that starts at ``at_ns``, so the model flushes the port 10 us later, when the write has ended. A stopped clock flushes its port 1 us after the stop, when the watchdog sees it. A ``core`` reset acts at ``at_ns``. An ``sram`` reset is applied 2 us before ``at_ns``, because a fragment that reaches its tracker during the storage reset waits for it and meets the empty index.
+
+Whether an output frame can be queued or on the wire comes from the model's estimate of the transmit order. Cut-through and return frames leave in order as they become ready. Fragments leave behind them, and on a gateway port never while its network port receives a frame that is still undecided after 64 bytes. The estimate is rough for fragments, so an output counts as exposed to a reset when it is ready before the window ends and its estimated end is less than a margin before the window starts. The margin is 2 us for return frames, 14 us for cut-through frames (one fragment of 1,564 byte times can go ahead of them) and 40 us for fragments. In the reset cases fragments leave at most 25 us after this estimate. A long release can leave far later (0.5 ms in ``reordered_datagrams``), so a reset case must not put its reset behind one.
+
+Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A reset of the port's receive domain or of the core ends the spread to the policers and the credit, which start again fresh, but a datagram key once in doubt stays in doubt for the rest of the case.
 
 After a ``core`` reset the counters restart from 0 and the registers return to their defaults, so a case with a core reset writes no registers. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``.
 

@@ -12,6 +12,9 @@ STOP_AFTER_NS = 10_000
 RESET_BEFORE_NS = 2_000
 RESET_AFTER_NS = 50_000
 FLUSH_QUEUE_NS = 30_000
+PORT_RESET_DELAY_NS = 10_000
+HOLD_DELAY_NS = 300
+TX_SLACK_NS = {"ct": 14_000, "return": 2_000, "pass": 40_000, "released": 40_000}
 READ_WINDOW_NS = 2_000_000
 CT_FIFO_LIMIT = 12_000
 RETURN_FIFO_LIMIT = 3_000
@@ -462,6 +465,7 @@ class Output:
         self.source = source
         self.tx_start = None
         self.tx_end = None
+        self.late_end = None
 
     def as_json(self):
         item = {"hex": self.data.hex(), "optional": bool(self.optional)}
@@ -627,10 +631,19 @@ class ScreenModel:
                 self.windows.append({"kind": "stop", "domain": name, "low": low, "high": high,
                                      "at": at_ns + STOP_WATCHDOG_NS,
                                      "why": f"{name} RX clock stopped at {at_ns:.0f} ns"})
+        # A port reset is a CONTROL write that starts at its time, and the
+        # port is flushed when the write ends. A storage reset stalls the
+        # trackers, so fragments that reach them shortly before an sram
+        # reset are taken after it.
         for at_ns, domain in self.resets:
+            acts = at_ns
+            if domain in NET_PORTS + GW_PORTS:
+                acts = at_ns + PORT_RESET_DELAY_NS
+            elif domain == "sram":
+                acts = at_ns - RESET_BEFORE_NS
             self.windows.append({"kind": "reset", "domain": domain,
                                  "low": at_ns - RESET_BEFORE_NS,
-                                 "high": at_ns + RESET_AFTER_NS, "at": at_ns,
+                                 "high": at_ns + RESET_AFTER_NS, "at": acts,
                                  "why": f"{domain} reset at {at_ns:.0f} ns"})
         self.windows.sort(key=lambda w: w["low"])
 
@@ -673,9 +686,12 @@ class ScreenModel:
         self.build_timeline()
         self.mark_windows()
 
+        # Frames that end before a reset acts are taken before it, so that a
+        # fragment that can still reach the tracker in time is seen with the
+        # datagram state it may meet there
         actions = []
         for window in self.windows:
-            actions.append((window["low"], 0, window))
+            actions.append((window["at"], 0, window))
         for frame in self.frames:
             actions.append((frame.end_ns, 1, frame))
         actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
@@ -799,7 +815,7 @@ class ScreenModel:
 
         found, entry = self.lookup(port, key, t)
         if found == "uncorrectable":
-            self.poison(entry.datagram, doubt)
+            self.poison(entry.datagram, doubt, count_records=False)
             self.count(block, "drop_poisoned", doubt)
             return
         if found == "found":
@@ -908,10 +924,10 @@ class ScreenModel:
 
     def walk_on(self, walk, offset, data, more):
         _, next_header, x_units, order, end = walk
-        if order >= 3:
-            return ("span",)
         result = walk_fragment(next_header, x_units * 8, offset * 8, data, not more)
         if result[0] == "paused":
+            if order + 1 >= 3:
+                return ("span",)
             return ("paused", result[1], result[2] // 8, order + 1, offset + len(data) // 8)
         return result
 
@@ -950,10 +966,11 @@ class ScreenModel:
                                        frame.end_ns + 2_000 + 400 * number, record.frame))
         datagram.records = []
 
-    def poison(self, datagram, doubt):
+    def poison(self, datagram, doubt, count_records=True):
+        # An unreadable descriptor hides the record count, so its records go uncounted
         block = f"net{datagram.port}"
         datagram.poisoned = True
-        if datagram.records:
+        if datagram.records and count_records:
             self.count(block, "drop_poisoned", doubt, len(datagram.records))
         datagram.records = []
 
@@ -1164,25 +1181,52 @@ class ScreenModel:
             queue = [o for o in self.outputs if o.port == name]
             if queue:
                 self.schedule_port(name, queue)
+                for out in queue:
+                    out.late_end = out.tx_end
+                if any(o.path in ("pass", "released") for o in queue):
+                    self.schedule_port(name, queue, self.fragment_holds(name))
         self.tx_done = max((o.tx_end for o in self.outputs), default=0.0)
 
+        # Mark what a reset can find queued or on the wire
         for window in self.windows:
-            if window["domain"] not in ("tx", "core", "sram"):
-                continue
             for out in self.outputs:
-                if window["domain"] == "sram" and out.path != "released":
+                if not self.reset_reaches(window, out):
                     continue
-                if window["domain"] == "core" and out.path == "return":
-                    continue
-                if out.ready <= window["high"] and out.tx_end >= window["low"]:
+                if out.ready <= window["high"] and out.late_end + TX_SLACK_NS[out.path] >= window["low"]:
                     out.optional = True
-                    if out.path == "return":
+                    if window["domain"] != "tx" and out.path == "return":
+                        self.null(f"gw{out.port[3]}", ("tx_frames", "tx_underruns"))
+                    elif out.path == "return":
                         self.null(f"gw{out.port[3]}", ("tx_frames", "tx_underruns", "return_forwarded"))
                     else:
                         self.null(f"net{out.port[2]}", ("tx_frames", "tx_underruns", "frag_released",
                                                         "drop_poisoned"))
 
-    def schedule_port(self, name, queue):
+    @staticmethod
+    def reset_reaches(window, out):
+        domain = window["domain"]
+        if domain == "tx":
+            return True
+        if domain == "core":
+            return out.path != "return"
+        if domain == "sram":
+            return out.path == "released"
+        if domain in GW_PORTS:
+            return out.path == "return" and out.port == f"net{domain[2]}"
+        return False
+
+    def fragment_holds(self, name):
+        """Times in which the gateway TX cannot start a fragment, because its
+        network port is receiving a frame still undecided after 64 bytes."""
+        holds = []
+        for frame in self.port_frames.get(f"net{name[2]}", []):
+            needed = decision_length(frame.data)
+            if needed > 62:
+                holds.append((frame.sfd_ns + 62 * frame.period + HOLD_DELAY_NS,
+                              frame.sfd_ns + needed * frame.period + HOLD_DELAY_NS))
+        return holds
+
+    def schedule_port(self, name, queue, holds=None):
         first = sorted([o for o in queue if o.path in ("ct", "return")], key=lambda o: o.ready)
         second = sorted([o for o in queue if o.path in ("pass", "released")], key=lambda o: o.ready)
         sums = []
@@ -1192,6 +1236,9 @@ class ScreenModel:
                 total.append(total[-1] + len(o.data))
             sums.append(total)
         limit = CT_FIFO_LIMIT if name.startswith("gw") else RETURN_FIFO_LIMIT
+        late = holds is not None
+        holds = sorted(holds or [])
+        hold = 0
         t = 0.0
         sent = [0, 0]
         arrived = [0, 0]
@@ -1200,27 +1247,36 @@ class ScreenModel:
             for k in range(2):
                 while arrived[k] < len(lists[k]) and lists[k][arrived[k]].ready <= t:
                     arrived[k] += 1
+            while hold < len(holds) and holds[hold][1] <= t:
+                hold += 1
+            held = hold < len(holds) and holds[hold][0] <= t
             if arrived[0] > sent[0]:
                 k = 0
-            elif arrived[1] > sent[1]:
+            elif arrived[1] > sent[1] and not held:
                 k = 1
             else:
-                t = min(lists[k][sent[k]].ready for k in range(2) if sent[k] < len(lists[k]))
+                times = [lists[k][sent[k]].ready for k in range(2)
+                         if sent[k] < len(lists[k]) and lists[k][sent[k]].ready > t]
+                if arrived[1] > sent[1]:
+                    times.append(holds[hold][1])
+                t = min(times)
                 continue
             item = lists[k][sent[k]]
             sent[k] += 1
             waiting = sum(sums[m][arrived[m]] - sums[m][sent[m]] for m in range(2))
-            if k == 0:
-                backlog = (t - item.ready) / BYTE_NS
-                if backlog > limit:
-                    raise Refused(f"{name} transmit backlog would reach {backlog:.0f} bytes at "
-                                  f"{t:.0f} ns, beyond its FIFO")
             gap = 11 if waiting > 1024 else 12
-            item.tx_start = t
-            item.tx_end = t + (8 + len(item.data) + gap) * BYTE_NS
-            if item.path == "ct" and item.source is not None:
-                self.max_latency = max(self.max_latency, t - item.source.start_ns)
-            t = item.tx_end
+            end = t + (8 + len(item.data) + gap) * BYTE_NS
+            if late:
+                item.late_end = end
+            else:
+                if k == 0 and (t - item.ready) / BYTE_NS > limit:
+                    raise Refused(f"{name} transmit backlog would reach {(t - item.ready) / BYTE_NS:.0f} "
+                                  f"bytes at {t:.0f} ns, beyond its FIFO")
+                item.tx_start = t
+                item.tx_end = end
+                if item.path == "ct" and item.source is not None:
+                    self.max_latency = max(self.max_latency, t - item.source.start_ns)
+            t = end
 
     # Final counts
 
@@ -1281,6 +1337,29 @@ class ScreenModel:
     def counter_block(self, block):
         return {name: (None if (block, name) in self.nulls else value)
                 for name, value in self.counters[block].items()}
+
+
+def decision_length(frame):
+    """Bytes the walker needs before it can decide a frame's path."""
+    kind = classify(frame[:1536], False, 0)["kind"] if len(frame) >= 64 else "runt"
+    if kind in ("fragment", "malformed"):
+        return len(frame)
+    position = 12
+    ethertype = int.from_bytes(frame[12:14], "big")
+    while ethertype in TAG_TYPES and position < 20:
+        position += 4
+        ethertype = int.from_bytes(frame[position:position + 2], "big")
+    if kind != "ct" or ethertype != IPV6_TYPE:
+        return min(len(frame), position + 2)
+    naming = position + 8
+    next_header = frame[naming]
+    header = position + 42
+    while next_header in EXTENSION_HEADERS and header + 2 <= len(frame):
+        naming = header
+        units = frame[header + 1]
+        header += (units + 2) * 4 if next_header == AUTH_HEADER else (units + 1) * 8
+        next_header = frame[naming]
+    return naming + 1
 
 
 def run_case(case):

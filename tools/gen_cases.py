@@ -400,13 +400,13 @@ def datagram_set(port, numbers, count, rng, min_size=600, max_size=4000, headers
     return result
 
 
-def send_fragments(port, frames, rng=None, fill_port=None, numbers=None, fill_size=200):
+def send_fragments(port, frames, rng=None, fill_port=None, numbers=None, fill_size=200, spacing=FRAG_SPACING):
     """Sends fragments at the policer's pace, with unfragmented fill between them when asked."""
     for frame in frames:
         if fill_port is not None and port.last_fragment is not None:
-            port.fill(port.last_fragment + FRAG_SPACING - 8 - 12, fill_port, numbers,
+            port.fill(port.last_fragment + spacing - 8 - 12, fill_port, numbers,
                       rng.choice((64, 128, fill_size)) if rng else fill_size)
-        port.fragment(frame)
+        port.fragment(frame, spacing=spacing)
 
 
 def background(c, ports, until_ns, rng, numbers):
@@ -503,6 +503,11 @@ def split_datagram(port, number, headers, size=600, kind=TCP):
     return new_datagram(port, number, size, kind, headers=headers)
 
 
+# Up to two of every three 322-byte fragments are held, which the held-data
+# rate allows at one fragment per 1,074 byte times
+SPLIT_SPACING = 1_200
+
+
 @case
 def split_chain_orders():
     c = Case("split_chain_orders",
@@ -520,7 +525,7 @@ def split_chain_orders():
             for order in itertools.permutations(range(3)):
                 dgram = split_datagram(p, next(numbers), headers, kind=kind)
                 frames = dgram.cut([256, 256])
-                send_fragments(port, [frames[i] for i in order], None, p, numbers)
+                send_fragments(port, [frames[i] for i in order], None, p, numbers, spacing=SPLIT_SPACING)
     port = c.port("net3")
     for order in ((0, 1), (1, 0)):
         for kind in (TCP, UDP, ICMPV6, ESP):
@@ -912,14 +917,16 @@ def r3_split_chain_last_first():
 @case
 def r4_largest_datagram():
     c = Case("r4_largest_datagram",
-             "A 65,160-byte datagram of 45 fragments, first fragment last, on an idle port, spaced to "
-             "stay inside the held-data rate: every fragment is delivered.", seed=204)
+             "A 65,160-byte datagram of 45 fragments, first fragment last, on an idle port, spaced so "
+             "that the held-data policer admits every fragment: every fragment is delivered.", seed=204)
     numbers = counter()
     port = c.port("net2")
     d = new_datagram(2, next(numbers), 45 * 1448 - 20)
     frames = d.cut([1448] * 44)
+    # Space the held fragments so that the 8 KiB held-data burst still covers
+    # the last of them (7,122 byte times each against the 7,570 of the rate)
     for frame in frames[1:] + frames[:1]:
-        port.send(frame, gap=2600)
+        port.send(frame, gap=5600)
     c.tail_ns = 800_000
     return c
 

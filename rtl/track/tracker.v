@@ -154,7 +154,6 @@ module tracker #(
   localparam [4:0] S_WRITEBACK     = 5'd18;
   localparam [4:0] S_ACTION        = 5'd19;
   localparam [4:0] S_HOLD          = 5'd20;
-  localparam [4:0] S_PASS          = 5'd21;
   localparam [4:0] S_RELEASE       = 5'd22;
   localparam [4:0] S_RELEASE_WAIT  = 5'd23;
   localparam [4:0] S_INDEX_OP      = 5'd24;
@@ -455,7 +454,7 @@ module tracker #(
   reg  [6:0]  poison_count;
   reg  [7:0]  write_mask;
 
-  // Frame stream out of the fragment buffer
+  // Hold stream out of the fragment buffer
   reg  [31:0] fifo_word [0:3];
   reg  [1:0]  fifo_head;
   reg  [1:0]  fifo_tail;
@@ -463,38 +462,163 @@ module tracker #(
   reg  [8:0]  stream_issued;
   reg  [8:0]  stream_taken;
   reg         stream_pending;
-  reg         stream_started;
   reg         header_written;
   reg  [63:0] pair_word;
   reg         pair_half;
   reg         pair_ready;
 
-  wire        streaming    = (state == S_PASS) || (state == S_HOLD && header_written);
-  wire        stream_issue = streaming && (stream_issued != job_words) &&
+  wire        stream_issue = (state == S_HOLD) && header_written && (stream_issued != job_words) &&
                              ({1'b0, fifo_count} + {3'd0, stream_pending} < 4'd4);
   wire [31:0] fifo_first   = fifo_word[fifo_head];
   wire        final_word   = (stream_taken + 9'd1 == job_words);
+  wire        hold_take    = (state == S_HOLD) && header_written && !pair_ready && (fifo_count != 3'd0);
 
-  assign pass_valid = (state == S_PASS) && (fifo_count != 3'd0);
-  assign pass_data  = fifo_first;
-  assign pass_last  = final_word;
-  assign pass_bytes = job_len[1:0] + 2'd1;
-  assign pass_len   = job_len;
-  assign pass_flags = {job_first, !job_more, 1'b0};
-  assign pass_proto = walk_proto;
-  assign pass_ulp   = walk_ulp;
+  // Pass queue, {address, length, first, last, protocol, upper-layer bytes}
+  // Passing fragments wait here for the drain, so a busy egress never holds
+  // up a decision. Every queued fragment keeps at least 17 buffer words, so
+  // at most 240 are queued and the 256 entries need no full flag. An entry
+  // is read a cycle after its write at the earliest, so no bypass is built.
+  (* ram_style = "block", no_rw_check *)
+  reg  [64:0] pass_queue [0:255];
+  reg  [64:0] pass_entry;
+  reg         pass_push;
+  reg  [64:0] pass_push_entry;
+  reg  [8:0]  pass_write_ptr;
+  reg  [8:0]  pass_read_ptr;
+  reg         pass_committed;
+  wire        pass_queued = (pass_write_ptr != pass_read_ptr);
 
-  wire pass_take = pass_valid && pass_ready;
-  wire hold_take = (state == S_HOLD) && header_written && !pair_ready && (fifo_count != 3'd0);
-  wire pop       = pass_take || hold_take;
+  always @(posedge clk) begin
+    if (pass_push)
+      pass_queue[pass_write_ptr[7:0]] <= pass_push_entry;
+    pass_entry <= pass_queue[pass_read_ptr[7:0]];
+  end
+
+  // Drain of passing fragments
+  localparam [1:0] D_IDLE = 2'd0, D_LOAD = 2'd1, D_SIZE = 2'd2, D_STREAM = 2'd3;
+
+  reg  [1:0]  drain_state;
+  reg  [11:0] drain_start;
+  reg  [11:0] drain_read_address;
+  reg  [10:0] drain_len;
+  reg         drain_first;
+  reg         drain_final;
+  reg  [7:0]  drain_proto;
+  reg  [31:0] drain_ulp;
+  reg  [8:0]  drain_words;
+  reg  [8:0]  drain_issued;
+  reg  [8:0]  drain_taken;
+  reg  [31:0] drain_word [0:3];
+  reg  [1:0]  drain_head;
+  reg  [1:0]  drain_tail;
+  reg  [2:0]  drain_count;
+  reg         drain_pending;
+  reg  [11:0] finished_end;
+
+  // The job side owns the buffer read port while it reads the key, walks
+  // from the buffer or streams a hold; the drain takes every other cycle.
+  wire job_reading = (state == S_KEY) || (state == S_WALK_RUN && !walk_from_record) || stream_issue;
+  wire drain_issue = (drain_state == D_STREAM) && (drain_issued != drain_words) &&
+                     ({1'b0, drain_count} + {3'd0, drain_pending} < 4'd4) && !job_reading;
+
+  assign pass_valid = (drain_state == D_STREAM) && (drain_count != 3'd0);
+  assign pass_data  = drain_word[drain_head];
+  assign pass_last  = (drain_taken + 9'd1 == drain_words);
+  assign pass_bytes = drain_len[1:0] + 2'd1;
+  assign pass_len   = drain_len;
+  assign pass_flags = {drain_first, drain_final, 1'b0};
+  assign pass_proto = drain_proto;
+  assign pass_ulp   = drain_ulp;
+
+  wire pass_take  = pass_valid && pass_ready;
+  wire drain_done = pass_take && pass_last;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits 1:0 fall away in the divide by four
+  wire [11:0] drain_bytes = {1'b0, drain_len} + 12'd5;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk) begin
+    drain_pending <= drain_issue;
+    if (drain_pending) begin
+      drain_word[drain_tail] <= buffer_read_data;
+      drain_tail <= drain_tail + 2'd1;
+    end
+    drain_count <= drain_count + {2'd0, drain_pending} - {2'd0, pass_take};
+    if (pass_take)
+      drain_head <= drain_head + 2'd1;
+    if (pass_push)
+      pass_write_ptr <= pass_write_ptr + 9'd1;
+
+    case (drain_state)
+      D_IDLE:
+        if (pass_queued)
+          drain_state <= D_LOAD;
+
+      // Latch the queue head, read from the block RAM the cycle before, then
+      // size it a cycle later to keep the adder off the block RAM output
+      D_LOAD: begin
+        drain_start        <= pass_entry[64:53];
+        drain_read_address <= pass_entry[64:53];
+        drain_len          <= pass_entry[52:42];
+        drain_first        <= pass_entry[41];
+        drain_final        <= pass_entry[40];
+        drain_proto        <= pass_entry[39:32];
+        drain_ulp          <= pass_entry[31:0];
+        drain_issued       <= 9'd0;
+        drain_taken        <= 9'd0;
+        drain_head         <= 2'd0;
+        drain_tail         <= 2'd0;
+        drain_count        <= 3'd0;
+        drain_state        <= D_SIZE;
+      end
+
+      D_SIZE: begin
+        drain_words <= drain_bytes[10:2];
+        drain_state <= D_STREAM;
+      end
+
+      default: begin
+        if (drain_issue) begin
+          drain_issued       <= drain_issued + 9'd1;
+          drain_read_address <= drain_read_address + 12'd1;
+        end
+        if (pass_take)
+          drain_taken <= drain_taken + 9'd1;
+        if (drain_done) begin
+          pass_read_ptr <= pass_read_ptr + 9'd1;
+          drain_state   <= D_IDLE;
+        end
+      end
+    endcase
+
+    // Free buffer words up to the oldest fragment still queued or streaming.
+    // Between two queued fragments the old value stands, which is safe.
+    if (!pass_queued)
+      buffer_tail <= finished_end;
+    else if (drain_state == D_STREAM)
+      buffer_tail <= drain_start;
+
+    if (rst) begin
+      drain_state    <= D_IDLE;
+      drain_pending  <= 1'b0;
+      drain_count    <= 3'd0;
+      pass_write_ptr <= 9'd0;
+      pass_read_ptr  <= 9'd0;
+      buffer_tail    <= 12'd0;
+    end
+  end
 
   // Buffer read address
   always @* begin
-    case (state)
-      S_KEY:      buffer_read_address = job_addr + {9'd0, job_l3[4:2]} + 12'd2 + {8'd0, key_issued};
-      S_WALK_RUN: buffer_read_address = job_addr + {3'd0, fetch_word};
-      default:    buffer_read_address = job_addr + {3'd0, stream_issued};
-    endcase
+    if (state == S_KEY)
+      buffer_read_address = job_addr + {9'd0, job_l3[4:2]} + 12'd2 + {8'd0, key_issued};
+    else if (state == S_WALK_RUN && !walk_from_record)
+      buffer_read_address = job_addr + {3'd0, fetch_word};
+    else if (stream_issue)
+      buffer_read_address = job_addr + {3'd0, stream_issued};
+    else
+      buffer_read_address = drain_read_address;
   end
 
   // First matching index candidate and its slot
@@ -549,13 +673,14 @@ module tracker #(
     endcase
   end
 
-  // A flush gives up the job, except where a frame or a release is already under way
-  wire abortable = (state == S_KEY) || (state == S_LOOKUP) || (state == S_CANDIDATE) ||
+  // A flush gives up the job, except where a pass or a release is already under way
+  wire abortable = !pass_committed && (
+                   (state == S_KEY) || (state == S_LOOKUP) || (state == S_CANDIDATE) ||
                    (state == S_DESC_READ) || (state == S_DESC_CHECK) || (state == S_INSERT) ||
                    (state == S_HOLES) || (state == S_WALK) || (state == S_WALK_RUN) ||
                    (state == S_CONTINUE) || (state == S_RECORD_HEADER) || (state == S_DECIDE) ||
                    (state == S_PREPARE) || (state == S_WRITEBACK) || (state == S_ACTION) ||
-                   (state == S_HOLD) || (state == S_PASS && !stream_started) || (state == S_INDEX_OP);
+                   (state == S_HOLD) || (state == S_INDEX_OP));
 
   always @(posedge clk) begin
     job_read        <= 1'b0;
@@ -572,6 +697,7 @@ module tracker #(
     credit_answer   <= 1'b0;
     release_write   <= 1'b0;
     flush_ack       <= 1'b0;
+    pass_push       <= 1'b0;
 
     drop_index_full <= 1'b0;
     drop_overlap    <= 1'b0;
@@ -617,11 +743,9 @@ module tracker #(
       fifo_word[fifo_tail] <= buffer_read_data;
       fifo_tail <= fifo_tail + 2'd1;
     end
-    fifo_head    <= fifo_head + {1'b0, pop};
-    fifo_count   <= fifo_count + {2'd0, stream_pending} - {2'd0, pop};
-    stream_taken <= stream_taken + {8'd0, pop};
-    if (pass_take)
-      stream_started <= 1'b1;
+    fifo_head    <= fifo_head + {1'b0, hold_take};
+    fifo_count   <= fifo_count + {2'd0, stream_pending} - {2'd0, hold_take};
+    stream_taken <= stream_taken + {8'd0, hold_take};
 
     case (state)
       S_IDLE: begin
@@ -649,6 +773,7 @@ module tracker #(
             do_delete    <= 1'b0;
             do_poison    <= 1'b0;
             poison_count <= 7'd0;
+            pass_committed <= 1'b0;
             dirty        <= 4'd0;
             outcome      <= OUT_NONE;
             state        <= S_KEY;
@@ -1076,7 +1201,6 @@ module tracker #(
       S_ACTION: begin
         stream_issued  <= 9'd0;
         stream_taken   <= 9'd0;
-        stream_started <= 1'b0;
         header_written <= 1'b0;
         pair_half      <= 1'b0;
         pair_ready     <= 1'b0;
@@ -1086,7 +1210,10 @@ module tracker #(
         if (do_hold) begin
           state <= S_HOLD;
         end else if (do_pass) begin
-          state <= S_PASS;
+          pass_push       <= 1'b1;
+          pass_push_entry <= {job_addr, job_len, job_first, !job_more, walk_proto, walk_ulp};
+          pass_committed  <= 1'b1;
+          do_pass         <= 1'b0;
         end else if (do_release) begin
           state <= S_RELEASE;
         end else if (do_delete || do_poison) begin
@@ -1137,13 +1264,6 @@ module tracker #(
         end
       end
 
-      S_PASS: begin
-        if (stream_taken == job_words) begin
-          do_pass <= 1'b0;
-          state   <= S_ACTION;
-        end
-      end
-
       S_RELEASE: begin
         if (!release_full) begin
           release_write <= 1'b1;
@@ -1186,7 +1306,7 @@ module tracker #(
       end
 
       S_FINISH: begin
-        buffer_tail <= job_buffer_end;
+        finished_end <= job_buffer_end;
         case (outcome)
           OUT_INDEX_FULL: drop_index_full <= 1'b1;
           OUT_OVERLAP:    drop_overlap    <= 1'b1;
@@ -1213,8 +1333,8 @@ module tracker #(
         if (index_req_valid && !index_req_ready)
           index_req_valid <= 1'b0;
         if (!sram_req_valid && !index_req_valid && !index_busy && reads_outstanding == 5'd0) begin
-          buffer_tail <= job_buffer_end;
-          state       <= S_FLUSH;
+          finished_end <= job_buffer_end;
+          state        <= S_FLUSH;
         end
       end
 
@@ -1238,7 +1358,8 @@ module tracker #(
       credit_busy          <= 1'b0;
       index_busy           <= 1'b0;
       reads_outstanding    <= 5'd0;
-      buffer_tail          <= 12'd0;
+      finished_end         <= 12'd0;
+      pass_committed       <= 1'b0;
       fifo_count           <= 3'd0;
       stream_pending       <= 1'b0;
       buffer_fetch_pending <= 1'b0;

@@ -698,11 +698,13 @@ module walker #(
   reg [`CHARGE_BITS-1:0] charge_memory [0:511];
 
   reg  [9:0] charge_written, charge_seen, charge_taken;
-  reg  [`CHARGE_BITS-1:0] charge_head;
-  wire       charge_full = (charge_written - charge_taken) == 10'd512;
-  wire       charge_pop  = charge_read & ~charge_empty;
-  wire [9:0] charge_next = charge_taken + {9'd0, charge_pop};
-  wire       charge_push = state == FINISH && verdict == V_CT && !charge_full;
+  reg  [`CHARGE_BITS-1:0] charge_head, charge_out;
+  reg        charge_valid;
+  wire       charge_full  = (charge_written - charge_taken) == (charge_valid ? 10'd511 : 10'd512);
+  wire       charge_take  = charge_read & charge_valid;
+  wire       charge_fetch = (charge_seen != charge_taken) & (~charge_valid | charge_take);
+  wire [9:0] charge_next  = charge_taken + {9'd0, charge_fetch};
+  wire       charge_push  = state == FINISH && verdict == V_CT && !charge_full;
 
   always @(posedge clk)
     if (charge_push)
@@ -718,15 +720,28 @@ module walker #(
       charge_written <= 10'd0;
       charge_seen    <= 10'd0;
       charge_taken   <= 10'd0;
+      charge_valid   <= 1'b0;
     end else begin
       charge_written <= charge_written + {9'd0, charge_push};
       charge_seen    <= charge_written;
       charge_taken   <= charge_next;
+      if (charge_fetch)
+        charge_valid <= 1'b1;
+      else if (charge_take)
+        charge_valid <= 1'b0;
     end
   end
 
-  assign charge_data  = charge_head;
-  assign charge_empty = charge_seen == charge_taken;
+  // Hand the head over from a flop
+  // The block RAM output is late in the cycle and the tracker's sequence
+  // compare behind it is long, so the head is copied to a register first.
+  // That register counts as one of the 512 places.
+  always @(posedge clk)
+    if (charge_fetch)
+      charge_out <= charge_head;
+
+  assign charge_data  = charge_out;
+  assign charge_empty = ~charge_valid;
 
   // Sequence number and buffer head
   always @(posedge clk) begin
@@ -742,6 +757,17 @@ module walker #(
       end
     end
   end
+
+  // Keep undecided_long up a little after the decision, until the commit
+  // of a cut-through frame has crossed into tx_clk
+  reg [4:0] undecided_hold;
+  always @(posedge clk)
+    if (rst)
+      undecided_hold <= 5'd0;
+    else if ((state == FRAME || state == CLOSE) && reached64 && frame_class == OPEN)
+      undecided_hold <= 5'd16;
+    else if (undecided_hold != 5'd0)
+      undecided_hold <= undecided_hold - 5'd1;
 
   // Counter events and undecided_long
   always @(posedge clk) begin
@@ -763,8 +789,8 @@ module walker #(
     charge_overflow   <= 1'b0;
     undecided_long    <= 1'b0;
     if (!rst) begin
-      undecided_long <= (state == FRAME || state == CLOSE) && reached64 &&
-                        (frame_class == OPEN || frame_class == FRAGMENT);
+      undecided_long <= ((state == FRAME || state == CLOSE) && reached64 && frame_class == OPEN) ||
+                        undecided_hold != 5'd0;
       if (state == FINISH) begin
         rx_frames         <= 1'b1;
         rx_fcs_errors     <= ~fcs_ok;

@@ -96,6 +96,9 @@ class Scenario:
     def gap(self, cycles):
         self.items.append(('gap', cycles))
 
+    def block(self, cycles):
+        self.items.append(('block', cycles))
+
     def ring_clear(self):
         self.items.append(('ringclear',))
 
@@ -121,6 +124,8 @@ class Scenario:
                     out.write('flush %x\n' % item[1])
                 elif item[0] == 'gap':
                     out.write('gap %x\n' % item[1])
+                elif item[0] == 'block':
+                    out.write('block %x\n' % item[1])
                 elif item[0] == 'ringclear':
                     out.write('ringclear\n')
             out.write('end\n')
@@ -159,7 +164,7 @@ class Scenario:
 
 def parse_log(path):
     log = {'events': [], 'passed': [], 'released': [], 'denied': 0, 'lookups': [], 'errors': [],
-           'flushes': [], 'summary': None}
+           'flushes': [], 'blocks': [], 'summary': None}
     if not os.path.exists(path):
         return log
     for line in open(path):
@@ -183,6 +188,8 @@ def parse_log(path):
             log['lookups'].append([((buckets >> (11 * b)) & 0x7FF, (tags >> (18 * b)) & 0x3FFFF) for b in range(4)])
         elif tag == 'F':
             log['flushes'].append((int(parts[1]), int(parts[2])))
+        elif tag == 'B':
+            log['blocks'].append((int(parts[1]), int(parts[2])))
         elif tag == 'S':
             log['summary'] = line.strip()
         elif tag == 'X':
@@ -226,6 +233,14 @@ def check_held_rate_capped(scenario, log):
     if held > allowed:
         problems.append('held %d bytes, more than the %d the policer allows' % (held, allowed))
     return problems
+
+
+def check_decided_while_blocked(scenario, log):
+    """Every job queued before the egress unblocks is decided while it is blocked."""
+    if not log['blocks']:
+        return ['the egress block never ended']
+    return ['%d of %d jobs decided while the egress was blocked' % (finished, pushed)
+            for pushed, finished in log['blocks'] if finished != pushed]
 
 
 def compare(scenario, log):
@@ -455,6 +470,26 @@ def scenario_credit():
     return [s, t]
 
 
+def scenario_egress_blocked():
+    s = Scenario('egress_blocked')
+    s.block(60000)
+    ident = 1700
+    for n in range(8):
+        fragments = simple_datagram(ident + n, 2, size=256)
+        s.frag(fragments[0], idle=100)
+        s.frag(fragments[1], idle=100)
+    fragments = simple_datagram(ident + 8, 3, size=256)
+    for i in (2, 1, 0):
+        s.frag(fragments[i], idle=100)
+    for n in range(4):
+        fragments = simple_datagram(ident + 9 + n, 2, size=256)
+        s.frag(fragments[0], idle=100)
+        s.cut_through(200)
+        s.frag(fragments[1], idle=100)
+    s.checks = (check_decided_while_blocked, check_all_delivered)
+    return s
+
+
 def scenario_errors():
     s = Scenario('uncorrectable_reads')
     fragments = simple_datagram(1300, 4)
@@ -540,7 +575,7 @@ def all_scenarios():
                  scenario_skip_and_span(), scenario_malformed(), scenario_records()]
     scenarios += scenario_held_policer()
     scenarios += scenario_credit()
-    scenarios += [scenario_errors(), scenario_index(), scenario_ring(), scenario_flush()]
+    scenarios += [scenario_egress_blocked(), scenario_errors(), scenario_index(), scenario_ring(), scenario_flush()]
     return scenarios
 
 

@@ -394,6 +394,16 @@ module tb_tracker;
     end
   end
 
+  // Egress blocked for a number of cycles, then the decisions made meanwhile are logged
+  integer block_left = 0;
+  integer jobs_pushed = 0;
+  always @(posedge clk)
+    if (block_left > 0) begin
+      block_left = block_left - 1;
+      if (block_left == 0)
+        $fdisplay(out_file, "B %0d %0d", jobs_pushed, jobs_finished);
+    end
+
   // Pass stream sink with back-pressure
   reg [31:0] pass_words [0:511];
   integer    pass_count = 0;
@@ -402,7 +412,7 @@ module tb_tracker;
   reg [7:0]  pass_first_proto;
   reg [31:0] pass_first_ulp;
   always @(posedge clk) begin
-    pass_ready <= !stalled(stall);
+    pass_ready <= !stalled(stall) && block_left == 0;
     if (pass_valid && pass_ready) begin
       if (pass_count == 0) begin
         pass_first_len   = pass_len;
@@ -512,6 +522,7 @@ module tb_tracker;
 
   // Tracker has nothing left to do
   wire settled = job_empty && charge_empty && !release_busy && (dut.state == 5'd0) &&
+                 (dut.drain_state == 2'd0) && !dut.pass_queued &&
                  (outstanding == 0) && !sram_req_valid && !index_pending && !index_req_valid;
 
   // Stimulus
@@ -622,6 +633,11 @@ module tb_tracker;
         job_queue[(job_head + job_count) % 64] = job_vector;
         job_flags[(job_head + job_count) % 64] = field[0][4:0];
         job_count = job_count + 1;
+        jobs_pushed = jobs_pushed + 1;
+      end else if (command_name == "block") begin
+        read_fields(1);
+        block_left = field[0];
+        @(posedge clk);
       end else if (command_name == "gap") begin
         read_fields(1);
         repeat (field[0]) @(posedge clk);

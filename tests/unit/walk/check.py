@@ -134,8 +134,11 @@ def main():
             fail(f"undecided_long pulses {len(pairs)} != {len(checks['undecided'])}")
         for (rise, fall), (want_rise, want_fall) in zip(pairs, checks["undecided"]):
             text = f"undecided_long high from word {rise[1]} to word {fall[1]}"
-            if rise[0] != 1 or rise[1] != want_rise or (want_fall is not None and fall[1] != want_fall):
-                fail(f"{text}, expected {want_rise} to {want_fall}")
+            # The walker holds the signal 16 cycles past the decision, so it
+            # falls up to six words later at line rate.
+            late = None if want_fall is None else fall[1] - want_fall
+            if rise[0] != 1 or rise[1] != want_rise or (late is not None and not 0 <= late <= 6):
+                fail(f"{text}, expected {want_rise} to {want_fall} (up to 6 words later)")
             else:
                 print(f"  {text}")
     if not expect["options"]["fast"] and log["values"].get("RXBLOCKED", 0):
