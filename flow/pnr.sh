@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Place and route, one seed
+set -euo pipefail
+
+# Read the whole script before running it, so that an edit cannot upset a
+# run that is still going
+{
+if [ $# -lt 1 ] || [ $# -gt 3 ] || ! [[ $1 =~ ^[0-9]+$ ]]; then
+  echo "usage: flow/pnr.sh SEED [NETLIST_JSON [OUT_ROOT]]" >&2
+  echo "  PNR_LPF= (empty) with PNR_OPTIONS='--out-of-context --freq MHZ' runs a unit alone" >&2
+  echo "  PNR_FLOORPLAN= (empty) places without flow/floorplan.py, which a unit run never uses" >&2
+  exit 2
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+seed=$1
+netlist=${2:-build/synth/screen.json}
+out=${3:-build/pnr}/seed$seed
+lpf=${PNR_LPF-$root/constraints/screen.lpf}
+[ -f "$netlist" ] || { echo "pnr: no netlist $netlist" >&2; exit 1; }
+mkdir -p "$out"
+
+# Gather the constraints and outputs
+# Each seed writes only into its own folder, so seeds can run side by side.
+constraints=()
+[ -z "$lpf" ] || constraints=(--lpf "$lpf")
+default_floorplan=$root/flow/floorplan.py
+[ -n "$lpf" ] || default_floorplan=""
+floorplan=${PNR_FLOORPLAN-$default_floorplan}
+[ -z "$floorplan" ] || constraints+=(--pre-place "$floorplan")
+config=(--textcfg "$out/screen.config")
+[[ " ${PNR_OPTIONS:-} " != *" --out-of-context "* ]] || config=()
+
+# Place and route
+# The static placer is used because it was quicker than the default heap
+# placer on a design of 45,000 LUTs and left less wire to route.
+placer=${PNR_PLACER:-static}
+echo "pnr: seed $seed, $placer placer, ${floorplan:-no floorplan}, $netlist into $out"
+start=$(date +%s)
+status=0
+/usr/bin/time -f "%e s elapsed, %M KB peak" -o "$out/time.txt" \
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$netlist" "${constraints[@]}" \
+    --seed "$seed" --placer "$placer" ${PNR_OPTIONS:-} \
+    --report "$out/report.json" --detailed-timing-report \
+    --placed-svg "$out/placed.svg" --write "$out/routed.json" "${config[@]}" \
+    -l "$out/nextpnr.log" -q || status=$?
+echo "pnr: seed $seed finished in $(( $(date +%s) - start )) s with status $status ($(tail -n 1 "$out/time.txt"))"
+grep -E '^ERROR' "$out/nextpnr.log" | head -n 20 || true
+exit $status
+}
