@@ -17,9 +17,12 @@ test: pins pins-selftest lint unit model-test cases-check sim synth pack mutants
 	@echo "test: all checks passed"
 
 # Lint the whole design
+# SYNCASYNCNET is waived: every domain reset asserts asynchronously and
+# releases synchronously, and one reset net drives both the synchronous
+# logic and the asynchronously set flush-acknowledge flops of the FIFOs.
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall --timing --timescale 1ps/1ps $(INCDIRS) --top-module screen_top \
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ps/1ps $(INCDIRS) --top-module screen_top \
 	  $(RTL) tb/sim/ecp5_prims.v 2>&1 | tee $(BUILD)/lint/lint.log
 	@! grep -q '^%' $(BUILD)/lint/lint.log || (echo "lint: warnings or errors above"; exit 1)
 	@echo "lint: clean"

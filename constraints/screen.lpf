@@ -22,17 +22,17 @@ FREQUENCY PORT "net_rxc[0]" 125.000000 MHZ;
 
 # network port 0 transmit
 LOCATE COMP "net_txc[0]" SITE "F4";
-IOBUF PORT "net_txc[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txc[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_tx_ctl[0]" SITE "E3";
-IOBUF PORT "net_tx_ctl[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_tx_ctl[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[0]" SITE "E5";
-IOBUF PORT "net_txd[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[1]" SITE "F5";
-IOBUF PORT "net_txd[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[2]" SITE "C3";
-IOBUF PORT "net_txd[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[3]" SITE "D3";
-IOBUF PORT "net_txd[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # network port 1 receive
 LOCATE COMP "net_rxc[1]" SITE "G3";
@@ -51,17 +51,17 @@ FREQUENCY PORT "net_rxc[1]" 125.000000 MHZ;
 
 # network port 1 transmit
 LOCATE COMP "net_txc[1]" SITE "E4";
-IOBUF PORT "net_txc[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txc[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_tx_ctl[1]" SITE "D5";
-IOBUF PORT "net_tx_ctl[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_tx_ctl[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[4]" SITE "C4";
-IOBUF PORT "net_txd[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[5]" SITE "B4";
-IOBUF PORT "net_txd[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[6]" SITE "A3";
-IOBUF PORT "net_txd[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[7]" SITE "B3";
-IOBUF PORT "net_txd[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # network port 2 receive
 LOCATE COMP "net_rxc[2]" SITE "H2";
@@ -80,17 +80,17 @@ FREQUENCY PORT "net_rxc[2]" 125.000000 MHZ;
 
 # network port 2 transmit
 LOCATE COMP "net_txc[2]" SITE "M4";
-IOBUF PORT "net_txc[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txc[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_tx_ctl[2]" SITE "N5";
-IOBUF PORT "net_tx_ctl[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_tx_ctl[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[8]" SITE "N4";
-IOBUF PORT "net_txd[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[9]" SITE "P5";
-IOBUF PORT "net_txd[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[10]" SITE "N3";
-IOBUF PORT "net_txd[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[11]" SITE "M3";
-IOBUF PORT "net_txd[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # network port 3 receive
 LOCATE COMP "net_rxc[3]" SITE "G2";
@@ -109,33 +109,33 @@ FREQUENCY PORT "net_rxc[3]" 125.000000 MHZ;
 
 # network port 3 transmit
 LOCATE COMP "net_txc[3]" SITE "L3";
-IOBUF PORT "net_txc[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txc[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_tx_ctl[3]" SITE "L2";
-IOBUF PORT "net_tx_ctl[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_tx_ctl[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[12]" SITE "N2";
-IOBUF PORT "net_txd[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[13]" SITE "M1";
-IOBUF PORT "net_txd[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[14]" SITE "L1";
-IOBUF PORT "net_txd[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "net_txd[15]" SITE "N1";
-IOBUF PORT "net_txd[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "net_txd[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # network PHY management, bank 7 and 6
 LOCATE COMP "net_mdc" SITE "A2";
-IOBUF PORT "net_mdc" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "net_mdc" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "net_mdio" SITE "B1";
-IOBUF PORT "net_mdio" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW PULLMODE=UP;
+IOBUF PORT "net_mdio" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=UP;
 LOCATE COMP "net_phy_int_n" SITE "C2";
 IOBUF PORT "net_phy_int_n" IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "net_phy_rst_n[0]" SITE "B5";
-IOBUF PORT "net_phy_rst_n[0]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "net_phy_rst_n[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "net_phy_rst_n[1]" SITE "C5";
-IOBUF PORT "net_phy_rst_n[1]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "net_phy_rst_n[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "net_phy_rst_n[2]" SITE "K4";
-IOBUF PORT "net_phy_rst_n[2]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "net_phy_rst_n[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "net_phy_rst_n[3]" SITE "L4";
-IOBUF PORT "net_phy_rst_n[3]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "net_phy_rst_n[3]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 
 # gateway port 0 receive
 LOCATE COMP "gw_rxc[0]" SITE "J20";
@@ -154,17 +154,17 @@ FREQUENCY PORT "gw_rxc[0]" 125.000000 MHZ;
 
 # gateway port 0 transmit
 LOCATE COMP "gw_txc[0]" SITE "H18";
-IOBUF PORT "gw_txc[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txc[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_tx_ctl[0]" SITE "H17";
-IOBUF PORT "gw_tx_ctl[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_tx_ctl[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[0]" SITE "J17";
-IOBUF PORT "gw_txd[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[1]" SITE "J16";
-IOBUF PORT "gw_txd[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[2]" SITE "G16";
-IOBUF PORT "gw_txd[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[3]" SITE "H16";
-IOBUF PORT "gw_txd[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # gateway port 1 receive
 LOCATE COMP "gw_rxc[1]" SITE "J19";
@@ -183,17 +183,17 @@ FREQUENCY PORT "gw_rxc[1]" 125.000000 MHZ;
 
 # gateway port 1 transmit
 LOCATE COMP "gw_txc[1]" SITE "F17";
-IOBUF PORT "gw_txc[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txc[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_tx_ctl[1]" SITE "G18";
-IOBUF PORT "gw_tx_ctl[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_tx_ctl[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[4]" SITE "E18";
-IOBUF PORT "gw_txd[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[5]" SITE "F18";
-IOBUF PORT "gw_txd[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[6]" SITE "D18";
-IOBUF PORT "gw_txd[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[7]" SITE "E17";
-IOBUF PORT "gw_txd[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # gateway port 2 receive
 LOCATE COMP "gw_rxc[2]" SITE "L19";
@@ -212,17 +212,17 @@ FREQUENCY PORT "gw_rxc[2]" 125.000000 MHZ;
 
 # gateway port 2 transmit
 LOCATE COMP "gw_txc[2]" SITE "N19";
-IOBUF PORT "gw_txc[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txc[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_tx_ctl[2]" SITE "N20";
-IOBUF PORT "gw_tx_ctl[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_tx_ctl[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[8]" SITE "P19";
-IOBUF PORT "gw_txd[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[9]" SITE "P18";
-IOBUF PORT "gw_txd[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[10]" SITE "P20";
-IOBUF PORT "gw_txd[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[11]" SITE "R20";
-IOBUF PORT "gw_txd[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # gateway port 3 receive
 LOCATE COMP "gw_rxc[3]" SITE "L20";
@@ -241,33 +241,33 @@ FREQUENCY PORT "gw_rxc[3]" 125.000000 MHZ;
 
 # gateway port 3 transmit
 LOCATE COMP "gw_txc[3]" SITE "T19";
-IOBUF PORT "gw_txc[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txc[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_tx_ctl[3]" SITE "R18";
-IOBUF PORT "gw_tx_ctl[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_tx_ctl[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[12]" SITE "U19";
-IOBUF PORT "gw_txd[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[13]" SITE "T18";
-IOBUF PORT "gw_txd[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[14]" SITE "U18";
-IOBUF PORT "gw_txd[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "gw_txd[15]" SITE "U17";
-IOBUF PORT "gw_txd[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "gw_txd[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # gateway PHY management, bank 2 and 3
 LOCATE COMP "gw_mdc" SITE "C20";
-IOBUF PORT "gw_mdc" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "gw_mdc" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "gw_mdio" SITE "D19";
-IOBUF PORT "gw_mdio" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW PULLMODE=UP;
+IOBUF PORT "gw_mdio" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=UP;
 LOCATE COMP "gw_phy_int_n" SITE "E19";
 IOBUF PORT "gw_phy_int_n" IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "gw_phy_rst_n[0]" SITE "E16";
-IOBUF PORT "gw_phy_rst_n[0]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "gw_phy_rst_n[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "gw_phy_rst_n[1]" SITE "F16";
-IOBUF PORT "gw_phy_rst_n[1]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "gw_phy_rst_n[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "gw_phy_rst_n[2]" SITE "N17";
-IOBUF PORT "gw_phy_rst_n[2]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "gw_phy_rst_n[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "gw_phy_rst_n[3]" SITE "R16";
-IOBUF PORT "gw_phy_rst_n[3]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "gw_phy_rst_n[3]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 
 # SRAM control and clock, bank 1
 LOCATE COMP "sram_clk" SITE "D11";

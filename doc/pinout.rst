@@ -49,17 +49,19 @@ Bank 8 also holds the configuration flash interface. The host pins use R1, T1, U
 I/O standards
 -------------
 
-=================================  =========  =====  ==========  ========
-Signals                            Standard   Drive  Slew        Pull
-=================================  =========  =====  ==========  ========
-RGMII receive, oscillator          LVCMOS25   n/a    n/a         none
-RGMII transmit                     LVCMOS25   8 mA   fast        none
-MDC, PHY resets                    LVCMOS25   4 mA   slow        none
-MDIO, PHY interrupts               LVCMOS25   4 mA   slow        up
-SRAM                               LVCMOS33   8 mA   fast        none
-host MISO, interrupt               LVCMOS33   8/4mA  slow        none
-host CS_n, reset                   LVCMOS33   n/a    n/a         up
-=================================  =========  =====  ==========  ========
+=================================  =========  =======  ==========  ========
+Signals                            Standard   Drive    Slew        Pull
+=================================  =========  =======  ==========  ========
+RGMII receive, oscillator          LVCMOS25   n/a      n/a         none
+RGMII transmit                     LVCMOS25   default  fast        none
+MDC, PHY resets                    LVCMOS25   default  slow        none
+MDIO, PHY interrupts               LVCMOS25   default  slow        up
+SRAM                               LVCMOS33   8 mA     fast        none
+host MISO, interrupt               LVCMOS33   8/4 mA   slow        none
+host CS_n, reset                   LVCMOS33   n/a      n/a         up
+=================================  =========  =======  ==========  ========
+
+The open tools set a drive strength only on 3.3 V pins; on the 2.5 V banks the bitstream keeps the device default, so the constraints give none there.
 
 The SRAM's byte write enables, clock enable, output enable, sleep and mode pins are tied on the board, because every write is a full ECC word.
 

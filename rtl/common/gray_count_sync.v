@@ -11,9 +11,11 @@ module gray_count_sync #(
   output wire             event_out
 );
 
-  reg [WIDTH-1:0] gray_meta, gray_sync, seen;
+  (* async_reg = "true" *) reg [WIDTH-1:0] gray_meta;
+  reg [WIDTH-1:0] gray_sync, seen;
   reg [WIDTH-1:0] taken;
-  reg             source_rst_meta, source_rst_sync;
+  (* async_reg = "true" *) reg source_rst_meta;
+  reg             source_rst_sync;
   reg [2:0]       source_rst_hold;
   reg             pulse;
 

@@ -7,7 +7,7 @@ module reset_sync (
   output wire rst
 );
 
-  reg [2:0] stages;
+  (* async_reg = "true" *) reg [2:0] stages;
 
   // Assert at once and release three clocks later, so the domain enters
   // reset even while its clock is stopped.

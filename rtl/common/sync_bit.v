@@ -9,7 +9,8 @@ module sync_bit #(
   output wire [WIDTH-1:0] out
 );
 
-  reg [WIDTH-1:0] meta, stable;
+  (* async_reg = "true" *) reg [WIDTH-1:0] meta;
+  reg [WIDTH-1:0] stable;
 
   always @(posedge clk) begin
     meta   <= in;

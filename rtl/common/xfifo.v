@@ -52,7 +52,8 @@ module xfifo #(
   localparam SLICES = (WIDTH + SLICE_BITS - 1) / SLICE_BITS;
 
   // Write side: flush request from the read side
-  reg rd_rst_meta, wr_flush, wr_flush_seen, wr_flush_done;
+  (* async_reg = "true" *) reg rd_rst_meta;
+  reg wr_flush, wr_flush_seen, wr_flush_done;
 
   always @(posedge wr_clk) begin
     rd_rst_meta   <= rd_rst;
@@ -68,7 +69,8 @@ module xfifo #(
   // carry its old value for a few clocks after the acknowledge, which
   // crosses in fewer flops. Pin the seen pointer to zero for seven clocks.
   reg [PTR_BITS-1:0] rd_gray;
-  reg [PTR_BITS-1:0] rd_gray_meta, rd_gray_sync, rd_seen;
+  (* async_reg = "true" *) reg [PTR_BITS-1:0] rd_gray_meta;
+  reg [PTR_BITS-1:0] rd_gray_sync, rd_seen;
   reg [2:0]          wr_settle;
 
   always @(posedge wr_clk) begin
@@ -118,7 +120,8 @@ module xfifo #(
   assign wr_ready = ~wr_clear;
 
   // Read side: flush request from the write side
-  reg wr_rst_meta, rd_flush, rd_flush_seen, rd_flush_done;
+  (* async_reg = "true" *) reg wr_rst_meta;
+  reg rd_flush, rd_flush_seen, rd_flush_done;
 
   always @(posedge rd_clk) begin
     wr_rst_meta   <= wr_rst;
@@ -134,7 +137,8 @@ module xfifo #(
   // waiting can be computed a cycle ahead and agree exactly with rd_count.
   // It is pinned to zero after a clear for the same reason as on the write
   // side, so no stale word is offered.
-  reg [PTR_BITS-1:0] wr_gray_meta, wr_gray_sync, wr_binary, wr_seen;
+  (* async_reg = "true" *) reg [PTR_BITS-1:0] wr_gray_meta;
+  reg [PTR_BITS-1:0] wr_gray_sync, wr_binary, wr_seen;
   reg [2:0]          rd_settle;
 
   always @(posedge rd_clk) begin
@@ -205,9 +209,21 @@ module xfifo #(
   assign rd_ready = ~rd_clear;
 
   // Flush acknowledges, raised one cycle after the side cleared its pointer
-  wire wr_ack_out = wr_rst | wr_flush_done;
-  wire rd_ack_out = rd_rst | rd_flush_done;
-  reg  wr_ack_meta, wr_ack_sync, rd_ack_meta, rd_ack_sync;
+  // Each leaves its own domain from a flop that the domain reset sets
+  // asynchronously, so a side whose clock has stopped still acknowledges
+  // and no gate sits in front of the peer's synchronizer.
+  reg wr_ack_out, rd_ack_out;
+
+  always @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) wr_ack_out <= 1'b1;
+    else wr_ack_out <= wr_flush_done;
+
+  always @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) rd_ack_out <= 1'b1;
+    else rd_ack_out <= rd_flush_done;
+
+  (* async_reg = "true" *) reg wr_ack_meta, rd_ack_meta;
+  reg wr_ack_sync, rd_ack_sync;
 
   always @(posedge rd_clk) begin
     wr_ack_meta <= wr_ack_out;

@@ -30,15 +30,17 @@ module rx_watchdog #(
         else toggle <= ~toggle;
 
       // Sample through three flops
-      reg [2:0] samples;
+      (* async_reg = "true" *) reg toggle_meta;
+      reg [1:0] samples;
       reg       previous;
 
       always @(posedge clk) begin
-        samples  <= {samples[1:0], toggle};
-        previous <= samples[2];
+        toggle_meta <= toggle;
+        samples     <= {samples[0], toggle_meta};
+        previous    <= samples[1];
       end
 
-      wire changed = samples[2] ^ previous;
+      wire changed = samples[1] ^ previous;
 
       // Count quiet and running time
       reg [6:0] quiet;

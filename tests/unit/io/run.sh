@@ -25,11 +25,13 @@ rtl="rtl/common/*.v rtl/io/*.v rtl/mac/*.v"
 models="tb/sim/ecp5_prims.v"
 
 # Lint every module of the area as its own top
+# SYNCASYNCNET is waived as in the whole-design lint: a domain reset drives
+# synchronous logic and the asynchronously set flush acknowledges.
 echo "lint"
 for top in sync_bit reset_sync gray_counter gray_count_sync crc32 xfifo fwft_stage \
            domain_reset clock_gen rgmii_rx rgmii_tx rx_watchdog reset_ctrl \
            mac_rx mac_tx return_check net_port gw_port; do
-  if verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module $top \
+  if verilator --lint-only -Wall -Wno-SYNCASYNCNET --timing --timescale 1ps/1ps --top-module $top \
        $rtl $models > "$out/lint_$top.log" 2>&1; then
     pass "lint $top"
   else
