@@ -40,10 +40,33 @@ Full-size runs stay outside CI:
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The figures below come from commit 4912eaa and the runs named beside them.
 
-Not yet filled in.
+| Item | State |
+|---|---|
+| Specification, interface, pin plan, clock and reset plan, I/O budget, review table | written; the documents agree with the RTL as tested |
+| Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
+| Protocol models | `make model` passes eight configurations, and every property fails on its broken variant (`runs/protocol_models.md`) |
+| RTL | every unit of the architecture is built, at full size: eight ports, 16,384-entry index, the 4 MB SRAM map |
+| Unit tests | every unit has its own self-checking tests, each shown failing once on a planted bug |
+| Top-level testbench | 39 of 39 CI cases pass against the reference model (`runs/integration_sim.md`) |
+| Synthesis | 50,894 LUT4 equivalents (34,816 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL) against the 53,000-LUT estimate; packed it uses 54,186 of 83,640 logic cells and 167 of 208 block RAMs (`runs/first_full_pnr.md`) |
+| Place and route | done once on seed 1 without regions; six clocks miss (`runs/first_full_pnr.md`) |
+| CI | `.ci/run` passed on a clean clone of commit 6206acb with an empty HOME in about 14 minutes |
 
 ## Known issues
 
-Not yet filled in.
+Each missed target, failing test and part not yet built, with its reason.
+
+1. **Timing is not closed.** Seed 1 of the whole design reaches `core_clk` 76.7 MHz (target 90), `tx_clk` 99.4 MHz (125), `sram_clk` 144.1 MHz (150) and three gateway receive clocks 109.1 to 112.7 MHz (125); the network receive clocks and gateway receive clock 0 meet 125 MHz. The causes seen are the resume walker's path from the fragment buffer to its walk state (13 levels), the transmit reset driving block RAMs through four levels, gateway MACs placed far from their pins, and the SRAM read path across the top edge. Seeds 2 to 4 have not been run, and the release runs (every clock met on the committed seed and one of three others) have not been made.
+2. **The floorplan does not place.** With the regions of `flow/floorplan.py` the static placer stays in strict legalisation (stopped after 75 minutes); the only full run was made without regions.
+3. **RGMII receive capture is unsettled.** The receive inputs now pass a DELAYG in SCLK_CENTERED mode (39 taps). The data-sheet window method gives 0.58 ns of setup and hold margin; adding the path up piece by piece with the assumed clock insertion delay fails hold by 0.30 ns. The assumed figures are marked in `doc/io_budget.rst`; nextpnr does not time this path.
+4. **SRAM read-to-write margin** at the SRAM pins is about 0.03 ns with the assumed 200 MHz part (0.43 ns with a 250 MHz part), and the read capture runs on `sram_clk` instead of the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
+5. **Release runs not made:** long Verilator runs at the rated load, fragment floods above rate, index exhaustion against the model's curve and time-outs (the long cases of `tools/gen_cases.py --long`); line coverage of the RTL (62.7% was measured on an early build with a stand-in index, against the 90% target); the gate-level smoke test of the synthesized whole design (a Verilator build of the gate netlist took 28.6 minutes on an early build); the four-state Icarus check on the whole design; the bitstream of the whole design.
+6. **Area above the per-unit estimates.** Four trackers take about 13,000 LUT4 against 8,800, and the egress merges with the release engine about 7,900 against 6,000; the total stays under the 53,000 estimate.
+7. **Counting gaps.** Records still queued in the release engine when a storage reset arrives are dropped without a count (the protocol model expects `drop_poisoned`), and a frame that the egress merge rewinds (`frame_error`) has no counter.
+8. **Flushed counts trail a storage reset** by up to 182 us when one port held every index entry, longer than the 2 us staleness stated for other counters.
+9. **Tracker lag is argued, not enforced.** The specification's claim that a tracker is never more than 1 ms behind its input rests on the release charging and SRAM latency bounds; nothing in the tracker enforces it.
+10. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; no configuration combines a flush with a storage reset in `make model`.
+11. **Planted-bug table.** The three rows were drawn and run once before the table was committed.
+12. **Untested paths:** the return FIFO's no-room drop, and a long egress stall with held fragments at the top level.
