@@ -147,4 +147,24 @@ Faults found while building
      - After a core reset, a counter kept in a receive or transmit domain and crossing as a Gray count would be counted again from its running value.
      - medium
      - The Gray-count converters resynchronize after a core reset without counting the old value.
-     - not written yet (``reset_core`` leaves these counters uncompared)
+     - I/O unit test ``tb_port_resets`` (gateway traffic, a core reset with counts standing, counts after)
+   * - B5
+     - Two-fragment datagrams at line rate. The walker counted a fragment as an undecided frame, so the gateway transmitter found only about 100 byte times between receptions in which to start a fragment, missed the window about every eleventh frame, and fragments filled the fragment buffer.
+     - high
+     - A fragment never counts as undecided; ``undecided_long`` is held 16 cycles past a cut-through decision so the commit reaches ``tx_clk`` first.
+     - ``r1_in_order_line_rate``, ``hop_by_hop_1200``, ``in_order_datagrams``; walker unit case ``long_chain``
+   * - B6
+     - A busy egress port. The tracker streamed each passing fragment inside its job, so no later fragment was decided while the egress waited, and undecided fragments, which no credit bounds, could fill the fragment buffer.
+     - high
+     - Decisions queue passing fragments, and a separate drain streams them from the fragment buffer in order.
+     - tracker unit scenario ``egress_blocked``
+   * - B7
+     - Every crossing FIFO sent its flush acknowledge through an OR of its reset and its flush flop into the peer's synchronizer, which the crossing check flagged as logic in front of a synchronizer.
+     - low
+     - The acknowledge leaves its domain from a flop that the domain reset sets asynchronously, so a stopped clock still acknowledges.
+     - I/O unit tests ``tb_xfifo`` and ``tb_reset``; ``tools/crossing_check.py`` on the next routed run (not run yet)
+   * - B8
+     - The sweep cleared an expired entry in the cycle in which a lookup or insert read the same bucket on port A, so port A decided on undefined data and an insert could count a time-out twice.
+     - high
+     - A sweep write is dropped when port A reads or writes the bucket at any cycle from the sweep's read to its write.
+     - protocol model ``index_pipeline.m`` (variant 3 shows the failure); index unit scenarios for the sweep hazard
