@@ -20,11 +20,14 @@ REGIONS = {
 # sits beside the network TX MAC that reads it, and the relays of the return
 # link and the SRAM read data are left free so that the placer puts them
 # halfway along their route. The SRAM pin registers stay next to their pads.
+# The SRAM arbiter is free as well, because its request handshake with the
+# four trackers is combinational both ways and must not be held at the top
+# edge, a whole die height away from the lower pairs.
 RULES = [
     (r"pair\[\d\]\.gateway\.(link_|return_(data|empty|count|ready))", None),
     (r"pair\[\d\]\.gateway\.", "gateway"),
     (r"pair\[\d\]\.network\.", "network"),
-    (r"memory\.(phy|read_relay)", None),
+    (r"memory\.(phy|read_relay|arbiter)", None),
     (r"memory\.", "sram"),
 ]
 

@@ -38,6 +38,32 @@ module net_port (
   output wire        tx_underrun_event
 );
 
+  // Local reset copies
+  // Each port keeps its own copy of every domain reset, marked keep so that
+  // synthesis cannot share them, and with them the reset logic, between
+  // ports. A copy asserts with its source and releases one clock later. It
+  // asserts without a clock edge, because an RX clock can stop while its
+  // domain is held in reset.
+  /* verilator lint_off SYNCASYNCNET */
+  // The copies are set asynchronously and then serve as synchronous resets
+  reg rx_reset, core_reset, tx_reset;
+  /* verilator lint_on SYNCASYNCNET */
+
+  (* keep *)
+  always @(posedge rx_clk or posedge rx_rst)
+    if (rx_rst) rx_reset <= 1'b1;
+    else rx_reset <= 1'b0;
+
+  (* keep *)
+  always @(posedge core_clk or posedge core_rst)
+    if (core_rst) core_reset <= 1'b1;
+    else core_reset <= 1'b0;
+
+  (* keep *)
+  always @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) tx_reset <= 1'b1;
+    else tx_reset <= 1'b0;
+
   // Receive
   wire [7:0]  rx_data;
   wire        rx_valid, rx_error;
@@ -50,7 +76,7 @@ module net_port (
     .rx_clk(rx_clk), .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error));
 
   mac_rx #(.FREE_BITS(10)) rx_mac (
-    .clk(rx_clk), .rst(rx_rst),
+    .clk(rx_clk), .rst(rx_reset),
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
     .gtime_gray(gtime_gray),
     .wr_en(rx_write), .wr_data(rx_word), .wr_free(rx_free), .wr_ready(rx_write_ready),
@@ -62,10 +88,10 @@ module net_port (
   wire [9:0]  fifo_count;
 
   xfifo #(.WIDTH(36), .ADDR_BITS(9), .AUTO_COMMIT(1)) rx_fifo (
-    .wr_clk(rx_clk), .wr_rst(rx_rst),
+    .wr_clk(rx_clk), .wr_rst(rx_reset),
     .wr_en(rx_write), .wr_data(rx_word), .wr_commit(1'b0), .wr_rewind(1'b0),
     .wr_free(rx_free), .wr_ready(rx_write_ready), .wr_peer_ack(rx_peer_ack),
-    .rd_clk(core_clk), .rd_rst(core_rst),
+    .rd_clk(core_clk), .rd_rst(core_reset),
     .rd_en(fifo_read), .rd_data(fifo_data), .rd_empty(fifo_empty),
     .rd_count(fifo_count), .rd_ready(fifo_ready), .rd_peer_ack(core_peer_ack));
 
@@ -84,7 +110,7 @@ module net_port (
   // Network TX has the return FIFO as its only source
   /* verilator lint_off PINCONNECTEMPTY */
   mac_tx #(.CT_COUNT_BITS(11), .FRAG_COUNT_BITS(11)) tx_mac (
-    .clk(tx_clk), .rst(tx_rst),
+    .clk(tx_clk), .rst(tx_reset),
     .ct_data(return_data), .ct_empty(return_empty), .ct_count(return_count),
     .ct_ready(return_ready), .ct_read(return_read),
     .frag_data(36'h0), .frag_empty(1'b1), .frag_count(11'd0), .frag_ready(1'b1),
@@ -102,18 +128,18 @@ module net_port (
   wire [7:0] lost_gray;
 
   gray_counter #(.WIDTH(8)) lost_counter (
-    .clk(rx_clk), .rst(rx_rst), .event_in(frame_lost), .gray(lost_gray));
+    .clk(rx_clk), .rst(rx_reset), .event_in(frame_lost), .gray(lost_gray));
 
   gray_count_sync #(.WIDTH(8)) lost_events (
-    .clk(core_clk), .rst(core_rst), .source_gray(lost_gray), .source_rst(rx_rst),
+    .clk(core_clk), .rst(core_reset), .source_gray(lost_gray), .source_rst(rx_reset),
     .event_out(rx_overflow_event));
 
   gray_count_sync #(.WIDTH(8)) frame_events (
-    .clk(core_clk), .rst(core_rst), .source_gray(frames_gray), .source_rst(tx_rst),
+    .clk(core_clk), .rst(core_reset), .source_gray(frames_gray), .source_rst(tx_reset),
     .event_out(tx_frame_event));
 
   gray_count_sync #(.WIDTH(8)) underrun_events (
-    .clk(core_clk), .rst(core_rst), .source_gray(underruns_gray), .source_rst(tx_rst),
+    .clk(core_clk), .rst(core_reset), .source_gray(underruns_gray), .source_rst(tx_reset),
     .event_out(tx_underrun_event));
 
 endmodule

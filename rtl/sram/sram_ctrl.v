@@ -147,7 +147,7 @@ module sram_ctrl #(
   end
 
   // Start a word
-  // A read reaches the reply FIFO 10 cycles after it starts, so at most 6 are
+  // A read reaches the reply FIFO 11 cycles after it starts, so at most 6 are
   // in flight and 16 free entries always hold them.
   reg  second_beat, write_recent, reply_room;
   wire staged_write = staged_word[83];

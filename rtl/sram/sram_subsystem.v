@@ -71,10 +71,19 @@ module sram_subsystem #(
   wire [19:0] cmd_addr;
   wire [35:0] wr_data, rd_data;
 
+  // Relay read data to the decoder
+  // The data pins span the whole top edge while the decoder needs all 72
+  // bits together, so one register stage sits between the capture registers
+  // at the pads and the decoder. It adds one cycle to the read latency.
+  reg [35:0] read_relay;
+
+  always @(posedge sram_clk)
+    read_relay <= rd_data;
+
   sram_ctrl #(
     .QUEUE_ADDR_BITS   (QUEUE_ADDR_BITS),
     .REPLY_ADDR_BITS   (7),
-    .READ_LATENCY      (5),
+    .READ_LATENCY      (6),
     .WRITE_TO_READ_GAP (WRITE_TO_READ_GAP)
   ) ctrl (
     .core_clk       (core_clk),
@@ -96,7 +105,7 @@ module sram_subsystem #(
     .cmd_addr       (cmd_addr),
     .wr_enable      (wr_enable),
     .wr_data        (wr_data),
-    .rd_data        (rd_data)
+    .rd_data        (read_relay)
   );
 
   sram_phy phy (

@@ -15,9 +15,11 @@ MODELS  := $(ROOT)/tb/models/zbt_sram.v $(ROOT)/tb/sim/ecp5_prims.v \
 all: lint secded subsystem corners throughput verilator
 
 # Lint the RTL and the SRAM model
+# SYNCASYNCNET is waived: the domain resets drive synchronous logic and the
+# asynchronously set flush acknowledges of the crossing FIFOs.
 lint:
 	@echo "== lint rtl/sram and the ZBT model"
-	verilator --lint-only -Wall --timescale 1ps/1ps --top-module sram_subsystem $(SOURCES) \
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET --timescale 1ps/1ps --top-module sram_subsystem $(SOURCES) \
 	  $(ROOT)/tb/sim/ecp5_prims.v
 	verilator --lint-only -Wall --timing $(ROOT)/tb/models/zbt_sram.v
 
