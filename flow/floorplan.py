@@ -16,13 +16,13 @@ REGIONS = {
 # Cell names to regions, first match wins
 # The core has no region. It lands between the ports by itself, and a region
 # for it costs the static placer more than an hour of legalisation (see the
-# run record of the first full place and route). The return link receiver
-# sits beside the network TX MAC that reads it, and the relays of the return
-# link and the SRAM read data are left free so that the placer puts them
+# run record of the first closure pass). The return link receiver sits
+# beside the network TX MAC that reads it, and the relays of the return link
+# and of the SRAM read data are left free, so that the placer puts them
 # halfway along their route. The SRAM pin registers stay next to their pads.
 # The SRAM arbiter is free as well, because its request handshake with the
-# four trackers is combinational both ways and must not be held at the top
-# edge, a whole die height away from the lower pairs.
+# trackers is combinational both ways and the lower pairs are a whole die
+# height away from the top edge.
 RULES = [
     (r"pair\[\d\]\.gateway\.(link_|return_(data|empty|count|ready))", None),
     (r"pair\[\d\]\.gateway\.", "gateway"),

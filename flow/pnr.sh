@@ -33,7 +33,9 @@ config=(--textcfg "$out/screen.config")
 
 # Place and route
 # The static placer is used because it was quicker than the default heap
-# placer on a design of 45,000 LUTs and left less wire to route.
+# placer on a design of 45,000 LUTs and left less wire to route. The heap
+# placer of nextpnr 0.11 also fails to legalise cells into the regions of
+# flow/floorplan.py.
 placer=${PNR_PLACER:-static}
 echo "pnr: seed $seed, $placer placer, ${floorplan:-no floorplan}, $netlist into $out"
 start=$(date +%s)
