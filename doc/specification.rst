@@ -203,7 +203,7 @@ A cut-through underrun or an ABORT word ends the frame with TX_ER for its remain
 Return path
 ~~~~~~~~~~~
 
-Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``). A dropped frame counts only the first of these reasons, in the order given.
+Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``). A dropped frame counts only the first of these reasons, in the order given. The return FIFO stays beside the gateway port, and the network transmitter reads it through an eight-word credit link in ``tx_clk``, registered at each end and once halfway across the die. The link adds three cycles of latency and is idle for 12 cycles after a flush.
 
 Datagram state
 --------------
@@ -278,7 +278,7 @@ To release, the release engine follows the previous-record links back from the l
 SRAM controller
 ~~~~~~~~~~~~~~~
 
-The controller issues ZBT cycles back to back and inserts one idle cycle between a write and a following read, because otherwise the FPGA and the SRAM would drive the data bus together for about 2 ns at 150 MHz. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins.
+The controller issues ZBT cycles back to back and inserts one idle cycle between a write and a following read, because otherwise the FPGA and the SRAM would drive the data bus together for about 2 ns at 150 MHz. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves.
 
 Five requesters share the SRAM: the four trackers and the release engine. Requests enter one ordered queue in ``core_clk`` through a round-robin arbiter and are served in the order they were accepted. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
 

@@ -58,8 +58,8 @@ This section is updated at every landing. Figures name the run record in `runs/`
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **Timing is not closed.** Seed 1 of the whole design reaches `core_clk` 76.7 MHz (target 90), `tx_clk` 99.4 MHz (125), `sram_clk` 144.1 MHz (150) and three gateway receive clocks 109.1 to 112.7 MHz (125); the network receive clocks and gateway receive clock 0 meet 125 MHz. The causes seen are the resume walker's path from the fragment buffer to its walk state (13 levels), the transmit reset driving block RAMs through four levels, gateway MACs placed far from their pins, and the SRAM read path across the top edge. Seeds 2 to 4 have not been run, and the release runs (every clock met on the committed seed and one of three others) have not been made.
-2. **The floorplan does not place.** With the regions of `flow/floorplan.py` the static placer stays in strict legalisation (stopped after 75 minutes); the only full run was made without regions.
+1. **Timing is not closed.** Seed 1 of the whole design before the closure pass reached `core_clk` 76.7 MHz (target 90), `tx_clk` 99.4 MHz (125), `sram_clk` 144.1 MHz (150) and three gateway receive clocks 109.1 to 112.7 MHz (125) (`runs/first_full_pnr.md`). The closure pass (per-port registered resets, the SRAM read relay, the registered charge FIFO head, regions for the port and SRAM logic) brought every clock except `core_clk` above its target on two exploratory seeds, with `core_clk` at 75.6 and 76.5 MHz (`runs/first_closure_pass.md`); those runs used a stand-in for the index and allowed timing to fail, so they do not count for sign-off. The worst `core_clk` paths cross the die from a tracker to the SRAM arbiter and into the release engine, and the resume walker misses by up to 1.2 ns. The release runs (every clock met, hold too, on the committed seed and one of three others) have not been made on the committed design.
+2. **The floorplan is partial.** The static placer ignores regions until its final legalisation, and with a region for the core that legalisation ran for more than 50 minutes without finishing; the heap placer found no legal placement with either floorplan. `flow/floorplan.py` therefore constrains only the port and SRAM logic and pins each port's block RAMs.
 3. **RGMII receive capture is unsettled.** The receive inputs now pass a DELAYG in SCLK_CENTERED mode (39 taps). The data-sheet window method gives 0.58 ns of setup and hold margin; adding the path up piece by piece with the assumed clock insertion delay fails hold by 0.30 ns. The assumed figures are marked in `doc/io_budget.rst`; nextpnr does not time this path.
 4. **SRAM read-to-write margin** at the SRAM pins is about 0.03 ns with the assumed 200 MHz part (0.43 ns with a 250 MHz part), and the read capture runs on `sram_clk` instead of the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
 5. **Release runs not made:** long Verilator runs at the rated load, fragment floods above rate, index exhaustion against the model's curve and time-outs (the long cases of `tools/gen_cases.py --long`); line coverage of the RTL (62.7% was measured on an early build with a stand-in index, against the 90% target); the gate-level smoke test of the synthesized whole design (a Verilator build of the gate netlist took 28.6 minutes on an early build); the four-state Icarus check on the whole design; the bitstream of the whole design.
