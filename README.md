@@ -68,5 +68,5 @@ Each missed target, failing test and part not yet built, with its reason.
 8. **Flushed counts trail a storage reset** by up to 182 us when one port held every index entry, longer than the 2 us staleness stated for other counters.
 9. **Tracker lag is argued, not enforced.** The specification's claim that a tracker is never more than 1 ms behind its input rests on the release charging and SRAM latency bounds; nothing in the tracker enforces it.
 10. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; no configuration combines a flush with a storage reset in `make model`.
-11. **Planted-bug table.** The three rows were drawn and run once before the table was committed.
+11. **Planted-bug table.** The first three rows were drawn and run once before the table was committed. Row M2 (in `rtl/common/xfifo.v`) left the table when an edit to that file moved its line, and row M4 was drawn in its place.
 12. **Untested paths:** the return FIFO's no-room drop, and a long egress stall with held fragments at the top level.
