@@ -40,7 +40,7 @@ Full-size runs stay outside CI:
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The figures below come from commit 4912eaa and the runs named beside them.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, packing and CI figures come from the CI run of commit 40503ae on a clean clone.
 
 | Item | State |
 |---|---|
@@ -49,10 +49,11 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Protocol models | `make model` passes eight configurations, and every property fails on its broken variant (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture is built, at full size: eight ports, 16,384-entry index, the 4 MB SRAM map |
 | Unit tests | every unit has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 39 of 39 CI cases pass against the reference model (`runs/integration_sim.md`) |
-| Synthesis | 50,894 LUT4 equivalents (34,816 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL) against the 53,000-LUT estimate; packed it uses 54,186 of 83,640 logic cells and 167 of 208 block RAMs (`runs/first_full_pnr.md`) |
-| Place and route | done once on seed 1 without regions; six clocks miss (`runs/first_full_pnr.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 6206acb with an empty HOME in about 14 minutes |
+| Top-level testbench | 39 of 39 CI cases pass against the reference model, none listed as a miss (`runs/integration_sim.md`) |
+| Synthesis | 50,937 LUT4 equivalents (37,305 LUT4, 6,130 CCU2C, 343 distributed RAMs), 34,627 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 53,000-LUT estimate |
+| Packing | 55,284 of 83,640 logic cells (66.1%), 175 of 208 block RAMs, 177 of 205 I/O |
+| Place and route | done on the whole design; every clock except `core_clk` met on two exploratory seeds, `core_clk` at 76.5 MHz against 90 (`runs/first_full_pnr.md`, `runs/first_closure_pass.md`) |
+| CI | `.ci/run` passed on a clean clone of commit 40503ae with an empty HOME in about 14 minutes |
 
 ## Known issues
 
