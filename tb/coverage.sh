@@ -4,9 +4,10 @@ set -uo pipefail
 
 usage() {
   cat <<'USAGE'
-usage: tb/coverage.sh [--dut rtl|standin] [--under DIR] [--min PERCENT] CASE.json[=EXPECT.json]...
-  Runs every case with line coverage, merges the data and reports the lines
-  below DIR (default rtl). Fails if a case fails or coverage is below PERCENT.
+usage: tb/coverage.sh [-j N] [--dut rtl|standin] [--under DIR] [--min PERCENT] [--groups N] CASE.json[=EXPECT.json]...
+  Runs every case with line coverage, N at a time (default 3), merges the data
+  and reports the lines below DIR (default rtl) and the N largest groups of
+  missed lines (default 10). Fails if a case fails or coverage is below PERCENT.
 USAGE
   exit 2
 }
@@ -15,12 +16,16 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 dut=rtl
 under=$root/rtl
 min=90
+jobs=3
+groups=10
 cases=()
 while [ $# -gt 0 ]; do
   case "$1" in
+    -j) jobs=$2; shift 2 ;;
     --dut) dut=$2; shift 2 ;;
     --under) under=$(realpath "$2"); shift 2 ;;
     --min) min=$2; shift 2 ;;
+    --groups) groups=$2; shift 2 ;;
     -h|--help) usage ;;
     -*) usage ;;
     *) cases+=("$1"); shift ;;
@@ -28,26 +33,46 @@ while [ $# -gt 0 ]; do
 done
 [ ${#cases[@]} -gt 0 ] || usage
 
+# Build once before the runs share the harness
+echo "coverage: building the $dut coverage harness"
+make -s -f "$root/tb/tb.mk" TB_DUT="$dut" TB_COVERAGE=1 tb-path > /dev/null \
+  || { echo "coverage: the harness does not build"; exit 1; }
+
 out=$root/build/tb/coverage
 mkdir -p "$out"
-data=()
-failed=0
 for entry in "${cases[@]}"; do
+  rm -f "$out/$(basename "${entry%%=*}" .json)/coverage.dat"
+done
+
+# Run the cases
+echo "coverage: running ${#cases[@]} cases, $jobs at a time"
+export root out dut
+printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c '
+  entry={}
   case_file=${entry%%=*}
   expect_args=()
   [ "$entry" = "$case_file" ] || expect_args=(--expect "${entry#*=}")
   name=$(basename "$case_file" .json)
-  echo "coverage: running $name"
-  if ! "$root/tb/run_case.sh" "$case_file" --dut "$dut" --coverage "${expect_args[@]}" --out "$out/$name" \
+  if "$root/tb/run_case.sh" "$case_file" --dut "$dut" --coverage "${expect_args[@]}" --out "$out/$name" \
        > "$out/$name.log" 2>&1; then
-    echo "coverage: $name FAILED (log in $out/$name.log)"
-    failed=$((failed + 1))
-  fi
-  [ -s "$out/$name/coverage.dat" ] && data+=("$out/$name/coverage.dat")
-done
-[ ${#data[@]} -gt 0 ] || { echo "coverage: no run produced coverage data"; exit 1; }
+    echo "coverage: pass  $name"
+  else
+    echo "coverage: FAIL  $name (log in $out/$name.log)"
+  fi' | tee "$out/summary.txt"
 
-python3 "$root/tb/coverage_report.py" --under "$under" --min "$min" --uncovered 12 "${data[@]}"
+failed=$(grep -c "^coverage: FAIL " "$out/summary.txt")
+data=()
+for entry in "${cases[@]}"; do
+  name=$(basename "${entry%%=*}" .json)
+  if [ -s "$out/$name/coverage.dat" ]; then
+    data+=("$out/$name/coverage.dat")
+  else
+    echo "coverage: $name left no coverage data"
+  fi
+done
+[ ${#data[@]} -eq ${#cases[@]} ] || { echo "coverage: $(( ${#cases[@]} - ${#data[@]} )) case(s) without data"; exit 1; }
+
+python3 "$root/tb/coverage_report.py" --under "$under" --min "$min" --groups "$groups" "${data[@]}"
 status=$?
 [ "$failed" -eq 0 ] || { echo "coverage: $failed case(s) failed"; exit 1; }
 exit $status

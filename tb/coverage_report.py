@@ -29,12 +29,44 @@ def read_info(path):
     return files
 
 
+def missed_groups(lines):
+    """Runs of missed lines with no covered line between them, as (first, last, count)."""
+    groups = []
+    run = []
+    for number in sorted(lines):
+        if lines[number] > 0:
+            if run:
+                groups.append((run[0], run[-1], len(run)))
+            run = []
+        else:
+            run.append(number)
+    if run:
+        groups.append((run[0], run[-1], len(run)))
+    return groups
+
+
+def report_groups(chosen, base, count):
+    groups = []
+    for path, lines in chosen.items():
+        groups += [(size, os.path.relpath(path, base), first, last, path)
+                   for first, last, size in missed_groups(lines)]
+    groups.sort(key=lambda group: (-group[0], group[1], group[2]))
+    print(f"coverage: {min(count, len(groups))} largest of {len(groups)} groups of missed lines")
+    for size, name, first, last, path in groups[:count]:
+        with open(path, errors="replace") as handle:
+            text = handle.read().splitlines()
+        shown = text[first - 1].strip() if first <= len(text) else ""
+        print(f"coverage: {size:4d} lines  {name}:{first}-{last}  {shown[:60]}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("data", nargs="+", help="coverage.dat files from the harness")
     parser.add_argument("--under", default="rtl", help="report files below this folder (default rtl)")
     parser.add_argument("--min", type=float, default=90.0, help="required percentage (default 90)")
     parser.add_argument("--uncovered", type=int, default=0, help="list up to this many missed lines per file")
+    parser.add_argument("--groups", type=int, default=0,
+                        help="list this many of the largest groups of missed lines across the files")
     args = parser.parse_args()
 
     for path in args.data:
@@ -69,6 +101,8 @@ def main():
         missed = sorted(number for number, count in lines.items() if count == 0)
         if args.uncovered and missed:
             print("coverage:          missed lines " + ", ".join(map(str, missed[:args.uncovered])))
+    if args.groups:
+        report_groups(chosen, os.path.dirname(under.rstrip(os.sep)), args.groups)
     percent = 100.0 * hit / total if total else 0.0
     verdict = "PASS" if percent >= args.min else "FAIL"
     print(f"coverage: total {percent:.1f}% of {total} lines, required {args.min:.1f}%: {verdict}")

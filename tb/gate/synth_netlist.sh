@@ -5,9 +5,25 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 dut=${1:-}
 out=${2:-}
-if [ "$dut" != rtl ] && [ "$dut" != standin ] || [ -z "$out" ]; then
+if [ "$dut" = --from-json ]; then
+  json=${2:-}
+  out=${3:-}
+fi
+if [ "$dut" != rtl ] && [ "$dut" != standin ] && [ "$dut" != --from-json ] || [ -z "$out" ]; then
   echo "usage: tb/gate/synth_netlist.sh rtl|standin OUT.v" >&2
+  echo "       tb/gate/synth_netlist.sh --from-json SYNTH.json OUT.v   (the netlist of flow/synth.sh)" >&2
   exit 2
+fi
+
+# Write the netlist that the flow synthesized, so that the smoke run sees the placed design
+if [ "$dut" = --from-json ]; then
+  [ -s "$json" ] || { echo "synth_netlist: no synthesized design in $json" >&2; exit 1; }
+  mkdir -p "$(dirname "$out")"
+  echo "synth_netlist: writing $out from $json"
+  rm -f "$out"
+  yosys -q -l "${out%.v}.yosys.log" -p "read_json $json; stat; write_verilog -noattr $out"
+  [ -s "$out" ] || { echo "synth_netlist: yosys wrote no netlist" >&2; exit 1; }
+  exit 0
 fi
 
 if [ "$dut" = rtl ]; then

@@ -11,9 +11,11 @@ case "$dut" in
   rtl)
     mapfile -t design < <(find "$root/rtl" -name '*.v' | sort)
     design+=("$root/tb/sim/ecp5_prims.v")
+    defines=(-DXCHECK_RTL)
     ;;
   standin)
     design=("$root/tb/standin/screen_top.v")
+    defines=()
     ;;
   *)
     echo "usage: tb/icarus/run_xcheck.sh [rtl|standin]" >&2
@@ -30,7 +32,7 @@ echo "xcheck: compiling $dut with Icarus"
 rm -f "$out/xcheck.vvp" "$out/xcheck.log"
 includes=()
 for folder in $(find "$root/rtl" -name '*.vh' -printf '%h\n' 2>/dev/null | sort -u); do includes+=(-I "$folder"); done
-iverilog -g2005 -Wall -Wno-timescale -o "$out/xcheck.vvp" -s xcheck_tb "${includes[@]}" \
+iverilog -g2005 -Wall -Wno-timescale -o "$out/xcheck.vvp" -s xcheck_tb "${defines[@]}" "${includes[@]}" \
   "$root/tb/icarus/xcheck_tb.v" "${design[@]}" "$sram_model" 2>&1 | grep -v "^$" | head -40 || true
 [ -s "$out/xcheck.vvp" ] || { echo "xcheck: compilation failed" >&2; exit 1; }
 

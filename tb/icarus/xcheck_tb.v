@@ -90,6 +90,63 @@ module xcheck_tb;
     names[2] = "gw_phy_rst_n";   names[1] = "net_txd";        names[0] = "gw_txd";
   end
 
+`ifdef XCHECK_RTL
+  // Record when each domain leaves reset
+  // An output that is known only because its domain is still in reset shows
+  // nothing, so every domain reset must be low when the window opens.
+  localparam integer RESETS = 11;
+  wire [RESETS-1:0] reset_level = {dut.core_rst, dut.tx_rst, dut.sram_rst, dut.net_rx_rst, dut.gw_rx_rst};
+  wire              storage_ready = dut.core.index_ready;
+  integer           released_ps [0:RESETS-1];
+  integer           ready_ps = -1;
+  integer           reset_index;
+  initial
+    for (reset_index = 0; reset_index < RESETS; reset_index = reset_index + 1)
+      released_ps[reset_index] = -1;
+  always @(reset_level)
+    for (reset_index = 0; reset_index < RESETS; reset_index = reset_index + 1)
+      if (reset_level[reset_index] === 1'b0 && released_ps[reset_index] < 0)
+        released_ps[reset_index] = $time;
+  always @(posedge storage_ready)
+    if (ready_ps < 0) ready_ps = $time;
+
+  function [8*8-1:0] reset_name;
+    input integer position;
+    begin
+      case (position)
+        10: reset_name = "core";
+        9: reset_name = "tx";
+        8: reset_name = "sram";
+        7: reset_name = "net3_rx";
+        6: reset_name = "net2_rx";
+        5: reset_name = "net1_rx";
+        4: reset_name = "net0_rx";
+        3: reset_name = "gw3_rx";
+        2: reset_name = "gw2_rx";
+        1: reset_name = "gw1_rx";
+        default: reset_name = "gw0_rx";
+      endcase
+    end
+  endfunction
+
+  // Report the reset releases as the window opens
+  integer held_resets = 0;
+  integer report_index;
+  initial begin
+    #(CHECK_FROM_PS - 1);
+    for (report_index = RESETS - 1; report_index >= 0; report_index = report_index - 1) begin
+      if (reset_level[report_index] !== 1'b0) begin
+        $display("xcheck: %0s reset still %b at %0d us", reset_name(report_index), reset_level[report_index],
+                 CHECK_FROM_PS / 1000000);
+        held_resets = held_resets + 1;
+      end else begin
+        $display("xcheck: %0s reset released at %0.3f us", reset_name(report_index),
+                 released_ps[report_index] / 1.0e6);
+      end
+    end
+  end
+`endif
+
   // Sample every nanosecond through the window and count unknown samples
   integer samples = 0;
   integer unknown [0:CONTROLS-1];
@@ -125,8 +182,18 @@ module xcheck_tb;
         $display("xcheck: %0s known", names[index]);
       end
     end
+`ifdef XCHECK_RTL
+    if (ready_ps < 0)
+      $display("xcheck: storage not ready by %0d us (not counted)", CHECK_UNTIL_PS / 1000000);
+    else
+      $display("xcheck: storage ready at %0.3f us", ready_ps / 1.0e6);
+    if (held_resets != 0) begin
+      $display("xcheck: %0d domain resets still asserted in the window", held_resets);
+      failures = failures + held_resets;
+    end
+`endif
     if (failures != 0) begin
-      $display("xcheck: verdict FAIL (%0d control outputs unknown)", failures);
+      $display("xcheck: verdict FAIL (%0d control outputs unknown or domains in reset)", failures);
       $fatal(1, "unknown control outputs after reset");
     end
     $display("xcheck: verdict PASS");

@@ -63,7 +63,7 @@ Each missed target, failing test and part not yet built, with its reason.
 2. **The floorplan is partial.** The static placer ignores regions until its final legalisation, and with a region for the core that legalisation ran for more than 50 minutes without finishing; the heap placer found no legal placement with either floorplan. `flow/floorplan.py` therefore constrains only the port and SRAM logic and pins each port's block RAMs.
 3. **RGMII receive capture is unsettled.** The receive inputs now pass a DELAYG in SCLK_CENTERED mode (39 taps). The data-sheet window method gives 0.58 ns of setup and hold margin; adding the path up piece by piece with the assumed clock insertion delay fails hold by 0.30 ns. The assumed figures are marked in `doc/io_budget.rst`; nextpnr does not time this path.
 4. **SRAM read-to-write margin** at the SRAM pins is about 0.03 ns with the assumed 200 MHz part (0.43 ns with a 250 MHz part), and the read capture runs on `sram_clk` instead of the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
-5. **Release runs not made:** long Verilator runs at the rated load, fragment floods above rate, index exhaustion against the model's curve and time-outs (the long cases of `tools/gen_cases.py --long`); line coverage of the RTL (62.7% was measured on an early build with a stand-in index, against the 90% target); the gate-level smoke test on the landing commit (on the synthesized netlist of an earlier commit of the same day, `forged_shim` passed at gate level with the counters of its pair compared, at 207 core cycles per second; the Verilator build of a gate netlist takes up to half an hour); the four-state Icarus check on the whole design; the bitstream of the whole design.
+5. **Release runs not made:** long Verilator runs at the rated load, fragment floods above rate, index exhaustion against the model's curve and time-outs (the long cases of `tools/gen_cases.py --long`); seeds 2 to 4 on the committed design; the bitstream of the whole design. On commit 80a50e9 the four-state Icarus check passed, line coverage of the RTL over the 39 CI cases was 93.7% against the 90% target, and `forged_shim` passed on the synthesized netlist with all 171 counters compared (`runs/verification_runs.md`). That gate-level run needed the C++ of the harness built at `-O1` by hand: as `tb/tb.mk` builds it now (its `-O2` overrides `OPT_SLOW`), the gate harness takes over an hour to compile.
 6. **Area above the per-unit estimates.** Four trackers take about 13,000 LUT4 against 8,800, and the egress merges with the release engine about 7,900 against 6,000; the total stays under the 53,000 estimate.
 7. **Counting gaps.** Records still queued in the release engine when a storage reset arrives are dropped without a count (the protocol model expects `drop_poisoned`), and a frame that the egress merge rewinds (`frame_error`) has no counter.
 8. **Flushed counts trail a storage reset** by up to 182 us when one port held every index entry, longer than the 2 us staleness stated for other counters.
