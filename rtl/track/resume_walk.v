@@ -58,8 +58,21 @@ module resume_walk (
   wire [16:0] frame_byte = {6'd0, data_pos} + {1'b0, units_in, 3'b000};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  wire [7:0]  next_nh     = word_data[31:24];
-  wire [7:0]  header_len  = word_data[23:16];
+  // Register the fetched word
+  // It comes straight from a block RAM output or the SRAM reply path, and
+  // the step logic below is too deep to follow either in the same cycle.
+  reg        word_seen;
+  reg        word_seen_bad;
+  reg [31:0] word;
+
+  always @(posedge clk) begin
+    word_seen     <= word_valid & ~(rst | cancel);
+    word_seen_bad <= word_bad;
+    word          <= word_data;
+  end
+
+  wire [7:0]  next_nh     = word[31:24];
+  wire [7:0]  header_len  = word[23:16];
   wire [12:0] advance     = (nh == 8'd51) ? {6'd0, header_len[7:1]} + 13'd1 : {5'd0, header_len} + 13'd1;
 
   always @(posedge clk) begin
@@ -109,15 +122,15 @@ module resume_walk (
       end
 
       ST_WAIT: begin
-        if (word_valid) begin
-          if (word_bad) begin
+        if (word_seen) begin
+          if (word_seen_bad) begin
             finish <= 1'b1;
             result <= RESULT_BAD_READ;
             state  <= ST_IDLE;
           end else if (!is_extension) begin
             finish     <= 1'b1;
             result     <= RESULT_DONE;
-            result_ulp <= word_data;
+            result_ulp <= word;
             state      <= ST_IDLE;
           end else if (nh == 8'd51 && header_len[0]) begin
             finish <= 1'b1;
