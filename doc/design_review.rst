@@ -1,7 +1,7 @@
 Design Review
 =============
 
-Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, and rows B1 to B4 from faults found while building the design.
+Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B8 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL.
 
 Test cases are named as in ``tests/cases`` (CI) or as the long cases that ``tools/gen_cases.py --long`` writes. Unit tests are named by their folder under ``tests/unit`` and their scenario, case or target, and the protocol model by its file under ``protocol``. Where no test exists yet, the row says so.
 
@@ -168,3 +168,59 @@ Faults found while building
      - high
      - A sweep write is dropped when port A reads or writes the bucket at any cycle from the sweep's read to its write.
      - protocol model ``index_pipeline.m`` (variant 3 shows the failure); index unit scenarios for the sweep hazard
+
+Link review
+-----------
+
+The links of section Links to the shared units of the specification were reviewed on their plan, with the specification, before the RTL was written. The plan then put the tracker and the release context of a pair behind one credit link with strict tracker priority, let the SRAM links drain after a storage reset by a timing argument alone, and held only DELETE for writes already accepted into the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - All four ports release large reordered datagrams at once (45 records of 1,514 bytes each), so the queue serves a pair about every 4.8 cycles. While its tracker waits for a lookup, the release context takes all 16 credits, and each later tracker step waits behind 16 release reads (about 77 cycles). A resume job grows to about 720 cycles against 300.
+     - high
+     - At most 8 release reads may be in flight per pair, which keeps a release at wire rate (5 are needed) and bounds what stands ahead of a tracker request to 8.
+     - link unit test of ``pair_sram_port`` (limit of 8); long case at rated load with the tracker lag assertion
+   * - L2
+     - ``sram_clk`` held in reset for 3,000 core cycles. The index clear ends first, pair 1 inserts into a slot and queues its new descriptor, and on restart the round robin lets pair 1's words in before pair 0's older write-back to the same slot, which overwrites the new descriptor.
+     - high
+     - After a storage reset no index request is granted until every job running at the reset has ended and no pair has a write outside the queue. ``STATUS`` shows storage ready only after this hold.
+     - ``sram_reset_mid_traffic`` and ``core_reset_mid_traffic``; protocol model ``record.m`` (variant of the hold)
+   * - L3
+     - A request of a running job waits in a link across a storage reset and is granted after the clear. An insert then creates an entry for the job against the empty index, and a DELETE or POISON reaches a cleared slot.
+     - medium
+     - A fragment in a running job at a storage reset is taken against the cleared index, as one that arrives during the reset. DELETE and POISON change only a valid entry of their own port, and the hold of L2 keeps other ports out until such jobs end.
+     - protocol model ``record.m``; ``sram_reset_mid_traffic``
+   * - L4
+     - Read data has no flow control. If the release context asked for reads only by free egress words, 16 reads could be in flight before the first answer returns 30 cycles later.
+     - medium
+     - No change. The release context reserves its drain buffer space at each read grant, so reads in flight never exceed free space.
+     - egress unit tests
+   * - L5
+     - A held-record write still waiting in the tracker's register while the release command is written. In a cycle where the tracker presents nothing, a release read could overtake the write and stale ring data would leave with a fresh FCS.
+     - medium
+     - The tracker writes a release command only when its request register is empty, so every word of the released records is in the link first. The tracker also keeps priority at the pair's port.
+     - link unit test of ``pair_sram_port`` (no read overtakes a pending write); ``split_chain_orders``, ``r3_split_chain_last_first``
+   * - L6
+     - A descriptor write-back still waiting for a credit is not counted as a write in flight, so DELETE could leave and another port could claim the slot before the write-back lands.
+     - low
+     - DELETE also waits while the tracker's register holds a write.
+     - link unit test of ``index_link`` (DELETE held)
+   * - L7
+     - If the read count fell a cycle before its tag was popped, a 33rd tag could be pushed.
+     - low
+     - No change. The count and the tag pointer move on the same answer.
+     - link unit test of ``pair_sram_port`` (32 reads)
+   * - L8
+     - A port flush no longer withdraws an index request that has left the tracker. An insert in the link then completes during the flush and adds one entry that the sweep counts as ``dgram_flushed``.
+     - low
+     - Accepted and specified: a request that has left the tracker always completes, the tracker waits for its answer, and the epoch moves only after. The fragment of such a job arrives inside the optional window that the reference model keeps around a port reset, so the model does not compare the ``dgram_flushed`` count of its entry.
+     - ``rx_clock_stop_network``; protocol model ``record.m``
+

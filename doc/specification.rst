@@ -17,7 +17,7 @@ Clock                     Frequency  Logic
 ``gw_rxc[3:0]``           125 MHz    gateway RGMII capture, receive MAC, return-path checks
 ``tx_clk``                125 MHz    all eight transmit MACs and egress FIFO read sides
 ``sram_clk``              150 MHz    SRAM controller, SECDED
-``core_clk``              90 MHz     walkers, trackers, index, release engine, egress merge, host
+``core_clk``              90 MHz     walkers, trackers, index, release contexts, egress merge, host
 ========================  =========  ============================================================
 
 Two time bases are used for decisions.
@@ -157,7 +157,7 @@ Each network port has a tracker that takes one job at a time. Jobs and cut-throu
 #. If the walk is not done, the fragment is held. A datagram that already holds 64 records is poisoned (``drop_records``). If the held-data policer refuses, the fragment is dropped (``drop_held_rate``) but its hole update stands. If the ring refuses the write, the fragment is dropped (``drop_ring``). Otherwise the fragment is written to the port's ring (``frag_held``).
 #. When no hole remains and the walk is done, the index entry is deleted (``dgram_complete``).
 
-Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. The last descriptor write-back of a job enters the SRAM queue before the index entry is deleted. A port flush withdraws any index request that port A has not granted, and the tracker acknowledges the flush only after every granted answer and outstanding read has returned. A poisoned datagram stays in the index until it ages out, counts no ``dgram_*`` counter when it does, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``. Where the uncorrectable word is in the descriptor itself, its record count cannot be known, so the held records of that datagram are dropped without being counted.
+Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. The last descriptor write-back of a job enters the SRAM queue before the index entry is deleted. A port flush lets an index request that has left the tracker complete, and the tracker acknowledges the flush only after every index answer and outstanding read has returned. A poisoned datagram stays in the index until it ages out, counts no ``dgram_*`` counter when it does, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``. Where the uncorrectable word is in the descriptor itself, its record count cannot be known, so the held records of that datagram are dropped without being counted.
 
 Because a record is freed only when no hole remains and the walk is done, a paused walk can never lose the held fragment that it needs next.
 
@@ -273,14 +273,44 @@ Bits     Header field
 
 Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a record that enters a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. The tracker forgets a block once its age reaches 960 units (30.7 ms), before the 10-bit age can wrap, so an idle block never causes a false refusal. Since ``thr + 21`` is at most 803 units, a block is refused exactly while its true age is below ``thr + 21``. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
 
-To release, the release engine follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk loses the chain: every record of the release counts ``drop_poisoned`` and none is charged to the credit.
+To release, the release context of the pair follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk loses the chain: every record of the release counts ``drop_poisoned`` and none is charged to the credit.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
 
 The controller issues ZBT cycles back to back and inserts one idle cycle between a write and a following read, because otherwise the FPGA and the SRAM would drive the data bus together for about 2 ns at 150 MHz. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves.
 
-Five requesters share the SRAM: the four trackers and the release engine. Requests enter one ordered queue in ``core_clk`` through a round-robin arbiter and are served in the order they were accepted. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
+Each pair has one SRAM port, shared by its tracker and its release context. The four ports reach one ordered queue in ``core_clk`` through a round-robin arbiter, and requests are served in the order they enter that queue. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
+
+Links to the shared units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair's walker, fragment buffer, tracker, command FIFO, release context and egress merge are placed in the band of the pair's pins, while the SRAM arbiter sits at the top edge and the index between the bands. Every signal between a pair and a shared unit is therefore registered at both ends, and no ready depends on the other side's valid in the same cycle.
+
+========================  =============================================================================  =========
+Link                      Stages                                                                         Latency
+========================  =============================================================================  =========
+SRAM request              sender register, relay register, 16-entry receive FIFO beside the arbiter      3 cycles
+SRAM read data            arbiter output register, relay register, receive register in the pair          2 cycles
+index request             sender register, relay register, receive register beside the index            3 cycles
+index answer              index output register, relay register, receive register in the pair           2 cycles
+========================  =============================================================================  =========
+
+The SRAM request link runs on credits. The sender starts with 16, spends one per request and gets one back, one cycle after the arbiter takes the request from the receive FIFO, through a relay register. The credit loop is 6 cycles, so one pair can fill the queue at the full SRAM rate. The arbiter grants from the FIFO heads and its own registers only. A credit carries a bit that says whether its request was a write, so the pair knows at any time how many of its writes have not yet entered the queue.
+
+In the pair, the tracker has priority over the release context, and a read is accepted only while the pair has fewer than 32 reads waiting for data, of which at most 8 from the release context. A one-bit tag per read, kept in order, steers each answer to the tracker or to the release context. Eight release reads in flight keep a release at wire rate (5 are needed at 0.17 words per cycle and a 30-cycle round trip), and no more than 8 can stand in the link ahead of a tracker request. Four pairs with 32 reads each fill the arbiter's 128 tags exactly.
+
+A tracker has one index request in flight at most, so its index link has one credit, returned by the answer. A request that has left the tracker is always granted and answered.
+
+The links keep the following orders.
+
+* Every request of a pair enters the queue in the order the pair accepted it.
+* The tracker writes a release command only when its own request register is empty, so every word of the released records is in the link before the release context can read any of them.
+* A DELETE waits in the pair until none of the pair's writes is outside the queue, waiting in the tracker's register included. The tracker issues nothing while it waits for the answer, so the wait ends within the link's drain time. The last write-back of the datagram is then in the queue ahead of any descriptor write of the slot's next owner.
+* A port flush moves the epoch only after the tracker has acknowledged and none of the pair's writes is outside the queue.
+* After a storage reset no index request is granted until every job that was running at the reset has ended and no pair has a write outside the queue. Those jobs continue against the cleared index, whose DELETE and POISON act only on a valid entry of their own port, and ``STATUS`` shows storage ready only after this hold.
+
+Every link is reset with the core, both ends together. A port flush and a storage reset leave the links running, so that every request in them completes.
 
 Time-outs, flush and resets
 ---------------------------
@@ -317,7 +347,7 @@ gateway receive clock      the return FIFO is flushed: return frames queued in i
                            gateway frame in transmission ends with TX_ER
 =========================  =====================================================================================
 
-A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset clears the index through port B in 2,048 cycles (23 us) while the trackers show not-ready. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
+A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset clears the index through port B in 2,048 cycles (23 us), and new index work waits for the hold described in section Links to the shared units. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
 
 Counters of the receive and transmit domains cross into ``core_clk`` as Gray counts. The converter in ``core_clk`` takes the synchronized count as its starting point whenever either side is in reset, so a core reset never counts again what was counted before it, and a count that returns to zero in a receive or transmit reset is never read as growth.
 
@@ -332,7 +362,7 @@ The latency of a cut-through frame is measured from its first byte at the receiv
 Tracker budget
 ~~~~~~~~~~~~~~
 
-At 300,000 fragments per second a tracker has 300 cycles per fragment. A typical fragment takes the hash (10 cycles), one index operation (up to 16 cycles of round-robin wait), one descriptor read (about 30 cycles for eight words) and a write-back of at most four words. A resume walk through two held records adds about four SRAM round trips of 25 cycles.
+At 300,000 fragments per second a tracker has 300 cycles per fragment. A typical fragment takes the hash (10 cycles), one index operation (5 cycles of link, up to 16 cycles of round-robin wait), one descriptor read (about 35 cycles for eight words, with a round trip of about 30 cycles) and a write-back of at most four words, about 80 cycles in all. A job makes at most three index operations (lookup, insert and POISON, or lookup and DELETE, which also waits about 6 cycles for the last write-back to enter the queue). A resume walk through two held records adds about four SRAM round trips of 30 cycles, so a resume job takes about 220 cycles. While all four pairs release at once, the SRAM queue serves a pair about once every 5 cycles and up to 8 release reads can stand ahead of a tracker request, which adds about 40 cycles to each dependent tracker step. A resume job then takes about 400 cycles, above the 300 cycles of the average, which the job FIFO and the fragment buffer absorb for as long as the release lasts.
 
 SRAM bandwidth and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

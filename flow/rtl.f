@@ -11,10 +11,11 @@ rtl/common/gtime_counter.v
 rtl/common/reset_sync.v
 rtl/common/sync_bit.v
 rtl/common/sync_fifo.v
+rtl/common/credit_link.v
+rtl/common/relay_pipe.v
 rtl/common/xfifo.v
 rtl/egress/egress_merge.v
 rtl/egress/release_context.v
-rtl/egress/release_engine.v
 rtl/host/host_block.v
 rtl/host/mdio_master.v
 rtl/host/regs.v
@@ -34,6 +35,7 @@ rtl/screen_core.v
 rtl/screen_top.v
 rtl/sram/secded72.v
 rtl/sram/sram_arbiter.v
+rtl/sram/pair_sram_port.v
 rtl/sram/sram_ctrl.v
 rtl/sram/sram_phy.v
 rtl/sram/sram_subsystem.v
@@ -47,3 +49,4 @@ rtl/walk/frag_buffer.v
 rtl/walk/token_bucket.v
 rtl/walk/walker.v
 rtl/index/dgram_index.v
+rtl/index/index_link.v

@@ -28,13 +28,11 @@ module screen_core (
 
   output wire [9:0]   gtime_gray,
 
-  // SRAM requesters: trackers 0 to 3, release engine 4
-  output wire [4:0]   sram_req_valid,
-  input  wire [4:0]   sram_req_ready,
-  output wire [4:0]   sram_req_write,
-  output wire [94:0]  sram_req_addr,
-  output wire [319:0] sram_req_wdata,
-  input  wire [4:0]   sram_rsp_valid,
+  // SRAM request links, one per pair
+  output wire [3:0]   sram_head_valid,
+  output wire [335:0] sram_head_data,
+  input  wire [3:0]   sram_head_read,
+  input  wire [3:0]   sram_rsp_valid,
   input  wire [63:0]  sram_rsp_data,
   input  wire         sram_rsp_corrected,
   input  wire         sram_rsp_uncorrectable,
@@ -108,7 +106,7 @@ module screen_core (
   reg          storage_reset;
   reg          storage_pending;
   reg  [127:0] hash_keys;
-  wire         index_ready;
+  wire         index_ready, index_clear_done;
 
   always @(posedge clk)
     if (rst) begin
@@ -133,35 +131,14 @@ module screen_core (
   wire [14:0]  walker_events [0:3];
   wire [11:0]  tracker_events [0:3];
 
-  wire [3:0]   index_req_valid, index_req_ready, index_rsp_valid, index_rsp_full;
-  wire [7:0]   index_req_op, index_req_port;
-  wire [39:0]  index_req_gtime;
-  wire [175:0] index_req_buckets;
-  wire [287:0] index_req_tags;
-  wire [55:0]  index_req_slot, index_rsp_slot;
-  wire [31:0]  index_rsp_match, index_rsp_poison;
+  wire [3:0]   index_req_valid, index_req_ready, index_rsp_valid;
+  wire [575:0] index_req_fields;
+  wire [123:0] index_rsp_fields;
   wire [3:0]   epoch_request, epoch_done;
+  wire [3:0]   sram_writes_idle;
+  wire [3:0]   index_held_valid, index_held_ready;
 
-  wire [3:0]   command_empty, command_read, command_write, command_full;
-  wire [255:0] command_data, command_write_data;
-  wire [3:0]   credit_request, credit_answer, credit_grant, release_charged;
-  wire [47:0]  credit_cost;
-
-  wire [3:0]   pass_valid, pass_ready, pass_last;
-  wire [127:0] pass_data, pass_ulp;
-  wire [7:0]   pass_bytes;
-  wire [43:0]  pass_len;
-  wire [11:0]  pass_flags;
-  wire [31:0]  pass_proto;
-
-  wire [3:0]   rel_valid, rel_ready, rel_last;
-  wire [127:0] rel_data, rel_ulp;
-  wire [7:0]   rel_bytes;
-  wire [43:0]  rel_len;
-  wire [11:0]  rel_flags;
-  wire [31:0]  rel_proto;
-
-  wire [3:0]   tracker_flush_ack;
+  wire [3:0]   tracker_flush_ack, tracker_quiet;
   wire [3:0]   merge_frame_error;
   reg  [1:0]   flush_phase [0:3];
   reg  [3:0]   fresh;
@@ -175,6 +152,35 @@ module screen_core (
       wire                     job_read, job_empty, charge_read, charge_empty;
       wire [`JOB_BITS-1:0]     job_data;
       wire [`CHARGE_BITS-1:0]  charge_data;
+
+      wire                     find_valid, find_ready, found_valid;
+      wire [143:0]             find_fields;
+      wire [30:0]              found_fields;
+
+      wire                     tracker_req_valid, tracker_req_ready, tracker_req_write, tracker_rsp_valid;
+      wire [18:0]              tracker_req_addr;
+      wire [63:0]              tracker_req_wdata;
+      wire                     answer_valid, answer_corrected, answer_uncorrectable;
+      wire [63:0]              answer_word;
+
+      wire                     command_empty, command_read, command_write, command_full;
+      wire [63:0]              command_data, command_write_data;
+      wire                     credit_request, credit_answer, credit_grant, release_charged;
+      wire [11:0]              credit_cost;
+
+      wire                     pass_valid, pass_ready, pass_last;
+      wire [31:0]              pass_data, pass_ulp;
+      wire [1:0]               pass_bytes;
+      wire [10:0]              pass_len;
+      wire [2:0]               pass_flags;
+      wire [7:0]               pass_proto;
+
+      wire                     rel_valid, rel_ready, rel_last;
+      wire [31:0]              rel_data, rel_ulp;
+      wire [1:0]               rel_bytes;
+      wire [10:0]              rel_len;
+      wire [2:0]               rel_flags;
+      wire [7:0]               rel_proto;
 
       walker #(.CT_ADDR_BITS(12)) walk (
         .clk               (clk),
@@ -253,46 +259,47 @@ module screen_core (
         .fresh                  (fresh[port]),
         .flush_request          (flush_phase[port] != 2'd0),
         .flush_ack              (tracker_flush_ack[port]),
+        .quiet                  (tracker_quiet[port]),
         .ring_clear             (storage_reset),
-        .index_req_valid        (index_req_valid[port]),
-        .index_req_ready        (index_req_ready[port]),
-        .index_req_op           (index_req_op[2*port +: 2]),
-        .index_req_port         (index_req_port[2*port +: 2]),
-        .index_req_gtime        (index_req_gtime[10*port +: 10]),
-        .index_req_buckets      (index_req_buckets[44*port +: 44]),
-        .index_req_tags         (index_req_tags[72*port +: 72]),
-        .index_req_slot         (index_req_slot[14*port +: 14]),
-        .index_rsp_valid        (index_rsp_valid[port]),
-        .index_rsp_match        (index_rsp_match[8*port +: 8]),
-        .index_rsp_poison       (index_rsp_poison[8*port +: 8]),
-        .index_rsp_slot         (index_rsp_slot[14*port +: 14]),
-        .index_rsp_full         (index_rsp_full[port]),
-        .sram_req_valid         (sram_req_valid[port]),
-        .sram_req_ready         (sram_req_ready[port]),
-        .sram_req_write         (sram_req_write[port]),
-        .sram_req_addr          (sram_req_addr[19*port +: 19]),
-        .sram_req_wdata         (sram_req_wdata[64*port +: 64]),
-        .sram_rsp_valid         (sram_rsp_valid[port]),
-        .sram_rsp_data          (sram_rsp_data),
-        .sram_rsp_corrected     (sram_rsp_corrected),
-        .sram_rsp_uncorrectable (sram_rsp_uncorrectable),
-        .pass_valid             (pass_valid[port]),
-        .pass_ready             (pass_ready[port]),
-        .pass_data              (pass_data[32*port +: 32]),
-        .pass_last              (pass_last[port]),
-        .pass_bytes             (pass_bytes[2*port +: 2]),
-        .pass_len               (pass_len[11*port +: 11]),
-        .pass_flags             (pass_flags[3*port +: 3]),
-        .pass_proto             (pass_proto[8*port +: 8]),
-        .pass_ulp               (pass_ulp[32*port +: 32]),
-        .release_write          (command_write[port]),
-        .release_data           (command_write_data[64*port +: 64]),
-        .release_full           (command_full[port]),
-        .credit_request         (credit_request[port]),
-        .credit_cost            (credit_cost[12*port +: 12]),
-        .credit_answer          (credit_answer[port]),
-        .credit_grant           (credit_grant[port]),
-        .release_charged        (release_charged[port]),
+        .index_req_valid        (find_valid),
+        .index_req_ready        (find_ready),
+        .index_req_op           (find_fields[143:142]),
+        .index_req_port         (find_fields[141:140]),
+        .index_req_gtime        (find_fields[139:130]),
+        .index_req_buckets      (find_fields[129:86]),
+        .index_req_tags         (find_fields[85:14]),
+        .index_req_slot         (find_fields[13:0]),
+        .index_rsp_valid        (found_valid),
+        .index_rsp_match        (found_fields[30:23]),
+        .index_rsp_poison       (found_fields[22:15]),
+        .index_rsp_slot         (found_fields[14:1]),
+        .index_rsp_full         (found_fields[0]),
+        .sram_req_valid         (tracker_req_valid),
+        .sram_req_ready         (tracker_req_ready),
+        .sram_req_write         (tracker_req_write),
+        .sram_req_addr          (tracker_req_addr),
+        .sram_req_wdata         (tracker_req_wdata),
+        .sram_rsp_valid         (tracker_rsp_valid),
+        .sram_rsp_data          (answer_word),
+        .sram_rsp_corrected     (answer_corrected),
+        .sram_rsp_uncorrectable (answer_uncorrectable),
+        .pass_valid             (pass_valid),
+        .pass_ready             (pass_ready),
+        .pass_data              (pass_data),
+        .pass_last              (pass_last),
+        .pass_bytes             (pass_bytes),
+        .pass_len               (pass_len),
+        .pass_flags             (pass_flags),
+        .pass_proto             (pass_proto),
+        .pass_ulp               (pass_ulp),
+        .release_write          (command_write),
+        .release_data           (command_write_data),
+        .release_full           (command_full),
+        .credit_request         (credit_request),
+        .credit_cost            (credit_cost),
+        .credit_answer          (credit_answer),
+        .credit_grant           (credit_grant),
+        .release_charged        (release_charged),
         .drop_index_full        (tracker_events[port][0]),
         .drop_overlap           (tracker_events[port][1]),
         .drop_holes             (tracker_events[port][2]),
@@ -311,34 +318,143 @@ module screen_core (
       sync_fifo #(.WIDTH(64), .DEPTH_BITS(4)) commands (
         .clk        (clk),
         .rst        (rst | storage_reset),
-        .write      (command_write[port]),
-        .write_data (command_write_data[64*port +: 64]),
-        .full       (command_full[port]),
-        .read       (command_read[port]),
-        .read_data  (command_data[64*port +: 64]),
-        .empty      (command_empty[port]));
+        .write      (command_write),
+        .write_data (command_write_data),
+        .full       (command_full),
+        .read       (command_read),
+        .read_data  (command_data),
+        .empty      (command_empty));
+
+      // Release context
+      wire        read_want, read_header, read_last, read_grant;
+      wire [18:0] read_addr;
+      wire        context_rsp_header, context_rsp_data, context_rsp_last;
+
+      release_context #(.PORT(port)) release_unit (
+        .clk               (clk),
+        .rst               (rst),
+        .flush             (storage_reset),
+        .cmd_empty         (command_empty),
+        .cmd_data          (command_data),
+        .cmd_read          (command_read),
+        .credit_valid      (credit_request),
+        .credit_cost       (credit_cost),
+        .credit_answer     (credit_answer),
+        .credit_grant      (credit_grant),
+        .charge_done       (release_charged),
+        .read_want         (read_want),
+        .read_addr         (read_addr),
+        .read_header       (read_header),
+        .read_last         (read_last),
+        .read_grant        (read_grant),
+        .rsp_header        (context_rsp_header),
+        .rsp_data          (context_rsp_data),
+        .rsp_last          (context_rsp_last),
+        .rsp_word          (answer_word),
+        .rsp_uncorrectable (answer_uncorrectable),
+        .rel_valid         (rel_valid),
+        .rel_ready         (rel_ready),
+        .rel_data          (rel_data),
+        .rel_last          (rel_last),
+        .rel_bytes         (rel_bytes),
+        .rel_len           (rel_len),
+        .rel_flags         (rel_flags),
+        .rel_proto         (rel_proto),
+        .rel_ulp           (rel_ulp),
+        .frag_released     (release_frag_released[port]),
+        .drop_egress       (release_egress[port]),
+        .drop_poisoned     (release_poisoned[port]));
+
+      // SRAM port and its links to the arbiter
+      wire        link_valid, link_ready, link_write;
+      wire [83:0] link_data;
+
+      pair_sram_port sram_port (
+        .clk                (clk),
+        .rst                (rst),
+        .tracker_valid      (tracker_req_valid),
+        .tracker_ready      (tracker_req_ready),
+        .tracker_write      (tracker_req_write),
+        .tracker_addr       (tracker_req_addr),
+        .tracker_wdata      (tracker_req_wdata),
+        .tracker_rsp_valid  (tracker_rsp_valid),
+        .context_want       (read_want),
+        .context_addr       (read_addr),
+        .context_header     (read_header),
+        .context_last       (read_last),
+        .context_grant      (read_grant),
+        .context_rsp_header (context_rsp_header),
+        .context_rsp_data   (context_rsp_data),
+        .context_rsp_last   (context_rsp_last),
+        .link_valid         (link_valid),
+        .link_ready         (link_ready),
+        .link_write         (link_write),
+        .link_data          (link_data),
+        .answer_valid       (answer_valid));
+
+      credit_link #(.WIDTH(84), .DEPTH_BITS(4), .RELAY(1)) sram_link (
+        .clk         (clk),
+        .rst         (rst),
+        .in_valid    (link_valid),
+        .in_ready    (link_ready),
+        .in_marked   (link_write),
+        .in_data     (link_data),
+        .marked_idle (sram_writes_idle[port]),
+        .out_valid   (sram_head_valid[port]),
+        .out_read    (sram_head_read[port]),
+        .out_data    (sram_head_data[84*port +: 84]));
+
+      relay_pipe #(.WIDTH(66), .STAGES(2)) sram_answer (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (sram_rsp_valid[port]),
+        .in_data   ({sram_rsp_corrected, sram_rsp_uncorrectable, sram_rsp_data}),
+        .out_valid (answer_valid),
+        .out_data  ({answer_corrected, answer_uncorrectable, answer_word}));
+
+      // Index links
+      index_link #(.WIDTH(144)) index_request (
+        .clk         (clk),
+        .rst         (rst),
+        .in_valid    (find_valid),
+        .in_ready    (find_ready),
+        .in_delete   (find_fields[143:142] == 2'd2),
+        .in_data     (find_fields),
+        .writes_idle (sram_writes_idle[port] & ~(tracker_req_valid & tracker_req_write)),
+        .answered    (found_valid),
+        .out_valid   (index_held_valid[port]),
+        .out_ready   (index_held_ready[port]),
+        .out_data    (index_req_fields[144*port +: 144]));
+
+      relay_pipe #(.WIDTH(31), .STAGES(2)) index_answer (
+        .clk       (clk),
+        .rst       (rst),
+        .in_valid  (index_rsp_valid[port]),
+        .in_data   (index_rsp_fields[31*port +: 31]),
+        .out_valid (found_valid),
+        .out_data  (found_fields));
 
       egress_merge merge (
         .clk            (clk),
         .rst            (rst),
-        .pass_valid     (pass_valid[port]),
-        .pass_ready     (pass_ready[port]),
-        .pass_data      (pass_data[32*port +: 32]),
-        .pass_last      (pass_last[port]),
-        .pass_bytes     (pass_bytes[2*port +: 2]),
-        .pass_len       (pass_len[11*port +: 11]),
-        .pass_flags     (pass_flags[3*port +: 3]),
-        .pass_proto     (pass_proto[8*port +: 8]),
-        .pass_ulp       (pass_ulp[32*port +: 32]),
-        .rel_valid      (rel_valid[port]),
-        .rel_ready      (rel_ready[port]),
-        .rel_data       (rel_data[32*port +: 32]),
-        .rel_last       (rel_last[port]),
-        .rel_bytes      (rel_bytes[2*port +: 2]),
-        .rel_len        (rel_len[11*port +: 11]),
-        .rel_flags      (rel_flags[3*port +: 3]),
-        .rel_proto      (rel_proto[8*port +: 8]),
-        .rel_ulp        (rel_ulp[32*port +: 32]),
+        .pass_valid     (pass_valid),
+        .pass_ready     (pass_ready),
+        .pass_data      (pass_data),
+        .pass_last      (pass_last),
+        .pass_bytes     (pass_bytes),
+        .pass_len       (pass_len),
+        .pass_flags     (pass_flags),
+        .pass_proto     (pass_proto),
+        .pass_ulp       (pass_ulp),
+        .rel_valid      (rel_valid),
+        .rel_ready      (rel_ready),
+        .rel_data       (rel_data),
+        .rel_last       (rel_last),
+        .rel_bytes      (rel_bytes),
+        .rel_len        (rel_len),
+        .rel_flags      (rel_flags),
+        .rel_proto      (rel_proto),
+        .rel_ulp        (rel_ulp),
         .fifo_wr_en     (frag_write[port]),
         .fifo_wr_data   (frag_data[36*port +: 36]),
         .fifo_wr_commit (frag_commit[port]),
@@ -348,8 +464,9 @@ module screen_core (
         .frame_error    (merge_frame_error[port]));
 
       // Port flush sequence
-      // Abort the tracker, move the port to a new epoch, then wait for the
-      // receive domain to leave reset; the policers and credit start fresh.
+      // Abort the tracker and let its SRAM writes enter the queue, move the
+      // port to a new epoch, then wait for the receive domain to leave reset;
+      // the policers and credit start fresh.
       always @(posedge clk)
         if (rst) begin
           flush_phase[port] <= 2'd0;
@@ -358,7 +475,7 @@ module screen_core (
           fresh[port] <= 1'b0;
           case (flush_phase[port])
             2'd0: if (net_rx_reset[port]) flush_phase[port] <= 2'd1;
-            2'd1: if (tracker_flush_ack[port]) flush_phase[port] <= 2'd2;
+            2'd1: if (tracker_flush_ack[port] && sram_writes_idle[port]) flush_phase[port] <= 2'd2;
             2'd2: if (epoch_done[port]) flush_phase[port] <= 2'd3;
             default:
               if (!net_rx_reset[port]) begin
@@ -370,6 +487,55 @@ module screen_core (
       assign epoch_request[port] = (flush_phase[port] == 2'd2);
     end
   endgenerate
+
+  // Hold new index work after a storage reset
+  // A write from before the reset may still wait in a link, and another
+  // pair could claim its slot in the cleared index and write the slot first.
+  // Jobs that were running at the reset finish, then the links must hold
+  // no write before any other index request is granted.
+  reg       storage_hold;
+  reg [3:0] stale_job;
+
+  always @(posedge clk)
+    if (rst) begin
+      storage_hold <= 1'b1;
+      stale_job    <= 4'd0;
+    end else if (storage_reset) begin
+      storage_hold <= 1'b1;
+      stale_job    <= ~tracker_quiet;
+    end else begin
+      stale_job <= stale_job & ~tracker_quiet;
+      if (stale_job == 4'd0 && sram_writes_idle == 4'hF)
+        storage_hold <= 1'b0;
+    end
+
+  wire [3:0]  index_open = {4{~storage_hold}} | stale_job;
+  wire [7:0]  index_req_op, index_req_port;
+  wire [39:0] index_req_gtime;
+  wire [175:0] index_req_buckets;
+  wire [287:0] index_req_tags;
+  wire [55:0] index_req_slot, index_rsp_slot;
+  wire [31:0] index_rsp_match, index_rsp_poison;
+  wire [3:0]  index_rsp_full;
+
+  generate
+    for (port = 0; port < 4; port = port + 1) begin : index_fields
+      wire [143:0] fields = index_req_fields[144*port +: 144];
+
+      assign index_req_valid[port]          = index_held_valid[port] & index_open[port];
+      assign index_held_ready[port]         = index_req_ready[port] & index_open[port];
+      assign index_req_op[2*port +: 2]      = fields[143:142];
+      assign index_req_port[2*port +: 2]    = fields[141:140];
+      assign index_req_gtime[10*port +: 10] = fields[139:130];
+      assign index_req_buckets[44*port +: 44] = fields[129:86];
+      assign index_req_tags[72*port +: 72]  = fields[85:14];
+      assign index_req_slot[14*port +: 14]  = fields[13:0];
+      assign index_rsp_fields[31*port +: 31] = {index_rsp_match[8*port +: 8], index_rsp_poison[8*port +: 8],
+                                                index_rsp_slot[14*port +: 14], index_rsp_full[port]};
+    end
+  endgenerate
+
+  assign index_ready = index_clear_done & ~storage_hold;
 
   // Datagram index
   dgram_index index (
@@ -393,44 +559,9 @@ module screen_core (
     .epoch_request (epoch_request),
     .epoch_done    (epoch_done),
     .storage_reset (storage_reset),
-    .ready         (index_ready),
+    .ready         (index_clear_done),
     .dgram_timeout (index_timeout),
     .dgram_flushed (index_flushed));
-
-  // Release engine
-  release_engine releases (
-    .clk               (clk),
-    .rst               (rst),
-    .flush             (storage_reset),
-    .cmd_empty         (command_empty),
-    .cmd_data          (command_data),
-    .cmd_read          (command_read),
-    .credit_valid      (credit_request),
-    .credit_cost       (credit_cost),
-    .credit_answer     (credit_answer),
-    .credit_grant      (credit_grant),
-    .charge_done       (release_charged),
-    .req_valid         (sram_req_valid[4]),
-    .req_ready         (sram_req_ready[4]),
-    .req_write         (sram_req_write[4]),
-    .req_addr          (sram_req_addr[94:76]),
-    .req_wdata         (sram_req_wdata[319:256]),
-    .rsp_valid         (sram_rsp_valid[4]),
-    .rsp_data          (sram_rsp_data),
-    .rsp_corrected     (sram_rsp_corrected),
-    .rsp_uncorrectable (sram_rsp_uncorrectable),
-    .rel_valid         (rel_valid),
-    .rel_ready         (rel_ready),
-    .rel_data          (rel_data),
-    .rel_last          (rel_last),
-    .rel_bytes         (rel_bytes),
-    .rel_len           (rel_len),
-    .rel_flags         (rel_flags),
-    .rel_proto         (rel_proto),
-    .rel_ulp           (rel_ulp),
-    .frag_released     (release_frag_released),
-    .drop_egress       (release_egress),
-    .drop_poisoned     (release_poisoned));
 
   // Counter lines
   wire [127:0] net_lines;

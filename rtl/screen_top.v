@@ -202,9 +202,8 @@ module screen_top (
   endgenerate
 
   // SRAM
-  wire [4:0]   sram_req_valid, sram_req_ready, sram_req_write, sram_rsp_valid;
-  wire [94:0]  sram_req_addr;
-  wire [319:0] sram_req_wdata;
+  wire [3:0]   sram_head_valid, sram_head_read, sram_rsp_valid;
+  wire [335:0] sram_head_data;
   wire [63:0]  sram_rsp_data;
   wire         sram_rsp_corrected, sram_rsp_uncorrectable;
   wire         sram_corrected_event, sram_uncorrectable_event;
@@ -216,11 +215,9 @@ module screen_top (
     .sram_clk           (sram_core_clk),
     .sram_rst           (sram_rst),
     .sram_peer_ack      (sram_peer_ack),
-    .req_valid          (sram_req_valid),
-    .req_ready          (sram_req_ready),
-    .req_write          (sram_req_write),
-    .req_addr           (sram_req_addr),
-    .req_wdata          (sram_req_wdata),
+    .head_valid         (sram_head_valid),
+    .head_data          (sram_head_data),
+    .head_read          (sram_head_read),
     .rsp_valid          (sram_rsp_valid),
     .rsp_data           (sram_rsp_data),
     .rsp_corrected      (sram_rsp_corrected),
@@ -266,11 +263,9 @@ module screen_top (
     .frag_ready         (frag_ready),
     .undecided_long     (undecided_long),
     .gtime_gray         (gtime_gray),
-    .sram_req_valid     (sram_req_valid),
-    .sram_req_ready     (sram_req_ready),
-    .sram_req_write     (sram_req_write),
-    .sram_req_addr      (sram_req_addr),
-    .sram_req_wdata     (sram_req_wdata),
+    .sram_head_valid    (sram_head_valid),
+    .sram_head_data     (sram_head_data),
+    .sram_head_read     (sram_head_read),
     .sram_rsp_valid     (sram_rsp_valid),
     .sram_rsp_data      (sram_rsp_data),
     .sram_rsp_corrected (sram_rsp_corrected),

@@ -42,7 +42,7 @@ else
 TB_PROBLEM := TB_DUT must be rtl, standin or gate
 endif
 
-TB_SOURCES := $(TB_ROOT)/tb/tb_top.v $(TB_DESIGN) $(TB_SRAM_MODEL)
+TB_SOURCES := $(TB_ROOT)/tb/tb_top.v $(if $(filter rtl,$(TB_DUT)),$(TB_ROOT)/tb/link_monitor.v) $(TB_DESIGN) $(TB_SRAM_MODEL)
 TB_CPP := $(TB_ROOT)/tb/harness/harness.cpp
 TB_HEADERS := $(wildcard $(TB_ROOT)/tb/harness/*.h)
 
@@ -54,7 +54,8 @@ TB_WAIVE += -Wno-PINMISSING -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-SPECIFYIGN -Wn
             -Wno-INITIALDLY
 endif
 
-TB_DEFINES := $(if $(TB_CORE_RESET),+define+TB_CORE_RESET=$(TB_CORE_RESET)) \
+TB_DEFINES := $(if $(filter rtl,$(TB_DUT)),+define+TB_RTL) \
+              $(if $(TB_CORE_RESET),+define+TB_CORE_RESET=$(TB_CORE_RESET)) \
               $(if $(TB_SRAM_RESET),+define+TB_SRAM_RESET=$(TB_SRAM_RESET)) \
               $(if $(TB_TX_RESET),+define+TB_TX_RESET=$(TB_TX_RESET))
 TB_OPTIONS := $(if $(TB_COVERAGE),--coverage-line) $(if $(TB_TRACE),--trace-fst)

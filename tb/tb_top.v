@@ -126,6 +126,33 @@ module tb_top (
   // design, named at build time, that is forced high while the request is set.
   // Name the driving net in the parent, never a submodule's input port,
   // because a released input port keeps its forced value in Verilator.
+  // Link order checks, on the RTL only
+`ifdef TB_RTL
+  wire [3:0] link_write_sent, link_write_waiting, link_head_write;
+
+  genvar pair;
+  generate
+    for (pair = 0; pair < 4; pair = pair + 1) begin : link_taps
+      assign link_write_sent[pair]    = dut.core.pair[pair].link_valid & dut.core.pair[pair].link_ready &
+                                        dut.core.pair[pair].link_write;
+      assign link_write_waiting[pair] = dut.core.pair[pair].tracker_req_valid & dut.core.pair[pair].tracker_req_write;
+      assign link_head_write[pair]    = dut.core.sram_head_data[84*pair + 83];
+    end
+  endgenerate
+
+  link_monitor links (
+    .clk           (dut.core_clk),
+    .write_sent    (link_write_sent),
+    .write_waiting (link_write_waiting),
+    .head_read     (dut.core.sram_head_read),
+    .head_write    (link_head_write),
+    .storage_reset (dut.core.storage_reset),
+    .storage_hold  (dut.core.storage_hold),
+    .stale_job     (dut.core.stale_job),
+    .index_grant   (dut.core.index_req_valid & dut.core.index_req_ready),
+    .index_op      (dut.core.index_req_op));
+`endif
+
 `ifdef TB_CORE_RESET
   always @(domain_reset[0])
     if (domain_reset[0])

@@ -2,19 +2,17 @@
 `default_nettype none
 
 module sram_arbiter #(
-  parameter REQUESTERS = 5,
-  parameter QUEUE_ADDR_BITS = 5,
-  parameter MAX_READS = 16
+  parameter QUEUE_ADDR_BITS = 5
 ) (
   input  wire                     clk,
   input  wire                     rst,
 
-  input  wire [REQUESTERS-1:0]    req_valid,
-  output wire [REQUESTERS-1:0]    req_ready,
-  input  wire [REQUESTERS-1:0]    req_write,
-  input  wire [REQUESTERS*19-1:0] req_addr,
-  input  wire [REQUESTERS*64-1:0] req_wdata,
-  output reg  [REQUESTERS-1:0]    rsp_valid,
+  // Heads of the four pair links
+  input  wire [3:0]               head_valid,
+  input  wire [335:0]             head_data,
+  output wire [3:0]               head_read,
+
+  output reg  [3:0]               rsp_valid,
   output reg  [63:0]              rsp_data,
   output reg                      rsp_corrected,
   output reg                      rsp_uncorrectable,
@@ -31,8 +29,8 @@ module sram_arbiter #(
   input  wire                     reply_rd_ready
 );
 
+  // Each pair has at most 32 reads in flight, so 128 tags always suffice
   localparam TAG_ADDR_BITS = 7;
-  localparam COUNT_BITS = 5;
 
   // Either FIFO not ready means the SRAM side is flushing. Reads still owed
   // are then completed here as uncorrectable, and nothing new is accepted
@@ -41,37 +39,25 @@ module sram_arbiter #(
   wire flushing = ~queue_wr_ready | ~reply_rd_ready;
   reg  abort;
 
-  // Outstanding reads per requester
-  reg  [REQUESTERS*COUNT_BITS-1:0] reads;
-  wire [REQUESTERS-1:0]            eligible;
-
-  genvar i;
-  generate
-    for (i = 0; i < REQUESTERS; i = i + 1) begin : limit
-      assign eligible[i] = req_valid[i] &
-                           (req_write[i] | (reads[i*COUNT_BITS +: COUNT_BITS] < MAX_READS));
-    end
-  endgenerate
-
-  // Round robin from the requester after the last one served
-  reg  [REQUESTERS-1:0] last;
-  reg  [REQUESTERS-1:0] grant;
-  reg                   after, found;
+  // Round robin from the pair after the last one served
+  reg  [3:0] last;
+  reg  [3:0] grant;
+  reg        after, found;
   integer k;
 
   always @* begin
-    grant = {REQUESTERS{1'b0}};
+    grant = 4'd0;
     found = 1'b0;
     after = 1'b0;
-    for (k = 0; k < REQUESTERS; k = k + 1) begin
-      if (after && eligible[k] && !found) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      if (after && head_valid[k] && !found) begin
         grant[k] = 1'b1;
         found    = 1'b1;
       end
       after = after | last[k];
     end
-    for (k = 0; k < REQUESTERS; k = k + 1)
-      if (eligible[k] && !found) begin
+    for (k = 0; k < 4; k = k + 1)
+      if (head_valid[k] && !found) begin
         grant[k] = 1'b1;
         found    = 1'b1;
       end
@@ -80,28 +66,22 @@ module sram_arbiter #(
   // The granted request enters the queue a cycle later, so two free
   // entries are needed.
   wire can_accept = ~flushing & ~abort & (queue_wr_free > {{QUEUE_ADDR_BITS{1'b0}}, 1'b1});
-  wire accept     = can_accept & (|eligible);
+  wire accept     = can_accept & (|head_valid);
 
-  assign req_ready = can_accept ? grant : {REQUESTERS{1'b0}};
+  assign head_read = can_accept ? grant : 4'd0;
 
-  // Select the granted request
-  reg [2:0]  grant_index;
-  reg        grant_write;
-  reg [18:0] grant_addr;
-  reg [63:0] grant_data;
+  // Select the granted head
+  reg [1:0]  grant_index;
+  reg [83:0] grant_word;
   integer m;
 
   always @* begin
-    grant_index = 3'd0;
-    grant_write = 1'b0;
-    grant_addr  = 19'd0;
-    grant_data  = 64'd0;
-    for (m = 0; m < REQUESTERS; m = m + 1) begin
+    grant_index = 2'd0;
+    grant_word  = 84'd0;
+    for (m = 0; m < 4; m = m + 1) begin
       if (grant[m])
-        grant_index = m[2:0];
-      grant_write = grant_write | (grant[m] & req_write[m]);
-      grant_addr  = grant_addr | ({19{grant[m]}} & req_addr[m*19 +: 19]);
-      grant_data  = grant_data | ({64{grant[m]}} & req_wdata[m*64 +: 64]);
+        grant_index = m[1:0];
+      grant_word = grant_word | ({84{grant[m]}} & head_data[m*84 +: 84]);
     end
   end
 
@@ -116,17 +96,17 @@ module sram_arbiter #(
       queue_write <= accept;
 
   always @(posedge clk)
-    queue_word <= {grant_write, grant_addr, grant_data};
+    queue_word <= grant_word;
 
   assign queue_wr_en   = queue_write;
   assign queue_wr_data = queue_word;
 
   // Requester of every read in flight, in queue order
-  reg  [2:0]               tag_mem [0:(1<<TAG_ADDR_BITS)-1];
+  reg  [1:0]               tag_mem [0:(1<<TAG_ADDR_BITS)-1];
   reg  [TAG_ADDR_BITS:0]   tag_head, tag_tail;
-  wire                     tag_empty = (tag_head == tag_tail);
-  wire [2:0]               tag_next  = tag_mem[tag_head[TAG_ADDR_BITS-1:0]];
-  wire                     read_accept = accept & ~grant_write;
+  wire                     tag_empty   = (tag_head == tag_tail);
+  wire [1:0]               tag_next    = tag_mem[tag_head[TAG_ADDR_BITS-1:0]];
+  wire                     read_accept = accept & ~grant_word[83];
 
   always @(posedge clk)
     if (read_accept)
@@ -144,7 +124,7 @@ module sram_arbiter #(
 
   always @(posedge clk)
     if (rst) begin
-      last     <= {1'b1, {(REQUESTERS-1){1'b0}}};
+      last     <= 4'b1000;
       tag_head <= {(TAG_ADDR_BITS+1){1'b0}};
       tag_tail <= {(TAG_ADDR_BITS+1){1'b0}};
       abort    <= 1'b0;
@@ -156,33 +136,14 @@ module sram_arbiter #(
       abort    <= flushing | (abort & (tag_head_next != tag_tail));
     end
 
-  // Count reads per requester
-  wire [REQUESTERS-1:0] answer;
-
-  generate
-    for (i = 0; i < REQUESTERS; i = i + 1) begin : count
-      wire issued   = read_accept & grant[i];
-      wire answered = take & (tag_next == i[2:0]);
-
-      assign answer[i] = answered;
-
-      always @(posedge clk)
-        if (rst)
-          reads[i*COUNT_BITS +: COUNT_BITS] <= {COUNT_BITS{1'b0}};
-        else if (issued != answered)
-          reads[i*COUNT_BITS +: COUNT_BITS] <= issued ? reads[i*COUNT_BITS +: COUNT_BITS] + 1'b1
-                                                      : reads[i*COUNT_BITS +: COUNT_BITS] - 1'b1;
-    end
-  endgenerate
-
   // Register responses and events
   always @(posedge clk)
     if (rst) begin
-      rsp_valid          <= {REQUESTERS{1'b0}};
+      rsp_valid          <= 4'd0;
       sram_corrected     <= 1'b0;
       sram_uncorrectable <= 1'b0;
     end else begin
-      rsp_valid          <= answer;
+      rsp_valid          <= take ? (4'd1 << tag_next) : 4'd0;
       sram_corrected     <= take_reply & reply_rd_data[64];
       sram_uncorrectable <= take_reply & reply_rd_data[65];
     end

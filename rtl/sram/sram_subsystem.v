@@ -11,12 +11,10 @@ module sram_subsystem #(
   input  wire         sram_rst,
   output wire         sram_peer_ack,
 
-  input  wire [4:0]   req_valid,
-  output wire [4:0]   req_ready,
-  input  wire [4:0]   req_write,
-  input  wire [94:0]  req_addr,
-  input  wire [319:0] req_wdata,
-  output wire [4:0]   rsp_valid,
+  input  wire [3:0]   head_valid,
+  input  wire [335:0] head_data,
+  output wire [3:0]   head_read,
+  output wire [3:0]   rsp_valid,
   output wire [63:0]  rsp_data,
   output wire         rsp_corrected,
   output wire         rsp_uncorrectable,
@@ -42,14 +40,12 @@ module sram_subsystem #(
   wire                     reply_rd_en, reply_rd_empty, reply_rd_ready;
   wire [65:0]              reply_rd_data;
 
-  sram_arbiter #(.REQUESTERS(5), .QUEUE_ADDR_BITS(QUEUE_ADDR_BITS)) arbiter (
+  sram_arbiter #(.QUEUE_ADDR_BITS(QUEUE_ADDR_BITS)) arbiter (
     .clk                (core_clk),
     .rst                (core_rst),
-    .req_valid          (req_valid),
-    .req_ready          (req_ready),
-    .req_write          (req_write),
-    .req_addr           (req_addr),
-    .req_wdata          (req_wdata),
+    .head_valid         (head_valid),
+    .head_data          (head_data),
+    .head_read          (head_read),
     .rsp_valid          (rsp_valid),
     .rsp_data           (rsp_data),
     .rsp_corrected      (rsp_corrected),

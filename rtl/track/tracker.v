@@ -35,6 +35,7 @@ module tracker #(
   input  wire                     fresh,
   input  wire                     flush_request,
   output reg                      flush_ack,
+  output wire                     quiet,
   input  wire                     ring_clear,
 
   // Datagram index
@@ -163,6 +164,9 @@ module tracker #(
   localparam [4:0] S_FLUSH         = 5'd28;
 
   reg [4:0] state;
+
+  // No job in progress
+  assign quiet = (state == S_IDLE) || (state == S_FLUSH);
 
   // Job fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1264,8 +1268,10 @@ module tracker #(
         end
       end
 
+      // Every word of the held records must have left before the release
+      // context can ask for them
       S_RELEASE: begin
-        if (!release_full) begin
+        if (!release_full && !sram_req_valid) begin
           release_write <= 1'b1;
           state         <= S_RELEASE_WAIT;
         end

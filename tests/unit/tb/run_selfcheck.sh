@@ -42,6 +42,15 @@ check_fails() {
 echo "selfcheck: comparator unit tests"
 check compare_unit python3 -m pytest -q -p no:cacheprovider "$root/tests/unit/tb/test_compare.py"
 
+echo "selfcheck: link order checks"
+monitor() {
+  iverilog -g2012 -o "$work/link_monitor_$1" ${2:+-D$2} "$root/tb/link_monitor.v" "$root/tests/unit/tb/link_monitor_tb.v" &&
+    vvp -n "$work/link_monitor_$1"
+}
+check link_monitor_good monitor good
+check_fails link_monitor_late_write "from before a storage reset" monitor late LATE_WRITE
+check_fails link_monitor_delete_early "granted DELETE with 1 writes" monitor waiting WAITING_WRITE
+
 echo "selfcheck: loopback case on the stand-in"
 python3 "$root/tests/unit/tb/standin_case.py" --seed 1 "$work/loopback.json" "$work/loopback_expect.json"
 check loopback "$root/tb/run_case.sh" "$work/loopback.json" --dut standin --expect "$work/loopback_expect.json" \
