@@ -8,7 +8,7 @@ RTL     := $(shell grep -v -e '^\#' -e '^+' flow/rtl.f)
 INCDIRS := $(patsubst +incdir+%,-I%,$(shell grep '^+incdir+' flow/rtl.f))
 CASES   := $(sort $(wildcard tests/cases/*.json))
 
-.PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host \
+.PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
         pins pins-selftest mutants model release gate fourstate coverage clean
 
@@ -28,7 +28,7 @@ lint:
 	@echo "lint: clean"
 
 # Unit tests of each block
-unit: unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host unit-tb
+unit: unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host unit-tb
 
 unit-io:
 	cd tests/unit/io && ./run.sh
@@ -38,6 +38,8 @@ unit-track:
 	$(MAKE) -C tests/unit/track test
 unit-index:
 	$(MAKE) -C tests/unit/index test
+unit-links:
+	$(MAKE) -C tests/unit/links all
 unit-sram:
 	$(MAKE) -C tests/unit/sram all
 unit-egress:

@@ -116,7 +116,7 @@ def main():
             handle.write("@%x %016x\n" % (address, sram[address]))
     with open(os.path.join(out_dir, "bad.hex"), "w") as handle:
         for address in sorted(bad):
-            handle.write("@%x 1\n" % address)
+            handle.write("@%x 2\n" % address)
     with open(os.path.join(out_dir, "plusargs"), "w") as handle:
         handle.write(" ".join(plus) + "\n")
     for port, (commands, records, released, denied, poisoned) in enumerate(totals):

@@ -9,6 +9,7 @@ SOURCES := $(RTL)/sram/sram_subsystem.v $(RTL)/sram/sram_arbiter.v $(RTL)/sram/s
            $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v
 MODELS  := $(ROOT)/tb/models/zbt_sram.v $(ROOT)/tb/sim/ecp5_prims.v \
            $(RTL)/common/reset_sync.v
+LINKS   := $(RTL)/sram/pair_sram_port.v $(RTL)/common/credit_link.v $(RTL)/common/relay_pipe.v
 
 .PHONY: all lint secded subsystem corners throughput verilator pack timing clean
 
@@ -31,11 +32,11 @@ secded:
 	cd $(BUILD)/secded && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/secded/run.log
 
-# Arbiter, controller, pins and SRAM model with the real clocks
+# Pair ports and links, arbiter, controller, pins and SRAM model with the real clocks
 subsystem:
 	@echo "== subsystem, nominal return delay"
 	@mkdir -p $(BUILD)/subsystem
-	$(IVERILOG) -o $(BUILD)/subsystem/tb.vvp tb_sram.v $(SOURCES) $(MODELS)
+	$(IVERILOG) -o $(BUILD)/subsystem/tb.vvp tb_sram.v $(SOURCES) $(LINKS) $(MODELS)
 	cd $(BUILD)/subsystem && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/subsystem/run.log
 
@@ -44,9 +45,9 @@ corners:
 	@echo "== subsystem, return delay corners"
 	@mkdir -p $(BUILD)/corners
 	$(IVERILOG) -o $(BUILD)/corners/fast.vvp -Ptb_sram.RETURN_DELAY=3000 -Ptb_sram.SEED=2 \
-	  -Ptb_sram.ACCESSES=1500 tb_sram.v $(SOURCES) $(MODELS)
+	  -Ptb_sram.ACCESSES=1500 tb_sram.v $(SOURCES) $(LINKS) $(MODELS)
 	$(IVERILOG) -o $(BUILD)/corners/slow.vvp -Ptb_sram.RETURN_DELAY=5700 -Ptb_sram.SEED=3 \
-	  -Ptb_sram.ACCESSES=1500 tb_sram.v $(SOURCES) $(MODELS)
+	  -Ptb_sram.ACCESSES=1500 tb_sram.v $(SOURCES) $(LINKS) $(MODELS)
 	cd $(BUILD)/corners && vvp -n fast.vvp | tee fast.log && vvp -n slow.vvp | tee slow.log
 	@grep -q '^PASS' $(BUILD)/corners/fast.log
 	@grep -q '^PASS' $(BUILD)/corners/slow.log
@@ -56,7 +57,7 @@ throughput:
 	@echo "== throughput without the turnaround cycle, for comparison only"
 	@mkdir -p $(BUILD)/throughput
 	$(IVERILOG) -o $(BUILD)/throughput/tb.vvp -Ptb_sram.GAP=0 -Ptb_sram.THROUGHPUT_ONLY=1 \
-	  -Ptb_sram.ACCESSES=6000 tb_sram.v $(SOURCES) $(MODELS)
+	  -Ptb_sram.ACCESSES=6000 tb_sram.v $(SOURCES) $(LINKS) $(MODELS)
 	cd $(BUILD)/throughput && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/throughput/run.log
 
@@ -65,7 +66,7 @@ verilator:
 	@echo "== subsystem under Verilator"
 	@mkdir -p $(BUILD)/verilator
 	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_sram \
-	  -Mdir $(BUILD)/verilator/obj tb_sram.v $(SOURCES) $(MODELS) > $(BUILD)/verilator/build.log
+	  -Mdir $(BUILD)/verilator/obj tb_sram.v $(SOURCES) $(LINKS) $(MODELS) > $(BUILD)/verilator/build.log
 	cd $(BUILD)/verilator && ./obj/Vtb_sram | tee run.log
 	@grep -q '^PASS' $(BUILD)/verilator/run.log
 

@@ -42,10 +42,10 @@ module pack_top (
   reset_sync sram_reset (.clk(pll_sram), .arst(hold), .rst(sram_rst));
   reset_sync core_reset (.clk(pll_core), .arst(hold), .rst(core_rst));
 
-  // Pseudo-random requests from every requester
+  // Pseudo-random requests at every link head
   reg  [63:0]  lfsr;
   reg  [63:0]  fold;
-  wire [4:0]   req_ready, rsp_valid;
+  wire [3:0]   head_read, rsp_valid;
   wire [63:0]  rsp_data;
   wire         rsp_corrected, rsp_uncorrectable, sram_corrected, sram_uncorrectable;
 
@@ -56,7 +56,7 @@ module pack_top (
     end else begin
       lfsr <= {lfsr[62:0], lfsr[63] ^ lfsr[62] ^ lfsr[60] ^ lfsr[59]};
       fold <= {fold[62:0], fold[63]} ^ rsp_data ^
-              {rsp_valid, req_ready, rsp_corrected, rsp_uncorrectable, sram_corrected, sram_uncorrectable};
+              {rsp_valid, head_read, rsp_corrected, rsp_uncorrectable, sram_corrected, sram_uncorrectable};
     end
 
   sram_subsystem dut (
@@ -66,11 +66,12 @@ module pack_top (
     .sram_clk           (pll_sram),
     .sram_rst           (sram_rst),
     .sram_peer_ack      (),
-    .req_valid          (lfsr[4:0]),
-    .req_ready          (req_ready),
-    .req_write          (lfsr[9:5]),
-    .req_addr           ({5{lfsr[18:0]}} ^ {lfsr[63:0], lfsr[63:33]}),
-    .req_wdata          ({5{lfsr}}),
+    .head_valid         (lfsr[3:0]),
+    .head_data          ({lfsr[7], lfsr[18:0] ^ lfsr[63:45], lfsr,
+                          lfsr[6], lfsr[37:19], lfsr ^ fold,
+                          lfsr[5], lfsr[56:38], ~lfsr,
+                          lfsr[4], lfsr[63:45], lfsr[31:0], lfsr[63:32]}),
+    .head_read          (head_read),
     .rsp_valid          (rsp_valid),
     .rsp_data           (rsp_data),
     .rsp_corrected      (rsp_corrected),
