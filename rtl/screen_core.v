@@ -135,7 +135,7 @@ module screen_core (
   wire [575:0] index_req_fields;
   wire [123:0] index_rsp_fields;
   wire [3:0]   epoch_request, epoch_done;
-  wire [3:0]   sram_writes_idle;
+  wire [3:0]   sram_writes_idle, writes_queued;
   wire [3:0]   index_held_valid, index_held_ready;
 
   wire [3:0]   tracker_flush_ack, tracker_quiet;
@@ -412,6 +412,10 @@ module screen_core (
         .out_valid (answer_valid),
         .out_data  ({answer_corrected, answer_uncorrectable, answer_word}));
 
+      // Every write of the pair is in the SRAM queue, none waiting in the
+      // tracker's register or in the link
+      assign writes_queued[port] = sram_writes_idle[port] & ~(tracker_req_valid & tracker_req_write);
+
       // Index links
       index_link #(.WIDTH(144)) index_request (
         .clk         (clk),
@@ -420,7 +424,7 @@ module screen_core (
         .in_ready    (find_ready),
         .in_delete   (find_fields[143:142] == 2'd2),
         .in_data     (find_fields),
-        .writes_idle (sram_writes_idle[port] & ~(tracker_req_valid & tracker_req_write)),
+        .writes_idle (writes_queued[port]),
         .answered    (found_valid),
         .out_valid   (index_held_valid[port]),
         .out_ready   (index_held_ready[port]),
@@ -475,7 +479,7 @@ module screen_core (
           fresh[port] <= 1'b0;
           case (flush_phase[port])
             2'd0: if (net_rx_reset[port]) flush_phase[port] <= 2'd1;
-            2'd1: if (tracker_flush_ack[port] && sram_writes_idle[port]) flush_phase[port] <= 2'd2;
+            2'd1: if (tracker_flush_ack[port] && writes_queued[port]) flush_phase[port] <= 2'd2;
             2'd2: if (epoch_done[port]) flush_phase[port] <= 2'd3;
             default:
               if (!net_rx_reset[port]) begin
@@ -505,7 +509,7 @@ module screen_core (
       stale_job    <= ~tracker_quiet;
     end else begin
       stale_job <= stale_job & ~tracker_quiet;
-      if (stale_job == 4'd0 && sram_writes_idle == 4'hF)
+      if (stale_job == 4'd0 && writes_queued == 4'hF)
         storage_hold <= 1'b0;
     end
 

@@ -39,10 +39,12 @@ module link_monitor (
 
       // Check the hold after a storage reset
       if (storage_reset)
-        mark[pair] <= sent[pair];
+        mark[pair] <= sent[pair] + {31'd0, write_waiting[pair]};
       if (hold_seen && !storage_hold && entered[pair] < mark[pair])
         $fatal(1, "link_monitor: pair %0d still had %0d writes from before a storage reset outside the queue when the hold ended",
                pair, mark[pair] - entered[pair]);
+      if (hold_seen && !storage_hold && (sent[pair] != entered[pair] || write_waiting[pair]))
+        $fatal(1, "link_monitor: pair %0d had a write outside the queue when the hold ended", pair);
       if (index_grant[pair] && storage_hold && !stale_job[pair])
         $fatal(1, "link_monitor: pair %0d was granted an index request during the storage-reset hold", pair);
 

@@ -31,7 +31,7 @@ module credit_link #(
   wire                credit_back, credit_marked;
   wire                accept = in_valid & in_ready;
 
-  assign in_ready    = (credits != {(DEPTH_BITS+1){1'b0}});
+  assign in_ready    = (credits != {(DEPTH_BITS+1){1'b0}}) & ~rst;
   assign marked_idle = (marked_count == {(DEPTH_BITS+1){1'b0}});
 
   always @(posedge clk)

@@ -24,7 +24,7 @@ module index_link #(
 
   // Hold a delete until every descriptor write of the pair has entered the
   // SRAM queue, because the freed slot may be claimed by another port at once
-  assign in_ready = credit & (~in_delete | writes_idle);
+  assign in_ready = credit & (~in_delete | writes_idle) & ~rst;
 
   wire accept = in_valid & in_ready;
 
