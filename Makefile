@@ -10,10 +10,10 @@ CASES   := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
-        pins pins-selftest mutants model release gate fourstate coverage clean
+        pins pins-selftest clocks-check mutants model release gate fourstate coverage clean
 
 # Everything CI runs
-test: pins pins-selftest lint unit model-test cases-check sim synth pack mutants
+test: pins pins-selftest clocks-check lint unit model-test cases-check sim synth pack mutants
 	@echo "test: all checks passed"
 
 # Lint the whole design
@@ -81,6 +81,16 @@ bit:
 
 crossings:
 	$(PYTHON) tools/crossing_check.py $(BUILD)/pnr/seed$(SEED)
+
+# Clock targets of the flow against the specification, and the check
+# must reject a copy with one target raised
+clocks-check:
+	$(PYTHON) tools/check_clocks.py
+	@mkdir -p $(BUILD)/pins
+	sed -e 's/^\(core_clk .*\) 90$$/\1 80/' flow/clocks.txt > $(BUILD)/pins/clocks_eased.txt
+	@if $(PYTHON) tools/check_clocks.py --clocks $(BUILD)/pins/clocks_eased.txt > $(BUILD)/pins/clocks_eased.log; then \
+		echo "clocks-check: the check passed an eased core_clk target"; exit 1; \
+	else echo "clocks-check: the check rejected an eased core_clk target as it should"; fi
 
 # Pin plan against the package database
 pins:
