@@ -32,7 +32,7 @@ The SPI target samples SCK, CS_n and MOSI in ``core_clk`` through synchronizers,
 Clock crossings
 ---------------
 
-Every crossing is listed here. Each one is either an asynchronous FIFO with Gray-coded pointers through two-flop synchronizers, or a two-flop synchronizer on a single bit or a Gray-coded count. Each synchronizer's first flop carries the attribute that keeps it out of logic optimization, and the routed delay from the launching flop to that first flop must stay below one period of the faster clock; the run records in ``runs/`` give the measured figure.
+Every crossing is listed here. Each one is either an asynchronous FIFO with Gray-coded pointers through two-flop synchronizers, or a two-flop synchronizer on a single bit or a Gray-coded count. Each synchronizer's first flop carries the attribute that keeps it out of logic optimization (``async_reg``), and its routed delay has the bound given under Crossing check.
 
 =================================  ==========================  ===================  ==================================
 From                               To                          Kind                 Carries
@@ -52,6 +52,33 @@ any domain                         each FIFO peer              bit, both ways   
 ``host_rst_n``, PLL lock           every domain                reset synchronizer   asynchronous assert, synchronous release
 SCK, CS_n, MOSI                    ``core_clk``                bit                  SPI target inputs
 =================================  ==========================  ===================  ==================================
+
+Crossing check
+~~~~~~~~~~~~~~
+
+``make crossings`` checks a routed run of ``flow/pnr.sh`` with ``tools/crossing_check.py``. It reads the routed netlist that nextpnr writes with ``--write`` and the timing report that it writes with ``--report`` and ``--detailed-timing-report``, and traces every register input back through logic to the registers, RAMs, pins and PLL lock outputs that launch it. An input launched from another clock is a crossing. The check lists every crossing by first stage, with the number of bits, the worst routed delay and the bound, and it fails when:
+
+- a crossing enters a register that is not the first stage of a synchronizer;
+- logic that combines more than one launch point feeds a first stage;
+- a first stage feeds anything but the second flop of its synchronizer;
+- a routed delay exceeds its bound, or a timed crossing has no routed delay;
+- no crossing is found;
+- it cannot read either file, the netlist is not placed and routed, or the two files are not of one run.
+
+The routed delay of a crossing is the latest arrival at the first stage's data or reset input after the edge of the launching clock, as the detailed net timings give it: clock-to-out of the launching register, logic and routing, with the clock network at zero delay, as nextpnr times it. It must not exceed one period of the faster of the two clocks.
+
+=========================================================  ========
+Crossing between                                           Bound
+=========================================================  ========
+``sram_clk`` and ``core_clk``                              6.67 ns
+a 125 MHz clock and ``core_clk`` or another 125 MHz clock  8.00 ns
+=========================================================  ========
+
+For a Gray-coded pointer or count the bound keeps the bits of one value within one period of each other, so the receiving side never samples two changes at once. For a single bit and for the asynchronous assertion of a reset it keeps the latency of the crossing to a known number of cycles.
+
+Two kinds of crossing have no bound. Crossings from a pin or from PLL lock have no launch clock, and they enter only reset synchronizers and bit synchronizers as levels. The storage read of a crossing FIFO (LUT RAM written in one clock, read into ``head_slice`` in the other) has no routed delay, because nextpnr does not time a LUT RAM from its write clock to its read output. The FIFO shows a word to the reader at least three reading-clock edges after its write and reads the head word again at every edge, which leaves the storage path at least two periods of the reading clock. Where an input is reached from several launch clocks, the report does not tell their arrivals apart, so the latest is taken, which can only overstate a delay.
+
+``make flow-selftest`` shows the check passing a clean two-clock design and failing on a raw crossing, on a delay over its bound, on a report without net timings, on an unrouted or truncated netlist and on files of two different runs.
 
 Resets
 ------

@@ -24,6 +24,17 @@ expect() {
   fi
 }
 
+# Require a line in the output of a check
+expect_text() {
+  local name=$1 pattern=$2
+  if grep -q -E -- "$pattern" "$out/$name.txt"; then
+    echo "selftest: $name: printed $(grep -E -- "$pattern" "$out/$name.txt" | head -n 1 | sed 's/  */ /g')"
+  else
+    echo "selftest: $name: no line matches $pattern, see $out/$name.txt"
+    failures=$((failures + 1))
+  fi
+}
+
 # Synthesize the clean design and the one with a raw crossing
 echo "selftest: synthesizing the test design twice"
 cp flow/selftest/crossing_pair.f "$out/bad.f"
@@ -42,14 +53,23 @@ PY
 expect fail pack_overfull python3 flow/utilization.py pack "$out/overfull.json"
 expect fail pack_unplaced_ports flow/pack.sh "$out/good/synth.json" "$out/good/pack_lpf"
 
-# Place and route three runs side by side: clean, raw crossing, impossible clock
-echo "selftest: placing and routing three runs side by side"
+# Place and route four runs, two at a time: clean, raw crossing, impossible
+# clock, and a clock skewed through LUTs that fails hold
+echo "selftest: placing and routing four runs, two at a time"
 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" flow/pnr.sh 1 "$out/good/synth.json" "$out/good" > "$out/pnr_good.txt" 2>&1 &
 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" flow/pnr.sh 1 "$out/bad/synth.json" "$out/bad" > "$out/pnr_bad.txt" 2>&1 &
-PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 1000" flow/pnr.sh 1 "$out/good/synth.json" "$out/fast" > "$out/pnr_fast.txt" 2>&1 &
 wait
-for run in good bad fast; do
-  [ -s "$out/$run/seed1/report.json" ] || { echo "selftest: the $run run wrote no report"; cat "$out/pnr_$run.txt"; exit 1; }
+PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 1000" flow/pnr.sh 1 "$out/good/synth.json" "$out/fast" > "$out/pnr_fast.txt" 2>&1 &
+mkdir -p "$out/skewed"
+yosys -q -l "$out/skewed/synth.log" -p "read_verilog tests/flow/skewed_clock.v; synth_ecp5 -top skewed_clock -json $out/skewed/synth.json" \
+  > /dev/null 2>&1 || { echo "selftest: synthesis of the skewed clock failed"; exit 1; }
+nextpnr-ecp5 --25k --package CABGA256 --json "$out/skewed/synth.json" --no-promote-globals --freq 100 \
+  --report "$out/skewed/report.json" --detailed-timing-report -l "$out/skewed/nextpnr.log" -q > /dev/null 2>&1 || true
+wait
+for run in good bad fast skewed; do
+  report=$out/$run/seed1/report.json
+  [ "$run" != skewed ] || report=$out/skewed/report.json
+  [ -s "$report" ] || { echo "selftest: the $run run wrote no report"; cat "$out/pnr_$run.txt" 2>/dev/null; exit 1; }
 done
 
 # Check timing on good and bad input
@@ -60,14 +80,22 @@ sed 's/125$/150/' flow/selftest/clocks.txt > "$out/clocks_other.txt"
 head -c 3000 "$good/report.json" > "$out/truncated_report.json"
 head -n 200 "$good/nextpnr.log" > "$out/truncated.log"
 sed 's/^Info: Program finished normally\.$/Warning: an unfamiliar line\n&/' "$good/nextpnr.log" > "$out/unknown_line.log"
-sed 's/^Info: Program finished normally\.$/Info: 1 Hold\/min time violations (showing 10 worst paths):\n\nERROR: Hold\/min time violation for clock '"'"'posedge a_clk'"'"':\nInfo:       type curr  total name\nInfo:   clk-skew -0.41 -0.41 Net a_clk (10,10) -> (12,10)\nInfo:   clk-to-q  0.40 -0.01 Source x.Q\nInfo:    routing  0.15  0.14 Net y (10,10) -> (12,10)\nInfo:       hold -0.20 -0.06 Source z.M\n\n&/' "$good/nextpnr.log" > "$out/hold.log"
 expect pass timing_clean python3 tools/timing_report.py "$good/report.json" "$good/nextpnr.log" --clocks flow/selftest/clocks.txt
 expect fail timing_missed python3 tools/timing_report.py "$fast/report.json" "$fast/nextpnr.log" --clocks "$out/clocks_fast.txt"
 expect fail timing_wrong_target python3 tools/timing_report.py "$good/report.json" "$good/nextpnr.log" --clocks "$out/clocks_other.txt"
 expect fail timing_truncated_report python3 tools/timing_report.py "$out/truncated_report.json" "$good/nextpnr.log" --clocks flow/selftest/clocks.txt
 expect fail timing_truncated_log python3 tools/timing_report.py "$good/report.json" "$out/truncated.log" --clocks flow/selftest/clocks.txt
 expect fail timing_unknown_line python3 tools/timing_report.py "$good/report.json" "$out/unknown_line.log" --clocks flow/selftest/clocks.txt
-expect fail timing_hold python3 tools/timing_report.py "$good/report.json" "$out/hold.log" --clocks flow/selftest/clocks.txt
+expect pass timing_run_folder python3 tools/timing_report.py "$good" --clocks flow/selftest/clocks.txt
+
+# Check timing on excerpts of whole-design runs, with the hold violation of the skewed clock
+if tests/flow/run.sh "$out/excerpts" "$out/skewed/nextpnr.log" > "$out/excerpts.txt" 2>&1; then
+  echo "selftest: $(tail -n 1 "$out/excerpts.txt")"
+else
+  echo "selftest: excerpts: failed, see $out/excerpts.txt"
+  grep -v 'as expected\|printed' "$out/excerpts.txt" | sed 's/^/    /'
+  failures=$((failures + 1))
+fi
 
 # Check the crossings on good and bad input
 python3 -c "import json,sys; r=json.load(open(sys.argv[1])); r.pop('detailed_net_timings'); json.dump(r, open(sys.argv[2], 'w'))" \
@@ -76,6 +104,20 @@ expect pass crossing_clean python3 tools/crossing_check.py "$good/report.json" "
 expect fail crossing_raw python3 tools/crossing_check.py "$out/bad/seed1/report.json" "$out/bad/seed1/routed.json"
 expect fail crossing_over_bound python3 tools/crossing_check.py "$fast/report.json" "$fast/routed.json"
 expect fail crossing_no_details python3 tools/crossing_check.py "$out/no_details.json" "$good/routed.json"
+python3 - "$good/routed.json" "$out/unrouted.json" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+for net in next(iter(design["modules"].values()))["netnames"].values():
+    net.get("attributes", {}).pop("ROUTING", None)
+json.dump(design, open(sys.argv[2], "w"))
+PY
+head -c 20000 "$good/routed.json" > "$out/truncated_routed.json"
+expect pass crossing_run_folder python3 tools/crossing_check.py "$good"
+expect fail crossing_unrouted python3 tools/crossing_check.py "$good/report.json" "$out/unrouted.json"
+expect fail crossing_truncated_netlist python3 tools/crossing_check.py "$good/report.json" "$out/truncated_routed.json"
+expect fail crossing_other_run python3 tools/crossing_check.py "$out/skewed/report.json" "$good/routed.json"
+expect_text crossing_raw '^crossing_check: unsynchronized a_clk -> b_clk'
+expect_text crossing_over_bound 'over the 1\.00 ns bound'
 
 # Draw the placement
 head -c 100000 "$good/placed.svg" > "$out/truncated.svg"

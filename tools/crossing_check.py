@@ -7,7 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-from timing_report import ReportError, read_clock_table
+from timing_report import DEFAULT_CLOCKS, ReportError, read_clock_table
 
 # First stages of the synchronizers by source file and register, with their
 # kind and the one bit that is a first stage (None for every bit). Elsewhere
@@ -60,6 +60,19 @@ class Netlist:
             raise CheckError("%s should hold exactly one flattened module" % path)
         top = next(iter(modules.values()))
         self.cells = top.get("cells", {})
+        if not self.cells:
+            raise CheckError("%s holds no cells" % path)
+
+        # Refuse a netlist that nextpnr has not placed and routed
+        unplaced = [name for name, cell in self.cells.items() if "NEXTPNR_BEL" not in cell.get("attributes", {})]
+        if unplaced:
+            raise CheckError("%s is not placed: %d cells have no NEXTPNR_BEL, %s among them"
+                             % (path, len(unplaced), unplaced[0]))
+        unrouted = [name for name, net in top.get("netnames", {}).items()
+                    if "ROUTING" not in net.get("attributes", {})]
+        if unrouted:
+            raise CheckError("%s is not routed: %d nets have no ROUTING, %s among them"
+                             % (path, len(unrouted), unrouted[0]))
         self.names = {}
         self.attributes = {}
         self.bit_index = {}
@@ -312,6 +325,11 @@ def period_of(clock, report, table):
 
 
 def arrival_times(report):
+    """Latest arrival at every register input, after any launch, from the detailed net timings.
+
+    nextpnr writes one entry per launch and capture clock at an input, but
+    names only the capture clock there, so the latest of them is taken.
+    """
     if "detailed_net_timings" not in report:
         raise CheckError("the report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
     times, clocks = {}, defaultdict(set)
@@ -335,6 +353,12 @@ def check(args):
     netlist = Netlist(args.netlist)
     sources = Sources(netlist)
     print("crossing_check: %d cells, %d timed endpoints" % (len(netlist.cells), len(arrivals)), flush=True)
+
+    # Check that the report and the netlist come from one run
+    strangers = sorted(cell for cell, _ in arrivals if cell not in netlist.cells)
+    if strangers:
+        raise CheckError("%d cells of the report are missing from the netlist (%s), so the two are not of one run"
+                         % (len(strangers), strangers[0]))
 
     groups = {}
     problems = []
@@ -412,6 +436,12 @@ def check(args):
         bound = "%.2f" % group["bound"] if group["bound"] is not None else "-"
         print("%-22s %-22s %-24s %-52s %5d %9s %9s" % (launch, capture, kind, stage_name, group["bits"], worst, bound))
     print("crossing_check: %d crossings into %d synchronizers" % (sum(g["bits"] for g in groups.values()), len(groups)))
+    print("crossing_check: the delay is the latest arrival at the first stage after the launching clock edge,")
+    print("  clock-to-out and routing included, and the bound one period of the faster clock. Crossings from")
+    print("  a pin or PLL lock have no launch clock and no bound, and nextpnr does not time a LUT RAM write")
+    print("  into its read output, so a FIFO storage read has no delay.")
+    if not groups:
+        problems.append("no clock crossing found, so nothing was checked")
     if unmarked:
         print("crossing_check: %d first stages found by name only, without async_reg" % len(unmarked))
     return sorted(set(problems))
@@ -419,11 +449,22 @@ def check(args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
-    parser.add_argument("netlist", help="routed netlist written by nextpnr --write")
-    parser.add_argument("--clocks", help="clock table (NAME PATTERN MHZ [optional]) for clocks without an Fmax entry")
+    parser.add_argument("inputs", nargs="+", metavar="RUN | REPORT NETLIST",
+                        help="run folder of flow/pnr.sh, or the --report JSON (written with --detailed-timing-report) "
+                             "and the routed netlist (--write) of one run")
+    parser.add_argument("--clocks", help="clock table (NAME PATTERN MHZ [optional]) for clocks without an Fmax entry; "
+                                         "flow/clocks.txt for a run folder")
     parser.add_argument("--all", action="store_true", help="print every crossing endpoint")
     args = parser.parse_args()
+    if len(args.inputs) == 1 and os.path.isdir(args.inputs[0]):
+        args.report = os.path.join(args.inputs[0], "report.json")
+        args.netlist = os.path.join(args.inputs[0], "routed.json")
+        args.clocks = args.clocks or DEFAULT_CLOCKS
+    elif len(args.inputs) == 2:
+        args.report, args.netlist = args.inputs
+    else:
+        print("crossing_check: FAIL, give a run folder, or the report and the routed netlist")
+        return 1
     try:
         problems = check(args)
     except (CheckError, ReportError) as error:

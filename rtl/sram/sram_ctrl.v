@@ -5,7 +5,8 @@ module sram_ctrl #(
   parameter QUEUE_ADDR_BITS = 5,
   parameter REPLY_ADDR_BITS = 7,
   parameter READ_LATENCY = 5,
-  parameter WRITE_TO_READ_GAP = 1
+  parameter WRITE_TO_READ_GAP = 1,
+  parameter READ_TO_WRITE_GAP = 1
 ) (
   input  wire                       core_clk,
   input  wire                       core_rst,
@@ -149,12 +150,16 @@ module sram_ctrl #(
   // Start a word
   // A read reaches the reply FIFO 11 cycles after it starts, so at most 6 are
   // in flight and 16 free entries always hold them.
-  reg  second_beat, write_recent, reply_room;
+  // One idle cycle follows a write before a read and a read before a write,
+  // so that the FPGA and the SRAM never drive the data pins in neighbouring
+  // cycles. The words still leave in queue order.
+  reg  second_beat, write_recent, read_recent, reply_room;
   wire staged_write = staged_word[83];
-  wire turnaround   = (WRITE_TO_READ_GAP != 0) & write_recent;
+  wire write_turn   = (WRITE_TO_READ_GAP != 0) & write_recent;
+  wire read_turn    = (READ_TO_WRITE_GAP != 0) & read_recent;
 
   assign start = staged & ~second_beat & ~flushing &
-                 (staged_write | (reply_room & ~turnaround));
+                 (staged_write ? ~read_turn : (reply_room & ~write_turn));
 
   always @(posedge sram_clk)
     reply_room <= |reply_free[REPLY_ADDR_BITS:4];
@@ -175,12 +180,14 @@ module sram_ctrl #(
     if (sram_rst) begin
       second_beat  <= 1'b0;
       write_recent <= 1'b0;
+      read_recent  <= 1'b0;
       cmd_valid    <= 1'b0;
       cmd_write    <= 1'b0;
       cmd_addr     <= 20'd0;
     end else begin
       second_beat  <= start;
       write_recent <= second_beat & word_write;
+      read_recent  <= second_beat & ~word_write;
       cmd_valid    <= start | second_beat;
       cmd_write    <= start ? staged_write : (second_beat & word_write);
       if (start)

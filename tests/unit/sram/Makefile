@@ -7,12 +7,13 @@ IVERILOG := iverilog -g2012 -Wall -Wno-timescale
 
 SOURCES := $(RTL)/sram/sram_subsystem.v $(RTL)/sram/sram_arbiter.v $(RTL)/sram/sram_ctrl.v \
            $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v
+CONTROLLER := $(RTL)/sram/sram_ctrl.v $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v
 MODELS  := $(ROOT)/tb/models/zbt_sram.v $(ROOT)/tb/sim/ecp5_prims.v \
            $(RTL)/common/reset_sync.v
 
-.PHONY: all lint secded subsystem corners throughput verilator pack timing clean
+.PHONY: all lint secded subsystem corners throughput turnaround verilator pack timing clean
 
-all: lint secded subsystem corners throughput verilator
+all: lint secded subsystem corners throughput turnaround verilator
 
 # Lint the RTL and the SRAM model
 # SYNCASYNCNET is waived: the domain resets drive synchronous logic and the
@@ -60,6 +61,28 @@ throughput:
 	cd $(BUILD)/throughput && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/throughput/run.log
 
+# Idle cycles between the drivers of the data pins, on the controller alone
+# The check must also fail once without each idle cycle.
+turnaround:
+	@echo "== bus turnaround at the SRAM pins"
+	@mkdir -p $(BUILD)/turnaround
+	$(IVERILOG) -o $(BUILD)/turnaround/tb.vvp tb_turnaround.v $(CONTROLLER) $(MODELS)
+	$(IVERILOG) -o $(BUILD)/turnaround/no_read_gap.vvp -Ptb_turnaround.READ_TO_WRITE_GAP=0 \
+	  -Ptb_turnaround.ACCESSES=1000 tb_turnaround.v $(CONTROLLER) $(MODELS)
+	$(IVERILOG) -o $(BUILD)/turnaround/no_write_gap.vvp -Ptb_turnaround.WRITE_TO_READ_GAP=0 \
+	  -Ptb_turnaround.ACCESSES=1000 tb_turnaround.v $(CONTROLLER) $(MODELS)
+	cd $(BUILD)/turnaround && vvp -n tb.vvp | tee run.log
+	@grep -q '^PASS' $(BUILD)/turnaround/run.log
+	@echo "== bus turnaround without the read-to-write idle cycle, which the test must reject"
+	cd $(BUILD)/turnaround && vvp -n no_read_gap.vvp > no_read_gap.log; tail -n 4 no_read_gap.log
+	@! grep -q '^PASS' $(BUILD)/turnaround/no_read_gap.log
+	@grep -q 'FPGA drives the data pins in the cycle after the SRAM drove read data' $(BUILD)/turnaround/no_read_gap.log
+	@echo "== bus turnaround without the write-to-read idle cycle, which the test must reject"
+	cd $(BUILD)/turnaround && vvp -n no_write_gap.vvp > no_write_gap.log; tail -n 4 no_write_gap.log
+	@! grep -q '^PASS' $(BUILD)/turnaround/no_write_gap.log
+	@grep -q 'SRAM drives the data pins in the cycle after the FPGA drove write data' $(BUILD)/turnaround/no_write_gap.log
+	@echo "turnaround: the test passes with both idle cycles and rejects the controller without either"
+
 # The same test under Verilator, which runs the top-level testbench
 verilator:
 	@echo "== subsystem under Verilator"
@@ -98,5 +121,5 @@ timing:
 	  grep 'Max frequency' arbiter.log | tail -1 | grep .
 
 clean:
-	rm -rf $(BUILD)/secded $(BUILD)/subsystem $(BUILD)/corners $(BUILD)/throughput $(BUILD)/verilator \
+	rm -rf $(BUILD)/secded $(BUILD)/subsystem $(BUILD)/corners $(BUILD)/throughput $(BUILD)/turnaround $(BUILD)/verilator \
 	  $(BUILD)/pack $(BUILD)/timing

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Timing report on excerpts of whole-design runs
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=${1:-build/flow/excerpts}
+hold_log=${2:-}
+rm -rf "$out"
+mkdir -p "$out"
+failures=0
+
+# Run the report and compare its exit status with the expected outcome
+expect() {
+  local outcome=$1 name=$2
+  shift 2
+  local status=pass
+  python3 tools/timing_report.py "$@" > "$out/$name.txt" 2>&1 || status=fail
+  if [ "$status" = "$outcome" ]; then
+    echo "excerpts: $name: ${outcome}ed as expected ($(grep -E 'FAIL|PASS' "$out/$name.txt" | tail -n 1))"
+  else
+    echo "excerpts: $name: should $outcome but did not, see $out/$name.txt"
+    tail -n 5 "$out/$name.txt" | sed 's/^/    /'
+    failures=$((failures + 1))
+  fi
+}
+
+# Require a line in the output of a case
+expect_text() {
+  local name=$1 pattern=$2
+  if grep -q -E -- "$pattern" "$out/$name.txt"; then
+    echo "excerpts: $name: printed $(grep -E -- "$pattern" "$out/$name.txt" | head -n 1 | sed 's/  */ /g')"
+  else
+    echo "excerpts: $name: no line matches $pattern, see $out/$name.txt"
+    failures=$((failures + 1))
+  fi
+}
+
+# Report the first place and route, which missed six clocks
+first=tests/cases/flow/first_full_pnr_seed1
+expect fail missed_clocks $first.report.json $first.nextpnr.txt
+expect_text missed_clocks '^core_clk +\S+ +90\.00 +76\.72 .* FAIL$'
+expect_text missed_clocks '^gw_rx3 +\S+ +125\.00 +109\.10 .* FAIL$'
+expect_text missed_clocks '^net_rx0 +\S+ +125\.00 +146\.56 .* PASS$'
+
+# Report the same run raised to meet every clock
+python3 tests/flow/meet_every_clock.py $first "$out/met" > /dev/null || { echo "excerpts: editing failed"; exit 1; }
+expect pass every_clock_met "$out/met.report.json" "$out/met.nextpnr.txt"
+head -n 4 "$out/met.nextpnr.txt" > "$out/met_truncated.log"
+expect fail truncated_log "$out/met.report.json" "$out/met_truncated.log"
+head -c 2000 "$out/met.report.json" > "$out/met_truncated.report.json"
+expect fail truncated_report "$out/met_truncated.report.json" "$out/met.nextpnr.txt"
+
+# Report the first closure pass, which allowed timing to fail
+closure=tests/cases/flow/closure_pass_seed1
+expect fail allow_fail $closure.report.json $closure.nextpnr.txt
+expect_text allow_fail '^core_clk +\S+ +90\.00 +75\.57 .* FAIL$'
+expect_text allow_fail 'used --timing-allow-fail and cannot count for sign-off'
+
+# Add a hold violation that nextpnr reported on another design
+if [ -n "$hold_log" ]; then
+  python3 tests/flow/meet_every_clock.py $first "$out/hold" --hold-from "$hold_log" > /dev/null ||
+    { echo "excerpts: no hold violation in $hold_log"; exit 1; }
+  expect fail hold "$out/hold.report.json" "$out/hold.nextpnr.txt"
+  expect_text hold "^  'posedge .*' -> .*, slack -[0-9.]+ ns$"
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "excerpts: FAIL, $failures cases did not behave as expected"
+  exit 1
+fi
+echo "excerpts: PASS, the report passed the met run and rejected every failing one"

@@ -1,0 +1,12 @@
+# Timing report test inputs
+
+`tests/flow/run.sh` checks `tools/timing_report.py` on short excerpts of two place-and-route runs, kept in `tests/cases/flow` of the whole design, and `flow/selftest.sh` calls it with the hold violation of `skewed_clock.v`.
+
+| Files | Run | Made by |
+|---|---|---|
+| `tests/cases/flow/first_full_pnr_seed1.nextpnr.txt`, `.report.json` | seed 1 of the first place and route (`runs/first_full_pnr.md`), six clocks missed | `cut_excerpt.py` |
+| `tests/cases/flow/closure_pass_seed1.nextpnr.txt`, `.report.json` | seed 1 after the fixes of the first closure pass (`runs/first_closure_pass.md`), `core_clk` missed under `--timing-allow-fail` | `cut_excerpt.py` |
+
+`cut_excerpt.py RUN_FOLDER NAME` keeps the log lines after routing that the report reads (the Fmax lines, hold violations, warnings, errors and the closing line) and, from the JSON report, the Fmax, the utilization, the five worst critical paths and the earliest arrival of each clock. The full logs and reports stay outside the repository.
+
+`meet_every_clock.py` makes the passing case at run time: it raises every missed clock of an excerpt to 2% above its target, shortens that clock's critical path to match and drops the warnings and errors. With `--hold-from LOG` it also copies in the hold violations of another log.
