@@ -38,6 +38,7 @@ config=(--textcfg "$out/screen.config")
 # flow/floorplan.py.
 placer=${PNR_PLACER:-static}
 echo "pnr: seed $seed, $placer placer, ${floorplan:-no floorplan}, $netlist into $out"
+echo "--seed $seed --placer $placer ${PNR_OPTIONS:-}" > "$out/options.txt"
 start=$(date +%s)
 status=0
 /usr/bin/time -f "%e s elapsed, %M KB peak" -o "$out/time.txt" \

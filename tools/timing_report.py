@@ -326,6 +326,12 @@ def summarize(args):
     if relaxed:
         problems.append("nextpnr logged %d timing failures as warnings, so the run used --timing-allow-fail "
                         "and cannot count for sign-off" % len(relaxed))
+    options_path = os.path.join(os.path.dirname(log_path), "options.txt")
+    if os.path.exists(options_path):
+        options = open(options_path).read().split()
+        for option in ("--timing-allow-fail", "--ignore-loops", "--force"):
+            if option in options:
+                problems.append("the run's options.txt shows %s, so the run cannot count for sign-off" % option)
 
     # List the worst paths
     if report is not None:

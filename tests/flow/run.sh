@@ -57,6 +57,14 @@ expect fail allow_fail $closure.report.json $closure.nextpnr.txt
 expect_text allow_fail '^core_clk +\S+ +90\.00 +75\.57 .* FAIL$'
 expect_text allow_fail 'used --timing-allow-fail and cannot count for sign-off'
 
+# A met run whose options show --timing-allow-fail
+mkdir -p "$out/allow_met"
+cp "$out/met.report.json" "$out/allow_met/report.json"
+cp "$out/met.nextpnr.txt" "$out/allow_met/nextpnr.log"
+echo "--seed 1 --placer static --timing-allow-fail" > "$out/allow_met/options.txt"
+expect fail allow_fail_met "$out/allow_met"
+expect_text allow_fail_met "options.txt shows --timing-allow-fail"
+
 # Add a hold violation that nextpnr reported on another design
 if [ -n "$hold_log" ]; then
   python3 tests/flow/meet_every_clock.py $first "$out/hold" --hold-from "$hold_log" > /dev/null ||
