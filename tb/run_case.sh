@@ -13,6 +13,7 @@ usage: tb/run_case.sh CASE.json [options]
   --trace                  build with FST tracing and write wave.fst
   --latency-limit-ns N     override the case's latency limit
   --active-counters        read the counters of pairs with traffic or events only
+  --timeout SECONDS        fail if the simulation runs longer (default no limit)
 EOF
   exit 2
 }
@@ -27,6 +28,7 @@ coverage=""
 trace=""
 latency=()
 convert_args=()
+timeout_seconds=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --dut) dut=$2; shift 2 ;;
@@ -37,6 +39,7 @@ while [ $# -gt 0 ]; do
     --trace) trace=1; shift ;;
     --latency-limit-ns) latency=(--latency-limit-ns "$2"); shift 2 ;;
     --active-counters) convert_args=(--active-counters); shift ;;
+    --timeout) timeout_seconds=$2; shift 2 ;;
     -h|--help) usage ;;
     -*) echo "run_case: unknown option $1" >&2; usage ;;
     *) [ -z "$case_file" ] || usage; case_file=$1; shift ;;
@@ -46,7 +49,12 @@ done
 [ -f "$case_file" ] || { echo "run_case: no case file $case_file" >&2; exit 1; }
 case_file=$(realpath "$case_file")
 [ -z "$expect" ] || expect=$(realpath "$expect")
-[ -z "$netlist" ] || netlist=$(realpath "$netlist")
+[ -z "$netlist" ] || netlist=$(realpath -m "$netlist")
+[[ "$timeout_seconds" =~ ^[0-9]+$ ]] || { echo "run_case: --timeout needs whole seconds" >&2; exit 2; }
+if [ "$dut" = gate ]; then
+  [ -n "$netlist" ] || { echo "run_case: --dut gate needs --netlist" >&2; exit 1; }
+  [ -s "$netlist" ] || { echo "run_case: no netlist at $netlist" >&2; exit 1; }
+fi
 
 # Build once per variant; make skips an up-to-date harness
 echo "run_case: building the $dut harness"
@@ -85,8 +93,9 @@ plusargs=()
 [ -z "$coverage" ] || plusargs+=("+coverage=$out/coverage.dat")
 [ -z "$trace" ] || plusargs+=("+trace=$out/wave.fst")
 status=0
-(cd "$out" && "$harness" "$out/stim.txt" "$out/observed.json" "${plusargs[@]}") | tee "$out/harness.log" \
-  || status=$?
+(cd "$out" && timeout "$timeout_seconds" "$harness" "$out/stim.txt" "$out/observed.json" "${plusargs[@]}") \
+  | tee "$out/harness.log" || status=$?
+[ "$status" -ne 124 ] || { echo "run_case: the simulation timed out after $timeout_seconds s"; exit 1; }
 [ -s "$out/observed.json" ] || { echo "run_case: the simulation wrote no output" >&2; exit 1; }
 [ "$status" -eq 0 ] || echo "run_case: the harness exited with $status"
 [ -z "$coverage" ] || [ -s "$out/coverage.dat" ] || { echo "run_case: no coverage data" >&2; exit 1; }

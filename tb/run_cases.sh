@@ -11,11 +11,12 @@ while [ $# -gt 0 ]; do
   case "$1" in
     -j) jobs=$2; shift 2 ;;
     --expect-dir) expect_dir=$(realpath "$2"); shift 2 ;;
-    --dut|--netlist) options+=("$1" "$2"); shift 2 ;;
+    --dut|--netlist|--timeout) options+=("$1" "$2"); shift 2 ;;
     --coverage|--trace|--active-counters) options+=("$1"); shift ;;
     -h|--help|-*)
       echo "usage: tb/run_cases.sh [-j N] [--dut rtl|standin|gate] [--netlist PATH] [--coverage]" \
-           "[--active-counters] [--expect-dir DIR (NAME_expect.json instead of the model)] CASE.json..." >&2
+           "[--active-counters] [--timeout SECONDS (per case)]" \
+           "[--expect-dir DIR (NAME_expect.json instead of the model)] CASE.json..." >&2
       exit 2 ;;
     *) cases+=("$1"); shift ;;
   esac
@@ -49,11 +50,13 @@ printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c '
     echo "run_cases: pass  $name ($(( $(date +%s) - begin )) s)"
   else
     echo "run_cases: FAIL  $name ($(( $(date +%s) - begin )) s, log $logs/$name.log)"
-    grep -E "compare: FAIL|FATAL|error" "$logs/$name.log" | head -3 | sed "s/^/    /"
+    grep -E "compare: (FAIL|ERROR)|FATAL|[1-9][0-9]* errors|run_case: (the|no) " "$logs/$name.log" | head -3 \
+      | sed "s/^/    /"
   fi' _ "${options[@]}" | tee "$logs/summary.txt"
 
-passed=$(grep -c "pass " "$logs/summary.txt")
-failed=$(grep -c "FAIL " "$logs/summary.txt")
+# Count the verdict lines only, not the indented details under a failure
+passed=$(grep -c "^run_cases: pass " "$logs/summary.txt")
+failed=$(grep -c "^run_cases: FAIL " "$logs/summary.txt")
 echo "run_cases: ${#cases[@]} cases in $(( $(date +%s) - started )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -eq ${#cases[@]} ]

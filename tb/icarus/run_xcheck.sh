@@ -4,8 +4,14 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 dut=${1:-rtl}
+timeout_seconds=${XCHECK_TIMEOUT:-600}
 out=$root/build/tb/icarus/$dut
 mkdir -p "$out"
+
+# Check the tools first
+for tool in iverilog vvp python3 timeout; do
+  command -v "$tool" > /dev/null || { echo "xcheck: $tool is not installed" >&2; exit 1; }
+done
 
 case "$dut" in
   rtl)
@@ -36,6 +42,10 @@ iverilog -g2005 -Wall -Wno-timescale -o "$out/xcheck.vvp" -s xcheck_tb "${define
   "$root/tb/icarus/xcheck_tb.v" "${design[@]}" "$sram_model" 2>&1 | grep -v "^$" | head -40 || true
 [ -s "$out/xcheck.vvp" ] || { echo "xcheck: compilation failed" >&2; exit 1; }
 
-echo "xcheck: running"
-vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
-grep -q "xcheck: verdict PASS" "$out/xcheck.log"
+# Run with a time limit, then judge the whole log, not only its verdict line
+echo "xcheck: running, at most $timeout_seconds s"
+status=0
+timeout "$timeout_seconds" vvp -n "$out/xcheck.vvp" 2>&1 | tee "$out/xcheck.log" || status=$?
+[ "$status" -ne 124 ] || { echo "xcheck: timed out after $timeout_seconds s" >&2; exit 1; }
+[ "$status" -eq 0 ] || echo "xcheck: vvp exited with $status"
+python3 "$root/tb/icarus/check_log.py" --dut "$dut" "$out/xcheck.log" && [ "$status" -eq 0 ]

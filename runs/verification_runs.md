@@ -1,6 +1,6 @@
 # Release checks: four-state run, gate-level smoke test and line coverage
 
-The customer requirements list three checks for an FPGA release that concern the testbench. A short four-state run in Icarus must show no unknown control output after reset. The testbench's smoke test must pass on the synthesized netlist. The testbench must cover 90% of the RTL's lines. All three were run on commit 80a50e9 (Yosys 0.69, Verilator 5.046, Icarus Verilog 13.0). The same checks were run earlier on the tree of commit 01ef2e2 with the first datagram index, and the build-time measurements below come from that run.
+The customer requirements list three checks for an FPGA release that concern the testbench. A short four-state run in Icarus must show no unknown control output after reset. The testbench's smoke test must pass on the synthesized netlist. The testbench must cover 90% of the RTL's lines. All three were run on commit 80a50e9 (Yosys 0.69, Verilator 5.046, Icarus Verilog 13.0). The same checks were run earlier on the tree of commit 01ef2e2 with the first datagram index, and the build-time measurements below come from that run. The checks are now make targets, and their latest run is in "Make targets on 46f2aab" below.
 
 | Check | Command | Result on 80a50e9 |
 |---|---|---|
@@ -54,7 +54,7 @@ The build times were measured on the 01ef2e2 netlist, where `forged_shim` also p
 | `-O1` (2 jobs) | 932 s | 30 min | 234 s, 394 core cycles/s | 26 min |
 | `-O0` (2 jobs) | 208 s | 7 min | 517 s, 178 core cycles/s | 19 min |
 
-At `-O1` the model runs only 15% slower than at `-O2` and builds in about a quarter of the time. `-O0` is the cheapest route for a single case, and `-O1` for three cases or more. `tb/tb.mk` should therefore build the gate variant at `-O1`, without the `-O2` in its `-CFLAGS`. With `--active-counters` the case simulates 492 us and takes 214 s at `-O0`. The Verilator options that shape X values (`--x-assign`, `--x-initial`) were not tried, because the verilation step takes only 402 s of the total.
+At `-O1` the model runs only 15% slower than at `-O2` and builds in about a quarter of the time. `-O0` is the cheapest route for a single case, and `-O1` for three cases or more. `tb/tb.mk` therefore builds the gate variant at `-O1` now, without the `-O2` in its `-CFLAGS`. With `--active-counters` the case simulates 492 us and takes 214 s at `-O0`. The Verilator options that shape X values (`--x-assign`, `--x-initial`) were not tried, because the verilation step takes only 402 s of the total.
 
 Seen to fail: a netlist synthesized from a copy of the 01ef2e2 tree in which the walker compares the EtherType with 0x88B6 instead of 0x88B5 was built at `-O0` with one job (887 s) and run. The comparison failed, as it should.
 
@@ -103,6 +103,71 @@ The ten largest groups of missed lines, as `tb/coverage.sh` lists them, and the 
 
 Three smaller groups need an SRAM error on some words of a record or descriptor only: a bad data word behind a good record header (`resume_walk.v` 113-116, `tracker.v` 1037-1040) and a bad state word behind a good key (`tracker.v` 894-898). The error injection of the case format corrupts every word of a region, so the header or key read fails first. A case `sram_double_bit_record_data` needs a narrower injection region. The ring refusal (`tracker.v` 1171-1172, 1319) is reached only by the long case `long_ring_refusal`, which was not run.
 
+## Make targets on 46f2aab
+
+The three checks run as make targets, outside CI. Each fails when it cannot run: a missing tool, netlist or report section, a line that its checker does not parse, or a time-out.
+
+| Target | Runs | Time limit |
+|---|---|---|
+| `make xcheck` | `tb/icarus/run_xcheck.sh rtl`, whose log `tb/icarus/check_log.py` then judges | 600 s (`XCHECK_TIMEOUT`) |
+| `make coverage` | `tb/coverage.sh -j 3` over the 39 CI cases, against the 90% bar of `tb/coverage_report.py` | 1,800 s per case (`COVERAGE_TIMEOUT`) |
+| `make gate` | synthesis, the gate netlist, the gate harness and `forged_shim` on it | 1,800 s for the simulation (`GATE_TIMEOUT`) |
+
+`make gate` depends on the flow's own synthesis (`build/synth/screen.json`), and `tb/gate/synth_netlist.sh --from-json` writes `build/gate/netlist.v` from it. Both steps go through `flow/stage.py`, so they rerun only when the content of an input changes. Touching `rtl/screen_top.v` and `tb/gate/synth_netlist.sh` and asking for the netlist again gave `inputs unchanged` for both stages, and the harness was not rebuilt. `tb/tb.mk` now passes the optimization levels only through `OPT_FAST`, `OPT_SLOW` and `OPT_GLOBAL`, at `-O1` for the gate harness and at `-O2` with `OPT_SLOW=-O1` for the others. It also keeps the netlist's path in a stamp, because a harness built from one netlist was otherwise kept when another, older netlist was named.
+
+The four-state verdict no longer rests on a grep for the verdict line. `check_log.py` requires every line of the log to be one that the testbench writes, each of the 15 outputs and each of the 11 domain resets to be reported exactly once, and the run to reach `$finish` at the end of the window. `coverage_report.py` reads the lcov report strictly. Every line must be a record type that `verilator_coverage` writes, and `BRF` must match the branch lines of its file. Every design file below `rtl` that contains a procedural block, a function or a conditional operator must have a record, because Verilator places its line points only on these.
+
+Three functions of `rtl/sram/secded72.v` (`column`, `row_mask` and `column_set`, 30 lines) build the parity-check matrix. They are called only in localparam declarations, so they run at elaboration and no stimulus can reach their lines. They are listed with that reason in `tb/coverage_exclusions.tsv` and left out of the count. The script checks that each listed function is called only in parameter declarations or in another listed function and that none of its lines is hit. It prints every excluded range and the figure before the exclusion.
+
+The run was made on a copy of commit 46f2aab with uncommitted changes, which were the make targets and the changes to the scripts that this section describes. Work in progress on the harness and the RTL in the working tree was left out of the copy. The targets ran one after another with at most three jobs, on a machine that other builds kept at a load of about 16 on 15 cores, so the times are high.
+
+| Check | Result on 46f2aab | Time |
+|---|---|---|
+| `make xcheck` | PASS, 15 outputs known from 20 to 30 us, every domain reset released by 1.63 us, storage ready at 23.8 us | 17 s |
+| `make coverage` | 39 of 39 cases pass, 94.7% of 2,829 lines (93.7% of 2,859 before the 30 excluded lines) | 397 s |
+| `make gate` | PASS, 9 of 9 frames, 171 counters compared | 1,952 s |
+
+```
+coverage: excluded  16 lines  rtl/sram/secded72.v:24-44 function column: builds the parity-check matrix at elaboration only
+coverage:   73.4%     47/64    rtl/track/resume_walk.v
+coverage: 93.7% of 2859 lines before 30 excluded lines
+coverage: total 94.7% of 2829 lines, required 90.0%: PASS
+```
+
+Of the 1,952 s of `make gate`, synthesis took 610 s (51,067 LUT4 equivalents, 34,763 TRELLIS_FF, 175 DP16KD), the netlist 10 s (55.1 MB) and the gate harness 1,176 s at `-O1` with three jobs (verilation 370 s, C++ 781 s). The simulation took 152 s. A second `make gate` reran only the simulation, in 125 s.
+
+```
+harness: 1023.6 us simulated in 151.9 s (607 core cycles/s), 0 errors
+compare: ok   gw0 ct: 9 expected (0 optional), 9 observed
+compare: ok   counters: 171 compared, 0 not compared
+compare: verdict PASS
+```
+
+Against 80a50e9, `resume_walk.v` has four more counted lines (47 of 64 covered) after the commit that registers its fetched word, and no other file changed its figure.
+
+Every check was seen to fail on a bad input. The logs and reports were edited copies of the ones from this run.
+
+| Check | Bad input | Result |
+|---|---|---|
+| four-state | `XCHECK_TIMEOUT=5` | `xcheck: timed out after 5 s` |
+| four-state | `iverilog` not on the path | `xcheck: iverilog is not installed` |
+| four-state | log without the `host_int_n known` line | `check_log: output host_int_n reported 0 times` |
+| four-state | log without the `gw2_rx` reset line | `check_log: gw2_rx reset reported 0 times` |
+| four-state | `mdc known` changed to `mdc maybe` | `check_log: unparsed line 22: xcheck: mdc maybe` |
+| coverage | report without the record of `rtl/host/regs.v` | `coverage: ERROR 1 design file(s) with counted lines have no record, first rtl/host/regs.v` |
+| coverage | report with a line `FNF:2` added | `coverage: ERROR coverage_unparsed.info:301: unparsed line 'FNF:2'` |
+| coverage | `--min 95` | `coverage: total 94.7% of 2829 lines, required 95.0%: FAIL` |
+| coverage | `lfsr_step` of `stats.v` listed for exclusion | `coverage: ERROR rtl/host/stats.v:92: lfsr_step is called outside a parameter declaration, ...` |
+| coverage | `verilator_coverage` not on the path | `coverage: ERROR verilator_coverage is not installed` |
+| coverage | `forged_shim` with `--timeout 3` | `run_case: the simulation timed out after 3 s`, then `coverage: 1 case(s) without data` |
+| gate | `--netlist` naming a missing or an empty file | `run_case: no netlist at ...` |
+| gate | `make gate` without `yosys` on the path | `stage synth: failed with exit code 1` |
+| gate | `forged_shim` on the gate harness with `--timeout 10` | `run_case: the simulation timed out after 10 s` |
+
+Every failing input gave a non-zero exit status. `tb/run_cases.sh` counted the indented detail lines under a failed case as failures too. With one failing case out of two (`forged_shim` against an expected output edited to 13 `rx_frames`) it printed `1 passed, 3 failed`, and it now prints `1 passed, 1 failed`. Its exit status was right before, and `tools/check_misses.py` reads only the verdict lines, so the CI verdict was not affected.
+
+The harness holds `net_phy_int_n` and `gw_phy_int_n` high and does not record `host_int_n`, so no top-level case asserts a PHY interrupt. The unit test of `host_block` covers IRQ_STATUS, the IRQ_ENABLE mask and `host_int_n` for both sources, which leaves only the wiring from the pins at the top level untested. A top-level test needs an interrupt event in the case format, the converter, the harness and the reference model.
+
 ## Earlier run on the 01ef2e2 tree
 
 On that tree 36 of the 39 cases passed. `r1_in_order_line_rate` (31 `drop_buffer_full`), `in_order_datagrams` and `hop_by_hop_1200` (2 `drop_buffer_full` each, and a cut-through latency of 16.9 us against 16 us) failed for the `undecided_long` fault that the record of the whole-design simulation describes. All three pass on 80a50e9. Coverage was 93.7% of 2,841 lines there too.
@@ -114,3 +179,5 @@ On that tree 36 of the 39 cases passed. `r1_in_order_line_rate` (31 `drop_buffer
 - The four-state run covers idle ports only, and the value dump was reviewed on a sample.
 - Coverage counts lines only, with no toggle, branch or condition coverage, and the long cases were not run with coverage.
 - The `-O1` and `-O0` figures were measured on the 01ef2e2 netlist, by recompiling its generated C++.
+- No top-level case drives the PHY interrupt inputs or checks `host_int_n`.
+- The times of the 46f2aab run were taken on a loaded machine and are not a build-time measurement.
