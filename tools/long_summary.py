@@ -1,0 +1,351 @@
+#!/usr/bin/env python3
+"""Summary of the long runs"""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
+
+import compare  # noqa: E402
+import exhaustion  # noqa: E402
+import screen_model  # noqa: E402
+
+SRAM_BUDGET_GBPS = 3.36
+SRAM_RAW_GBPS = 4.8
+RING_SPEC_MS = 26.3
+RING_REQUIREMENT_MS = 30.0
+LAG_LIMIT_NS = 1_000_000
+NET_PORTS = ["net0", "net1", "net2", "net3"]
+WALKER_DROPS = ["drop_bad_fragment", "drop_atomic", "drop_small_first", "drop_rate", "drop_buffer_full"]
+DROPS = ["drop_shim", "drop_malformed"] + WALKER_DROPS + [
+    "drop_index_full", "drop_overlap", "drop_holes", "drop_span", "drop_records", "drop_held_rate",
+    "drop_poisoned", "drop_egress", "drop_ring"]
+
+
+class Incomplete(Exception):
+    pass
+
+
+class TracedModel(screen_model.ScreenModel):
+    """The reference model, noting held bytes and every insert with its time."""
+
+    def __init__(self, case):
+        super().__init__(case)
+        self.held_bytes = [0, 0, 0, 0]
+        self.offered_held_bytes = [0, 0, 0, 0]
+        self.inserts = []
+
+    # Note every fragment offered to the held-data policer
+    def build_timeline(self):
+        super().build_timeline()
+        for state in self.ports:
+            state.held_bucket.event = self.offered(state.number, state.held_bucket.event)
+
+    def offered(self, number, event):
+        def noted(stamp, cost, doubtful=False):
+            self.offered_held_bytes[number] += cost // max(1, self.config["held_cost"])
+            return event(stamp, cost, doubtful)
+        return noted
+
+    def ring_write(self, state, length, t):
+        written = super().ring_write(state, length, t)
+        if written:
+            self.held_bytes[state.number] += length
+        return written
+
+    def insert(self, port, key, t, op_time, datagram, fuzzy):
+        occupancy = len(self.entries)
+        entry = super().insert(port, key, t, op_time, datagram, fuzzy)
+        self.inserts.append((op_time, occupancy, entry is None))
+        return entry
+
+
+def load(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise Incomplete(f"cannot read {path}: {error}")
+
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    if not ordered:
+        return None
+    return ordered[min(len(ordered) - 1, max(0, math.ceil(fraction * len(ordered)) - 1))]
+
+
+def latencies(case, observed):
+    """Every cut-through frame matched to its input: (input length, latency ns)."""
+    found = []
+    for index, port in enumerate(compare.GATEWAY_PORTS):
+        source = compare.NETWORK_PORTS[index]
+        inputs = case.get("ports", {}).get(source, {}).get("frames", [])
+        sent = observed.get("sent", {}).get(source, [])
+        cursor = 0
+        for frame in observed["ports"].get(port, {}).get("frames", []):
+            if compare.path_of(port, frame) != "ct" or not compare.observed_ok(frame) or frame.get("tx_er"):
+                continue
+            position = cursor
+            while position < len(inputs) and inputs[position]["hex"].lower() != frame["hex"]:
+                position += 1
+            if position == len(inputs) or position >= len(sent) or sent[position].get("first_byte_ns") is None:
+                continue
+            cursor = position + 1
+            found.append((len(frame["hex"]) // 2, frame["first_byte_ns"] - sent[position]["first_byte_ns"]))
+    return found
+
+
+def sram_demand(probes, start_us, end_us):
+    """Mean useful Gb/s between two times and the highest 1 ms window inside them."""
+    rows = [row for row in probes["sram_samples"] if start_us <= row[0] <= end_us]
+    if len(rows) < 2:
+        return None
+    columns = probes["sram_columns"]
+    word_columns = [i for i, name in enumerate(columns) if name.startswith(("read_", "write_"))]
+
+    def words(a, b, names=None):
+        total = 0
+        for i in word_columns:
+            if names is None or columns[i] in names:
+                total += (b[i] - a[i]) % (1 << 32)
+        return total
+
+    span_s = (rows[-1][0] - rows[0][0]) * 1e-6
+    result = {"window_ms": span_s * 1e3,
+              "gbps": words(rows[0], rows[-1]) * 64 / span_s / 1e9,
+              "descriptor_gbps": words(rows[0], rows[-1], ("read_descriptors", "write_descriptors")) * 64
+              / span_s / 1e9}
+    result["ring_gbps"] = result["gbps"] - result["descriptor_gbps"]
+    step = max(1, round(1000 / probes["interval_us"]))
+    peak = 0.0
+    for i in range(len(rows) - step):
+        peak = max(peak, words(rows[i], rows[i + step]) * 64 / ((rows[i + step][0] - rows[i][0]) * 1e-6) / 1e9)
+    result["peak_1ms_gbps"] = peak if len(rows) > step else None
+    result["ring_write_mbps"] = [
+        words(rows[0], rows[-1], (f"write_ring{p}",)) * 8 / span_s / 1e6 for p in range(4)]
+    return result
+
+
+def exhaustion_view(model, observed, probes):
+    """The model's curve for this case and for random keys, and the design's refusals over time."""
+    points = exhaustion.curve([(occupancy, refused) for _, occupancy, refused in model.inserts])
+    random_fraction = {level: refused / tried for level, tried, refused in exhaustion.random_curve() if tried}
+    table = []
+    for band, (tried, refused) in exhaustion.band_fractions(points, width=5, start=50).items():
+        levels = [(level, n) for level, n, _ in points if band <= level < band + 5]
+        table.append({"band": band, "tried": tried, "refused": refused,
+                      "random_expected": sum(n * random_fraction.get(level, 0.0) for level, n in levels),
+                      "approximation": sum(n * exhaustion.approximate_refusal((level + 0.5) / 100)
+                                           for level, n in levels)})
+    start_us = observed["traffic_start_ns"] / 1000
+    refusal_times = sorted(start_us + op_time / 1000 for op_time, _, refused in model.inserts if refused)
+    column = probes["sram_columns"].index("index_full")
+    worst = 0
+    cursor = 0
+    for row in probes["sram_samples"]:
+        while cursor < len(refusal_times) and refusal_times[cursor] <= row[0]:
+            cursor += 1
+        worst = max(worst, abs(row[column] - cursor))
+    return {"bands": table, "model_refused": len(refusal_times),
+            "design_refused": probes["sram_samples"][-1][column], "largest_gap": worst,
+            "peak_occupancy": max((occupancy for _, occupancy, _ in model.inserts), default=0)}
+
+
+def summarize(folder, case_path):
+    case = load(case_path)
+    observed = load(os.path.join(folder, "observed.json"))
+    expect = load(os.path.join(folder, "expect.json"))
+    probes = observed.get("probes")
+    if not probes or "sram_samples" not in probes:
+        raise Incomplete("observed.json has no probe section")
+    if not probes.get("lag_check"):
+        raise Incomplete("the harness was built without the tracker lag check")
+
+    model = TracedModel(case)
+    model.run()
+    counters = observed.get("counters", {})
+    if not counters:
+        raise Incomplete("no counters were read back")
+    expected_counters = compare.expected_counters(expect)
+
+    summary = {"name": case.get("name"), "sim_us": observed["sim"]["sim_us"],
+               "wall_s": observed["sim"]["wall_s"], "core_cycles_per_s": observed["sim"]["core_cycles_per_s"],
+               "completed": observed["sim"]["completed"], "errors": observed.get("errors", [])}
+
+    # Rates per network port over its own traffic time
+    rates = {}
+    for name in NET_PORTS:
+        frames = model.port_frames.get(name, [])
+        if not frames:
+            continue
+        seconds = frames[-1].end_ns * 1e-9
+        block = counters.get(name, {})
+        fragments = block.get("fragments", 0)
+        admitted = fragments - sum(block.get(reason, 0) for reason in WALKER_DROPS)
+        wire = sum(f.end_pos - f.start_pos + 12 for f in frames)
+        rates[name] = {
+            "traffic_ms": seconds * 1e3,
+            "line_percent": 100.0 * wire / (frames[-1].end_pos + 12),
+            "fragments_per_s": fragments / seconds,
+            "admitted_per_s": admitted / seconds,
+            "held_mbps": model.held_bytes[int(name[3])] * 8 / seconds / 1e6,
+            "offered_held_mbps": model.offered_held_bytes[int(name[3])] * 8 / seconds / 1e6,
+            "delivered": block.get("frag_passed", 0) + block.get("frag_released", 0),
+            "admitted": admitted,
+            "held": block.get("frag_held", 0),
+        }
+    summary["rates"] = rates
+
+    # Drops by reason, design against model
+    drops = {}
+    for reason in DROPS:
+        design = sum(counters.get(name, {}).get(reason, 0) for name in NET_PORTS)
+        wanted = [expected_counters.get(name, {}).get(reason) for name in NET_PORTS]
+        model_total = None if any(value is None for value in wanted) else sum(wanted)
+        if design or model_total:
+            drops[reason] = {"design": design, "model": model_total}
+    for name in ("dgram_complete", "dgram_timeout", "dgram_flushed"):
+        design = sum(counters.get(port, {}).get(name, 0) for port in NET_PORTS)
+        wanted = [expected_counters.get(port, {}).get(name) for port in NET_PORTS]
+        drops[name] = {"design": design, "model": None if None in wanted else sum(wanted)}
+    summary["drops"] = drops
+
+    # Latency of cut-through frames
+    found = latencies(case, observed)
+    every = [latency for _, latency in found]
+    largest = [latency for length, latency in found if length >= 1518]
+    summary["latency"] = {
+        "frames": len(every), "max_ns": max(every, default=None), "p999_ns": percentile(every, 0.999),
+        "frames_1518": len(largest), "max_1518_ns": max(largest, default=None),
+        "p999_1518_ns": percentile(largest, 0.999)}
+
+    # SRAM demand from 1 ms after the start of traffic to its end
+    start_us = observed["traffic_start_ns"] / 1000
+    end_us = start_us + max((r["traffic_ms"] for r in rates.values()), default=0) * 1000
+    summary["sram"] = sram_demand(probes, start_us + 1000, end_us) or sram_demand(probes, start_us, end_us)
+
+    summary["ring"] = {"shortest_ms": [None if v is None else v / 1e6 for v in probes["ring_shortest_ns"]],
+                       "longest_ms": [v / 1e6 for v in probes["ring_longest_ns"]],
+                       "rewrites": probes["ring_rewrites"]}
+    summary["lag"] = {"worst_us": [v / 1000 for v in probes["lag_worst_ns"]],
+                      "violations": probes["lag_violations"], "jobs": probes["lag_jobs"],
+                      "by_gtime": probes["lag_by_gtime"]}
+    if any(refused for _, _, refused in model.inserts):
+        summary["exhaustion"] = exhaustion_view(model, observed, probes)
+    return summary
+
+
+def text(value, form="{:.1f}"):
+    return "n/a" if value is None else form.format(value)
+
+
+def markdown(summaries, verdicts, source):
+    lines = [f"Long runs, RTL {source}", ""]
+    lines += ["| Case | Verdict | Simulated | Wall | Core cycles/s | Lag worst | SRAM mean | SRAM peak 1 ms |",
+              "|---|---|---|---|---|---|---|---|"]
+    for s in summaries:
+        if "error" in s:
+            lines.append(f"| {s['name']} | {verdicts.get(s['name'], '?')} | summary failed: {s['error']} |||||| ")
+            continue
+        sram = s["sram"] or {}
+        lines.append(
+            f"| {s['name']} | {verdicts.get(s['name'], '?')} | {s['sim_us'] / 1000:.2f} ms | {s['wall_s']:.0f} s | "
+            f"{s['core_cycles_per_s']:.0f} | {max(s['lag']['worst_us']):.1f} us | "
+            f"{text(sram.get('gbps'), '{:.2f}')} Gb/s | {text(sram.get('peak_1ms_gbps'), '{:.2f}')} Gb/s |")
+    for s in summaries:
+        if "error" in s:
+            continue
+        lines += ["", f"## {s['name']}", ""]
+        lines += ["| Port | Traffic | Line use | Fragments/s | Admitted/s | Held data offered | Held data | "
+                  "Admitted, delivered, held |",
+                  "|---|---|---|---|---|---|---|---|"]
+        for name, r in s["rates"].items():
+            lines.append(f"| {name} | {r['traffic_ms']:.2f} ms | {r['line_percent']:.1f}% | "
+                         f"{r['fragments_per_s']:,.0f} | {r['admitted_per_s']:,.0f} | "
+                         f"{r['offered_held_mbps']:.1f} Mb/s | {r['held_mbps']:.1f} Mb/s | "
+                         f"{r['admitted']}, {r['delivered']}, {r['held']} |")
+        lines += ["", "| Counter, network ports | Design | Model |", "|---|---|---|"]
+        for reason, values in s["drops"].items():
+            lines.append(f"| {reason} | {values['design']} | {text(values['model'], '{}')} |")
+        lat = s["latency"]
+        lines += ["", "| Cut-through latency | Frames | Max | 99.9th percentile |", "|---|---|---|---|",
+                  f"| all | {lat['frames']} | {text(lat['max_ns'], '{:.0f}')} ns | {text(lat['p999_ns'], '{:.0f}')} ns |",
+                  f"| 1,518 bytes | {lat['frames_1518']} | {text(lat['max_1518_ns'], '{:.0f}')} ns | "
+                  f"{text(lat['p999_1518_ns'], '{:.0f}')} ns |"]
+        sram = s["sram"]
+        if sram:
+            lines += ["", f"SRAM demand over {sram['window_ms']:.1f} ms: {sram['gbps']:.3f} Gb/s useful "
+                      f"({sram['descriptor_gbps']:.3f} descriptors, {sram['ring_gbps']:.3f} rings), highest 1 ms "
+                      f"{text(sram['peak_1ms_gbps'], '{:.3f}')} Gb/s, against {SRAM_BUDGET_GBPS} Gb/s (70% of "
+                      f"{SRAM_RAW_GBPS}); the mean is {100 * sram['gbps'] / SRAM_RAW_GBPS:.1f}% of the raw rate. "
+                      f"Ring writes per port: "
+                      + ", ".join(f"{v:.1f}" for v in sram["ring_write_mbps"]) + " MB/s."]
+        ring = s["ring"]
+        lines += ["", "Time a ring word stays readable before it is overwritten (shortest, longest): "
+                  + ", ".join(f"ring {p} {text(ring['shortest_ms'][p], '{:.2f}')} / "
+                              f"{text(ring['longest_ms'][p] if ring['rewrites'][p] else None, '{:.2f}')} ms"
+                              for p in range(4))
+                  + f", against {RING_SPEC_MS} ms (specification, worst size) and {RING_REQUIREMENT_MS} ms."]
+        lag = s["lag"]
+        lines += ["", f"Tracker lag: worst {', '.join(f'{v:.1f}' for v in lag['worst_us'])} us, "
+                  f"{lag['violations']} over {LAG_LIMIT_NS / 1e6:.0f} ms, {lag['jobs']} jobs, "
+                  f"{lag['by_gtime']} timed by gtime."]
+        if s["errors"]:
+            lines += ["", "Testbench errors: " + "; ".join(s["errors"][:5])]
+        if "exhaustion" in s:
+            ex = s["exhaustion"]
+            lines += ["", f"Index refusals: design {ex['design_refused']}, model {ex['model_refused']}, largest "
+                      f"difference of the running counts {ex['largest_gap']}, peak occupancy "
+                      f"{ex['peak_occupancy']} of {exhaustion.INDEX_ENTRIES}.", "",
+                      "| Occupancy | Inserts | Refused | Fraction | Expected, random keys | Expected, u^8 |",
+                      "|---|---|---|---|---|---|"]
+            for row in ex["bands"]:
+                fraction = row["refused"] / row["tried"] if row["tried"] else None
+                lines.append(f"| {row['band']}-{row['band'] + 4}% | {row['tried']} | {row['refused']} | "
+                             f"{text(fraction, '{:.3f}')} | {row['random_expected']:.0f} | "
+                             f"{row['approximation']:.0f} |")
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="+", help="NAME=RUN_FOLDER=CASE.json")
+    parser.add_argument("--verdicts", help="file of 'run_cases: pass|FAIL NAME' lines")
+    parser.add_argument("--source", default="?", help="where the RTL came from, for the title")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--markdown", required=True)
+    args = parser.parse_args()
+
+    verdicts = {}
+    if args.verdicts:
+        for line in open(args.verdicts):
+            parts = line.split()
+            if len(parts) >= 3 and parts[0] == "run_cases:":
+                verdicts[parts[2]] = parts[1]
+    summaries = []
+    failed = 0
+    for item in args.runs:
+        name, folder, case_path = item.split("=")
+        print(f"long_summary: {name}", flush=True)
+        try:
+            summaries.append(summarize(folder, case_path))
+        except (Incomplete, KeyError, TypeError, ValueError, screen_model.Refused) as error:
+            print(f"long_summary: {name}: no summary: {error}")
+            summaries.append({"name": name, "error": str(error)})
+            failed += 1
+    with open(args.json, "w") as handle:
+        json.dump({"source": args.source, "cases": summaries}, handle, indent=1)
+    with open(args.markdown, "w") as handle:
+        handle.write(markdown(summaries, verdicts, args.source))
+    print(f"long_summary: wrote {args.markdown}, {failed} cases without a summary")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
