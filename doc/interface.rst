@@ -58,38 +58,38 @@ Registers
 
 Registers are 32 bits wide at byte addresses. Reads of unused addresses return zero and writes to them are ignored.
 
-==========  ==============  ======  ============  ===================================================================================
-Address     Name            Access  Reset         Effect
-==========  ==============  ======  ============  ===================================================================================
-0x0000      ``ID``          RO      0x49505346    identifies the screen
-0x0004      ``VERSION``     RO      0x00010000    register map version 1.0
-0x0008      ``CONTROL``     RW      0             [0] storage reset, write 1 to start, reads 0; [11:8] network port reset, level;
-                                                  [15:12] gateway port reset, level
-0x000C      ``STATUS``      RO      n/a           [0] PLL locked; [1] storage ready; [11:8] network receive clock running;
-                                                  [15:12] gateway receive clock running
-0x0010      ``MIN_FIRST``   RW      256           smallest Payload Length of a first fragment, bits [15:0]
-0x0014      ``TIMEOUT``     RW      10            datagram time-out in ms; writes outside 1 to 25 are clamped
-0x0018      ``FRAG_COST``   RW      6,667         fragment-rate policer cost, 1/16 byte times, bits [23:0]
-0x001C      ``FRAG_DEPTH``  RW      53,336        fragment-rate policer depth
-0x0020      ``HELD_COST``   RW      80            held-data policer cost per byte, 1/16 byte times, bits [15:0]
-0x0024      ``HELD_DEPTH``  RW      655,360       held-data policer depth
-0x0028      ``CREDIT_CAP``  RW      73,728        egress credit C1 cap, byte times
-0x002C      ``FAST_CAP``    RW      4,096         egress credit C2 cap, byte times
-0x0030      ``HASH_KEY0``   RW      0x9E3779B9    hash key of bank 0; keys 1 to 3 follow at 0x0034 (0x7F4A7C15), 0x0038
-                                                  (0x85EBCA6B) and 0x003C (0xC2B2AE35); new keys take effect at the next
-                                                  storage reset
-0x0040      ``MDIO_CMD``    RW      0             a write starts a frame: [30] bus (0 network, 1 gateway), [29:28] op (01 write,
-                                                  10 read), [25:21] PHY address, [20:16] register, [15:0] write data
-0x0044      ``MDIO_STATUS`` RO      0             [31] busy, [15:0] data of the last read
-0x0048      ``PHY_RESET``   RW      0             [3:0] network PHY resets asserted, [7:4] gateway PHY resets asserted
-0x004C      ``IRQ_STATUS``  RO      n/a           [0] network PHY interrupt, [1] gateway PHY interrupt (pin levels)
-0x0050      ``IRQ_ENABLE``  RW      0             ``host_int_n`` is low while any enabled status bit is set
-==========  ==============  ======  ============  ===================================================================================
+==========  ===============  ======  ============  ===================================================================================
+Address     Name             Access  Reset         Effect
+==========  ===============  ======  ============  ===================================================================================
+0x0000      ``ID``           RO      0x49505346    identifies the screen
+0x0004      ``VERSION``      RO      0x00010000    register map version 1.0
+0x0008      ``CONTROL``      RW      0             [0] storage reset, write 1 to start, reads 0; [11:8] network port reset, level;
+                                                   [15:12] gateway port reset, level
+0x000C      ``STATUS``       RO      n/a           [0] PLL locked; [1] storage ready; [11:8] network receive clock running;
+                                                   [15:12] gateway receive clock running
+0x0010      ``MIN_FIRST``    RW      256           smallest Payload Length of a first fragment, bits [15:0]
+0x0014      ``TIMEOUT``      RW      10            datagram time-out in ms; writes outside 1 to 25 are clamped
+0x0018      ``FRAG_COST``    RW      6,667         fragment-rate policer cost, 1/16 byte times, bits [23:0]
+0x001C      ``FRAG_DEPTH``   RW      53,336        fragment-rate policer depth
+0x0020      ``HELD_COST``    RW      80            held-data policer cost per byte, 1/16 byte times, bits [15:0]
+0x0024      ``HELD_DEPTH``   RW      655,360       held-data policer depth
+0x0028      ``CREDIT_CAP``   RW      73,728        egress credit C1 cap, byte times
+0x002C      ``FAST_CAP``     RW      4,096         egress credit C2 cap, byte times
+0x0030      ``HASH_KEY0``    RW      0x9E3779B9    hash key of bank 0; keys 1 to 3 follow at 0x0034 (0x7F4A7C15), 0x0038
+                                                   (0x85EBCA6B) and 0x003C (0xC2B2AE35); new keys take effect at the next
+                                                   storage reset
+0x0040      ``MDIO_CMD``     RW      0             a write starts a frame: [30] bus (0 network, 1 gateway), [29:28] op (01 write,
+                                                   10 read), [25:21] PHY address, [20:16] register, [15:0] write data
+0x0044      ``MDIO_STATUS``  RO      0             [31] busy, [15:0] data of the last read
+0x0048      ``PHY_RESET``    RW      0             [3:0] network PHY resets asserted, [7:4] gateway PHY resets asserted
+0x004C      ``IRQ_STATUS``   RO      n/a           [0] network PHY interrupt, [1] gateway PHY interrupt (pin levels)
+0x0050      ``IRQ_ENABLE``   RW      0             ``host_int_n`` is low while any enabled status bit is set
+==========  ===============  ======  ============  ===================================================================================
 
 Counters
 --------
 
-Counters are 32-bit, read-only, wrap at 2^32 and return to zero on a ``core_clk`` reset. Network port p has its counters at 0x1000 + 0x100 p + 4 c, gateway port p at 0x1400 + 0x100 p + 4 c, and the global counters at 0x1800 + 4 c.
+Counters are 32-bit, read-only, wrap at 2^32 and return to zero on a ``core_clk`` reset. Network port p has its counters at 0x1000 + 0x100 p + 4 c, gateway port p at 0x1400 + 0x100 p + 4 c, and the global counters at 0x1800 + 4 c. The map holds 175 counters.
 
 ===  ======================  ============================================================================
 c    Network port counter    Counts
@@ -126,6 +126,9 @@ c    Network port counter    Counts
 29   ``tx_frames``           frames sent on gateway port p
 30   ``tx_underruns``        frames ended with TX_ER on gateway port p
 31   ``rx_overflow``         frames cut because a receive FIFO was full
+32   ``frag_rewound``        fragments and held records that the egress merge rewound after they were
+                             counted as passed or released, because a transmit reset flushed the fragment
+                             FIFO under them; they never leave
 ===  ======================  ============================================================================
 
 ===  ======================  ============================================================================
@@ -150,6 +153,29 @@ c    Global counter            Counts
 1    ``sram_uncorrectable``    SRAM words with an uncorrectable error
 2    ``charge_overflow``       cut-through charges lost because the charge FIFO was full
 ===  ========================  ==============================================================
+
+Resets at the ports
+-------------------
+
+No port accepts a transfer while the logic behind it is in reset. A frame whose preamble starts while its receive domain, or the domain that its receive FIFO feeds, is in reset is lost without a count, and a frame that a reset cuts ends as the specification's reset table gives. Each reset ends when its domain's reset is released, which follows the request by a few cycles of that domain once its FIFO peers acknowledge. An access that starts on the first enabled edge after that has the outcome below. For a frame the enabled edge is the first rising edge of the port's receive clock at which the first preamble byte can be set up, a quarter period after the release.
+
+==========================  =====================================  =====================================================
+Reset                       Access on the first enabled edge       Outcome
+==========================  =====================================  =====================================================
+network port (``CONTROL``   a frame on that network port           received. The policers and the egress credit start
+bit or stopped clock)                                              fresh, and a fragment starts a new datagram in the
+                                                                   port's new epoch.
+gateway port                a frame on that gateway port           checked and forwarded to its network port
+``tx_clk``                  a frame on any network or gateway      sent on the paired port
+                            port
+``sram_clk``                a fragment on any network port         waits for the storage reset to finish and is taken
+                                                                   against the empty index
+``core_clk``                a frame on any network port, and an    the frame is received, a fragment after the index
+                            SPI access                             clear. The SPI access is served and reads the reset
+                                                                   values.
+``host_rst_n``              an SPI access once ``core_clk`` has    served, and reads the reset values
+                            left reset
+==========================  =====================================  =====================================================
 
 SPI target
 ----------
@@ -202,10 +228,26 @@ two requesters on one SRAM word                     Cannot happen: descriptors b
 a register write during traffic                     Takes effect for frames whose decision comes after the write. Frames already
                                                     decided keep the old setting. Which frames those are is free.
 a counter read during its increment                 The read returns the count as it was at most 2 us before the read. An
-                                                    increment is never lost.
-an SPI access during a ``core_clk`` reset           Ignored; MISO reads as ones. The host must wait 50 us after the reset ends.
-an SPI access right after a ``core_clk`` reset      An access whose CS_n falls after the reset has ended is served normally;
-                                                    registers then hold their reset values.
+                                                    increment is never lost. ``dgram_flushed`` after a storage reset is the
+                                                    exception given below.
+a read of ``dgram_flushed`` after a storage reset   The count of port p reaches its final value at most n core cycles (n / 90 us)
+                                                    after ``STATUS`` shows storage ready again, plus the 2 us of any counter,
+                                                    where n is the number of index entries port p held. With every entry on one
+                                                    port this is 182 us + 2 us. Reads before that may return less.
+an SPI access during a ``core_clk`` reset           Ignored; MISO reads as ones.
+an SPI access right after a ``core_clk`` reset or   An access whose CS_n falls in the first ``core_clk`` cycle after the reset has
+the host reset                                      ended, or later, is served normally. Registers hold their reset values, and
+                                                    ``STATUS`` shows storage not ready for the 2,048 cycles (23 us) of the index
+                                                    clear. After ``host_rst_n`` rises every domain leaves reset within 1 us.
 a write to ``CONTROL`` storage reset during          The storage reset starts at once; fragments in the trackers are dropped and
 traffic                                             the counters of the removed datagrams move to ``dgram_flushed``.
+a storage reset and the records of a release        Every record that the release engine has taken and not started to stream
+                                                    counts ``drop_poisoned`` once and never leaves. A record already streaming
+                                                    leaves whole. Records of a command still waiting for the release engine are
+                                                    dropped without a count.
+a transmit reset and a fragment being written to    The egress merge rewinds the fragment and counts it in ``frag_rewound``. No
+the fragment FIFO                                   part of it leaves.
+return frames faster than the network port sends    Frames wait in the 4 KiB return FIFO. A frame that does not fit whole is
+                                                    dropped and counted in ``rx_overflow``, and no part of it leaves. The frames
+                                                    after it are forwarded as room returns.
 ==================================================  ==============================================================================

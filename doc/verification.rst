@@ -25,6 +25,28 @@ The ages of index entries and ring blocks are counted in ``gtime`` units of 32 u
 
 A stopped receive clock pauses that port's byte stream. The rest of the frame in progress is sent after the clock restarts, and every later byte moves by the stop's duration.
 
+Case format
+~~~~~~~~~~~
+
+A case is one JSON object.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Key
+     - Contents
+   * - ``registers``
+     - ``[address, value]`` pairs written over SPI before traffic
+   * - ``ports.<port>``
+     - ``ppm`` and ``frames``, each frame with ``gap`` (idle byte times before its preamble), ``hex`` (destination address to FCS), and optionally ``rx_er`` and ``after_reset``
+   * - ``after_reset``
+     - a domain (``core``, ``sram``, ``tx``, ``net0`` to ``gw3``). The testbench holds the frame back, whatever its gap, and starts its preamble on the first enabled edge after that domain's next reset ends. The model places it at its gap.
+   * - ``events``
+     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``) and ``sram_error`` (``region``, ``bits``)
+   * - ``tail_ns``
+     - the wait after the last frame and event before the counters are read
+
 Refused cases
 ~~~~~~~~~~~~~
 
@@ -42,8 +64,8 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - its 10-bit age has wrapped (see the interpretations below)
    * - An insert's outcome depends on another port's index operation within 0.5 us, on an entry the sweep may or may not have removed, or on a slot chosen while such a race was open
      - the order of index operations between ports is not fixed
-   * - The estimated cut-through backlog of a gateway port passes 12,000 bytes, or a return backlog 3,000 bytes
-     - the 16 KiB cut-through FIFO or the 4 KiB return FIFO could overflow
+   * - The estimated cut-through backlog of a gateway port passes 12,000 bytes
+     - the 16 KiB cut-through FIFO could overflow
    * - The estimated end of transmission comes after the counter read
      - ``tail_ns`` is too short
    * - An ``sram_error`` event carries a time
@@ -54,32 +76,55 @@ Optional frames and counters not compared
 
 Around a reset or a stopped clock the model marks frames optional and sets counters to null. An optional frame may be missing from the output, and may also appear cut, ending with TX_ER. A null counter is not compared.
 
+Each window is as narrow as the specification allows. The model takes the reset to last from its start to its end as the testbench makes it: a ``core``, ``sram``, ``tx`` or ``host`` reset for 2 us from ``at_ns``, a port reset from 7.0 us to 14.6 us after ``at_ns`` (the two CONTROL writes take effect with their last data byte), and a stopped clock from 1 us after the stop, when the watchdog sees it, to 1 us after the restart. A domain leaves reset a few cycles after its request ends, once its FIFO peers acknowledge, so 1 us is added to the end. Three further margins come from the specification:
+
+* A frame that ended up to 2 us before a reset can still be in the RX FIFO or the walker, which take one word per core cycle, 2.9 times the line rate.
+* A fragment that ended up to 30 us before a reset can still wait for its tracker. The policer lets eight fragments through in a burst, and a job with a resume walk takes a tracker up to about 300 cycles.
+* A fragment that reaches its tracker after a storage reset has started waits for the reset and meets the empty index, so it is certain.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Event
      - Frames marked optional
-   * - Stopped RX clock
-     - frames of that port from 2 us before the stop to 11 us after the restart, and fragments of a network port that ended up to 30 us before the stop
-   * - Network or gateway port reset
-     - frames of that port from 2 us before to 50 us after the reset, and fragments that ended up to 30 us before it
+   * - Stopped RX clock, network or gateway port reset
+     - frames of that port that overlap the time from 2 us before the reset starts to 1 us after it ends, and fragments of a network port that ended up to 30 us before that
    * - Gateway port reset or stopped clock
      - also the return frames of the pair that can be queued or on the wire in that window
    * - ``sram`` reset
-     - fragments from 30 us before to 50 us after the reset, and released records that can leave in that window
+     - fragments that ended from 30 us before to 1 us after the reset started, and released records that can leave in the window
    * - ``core`` reset
-     - every input frame and every gateway output that can be queued or on the wire in that window
+     - every network input frame in the window, fragments that ended up to 30 us before it, and every gateway output that can be queued or on the wire in it. Return frames keep their delivery, but the gateway counters they touch are not compared.
    * - ``tx`` reset
-     - every output frame that can be queued or on the wire in that window, and input frames crossing it
+     - every output frame that can be queued or on the wire in the window, and unfragmented and return input frames that overlap it
+   * - ``host`` reset
+     - everything that a ``core`` or a ``tx`` reset marks, and the return frames too
 
-The model applies a reset's flush after the frames that end before the reset acts, and marks the rest. A port reset is a write of CONTROL that starts at ``at_ns``, so the model flushes the port 10 us later, when the write has ended. A stopped clock flushes its port 1 us after the stop, when the watchdog sees it. A ``core`` reset acts at ``at_ns``. An ``sram`` reset is applied 2 us before ``at_ns``, because a fragment that reaches its tracker during the storage reset waits for it and meets the empty index.
+A frame marked ``after_reset`` in the case is the access of that reset. The testbench starts it on the first enabled edge after the reset ends, and the model never marks it optional for that reset, so it must arrive. A read after a ``core`` or ``host`` reset is expected to return the register defaults, with the storage-ready bit of ``STATUS`` clear while the index is cleared.
 
-Whether an output frame can be queued or on the wire comes from the model's estimate of the transmit order. Cut-through and return frames leave in order as they become ready. Fragments leave behind them, and on a gateway port never while its network port receives a frame that is still undecided after 64 bytes. The estimate is rough for fragments, so an output counts as exposed to a reset when it is ready before the window ends and its estimated end is less than a margin before the window starts. The margin is 2 us for return frames, 14 us for cut-through frames (one fragment of 1,564 byte times can go ahead of them) and 40 us for fragments. In the reset cases fragments leave at most 25 us after this estimate. A long release can leave far later (0.5 ms in ``reordered_datagrams``), so a reset case must not put its reset behind one.
+The model flushes a port or the storage when the reset starts, and the policers and credit start fresh 1 us after it ends. Frames that end before the flush are taken before it.
+
+Whether an output frame can be queued or on the wire comes from the model's estimate of the transmit order. Cut-through and return frames leave in order as they become ready. Fragments leave behind them, and on a gateway port never while its network port receives a frame that is still undecided after 64 bytes. The estimate is rough for fragments, so an output counts as exposed to a reset when it is ready before the window ends and its estimated end is less than a margin before the window starts. The margin is 2 us for return frames, 14 us for cut-through frames (one fragment of 1,564 byte times can go ahead of them) and 40 us for fragments. These margins are measured, not derived: in the reset cases fragments leave at most 25 us after this estimate. A long release can leave far later (0.5 ms in ``reordered_datagrams``), so a reset case must not put its reset behind one.
 
 Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A reset of the port's receive domain or of the core ends the spread to the policers and the credit, which start again fresh, but a datagram key once in doubt stays in doubt for the rest of the case.
 
-After a ``core`` reset the counters restart from 0 and the registers return to their defaults, so a case with a core reset writes no registers. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``.
+After a ``core`` or ``host`` reset the counters restart from 0 and the registers return to their defaults, so such a case writes no registers. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``. The ``frag_rewound`` count of a pair is not compared where a ``tx`` or ``host`` reset can meet one of its fragments in the egress merge.
+
+Return FIFO
+~~~~~~~~~~~
+
+The model follows the occupancy of each return FIFO word by word. A frame's words are written as it arrives and committed at its end. The network transmitter starts a committed frame after the previous one and its gap (11 bytes while more than 256 words wait), and reads up to 10 words ahead of what it has sent. A frame that would find 1,023 words used is dropped as ``rx_overflow``. The model's occupancy is good to 12 words, so a frame that comes closer than that to the limit may go either way, and so may every later one until the FIFO has drained. Those frames are optional, and ``return_forwarded``, ``rx_overflow`` and the network port's ``tx_frames`` are then compared as ranges around the model's own count. The words forwarded over such a run equal the words sent plus the change in occupancy, which the doubt bounds to one frame and 24 words, so the ranges are a few frames wide.
+
+Reads during traffic
+~~~~~~~~~~~~~~~~~~~~
+
+A ``counter_read`` event reads one counter over SPI at ``at_ns``. The model compares it only where the specification bounds when the count settles, which today is ``dgram_flushed`` after a storage reset or a port flush with no later flush of that port: after a storage reset the count is final n core cycles after storage is ready again plus 2 us, where n is the number of the port's entries. An earlier read is reported and not compared.
+
+Reset accesses in the unit tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two unit tests make the same kind of access inside the design. The SRAM test ``tests/unit/sram/tb_first_cycle.v`` presents a write in the first core cycle after a core reset, an SRAM clock reset and both together end, and reads it back. The I/O test ``tests/unit/io/tb_xfifo_first.v`` writes a crossing FIFO in the first write clock after a reset of its write side, its read side and both, and checks that every word taken while ``wr_ready`` is high comes out once and in order, and that the write side refuses for at most three write clocks after a read-side reset. The release context test ``tests/unit/egress/tb_context_flush.v`` gives a single-cycle flush pulse at 400 different points of its work and checks that every record of a taken command ends as exactly one of ``frag_released``, ``drop_egress`` and ``drop_poisoned``, and that no record from before the pulse starts to leave after it.
 
 Expected output
 ~~~~~~~~~~~~~~~
@@ -97,11 +142,15 @@ Expected output
    * - ``ports.netN.return``
      - frames leaving network port N from the return path, in order
    * - ``ports.<port>.counters``
-     - the counter block of that port at its register address, by name, with null where not compared
+     - the counter block of that port at its register address, by name, with null where not compared and ``{"min": ..., "max": ...}`` where only a range is known
    * - ``global.counters``
      - the global counters
    * - ``index_curve``
      - for each percent of index occupancy, the inserts tried and the inserts refused
+   * - ``reset_reads``
+     - for each read after a ``core`` or ``host`` reset, its address and the words expected, null where not compared
+   * - ``counter_reads``
+     - for each ``counter_read`` event, the counter and its expected value, null where not compared
    * - ``notes``
      - the reason for every optional frame, null counter and refusal margin, and the estimated worst cut-through latency
 

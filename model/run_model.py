@@ -29,6 +29,8 @@ def expect_text(expect):
     lines.append(" },")
     lines.append(f' "global": {json.dumps(expect["global"])},')
     lines.append(f' "index_curve": {json.dumps(expect["index_curve"])},')
+    lines.append(f' "reset_reads": {json.dumps(expect["reset_reads"])},')
+    lines.append(f' "counter_reads": {json.dumps(expect["counter_reads"])},')
     lines.append(f' "notes": {json.dumps(expect["notes"], indent=2)}')
     lines.append("}")
     text = "\n".join(lines) + "\n"

@@ -7,17 +7,52 @@ GTIME_NS = 32_000
 AGE_MARGIN_NS = 50_000
 SWEEP_NS = 2_100_000
 NEAR_OP_NS = 500
+
+# Reset windows
+# The testbench holds a core, sram, tx or host reset for DOMAIN_RESET_NS from
+# at_ns. A port reset is a CONTROL write of seven SPI bytes at 8 MHz starting at
+# at_ns, which takes effect with its last data byte, and a second write that
+# clears the bit. A domain leaves reset a few cycles after its request ends,
+# once its FIFO peers acknowledge, well within RELEASE_NS. A stopped receive
+# clock is seen by the watchdog after 1 us and keeps its domain in reset until
+# it has run again for 1 us.
+DOMAIN_RESET_NS = 2_000
+PORT_RESET_SET_NS = 7_000
+PORT_RESET_CLEAR_NS = 14_600
+RELEASE_NS = 1_000
 STOP_WATCHDOG_NS = 1_000
-STOP_AFTER_NS = 10_000
-RESET_BEFORE_NS = 2_000
-RESET_AFTER_NS = 50_000
+STOP_AFTER_NS = STOP_WATCHDOG_NS + RELEASE_NS
+# A frame that ended up to RX_PIPE_NS before a reset can still be in the RX
+# FIFO or the walker, which keep up with the line at one word per core cycle.
+RX_PIPE_NS = 2_000
+# A fragment that ended up to FLUSH_QUEUE_NS before a reset can still wait for
+# its tracker: the policer lets eight through in a burst, and a job with a
+# resume walk takes a tracker up to about 300 cycles, so 30 us covers them.
 FLUSH_QUEUE_NS = 30_000
-PORT_RESET_DELAY_NS = 10_000
+# A storage reset clears the index in 2,048 cycles once the reset has ended.
+STORAGE_CLEAR_NS = 2_048 * 1e9 / 90e6
+CORE_CYCLE_NS = 1e9 / 90e6
+# A count reaches the counter memory within 2 us of its event.
+COUNT_STALE_NS = 2_000
+# SPI host of the testbench: 8 MHz, 100 ns from CS_n low to the first edge
+SPI_SETUP_NS = 100
+SPI_BIT_NS = 125
 HOLD_DELAY_NS = 300
 TX_SLACK_NS = {"ct": 14_000, "return": 2_000, "pass": 40_000, "released": 40_000}
 READ_WINDOW_NS = 2_000_000
 CT_FIFO_LIMIT = 12_000
-RETURN_FIFO_LIMIT = 3_000
+
+# Return FIFO of a gateway port: 1,024 words written as a frame arrives and
+# committed at its end. The network transmitter reads through an eight-word
+# credit link, so it holds up to RETURN_AHEAD words more than it has sent. A
+# word is refused when the writer sees 1,023 or more words used. The model's
+# occupancy is good to RETURN_DOUBT words (pointer synchronizers, link and
+# transmitter latency); a frame that comes closer than that to the limit may
+# or may not be dropped.
+RETURN_WORDS = 1_024
+RETURN_AHEAD = 10
+RETURN_DOUBT = 12
+TX_WORD_NS = 32.0
 
 STAMP_MOD = 1 << 32
 CREDIT_FLOOR = -1_048_576
@@ -45,7 +80,7 @@ NET_COUNTERS = (
     "drop_span", "drop_records", "drop_held_rate", "drop_poisoned",
     "drop_egress", "drop_ring", "frag_passed", "frag_held",
     "frag_released", "dgram_complete", "dgram_timeout", "dgram_flushed",
-    "tx_frames", "tx_underruns", "rx_overflow")
+    "tx_frames", "tx_underruns", "rx_overflow", "frag_rewound")
 GW_COUNTERS = (
     "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
     "return_forwarded", "drop_shim_return", "tx_frames", "tx_underruns",
@@ -77,7 +112,7 @@ CONTROL = 0x0008
 
 NET_PORTS = tuple(f"net{p}" for p in range(4))
 GW_PORTS = tuple(f"gw{p}" for p in range(4))
-DOMAINS = ("core", "sram", "tx") + NET_PORTS + GW_PORTS
+DOMAINS = ("core", "sram", "tx", "host") + NET_PORTS + GW_PORTS
 
 
 class Refused(Exception):
@@ -452,6 +487,8 @@ class Frame:
         self.rx_er = rx_er
         self.doubt = None
         self.cut = False
+        self.after = None
+        self.counts_only = False
 
 
 class Output:
@@ -463,6 +500,7 @@ class Output:
         self.tx_er = tx_er
         self.ready = ready
         self.source = source
+        self.fifo_forwarded = None
         self.tx_start = None
         self.tx_end = None
         self.late_end = None
@@ -493,6 +531,9 @@ class ScreenModel:
         self.fuzzy_groups = []
         self.index_log = []
         self.sram_errors = {}
+        self.flushed_settle = [0.0] * 4
+        self.returns = {}
+        self.ranges = set()
         self.read_config()
         self.ports = [NetPort(p, self.config) for p in range(4)]
 
@@ -548,6 +589,8 @@ class ScreenModel:
                 raise CaseError(f"unknown port {name}")
         stops = {}
         self.resets = []
+        self.reset_reads = []
+        self.counter_reads = []
         for event in self.case.get("events", []):
             kind = event.get("kind")
             if kind == "rx_clock_stop":
@@ -559,6 +602,15 @@ class ScreenModel:
                 if event.get("domain") not in DOMAINS:
                     raise CaseError(f"reset of unknown domain {event.get('domain')}")
                 self.resets.append((float(event["at_ns"]), event["domain"]))
+                if "read" in event:
+                    if event["domain"] not in ("core", "host"):
+                        raise CaseError("a read after a reset needs a core or host reset")
+                    self.reset_reads.append((float(event["at_ns"]), event["domain"],
+                                             int(event["read"]["address"]), int(event["read"]["words"])))
+            elif kind == "counter_read":
+                if event.get("block") not in self.counters or event.get("name") not in self.counters[event["block"]]:
+                    raise CaseError(f"counter_read of unknown counter {event.get('block')} {event.get('name')}")
+                self.counter_reads.append((float(event["at_ns"]), event["block"], event["name"]))
             elif kind == "sram_error":
                 if "at_ns" in event:
                     raise Refused("sram_error with at_ns: the model only knows errors injected from the start")
@@ -586,6 +638,9 @@ class ScreenModel:
                 if not data:
                     raise CaseError(f"{name} frame {number}: empty frame")
                 frame = Frame(name, number, data, bool(item.get("rx_er", False)))
+                frame.after = item.get("after_reset")
+                if frame.after is not None and frame.after not in DOMAINS:
+                    raise CaseError(f"{name} frame {number} waits for the reset of unknown domain {frame.after}")
                 position += gap
                 frame.start_pos = position
                 frame.stamp = position + 8
@@ -623,28 +678,27 @@ class ScreenModel:
     # Uncertainty windows
 
     def mark_windows(self):
+        """One window per reset or stopped clock: the domain is in reset from
+        start to end, frames in low..high are in doubt, the port or storage
+        is flushed at "at" and the policers and credit start fresh at "fresh"."""
         self.windows = []
         for name, port_stops in self.stops.items():
             for at_ns, duration in port_stops:
-                low = at_ns - RESET_BEFORE_NS
-                high = at_ns + duration + STOP_WATCHDOG_NS + STOP_AFTER_NS
-                self.windows.append({"kind": "stop", "domain": name, "low": low, "high": high,
-                                     "at": at_ns + STOP_WATCHDOG_NS,
+                start = at_ns + STOP_WATCHDOG_NS
+                end = at_ns + duration + STOP_AFTER_NS
+                self.windows.append({"kind": "stop", "domain": name, "start": start, "end": end,
+                                     "low": at_ns - RX_PIPE_NS, "high": end, "at": start, "fresh": end,
                                      "why": f"{name} RX clock stopped at {at_ns:.0f} ns"})
-        # A port reset is a CONTROL write that starts at its time, and the
-        # port is flushed when the write ends. A storage reset stalls the
-        # trackers, so fragments that reach them shortly before an sram
-        # reset are taken after it.
         for at_ns, domain in self.resets:
-            acts = at_ns
             if domain in NET_PORTS + GW_PORTS:
-                acts = at_ns + PORT_RESET_DELAY_NS
-            elif domain == "sram":
-                acts = at_ns - RESET_BEFORE_NS
-            self.windows.append({"kind": "reset", "domain": domain,
-                                 "low": at_ns - RESET_BEFORE_NS,
-                                 "high": at_ns + RESET_AFTER_NS, "at": acts,
-                                 "why": f"{domain} reset at {at_ns:.0f} ns"})
+                start, end = at_ns + PORT_RESET_SET_NS, at_ns + PORT_RESET_CLEAR_NS
+            else:
+                start, end = at_ns, at_ns + DOMAIN_RESET_NS
+            # Frames that can still be in the receive pipeline when the reset
+            # starts, and those that overlap it until the release, are in doubt
+            self.windows.append({"kind": "reset", "domain": domain, "start": start, "end": end,
+                                 "low": start - RX_PIPE_NS, "high": end + RELEASE_NS, "at": start,
+                                 "fresh": end + RELEASE_NS, "why": f"{domain} reset at {at_ns:.0f} ns"})
         self.windows.sort(key=lambda w: w["low"])
 
         for frame in self.frames:
@@ -652,21 +706,34 @@ class ScreenModel:
             if frame.port.startswith("net") and len(frame.data) >= 64:
                 fragment = classify(frame.data[:1536], False, 0)["kind"] == "fragment"
             for window in self.windows:
+                # A reset access is required to pass the reset it follows
+                if window["domain"] == frame.after:
+                    continue
                 if self.window_hits_frame(window, frame, fragment):
+                    # The return path does not pass the core, which only
+                    # counts it, so a core reset leaves a return frame's
+                    # counts in doubt but not its delivery
+                    only = window["domain"] == "core" and frame.port.startswith("gw")
+                    frame.counts_only = only and (frame.doubt is None or frame.counts_only)
                     frame.doubt = f"frame near the {window['why']}"
                     frame.cut = window["domain"] != "sram"
-                    break
+                    if not frame.counts_only:
+                        break
 
     @staticmethod
     def window_hits_frame(window, frame, fragment):
         domain = window["domain"]
         network = frame.port.startswith("net")
         overlaps = frame.start_ns < window["high"] and frame.end_ns > window["low"]
+        # A fragment that ended before the reset may still wait for its tracker
         queued = fragment and window["low"] - FLUSH_QUEUE_NS < frame.end_ns <= window["low"]
-        if domain == "core":
+        if domain in ("core", "host"):
             return overlaps or queued
         if domain == "sram":
-            return fragment and (overlaps or queued)
+            # A fragment that reaches its tracker after the storage reset has
+            # started waits for it and meets the empty index, so only those
+            # that ended before the reset reached the trackers are in doubt
+            return fragment and window["start"] - FLUSH_QUEUE_NS < frame.end_ns <= window["start"] + RELEASE_NS
         if domain == "tx":
             return overlaps and not fragment
         if domain == frame.port:
@@ -692,6 +759,8 @@ class ScreenModel:
         actions = []
         for window in self.windows:
             actions.append((window["at"], 0, window))
+            if window["domain"] not in ("sram", "tx") and not window["domain"].startswith("gw"):
+                actions.append((window["fresh"], 0, {"kind": "fresh", "domain": window["domain"]}))
         for frame in self.frames:
             actions.append((frame.end_ns, 1, frame))
         actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
@@ -710,11 +779,15 @@ class ScreenModel:
 
     def apply_window(self, window):
         domain = window["domain"]
+        if window["kind"] == "fresh":
+            for port in self.ports:
+                if domain in ("core", "host") or domain == f"net{port.number}":
+                    port.fresh(self.config)
+            return
         at = window["at"]
         if domain.startswith("net"):
             port = int(domain[3])
             self.port_flush(port, at)
-            self.ports[port].fresh(self.config)
             self.note(f"{window['why']}: frames of {domain} between {window['low']:.0f} and "
                       f"{window['high']:.0f} ns are optional")
         elif domain.startswith("gw"):
@@ -723,17 +796,15 @@ class ScreenModel:
         elif domain == "tx":
             self.note(f"{window['why']}: frames leaving between {window['low']:.0f} and "
                       f"{window['high']:.0f} ns are optional")
-        elif domain in ("sram", "core"):
-            if domain == "core":
+        elif domain in ("sram", "core", "host"):
+            if domain in ("core", "host"):
                 for block in self.counters:
                     for name in self.counters[block]:
                         self.counters[block][name] = 0
                 self.nulls.clear()
                 self.registers = dict(REGISTER_DEFAULTS)
                 self.read_config()
-                for port in self.ports:
-                    port.fresh(self.config)
-            self.storage_reset(window["low"], window["high"], domain == "core")
+            self.storage_reset(window, domain != "sram")
             self.null("global", ("sram_corrected", "sram_uncorrectable"))
             self.note(f"{window['why']}: storage reset, frames between {window['low']:.0f} and "
                       f"{window['high']:.0f} ns are optional")
@@ -1141,13 +1212,22 @@ class ScreenModel:
     def port_flush(self, port, at):
         state = self.ports[port]
         state.epoch += 1
+        self.flushed_settle[port] = max(self.flushed_settle[port], at + SWEEP_NS + AGE_MARGIN_NS)
         for entry in self.entries.values():
             if entry.port == port and entry.flush_time is None:
                 entry.flush_time = at
 
-    def storage_reset(self, low, high, discard_before):
+    def storage_reset(self, window, discard_before):
+        # The flushed counts leave the index one per cycle per port, so a
+        # port's count settles its number of entries in cycles after storage
+        # is ready again, and reaches the counter memory 2 us later
+        ready = window["end"] + RELEASE_NS + STORAGE_CLEAR_NS
+        for port in range(4):
+            held = sum(1 for entry in self.entries.values() if entry.port == port)
+            settle = ready + held * CORE_CYCLE_NS + COUNT_STALE_NS
+            self.flushed_settle[port] = max(self.flushed_settle[port], settle)
         for entry in list(self.entries.values()):
-            self.settle_entry(entry, low, high, reset=True, discard_before=discard_before)
+            self.settle_entry(entry, window["low"], window["high"], reset=True, discard_before=discard_before)
         self.entries = {}
         self.fuzzy_groups = []
         self.slot_changes = {}
@@ -1168,10 +1248,86 @@ class ScreenModel:
             data = data[:1536]
         self.count(block, "rx_frames", doubt)
         reason = return_check(data, frame.rx_er)
-        self.count(block, reason, doubt)
+        certain, fits = True, True
         if reason == "return_forwarded":
-            self.outputs.append(Output(f"net{port}", "return", data, bool(doubt), False,
-                                       frame.end_ns + 800, frame))
+            certain, fits = self.return_fifo(port, frame, data)
+            if not fits:
+                reason = "rx_overflow"
+        self.count(block, reason, doubt)
+        if reason == "return_forwarded" or not certain:
+            out = Output(f"net{port}", "return", data, (bool(doubt) and not frame.counts_only) or not certain,
+                         False, frame.end_ns + 800, frame)
+            if not certain:
+                out.fifo_forwarded = fits
+            self.outputs.append(out)
+
+    def return_fifo(self, port, frame, data):
+        """Whether the model is certain of a return frame's fate, and whether it
+        fits the return FIFO. Where the decision is in doubt the count
+        follows the nominal one and the counters become ranges."""
+        state = self.returns.setdefault(port, {"queue": [], "regime": False, "sizes": []})
+        period = frame.period
+        entry = {"words": (len(data) + 2 + 3) // 4, "length": len(data), "period": period,
+                 "first": frame.sfd_ns + 5 * period, "last": frame.end_ns + 3 * period,
+                 "visible": frame.end_ns + 4 * period + 8 * BYTE_NS}
+        queue = [q for q in state["queue"] if q["end"] > entry["first"] - 10_000]
+        state["queue"] = queue
+
+        # Occupancy, and the peak while this frame is written
+        def written(q, t):
+            return 0 if t < q["first"] else min(q["words"], 1 + int((t - q["first"]) // (4 * q["period"])))
+
+        def read(q, t):
+            if "start" not in q or t < q["visible"]:
+                return 0
+            return min(q["words"], max(0, int((t - q["start"]) // TX_WORD_NS) - 2 + RETURN_AHEAD))
+
+        def used(t, frames):
+            return sum(written(q, t) - read(q, t) for q in frames)
+
+        points = [entry["last"]] + [q["start"] + 2 * TX_WORD_NS for q in queue
+                                    if entry["first"] <= q["start"] + 2 * TX_WORD_NS < entry["last"]]
+        peak = max(used(t - TX_WORD_NS, queue) + written(entry, t) for t in points)
+        room = RETURN_WORDS - 1
+        fits = peak <= room
+        near = abs(peak - room - 0.5) <= RETURN_DOUBT
+        if near or state["regime"]:
+            # Once one decision is in doubt, so is every later one until the
+            # FIFO has drained far enough that any history would take the frame
+            state["regime"] = near or peak > room - entry["words"] - 2 * RETURN_DOUBT
+        certain = not (state["regime"] or near)
+        if not certain:
+            state["sizes"].append(entry["words"])
+            block = f"gw{port}"
+            self.ranges.update({(block, "return_forwarded"), (block, "rx_overflow"), (block, "tx_frames")})
+            self.note(f"{block}: return frames near the return FIFO limit may be forwarded or dropped, so its "
+                      f"return_forwarded, rx_overflow and tx_frames are compared as ranges")
+        if not fits:
+            return certain, False
+
+        # Send the queue again: the transmitter shortens the gap after a frame
+        # while more than 256 words wait, which later arrivals can make true
+        queue.append(entry)
+        end = 0.0
+        for q in queue:
+            if "start" in q and q["end"] <= entry["first"]:
+                end = q["end"]
+                continue
+            q["start"] = max(q["visible"] + 3 * BYTE_NS, end)
+            data_end = q["start"] + (8 + q["length"]) * BYTE_NS
+            gap = 11 if used(data_end, queue) > 256 else 12
+            q["end"] = end = data_end + gap * BYTE_NS
+        return certain, True
+
+    def range_spread(self, block):
+        """How far a count can stray from the nominal decisions at the return
+        FIFO limit. Over a run of doubtful frames the words forwarded equal
+        the words sent plus the change in occupancy, which the doubt bounds
+        to one frame and twice RETURN_DOUBT."""
+        sizes = self.returns.get(int(block[2]), {}).get("sizes", [])
+        if not sizes:
+            return 0
+        return -(-(max(sizes) + 2 * RETURN_DOUBT) // min(sizes)) + 1
 
     # Transmit estimate, used for tx and core resets and FIFO limits
 
@@ -1201,11 +1357,15 @@ class ScreenModel:
                     else:
                         self.null(f"net{out.port[2]}", ("tx_frames", "tx_underruns", "frag_released",
                                                         "drop_poisoned"))
+                    # A fragment the egress merge is writing when the
+                    # transmit side resets is rewound and counted
+                    if window["domain"] in ("tx", "host") and out.path in ("pass", "released"):
+                        self.null(f"net{out.port[2]}", ("frag_rewound",))
 
     @staticmethod
     def reset_reaches(window, out):
         domain = window["domain"]
-        if domain == "tx":
+        if domain in ("tx", "host"):
             return True
         if domain == "core":
             return out.path != "return"
@@ -1235,7 +1395,8 @@ class ScreenModel:
             for o in items:
                 total.append(total[-1] + len(o.data))
             sums.append(total)
-        limit = CT_FIFO_LIMIT if name.startswith("gw") else RETURN_FIFO_LIMIT
+        # The return FIFO's own limit is modelled word by word in gw_frame
+        limit = CT_FIFO_LIMIT if name.startswith("gw") else float("inf")
         late = holds is not None
         holds = sorted(holds or [])
         hold = 0
@@ -1290,17 +1451,24 @@ class ScreenModel:
         for entry in list(self.entries.values()):
             self.settle_entry(entry, read_low, read_high)
 
-        core_resets = [w["low"] for w in self.windows if w["domain"] == "core"]
+        # Transmit counts cross into the core, so a frame that ends near a
+        # core reset may be counted before or after it
+        core_resets = [w for w in self.windows if w["domain"] in ("core", "host")]
         for out in self.outputs:
-            if any(out.tx_end < low for low in core_resets):
+            if any(out.tx_end + TX_SLACK_NS[out.path] < w["low"] for w in core_resets):
                 continue
+            near = any(out.tx_end - TX_SLACK_NS[out.path] <= w["high"] for w in core_resets)
             if out.port.startswith("gw"):
                 block = f"net{out.port[2]}"
-                self.count(block, "tx_frames", out.optional)
+                self.count(block, "tx_frames", out.optional or near)
                 if out.tx_er:
-                    self.count(block, "tx_underruns", out.optional)
+                    self.count(block, "tx_underruns", out.optional or near)
+            elif out.fifo_forwarded is not None:
+                # Sent only if the return FIFO took it; the count is a range
+                if out.fifo_forwarded:
+                    self.count(f"gw{out.port[3]}", "tx_frames", near)
             else:
-                self.count(f"gw{out.port[3]}", "tx_frames", out.optional)
+                self.count(f"gw{out.port[3]}", "tx_frames", out.optional or near)
         if self.sram_errors:
             self.null("global", ("sram_corrected", "sram_uncorrectable"))
             self.note("SRAM error injection: sram_corrected and sram_uncorrectable depend on how many "
@@ -1331,12 +1499,80 @@ class ScreenModel:
             "ports": ports,
             "global": {"counters": self.counter_block("global")},
             "index_curve": [[level, n, refused] for level, (n, refused) in sorted(curve.items())],
+            "reset_reads": self.expected_reset_reads(),
+            "counter_reads": self.expected_counter_reads(),
             "notes": self.notes,
         }
 
+    # Reads during traffic
+
+    def register_after_reset(self, address, fetch_ns, end_ns):
+        """Value of a register read at fetch_ns after a core or host reset
+        that ended at end_ns, or None where the timing leaves it open."""
+        if address >= 0x1000:
+            return None
+        if address == 0x0000:
+            return 0x49505346
+        if address == 0x0004:
+            return 0x00010000
+        if address == 0x000C:
+            # Storage is not ready while the index is cleared after the reset
+            if fetch_ns < end_ns + STORAGE_CLEAR_NS - RELEASE_NS:
+                ready = 0
+            elif fetch_ns > end_ns + STORAGE_CLEAR_NS + 2 * RELEASE_NS:
+                ready = 1
+            else:
+                return None
+            if any(w["kind"] == "stop" and w["low"] <= fetch_ns <= w["high"] for w in self.windows):
+                return None
+            return 0xFF01 | (ready << 1)
+        if address in REGISTER_DEFAULTS:
+            return REGISTER_DEFAULTS[address]
+        return 0
+
+    def expected_reset_reads(self):
+        """The words of each SPI read that starts right after a core or host
+        reset ends. Word k is fetched at the first bit of data word k - 1,
+        after the three header bytes and the turnaround byte."""
+        reads = []
+        for at_ns, domain, address, words in self.reset_reads:
+            end = at_ns + DOMAIN_RESET_NS
+            values = []
+            for k in range(words):
+                fetch = end + SPI_SETUP_NS + (24 + 32 * k) * SPI_BIT_NS
+                values.append(self.register_after_reset(address + 4 * k, fetch, end))
+            reads.append({"domain": domain, "address": address, "words": values})
+        return reads
+
+    def expected_counter_reads(self):
+        """A counter read during traffic is compared only where the count is
+        known to have settled: dgram_flushed after a storage reset or a port
+        flush, when nothing later can flush that port again."""
+        reads = []
+        for at_ns, block, name in self.counter_reads:
+            value = self.counter_block(block)[name]
+            if name != "dgram_flushed" or not block.startswith("net"):
+                value = None
+            else:
+                port = int(block[3])
+                flushing = ("sram", "core", "host", block)
+                later = any(w["domain"] in flushing and w["start"] > at_ns - RX_PIPE_NS for w in self.windows)
+                if at_ns < self.flushed_settle[port] or later or self.flushed_settle[port] == 0:
+                    value = None
+            reads.append({"block": block, "name": name, "value": value})
+        return reads
+
     def counter_block(self, block):
-        return {name: (None if (block, name) in self.nulls else value)
-                for name, value in self.counters[block].items()}
+        values = {}
+        for name, value in self.counters[block].items():
+            if (block, name) in self.nulls:
+                values[name] = None
+            elif (block, name) in self.ranges:
+                spread = self.range_spread(block)
+                values[name] = {"min": max(0, value - spread), "max": value + spread}
+            else:
+                values[name] = value
+        return values
 
 
 def decision_length(frame):

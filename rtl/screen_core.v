@@ -433,7 +433,7 @@ module screen_core (
     .drop_poisoned     (release_poisoned));
 
   // Counter lines
-  wire [127:0] net_lines;
+  wire [131:0] net_lines;
   wire [39:0]  gw_lines;
   wire [2:0]   global_lines;
   wire         charge_overflow_line;
@@ -451,7 +451,8 @@ module screen_core (
       event_merge #(.INPUTS(2)) overflow_merge (
         .clk(clk), .rst(rst), .events({walker_rx_overflow[port], net_rx_overflow[port]}), .pulse(overflow_line));
 
-      assign net_lines[32*port +: 32] = {
+      assign net_lines[33*port +: 33] = {
+        merge_frame_error[port],       // 32 frag_rewound
         overflow_line,                 // 31 rx_overflow
         gw_tx_underrun[port],          // 30 tx_underruns
         gw_tx_frame[port],             // 29 tx_frames

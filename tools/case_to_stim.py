@@ -15,7 +15,7 @@ NETWORK_COUNTERS = [
     "drop_span", "drop_records", "drop_held_rate", "drop_poisoned",
     "drop_egress", "drop_ring", "frag_passed", "frag_held", "frag_released",
     "dgram_complete", "dgram_timeout", "dgram_flushed", "tx_frames",
-    "tx_underruns", "rx_overflow",
+    "tx_underruns", "rx_overflow", "frag_rewound",
 ]
 GATEWAY_COUNTERS = [
     "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
@@ -45,6 +45,7 @@ SINGLE_BIT_MASK = 1 << 5
 DOUBLE_BIT_MASK = (1 << 5) | (1 << 17)
 
 DOMAINS_BY_HOOK = ("core", "sram", "tx")
+RESET_DOMAINS = DOMAINS_BY_HOOK + tuple(PORTS)
 
 
 def active_pairs(case):
@@ -57,7 +58,7 @@ def active_pairs(case):
         target = event.get("port") or event.get("domain")
         if target in PORTS:
             pairs.add(int(target[-1]))
-        elif target in DOMAINS_BY_HOOK:
+        elif target in DOMAINS_BY_HOOK or target == "host":
             pairs.update(range(4))
     return pairs
 
@@ -76,6 +77,19 @@ def counter_lines(pairs):
     if skipped:
         lines.append("skip_counters " + " ".join(skipped))
     return lines
+
+
+def counter_address(block, name):
+    """Register address of one counter, or None."""
+    if not isinstance(block, str) or not isinstance(name, str):
+        return None
+    if block in PORTS[:4] and name in NETWORK_COUNTERS:
+        return 0x1000 + 0x100 * int(block[-1]) + 4 * NETWORK_COUNTERS.index(name)
+    if block in PORTS[4:] and name in GATEWAY_COUNTERS:
+        return 0x1400 + 0x100 * int(block[-1]) + 4 * GATEWAY_COUNTERS.index(name)
+    if block == "global" and name in GLOBAL_COUNTERS:
+        return 0x1800 + 4 * GLOBAL_COUNTERS.index(name)
+    return None
 
 
 def fail(message):
@@ -158,12 +172,30 @@ def event_lines(events):
             lines.append(f"event {at_ns} clock_stop {port} {duration}")
         elif kind == "reset":
             domain = event.get("domain")
+            read = event.get("read")
+            option = ""
+            if read is not None:
+                if domain not in ("core", "host") or not isinstance(read, dict):
+                    fail("a read after a reset needs a core or host reset and an address and word count")
+                address = number(read.get("address"), "reset read address")
+                words = number(read.get("words"), "reset read words")
+                if address % 4 or not 0 <= address <= 0xFFFF or not 1 <= words <= 64:
+                    fail(f"reset read of {words} words at 0x{address:X} is out of range")
+                option = f" read=0x{address:04X}:{words}"
             if domain in PORTS:
                 lines.append(f"event {at_ns} port_reset {domain}")
             elif domain in DOMAINS_BY_HOOK:
-                lines.append(f"event {at_ns} domain_reset {domain}")
+                lines.append(f"event {at_ns} domain_reset {domain}{option}")
+            elif domain == "host":
+                lines.append(f"event {at_ns} host_reset host{option}")
             else:
                 fail(f"reset domain {domain!r} is unknown")
+        elif kind == "counter_read":
+            block, name = event.get("block"), event.get("name")
+            address = counter_address(block, name)
+            if address is None:
+                fail(f"counter_read of unknown counter {block!r} {name!r}")
+            lines.append(f"event {at_ns} counter_read 0x{address:04X}")
         else:
             fail(f"event kind {kind!r} is unknown")
     return lines
@@ -200,7 +232,13 @@ def convert(case, active_only=False):
             except ValueError:
                 fail(f"{port} frame {index} hex is not hexadecimal")
             rx_er = 1 if frame.get("rx_er", False) else 0
-            lines.append(f"frame {port} {gap} {rx_er} {data.lower()}")
+            after = frame.get("after_reset")
+            option = ""
+            if after is not None:
+                if after not in RESET_DOMAINS:
+                    fail(f"{port} frame {index} waits for the reset of unknown domain {after!r}")
+                option = f" after={after}"
+            lines.append(f"frame {port} {gap} {rx_er} {data.lower()}{option}")
             frame_count += 1
 
     lines += event_lines(case.get("events", []))

@@ -12,6 +12,7 @@ GATEWAY_PATHS = ["ct", "pass", "released"]
 NETWORK_PATHS = ["return"]
 SHIM_ETHERTYPE = "88b5"
 MIN_IDLE_BYTES = 11
+CORE_PERIOD_NS = 1e3 / 90
 
 
 class Unusable(Exception):
@@ -187,6 +188,12 @@ def compare_counters(expect, observed, report):
             actual = got.get(group, {}).get(name)
             if actual is None:
                 report.fail(f"counter {group}.{name}: not read back")
+            elif isinstance(value, dict):
+                if not value["min"] <= actual <= value["max"]:
+                    report.fail(f"counter {group}.{name}: observed {actual}, expected {value['min']} to "
+                                f"{value['max']}")
+                else:
+                    report.ok(f"counter {group}.{name}: {actual}, within {value['min']} to {value['max']}")
             elif actual != value:
                 report.fail(f"counter {group}.{name}: observed {actual}, expected {value}")
     note = f", groups not read: {' '.join(sorted(unread))}" if unread else ""
@@ -224,6 +231,70 @@ def check_latency(case, observed, limit_ns, report):
                 report.fail(f"{line}, {late} over")
             else:
                 report.ok(line)
+
+
+def check_reset_accesses(case, observed, report):
+    """Every frame marked after_reset must have started on the first receive
+    clock edge that follows the release by at least a quarter period."""
+    for port, entry in case.get("ports", {}).items():
+        sent = observed.get("sent", {}).get(port, [])
+        for index, frame in enumerate(entry.get("frames", [])):
+            domain = frame.get("after_reset")
+            if domain is None:
+                continue
+            record = sent[index] if index < len(sent) else {}
+            name = f"reset access {port} #{index} after the {domain} reset"
+            if "edge_ns" not in record:
+                report.fail(f"{name}: the frame was not started at a release")
+                continue
+            offset = record["edge_ns"] - record["release_ns"]
+            period = record["period_ns"]
+            if not 0 < offset <= 1.25 * period:
+                report.fail(f"{name}: first preamble edge {offset:.1f} ns after the release, "
+                            f"more than the first edge ({1.25 * period:.1f} ns)")
+            else:
+                report.ok(f"{name}: first preamble edge {offset:.1f} ns after the release at "
+                          f"{record['release_ns'] / 1000:.3f} us")
+
+
+def check_reads(expect, observed, report):
+    """SPI reads right after a core or host reset, and counter reads during traffic."""
+    events = observed.get("events", [])
+    resets = [e for e in events if e.get("kind") in ("domain_reset", "host_reset") and "words" in e]
+    counters = [e for e in events if e.get("kind") == "counter_read"]
+    for number, want in enumerate(expect.get("reset_reads", [])):
+        name = f"read after the {want['domain']} reset at 0x{want['address']:04X}"
+        if number >= len(resets):
+            report.fail(f"{name}: not made")
+            continue
+        got = resets[number]
+        delay = got["read_ns"] - got["release_ns"]
+        if not 0 <= delay < CORE_PERIOD_NS:
+            report.fail(f"{name}: CS_n fell {delay:.1f} ns after the release, not in the first core cycle")
+        words = got.get("words", [])
+        wrong = [k for k, value in enumerate(want["words"])
+                 if value is not None and (k >= len(words) or words[k] != value)]
+        if wrong:
+            k = wrong[0]
+            seen = f"0x{words[k]:08X}" if k < len(words) else "nothing"
+            report.fail(f"{name}: word {k} reads {seen}, expected 0x{want['words'][k]:08X}")
+        else:
+            compared = sum(1 for value in want["words"] if value is not None)
+            report.ok(f"{name}: CS_n {delay:.1f} ns after the release, {compared} of "
+                      f"{len(want['words'])} words compared")
+    for number, want in enumerate(expect.get("counter_reads", [])):
+        name = f"counter read {want['block']}.{want['name']}"
+        if number >= len(counters) or not counters[number].get("words"):
+            report.fail(f"{name}: not made")
+            continue
+        value = counters[number]["words"][0]
+        at = counters[number]["read_ns"] / 1000
+        if want["value"] is None:
+            report.ok(f"{name} at {at:.3f} us: {value}, not compared")
+        elif value != want["value"]:
+            report.fail(f"{name} at {at:.3f} us: observed {value}, expected {want['value']}")
+        else:
+            report.ok(f"{name} at {at:.3f} us: {value}")
 
 
 def check_spacing(observed, report):
@@ -282,6 +353,8 @@ def main():
                 raise Unusable("a latency limit needs --case")
             check_latency(case, observed, limit, report)
         check_spacing(observed, report)
+        check_reset_accesses(case, observed, report)
+        check_reads(expect, observed, report)
     except Unusable as error:
         print(f"compare: ERROR {error}")
         print("compare: verdict ERROR")

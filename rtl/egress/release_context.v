@@ -120,7 +120,14 @@ module release_context #(
   always @(posedge clk)
     list_room <= (list_used <= 11'd896);
 
-  wire cmd_take = (front == F_IDLE) & ~cmd_empty & (flush | list_room);
+  // Abort for as long as a flush is being worked off
+  // The flush can be a single-cycle pulse. The discard flag keeps every part
+  // aborting until the command in hand, the unissued list and the reads in
+  // flight are all gone, so no record from before the flush can leave after it.
+  reg  discarding;
+  wire abort = flush | discarding;
+
+  wire cmd_take = (front == F_IDLE) & ~cmd_empty & (abort | list_room);
   assign cmd_read = cmd_take;
 
   wire [16:0] header_prev   = rsp_word[63:47];
@@ -128,13 +135,13 @@ module release_context #(
   wire [12:0] header_offset = rsp_word[24:12];
   wire        header_more   = rsp_word[0];
 
-  wire charge_active      = (front == F_CHARGE) & ~flush & (charge_index != count);
+  wire charge_active      = (front == F_CHARGE) & ~abort & (charge_index != count);
   wire charge_unreachable = charge_active & (charge_index < reachable_from);
   wire front_list_req     = charge_active & ~charge_unreachable;
 
   // Write walked headers in place, then pack the granted entries from the tail
-  wire walk_write    = (front == F_WALK_WAIT) & rsp_header & ~rsp_uncorrectable & ~flush;
-  wire compact_write = (front == F_CREDIT) & credit_answer & credit_grant & ~flush;
+  wire walk_write    = (front == F_WALK_WAIT) & rsp_header & ~rsp_uncorrectable & ~abort;
+  wire compact_write = (front == F_CREDIT) & credit_answer & credit_grant & ~abort;
 
   assign list_we    = walk_write | compact_write;
   assign list_waddr = walk_write ? tail[9:0] + {4'd0, walk_index} : tail[9:0] + {3'd0, granted};
@@ -153,7 +160,6 @@ module release_context #(
   reg  [7:0]  issue_count;
   reg  [9:0]  reserved;
   reg  [2:0]  in_flight;
-  reg         discarding;
 
   wire issue_list_req = (issue == I_READ);
   wire issue_want     = (issue == I_ISSUE) & (reserved != 10'd512);
@@ -220,10 +226,51 @@ module release_context #(
 
   wire out_take    = rel_valid & rel_ready;
   wire out_pop     = out_take & (queue_half | rel_last);
-  wire drain_bad   = filled_poison[0] | discarding;
-  wire drain_skip  = (drain == D_CHECK) & drain_bad & ~charge_unreachable;
-  wire filled_pop  = (drain == D_CHECK) & (~drain_bad | ~charge_unreachable);
+  wire drain_bad   = filled_poison[0] | abort;
+  wire drain_skip  = (drain == D_CHECK) & drain_bad;
+  wire filled_pop  = (drain == D_CHECK);
   wire drain_done  = (out_take & rel_last) | drain_skip;
+
+  // Records lost to poison or to a flush
+  // Every record of a taken command ends as exactly one of frag_released,
+  // drop_egress or drop_poisoned. Records that a flush removes together are
+  // added to a count that is sent one pulse per cycle.
+  wire [6:0]  uncharged = count - charge_index + granted;
+  reg  [10:0] front_lost;
+
+  always @(*) begin
+    front_lost = 11'd0;
+    if (abort)
+      case (front)
+        F_IDLE:
+          if (cmd_take)
+            front_lost = {4'd0, cmd_data[46:40]};
+          else if (issue == I_IDLE)
+            front_lost = tail - issue_head;
+        F_WALK_REQ:
+          if (!read_grant)
+            front_lost = {4'd0, count};
+        F_WALK_WAIT:
+          if (rsp_header)
+            front_lost = {4'd0, count};
+        F_CHARGE, F_CHARGE_READ, F_CREDIT:
+          front_lost = {4'd0, uncharged};
+        default:
+          front_lost = {4'd0, granted};
+      endcase
+  end
+
+  reg  [11:0] lost;
+  wire        lost_pulse = (lost != 12'd0);
+
+  always @(posedge clk) begin
+    drop_poisoned <= lost_pulse;
+    if (rst)
+      lost <= 12'd0;
+    else
+      lost <= lost + {1'b0, front_lost} + {11'd0, drain_skip} + {11'd0, charge_unreachable} -
+              {11'd0, lost_pulse};
+  end
 
   // Front end
   always @(posedge clk) begin
@@ -245,24 +292,24 @@ module release_context #(
             charge_index   <= 7'd0;
             granted        <= 7'd0;
             reachable_from <= 7'd0;
-            if (flush || cmd_data[46:40] == 7'd0)
+            if (abort || cmd_data[46:40] == 7'd0)
               charge_done <= 1'b1;
             else
               front <= F_WALK_REQ;
-          end else if (flush && issue == I_IDLE)
+          end else if (abort && issue == I_IDLE)
             tail <= issue_head;
 
         F_WALK_REQ:
           if (read_grant)
             front <= F_WALK_WAIT;
-          else if (flush) begin
+          else if (abort) begin
             charge_done <= 1'b1;
             front       <= F_IDLE;
           end
 
         F_WALK_WAIT:
           if (rsp_header) begin
-            if (flush) begin
+            if (abort) begin
               charge_done <= 1'b1;
               front       <= F_IDLE;
             end else if (rsp_uncorrectable) begin
@@ -277,7 +324,7 @@ module release_context #(
           end
 
         F_CHARGE:
-          if (flush) begin
+          if (abort) begin
             charge_done <= 1'b1;
             front       <= F_IDLE;
           end else if (charge_index == count)
@@ -289,7 +336,7 @@ module release_context #(
 
         F_CHARGE_READ: begin
           charge_entry <= list_rdata;
-          if (flush) begin
+          if (abort) begin
             charge_done <= 1'b1;
             front       <= F_IDLE;
           end else
@@ -297,7 +344,7 @@ module release_context #(
         end
 
         F_CREDIT:
-          if (flush) begin
+          if (abort) begin
             charge_done <= 1'b1;
             front       <= F_IDLE;
           end else if (credit_answer) begin
@@ -310,7 +357,7 @@ module release_context #(
           end
 
         default: begin
-          if (!flush)
+          if (!abort)
             tail <= tail + {4'd0, granted};
           charge_done <= 1'b1;
           front       <= F_IDLE;
@@ -327,7 +374,7 @@ module release_context #(
     end else begin
       case (issue)
         I_IDLE:
-          if (!discarding && issue_head != tail && in_flight != 3'd4)
+          if (!abort && issue_head != tail && in_flight != 3'd4)
             issue <= I_READ;
 
         I_READ:
@@ -341,7 +388,7 @@ module release_context #(
           issue_addr  <= entry_addr;
           issue_words <= entry_len[10:3] + {7'd0, entry_len[2:0] > 3'd6} + 8'd1;
           issue_count <= 8'd0;
-          issue       <= discarding ? I_IDLE : I_ISSUE;
+          issue       <= abort ? I_IDLE : I_ISSUE;
         end
 
         default:
@@ -369,7 +416,8 @@ module release_context #(
       in_flight <= in_flight + {2'd0, record_issued} - {2'd0, drain_done};
       if (flush)
         discarding <= 1'b1;
-      else if (issue == I_IDLE && drain == D_IDLE && issue_head == drain_head)
+      else if (front == F_IDLE && !cmd_take && issue == I_IDLE && drain == D_IDLE &&
+               issue_head == drain_head && tail == issue_head)
         discarding <= 1'b0;
     end
   end
@@ -409,7 +457,6 @@ module release_context #(
   // Drain side
   always @(posedge clk) begin
     frag_released <= 1'b0;
-    drop_poisoned <= charge_unreachable;
 
     if (rst) begin
       drain      <= D_IDLE;
@@ -444,11 +491,9 @@ module release_context #(
           drain         <= D_CHECK;
         end
 
-        // Drop a poisoned record, a cycle late if the front end is counting
-        // unreachable records, so that drop_poisoned pulses once per record
+        // Drop a poisoned record, or every record while discarding
         D_CHECK:
           if (drain_skip) begin
-            drop_poisoned <= ~discarding;
             drain_ptr     <= drain_ptr + {1'b0, drain_words};
             drain_head    <= drain_head + 11'd1;
             drain         <= D_IDLE;

@@ -43,7 +43,7 @@ module host_block (
   input  wire [3:0]   net_rx_running,
   input  wire [3:0]   gw_rx_running,
 
-  input  wire [127:0] net_events,
+  input  wire [131:0] net_events,
   input  wire [39:0]  gw_events,
   input  wire [2:0]   global_events
 );

@@ -5,7 +5,7 @@ module stats (
   input  wire         clk,
   input  wire         rst,
 
-  input  wire [127:0] net_events,
+  input  wire [131:0] net_events,
   input  wire [39:0]  gw_events,
   input  wire [2:0]   global_events,
 
@@ -18,7 +18,7 @@ module stats (
   output reg          read_ack
 );
 
-  localparam LINES = 171;
+  localparam LINES = 175;
 
   // Register the event lines
   reg [LINES-1:0] events;
@@ -30,7 +30,7 @@ module stats (
       events <= {global_events, gw_events, net_events};
 
   // Decode the counter address into a line
-  // Lines: network 32 p + c, gateway 128 + 10 p + c, global 168 + c.
+  // Lines: network 33 p + c, gateway 132 + 10 p + c, global 172 + c.
   reg [7:0] request_line;
   reg       request_mapped;
 
@@ -40,15 +40,15 @@ module stats (
     if (address[15:12] == 4'h1) begin
       case (address[11:10])
         2'b00: begin
-          request_line   = {1'b0, address[9:8], address[6:2]};
-          request_mapped = ~address[7];
+          request_line   = {1'b0, address[9:8], 5'd0} + {6'd0, address[9:8]} + {2'd0, address[7:2]};
+          request_mapped = address[7:2] < 6'd33;
         end
         2'b01: begin
-          request_line   = 8'd128 + {3'd0, address[9:8], 3'd0} + {5'd0, address[9:8], 1'b0} + {2'd0, address[7:2]};
+          request_line   = 8'd132 + {3'd0, address[9:8], 3'd0} + {5'd0, address[9:8], 1'b0} + {2'd0, address[7:2]};
           request_mapped = address[7:2] < 6'd10;
         end
         2'b10: begin
-          request_line   = 8'd168 + {6'd0, address[3:2]};
+          request_line   = 8'd172 + {6'd0, address[3:2]};
           request_mapped = (address[9:2] < 8'd3);
         end
         default: ;
@@ -95,12 +95,12 @@ module stats (
 
   // Scanner
   // The lines are split over two banks (line = 2 index + bank), each with its
-  // own counter memory, so every line is visited once per 86 cycles (plus
+  // own counter memory, so every line is visited once per 88 cycles (plus
   // one for each host read) and a count reaches the memory about 1 us after
   // its event. Every memory output is registered before it is used, because
   // the block RAM clock-to-out takes half the cycle.
   localparam BANKS = 2;
-  localparam [6:0] LAST_INDEX = 7'd85;
+  localparam [6:0] LAST_INDEX = 7'd87;
 
   reg  [6:0] scan_index, taken_index;
   reg  [6:0] index_b, index_c, index_d, index_e;

@@ -105,3 +105,83 @@ def test_decision_length():
     assert model.decision_length(short_chain) == 55
     long_chain = gen.unfragmented_ipv6(0, 4, headers=[(0, 1200), (60, 8)])
     assert model.decision_length(long_chain) == 1255
+
+
+def test_port_reset_window_ends_at_the_release():
+    # A frame that starts 2 us after the port leaves reset is required
+    frames = [gen.sized_ipv4(0, n, 1000) for n in range(4)]
+    at = byte_ns(frames) + 1_000
+    gap = int((model.PORT_RESET_CLEAR_NS + model.RELEASE_NS + 2_000 + 1_000) / 8)
+    late = gen.sized_ipv4(0, 9, 300)
+    ports = {"net0": {"frames": [item(f) for f in frames] + [item(late, gap)]}}
+    expect = run(case(ports, [reset(at, "net0")]))
+    ct = expect["ports"]["gw0"]["ct"]
+    assert ct[-1]["hex"] == late.hex() and not ct[-1]["optional"]
+
+
+def test_reset_access_frame_is_required():
+    # The access starts at the release, inside the window, and must still pass
+    frames = [gen.sized_ipv4(1, n, 500) for n in range(3)]
+    at = byte_ns(frames) + 2_000
+    start = byte_ns(frames)
+    gap = int((at + model.PORT_RESET_CLEAR_NS - start) / 8)
+    access = gen.new_datagram(1, 40, 900).cut([512])
+    items = [item(f) for f in frames] + [dict(item(access[0], gap), after_reset="net1"), item(access[1])]
+    expect = run(case({"net1": {"frames": items}}, [reset(at, "net1")]))
+    passed = expect["ports"]["gw1"]["pass"]
+    assert len(passed) == 2 and not any(f["optional"] for f in passed)
+    items[-2] = item(access[0], gap)
+    expect = run(case({"net1": {"frames": items}}, [reset(at, "net1")]))
+    assert expect["ports"]["gw1"]["pass"][0]["optional"]
+
+
+def test_sram_reset_keeps_fragments_that_end_after_it():
+    # Fragments that reach the tracker after the storage reset has started
+    # wait for it and meet the empty index, so they are certain
+    dgram = gen.new_datagram(2, 41, 900)
+    first, second = dgram.cut([512])
+    filler = [gen.sized_ipv4(2, n, 1000) for n in range(3)]
+    at = byte_ns(filler) + 200
+    items = [item(f) for f in filler] + [item(first), item(second)]
+    expect = run(case({"net2": {"frames": items}}, [reset(at, "sram")]))
+    passed = expect["ports"]["gw2"]["pass"]
+    assert len(passed) == 2 and not any(f["optional"] for f in passed)
+    assert expect["ports"]["net2"]["counters"]["dgram_complete"] == 1
+
+
+def test_reads_after_core_and_host_resets():
+    for domain in ("core", "host"):
+        event = reset(50_000, domain)
+        event["read"] = {"address": 0, "words": 6}
+        expect = run(case({}, [event]))
+        words = expect["reset_reads"][0]["words"]
+        assert words == [0x49505346, 0x00010000, 0, 0xFF01, 256, 10]
+
+
+def test_flushed_count_read_only_after_its_bound():
+    frames = []
+    for number in range(40):
+        frames.append(gen.new_datagram(0, 100 + number, 264 - 20).cut([256])[1])
+    at = byte_ns(frames, 340) + 50_000
+    ready = at + model.DOMAIN_RESET_NS + model.RELEASE_NS + model.STORAGE_CLEAR_NS
+    bound = ready + 40 * model.CORE_CYCLE_NS + model.COUNT_STALE_NS
+    events = [reset(at, "sram"),
+              {"kind": "counter_read", "at_ns": round(ready) - 5_000, "block": "net0", "name": "dgram_flushed"},
+              {"kind": "counter_read", "at_ns": round(bound) + 100, "block": "net0", "name": "dgram_flushed"}]
+    # Spaced so that the fragment-rate policer admits every one
+    expect = run(case({"net0": {"frames": [item(f, 340) for f in frames]}}, events))
+    assert [r["value"] for r in expect["counter_reads"]] == [None, 40]
+    assert expect["ports"]["net0"]["counters"]["dgram_flushed"] == 40
+
+
+def test_return_fifo_overflow_gives_ranges():
+    frames = [gen.return_frame(3, n, 64) for n in range(2200)]
+    ports = {"gw3": {"ppm": 100, "frames": [item(f, 8) for f in frames]}}
+    expect = run(case(ports, [], tail_ns=400_000))
+    counters = expect["ports"]["gw3"]["counters"]
+    overflow = counters["rx_overflow"]
+    assert isinstance(overflow, dict) and overflow["min"] > 0
+    assert counters["return_forwarded"]["min"] + overflow["max"] == 2200
+    returned = expect["ports"]["net3"]["return"]
+    assert not any(f["optional"] for f in returned[:1000])
+    assert any(f["optional"] for f in returned[-100:])

@@ -5,9 +5,9 @@ BUILD := $(ROOT)/build/egress
 RTL   := $(ROOT)/rtl
 IVERILOG := iverilog -g2012 -Wall -Wno-timescale
 
-.PHONY: all merge release flush lint synth pnr clean
+.PHONY: all merge release flush context lint synth pnr clean
 
-all: lint merge release flush
+all: lint merge release flush context
 
 # Lint every module
 lint:
@@ -44,6 +44,14 @@ flush:
 	cd $(BUILD)/flush && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/flush/run.log
 
+# Release context with single-cycle flush pulses at every point of its work
+context:
+	@echo "== release context flush pulses"
+	@mkdir -p $(BUILD)/context
+	$(IVERILOG) -o $(BUILD)/context/tb.vvp tb_context_flush.v $(RTL)/egress/release_context.v
+	cd $(BUILD)/context && vvp -n tb.vvp | tee run.log
+	@grep -q '^PASS' $(BUILD)/context/run.log
+
 # Synthesis of each module, each placed and routed alone
 SYNTH := $(BUILD)/synth
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --freq 120 --seed 1
@@ -64,4 +72,4 @@ pnr: $(SYNTH)/egress_merge.json $(SYNTH)/release_engine.json
 	@for module in egress_merge release_engine; do grep "Max frequency" $(SYNTH)/$${module}_pnr.log | tail -n 1; done
 
 clean:
-	rm -rf $(BUILD)/merge $(BUILD)/release $(BUILD)/flush $(SYNTH)
+	rm -rf $(BUILD)/merge $(BUILD)/release $(BUILD)/flush $(BUILD)/context $(SYNTH)

@@ -101,7 +101,7 @@ module tb_host_block;
   reg         net_phy_int_n = 1'b1, gw_phy_int_n = 1'b1;
   reg         pll_locked = 1'b1, storage_ready = 1'b1;
   reg  [3:0]  net_rx_running = 4'b1011, gw_rx_running = 4'b0110;
-  reg  [127:0] net_events = 128'd0;
+  reg  [131:0] net_events = 132'd0;
   reg  [39:0]  gw_events = 40'd0;
   reg  [2:0]   global_events = 3'd0;
 
@@ -343,16 +343,18 @@ module tb_host_block;
     // Counters through SPI
     for (i = 0; i < 1000; i = i + 1) begin
       @(posedge clk);
-      net_events[2*32 + 5] <= 1'b1;
+      net_events[2*33 + 5] <= 1'b1;
+      net_events[1*33 + 32] <= (i % 5 == 0);
       gw_events[10*3 + 9] <= (i % 3 == 0);
       global_events[1] <= (i < 77);
     end
     @(posedge clk);
-    net_events <= 128'd0; gw_events <= 40'd0; global_events <= 3'd0;
+    net_events <= 132'd0; gw_events <= 40'd0; global_events <= 3'd0;
     repeat (400) @(posedge clk);
     spi_read(16'h1200, 8);
     expect_value("net2 ct_frames", words[5], 32'd1000);
     expect_value("net2 rx_frames", words[0], 32'd0);
+    read_one(16'h1180); expect_value("net1 frag_rewound", read_value, 32'd200);
     read_one(16'h1724); expect_value("gw3 rx_overflow", read_value, 32'd334);
     read_one(16'h1804); expect_value("sram_uncorrectable", read_value, 32'd77);
     $display("  counters read over SPI");

@@ -4,7 +4,7 @@
 
 module tb_stats;
 
-  localparam LINES = 171;
+  localparam LINES = 175;
   localparam STALE_CYCLES = 180;
 
   reg clk = 1'b0;
@@ -20,7 +20,7 @@ module tb_stats;
 
   stats dut (
     .clk(clk), .rst(rst),
-    .net_events(pulse[127:0]), .gw_events(pulse[167:128]), .global_events(pulse[170:168]),
+    .net_events(pulse[131:0]), .gw_events(pulse[171:132]), .global_events(pulse[174:172]),
     .read(read), .address(address), .read_data(read_data), .read_ack(read_ack)
   );
 
@@ -53,12 +53,12 @@ module tb_stats;
   function [15:0] line_address;
     input integer index;
     begin
-      if (index < 128)
-        line_address = 16'h1000 + 16'h100 * (index / 32) + 4 * (index % 32);
-      else if (index < 168)
-        line_address = 16'h1400 + 16'h100 * ((index - 128) / 10) + 4 * ((index - 128) % 10);
+      if (index < 132)
+        line_address = 16'h1000 + 16'h100 * (index / 33) + 4 * (index % 33);
+      else if (index < 172)
+        line_address = 16'h1400 + 16'h100 * ((index - 132) / 10) + 4 * ((index - 132) % 10);
       else
-        line_address = 16'h1800 + 4 * (index - 168);
+        line_address = 16'h1800 + 4 * (index - 172);
     end
   endfunction
 
@@ -163,7 +163,9 @@ module tb_stats;
     check_all("random rates");
 
     // Unmapped counter addresses read zero
-    read_counter(16'h1080);
+    read_counter(16'h1084);
+    if (value != 0) errors = errors + 1;
+    read_counter(16'h13FC);
     if (value != 0) errors = errors + 1;
     read_counter(16'h1428);
     if (value != 0) errors = errors + 1;

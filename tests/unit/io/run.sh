@@ -72,6 +72,7 @@ for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9
     tests/unit/io/tb_xfifo.v rtl/common/xfifo.v
 done
 
+simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
 simulate port_resets tb_port_resets 900 tests/unit/io/tb_port_resets.v tests/unit/io/rgmii_models.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models

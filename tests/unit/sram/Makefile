@@ -11,9 +11,9 @@ CONTROLLER := $(RTL)/sram/sram_ctrl.v $(RTL)/sram/sram_phy.v $(RTL)/sram/secded7
 MODELS  := $(ROOT)/tb/models/zbt_sram.v $(ROOT)/tb/sim/ecp5_prims.v \
            $(RTL)/common/reset_sync.v
 
-.PHONY: all lint secded subsystem corners throughput turnaround verilator pack timing clean
+.PHONY: all lint secded subsystem corners throughput turnaround first-cycle verilator pack timing clean
 
-all: lint secded subsystem corners throughput turnaround verilator
+all: lint secded subsystem corners throughput turnaround first-cycle verilator
 
 # Lint the RTL and the SRAM model
 # SYNCASYNCNET is waived: the domain resets drive synchronous logic and the
@@ -83,6 +83,14 @@ turnaround:
 	@grep -q 'SRAM drives the data pins in the cycle after the FPGA drove write data' $(BUILD)/turnaround/no_write_gap.log
 	@echo "turnaround: the test passes with both idle cycles and rejects the controller without either"
 
+# A request in the first core cycle after each reset ends
+first-cycle:
+	@echo "== requests in the first cycle after a reset"
+	@mkdir -p $(BUILD)/first_cycle
+	$(IVERILOG) -o $(BUILD)/first_cycle/tb.vvp tb_first_cycle.v $(SOURCES) $(MODELS)
+	cd $(BUILD)/first_cycle && vvp -n tb.vvp | tee run.log
+	@grep -q '^PASS' $(BUILD)/first_cycle/run.log
+
 # The same test under Verilator, which runs the top-level testbench
 verilator:
 	@echo "== subsystem under Verilator"
@@ -121,5 +129,5 @@ timing:
 	  grep 'Max frequency' arbiter.log | tail -1 | grep .
 
 clean:
-	rm -rf $(BUILD)/secded $(BUILD)/subsystem $(BUILD)/corners $(BUILD)/throughput $(BUILD)/turnaround $(BUILD)/verilator \
+	rm -rf $(BUILD)/secded $(BUILD)/subsystem $(BUILD)/corners $(BUILD)/throughput $(BUILD)/turnaround $(BUILD)/first_cycle $(BUILD)/verilator \
 	  $(BUILD)/pack $(BUILD)/timing

@@ -40,7 +40,8 @@ check_fails() {
 }
 
 echo "selfcheck: comparator unit tests"
-check compare_unit python3 -m pytest -q -p no:cacheprovider "$root/tests/unit/tb/test_compare.py"
+check compare_unit python3 -m pytest -q -p no:cacheprovider "$root/tests/unit/tb/test_compare.py" \
+  "$root/tests/unit/tb/test_compare_resets.py"
 
 echo "selfcheck: loopback case on the stand-in"
 python3 "$root/tests/unit/tb/standin_case.py" --seed 1 "$work/loopback.json" "$work/loopback_expect.json"
