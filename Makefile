@@ -10,7 +10,7 @@ CASES   := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
-        pins pins-selftest clocks-check mutants model release gate fourstate coverage clean
+        flow-selftest pins pins-selftest mutants model release gate xcheck coverage clean
 
 # Everything CI runs
 test: pins pins-selftest clocks-check lint unit model-test cases-check sim synth pack mutants
@@ -82,6 +82,10 @@ bit:
 crossings:
 	$(PYTHON) tools/crossing_check.py $(BUILD)/pnr/seed$(SEED)
 
+# The timing report and the crossing check on good and bad runs of small designs and on run excerpts
+flow-selftest:
+	flow/selftest.sh $(BUILD)/flow/selftest
+
 # Clock targets of the flow against the specification, and the check
 # must reject a copy with one target raised
 clocks-check:
@@ -108,12 +112,43 @@ pins-selftest:
 	done
 
 # Planted bugs must each be caught
+MUTANT_JOBS ?= 3
+
 mutants:
-	$(PYTHON) tools/mutate.py run
+	$(PYTHON) tools/mutate.py run --jobs $(MUTANT_JOBS)
 
 # Protocol models, outside CI
 model:
 	$(MAKE) -C protocol model
+
+# Full-length runs of the long cases, outside CI
+.PHONY: long
+LONG_JOBS ?= 6
+long:
+	$(PYTHON) tools/long_run.py --jobs $(LONG_JOBS)
+
+# Release checks of the testbench, outside CI
+# Gate-level smoke run on the netlist of the flow's own synthesis
+GATE_CASE    ?= tests/cases/forged_shim.json
+GATE_NETLIST := $(BUILD)/gate/netlist.v
+GATE_TIMEOUT ?= 1800
+
+$(GATE_NETLIST): $(BUILD)/synth/screen.json tb/gate/synth_netlist.sh
+	$(PYTHON) flow/stage.py gate-netlist $@ $^ -- tb/gate/synth_netlist.sh --from-json $< $@
+
+gate: $(GATE_NETLIST)
+	tb/run_case.sh $(GATE_CASE) --dut gate --netlist $(GATE_NETLIST) --timeout $(GATE_TIMEOUT)
+
+# Four-state run from reset in Icarus
+xcheck:
+	tb/icarus/run_xcheck.sh rtl
+
+# Line coverage over the CI cases, against the bar in tb/coverage_report.py
+COVERAGE_JOBS    ?= 3
+COVERAGE_TIMEOUT ?= 1800
+
+coverage:
+	tb/coverage.sh -j $(COVERAGE_JOBS) --timeout $(COVERAGE_TIMEOUT) $(CASES)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -38,11 +38,20 @@ TB_DESIGN := $(abspath $(TB_NETLIST)) $(TB_YOSYS_COMMON) $(YOSYS_DATDIR)/ecp5/cc
 TB_INCLUDES := -I$(YOSYS_DATDIR)/ecp5
 TB_PROBLEM := $(if $(TB_NETLIST),,TB_DUT=gate needs TB_NETLIST=path/to/netlist.v)
 TB_PROBLEM += $(if $(YOSYS_DATDIR),,yosys-config not found for the ECP5 cell models)
+
+# Keep the netlist's path in a stamp, so that naming another netlist rebuilds
+# the harness even when that netlist is older than the last build
+ifneq ($(TB_NETLIST),)
+TB_NETLIST_STAMP := $(TB_BUILD)/netlist.path
+ifneq ($(shell cat $(TB_NETLIST_STAMP) 2>/dev/null),$(abspath $(TB_NETLIST)))
+$(shell mkdir -p $(TB_BUILD) && echo $(abspath $(TB_NETLIST)) > $(TB_NETLIST_STAMP))
+endif
+endif
 else
 TB_PROBLEM := TB_DUT must be rtl, standin or gate
 endif
 
-TB_SOURCES := $(TB_ROOT)/tb/tb_top.v $(TB_DESIGN) $(TB_SRAM_MODEL)
+TB_SOURCES := $(TB_ROOT)/tb/tb_top.v $(TB_ROOT)/tb/probes.v $(TB_DESIGN) $(TB_SRAM_MODEL)
 TB_CPP := $(TB_ROOT)/tb/harness/harness.cpp
 TB_HEADERS := $(wildcard $(TB_ROOT)/tb/harness/*.h)
 
@@ -54,23 +63,35 @@ TB_WAIVE += -Wno-PINMISSING -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-SPECIFYIGN -Wn
             -Wno-INITIALDLY
 endif
 
-TB_DEFINES := $(if $(TB_CORE_RESET),+define+TB_CORE_RESET=$(TB_CORE_RESET)) \
+# The tracker lag check and the reset view name nets inside the RTL, so they are built for rtl only
+TB_DEFINES := $(if $(filter rtl,$(TB_DUT)),+define+TB_PROBES +define+TB_RESET_VIEW) \
+              $(if $(TB_CORE_RESET),+define+TB_CORE_RESET=$(TB_CORE_RESET)) \
               $(if $(TB_SRAM_RESET),+define+TB_SRAM_RESET=$(TB_SRAM_RESET)) \
               $(if $(TB_TX_RESET),+define+TB_TX_RESET=$(TB_TX_RESET))
 TB_OPTIONS := $(if $(TB_COVERAGE),--coverage-line) $(if $(TB_TRACE),--trace-fst)
+
+# C++ optimization by variant
+# The levels go only into OPT_*, because -O in -CFLAGS follows them on the
+# compiler's command line and overrides OPT_SLOW. The gate model builds at -O1
+# in about a quarter of the -O2 time and runs about 15% slower.
+ifeq ($(TB_DUT),gate)
+TB_OPT := OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1
+else
+TB_OPT := OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2
+endif
 
 .PHONY: tb-harness tb-path tb-selfcheck tb-cases tb-coverage tb-gate tb-xcheck
 tb-harness: $(TB_HARNESS)
 tb-path: $(TB_HARNESS)
 	@echo $(TB_HARNESS)
 
-$(TB_HARNESS): $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_ROOT)/tb/tb.mk
+$(TB_HARNESS): $(TB_SOURCES) $(TB_CPP) $(TB_HEADERS) $(TB_ROOT)/tb/tb.mk $(TB_NETLIST_STAMP)
 	@if [ -n "$(strip $(TB_PROBLEM))" ]; then echo "tb.mk: $(strip $(TB_PROBLEM))" >&2; exit 1; fi
 	@echo "tb.mk: verilating $(TB_VARIANT) into $(TB_BUILD)" >&2
 	@mkdir -p $(TB_BUILD)
 	$(VERILATOR) --cc --exe --build -j 3 --timing --top-module tb_top \
 	  -Mdir $(TB_BUILD)/obj -o harness $(TB_OPTIONS) $(TB_WAIVE) $(TB_DEFINES) $(TB_INCLUDES) \
-	  -CFLAGS "-O2 -std=c++17 -I$(TB_ROOT)/tb/harness" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+	  -CFLAGS "-std=c++17 -I$(TB_ROOT)/tb/harness" -MAKEFLAGS "$(TB_OPT)" \
 	  $(TB_SOURCES) $(TB_CPP) > $(TB_BUILD)/verilator.log 2>&1 || (tail -40 $(TB_BUILD)/verilator.log; exit 1)
 	@grep -h "^%Warning" $(TB_BUILD)/verilator.log | head -20 >&2 || true
 
@@ -100,7 +121,7 @@ tb-coverage:
 	$(TB_ROOT)/tb/coverage.sh $(TB_ROOT)/tests/cases/*.json
 
 # Gate-level smoke run on the synthesized design
-TB_GATE_CASE ?= $(TB_ROOT)/tests/cases/unfragmented_line_rate.json
+TB_GATE_CASE ?= $(TB_ROOT)/tests/cases/forged_shim.json
 tb-gate:
 	$(TB_ROOT)/tb/gate/synth_netlist.sh rtl $(TB_ROOT)/build/tb/gate/netlist.v
 	$(TB_ROOT)/tb/run_case.sh $(TB_GATE_CASE) --dut gate --netlist $(TB_ROOT)/build/tb/gate/netlist.v

@@ -42,7 +42,10 @@ module tb_top (
   // Used only by the reset hooks chosen at build time
   input  wire [2:0]  domain_reset,
   /* verilator lint_on UNUSEDSIGNAL */
-  output wire [2:0]  domain_reset_hooks
+  output wire [2:0]  domain_reset_hooks,
+  output wire [10:0] domain_in_reset,
+  output wire        reset_view_built,
+  output wire [991:0] probe_bus
 );
 
   // 125 MHz board oscillator
@@ -122,6 +125,15 @@ module tb_top (
     .inject_count  (sram_inject_count)
   );
 
+  // SRAM demand, ring lifetimes and tracker lag
+  tb_probes probes (
+    .sram_clk  (sram_clk),
+    .sram_a    (sram_a),
+    .sram_ce_n (sram_ce_n),
+    .sram_we_n (sram_we_n),
+    .probe_bus (probe_bus)
+  );
+
   // Domain resets that the pins cannot reach. Each hook is a net inside the
   // design, named at build time, that is forced high while the request is set.
   // Name the driving net in the parent, never a submodule's input port,
@@ -146,6 +158,16 @@ module tb_top (
   assign domain_reset_hooks[1] = 1'b1;
 `else
   assign domain_reset_hooks[1] = 1'b0;
+`endif
+
+  // Domain resets as reset_ctrl drives them: core, sram, tx, net0..3, gw0..3.
+  // The harness starts a reset access at the first clock edge after a release.
+`ifdef TB_RESET_VIEW
+  assign domain_in_reset = {dut.gw_rx_rst, dut.net_rx_rst, dut.tx_rst, dut.sram_rst, dut.core_rst};
+  assign reset_view_built = 1'b1;
+`else
+  assign domain_in_reset = 11'd0;
+  assign reset_view_built = 1'b0;
 `endif
 
 `ifdef TB_TX_RESET

@@ -992,19 +992,94 @@ GW_NAMES = ("gw0", "gw1", "gw2", "gw3")
 NET_NAMES = ("net0", "net1", "net2", "net3")
 
 
+def reset_timing(domain, at_ns):
+    """When the testbench's reset of a domain starts and ends, as the model takes it."""
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import screen_model
+    if domain in NET_NAMES + GW_NAMES:
+        return at_ns + screen_model.PORT_RESET_SET_NS, at_ns + screen_model.PORT_RESET_CLEAR_NS
+    return at_ns, at_ns + screen_model.DOMAIN_RESET_NS
+
+
+def position_at(port, ns):
+    return int(ns * (1 + port.ppm * 1e-6) / 8)
+
+
+def access_frames(domain, name, p, numbers):
+    """The frame that meets the first edge after the reset, and those that follow it at once."""
+    if name.startswith("gw"):
+        return [return_frame(p, next(numbers), 300)]
+    if domain == "tx" or (domain == "core" and p % 2 == 0):
+        return [unfragmented_ipv6(p, next(numbers), TCP, 300)]
+    return new_datagram(p, next(numbers), 900).cut([512])
+
+
+def reset_access(c, domain, name, start_ns, end_ns, rng, numbers):
+    """Traffic on a port up to a frame that the reset cuts, silence until the
+    reset ends, then a frame on the first edge after it and traffic again."""
+    p = int(name[-1])
+    port = c.ports[name]
+    cut_ns = start_ns - 1_000
+    while port.ns() < cut_ns - 40_000:
+        if name.startswith("gw"):
+            port.send(return_frame(p, next(numbers), rng.randrange(64, 1519)))
+            continue
+        for frames in datagram_set(p, numbers, 1, rng, 600, 2400, most=3):
+            order = frames[:]
+            rng.shuffle(order)
+            send_fragments(port, order, rng, p, numbers)
+        port.send(mixed_unfragmented(p, next(numbers), rng))
+    while port.now() + 2 * LINE_GAP + 16 + 2 * 240 <= position_at(port, cut_ns):
+        port.send(return_frame(p, next(numbers), 240) if name.startswith("gw") else sized_ipv4(p, next(numbers), 240))
+    if port.now() + LINE_GAP > position_at(port, cut_ns):
+        raise RuntimeError(f"{c.name}: {name} is still busy when its reset starts")
+    port.until(position_at(port, cut_ns))
+    port.send(return_frame(p, next(numbers), 240) if name.startswith("gw") else sized_ipv4(p, next(numbers), 240))
+    port.until(position_at(port, end_ns))
+    frames = access_frames(domain, name, p, numbers)
+    port.last_fragment = port.send(frames[0])
+    port.frames[-1]["after_reset"] = domain
+    for frame in frames[1:]:
+        port.fragment(frame)
+
+
 def reset_case(domain, seed):
     where = {
         "core": "the core clock domain (a storage reset, registers back to their defaults)",
         "sram": "the SRAM clock domain (a storage reset; cut-through continues)",
         "tx": "the transmit clock domain (every egress aborts its frame)",
+        "host": "the whole chip from host_rst_n",
     }.get(domain, f"the receive clock domain of {domain.replace('net', 'network port ').replace('gw', 'gateway port ')}")
-    c = Case(f"reset_{domain}", f"Reset of {where} alone, in mid-traffic with held datagrams, "
-             f"and traffic continuing from the first microsecond after.", seed=seed)
+    access = {
+        "core": (NET_NAMES, "a frame on every network port starts on the first receive clock edge after the "
+                            "reset ends and an SPI read in the first core cycle after it; the frames pass and the "
+                            "registers read their defaults"),
+        "sram": (NET_NAMES, "a first fragment on every network port starts on the first receive clock edge after "
+                            "the reset ends and passes against the empty index"),
+        "tx": (NET_NAMES + GW_NAMES, "a frame on every port starts on the first receive clock edge after the "
+                                     "reset ends and leaves"),
+        "host": ((), "an SPI read starts in the first core cycle after the core reset ends and reads the "
+                     "register defaults"),
+    }.get(domain, ((domain,), "a frame starts on the first receive clock edge after the reset ends and "
+                              "passes"))
+    alone = "" if domain == "host" else " alone"
+    c = Case(f"reset_{domain}", f"Reset of {where}{alone}, in mid-traffic with held datagrams; {access[1]}; "
+             f"traffic continues.", seed=seed)
     rng = c.random
     numbers = counter()
-    c.events.append({"at_ns": 80_000, "kind": "reset", "domain": domain})
+    at_ns = 80_000
+    event = {"at_ns": at_ns, "kind": "reset", "domain": domain}
+    if domain in ("core", "host"):
+        event["read"] = {"address": 0, "words": 6}
+    c.events.append(event)
+    start_ns, end_ns = reset_timing(domain, at_ns)
     for p in range(4):
-        port = c.port(f"net{p}", (-50, 0, 30, 90)[p])
+        c.port(f"net{p}", (-50, 0, 30, 90)[p])
+        c.port(f"gw{p}", (20, -40, 70, -10)[p])
+    for name in access[0]:
+        reset_access(c, domain, name, start_ns, end_ns, rng, numbers)
+    for p in range(4):
+        port = c.ports[f"net{p}"]
         while port.ns() < 180_000:
             for frames in datagram_set(p, numbers, 1, rng, 600, 2400, most=3):
                 order = frames[:]
@@ -1012,14 +1087,89 @@ def reset_case(domain, seed):
                 send_fragments(port, order, rng, p, numbers)
             port.send(mixed_unfragmented(p, next(numbers), rng))
     for p in range(4):
-        port = c.port(f"gw{p}", (20, -40, 70, -10)[p])
+        port = c.ports[f"gw{p}"]
         while port.ns() < 180_000:
             port.send(return_frame(p, next(numbers), rng.randrange(64, 1519)))
     return c
 
 
-for _number, _domain in enumerate(("core", "sram", "tx") + NET_NAMES + GW_NAMES):
+for _number, _domain in enumerate(("core", "sram", "tx") + NET_NAMES + GW_NAMES + ("host",)):
     CASES.append(lambda domain=_domain, seed=301 + _number: reset_case(domain, seed))
+
+
+# Counting after a storage reset, and long egress stalls
+
+@case
+def flushed_count_bound():
+    c = Case("flushed_count_bound",
+             "2,500 datagrams held on network port 0, each by its 74-byte last fragment, then an SRAM "
+             "clock domain reset: dgram_flushed of port 0 is read while its pulses still leave the index, "
+             "not compared, and again at its stated bound after storage is ready, where it must be 2,500.",
+             seed=401)
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import screen_model
+    # A cheap fragment-rate policer and no held-data burst keep every fragment
+    # in the index without writing the ring
+    c.registers = [[0x0018, 16], [0x0024, 0]]
+    numbers = counter()
+    port = c.port("net0")
+    count = 2_500
+    for _ in range(count):
+        d = new_datagram(0, next(numbers), 256 + 8 - 20)
+        port.send(d.cut([256])[1], gap=55)
+    at_ns = round(port.ns()) + 50_000
+    c.events.append({"at_ns": at_ns, "kind": "reset", "domain": "sram"})
+    ready = (at_ns + screen_model.DOMAIN_RESET_NS + screen_model.RELEASE_NS + screen_model.STORAGE_CLEAR_NS)
+    bound = ready + count * screen_model.CORE_CYCLE_NS + screen_model.COUNT_STALE_NS
+    c.events.append({"at_ns": round(ready) + 1_000, "kind": "counter_read", "block": "net0",
+                     "name": "dgram_flushed"})
+    c.events.append({"at_ns": round(bound) + 500, "kind": "counter_read", "block": "net0",
+                     "name": "dgram_flushed"})
+    return c
+
+
+@case
+def egress_stall_held():
+    c = Case("egress_stall_held",
+             "A datagram of 20 fragments held on network port 1, released while 1,518-byte unfragmented "
+             "frames at an 8-byte gap keep gateway port 1 busy for 400 us, with a passing datagram "
+             "among them: the records wait in the egress path and all leave in order after the stall, "
+             "and every unfragmented frame stays within 16 us.",
+             seed=402, latency=16_000)
+    c.registers = [[0x0020, 1]]
+    numbers = counter()
+    port = c.port("net1")
+    held = new_datagram(1, next(numbers), 20 * 1448 - 20)
+    frames = held.cut([1448] * 19)
+    for frame in frames[1:]:
+        port.fragment(frame)
+    passing = new_datagram(1, next(numbers), 2 * 1000 - 20).cut([1000])
+    for number in range(32):
+        if number == 8:
+            port.send(frames[0], gap=8)
+        if number == 16:
+            for frame in passing:
+                port.send(frame, gap=8)
+        port.send(sized_ipv4(1, next(numbers), 1518), gap=8)
+    c.tail_ns = 400_000
+    return c
+
+
+@case
+def return_fifo_overflow():
+    c = Case("return_fifo_overflow",
+             "64-byte return frames at an 8-byte gap and +100 ppm on gateway port 2 for 1.3 ms, which the "
+             "network transmitter drains 3 bytes per frame slower: the return FIFO fills, frames that do "
+             "not fit are dropped and counted as rx_overflow, no cut frame leaves, and after a pause every "
+             "frame passes again.", seed=403)
+    numbers = counter()
+    port = c.port("gw2", 100)
+    while port.ns() < 1_300_000:
+        port.send(return_frame(2, next(numbers), 64), gap=8)
+    port.wait(8_000)
+    for _ in range(20):
+        port.send(return_frame(2, next(numbers), 64))
+    return c
 
 
 # Further short cases
@@ -1083,98 +1233,255 @@ def egress_caps():
     return c
 
 
+# Policers and floods
+
+FRAG_COST = 6667
+FRAG_DEPTH = 53336
+HELD_COST = 80
+HELD_DEPTH = 655360
+
+
+class Bucket:
+    """The policers' token bucket, so that a generator can send a fragment where it is admitted."""
+
+    def __init__(self, depth):
+        self.depth = depth
+        self.level = depth
+        self.stamp = None
+
+    def level_at(self, stamp):
+        if self.stamp is None:
+            return self.depth
+        return min(self.depth, self.level + 16 * (stamp - self.stamp))
+
+    def earliest(self, stamp, cost):
+        """The first stamp from `stamp` on at which the bucket covers `cost`."""
+        if self.level_at(stamp) >= cost:
+            return stamp
+        return max(stamp, self.stamp + -(-(cost - self.level) // 16))
+
+    def take(self, stamp, cost):
+        self.level = self.level_at(stamp) - cost
+        self.stamp = stamp
+
+
+def fill_frame(port, number, length, rng):
+    number &= 0xFFFF
+    if length >= 78 and rng.random() < 0.5:
+        return unfragmented_ipv6(port, number, TCP, length - 14 - 40 - 20 - 4)
+    return sized_ipv4(port, number, length)
+
+
+def flood_datagram(port, number, rng):
+    """A first fragment of 314 bytes and one to four trailing fragments of 130 to 266 bytes."""
+    kind = upper_kind(number)
+    sizes = [248] + [rng.randrange(64, 201, 8) for _ in range(rng.randrange(1, 5))]
+    header = 20 if kind == TCP else 8
+    d = new_datagram(port, number, sum(sizes) - header, kind)
+    frames = d.cut(sizes[:-1])
+    if rng.random() < 0.2:
+        return frames
+    trailing = frames[1:] if rng.random() < 0.5 else frames[:0:-1]
+    return trailing + frames[:1]
+
+
+def flood_traffic(c, until_ns, rng, numbers):
+    """About 405,000 fragments per second on every network port, of which the 300,000 that the
+    fragment-rate policer admits would hold about 285 Mb/s, with a 1,518-byte unfragmented frame
+    every 30 fragments or so."""
+    for p in range(4):
+        port = c.port(f"net{p}", (-70, -20, 20, 70)[p])
+        queue = []
+        since_big = 0
+        while port.ns() < until_ns:
+            if since_big >= 26 + rng.randrange(9):
+                port.send(sized_ipv4(p, next(numbers), 1518))
+                since_big = 0
+                continue
+            if not queue:
+                queue = flood_datagram(p, next(numbers), rng)
+            port.send(queue.pop(0), gap=rng.choice((12, 12, 16, 24)))
+            since_big += 1
+
+
+@case
+def fragment_flood():
+    c = Case("fragment_flood",
+             "Fragment flood for 2 ms on every network port: about 405,000 fragments per second, of "
+             "which the 300,000 that the fragment-rate policer admits would hold about 285 Mb/s, with a "
+             "1,518-byte unfragmented frame every 30 fragments or so; both policers drop and count the "
+             "excess, and every unfragmented frame leaves within 16 us.",
+             seed=123, latency=16_000)
+    flood_traffic(c, 2_000_000, c.random, counter())
+    return c
+
+
 # Long cases, outside CI
 
 @case
 def long_fragment_flood():
     c = Case("long_fragment_flood",
-             "Fragment floods of about 640,000 small fragments per second, twice the rated rate, on "
-             "every network port for 2 ms, with 1,518-byte unfragmented frames among them that must "
-             "stay within 16 us.",
+             "The fragment flood of fragment_flood for 20 ms, then 13.5 ms quiet so that every datagram "
+             "it left incomplete times out before the counters are read.",
              seed=401, long=True, latency=16_000)
-    numbers = counter()
-    for p in range(4):
-        port = c.port(f"net{p}", (-70, -20, 20, 70)[p])
-        sent = 0
-        while port.ns() < 2_000_000:
-            d = new_datagram(p, next(numbers), 600)
-            port.send(d.piece(256 + 32 * (sent % 8), 288 + 32 * (sent % 8)))
-            sent += 1
-            if sent % 20 == 0:
-                port.send(sized_ipv4(p, next(numbers), 1518))
+    flood_traffic(c, 20_000_000, c.random, counter())
+    c.tail_ns = 13_500_000
     return c
 
 
 @case
 def long_index_exhaustion():
     c = Case("long_index_exhaustion",
-             "Held fragments of new datagrams at the rated 300,000 per second on all four network "
-             "ports, interleaved 0.83 us apart, with a 25 ms time-out: the index fills after about "
-             "14 ms and refuses inserts along the model's exhaustion curve.",
+             "Held fragments of new datagrams at 297,600 per second on all four network ports, "
+             "interleaved 0.84 us apart, for 15.9 ms with a 15 ms time-out: nothing is freed before "
+             "16 ms, the index fills and refuses inserts along the model's exhaustion curve. Once every "
+             "entry has timed out, new datagrams on every port complete again.",
              seed=402, long=True)
-    c.registers = [[0x0014, 25]]
+    c.registers = [[0x0014, 15]]
     numbers = counter()
     for p in range(4):
         port = c.port(f"net{p}")
         port.wait(p * 105)
-        while port.ns() < 20_000_000:
+        while port.ns() < 15_900_000:
             d = new_datagram(p, next(numbers), 600)
             port.fragment(d.piece(256, 264, more=1), spacing=FRAG_SPACING)
-    c.tail_ns = 200_000
+        port.until(34_500_000 // 8 + p * 105)
+        port.last_fragment = None
+        for _ in range(50):
+            d = new_datagram(p, next(numbers), 300 - 20)
+            for frame in d.cut([256]):
+                port.fragment(frame, spacing=FRAG_SPACING)
+    return c
+
+
+def timeout_case(name, timeout_ms, seed, span_ms, tail_us):
+    """Two-fragment datagrams on every network port, one started every 40 us for `span_ms`, in
+    five kinds: last fragment only; completed 150 us before the time-out; first fragment 150 us
+    after it; last fragment twice (poisoned); last fragment again 200 us after thr + 32."""
+    units = -(-timeout_ms * 125 // 4)
+    threshold_us = units * 32
+    free_us = (units + 32) * 32
+    c = Case(name,
+             f"Time-outs with TIMEOUT = {timeout_ms} (thr {units} units, {threshold_us / 1000:.3f} ms): "
+             f"datagrams left with their last fragment only, completed 150 us before the time-out, "
+             f"sent their first fragment 150 us after it (a new datagram), poisoned, or sent their last "
+             f"fragment again after thr + 32; every incomplete datagram is dropped and counted once, "
+             f"none early.",
+             seed=seed, long=True)
+    c.registers = [[0x0014, timeout_ms]]
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-40, -10, 20, 60)[p])
+        events = []
+        for index in range(span_ms * 25):
+            start = 20 + index * 40 + p * 9
+            d = new_datagram(p, next(numbers), 560, upper_kind(index))
+            first, last = d.cut([256])
+            kind = index % 5
+            events.append((start, last))
+            if kind == 1:
+                events.append((start + threshold_us - 150, first))
+            elif kind == 2:
+                events.append((start + threshold_us + 150, first))
+            elif kind == 3:
+                events.append((start + 200, last))
+            elif kind == 4:
+                events.append((start + free_us + 200, last))
+        for at_us, frame in sorted(events, key=lambda e: e[0]):
+            port.until(int(at_us * 125))
+            port.send(frame)
+    c.tail_ns = tail_us * 1000
     return c
 
 
 @case
-def long_timeouts():
-    c = Case("long_timeouts",
-             "Time-outs with TIMEOUT = 1: datagrams completed inside the time-out, fragments arriving "
-             "after it (treated as new), entries claimed after thr + 32, never-completed and poisoned "
-             "datagrams aging out of the index.", seed=403, long=True)
-    c.registers = [[0x0014, 1]]
-    numbers = counter()
-    plan = [
-        (100, 600), (200, 1500), (300, None), (400, 2600), (500, 1400),
-    ]
-    for p in range(4):
-        port = c.port(f"net{p}")
-        events = []
-        for index, (early, late) in enumerate(plan):
-            d = new_datagram(p, next(numbers), 1000)
-            f = d.cut([512])
-            base = index * 15
-            if index == 3:
-                events.append((early + base, f[0]))
-                events.append((late + base, f[1]))
-            elif index == 4:
-                events.append((early + base, f[1]))
-                events.append((early + base + 300, f[1]))
-                events.append((late + base, f[0]))
-            else:
-                events.append((early + base, f[1]))
-                if late is not None:
-                    events.append((late + base, f[0]))
-        for at_us, frame in sorted(events, key=lambda e: e[0]):
-            port.until(at_us * 125)
-            port.fragment(frame)
-    c.tail_ns = 6_000_000
-    return c
+def long_timeouts_1ms():
+    return timeout_case("long_timeouts_1ms", 1, 403, 6, 7000)
+
+
+@case
+def long_timeouts_10ms():
+    return timeout_case("long_timeouts_10ms", 10, 408, 4, 3000)
+
+
+@case
+def long_timeouts_25ms():
+    return timeout_case("long_timeouts_25ms", 25, 409, 4, 2500)
+
+
+# A fragment follows 22 idle byte times instead of 12, which leaves room for its
+# 8-byte shim on the gateway side so that the egress credit never runs dry.
+RATED_GAP = 22
+
+
+def rated_cycle(port, keys, rng, large):
+    """Fragments of one or two datagrams with their hold flags, four to thirteen fragment times long.
+
+    Small: twelve 90-byte trailing fragments, held, then the 314-byte first fragment, so that 12 x 90
+    bytes are held in 13 fragment times, just under 200 Mb/s. Large: a held 330-byte last fragment
+    before its first fragment, then a datagram in offset order, so that 330 bytes are held in four.
+    """
+    if not large:
+        number = next(keys)
+        kind = upper_kind(number)
+        d = new_datagram(port, number, 248 + 12 * 24 - (20 if kind == TCP else 8), kind)
+        frames = d.cut([248] + [24] * 11)
+        trailing = frames[1:] if rng.random() < 0.5 else frames[:0:-1]
+        return [(frame, True) for frame in trailing] + [(frames[0], False)]
+    cycle = []
+    for size, reverse in ((264, True), (24, False)):
+        number = next(keys)
+        kind = upper_kind(number)
+        first, last = new_datagram(port, number, 248 + size - (20 if kind == TCP else 8), kind).cut([248])
+        cycle += [(last, True), (first, False)] if reverse else [(first, False), (last, False)]
+    return cycle
 
 
 @case
 def long_rated_load():
     c = Case("long_rated_load",
-             "Rated load for 3 ms: all eight ports at line rate, each network port carrying about "
-             "290,000 fragments per second, a third of them reordered and held, among unfragmented "
-             "frames.", seed=404, long=True, latency=16_000)
+             "Rated load for 60 ms: every network port carries fragments as fast as the fragment-rate "
+             "policer admits them (299,985 per second) and just under 200 Mb/s of held data, in 90-byte "
+             "fragments on ports 0 and 1 (the worst size for the ring) and 330-byte fragments on ports 2 "
+             "and 3, so that every ring wraps at least once. Unfragmented frames, a 1,518-byte one about "
+             "every 90 us, fill each network port to line rate less 10 byte times per fragment for the "
+             "shim, and the gateway ports return traffic at line rate. Nothing admitted is lost.",
+             seed=404, long=True, latency=16_000)
     rng = c.random
     numbers = counter()
     for p in range(4):
         port = c.port(f"net{p}", (-90, -30, 30, 90)[p])
-        while port.ns() < 3_000_000:
-            for frames in datagram_set(p, numbers, 1, rng, 300, 1400, most=3):
-                order = frames[::-1] if rng.random() < 0.33 else frames
-                send_fragments(port, order, rng, p, numbers, 400)
-    background(c, GW_NAMES, 3_000_000, rng, numbers)
+        keys = counter()
+        rate, held = Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH)
+        pending = []
+        next_big = 90_000 // 8
+        while pending or port.ns() < 60_000_000:
+            if not pending:
+                pending = rated_cycle(p, keys, rng, p >= 2)
+            if port.now() >= next_big:
+                port.send(sized_ipv4(p, next(numbers) & 0xFFFF, 1518))
+                next_big += 90_000 // 8
+                continue
+            frame, is_held = pending[0]
+            ready = port.now() + RATED_GAP + 8
+
+            # Fill the time before the fragment is admitted. A short overrun only
+            # delays it, and the next fragment is due that much sooner.
+            due = rate.earliest(ready, FRAG_COST)
+            if is_held:
+                due = held.earliest(due, HELD_COST * len(frame))
+            room = due - ready
+            if room >= 30:
+                longest = max(64, min(room - 20, 1518))
+                port.send(fill_frame(p, next(numbers), rng.randrange(64, longest + 1), rng))
+                continue
+            port.wait(max(0, room))
+            stamp = port.send(frame, RATED_GAP)
+            rate.take(stamp, FRAG_COST)
+            if is_held:
+                held.take(stamp, HELD_COST * len(frame))
+            pending.pop(0)
+    background(c, GW_NAMES, 60_000_000, rng, numbers)
     return c
 
 

@@ -22,6 +22,8 @@
 #include "agent.h"
 #include "json_writer.h"
 #include "mdio_phy.h"
+#include "probes.h"
+#include "reset_view.h"
 #include "rgmii.h"
 #include "spi_host.h"
 #include "stimulus.h"
@@ -33,6 +35,7 @@ constexpr uint64_t kPsPerUs = 1000000;
 constexpr uint64_t kHostResetPs = 1 * kPsPerUs;
 constexpr uint64_t kPollIntervalPs = 2 * kPsPerUs;
 constexpr uint64_t kDomainResetPs = 2 * kPsPerUs;
+constexpr uint64_t kStuckPs = 200 * kPsPerUs;
 constexpr uint64_t kSetupLimitPs = 20000 * kPsPerUs;
 constexpr uint64_t kProgressPs = 100 * kPsPerUs;
 constexpr uint32_t kControl = 0x0008;
@@ -56,6 +59,11 @@ struct EventRecord {
   uint64_t done_ps = 0;
   bool started = false;
   bool done = false;
+  bool pulse_over = false;
+  bool read_pending = false;
+  uint64_t release_ps = 0;  // core reset seen to end
+  uint64_t read_ps = 0;     // the read's CS_n fall
+  std::vector<uint32_t> words;
 };
 
 // Runs the case: reset, register setup, traffic with events, counter reads
@@ -63,8 +71,9 @@ class Control : public Agent {
  public:
   enum class Phase { kReset, kSetup, kTraffic, kCounters, kDone };
 
-  Control(Vtb_top* top, const Stimulus* stim, SpiHost* spi, std::vector<RxDriver*> drivers, ErrorLog* errors)
-      : top_(top), stim_(stim), spi_(spi), drivers_(std::move(drivers)), errors_(errors) {
+  Control(Vtb_top* top, const Stimulus* stim, SpiHost* spi, std::vector<RxDriver*> drivers, ResetView* view,
+          ErrorLog* errors)
+      : top_(top), stim_(stim), spi_(spi), drivers_(std::move(drivers)), view_(view), errors_(errors) {
     for (const StimEvent& event : stim->events) events_.push_back({event});
     std::stable_sort(events_.begin(), events_.end(),
                      [](const EventRecord& a, const EventRecord& b) { return a.event.at_ns < b.event.at_ns; });
@@ -117,6 +126,7 @@ class Control : public Agent {
   const Stimulus* stim_;
   SpiHost* spi_;
   std::vector<RxDriver*> drivers_;
+  ResetView* view_;
   ErrorLog* errors_;
   std::vector<EventRecord> events_;
   std::vector<ReadRecord> setup_reads_;
@@ -198,6 +208,11 @@ class Control : public Agent {
     phase_ = Phase::kTraffic;
     uint64_t longest = 0;
     for (size_t i = 0; i < drivers_.size(); ++i) {
+      for (const StimFrame& frame : stim_->ports[i].frames)
+        if (frame.after >= 0 && !view_->available()) {
+          fatal(now, "a reset access frame needs the reset view of the rtl build (TB_RESET_VIEW)");
+          return;
+        }
       drivers_[i]->start_traffic(traffic_ps_);
       uint64_t bytes = 0;
       for (const StimFrame& frame : stim_->ports[i].frames) bytes += frame.gap + 8 + frame.bytes.size();
@@ -234,11 +249,14 @@ class Control : public Agent {
     }
     for (size_t i = 0; i < events_.size(); ++i) {
       EventRecord& record = events_[i];
-      if (record.event.kind == "domain_reset" && record.started && !record.done &&
-          now >= record.start_ps + kDomainResetPs) {
+      if (!pulsed(record) || !record.started || record.pulse_over || now < record.start_ps + kDomainResetPs)
+        continue;
+      if (record.event.kind == "host_reset")
+        top_->host_rst_n = 1;
+      else
         top_->domain_reset = static_cast<uint8_t>(top_->domain_reset & ~(1u << hook_index(record.event.target)));
-        finish_event(now, record);
-      }
+      record.pulse_over = true;
+      if (!record.read_pending) finish_event(now, record);
     }
 
     if (now >= next_progress_) {
@@ -254,6 +272,16 @@ class Control : public Agent {
 
     bool drivers_done = std::all_of(drivers_.begin(), drivers_.end(), [](RxDriver* d) { return d->done(); });
     bool events_done = std::all_of(events_.begin(), events_.end(), [](const EventRecord& r) { return r.done; });
+    if (events_done && !drivers_done) {
+      // An access frame that waits for a reset which has already ended would wait forever
+      uint64_t last_event = traffic_ps_;
+      for (const EventRecord& record : events_) last_event = std::max(last_event, record.done_ps);
+      for (RxDriver* driver : drivers_)
+        if (driver->waiting_since() != kNever && now > std::max(last_event, driver->waiting_since()) + kStuckPs) {
+          fatal(now, driver->name() + ": a reset access frame waits for a reset that is not coming");
+          return;
+        }
+    }
     if (drivers_done && events_done) {
       uint64_t quiet = traffic_ps_;
       for (RxDriver* driver : drivers_) quiet = std::max(quiet, driver->last_byte_ps());
@@ -269,10 +297,35 @@ class Control : public Agent {
     uint64_t next = now + 10 * kPsPerUs;
     for (const EventRecord& record : events_) {
       if (!record.started) next = std::min(next, traffic_ps_ + record.event.at_ns * kPsPerNs);
-      else if (record.event.kind == "domain_reset" && !record.done)
+      else if (pulsed(record) && !record.pulse_over)
         next = std::min(next, record.start_ps + kDomainResetPs);
     }
     wake_ = std::max(next, now + 1);
+  }
+
+  static bool pulsed(const EventRecord& record) {
+    return record.event.kind == "domain_reset" || record.event.kind == "host_reset";
+  }
+
+  // Read over SPI with CS_n falling right after the edge that ended the core reset
+  void arm_reset_read(uint64_t now, EventRecord& record) {
+    if (!view_->available()) {
+      fatal(now, "a read after a reset needs the reset view of the rtl build (TB_RESET_VIEW)");
+      return;
+    }
+    record.read_pending = true;
+    view_->on_release(ResetView::index("core"), [this, &record](uint64_t t) {
+      record.release_ps = view_->released_ps(ResetView::index("core"));
+      record.read_ps = t;
+      if (!spi_->idle()) errors_->add(t, "SPI: busy when the core reset ended, the read after it is late");
+      std::printf("harness: core reset ended at %.3f us, reading 0x%04X\n", t / 1e6, record.event.read_address);
+      spi_->read(t, record.event.read_address, record.event.read_words,
+                 [this, &record](uint64_t t2, const std::vector<uint8_t>& received) {
+                   record.words = SpiHost::words_from(received);
+                   record.read_pending = false;
+                   if (record.pulse_over) finish_event(t2, record);
+                 });
+    });
   }
 
   static int hook_index(const std::string& domain) {
@@ -307,6 +360,17 @@ class Control : public Agent {
       }
       top_->domain_reset = static_cast<uint8_t>(top_->domain_reset | (1u << hook));
       wake_ = now + kDomainResetPs;
+      if (event.read_words) arm_reset_read(now, record);
+    } else if (event.kind == "host_reset") {
+      top_->host_rst_n = 0;
+      wake_ = now + kDomainResetPs;
+      if (event.read_words) arm_reset_read(now, record);
+    } else if (event.kind == "counter_read") {
+      record.read_ps = now;
+      spi_->read(now, event.read_address, 1, [this, &record](uint64_t t, const std::vector<uint8_t>& received) {
+        record.words = SpiHost::words_from(received);
+        finish_event(t, record);
+      });
     } else {
       fatal(now, "unknown event kind " + event.kind);
     }
@@ -458,7 +522,10 @@ int main(int argc, char** argv) {
                  &mdio_log);
   std::vector<RxDriver*> driver_list;
   for (auto& driver : drivers) driver_list.push_back(driver.get());
-  Control control(top.get(), &stim, &spi, driver_list, &errors);
+  ResetView reset_view([&top]() { return static_cast<uint32_t>(top->domain_in_reset); },
+                       [&top]() { return top->reset_view_built != 0; });
+  for (auto& driver : drivers) driver->set_reset_view(&reset_view);
+  Control control(top.get(), &stim, &spi, driver_list, &reset_view, &errors);
 
   std::vector<Agent*> drive_agents;
   for (auto& driver : drivers) drive_agents.push_back(driver.get());
@@ -468,7 +535,10 @@ int main(int argc, char** argv) {
   drive_agents.push_back(&control);
   std::vector<Agent*> watch_agents;
   for (auto& monitor : monitors) watch_agents.push_back(monitor.get());
+  ProbeRecorder probes([&top](int i) { return static_cast<uint32_t>(top->probe_bus[i]); }, 100 * kPsPerUs);
+  watch_agents.push_back(&probes);
   std::vector<Agent*> observers = watch_agents;
+  observers.push_back(&reset_view);
   observers.push_back(&net_phy);
   observers.push_back(&gw_phy);
 
@@ -513,6 +583,9 @@ int main(int argc, char** argv) {
     for (Agent* agent : observers) agent->observe(now);
   }
   for (auto& monitor : monitors) monitor->finish();
+  probes.sample(now);
+  if (probes.lag_violations() != 0)
+    errors.add(now, "tracker lag: " + std::to_string(probes.lag_violations()) + " jobs waited longer than the limit");
   top->final();
 #if VM_TRACE
   if (trace) trace->close();
@@ -557,6 +630,11 @@ int main(int argc, char** argv) {
       else json.null();
       json.field("sfd_byte", frame.sfd_byte);
       json.field("cut", frame.cut);
+      if (frame.access) {
+        json.field("release_ns", frame.release_ps / 1e3);
+        json.field("edge_ns", frame.edge_ps / 1e3);
+        json.field("period_ns", driver->period_ps() / 1e3);
+      }
       json.end_object();
     }
     json.end_array();
@@ -600,6 +678,15 @@ int main(int argc, char** argv) {
     json.field("at_ns", record.event.at_ns);
     json.field("start_ns", record.start_ps / 1e3);
     json.field("done_ns", record.done_ps / 1e3);
+    if (record.event.read_words) {
+      json.field("address", static_cast<uint64_t>(record.event.read_address));
+      if (record.event.kind != "counter_read") json.field("release_ns", record.release_ps / 1e3);
+      json.field("read_ns", record.read_ps / 1e3);
+      json.key("words");
+      json.begin_array();
+      for (uint32_t word : record.words) json.value(static_cast<uint64_t>(word));
+      json.end_array();
+    }
     json.end_object();
   }
   json.end_array();
@@ -617,6 +704,8 @@ int main(int argc, char** argv) {
   }
   json.end_array();
   json.field("sram_injections", static_cast<uint64_t>(top->sram_inject_count));
+  json.key("probes");
+  probes.write(json);
   json.key("errors");
   json.begin_array();
   for (const std::string& message : errors.messages) json.value(message);

@@ -32,7 +32,7 @@ class JsonWriter {
   void value(double v) {
     separator();
     char buffer[64];
-    std::snprintf(buffer, sizeof buffer, "%.6g", v);
+    std::snprintf(buffer, sizeof buffer, "%.12g", v);
     text += buffer;
   }
   void null() { separator(); text += "null"; }

@@ -8,6 +8,7 @@
 #include <vector>
 
 #include "agent.h"
+#include "reset_view.h"
 #include "stimulus.h"
 
 struct RxPins {
@@ -29,6 +30,9 @@ struct SentFrame {
   uint64_t sfd_byte = 0;       // byte times from traffic start to the SFD
   bool started = false;
   bool cut = false;
+  bool access = false;         // held for a reset and started at its release
+  uint64_t release_ps = 0;     // when that reset was seen to end
+  uint64_t edge_ps = 0;        // RXC rising edge that carries the first preamble nibble
 };
 
 // Drives one RGMII receive port as a PHY with the RX delay inside: data and
@@ -44,6 +48,11 @@ class RxDriver : public Agent {
 
   const std::string& name() const { return name_; }
   const std::vector<SentFrame>& sent() const { return sent_; }
+  double period_ps() const { return 4.0 * quarter_ps_; }
+  void set_reset_view(const ResetView* view) { view_ = view; }
+
+  // Time since the driver began to wait for a reset to end, or kNever
+  uint64_t waiting_since() const { return state_ == State::kWaitReset ? wait_since_ps_ : kNever; }
   bool done() const { return state_ == State::kDone && stops_.empty() && !stopped_; }
   uint64_t last_byte_ps() const { return last_byte_ps_; }
   uint64_t byte_times() const { return byte_count_; }
@@ -86,7 +95,7 @@ class RxDriver : public Agent {
   }
 
  private:
-  enum class State { kWaiting, kGap, kPreamble, kData, kDone };
+  enum class State { kWaiting, kGap, kWaitReset, kPreamble, kData, kDone };
   struct Byte { bool dv = false; bool er = false; uint8_t value = 0; };
   struct Stop { uint64_t at_ps; uint64_t duration_ps; };
 
@@ -108,16 +117,26 @@ class RxDriver : public Agent {
   uint64_t last_byte_ps_ = 0;
   Byte current_;
   bool stopped_ = false;
+  const ResetView* view_ = nullptr;
+  uint64_t wait_releases_ = 0;
+  uint64_t wait_since_ps_ = 0;
 
   uint64_t time_of(int64_t quarter) const {
     return static_cast<uint64_t>(std::llround(origin_ps_ + static_cast<double>(quarter) * quarter_ps_));
   }
 
-  void begin_frame(size_t index) {
+  void begin_frame(size_t index, uint64_t now) {
     frame_ = index;
     if (frame_ >= frames_->size()) { state_ = State::kDone; return; }
     state_ = State::kGap;
     gap_left_ = (*frames_)[frame_].gap;
+    // A reset access ignores its gap and waits for the next release instead
+    int domain = (*frames_)[frame_].after;
+    if (domain >= 0 && view_ != nullptr) {
+      state_ = State::kWaitReset;
+      wait_releases_ = view_->releases(domain);
+      wait_since_ps_ = now;
+    }
   }
 
   // Hold RXC low and pause the byte stream. It resumes where it stopped, so a
@@ -138,7 +157,7 @@ class RxDriver : public Agent {
     Byte out;
     if (state_ == State::kWaiting) {
       if (rise_ps < traffic_at_ps_) return out;
-      begin_frame(0);
+      begin_frame(0, rise_ps);
     }
     if (state_ == State::kDone) return out;
     ++byte_count_;
@@ -148,6 +167,15 @@ class RxDriver : public Agent {
       position_ = 0;
     }
     const StimFrame& frame = (*frames_)[frame_];
+    if (state_ == State::kWaitReset) {
+      if (view_->releases(frame.after) == wait_releases_ || view_->in_reset(frame.after)) return out;
+      // Released since the frame came up: its first preamble byte goes on this edge
+      sent_[frame_].access = true;
+      sent_[frame_].release_ps = view_->released_ps(frame.after);
+      sent_[frame_].edge_ps = rise_ps;
+      state_ = State::kPreamble;
+      position_ = 0;
+    }
     out.dv = true;
     if (state_ == State::kPreamble) {
       out.value = position_ < 7 ? 0x55 : 0xD5;
@@ -166,7 +194,7 @@ class RxDriver : public Agent {
     }
     if (++position_ == frame.bytes.size()) {
       last_byte_ps_ = rise_ps;
-      begin_frame(frame_ + 1);
+      begin_frame(frame_ + 1, rise_ps);
     }
     return out;
   }

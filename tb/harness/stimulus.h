@@ -8,9 +8,12 @@
 #include <string>
 #include <vector>
 
+#include "reset_view.h"
+
 struct StimFrame {
   int gap = 0;
   bool rx_er = false;
+  int after = -1;  // domain whose reset release starts this frame
   std::vector<uint8_t> bytes;
 };
 
@@ -30,9 +33,11 @@ struct SetupOp {
 
 struct StimEvent {
   uint64_t at_ns = 0;
-  std::string kind;  // clock_stop, port_reset, domain_reset
+  std::string kind;  // clock_stop, port_reset, domain_reset, host_reset, counter_read
   std::string target;
   uint64_t duration_ns = 0;
+  uint32_t read_address = 0;  // SPI read at the core's release, or the counter to read
+  uint32_t read_words = 0;
 };
 
 struct StimCounter {
@@ -127,6 +132,14 @@ inline Stimulus read_stimulus(const std::string& path) {
         words >> name >> frame.gap >> er >> hex;
         frame.rx_er = er != 0;
         frame.bytes = parse_hex(hex);
+        std::string option;
+        if (words >> option) {
+          if (option.rfind("after=", 0) != 0) throw std::runtime_error("unknown frame option " + option);
+          frame.after = ResetView::index(option.substr(6));
+          if (frame.after < 0) throw std::runtime_error("unknown reset domain in " + option);
+        } else {
+          words.clear();
+        }
         int index = stim.port_index(name);
         if (index < 0) throw std::runtime_error("frame for undeclared port " + name);
         stim.ports[index].frames.push_back(frame);
@@ -139,6 +152,20 @@ inline Stimulus read_stimulus(const std::string& path) {
           std::string duration;
           words >> duration;
           event.duration_ns = parse_number(duration);
+        } else if (event.kind == "counter_read") {
+          event.read_address = static_cast<uint32_t>(parse_number(event.target));
+          event.read_words = 1;
+        } else {
+          std::string option;
+          if (words >> option) {
+            size_t colon = option.find(':');
+            if (option.rfind("read=", 0) != 0 || colon == std::string::npos)
+              throw std::runtime_error("unknown event option " + option);
+            event.read_address = static_cast<uint32_t>(parse_number(option.substr(5, colon - 5)));
+            event.read_words = static_cast<uint32_t>(parse_number(option.substr(colon + 1)));
+          } else {
+            words.clear();
+          }
         }
         stim.events.push_back(event);
       } else if (kind == "inject") {
