@@ -315,9 +315,11 @@ module screen_core (
         .dgram_complete         (tracker_events[port][9]));
       assign tracker_events[port][11:10] = 2'b00;
 
+      // A storage reset leaves the queued commands to the release context,
+      // which takes each one while it discards and counts its records
       sync_fifo #(.WIDTH(64), .DEPTH_BITS(4)) commands (
         .clk        (clk),
-        .rst        (rst | storage_reset),
+        .rst        (rst),
         .write      (command_write),
         .write_data (command_write_data),
         .full       (command_full),
@@ -568,7 +570,7 @@ module screen_core (
     .dgram_flushed (index_flushed));
 
   // Counter lines
-  wire [127:0] net_lines;
+  wire [131:0] net_lines;
   wire [39:0]  gw_lines;
   wire [2:0]   global_lines;
   wire         charge_overflow_line;
@@ -586,7 +588,8 @@ module screen_core (
       event_merge #(.INPUTS(2)) overflow_merge (
         .clk(clk), .rst(rst), .events({walker_rx_overflow[port], net_rx_overflow[port]}), .pulse(overflow_line));
 
-      assign net_lines[32*port +: 32] = {
+      assign net_lines[33*port +: 33] = {
+        merge_frame_error[port],       // 32 frag_rewound
         overflow_line,                 // 31 rx_overflow
         gw_tx_underrun[port],          // 30 tx_underruns
         gw_tx_frame[port],             // 29 tx_frames
@@ -675,7 +678,7 @@ module screen_core (
   /* verilator lint_off UNUSEDSIGNAL */
   // Gateway receive resets need no action in the core; the cap registers
   // are wider than the credits
-  wire unused = |{gw_rx_reset, merge_frame_error, credit_cap_register[31:24], fast_cap_register[31:24]};
+  wire unused = |{gw_rx_reset, credit_cap_register[31:24], fast_cap_register[31:24]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -5,9 +5,9 @@ BUILD := $(ROOT)/build/egress
 RTL   := $(ROOT)/rtl
 IVERILOG := iverilog -g2012 -Wall -Wno-timescale
 
-.PHONY: all merge release flush flush-pulse lint synth pnr clean
+.PHONY: all merge release flush flush-pulse context lint synth pnr clean
 
-all: lint merge release flush
+all: lint merge release flush flush-pulse context
 
 LINKS := $(RTL)/sram/pair_sram_port.v $(RTL)/sram/sram_arbiter.v $(RTL)/common/credit_link.v \
          $(RTL)/common/relay_pipe.v ../links/sram_queue_model.v
@@ -48,9 +48,7 @@ flush:
 
 # The same with the one-cycle flush that a storage reset gives the context,
 # during the header walk of a command (3 and 12 cycles in) and with the
-# front end idle (400). The release context misses a one-cycle flush while it
-# walks headers and then releases the records that were waiting, so the first
-# two runs fail; the target stays out of all until that is fixed.
+# front end idle (400)
 flush-pulse:
 	@echo "== release context, one-cycle flush"
 	@mkdir -p $(BUILD)/flush-pulse
@@ -61,6 +59,14 @@ flush-pulse:
 		grep -v 'record .* out' $(BUILD)/flush-pulse/delay$$delay.log | head -12; \
 		grep -q '^PASS' $(BUILD)/flush-pulse/delay$$delay.log || status=1; \
 	done; exit $$status
+
+# Release context with single-cycle flush pulses at every point of its work
+context:
+	@echo "== release context flush pulses"
+	@mkdir -p $(BUILD)/context
+	$(IVERILOG) -o $(BUILD)/context/tb.vvp tb_context_flush.v $(RTL)/egress/release_context.v
+	cd $(BUILD)/context && vvp -n tb.vvp | tee run.log
+	@grep -q '^PASS' $(BUILD)/context/run.log
 
 # Synthesis of each module, each placed and routed alone
 SYNTH := $(BUILD)/synth
@@ -82,4 +88,4 @@ pnr: $(SYNTH)/egress_merge.json $(SYNTH)/release_context.json
 	@for module in egress_merge release_context; do grep "Max frequency" $(SYNTH)/$${module}_pnr.log | tail -n 1; done
 
 clean:
-	rm -rf $(BUILD)/merge $(BUILD)/release $(BUILD)/flush $(BUILD)/flush-pulse $(SYNTH)
+	rm -rf $(BUILD)/merge $(BUILD)/release $(BUILD)/flush $(BUILD)/flush-pulse $(BUILD)/context $(SYNTH)
