@@ -35,7 +35,7 @@ module egress_merge (
   output reg         frame_error
 );
 
-  localparam [2:0] IDLE = 3'd0, STREAM = 3'd1, FINAL = 3'd2, PENULTIMATE = 3'd3, TAIL = 3'd4;
+  localparam [2:0] IDLE = 3'd0, STREAM = 3'd1, FINAL = 3'd2, PENULTIMATE = 3'd3, TAIL = 3'd4, PICK = 3'd5;
 
   localparam [3:0] TAG_DATA = 4'h2, TAG_LAST = 4'h4;
 
@@ -75,7 +75,12 @@ module egress_merge (
   wire [11:0] start_sum = {1'b0, start_len} + 12'd13;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [9:0]  start_words = start_sum[11:2];
-  wire        start_room = fifo_wr_ready && ({1'b0, start_words} <= fifo_wr_free);
+
+  // Room is checked a cycle after the pick, on registered words, because
+  // the pick itself hangs on the tracker's drain through the length adder
+  reg  [9:0]  picked_words;
+  wire        picked_valid = from_rel ? rel_valid : pass_valid;
+  wire        picked_room  = fifo_wr_ready && ({1'b0, picked_words} <= fifo_wr_free);
 
   // Build the shimmed word sequence
   // Input word 3 (last two source address bytes, EtherType) is held for
@@ -167,12 +172,22 @@ module egress_merge (
     end else begin
       case (state)
         IDLE:
-          if (start_any && start_room) begin
-            from_rel   <= start_rel;
-            flags      <= start_rel ? rel_flags : pass_flags;
-            proto      <= start_rel ? rel_proto : pass_proto;
-            ulp        <= start_rel ? rel_ulp   : pass_ulp;
-            reserved   <= start_words;
+          if (start_any) begin
+            from_rel     <= start_rel;
+            picked_words <= start_words;
+            state        <= PICK;
+          end
+
+        // Pick again if the source went away, or if a passing fragment
+        // arrived while a released record waited for room
+        PICK:
+          if (!picked_valid || (from_rel && pass_valid))
+            state <= IDLE;
+          else if (picked_room) begin
+            flags      <= from_rel ? rel_flags : pass_flags;
+            proto      <= from_rel ? rel_proto : pass_proto;
+            ulp        <= from_rel ? rel_ulp   : pass_ulp;
+            reserved   <= picked_words;
             written    <= 10'd0;
             word_index <= 3'd0;
             shim_phase <= 2'd0;

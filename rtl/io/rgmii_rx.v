@@ -29,11 +29,23 @@ module rgmii_rx (
     end
   endgenerate
 
-  // Decode RX_DV and RX_ER
-  assign rx_data = {fall[3:0], rise[3:0]};
-  assign rx_valid = rise[4];
-  assign rx_error = rise[4] ^ fall[4];
-  assign rx_clk = rxc;
+  // Decode RX_DV and RX_ER, then register them in the fabric
+  // The I/O cells sit at the pins, and the MAC's first decisions fan out
+  // from RX_DV, so a register near the MAC takes the pin-to-logic route
+  // out of the MAC's paths.
+  reg [7:0] data_q;
+  reg       valid_q, error_q;
+
+  always @(posedge rxc) begin
+    data_q  <= {fall[3:0], rise[3:0]};
+    valid_q <= rise[4];
+    error_q <= rise[4] ^ fall[4];
+  end
+
+  assign rx_data  = data_q;
+  assign rx_valid = valid_q;
+  assign rx_error = error_q;
+  assign rx_clk   = rxc;
 
 endmodule
 
