@@ -41,8 +41,7 @@ CHECKS = [
     ("flow/synth.sh", FLOW_CHECK),
     ("flow/pack.sh", FLOW_CHECK),
     ("flow/pnr.sh", FLOW_CHECK),
-    ("flow/clocks.txt", "python3 tools/timing_report.py build/pnr/seed1/report.json "
-                        "build/pnr/seed1/nextpnr.log --clocks flow/clocks.txt"),
+    ("flow/clocks.txt", "python3 tools/check_clocks.py"),
     ("rtl/sram/secded72.v", "make -C tests/unit/sram secded"),
     ("rtl/sram/*", "make -C tests/unit/sram subsystem"),
     ("rtl/egress/egress_merge.v", "make -C tests/unit/egress merge"),
