@@ -573,7 +573,12 @@ def builds(row, target):
     kind = file_kind(row["file"])
     if kind == "verilog":
         # a fault that Verilator refuses to compile is not counted as caught
-        commands = [["yosys", "-q", "-p", "read_verilog -I%s %s" % (os.path.dirname(path), path)],
+        # include the design's own include folders, which a file may rely on
+        includes = ["-I%s" % os.path.dirname(path)] + [
+            "-I%s" % os.path.join(target, line.strip()[len("+incdir+"):])
+            for line in file_lines(os.path.join(target, "flow", "rtl.f"))
+            if line.strip().startswith("+incdir+")]
+        commands = [["yosys", "-q", "-p", "read_verilog %s %s" % (" ".join(includes), path)],
                     design_lint(target)]
     elif kind == "script":
         commands = [["bash", "-n", path]]
