@@ -1,7 +1,7 @@
 Design Review
 =============
 
-Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B8 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL.
+Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B8 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL, and rows L9 and L10 from the record protocol model rerun on the links.
 
 Test cases are named as in ``tests/cases`` (CI) or as the long cases that ``tools/gen_cases.py --long`` writes. Unit tests are named by their folder under ``tests/unit`` and their scenario, case or target, and the protocol model by its file under ``protocol``. Where no test exists yet, the row says so.
 
@@ -191,13 +191,13 @@ The links of section Links to the shared units of the specification were reviewe
    * - L2
      - ``sram_clk`` held in reset for 3,000 core cycles. The index clear ends first, pair 1 inserts into a slot and queues its new descriptor, and on restart the round robin lets pair 1's words in before pair 0's older write-back to the same slot, which overwrites the new descriptor.
      - high
-     - After a storage reset no index request is granted until every job running at the reset has ended and no pair has a write outside the queue. ``STATUS`` shows storage ready only after this hold.
-     - ``sram_reset_mid_traffic`` and ``core_reset_mid_traffic``; protocol model ``record.m`` (variant of the hold)
+     - The index clear of a storage reset starts only when no pair has a write outside the queue (see L9 for the whole sequence).
+     - ``reset_sram``, ``reset_core``; testbench link monitor (every write in the queue at the clear); protocol model ``record.m`` variant 19
    * - L3
      - A request of a running job waits in a link across a storage reset and is granted after the clear. An insert then creates an entry for the job against the empty index, and a DELETE or POISON reaches a cleared slot.
      - medium
-     - A fragment in a running job at a storage reset is taken against the cleared index, as one that arrives during the reset. DELETE and POISON change only a valid entry of their own port, and the hold of L2 keeps other ports out until such jobs end.
-     - protocol model ``record.m``; ``sram_reset_mid_traffic``
+     - Superseded by L9: running jobs are aborted before the clear and their requests are answered against the old table. DELETE and POISON change only a valid entry of their own port.
+     - protocol model ``record.m`` variants 13 and 20; ``reset_sram``
    * - L4
      - Read data has no flow control. If the release context asked for reads only by free egress words, 16 reads could be in flight before the first answer returns 30 cycles later.
      - medium
@@ -223,4 +223,13 @@ The links of section Links to the shared units of the specification were reviewe
      - low
      - Accepted and specified: a request that has left the tracker always completes, the tracker waits for its answer, and the epoch moves only after. The fragment of such a job arrives inside the optional window that the reference model keeps around a port reset, so the model does not compare the ``dgram_flushed`` count of its entry.
      - ``rx_clock_stop_network``; protocol model ``record.m``
-
+   * - L9
+     - Found by the record protocol model after the link change. Port 0 holds fragment 0 of a datagram with a paused walk, and fragment 1's LOOKUP is granted. A storage reset then clears the index and empties the ring, but the answer still brings the old slot: the job reads the descriptor, completes the walk and writes a release command, and a record from before the reset would leave after it.
+     - high
+     - A storage reset aborts every tracker's job as a port flush does, the index answers the requests already sent against the old table, and the index clear and ring clear start only when every tracker has acknowledged and no pair has a write outside the queue. The release contexts discard until the clear starts.
+     - protocol model ``record.m`` (variant 17 is the sequence before this fix); ``reset_sram``, ``reset_core``; testbench link monitor
+   * - L10
+     - Found by the record protocol model. A port flush aborts a job whose DELETE is already in its link. The DELETE removes the entry, but the aborted tracker counts nothing, so the datagram is never counted.
+     - medium
+     - The answer to a DELETE carries whether it removed the entry, and the tracker counts ``dgram_complete`` on that answer, in the job and in the abort.
+     - protocol model ``record.m`` variant 18; no testbench case drives a DELETE into a port flush yet

@@ -237,14 +237,17 @@ a read of ``dgram_flushed`` after a storage reset   The count of port p reaches 
 an SPI access during a ``core_clk`` reset           Ignored; MISO reads as ones.
 an SPI access right after a ``core_clk`` reset or   An access whose CS_n falls in the first ``core_clk`` cycle after the reset has
 the host reset                                      ended, or later, is served normally. Registers hold their reset values, and
-                                                    ``STATUS`` shows storage not ready for the 2,048 cycles (23 us) of the index
-                                                    clear. After ``host_rst_n`` rises every domain leaves reset within 1 us.
+                                                    ``STATUS`` shows storage not ready until the index clear of 2,048 cycles
+                                                    (23 us) has ended. After ``host_rst_n`` rises every domain leaves reset
+                                                    within 1 us.
 a write to ``CONTROL`` storage reset during          The storage reset starts at once and the counters of the removed datagrams
-traffic                                             move to ``dgram_flushed``. A fragment whose tracker job is running finishes
-                                                    against the cleared index, so whether it leaves is not fixed. Fragments
-                                                    that reach a tracker later wait for the reset and meet the empty index.
+traffic                                             move to ``dgram_flushed``. A fragment whose tracker job can still be
+                                                    aborted is dropped without a count; one already passing leaves whole.
+                                                    Fragments that reach a tracker later wait for the reset and meet the
+                                                    empty index.
 a storage reset and the records of a release        Every record of a command that the release context of the pair has taken,
-                                                    or that waits in its command FIFO, and that has not started to stream,
+                                                    or that reaches it before the index clear starts, and that has not started
+                                                    to stream,
                                                     counts ``drop_poisoned`` once and never leaves. A record already streaming
                                                     leaves whole.
 a transmit reset and a fragment being written to    The egress merge rewinds the fragment and counts it in ``frag_rewound``. No

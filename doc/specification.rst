@@ -157,7 +157,7 @@ Each network port has a tracker that takes one job at a time. Jobs and cut-throu
 #. If the walk is not done, the fragment is held. A datagram that already holds 64 records is poisoned (``drop_records``). If the held-data policer refuses, the fragment is dropped (``drop_held_rate``) but its hole update stands. If the ring refuses the write, the fragment is dropped (``drop_ring``). Otherwise the fragment is written to the port's ring (``frag_held``).
 #. When no hole remains and the walk is done, the index entry is deleted (``dgram_complete``).
 
-Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. The last descriptor write-back of a job enters the SRAM queue before the index entry is deleted. A port flush lets an index request that has left the tracker complete, and the tracker acknowledges the flush only after every index answer and outstanding read has returned. A poisoned datagram stays in the index until it ages out, counts no ``dgram_*`` counter when it does, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``. Where the uncorrectable word is in the descriptor itself, its record count cannot be known, so the held records of that datagram are dropped without being counted.
+Every kind of poisoning (overlap, malformed chain, span, records, uncorrectable read) drops the datagram's held records and counts each in ``drop_poisoned``. The last descriptor write-back of a job enters the SRAM queue before the index entry is deleted. A port flush lets an index request that has left the tracker complete, and the tracker acknowledges the flush only after every index answer and outstanding read has returned. The answer to a DELETE says whether it removed the entry, and ``dgram_complete`` counts on that answer, also when the job has been aborted meanwhile. A poisoned datagram stays in the index until it ages out, counts no ``dgram_*`` counter when it does, and its later fragments count ``drop_poisoned``. A fragment refused by the held-data policer or by the ring keeps its hole update and any walk progress made on it. An uncorrectable SRAM read during a job poisons the datagram and drops the fragment as ``drop_poisoned``. Where the uncorrectable word is in the descriptor itself, its record count cannot be known, so the held records of that datagram are dropped without being counted.
 
 Because a record is freed only when no hole remains and the walk is done, a paused walk can never lose the held fragment that it needs next.
 
@@ -308,7 +308,7 @@ The links keep the following orders.
 * The tracker writes a release command only when its own request register is empty, so every word of the released records is in the link before the release context can read any of them.
 * A DELETE waits in the pair until none of the pair's writes is outside the queue, waiting in the tracker's register included. The tracker issues nothing while it waits for the answer, so the wait ends within the link's drain time. The last write-back of the datagram is then in the queue ahead of any descriptor write of the slot's next owner.
 * A port flush moves the epoch only after the tracker has acknowledged and none of the pair's writes is outside the queue.
-* After a storage reset no index request is granted until every job that was running at the reset has ended and no pair has a write outside the queue. Those jobs continue against the cleared index, whose DELETE and POISON act only on a valid entry of their own port, and ``STATUS`` shows storage ready only after this hold.
+* A storage reset first aborts every tracker's job as a port flush does, and the index answers the requests already sent against the old table. The index is cleared and the rings are emptied only when every tracker has acknowledged and no pair has a write outside the queue, so no job from before the reset meets the cleared index and no old write lands on a new descriptor. DELETE and POISON act only on a valid entry of their own port.
 
 Every link is reset with the core, both ends together. A port flush and a storage reset leave the links running, so that every request in them completes.
 
@@ -347,7 +347,7 @@ gateway receive clock      the return FIFO is flushed: return frames queued in i
                            gateway frame in transmission ends with TX_ER
 =========================  =====================================================================================
 
-A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset clears the index through port B in 2,048 cycles (23 us), and new index work waits for the hold described in section Links to the shared units. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
+A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset aborts the trackers' jobs, waits for their answers and writes as described in section Links to the shared units, and then clears the index through port B in 2,048 cycles (23 us). The release contexts discard every record of their commands until the clear starts, and the hash keys written to the registers take effect at the clear. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment whose job is aborted is dropped without a count, and one that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
 
 Counters of the receive and transmit domains cross into ``core_clk`` as Gray counts. The converter in ``core_clk`` takes the synchronized count as its starting point whenever either side is in reset, so a core reset never counts again what was counted before it, and a count that returns to zero in a receive or transmit reset is never read as growth.
 

@@ -33,7 +33,9 @@ for setting in "$@"; do
     sed -i "s/^  $constant: [^;]*;/  $constant: $value;/" "$build/$name.m"
 done
 
-# Generate and compile the verifier
+# Generate and compile the verifier; one thread keeps the search breadth
+# first, so a run that must stop on a given error stops on it every time
+[ "$mode" = first ] && threads=1
 options="--threads $threads --deadlock-detection stuck --pack-state off"
 if [ "$mode" = any ]; then
     options="$options --max-errors 1000000 --counterexample-trace off"

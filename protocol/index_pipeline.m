@@ -110,7 +110,7 @@ type
     age: Age;
   end;
 
-  Phase: enum { IDLE, REQUEST, WAIT, HOLD, ABORTED };
+  Phase: enum { IDLE, REQUEST, WAIT, HOLD, ABORTED_REQUEST, ABORTED };
 
   TrackerState: record
     phase: Phase;
@@ -122,7 +122,8 @@ type
   end;
 
   Witness: enum { SEEN_DROP_AFTER_WRITE, SEEN_DROP_AFTER_READ, SEEN_EXPIRE, SEEN_CLAIM,
-                  SEEN_FULL, SEEN_WAIT, SEEN_MATCH, SEEN_HOLD_TICK, SEEN_ABORTED };
+                  SEEN_FULL, SEEN_WAIT, SEEN_MATCH, SEEN_HOLD_TICK, SEEN_ABORTED,
+                  SEEN_ABORTED_REQUEST };
 
   -- Choice of each tracker in one cycle
   Action: enum { ACT_NONE, ACT_LOOKUP_FIRST, ACT_LOOKUP_SECOND, ACT_FINISH, ACT_DELETE };
@@ -164,6 +165,7 @@ begin
   case SEEN_MATCH:            cover "a lookup matches" true;
   case SEEN_HOLD_TICK:        cover "gtime advances while a tracker holds a slot" true;
   case SEEN_ABORTED:          cover "a port flush meets an operation in the pipeline" true;
+  case SEEN_ABORTED_REQUEST:  cover "a port flush meets a request in the receive register" true;
   endswitch;
 end;
 
@@ -198,11 +200,14 @@ begin
 end;
 
 -- A tracker inside its descriptor read-modify-write, or with the DELETE that
--- ends it still on the way, is bound by the time budget
+-- ends it still on the way, is bound by the time budget. A DELETE left in the
+-- receive register by a flush is granted within tens of cycles, so it keeps
+-- the budget too.
 function Timed(t: Tracker): boolean;
 begin
   return tracker[t].phase = HOLD
-       | ((tracker[t].phase = REQUEST | tracker[t].phase = WAIT)
+       | ((tracker[t].phase = REQUEST | tracker[t].phase = WAIT
+           | tracker[t].phase = ABORTED_REQUEST)
           & tracker[t].operation = OP_DELETE);
 end;
 
@@ -386,6 +391,7 @@ begin
   sweep_next := 1 % BANKS;
   if FLUSHES = 0 then
     Saw(SEEN_ABORTED);
+    Saw(SEEN_ABORTED_REQUEST);
   endif;
 
   -- with one key per tracker the inserting tracker holds at most one entry
@@ -573,7 +579,8 @@ ruleset first: Action; second: Action; tick: boolean; flush: boolean do
       endswitch;
     endfor;
 
-    -- Port flush of port 0: the tracker gives up its work, then the epoch moves on
+    -- Port flush of port 0: the tracker gives up its work, then the epoch
+    -- moves on. A request in the receive register is still granted.
     if flush then
       flushes_left := flushes_left - 1;
       flush_request[0] := true;
@@ -581,8 +588,11 @@ ruleset first: Action; second: Action; tick: boolean; flush: boolean do
     for u: Tracker do
       if flush_request[u] then
         if BROKEN != 8 then
-          if tracker[u].phase = HOLD | tracker[u].phase = REQUEST then
+          if tracker[u].phase = HOLD then
             EndJob(u);
+          elsif tracker[u].phase = REQUEST then
+            Saw(SEEN_ABORTED_REQUEST);
+            tracker[u].phase := ABORTED_REQUEST;
           elsif tracker[u].phase = WAIT then
             Saw(SEEN_ABORTED);
             tracker[u].phase := ABORTED;
@@ -613,7 +623,7 @@ ruleset first: Action; second: Action; tick: boolean; flush: boolean do
       for step: 1..TRACKERS do
         if !grant then
           t := (BROKEN = 5) ? step - 1 : (last_grant + step) % TRACKERS;
-          if tracker[t].phase = REQUEST then
+          if tracker[t].phase = REQUEST | tracker[t].phase = ABORTED_REQUEST then
             grant := true;
             granted := t;
           endif;
@@ -622,7 +632,7 @@ ruleset first: Action; second: Action; tick: boolean; flush: boolean do
     endif;
     if grant then
       for u: Tracker do
-        if tracker[u].phase = REQUEST & u != granted then
+        if (tracker[u].phase = REQUEST | tracker[u].phase = ABORTED_REQUEST) & u != granted then
           Saw(SEEN_WAIT);
           tracker[u].waited := tracker[u].waited + 1;
         endif;
@@ -642,7 +652,7 @@ ruleset first: Action; second: Action; tick: boolean; flush: boolean do
       if tracker[granted].operation = OP_DELETE then
         read_stage.slot := tracker[granted].slot;
       endif;
-      tracker[granted].phase := WAIT;
+      tracker[granted].phase := (tracker[granted].phase = ABORTED_REQUEST) ? ABORTED : WAIT;
       tracker[granted].waited := 0;
     endif;
 

@@ -5,7 +5,7 @@ const
   PORTS: 2;
   SLOTS: 2;
   BLOCKS: 1;
-  QUEUE_DEPTH: 3;
+  LINK_DEPTH: 3;
   COMMAND_DEPTH: 2;
 
   -- fragments offered to port 0 and to port 1
@@ -17,7 +17,7 @@ const
   THRESHOLD: 1;
   MARGIN: 2;
   TRACKER_TICKS: 1;
-  ENGINE_TICKS: 1;
+  CONTEXT_TICKS: 1;
 
   -- events of one run
   FLUSHES: 1;
@@ -25,7 +25,7 @@ const
 
   -- A fault is selected with BROKEN, which must stay 0 in the checked model.
   -- 1  an index entry is free as soon as it times out (no margin)
-  -- 2  the margin covers the tracker but not the release engine
+  -- 2  the margin covers the tracker but not the release context
   -- 3  the sweep writes without the port A check
   -- 4  the sweep counts a time-out even when its write is dropped
   -- 5  the tracker sends DELETE before its last write-back
@@ -33,15 +33,21 @@ const
   -- 7  an aborted tracker does not wait for its outstanding read
   -- 8  a storage reset drops release commands without counting their records
   -- 9  a storage reset counts release records as dropped but keeps their commands
-  -- 10 an aborted tracker withdraws its index request but still waits for the answer
+  -- 10 an aborted tracker does not wait for the answer to its index request
   -- 11 a sweep pass with a dropped write still counts as full
-  -- 12 a storage reset leaves the release engine running
-  -- 13 an aborted tracker leaves its queued index request in place
+  -- 12 a storage reset leaves the release contexts running
+  -- 13 DELETE and POISON act on any valid entry of their slot
+  -- 14 a port flush bumps the epoch while a write of the pair is outside the queue
+  -- 15 a DELETE is granted while a write of the pair is outside the queue
+  -- 16 the index grants a new job's request during the storage-reset hold
+  -- 17 a storage reset clears the index at once and lets every running job continue
+  -- 18 the tracker counts dgram_complete on the DELETE answer, and an aborted one counts nothing
+  -- 19 the index is cleared while a write of a pair is outside the queue
+  -- 20 the index is cleared before every job that was running at the reset has ended
   BROKEN: 0;
 
   FREE_AGE: (BROKEN = 1) ? THRESHOLD : ((BROKEN = 2) ? THRESHOLD + TRACKER_TICKS : THRESHOLD + MARGIN);
   AGE_LIMIT: THRESHOLD + MARGIN;
-  ENGINE: PORTS;
 
 type
   Port: 0..PORTS-1;
@@ -52,13 +58,13 @@ type
   Age: 0..AGE_LIMIT;
   Epoch: 0..1;
   Fragment: 0..1;
-  Requester: 0..PORTS;
-  QueueIndex: 0..QUEUE_DEPTH-1;
-  QueueCount: 0..QUEUE_DEPTH;
+  Requester: 0..2*PORTS-1;
+  LinkIndex: 0..LINK_DEPTH-1;
+  LinkCount: 0..LINK_DEPTH;
   CommandIndex: 0..COMMAND_DEPTH-1;
   CommandCount: 0..COMMAND_DEPTH;
   TrackerTicks: 0..TRACKER_TICKS;
-  EngineTicks: 0..ENGINE_TICKS;
+  ContextTicks: 0..CONTEXT_TICKS;
   Reads: 0..2;
   ResponseIndex: 0..1;
 
@@ -83,7 +89,7 @@ type
 
   Operation: enum { OP_LOOKUP, OP_INSERT, OP_DELETE, OP_POISON };
   Outcome: enum { RESULT_MISS, RESULT_MATCH, RESULT_POISONED, RESULT_SLOT,
-                  RESULT_FULL, RESULT_DONE };
+                  RESULT_FULL, RESULT_DONE, RESULT_IGNORED };
 
   IndexMessage: record
     active: boolean;
@@ -100,7 +106,6 @@ type
     source: Requester;
     access: Access;
     slot: Slot;
-    port: Port;
     block: Block;
     generation: Generation;
     descriptor: Descriptor;
@@ -124,7 +129,8 @@ type
   Witness: enum { SEEN_CLAIM, SEEN_EXPIRE, SEEN_FLUSH, SEEN_DROPPED_WRITE,
                   SEEN_LATE_WRITE_BACK, SEEN_RESUME, SEEN_RELEASE, SEEN_RING_REFUSED,
                   SEEN_DRAIN, SEEN_RESET_COMMAND, SEEN_BUMP, SEEN_OVERLAP_HELD,
-                  SEEN_COMPLETE };
+                  SEEN_COMPLETE, SEEN_DELETE_HELD, SEEN_ACK_WITH_WRITE, SEEN_RESET_WRITE,
+                  SEEN_HOLD_INSERT, SEEN_FOREIGN_SLOT, SEEN_DRAIN_INDEX };
 
   RecordState: enum { RECORD_NONE, RECORD_HELD, RECORD_RELEASING, RECORD_DONE, RECORD_DEAD };
 
@@ -146,14 +152,13 @@ type
   end;
 
   Command: record
-    port: Port;
     generation: Generation;
     block: Block;
     served: boolean;
-    ticks: EngineTicks;
+    ticks: ContextTicks;
   end;
 
-  EnginePhase: enum { ENGINE_IDLE, ENGINE_READ };
+  ContextPhase: enum { CONTEXT_IDLE, CONTEXT_READ };
 
   Sweep: record
     position: Slot;
@@ -174,6 +179,8 @@ var
   sweep: Sweep;
   index_request: array [Port] of IndexMessage;
   index_response: array [Port] of IndexMessage;
+  storage_hold: boolean;
+  running_at_reset: array [Port] of boolean;
 
   -- trackers and ports
   tracker: array [Port] of Tracker;
@@ -183,9 +190,9 @@ var
   flushes_left: 0..FLUSHES;
   resets_left: 0..RESETS;
 
-  -- SRAM
-  queue: array [QueueIndex] of Request;
-  queue_count: QueueCount;
+  -- SRAM links and the data they reach
+  link: array [Port] of array [LinkIndex] of Request;
+  link_count: array [Port] of LinkCount;
   response: array [Requester] of array [ResponseIndex] of Response;
   response_count: array [Requester] of Reads;
   stored: array [Slot] of Stored;
@@ -193,11 +200,11 @@ var
   ring_age: array [Port] of array [Block] of Age;
   ring_head: array [Port] of Block;
 
-  -- release engine
-  command: array [CommandIndex] of Command;
-  command_count: CommandCount;
-  engine_phase: EnginePhase;
-  engine_drain: Reads;
+  -- release contexts
+  command: array [Port] of array [CommandIndex] of Command;
+  command_count: array [Port] of CommandCount;
+  context_phase: array [Port] of ContextPhase;
+  context_drain: array [Port] of Reads;
 
   -- accounting
   inserted: array [Port] of Count;
@@ -210,19 +217,25 @@ var
 procedure Saw(event: Witness);
 begin
   switch event
-  case SEEN_CLAIM:           cover "an insert claims a timed-out entry" true;
-  case SEEN_EXPIRE:          cover "the sweep removes a timed-out entry" true;
-  case SEEN_FLUSH:           cover "the sweep removes a flushed entry" true;
-  case SEEN_DROPPED_WRITE:   cover "a sweep write is dropped after a port A write" true;
-  case SEEN_LATE_WRITE_BACK: cover "a write-back lands after its datagram timed out" true;
-  case SEEN_RESUME:          cover "a walk resumes through a held record" true;
-  case SEEN_RELEASE:         cover "a held record is released" true;
-  case SEEN_RING_REFUSED:    cover "the ring refuses a young block" true;
-  case SEEN_DRAIN:           cover "an aborted tracker discards a read response" true;
-  case SEEN_RESET_COMMAND:   cover "a storage reset drops a release command" true;
-  case SEEN_BUMP:            cover "a port epoch is bumped" true;
-  case SEEN_OVERLAP_HELD:    cover "an overlap poisons a datagram with a held record" true;
-  case SEEN_COMPLETE:        cover "a datagram completes" true;
+  case SEEN_CLAIM:            cover "an insert claims a timed-out entry" true;
+  case SEEN_EXPIRE:           cover "the sweep removes a timed-out entry" true;
+  case SEEN_FLUSH:            cover "the sweep removes a flushed entry" true;
+  case SEEN_DROPPED_WRITE:    cover "a sweep write is dropped after a port A write" true;
+  case SEEN_LATE_WRITE_BACK:  cover "a write-back lands after its datagram timed out" true;
+  case SEEN_RESUME:           cover "a walk resumes through a held record" true;
+  case SEEN_RELEASE:          cover "a held record is released" true;
+  case SEEN_RING_REFUSED:     cover "the ring refuses a young block" true;
+  case SEEN_DRAIN:            cover "an aborted tracker discards a read response" true;
+  case SEEN_RESET_COMMAND:    cover "a storage reset drops a release command" true;
+  case SEEN_BUMP:             cover "a port epoch is bumped" true;
+  case SEEN_OVERLAP_HELD:     cover "an overlap poisons a datagram with a held record" true;
+  case SEEN_COMPLETE:         cover "a datagram completes" true;
+  case SEEN_DELETE_HELD:      cover "an insert is granted while the other port's DELETE waits for its link" true;
+  case SEEN_ACK_WITH_WRITE:   cover "a tracker acknowledges a flush while its write is outside the queue" true;
+  case SEEN_RESET_WRITE:      cover "a storage reset finds a write outside the queue" true;
+  case SEEN_HOLD_INSERT:      cover "an aborted job's insert is granted before the storage clear" true;
+  case SEEN_FOREIGN_SLOT:     cover "a DELETE or POISON finds its slot held by the other port" true;
+  case SEEN_DRAIN_INDEX:      cover "an aborted tracker takes the answer to its index request" true;
   endswitch;
 end;
 
@@ -230,18 +243,31 @@ end;
 function Reachable(event: Witness): boolean;
 begin
   switch event
-  case SEEN_FLUSH, SEEN_BUMP:
+  case SEEN_FLUSH, SEEN_BUMP, SEEN_ACK_WITH_WRITE:
     return FLUSHES > 0;
   case SEEN_DRAIN:
     return (FLUSHES > 0 | RESETS > 0) & JOBS >= 2;
+  case SEEN_DRAIN_INDEX:
+    return FLUSHES > 0 | RESETS > 0;
   case SEEN_RESET_COMMAND:
     return RESETS > 0 & JOBS >= 2;
+  case SEEN_RESET_WRITE, SEEN_HOLD_INSERT:
+    return RESETS > 0;
+  case SEEN_FOREIGN_SLOT:
+    return (FLUSHES > 0 | RESETS > 0) & JOBS >= 2 & OTHER_JOBS > 0;
+  case SEEN_DELETE_HELD:
+    return JOBS >= 2 & OTHER_JOBS > 0;
   case SEEN_LATE_WRITE_BACK, SEEN_RESUME, SEEN_RELEASE, SEEN_RING_REFUSED,
        SEEN_OVERLAP_HELD, SEEN_COMPLETE:
     return JOBS >= 2;
   else
     return OTHER_JOBS > 0;
   endswitch;
+end;
+
+function ContextOf(p: Port): Requester;
+begin
+  return PORTS + p;
 end;
 
 function Live(s: Slot): boolean;
@@ -253,6 +279,44 @@ function FreeForInsert(s: Slot): boolean;
 begin
   return !entry[s].valid
        | (entry[s].epoch = epoch[entry[s].port] & entry[s].age >= FREE_AGE);
+end;
+
+function InIndex(p: Port; g: Generation): boolean;
+begin
+  return exists s: Slot do entry[s].valid & entry[s].port = p & entry[s].generation = g endexists;
+end;
+
+function IsWrite(access: Access): boolean;
+begin
+  return access = DESCRIPTOR_WRITE | access = DESCRIPTOR_CREATE | access = RECORD_WRITE;
+end;
+
+-- The pair knows from its link credits how many of its writes are outside the queue
+function LinkHasWrite(p: Port): boolean;
+begin
+  for i: LinkIndex do
+    if i < link_count[p] then
+      if IsWrite(link[p][i].access) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function WritesOutside(): boolean;
+begin
+  return exists p: Port do LinkHasWrite(p) endexists;
+end;
+
+-- Port A grant through the tracker's receive register
+function IndexOpen(p: Port): boolean;
+begin
+  if storage_hold & !running_at_reset[p] & BROKEN != 16 then
+    return false;
+  endif;
+  if index_request[p].operation = OP_DELETE & LinkHasWrite(p) & BROKEN != 15 then
+    return false;
+  endif;
+  return true;
 end;
 
 procedure ClearEntry(s: Slot);
@@ -296,21 +360,22 @@ begin
   endalias;
 end;
 
-procedure Enqueue(request: Request);
+procedure LinkPush(p: Port; request: Request);
 begin
-  assert queue_count < QUEUE_DEPTH "SRAM queue overrun";
-  queue[queue_count] := request;
-  queue_count := queue_count + 1;
+  assert link_count[p] < LINK_DEPTH "SRAM link overrun";
+  link[p][link_count[p]] := request;
+  link_count[p] := link_count[p] + 1;
 end;
 
-function QueueRoom(): boolean;
+function LinkRoom(p: Port): boolean;
 begin
-  return queue_count < QUEUE_DEPTH;
+  return link_count[p] < LINK_DEPTH;
 end;
 
-function DecisionRoom(): boolean;
+-- A decision puts at most a record write and a write-back into the link
+function DecisionRoom(p: Port): boolean;
 begin
-  return queue_count + 2 <= QUEUE_DEPTH & command_count < COMMAND_DEPTH;
+  return link_count[p] + 2 <= LINK_DEPTH & command_count[p] < COMMAND_DEPTH;
 end;
 
 procedure Respond(target: Requester; message: Response);
@@ -332,15 +397,15 @@ begin
   endif;
 end;
 
-procedure PopCommand();
+procedure PopCommand(p: Port);
 begin
   for i: CommandIndex do
     if i < COMMAND_DEPTH - 1 then
-      command[i] := command[i + 1];
+      command[p][i] := command[p][i + 1];
     endif;
   endfor;
-  undefine command[COMMAND_DEPTH - 1];
-  command_count := command_count - 1;
+  undefine command[p][COMMAND_DEPTH - 1];
+  command_count[p] := command_count[p] - 1;
 end;
 
 procedure SendIndex(p: Port; operation: Operation);
@@ -361,14 +426,13 @@ begin
   undefine request;
   request.source := p;
   request.access := access;
-  request.port := p;
   request.generation := tracker[p].generation;
   if access = DESCRIPTOR_READ then
     request.slot := tracker[p].slot;
   else
     request.block := block;
   endif;
-  Enqueue(request);
+  LinkPush(p, request);
   tracker[p].reads := tracker[p].reads + 1;
 end;
 
@@ -379,33 +443,30 @@ begin
   tracker[p].reads := 0;
   tracker[p].waiting_index := false;
   tracker[p].timed := false;
+  running_at_reset[p] := false;
 end;
 
+-- An index request that has left the tracker is always granted and
+-- answered, so the aborted tracker waits for that answer as for its reads
 procedure Abort(p: Port);
-var reads: Reads; waiting: boolean;
+var reads: Reads; waiting: boolean; running: boolean;
 begin
-  -- withdraw an index request that port A has not granted yet
-  if index_request[p].active & BROKEN != 13 then
-    ClearIndexMessage(index_request[p]);
-    if BROKEN != 10 then
-      tracker[p].waiting_index := false;
-    endif;
-  endif;
-
   reads := tracker[p].reads;
   waiting := tracker[p].waiting_index;
+  running := running_at_reset[p];
   undefine tracker[p];
   tracker[p].phase := DRAIN;
   tracker[p].reads := reads;
   tracker[p].waiting_index := waiting;
   tracker[p].timed := false;
-  if BROKEN = 7 & !waiting then
+  if (BROKEN = 7 & !waiting) | (BROKEN = 10 & reads = 0) then
     EndJob(p);
   endif;
+  running_at_reset[p] := running & tracker[p].phase != IDLE;
 end;
 
 -- Put the record write, release command and write-back of one fragment
--- into their queues together, then delete a complete datagram
+-- into the link together, then delete a complete datagram
 procedure Emit(p: Port; d: Descriptor; hold: boolean; release: boolean; release_block: Block; complete: boolean);
 var request: Request; g: Generation; b: Block;
 begin
@@ -421,22 +482,20 @@ begin
     undefine request;
     request.source := p;
     request.access := RECORD_WRITE;
-    request.port := p;
     request.block := b;
     request.generation := g;
-    Enqueue(request);
+    LinkPush(p, request);
   endif;
 
   -- release
   if release then
-    assert record_state[p][g] = RECORD_HELD "released record not held";
+    assert record_state[p][g] = RECORD_HELD "a release command names a record that is no longer held";
     record_state[p][g] := RECORD_RELEASING;
-    command[command_count].port := p;
-    command[command_count].generation := g;
-    command[command_count].block := release_block;
-    command[command_count].served := false;
-    command[command_count].ticks := 0;
-    command_count := command_count + 1;
+    command[p][command_count[p]].generation := g;
+    command[p][command_count[p]].block := release_block;
+    command[p][command_count[p]].served := false;
+    command[p][command_count[p]].ticks := 0;
+    command_count[p] := command_count[p] + 1;
   endif;
 
   -- write back
@@ -444,13 +503,12 @@ begin
   request.source := p;
   request.access := tracker[p].created ? DESCRIPTOR_CREATE : DESCRIPTOR_WRITE;
   request.slot := tracker[p].slot;
-  request.port := p;
   request.generation := g;
   request.descriptor := d;
   if BROKEN = 5 & complete then
     tracker[p].next := d;
   else
-    Enqueue(request);
+    LinkPush(p, request);
   endif;
 
   -- delete
@@ -525,9 +583,8 @@ begin
   SendIndex(p, OP_POISON);
 end;
 
-procedure StorageReset();
+procedure ClearIndex();
 begin
-  -- clear the index, counting every entry as flushed
   for s: Slot do
     if entry[s].valid then
       CountRemoval(s);
@@ -540,10 +597,24 @@ begin
   undefine sweep.flushed;
   undefine sweep.port_a_wrote;
   sweep.pending := false;
+end;
 
-  -- abort the trackers
+-- A storage reset flushes every port at once. The running jobs are aborted
+-- and their index requests still meet the old table, so the clear waits for
+-- them and for every write outside the queue, as an epoch bump does.
+procedure StorageReset();
+begin
+  if WritesOutside() then
+    Saw(SEEN_RESET_WRITE);
+  endif;
+  if BROKEN = 17 then
+    ClearIndex();
+  endif;
+
+  -- abort the trackers and empty the rings
   for p: Port do
-    if tracker[p].phase != IDLE & tracker[p].phase != DRAIN then
+    running_at_reset[p] := tracker[p].phase != IDLE;
+    if running_at_reset[p] & tracker[p].phase != DRAIN & BROKEN != 17 then
       Abort(p);
     endif;
     ring_head[p] := 0;
@@ -551,30 +622,33 @@ begin
       ring_age[p][b] := AGE_LIMIT;
     endfor;
   endfor;
+  storage_hold := true;
 
-  -- abort the release engine, counting its records as dropped
-  if command_count > 0 then
-    Saw(SEEN_RESET_COMMAND);
-  endif;
-  if BROKEN != 12 then
-    for i: CommandIndex do
-      if i < command_count then
-        if BROKEN != 8 then
-          record_state[command[i].port][command[i].generation] := RECORD_DONE;
-        endif;
-        if BROKEN != 9 then
-          undefine command[i];
-        endif;
-      endif;
-    endfor;
-    if BROKEN != 9 then
-      command_count := 0;
-      if engine_phase = ENGINE_READ then
-        engine_drain := engine_drain + 1;
-      endif;
-      engine_phase := ENGINE_IDLE;
+  -- abort the release contexts, counting their records as dropped
+  for p: Port do
+    if command_count[p] > 0 then
+      Saw(SEEN_RESET_COMMAND);
     endif;
-  endif;
+    if BROKEN != 12 then
+      for i: CommandIndex do
+        if i < command_count[p] then
+          if BROKEN != 8 then
+            record_state[p][command[p][i].generation] := RECORD_DONE;
+          endif;
+          if BROKEN != 9 then
+            undefine command[p][i];
+          endif;
+        endif;
+      endfor;
+      if BROKEN != 9 then
+        command_count[p] := 0;
+        if context_phase[p] = CONTEXT_READ then
+          context_drain[p] := context_drain[p] + 1;
+        endif;
+        context_phase[p] := CONTEXT_IDLE;
+      endif;
+    endif;
+  endfor;
 end;
 
 function BumpWaiting(): boolean;
@@ -582,15 +656,19 @@ begin
   return exists p: Port do bump_guard[p] != 0 endexists;
 end;
 
+-- A request crosses its link in tens of cycles, far less than a gtime step,
+-- so gtime waits while a write is outside the queue. A job with the crossing
+-- of its writes still sees at most TRACKER_TICKS steps.
 function TickAllowed(): boolean;
 begin
+  if WritesOutside() then return false; endif;
   for p: Port do
     if tracker[p].timed & tracker[p].ticks = TRACKER_TICKS then return false; endif;
-  endfor;
-  for i: CommandIndex do
-    if i < command_count then
-      if !command[i].served & command[i].ticks = ENGINE_TICKS then return false; endif;
-    endif;
+    for i: CommandIndex do
+      if i < command_count[p] then
+        if !command[p][i].served & command[p][i].ticks = CONTEXT_TICKS then return false; endif;
+      endif;
+    endfor;
   endfor;
   return true;
 end;
@@ -611,11 +689,17 @@ begin
     jobs_left[p] := (p = 0) ? JOBS : OTHER_JOBS;
     flush_request[p] := false;
     flush_ack[p] := false;
+    undefine link[p];
+    link_count[p] := 0;
     ring_head[p] := 0;
     for b: Block do
       ring_data[p][b] := 0;
       ring_age[p][b] := AGE_LIMIT;
     endfor;
+    undefine command[p];
+    command_count[p] := 0;
+    context_phase[p] := CONTEXT_IDLE;
+    context_drain[p] := 0;
     inserted[p] := 0;
     for g: Generation do
       datagram_state[p][g] := DATAGRAM_NONE;
@@ -629,12 +713,7 @@ begin
     endfor;
     response_count[r] := 0;
   endfor;
-  undefine queue;
-  queue_count := 0;
-  undefine command;
-  command_count := 0;
-  engine_phase := ENGINE_IDLE;
-  engine_drain := 0;
+  storage_hold := false;
   undefine sweep;
   sweep.position := 0;
   sweep.pending := false;
@@ -682,6 +761,20 @@ begin
   StorageReset();
 end;
 
+-- Clear the index once the jobs that were running at the reset have ended
+-- and no write is outside the queue
+rule "index cleared after storage reset"
+  storage_hold
+  & (!WritesOutside() | BROKEN = 19)
+  & (forall p: Port do !running_at_reset[p] endforall | BROKEN = 20)
+==>
+begin
+  if BROKEN != 17 then
+    ClearIndex();
+  endif;
+  storage_hold := false;
+end;
+
 rule "gtime advances"
   TickAllowed()
 ==>
@@ -700,13 +793,13 @@ begin
     if tracker[p].timed then
       tracker[p].ticks := tracker[p].ticks + 1;
     endif;
-  endfor;
-  for i: CommandIndex do
-    if i < command_count then
-      if !command[i].served then
-        command[i].ticks := command[i].ticks + 1;
+    for i: CommandIndex do
+      if i < command_count[p] then
+        if !command[p][i].served then
+          command[p][i].ticks := command[p][i].ticks + 1;
+        endif;
       endif;
-    endif;
+    endfor;
   endfor;
 end;
 
@@ -714,7 +807,7 @@ end;
 
 ruleset p: Port do
   rule "index serves port A"
-    index_request[p].active & !index_response[p].active
+    index_request[p].active & !index_response[p].active & IndexOpen(p)
   ==>
   var found: boolean; chosen: Slot; outcome: Outcome; request: IndexMessage;
   begin
@@ -756,6 +849,14 @@ ruleset p: Port do
           Saw(SEEN_CLAIM);
           CountRemoval(chosen);
         endif;
+        if storage_hold & tracker[p].phase = DRAIN then
+          Saw(SEEN_HOLD_INSERT);
+        endif;
+        for q: Port do
+          if q != p & tracker[q].phase = DELETE & index_request[q].active & LinkHasWrite(q) then
+            Saw(SEEN_DELETE_HELD);
+          endif;
+        endfor;
         inserted[p] := inserted[p] + 1;
         datagram_state[p][inserted[p]] := DATAGRAM_LIVE;
         entry[chosen].valid := true;
@@ -773,38 +874,49 @@ ruleset p: Port do
         endif;
       endif;
     case OP_DELETE, OP_POISON:
+      -- by slot, acting only on a valid entry of the requester's own port
       chosen := request.slot;
-      assert entry[chosen].valid & entry[chosen].port = p
-             & entry[chosen].generation = request.generation
-             "DELETE or POISON reached a slot that was reused";
-      if request.operation = OP_DELETE then
-        assert record_state[p][request.generation] != RECORD_HELD "held record lost at DELETE";
-        Saw(SEEN_COMPLETE);
-        CountDatagram(p, request.generation);
-        ClearEntry(chosen);
+      found := true;
+      if entry[chosen].valid & (entry[chosen].port = p | BROKEN = 13) then
+        assert entry[chosen].port = p & entry[chosen].generation = request.generation
+               "DELETE or POISON reached a slot that was reused";
+        if request.operation = OP_DELETE then
+          assert record_state[p][request.generation] != RECORD_HELD "held record lost at DELETE";
+          Saw(SEEN_COMPLETE);
+          ClearEntry(chosen);
+        else
+          entry[chosen].poison := true;
+        endif;
+        NoteIndexWrite();
+        outcome := RESULT_DONE;
       else
-        entry[chosen].poison := true;
+        if entry[chosen].valid then
+          Saw(SEEN_FOREIGN_SLOT);
+        endif;
+        outcome := RESULT_IGNORED;
       endif;
-      NoteIndexWrite();
-      outcome := RESULT_DONE;
     endswitch;
     index_response[p].active := true;
     index_response[p].operation := request.operation;
     index_response[p].outcome := outcome;
     if found then
       index_response[p].slot := chosen;
-      if outcome != RESULT_DONE & outcome != RESULT_POISONED then
+      if outcome = RESULT_MATCH | outcome = RESULT_SLOT then
         index_response[p].generation := entry[chosen].generation;
+      elsif outcome = RESULT_DONE | outcome = RESULT_IGNORED then
+        index_response[p].generation := request.generation;
       endif;
     endif;
   end;
 end;
 
--- Epoch bump after the tracker has acknowledged the flush
+-- Epoch bump after the tracker has acknowledged the flush and every write of
+-- the pair has entered the queue
 
 ruleset p: Port do
   rule "index bumps port epoch"
     flush_request[p] & (flush_ack[p] | BROKEN = 6) & bump_guard[p] = 0
+    & (!LinkHasWrite(p) | BROKEN = 14)
   ==>
   begin
     for s: Slot do
@@ -894,14 +1006,21 @@ end;
 
 ruleset p: Port do
   rule "tracker takes index response"
-    index_response[p].active & DecisionRoom()
+    index_response[p].active & DecisionRoom(p)
   ==>
   var message: IndexMessage; fresh: Descriptor;
   begin
     message := index_response[p];
     ClearIndexMessage(index_response[p]);
     alias t: tracker[p] do
+      -- count dgram_complete when the DELETE removed the entry, even after an abort
+      if message.operation = OP_DELETE & message.outcome = RESULT_DONE
+         & (BROKEN != 18 | t.phase = DELETE) then
+        CountDatagram(p, message.generation);
+      endif;
+
       if t.phase = DRAIN then
+        Saw(SEEN_DRAIN_INDEX);
         t.waiting_index := false;
       elsif t.phase = LOOKUP & message.operation = OP_LOOKUP then
         t.waiting_index := false;
@@ -950,7 +1069,7 @@ ruleset p: Port do
   end;
 
   rule "tracker takes SRAM response"
-    response_count[p] > 0 & DecisionRoom()
+    response_count[p] > 0 & DecisionRoom(p)
   ==>
   var message: Response;
   begin
@@ -980,7 +1099,7 @@ ruleset p: Port do
   end;
 
   rule "tracker writes descriptor back late"
-    tracker[p].phase = WRITE_BACK & QueueRoom()
+    tracker[p].phase = WRITE_BACK & LinkRoom(p)
   ==>
   var request: Request;
   begin
@@ -988,10 +1107,9 @@ ruleset p: Port do
     request.source := p;
     request.access := tracker[p].created ? DESCRIPTOR_CREATE : DESCRIPTOR_WRITE;
     request.slot := tracker[p].slot;
-    request.port := p;
     request.generation := tracker[p].generation;
     request.descriptor := tracker[p].next;
-    Enqueue(request);
+    LinkPush(p, request);
     EndJob(p);
   end;
 
@@ -1013,107 +1131,118 @@ ruleset p: Port do
     flush_request[p] & !flush_ack[p] & tracker[p].phase = IDLE
   ==>
   begin
+    if LinkHasWrite(p) then
+      Saw(SEEN_ACK_WITH_WRITE);
+    endif;
     flush_ack[p] := true;
   end;
 end;
 
--- SRAM controller, one ordered queue
+-- SRAM arbiter and controller; a request is served as it enters the single
+-- ordered queue, which keeps every order between requests
 
-rule "SRAM serves oldest request"
-  queue_count > 0
-==>
-var request: Request; message: Response;
-begin
-  request := queue[0];
-  for i: QueueIndex do
-    if i < QUEUE_DEPTH - 1 then
-      queue[i] := queue[i + 1];
-    endif;
-  endfor;
-  undefine queue[QUEUE_DEPTH - 1];
-  queue_count := queue_count - 1;
-
-  undefine message;
-  message.active := true;
-  switch request.access
-  case DESCRIPTOR_READ:
-    message.owner := stored[request.slot].owner;
-    if stored[request.slot].owner != 0 then
-      message.owner_port := stored[request.slot].owner_port;
-      message.descriptor := stored[request.slot].descriptor;
-    endif;
-    Respond(request.source, message);
-  case DESCRIPTOR_WRITE:
-    assert stored[request.slot].owner = request.generation
-           & stored[request.slot].owner_port = request.port
-           "late write-back overwrote another datagram's descriptor";
-    for s: Slot do
-      if entry[s].valid & entry[s].port = request.port & entry[s].generation = request.generation
-         & entry[s].age >= THRESHOLD then
-        Saw(SEEN_LATE_WRITE_BACK);
+ruleset p: Port do
+  rule "SRAM serves the head of a pair's link"
+    link_count[p] > 0
+  ==>
+  var request: Request; message: Response;
+  begin
+    request := link[p][0];
+    for i: LinkIndex do
+      if i < LINK_DEPTH - 1 then
+        link[p][i] := link[p][i + 1];
       endif;
     endfor;
-    stored[request.slot].descriptor := request.descriptor;
-  case DESCRIPTOR_CREATE:
-    stored[request.slot].owner := request.generation;
-    stored[request.slot].owner_port := request.port;
-    stored[request.slot].descriptor := request.descriptor;
-  case RECORD_WRITE:
-    ring_data[request.port][request.block] := request.generation;
-  case RECORD_READ:
-    message.owner := ring_data[request.port][request.block];
-    Respond(request.source, message);
-  case RELEASE_READ:
-    assert ring_data[request.port][request.block] = request.generation
-           "release engine read a ring block that was reused";
-    message.owner := ring_data[request.port][request.block];
-    Respond(ENGINE, message);
-    for i: CommandIndex do
-      if i < command_count then
-        if command[i].port = request.port & command[i].generation = request.generation then
-          command[i].served := true;
+    undefine link[p][LINK_DEPTH - 1];
+    link_count[p] := link_count[p] - 1;
+
+    undefine message;
+    message.active := true;
+    switch request.access
+    case DESCRIPTOR_READ:
+      message.owner := stored[request.slot].owner;
+      if stored[request.slot].owner != 0 then
+        message.owner_port := stored[request.slot].owner_port;
+        message.descriptor := stored[request.slot].descriptor;
+      endif;
+      Respond(request.source, message);
+    case DESCRIPTOR_WRITE:
+      assert stored[request.slot].owner = request.generation
+             & stored[request.slot].owner_port = p
+             "late write-back overwrote another datagram's descriptor";
+      for s: Slot do
+        if entry[s].valid & entry[s].port = p & entry[s].generation = request.generation
+           & entry[s].age >= THRESHOLD then
+          Saw(SEEN_LATE_WRITE_BACK);
         endif;
+      endfor;
+      stored[request.slot].descriptor := request.descriptor;
+    case DESCRIPTOR_CREATE:
+      if stored[request.slot].owner != 0 then
+        assert !InIndex(stored[request.slot].owner_port, stored[request.slot].owner)
+               "a descriptor create overwrote a live datagram's descriptor";
       endif;
-    endfor;
-  endswitch;
+      stored[request.slot].owner := request.generation;
+      stored[request.slot].owner_port := p;
+      stored[request.slot].descriptor := request.descriptor;
+    case RECORD_WRITE:
+      ring_data[p][request.block] := request.generation;
+    case RECORD_READ:
+      message.owner := ring_data[p][request.block];
+      Respond(request.source, message);
+    case RELEASE_READ:
+      assert ring_data[p][request.block] = request.generation
+             "release context read a ring block that was reused";
+      message.owner := ring_data[p][request.block];
+      Respond(request.source, message);
+      for i: CommandIndex do
+        if i < command_count[p] then
+          if command[p][i].generation = request.generation then
+            command[p][i].served := true;
+          endif;
+        endif;
+      endfor;
+    endswitch;
+  end;
 end;
 
--- Release engine
+-- Release contexts, one per pair, reading through the pair's own link
 
-rule "release engine reads record"
-  engine_phase = ENGINE_IDLE & command_count > 0 & QueueRoom() & engine_drain = 0
-==>
-var request: Request;
-begin
-  undefine request;
-  request.source := ENGINE;
-  request.access := RELEASE_READ;
-  request.port := command[0].port;
-  request.block := command[0].block;
-  request.generation := command[0].generation;
-  Enqueue(request);
-  engine_phase := ENGINE_READ;
-end;
+ruleset p: Port do
+  rule "release context reads record"
+    context_phase[p] = CONTEXT_IDLE & command_count[p] > 0 & LinkRoom(p) & context_drain[p] = 0
+  ==>
+  var request: Request;
+  begin
+    undefine request;
+    request.source := ContextOf(p);
+    request.access := RELEASE_READ;
+    request.block := command[p][0].block;
+    request.generation := command[p][0].generation;
+    LinkPush(p, request);
+    context_phase[p] := CONTEXT_READ;
+  end;
 
-rule "release engine takes response"
-  response_count[ENGINE] > 0
-==>
-var message: Response;
-begin
-  message := response[ENGINE][0];
-  PopResponse(ENGINE);
-  if engine_drain > 0 then
-    engine_drain := engine_drain - 1;
-  elsif engine_phase = ENGINE_READ then
-    assert record_state[command[0].port][message.owner] = RECORD_RELEASING
-           "held record released twice";
-    record_state[command[0].port][message.owner] := RECORD_DONE;
-    Saw(SEEN_RELEASE);
-    engine_phase := ENGINE_IDLE;
-    PopCommand();
-  else
-    error "SRAM response that the release engine does not expect";
-  endif;
+  rule "release context takes response"
+    response_count[ContextOf(p)] > 0
+  ==>
+  var message: Response;
+  begin
+    message := response[ContextOf(p)][0];
+    PopResponse(ContextOf(p));
+    if context_drain[p] > 0 then
+      context_drain[p] := context_drain[p] - 1;
+    elsif context_phase[p] = CONTEXT_READ then
+      assert record_state[p][message.owner] = RECORD_RELEASING
+             "held record released twice";
+      record_state[p][message.owner] := RECORD_DONE;
+      Saw(SEEN_RELEASE);
+      context_phase[p] := CONTEXT_IDLE;
+      PopCommand(p);
+    else
+      error "SRAM response that the release context does not expect";
+    endif;
+  end;
 end;
 
 -- Properties
@@ -1121,13 +1250,14 @@ end;
 invariant "every removed datagram is counted once"
   forall p: Port do forall g: Generation do
     (datagram_state[p][g] = DATAGRAM_LIVE) =
-      (exists s: Slot do entry[s].valid & entry[s].port = p & entry[s].generation = g endexists)
+      (InIndex(p, g)
+       | (index_response[p].active & index_response[p].operation = OP_DELETE
+          & index_response[p].outcome = RESULT_DONE & index_response[p].generation = g))
   endforall endforall;
 
 invariant "a held record belongs to a datagram in the index"
   forall p: Port do forall g: Generation do
-    record_state[p][g] = RECORD_HELD ->
-      exists s: Slot do entry[s].valid & entry[s].port = p & entry[s].generation = g endexists
+    record_state[p][g] = RECORD_HELD -> InIndex(p, g)
   endforall endforall;
 
 invariant "a flushed datagram never matches again"
@@ -1139,14 +1269,15 @@ invariant "a record being released has its command"
   forall p: Port do forall g: Generation do
     record_state[p][g] = RECORD_RELEASING ->
       exists i: CommandIndex do
-        i < command_count & command[i].port = p & command[i].generation = g
+        i < command_count[p] & command[p][i].generation = g
       endexists
   endforall endforall;
 
 liveness "the protocol can always return to rest"
   (forall p: Port do
      tracker[p].phase = IDLE & !index_request[p].active & !index_response[p].active
-     & !flush_request[p] & response_count[p] = 0
+     & !flush_request[p] & link_count[p] = 0 & command_count[p] = 0
+     & context_phase[p] = CONTEXT_IDLE
+     & response_count[p] = 0 & response_count[ContextOf(p)] = 0
    endforall)
-  & queue_count = 0 & command_count = 0 & engine_phase = ENGINE_IDLE
-  & response_count[ENGINE] = 0 & !sweep.pending;
+  & !storage_hold & !sweep.pending;

@@ -99,13 +99,12 @@ module screen_core (
   wire [127:0] hash_keys_written;
   wire         storage_reset_request;
 
-  // Storage reset
-  // A core reset, an SRAM domain reset or the CONTROL bit clears the index
-  // and the rings; the hash keys are taken over only here.
+  // Storage reset requests
+  // A core reset, an SRAM domain reset (at both edges) or the CONTROL bit
+  // starts a storage reset.
   reg          sram_reset_seen;
   reg          storage_reset;
   reg          storage_pending;
-  reg  [127:0] hash_keys;
   wire         index_ready, index_clear_done;
 
   always @(posedge clk)
@@ -113,13 +112,10 @@ module screen_core (
       sram_reset_seen <= 1'b0;
       storage_reset   <= 1'b1;
       storage_pending <= 1'b0;
-      hash_keys       <= hash_keys_written;
     end else begin
       sram_reset_seen <= sram_reset;
       storage_reset   <= storage_reset_request | (sram_reset & ~sram_reset_seen) | (storage_pending & ~sram_reset);
       storage_pending <= sram_reset;
-      if (storage_reset)
-        hash_keys <= hash_keys_written;
     end
 
   // Per-pair datapath
@@ -138,7 +134,7 @@ module screen_core (
   wire [3:0]   sram_writes_idle, writes_queued;
   wire [3:0]   index_held_valid, index_held_ready;
 
-  wire [3:0]   tracker_flush_ack, tracker_quiet;
+  wire [3:0]   tracker_flush_ack;
   wire [3:0]   merge_frame_error;
   reg  [1:0]   flush_phase [0:3];
   reg  [3:0]   fresh;
@@ -257,10 +253,9 @@ module screen_core (
         .hash_keys              (hash_keys),
         .gtime_now              (gtime),
         .fresh                  (fresh[port]),
-        .flush_request          (flush_phase[port] != 2'd0),
+        .flush_request          ((flush_phase[port] != 2'd0) | storage_abort),
         .flush_ack              (tracker_flush_ack[port]),
-        .quiet                  (tracker_quiet[port]),
-        .ring_clear             (storage_reset),
+        .ring_clear             (clear_start),
         .index_req_valid        (find_valid),
         .index_req_ready        (find_ready),
         .index_req_op           (find_fields[143:142]),
@@ -335,7 +330,7 @@ module screen_core (
       release_context #(.PORT(port)) release_unit (
         .clk               (clk),
         .rst               (rst),
-        .flush             (storage_reset),
+        .flush             (storage_abort),
         .cmd_empty         (command_empty),
         .cmd_data          (command_data),
         .cmd_read          (command_read),
@@ -494,28 +489,43 @@ module screen_core (
     end
   endgenerate
 
-  // Hold new index work after a storage reset
-  // A write from before the reset may still wait in a link, and another
-  // pair could claim its slot in the cleared index and write the slot first.
-  // Jobs that were running at the reset finish, then the links must hold
-  // no write before any other index request is granted.
-  reg       storage_hold;
-  reg [3:0] stale_job;
+  // Storage reset sequence
+  // Every tracker aborts its job as for a port flush, and the index answers
+  // the requests already sent against the old table. Only when every tracker
+  // has acknowledged and no pair has a write outside the SRAM queue is the
+  // index cleared and are the rings emptied, so that no job from before the
+  // reset meets the cleared index and no old write lands on a new
+  // descriptor. The release contexts discard until the clear starts. The hash
+  // keys are taken over at the clear.
+  localparam [1:0] STORAGE_RUN = 2'd0, STORAGE_ABORT = 2'd1, STORAGE_CLEAR = 2'd2;
+
+  reg  [1:0]   storage_phase;
+  reg          clear_start;
+  reg  [127:0] hash_keys;
+  wire         storage_abort = (storage_phase != STORAGE_RUN);
 
   always @(posedge clk)
     if (rst) begin
-      storage_hold <= 1'b1;
-      stale_job    <= 4'd0;
-    end else if (storage_reset) begin
-      storage_hold <= 1'b1;
-      stale_job    <= ~tracker_quiet;
+      storage_phase <= STORAGE_ABORT;
+      clear_start   <= 1'b0;
+      hash_keys     <= hash_keys_written;
     end else begin
-      stale_job <= stale_job & ~tracker_quiet;
-      if (stale_job == 4'd0 && writes_queued == 4'hF)
-        storage_hold <= 1'b0;
+      clear_start <= 1'b0;
+      if (storage_reset)
+        storage_phase <= STORAGE_ABORT;
+      else case (storage_phase)
+        STORAGE_ABORT:
+          if (tracker_flush_ack == 4'hF && writes_queued == 4'hF) begin
+            clear_start   <= 1'b1;
+            hash_keys     <= hash_keys_written;
+            storage_phase <= STORAGE_CLEAR;
+          end
+        STORAGE_CLEAR:
+          if (index_clear_done && !clear_start)
+            storage_phase <= STORAGE_RUN;
+        default: ;
+      endcase
     end
-
-  wire [3:0]  index_open = {4{~storage_hold}} | stale_job;
   wire [7:0]  index_req_op, index_req_port;
   wire [39:0] index_req_gtime;
   wire [175:0] index_req_buckets;
@@ -528,8 +538,8 @@ module screen_core (
     for (port = 0; port < 4; port = port + 1) begin : index_fields
       wire [143:0] fields = index_req_fields[144*port +: 144];
 
-      assign index_req_valid[port]          = index_held_valid[port] & index_open[port];
-      assign index_held_ready[port]         = index_req_ready[port] & index_open[port];
+      assign index_req_valid[port]          = index_held_valid[port];
+      assign index_held_ready[port]         = index_req_ready[port];
       assign index_req_op[2*port +: 2]      = fields[143:142];
       assign index_req_port[2*port +: 2]    = fields[141:140];
       assign index_req_gtime[10*port +: 10] = fields[139:130];
@@ -541,7 +551,7 @@ module screen_core (
     end
   endgenerate
 
-  assign index_ready = index_clear_done & ~storage_hold;
+  assign index_ready = index_clear_done & (storage_phase == STORAGE_RUN);
 
   // Datagram index
   dgram_index index (
@@ -564,7 +574,7 @@ module screen_core (
     .rsp_full      (index_rsp_full),
     .epoch_request (epoch_request),
     .epoch_done    (epoch_done),
-    .storage_reset (storage_reset),
+    .storage_reset (clear_start),
     .ready         (index_clear_done),
     .dgram_timeout (index_timeout),
     .dgram_flushed (index_flushed));

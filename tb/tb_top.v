@@ -158,9 +158,8 @@ module tb_top (
     .write_waiting (link_write_waiting),
     .head_read     (dut.core.sram_head_read),
     .head_write    (link_head_write),
-    .storage_reset (dut.core.storage_reset),
-    .storage_hold  (dut.core.storage_hold),
-    .stale_job     (dut.core.stale_job),
+    .clear_start   (dut.core.clear_start),
+    .clearing      (dut.core.storage_phase == 2'd2),
     .index_grant   (dut.core.index_req_valid & dut.core.index_req_ready),
     .index_op      (dut.core.index_req_op));
 `endif

@@ -303,7 +303,8 @@ module dgram_index (
     // Answer and count the claim of an aged entry
     if (a_write) begin
       rsp_valid[op_requester] <= 1'b1;
-      response_match  <= (op_code == OP_LOOKUP) ? a_match : 8'd0;
+      // A DELETE answers in bit 0 whether it removed the entry
+      response_match  <= (op_code == OP_LOOKUP) ? a_match : {7'd0, (op_code == OP_DELETE) && a_owned};
       response_poison <= (op_code == OP_LOOKUP) ? (a_match & a_poison) : 8'd0;
       response_full   <= (op_code == OP_INSERT) && !any_free;
       response_slot   <= (op_code == OP_INSERT) ?

@@ -35,7 +35,6 @@ module tracker #(
   input  wire                     fresh,
   input  wire                     flush_request,
   output reg                      flush_ack,
-  output wire                     quiet,
   input  wire                     ring_clear,
 
   // Datagram index
@@ -164,9 +163,6 @@ module tracker #(
   localparam [4:0] S_FLUSH         = 5'd28;
 
   reg [4:0] state;
-
-  // No job in progress
-  assign quiet = (state == S_IDLE) || (state == S_FLUSH);
 
   // Job fields
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1297,7 +1293,7 @@ module tracker #(
 
       S_INDEX_OP: begin
         if (index_rsp_valid) begin
-          dgram_complete <= do_delete;
+          dgram_complete <= do_delete & index_rsp_match[0];
           do_delete      <= 1'b0;
           do_poison      <= 1'b0;
           state          <= S_ACTION;
@@ -1332,8 +1328,12 @@ module tracker #(
       end
 
       // Give up the job once nothing is in flight
+      // A DELETE that had left before the abort still removes the entry,
+      // and its answer says so, so the datagram is counted here.
       S_ABORT: begin
         walk_abort <= 1'b1;
+        if (index_rsp_valid && index_req_op == OP_DELETE && index_rsp_match[0])
+          dgram_complete <= 1'b1;
         if (sram_req_valid && !sram_req_ready)
           sram_req_valid <= 1'b0;
         if (index_req_valid && !index_req_ready)

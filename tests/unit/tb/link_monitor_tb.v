@@ -6,16 +6,16 @@ module link_monitor_tb;
 
   reg        clk = 1'b0;
   reg  [3:0] write_sent = 4'd0, write_waiting = 4'd0, head_read = 4'd0, head_write = 4'd0;
-  reg        storage_reset = 1'b0, storage_hold = 1'b0;
-  reg  [3:0] stale_job = 4'd0, index_grant = 4'd0;
+  reg        clear_start = 1'b0, clearing = 1'b0;
+  reg  [3:0] index_grant = 4'd0;
   reg  [7:0] index_op = 8'd0;
 
   always #5 clk = ~clk;
 
   link_monitor monitor (
     .clk(clk), .write_sent(write_sent), .write_waiting(write_waiting), .head_read(head_read),
-    .head_write(head_write), .storage_reset(storage_reset), .storage_hold(storage_hold),
-    .stale_job(stale_job), .index_grant(index_grant), .index_op(index_op));
+    .head_write(head_write), .clear_start(clear_start), .clearing(clearing),
+    .index_grant(index_grant), .index_op(index_op));
 
   task step;
     begin
@@ -25,11 +25,9 @@ module link_monitor_tb;
   endtask
 
   initial begin
-    // Send two writes on pair 1, then a storage reset
+    // Send two writes on pair 1
     step; write_sent = 4'b0010;
     step; step; write_sent = 4'd0;
-    storage_reset = 1'b1; storage_hold = 1'b1;
-    step; storage_reset = 1'b0;
     step;
 
     // Let both writes enter the queue, unless the late variant is asked for
@@ -41,8 +39,10 @@ module link_monitor_tb;
     head_read = 4'd0; head_write = 4'd0;
     step;
 
-    // End the hold, then grant DELETE on pair 1
-    storage_hold = 1'b0;
+    // Start the index clear of a storage reset, then grant DELETE on pair 1
+    clear_start = 1'b1; clearing = 1'b1;
+    step; clear_start = 1'b0;
+    step; clearing = 1'b0;
     step; step;
 `ifdef WAITING_WRITE
     write_waiting = 4'b0010;

@@ -49,7 +49,7 @@ monitor() {
     vvp -n "$work/link_monitor_$1"
 }
 check link_monitor_good monitor good
-check_fails link_monitor_late_write "from before a storage reset" monitor late LATE_WRITE
+check_fails link_monitor_late_write "outside the queue when the index clear started" monitor late LATE_WRITE
 check_fails link_monitor_delete_early "granted DELETE with 1 writes" monitor waiting WAITING_WRITE
 
 echo "selfcheck: loopback case on the stand-in"

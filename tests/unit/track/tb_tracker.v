@@ -343,7 +343,14 @@ module tb_tracker;
             end
             index_rsp_full <= !claimed;
           end
-          2'd2: index_entry[pending_slot] = 36'd0;
+          // DELETE removes only a valid entry of this port and says so
+          2'd2: begin
+            entry = index_entry[pending_slot];
+            if (entry[35] && entry[34:33] == PORT) begin
+              index_entry[pending_slot] = 36'd0;
+              index_rsp_match[0] <= 1'b1;
+            end
+          end
           default: index_entry[pending_slot] = index_entry[pending_slot] | (36'd1 << 28);
         endcase
       end
