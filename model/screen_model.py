@@ -544,6 +544,8 @@ class ScreenModel:
         config["timeout"] = min(25, max(1, config["timeout"]))
         config["thr_ns"] = timeout_units(config["timeout"]) * GTIME_NS
         config["free_ns"] = (timeout_units(config["timeout"]) + 32) * GTIME_NS
+        # A ring block is reused from thr + 21 units, the index entry from thr + 32
+        config["ring_free_ns"] = (timeout_units(config["timeout"]) + 21) * GTIME_NS
         self.config = config
 
     def write_register(self, address, value):
@@ -1063,10 +1065,10 @@ class ScreenModel:
             if age >= GTIME_WRAP_NS - AGE_MARGIN_NS:
                 raise Refused(f"net{state.number} ring block {block} was last written {age / 1e6:.3f} ms "
                               f"earlier, so its 10-bit age wraps")
-            if abs(age - self.config["free_ns"]) < AGE_MARGIN_NS:
+            if abs(age - self.config["ring_free_ns"]) < AGE_MARGIN_NS:
                 raise Refused(f"net{state.number} ring block {block} reuse at {t:.0f} ns is within "
-                              f"{AGE_MARGIN_NS / 1000:.0f} us of the thr + 32 boundary")
-            if age < self.config["free_ns"]:
+                              f"{AGE_MARGIN_NS / 1000:.0f} us of the thr + 21 boundary")
+            if age < self.config["ring_free_ns"]:
                 return False
         for block in blocks:
             state.block_time[block] = t

@@ -88,9 +88,10 @@ def test_ring_refuses_young_block():
     assert all(screen.ring_write(port, 1_514, 1_000.0 * i) for i in range(writes))
     head = port.head
     written = port.block_time[0]
-    free = screen.config["free_ns"]
+    free = screen.config["ring_free_ns"]
+    assert free == (782 + 21) * 32_000
     assert not screen.ring_write(port, 1_514, written + free - 100_000)
-    with pytest.raises(model.Refused, match="thr \\+ 32"):
+    with pytest.raises(model.Refused, match="thr \\+ 21"):
         screen.ring_write(port, 1_514, written + free + 10_000)
     assert port.head == head
     assert screen.ring_write(port, 1_514, written + free + 100_000)
