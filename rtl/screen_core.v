@@ -142,6 +142,18 @@ module screen_core (
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : pair
+      // Copy the storage reset sequence into the pair
+      // One flop fanning out to all four bands missed core_clk, so each
+      // pair takes its own copy a cycle later. The copies are kept apart,
+      // or synthesis would merge them back into one.
+      (* keep *) reg pair_abort;
+      (* keep *) reg pair_clear;
+
+      always @(posedge clk) begin
+        pair_abort <= storage_abort;
+        pair_clear <= clear_start;
+      end
+
       wire                     buffer_write;
       wire [11:0]              buffer_write_address, buffer_read_address, buffer_tail;
       wire [31:0]              buffer_write_data, buffer_read_data;
@@ -253,9 +265,9 @@ module screen_core (
         .hash_keys              (hash_keys),
         .gtime_now              (gtime),
         .fresh                  (fresh[port]),
-        .flush_request          ((flush_phase[port] != 2'd0) | storage_abort),
+        .flush_request          ((flush_phase[port] != 2'd0) | pair_abort),
         .flush_ack              (tracker_flush_ack[port]),
-        .ring_clear             (clear_start),
+        .ring_clear             (pair_clear),
         .index_req_valid        (find_valid),
         .index_req_ready        (find_ready),
         .index_req_op           (find_fields[143:142]),
@@ -330,7 +342,7 @@ module screen_core (
       release_context #(.PORT(port)) release_unit (
         .clk               (clk),
         .rst               (rst),
-        .flush             (storage_abort),
+        .flush             (pair_abort),
         .cmd_empty         (command_empty),
         .cmd_data          (command_data),
         .cmd_read          (command_read),

@@ -38,9 +38,10 @@ module xfifo #(
     input [PTR_BITS-1:0] gray;
     integer i;
     begin
-      to_binary[PTR_BITS-1] = gray[PTR_BITS-1];
-      for (i = PTR_BITS - 2; i >= 0; i = i - 1)
-        to_binary[i] = to_binary[i+1] ^ gray[i];
+      // Each bit is its own XOR tree; a chain through the lower bits is
+      // as long as the pointer and missed tx_clk
+      for (i = 0; i < PTR_BITS; i = i + 1)
+        to_binary[i] = ^(gray >> i);
     end
   endfunction
 
