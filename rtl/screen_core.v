@@ -139,6 +139,43 @@ module screen_core (
   reg  [1:0]   flush_phase [0:3];
   reg  [3:0]   fresh;
 
+  // Storage reset sequence
+  // Every tracker aborts its job as for a port flush, and the index answers
+  // the requests already sent against the old table. Only when every tracker
+  // has acknowledged and no pair has a write outside the SRAM queue is the
+  // index cleared and are the rings emptied, so that no job from before the
+  // reset meets the cleared index and no old write lands on a new
+  // descriptor. The release contexts discard until the clear starts. The hash
+  // keys are taken over at the clear.
+  localparam [1:0] STORAGE_RUN = 2'd0, STORAGE_ABORT = 2'd1, STORAGE_CLEAR = 2'd2;
+
+  reg  [1:0]   storage_phase;
+  reg          clear_start;
+  reg  [127:0] hash_keys;
+  wire         storage_abort = (storage_phase != STORAGE_RUN);
+
+  always @(posedge clk)
+    if (rst) begin
+      storage_phase <= STORAGE_ABORT;
+      clear_start   <= 1'b0;
+      hash_keys     <= hash_keys_written;
+    end else begin
+      clear_start <= 1'b0;
+      if (storage_reset)
+        storage_phase <= STORAGE_ABORT;
+      else case (storage_phase)
+        STORAGE_ABORT:
+          if (tracker_flush_ack == 4'hF && writes_queued == 4'hF) begin
+            clear_start   <= 1'b1;
+            hash_keys     <= hash_keys_written;
+            storage_phase <= STORAGE_CLEAR;
+          end
+        STORAGE_CLEAR:
+          if (index_clear_done && !clear_start)
+            storage_phase <= STORAGE_RUN;
+        default: ;
+      endcase
+    end
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : pair
@@ -501,43 +538,6 @@ module screen_core (
     end
   endgenerate
 
-  // Storage reset sequence
-  // Every tracker aborts its job as for a port flush, and the index answers
-  // the requests already sent against the old table. Only when every tracker
-  // has acknowledged and no pair has a write outside the SRAM queue is the
-  // index cleared and are the rings emptied, so that no job from before the
-  // reset meets the cleared index and no old write lands on a new
-  // descriptor. The release contexts discard until the clear starts. The hash
-  // keys are taken over at the clear.
-  localparam [1:0] STORAGE_RUN = 2'd0, STORAGE_ABORT = 2'd1, STORAGE_CLEAR = 2'd2;
-
-  reg  [1:0]   storage_phase;
-  reg          clear_start;
-  reg  [127:0] hash_keys;
-  wire         storage_abort = (storage_phase != STORAGE_RUN);
-
-  always @(posedge clk)
-    if (rst) begin
-      storage_phase <= STORAGE_ABORT;
-      clear_start   <= 1'b0;
-      hash_keys     <= hash_keys_written;
-    end else begin
-      clear_start <= 1'b0;
-      if (storage_reset)
-        storage_phase <= STORAGE_ABORT;
-      else case (storage_phase)
-        STORAGE_ABORT:
-          if (tracker_flush_ack == 4'hF && writes_queued == 4'hF) begin
-            clear_start   <= 1'b1;
-            hash_keys     <= hash_keys_written;
-            storage_phase <= STORAGE_CLEAR;
-          end
-        STORAGE_CLEAR:
-          if (index_clear_done && !clear_start)
-            storage_phase <= STORAGE_RUN;
-        default: ;
-      endcase
-    end
   wire [7:0]  index_req_op, index_req_port;
   wire [39:0] index_req_gtime;
   wire [175:0] index_req_buckets;

@@ -113,6 +113,30 @@ The first pass ran on commit 46f2aab, whose RTL is identical to 18f624a, with al
 | Cut-through latency, largest | 3.53 us | 3.65 us |
 | Wall time | 908 s | 938 s |
 
+## Rerun on the pair links
+
+`make long LONG_JOBS=5` was run again on commit 19d2509, which has the registered pair links, the storage reset that aborts every job before the clear, the idle cycle on read-to-write switches and the model's ring margin of thr + 21. All nine cases pass, and the figures barely move.
+
+```
+long_run: RTL 19d2509
+long_run: the tracker lag check fires with a 5000 ns limit (175 jobs over 5000 ns)
+check_misses: 9 passed, 0 listed misses, 0 errors
+```
+
+| Case | Simulated | Wall | Worst lag | SRAM mean | SRAM peak 1 ms |
+|---|---|---|---|---|---|
+| `long_rated_load` | 61.03 ms | 712 s | 11.9 us | 2.44 Gb/s | 2.47 Gb/s |
+| `long_fragment_flood` | 34.29 ms | 374 s | 12.9 us | 2.13 Gb/s | 2.20 Gb/s |
+| `long_index_exhaustion` | 35.83 ms | 390 s | 3.0 us | 0.53 Gb/s | 1.45 Gb/s |
+| `long_ring_refusal` | 8.52 ms | 99 s | 12.5 us | 0.86 Gb/s | 1.04 Gb/s |
+| `long_ring_flood` | 60.80 ms | 649 s | 1.1 us | 0.38 Gb/s | 0.38 Gb/s |
+| `long_split_chains_rated` | 3.00 ms | 33 s | 2.7 us | 2.22 Gb/s | not measured (under 1 ms of steady traffic) |
+| `long_timeouts_1ms` | 16.05 ms | 168 s | 3.5 us | 0.39 Gb/s | 0.54 Gb/s |
+| `long_timeouts_10ms` | 19.04 ms | 187 s | 3.5 us | 0.12 Gb/s | 0.38 Gb/s |
+| `long_timeouts_25ms` | 33.55 ms | 355 s | 3.5 us | 0.06 Gb/s | 0.38 Gb/s |
+
+At rated load the largest cut-through latency was 3.66 us (99.9th percentile 3.60 us, 81,380 frames) and in the flood 3.49 us, against 16 us. A ring word stayed readable 27.29 ms on the rings of 90-byte fragments and 30.46 ms on those of 330-byte fragments, against the specification's 26.3 ms at the worst size and the requirements' 30 ms. The SRAM demand at rated load was 2.444 Gb/s useful against 3.36 Gb/s, with the idle cycle on every bus turnaround in place. Commit 3ca662e, on which the sign-off runs were made, differs from 19d2509 only by the per-pair copies of the storage reset sequence and the Gray conversion; the long cases were not run on it.
+
 ## Not checked
 
 - The gtime fallback of the lag check was never taken and has not been seen to fire.
