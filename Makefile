@@ -10,10 +10,10 @@ CASES   := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
-        flow-selftest pins pins-selftest mutants model release gate xcheck coverage clean
+        flow-selftest pins pins-selftest clocks-check mutants model release long gate xcheck coverage clean
 
 # Everything CI runs
-test: pins pins-selftest clocks-check lint unit model-test cases-check sim synth pack mutants
+test: pins pins-selftest clocks-check flow-selftest lint unit model-test cases-check sim synth pack mutants
 	@echo "test: all checks passed"
 
 # Lint the whole design
@@ -74,12 +74,23 @@ pnr: $(BUILD)/synth/screen.json
 	flow/pnr.sh $(SEED) $(BUILD)/synth/screen.json $(BUILD)/pnr
 	$(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$(SEED)
 
+# Seeds side by side; the sign-off seed SEED and at least one other must
+# meet every clock
 pnr-seeds: $(BUILD)/synth/screen.json
 	@for seed in $(SEEDS); do flow/pnr.sh $$seed $(BUILD)/synth/screen.json $(BUILD)/pnr & done; wait
-	@for seed in $(SEEDS); do $(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$$seed || true; done
+	@met=""; for seed in $(SEEDS); do \
+		if $(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr/seed$$seed/timing.txt 2>&1; \
+		then met="$$met $$seed"; echo "pnr-seeds: seed $$seed meets every clock"; \
+		else echo "pnr-seeds: seed $$seed FAILS: $$(tail -n 1 $(BUILD)/pnr/seed$$seed/timing.txt)"; fi; \
+	done; \
+	case " $$met " in *" $(SEED) "*) ;; *) echo "pnr-seeds: the sign-off seed $(SEED) fails"; exit 1 ;; esac; \
+	[ $$(echo $$met | wc -w) -ge 2 ] || { echo "pnr-seeds: no seed other than $(SEED) meets every clock"; exit 1; }; \
+	echo "pnr-seeds: seeds$$met meet every clock, sign-off seed $(SEED)"
 
+# The bitstream only of a seed that meets every clock
 bit:
-	flow/bit.sh $(BUILD)/pnr/seed$(SEED)
+	$(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$(SEED) > $(BUILD)/pnr/seed$(SEED)/timing.txt
+	flow/bit.sh $(SEED) $(BUILD)/pnr
 
 crossings:
 	$(PYTHON) tools/crossing_check.py $(BUILD)/pnr/seed$(SEED)
@@ -151,6 +162,13 @@ COVERAGE_TIMEOUT ?= 1800
 
 coverage:
 	tb/coverage.sh -j $(COVERAGE_JOBS) --timeout $(COVERAGE_TIMEOUT) $(CASES)
+
+# Every full-size result from committed files, outside CI
+release:
+	$(MAKE) synth pack
+	$(MAKE) pnr-seeds
+	$(MAKE) crossings bit
+	$(MAKE) long gate xcheck coverage model
 
 clean:
 	rm -rf $(BUILD)/*

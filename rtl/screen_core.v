@@ -181,15 +181,18 @@ module screen_core (
     for (port = 0; port < 4; port = port + 1) begin : pair
       // Copy the storage reset sequence into the pair
       // One flop fanning out to all four bands missed core_clk, so each
-      // pair takes its own copy a cycle later. The copies are kept apart,
-      // or synthesis would merge them back into one.
-      (* keep *) reg pair_abort;
-      (* keep *) reg pair_clear;
+      // pair takes its own copy a cycle later. The flops themselves are
+      // marked keep, or synthesis would merge the copies back into one.
+      reg pair_abort;
+      reg pair_clear;
 
-      always @(posedge clk) begin
+      (* keep *)
+      always @(posedge clk)
         pair_abort <= storage_abort;
+
+      (* keep *)
+      always @(posedge clk)
         pair_clear <= clear_start;
-      end
 
       wire                     buffer_write;
       wire [11:0]              buffer_write_address, buffer_read_address, buffer_tail;
