@@ -88,7 +88,7 @@ turnaround:
 first-cycle:
 	@echo "== requests in the first cycle after a reset"
 	@mkdir -p $(BUILD)/first_cycle
-	$(IVERILOG) -o $(BUILD)/first_cycle/tb.vvp tb_first_cycle.v $(SOURCES) $(MODELS)
+	$(IVERILOG) -o $(BUILD)/first_cycle/tb.vvp tb_first_cycle.v $(SOURCES) $(RTL)/common/credit_link.v $(MODELS)
 	cd $(BUILD)/first_cycle && vvp -n tb.vvp | tee run.log
 	@grep -q '^PASS' $(BUILD)/first_cycle/run.log
 

@@ -38,11 +38,29 @@ module tb_first_cycle;
   reset_sync sram_reset (.clk(sram_clk), .arst(sram_reset_request | (sram_rst & ~sram_peer_ack)), .rst(sram_rst));
   reset_sync core_reset (.clk(core_clk), .arst(core_reset_request | (core_rst & ~core_peer_ack)), .rst(core_rst));
 
-  reg  [4:0]   req_valid = 5'd0, req_write = 5'd0;
-  reg  [94:0]  req_addr = 95'd0;
-  reg  [319:0] req_wdata = 320'd0;
-  wire [4:0]   req_ready, rsp_valid;
+  // Pair 2's request link in front of the arbiter, as in the core
+  reg          req_valid = 1'b0, req_write = 1'b0;
+  reg  [18:0]  req_addr = 19'd0;
+  reg  [63:0]  req_wdata = 64'd0;
+  wire         req_ready, head_valid, head_read;
+  wire [83:0]  head_word;
+  wire [3:0]   heads_read, rsp_valid;
   wire [63:0]  rsp_data;
+
+  credit_link #(.WIDTH(84), .DEPTH_BITS(4), .RELAY(1)) link (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .in_valid    (req_valid),
+    .in_ready    (req_ready),
+    .in_marked   (req_write),
+    .in_data     ({req_write, req_addr, req_wdata}),
+    .marked_idle (),
+    .out_valid   (head_valid),
+    .out_read    (head_read),
+    .out_data    (head_word));
+
+  assign head_read = heads_read[2];
+
   wire         rsp_corrected, rsp_uncorrectable, sram_corrected, sram_uncorrectable;
   wire [19:0]  sram_a;
   wire [35:0]  sram_dq;
@@ -55,11 +73,9 @@ module tb_first_cycle;
     .sram_clk           (sram_clk),
     .sram_rst           (sram_rst),
     .sram_peer_ack      (sram_peer_ack),
-    .req_valid          (req_valid),
-    .req_ready          (req_ready),
-    .req_write          (req_write),
-    .req_addr           (req_addr),
-    .req_wdata          (req_wdata),
+    .head_valid         ({1'b0, head_valid, 2'b00}),
+    .head_data          ({84'd0, head_word, 168'd0}),
+    .head_read          (heads_read),
     .rsp_valid          (rsp_valid),
     .rsp_data           (rsp_data),
     .rsp_corrected      (rsp_corrected),
@@ -110,7 +126,7 @@ module tb_first_cycle;
     sram_rst_seen <= sram_rst;
   end
 
-  // One request from requester 2, held until accepted; returns the cycle of acceptance
+  // One request from pair 2, held until its link accepts it; returns the cycle of acceptance
   integer accepted_at;
   reg [63:0] reply;
   reg        reply_bad;
@@ -120,17 +136,17 @@ module tb_first_cycle;
     input [18:0] address;
     input [63:0] data;
     begin
-      req_valid[2] = 1'b1;
-      req_write[2] = write;
-      req_addr[2*19 +: 19] = address;
-      req_wdata[2*64 +: 64] = data;
+      req_valid = 1'b1;
+      req_write = write;
+      req_addr  = address;
+      req_wdata = data;
       // The handshake takes place at the edge after a cycle with ready high
       @(negedge core_clk);
-      while (!req_ready[2]) @(negedge core_clk);
+      while (!req_ready) @(negedge core_clk);
       @(posedge core_clk);
       accepted_at = core_cycle;
       #1;
-      req_valid[2] = 1'b0;
+      req_valid = 1'b0;
       if (!write) begin
         while (!rsp_valid[2]) @(posedge core_clk);
         reply = rsp_data;
@@ -174,9 +190,9 @@ module tb_first_cycle;
   integer replies = 0;
 
   always @(posedge core_clk)
-    if (rsp_valid != 5'd0) begin
+    if (rsp_valid != 4'd0) begin
       replies = replies + 1;
-      if (rsp_valid != 5'b00100) begin
+      if (rsp_valid != 4'b0100) begin
         $display("ERROR: reply to requester mask %b", rsp_valid);
         errors = errors + 1;
       end
