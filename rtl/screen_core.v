@@ -149,6 +149,7 @@ module screen_core (
   // keys are taken over at the clear.
   localparam [1:0] STORAGE_RUN = 2'd0, STORAGE_ABORT = 2'd1, STORAGE_CLEAR = 2'd2;
 
+  wire [3:0]   pair_drained;
   reg  [1:0]   storage_phase;
   reg          clear_start;
   reg  [127:0] hash_keys;
@@ -165,7 +166,7 @@ module screen_core (
         storage_phase <= STORAGE_ABORT;
       else case (storage_phase)
         STORAGE_ABORT:
-          if (tracker_flush_ack == 4'hF && writes_queued == 4'hF) begin
+          if (pair_drained == 4'hF) begin
             clear_start   <= 1'b1;
             hash_keys     <= hash_keys_written;
             storage_phase <= STORAGE_CLEAR;
@@ -185,6 +186,7 @@ module screen_core (
       // marked keep, or synthesis would merge the copies back into one.
       reg pair_abort;
       reg pair_clear;
+      reg drained;
 
       (* keep *)
       always @(posedge clk)
@@ -193,6 +195,15 @@ module screen_core (
       (* keep *)
       always @(posedge clk)
         pair_clear <= clear_start;
+
+      // Report the pair drained from a flop of its own, because the AND of
+      // four bands' handshakes into the clear start and the hash keys
+      // missed core_clk. The tracker stays in its flush and issues nothing
+      // while the abort lasts, so the flag cannot go stale.
+      always @(posedge clk)
+        drained <= tracker_flush_ack[port] & writes_queued[port] & pair_abort;
+
+      assign pair_drained[port] = drained;
 
       wire                     buffer_write;
       wire [11:0]              buffer_write_address, buffer_read_address, buffer_tail;

@@ -108,14 +108,30 @@ module secded72 (
   wire single = COLUMNS[syndrome_q];
   wire error  = |syndrome_q;
 
+  reg        class_valid, single_q, error_q;
+  reg [63:0] corrected_q;
+
+  always @(posedge clk) begin
+    if (rst || decode_flush)
+      class_valid <= 1'b0;
+    else
+      class_valid <= syndrome_valid;
+    corrected_q <= data_q ^ flip;
+    single_q    <= single;
+    error_q     <= error;
+  end
+
+  // Stage 3: flags
+  // The column lookup of the syndrome and the flag logic together missed
+  // sram_clk, so the flags take a cycle of their own.
   always @(posedge clk) begin
     if (rst || decode_flush)
       out_valid <= 1'b0;
     else
-      out_valid <= syndrome_valid;
-    out_data          <= data_q ^ flip;
-    out_corrected     <= single;
-    out_uncorrectable <= error & ~single;
+      out_valid <= class_valid;
+    out_data          <= corrected_q;
+    out_corrected     <= single_q;
+    out_uncorrectable <= error_q & ~single_q;
   end
 
 endmodule

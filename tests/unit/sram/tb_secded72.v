@@ -28,7 +28,7 @@ module tb_secded72;
   initial clk = 1'b0;
   always #5 clk = ~clk;
 
-  // Expected results, two cycles behind the inputs
+  // Expected results, three cycles behind the inputs (syndrome, correction, flags)
   reg [63:0] expect_data  [0:3];
   reg [1:0]  expect_class [0:3];
   reg        expect_valid [0:3];
@@ -46,22 +46,22 @@ module tb_secded72;
     end
   endtask
 
-  // Compare the word that entered two stages ago
+  // Compare the word that entered three stages ago
   always @(posedge clk) begin
-    if (!rst && out_valid !== expect_valid[2]) begin
+    if (!rst && out_valid !== expect_valid[3]) begin
       fail("valid out of step");
     end else if (!rst && out_valid) begin
       checked = checked + 1;
-      if (expect_class[2] == 2'd2) begin
+      if (expect_class[3] == 2'd2) begin
         if (out_uncorrectable !== 1'b1 || out_corrected !== 1'b0)
           fail("double error not flagged");
-      end else if (out_data !== expect_data[2]) begin
+      end else if (out_data !== expect_data[3]) begin
         fail("data wrong");
-      end else if (out_corrected !== (expect_class[2] == 2'd1) || out_uncorrectable !== 1'b0) begin
+      end else if (out_corrected !== (expect_class[3] == 2'd1) || out_uncorrectable !== 1'b0) begin
         fail("flags wrong");
       end
     end
-    for (stage = 2; stage > 0; stage = stage - 1) begin
+    for (stage = 3; stage > 0; stage = stage - 1) begin
       expect_data[stage]  = expect_data[stage-1];
       expect_class[stage] = expect_class[stage-1];
       expect_valid[stage] = expect_valid[stage-1];
@@ -113,19 +113,20 @@ module tb_secded72;
         $display("  %0d words, %0d codewords checked, %0d failures", word + 1, checked, failures);
     end
     decode_valid <= 1'b0;
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #1;
 
-    // A flush drops both stages
+    // A flush drops every stage
     send(codeword, data, 2'd0);
     decode_valid <= 1'b0;
     decode_flush <= 1'b1;
     expect_valid[0] = 1'b0;
     expect_valid[1] = 1'b0;
     expect_valid[2] = 1'b0;
+    expect_valid[3] = 1'b0;
     @(posedge clk);
     #1 decode_flush <= 1'b0;
-    repeat (3) @(posedge clk);
+    repeat (4) @(posedge clk);
 
     $display("  %0d sent, %0d checked", sent, checked);
     if (checked != sent - 1)
