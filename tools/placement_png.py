@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Small PNG of a nextpnr placement for the run records."""
 import argparse
+import json
 import os
 import re
 import shutil
@@ -14,6 +15,11 @@ RECT = re.compile(r'<rect x="([-\d.]+)" y="([-\d.]+)" width="([\d.]+)" height="(
 PLACED_FILL = "#FF8080"
 PITCH = 50.0
 LIMIT_BYTES = 200 * 1000
+
+# Colours of the pairs, as (red, green, blue) at full density, for --design
+PAIR_NAME = re.compile(r"(?:^|\.)pair\[(\d)\]\.")
+PAIR_COLOURS = [(220, 40, 40), (240, 150, 20), (40, 90, 220), (30, 160, 60)]
+SHARED_COLOUR = (110, 110, 110)
 
 
 def fail(message):
@@ -32,11 +38,37 @@ def read_svg(path):
     return text, float(header.group(1)), float(header.group(2))
 
 
+def read_pairs(path):
+    """Logic cells per tile and pair (None for shared logic) from a routed nextpnr JSON."""
+    try:
+        design = json.load(open(path))
+    except (OSError, ValueError) as error:
+        fail("cannot read %s (%s)" % (path, error))
+    counts = {}
+    for module in design.get("modules", {}).values():
+        for name, cell in module.get("cells", {}).items():
+            bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
+            where = re.match(r"X(\d+)/Y(\d+)/", bel)
+            if not where or cell.get("type") not in ("TRELLIS_COMB", "TRELLIS_FF"):
+                continue
+            pair = PAIR_NAME.search(name)
+            tile = (int(where.group(1)), int(where.group(2)))
+            counts.setdefault(tile, Counter())[int(pair.group(1)) if pair else None] += 1
+    if not counts:
+        fail("%s has no placed logic cells" % path)
+    return counts
+
+
+def tint(rgb, level):
+    return "#%02x%02x%02x" % tuple(int(235 - (235 - channel) * (0.25 + 0.75 * level)) for channel in rgb)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("svg", help="nextpnr --placed-svg output")
     parser.add_argument("png", help="PNG to write")
     parser.add_argument("--width", type=int, default=800, help="PNG width in pixels")
+    parser.add_argument("--design", help="routed nextpnr JSON; colours each tile by the pair that holds most of it")
     args = parser.parse_args()
     converter = shutil.which("rsvg-convert")
     if not converter:
@@ -59,11 +91,21 @@ def main():
     print("placement_png: %d tiles, %d placed cells in %s" % (len(tiles), placed, args.svg), flush=True)
 
     # Shade each tile by its logic count, with RAM, PLL and I/O sites in blue
+    # With a design, the hue of a tile is the pair that holds most of its
+    # cells (grey for shared logic) and RAM, PLL and I/O sites are black.
+    pairs = read_pairs(args.design) if args.design else None
+    if pairs:
+        print("placement_png: pair colours from %s" % args.design, flush=True)
     busiest = max(logic.values()) if logic else 1
+    fullest = max(sum(tally.values()) for tally in pairs.values()) if pairs else 1
     shapes = []
     for tile in sorted(tiles):
         if blocks[tile]:
-            colour = "#3050C0"
+            colour = "#202020" if pairs else "#3050C0"
+        elif pairs and tile in pairs:
+            owner = pairs[tile].most_common(1)[0][0]
+            level = min(7, int(8 * sum(pairs[tile].values()) / fullest)) / 7.0
+            colour = tint(SHARED_COLOUR if owner is None else PAIR_COLOURS[owner], level)
         elif logic[tile]:
             # Quantize to eight shades, which keeps the PNG small
             level = min(7, int(8 * logic[tile] / busiest)) / 7.0
