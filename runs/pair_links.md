@@ -53,3 +53,31 @@ The cross-die handshakes were gone. The worst `core_clk` path now stayed inside 
 ```
 
 On every seed the worst `core_clk` path started at the single storage reset flop and ended in the release context of pair 3 at the far edge. The `tx_clk` miss of seed 1 was the return FIFO's Gray-to-binary conversion, synthesized as a chain of nine LUTs. Fixes (commits 3e9a022 to b282bbe): the storage reset became a sequence that aborts every tracker before the clear (row L9), and each pair copies the abort and the clear start into flops of its own, kept apart from synthesis. Each Gray bit is converted by its own XOR tree.
+
+## Round 3: per-pair copies that synthesis merged (commit b282bbe)
+
+52,050 LUT4 equivalents. Seed 4 finished in 1,677 s; seeds 1 to 3 were stopped once its report showed the cause.
+
+```
+    -1.109     12.220      7  $glbnet$core_clk   core.pair[3].pair_abort_TRELLIS_FF_Q -> core.pair[1].release_unit.walk_addr_TRELLIS_FF_Q
+Info:    routing  4.34 ... Net core.pair[0].pair_abort
+```
+
+`core_clk` reached 81.83 MHz, every other clock passed. The four copies of the abort were marked `keep` on their wires, which does not stop synthesis from merging equal flops, so pair 3's flop drove all four pairs. The `keep` now sits on the flops' processes (commit 6acbd00); a four-copy test keeps four flip-flops.
+
+## Round 4: the copies kept (commit 6acbd00)
+
+52,146 LUT4 equivalents. Seeds 2 and 3 finished; seeds 1 and 4 were stopped after them, because the next netlist was ready.
+
+| Clock | Target | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `core_clk` | 90 | 88.94 FAIL | 90.06 |
+| `sram_clk` | 150 | 148.96 FAIL | 144.30 FAIL |
+| every other clock | 125 | PASS, lowest 135.91 | PASS, lowest 134.66 |
+
+```
+    -0.132     11.243      7  $glbnet$core_clk        core.pair[1].track.sram_req_valid_TRELLIS_FF_Q -> core.hash_keys_TRELLIS_FF_Q_62
+    -0.264      6.930      9  $glbnet$sram_core_clk   memory.ctrl.ecc.syndrome_q_TRELLIS_FF_Q_5 -> memory.ctrl.ecc.out_uncorrectable_TRELLIS_FF_Q
+```
+
+`core_clk` met its target for the first time, on seed 3. The remaining core path was the AND of every pair's flush acknowledge and queued writes into the clear start and the 128 hash-key flops; each pair now reports drained from a flop of its own. `sram_clk` missed on the SECDED decoder's column lookup of the syndrome into the uncorrectable flag; the flags now take a stage of their own, one more `sram_clk` cycle per read (commit 0b0d681). The band floorplan (`runs/floorplan_runs.md`), which had raised `core_clk` by 9 to 12 MHz on the netlist of 19d2509, was adopted at the same time (commit dc805ed).
