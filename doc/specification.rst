@@ -278,7 +278,7 @@ To release, the release context of the pair follows the previous-record links ba
 SRAM controller
 ~~~~~~~~~~~~~~~
 
-The controller issues ZBT cycles back to back and inserts one idle cycle wherever the direction of the data bus changes, between a write and a following read and between a read and a following write, so the FPGA and the SRAM never drive the data pins in adjacent cycles. The arithmetic is in the I/O budget. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves.
+The controller issues ZBT cycles back to back and inserts one idle cycle wherever the direction of the data bus changes, between a write and a following read and between a read and a following write, so the FPGA and the SRAM never drive the data pins in adjacent cycles. The arithmetic is in the I/O budget. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves. The decoder takes three more cycles: the syndrome, then the correction and the lookup of the syndrome among the columns, then the flags.
 
 Each pair has one SRAM port, shared by its tracker and its release context. The four ports reach one ordered queue in ``core_clk`` through a round-robin arbiter, and requests are served in the order they enter that queue. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
 
