@@ -91,7 +91,7 @@ Placement
 .. image:: ../runs/floorplan_bands.png
    :alt: placed logic of seed 1, coloured by pair
 
-The picture shows seed 1 of the band floorplan on the netlist of commit 19d2509, which has the registered pair links (``runs/floorplan_runs.md``). Each tile is coloured by the pair that holds most of its cells: pair 0 red, pair 1 orange, pair 2 blue, pair 3 green, shared logic grey, darker where the tile is fuller. Block RAM and I/O sites in use are black. The pairs lie in horizontal bands from the left edge to the right edge. The index, the SRAM controller and the host block share the column in the middle, and the receivers of the pair links gather next to the arbiter at the top. The picture is replaced by that of the sign-off seed when the release runs are made.
+The picture shows seed 1 of the band floorplan on the netlist of commit 19d2509, which has the registered pair links (``runs/floorplan_runs.md``). Each tile is coloured by the pair that holds most of its cells: pair 0 red, pair 1 orange, pair 2 blue, pair 3 green, shared logic grey, darker where the tile is fuller. Block RAM and I/O sites in use are black. The pairs lie in horizontal bands from the left edge to the right edge. The index, the SRAM controller and the host block share the column in the middle, and the receivers of the pair links gather next to the arbiter at the top. No seed has met every clock yet, so there is no sign-off picture; the picture of seed 4 of commit dc805ed, the best of the release runs, is in ``runs/release_runs.md`` and shows the same bands.
 
 On this netlist the bands raised ``core_clk`` from 73.44 and 71.77 MHz with the earlier floorplan (core left free) to 82.26 and 83.75 MHz on seeds 1 and 2, and every other clock met its target on all four runs. The remaining worst path is the storage-reset abort, which reaches every tracker from one flop in the same cycle.
 

@@ -8,12 +8,13 @@ Each of the four network ports walks the IPv6 extension-header chain of every fr
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | behaviour, formats, arithmetic and derivations |
-| `doc/interface.rst` | ports, registers, counters, SPI, MDIO, outcomes where requests meet |
+| `doc/specification.rst` | behaviour, formats, arithmetic and derivations, the links between the pairs and the shared units |
+| `doc/interface.rst` | ports, registers, counters, SPI, MDIO, outcomes where requests meet, resets at the ports |
 | `doc/pinout.rst` | pin and bank plan |
-| `doc/clocks_resets.rst` | clocks, PLL settings, clock crossings, resets |
+| `doc/clocks_resets.rst` | clocks, PLL settings, clock crossings and their bounds, resets |
+| `doc/floorplan.rst` | bands of the pairs, regions, pinned block RAMs, placement of the sign-off seed |
 | `doc/io_budget.rst` | RGMII and SRAM timing budgets from the I/O-cell registers |
-| `doc/design_review.rst` | faults found in the plan and while building, with fixes and covering tests |
+| `doc/design_review.rst` | faults found in the plan, in the link plan and while building, with fixes and covering tests |
 | `doc/verification.rst` | reference model, test cases, how the testbench compares |
 | `doc/protocol_models.rst` | the Murphi models of the index and record protocol |
 | `runs/` | records of the runs that decided something |
@@ -24,50 +25,60 @@ The test command is:
 
     make -j8 test
 
-It checks the pin plan against the Trellis package database, lints the design, runs every unit test, the reference model's tests and the top-level Verilator testbench on every case in `tests/cases/`, synthesizes and packs the whole design for the LFE5U-85F, and runs the planted-bug checks. `.ci/run` installs what the run needs and calls it.
+It checks the pin plan against the Trellis package database and the clock targets against the specification, runs the flow self-test, lints the design, runs every unit test, the reference model's tests and the top-level Verilator testbench on every case in `tests/cases/`, synthesizes and packs the whole design for the LFE5U-85F, and runs the planted-bug checks. `.ci/run` installs what the run needs and calls it.
 
 Full-size runs stay outside CI:
 
 | Command | Result |
 |---|---|
 | `make pnr SEED=n` | place and route of the whole design on one seed, with the timing report |
-| `make pnr-seeds` | seeds 1 to 4 side by side |
-| `make crossings` | every clock crossing with its routed delay |
-| `make bit` | the bitstream |
+| `make pnr-seeds` | seeds 1 to 4 side by side; fails unless the sign-off seed and one other meet every clock |
+| `make crossings` | every clock crossing of the sign-off seed with its routed delay against its bound |
+| `make bit` | the bitstream of the sign-off seed (not committed) |
+| `make long` | the long cases at rated load, floods, index exhaustion and time-outs against the model |
+| `make gate` | the smoke case on the synthesized netlist |
+| `make xcheck` | the four-state check in Icarus |
+| `make coverage` | line coverage over the CI cases, against 90% |
 | `make model` | the protocol models (rumur) |
+| `make release` | all of the above from committed files |
+| `flow/ooc.sh MODULE [MHZ]` | one unit placed and routed alone |
 
 `build/` is scratch space. Every result in it is rebuilt from committed files; a stage reruns when the content of its inputs changes.
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, packing and CI figures come from the CI run of commit 40503ae on a clean clone.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, packing, place-and-route, crossing and bitstream figures come from commit dc805ed (`runs/release_runs.md`); later commits change documents and run records only.
 
 | Item | State |
 |---|---|
-| Specification, interface, pin plan, clock and reset plan, I/O budget, review table | written; the documents agree with the RTL as tested |
+| Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested |
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
-| Protocol models | `make model` passes eight configurations, and every property fails on its broken variant (`runs/protocol_models.md`) |
-| RTL | every unit of the architecture is built, at full size: eight ports, 16,384-entry index, the 4 MB SRAM map |
-| Unit tests | every unit has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 39 of 39 CI cases pass against the reference model, none listed as a miss (`runs/integration_sim.md`) |
-| Synthesis | 50,937 LUT4 equivalents (37,305 LUT4, 6,130 CCU2C, 343 distributed RAMs), 34,627 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 53,000-LUT estimate |
-| Packing | 55,284 of 83,640 logic cells (66.1%), 175 of 208 block RAMs, 177 of 205 I/O |
-| Place and route | done on the whole design; every clock except `core_clk` met on two exploratory seeds, `core_clk` at 76.5 MHz against 90 (`runs/first_full_pnr.md`, `runs/first_closure_pass.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 40503ae with an empty HOME in about 14 minutes |
+| Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset, and `make model-broken` catches all 20 fault variants (`runs/protocol_models.md`) |
+| RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map; every link between a pair and a shared unit registered at both ends |
+| Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
+| Top-level testbench | 44 of 44 CI cases pass against the reference model, none listed as a miss; every domain reset is followed by an access in its first cycle with a stated outcome |
+| Long runs | all nine long cases pass on commit 19d2509: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
+| Synthesis | 52,469 LUT4 equivalents (38,249 LUT4, 6,234 CCU2C, 438 distributed RAMs), 37,717 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
+| Packing | 57,106 of 83,640 logic cells (68.3%), 175 of 208 block RAMs, 177 of 205 I/O |
+| Place and route | not signed off: on three finished seeds of dc805ed every clock but `core_clk` meets its target, hold too, and `core_clk` reaches 83.61, 88.93 and 88.07 MHz against 90 (`runs/release_runs.md`); the best `core_clk` so far is 90.06 MHz, on seed 3 of 6acbd00, where `sram_clk` missed (`runs/pair_links.md`) |
+| Crossings, bitstream | seed 4 of dc805ed: 1,199 crossings into 286 synchronizers, 12 of them (receive reset assertion) over their bound; the routed design packs into a bitstream, which `make bit` refuses to count until a seed meets every clock |
+| Release checks | on commit b282bbe: line coverage 94.5% of 2,920 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
+| CI | `.ci/run` passed on a clean clone of commit dc805ed with an empty HOME in 794 s, every one of the seven live planted bugs caught |
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **Timing is not closed.** Seed 1 of the whole design before the closure pass reached `core_clk` 76.7 MHz (target 90), `tx_clk` 99.4 MHz (125), `sram_clk` 144.1 MHz (150) and three gateway receive clocks 109.1 to 112.7 MHz (125) (`runs/first_full_pnr.md`). The closure pass (per-port registered resets, the SRAM read relay, the registered charge FIFO head, regions for the port and SRAM logic) brought every clock except `core_clk` above its target on two exploratory seeds, with `core_clk` at 75.6 and 76.5 MHz (`runs/first_closure_pass.md`); those runs used a stand-in for the index and allowed timing to fail, so they do not count for sign-off. The worst `core_clk` paths cross the die from a tracker to the SRAM arbiter and into the release engine, and the resume walker misses by up to 1.2 ns. The release runs (every clock met, hold too, on the committed seed and one of three others) have not been made on the committed design.
-2. **The floorplan is partial.** The static placer ignores regions until its final legalisation, and with a region for the core that legalisation ran for more than 50 minutes without finishing; the heap placer found no legal placement with either floorplan. `flow/floorplan.py` therefore constrains only the port and SRAM logic and pins each port's block RAMs.
-3. **RGMII receive capture is unsettled.** The receive inputs now pass a DELAYG in SCLK_CENTERED mode (39 taps). The data-sheet window method gives 0.58 ns of setup and hold margin; adding the path up piece by piece with the assumed clock insertion delay fails hold by 0.30 ns. The assumed figures are marked in `doc/io_budget.rst`; nextpnr does not time this path.
-4. **SRAM read-to-write margin** at the SRAM pins is about 0.03 ns with the assumed 200 MHz part (0.43 ns with a 250 MHz part), and the read capture runs on `sram_clk` instead of the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
-5. **Release runs not made:** long Verilator runs at the rated load, fragment floods above rate, index exhaustion against the model's curve and time-outs (the long cases of `tools/gen_cases.py --long`); seeds 2 to 4 on the committed design; the bitstream of the whole design. On commit 80a50e9 the four-state Icarus check passed, line coverage of the RTL over the 39 CI cases was 93.7% against the 90% target, and `forged_shim` passed on the synthesized netlist with all 171 counters compared (`runs/verification_runs.md`). That gate-level run needed the C++ of the harness built at `-O1` by hand: as `tb/tb.mk` builds it now (its `-O2` overrides `OPT_SLOW`), the gate harness takes over an hour to compile.
-6. **Area above the per-unit estimates.** Four trackers take about 13,000 LUT4 against 8,800, and the egress merges with the release engine about 7,900 against 6,000; the total stays under the 53,000 estimate.
-7. **Counting gaps.** Records still queued in the release engine when a storage reset arrives are dropped without a count (the protocol model expects `drop_poisoned`), and a frame that the egress merge rewinds (`frame_error`) has no counter.
-8. **Flushed counts trail a storage reset** by up to 182 us when one port held every index entry, longer than the 2 us staleness stated for other counters.
-9. **Tracker lag is argued, not enforced.** The specification's claim that a tracker is never more than 1 ms behind its input rests on the release charging and SRAM latency bounds; nothing in the tracker enforces it.
-10. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; no configuration combines a flush with a storage reset in `make model`.
-11. **Planted-bug table.** The first three rows were drawn and run once before the table was committed. Row M2 (in `rtl/common/xfifo.v`) left the table when an edit to that file moved its line, and row M4 was drawn in its place.
-12. **Untested paths:** the return FIFO's no-room drop, and a long egress stall with held fragments at the top level.
+1. **`core_clk` is not closed, so there is no sign-off seed.** The targets stay 90 MHz for `core_clk`, 150 MHz for `sram_clk` and 125 MHz for the others. Three well-founded attempts each raised `core_clk` and each left a new worst path: registering every link between a pair and the shared units (89.24 MHz on one seed, `runs/pair_links.md`), giving each pair its own copy of the storage reset sequence (90.06 MHz on seed 3 of 6acbd00, with `sram_clk` at 144.30 MHz on the SECDED flag path, since fixed), and the band floorplan with the three-stage decoder (88.93 and 88.07 MHz on seeds 3 and 4 of dc805ed, with every other clock met, `runs/release_runs.md`). The remaining worst path on every seed of dc805ed is the walker's `ct_write` flop, which the placer pulls towards the cut-through FIFO at the right edge while the walker's own free-space count needs it in the pair's band; a separate copy of the strobe for the FIFO port is the next fix. `make pnr-seeds`, `make bit` and the sign-off seed in the Makefile (`SEED`, still 1) wait for it.
+2. **RGMII receive capture is a risk until measured on a board.** The budget of record is the data-sheet window of the centred DDR input with DELAYG in SCLK_CENTERED mode, which leaves 0.58 ns of setup and hold margin. The piece-by-piece sum of the same path fails hold by 0.30 ns; it rests on two assumed figures, the insertion delay of the receive clock and the DELAYG tap delay, which the data sheet does not give separately. A sweep of the delay taps against a frame error count on a board settles it (`doc/io_budget.rst`). nextpnr does not time this path.
+3. **Every I/O figure is assumed.** nextpnr gives no figure for any pin-to-register path, so the RGMII and SRAM budgets use data-sheet and assumed board figures, marked as such. With the idle cycle on every SRAM bus turnaround, the read-to-write margin is 5.35 ns at the FPGA pins (assumed 200 MHz part). The SRAM read data is captured on `sram_clk` in the input registers, not on the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
+4. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments and 30 ms from 306-byte fragments up. The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
+5. **SRAM demand near the bound is not driven by any case.** The rated-load run measured 2.44 Gb/s useful against 3.36 Gb/s. The specification's worst mix (3.09 Gb/s, with resume reads) and the controller's efficiency near saturation are derived in `doc/io_budget.rst` (3.41 Gb/s useful in the worst interleaving) but not simulated.
+6. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
+7. **Area above the per-unit estimates.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates; the whole design takes 52,469 LUT4 equivalents against the 52,800 estimate, within it but with little room for the per-source budgets of the later release.
+8. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
+9. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
+10. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
+11. **Full-length runs on earlier commits.** The long runs were made on 19d2509 and the coverage, four-state and gate-level runs on b282bbe; the sign-off commit differs from them by the per-pair copies of the storage reset sequence and, for the long runs, the Gray conversion of the FIFOs.
+12. **Crossing bound missed by the receive reset assertion.** On seed 4 of dc805ed the asynchronous assertion of the four network receive resets (from `resets.rx_hold` in `core_clk` into the receive reset synchronizers) arrives 9.97 to 11.00 ns after its launch, against the 8.00 ns bound of `tools/crossing_check.py`. The release is synchronized, so the late assertion only moves the start of the reset; the flops belong next to the synchronizers, which the floorplan does not arrange yet.
+13. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).

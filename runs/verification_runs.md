@@ -181,3 +181,15 @@ On that tree 36 of the 39 cases passed. `r1_in_order_line_rate` (31 `drop_buffer
 - The `-O1` and `-O0` figures were measured on the 01ef2e2 netlist, by recompiling its generated C++.
 - No top-level case drives the PHY interrupt inputs or checks `host_int_n`.
 - The times of the 46f2aab run were taken on a loaded machine and are not a build-time measurement.
+
+## Make targets on b282bbe
+
+The three release checks were run again on commit b282bbe, which has the pair links and the aborting storage reset, from the worktree with `make xcheck`, `make coverage COVERAGE_JOBS=4` and `make gate`.
+
+| Target | Result |
+|---|---|
+| `make xcheck` | PASS: 15 outputs known, 11 resets released, storage ready at 23.866 us |
+| `make coverage` | 44 of 44 cases; 94.5% of 2,920 lines (93.6% of 2,950 before the 30 excluded lines), against 90% |
+| `make gate` | `forged_shim` passes on the synthesized netlist of b282bbe |
+
+The lowest-covered blocks are the hash-key read-back registers of `regs.v`, a transmit MAC branch, the release context's skip of a poisoned record while draining, and the resume walker's uncorrectable word. The later commits up to dc805ed change the per-pair reset copies, the drained flags, the SECDED flag stage and the floorplan; these checks were not run on them.
