@@ -79,6 +79,6 @@ Each missed target, failing test and part not yet built, with its reason.
 8. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
 9. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
 10. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
-11. **Full-length runs on earlier commits.** The long runs were made on 19d2509 and the coverage, four-state and gate-level runs on b282bbe; the sign-off commit differs from them by the per-pair copies of the storage reset sequence and, for the long runs, the Gray conversion of the FIFOs.
+11. **Full-length runs on earlier commits.** The long runs were made on 19d2509 and the coverage, four-state and gate-level runs on b282bbe. Commit dc805ed of the release runs differs from them by the per-pair copies of the storage reset sequence and drained flags, the SECDED flag stage, the band floorplan and, for the long runs, the Gray conversion of the FIFOs; those checks were not rerun on it.
 12. **Crossing bound missed by the receive reset assertion.** On seed 4 of dc805ed the asynchronous assertion of the four network receive resets (from `resets.rx_hold` in `core_clk` into the receive reset synchronizers) arrives 9.97 to 11.00 ns after its launch, against the 8.00 ns bound of `tools/crossing_check.py`. The release is synchronized, so the late assertion only moves the start of the reset; the flops belong next to the synchronizers, which the floorplan does not arrange yet.
 13. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
