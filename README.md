@@ -63,7 +63,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Place and route | not signed off: on three finished seeds of dc805ed every clock but `core_clk` meets its target, hold too, and `core_clk` reaches 83.61, 88.93 and 88.07 MHz against 90 (`runs/release_runs.md`); the best `core_clk` so far is 90.06 MHz, on seed 3 of 6acbd00, where `sram_clk` missed (`runs/pair_links.md`) |
 | Crossings, bitstream | seed 4 of dc805ed: 1,199 crossings into 286 synchronizers, 12 of them (receive reset assertion) over their bound; the routed design packs into a bitstream, which `make bit` refuses to count until a seed meets every clock |
 | Release checks | on commit b282bbe: line coverage 94.5% of 2,920 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
-| CI | `.ci/run` passed on a clean clone of commit dc805ed with an empty HOME in 794 s, every one of the seven live planted bugs caught |
+| CI | `.ci/run` passed on clean clones of commits dc805ed (794 s) and de7ad34 (847 s) with an empty HOME, every one of the seven live planted bugs caught |
 
 ## Known issues
 
