@@ -87,4 +87,6 @@ Each domain has one reset synchronizer with asynchronous assertion and a three-f
 
 The watchdog of each receive clock runs in ``core_clk`` and is reset only by PLL lock. It samples a toggle flop of the receive domain through a synchronizer and declares the clock stopped after 90 core cycles (1 us) without a change. A stopped domain is held in reset until its clock has run again for 1 us.
 
+The hold of each receive domain (its port reset bit or its stopped clock) is a ``core_clk`` register. Each receive reset synchronizer takes it from a copy of its own, which the floorplan places in the region of its port, so that the untimed path into the asynchronous reset stays within the crossing bound of the receive clock.
+
 Every crossing FIFO is reset as a unit. A domain in reset drives a flush request to each FIFO peer. The peer clears its pointer, aborts its work in flight and acknowledges, and the domain leaves reset only after every peer has acknowledged. A domain held in reset acknowledges through its reset term, so a stopped receive clock never holds up the reset of any other domain. The effect of each domain's reset alone is given in the specification, section Resets.

@@ -36,9 +36,13 @@ USE_BANDS = os.environ.get("FLOORPLAN_BANDS", "0") == "1"
 # each link holds its sender, relay and receiver registers and the placer
 # should spread them along the route. The SRAM pin registers stay next to
 # their pads. The release context matches both in its pair and under the
-# release engine, where earlier netlists have it.
+# release engine, where earlier netlists have it. Each receive reset
+# synchronizer and the copy of its hold flop go to the region of their port,
+# so that the hold's untimed path into the asynchronous reset stays short.
 PAIR_LINKS = r"(sram_link|sram_answer|index_request|index_answer)\."
 RULES = [
+    (r"resets\.rx_domain\[(?P<pair>\d)\]\.net_(hold|reset\.)", "network", None),
+    (r"resets\.rx_domain\[(?P<pair>\d)\]\.gw_(hold|reset\.)", "gateway", None),
     (r"pair\[(?P<pair>\d)\]\.gateway\.(link_|return_(data|empty|count|ready))", None, None),
     (r"pair\[(?P<pair>\d)\]\.gateway\.", "gateway", "gateway"),
     (r"pair\[(?P<pair>\d)\]\.network\.", "network", "network"),

@@ -4,6 +4,7 @@
 module screen_core (
   input  wire         clk,
   input  wire         rst,
+  input  wire [3:0]   pair_rst,
 
   // Network RX FIFO read sides
   output wire [3:0]   rx_read,
@@ -180,6 +181,8 @@ module screen_core (
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : pair
+      wire pair_reset = pair_rst[port];
+
       // Copy the storage reset sequence into the pair
       // One flop fanning out to all four bands missed core_clk, so each
       // pair takes its own copy a cycle later. The flops themselves are
@@ -191,6 +194,13 @@ module screen_core (
       (* keep *)
       always @(posedge clk)
         pair_abort <= storage_abort;
+
+      // Give the release context a copy of its own, placed at the egress end
+      reg context_abort;
+
+      (* keep *)
+      always @(posedge clk)
+        context_abort <= storage_abort;
 
       (* keep *)
       always @(posedge clk)
@@ -243,7 +253,7 @@ module screen_core (
 
       walker #(.CT_ADDR_BITS(12)) walk (
         .clk               (clk),
-        .rst               (rst),
+        .rst               (pair_reset),
         .rx_read           (rx_read[port]),
         .rx_data           (rx_data[36*port +: 36]),
         .rx_empty          (rx_empty[port]),
@@ -298,7 +308,7 @@ module screen_core (
 
       tracker #(.PORT(port)) track (
         .clk                    (clk),
-        .rst                    (rst),
+        .rst                    (pair_reset),
         .job_data               (job_data),
         .job_empty              (job_empty),
         .job_read               (job_read),
@@ -377,7 +387,7 @@ module screen_core (
       // which takes each one while it discards and counts its records
       sync_fifo #(.WIDTH(64), .DEPTH_BITS(4)) commands (
         .clk        (clk),
-        .rst        (rst),
+        .rst        (pair_reset),
         .write      (command_write),
         .write_data (command_write_data),
         .full       (command_full),
@@ -392,8 +402,8 @@ module screen_core (
 
       release_context #(.PORT(port)) release_unit (
         .clk               (clk),
-        .rst               (rst),
-        .flush             (pair_abort),
+        .rst               (pair_reset),
+        .flush             (context_abort),
         .cmd_empty         (command_empty),
         .cmd_data          (command_data),
         .cmd_read          (command_read),
@@ -431,7 +441,7 @@ module screen_core (
 
       pair_sram_port sram_port (
         .clk                (clk),
-        .rst                (rst),
+        .rst                (pair_reset),
         .tracker_valid      (tracker_req_valid),
         .tracker_ready      (tracker_req_ready),
         .tracker_write      (tracker_req_write),
@@ -454,7 +464,7 @@ module screen_core (
 
       credit_link #(.WIDTH(84), .DEPTH_BITS(4), .RELAY(1)) sram_link (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (pair_reset),
         .in_valid    (link_valid),
         .in_ready    (link_ready),
         .in_marked   (link_write),
@@ -466,7 +476,7 @@ module screen_core (
 
       relay_pipe #(.WIDTH(66), .STAGES(2)) sram_answer (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (pair_reset),
         .in_valid  (sram_rsp_valid[port]),
         .in_data   ({sram_rsp_corrected, sram_rsp_uncorrectable, sram_rsp_data}),
         .out_valid (answer_valid),
@@ -479,7 +489,7 @@ module screen_core (
       // Index links
       index_link #(.WIDTH(144)) index_request (
         .clk         (clk),
-        .rst         (rst),
+        .rst         (pair_reset),
         .in_valid    (find_valid),
         .in_ready    (find_ready),
         .in_delete   (find_fields[143:142] == 2'd2),
@@ -492,7 +502,7 @@ module screen_core (
 
       relay_pipe #(.WIDTH(31), .STAGES(2)) index_answer (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (pair_reset),
         .in_valid  (index_rsp_valid[port]),
         .in_data   (index_rsp_fields[31*port +: 31]),
         .out_valid (found_valid),
@@ -500,7 +510,7 @@ module screen_core (
 
       egress_merge merge (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (pair_reset),
         .pass_valid     (pass_valid),
         .pass_ready     (pass_ready),
         .pass_data      (pass_data),
@@ -532,7 +542,7 @@ module screen_core (
       // port to a new epoch, then wait for the receive domain to leave reset;
       // the policers and credit start fresh.
       always @(posedge clk)
-        if (rst) begin
+        if (pair_reset) begin
           flush_phase[port] <= 2'd0;
           fresh[port]       <= 1'b1;
         end else begin

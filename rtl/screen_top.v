@@ -59,6 +59,7 @@ module screen_top (
   wire        sram_reset_request = 1'b0;
 
   wire        core_rst, tx_rst, sram_rst;
+  wire [3:0]  core_pair_rst;
   wire [3:0]  net_rx_rst, gw_rx_rst;
   wire [3:0]  net_rx_clk, gw_rx_clk;
   wire [3:0]  net_port_reset, gw_port_reset;
@@ -88,6 +89,7 @@ module screen_top (
     .net_rx_peer_ack    (net_rx_peer_ack),
     .gw_rx_peer_ack     (gw_rx_peer_ack),
     .core_rst           (core_rst),
+    .core_pair_rst      (core_pair_rst),
     .tx_rst             (tx_rst),
     .sram_rst           (sram_rst),
     .net_rx_rst         (net_rx_rst),
@@ -245,6 +247,7 @@ module screen_top (
   screen_core core (
     .clk                (core_clk),
     .rst                (core_rst),
+    .pair_rst           (core_pair_rst),
     .rx_read            (rx_read),
     .rx_data            (rx_data),
     .rx_empty           (rx_empty),

@@ -106,10 +106,13 @@ module stats (
   reg  [6:0] index_b, index_c, index_d, index_e;
   reg        scan_taken, valid_b, valid_c, valid_d, valid_e;
   reg        first_pass;
+  reg        stepped;
   reg  [5:0] settled;
   reg        host_bank;
   wire       scan_step = ~read;
   wire [6:0] memory_read_index = read ? request_line[7:1] : scan_index;
+  wire [6:0] scan_after = (scan_index == LAST_INDEX) ? 7'd0 : scan_index + 7'd1;
+  localparam GROUPS = 11;
 
   reg [31:0] memory_data [0:BANKS-1];
   reg [7:0]  taken_state [0:BANKS-1];
@@ -146,7 +149,6 @@ module stats (
       reg  [7:0]  growth_d;
       reg  [31:0] sum_e;
       wire [8:0]  difference = {1'b0, position_c} - {1'b0, previous_c};
-      wire [7:0]  scan_line = {scan_index, 1'b0} | bank;
 
       always @(posedge clk) begin
         if (valid_e)
@@ -158,10 +160,44 @@ module stats (
         last_data <= last_position[scan_index];
       end
 
+      // Pick the state in two steps
+      // The pre-counters lie all over the die, so an 88-way choice in one
+      // cycle missed core_clk. Each group of eight lines has registers that
+      // hold the state of its line at the scan index and at the index after
+      // it, and the bank then picks a group. A scan step moves the index, so
+      // the bank takes the register of the next index in the cycle after a
+      // step and that of the current index otherwise.
+      reg [7:0] group_now [0:GROUPS-1];
+      reg [7:0] group_next [0:GROUPS-1];
+
+      genvar group;
+      for (group = 0; group < GROUPS; group = group + 1) begin : line_group
+        wire [63:0] group_lines;
+
+        genvar member;
+        for (member = 0; member < 8; member = member + 1) begin : member_line
+          localparam integer LINE = 2 * (8 * group + member) + bank;
+          if (LINE < LINES) begin : counted
+            assign group_lines[8*member +: 8] = pre_count[8*LINE +: 8];
+          end else begin : spare
+            assign group_lines[8*member +: 8] = 8'd0;
+          end
+        end
+
+        always @(posedge clk)
+          if (rst) begin
+            group_now[group]  <= 8'd0;
+            group_next[group] <= 8'd0;
+          end else begin
+            group_now[group]  <= group_lines[8*scan_index[2:0] +: 8];
+            group_next[group] <= group_lines[8*scan_after[2:0] +: 8];
+          end
+      end
+
       // Take the state, convert it to a position, add the growth
       always @(posedge clk) begin
         if (scan_step)
-          taken_state[bank] <= (scan_line < LINES) ? pre_count[8*scan_line +: 8] : 8'd0;
+          taken_state[bank] <= stepped ? group_next[scan_index[6:3]] : group_now[scan_index[6:3]];
         if (scan_taken) begin
           old_b      <= first_pass ? 32'd0 : memory_data[bank];
           previous_b <= first_pass ? 8'd0 : last_data;
@@ -185,6 +221,7 @@ module stats (
     index_e <= index_d;
     if (rst) begin
       scan_index <= 7'd0;
+      stepped    <= 1'b0;
       scan_taken <= 1'b0;
       valid_b    <= 1'b0;
       valid_c    <= 1'b0;
@@ -193,6 +230,7 @@ module stats (
       first_pass <= 1'b1;
       settled    <= 6'd0;
     end else begin
+      stepped    <= scan_step;
       scan_taken <= scan_step;
       valid_b    <= scan_taken;
       valid_c    <= valid_b;
@@ -200,7 +238,7 @@ module stats (
       valid_e    <= valid_d;
       if (scan_step) begin
         taken_index <= scan_index;
-        scan_index  <= (scan_index == LAST_INDEX) ? 7'd0 : scan_index + 7'd1;
+        scan_index  <= scan_after;
       end
       if (scan_taken && taken_index == LAST_INDEX)
         first_pass <= 1'b0;

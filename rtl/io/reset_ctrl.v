@@ -28,6 +28,7 @@ module reset_ctrl #(
   input  wire [3:0]           gw_rx_peer_ack,
 
   output wire                 core_rst,
+  output wire [3:0]           core_pair_rst,
   output wire                 tx_rst,
   output wire                 sram_rst,
   output wire [3:0]           net_rx_rst,
@@ -64,9 +65,15 @@ module reset_ctrl #(
     else rx_hold <= {gw_port_reset, net_port_reset} | ~running;
 
   // Domain resets
-  domain_reset #(.ACKS(CORE_ACKS)) core_reset (
+  // Each pair takes a copy of the core reset of its own
+  wire [4:0] core_copies;
+
+  domain_reset #(.ACKS(CORE_ACKS), .COPIES(5)) core_reset (
     .clk(core_clk), .arst(chip_reset | core_reset_request),
-    .peer_ack(core_peer_ack), .rst(core_rst));
+    .peer_ack(core_peer_ack), .rst(core_copies));
+
+  assign core_rst      = core_copies[0];
+  assign core_pair_rst = core_copies[4:1];
 
   domain_reset #(.ACKS(TX_ACKS)) tx_reset (
     .clk(tx_clk), .arst(chip_reset | tx_reset_request),
@@ -76,15 +83,33 @@ module reset_ctrl #(
     .clk(sram_clk), .arst(chip_reset | sram_reset_request),
     .peer_ack(sram_peer_ack), .rst(sram_rst));
 
+  // Each receive reset takes its hold from a copy of its own, which drives
+  // nothing else. The copy is a core_clk register, timed from rx_hold, and
+  // the floorplan puts it in the region of its port, so that its untimed
+  // path into the asynchronous reset stays short (the crossing bound of the
+  // receive clock).
   genvar port;
   generate
     for (port = 0; port < 4; port = port + 1) begin : rx_domain
+      (* keep *) reg net_hold, gw_hold;
+
+      // Set with the watchdog reset, so that the hold never lapses for the
+      // cycle that the copy lags rx_hold after the PLL locks
+      always @(posedge core_clk or posedge watchdog_rst)
+        if (watchdog_rst) begin
+          net_hold <= 1'b1;
+          gw_hold  <= 1'b1;
+        end else begin
+          net_hold <= rx_hold[port];
+          gw_hold  <= rx_hold[port+4];
+        end
+
       domain_reset #(.ACKS(1)) net_reset (
-        .clk(net_rx_clk[port]), .arst(chip_reset | rx_hold[port]),
+        .clk(net_rx_clk[port]), .arst(chip_reset | net_hold),
         .peer_ack(net_rx_peer_ack[port]), .rst(net_rx_rst[port]));
 
       domain_reset #(.ACKS(1)) gw_reset (
-        .clk(gw_rx_clk[port]), .arst(chip_reset | rx_hold[port+4]),
+        .clk(gw_rx_clk[port]), .arst(chip_reset | gw_hold),
         .peer_ack(gw_rx_peer_ack[port]), .rst(gw_rx_rst[port]));
     end
   endgenerate

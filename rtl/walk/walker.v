@@ -515,10 +515,17 @@ module walker #(
   // CT FIFO writes
   reg ct_dead, ct_over, ct_started;
 
-  // Keep one word free for the closing LAST or ABORT. A write in flight is
-  // not yet counted in ct_free.
-  wire [CT_ADDR_BITS:0] ct_needed = {{(CT_ADDR_BITS-1){1'b0}}, ct_write ? 2'd3 : 2'd2};
-  wire ct_room = ct_free >= ct_needed;
+  // Keep one word free for the closing LAST or ABORT. The room flag is
+  // registered from ct_free, which already lags the FIFO's write port by
+  // one cycle, so two writes can be in flight that neither counts: the one
+  // at this edge and the one at the next. A write decided now lands a cycle
+  // after those, so four free words leave one for the close. The flag does
+  // not look at ct_write, whose flop belongs next to the FIFO's write port;
+  // it costs at most two words of the FIFO when fewer writes are in flight.
+  reg ct_room;
+
+  always @(posedge clk)
+    ct_room <= ct_free >= 4;
   wire ct_publish = state == FRAME && frame_class == CUT_THROUGH && reached64 && !ct_dead && !ct_over;
 
   always @(posedge clk) begin
