@@ -80,6 +80,13 @@ Two kinds of crossing have no bound. Crossings from a pin or from PLL lock have 
 
 ``make flow-selftest`` shows the check passing a clean two-clock design and failing on a raw crossing, on a delay over its bound, on a report without net timings, on an unrouted or truncated netlist and on files of two different runs.
 
+Endpoint report
+~~~~~~~~~~~~~~~
+
+nextpnr prints one critical path per clock, which hides every other path that misses or nearly misses. ``tools/endpoint_report.py RUN_DIR`` lists the worst setup endpoints of a routed run of ``flow/pnr.sh``. It reads ``routed.json`` and ``report.json``, prices every routed pip and cell arc from the Trellis timing database of the run's speed grade, as nextpnr does, and takes each clock's period from the report. For every clock it prints the endpoints with the least slack, groups those below ``--margin`` (0.5 ns) by unit, and traces the worst paths. Use ``--clock core_clk`` for one clock in detail, and ``--exclude-through RE`` to see what limits the clock once the paths through the matching cells are fixed.
+
+Every arrival is compared with nextpnr's detailed net timings, so the run must be made with ``--detailed-timing-report``. The report fails when a file or the database cannot be read, the netlist is not routed, the clock is unknown, a pin cannot be priced, or an arrival differs from nextpnr's by more than 0.01 ns. Negative slack does not fail it, because ``tools/timing_report.py`` signs off timing. ``make flow-selftest`` runs it on the small routed design and shows it failing on an altered arrival, a net with a cut route, a missing or unrouted netlist, an unknown clock and a missing database.
+
 Resets
 ------
 

@@ -119,6 +119,57 @@ expect fail crossing_other_run python3 tools/crossing_check.py "$out/skewed/repo
 expect_text crossing_raw '^crossing_check: unsynchronized a_clk -> b_clk'
 expect_text crossing_over_bound 'over the 1\.00 ns bound'
 
+# Check the endpoint report on good and bad run folders
+mkdir -p "$out/endpoint_altered" "$out/endpoint_unpriced" "$out/endpoint_no_netlist" "$out/endpoint_unrouted"
+
+# Raise one of nextpnr's arrivals by 50 ps
+cp "$good/routed.json" "$out/endpoint_altered/routed.json"
+python3 - "$good/report.json" "$out/endpoint_altered/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+endpoint = next(endpoint for net in report["detailed_net_timings"] if net["event"] == "posedge a_clk"
+                for endpoint in net["endpoints"] if endpoint["event"] == "posedge a_clk")
+endpoint["delay"][1] += 0.05
+json.dump(report, open(sys.argv[2], "w"))
+PY
+
+# Cut the sink wires of one net on the critical path out of its routing
+python3 - "$good" "$out/endpoint_unpriced" <<'PY'
+import json, shutil, sys
+shutil.copy(sys.argv[1] + "/report.json", sys.argv[2] + "/report.json")
+report = json.load(open(sys.argv[1] + "/report.json"))
+design = json.load(open(sys.argv[1] + "/routed.json"))
+path = next(path for path in report["critical_paths"] if path["from"] == "posedge a_clk")
+name = next(step["net"] for step in path["path"] if step["type"] == "routing")
+net = design["modules"]["top"]["netnames"][name]
+fields = net["attributes"]["ROUTING"].split(";")
+kept = [fields[start:start + 3] for start in range(0, len(fields) - 2, 3)
+        if not (fields[start].endswith("_SLICE") and fields[start + 1])]
+net["attributes"]["ROUTING"] = ";".join(field for triple in kept for field in triple)
+json.dump(design, open(sys.argv[2] + "/routed.json", "w"))
+PY
+
+# Leave out the netlist, or its routing
+cp "$good/report.json" "$out/endpoint_no_netlist/report.json"
+cp "$good/report.json" "$out/endpoint_unrouted/report.json"
+cp "$out/unrouted.json" "$out/endpoint_unrouted/routed.json"
+
+expect pass endpoint_clean python3 tools/endpoint_report.py "$good" --clocks flow/selftest/clocks.txt
+expect pass endpoint_excluded python3 tools/endpoint_report.py "$good" --clocks flow/selftest/clocks.txt \
+  --clock write_clock --exclude-through 'fifo\.wr_flush' --traces 1
+expect fail endpoint_altered python3 tools/endpoint_report.py "$out/endpoint_altered" --clocks flow/selftest/clocks.txt
+expect fail endpoint_unpriced python3 tools/endpoint_report.py "$out/endpoint_unpriced" --clocks flow/selftest/clocks.txt
+expect fail endpoint_no_netlist python3 tools/endpoint_report.py "$out/endpoint_no_netlist" --clocks flow/selftest/clocks.txt
+expect fail endpoint_unrouted python3 tools/endpoint_report.py "$out/endpoint_unrouted" --clocks flow/selftest/clocks.txt
+expect fail endpoint_unknown_clock python3 tools/endpoint_report.py "$good" --clocks flow/selftest/clocks.txt --clock sram_clk
+expect fail endpoint_no_database python3 tools/endpoint_report.py "$good" --clocks flow/selftest/clocks.txt \
+  --trellis "$out/no_trellis"
+expect_text endpoint_clean '^Arrivals at [0-9]+ endpoints agree with nextpnr'
+expect_text endpoint_altered '1 endpoint arrivals disagree with nextpnr by more than 0\.010 ns, worst 0\.050 ns'
+expect_text endpoint_unpriced 'cannot be priced \(sink pin not found on its routed net\)'
+expect_text endpoint_no_netlist 'routed\.json is missing'
+expect_text endpoint_unrouted 'is not routed'
+
 # Draw the placement
 head -c 100000 "$good/placed.svg" > "$out/truncated.svg"
 expect pass png_clean python3 tools/placement_png.py "$good/placed.svg" "$out/placed.png"

@@ -34,6 +34,7 @@ Full-size runs stay outside CI:
 | `make pnr SEED=n` | place and route of the whole design on one seed, with the timing report |
 | `make pnr-seeds` | seeds 1 to 4 side by side; fails unless the sign-off seed and one other meet every clock |
 | `make crossings` | every clock crossing of the sign-off seed with its routed delay against its bound |
+| `python3 tools/endpoint_report.py build/pnr/seedN` | the worst setup endpoints of every clock of a routed seed, grouped by unit |
 | `make bit` | the bitstream of the sign-off seed (not committed) |
 | `make long` | the long cases at rated load, floods, index exhaustion and time-outs against the model |
 | `make gate` | the smoke case on the synthesized netlist |
