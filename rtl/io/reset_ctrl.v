@@ -93,9 +93,9 @@ module reset_ctrl #(
     for (port = 0; port < 4; port = port + 1) begin : rx_domain
       (* keep *) reg net_hold, gw_hold;
 
-      // Set with the watchdog reset, so that the hold never lapses for the
-      // cycle that the copy lags rx_hold after the PLL locks
-      always @(posedge core_clk or posedge watchdog_rst)
+      // Set with the watchdog reset, as rx_hold is. A synchronous set keeps
+      // the path from the watchdog reset out of the untimed reset path.
+      always @(posedge core_clk)
         if (watchdog_rst) begin
           net_hold <= 1'b1;
           gw_hold  <= 1'b1;

@@ -508,6 +508,7 @@ module tracker #(
   reg  [8:0]  drain_words;
   reg  [8:0]  drain_issued;
   reg  [8:0]  drain_taken;
+  reg         drain_last;
   reg  [31:0] drain_word [0:3];
   reg  [1:0]  drain_head;
   reg  [1:0]  drain_tail;
@@ -523,7 +524,7 @@ module tracker #(
 
   assign pass_valid = (drain_state == D_STREAM) && (drain_count != 3'd0);
   assign pass_data  = drain_word[drain_head];
-  assign pass_last  = (drain_taken + 9'd1 == drain_words);
+  assign pass_last  = drain_last;
   assign pass_bytes = drain_len[1:0] + 2'd1;
   assign pass_len   = drain_len;
   assign pass_flags = {drain_first, drain_final, 1'b0};
@@ -573,8 +574,11 @@ module tracker #(
         drain_state        <= D_SIZE;
       end
 
+      // Keep the last-word flag in a register, because the merge decides on
+      // it in the same cycle and sits at the far end of the band
       D_SIZE: begin
         drain_words <= drain_bytes[10:2];
+        drain_last  <= drain_bytes[10:2] == 9'd1;
         drain_state <= D_STREAM;
       end
 
@@ -583,8 +587,10 @@ module tracker #(
           drain_issued       <= drain_issued + 9'd1;
           drain_read_address <= drain_read_address + 12'd1;
         end
-        if (pass_take)
+        if (pass_take) begin
           drain_taken <= drain_taken + 9'd1;
+          drain_last  <= drain_taken + 9'd2 == drain_words;
+        end
         if (drain_done) begin
           pass_read_ptr <= pass_read_ptr + 9'd1;
           drain_state   <= D_IDLE;
