@@ -269,7 +269,8 @@ def summarize(args):
             achieved, target = float(entry["achieved"]), float(entry["target"])
             periods[clock] = 1000.0 / target
             slack = 1000.0 / target - 1000.0 / achieved if achieved > 0 else float("-inf")
-            status = "PASS" if achieved >= target else "FAIL"
+            # The log rounds the figure, so a clock shown at its target can still fail there
+            status = "PASS" if achieved >= target and entry["status"] == "PASS" else "FAIL"
             # Derived PLL constraints are rounded (150.01 MHz for 150 MHz)
             if abs(target - row["mhz"]) > 0.001 * row["mhz"]:
                 status = "FAIL, wrong target"

@@ -51,6 +51,12 @@ expect fail truncated_log "$out/met.report.json" "$out/met_truncated.log"
 head -c 2000 "$out/met.report.json" > "$out/met_truncated.report.json"
 expect fail truncated_report "$out/met_truncated.report.json" "$out/met.nextpnr.txt"
 
+# Report a run whose core_clk rounds to its target in the log but fails there
+rounded=tests/cases/flow/rounded_fail_seed1
+expect fail rounded_fail $rounded.report.json $rounded.nextpnr.txt
+expect_text rounded_fail '^core_clk +\S+ +90\.00 +90\.00 .* FAIL$'
+expect_text rounded_fail 'the log marks clock \$glbnet\$core_clk FAIL at 90\.00 MHz'
+
 # Report the first closure pass, which allowed timing to fail
 closure=tests/cases/flow/closure_pass_seed1
 expect fail allow_fail $closure.report.json $closure.nextpnr.txt

@@ -6,6 +6,7 @@
 |---|---|---|
 | `tests/cases/flow/first_full_pnr_seed1.nextpnr.txt`, `.report.json` | seed 1 of the first place and route (`runs/first_full_pnr.md`), six clocks missed | `cut_excerpt.py` |
 | `tests/cases/flow/closure_pass_seed1.nextpnr.txt`, `.report.json` | seed 1 after the fixes of the first closure pass (`runs/first_closure_pass.md`), `core_clk` missed under `--timing-allow-fail` | `cut_excerpt.py` |
+| `tests/cases/flow/rounded_fail_seed1.nextpnr.txt`, `.report.json` | seed 1 of the first run with the registered FIFO room (`runs/closure_runs.md`), `core_clk` shown as 90.00 MHz and failing at 90.00 MHz | `cut_excerpt.py` |
 
 `cut_excerpt.py RUN_FOLDER NAME` keeps the log lines after routing that the report reads (the Fmax lines, hold violations, warnings, errors and the closing line) and, from the JSON report, the Fmax, the utilization, the five worst critical paths and the earliest arrival of each clock. The full logs and reports stay outside the repository.
 
