@@ -22,8 +22,9 @@ module domain_reset #(
   genvar copy;
   generate
     for (copy = 0; copy < COPIES; copy = copy + 1) begin : copies
-      (* keep *) reg held;
+      reg held;
 
+      (* keep *)
       always @(posedge clk or posedge arst)
         if (arst) held <= 1'b1;
         else if (request) held <= 1'b1;
