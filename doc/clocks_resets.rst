@@ -62,10 +62,13 @@ Crossing check
 - logic that combines more than one launch point feeds a first stage;
 - a first stage feeds anything but the second flop of its synchronizer;
 - a routed delay exceeds its bound, or a timed crossing has no routed delay;
+- an arrival computed at a first stage matches none of the arrivals that the report lists there, a listed arrival matches none of the computed ones, or a path cannot be priced;
 - no crossing is found;
-- it cannot read either file, the netlist is not placed and routed, or the two files are not of one run.
+- it cannot read either file or the Trellis database, the netlist is not placed and routed, or the two files are not of one run.
 
-The routed delay of a crossing is the latest arrival at the first stage's data or reset input after the edge of the launching clock, as the detailed net timings give it: clock-to-out of the launching register, logic and routing, with the clock network at zero delay, as nextpnr times it. It must not exceed one period of the faster of the two clocks.
+The check computes the routed delay of every crossing itself, with the delay model of the endpoint report below. For each launching clock it takes the worst path to the first stage's data or reset input, adding the clock-to-out of the launching register and every routed pip and cell arc on the way. The clock network counts as zero delay, as in nextpnr. The delay must not exceed one period of the faster of the two clocks.
+
+nextpnr lists one arrival at an input for each clock that launches into it, but does not say which clock each one belongs to. The check therefore pairs every arrival it computes at a first stage with a listed arrival within 0.01 ns, and the summary line gives the number of delays computed and matched. This matters where one LUT takes a clocked hold flop and the host reset pin into a reset synchronizer, because the pin's path is usually the longer one. nextpnr starts a pin's path at 0 ns with no launch clock, so the check computes that arrival the same way and matches it too. PLL lock is not timed by nextpnr, so its computed arrival is shown in the table but not matched.
 
 =========================================================  ========
 Crossing between                                           Bound
@@ -76,16 +79,16 @@ a 125 MHz clock and ``core_clk`` or another 125 MHz clock  8.00 ns
 
 For a Gray-coded pointer or count the bound keeps the bits of one value within one period of each other, so the receiving side never samples two changes at once. For a single bit and for the asynchronous assertion of a reset it keeps the latency of the crossing to a known number of cycles.
 
-Two kinds of crossing have no bound. Crossings from a pin or from PLL lock have no launch clock, and they enter only reset synchronizers and bit synchronizers as levels. The storage read of a crossing FIFO (LUT RAM written in one clock, read into ``head_slice`` in the other) has no routed delay, because nextpnr does not time a LUT RAM from its write clock to its read output. The FIFO shows a word to the reader at least three reading-clock edges after its write and reads the head word again at every edge, which leaves the storage path at least two periods of the reading clock. Where an input is reached from several launch clocks, the report does not tell their arrivals apart, so the latest is taken, which can only overstate a delay.
+Two kinds of crossing have no bound. Crossings from a pin or from PLL lock have no launch clock, and they enter only reset synchronizers and bit synchronizers as levels. The storage read of a crossing FIFO (LUT RAM written in one clock, read into ``head_slice`` in the other) has no routed delay, because nextpnr does not time a LUT RAM from its write clock to its read output. The FIFO shows a word to the reader at least three reading-clock edges after its write and reads the head word again at every edge, which leaves the storage path at least two periods of the reading clock. Note that nextpnr does not time a path through the asynchronous set or reset of a flop to its output, and neither does the check.
 
-``make flow-selftest`` shows the check passing a clean two-clock design and failing on a raw crossing, on a delay over its bound, on a report without net timings, on an unrouted or truncated netlist and on files of two different runs.
+``make flow-selftest`` shows the check passing a clean two-clock design and a reset synchronizer asserted from a register and from a pin that arrives after the bound (``tests/flow/late_reset_pin.v``). It shows the check failing on a raw crossing, on a delay over its bound, on a report without net timings, on a report whose arrival at a first stage was moved by 50 ps, on an unrouted or truncated netlist and on files of two different runs.
 
 Endpoint report
 ~~~~~~~~~~~~~~~
 
 nextpnr prints one critical path per clock, which hides every other path that misses or nearly misses. ``tools/endpoint_report.py RUN_DIR`` lists the worst setup endpoints of a routed run of ``flow/pnr.sh``. It reads ``routed.json`` and ``report.json``, prices every routed pip and cell arc from the Trellis timing database of the run's speed grade, as nextpnr does, and takes each clock's period from the report. For every clock it prints the endpoints with the least slack, groups those below ``--margin`` (0.5 ns) by unit, and traces the worst paths. Use ``--clock core_clk`` for one clock in detail, and ``--exclude-through RE`` to see what limits the clock once the paths through the matching cells are fixed.
 
-Every arrival is compared with nextpnr's detailed net timings, so the run must be made with ``--detailed-timing-report``. The report fails when a file or the database cannot be read, the netlist is not routed, the clock is unknown, a pin cannot be priced, or an arrival differs from nextpnr's by more than 0.01 ns. Negative slack does not fail it, because ``tools/timing_report.py`` signs off timing. ``make flow-selftest`` runs it on the small routed design and shows it failing on an altered arrival, a net with a cut route, a missing or unrouted netlist, an unknown clock and a missing database.
+Every arrival is compared with nextpnr's detailed net timings, so the run must be made with ``--detailed-timing-report``. The report fails when a file or the database cannot be read, the netlist is not routed, the clock is unknown, a pin cannot be priced, or an arrival differs from nextpnr's by more than 0.01 ns. Negative slack does not fail it, because ``tools/timing_report.py`` signs off timing. The crossing check prices its paths with the same model. ``make flow-selftest`` runs it on the small routed design and shows it failing on an altered arrival, a net with a cut route, a missing or unrouted netlist, an unknown clock and a missing database.
 
 Resets
 ------

@@ -34,7 +34,9 @@ gateway    92..124, 2..93   gateway ports, return-path checks and their FIFOs
 sram       36..90, 2..22    SRAM arbiter, controller, crossing FIFOs and SECDED
 =========  ===============  ======================================================================
 
-The following cells are left free, so that the placer puts them where their nets pull: the SRAM pin registers (they stay next to their pads), the SRAM read relay, the receiver and relays of each return link, the links between each pair and the shared units (``sram_link``, ``sram_answer``, ``index_request`` and ``index_answer`` in ``core.pair[n]``), every other cell inside a pair whose name contains ``relay``, the index logic, the host block and the reset controller. Each link instance holds its sender, relay and receiver registers, so the placer spreads it from the pair to the arbiter or the index. The pair logic has no region (see Band regions below).
+The following cells are left free, so that the placer puts them where their nets pull: the SRAM pin registers (they stay next to their pads), the SRAM read relay, the receiver and relays of each return link, the links between each pair and the shared units (``sram_link``, ``sram_answer``, ``index_request`` and ``index_answer`` in ``core.pair[n]``), every other cell inside a pair whose name contains ``relay``, the index logic, the host block and the rest of the reset controller. Each link instance holds its sender, relay and receiver registers, so the placer spreads it from the pair to the arbiter or the index. The pair logic has no region (see Band regions below).
+
+The reset synchronizer of each receive domain and the copy of its hold flop (``resets.rx_domain[n].net_reset``, ``net_hold``, ``gw_reset``, ``gw_hold``) are placed in the region of their port. The hold reaches the synchronizer's asynchronous reset, and the crossing check bounds that path by one receive clock period (8 ns). The copies keep the path to about 1.5 to 2.3 ns. Without them the path from ``rx_hold`` was 1.6 to 2.4 ns on seed 4 of dc805ed, so they are a margin rather than a fix: the misses of 10 to 11 ns that the crossing check reported on that run were the arrival of the host reset pin through the same LUT, which the check now tells apart.
 
 A carry chain, wide multiplexer or distributed RAM is placed as one cluster and must lie in one region, so a cluster takes the region of most of its cells. The script reports how many clusters spanned two regions, and that count must be 0.
 

@@ -53,9 +53,10 @@ PY
 expect fail pack_overfull python3 flow/utilization.py pack "$out/overfull.json"
 expect fail pack_unplaced_ports flow/pack.sh "$out/good/synth.json" "$out/good/pack_lpf"
 
-# Place and route four runs, two at a time: clean, raw crossing, impossible
-# clock, and a clock skewed through LUTs that fails hold
-echo "selftest: placing and routing four runs, two at a time"
+# Place and route five runs, two at a time: clean, raw crossing, impossible
+# clock, a clock skewed through LUTs that fails hold, and a reset asserted
+# from a register and from a later pin
+echo "selftest: placing and routing five runs, two at a time"
 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" flow/pnr.sh 1 "$out/good/synth.json" "$out/good" > "$out/pnr_good.txt" 2>&1 &
 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" flow/pnr.sh 1 "$out/bad/synth.json" "$out/bad" > "$out/pnr_bad.txt" 2>&1 &
 wait
@@ -65,8 +66,13 @@ yosys -q -l "$out/skewed/synth.log" -p "read_verilog tests/flow/skewed_clock.v; 
   > /dev/null 2>&1 || { echo "selftest: synthesis of the skewed clock failed"; exit 1; }
 nextpnr-ecp5 --25k --package CABGA256 --json "$out/skewed/synth.json" --no-promote-globals --freq 100 \
   --report "$out/skewed/report.json" --detailed-timing-report -l "$out/skewed/nextpnr.log" -q > /dev/null 2>&1 || true
+printf '%s\n' tests/flow/late_reset_pin.v rtl/common/reset_sync.v > "$out/late_pin.f"
+flow/synth.sh "$out/late_pin.f" "$out/late_pin/synth.json" late_reset_pin > "$out/synth_late_pin.txt" 2>&1 ||
+  { echo "selftest: synthesis of the late reset pin failed"; exit 1; }
+PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--freq 125" flow/pnr.sh 1 "$out/late_pin/synth.json" "$out/late_pin" \
+  > "$out/pnr_late_pin.txt" 2>&1
 wait
-for run in good bad fast skewed; do
+for run in good bad fast skewed late_pin; do
   report=$out/$run/seed1/report.json
   [ "$run" != skewed ] || report=$out/skewed/report.json
   [ -s "$report" ] || { echo "selftest: the $run run wrote no report"; cat "$out/pnr_$run.txt" 2>/dev/null; exit 1; }
@@ -118,6 +124,27 @@ expect fail crossing_truncated_netlist python3 tools/crossing_check.py "$good/re
 expect fail crossing_other_run python3 tools/crossing_check.py "$out/skewed/report.json" "$good/routed.json"
 expect_text crossing_raw '^crossing_check: unsynchronized a_clk -> b_clk'
 expect_text crossing_over_bound 'over the 1\.00 ns bound'
+
+# Check a reset synchronizer asserted from a_clk and from a pin that arrives after the bound
+late=$out/late_pin/seed1
+expect pass crossing_late_pin python3 tools/crossing_check.py "$late" --clocks flow/selftest/clocks.txt
+expect_text crossing_late_pin '^\S*a_clk\S* +\S*b_clk\S* +reset synchronizer +b_reset\.stages +2 +[0-7]\.[0-9]+ +8\.00$'
+expect_text crossing_late_pin '^<pin> +\S*b_clk\S* +reset synchronizer +b_reset\.stages +2 +([89]|[1-9][0-9])\.[0-9]+ +-$'
+expect_text crossing_late_pin ' ([0-9]+) routed delays computed, \1 of them matched'
+
+# Raise the a_clk arrival at the first stage by 50 ps, so it matches none
+mkdir -p "$out/crossing_unmatched"
+cp "$late/routed.json" "$out/crossing_unmatched/routed.json"
+python3 - "$late/report.json" "$out/crossing_unmatched/report.json" <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+listed = [endpoint for net in report["detailed_net_timings"] for endpoint in net["endpoints"]
+          if endpoint["cell"] == "b_reset.stages_TRELLIS_FF_Q" and endpoint["port"] == "LSR"]
+min(listed, key=lambda endpoint: endpoint["delay"][1])["delay"][1] += 0.05
+json.dump(report, open(sys.argv[2], "w"))
+PY
+expect fail crossing_unmatched python3 tools/crossing_check.py "$out/crossing_unmatched" --clocks flow/selftest/clocks.txt
+expect_text crossing_unmatched 'computed arrival [0-9.]+ ns from \S*a_clk\S* \(a_flush_TRELLIS_FF_Q\) at b_reset\.stages_TRELLIS_FF_Q\.LSR matches none'
 
 # Check the endpoint report on good and bad run folders
 mkdir -p "$out/endpoint_altered" "$out/endpoint_unpriced" "$out/endpoint_no_netlist" "$out/endpoint_unrouted"

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import endpoint_report
+from endpoint_report import DEFAULT_TRELLIS, TOLERANCE, EndpointError
 from timing_report import DEFAULT_CLOCKS, ReportError, read_clock_table
 
 # First stages of the synchronizers by source file and register, with their
@@ -36,6 +38,8 @@ BRAM_INPUT = re.compile(r"^(AD|DI|CE|OCE|WE|RST|CS)([AB])\d*$")
 BRAM_OUTPUT = re.compile(r"^DO([AB])\d+$")
 IO_REGISTER_TYPES = {"IOLOGIC", "SIOLOGIC"}
 CLOCK_ONLY_TYPES = {"DCCA", "DCSC", "ECLKSYNCB", "CLKDIVF", "TRELLIS_ECLKBUF", "ECLKBRIDGECS"}
+PIN_LAUNCH = "<pin>"
+LOCK_LAUNCH = "<pll lock>"
 
 
 class CheckError(Exception):
@@ -53,8 +57,7 @@ def load_json(path, what):
 class Netlist:
     """Routed netlist with drivers, users and names per net bit."""
 
-    def __init__(self, path):
-        design = load_json(path, "routed netlist")
+    def __init__(self, path, design):
         modules = design.get("modules", {})
         if len(modules) != 1:
             raise CheckError("%s should hold exactly one flattened module" % path)
@@ -230,6 +233,132 @@ class Sources:
         return merged
 
 
+class RoutedDelays:
+    """Arrival at a pin per launch clock, priced with the endpoint report's model of nextpnr."""
+
+    def __init__(self, path, design, trellis):
+        netlist = endpoint_report.Netlist(path, design)
+        speed = str(netlist.settings.get("arch.speed", "")).strip()
+        if not speed:
+            raise CheckError("%s does not name its speed grade (arch.speed)" % path)
+        database = endpoint_report.Database(trellis, speed)
+        self.netlist = netlist
+        self.timing = endpoint_report.CellTiming(netlist, database)
+        self.routes = endpoint_report.Routes(netlist, database)
+        self.memo = {}
+
+    def at(self, cell_name, port):
+        """Return {(launch, edge): (arrival ns, launching cell)} at an input pin, and why it cannot be priced."""
+        node = (self.netlist.index[cell_name], port)
+        stack = [(node, False)]
+        on_path = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            if expanded:
+                self.memo[current] = self.combine(current)
+                on_path.discard(current)
+                continue
+            stack.append((current, True))
+            on_path.add(current)
+            for previous in self.predecessors(current):
+                if previous not in self.memo and previous not in on_path:
+                    stack.append((previous, False))
+        arrivals, reason = self.memo[node]
+        return {domain: (value, self.netlist.names[start[0]]) for domain, (value, _, start) in arrivals.items()}, reason
+
+    def launch(self, node):
+        """Return the launch (clock net and edge) of a cell output and its delay, or None."""
+        netlist, timing = self.netlist, self.timing
+        cell, port = node
+        role, clock_port = timing.role(cell, port)
+        if role == "register output":
+            clock = netlist.pins[cell].get(clock_port)
+            if clock is None:
+                return None
+            edge = "negedge" if timing.inverted(cell, clock_port) else "posedge"
+            return (netlist.net_names.get(clock, str(clock)), edge), timing.clock_to_out(cell, port)
+        if role == "startpoint":
+            return (PIN_LAUNCH, None), 0.0
+
+        # Start PLL lock at 0 ns too. nextpnr leaves the PLL untimed, so this
+        # arrival is shown but never matched with the report.
+        if netlist.types[cell] == "EHXPLLL" and port == "LOCK":
+            return (LOCK_LAUNCH, None), 0.0
+        return None
+
+    def predecessors(self, node):
+        netlist = self.netlist
+        cell, port = node
+        if netlist.directions[cell][port] == "input":
+            driver = netlist.driver.get(netlist.pins[cell][port])
+            return [driver] if driver is not None else []
+        if self.launch(node) is not None or self.timing.role(cell, port)[0] != "comb output":
+            return []
+        return [(cell, source) for source, _ in self.timing.arcs_into(cell, port)]
+
+    def combine(self, node):
+        netlist = self.netlist
+        cell, port = node
+        launch = self.launch(node)
+        if launch is not None:
+            domain, delay = launch
+            if delay is None:
+                return {}, "no clock-to-output delay for %s.%s" % (netlist.types[cell], port)
+            return {domain: (delay, None, node)}, None
+
+        # Take the route into an input, or the arcs into a cell output
+        if netlist.directions[cell][port] == "input":
+            driver = netlist.driver.get(netlist.pins[cell][port])
+            edges = [(driver, None)] if driver is not None else []
+        else:
+            role = self.timing.role(cell, port)[0]
+            if role == "unsupported":
+                return {}, "cell type %s is not timed" % netlist.types[cell]
+            edges = [((cell, source), delay) for source, delay in self.timing.arcs_into(cell, port)] \
+                if role == "comb output" else []
+
+        # Add each edge to the arrivals before it
+        arrivals, reason = {}, None
+        for previous, delay in edges:
+            if previous not in self.memo:
+                reason = "combinational loop through %s" % netlist.pin_name(previous)
+                continue
+            before, previous_reason = self.memo[previous]
+            reason = reason or previous_reason
+            if not before:
+                continue
+            if delay is None:
+                delay = self.routes.delay(netlist.pins[cell][port], cell, port)
+                if delay is None:
+                    return {}, "sink pin %s not found on its routed net" % netlist.pin_name(node)
+            for domain, (value, _, start) in before.items():
+                if domain not in arrivals or value + delay > arrivals[domain][0]:
+                    arrivals[domain] = (value + delay, previous, start)
+        return arrivals, reason
+
+
+def pair_arrivals(computed, listed):
+    """Pair computed and listed arrivals within the tolerance; return the unpaired of each."""
+    computed = sorted(computed, key=lambda item: item[1])
+    listed = sorted(listed)
+    lonely_computed, lonely_listed = [], []
+    first, second = 0, 0
+    while first < len(computed) and second < len(listed):
+        difference = computed[first][1] - listed[second]
+        if abs(difference) <= TOLERANCE:
+            first += 1
+            second += 1
+        elif difference < 0:
+            lonely_computed.append(computed[first])
+            first += 1
+        else:
+            lonely_listed.append(listed[second])
+            second += 1
+    return lonely_computed + computed[first:], lonely_listed + listed[second:]
+
+
 def bram_clock(netlist, cell_name, side, wide_side):
     """Clock of a DP16KD pin on port side A or B.
 
@@ -324,24 +453,29 @@ def period_of(clock, report, table):
     return None
 
 
-def arrival_times(report):
-    """Latest arrival at every register input, after any launch, from the detailed net timings.
+def listed_arrivals(report):
+    """Every arrival that the detailed net timings list at each register input.
 
     nextpnr writes one entry per launch and capture clock at an input, but
-    names only the capture clock there, so the latest of them is taken.
+    names only the capture clock there.
     """
     if "detailed_net_timings" not in report:
         raise CheckError("the report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
-    times, clocks = {}, defaultdict(set)
+    times, clocks = defaultdict(list), defaultdict(set)
     for net in report["detailed_net_timings"]:
         for endpoint in net["endpoints"]:
             key = (endpoint["cell"], endpoint["port"])
             delay = endpoint["delay"]
             if not isinstance(delay, list) or len(delay) != 2:
                 raise CheckError("the delay of %s.%s is not understood" % key)
-            times[key] = max(times.get(key, 0.0), float(delay[1]))
+            times[key].append(float(delay[1]))
             clocks[key].add(endpoint["event"].split(" ", 1)[-1])
     return times, clocks
+
+
+def launch_text(domain):
+    name, edge = domain
+    return name if edge in (None, "posedge") else "%s %s" % (edge, name)
 
 
 def check(args):
@@ -349,20 +483,24 @@ def check(args):
     if "fmax" not in report:
         raise CheckError("the report has no fmax section")
     table = read_clock_table(args.clocks) if args.clocks else []
-    arrivals, capture_clocks = arrival_times(report)
-    netlist = Netlist(args.netlist)
+    listed, capture_clocks = listed_arrivals(report)
+    design = load_json(args.netlist, "routed netlist")
+    netlist = Netlist(args.netlist, design)
     sources = Sources(netlist)
-    print("crossing_check: %d cells, %d timed endpoints" % (len(netlist.cells), len(arrivals)), flush=True)
+    print("crossing_check: %d cells, %d timed endpoints" % (len(netlist.cells), len(listed)), flush=True)
 
     # Check that the report and the netlist come from one run
-    strangers = sorted(cell for cell, _ in arrivals if cell not in netlist.cells)
+    strangers = sorted(cell for cell, _ in listed if cell not in netlist.cells)
     if strangers:
         raise CheckError("%d cells of the report are missing from the netlist (%s), so the two are not of one run"
                          % (len(strangers), strangers[0]))
 
+    print("crossing_check: reading the Trellis database from %s" % args.trellis, flush=True)
+    delays = RoutedDelays(args.netlist, design, args.trellis)
     groups = {}
     problems = []
     unmarked = set()
+    computed, matched, untimed_locks = 0, 0, 0
     for cell_name, port, capture, bit in endpoints(netlist):
         # Check the capture clock against nextpnr's own timing model
         timed = capture_clocks.get((cell_name, port))
@@ -374,6 +512,23 @@ def check(args):
         if not foreign:
             continue
         stage = stage_of(netlist, cell_name)
+        arrivals, reason = delays.at(cell_name, port)
+
+        # Match every computed arrival at a first stage with one that nextpnr lists
+        lonely = set()
+        if stage is not None:
+            if reason:
+                problems.append("the routed delay at %s.%s cannot be computed (%s)" % (cell_name, port, reason))
+            checked = [(domain, value) for domain, (value, _) in arrivals.items() if domain[0] != LOCK_LAUNCH]
+            lonely_computed, lonely_listed = pair_arrivals(checked, listed.get((cell_name, port), []))
+            shown = ", ".join("%.2f" % value for value in sorted(listed.get((cell_name, port), []))) or "none"
+            for domain, value in lonely_computed:
+                lonely.add(domain[0])
+                problems.append("computed arrival %.2f ns from %s (%s) at %s.%s matches none of the listed arrivals (%s)"
+                                % (value, launch_text(domain), arrivals[domain][1], cell_name, port, shown))
+            for value in lonely_listed:
+                problems.append("listed arrival %.2f ns at %s.%s matches no computed launch" % (value, cell_name, port))
+
         for (launch, launch_kind), (example, direct) in sorted(foreign.items()):
             # Ports of a unit placed out of context have no timing of their own
             if launch_kind == "port":
@@ -399,7 +554,14 @@ def check(args):
                 problems.append("memory read into a %s at %s" % (kind, where))
             if not marked and not is_reset and kind != "FIFO storage read":
                 unmarked.add(instance + "." + register)
-            delay = arrivals.get((cell_name, port))
+            launched = [arrivals[domain] for domain in arrivals if domain[0] == launch]
+            delay, start = max(launched) if launched else (None, None)
+            if delay is not None and launch_kind != "storage" and reason is None:
+                computed += 1
+                if launch == LOCK_LAUNCH:
+                    untimed_locks += 1
+                elif launch not in lonely:
+                    matched += 1
             bound = None
             if not from_pin:
                 periods = [period_of(launch, report, table), period_of(capture, report, table)]
@@ -410,7 +572,8 @@ def check(args):
                 if delay is None and launch_kind != "storage":
                     problems.append("no routed delay for the crossing at %s" % where)
                 elif delay is not None and bound is not None and delay > bound:
-                    problems.append("crossing delay %.2f ns over the %.2f ns bound at %s" % (delay, bound, where))
+                    problems.append("crossing delay %.2f ns over the %.2f ns bound at %s.%s (from %s)"
+                                    % (delay, bound, cell_name, port, start))
             key = (launch, capture, kind, instance + "." + register)
             group = groups.setdefault(key, {"bits": 0, "worst": None, "bound": bound})
             group["bits"] += 1
@@ -435,11 +598,13 @@ def check(args):
         worst = "%.2f" % group["worst"] if group["worst"] is not None else "-"
         bound = "%.2f" % group["bound"] if group["bound"] is not None else "-"
         print("%-22s %-22s %-24s %-52s %5d %9s %9s" % (launch, capture, kind, stage_name, group["bits"], worst, bound))
-    print("crossing_check: %d crossings into %d synchronizers" % (sum(g["bits"] for g in groups.values()), len(groups)))
-    print("crossing_check: the delay is the latest arrival at the first stage after the launching clock edge,")
-    print("  clock-to-out and routing included, and the bound one period of the faster clock. Crossings from")
-    print("  a pin or PLL lock have no launch clock and no bound, and nextpnr does not time a LUT RAM write")
-    print("  into its read output, so a FIFO storage read has no delay.")
+    print("crossing_check: %d crossings into %d synchronizers, %d routed delays computed, %d of them matched "
+          "in the net timings, %d from PLL lock, which nextpnr does not time"
+          % (sum(g["bits"] for g in groups.values()), len(groups), computed, matched, untimed_locks))
+    print("crossing_check: the delay is the worst path from each launching clock to the first stage, clock-to-out,")
+    print("  cell arcs and routing priced from the Trellis database, and the bound one period of the faster clock.")
+    print("  Crossings from a pin or PLL lock have no launch clock and no bound, and nextpnr does not time a LUT")
+    print("  RAM write into its read output, so a FIFO storage read has no delay.")
     if not groups:
         problems.append("no clock crossing found, so nothing was checked")
     if unmarked:
@@ -455,6 +620,7 @@ def main():
     parser.add_argument("--clocks", help="clock table (NAME PATTERN MHZ [optional]) for clocks without an Fmax entry; "
                                          "flow/clocks.txt for a run folder")
     parser.add_argument("--all", action="store_true", help="print every crossing endpoint")
+    parser.add_argument("--trellis", default=DEFAULT_TRELLIS, help="Trellis install folder (default %s)" % DEFAULT_TRELLIS)
     args = parser.parse_args()
     if len(args.inputs) == 1 and os.path.isdir(args.inputs[0]):
         args.report = os.path.join(args.inputs[0], "report.json")
@@ -467,7 +633,7 @@ def main():
         return 1
     try:
         problems = check(args)
-    except (CheckError, ReportError) as error:
+    except (CheckError, ReportError, EndpointError) as error:
         print("crossing_check: FAIL, %s" % error)
         return 1
     except (KeyError, TypeError, IndexError) as error:

@@ -169,8 +169,9 @@ def load_pip_classifier(root):
 class Netlist:
     """Placed and routed cells and nets of one run."""
 
-    def __init__(self, path):
-        design = read_json(path, "routed netlist")
+    def __init__(self, path, design=None):
+        if design is None:
+            design = read_json(path, "routed netlist")
         modules = design.get("modules") if isinstance(design, dict) else None
         if not isinstance(modules, dict) or len(modules) != 1:
             raise EndpointError("%s should hold exactly one flattened module" % path)
@@ -412,6 +413,9 @@ class CellTiming:
             return ("register output" if output else "register input"), "CLK"
         if kind == "DCCA":
             return ("comb output" if output else "comb input"), None
+        # nextpnr starts its unclocked paths at an I/O buffer output, at 0 ns
+        if kind == "TRELLIS_IO" and port == "O":
+            return "startpoint", None
         if kind in IGNORED_TYPES:
             return "ignore", None
         return "unsupported", None
@@ -465,6 +469,15 @@ class CellTiming:
         elif kind == "DCCA" and port == "CLKI" and "CLKO" in pins:
             found = [("CLKO", FIXED_DELAYS[("DCCA", "CLKI to CLKO")])]
             self.fixed[("DCCA", "CLKI to CLKO")] += 1
+        return found
+
+    def arcs_into(self, cell, port):
+        """Return the inputs that reach a combinational output, with their delays."""
+        netlist = self.netlist
+        found = []
+        for source in netlist.pins[cell]:
+            if netlist.directions[cell][source] == "input" and self.role(cell, source)[0] == "comb input":
+                found.extend((source, delay) for target, delay in self.arcs(cell, source) if target == port)
         return found
 
     def clock_to_out(self, cell, port):

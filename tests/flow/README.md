@@ -2,6 +2,8 @@
 
 `tests/flow/run.sh` checks `tools/timing_report.py` on short excerpts of two place-and-route runs, kept in `tests/cases/flow` of the whole design, and `flow/selftest.sh` calls it with the hold violation of `skewed_clock.v`.
 
+`flow/selftest.sh` also places and routes `late_reset_pin.v`, a reset synchronizer asserted through one LUT from an `a_clk` register and from a pin delayed through sixteen LUTs, so that `tools/crossing_check.py` must tell the register's arrival from the later one of the pin.
+
 | Files | Run | Made by |
 |---|---|---|
 | `tests/cases/flow/first_full_pnr_seed1.nextpnr.txt`, `.report.json` | seed 1 of the first place and route (`runs/first_full_pnr.md`), six clocks missed | `cut_excerpt.py` |
