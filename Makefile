@@ -1,6 +1,7 @@
 # Fragment screen build and test
 BUILD   ?= build
 PYTHON  ?= python3
+# Sign-off seed of place and route (runs/closure_runs.md)
 SEED    ?= 1
 SEEDS   ?= 1 2 3 4
 SIM_JOBS ?= 8

@@ -135,7 +135,7 @@ check_misses: 9 passed, 0 listed misses, 0 errors
 | `long_timeouts_10ms` | 19.04 ms | 187 s | 3.5 us | 0.12 Gb/s | 0.38 Gb/s |
 | `long_timeouts_25ms` | 33.55 ms | 355 s | 3.5 us | 0.06 Gb/s | 0.38 Gb/s |
 
-At rated load the largest cut-through latency was 3.66 us (99.9th percentile 3.60 us, 81,380 frames) and in the flood 3.49 us, against 16 us. A ring word stayed readable 27.29 ms on the rings of 90-byte fragments and 30.46 ms on those of 330-byte fragments, against the specification's 26.3 ms at the worst size and the requirements' 30 ms. The SRAM demand at rated load was 2.444 Gb/s useful against 3.36 Gb/s, with the idle cycle on every bus turnaround in place. Commit 3ca662e, on which the sign-off runs were made, differs from 19d2509 only by the per-pair copies of the storage reset sequence and the Gray conversion; the long cases were not run on it.
+At rated load the largest cut-through latency was 3.66 us (99.9th percentile 3.60 us, 81,380 frames) and in the flood 3.49 us, against 16 us. A ring word stayed readable 27.29 ms on the rings of 90-byte fragments and 30.46 ms on those of 330-byte fragments, against the specification's 26.3 ms at the worst size and the requirements' 30 ms. The SRAM demand at rated load was 2.444 Gb/s useful against 3.36 Gb/s, with the idle cycle on every bus turnaround in place. Commit 3ca662e differs from 19d2509 only by the per-pair copies of the storage reset sequence and the Gray conversion; the long cases were not run on it.
 
 ## Not checked
 
@@ -144,3 +144,28 @@ At rated load the largest cut-through latency was 3.66 us (99.9th percentile 3.6
 - The index exhaustion case stops its load before the first entry can be freed, because with the sweep freeing entries during the load the model cannot decide which inserts succeed. Refusals in a steady state of inserts and time-outs are not tested.
 - The model frees a ring block at `thr + 32` units, while the specification and the RTL refuse a write into a block younger than `thr + 21`. No case here reuses a block between the two ages.
 - In these cases a 1,518-byte frame waits behind at most a 330-byte fragment. The bound with a maximum fragment ahead of it is tested by the CI cases `hop_by_hop_1200` and `r6_fragments_between_ct`.
+
+## Rerun on deccd97
+
+`make long` was run again on commit deccd97, the commit of the sign-off runs (`runs/closure_runs.md`). It adds to 19d2509 the per-pair copies of the storage reset sequence, the Gray conversion of the FIFOs, the registered FIFO room of the walker, the per-pair core reset copies, the split statistics scan and the registered last-word flag of the tracker. All nine cases pass in 965 s of simulation, with the same frame and counter results as the earlier runs. Only the tracker lag and the latency moved, by a few microseconds and nanoseconds.
+
+```
+long_run: RTL deccd97
+long_run: the tracker lag check fires with a 5000 ns limit (175 jobs over 5000 ns)
+long_run: 9 cases in 965 s
+check_misses: 9 passed, 0 listed misses, 0 errors
+```
+
+| Case | Simulated | Worst tracker lag | SRAM demand | Largest cut-through latency, 99.9th percentile |
+|---|---|---|---|---|
+| `long_rated_load` | 61.03 ms | 11.9 us | 2.444 Gb/s | 3.66 us, 3.59 us (81,380 frames) |
+| `long_fragment_flood` | 34.29 ms | 13.2 us | 2.13 Gb/s | 3.49 us, 3.49 us (1,137 frames) |
+| `long_index_exhaustion` | 35.83 ms | 3.0 us | 0.53 Gb/s | no cut-through traffic |
+| `long_ring_refusal` | 8.52 ms | 12.5 us | 0.86 Gb/s | no cut-through traffic |
+| `long_ring_flood` | 60.80 ms | 1.1 us | 0.38 Gb/s | no cut-through traffic |
+| `long_split_chains_rated` | 3.00 ms | 2.7 us | 2.22 Gb/s | 3.33 us, 3.23 us (4,388 frames) |
+| `long_timeouts_1ms` | 16.05 ms | 3.5 us | 0.39 Gb/s | no cut-through traffic |
+| `long_timeouts_10ms` | 19.04 ms | 3.5 us | 0.12 Gb/s | no cut-through traffic |
+| `long_timeouts_25ms` | 33.55 ms | 3.5 us | 0.06 Gb/s | no cut-through traffic |
+
+The rings stayed readable for 27.29 to 27.33 ms with 90-byte fragments and 30.46 to 30.49 ms with 330-byte fragments, as before.

@@ -193,3 +193,15 @@ The three release checks were run again on commit b282bbe, which has the pair li
 | `make gate` | `forged_shim` passes on the synthesized netlist of b282bbe |
 
 The lowest-covered blocks are the hash-key read-back registers of `regs.v`, a transmit MAC branch, the release context's skip of a poisoned record while draining, and the resume walker's uncorrectable word. The later commits up to dc805ed change the per-pair reset copies, the drained flags, the SECDED flag stage and the floorplan; these checks were not run on them.
+
+## Make targets on deccd97
+
+The three release checks were run again on commit deccd97, the commit of the closure runs in `runs/closure_runs.md`, with `make xcheck`, `make coverage` and `make gate`, on a machine that was placing and routing at the same time.
+
+| Target | Result |
+|---|---|
+| `make xcheck` | PASS: 15 outputs known, 11 resets released, storage ready at 23.877 us |
+| `make coverage` | 44 of 44 cases; 94.6% of 2,955 lines (93.6% of 2,985 before the 30 excluded lines), against 90% |
+| `make gate` | `forged_shim` passes on the synthesized netlist of deccd97, 1,039.6 us simulated in 219 s |
+
+The lowest-covered blocks are the same as on b282bbe.
