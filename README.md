@@ -48,7 +48,7 @@ Full-size runs stay outside CI:
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, packing, place-and-route, crossing and bitstream figures come from commit dc805ed (`runs/release_runs.md`); later commits change documents and run records only.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, place-and-route, crossing and bitstream figures come from commit 0334f5a (`runs/closure_runs.md`); later commits change tools, documents and run records only, and no RTL.
 
 | Item | State |
 |---|---|
@@ -58,28 +58,29 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
 | Top-level testbench | 44 of 44 CI cases pass against the reference model, none listed as a miss; every domain reset is followed by an access in its first cycle with a stated outcome |
-| Long runs | all nine long cases pass on commit 19d2509: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
-| Synthesis | 52,469 LUT4 equivalents (38,249 LUT4, 6,234 CCU2C, 438 distributed RAMs), 37,717 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
-| Packing | 57,106 of 83,640 logic cells (68.3%), 175 of 208 block RAMs, 177 of 205 I/O |
-| Place and route | not signed off: on three finished seeds of dc805ed every clock but `core_clk` meets its target, hold too, and `core_clk` reaches 83.61, 88.93 and 88.07 MHz against 90 (`runs/release_runs.md`); the best `core_clk` so far is 90.06 MHz, on seed 3 of 6acbd00, where `sram_clk` missed (`runs/pair_links.md`) |
-| Crossings, bitstream | seed 4 of dc805ed: 1,199 crossings into 286 synchronizers, 12 of them (receive reset assertion) over their bound; the routed design packs into a bitstream, which `make bit` refuses to count until a seed meets every clock |
-| Release checks | on commit b282bbe: line coverage 94.5% of 2,920 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
-| CI | `.ci/run` passed on clean clones of commits dc805ed (794 s) and de7ad34 (847 s) with an empty HOME, every one of the seven live planted bugs caught |
+| Long runs | all nine long cases pass on commit deccd97, whose RTL differs from 0334f5a only where a keep attribute sits: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
+| Synthesis | 53,393 LUT4 equivalents (39,155 LUT4, 6,243 CCU2C, 438 distributed RAMs), 38,085 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
+| Packing | 58,042 of 83,640 logic cells (69.4%), 175 of 208 block RAMs, 177 of 205 I/O, as placed on the sign-off seed |
+| Place and route | signed off on seed 1 of 0334f5a, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 was still routing when the record was written. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
+| Crossings, bitstream | seed 1 of 0334f5a: 1,207 crossings into 294 synchronizers, each on a synchronizer and within its bound, the worst at 4.28 of 8.00 ns; `make bit` packs the seed into a bitstream (not committed) |
+| Release checks | on commit deccd97: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
+| CI | `.ci/run` passed on a clean clone of commit 45be5a6 in 834 s with an empty HOME, every one of the seven live planted bugs caught; later commits change documents only |
 
 ## Known issues
 
 Each missed target, failing test and part not yet built, with its reason.
 
-1. **`core_clk` is not closed, so there is no sign-off seed.** The targets stay 90 MHz for `core_clk`, 150 MHz for `sram_clk` and 125 MHz for the others. Three well-founded attempts each raised `core_clk` and each left a new worst path: registering every link between a pair and the shared units (89.24 MHz on one seed, `runs/pair_links.md`), giving each pair its own copy of the storage reset sequence (90.06 MHz on seed 3 of 6acbd00, with `sram_clk` at 144.30 MHz on the SECDED flag path, since fixed), and the band floorplan with the three-stage decoder (88.93 and 88.07 MHz on seeds 3 and 4 of dc805ed, with every other clock met, `runs/release_runs.md`). The remaining worst path on every seed of dc805ed is the walker's `ct_write` flop, which the placer pulls towards the cut-through FIFO at the right edge while the walker's own free-space count needs it in the pair's band; a separate copy of the strobe for the FIFO port is the next fix. `make pnr-seeds`, `make bit` and the sign-off seed in the Makefile (`SEED`, still 1) wait for it.
-2. **RGMII receive capture is a risk until measured on a board.** The budget of record is the data-sheet window of the centred DDR input with DELAYG in SCLK_CENTERED mode, which leaves 0.58 ns of setup and hold margin. The piece-by-piece sum of the same path fails hold by 0.30 ns; it rests on two assumed figures, the insertion delay of the receive clock and the DELAYG tap delay, which the data sheet does not give separately. A sweep of the delay taps against a frame error count on a board settles it (`doc/io_budget.rst`). nextpnr does not time this path.
-3. **Every I/O figure is assumed.** nextpnr gives no figure for any pin-to-register path, so the RGMII and SRAM budgets use data-sheet and assumed board figures, marked as such. With the idle cycle on every SRAM bus turnaround, the read-to-write margin is 5.35 ns at the FPGA pins (assumed 200 MHz part). The SRAM read data is captured on `sram_clk` in the input registers, not on the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
-4. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments and 30 ms from 306-byte fragments up. The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
-5. **SRAM demand near the bound is not driven by any case.** The rated-load run measured 2.44 Gb/s useful against 3.36 Gb/s. The specification's worst mix (3.09 Gb/s, with resume reads) and the controller's efficiency near saturation are derived in `doc/io_budget.rst` (3.41 Gb/s useful in the worst interleaving) but not simulated.
-6. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
-7. **Area above the per-unit estimates.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates; the whole design takes 52,469 LUT4 equivalents against the 52,800 estimate, within it but with little room for the per-source budgets of the later release.
-8. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
-9. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
-10. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
-11. **Full-length runs on earlier commits.** The long runs were made on 19d2509 and the coverage, four-state and gate-level runs on b282bbe. Commit dc805ed of the release runs differs from them by the per-pair copies of the storage reset sequence and drained flags, the SECDED flag stage, the band floorplan and, for the long runs, the Gray conversion of the FIFOs; those checks were not rerun on it.
-12. **Crossing bound missed by the receive reset assertion.** On seed 4 of dc805ed the asynchronous assertion of the four network receive resets (from `resets.rx_hold` in `core_clk` into the receive reset synchronizers) arrives 9.97 to 11.00 ns after its launch, against the 8.00 ns bound of `tools/crossing_check.py`. The release is synchronized, so the late assertion only moves the start of the reset; the flops belong next to the synchronizers, which the floorplan does not arrange yet.
-13. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
+1. **RGMII receive capture is a risk until measured on a board.** The budget of record is the data-sheet window of the centred DDR input with DELAYG in SCLK_CENTERED mode, which leaves 0.58 ns of setup and hold margin. The piece-by-piece sum of the same path fails hold by 0.30 ns; it rests on two assumed figures, the insertion delay of the receive clock and the DELAYG tap delay, which the data sheet does not give separately. A sweep of the delay taps against a frame error count on a board settles it (`doc/io_budget.rst`). nextpnr does not time this path.
+2. **Every I/O figure is assumed.** nextpnr gives no figure for any pin-to-register path, so the RGMII and SRAM budgets use data-sheet and assumed board figures, marked as such. With the idle cycle on every SRAM bus turnaround, the read-to-write margin is 5.35 ns at the FPGA pins (assumed 200 MHz part). The SRAM read data is captured on `sram_clk` in the input registers, not on the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
+3. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments and 30 ms from 306-byte fragments up. The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
+4. **SRAM demand near the bound is not driven by any case.** The rated-load run measured 2.44 Gb/s useful against 3.36 Gb/s. The specification's worst mix (3.09 Gb/s, with resume reads) and the controller's efficiency near saturation are derived in `doc/io_budget.rst` (3.41 Gb/s useful in the worst interleaving) but not simulated.
+5. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
+6. **Area above the estimate.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates, and the whole design now takes 53,393 LUT4 equivalents against the 52,800 estimate (1.1% over). The timing fixes of the sign-off netlist added about 900, most of them in the per-group registers of the statistics scan and the register copies. The device still has 25,600 logic cells free after packing, but little room is left for the per-source budgets of the later release.
+7. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
+8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
+9. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
+10. **Full-length runs one commit back.** The long, coverage, four-state and gate-level runs were made on deccd97. Commit 0334f5a of the sign-off runs moves the keep attribute of the core reset copies from the register to its always block, which keeps five flops where deccd97 had one; those checks were not rerun on it.
+11. **Twelve synchronizer first stages lack `async_reg`.** The `gtime_meta` stages of the eight receive MACs and the `undecided_meta` stages of the four gateway transmit MACs are found by name, and the crossing check passes them, but they do not carry the attribute that `doc/clocks_resets.rst` states for every first stage. Adding it changes the netlist, so it waits for the next sign-off run.
+12. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
+13. **Some seeds route several times slower than others.** Seed 3 of two netlists and seed 1 of a third took up to 70 minutes where the others took about 35; the cause was not found, and `make pnr-seeds` has no time limit per seed.
+14. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).

@@ -24,7 +24,7 @@ setup     0.00  core.pair[3].walk.ct_data_TRELLIS_FF_Q_31
     -0.243     11.354     17  $glbnet$core_clk   core.pair[3].walk.ct_write_TRELLIS_FF_Q -> core.pair[3].walk.ct_data_TRELLIS_FF_Q_31
 ```
 
-The walker's `ct_write` flop drives the write port of the cut-through FIFO, which sits in the gateway region at the right edge, and also the walker's own free-space count. The placer pulls the flop towards the FIFO, so the walker's count reaches it and comes back over 7.5 ns of routing. The fix is a separate copy of the write strobe for the FIFO port (or a relay register in front of the FIFO), so that the walker's own logic stays in its band. It was not made in this session.
+The walker's `ct_write` flop drives the write port of the cut-through FIFO, which sits in the gateway region at the right edge, and also the walker's own free-space count. The placer pulls the flop towards the FIFO, so the walker's count reaches it and comes back over 7.5 ns of routing. The fix is a separate copy of the write strobe for the FIFO port (or a relay register in front of the FIFO), so that the walker's own logic stays in its band. The next netlist took the room flag from a register fed by the FIFO's free count alone (`runs/closure_runs.md`).
 
 ## Crossings and bitstream
 
@@ -35,7 +35,7 @@ crossing_check: crossing delay 11.00 ns over the 8.00 ns bound at resets.rx_doma
 crossing_check: FAIL, 12 problems
 ```
 
-These paths only assert a reset, which the synchronizer releases two receive clocks later, so a late arrival shifts the start of the reset by a few nanoseconds and cannot leave a flop half set. The check applies its bound to every crossing and was left as it is; the reset controller's `rx_hold` flops belong next to the receive reset synchronizers, which the floorplan does not yet arrange.
+These paths only assert a reset, which the synchronizer releases two receive clocks later, so a late arrival shifts the start of the reset by a few nanoseconds and cannot leave a flop half set. The check was later found to have taken the wrong arrival here: the host reset pin enters the same LUT, and its path, not the one from `rx_hold` (1.59 to 2.40 ns), was the late one. The check now computes the delay of each launching clock (`runs/closure_runs.md`).
 
 `flow/bit.sh 4` packed seed 4 into a 2,333,375-byte bitstream with ecppack, which shows that the routed design packs. `make bit` refuses the seed, because it does not meet every clock, and no bitstream counts for release until one does.
 
