@@ -42,7 +42,8 @@ module mac_rx #(
     else stamp <= stamp + 1'b1;
 
   // Synchronize gtime
-  reg [9:0] gtime_meta, gtime_sync;
+  (* async_reg = "true" *) reg [9:0] gtime_meta;
+  reg [9:0] gtime_sync;
 
   always @(posedge clk) begin
     gtime_meta <= gtime_gray;

@@ -40,7 +40,8 @@ module mac_tx #(
   localparam [2:0] GAP      = 3'd4;
 
   // Synchronize undecided_long
-  reg undecided_meta, undecided_sync;
+  (* async_reg = "true" *) reg undecided_meta;
+  reg undecided_sync;
 
   always @(posedge clk) begin
     undecided_meta <= undecided_long;
