@@ -9,6 +9,7 @@ On every finished seed of dc805ed the worst `core_clk` path ran from the walker'
 | e2cc764 | 92.89, 98.24, 92.79 | 1, 2, 4 |
 | deccd97 | 95.76, 98.36, 94.70, 85.21 | 1, 3 |
 | 0334f5a | 94.12, 97.19, 102.48 | 1, 2, 3 |
+| f1c63b3 | 94.12, 97.19, 102.48 (the routing of 0334f5a) | 1, 2, 3 |
 
 ## Run 1: the FIFO room from a register
 
@@ -64,7 +65,7 @@ Seeds 1 and 3 met every clock, and nextpnr reported no hold violation on any see
 
 The crossing check as changed passes seed 3: 1,199 crossings into 286 synchronizers, 1,115 delays computed, 1,043 of them matched in the net timings and 72 from PLL lock, which nextpnr does not time. The worst bounded crossing is the `gtime` Gray count into `net_rx_clk[0]` at 3.95 ns against 8.00 ns, and the receive reset synchronizers take 1.33 to 2.25 ns from `core_clk`.
 
-## Run 4: commit 0334f5a, the sign-off runs
+## Run 4: commit 0334f5a
 
 The keep attribute of the core reset copies moved to the always block, and the netlist now holds five flops (`resets.core_reset.copies[0]` to `[4]`). Nothing else changed. The netlist has 53,393 LUT4 equivalents (39,155 LUT4, 6,243 CCU2C, 438 distributed RAMs), 38,085 flip-flops and 175 DP16KD. The four seeds ran side by side; seeds 1 to 3 took 33 to 35 minutes each.
 
@@ -113,6 +114,10 @@ The worst `core_clk` path of seed 1 runs from the copy of the core reset for pai
 ![Placement of seed 1](signoff_seed1_placement.png)
 
 Each tile is coloured by the pair that holds most of its cells (pair 0 red, pair 1 orange, pair 2 blue, pair 3 green, shared logic grey); block RAM and I/O sites in use are black.
+
+## Run 5: commit f1c63b3
+
+The first stages of the `gtime` and `undecided` synchronizers in the MACs took the `async_reg` attribute, which every other first stage has; the crossing check had found these twelve by name alone. The synthesized netlist has the same cells, parameters and connections as that of 0334f5a, and nextpnr placed and routed it identically: seeds 1 to 3 gave the same HPWL, the same router progress and the same timing table as run 4, and the routed configuration and the bitstream of seed 1 are byte for byte those of run 4. Seed 4 was still routing when this record was written. The sign-off figures above therefore hold for f1c63b3, and `make crossings` on its seed 1 passes without the line on stages found by name.
 
 ## Not checked
 
