@@ -64,7 +64,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Place and route | signed off on seed 1 of f1c63b3, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 was still routing when the record was written. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
 | Crossings, bitstream | seed 1 of f1c63b3: 1,207 crossings into 294 synchronizers, each on a synchronizer and within its bound, the worst at 4.28 of 8.00 ns; `make bit` packs the seed into a bitstream (not committed) |
 | Release checks | on commit deccd97: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 45be5a6 in 834 s with an empty HOME, every one of the seven live planted bugs caught; later commits change documents only |
+| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; the commit after it changes this line only |
 
 ## Known issues
 
