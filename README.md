@@ -58,13 +58,13 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
 | Top-level testbench | 44 of 44 CI cases pass against the reference model, none listed as a miss; every domain reset is followed by an access in its first cycle with a stated outcome |
-| Long runs | all nine long cases pass on commit deccd97, whose RTL differs from the sign-off commit only in its attributes: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
+| Long runs | all nine long cases pass on the RTL of the sign-off commit: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
 | Synthesis | 53,393 LUT4 equivalents (39,155 LUT4, 6,243 CCU2C, 438 distributed RAMs), 38,085 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
 | Packing | 58,042 of 83,640 logic cells (69.4%), 175 of 208 block RAMs, 177 of 205 I/O, as placed on the sign-off seed |
 | Place and route | signed off on seed 1 of f1c63b3, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 was still routing when the record was written. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
 | Crossings, bitstream | seed 1 of f1c63b3: 1,207 crossings into 294 synchronizers, each on a synchronizer and within its bound, the worst at 4.28 of 8.00 ns; `make bit` packs the seed into a bitstream (not committed) |
-| Release checks | on commit deccd97: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; the commit after it changes this line only |
+| Release checks | on the RTL of the sign-off commit: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
+| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; later commits change documents and run records only |
 
 ## Known issues
 
@@ -79,7 +79,6 @@ Each missed target, failing test and part not yet built, with its reason.
 7. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
 8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
 9. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
-10. **Full-length runs on an earlier commit.** The long, coverage, four-state and gate-level runs were made on deccd97. The sign-off commit f1c63b3 differs from it only in attributes: the keep attribute of the core reset copies sits on the always block, which keeps five flops where deccd97 had one, and twelve synchronizer first stages carry `async_reg`. Those checks were not rerun on it.
-11. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
-12. **Some seeds route several times slower than others.** Seed 3 of two netlists and seed 1 of a third took up to 70 minutes where the others took about 35; the cause was not found, and `make pnr-seeds` has no time limit per seed.
-13. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
+10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
+11. **Some seeds route several times slower than others.** Seed 3 of two netlists and seed 1 of a third took up to 70 minutes where the others took about 35; the cause was not found, and `make pnr-seeds` has no time limit per seed.
+12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).

@@ -169,3 +169,11 @@ check_misses: 9 passed, 0 listed misses, 0 errors
 | `long_timeouts_25ms` | 33.55 ms | 3.5 us | 0.06 Gb/s | no cut-through traffic |
 
 The rings stayed readable for 27.29 to 27.33 ms with 90-byte fragments and 30.46 to 30.49 ms with 330-byte fragments, as before.
+
+`make long` was run once more on commit 239a785, whose RTL is that of the sign-off commit f1c63b3. All nine cases pass in 718 s of simulation with the same results as on deccd97, to the figure: 2.444 Gb/s of SRAM demand at rated load, a largest cut-through latency of 3.66 us (99.9th percentile 3.59 us), 3.49 us in the flood, and ring words readable for 27.29 and 30.46 ms.
+
+```
+long_run: RTL 239a785
+long_run: 9 cases in 718 s
+check_misses: 9 passed, 0 listed misses, 0 errors
+```

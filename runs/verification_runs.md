@@ -205,3 +205,13 @@ The three release checks were run again on commit deccd97, the commit of the clo
 | `make gate` | `forged_shim` passes on the synthesized netlist of deccd97, 1,039.6 us simulated in 219 s |
 
 The lowest-covered blocks are the same as on b282bbe.
+
+## Make targets on the sign-off RTL
+
+The three checks were run again on commit 239a785, whose RTL is that of the sign-off commit f1c63b3, with `make xcheck` and `make coverage` in one worktree and `make gate` on the synthesized netlist of f1c63b3 in another.
+
+| Target | Result |
+|---|---|
+| `make xcheck` | PASS: 15 outputs known, 11 resets released, storage ready at 23.877 us |
+| `make coverage` | 44 of 44 cases; 94.6% of 2,955 lines, against 90% |
+| `make gate` | `forged_shim` passes, 1,039.6 us simulated in 111 s |
