@@ -61,7 +61,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Long runs | all nine long cases pass on the RTL of the sign-off commit: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
 | Synthesis | 53,393 LUT4 equivalents (39,155 LUT4, 6,243 CCU2C, 438 distributed RAMs), 38,085 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
 | Packing | 58,042 of 83,640 logic cells (69.4%), 175 of 208 block RAMs, 177 of 205 I/O, as placed on the sign-off seed |
-| Place and route | signed off on seed 1 of f1c63b3, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 was still routing when the record was written. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
+| Place and route | signed off on seed 1 of f1c63b3, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 did not finish routing (about 10,000 arcs left after 72 minutes) and is not counted. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
 | Crossings, bitstream | seed 1 of f1c63b3: 1,207 crossings into 294 synchronizers, each on a synchronizer and within its bound, the worst at 4.28 of 8.00 ns; `make bit` packs the seed into a bitstream (not committed) |
 | Release checks | on the RTL of the sign-off commit: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
 | CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; later commits change documents and run records only |

@@ -117,7 +117,7 @@ Each tile is coloured by the pair that holds most of its cells (pair 0 red, pair
 
 ## Run 5: commit f1c63b3
 
-The first stages of the `gtime` and `undecided` synchronizers in the MACs took the `async_reg` attribute, which every other first stage has; the crossing check had found these twelve by name alone. The synthesized netlist has the same cells, parameters and connections as that of 0334f5a, and nextpnr placed and routed it identically: seeds 1 to 3 gave the same HPWL, the same router progress and the same timing table as run 4, and the routed configuration and the bitstream of seed 1 are byte for byte those of run 4. Seed 4 was still routing when this record was written. The sign-off figures above therefore hold for f1c63b3, and `make crossings` on its seed 1 passes without the line on stages found by name.
+The first stages of the `gtime` and `undecided` synchronizers in the MACs took the `async_reg` attribute, which every other first stage has; the crossing check had found these twelve by name alone. The synthesized netlist has the same cells, parameters and connections as that of 0334f5a, and nextpnr placed and routed it identically: seeds 1 to 3 gave the same HPWL, the same router progress and the same timing table as run 4, and the routed configuration and the bitstream of seed 1 are byte for byte those of run 4. Seed 4 routed like seed 4 of run 4 and slowed the same way: after 72 minutes of routing it still had about 10,000 of 335,000 arcs left, at 3 to 5 minutes per 1,000 arcs, and it is not counted. The sign-off figures above therefore hold for f1c63b3, and `make crossings` on its seed 1 passes without the line on stages found by name.
 
 ## Not checked
 
