@@ -11,7 +11,7 @@ CASES   := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
-        flow-selftest pins pins-selftest clocks-check mutants model release long gate xcheck coverage clean
+        flow-selftest pins pins-selftest clocks-check mutants model tools-check release long gate xcheck coverage clean
 
 # Everything CI runs
 test: pins pins-selftest clocks-check flow-selftest lint unit model-test cases-check sim synth pack mutants
@@ -76,17 +76,15 @@ pnr: $(BUILD)/synth/screen.json
 	$(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$(SEED)
 
 # Seeds side by side; the sign-off seed SEED and at least one other must
-# meet every clock
+# meet every clock. A seed that routes normally takes about 35 minutes on a
+# machine of its own (runs/closure_runs.md), so a seed still running at
+# PNR_LIMIT, 1.7 times that, is stopped and counted as failed.
+PNR_LIMIT ?= 3600
+
 pnr-seeds: $(BUILD)/synth/screen.json
-	@for seed in $(SEEDS); do flow/pnr.sh $$seed $(BUILD)/synth/screen.json $(BUILD)/pnr & done; wait
-	@met=""; for seed in $(SEEDS); do \
-		if $(PYTHON) tools/timing_report.py $(BUILD)/pnr/seed$$seed > $(BUILD)/pnr/seed$$seed/timing.txt 2>&1; \
-		then met="$$met $$seed"; echo "pnr-seeds: seed $$seed meets every clock"; \
-		else echo "pnr-seeds: seed $$seed FAILS: $$(tail -n 1 $(BUILD)/pnr/seed$$seed/timing.txt)"; fi; \
-	done; \
-	case " $$met " in *" $(SEED) "*) ;; *) echo "pnr-seeds: the sign-off seed $(SEED) fails"; exit 1 ;; esac; \
-	[ $$(echo $$met | wc -w) -ge 2 ] || { echo "pnr-seeds: no seed other than $(SEED) meets every clock"; exit 1; }; \
-	echo "pnr-seeds: seeds$$met meet every clock, sign-off seed $(SEED)"
+	@for seed in $(SEEDS); do PNR_LIMIT=$(PNR_LIMIT) flow/pnr.sh $$seed $(BUILD)/synth/screen.json $(BUILD)/pnr & done; wait
+	@status=0; $(PYTHON) tools/seed_summary.py $(BUILD)/pnr $(SEEDS) --signoff $(SEED) > $(BUILD)/pnr/seeds.txt || status=$$?; \
+	  cat $(BUILD)/pnr/seeds.txt; exit $$status
 
 # The bitstream only of a seed that meets every clock
 bit:
@@ -164,8 +162,17 @@ COVERAGE_TIMEOUT ?= 1800
 coverage:
 	tb/coverage.sh -j $(COVERAGE_JOBS) --timeout $(COVERAGE_TIMEOUT) $(CASES)
 
+# Tools of the full-size runs, checked before the first stage
+RELEASE_TOOLS := yosys nextpnr-ecp5 ecppack verilator iverilog rumur g++ make python3 timeout
+
+tools-check:
+	@missing=""; for tool in $(RELEASE_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	  $(PYTHON) -c "import pytest" 2> /dev/null || missing="$$missing pytest"; \
+	  if [ -n "$$missing" ]; then echo "tools-check: missing:$$missing (see Prerequisites in README.md)"; exit 1; fi; \
+	  echo "tools-check: $(RELEASE_TOOLS) pytest found"
+
 # Every full-size result from committed files, outside CI
-release:
+release: tools-check
 	$(MAKE) synth pack
 	$(MAKE) pnr-seeds
 	$(MAKE) crossings bit

@@ -78,6 +78,12 @@ for run in good bad fast skewed late_pin; do
   [ -s "$report" ] || { echo "selftest: the $run run wrote no report"; cat "$out/pnr_$run.txt" 2>/dev/null; exit 1; }
 done
 
+# Stop a run at a wall-clock limit of one second
+PNR_LIMIT=1 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" flow/pnr.sh 1 "$out/good/synth.json" \
+  "$out/stopped" > "$out/pnr_stopped.txt" 2>&1
+expect fail seed_stopped python3 tools/seed_summary.py "$out/stopped" 1 --signoff 1 --clocks flow/selftest/clocks.txt
+expect_text seed_stopped '^1 +FAIL +[0-9]+ .*stopped at the 1 s limit while (packing or placing|placed|routing)'
+
 # Check timing on good and bad input
 good=$out/good/seed1
 fast=$out/fast/seed1

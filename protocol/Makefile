@@ -16,12 +16,16 @@ TABLE = FLUSHES=0 KEYS=1
 KEYED = FLUSHES=0 WAYS=1
 FLUSHED = FLUSHES=1 WAYS=1 KEYS=1
 
-.PHONY: model model-record model-index model-broken model-broken-record model-broken-index
+.PHONY: rumur-check model model-record model-index model-broken model-broken-record model-broken-index
 
 model: model-record model-index
 
-model-record:
+# Name the package when the model checker is missing
+rumur-check:
+	@command -v rumur > /dev/null || { echo "model: rumur is not installed; install the Debian package rumur (apt-get install rumur)"; exit 1; }
 	rumur --version
+
+model-record: rumur-check
 	$(CHECK) record-timing record pass - $(TIMING)
 	$(CHECK) record-flush record pass - $(FLUSH)
 	$(CHECK) record-reset record pass - $(RESET)
@@ -29,14 +33,14 @@ model-record:
 	$(CHECK) record-epoch record pass - $(EPOCH)
 	$(CHECK) record-flush-reset record pass - $(FLUSH_RESET)
 
-model-index:
+model-index: rumur-check
 	$(CHECK) index-table index_pipeline pass - $(TABLE)
 	$(CHECK) index-keyed index_pipeline pass - $(KEYED)
 	$(CHECK) index-flush index_pipeline pass - $(FLUSHED)
 
 model-broken: model-broken-record model-broken-index
 
-model-broken-record:
+model-broken-record: rumur-check
 	$(CHECK) record-broken-1 record first "a held record belongs to a datagram in the index" $(TIMING) BROKEN=1
 	$(CHECK) record-broken-1-all record any "late write-back overwrote another datagram's descriptor" $(TIMING) BROKEN=1
 	$(CHECK) record-broken-2 record first "release context read a ring block that was reused" $(TIMING) BROKEN=2
@@ -61,7 +65,7 @@ model-broken-record:
 	$(CHECK) record-broken-19 record first "a descriptor create overwrote a live datagram's descriptor" $(RESET_PAIR) BROKEN=19
 	$(CHECK) record-broken-20 record first "descriptor read returned another datagram" $(RESET) BROKEN=20
 
-model-broken-index:
+model-broken-index: rumur-check
 	$(CHECK) index-broken-1 index_pipeline first "insert claimed a slot that another tracker still holds" $(TABLE) BROKEN=1
 	$(CHECK) index-broken-2 index_pipeline first "sweep cleared a live entry" $(TABLE) BROKEN=2
 	$(CHECK) index-broken-2-all index_pipeline any "a lookup missed a completed insert" $(TABLE) BROKEN=2 SWEEP_CHECK=false

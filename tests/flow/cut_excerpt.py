@@ -8,6 +8,7 @@ import sys
 
 KEEP = re.compile(r"^(Info: Routing complete\.|Info: Program finished normally\.|(Info|Warning|ERROR): Max frequency"
                   r"|Info: \d+ Hold/min time violations|Warning: |ERROR: |\d+ warnings?, \d+ errors?$)")
+ROUTER_LINE = re.compile(r"^Info: +\d+ \|.*\|$")
 STEP = re.compile(r"^Info: +(type|clk-to-clk|clk-skew|clk-to-q|routing|logic|hold|source|setup) ")
 
 
@@ -26,6 +27,15 @@ def cut_log(lines):
         if KEEP.match(line) or (in_hold and STEP.match(line)):
             kept.append(line)
     return kept
+
+
+def cut_routing(lines):
+    """Keep the start of routing and the first and last three router lines of a run that was stopped."""
+    start = next(number for number, line in enumerate(lines) if line.startswith("Info: Routing globals"))
+    progress = [number for number, line in enumerate(lines) if ROUTER_LINE.match(line)]
+    header = [number for number in range(start, progress[0]) if lines[number].startswith("Info: Routing")
+              or "|" in lines[number]]
+    return [lines[number] for number in header + progress[:3] + progress[-3:]]
 
 
 def cut_report(report):
@@ -59,8 +69,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("run", help="run folder with nextpnr.log and report.json")
     parser.add_argument("output", help="output name; writes OUTPUT.nextpnr.txt and OUTPUT.report.json")
+    parser.add_argument("--stopped", action="store_true",
+                        help="cut the router progress of a run stopped while routing into OUTPUT.nextpnr.txt")
     args = parser.parse_args()
     lines = open(os.path.join(args.run, "nextpnr.log"), errors="replace").read().splitlines()
+
+    # Keep the router progress of a stopped run
+    if args.stopped:
+        kept = cut_routing(lines)
+        with open(args.output + ".nextpnr.txt", "w") as handle:
+            handle.write("\n".join(kept) + "\n")
+        print("cut_excerpt: %d of %d log lines into %s.nextpnr.txt" % (len(kept), len(lines), args.output))
+        return 0
+
     report = json.load(open(os.path.join(args.run, "report.json")))
     kept = cut_log(lines)
     with open(args.output + ".nextpnr.txt", "w") as handle:

@@ -79,6 +79,39 @@ if [ -n "$hold_log" ]; then
   expect_text hold "^  'posedge .*' -> .*, slack -[0-9.]+ ns$"
 fi
 
+# Report four seeds, one of them stopped at the wall-clock limit while routing
+seeds=$out/seeds
+mkdir -p "$seeds"/seed{1,2,3,4}
+for seed in 1 2; do
+  cp "$out/met.report.json" "$seeds/seed$seed/report.json"
+  cp "$out/met.nextpnr.txt" "$seeds/seed$seed/nextpnr.log"
+  echo "finished 2000 0" > "$seeds/seed$seed/status.txt"
+done
+cp $closure.report.json "$seeds/seed3/report.json"
+cp $closure.nextpnr.txt "$seeds/seed3/nextpnr.log"
+echo "finished 2100 0" > "$seeds/seed3/status.txt"
+cp tests/cases/flow/stalled_seed4.nextpnr.txt "$seeds/seed4/nextpnr.log"
+echo "stopped 3600 3600" > "$seeds/seed4/status.txt"
+summary() {
+  local outcome=$1 name=$2
+  shift 2
+  local status=pass
+  python3 tools/seed_summary.py "$seeds" "$@" > "$out/$name.txt" 2>&1 || status=fail
+  if [ "$status" = "$outcome" ]; then
+    echo "excerpts: $name: ${outcome}ed as expected ($(tail -n 1 "$out/$name.txt"))"
+  else
+    echo "excerpts: $name: should $outcome but did not, see $out/$name.txt"
+    failures=$((failures + 1))
+  fi
+}
+summary pass seeds_two_met 1 2 3 4 --signoff 1
+expect_text seeds_two_met '^4 +FAIL +3600 .*stopped at the 3600 s limit while routing, 10465 of 254814 arcs left after 4329 s'
+expect_text seeds_two_met '^3 +FAIL +2100 '
+summary fail seeds_signoff_stopped 1 2 3 4 --signoff 4
+summary fail seeds_one_met 1 3 4 --signoff 1
+summary fail seeds_not_run 1 2 5 --signoff 5
+expect_text seeds_not_run '^5 +FAIL .*no status\.txt'
+
 if [ $failures -ne 0 ]; then
   echo "excerpts: FAIL, $failures cases did not behave as expected"
   exit 1

@@ -27,12 +27,21 @@ The test command is:
 
 It checks the pin plan against the Trellis package database and the clock targets against the specification, runs the flow self-test, lints the design, runs every unit test, the reference model's tests and the top-level Verilator testbench on every case in `tests/cases/`, synthesizes and packs the whole design for the LFE5U-85F, and runs the planted-bug checks. `.ci/run` installs what the run needs and calls it.
 
+### Prerequisites
+
+CI needs Yosys, nextpnr-ecp5 with the Trellis database, ecppack, Verilator, Icarus Verilog, g++, make, Python 3 with pytest and `rsvg-convert`; `.ci/run` installs the Debian packages among them when they are missing. The full-size runs also need rumur for the protocol models. On Debian:
+
+    apt-get install make g++ iverilog librsvg2-bin rumur
+    python3 -m pip install pytest
+
+Yosys, nextpnr-ecp5 with Project Trellis, Verilator and Icarus Verilog come installed under `/usr/local` on the build machine in the versions of record (Yosys 0.69, nextpnr 0.11.1, Verilator 5.046, Icarus Verilog 13); Debian's packages are older. `make tools-check` lists whatever is missing, and `make release` runs it first.
+
 Full-size runs stay outside CI:
 
 | Command | Result |
 |---|---|
 | `make pnr SEED=n` | place and route of the whole design on one seed, with the timing report |
-| `make pnr-seeds` | seeds 1 to 4 side by side; fails unless the sign-off seed and one other meet every clock |
+| `make pnr-seeds` | seeds 1 to 4 side by side, each stopped at `PNR_LIMIT` (3,600 s); a table of every seed with its state, and a failure unless the sign-off seed and one other meet every clock |
 | `make crossings` | every clock crossing of the sign-off seed with its routed delay against its bound |
 | `python3 tools/endpoint_report.py build/pnr/seedN` | the worst setup endpoints of every clock of a routed seed, grouped by unit |
 | `make bit` | the bitstream of the sign-off seed (not committed) |
