@@ -233,3 +233,63 @@ The links of section Links to the shared units of the specification were reviewe
      - medium
      - The answer to a DELETE carries whether it removed the entry, and the tracker counts ``dgram_complete`` on that answer, in the job and in the abort.
      - protocol model ``record.m`` variant 18; no testbench case drives a DELETE into a port flush yet
+
+Later release
+-------------
+
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. None of the tests named below is written yet. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 32 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - One source floods network port 0 with 106-byte non-first fragments at about 990,000 per second, while a hundred other sources send 30,000 per second in all, each inside a per-source rate of 3,000 per second. With the budget behind the port policer, the policer admits about 29% of every stream in arrival order, so the other sources lose 71% of their fragments as ``drop_rate`` before the budget sees them, and only 8.6% of their two-fragment datagrams complete.
+     - high
+     - The budget is step d of the fragment checks, after the walker's own checks and before the fragment-rate policer, which is charged only for fragments that the budget admits. The walker asks the port's budget stage at its close step and waits for the answer, at most 12 cycles, because the stage hashes the prefix while the rest of the frame arrives. A token taken by an admitted fragment stays taken when the policer or the buffer check then drops it.
+     - long case ``long_source_flood`` (one source above the port's rate, at least 50 others completing every datagram) and CI case ``budget_port_policer_order``, to be written; model unit tests ``test_token_taken_when_port_policer_refuses`` and ``test_refused_fragment_does_not_charge_port_policer``
+   * - P2
+     - Rate 31,250 per second (one token per 32 us tick of ``gtime``), burst 1, a source sending every 10 us. Tick boundaries at 5 + 32k us pass the fragments at 10, 40 and 70 us, and boundaries at 15 + 32k us pass those at 20, 50 and 80 us. The model knows the stamps, not the phase of ``gtime`` against them.
+     - high
+     - A bucket's time is the slice ``stamp[s+10:s]`` of the port's own byte stamp at the fragment's SFD, and the refill ``e x R`` uses only differences of those slices, so refills add up exactly.
+     - CI case ``budget_refill_limits``, burst and refill at the smallest and the largest rate settings, to be written; model unit tests ``test_refill_and_refusal``, ``test_burst_cap`` and ``test_ticks_telescope``
+   * - P3
+     - A 10-bit time wraps every 32.77 ms. Rate 10,000 per second, burst 16, a video sender of eight-fragment datagrams every 33.33 ms: each gap reads as 17.7 ticks, refills 5.65 tokens, and every datagram loses two or three fragments at 2.4% of its budget.
+     - high
+     - A refresh pass on port B visits every bucket within 22.8 us and sets any bucket at least half a wrap old to full. Burst over rate is at most a quarter of the wrap (B at most 2R, refused at the write), so the pass changes no decision. The specification derives both margins.
+     - CI case ``budget_wrap_periodic`` (slice 4, a wrap of 262 us, a sender every 400 us), to be written; model unit tests ``test_wrap_periodic_sender_by_hand`` and ``test_wrap_periodic_sender_case``
+   * - P4
+     - Burst two, rate 1,000 per second. Fragment F1 of source S is in its job when the host resets the port. Whether F1's bucket write happened depends on the core cycle of the SPI write, and 100 us after the port returns, S's two-fragment datagram loses its second fragment in one case and not in the other. The receive reset also restarts the port's stamp, so every stored time of that port is meaningless.
+     - medium
+     - A flush of a port sets that port's table to full, and a storage reset sets all four, so no decision after the clear depends on the cycle of the abort. A fragment decided within 1 us of the clear is open in the model, which keeps the bucket as a range.
+     - CI case ``budget_flush_and_storage_reset``, to be written; model unit tests ``test_port_flush_sets_table_full`` and ``test_fragment_decided_at_a_storage_reset_is_in_doubt``
+   * - P5
+     - Rate 3,000 per second. A victim /64 sends 200 fragments per second and an attacker 30,000 per second with sources inside the same /64. The shared bucket admits about 10% of each stream, so about 1% of the victim's two-fragment datagrams complete, where release 1.0 passed them all.
+     - medium
+     - None. A per-source budget cannot tell a spoofed source from the real one, and admitting fragments over the budget while the port is lightly loaded would let one source fill the shared index below the port's rate. The specification states the limit, and ``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp`` show the shared prefix to the host.
+     - CI case ``budget_shared_prefix``, two sources in one /64 sharing one budget, to be written
+   * - P6
+     - The plan clears a table by writing it while the port's fragments wait. Written through port B, 1,024 buckets take 11.4 us. A key write at rated load stops every walker with a fragment at its close step, and a 1,518-byte unfragmented frame behind it leaves after 13.4 + 11.4 = 24.8 us, against the 16 us limit.
+     - high
+     - Departure. Each bucket carries a generation bit. A clear flips the port's generation in one cycle, a bucket of the old generation reads as full with a refused count of 0, and the refresh pass rewrites each such bucket within 22.8 us. Only a second clear of one port within that time waits, and the interface specification asks the host to leave 25 us between clears. A core reset writes the table through both ports in 512 cycles, before the budget can be enabled again.
+     - CI case ``budget_key_write_latency`` (key written at rated load, unfragmented frames within 16 us) and unit scenario ``clear_flip`` of the budget stage, to be written; model unit test ``test_key_write_sets_table_full``
+   * - P7
+     - The plan clears a table at power-on, storage reset, port flush and key write. The host changes the slice of port 0 from 15 to 4 in mid-traffic. Every stored time holds stamp bits 25:15 and is now compared with bits 14:4, so the elapsed time of a bucket touched 10 ms earlier is arbitrary, and the model cannot follow it.
+     - medium
+     - Departure. A write of ``BUDGET_SHAPEp`` that is taken also sets port p's table to full. A write that breaks the burst or slice rule is ignored, so a refused write clears nothing.
+     - CI case ``budget_shape_write``, to be written; model unit tests ``test_shape_write_sets_port_table_full`` and ``test_refused_shape_write_changes_nothing``
+   * - P8
+     - The plan's refresh pass sets buckets older than half the wrap to full, but the core has no time in ticks of the port's stamp while the port is idle. A port idle for 1.2 wraps would show a last-used bucket as 0.2 wraps old to the next fragment, which gets a partial refill where the model gives a full one.
+     - medium
+     - Departure, a new crossing per network port: bits 31:4 of the byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and the pass slices it as a fragment's stamp is sliced. The count changes once every 16 byte times, so the receiving side never sees two changes at once.
+     - the crossing list of the clock and reset plan and ``make crossings`` on the first routed run with the stage, and CI case ``budget_wrap_periodic``, whose gaps are idle and longer than the wrap, to be written
+   * - P9
+     - The pass is harmless only if the next fragment after a pass write is decided long enough after the bucket turned half a wrap old. At slice 0 (8 ns ticks, a wrap of 16.4 us) a 1,536-byte fragment takes 12.5 us from SFD to decision, more than a quarter of the wrap. A bucket that turns half a wrap old and is set full while the fragment is received admits it, where the model, which refills from the stamps for less than the burst, refuses it.
+     - medium
+     - Departure in an order: the walker decides every fragment within 40 us of its SFD (the longest frame 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us), and the slice is at least 4, so that a quarter of the wrap is at least 65.5 us and covers that delay at every setting.
+     - walker unit scenario ``budget_wait`` measuring the close step with the stage answering late, and CI case ``budget_refill_limits`` at slice 4, to be written

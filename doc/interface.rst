@@ -89,7 +89,7 @@ Address     Name             Access  Reset         Effect
 Counters
 --------
 
-Counters are 32-bit, read-only, wrap at 2^32 and return to zero on a ``core_clk`` reset. Network port p has its counters at 0x1000 + 0x100 p + 4 c, gateway port p at 0x1400 + 0x100 p + 4 c, and the global counters at 0x1800 + 4 c. The map holds 175 counters.
+Counters are 32-bit, read-only, wrap at 2^32 and return to zero on a ``core_clk`` reset. Network port p has its counters at 0x1000 + 0x100 p + 4 c, gateway port p at 0x1400 + 0x100 p + 4 c, and the global counters at 0x1800 + 4 c. The map holds 179 counters.
 
 ===  ======================  ============================================================================
 c    Network port counter    Counts
@@ -129,6 +129,7 @@ c    Network port counter    Counts
 32   ``frag_rewound``        fragments and held records that the egress merge rewound after they were
                              counted as passed or released, because a transmit reset flushed the fragment
                              FIFO under them; they never leave
+33   ``drop_source_budget``  fragments refused by the budget of their source /64
 ===  ======================  ============================================================================
 
 ===  ======================  ============================================================================
@@ -153,6 +154,61 @@ c    Global counter            Counts
 1    ``sram_uncorrectable``    SRAM words with an uncorrectable error
 2    ``charge_overflow``       cut-through charges lost because the charge FIFO was full
 ===  ========================  ==============================================================
+
+Per-source budget registers
+---------------------------
+
+These registers set and read the per-source /64 fragment budget of the network ports, described in the specification, section Per-source budget. Ports are network ports. A write takes effect when its fourth data byte has been received, like every register write.
+
+==========  ======================  ======  ============  ==========================================================================
+Address     Name                    Access  Reset         Effect
+==========  ======================  ======  ============  ==========================================================================
+0x0100      ``BUDGET_CONTROL``      RW      0             [3:0] budget of port p enabled (bit p). The tables are not cleared by a
+                                                          change.
+0x0104      ``BUDGET_KEY``          RW      0x165667B1    hash key of the source /64, one for all four ports. Every write, of the
+                                                          same value too, sets all four tables to full.
+0x0108      ``BUDGET_SELECT``       RW      0             [11:10] port and [9:0] bucket that ``BUDGET_COUNT`` reads
+0x010C      ``BUDGET_COUNT``        RO      0             [9:0] refused count of the selected bucket, read from the table when this
+                                                          register is read; 0 for a bucket that a clear has reached
+0x0110      ``BUDGET_SHAPE0``       RW      0x0F1000C8    port 0: [15:0] rate R in 1/256 fragment per tick, [23:16] burst B in
+                                                          fragments, [28:24] slice s (a tick is 2^s byte times). A write is taken
+                                                          only if B is 1 to 63, B is at most 2R and s is 4 to 21, and then sets the
+                                                          port's table to full; any other write is ignored. The default is 2,980
+                                                          fragments per second and a burst of 16. Ports 1 to 3 follow at 0x0114,
+                                                          0x0118 and 0x011C.
+0x0120      ``LAST_REFUSED_HI0``    RO      0             source bits 127:96 of the last fragment that the budget of port 0 refused.
+                                                          A read also captures bits 95:64 of the same fragment for the low word.
+0x0124      ``LAST_REFUSED_LO0``    RO      0             source bits 95:64 captured by the last read of any ``LAST_REFUSED_HIp``.
+                                                          Ports 1 to 3 follow in pairs at 0x0128, 0x0130 and 0x0138.
+==========  ======================  ======  ============  ==========================================================================
+
+Unused bits read as zero. A ``core_clk`` reset returns every register of the block to its reset value and sets all four tables to full. A storage reset sets all four tables to full, and a flush of a port sets that port's table to full, but neither changes the registers. No read clears anything. Read ``LAST_REFUSED_HIp`` first and then ``LAST_REFUSED_LOp``, so that both halves belong to one fragment.
+
+The counter ``drop_source_budget`` (network port counter 33) counts the fragments that the budget of their source refused.
+
+These are the places where the budget meets other requests on one bucket or register.
+
+==================================================  ==============================================================================
+Requests                                            Outcome
+==================================================  ==============================================================================
+a fragment and the refresh pass on one bucket       The pass drops its write if port A read or wrote the bucket in any cycle from
+                                                    the pass's read to its write. No decision depends on which comes first.
+a ``BUDGET_COUNT`` read and a fragment on the       The read returns the count before or after the fragment's update, never a
+selected bucket                                     mix. The order is free. A read that would meet port A's write of the same
+                                                    bucket in one cycle waits a cycle.
+a ``LAST_REFUSED_HIp`` read and a refusal on        The read returns the previous or the new prefix, and the low word read after
+port p                                              it belongs to the same fragment. The order is free.
+a write to ``BUDGET_CONTROL``, ``BUDGET_KEY`` or    Takes effect for fragments that reach the stage after the write. A fragment is
+``BUDGET_SHAPEp`` and a fragment of that port       decided wholly with the old key, shape, enable and table or wholly with the
+                                                    new ones. Which fragments those are is free.
+a port flush or storage reset and a fragment at     The fragment is decided against the old table or against the full one. The
+the stage                                           order is free.
+a clear of a port within 22.8 us of the previous    The second clear waits until the refresh pass has rewritten every bucket of
+clear of that port                                  the first, and the port's fragments wait with it. Leave 25 us between the
+                                                    writes that clear one port.
+a ``BUDGET_COUNT`` read and a clear of the          Returns the count before the clear or 0. The order is free.
+selected port
+==================================================  ==============================================================================
 
 Resets at the ports
 -------------------

@@ -104,11 +104,12 @@ a      FCS bad, RX_ER, truncation or overflow, Payload Length past the frame, no
        above 65,535
 b      atomic fragment (offset 0, M = 0)                                                     ``drop_atomic``
 c      first fragment (offset 0, M = 1) with Payload Length below ``MIN_FIRST``              ``drop_small_first``
-d      fragment-rate policer refuses                                                         ``drop_rate``
-e      no room in the fragment buffer or the job FIFO                                        ``drop_buffer_full``
+d      the budget of the source /64 refuses (only while the port's budget is enabled)        ``drop_source_budget``
+e      fragment-rate policer refuses                                                         ``drop_rate``
+f      no room in the fragment buffer or the job FIFO                                        ``drop_buffer_full``
 =====  ====================================================================================  =====================
 
-A fragment that passes all five goes to the tracker of its port as a job. Step a makes sure that a damaged fragment never reaches the policers, the tracker or the egress, where its FCS would be recomputed. Step e never fires within the specification's rates (see Derivations).
+A fragment that passes all six goes to the tracker of its port as a job. Step a makes sure that a damaged fragment never reaches the policers, the tracker or the egress, where its FCS would be recomputed. Step d is described in section Per-source budget. Step f never fires within the specification's rates (see Derivations).
 
 For a first fragment the walker walks on into the fragmentable part and hands the tracker the result: done with the upper-layer protocol and its first four bytes, paused at the next header, or malformed.
 
@@ -128,7 +129,7 @@ Fragment rate       ``FRAG_COST`` per fragment     6,667 (299,985 fragments/s)  
 Held data           ``HELD_COST`` x frame length   80 per byte (25 MB/s)          655,360 (``HELD_DEPTH``, 8 KiB)
 ==================  =============================  =============================  ======================================
 
-The fragment-rate policer sees every fragment that reaches step d. The held-data policer sees only fragments that the tracker is about to hold, with the fragment's own stamp, so in-order traffic whose walk completes in the first fragment is never charged.
+The fragment-rate policer sees every fragment that reaches step e, which with the per-source budget enabled means only the fragments that the budget admitted. The held-data policer sees only fragments that the tracker is about to hold, with the fragment's own stamp, so in-order traffic whose walk completes in the first fragment is never charged.
 
 The walk
 ~~~~~~~~
@@ -204,6 +205,172 @@ Return path
 ~~~~~~~~~~~
 
 Frames from gateway port n are stored whole and go to network port n unless they carry EtherType 0x88B5 at the outer position or after one or two tags (``drop_shim_return``), have a bad FCS (``rx_fcs_errors``), RX_ER (``rx_errors``), fewer than 64 bytes (``rx_runts``) or more than 1,526 bytes (``rx_giants``), or do not fit in the return FIFO (``rx_overflow``). A dropped frame counts only the first of these reasons, in the order given. The return FIFO stays beside the gateway port, and the network transmitter reads it through an eight-word credit link in ``tx_clk``, registered at each end and once halfway across the die. The link adds three cycles of latency and is idle for 12 cycles after a flush.
+
+Per-source budget
+-----------------
+
+A single sender can take a whole port's fragment rate, its held-data rate and, over a time-out, a large share of the index. The per-source budget gives every source /64 (the upper 64 bits of the IPv6 source address) its own fragment budget on each network port, so that one sender or one subnet cannot crowd out the others. The budget is a token bucket per source, kept in a table of buckets by a budget stage that belongs to the port's tracker. It is off after reset. While bit p of ``BUDGET_CONTROL`` is clear, the walker of port p never asks its stage, and the port behaves as in release 1.0, cycle for cycle.
+
+Place in the fragment checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is step d of the fragment checks. It sees every fragment that has passed the walker's own checks (steps a to c), at line rate, and it comes before the fragment-rate policer. At its close step the walker sends the stage the upper 64 bits of the source address, which it latched as the frame went by, and the frame's SFD stamp, and waits for the answer. A refused fragment is dropped, its words are rewound as for any other drop, and it counts ``drop_source_budget``. An admitted fragment has taken one token and goes on to step e. The fragment-rate policer is therefore charged only for fragments that the budget admitted, and a source that floods is refused before it can take the port's 300,000 fragments per second from everyone else.
+
+The token stays taken when step e or f then drops the fragment. The bucket has already been written back by the time the policer answers, and the budget measures what a source offers, not what the port can carry. A refused fragment leaves its datagram incomplete, and the datagram times out like any other that lost a fragment.
+
+Bucket table
+~~~~~~~~~~~~
+
+Each network port has 1,024 buckets of 36 bits in two DP16KD, each configured as 1K x 18 in true dual-port mode and placed side by side (bits 17:0 in the first, 35:18 in the second). Port A serves the fragments and port B the refresh pass, the clear and the host reads. The four tables use eight DP16KD.
+
+The other organization that fits two block RAMs, 2,048 buckets of 18 bits, does not hold a bucket. The token count needs 6 integer bits, so that a full bucket carries a whole datagram of 64 KB (46 fragments of 1,448 data bytes), and 8 fraction bits, so that the rate can be set to within 0.4%. With the generation bit that is 15 bits, which leaves 3 for the time and none for the refused count. The 36-bit bucket gives 11 bits to the time, which makes the burst rule below B at most 2R, and 10 to the refused count. The price of the larger bucket is a higher collision chance, which is derived below.
+
+=======  ========================================================================
+Bits     Field
+=======  ========================================================================
+35       generation; a bucket whose generation differs from the port's is full
+34:25    refused count, saturating at 1,023
+24:14    time of the last update in ticks, stamp bits ``s + 10`` to ``s``
+13:0     tokens in 1/256 of a fragment (0 to 63 255/256)
+=======  ========================================================================
+
+The bucket of a source is chosen by a keyed hash of its /64 in the style of the index hash, with one lane. One 32-bit key, ``BUDGET_KEY``, serves all four ports. The prefix gives two words, source bits 127:96 first and bits 95:64 second. Starting from ``h = K``, each word w gives ``h = rotl32(h xor w, 7) + K``. Then the pair of finishing steps ``h = h xor (h >> 15)`` and ``h = h + rotl32(h, 11)`` is applied three times, all modulo 2^32, and the bucket is ``h[9:0]``. A sender that does not know the key cannot aim its prefix at a chosen bucket. For example, with ``K = 0`` the prefix ``0x0000000000000001`` gives ``h = 0x600CC198`` and bucket 0x198, and with ``K = 1`` the prefix 0 gives ``h = 0x6B4B1D6B`` and bucket 0x16B.
+
+The index hash finishes once. Here that would leave ``h[9:0]`` all but blind to bits 3 to 7 of the second word, so the 256 /64s of one /56 would fall into about 16 buckets. Finished three times, they fall into 231 buckets under the default key, where a random hash gives 227 on average (model unit test ``test_hash_spreads_one_customer``). The two extra pairs cost the stage four cycles and no logic.
+
+Time base and shape
+~~~~~~~~~~~~~~~~~~~
+
+A bucket's time is a slice of the port's own byte stamp, taken at the fragment's SFD, so the reference model reproduces every decision from the stimulus. A tick is 2^s byte times, the tick of a fragment is ``stamp[s+10:s]``, and the stored time wraps every W = 2^(s+11) byte times. The slice position s is set per port, from 4 (a tick of 128 ns, W = 262 us) to 21 (a tick of 16.8 ms, W = 34.4 s), so a test can run the budget on a short wrap.
+
+The host sets the shape of port p in ``BUDGET_SHAPEp``: the rate R in 1/256 fragment per tick, the burst B in fragments, and s. The rate in fragments per second is
+
+    ``rate = R x 10^9 / 2^(s+11)``
+
+so R = 1 to 65,535 gives 0.23 to 15,300 per second at s = 21 and 30,500 to 2 x 10^9 per second at s = 4. A write is taken only when:
+
+- B is 1 to 63;
+- B is at most 2R, so that burst over rate, 256 B / R ticks, is at most 512 ticks, a quarter of the wrap;
+- s is 4 to 21, so that a quarter of the wrap is at least 65.5 us.
+
+A write that breaks any of these is ignored: the register and the table stay as they were. Read the register back to see that a write was taken.
+
+For a given rate, take the s for which R falls between 128 and 256. A tick then brings half a token to one token, rounding R to an integer changes the rate by 0.4% at most, and the burst rule holds for every burst. Such an s exists for every rate from 30 per second to beyond the line rate. The default shape is R = 200, B = 16, s = 15: 2,980 fragments per second for each source /64 (1% of the port's rate), a tick of 262 us and a wrap of 537 ms.
+
+=========================  ======  =====  ====  =============  ==============
+Rate wanted                R       B      s     Tick           Wrap
+=========================  ======  =====  ====  =============  ==============
+300,000 per second         157     1      8     2.05 us        4.19 ms
+2,980 per second           200     16     15    262 us         537 ms
+1,000 per second           134     4      16    524 us         1.07 s
+30 per second              129     2      21    16.8 ms        34.4 s
+=========================  ======  =====  ====  =============  ==============
+
+Decision
+~~~~~~~~
+
+For a fragment with tick t whose source falls in bucket b, the stage reads b on port A and, with the port's R, B and generation g:
+
+#. If the bucket's generation is not g, it is taken as full: tokens ``256 B``, refused count 0.
+#. The elapsed time is ``e = (t - time) mod 2^11`` ticks, and the level is ``L = min(256 B, tokens + e x R)``.
+#. If L is at least 256, the fragment is admitted and tokens become ``L - 256``. Otherwise it is refused, tokens become L and the refused count grows by one unless it is at 1,023.
+#. The bucket is written back with time t and generation g, admitted or refused.
+
+Because the time truncates the stamp, refills add up exactly: two updates at ticks t1 and t2 give the same level as one at t2. Tokens arrive in steps of R/256 per tick.
+
+The walker hands the stage the prefix as soon as it has latched the second prefix word, with the frame's stamp, and the stage hashes and slices while the rest of the frame goes by. The hash takes 9 cycles (the key, two words, three finishing pairs). In the shortest fragment that can reach step d, 67 bytes, at least 10 stream words follow the prefix, and the walker reads at most one per cycle, so the hash is done by the close step. If the frame is not a fragment or fails steps a to c, the hash is dropped. The close step then asks for the decision, and one bucket update takes at most 12 core cycles from that request to the answer:
+
+======  ===========================================================================
+Cycle   Step
+======  ===========================================================================
+0       request registered
+1       port A read of the bucket
+2-3     read data, registered
+4       generation check, elapsed ticks, multiplier inputs registered
+5-6     ``e x R`` in a MULT18X18D (11 by 16 bits)
+7       refill and cap at the burst
+8       compare, take the token or count the refusal, port A write
+9-10    answer registered at the stage and at the walker
+======  ===========================================================================
+
+The bucket is held from its read to its write for 8 cycles. The walker's unit test puts a short admitted fragment at 30 to 37 cycles, so with the budget on it takes at most 49, within the 56 cycles of a minimum frame and the 59.8 cycles (83 byte times) of the shortest fragment that reaches step d. A fragment that the budget refuses takes as long. The walker waits for each answer before it reads on, so two fragments of one port never meet on one bucket.
+
+Refresh pass
+~~~~~~~~~~~~
+
+The stored time wraps, so a bucket that has been idle for a whole wrap would look young again. A refresh pass on port B visits the buckets in turn, one read and at most one write each, and so takes at most 2,048 core cycles (22.8 us) for the 1,024 buckets, plus one cycle for each host read in it. For each bucket it visits:
+
+- a bucket of a stale generation is written full (tokens ``256 B``, refused count 0, current generation);
+- a bucket whose age ``(now - time) mod 2^11`` is at least 1,024 ticks, half the wrap, is written full with its refused count kept;
+- any other bucket is left alone.
+
+``now`` is the tick of the port's current byte stamp, sliced as a fragment's stamp is. Bits 31:4 of each network port's byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and lag the true stamp by less than 1 us. The time that the pass writes into a full bucket does not matter, because a full bucket stays full for any elapsed time. A pass write is dropped if port A read or wrote the same bucket in any cycle from the pass's read of it to its write. The fragment has then just updated the bucket, and the next pass looks at it again.
+
+The pass changes no decision, for two reasons.
+
+- A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, about 24 us, far less than the other half of the wrap (131 us at s = 4).
+- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, and one clear that waits for a pass 22.8 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
+
+The reference model therefore computes the elapsed ticks without the wrap and never models the pass.
+
+Clears
+~~~~~~
+
+A port's table is set to full at power-on, at a storage reset, at a flush of that port and when the host writes the key or that port's shape. After a flush the port's stamp restarts, so the stored times mean nothing, and after a key or shape write every bucket is indexed or timed differently.
+
+=======================================  =======  ====================================================
+Cause                                    Ports    Clear
+=======================================  =======  ====================================================
+``core_clk`` reset, and power-on         all      both ports write every bucket full with generation
+                                                  0 in 512 cycles (5.7 us) after the reset ends
+storage reset (``sram_clk`` reset or     all      generation flip when the storage reset starts
+``CONTROL`` bit 0)
+port flush (receive reset or stopped     that     generation flip when the flush starts
+clock)                                   port
+``BUDGET_KEY`` write                     all      generation flip when the write takes effect
+``BUDGET_SHAPEp`` write that is taken    p        generation flip when the write takes effect
+=======================================  =======  ====================================================
+
+A flip changes the port's generation in one cycle, and from then on every bucket of the old generation reads as full with a refused count of 0. The refresh pass rewrites each of them within its next 1,024 visits, at most 22.8 us. A fragment decided after the clear sees the cleared table, and one decided before sees the old one. A second clear of the same port before that pass has ended must wait for it, and the stage answers no request of that port in the meantime, so the port's fragments, and the unfragmented frames behind them in the walker, wait up to 22.8 us. Leave at least 25 us between two writes that clear one port.
+
+A core reset returns the budget to disabled, and the earliest SPI write that can enable it takes effect more than 7 us after the reset ends, so no fragment waits for the 512-cycle clear. The generation is cleared with it.
+
+Enabling or disabling a port's budget does not clear its table. Buckets keep their tokens and times while the budget is off and refill from their stored times when it is on again, so the decisions still follow from the stimulus.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+Every refused fragment counts ``drop_source_budget`` of its port, which reaches the counter memory within 2 us like every counter. The stage also keeps the source /64 of the last fragment it refused (``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp``, zero after a core reset and kept through the clears), and the host can read the refused count of any bucket through ``BUDGET_SELECT`` and ``BUDGET_COUNT``. A heavy bucket shows where the refusals go, and since the host knows the key it can hash candidate prefixes to find the one behind it. No read clears anything. The interface specification gives the registers and the outcome where a host read meets an update.
+
+Collisions
+~~~~~~~~~~
+
+Two prefixes in one bucket share one budget. With N sources active on a port, and the key unknown to them, a given source shares its bucket with at least one other with probability ``1 - (1023/1024)^(N-1)``:
+
+=====================  ==================  =========================================
+Active sources         Shares its bucket   Some two sources share a bucket
+=====================  ==================  =========================================
+10                     0.88%               4.3%
+50                     4.7%                70%
+100                    9.2%                99.3%
+1,000                  62%                 certain
+=====================  ==================  =========================================
+
+A source that shares with one other well-behaved source keeps at least half its budget. A source shares with a given flooding prefix with probability 1/1,024, or about F/1,024 with F flooding prefixes. With 2,048 buckets of 18 bits these figures would halve, but the bucket would not fit (see Bucket table). A new key moves every source to a new bucket.
+
+Limits
+~~~~~~
+
+A sender that can use addresses inside a victim's /64 shares the victim's bucket and uses up its budget. No per-source scheme can tell the two apart, and admitting fragments over the budget while the port is lightly loaded would let one source fill the shared index below the port's rate, which is what the budget is there to prevent. The last refused prefix then shows the victim's own /64 to the host.
+
+A sender that holds many /64s (a /48 has 65,536 of them) spreads over all 1,024 buckets without knowing the key, and uses up every bucket if it sends about 1,024 x rate fragments per second, 3 million per second at the default rate. That is above the line rate at the default, but not at rates below about 1,400 per second per source.
+
+The hash is not a cryptographic function. It keeps a sender that is held to its own prefixes from choosing a victim's bucket, but a sender that is free to choose both words of its source prefix can build, from the victim's prefix, another prefix that falls in the same bucket for every key: the two differ in source bits 120 and 95 (for example 2001:db8:0:1::/64 and 2101:db8:8000:1::/64). Such a sender can spoof the victim's own /64 as well, which is the limit above.
+
+Cost
+~~~~
+
+The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one shared slicer for the fragment's stamp and the port's current stamp, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. It is estimated at 300 LUT4 equivalents, 1 MULT18X18D, 2 DP16KD and about 200 flip-flops per port. The out-of-context run recorded in ``runs/synth_options.md`` packed the release 1.0 tracker into 4,742 logic cells, so the stage comes to about 6% of it; the measurement on the release 1.0 sources decides. The statistics block gains four counter lines and the read path of the new registers, estimated at 120 LUT4 equivalents. The walker gains the prefix latch (64 flip-flops), the request and the new verdict, about 20 LUT4.
 
 Datagram state
 --------------

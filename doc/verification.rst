@@ -43,7 +43,11 @@ A case is one JSON object.
    * - ``after_reset``
      - a domain (``core``, ``sram``, ``tx``, ``net0`` to ``gw3``). The testbench holds the frame back, whatever its gap, and starts its preamble on the first enabled edge after that domain's next reset ends. The model places it at its gap.
    * - ``events``
-     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``) and ``sram_error`` (``region``, ``bits``)
+     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``), ``register_write`` (``address``, ``value``, ``at_ns``), ``register_read`` (``address``, ``at_ns``) and ``sram_error`` (``region``, ``bits``)
+   * - ``register_write``
+     - an SPI write of one word that starts at ``at_ns`` and takes effect with its last data byte, 7.1 us later. Only the writable budget registers (``BUDGET_CONTROL``, ``BUDGET_KEY``, ``BUDGET_SELECT``, ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3``) may be written this way, and a case with a ``core`` or ``host`` reset writes none.
+   * - ``register_read``
+     - an SPI read of one word that starts at ``at_ns``. The register is fetched when its address has arrived, 3.1 us later.
    * - ``tail_ns``
      - the wait after the last frame and event before the counters are read
 
@@ -70,6 +74,8 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - ``tail_ns`` is too short
    * - An ``sram_error`` event carries a time
      - the model only knows errors injected from the start of traffic
+   * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
+     - the fragment may be decided with the old or the new key, shape, enable and table
 
 Optional frames and counters not compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -105,6 +111,8 @@ A frame marked ``after_reset`` in the case is the access of that reset. The test
 
 The model flushes a port or the storage when the reset starts, and the policers and credit start fresh 1 us after it ends. Frames that end before the flush are taken before it.
 
+The same reset or flush sets the port's budget table to full. A fragment whose decision (its end to 2 us after) may come within 1 us of that clear may meet the old table or the full one. If the old table would refuse it, its budget decision is open: the frame is optional and ``drop_source_budget`` is not compared. Either way it may take a token from the full table, which the model keeps as a range of token levels, like the policers, so a later fragment of the same bucket can be left open as well.
+
 Whether an output frame can be queued or on the wire comes from the model's estimate of the transmit order. Cut-through and return frames leave in order as they become ready. Fragments leave behind them, and on a gateway port never while its network port receives a frame that is still undecided after 64 bytes. The estimate is rough for fragments, so an output counts as exposed to a reset when it is ready before the window ends and its estimated end is less than a margin before the window starts. The margin is 2 us for return frames, 14 us for cut-through frames (one fragment of 1,564 byte times can go ahead of them) and 40 us for fragments. These margins are measured, not derived: in the reset cases fragments leave at most 25 us after this estimate. A long release can leave far later (0.5 ms in ``reordered_datagrams``), so a reset case must not put its reset behind one.
 
 Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A reset of the port's receive domain or of the core ends the spread to the policers and the credit, which start again fresh, but a datagram key once in doubt stays in doubt for the rest of the case.
@@ -118,6 +126,8 @@ The model follows the occupancy of each return FIFO word by word. A frame's word
 
 Reads during traffic
 ~~~~~~~~~~~~~~~~~~~~
+
+A ``register_read`` event of a budget register is compared unless a budget register write, a clear of the port concerned or a core reset acts within 1 us of the fetch, or a refusal on the bucket or port concerned may be decided after 1 us before the fetch. ``BUDGET_COUNT`` reads the bucket that the last ``BUDGET_SELECT`` write chose, and ``LAST_REFUSED_LOp`` returns the half captured by the last ``LAST_REFUSED_HIp`` read, as the interface specification gives. Reads of other registers are reported and not compared.
 
 A ``counter_read`` event reads one counter over SPI at ``at_ns``. The model compares it only where the specification bounds when the count settles, which today is ``dgram_flushed`` after a storage reset or a port flush with no later flush of that port: after a storage reset the count is final n core cycles after storage is ready again plus 2 us, where n is the number of the port's entries. An earlier read is reported and not compared.
 
@@ -151,6 +161,8 @@ Expected output
      - for each read after a ``core`` or ``host`` reset, its address and the words expected, null where not compared
    * - ``counter_reads``
      - for each ``counter_read`` event, the counter and its expected value, null where not compared
+   * - ``register_reads``
+     - for each ``register_read`` event, its address and the expected word, null where not compared
    * - ``notes``
      - the reason for every optional frame, null counter and refusal margin, and the estimated worst cut-through latency
 
@@ -173,6 +185,7 @@ Where the specification leaves a choice open, the model makes the following one.
 - ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
+- The per-source budget counts elapsed ticks between stamps without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision. The table is cleared when a reset or flush starts and when a key or shape write takes effect.
 
 Test cases
 ~~~~~~~~~~

@@ -80,7 +80,8 @@ NET_COUNTERS = (
     "drop_span", "drop_records", "drop_held_rate", "drop_poisoned",
     "drop_egress", "drop_ring", "frag_passed", "frag_held",
     "frag_released", "dgram_complete", "dgram_timeout", "dgram_flushed",
-    "tx_frames", "tx_underruns", "rx_overflow", "frag_rewound")
+    "tx_frames", "tx_underruns", "rx_overflow", "frag_rewound",
+    "drop_source_budget")
 GW_COUNTERS = (
     "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",
     "return_forwarded", "drop_shim_return", "tx_frames", "tx_underruns",
@@ -97,11 +98,39 @@ CUT_FRAME_COUNTERS = (
     "ct_frames", "fragments", "drop_malformed", "drop_bad_fragment",
     "rx_overflow", "tx_frames", "tx_underruns")
 
+# Per-source /64 fragment budget
+BUDGET_CONTROL = 0x0100
+BUDGET_KEY = 0x0104
+BUDGET_SELECT = 0x0108
+BUDGET_COUNT = 0x010C
+BUDGET_SHAPE = 0x0110
+LAST_REFUSED = 0x0120
+BUDGET_BUCKETS = 1024
+BUDGET_ONE = 256
+BUDGET_COUNT_MAX = 1023
+BUDGET_BURST_MAX = 63
+BUDGET_SLICE_MIN = 4
+BUDGET_SLICE_MAX = 21
+BUDGET_DEFAULT_SHAPE = (15 << 24) | (16 << 16) | 200
+BUDGET_DEFAULT_KEY = 0x165667B1
+BUDGET_WRITABLE = (BUDGET_CONTROL, BUDGET_KEY, BUDGET_SELECT) + tuple(BUDGET_SHAPE + 4 * p for p in range(4))
+# A fragment is decided by its walker within RX_PIPE_NS of its end. A clear,
+# a register write and a register read act within BUDGET_DOUBT_NS of the time
+# the model gives them, which covers the SPI sampling and the synchronizers.
+BUDGET_DOUBT_NS = 1_000
+# A register write takes effect with its last data byte, seven SPI bytes
+# after at_ns; a read fetches its register after the three header bytes.
+REGISTER_WRITE_NS = SPI_SETUP_NS + 56 * SPI_BIT_NS
+REGISTER_FETCH_NS = SPI_SETUP_NS + 24 * SPI_BIT_NS
+
 REGISTER_DEFAULTS = {
     0x0010: 256, 0x0014: 10, 0x0018: 6667, 0x001C: 53336,
     0x0020: 80, 0x0024: 655360, 0x0028: 73728, 0x002C: 4096,
     0x0030: 0x9E3779B9, 0x0034: 0x7F4A7C15, 0x0038: 0x85EBCA6B,
     0x003C: 0xC2B2AE35,
+    BUDGET_CONTROL: 0, BUDGET_KEY: BUDGET_DEFAULT_KEY, BUDGET_SELECT: 0,
+    BUDGET_SHAPE: BUDGET_DEFAULT_SHAPE, BUDGET_SHAPE + 4: BUDGET_DEFAULT_SHAPE,
+    BUDGET_SHAPE + 8: BUDGET_DEFAULT_SHAPE, BUDGET_SHAPE + 12: BUDGET_DEFAULT_SHAPE,
 }
 REGISTER_NAMES = {
     "min_first": 0x0010, "timeout": 0x0014, "frag_cost": 0x0018,
@@ -273,6 +302,93 @@ class EgressCredit:
         outcome = self._decide((0,), cost)
         self._spend((0,), cost, outcome, doubtful)
         return outcome
+
+
+# Per-source budget arithmetic
+
+def budget_hash(prefix, key):
+    """Keyed hash of a source /64, one lane of the index hash."""
+    h = key & 0xFFFFFFFF
+    for word in (prefix >> 32, prefix & 0xFFFFFFFF):
+        h = (rotl32(h ^ word, 7) + key) & 0xFFFFFFFF
+    # Finish three times; once, as in the index hash, leaves the bucket bits
+    # all but blind to bits 3 to 7 of the last word
+    for _ in range(3):
+        h ^= h >> 15
+        h = (h + rotl32(h, 11)) & 0xFFFFFFFF
+    return h
+
+
+def budget_bucket(prefix, key):
+    return budget_hash(prefix, key) % BUDGET_BUCKETS
+
+
+def budget_shape(value):
+    """(rate, burst, slice) of a BUDGET_SHAPE word, or None if a write of it is refused."""
+    rate = value & 0xFFFF
+    burst = (value >> 16) & 0xFF
+    shift = (value >> 24) & 0x1F
+    if not 1 <= burst <= min(BUDGET_BURST_MAX, 2 * rate):
+        return None
+    if not BUDGET_SLICE_MIN <= shift <= BUDGET_SLICE_MAX:
+        return None
+    return rate, burst, shift
+
+
+def budget_refill(tokens, elapsed_ticks, rate, burst):
+    return min(burst * BUDGET_ONE, tokens + elapsed_ticks * rate)
+
+
+class BudgetBucket:
+    """One bucket, its tokens in 1/256 kept as an interval like TokenBucket.
+
+    The tick of the last update is the true one. The design keeps it modulo
+    2^11 and its refresh pass sets a bucket full once it is half a wrap old,
+    which by the burst rule it would be anyway, so the true tick gives the
+    same decisions.
+    """
+
+    def __init__(self, burst):
+        self.low = self.high = burst * BUDGET_ONE
+        self.tick = None
+        self.count_low = self.count_high = 0
+        self.refused_end = None
+
+    def event(self, tick, rate, burst, doubtful=False):
+        elapsed = 0 if self.tick is None else tick - self.tick
+        low = budget_refill(self.low, elapsed, rate, burst)
+        high = budget_refill(self.high, elapsed, rate, burst)
+        self.tick = tick
+        if low >= BUDGET_ONE:
+            admit, new_low, new_high = True, low - BUDGET_ONE, high - BUDGET_ONE
+        elif high < BUDGET_ONE:
+            admit, new_low, new_high = False, low, high
+        else:
+            admit, new_low, new_high = None, min(low, 0), max(BUDGET_ONE - 1, high - BUDGET_ONE)
+        if doubtful:
+            new_low, new_high = min(new_low, low), max(new_high, high)
+        self.low, self.high = new_low, new_high
+        if admit is False and not doubtful:
+            self.count_low = min(BUDGET_COUNT_MAX, self.count_low + 1)
+        if admit is not True:
+            self.count_high = min(BUDGET_COUNT_MAX, self.count_high + 1)
+        return admit
+
+
+class PortBudget:
+    def __init__(self):
+        self.clear()
+        self.last_refused = 0
+        self.refused_end = None
+
+    def clear(self):
+        self.buckets = {}
+        self.pending = []
+
+    def bucket(self, number, burst):
+        if number not in self.buckets:
+            self.buckets[number] = BudgetBucket(burst)
+        return self.buckets[number]
 
 
 # Header-chain walk
@@ -534,6 +650,13 @@ class ScreenModel:
         self.flushed_settle = [0.0] * 4
         self.returns = {}
         self.ranges = set()
+        self.budgets = [PortBudget() for _ in range(4)]
+        self.budget_writes = []
+        self.budget_clear_times = {p: [] for p in range(4)}
+        self.register_writes = []
+        self.register_reads = []
+        self.register_read_values = []
+        self.refused_shadow = 0
         self.read_config()
         self.ports = [NetPort(p, self.config) for p in range(4)]
 
@@ -553,14 +676,39 @@ class ScreenModel:
         if address == CONTROL:
             if value & 1:
                 self.hash_keys = [self.registers[0x30 + 4 * b] for b in range(4)]
+                for budget in self.budgets:
+                    budget.clear()
             if value & 0xFF00:
                 raise CaseError("port reset bits written before traffic would hold a port in reset")
+            return
+        if BUDGET_CONTROL <= address < LAST_REFUSED:
+            self.write_budget(address, value)
             return
         if address == 0x0014:
             value = min(25, max(1, value))
         if address in REGISTER_DEFAULTS:
             self.registers[address] = value
         self.read_config()
+
+    def write_budget(self, address, value):
+        if address == BUDGET_CONTROL:
+            self.registers[address] = value & 0xF
+        elif address == BUDGET_KEY:
+            self.registers[address] = value
+            for budget in self.budgets:
+                budget.clear()
+        elif address == BUDGET_SELECT:
+            self.registers[address] = value & 0xFFF
+        elif address in REGISTER_DEFAULTS:
+            if budget_shape(value) is None:
+                self.note(f"BUDGET_SHAPE write 0x{value:08X} at 0x{address:04X} breaks the burst or slice "
+                          f"rule and is ignored")
+                return
+            self.registers[address] = value & 0x1FFFFFFF
+            self.budgets[(address - BUDGET_SHAPE) // 4].clear()
+
+    def budget_enabled(self, port):
+        return bool((self.registers[BUDGET_CONTROL] >> port) & 1)
 
     def count(self, block, name, doubt=None, amount=1):
         self.counters[block][name] = (self.counters[block][name] + amount) & 0xFFFFFFFF
@@ -613,6 +761,14 @@ class ScreenModel:
                 if event.get("block") not in self.counters or event.get("name") not in self.counters[event["block"]]:
                     raise CaseError(f"counter_read of unknown counter {event.get('block')} {event.get('name')}")
                 self.counter_reads.append((float(event["at_ns"]), event["block"], event["name"]))
+            elif kind == "register_write":
+                address = int(event["address"])
+                if address not in BUDGET_WRITABLE:
+                    raise CaseError(f"register_write to 0x{address:04X}: only the budget registers are "
+                                    f"written during traffic")
+                self.register_writes.append((float(event["at_ns"]), address, int(event["value"]) & 0xFFFFFFFF))
+            elif kind == "register_read":
+                self.register_reads.append((float(event["at_ns"]), int(event["address"])))
             elif kind == "sram_error":
                 if "at_ns" in event:
                     raise Refused("sram_error with at_ns: the model only knows errors injected from the start")
@@ -623,6 +779,8 @@ class ScreenModel:
                 self.sram_errors[region] = bits
             else:
                 raise CaseError(f"unknown event kind {kind}")
+        if self.register_writes and any(domain in ("core", "host") for _, domain in self.resets):
+            raise CaseError("a case with a core or host reset writes no registers")
         self.stops = stops
         self.frames = []
         self.port_frames = {}
@@ -763,12 +921,15 @@ class ScreenModel:
             actions.append((window["at"], 0, window))
             if window["domain"] not in ("sram", "tx") and not window["domain"].startswith("gw"):
                 actions.append((window["fresh"], 0, {"kind": "fresh", "domain": window["domain"]}))
+        actions.extend(self.budget_actions())
         for frame in self.frames:
             actions.append((frame.end_ns, 1, frame))
         actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
 
         for _, kind, item in actions:
-            if kind == 0:
+            if kind == 0 and item["kind"].startswith("budget"):
+                self.apply_budget(item)
+            elif kind == 0:
                 self.apply_window(item)
             elif item.port.startswith("net"):
                 self.net_frame(item)
@@ -806,10 +967,140 @@ class ScreenModel:
                 self.nulls.clear()
                 self.registers = dict(REGISTER_DEFAULTS)
                 self.read_config()
+                for budget in self.budgets:
+                    budget.last_refused = 0
+                self.refused_shadow = 0
             self.storage_reset(window, domain != "sram")
             self.null("global", ("sram_corrected", "sram_uncorrectable"))
             self.note(f"{window['why']}: storage reset, frames between {window['low']:.0f} and "
                       f"{window['high']:.0f} ns are optional")
+
+    # Per-source budget: clears, register writes and reads
+
+    def budget_actions(self):
+        """Clears from resets and flushes, and the register writes and reads
+        of the budget, each placed BUDGET_DOUBT_NS after the model's time for
+        it, so that every fragment that may be decided before it is taken first."""
+        actions = []
+        for window in self.windows:
+            domain = window["domain"]
+            if domain in NET_PORTS:
+                ports = [int(domain[3])]
+            elif domain in ("sram", "core", "host"):
+                ports = list(range(4))
+            else:
+                continue
+            for port in ports:
+                self.budget_clear_times[port].append(window["at"])
+            actions.append((window["at"] + BUDGET_DOUBT_NS, 0, {"kind": "budget_clear", "ports": ports}))
+
+        # Which ports' decisions each write changes, in time order
+        control = self.registers[BUDGET_CONTROL]
+        for at_ns, address, value in sorted(self.register_writes):
+            effect = at_ns + REGISTER_WRITE_NS
+            enabled = {p for p in range(4) if (control >> p) & 1}
+            if address == BUDGET_CONTROL:
+                ports = {p for p in range(4) if ((control ^ value) >> p) & 1}
+                control = value & 0xF
+            elif address == BUDGET_KEY:
+                ports = enabled
+            elif address == BUDGET_SELECT:
+                ports = set()
+            else:
+                port = (address - BUDGET_SHAPE) // 4
+                ports = {port} & enabled if budget_shape(value) is not None else set()
+            self.budget_writes.append((effect, ports))
+            actions.append((effect, 0, {"kind": "budget_write", "address": address, "value": value}))
+
+        for number, (at_ns, address) in enumerate(self.register_reads):
+            fetch = at_ns + REGISTER_FETCH_NS
+            self.register_read_values.append({"address": address, "value": None})
+            actions.append((fetch + BUDGET_DOUBT_NS, 0, {"kind": "budget_read", "fetch": fetch,
+                                                         "address": address, "number": number}))
+        return actions
+
+    def apply_budget(self, item):
+        if item["kind"] == "budget_write":
+            self.write_budget(item["address"], item["value"])
+        elif item["kind"] == "budget_read":
+            value = self.budget_read(item["fetch"], item["address"])
+            self.register_read_values[item["number"]]["value"] = value
+        else:
+            for port in item["ports"]:
+                budget = self.budgets[port]
+                pending = budget.pending
+                budget.clear()
+                if not self.budget_enabled(port):
+                    continue
+                # A fragment that may be decided after the clear may take a
+                # token from the full table
+                rate, burst, _ = budget_shape(self.registers[BUDGET_SHAPE + 4 * port])
+                for number, tick in pending:
+                    budget.bucket(number, burst).event(tick, rate, burst, doubtful=True)
+
+    def source_budget(self, port, frame, job):
+        budget = self.budgets[port]
+        rate, burst, shift = budget_shape(self.registers[BUDGET_SHAPE + 4 * port])
+        decided_low = frame.end_ns - BUDGET_DOUBT_NS
+        decided_high = frame.end_ns + RX_PIPE_NS + BUDGET_DOUBT_NS
+        for effect, ports in self.budget_writes:
+            if port in ports and decided_low <= effect <= decided_high:
+                raise Refused(f"net{port} fragment {frame.number} ending at {frame.end_ns:.0f} ns is decided "
+                              f"within {BUDGET_DOUBT_NS / 1000:.0f} us of a budget register write that "
+                              f"acts at {effect:.0f} ns")
+        prefix = int.from_bytes(job["source"][:8], "big")
+        number = budget_bucket(prefix, self.registers[BUDGET_KEY])
+        tick = frame.stamp >> shift
+        bucket = budget.bucket(number, burst)
+        admit = bucket.event(tick, rate, burst, frame.cut)
+
+        # Near a clear the fragment meets the old table or the full one
+        if any(decided_low <= at <= decided_high for at in self.budget_clear_times[port]):
+            budget.pending.append((number, tick))
+            if admit is not True:
+                admit = None
+        if admit is not True:
+            bucket.refused_end = budget.refused_end = frame.end_ns + RX_PIPE_NS
+            if admit is False and not frame.cut:
+                budget.last_refused = prefix
+            elif budget.last_refused != prefix:
+                budget.last_refused = None
+        return admit
+
+    def budget_read(self, fetch, address):
+        """A register read of the budget block, or None where its timing leaves it open."""
+        high_word = LAST_REFUSED <= address < LAST_REFUSED + 32 and address % 8 == 0
+        near = [w for w in self.windows if w["domain"] in ("core", "host")
+                and w["low"] - BUDGET_DOUBT_NS <= fetch <= w["high"] + BUDGET_DOUBT_NS]
+        if near or any(abs(effect - fetch) <= BUDGET_DOUBT_NS for effect, _ in self.budget_writes):
+            if high_word:
+                self.refused_shadow = None
+            return None
+        if address in BUDGET_WRITABLE:
+            return self.registers[address]
+        if address == BUDGET_COUNT:
+            select = self.registers[BUDGET_SELECT]
+            port, number = select >> 10, select % BUDGET_BUCKETS
+            if any(abs(at - fetch) <= BUDGET_DOUBT_NS for at in self.budget_clear_times[port]):
+                return None
+            bucket = self.budgets[port].buckets.get(number)
+            if bucket is None:
+                return 0
+            late = bucket.refused_end is not None and bucket.refused_end >= fetch - BUDGET_DOUBT_NS
+            if late or bucket.count_low != bucket.count_high:
+                return None
+            return bucket.count_low
+        if LAST_REFUSED <= address < LAST_REFUSED + 32:
+            budget = self.budgets[(address - LAST_REFUSED) // 8]
+            if not high_word:
+                return self.refused_shadow
+            late = budget.refused_end is not None and budget.refused_end >= fetch - BUDGET_DOUBT_NS
+            if late or budget.last_refused is None:
+                self.refused_shadow = None
+                return None
+            self.refused_shadow = budget.last_refused & 0xFFFFFFFF
+            return budget.last_refused >> 32
+        return None
 
     # Network port: walker
 
@@ -866,13 +1157,26 @@ class ScreenModel:
         if result["test"] == "small_first":
             self.count(block, "drop_small_first", walker_doubt)
             return
-        admit = state.frag_bucket.event(frame.stamp, self.config["frag_cost"], frame.cut)
+        unsure = False
+        if self.budget_enabled(port):
+            admit = self.source_budget(port, frame, result)
+            if admit is None:
+                unsure = True
+                doubt = doubt or "source budget state depends on an optional frame or a clear"
+                self.note(f"{block}: a source budget decision near a clear or after an optional fragment "
+                          f"is open, so drop_source_budget is not compared")
+                self.null(block, ("drop_source_budget", "drop_rate"))
+                self.null(block, TRACKER_COUNTERS)
+            if admit is False:
+                self.count(block, "drop_source_budget", walker_doubt)
+                return
+        admit = state.frag_bucket.event(frame.stamp, self.config["frag_cost"], frame.cut or unsure)
         if admit is None:
             doubt = doubt or "fragment-rate policer state depends on an earlier optional frame"
             self.null(block, ("drop_rate",))
             self.null(block, TRACKER_COUNTERS)
         if admit is False:
-            self.count(block, "drop_rate", walker_doubt or (doubt if admit is None else None))
+            self.count(block, "drop_rate", walker_doubt or (doubt if admit is None or unsure else None))
             return
         self.track(port, frame, result, doubt)
 
@@ -1503,6 +1807,7 @@ class ScreenModel:
             "index_curve": [[level, n, refused] for level, (n, refused) in sorted(curve.items())],
             "reset_reads": self.expected_reset_reads(),
             "counter_reads": self.expected_counter_reads(),
+            "register_reads": self.register_read_values,
             "notes": self.notes,
         }
 

@@ -35,7 +35,7 @@ def test_expect_layout():
         assert len(expect["ports"][name]["counters"]) == 10
     for name in model.NET_PORTS:
         assert sorted(expect["ports"][name]) == ["counters", "return"]
-        assert len(expect["ports"][name]["counters"]) == 33
+        assert len(expect["ports"][name]["counters"]) == 34
     assert len(expect["global"]["counters"]) == 3
     assert expect["ports"]["gw0"]["ct"] == [{"hex": gen.sized_ipv4(0, 1, 100).hex(), "optional": False}]
 

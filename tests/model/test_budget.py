@@ -1,0 +1,334 @@
+# Per-source /64 fragment budget in the reference model
+
+import os
+import sys
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "tools"))
+
+import gen_cases as gen  # noqa: E402
+import screen_model as model  # noqa: E402
+
+
+def run(case):
+    return model.ScreenModel(case).run()
+
+
+def item(frame, gap=12):
+    return {"gap": gap, "hex": frame.hex()}
+
+
+def shape(rate, burst, slice_position):
+    return (slice_position << 24) | (burst << 16) | rate
+
+
+def middle_pieces(port, count, first_number=0):
+    """Non-first fragments of `count` datagrams from one source /64, 82 bytes each."""
+    frames = []
+    for n in range(count):
+        dgram = gen.new_datagram(port, first_number + n, 400)
+        frames.append(dgram.piece(8, 24))
+    return frames
+
+
+def budget_case(frames, registers=(), events=(), tail_ns=300_000):
+    return {"name": "t", "registers": [list(r) for r in registers],
+            "ports": {"net0": {"frames": frames}}, "events": list(events), "tail_ns": tail_ns}
+
+
+def counts(expect, *names):
+    block = expect["ports"]["net0"]["counters"]
+    return tuple(block[name] for name in names)
+
+
+def prefix_of(port):
+    return int.from_bytes(gen.ipv6(port + 1, 0)[:8], "big")
+
+
+# Hash
+
+def test_hash_by_hand():
+    # K = 0, prefix words 0 and 1: the rounds give rotl(1, 7) = 0x80. The
+    # three finishing pairs (xor h >> 15, add rotl(h, 11)) give 0x80, 0x40080;
+    # 0x40088, 0x20084088; 0x20080098, 0x600CC198. Bucket 0x198.
+    assert model.budget_hash(1, 0) == 0x600CC198
+    assert model.budget_bucket(1, 0) == 0x198
+    # K = 1, prefix 0: the rounds give 0x81 and rotl(0x81, 7) + 1 = 0x4081,
+    # then 0x4081, 0x2044881; 0x2044C89, 0x24689499; 0x2468DC48, 0x6B4B1D6B
+    assert model.budget_hash(0, 1) == 0x6B4B1D6B
+    assert model.budget_bucket(0, 1) == 0x16B
+
+
+def test_hash_spreads_one_customer():
+    # The 256 /64s of one /56 under a fixed key: 1,024 x (1 - (1023/1024)^256)
+    # = 227 buckets are expected of a random hash. With one finishing pair,
+    # as in the index hash, they fall into about 16.
+    key = 0x165667B1
+    prefixes = [(0x20010DB8 << 32) | 0x00ABCD00 | n for n in range(256)]
+    assert len({model.budget_bucket(p, key) for p in prefixes}) >= 200
+
+    def finished_once(prefix):
+        h = key
+        for word in (prefix >> 32, prefix & 0xFFFFFFFF):
+            h = (model.rotl32(h ^ word, 7) + key) & 0xFFFFFFFF
+        h ^= h >> 15
+        return ((h + model.rotl32(h, 11)) & 0xFFFFFFFF) % 1024
+
+    assert len({finished_once(p) for p in prefixes}) <= 32
+
+
+def test_hash_pair_shares_a_bucket_for_every_key():
+    # Prefixes that differ in source bits 120 and 95 meet after the second
+    # round whatever the key, as the specification states
+    victim = 0x20010DB800000001
+    other = victim ^ (1 << 56) ^ (1 << 31)
+    assert other == 0x21010DB880000001
+    for key in (0, 1, 0x165667B1, 0xDEADBEEF, 0xFFFFFFFF):
+        assert model.budget_bucket(victim, key) == model.budget_bucket(other, key)
+
+
+def test_hash_word_order():
+    # The high word of the prefix is taken first
+    one = model.budget_hash(0x12345678_00000000, 7)
+    two = model.budget_hash(0x00000000_12345678, 7)
+    assert one != two
+
+
+# Register rules
+
+def test_shape_fields_and_rules():
+    assert model.budget_shape(model.BUDGET_DEFAULT_SHAPE) == (200, 16, 15)
+    # 200 / 256 tokens per 2^15 byte times is 200e9 / 2^26 fragments per second
+    assert round(200e9 / 2 ** 26, 1) == 2980.2
+    assert model.budget_shape(shape(8, 16, 4)) == (8, 16, 4)
+    assert model.budget_shape(shape(7, 15, 4)) is None      # burst above twice the rate
+    assert model.budget_shape(shape(100, 0, 10)) is None    # no burst
+    assert model.budget_shape(shape(100, 64, 10)) is None   # above 63
+    assert model.budget_shape(shape(100, 63, 3)) is None    # slice below 4
+    assert model.budget_shape(shape(100, 63, 22)) is None   # slice above 21
+    assert model.budget_shape(shape(100, 63, 21)) == (100, 63, 21)
+
+
+def test_refused_shape_write_changes_nothing():
+    events = [{"kind": "register_read", "at_ns": 10_000, "address": model.BUDGET_SHAPE}]
+    expect = run(budget_case([], registers=[(model.BUDGET_SHAPE, shape(7, 15, 4))], events=events))
+    assert expect["register_reads"] == [{"address": model.BUDGET_SHAPE, "value": model.BUDGET_DEFAULT_SHAPE}]
+
+
+# Refill arithmetic, worked by hand
+
+def test_refill_and_refusal():
+    # Rate 50/256 token per tick, burst 16 (4,096 in 1/256 units)
+    bucket = model.BudgetBucket(16)
+    assert [bucket.event(0, 50, 16) for _ in range(16)] == [True] * 16
+    assert (bucket.low, bucket.high) == (0, 0)
+    assert bucket.event(0, 50, 16) is False
+    # Three ticks give 150, short of one token
+    assert bucket.event(3, 50, 16) is False
+    assert bucket.low == 150
+    # Three more give 300, one token is taken and 44 remain
+    assert bucket.event(6, 50, 16) is True
+    assert (bucket.low, bucket.high) == (44, 44)
+    assert (bucket.count_low, bucket.count_high) == (2, 2)
+
+
+def test_burst_cap():
+    bucket = model.BudgetBucket(16)
+    for _ in range(16):
+        bucket.event(0, 50, 16)
+    # 44 + 994 x 50 is far above 4,096, so the bucket is capped at the burst
+    bucket.event(6, 50, 16)
+    assert bucket.event(1000, 50, 16) is True
+    assert bucket.low == 4096 - 256
+
+
+def test_refused_count_saturates():
+    bucket = model.BudgetBucket(1)
+    bucket.event(0, 1, 1)
+    for _ in range(1100):
+        bucket.event(0, 1, 1)
+    assert (bucket.count_low, bucket.count_high) == (1023, 1023)
+
+
+def test_ticks_telescope():
+    # Updates in between change nothing: ticks 0 -> 5 -> 9 refill as 0 -> 9
+    one, two = model.BudgetBucket(4), model.BudgetBucket(4)
+    for bucket in (one, two):
+        for _ in range(4):
+            bucket.event(0, 30, 4)
+    two.event(5, 30, 4)
+    assert one.event(9, 30, 4) is True and two.event(9, 30, 4) is True
+    assert one.low == 9 * 30 - 256
+    assert two.low == 150 + 4 * 30 - 256
+
+
+# Wrap of the stored time
+
+def naive_wrap(gaps, rate, burst):
+    """Decisions of a bucket whose elapsed time is taken modulo 2^11 with no refresh pass."""
+    tokens, decisions = burst * 256, []
+    for gap in gaps:
+        tokens = min(burst * 256, tokens + (gap % 2048) * rate)
+        decisions.append(tokens >= 256)
+        if tokens >= 256:
+            tokens -= 256
+    return decisions
+
+
+def test_wrap_periodic_sender_by_hand():
+    # Rate 1/256 token per tick and burst 2 need 512 ticks to fill. A sender
+    # every 2,050 ticks finds a full bucket every time. Modulo the 2,048-tick
+    # wrap it would see 2 ticks and lose its third fragment.
+    bucket = model.BudgetBucket(2)
+    assert [bucket.event(2050 * n, 1, 2) for n in range(6)] == [True] * 6
+    assert bucket.low == 256
+    assert naive_wrap([0] + [2050] * 5, 1, 2) == [True, True, False, False, False, False]
+
+
+def test_wrap_periodic_sender_case():
+    # Slice 4: a tick is 16 byte times and the wrap 2^15 byte times (262 us).
+    # Pairs of fragments every 400 us each find the bucket full.
+    frames = middle_pieces(0, 12)
+    items = [item(f, gap=50_000 if n % 2 == 0 and n else 12) for n, f in enumerate(frames)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(1, 2, 4))]
+    expect = run(budget_case(items, registers=registers, tail_ns=500_000))
+    assert counts(expect, "fragments", "drop_source_budget", "frag_held") == (12, 0, 12)
+
+
+# Order against the port's fragment-rate policer
+
+def test_token_taken_when_port_policer_refuses():
+    # Burst 2. The port policer holds one fragment (depth = cost) and refills
+    # 16 per byte time, 1,632 over the 102 byte times between fragments.
+    # 1: budget 2 -> 1, policer admits. 2: budget 1 -> 0, policer refuses.
+    # 3: budget empty, refused before the policer.
+    frames = middle_pieces(0, 3)
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13)),
+                 (0x0018, 6667), (0x001C, 6667)]
+    expect = run(budget_case([item(f) for f in frames], registers=registers))
+    assert counts(expect, "drop_source_budget", "drop_rate", "frag_held") == (1, 1, 1)
+
+
+def test_refused_fragment_does_not_charge_port_policer():
+    # Burst 1: fragments 2 and 3 are refused by the budget and never reach the
+    # policer, which then still holds a token for fragment 4 of another source
+    frames = middle_pieces(0, 3) + middle_pieces(1, 1)
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 1, 13)),
+                 (0x0018, 6667), (0x001C, 13334)]
+    expect = run(budget_case([item(f) for f in frames], registers=registers))
+    assert counts(expect, "drop_source_budget", "drop_rate", "frag_held") == (2, 0, 2)
+
+
+# Clears
+
+def test_key_write_sets_table_full():
+    # Burst 2 and a negligible rate: three fragments lose one. The key write
+    # sets the table full, so the next three lose one again, not three.
+    first, second = middle_pieces(0, 3), middle_pieces(0, 3, first_number=10)
+    items = [item(f) for f in first] + [item(f, gap=12_500 if n == 0 else 12) for n, f in enumerate(second)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13))]
+    write = {"kind": "register_write", "at_ns": 40_000, "address": model.BUDGET_KEY,
+             "value": model.BUDGET_DEFAULT_KEY}
+    assert counts(run(budget_case(items, registers=registers)), "drop_source_budget") == (4,)
+    assert counts(run(budget_case(items, registers=registers, events=[write])), "drop_source_budget") == (2,)
+
+
+def test_port_flush_sets_table_full():
+    first, second = middle_pieces(0, 3), middle_pieces(0, 3, first_number=10)
+    items = [item(f) for f in first] + [item(f, gap=12_500 if n == 0 else 12) for n, f in enumerate(second)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13))]
+    # The reset holds net0 from 67 to 74.6 us, clear of both groups
+    flush = {"kind": "reset", "domain": "net0", "at_ns": 60_000}
+    expect = run(budget_case(items, registers=registers, events=[flush]))
+    assert counts(expect, "drop_source_budget") == (2,)
+
+
+def test_shape_write_sets_port_table_full():
+    first, second = middle_pieces(0, 3), middle_pieces(0, 3, first_number=10)
+    items = [item(f) for f in first] + [item(f, gap=12_500 if n == 0 else 12) for n, f in enumerate(second)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13))]
+    write = {"kind": "register_write", "at_ns": 40_000, "address": model.BUDGET_SHAPE,
+             "value": shape(2, 2, 12)}
+    other = {"kind": "register_write", "at_ns": 40_000, "address": model.BUDGET_SHAPE + 4,
+             "value": shape(2, 2, 12)}
+    assert counts(run(budget_case(items, registers=registers, events=[write])), "drop_source_budget") == (2,)
+    assert counts(run(budget_case(items, registers=registers, events=[other])), "drop_source_budget") == (4,)
+
+
+def test_write_racing_a_fragment_is_refused():
+    frames = middle_pieces(0, 3)
+    registers = [(model.BUDGET_CONTROL, 1)]
+    # The third fragment ends at 2,448 ns; the write acts 7.1 us after at_ns
+    write = {"kind": "register_write", "at_ns": 2_448 - model.REGISTER_WRITE_NS + 500,
+             "address": model.BUDGET_KEY, "value": 1}
+    with pytest.raises(model.Refused):
+        run(budget_case([item(f) for f in frames], registers=registers, events=[write]))
+    write["at_ns"] = 100_000
+    run(budget_case([item(f) for f in frames], registers=registers, events=[write]))
+
+
+def test_register_write_outside_budget_is_a_case_error():
+    write = {"kind": "register_write", "at_ns": 1_000, "address": 0x0018, "value": 1}
+    with pytest.raises(model.CaseError):
+        run(budget_case([], events=[write]))
+
+
+# Host reads
+
+def test_host_reads_of_count_and_prefix():
+    frames = middle_pieces(0, 5)
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13))]
+    bucket = model.budget_bucket(prefix_of(0), model.BUDGET_DEFAULT_KEY)
+    events = [
+        {"kind": "register_write", "at_ns": 20_000, "address": model.BUDGET_SELECT, "value": bucket},
+        {"kind": "register_read", "at_ns": 40_000, "address": model.BUDGET_COUNT},
+        {"kind": "register_read", "at_ns": 50_000, "address": model.LAST_REFUSED},
+        {"kind": "register_read", "at_ns": 60_000, "address": model.LAST_REFUSED + 4},
+        {"kind": "register_read", "at_ns": 70_000, "address": model.LAST_REFUSED + 8},
+    ]
+    expect = run(budget_case([item(f) for f in frames], registers=registers, events=events))
+    assert counts(expect, "drop_source_budget") == (3,)
+    assert [r["value"] for r in expect["register_reads"]] == [3, 0x20010DB8, 0x00000001, 0]
+
+
+def test_host_read_meeting_a_refusal_is_not_compared():
+    frames = middle_pieces(0, 5)
+    bucket = model.budget_bucket(prefix_of(0), model.BUDGET_DEFAULT_KEY)
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13)),
+                 (model.BUDGET_SELECT, bucket)]
+    # The fifth fragment ends at 4,080 ns and is decided by 6,080 ns
+    events = [{"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS, "address": model.BUDGET_COUNT},
+              {"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS, "address": model.LAST_REFUSED}]
+    expect = run(budget_case([item(f) for f in frames], registers=registers, events=events))
+    assert [r["value"] for r in expect["register_reads"]] == [None, None]
+
+
+# Disabled budget
+
+def test_disabled_budget_leaves_release_1_0():
+    dgram = gen.new_datagram(0, 7, 1000)
+    frames = middle_pieces(0, 20) + dgram.cut([512])
+    items = [item(f) for f in frames]
+    plain = run(budget_case(items))
+    configured = run(budget_case(items, registers=[(model.BUDGET_SHAPE, shape(1, 1, 4)),
+                                                   (model.BUDGET_KEY, 0)]))
+    assert plain == configured
+    assert counts(plain, "drop_source_budget") == (0,)
+    assert sum(counts(plain, "drop_rate", "frag_held", "frag_passed")) == 22
+
+
+def test_fragment_decided_at_a_storage_reset_is_in_doubt():
+    # Burst 2: the third fragment is refused by the old table but admitted by
+    # the cleared one, because the storage reset clears the table within the
+    # time its walker may take to decide it
+    frames = middle_pieces(0, 3)
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13))]
+    reset = {"kind": "reset", "domain": "sram", "at_ns": 2_000}
+    expect = run(budget_case([item(f) for f in frames], registers=registers, events=[reset]))
+    assert counts(expect, "drop_source_budget") == (None,)
+    far = {"kind": "reset", "domain": "sram", "at_ns": 200_000}
+    expect = run(budget_case([item(f) for f in frames], registers=registers, events=[far]))
+    assert counts(expect, "drop_source_budget") == (1,)
