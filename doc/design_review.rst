@@ -237,7 +237,7 @@ The links of section Links to the shared units of the specification were reviewe
 Later release
 -------------
 
-The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. None of the tests named below is written yet. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. None of the CI cases, long cases or unit scenarios named below is written yet. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +293,43 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - medium
      - Departure in an order: the walker decides every fragment within 40 us of its SFD (the longest frame 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us), and the slice is at least 4, so that a quarter of the wrap is at least 65.5 us and covers that delay at every setting.
      - walker unit scenario ``budget_wait`` measuring the close step with the stage answering late, and CI case ``budget_refill_limits`` at slice 4, to be written
+   * - Q1
+     - The byte stamp counts from the release of the receive reset, an unknown value N0 at the model's time 0, and restarts at every flush. At s = 13, one token per tick and burst 1, two fragments of one source with SFDs 102 byte times apart admit both when a multiple of 8,192 falls between their stamps and refuse the second when none does, so the model cannot decide ``stamp[s+10:s]``.
+     - high
+     - The stage latches per port the SFD stamp of the first fragment that reaches step d after each clear (the origin), and the tick is ``(stamp - origin)[s+10:s]``, as is the refresh pass's ``now``. A fragment read whole before its port's flush and decided after the flip is admitted without a bucket update and never sets the origin, because its stamp is of the old count. The model slices stamp less origin and keeps the candidate origins as a range where the first fragment is in doubt.
+     - model unit tests ``test_ticks_count_from_origin``, ``test_ticks_count_from_origin_case``, ``test_origin_in_doubt_gives_a_tick_range`` and ``test_flush_origin_comes_from_new_fragments``; CI case ``budget_origin_phase`` (the same pair at eight phases of the first SFD), to be written
+   * - Q2
+     - A ``BUDGET_KEY`` write and then a ``BUDGET_SHAPE0`` write 7.1 us later: with one generation bit the second clear waits for the rest of the pass, 22.8 - 7.1 = 15.7 us, so a 1,518-byte frame behind the waiting fragment gains at least 15.7 + 0.9 = 16.6 us, and up to 29.1 us with a fragment in transmission ahead of it, against 16 us. A flush after a key write can hold the walker long enough to overflow the RX FIFO.
+     - medium
+     - The generation has two bits, taken from the refused count, which is now 9 bits and saturates at 511. A clear advances g mod 4 and starts a count of 1,024 visits, and a flip waits only while the generation it would reuse is still in the table, that is for a fourth clear within one pass. Host writes are at least 7.1 us apart, so the wait is at most 1.5 us and the latency bound 15.1 us. Four clears within 21.3 us need a flush of the port, and that port's frames can then wait up to 36.4 us, as the specification states. The model refuses four clears of one enabled port within 24.8 us.
+     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_clear_burst`` (four clearing writes 7.1 us apart at rated load, unfragmented frames within 16 us), to be written
+   * - Q3
+     - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
+     - medium
+     - A flip takes effect only in a cycle in which no port-A update of the port is in flight, at most 12 cycles later, so every port-A write after a flip carries the new generation, and a fragment writes back the generation in force at its request. A pass write is dropped if port A holds the bucket, from its read to its write, in any cycle of the pass's read-to-write window. The delay lies inside the 1 us that the model's refusal and doubt windows leave around every clear.
+     - model unit test ``test_settings_taken_at_the_close_request``; unit scenario ``flip_in_flight`` of the budget stage (a flip in each cycle of an update, and a pass visit on the same bucket), to be written
+   * - Q4
+     - A 1,500-byte fragment of source S whose bucket is empty. A ``BUDGET_KEY`` write takes effect 6 us after its SFD, after the prefix handoff and 6 us before its end. The hardware decides it with the old key against the cleared table, where the model takes the new key and the full table, and the two can differ in bucket and in decision.
+     - medium
+     - A flip or a change of the port's enable bit discards a precomputed hash and slice, and the stage computes them again at the close request, 9 cycles more once per write. Every fragment is decided wholly with the settings in force at its close request. A recomputing fragment takes at most 58 walker cycles, within the 59.8 of the shortest fragment that reaches step d.
+     - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_write_mid_fragment``, to be written
+   * - Q5
+     - At s = 4 a tick is 128 ns. With ``now`` up to 1 us behind, a fragment whose SFD is 0.6 us before the pass reads its bucket has an age of -3 ticks, which is 2,045 modulo 2^11 and at least 1,024, so the pass sets a bucket full that the fragment has just emptied.
+     - low
+     - The crossed stamp lags by under 0.5 us, bits 3:0 included, as given in the crossing list. The pass writes a bucket full only for ages of 1,024 to 1,983 ticks, and takes 1,984 and above as negative. A bucket that turns half a wrap old is written by an age of 1,206 ticks at s = 4.
+     - unit scenario ``pass_age_negative`` of the budget stage, and ``make crossings`` on the first routed run with the stage, to be written
+   * - Q6
+     - A port's budget is disabled for 600 ms at s = 15 (a wrap of 537 ms) and enabled again. If the pass stopped while the budget was off, a bucket last used 600 ms before would show an age of 63 ms, 120 ticks, and refill only 94 tokens in 1/256 where the model fills it.
+     - low
+     - The specification states that the pass runs whatever ``BUDGET_CONTROL`` holds, and that the model relies on this.
+     - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 400 us), to be written
+   * - Q7
+     - A source refused 600 times since the last clear shows 511, and the host cannot see refusals after saturation without a clear, which also fills every bucket of the port.
+     - low
+     - None in this release. The count marks heavy buckets and is not an accounting counter. ``drop_source_budget`` counts every refusal exactly, a saturated count still marks the buckets refused most since the last clear, and a clear on read would race the fragment updates of the same bucket. The specification states the limit where it describes what the host sees.
+     - model unit test ``test_refused_count_saturates``
+   * - Q8
+     - A host that reads ``VERSION`` cannot tell the budget registers from release 1.0, because it still reads 0x00010000 although the map has grown.
+     - low
+     - ``VERSION`` reads 0x00020000. With the budget disabled every output matches release 1.0 except that register, which the specification states. The model's reads after a core or host reset and the testbench's setup check expect the new value.
+     - ``reset_core`` and ``reset_host`` (the read after the reset), model unit test ``test_reads_after_core_and_host_resets``, and the testbench setup check of every case

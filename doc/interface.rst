@@ -62,7 +62,7 @@ Registers are 32 bits wide at byte addresses. Reads of unused addresses return z
 Address     Name             Access  Reset         Effect
 ==========  ===============  ======  ============  ===================================================================================
 0x0000      ``ID``           RO      0x49505346    identifies the screen
-0x0004      ``VERSION``      RO      0x00010000    register map version 1.0
+0x0004      ``VERSION``      RO      0x00020000    register map version 2.0, with the per-source budget registers
 0x0008      ``CONTROL``      RW      0             [0] storage reset, write 1 to start, reads 0; [11:8] network port reset, level;
                                                    [15:12] gateway port reset, level
 0x000C      ``STATUS``       RO      n/a           [0] PLL locked; [1] storage ready; [11:8] network receive clock running;
@@ -168,8 +168,9 @@ Address     Name                    Access  Reset         Effect
 0x0104      ``BUDGET_KEY``          RW      0x165667B1    hash key of the source /64, one for all four ports. Every write, of the
                                                           same value too, sets all four tables to full.
 0x0108      ``BUDGET_SELECT``       RW      0             [11:10] port and [9:0] bucket that ``BUDGET_COUNT`` reads
-0x010C      ``BUDGET_COUNT``        RO      0             [9:0] refused count of the selected bucket, read from the table when this
-                                                          register is read; 0 for a bucket that a clear has reached
+0x010C      ``BUDGET_COUNT``        RO      0             [8:0] refused count of the selected bucket, saturating at 511, read from
+                                                          the table when this register is read; 0 for a bucket that a clear has
+                                                          reached
 0x0110      ``BUDGET_SHAPE0``       RW      0x0F1000C8    port 0: [15:0] rate R in 1/256 fragment per tick, [23:16] burst B in
                                                           fragments, [28:24] slice s (a tick is 2^s byte times). A write is taken
                                                           only if B is 1 to 63, B is at most 2R and s is 4 to 21, and then sets the
@@ -182,7 +183,7 @@ Address     Name                    Access  Reset         Effect
                                                           Ports 1 to 3 follow in pairs at 0x0128, 0x0130 and 0x0138.
 ==========  ======================  ======  ============  ==========================================================================
 
-Unused bits read as zero. A ``core_clk`` reset returns every register of the block to its reset value and sets all four tables to full. A storage reset sets all four tables to full, and a flush of a port sets that port's table to full, but neither changes the registers. No read clears anything. Read ``LAST_REFUSED_HIp`` first and then ``LAST_REFUSED_LOp``, so that both halves belong to one fragment.
+Unused bits read as zero. A ``core_clk`` reset returns every register of the block to its reset value and sets all four tables to full. The refresh pass runs on every port whatever ``BUDGET_CONTROL`` holds. The refused count is an indicator of heavy buckets: only a clear of its port returns it to 0, and ``drop_source_budget`` is the exact count of refusals. A storage reset sets all four tables to full, and a flush of a port sets that port's table to full, but neither changes the registers. No read clears anything. Read ``LAST_REFUSED_HIp`` first and then ``LAST_REFUSED_LOp``, so that both halves belong to one fragment.
 
 The counter ``drop_source_budget`` (network port counter 33) counts the fragments that the budget of their source refused.
 
@@ -198,14 +199,20 @@ selected bucket                                     mix. The order is free. A re
                                                     bucket in one cycle waits a cycle.
 a ``LAST_REFUSED_HIp`` read and a refusal on        The read returns the previous or the new prefix, and the low word read after
 port p                                              it belongs to the same fragment. The order is free.
-a write to ``BUDGET_CONTROL``, ``BUDGET_KEY`` or    Takes effect for fragments that reach the stage after the write. A fragment is
-``BUDGET_SHAPEp`` and a fragment of that port       decided wholly with the old key, shape, enable and table or wholly with the
-                                                    new ones. Which fragments those are is free.
+a write to ``BUDGET_CONTROL``, ``BUDGET_KEY`` or    Takes effect for fragments whose close request comes after the write, also
+``BUDGET_SHAPEp`` and a fragment of that port       where the fragment was still arriving when the write took effect. A fragment
+                                                    is decided wholly with the key, shape, enable, table and origin in force at
+                                                    its close request. The flip of a clearing write waits up to 12 core cycles
+                                                    for an update of the port in flight. Which fragments come before the write
+                                                    is free.
 a port flush or storage reset and a fragment at     The fragment is decided against the old table or against the full one. The
-the stage                                           order is free.
-a clear of a port within 22.8 us of the previous    The second clear waits until the refresh pass has rewritten every bucket of
-clear of that port                                  the first, and the port's fragments wait with it. Leave 25 us between the
-                                                    writes that clear one port.
+the stage                                           order is free. A fragment that had arrived whole before its port's flush and
+                                                    is decided after the flip is admitted without a bucket update and does not
+                                                    set the origin.
+a fourth clear of a port within 22.8 us of the      The fourth clear waits until the refresh pass has rewritten every bucket of
+first of four (flush, storage reset, key write,     the generation before the first, and the port's fragments wait with it, for
+shape write that is taken)                          at most 22.8 us less the time since the first. Leave 25 us between the first
+                                                    and the fourth of four writes that clear one port.
 a ``BUDGET_COUNT`` read and a clear of the          Returns the count before the clear or 0. The order is free.
 selected port
 ==================================================  ==============================================================================

@@ -22,7 +22,7 @@ Clock                     Frequency  Logic
 
 Two time bases are used for decisions.
 
-The byte stamp is a 32-bit counter in each receive domain. It counts one per receive clock cycle, which is one byte time (8 ns), and it is zero after the domain's reset. The stamp of a frame is the counter value in the cycle in which its SFD is seen. Only differences between stamps of one port are used, so every rate decision depends on the stimulus alone and the reference model reproduces it exactly.
+The byte stamp is a 32-bit counter in each receive domain. It counts one per receive clock cycle, which is one byte time (8 ns), and it is zero after the domain's reset. The stamp of a frame is the counter value in the cycle in which its SFD is seen. The policers and the egress credit use only differences between stamps of one port, and the per-source budget uses only the difference between a stamp and its origin, a stamp of the same port taken after the last clear of its table (section Time base and shape). Every rate decision therefore depends on the stimulus alone, and the reference model reproduces it exactly although the counter's value at the start of a test is unknown.
 
 The global time ``gtime`` is a 10-bit counter in ``core_clk`` that advances every 2,880 cycles (32 us) and wraps. It is Gray-coded and synchronized into every receive domain, and the receive MAC latches it at the SFD. Ages of datagrams and of ring blocks are ``(gtime_now - gtime_then) mod 1024`` in 32 us units. The timeout register ``TIMEOUT`` holds T in milliseconds (1 to 25), and the threshold in units is ``thr = ceil(T * 125 / 4)``.
 
@@ -209,7 +209,7 @@ Frames from gateway port n are stored whole and go to network port n unless they
 Per-source budget
 -----------------
 
-A single sender can take a whole port's fragment rate, its held-data rate and, over a time-out, a large share of the index. The per-source budget gives every source /64 (the upper 64 bits of the IPv6 source address) its own fragment budget on each network port, so that one sender or one subnet cannot crowd out the others. The budget is a token bucket per source, kept in a table of buckets by a budget stage that belongs to the port's tracker. It is off after reset. While bit p of ``BUDGET_CONTROL`` is clear, the walker of port p never asks its stage, and the port behaves as in release 1.0, cycle for cycle.
+A single sender can take a whole port's fragment rate, its held-data rate and, over a time-out, a large share of the index. The per-source budget gives every source /64 (the upper 64 bits of the IPv6 source address) its own fragment budget on each network port, so that one sender or one subnet cannot crowd out the others. The budget is a token bucket per source, kept in a table of buckets by a budget stage that belongs to the port's tracker. It is off after reset. While bit p of ``BUDGET_CONTROL`` is clear, the walker of port p never asks its stage, and the port behaves as in release 1.0, cycle for cycle. With the budget disabled on every port, every output matches release 1.0 except the ``VERSION`` register, which reads 0x00020000 in this release.
 
 Place in the fragment checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,14 +223,15 @@ Bucket table
 
 Each network port has 1,024 buckets of 36 bits in two DP16KD, each configured as 1K x 18 in true dual-port mode and placed side by side (bits 17:0 in the first, 35:18 in the second). Port A serves the fragments and port B the refresh pass, the clear and the host reads. The four tables use eight DP16KD.
 
-The other organization that fits two block RAMs, 2,048 buckets of 18 bits, does not hold a bucket. The token count needs 6 integer bits, so that a full bucket carries a whole datagram of 64 KB (46 fragments of 1,448 data bytes), and 8 fraction bits, so that the rate can be set to within 0.4%. With the generation bit that is 15 bits, which leaves 3 for the time and none for the refused count. The 36-bit bucket gives 11 bits to the time, which makes the burst rule below B at most 2R, and 10 to the refused count. The price of the larger bucket is a higher collision chance, which is derived below.
+The other organization that fits two block RAMs, 2,048 buckets of 18 bits, does not hold a bucket. The token count needs 6 integer bits, so that a full bucket carries a whole datagram of 64 KB (46 fragments of 1,448 data bytes), and 8 fraction bits, so that the rate can be set to within 0.4%. With the 2-bit generation that is 16 bits, which leaves 2 for the time and none for the refused count. The 36-bit bucket gives 11 bits to the time, which makes the burst rule below B at most 2R, and 9 to the refused count. The price of the larger bucket is a higher collision chance, which is derived below.
 
 =======  ========================================================================
 Bits     Field
 =======  ========================================================================
-35       generation; a bucket whose generation differs from the port's is full
-34:25    refused count, saturating at 1,023
-24:14    time of the last update in ticks, stamp bits ``s + 10`` to ``s``
+35:34    generation; a bucket whose generation differs from the port's is full
+33:25    refused count, saturating at 511
+24:14    time of the last update in ticks, bits ``s + 10`` to ``s`` of the
+         stamp less the origin
 13:0     tokens in 1/256 of a fragment (0 to 63 255/256)
 =======  ========================================================================
 
@@ -241,7 +242,9 @@ The index hash finishes once. Here that would leave ``h[9:0]`` all but blind to 
 Time base and shape
 ~~~~~~~~~~~~~~~~~~~
 
-A bucket's time is a slice of the port's own byte stamp, taken at the fragment's SFD, so the reference model reproduces every decision from the stimulus. A tick is 2^s byte times, the tick of a fragment is ``stamp[s+10:s]``, and the stored time wraps every W = 2^(s+11) byte times. The slice position s is set per port, from 4 (a tick of 128 ns, W = 262 us) to 21 (a tick of 16.8 ms, W = 34.4 s), so a test can run the budget on a short wrap.
+A bucket's time is taken from the port's own byte stamp at the fragment's SFD, measured from an origin. The stage latches, per port, the SFD stamp of the first fragment that reaches step d after each clear of the port's table, and that stamp is the port's origin until the next clear. A tick is 2^s byte times, the tick of a fragment is ``((stamp - origin) mod 2^32)[s+10:s]``, and the stored time wraps every W = 2^(s+11) byte times. The first fragment after a clear is therefore at tick 0. The byte counter starts from an unknown value when a test starts, and from zero again after every flush of the port, so a slice of the stamp alone would put the tick boundaries where no test can know them. Measured from the origin, the boundaries follow from the stimulus. The slice position s is set per port, from 4 (a tick of 128 ns, W = 262 us) to 21 (a tick of 16.8 ms, W = 34.4 s), so a test can run the budget on a short wrap.
+
+A fragment that the walker had read whole when its port's flush started can still reach step d after the flip. Its stamp belongs to the count before the restart, so the walker marks it, and the stage admits it without reading or writing its bucket and without taking its stamp as the origin. The origin after a flush is therefore always a fragment received after the flush.
 
 The host sets the shape of port p in ``BUDGET_SHAPEp``: the rate R in 1/256 fragment per tick, the burst B in fragments, and s. The rate in fragments per second is
 
@@ -273,12 +276,12 @@ For a fragment with tick t whose source falls in bucket b, the stage reads b on 
 
 #. If the bucket's generation is not g, it is taken as full: tokens ``256 B``, refused count 0.
 #. The elapsed time is ``e = (t - time) mod 2^11`` ticks, and the level is ``L = min(256 B, tokens + e x R)``.
-#. If L is at least 256, the fragment is admitted and tokens become ``L - 256``. Otherwise it is refused, tokens become L and the refused count grows by one unless it is at 1,023.
-#. The bucket is written back with time t and generation g, admitted or refused.
+#. If L is at least 256, the fragment is admitted and tokens become ``L - 256``. Otherwise it is refused, tokens become L and the refused count grows by one unless it is at 511.
+#. The bucket is written back with time t and generation g, admitted or refused. g is the generation in force at the request, and it is still in force at the write, because a flip never takes effect while an update of the port is in flight (section Clears).
 
 Because the time truncates the stamp, refills add up exactly: two updates at ticks t1 and t2 give the same level as one at t2. Tokens arrive in steps of R/256 per tick.
 
-The walker hands the stage the prefix as soon as it has latched the second prefix word, with the frame's stamp, and the stage hashes and slices while the rest of the frame goes by. The hash takes 9 cycles (the key, two words, three finishing pairs). In the shortest fragment that can reach step d, 67 bytes, at least 10 stream words follow the prefix, and the walker reads at most one per cycle, so the hash is done by the close step. If the frame is not a fragment or fails steps a to c, the hash is dropped. The close step then asks for the decision, and one bucket update takes at most 12 core cycles from that request to the answer:
+Every fragment is decided wholly with the key, shape, enable, generation and origin in force at its close request. While the port's budget is enabled, the walker hands the stage the prefix as soon as it has latched the second prefix word, with the frame's stamp, and the stage hashes and slices while the rest of the frame goes by. The hash takes 9 cycles (the key, two words, three finishing pairs). In the shortest fragment that can reach step d, 67 bytes, at least 10 stream words follow the prefix, and the walker reads at most one per cycle, so the hash is done by the close step. If the frame is not a fragment or fails steps a to c, the hash is dropped. The walker asks for the decision at its close step if the port's budget is enabled then. A flip of the port's generation or a change of its enable bit between the handoff and the close request discards the hash and the slice, and the stage computes them again from the latched prefix and stamp after the request, which adds 9 cycles. This happens to at most one fragment of a port per register write or flush. One bucket update takes at most 12 core cycles from the request to the answer, or 21 where the hash is computed again:
 
 ======  ===========================================================================
 Cycle   Step
@@ -293,30 +296,30 @@ Cycle   Step
 9-10    answer registered at the stage and at the walker
 ======  ===========================================================================
 
-The bucket is held from its read to its write for 8 cycles. The walker's unit test puts a short admitted fragment at 30 to 37 cycles, so with the budget on it takes at most 49, within the 56 cycles of a minimum frame and the 59.8 cycles (83 byte times) of the shortest fragment that reaches step d. A fragment that the budget refuses takes as long. The walker waits for each answer before it reads on, so two fragments of one port never meet on one bucket.
+Where the hash is computed again, cycles 0 to 8 of the request compute it and the steps above follow 9 cycles later. Port A holds the bucket from its read to its write for 8 cycles. The walker's unit test puts a short admitted fragment at 30 to 37 cycles, so with the budget on it takes at most 49, within the 56 cycles of a minimum frame and the 59.8 cycles (83 byte times) of the shortest fragment that reaches step d. A fragment whose hash is computed again takes at most 58, still within its own 59.8 cycles, and the 512-word RX FIFO absorbs the 2 cycles that it can cost a minimum frame behind it. A fragment that the budget refuses takes as long. The walker waits for each answer before it reads on, so two fragments of one port never meet on one bucket.
 
 Refresh pass
 ~~~~~~~~~~~~
 
-The stored time wraps, so a bucket that has been idle for a whole wrap would look young again. A refresh pass on port B visits the buckets in turn, one read and at most one write each, and so takes at most 2,048 core cycles (22.8 us) for the 1,024 buckets, plus one cycle for each host read in it. For each bucket it visits:
+The stored time wraps, so a bucket that has been idle for a whole wrap would look young again. A refresh pass on port B visits the buckets in turn, one read and at most one write each, and so takes at most 2,048 core cycles (22.8 us) for the 1,024 buckets, plus one cycle for each host read in it. The pass runs on every port whatever ``BUDGET_CONTROL`` holds, so a bucket keeps a valid time while its port's budget is disabled, and the reference model relies on this when the budget is enabled again. For each bucket it visits:
 
 - a bucket of a stale generation is written full (tokens ``256 B``, refused count 0, current generation);
-- a bucket whose age ``(now - time) mod 2^11`` is at least 1,024 ticks, half the wrap, is written full with its refused count kept;
-- any other bucket is left alone.
+- a bucket whose age ``(now - time) mod 2^11`` is from 1,024 ticks, half the wrap, to 1,983 ticks is written full with its refused count kept;
+- any other bucket is left alone. An age of 1,984 ticks or more is a negative age of at most 64 ticks, a bucket that a fragment wrote with a stamp later than ``now``, and is young.
 
-``now`` is the tick of the port's current byte stamp, sliced as a fragment's stamp is. Bits 31:4 of each network port's byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and lag the true stamp by less than 1 us. The time that the pass writes into a full bucket does not matter, because a full bucket stays full for any elapsed time. A pass write is dropped if port A read or wrote the same bucket in any cycle from the pass's read of it to its write. The fragment has then just updated the bucket, and the next pass looks at it again.
+``now`` is ``(now_stamp - origin) mod 2^32`` sliced as a fragment's stamp is, where ``now_stamp`` is the port's current byte stamp as seen in ``core_clk``. Bits 31:4 of each network port's byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and bits 3:0 are taken as zero. The crossed stamp lags the true one by less than 0.5 us, missing bits included (see the crossing list of the clock and reset plan), which is at most 4 ticks at s = 4, well inside the 64 ticks that the pass reads as negative. The time that the pass writes into a full bucket does not matter, because a full bucket stays full for any elapsed time. A pass write is dropped if port A holds the same bucket, from its read to its write, in any cycle from the pass's read of it to its write. The fragment has then just updated the bucket, and the next pass looks at it again.
 
 The pass changes no decision, for two reasons.
 
-- A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, about 24 us, far less than the other half of the wrap (131 us at s = 4).
-- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, and one clear that waits for a pass 22.8 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
+- A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, 23.3 us in all or 182 ticks at s = 4, so at an age of at most 1,206 ticks, below the 1,984 at which the pass would take it for young and far below the wrap. At larger s the same time is fewer ticks.
+- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us and a flip and a hash computed again 0.2 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
 
 The reference model therefore computes the elapsed ticks without the wrap and never models the pass.
 
 Clears
 ~~~~~~
 
-A port's table is set to full at power-on, at a storage reset, at a flush of that port and when the host writes the key or that port's shape. After a flush the port's stamp restarts, so the stored times mean nothing, and after a key or shape write every bucket is indexed or timed differently.
+A port's table is set to full at power-on, at a storage reset, at a flush of that port and when the host writes the key or that port's shape. After a flush the port's stamp restarts, so the stored times and the origin mean nothing, and after a key or shape write every bucket is indexed or timed differently. Every clear also lets the next fragment at step d set a new origin.
 
 =======================================  =======  ====================================================
 Cause                                    Ports    Clear
@@ -331,16 +334,20 @@ clock)                                   port
 ``BUDGET_SHAPEp`` write that is taken    p        generation flip when the write takes effect
 =======================================  =======  ====================================================
 
-A flip changes the port's generation in one cycle, and from then on every bucket of the old generation reads as full with a refused count of 0. The refresh pass rewrites each of them within its next 1,024 visits, at most 22.8 us. A fragment decided after the clear sees the cleared table, and one decided before sees the old one. A second clear of the same port before that pass has ended must wait for it, and the stage answers no request of that port in the meantime, so the port's fragments, and the unfragmented frames behind them in the walker, wait up to 22.8 us. Leave at least 25 us between two writes that clear one port.
+The generation g of a port has two bits. A flip advances it to ``(g + 1) mod 4`` in one cycle, and from then on every bucket of an older generation reads as full with a refused count of 0. A flip takes effect only in a cycle in which no port-A update of that port is in flight, from its request to its write, so it can wait up to 12 cycles, and a request that arrives while a flip waits is taken after it. Every port-A write after a flip therefore carries the new generation. A fragment whose close request comes after the flip sees the cleared table, and one whose request came before sees the old one.
 
-A core reset returns the budget to disabled, and the earliest SPI write that can enable it takes effect more than 7 us after the reset ends, so no fragment waits for the 512-cycle clear. The generation is cleared with it.
+Each flip starts a count of 1,024 pass visits, and when the count ends, the pass has rewritten every bucket of the generation before that flip. The stage keeps the pass position of its port's last three flips to follow these counts. A bucket of a generation that a flip is about to reuse would come back with its old tokens, so a flip waits while the generation three flips back is still in the table, that is while a fourth clear of the port comes within 1,024 visits of the first. The stage answers no request of that port in the meantime, so the port's fragments, and the unfragmented frames behind them in the walker, wait with it, for at most 22.8 us less the time since the first of the four. Writes from the host take effect at least 7.1 us apart, so four host writes that clear one port span at least 21.3 us, and the fourth waits at most 1.5 us. Leave at least 25 us between the first and the fourth of any four writes that clear one port, and none waits.
 
-Enabling or disabling a port's budget does not clear its table. Buckets keep their tokens and times while the budget is off and refill from their stored times when it is on again, so the decisions still follow from the stimulus.
+A core reset returns the budget to disabled, and the earliest SPI write that can enable it takes effect more than 7 us after the reset ends, so no fragment waits for the 512-cycle clear. The generation and the flip counts are cleared with it, and the origin is latched again by the first fragment after it.
+
+Enabling or disabling a port's budget does not clear its table or its origin. Buckets keep their tokens and times while the budget is off, the refresh pass keeps running, and they refill from their stored times when it is on again, so the decisions still follow from the stimulus. If the port has had no fragment at step d since the last clear, the first fragment after the enable sets the origin.
 
 What the host sees
 ~~~~~~~~~~~~~~~~~~
 
-Every refused fragment counts ``drop_source_budget`` of its port, which reaches the counter memory within 2 us like every counter. The stage also keeps the source /64 of the last fragment it refused (``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp``, zero after a core reset and kept through the clears), and the host can read the refused count of any bucket through ``BUDGET_SELECT`` and ``BUDGET_COUNT``. A heavy bucket shows where the refusals go, and since the host knows the key it can hash candidate prefixes to find the one behind it. No read clears anything. The interface specification gives the registers and the outcome where a host read meets an update.
+Every refused fragment counts ``drop_source_budget`` of its port, which reaches the counter memory within 2 us like every counter. The stage also keeps the source /64 of the last fragment it refused (``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp``, zero after a core reset and kept through the clears), and the host can read the refused count of any bucket through ``BUDGET_SELECT`` and ``BUDGET_COUNT``. A heavy bucket shows where the refusals go, and since the host knows the key it can hash candidate prefixes to find the one behind it. No read clears anything.
+
+The refused count saturates at 511 and only a clear of the port returns it to 0, and the same clear sets every bucket of the port full. The count is an indicator of heavy buckets, not an accounting counter: ``drop_source_budget`` counts every refusal exactly, and a count at saturation still marks the buckets refused most since the last clear. A clear on read would race the fragment updates of the same bucket, so there is none. To measure a new interval, clear the port (for example by writing its shape again) and read the counts again later. The interface specification gives the registers and the outcome where a host read meets an update.
 
 Collisions
 ~~~~~~~~~~
@@ -370,7 +377,7 @@ The hash is not a cryptographic function. It keeps a sender that is held to its 
 Cost
 ~~~~
 
-The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one shared slicer for the fragment's stamp and the port's current stamp, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. It is estimated at 300 LUT4 equivalents, 1 MULT18X18D, 2 DP16KD and about 200 flip-flops per port. The out-of-context run recorded in ``runs/synth_options.md`` packed the release 1.0 tracker into 4,742 logic cells, so the stage comes to about 6% of it; the measurement on the release 1.0 sources decides. The statistics block gains four counter lines and the read path of the new registers, estimated at 120 LUT4 equivalents. The walker gains the prefix latch (64 flip-flops), the request and the new verdict, about 20 LUT4.
+The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one shared subtractor and slicer for the origin, the fragment's stamp and the port's current stamp, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. It is estimated at 340 LUT4 equivalents, 1 MULT18X18D, 2 DP16KD and about 270 flip-flops per port, with the 32-bit origin and the three 10-bit flip positions. The out-of-context run recorded in ``runs/synth_options.md`` packed the release 1.0 tracker into 4,742 logic cells, so the stage comes to about 6% of it; the measurement on the release 1.0 sources decides. The statistics block gains four counter lines and the read path of the new registers, estimated at 120 LUT4 equivalents. The walker gains the prefix latch (64 flip-flops), the request and the new verdict, about 20 LUT4.
 
 Datagram state
 --------------
@@ -525,6 +532,8 @@ Unfragmented latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The latency of a cut-through frame is measured from its first byte at the receive pins to its first byte at the transmit pins. A fragment can start only while no cut-through frame has reached its threshold and no undecided frame has 64 bytes, so a cut-through frame waits behind at most one fragment. The largest fragment on the wire is 1,536 + 8 (shim) + 8 (preamble) + 12 (gap) = 1,564 byte times, or 12.51 us. The frame itself needs 64 bytes (0.51 us) to reach its threshold, and the pipeline (receive MAC, two crossings, walker, preamble) adds about 0.4 us. The bound is 13.4 us against the 16 us limit. While a backlog from one fragment remains, no further fragment starts, so backlogs never add up.
+
+With the per-source budget on, a fragment at the walker's close step can hold up the frames behind it while the stage waits. A flip waits at most 12 cycles for an update in flight, and a hash computed again costs 9 cycles, 0.2 us together. A flip also waits for the refresh pass when it is the fourth clear of its port within one pass. Host writes alone cannot bring four clears closer than 21.3 us, so that wait is at most 1.5 us, and the bound becomes 13.4 + 1.5 + 0.2 = 15.1 us. Four clears of one port within 21.3 us need a flush of that port among them, from a receive clock that stopped or a port reset, and the frames of that port received up to 22.8 us after such a flush can then wait up to 22.8 us, 36.4 us in all. This is not covered by the 16 us limit. A stopped clock is a link loss of its own port, and the host avoids the rest by leaving 25 us between the first and the fourth of four clears.
 
 Tracker budget
 ~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ Its arithmetic is checked by its own tests, with values worked by hand::
 Time
 ~~~~
 
-The model knows time only from the stimulus. A frame's stamp is the sum of the gaps, 8 preamble bytes per frame and the previous frame lengths on its port, as the case format defines. All ports start together at 0 ns, and a port's stamp is converted to nanoseconds with its own clock offset, 8 ns / (1 + ppm x 10^-6) per byte time. The policers and the egress credit use only stamp differences of one port, so the model reproduces them exactly.
+The model knows time only from the stimulus. A frame's stamp is the sum of the gaps, 8 preamble bytes per frame and the previous frame lengths on its port, as the case format defines. All ports start together at 0 ns, and a port's stamp is converted to nanoseconds with its own clock offset, 8 ns / (1 + ppm x 10^-6) per byte time. The policers and the egress credit use only stamp differences of one port, and the per-source budget slices each stamp less the stamp of the first fragment that reached the stage after the last clear of the port's table (its origin), so the model reproduces them exactly although the design's byte counters start from unknown values.
 
 The ages of index entries and ring blocks are counted in ``gtime`` units of 32 us, whose phase against the traffic is unknown. The model therefore measures each age in nanoseconds between the SFD times of the frames involved and compares it with ``thr`` and ``thr + 32`` in nanoseconds. The timeout sweep removes an entry within 2.1 ms after it reaches ``thr + 32`` or after its port's flush, because a sweep pass takes at most 1 ms and a dropped sweep write waits for the next pass. Index operations from different ports are ordered by the end time of their frames. The counters are read within 2 ms after ``tail_ns`` has passed from the end of the last input frame on any port.
 
@@ -75,7 +75,9 @@ The model refuses a case when a decision depends on a timing that the stimulus d
    * - An ``sram_error`` event carries a time
      - the model only knows errors injected from the start of traffic
    * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
-     - the fragment may be decided with the old or the new key, shape, enable and table
+     - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
+   * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset or a stopped clock), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
+     - the fourth flip waits until the refresh pass has rewritten the generation that it would reuse, and the pass phase is unknown. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
 
 Optional frames and counters not compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,7 +113,7 @@ A frame marked ``after_reset`` in the case is the access of that reset. The test
 
 The model flushes a port or the storage when the reset starts, and the policers and credit start fresh 1 us after it ends. Frames that end before the flush are taken before it.
 
-The same reset or flush sets the port's budget table to full. A fragment whose decision (its end to 2 us after) may come within 1 us of that clear may meet the old table or the full one. If the old table would refuse it, its budget decision is open: the frame is optional and ``drop_source_budget`` is not compared. Either way it may take a token from the full table, which the model keeps as a range of token levels, like the policers, so a later fragment of the same bucket can be left open as well.
+The same reset or flush sets the port's budget table to full. A fragment whose decision (its end to 2 us after) may come within 1 us of that clear may meet the old table or the full one. If the old table would refuse it, its budget decision is open: the frame is optional and ``drop_source_budget`` is not compared. Either way it may take a token from the full table, which the model keeps as a range of token levels, like the policers, so a later fragment of the same bucket can be left open as well. Such a fragment, and an optional fragment that is the first after a clear, may also be the origin of the new table. The model keeps every stamp that may be the origin, up to the first fragment that is certain, and takes the elapsed ticks as the range they give. After a port flush, a fragment from before the flush never touches the new table, because its stamp belongs to the old count.
 
 Whether an output frame can be queued or on the wire comes from the model's estimate of the transmit order. Cut-through and return frames leave in order as they become ready. Fragments leave behind them, and on a gateway port never while its network port receives a frame that is still undecided after 64 bytes. The estimate is rough for fragments, so an output counts as exposed to a reset when it is ready before the window ends and its estimated end is less than a margin before the window starts. The margin is 2 us for return frames, 14 us for cut-through frames (one fragment of 1,564 byte times can go ahead of them) and 40 us for fragments. These margins are measured, not derived: in the reset cases fragments leave at most 25 us after this estimate. A long release can leave far later (0.5 ms in ``reordered_datagrams``), so a reset case must not put its reset behind one.
 
@@ -185,7 +187,7 @@ Where the specification leaves a choice open, the model makes the following one.
 - ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
-- The per-source budget counts elapsed ticks between stamps without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision. The table is cleared when a reset or flush starts and when a key or shape write takes effect.
+- The per-source budget counts elapsed ticks between stamps, each less the port's origin, without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision and runs it while the budget is disabled too. The table is cleared and the origin released when a reset or flush starts and when a key or shape write takes effect. The bucket's refused count saturates at 511.
 
 Test cases
 ~~~~~~~~~~

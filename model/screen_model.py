@@ -107,7 +107,7 @@ BUDGET_SHAPE = 0x0110
 LAST_REFUSED = 0x0120
 BUDGET_BUCKETS = 1024
 BUDGET_ONE = 256
-BUDGET_COUNT_MAX = 1023
+BUDGET_COUNT_MAX = 511
 BUDGET_BURST_MAX = 63
 BUDGET_SLICE_MIN = 4
 BUDGET_SLICE_MAX = 21
@@ -118,6 +118,10 @@ BUDGET_WRITABLE = (BUDGET_CONTROL, BUDGET_KEY, BUDGET_SELECT) + tuple(BUDGET_SHA
 # a register write and a register read act within BUDGET_DOUBT_NS of the time
 # the model gives them, which covers the SPI sampling and the synchronizers.
 BUDGET_DOUBT_NS = 1_000
+# The refresh pass rewrites every bucket in at most 2,048 core cycles. A
+# fourth clear of a port within that time of the first waits for it.
+BUDGET_PASS_NS = 2_048 * 1e9 / 90e6
+BUDGET_CLEAR_SPAN_NS = BUDGET_PASS_NS + 2 * BUDGET_DOUBT_NS
 # A register write takes effect with its last data byte, seven SPI bytes
 # after at_ns; a read fetches its register after the three header bytes.
 REGISTER_WRITE_NS = SPI_SETUP_NS + 56 * SPI_BIT_NS
@@ -138,6 +142,7 @@ REGISTER_NAMES = {
     "credit_cap": 0x0028, "fast_cap": 0x002C,
 }
 CONTROL = 0x0008
+VERSION_VALUE = 0x00020000
 
 NET_PORTS = tuple(f"net{p}" for p in range(4))
 GW_PORTS = tuple(f"gw{p}" for p in range(4))
@@ -351,14 +356,18 @@ class BudgetBucket:
     def __init__(self, burst):
         self.low = self.high = burst * BUDGET_ONE
         self.tick = None
+        self.stamp = None
         self.count_low = self.count_high = 0
         self.refused_end = None
 
     def event(self, tick, rate, burst, doubtful=False):
         elapsed = 0 if self.tick is None else tick - self.tick
-        low = budget_refill(self.low, elapsed, rate, burst)
-        high = budget_refill(self.high, elapsed, rate, burst)
         self.tick = tick
+        return self.take(elapsed, elapsed, rate, burst, doubtful)
+
+    def take(self, elapsed_low, elapsed_high, rate, burst, doubtful=False):
+        low = budget_refill(self.low, elapsed_low, rate, burst)
+        high = budget_refill(self.high, elapsed_high, rate, burst)
         if low >= BUDGET_ONE:
             admit, new_low, new_high = True, low - BUDGET_ONE, high - BUDGET_ONE
         elif high < BUDGET_ONE:
@@ -376,6 +385,11 @@ class BudgetBucket:
 
 
 class PortBudget:
+    """The table of one port and its origin, the SFD stamp of the first
+    fragment decided after the last clear. Ticks are sliced from stamp minus
+    origin. Where that first fragment is in doubt, every stamp that may be
+    the origin is kept, and elapsed ticks become a range over them."""
+
     def __init__(self):
         self.clear()
         self.last_refused = 0
@@ -384,11 +398,27 @@ class PortBudget:
     def clear(self):
         self.buckets = {}
         self.pending = []
+        self.origins = []
+        self.origin_open = True
 
     def bucket(self, number, burst):
         if number not in self.buckets:
             self.buckets[number] = BudgetBucket(burst)
         return self.buckets[number]
+
+    def decide(self, number, stamp, rate, burst, shift, unsure=False):
+        # Take this fragment as a possible origin while the origin is open
+        if self.origin_open:
+            self.origins.append(stamp)
+            self.origin_open = unsure
+        bucket = self.bucket(number, burst)
+        if bucket.stamp is None:
+            spread = [0]
+        else:
+            origins = [o for o in self.origins if o <= bucket.stamp] or self.origins
+            spread = [((stamp - o) >> shift) - ((bucket.stamp - o) >> shift) for o in origins]
+        bucket.stamp = stamp
+        return bucket, bucket.take(min(spread), max(spread), rate, burst, unsure)
 
 
 # Header-chain walk
@@ -653,6 +683,7 @@ class ScreenModel:
         self.budgets = [PortBudget() for _ in range(4)]
         self.budget_writes = []
         self.budget_clear_times = {p: [] for p in range(4)}
+        self.budget_flips = {p: [] for p in range(4)}
         self.register_writes = []
         self.register_reads = []
         self.register_read_values = []
@@ -992,10 +1023,14 @@ class ScreenModel:
                 continue
             for port in ports:
                 self.budget_clear_times[port].append(window["at"])
-            actions.append((window["at"] + BUDGET_DOUBT_NS, 0, {"kind": "budget_clear", "ports": ports}))
+                if domain not in ("core", "host"):
+                    self.budget_flips[port].append(window["at"])
+            actions.append((window["at"] + BUDGET_DOUBT_NS, 0, {"kind": "budget_clear", "ports": ports,
+                                                                "flush": domain in NET_PORTS}))
 
         # Which ports' decisions each write changes, in time order
         control = self.registers[BUDGET_CONTROL]
+        ever_enabled = control
         for at_ns, address, value in sorted(self.register_writes):
             effect = at_ns + REGISTER_WRITE_NS
             enabled = {p for p in range(4) if (control >> p) & 1}
@@ -1010,7 +1045,18 @@ class ScreenModel:
                 port = (address - BUDGET_SHAPE) // 4
                 ports = {port} & enabled if budget_shape(value) is not None else set()
             self.budget_writes.append((effect, ports))
+            if address == BUDGET_KEY:
+                cleared = range(4)
+            elif address >= BUDGET_SHAPE and budget_shape(value) is not None:
+                cleared = [(address - BUDGET_SHAPE) // 4]
+            else:
+                cleared = []
+            for port in cleared:
+                self.budget_clear_times[port].append(effect)
+                self.budget_flips[port].append(effect)
+            ever_enabled |= control
             actions.append((effect, 0, {"kind": "budget_write", "address": address, "value": value}))
+        self.check_clear_spacing(ever_enabled)
 
         for number, (at_ns, address) in enumerate(self.register_reads):
             fetch = at_ns + REGISTER_FETCH_NS
@@ -1018,6 +1064,24 @@ class ScreenModel:
             actions.append((fetch + BUDGET_DOUBT_NS, 0, {"kind": "budget_read", "fetch": fetch,
                                                          "address": address, "number": number}))
         return actions
+
+    def check_clear_spacing(self, ever_enabled):
+        """Refuse four clears of one port within one refresh pass.
+
+        The generation has four values, so the fourth flip waits until the
+        pass has rewritten every bucket of the first, and its port's
+        fragments wait with it for a time that depends on the pass phase.
+        Core and host resets write the whole table and leave the budget
+        disabled, so they neither count nor matter."""
+        for port in range(4):
+            if not (ever_enabled >> port) & 1:
+                continue
+            times = sorted(self.budget_flips[port])
+            for first, fourth in zip(times, times[3:]):
+                if fourth - first < BUDGET_CLEAR_SPAN_NS:
+                    raise Refused(f"net{port}: four budget clears from {first:.0f} to {fourth:.0f} ns fall "
+                                  f"within {BUDGET_CLEAR_SPAN_NS / 1000:.1f} us, so the fourth waits for "
+                                  f"the refresh pass")
 
     def apply_budget(self, item):
         if item["kind"] == "budget_write":
@@ -1030,13 +1094,16 @@ class ScreenModel:
                 budget = self.budgets[port]
                 pending = budget.pending
                 budget.clear()
-                if not self.budget_enabled(port):
+                # After a flush a fragment received before it carries a stamp
+                # of the old count and never touches the new table
+                if not self.budget_enabled(port) or item["flush"]:
                     continue
                 # A fragment that may be decided after the clear may take a
-                # token from the full table
-                rate, burst, _ = budget_shape(self.registers[BUDGET_SHAPE + 4 * port])
-                for number, tick in pending:
-                    budget.bucket(number, burst).event(tick, rate, burst, doubtful=True)
+                # token from the full table and may be its origin
+                rate, burst, shift = budget_shape(self.registers[BUDGET_SHAPE + 4 * port])
+                for prefix, stamp in pending:
+                    number = budget_bucket(prefix, self.registers[BUDGET_KEY])
+                    budget.decide(number, stamp, rate, burst, shift, unsure=True)
 
     def source_budget(self, port, frame, job):
         budget = self.budgets[port]
@@ -1050,13 +1117,12 @@ class ScreenModel:
                               f"acts at {effect:.0f} ns")
         prefix = int.from_bytes(job["source"][:8], "big")
         number = budget_bucket(prefix, self.registers[BUDGET_KEY])
-        tick = frame.stamp >> shift
-        bucket = budget.bucket(number, burst)
-        admit = bucket.event(tick, rate, burst, frame.cut)
 
         # Near a clear the fragment meets the old table or the full one
-        if any(decided_low <= at <= decided_high for at in self.budget_clear_times[port]):
-            budget.pending.append((number, tick))
+        near = any(decided_low <= at <= decided_high for at in self.budget_clear_times[port])
+        bucket, admit = budget.decide(number, frame.stamp, rate, burst, shift, frame.cut or near)
+        if near:
+            budget.pending.append((prefix, frame.stamp))
             if admit is not True:
                 admit = None
         if admit is not True:
@@ -1821,7 +1887,7 @@ class ScreenModel:
         if address == 0x0000:
             return 0x49505346
         if address == 0x0004:
-            return 0x00010000
+            return VERSION_VALUE
         if address == 0x000C:
             # Storage is not ready while the index is cleared after the reset
             if fetch_ns < end_ns + STORAGE_CLEAR_NS - RELEASE_NS:

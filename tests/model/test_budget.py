@@ -150,7 +150,7 @@ def test_refused_count_saturates():
     bucket.event(0, 1, 1)
     for _ in range(1100):
         bucket.event(0, 1, 1)
-    assert (bucket.count_low, bucket.count_high) == (1023, 1023)
+    assert (bucket.count_low, bucket.count_high) == (511, 511)
 
 
 def test_ticks_telescope():
@@ -163,6 +163,139 @@ def test_ticks_telescope():
     assert one.event(9, 30, 4) is True and two.event(9, 30, 4) is True
     assert one.low == 9 * 30 - 256
     assert two.low == 150 + 4 * 30 - 256
+
+
+# Origin of the ticks
+
+def test_ticks_count_from_origin():
+    # Slice 13, one token per tick, burst 1. The first fragment's SFD is 100
+    # byte times below 3 x 8,192, the second 102 byte times later. From the
+    # origin no tick has passed and the second is refused. Sliced from the
+    # stamp alone, a tick boundary lies between them and both pass.
+    budget = model.PortBudget()
+    first, second = 3 * 8192 - 100, 3 * 8192 + 2
+    _, one = budget.decide(5, first, 256, 1, 13)
+    _, two = budget.decide(5, second, 256, 1, 13)
+    assert (one, two) == (True, False)
+    assert budget.origins == [first] and not budget.origin_open
+    assert (second >> 13) - (first >> 13) == 1
+    # One whole tick after the origin refills the token
+    _, three = budget.decide(5, first + 8192, 256, 1, 13)
+    assert three is True
+
+
+def test_ticks_count_from_origin_case():
+    frames = middle_pieces(0, 3)
+    # SFDs at 24,476, 24,578 and 32,768 byte times. From the origin the
+    # ticks are 0, 0 and 1, and the second fragment is refused. Sliced from
+    # the stamp alone they would be 2, 3 and 4, and all three would pass.
+    gaps = [3 * 8192 - 108, 12, 8100]
+    items = [item(f, gap=g) for f, g in zip(frames, gaps)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(256, 1, 13))]
+    case = model.ScreenModel(budget_case(items, registers=registers))
+    expect = case.run()
+    assert [f.stamp for f in case.port_frames["net0"]] == [24_476, 24_578, 32_768]
+    assert counts(expect, "drop_source_budget", "frag_held") == (1, 2)
+
+
+def test_origin_in_doubt_gives_a_tick_range():
+    # The first fragment may be missing, so the origin is its stamp or the
+    # next one's, and the elapsed ticks of a later fragment are 0 or 1
+    budget = model.PortBudget()
+    budget.decide(9, 100, 256, 1, 13, unsure=True)
+    assert budget.origin_open
+    budget.decide(5, 8200, 256, 1, 13)
+    assert budget.origins == [100, 8200] and not budget.origin_open
+    _, admit = budget.decide(5, 8292, 256, 1, 13)
+    assert admit is None
+
+
+def test_flush_origin_comes_from_new_fragments():
+    # A fragment decided near a port flush is never carried into the new
+    # table, so the first fragment after the flush is the origin
+    frames = middle_pieces(0, 4)
+    items = [item(f, gap=12 if n != 2 else 12_500) for n, f in enumerate(frames)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(256, 1, 13))]
+    flush = {"kind": "reset", "domain": "net0", "at_ns": 40_000}
+    model_run = model.ScreenModel(budget_case(items, registers=registers, events=[flush]))
+    expect = model_run.run()
+    assert model_run.budgets[0].origins == [model_run.port_frames["net0"][2].stamp]
+    assert counts(expect, "drop_source_budget") == (2,)
+
+
+# Generations and clears in one pass
+
+def test_fourth_clear_within_a_pass_is_refused():
+    # Key writes 7.1 us apart: the first and the fourth are 21.3 us apart,
+    # inside one pass of the refresh (22.8 us), so the fourth waits for it
+    frames = middle_pieces(0, 2)
+    registers = [(model.BUDGET_CONTROL, 1)]
+
+    def writes(spacing):
+        return [{"kind": "register_write", "at_ns": 20_000 + n * spacing, "address": model.BUDGET_KEY,
+                 "value": n + 1} for n in range(4)]
+
+    with pytest.raises(model.Refused, match="four budget clears"):
+        run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_100)))
+    run(budget_case([item(f) for f in frames], registers=registers, events=writes(8_500)))
+    # Three clears never wait
+    run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_100)[:3]))
+    # A port whose budget is never enabled cannot be affected
+    run(budget_case([item(f) for f in frames], events=writes(7_100)))
+
+
+def test_fourth_clear_counts_flushes_and_storage_resets():
+    frames = middle_pieces(0, 2)
+    registers = [(model.BUDGET_CONTROL, 1)]
+    events = [{"kind": "reset", "domain": "sram", "at_ns": 20_000},
+              {"kind": "register_write", "at_ns": 20_000, "address": model.BUDGET_KEY, "value": 1},
+              {"kind": "register_write", "at_ns": 27_100, "address": model.BUDGET_SHAPE,
+               "value": shape(200, 16, 14)},
+              {"kind": "reset", "domain": "net0", "at_ns": 30_000}]
+    with pytest.raises(model.Refused, match="four budget clears"):
+        run(budget_case([item(f) for f in frames], registers=registers, events=events))
+    # The same on port 1 leaves port 0 with three
+    events[2]["address"] = model.BUDGET_SHAPE + 4
+    run(budget_case([item(f) for f in frames], registers=registers, events=events))
+
+
+# Settings in force at the close request
+
+def long_piece(port, number):
+    dgram = gen.new_datagram(port, number, 1600)
+    return dgram.piece(8, 8 + 1400)
+
+
+def test_settings_taken_at_the_close_request():
+    # Slice 21 and burst 1: the second fragment of the source finds no token.
+    # A key write that takes effect while the 1,482-byte second fragment is
+    # still arriving clears the table before its close request, so it passes.
+    frames = [middle_pieces(0, 1)[0], long_piece(0, 5)]
+    items = [item(frames[0]), item(frames[1], gap=5_000)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(1, 1, 21))]
+    plain = run(budget_case(items, registers=registers))
+    assert counts(plain, "drop_source_budget") == (1,)
+
+    case = model.ScreenModel(budget_case(items, registers=registers))
+    case.build_timeline()
+    second = case.port_frames["net0"][1]
+    assert second.end_ns - second.sfd_ns > 11_000
+    middle = (second.sfd_ns + second.end_ns) / 2
+    write = {"kind": "register_write", "at_ns": middle - model.REGISTER_WRITE_NS,
+             "address": model.BUDGET_KEY, "value": model.BUDGET_DEFAULT_KEY}
+    expect = run(budget_case(items, registers=registers, events=[write]))
+    assert counts(expect, "drop_source_budget", "frag_held") == (0, 2)
+
+    # An enable that arrives mid-frame decides the fragment as well
+    enable = {"kind": "register_write", "at_ns": middle - model.REGISTER_WRITE_NS,
+              "address": model.BUDGET_CONTROL, "value": 1}
+    expect = run(budget_case(items, registers=[(model.BUDGET_SHAPE, shape(1, 1, 21))], events=[enable]))
+    assert counts(expect, "drop_source_budget", "frag_held") == (0, 2)
+
+    # A write that takes effect between the end and the close request is refused
+    write["at_ns"] = second.end_ns + 500 - model.REGISTER_WRITE_NS
+    with pytest.raises(model.Refused):
+        run(budget_case(items, registers=registers, events=[write]))
 
 
 # Wrap of the stored time

@@ -155,7 +155,7 @@ def test_reads_after_core_and_host_resets():
         event["read"] = {"address": 0, "words": 6}
         expect = run(case({}, [event]))
         words = expect["reset_reads"][0]["words"]
-        assert words == [0x49505346, 0x00010000, 0, 0xFF01, 256, 10]
+        assert words == [0x49505346, 0x00020000, 0, 0xFF01, 256, 10]
 
 
 def test_flushed_count_read_only_after_its_bound():
