@@ -26,7 +26,7 @@ Plan review
      - A chain split over two fragments whose second fragment reaches the line-rate walker before the paused walk has been read from SRAM. Walking it again there, with re-injected held fragments, needs 91 to 94 million walker cycles per second at 90 MHz, and reading whole held fragments twice raises SRAM traffic to 3.7 to 4.3 Gb/s.
      - high
      - A resume walker beside each tracker continues the walk after the descriptor read, on the fragment's copy in the fragment buffer, and reads only record headers and the words at header boundaries from SRAM. The line-rate walker accepts a minimum frame every 56 cycles, enough for an 8-byte receive gap.
-     - ``split_chain_orders``, ``r3_split_chain_last_first``, long case ``long_split_chains_rated``; walker unit cases ``line_rate`` and ``saturate``. The SRAM demand of the long run against the budget is not reported yet.
+     - ``split_chain_orders``, ``r3_split_chain_last_first``, long case ``long_split_chains_rated`` (2.22 Gb/s of SRAM demand against 3.36 Gb/s, ``runs/long_runs.md``); walker unit cases ``line_rate`` and ``saturate``
    * - R3
      - A chain split over two fragments arriving last first. The first fragment fills the last hole, and the record is freed in the same write that stores the paused walk, so the held fragment is orphaned until it times out.
      - high
@@ -41,7 +41,7 @@ Plan review
      - Two trackers insert in adjacent cycles with keys that hash to the same free slot. With one cycle of read latency both find it free and both claim it, about 1.5 times per second at rated load.
      - high
      - An insert holds port A of all four index banks from its read to its write, so inserts never interleave.
-     - ``r5_bucket_collision``. The model of the index pipeline and the index RTL are not written yet.
+     - ``r5_bucket_collision``; index unit scenario ``r5_adjacent_inserts``; protocol model ``index_pipeline.m`` (variant 1 shows the failure)
    * - R6
      - 1,518-byte unfragmented frames, each followed by a 100-byte passing fragment and 30 idle byte times. The idle time is shorter than the cut-through delay, so a fragment that may start only when the cut-through path is empty and the ingress idle never starts, although the credit admits every one.
      - high
@@ -60,7 +60,7 @@ Plan review
    * - R9
      - A flood of 121-byte held fragments of new datagrams at 200 Mb/s per port uses all 24,576 cells of 128 bytes in 14.9 ms at 75% index occupancy, half the 30 ms of the requirements, and the plan gave no drop reason for it.
      - medium
-     - Cells and free list give way to one record ring per port, reclaimed by age, with an 8-byte header and the frame rounded to 8 bytes. The time-out is capped at 25 ms so that a ring never wraps onto a live record, and a refused write counts ``drop_ring``. The 30 ms hold for fragments of 306 bytes and more, as derived in the specification, section SRAM bandwidth and capacity.
+     - Cells and free list give way to one record ring per port, reclaimed by age, with an 8-byte header and the frame rounded to 8 bytes. The time-out is capped at 25 ms so that a ring never wraps onto a live record, and a refused write counts ``drop_ring``. The ring holds 30 ms for every fragment size from 344 bytes and 26.3 ms at 87 bytes, as derived in the specification, section SRAM bandwidth and capacity.
      - long cases ``long_ring_flood`` and ``long_ring_refusal``; tracker unit scenario ``ring_reuse``
    * - R10
      - First-free insertion into four single-slot candidates refuses about 2% of new datagrams at 50% occupancy and 22% at 72%. A 512 x 36 block RAM is also only pseudo dual-port on ECP5.
@@ -71,7 +71,7 @@ Plan review
      - Three-fragment split chains arriving in reverse at rated load, with whole held fragments read twice and linked-list searches, need 4.1 to 4.3 Gb/s of SRAM. A chain split over 50 fragments needs 3.8 Gb/s for the search alone.
      - high
      - Resume reads take headers only (R2), a chain may use three fragments and a datagram may hold 64 records (each limit counted when exceeded), a record is read once at release, and the descriptor write-back carries only changed words. The specification derives 3.09 Gb/s at worst against 3.36 Gb/s.
-     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load``; SRAM unit test ``subsystem`` (controller efficiency with every requester busy). SRAM demand measured in the rated-load run is not reported yet.
+     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load`` (2.444 Gb/s of SRAM demand against 3.36 Gb/s, ``runs/long_runs.md``); SRAM unit test ``subsystem``, whose throughput phase with every requester busy is reported in the I/O budget but not checked against a bound. No case drives the specification's worst mix of 3.09 Gb/s, which adds the resume reads of split chains at the full rate.
 
 Second review
 -------------
@@ -131,8 +131,8 @@ Faults found while building
    * - B1
      - A ring block left untouched for more than 32.8 ms has a 10-bit age that wraps and looks young again. The next record that enters it after a quiet spell is refused as ``drop_ring`` although the block is free.
      - medium
-     - The tracker scans its block table in idle cycles and marks every block older than ``thr + 21`` free, long before its age can wrap.
-     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``). A quiet spell longer than 32.8 ms is not tested yet.
+     - The tracker scans its block table in idle cycles and marks a block free once its age reaches 960 units (30.7 ms), before its age can wrap.
+     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``, well short of the 960 units at which the scan frees a block). A quiet spell longer than 32.8 ms is not tested yet.
    * - B2
      - Minimum frames with receive gaps of 8 bytes, sustained. They arrive every 80 byte times and leave every 83 at the shortened transmit gap, so the cut-through backlog grows until the FIFO overflows.
      - low
@@ -142,7 +142,7 @@ Faults found while building
      - Held records of 87-byte fragments reach 29.9 MB/s per port, and a ring then lasts 26.3 ms, less than the 25 ms time-out, the 1.024 ms free margin of the index and the held-data burst together.
      - medium
      - A ring block is reused once it is ``thr + 21`` units old (0.67 ms after the longest time-out), and ``HELD_DEPTH`` defaults to 8 KiB, which leaves 0.6 ms.
-     - long case ``long_ring_flood``
+     - long case ``long_ring_flood`` passes, but its 89-byte fragments keep a ring for about 26.9 ms, longer than ``thr + 32`` units (26.05 ms), so it does not reach the margin that the fix changed. No case holds 87-byte fragments at a 25 ms time-out or reuses a block between ``thr + 21`` and ``thr + 32`` (``runs/long_runs.md``).
    * - B4
      - After a core reset, a counter kept in a receive or transmit domain and crossing as a Gray count would be counted again from its running value.
      - medium
@@ -162,12 +162,12 @@ Faults found while building
      - Every crossing FIFO sent its flush acknowledge through an OR of its reset and its flush flop into the peer's synchronizer, which the crossing check flagged as logic in front of a synchronizer.
      - low
      - The acknowledge leaves its domain from a flop that the domain reset sets asynchronously, so a stopped clock still acknowledges.
-     - I/O unit tests ``tb_xfifo`` and ``tb_reset``; ``tools/crossing_check.py`` on the next routed run (not run yet)
+     - I/O unit tests ``tb_xfifo`` and ``tb_reset``; ``make crossings`` (``tools/crossing_check.py``, which fails on logic in front of a synchronizer) passes on seed 1 of the sign-off commit f1c63b3 with 1,207 crossings into 294 synchronizers (``runs/closure_runs.md``)
    * - B8
      - The sweep cleared an expired entry in the cycle in which a lookup or insert read the same bucket on port A, so port A decided on undefined data and an insert could count a time-out twice.
      - high
      - A sweep write is dropped when port A reads or writes the bucket at any cycle from the sweep's read to its write.
-     - protocol model ``index_pipeline.m`` (variant 3 shows the failure); index unit scenarios for the sweep hazard
+     - protocol model ``index_pipeline.m`` (variant 3 shows the failure); the eight index unit scenarios ``sweep_hazard_*``, among them ``sweep_hazard_read_final`` and ``sweep_hazard_lookup_final`` (a port A read in the sweep's write cycle)
 
 Link review
 -----------
@@ -187,7 +187,7 @@ The links of section Links to the shared units of the specification were reviewe
      - All four ports release large reordered datagrams at once (45 records of 1,514 bytes each), so the queue serves a pair about every 4.8 cycles. While its tracker waits for a lookup, the release context takes all 16 credits, and each later tracker step waits behind 16 release reads (about 77 cycles). A resume job grows to about 720 cycles against 300.
      - high
      - At most 8 release reads may be in flight per pair, which keeps a release at wire rate (5 are needed) and bounds what stands ahead of a tracker request to 8.
-     - link unit test of ``pair_sram_port`` (limit of 8); long case at rated load with the tracker lag assertion
+     - link unit test of ``pair_sram_port`` (limit of 8); egress unit test ``tb_release_pairs`` (four pairs releasing 64-record datagrams at once beside tracker traffic, with the tracker first and at most 8 release reads in flight); long case ``long_rated_load`` with the tracker lag check (``runs/long_runs.md``). No top-level case releases large datagrams on all four ports at once.
    * - L2
      - ``sram_clk`` held in reset for 3,000 core cycles. The index clear ends first, pair 1 inserts into a slot and queues its new descriptor, and on restart the round robin lets pair 1's words in before pair 0's older write-back to the same slot, which overwrites the new descriptor.
      - high
@@ -202,7 +202,7 @@ The links of section Links to the shared units of the specification were reviewe
      - Read data has no flow control. If the release context asked for reads only by free egress words, 16 reads could be in flight before the first answer returns 30 cycles later.
      - medium
      - No change. The release context reserves its drain buffer space at each read grant, so reads in flight never exceed free space.
-     - egress unit tests
+     - egress unit test ``tb_release_pairs`` (the egress of pair 3 stalls with large records until its drain buffer is full, and every word it releases is compared)
    * - L5
      - A held-record write still waiting in the tracker's register while the release command is written. In a cycle where the tracker presents nothing, a release read could overtake the write and stale ring data would leave with a fresh FCS.
      - medium

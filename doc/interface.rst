@@ -1,7 +1,7 @@
 Interface Specification
 =======================
 
-This document lists what you see at the pins and through the registers of the fragment screen: every top-level port, every register, every counter, the SPI frame, MDIO, and the outcome wherever two requests can meet on one address or resource. The behaviour behind it is in the specification.
+This document lists what you see at the pins and through the registers of the fragment screen: every top-level port, every register, every counter, the limits of the datagram state, the SPI frame, MDIO, and the outcome wherever two requests can meet on one address or resource. The behaviour behind it is in the specification.
 
 Ports
 -----
@@ -153,6 +153,42 @@ c    Global counter            Counts
 1    ``sram_uncorrectable``    SRAM words with an uncorrectable error
 2    ``charge_overflow``       cut-through charges lost because the charge FIFO was full
 ===  ========================  ==============================================================
+
+Limits
+------
+
+The screen keeps a fixed amount of state for each datagram and for each port. The table gives every limit that traffic can reach, the section of the specification that derives it, and what you see when a datagram or a port goes past it. The size of a fragment is its frame length from the destination address to the FCS.
+
+========================  ===========================  ==========================  ============================================================================
+Limit                     Value                        Specification section       Beyond the limit
+========================  ===========================  ==========================  ============================================================================
+holes in a datagram       3                            Tracker                     The fragment that would open a fourth hole is dropped and counted in
+                                                                                   ``drop_holes``. The datagram is left as it was and can still complete when
+                                                                                   that fragment arrives again.
+held records in a         64                           Tracker, External SRAM      A fragment that would be held as the 65th record poisons the datagram and
+datagram                                                                           counts ``drop_records``. Each held record counts ``drop_poisoned``, and so
+                                                                                   does every later fragment until the entry ages out. Records are held only
+                                                                                   while the header chain is unfinished.
+fragments in a header     3, the first three in        The walk, Tracker budget    The fragment that carries the walk to the end of the third fragment with the
+chain                     offset order                                             chain still unfinished poisons the datagram and counts ``drop_span``. Held
+                                                                                   records and later fragments count ``drop_poisoned``. A chain that runs past
+                                                                                   the last fragment counts ``drop_malformed`` instead.
+datagrams in the index    16,384 entries, eight        Datagram index, Index       A fragment of a new datagram whose eight candidates are all taken is dropped
+                          candidates for each key      exhaustion                  and counted in ``drop_index_full``. Datagrams already in the index carry on.
+                                                                                   Refusals start well below full occupancy. When four ports each start 300,000
+                                                                                   new datagrams a second, the entries last 13.7 ms.
+time-out                  1 to 25 ms in ``TIMEOUT``,   Clocks and time, Time-out,  Writes outside the range are clamped to it. When a datagram is still
+                          10 ms by default             SRAM bandwidth and          incomplete at its time-out, its held records are never sent, and its entry
+                                                       capacity                    counts ``dgram_timeout`` once, 1 to 2 ms later, unless it was poisoned. A
+                                                                                   fragment that arrives after the time-out starts a new datagram.
+held storage of a port    26.3 ms with 87-byte         SRAM bandwidth and          Under the default held-data policer (200 Mb/s) the ring outlives the longest
+                          fragments, 30 ms with        capacity                    time-out and never refuses a held fragment. With ``HELD_COST`` set lower or
+                          306-byte fragments, at                                   ``HELD_DEPTH`` higher, a held fragment that would enter a ring block written
+                          least 30 ms from 344                                     less than the time-out plus 0.67 ms ago is dropped and counted in
+                          bytes up                                                 ``drop_ring``. Held data above the policer's rate counts ``drop_held_rate``.
+========================  ===========================  ==========================  ============================================================================
+
+The held storage of each port is a ring of 768 KB, and the figures above are for 200 Mb/s of held data. Small fragments fill the ring fastest, because every held fragment takes an 8-byte record header and is rounded up to 8 bytes. The requirements ask for 30 ms of held traffic. With 87-byte fragments the ring lasts 26.3 ms, which falls 3.7 ms short of that figure, and 30 ms is reached at 306 bytes. Between 306 and 344 bytes the rounding leaves a few sizes just under 30 ms (29.8 ms at 311 bytes). The ring must outlive the longest time-out, the 0.67 ms reuse margin and the 8 KiB held-data burst, which is why ``TIMEOUT`` stops at 25 ms. The rated-load long run (``runs/long_runs.md``) measured 27.29 ms on the rings of 90-byte fragments and 30.46 ms on the rings of 330-byte fragments.
 
 Resets at the ports
 -------------------

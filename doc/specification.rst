@@ -369,7 +369,7 @@ SRAM bandwidth and capacity
 
 A fragment either creates a descriptor (64 bytes written, nothing read) or updates one (64 bytes read, at most 32 bytes written), so descriptor traffic is at most 96 bytes per fragment, 0.92 Gb/s at 1.2 M fragments/s. Held data is 25 MB/s per port at most, written and read once. A record adds 8 header bytes, 2 pad bytes and rounding to 8 bytes, and the worst record rate is reached with 87-byte fragments: 287,356 fragments/s x 104 bytes = 29.9 MB/s per port, or 1.91 Gb/s for four ports both ways. Header reads for release add 0.07 Gb/s and resume reads at most 0.19 Gb/s. The total of 3.09 Gb/s is below the 3.36 Gb/s that the requirements allow at 70% efficiency of the 4.8 Gb/s raw rate.
 
-A ring of 786,432 bytes lasts 26.3 ms at 29.9 MB/s. It must outlive the largest time-out (25 ms, ``thr`` = 782 units = 25.02 ms) plus the reuse margin of 21 units (0.67 ms), so 25.7 ms, which leaves 0.6 ms (18 KB) for the held-data burst (8 KiB of frames), one block of 4 KB and one skipped record at the ring end. The requirements state 30 ms of held traffic from 3 MB at 100 MB/s; that figure assumes no header and no rounding. With them, 30 ms holds for fragments of 306 bytes and more, and the worst case is the 26.3 ms above. The external figure of 30 ms is kept as the requirement, and this arithmetic is recorded against it.
+A ring of 786,432 bytes lasts 26.3 ms at 29.9 MB/s. It must outlive the largest time-out (25 ms, ``thr`` = 782 units = 25.02 ms) plus the reuse margin of 21 units (0.67 ms), so 25.7 ms, which leaves 0.6 ms (18 KB) for the held-data burst (8 KiB of frames), one block of 4 KB and one skipped record at the ring end. The requirements state 30 ms of held traffic from 3 MB at 100 MB/s; that figure assumes no header and no rounding. With them, 30 ms is first reached at 306 bytes and holds for every size from 344 bytes, because the rounding leaves a few sizes in between just under it (29.8 ms at 311 bytes), and the worst case is the 26.3 ms above. The external figure of 30 ms is kept as the requirement, and this arithmetic is recorded against it.
 
 At 1.2 M new datagrams per second the 16,384 index entries last 13.7 ms.
 

@@ -81,7 +81,7 @@ Each missed target, failing test and part not yet built, with its reason.
 
 1. **RGMII receive capture is a risk until measured on a board.** The budget of record is the data-sheet window of the centred DDR input with DELAYG in SCLK_CENTERED mode, which leaves 0.58 ns of setup and hold margin. The piece-by-piece sum of the same path fails hold by 0.30 ns; it rests on two assumed figures, the insertion delay of the receive clock and the DELAYG tap delay, which the data sheet does not give separately. A sweep of the delay taps against a frame error count on a board settles it (`doc/io_budget.rst`). nextpnr does not time this path.
 2. **Every I/O figure is assumed.** nextpnr gives no figure for any pin-to-register path, so the RGMII and SRAM budgets use data-sheet and assumed board figures, marked as such. With the idle cycle on every SRAM bus turnaround, the read-to-write margin is 5.35 ns at the FPGA pins (assumed 200 MHz part). The SRAM read data is captured on `sram_clk` in the input registers, not on the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
-3. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments and 30 ms from 306-byte fragments up. The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
+3. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments. 30 ms is first reached at 306 bytes and holds for every size from 344 bytes; the rounding leaves a few sizes in between just under it (29.8 ms at 311 bytes). The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
 4. **SRAM demand near the bound is not driven by any case.** The rated-load run measured 2.44 Gb/s useful against 3.36 Gb/s. The specification's worst mix (3.09 Gb/s, with resume reads) and the controller's efficiency near saturation are derived in `doc/io_budget.rst` (3.41 Gb/s useful in the worst interleaving) but not simulated.
 5. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
 6. **Area above the estimate.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates, and the whole design now takes 53,393 LUT4 equivalents against the 52,800 estimate (1.1% over). The timing fixes of the sign-off netlist added about 900, most of them in the per-group registers of the statistics scan and the register copies. The device still has 25,600 logic cells free after packing, but little room is left for the per-source budgets of the later release.

@@ -40,7 +40,7 @@ Every network port carries fragments as fast as the fragment-rate policer admits
 | net2 | 300,122 | 198.1 Mb/s | 97.1% | 18,008, 18,008 | 25.8 MB/s | 30.46 to 30.49 ms |
 | net3 | 300,140 | 198.1 Mb/s | 97.1% | 18,012, 18,012 | 25.8 MB/s | 30.46 to 30.49 ms |
 
-No fragment was dropped for any reason, and every held record was released (16,620 and 16,632 on ports 0 and 1, 4,502 and 4,503 on ports 2 and 3). Every ring wrapped. The time a ring word stays readable, from its write to the next write of the same word, is 27.3 ms with 90-byte fragments, which agrees with 786,432 bytes at 28.8 MB/s. This is above the 26.3 ms that the specification derives for the worst size (87 bytes) and below the requirements' 30 ms, which the specification shows to hold only from 306-byte fragments. With 330-byte fragments the ring holds 30.5 ms.
+No fragment was dropped for any reason, and every held record was released (16,620 and 16,632 on ports 0 and 1, 4,502 and 4,503 on ports 2 and 3). Every ring wrapped. The time a ring word stays readable, from its write to the next write of the same word, is 27.3 ms with 90-byte fragments, which agrees with 786,432 bytes at 28.8 MB/s. This is above the 26.3 ms that the specification derives for the worst size (87 bytes) and below the requirements' 30 ms, which the specification shows to be reached at 306 bytes and to hold for every size from 344 bytes. With 330-byte fragments the ring holds 30.5 ms.
 
 The SRAM demand was 2.444 Gb/s (0.697 Gb/s descriptors, 1.747 Gb/s ring records), 2.469 Gb/s in the busiest millisecond, against the 3.36 Gb/s that the requirements allow at 70% efficiency. The useful data was 50.9% of the raw 4.8 Gb/s. The 1,518-byte unfragmented frames (2,665 of them) left within 3.65 us, 3.64 us at the 99.9th percentile.
 
