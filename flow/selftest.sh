@@ -84,6 +84,19 @@ PNR_LIMIT=1 PNR_LPF= PNR_FLOORPLAN= PNR_OPTIONS="--out-of-context --freq 125" fl
 expect fail seed_stopped python3 tools/seed_summary.py "$out/stopped" 1 --signoff 1 --clocks flow/selftest/clocks.txt
 expect_text seed_stopped '^1 +FAIL +[0-9]+ .*stopped at the 1 s limit while (packing or placing|placed|routing)'
 
+# Check the unit growth limit on the release 1.0 sizes and on copies grown by 10% and 11%
+python3 - runs/unit_size_release1.json "$out" <<'PY'
+import json, sys
+sizes = json.load(open(sys.argv[1]))
+for name, factor in (("grown10", 1.10), ("grown11", 1.11)):
+    grown = json.loads(json.dumps(sizes))
+    grown["units"]["tracker"]["lut4_equivalent"] = int(grown["units"]["tracker"]["lut4_equivalent"] * factor)
+    json.dump(grown, open("%s/%s.json" % (sys.argv[2], name), "w"))
+PY
+expect pass growth_within python3 tools/unit_growth.py compare runs/unit_size_release1.json "$out/grown10.json"
+expect fail growth_over python3 tools/unit_growth.py compare runs/unit_size_release1.json "$out/grown11.json"
+expect_text growth_over 'tracker grew from 4658 to 5170 LUT4 equivalents, above 5123'
+
 # Check timing on good and bad input
 good=$out/good/seed1
 fast=$out/fast/seed1
