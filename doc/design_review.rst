@@ -132,7 +132,7 @@ Faults found while building
      - A ring block left untouched for more than 32.8 ms has a 10-bit age that wraps and looks young again. The next record that enters it after a quiet spell is refused as ``drop_ring`` although the block is free.
      - medium
      - The tracker scans its block table in idle cycles and marks a block free once its age reaches 960 units (30.7 ms), before its age can wrap.
-     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``, well short of the 960 units at which the scan frees a block). A quiet spell longer than 32.8 ms is not tested yet.
+     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``), and long case ``long_ring_quiet_spell``: after 40 ms of quiet on every network port, 81 to 327 records per port enter 31 blocks written 1,628 to 1,697 units earlier (604 to 673 units after the wrap, below ``thr + 21`` = 803), with no ``drop_ring``. With the scan's write disabled in a copy of the RTL, every one of those records is refused. No case keeps a tracker busy while its blocks pass 960 units.
    * - B2
      - Minimum frames with receive gaps of 8 bytes, sustained. They arrive every 80 byte times and leave every 83 at the shortened transmit gap, so the cut-through backlog grows until the FIFO overflows.
      - low
@@ -232,4 +232,4 @@ The links of section Links to the shared units of the specification were reviewe
      - Found by the record protocol model. A port flush aborts a job whose DELETE is already in its link. The DELETE removes the entry, but the aborted tracker counts nothing, so the datagram is never counted.
      - medium
      - The answer to a DELETE carries whether it removed the entry, and the tracker counts ``dgram_complete`` on that answer, in the job and in the abort.
-     - protocol model ``record.m`` variant 18; no testbench case drives a DELETE into a port flush yet
+     - protocol model ``record.m`` variant 18, and ``delete_in_port_flush``: a testbench hook sets the port's receive reset request in the core cycle after the link takes the DELETE, and a probe fails the run unless the flush finds the DELETE in the link. The flush aborts the job on network port 0 and finds the fragment already passing on port 1, and ``dgram_complete`` counts each datagram once. With the count removed from the tracker's abort state in a copy of the RTL, the case fails.

@@ -238,6 +238,11 @@ MDIO
 
 Each MDIO bus carries clause 22 frames: 32 bits of preamble, start 01, op, five bits of PHY address, five bits of register address, turnaround and 16 data bits. MDC is ``core_clk`` / 36 (2.5 MHz). The screen changes MDIO 10 core cycles after the falling edge of MDC and samples it at the rising edge, which gives 89 ns of setup and 311 ns of hold at the PHY (measured on 1,248 edges in the host unit test). A write to ``MDIO_CMD`` while ``MDIO_STATUS.busy`` is set is ignored; busy covers both buses, so one frame runs at a time.
 
+Interrupts
+----------
+
+``net_phy_int_n`` and ``gw_phy_int_n`` are sampled in ``core_clk`` through two-flop synchronizers. ``IRQ_STATUS`` is not latched: bit 0 is 1 while ``net_phy_int_n`` is low and bit 1 while ``gw_phy_int_n`` is low, so a bit clears only when its PHY releases the input, after you have served the PHY over MDIO. A write to ``IRQ_STATUS`` is ignored. ``IRQ_ENABLE`` holds bits 1:0, one for each ``IRQ_STATUS`` bit, and its bits 31:2 read 0. ``host_int_n`` comes from a ``core_clk`` register. It is low while an ``IRQ_STATUS`` bit and the same ``IRQ_ENABLE`` bit are both set, and high while ``core_clk`` is in reset, after which ``IRQ_ENABLE`` is 0.
+
 Meeting requests
 ----------------
 
@@ -256,7 +261,12 @@ a fragment and the sweep on one record              A lookup ignores an entry wh
                                                     it only at ``thr + 32``. A tracker that has matched the entry finishes its
                                                     read-modify-write long before anyone may clear or claim the slot.
 a port flush and that port's fragments in flight    The tracker aborts its job (the fragment is not counted as passed) before
-                                                    the epoch changes; later fragments of the port start new datagrams.
+                                                    the epoch changes; later fragments of the port start new datagrams. A
+                                                    fragment already handed to the egress merge leaves whole, counts
+                                                    ``frag_passed``, and its job runs to its end.
+a port flush and a DELETE in the index link         The DELETE completes against the old epoch and counts ``dgram_complete``,
+                                                    whether or not the flush aborts its job, so the datagram never counts in
+                                                    ``dgram_flushed``.
 a resume read and the write of the same record      The tracker issues both on its own SRAM port, and the controller serves
                                                     requests in the order accepted, so the read always returns the new record.
 two requesters on one SRAM word                     Cannot happen: descriptors belong to the tracker of their port and rings to

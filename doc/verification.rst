@@ -43,7 +43,17 @@ A case is one JSON object.
    * - ``after_reset``
      - a domain (``core``, ``sram``, ``tx``, ``net0`` to ``gw3``). The testbench holds the frame back, whatever its gap, and starts its preamble on the first enabled edge after that domain's next reset ends. The model places it at its gap.
    * - ``events``
-     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``) and ``sram_error`` (``region``, ``bits``)
+     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``) and ``sram_error`` (``region``, ``bits``), and the events in the table below
+   * - ``reset`` with ``after_delete_cycles``
+     - a port reset of ``net0`` to ``net3`` timed from a DELETE. From ``at_ns`` the hook waits for the next DELETE that the port's tracker hands to the index link, and ``after_delete_cycles`` (0 to 255) core cycles later it holds the port's receive reset request for 7.6 us, as long as a ``reset`` of the port holds the CONTROL bit. At most one per port.
+   * - ``phy_int``
+     - ``input`` (``net`` or ``gw``), ``level`` (0 or 1) and ``at_ns``: drives ``net_phy_int_n`` or ``gw_phy_int_n``, which are high until the first such event
+   * - ``register_read``
+     - ``address``, ``words`` (1 to 64) and ``at_ns``: an SPI read whose CS_n falls at ``at_ns``. The testbench also samples ``host_int_n`` as CS_n falls.
+   * - ``register_write``
+     - ``address``, ``value`` and ``at_ns``: an SPI write of one word. The model takes writes to ``IRQ_STATUS`` and ``IRQ_ENABLE`` only.
+   * - ``int_sample``
+     - ``at_ns``: the testbench samples ``host_int_n``
    * - ``tail_ns``
      - the wait after the last frame and event before the counters are read
 
@@ -60,8 +70,6 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - Reason
    * - An age at a lookup, insert or ring write is within 50 us of ``thr`` or ``thr + 32``
      - ``gtime`` phase, synchronizers and the tracker's delay move the boundary by up to about 40 us
-   * - A ring block would be reused after 32.768 ms or more
-     - its 10-bit age has wrapped (see the interpretations below)
    * - An insert's outcome depends on another port's index operation within 0.5 us, on an entry the sweep may or may not have removed, or on a slot chosen while such a race was open
      - the order of index operations between ports is not fixed
    * - The estimated cut-through backlog of a gateway port passes 12,000 bytes
@@ -70,6 +78,16 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - ``tail_ns`` is too short
    * - An ``sram_error`` event carries a time
      - the model only knows errors injected from the start of traffic
+   * - A ``register_read``, ``int_sample`` or the fetch of a read word is within 500 ns of a change of an interrupt input, of the effect of an ``IRQ_ENABLE`` write or of a core reset that changes what it sees
+     - the synchronizers move the change by a few core cycles
+   * - A ``register_read`` or ``register_write`` starts while another SPI transfer of an event is still running
+     - it would wait, and its time decides what it sees
+   * - A ``register_write`` to any register other than ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - which frames see a setting written during traffic is free
+   * - Another frame of the port ends less than 32 us before the fragment that completes the datagram of a reset timed from a DELETE, or starts before that reset has ended
+     - the completing fragment's job must start at once and nothing else may meet the flush
+   * - A datagram of the port completes less than 2 us before a reset timed from a DELETE is armed
+     - its DELETE may come before or after the arming
 
 Optional frames and counters not compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,6 +139,29 @@ Reads during traffic
 
 A ``counter_read`` event reads one counter over SPI at ``at_ns``. The model compares it only where the specification bounds when the count settles, which today is ``dgram_flushed`` after a storage reset or a port flush with no later flush of that port: after a storage reset the count is final n core cycles after storage is ready again plus 2 us, where n is the number of the port's entries. An earlier read is reported and not compared.
 
+Interrupts and register reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model follows the two interrupt inputs and ``IRQ_ENABLE`` over time. ``IRQ_STATUS`` bit 0 is 1 while ``net_phy_int_n`` is low and bit 1 while ``gw_phy_int_n`` is low. ``IRQ_ENABLE`` keeps bits 1:0 of a write, which takes effect 7.1 us after ``at_ns`` (CS_n, the three header bytes and four data bytes at 8 MHz). A write to ``IRQ_STATUS`` changes nothing. ``host_int_n`` is low exactly while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit, and high from the start of a ``core`` or ``host`` reset until 1 us after its end, after which ``IRQ_ENABLE`` is 0.
+
+Word k of a ``register_read`` is fetched at ``at_ns`` + 100 ns + (24 + 32 k) x 125 ns, as for the reads after a reset. The model gives ``ID``, ``VERSION``, ``IRQ_STATUS``, ``IRQ_ENABLE``, unused addresses (0) and, in a case without a core or host reset, the settings written before traffic. ``CONTROL``, ``STATUS``, the MDIO registers and the counters are not compared, and neither is a word read during a core or host reset.
+
+Port flush timed from a DELETE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review row L10 needs a port flush to reach a tracker while the DELETE of the job is in the index link, a window of a few core cycles. A ``reset`` event with ``after_delete_cycles`` fires a hook in ``tb/tb_top.v`` that counts core cycles from the cycle in which the port's tracker hands a DELETE to its link, and then holds the port's receive reset request in ``reset_ctrl``. With 0 cycles the hook fires in the core cycle after the link takes the DELETE, and the flush reaches the tracker four core cycles later. A probe beside the hook records, for each flush that reaches a tracker, whether a DELETE of that tracker was in the link and whether the job was aborted. The testbench fails the run if the hook never fires or its flush found no DELETE in the link, and ``tools/compare.py`` checks the abort against the model.
+
+The model finds the completing fragment by running the case without the timed resets, because up to that fragment the two runs are the same. It places the reset 2 us after the fragment's end and holds it for 7.6 us. The DELETE completes and counts ``dgram_complete``, so the datagram never counts in ``dgram_flushed``. A completing fragment that the egress credit refuses is aborted and counts nothing. One that passes is already on its way to the egress merge, so its job runs to its end and it counts ``frag_passed`` and leaves.
+
+Reset release after host_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification states that every domain leaves reset within 1 us of the rise of ``host_rst_n``. The harness measures, at each rise (at the start of every case and at the end of a ``host`` reset), the time to the release of each of the eleven domain resets that ``reset_ctrl`` drives, and fails the run if any domain takes longer, was not in reset when ``host_rst_n`` rose, or is still in reset when the run ends. The plusarg ``+reset_release_limit_ns=N`` replaces the 1,000 ns limit, for example to see the check fail::
+
+   tb/run_case.sh tests/cases/forged_shim.json --plusarg +reset_release_limit_ns=500
+
+The check needs the reset view of the rtl build. On the stand-in and the netlist, ``tools/compare.py`` reports it as not built.
+
 Reset accesses in the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -146,11 +187,17 @@ Expected output
    * - ``global.counters``
      - the global counters
    * - ``index_curve``
-     - for each percent of index occupancy, the inserts tried and the inserts refused
+     - for each percent of index occupancy, the inserts tried and the inserts refused. The occupancy of an insert counts the entries that it finds taken, that is those younger than ``thr + 32`` and those of an old epoch.
    * - ``reset_reads``
      - for each read after a ``core`` or ``host`` reset, its address and the words expected, null where not compared
    * - ``counter_reads``
      - for each ``counter_read`` event, the counter and its expected value, null where not compared
+   * - ``register_reads``
+     - for each ``register_read`` event, its time, address, the words expected (null where not compared) and ``host_int_n`` as CS_n falls
+   * - ``int_samples``
+     - for each ``int_sample`` event, its time and the level of ``host_int_n``
+   * - ``delete_flushes``
+     - for each reset timed from a DELETE, the port and whether the flush aborts the job
    * - ``notes``
      - the reason for every optional frame, null counter and refusal margin, and the estimated worst cut-through latency
 
@@ -168,11 +215,13 @@ Where the specification leaves a choice open, the model makes the following one.
 - Every poisoning (overlap, malformed chain, span, 65th record, uncorrectable read) counts the datagram's held records in ``drop_poisoned``.
 - A ring refusal (``drop_ring``) keeps the hole update, as a held-rate refusal does. Both also keep the walk progress made on the refused fragment, so a chain resumed by a fragment that is then refused stays paused beyond it.
 - The ring's age check applies to each block that a record enters other than the block holding the previous record. Read literally, every record after the first in a block would be refused.
-- A ring block's 10-bit age wraps after 32.768 ms, so a block untouched for longer looks young again and a write into it would be refused. The model refuses such cases. The design should treat a block older than ``thr + 32`` as free, for example by letting the sweep clear it.
+- A ring block's 10-bit age wraps after 32.768 ms. Because the tracker forgets a block once its age reaches 960 units, and ``thr + 21`` is at most 803 units, the model treats a block written ``thr + 21`` or more ago as free, however long ago that was.
 - An ``sram_error`` event corrupts every word written to its region from the start of traffic. With double-bit errors in a ring, a release command loses every record to ``drop_poisoned`` without charging the credit, because the record headers cannot be read, and a resume walk through a held record poisons its datagram. With double-bit errors in the descriptors, the first descriptor read of a datagram poisons it. ``sram_corrected`` and ``sram_uncorrectable`` depend on the number of words the design reads and are not compared.
 - ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
+- A port flush that reaches a tracker whose fragment has already been handed to the egress merge does not abort the job, as a storage reset does not. The fragment leaves whole and counts ``frag_passed``.
+- ``IRQ_STATUS`` is not latched. It shows the two inputs as they are, a bit being 1 while its input is low, and it clears only when the PHY releases its input. ``IRQ_ENABLE`` has bits 1:0 only, and ``host_int_n`` is high while ``core_clk`` is in reset.
 
 Test cases
 ~~~~~~~~~~

@@ -31,6 +31,9 @@ def expect_text(expect):
     lines.append(f' "index_curve": {json.dumps(expect["index_curve"])},')
     lines.append(f' "reset_reads": {json.dumps(expect["reset_reads"])},')
     lines.append(f' "counter_reads": {json.dumps(expect["counter_reads"])},')
+    lines.append(f' "register_reads": {json.dumps(expect["register_reads"])},')
+    lines.append(f' "int_samples": {json.dumps(expect["int_samples"])},')
+    lines.append(f' "delete_flushes": {json.dumps(expect["delete_flushes"])},')
     lines.append(f' "notes": {json.dumps(expect["notes"], indent=2)}')
     lines.append("}")
     text = "\n".join(lines) + "\n"

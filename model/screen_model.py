@@ -1,5 +1,6 @@
 # Fragment screen reference model
 
+import bisect
 import zlib
 
 BYTE_NS = 8.0
@@ -41,6 +42,17 @@ HOLD_DELAY_NS = 300
 TX_SLACK_NS = {"ct": 14_000, "return": 2_000, "pass": 40_000, "released": 40_000}
 READ_WINDOW_NS = 2_000_000
 CT_FIFO_LIMIT = 12_000
+# A write over SPI takes effect with its fourth data byte, 56 bits after CS_n falls
+SPI_WRITE_NS = SPI_SETUP_NS + 56 * SPI_BIT_NS
+# The interrupt inputs and IRQ_ENABLE reach host_int_n and IRQ_STATUS through
+# a two-flop synchronizer and a register, a few core cycles. A read or a pin
+# sample this close to a change is refused.
+IRQ_MARGIN_NS = 500
+IRQ_STATUS = 0x004C
+IRQ_ENABLE = 0x0050
+# A port reset timed from a DELETE starts while the completing fragment's job
+# runs, which is within DELETE_JOB_NS of the fragment's end on a quiet port
+DELETE_JOB_NS = 2_000
 
 # Return FIFO of a gateway port: 1,024 words written as a frame arrives and
 # committed at its end. The network transmitter reads through an eight-word
@@ -62,7 +74,6 @@ RING_BLOCKS = RING_WORDS // RING_BLOCK_WORDS
 MAX_RECORDS = 64
 MAX_HOLES = 3
 OPEN_END = 8191
-GTIME_WRAP_NS = 1024 * GTIME_NS
 
 EXTENSION_HEADERS = (0, 43, 60, 51, 135, 139, 140)
 FRAGMENT_HEADER = 44
@@ -527,6 +538,7 @@ class ScreenModel:
         self.counters["global"] = dict.fromkeys(GLOBAL_COUNTERS, 0)
         self.outputs = []
         self.entries = {}
+        self.entry_times = []
         self.slot_changes = {}
         self.fuzzy_groups = []
         self.index_log = []
@@ -536,6 +548,10 @@ class ScreenModel:
         self.ranges = set()
         self.read_config()
         self.ports = [NetPort(p, self.config) for p in range(4)]
+        self.delete_triggers = {}
+        self.completions = []
+        self.delete_flushes = []
+        self.initial_irq_enable = 0
 
     # Configuration and counters
 
@@ -555,6 +571,9 @@ class ScreenModel:
                 self.hash_keys = [self.registers[0x30 + 4 * b] for b in range(4)]
             if value & 0xFF00:
                 raise CaseError("port reset bits written before traffic would hold a port in reset")
+            return
+        if address == IRQ_ENABLE:
+            self.initial_irq_enable = value & 3
             return
         if address == 0x0014:
             value = min(25, max(1, value))
@@ -593,8 +612,15 @@ class ScreenModel:
         self.resets = []
         self.reset_reads = []
         self.counter_reads = []
+        self.phy_changes = []
+        self.register_writes = []
+        self.register_reads = []
+        self.int_samples = []
         for event in self.case.get("events", []):
             kind = event.get("kind")
+            if kind == "reset" and "after_delete_cycles" in event:
+                # Placed by the completing fragment, see delete_triggers
+                continue
             if kind == "rx_clock_stop":
                 port = event["port"]
                 if port not in NET_PORTS + GW_PORTS:
@@ -613,6 +639,20 @@ class ScreenModel:
                 if event.get("block") not in self.counters or event.get("name") not in self.counters[event["block"]]:
                     raise CaseError(f"counter_read of unknown counter {event.get('block')} {event.get('name')}")
                 self.counter_reads.append((float(event["at_ns"]), event["block"], event["name"]))
+            elif kind == "phy_int":
+                if event.get("input") not in ("net", "gw") or event.get("level") not in (0, 1):
+                    raise CaseError(f"bad phy_int event {event}")
+                self.phy_changes.append((float(event["at_ns"]), event["input"], int(event["level"])))
+            elif kind == "register_write":
+                address, value = int(event["address"]), int(event["value"]) & 0xFFFFFFFF
+                if address not in (IRQ_STATUS, IRQ_ENABLE):
+                    raise Refused(f"register_write to 0x{address:04X} during traffic: which frames see it is free")
+                self.register_writes.append((float(event["at_ns"]), address, value))
+            elif kind == "register_read":
+                self.register_reads.append((float(event["at_ns"]), int(event["address"]),
+                                            int(event.get("words", 1))))
+            elif kind == "int_sample":
+                self.int_samples.append(float(event["at_ns"]))
             elif kind == "sram_error":
                 if "at_ns" in event:
                     raise Refused("sram_error with at_ns: the model only knows errors injected from the start")
@@ -701,6 +741,20 @@ class ScreenModel:
             self.windows.append({"kind": "reset", "domain": domain, "start": start, "end": end,
                                  "low": start - RX_PIPE_NS, "high": end + RELEASE_NS, "at": start,
                                  "fresh": end + RELEASE_NS, "why": f"{domain} reset at {at_ns:.0f} ns"})
+        for frame in self.delete_triggers.values():
+            start = frame.end_ns + DELETE_JOB_NS
+            end = start + PORT_RESET_CLEAR_NS - PORT_RESET_SET_NS
+            self.windows.append({"kind": "reset", "domain": frame.port, "start": start, "end": end,
+                                 "low": start - RX_PIPE_NS, "high": end + RELEASE_NS, "at": start,
+                                 "fresh": end + RELEASE_NS, "trigger": frame,
+                                 "why": f"{frame.port} reset timed from the DELETE of frame {frame.number}"})
+            # The port must be quiet around the completing fragment, so that
+            # its job runs at once and nothing else meets the flush
+            for other in self.port_frames[frame.port]:
+                if other is not frame and other.end_ns > frame.end_ns - FLUSH_QUEUE_NS - RX_PIPE_NS \
+                        and other.start_ns < end + RELEASE_NS:
+                    raise Refused(f"{frame.port} frame {other.number} is too close to the reset timed from the "
+                                  f"DELETE of frame {frame.number}")
         self.windows.sort(key=lambda w: w["low"])
 
         for frame in self.frames:
@@ -708,8 +762,9 @@ class ScreenModel:
             if frame.port.startswith("net") and len(frame.data) >= 64:
                 fragment = classify(frame.data[:1536], False, 0)["kind"] == "fragment"
             for window in self.windows:
-                # A reset access is required to pass the reset it follows
-                if window["domain"] == frame.after:
+                # A reset access is required to pass the reset it follows,
+                # and a completing fragment to issue the DELETE it times
+                if window["domain"] == frame.after or window.get("trigger") is frame:
                     continue
                 if self.window_hits_frame(window, frame, fragment):
                     # The return path does not pass the core, which only
@@ -752,7 +807,11 @@ class ScreenModel:
         for address, value in registers:
             self.write_register(address, value)
         self.ports = [NetPort(p, self.config) for p in range(4)]
+        self.completions = []
+        self.delete_flushes = []
+        timed = self.find_delete_triggers()
         self.build_timeline()
+        self.delete_triggers = {port: self.port_frames[port][number] for port, number in timed}
         self.mark_windows()
 
         # Frames that end before a reset acts are taken before it, so that a
@@ -778,6 +837,33 @@ class ScreenModel:
         self.schedule_tx()
         self.finish()
         return self.expect()
+
+    def find_delete_triggers(self):
+        """The completing fragment of each port reset timed from a DELETE. Up
+        to that fragment the run is the same as one without the reset, so a
+        run without these resets finds it."""
+        timed = [e for e in self.case.get("events", []) if e.get("kind") == "reset" and "after_delete_cycles" in e]
+        if not timed:
+            return []
+        ports = [e.get("domain") for e in timed]
+        if any(port not in NET_PORTS for port in ports) or len(set(ports)) != len(ports):
+            raise CaseError("a reset timed from a DELETE needs a network port, at most one per port")
+        plain = dict(self.case)
+        plain["events"] = [e for e in self.case.get("events", []) if e not in timed]
+        probe = ScreenModel(plain)
+        probe.run()
+        triggers = []
+        for event in timed:
+            port = event["domain"]
+            at_ns = float(event["at_ns"])
+            if any(f.port == port and at_ns - DELETE_JOB_NS <= f.end_ns < at_ns for f in probe.completions):
+                raise Refused(f"a datagram of {port} completes within {DELETE_JOB_NS} ns before the reset timed "
+                              f"from a DELETE is armed, so either DELETE may time it")
+            found = [f for f in probe.completions if f.port == port and f.end_ns >= at_ns]
+            if not found:
+                raise CaseError(f"no datagram of {port} completes after {event['at_ns']} ns to time its reset")
+            triggers.append((port, found[0].number))
+        return triggers
 
     def apply_window(self, window):
         domain = window["domain"]
@@ -958,8 +1044,23 @@ class ScreenModel:
             if outcome is None:
                 self.null(block, ("frag_passed", "drop_egress", "frag_released", "tx_frames"))
                 doubt = doubt or "egress credit depends on an earlier optional frame"
+            # A port flush that finds the DELETE in its link aborts the job
+            # unless the fragment is already passing. The aborted fragment is
+            # dropped without a count, and the DELETE still completes.
+            timed = self.delete_triggers.get(block) is frame and not datagram.holes
+            if timed:
+                if doubt or outcome is None:
+                    raise Refused(f"{block} frame {frame.number} times a reset from its DELETE, but its own "
+                                  f"outcome is in doubt")
+                aborted = outcome is False
+                self.delete_flushes.append({"port": block, "frame": frame.number, "aborted": aborted})
+                effect = ("aborts its job, so the fragment counts nothing" if aborted else
+                          "finds the fragment already passing, so the job runs to its end")
+                self.note(f"{block}: the reset timed from the DELETE of frame {frame.number} {effect}, "
+                          f"and the DELETE counts dgram_complete")
             if outcome is False:
-                self.count(block, "drop_egress", doubt)
+                if not timed:
+                    self.count(block, "drop_egress", doubt)
             else:
                 self.count(block, "frag_passed", doubt)
                 out = shimmed_frame(frame.data, first == 0, not job["more"], 0, proto, ulp)
@@ -969,6 +1070,7 @@ class ScreenModel:
                 self.release(port, datagram, frame, doubt)
             if not datagram.holes:
                 self.delete(datagram, frame.end_ns)
+                self.completions.append(frame)
                 self.count(block, "dgram_complete", doubt)
                 if doubt:
                     self.null(block, ("dgram_timeout", "dgram_flushed"))
@@ -1061,10 +1163,9 @@ class ScreenModel:
             written = state.block_time[block]
             if written is None:
                 continue
+            # A block untouched for 960 units is forgotten before its 10-bit age
+            # wraps, and thr + 21 is at most 803 units, so an old block is free
             age = t - written
-            if age >= GTIME_WRAP_NS - AGE_MARGIN_NS:
-                raise Refused(f"net{state.number} ring block {block} was last written {age / 1e6:.3f} ms "
-                              f"earlier, so its 10-bit age wraps")
             if abs(age - self.config["ring_free_ns"]) < AGE_MARGIN_NS:
                 raise Refused(f"net{state.number} ring block {block} reuse at {t:.0f} ns is within "
                               f"{AGE_MARGIN_NS / 1000:.0f} us of the thr + 21 boundary")
@@ -1180,7 +1281,7 @@ class ScreenModel:
         certain_free = any(s[0] == "free" for s in statuses)
         unsure = [slot for slot, s in zip(slots, statuses) if s[0] == "unsure"]
         chosen = next((i for i, s in enumerate(statuses) if s[1]), None)
-        occupancy = len(self.entries)
+        occupancy = self.occupancy(t)
         if not certain_free and unsure:
             raise Refused(f"net{port} insert at {op_time:.0f} ns: whether a candidate is free depends on "
                           f"the order of index operations or the sweep")
@@ -1199,12 +1300,24 @@ class ScreenModel:
             self.fuzzy_groups.append(set(earlier_unsure) | {slot})
         entry = Entry(slot, port, state.epoch, hashes[chosen >> 1][1], t, datagram, fuzzy)
         self.entries[slot] = entry
+        bisect.insort(self.entry_times, t)
         self.slot_changes[slot] = (op_time, port)
         return entry
+
+    def occupancy(self, t):
+        """Entries an insert at t finds taken: those younger than thr + 32 and the aged ones of an old epoch."""
+        aged = bisect.bisect_right(self.entry_times, t - self.config["free_ns"])
+        if aged and any(state.epoch for state in self.ports):
+            aged -= sum(1 for entry in self.entries.values()
+                        if entry.flush_time is not None and t - entry.ctime >= self.config["free_ns"])
+        return max(0, len(self.entries) - aged)
 
     def remove_entry(self, entry, op_time):
         if self.entries.get(entry.slot) is entry:
             del self.entries[entry.slot]
+            place = bisect.bisect_left(self.entry_times, entry.ctime)
+            if place < len(self.entry_times) and self.entry_times[place] == entry.ctime:
+                del self.entry_times[place]
             self.slot_changes[entry.slot] = (op_time, entry.port)
 
     def delete(self, datagram, op_time):
@@ -1231,6 +1344,7 @@ class ScreenModel:
         for entry in list(self.entries.values()):
             self.settle_entry(entry, window["low"], window["high"], reset=True, discard_before=discard_before)
         self.entries = {}
+        self.entry_times = []
         self.fuzzy_groups = []
         self.slot_changes = {}
         self.hash_keys = [self.registers[0x30 + 4 * b] for b in range(4)]
@@ -1503,6 +1617,9 @@ class ScreenModel:
             "index_curve": [[level, n, refused] for level, (n, refused) in sorted(curve.items())],
             "reset_reads": self.expected_reset_reads(),
             "counter_reads": self.expected_counter_reads(),
+            "register_reads": self.expected_register_reads(),
+            "int_samples": self.expected_int_samples(),
+            "delete_flushes": [{"port": item["port"], "aborted": item["aborted"]} for item in self.delete_flushes],
             "notes": self.notes,
         }
 
@@ -1563,6 +1680,104 @@ class ScreenModel:
                     value = None
             reads.append({"block": block, "name": name, "value": value})
         return reads
+
+    # Interrupts and register reads during traffic
+
+    def spi_busy(self):
+        """Refuses a register read or write event that would wait for another SPI
+        transfer, because its time decides what it sees."""
+        transfers = []
+
+        def length(bits):
+            return SPI_SETUP_NS + bits * SPI_BIT_NS + SPI_SETUP_NS + 400
+
+        for at_ns, address, words in self.register_reads:
+            transfers.append((at_ns, at_ns + length(32 + 32 * words), f"register read at 0x{address:04X}", True))
+        for at_ns, address, _ in self.register_writes:
+            transfers.append((at_ns, at_ns + length(56), f"register write at 0x{address:04X}", True))
+        for at_ns, block, name in self.counter_reads:
+            transfers.append((at_ns, at_ns + length(64), f"counter read of {block}.{name}", False))
+        for at_ns, domain in self.resets:
+            if domain in NET_PORTS + GW_PORTS:
+                transfers.append((at_ns, at_ns + 2 * length(56), f"{domain} reset", False))
+        transfers.sort()
+        for first, second in zip(transfers, transfers[1:]):
+            if second[0] < first[1] and second[3]:
+                raise Refused(f"the {second[2]} at {second[0]:.0f} ns starts while the {first[2]} still uses SPI")
+
+    def core_resets(self):
+        return [w for w in self.windows if w["domain"] in ("core", "host")]
+
+    def irq_enable_at(self, t):
+        steps = [(w["start"], None) for w in self.core_resets()]
+        steps += [(at + SPI_WRITE_NS, value & 3) for at, address, value in self.register_writes
+                  if address == IRQ_ENABLE]
+        enable = self.initial_irq_enable
+        for when, value in sorted(steps, key=lambda step: step[0]):
+            if when > t:
+                break
+            enable = 0 if value is None else value
+        return enable
+
+    def irq_status_at(self, t):
+        levels = {"net": 1, "gw": 1}
+        for when, source, level in sorted(self.phy_changes):
+            if when <= t:
+                levels[source] = level
+        return (levels["net"] == 0) | (levels["gw"] == 0) << 1
+
+    def in_core_reset(self, t):
+        return any(w["start"] <= t <= w["end"] + RELEASE_NS for w in self.core_resets())
+
+    def int_pin_at(self, t):
+        if self.in_core_reset(t):
+            return 1
+        return 0 if self.irq_status_at(t) & self.irq_enable_at(t) else 1
+
+    def settled(self, function, t, what):
+        """A value that does not change within IRQ_MARGIN_NS of t."""
+        values = {function(t + d) for d in (-IRQ_MARGIN_NS, 0, IRQ_MARGIN_NS)}
+        if len(values) > 1:
+            raise Refused(f"{what} at {t:.0f} ns is within {IRQ_MARGIN_NS} ns of a change")
+        return values.pop()
+
+    def register_at(self, address, t):
+        """A register read at t, or None where the case does not fix it."""
+        if address >= 0x1000 or address in (CONTROL, 0x000C, 0x0040, 0x0044, 0x0048):
+            return None
+        if address == 0x0000:
+            return 0x49505346
+        if address == 0x0004:
+            return 0x00010000
+        if address == IRQ_STATUS:
+            return self.settled(self.irq_status_at, t, "an IRQ_STATUS read")
+        if address == IRQ_ENABLE:
+            return self.settled(self.irq_enable_at, t, "an IRQ_ENABLE read")
+        if address in REGISTER_DEFAULTS:
+            return None if self.core_resets() else self.registers[address]
+        return 0
+
+    def expected_register_reads(self):
+        """Each register_read event: its words, fetched as in expected_reset_reads,
+        and host_int_n as CS_n falls. Reads that meet a core reset are not compared."""
+        self.spi_busy()
+        reads = []
+        for at_ns, address, words in self.register_reads:
+            values = []
+            for k in range(words):
+                fetch = at_ns + SPI_SETUP_NS + (24 + 32 * k) * SPI_BIT_NS
+                if any(w["start"] - IRQ_MARGIN_NS <= fetch and at_ns <= w["end"] + RELEASE_NS + IRQ_MARGIN_NS
+                       for w in self.core_resets()):
+                    values.append(None)
+                else:
+                    values.append(self.register_at(address + 4 * k, fetch))
+            pin = self.settled(self.int_pin_at, at_ns, "host_int_n")
+            reads.append({"at_ns": at_ns, "address": address, "words": values, "int_n": pin})
+        return reads
+
+    def expected_int_samples(self):
+        return [{"at_ns": at_ns, "int_n": self.settled(self.int_pin_at, at_ns, "host_int_n")}
+                for at_ns in self.int_samples]
 
     def counter_block(self, block):
         values = {}

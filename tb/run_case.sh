@@ -14,6 +14,7 @@ usage: tb/run_case.sh CASE.json [options]
   --latency-limit-ns N     override the case's latency limit
   --active-counters        read the counters of pairs with traffic or events only
   --timeout SECONDS        fail if the simulation runs longer (default no limit)
+  --plusarg +NAME=VALUE    pass a plusarg to the harness (repeatable)
 EOF
   exit 2
 }
@@ -29,6 +30,7 @@ trace=""
 latency=()
 convert_args=()
 timeout_seconds=0
+extra_plusargs=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --dut) dut=$2; shift 2 ;;
@@ -40,6 +42,7 @@ while [ $# -gt 0 ]; do
     --latency-limit-ns) latency=(--latency-limit-ns "$2"); shift 2 ;;
     --active-counters) convert_args=(--active-counters); shift ;;
     --timeout) timeout_seconds=$2; shift 2 ;;
+    --plusarg) extra_plusargs+=("$2"); shift 2 ;;
     -h|--help) usage ;;
     -*) echo "run_case: unknown option $1" >&2; usage ;;
     *) [ -z "$case_file" ] || usage; case_file=$1; shift ;;
@@ -92,6 +95,7 @@ echo "run_case: simulating"
 plusargs=()
 [ -z "$coverage" ] || plusargs+=("+coverage=$out/coverage.dat")
 [ -z "$trace" ] || plusargs+=("+trace=$out/wave.fst")
+plusargs+=("${extra_plusargs[@]}")
 status=0
 (cd "$out" && timeout "$timeout_seconds" "$harness" "$out/stim.txt" "$out/observed.json" "${plusargs[@]}") \
   | tee "$out/harness.log" || status=$?

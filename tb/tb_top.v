@@ -45,6 +45,12 @@ module tb_top (
   output wire [2:0]  domain_reset_hooks,
   output wire [10:0] domain_in_reset,
   output wire        reset_view_built,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Used only on the rtl build, where the DELETE hook exists
+  input  wire [3:0]  flush_arm,
+  input  wire [7:0]  flush_delay,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output wire [127:0] flush_probe,
   output wire [991:0] probe_bus
 );
 
@@ -162,6 +168,108 @@ module tb_top (
     .clearing      (dut.core.storage_phase == 2'd2),
     .index_grant   (dut.core.index_req_valid & dut.core.index_req_ready),
     .index_op      (dut.core.index_req_op));
+`endif
+
+  // Port flush timed from a DELETE
+  // An armed pair fires flush_delay core cycles after its tracker hands a
+  // DELETE to the index link. The hook then holds the receive reset request
+  // of that network port in reset_ctrl (net_hold), the register that a
+  // CONTROL port reset bit sets two core cycles after it is written. The
+  // request is a register, because a wire driven by a submodule output keeps
+  // its forced value after a release in Verilator.
+  // flush_probe holds, per pair in bytes from the least significant: flushes
+  // that reached the tracker, those that found a DELETE in its link, the
+  // aborts of a job with a DELETE in its link, and the hook's firings.
+`ifdef TB_RTL
+  reg  [3:0] flush_fire;
+  reg  [3:0] flush_done;
+  reg  [3:0] flush_counting;
+  reg  [7:0] flush_wait [0:3];
+  reg  [3:0] delete_open;
+  reg  [3:0] flush_before;
+  reg  [3:0] abort_before;
+  reg  [7:0] flush_seen [0:3];
+  reg  [7:0] flush_on_delete [0:3];
+  reg  [7:0] abort_on_delete [0:3];
+  reg  [7:0] flush_fired [0:3];
+
+  initial begin
+    flush_fire     = 4'd0;
+    flush_done     = 4'd0;
+    flush_counting = 4'd0;
+    delete_open    = 4'd0;
+    flush_before   = 4'd0;
+    abort_before   = 4'd0;
+  end
+
+  genvar hook;
+  generate
+    for (hook = 0; hook < 4; hook = hook + 1) begin : delete_flush
+      wire delete_taken = dut.core.pair[hook].track.index_req_valid & dut.core.pair[hook].track.index_req_ready &
+                          dut.core.pair[hook].track.index_req_op == 2'd2;
+      wire answer       = dut.core.pair[hook].track.index_rsp_valid;
+      wire flush_now    = dut.core.pair[hook].track.flush_request;
+      wire aborting     = dut.core.pair[hook].track.state == 5'd27;
+
+      always @(flush_fire[hook])
+        if (flush_fire[hook])
+          force dut.resets.rx_domain[hook].net_hold = 1'b1;
+        else
+          release dut.resets.rx_domain[hook].net_hold;
+
+      initial begin
+        flush_wait[hook]      = 8'd0;
+        flush_seen[hook]      = 8'd0;
+        flush_on_delete[hook] = 8'd0;
+        abort_on_delete[hook] = 8'd0;
+        flush_fired[hook]     = 8'd0;
+      end
+
+      always @(posedge dut.core_clk) begin
+        // Fire once per arming
+        if (!flush_arm[hook]) begin
+          flush_fire[hook]     <= 1'b0;
+          flush_done[hook]     <= 1'b0;
+          flush_counting[hook] <= 1'b0;
+        end else if (flush_counting[hook]) begin
+          if (flush_wait[hook] == 8'd0) begin
+            flush_fire[hook]     <= 1'b1;
+            flush_counting[hook] <= 1'b0;
+            flush_fired[hook]    <= flush_fired[hook] + 8'd1;
+            $display("tb_top: DELETE hook of pair %0d sets the port reset at %0t ps", hook, $time);
+          end else begin
+            flush_wait[hook] <= flush_wait[hook] - 8'd1;
+          end
+        end else if (!flush_done[hook] && delete_taken) begin
+          flush_done[hook]     <= 1'b1;
+          flush_counting[hook] <= 1'b1;
+          flush_wait[hook]     <= flush_delay;
+        end
+
+        // Note whether a flush reaching the tracker finds a DELETE in the link
+        if (delete_taken)
+          delete_open[hook] <= 1'b1;
+        else if (answer)
+          delete_open[hook] <= 1'b0;
+        flush_before[hook] <= flush_now;
+        abort_before[hook] <= aborting;
+        if (flush_now && !flush_before[hook]) begin
+          flush_seen[hook] <= flush_seen[hook] + 8'd1;
+          if (delete_open[hook])
+            flush_on_delete[hook] <= flush_on_delete[hook] + 8'd1;
+          $display("tb_top: flush reaches tracker %0d at %0t ps, %0s", hook, $time,
+                   delete_open[hook] ? "a DELETE is in its link" : "no DELETE in its link");
+        end
+        if (aborting && !abort_before[hook] && delete_open[hook])
+          abort_on_delete[hook] <= abort_on_delete[hook] + 8'd1;
+      end
+
+      assign flush_probe[32*hook +: 32] = {flush_fired[hook], abort_on_delete[hook], flush_on_delete[hook],
+                                           flush_seen[hook]};
+    end
+  endgenerate
+`else
+  assign flush_probe = 128'd0;
 `endif
 
 `ifdef TB_CORE_RESET

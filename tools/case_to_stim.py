@@ -170,6 +170,12 @@ def event_lines(events):
             if duration <= 0:
                 fail("rx_clock_stop duration_ns must be positive")
             lines.append(f"event {at_ns} clock_stop {port} {duration}")
+        elif kind == "reset" and "after_delete_cycles" in event:
+            domain = event.get("domain")
+            cycles = number(event.get("after_delete_cycles"), "reset after_delete_cycles")
+            if domain not in PORTS[:4] or not 0 <= cycles <= 255 or "read" in event:
+                fail("a reset after a DELETE needs a network port and 0 to 255 core cycles, and takes no read")
+            lines.append(f"event {at_ns} delete_reset {domain} {cycles}")
         elif kind == "reset":
             domain = event.get("domain")
             read = event.get("read")
@@ -190,6 +196,25 @@ def event_lines(events):
                 lines.append(f"event {at_ns} host_reset host{option}")
             else:
                 fail(f"reset domain {domain!r} is unknown")
+        elif kind == "phy_int":
+            source, level = event.get("input"), event.get("level")
+            if source not in ("net", "gw") or level not in (0, 1):
+                fail(f"phy_int needs input net or gw and level 0 or 1, got {source!r} {level!r}")
+            lines.append(f"event {at_ns} phy_int {source} {level}")
+        elif kind == "register_read":
+            address = number(event.get("address"), "register_read address")
+            words = number(event.get("words", 1), "register_read words")
+            if address % 4 or not 0 <= address <= 0xFFFF or not 1 <= words <= 64:
+                fail(f"register_read of {words} words at 0x{address:X} is out of range")
+            lines.append(f"event {at_ns} register_read 0x{address:04X} {words}")
+        elif kind == "register_write":
+            address = number(event.get("address"), "register_write address")
+            value = number(event.get("value"), "register_write value")
+            if address % 4 or not 0 <= address <= 0xFFFF or not 0 <= value <= 0xFFFFFFFF:
+                fail(f"register_write 0x{address:X} = 0x{value:X} is out of range")
+            lines.append(f"event {at_ns} register_write 0x{address:04X} 0x{value:08X}")
+        elif kind == "int_sample":
+            lines.append(f"event {at_ns} int_sample host_int_n")
         elif kind == "counter_read":
             block, name = event.get("block"), event.get("name")
             address = counter_address(block, name)

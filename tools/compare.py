@@ -297,6 +297,78 @@ def check_reads(expect, observed, report):
             report.ok(f"{name} at {at:.3f} us: {value}")
 
 
+def check_register_events(expect, observed, report):
+    """Register reads, host_int_n samples and port resets timed from a DELETE."""
+    events = observed.get("events", [])
+
+    def event_at(kind, at_ns):
+        return next((e for e in events if e.get("kind") == kind and e.get("at_ns") == at_ns), None)
+
+    for want in expect.get("register_reads", []):
+        at = want["at_ns"]
+        name = f"register read at 0x{want['address']:04X} at {at / 1000:.3f} us"
+        got = event_at("register_read", at)
+        if got is None or len(got.get("words", [])) != len(want["words"]):
+            report.fail(f"{name}: not made")
+            continue
+        words = got["words"]
+        wrong = [k for k, value in enumerate(want["words"]) if value is not None and words[k] != value]
+        if wrong:
+            k = wrong[0]
+            report.fail(f"{name}: word {k} reads 0x{words[k]:08X}, expected 0x{want['words'][k]:08X}")
+        elif got.get("int_n") != want["int_n"]:
+            report.fail(f"{name}: host_int_n is {got.get('int_n')} as CS_n falls, expected {want['int_n']}")
+        else:
+            shown = " ".join("--" if value is None else f"0x{value:08X}" for value in want["words"])
+            report.ok(f"{name}: {shown}, host_int_n {want['int_n']}")
+    for want in expect.get("int_samples", []):
+        at = want["at_ns"]
+        got = event_at("int_sample", at)
+        if got is None or "int_n" not in got:
+            report.fail(f"host_int_n sample at {at / 1000:.3f} us: not made")
+        elif got["int_n"] != want["int_n"]:
+            report.fail(f"host_int_n sample at {at / 1000:.3f} us: {got['int_n']}, expected {want['int_n']}")
+        else:
+            report.ok(f"host_int_n sample at {at / 1000:.3f} us: {got['int_n']}")
+    for want in expect.get("delete_flushes", []):
+        port = want["port"]
+        name = f"{port} reset timed from a DELETE"
+        got = next((e for e in events if e.get("kind") == "delete_reset" and e.get("target") == port), None)
+        if got is None or not got.get("fired"):
+            report.fail(f"{name}: the hook never fired")
+        elif got.get("flushes_on_delete", 0) < 1:
+            report.fail(f"{name}: the flush reached the tracker with no DELETE in the index link")
+        elif (got.get("aborts_on_delete", 0) > 0) != want["aborted"]:
+            seen = "aborted" if got.get("aborts_on_delete", 0) else "did not abort"
+            report.fail(f"{name}: the flush {seen} the job, expected {'an' if want['aborted'] else 'no'} abort")
+        else:
+            report.ok(f"{name}: fired at {got['fire_ns'] / 1000:.3f} us with the DELETE in the link, job "
+                      f"{'aborted' if want['aborted'] else 'ran to its end'}")
+
+
+def check_host_releases(observed, report):
+    """The harness fails a run in which a domain leaves reset late; this reports the margin."""
+    if "host_release_check" not in observed:
+        report.fail("reset release: the harness did not report the check")
+        return
+    if not observed["host_release_check"]:
+        report.ok("reset release: not built for this design variant (no reset view)")
+        return
+    releases = observed.get("host_releases", [])
+    if not releases:
+        report.fail("reset release: no release of host_rst_n was measured")
+        return
+    limit = observed.get("reset_release_limit_ns")
+    for release in releases:
+        after = release["after_ns"]
+        if len(after) != 11:
+            report.fail(f"reset release at {release['host_ns'] / 1000:.3f} us: {len(after)} of 11 domains measured")
+            continue
+        slowest = max(after, key=after.get)
+        report.ok(f"reset release at {release['host_ns'] / 1000:.3f} us: every domain within "
+                  f"{after[slowest]:.0f} ns ({slowest} last), limit {limit:.0f} ns")
+
+
 def check_spacing(observed, report):
     for port in GATEWAY_PORTS + NETWORK_PORTS:
         frames = observed["ports"].get(port, {}).get("frames", [])
@@ -355,6 +427,8 @@ def main():
         check_spacing(observed, report)
         check_reset_accesses(case, observed, report)
         check_reads(expect, observed, report)
+        check_register_events(expect, observed, report)
+        check_host_releases(observed, report)
     except Unusable as error:
         print(f"compare: ERROR {error}")
         print("compare: verdict ERROR")

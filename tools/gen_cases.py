@@ -1172,6 +1172,123 @@ def return_fifo_overflow():
     return c
 
 
+# A port flush that meets a DELETE, and the interrupt pins
+
+def flush_on_delete_port(c, p, start_ns, refused, numbers):
+    """Network port p: a datagram left open, one completed, then one whose
+    completing fragment times a port reset from its DELETE; after the reset
+    the open datagram's second fragment and a fresh datagram."""
+    port = c.port(f"net{p}")
+    left_open = new_datagram(p, next(numbers), 580)
+    completed = new_datagram(p, next(numbers), 480)
+    timed = new_datagram(p, next(numbers), 296 + (1100 if refused else 204) - 20)
+    after = new_datagram(p, next(numbers), 480)
+
+    # Space the fragments 8 us apart, and keep the port quiet for 40 us
+    # before the completing fragment and 30 us after it
+    port.until(position_at(port, start_ns))
+    port.send(left_open.cut([296])[0])
+    for frame in completed.cut([296]) + timed.cut([296])[:1]:
+        port.until(port.now() + 1_000)
+        port.send(frame)
+    port.until(port.now() + 5_000)
+    at_ns = round(port.ns(port.now()))
+    port.send(timed.cut([296])[1])
+    c.events.append({"at_ns": at_ns, "kind": "reset", "domain": f"net{p}", "after_delete_cycles": 0})
+    port.until(port.now() + 3_750)
+    for frame in left_open.cut([296])[1:] + after.cut([296]):
+        port.send(frame)
+        port.until(port.now() + 1_000)
+
+
+@case
+def delete_in_port_flush():
+    c = Case("delete_in_port_flush",
+             "A datagram's completing fragment hands its DELETE to the index link, and a testbench hook sets "
+             "the port's receive reset request in the next core cycle, so the flush reaches the tracker while "
+             "the DELETE is in the link, which a probe confirms (review row L10). On network port 0 FAST_CAP refuses the "
+             "completing fragment and the flush aborts the job, which counts nothing for the fragment. On "
+             "network port 1 the fragment is already passing, so it leaves and the job runs to its end. On "
+             "both the DELETE counts dgram_complete, the datagram left open counts dgram_flushed, and its "
+             "second fragment after the reset starts a new datagram and is held.")
+    numbers = counter()
+    # A FAST_CAP of 600 byte times passes fragments up to 572 bytes and
+    # refuses the 1,166-byte completing fragment of port 0
+    c.registers = [[0x002C, 600]]
+    flush_on_delete_port(c, 0, 2_000, True, numbers)
+    flush_on_delete_port(c, 1, 150_000, False, numbers)
+    # Leave the sweep time to count the flushed entries
+    c.tail_ns = 2_250_000
+    return c
+
+
+IRQ_STATUS_ADDRESS = 0x004C
+IRQ_ENABLE_ADDRESS = 0x0050
+
+
+@case
+def phy_interrupts():
+    c = Case("phy_interrupts",
+             "The network and gateway PHY interrupt inputs go low and high in turn while IRQ_STATUS and "
+             "IRQ_ENABLE are read over SPI and host_int_n is sampled: IRQ_STATUS follows the input levels, a "
+             "write to it changes nothing, host_int_n is low exactly while an enabled bit is set, IRQ_ENABLE "
+             "keeps bits 1:0 only, and a host reset holds host_int_n high and clears IRQ_ENABLE.")
+    events = []
+
+    # Events fall on a 2 us grid, so that a two-word read (12.6 us) ends before the next access
+    step_ns = 2_000
+
+    def read(step):
+        events.append({"at_ns": step * step_ns, "kind": "register_read", "address": IRQ_STATUS_ADDRESS,
+                       "words": 2})
+
+    def write(step, address, value):
+        events.append({"at_ns": step * step_ns, "kind": "register_write", "address": address, "value": value})
+
+    def pin(step, source, level):
+        events.append({"at_ns": step * step_ns, "kind": "phy_int", "input": source, "level": level})
+
+    def sample(step):
+        events.append({"at_ns": step * step_ns, "kind": "int_sample"})
+
+    # Status with every bit masked
+    read(5)
+    pin(10, "net", 0)
+    read(15)
+    sample(22)
+
+    # Enable, clear attempts and the second input
+    write(25, IRQ_ENABLE_ADDRESS, 1)
+    read(40)
+    pin(50, "gw", 0)
+    read(55)
+    write(65, IRQ_STATUS_ADDRESS, 3)
+    read(80)
+    pin(85, "net", 1)
+    read(90)
+    sample(97)
+    write(100, IRQ_ENABLE_ADDRESS, 0xFFFFFFFF)
+    read(115)
+    pin(125, "gw", 1)
+    read(130)
+    pin(140, "net", 0)
+    sample(145)
+
+    # Host reset with an enabled interrupt pending
+    events.append({"at_ns": 150 * step_ns, "kind": "reset", "domain": "host"})
+    sample(151)
+    read(160)
+    write(170, IRQ_ENABLE_ADDRESS, 2)
+    read(185)
+    pin(190, "gw", 0)
+    sample(195)
+    pin(200, "net", 1)
+    pin(201, "gw", 1)
+    read(210)
+    c.events = events
+    return c
+
+
 # Further short cases
 
 @case
@@ -1541,6 +1658,245 @@ def long_ring_refusal():
     while port.ns() < 7_500_000:
         d = new_datagram(1, next(numbers), 3000)
         port.fragment(d.piece(1448, 2896, more=1), spacing=FRAG_SPACING)
+    return c
+
+
+# Index in a steady state and the ring after a quiet spell
+
+GTIME_NS = 32_000
+# The model refuses within 50 us of thr and thr + 32 and within 0.5 us of
+# another port's change to a slot; the generator keeps a little more away.
+UNDECIDED_AGE_NS = 60_000
+UNDECIDED_NEAR_NS = 1_000
+
+
+def timeout_units(timeout_ms):
+    return -(-timeout_ms * 125 // 4)
+
+
+class IndexReplica:
+    """The datagram index as the model keeps it, so that a case can steer its keys clear of
+    inserts whose outcome the model cannot decide."""
+
+    def __init__(self, timeout_ms):
+        sys.path.insert(0, os.path.join(ROOT, "model"))
+        import screen_model
+        self.screen = screen_model
+        self.bank_keys = [screen_model.REGISTER_DEFAULTS[0x30 + 4 * b] for b in range(4)]
+        self.thr_ns = timeout_units(timeout_ms) * GTIME_NS
+        self.free_ns = (timeout_units(timeout_ms) + 32) * GTIME_NS
+        self.entries = {}
+        self.changes = {}
+        self.times = []
+        self.oldest = 0
+
+    def slots(self, port, d):
+        words = self.screen.key_words(d.source, d.destination, d.ident, port)
+        return self.screen.candidate_slots([self.screen.bank_hash(words, key)[0] for key in self.bank_keys])
+
+    def busy(self, t):
+        while self.oldest < len(self.times) and t - self.times[self.oldest] >= self.free_ns:
+            self.oldest += 1
+        return len(self.times) - self.oldest
+
+    def undecided(self, slots, port, t, op_ns):
+        for slot in slots:
+            created = self.entries.get(slot)
+            if created is not None and min(abs(t - created - self.thr_ns),
+                                           abs(t - created - self.free_ns)) < UNDECIDED_AGE_NS:
+                return True
+            change = self.changes.get(slot)
+            if change is not None and change[1] != port and abs(change[0] - op_ns) < UNDECIDED_NEAR_NS:
+                return True
+        return False
+
+    def insert(self, slots, port, t, op_ns):
+        for slot in slots:
+            created = self.entries.get(slot)
+            if created is None or t - created >= self.free_ns:
+                self.entries[slot] = t
+                self.changes[slot] = (op_ns, port)
+                self.times.append(t)
+                return True
+        return False
+
+
+def steady_index_traffic(c, timeout_ms, target, load_ns, steady_ns, band):
+    """First fragments of new datagrams, each a 122-byte frame that passes and leaves its datagram
+    open, offered on the four network ports in turn every 105 byte times. A slot is used only while
+    fewer than `target` entries are younger than thr + 32; the target rises linearly over the first
+    thr + 32 and then stays, so that after the ramp new datagrams arrive as fast as time-outs free
+    entries. Returns the replica's occupancy every 100 us."""
+    replica = IndexReplica(timeout_ms)
+    ramp_ns = replica.free_ns
+    ports = [c.port(f"net{p}") for p in range(4)]
+    numbers = [counter() for _ in range(4)]
+    skipped = 0
+    samples = []
+    slot = 0
+    while True:
+        p = slot % 4
+        position = 20 + p * 105 + (slot // 4) * 420
+        slot += 1
+        t = (position + 8) * 8.0
+        if t > load_ns:
+            break
+        busy = replica.busy(t)
+        if not samples or t - samples[-1][0] >= 100_000:
+            samples.append((t, busy))
+        if busy >= target * min(1.0, t / ramp_ns):
+            continue
+
+        # Take the next key whose insert the model can decide
+        while True:
+            d = new_datagram(p, next(numbers[p]), 56 - 8, UDP)
+            frame = d.piece(0, 56, more=1)
+            slots = replica.slots(p, d)
+            if not replica.undecided(slots, p, t, t + len(frame) * 8):
+                break
+            skipped += 1
+        ports[p].until(position)
+        stamp = ports[p].send(frame)
+        assert stamp == position + 8
+        replica.insert(slots, p, t, t + len(frame) * 8)
+
+    # Check that the occupancy is held in the band for the steady time
+    held_from = None
+    longest = 0.0
+    for t, busy in samples:
+        if target - band <= busy <= target:
+            held_from = t if held_from is None else held_from
+            longest = max(longest, t - held_from)
+        else:
+            held_from = None
+    if longest < steady_ns:
+        raise ValueError(f"{c.name}: the index occupancy stays within {target - band} to {target} entries for "
+                         f"{longest / 1e6:.1f} ms, not {steady_ns / 1e6:.1f} ms")
+    tried = sum(len(p.frames) for p in ports)
+    print(f"gen_cases: {c.name}: occupancy held at {target - band} to {target} entries for {longest / 1e6:.1f} ms, "
+          f"{tried} datagrams, {skipped} keys skipped as undecidable", flush=True)
+    return samples
+
+
+@case
+def long_index_steady_state():
+    c = Case("long_index_steady_state",
+             "First fragments of new datagrams (MIN_FIRST lowered to 64) on all four network ports with a "
+             "17 ms time-out, each leaving its datagram open: the occupancy ramps to 13,400 entries (81.8%, "
+             "the knee of the exhaustion curve) over thr + 32, then new datagrams arrive as fast as "
+             "time-outs free entries for 22 ms, and the refusals follow the model. A key is skipped where "
+             "one of its candidates holds an entry within 60 us of thr or thr + 32, so that the model "
+             "can decide every insert.",
+             seed=410, long=True)
+    timeout_ms = 17
+    c.registers = [[0x0014, timeout_ms], [0x0010, 64]]
+    free_ns = (timeout_units(timeout_ms) + 32) * GTIME_NS
+    steady_index_traffic(c, timeout_ms, 13_400, free_ns + 22_000_000, 20_000_000, 330)
+    c.tail_ns = free_ns + 2_400_000
+    return c
+
+
+def ring_pass_length(frame_length):
+    """Records of one size that fill a ring without its head returning to 0."""
+    words = 1 + (frame_length + 2 + 7) // 8
+    return 98_304 // words, words
+
+
+def held_pair(port, number, held_length):
+    """A datagram cut after 256 bytes whose last fragment is a frame of `held_length` bytes."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 256 + held_length - 66 - (20 if kind == TCP else 8), kind)
+    first, last = d.cut([256])
+    assert len(last) == held_length
+    return first, last
+
+
+def send_admitted(port, frame, rate, held, held_cost, spacing=0):
+    """Sends a fragment at the first stamp at which both policers admit it."""
+    ready = port.now() + LINE_GAP + 8 + spacing
+    due = rate.earliest(ready, FRAG_COST)
+    if held is not None:
+        due = held.earliest(due, held_cost * len(frame))
+    port.wait(due - port.now() - LINE_GAP - 8)
+    stamp = port.send(frame)
+    rate.take(stamp, FRAG_COST)
+    if held is not None:
+        held.take(stamp, held_cost * len(frame))
+    return stamp
+
+
+def wrapped_young_blocks(writes, thr_units):
+    """Blocks entered by a record whose last write is more than 1,024 units old and whose age
+    modulo 1,024 units is below thr + 21, by the ring's entry rule."""
+    block_time = {}
+    head = 0
+    head_block = None
+    found = []
+    for t, words in writes:
+        start = 0 if head + words > 98_304 else head
+        blocks = range(start // 512, (start + words - 1) // 512 + 1)
+        for block in blocks:
+            if block == head_block and start == head:
+                continue
+            written = block_time.get(block)
+            if written is None:
+                continue
+            units = (t - written) / GTIME_NS
+            if units >= 1024 and units % 1024 < thr_units + 21 - 4:
+                found.append((block, units))
+        for block in blocks:
+            block_time[block] = t
+        head = start + words
+        head_block = blocks[-1]
+    return found
+
+
+@case
+def long_ring_quiet_spell():
+    c = Case("long_ring_quiet_spell",
+             "Held last fragments fill every network port's ring once, up to the point where the next "
+             "record returns to 0 (HELD_COST 32, 25 ms time-out, one datagram in four completed), then "
+             "every port stays quiet for 40 ms, longer than the 32.8 ms wrap of a ring block's 10-bit "
+             "age, and sends held datagrams, each completed at once, through 30 blocks written before the "
+             "spell, whose wrapped ages are below thr + 21. No record is refused.",
+             seed=411, long=True)
+    timeout_ms, held_cost, spell_ns, second_blocks = 25, 32, 40_000_000, 30
+    c.registers = [[0x0014, timeout_ms], [0x0020, held_cost]]
+    sizes = (1514, 1130, 746, 362)
+    numbers = counter()
+    plans = []
+    for p in range(4):
+        port = c.port(f"net{p}", (-60, -20, 20, 60)[p])
+        rate, held = Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH)
+        count, words = ring_pass_length(sizes[p])
+        writes = []
+        for index in range(count):
+            first, last = held_pair(p, next(numbers), sizes[p])
+            stamp = send_admitted(port, last, rate, held, held_cost)
+            writes.append((port.ns(stamp), words))
+            if index % 4 == 3:
+                send_admitted(port, first, rate, None, held_cost)
+        plans.append((port, rate, held, writes, words))
+
+    # Leave every port quiet, then enter the old blocks at half the held rate
+    restart_ns = max(port.ns() for port, *_ in plans) + spell_ns
+    thr_units = timeout_units(timeout_ms)
+    for p, (port, rate, held, writes, words) in enumerate(plans):
+        port.until(int(restart_ns * (1 + port.ppm * 1e-6) / 8))
+        for _ in range(-(-second_blocks * 512 // words)):
+            first, last = held_pair(p, next(numbers), sizes[p])
+            stamp = send_admitted(port, last, rate, held, held_cost, spacing=held_cost * sizes[p] // 16)
+            writes.append((port.ns(stamp), words))
+            send_admitted(port, first, rate, None, held_cost)
+        young = wrapped_young_blocks(writes, thr_units)
+        if len(young) < second_blocks - 2:
+            raise ValueError(f"{c.name}: net{p} enters only {len(young)} blocks that look young after the "
+                             f"wrap, not {second_blocks - 2}")
+        ages = [units for _, units in young]
+        print(f"gen_cases: {c.name}: net{p} enters {len(young)} blocks aged {min(ages):.0f} to {max(ages):.0f} "
+              f"units, {min(a % 1024 for a in ages):.0f} to {max(a % 1024 for a in ages):.0f} after the wrap",
+              flush=True)
+    c.tail_ns = 1_000_000
     return c
 
 

@@ -2,6 +2,8 @@
 """Summary of the long runs"""
 
 import argparse
+import bisect
+import collections
 import json
 import math
 import os
@@ -15,11 +17,14 @@ import compare  # noqa: E402
 import exhaustion  # noqa: E402
 import screen_model  # noqa: E402
 
+INDEX_ENTRIES = exhaustion.INDEX_ENTRIES
+
 SRAM_BUDGET_GBPS = 3.36
 SRAM_RAW_GBPS = 4.8
 RING_SPEC_MS = 26.3
 RING_REQUIREMENT_MS = 30.0
 LAG_LIMIT_NS = 1_000_000
+GTIME_WRAP_NS = 1024 * screen_model.GTIME_NS
 NET_PORTS = ["net0", "net1", "net2", "net3"]
 WALKER_DROPS = ["drop_bad_fragment", "drop_atomic", "drop_small_first", "drop_rate", "drop_buffer_full"]
 DROPS = ["drop_shim", "drop_malformed"] + WALKER_DROPS + [
@@ -39,6 +44,7 @@ class TracedModel(screen_model.ScreenModel):
         self.held_bytes = [0, 0, 0, 0]
         self.offered_held_bytes = [0, 0, 0, 0]
         self.inserts = []
+        self.old_blocks = []
 
     # Note every fragment offered to the held-data policer
     def build_timeline(self):
@@ -53,15 +59,28 @@ class TracedModel(screen_model.ScreenModel):
         return noted
 
     def ring_write(self, state, length, t):
+        self.note_old_blocks(state, length, t)
         written = super().ring_write(state, length, t)
         if written:
             self.held_bytes[state.number] += length
         return written
 
+    def note_old_blocks(self, state, length, t):
+        """Blocks that a record enters after their 10-bit age has wrapped, by the model's entry rule."""
+        words = screen_model.record_words(length)
+        head = 0 if state.head + words > screen_model.RING_WORDS else state.head
+        last = (head + words - 1) // screen_model.RING_BLOCK_WORDS
+        for block in range(head // screen_model.RING_BLOCK_WORDS, last + 1):
+            if block == state.head_block and head == state.head:
+                continue
+            written = state.block_time[block]
+            if written is not None and t - written >= GTIME_WRAP_NS:
+                self.old_blocks.append((state.number, block, (t - written) / screen_model.GTIME_NS))
+
     def insert(self, port, key, t, op_time, datagram, fuzzy):
-        occupancy = len(self.entries)
         entry = super().insert(port, key, t, op_time, datagram, fuzzy)
-        self.inserts.append((op_time, occupancy, entry is None))
+        occupancy, refused = self.index_log[-1]
+        self.inserts.append((op_time, occupancy, refused))
         return entry
 
 
@@ -132,6 +151,30 @@ def sram_demand(probes, start_us, end_us):
     return result
 
 
+def steady_refusal(target, count=40000, seed=1):
+    """Random keys against an index held at `target` entries, the oldest entry leaving before each insert."""
+    keys = exhaustion.random_keys(10 ** 7, seed)
+    taken = set()
+    order = collections.deque()
+    while len(taken) < target:
+        slot = exhaustion.first_free(exhaustion.key_slots(next(keys), exhaustion.DEFAULT_HASH_KEYS), taken)
+        if slot is not None:
+            taken.add(slot)
+            order.append(slot)
+    tried = refused = 0
+    while tried < count:
+        taken.discard(order.popleft())
+        while True:
+            slot = exhaustion.first_free(exhaustion.key_slots(next(keys), exhaustion.DEFAULT_HASH_KEYS), taken)
+            tried += 1
+            if slot is not None:
+                taken.add(slot)
+                order.append(slot)
+                break
+            refused += 1
+    return tried, refused
+
+
 def exhaustion_view(model, observed, probes):
     """The model's curve for this case and for random keys, and the design's refusals over time."""
     points = exhaustion.curve([(occupancy, refused) for _, occupancy, refused in model.inserts])
@@ -152,9 +195,73 @@ def exhaustion_view(model, observed, probes):
         while cursor < len(refusal_times) and refusal_times[cursor] <= row[0]:
             cursor += 1
         worst = max(worst, abs(row[column] - cursor))
+    # Fine levels where most inserts meet the index
+    fine = []
+    for level, tried, refused in points:
+        if level >= 70 and tried >= 100:
+            fine.append({"level": level, "tried": tried, "refused": refused,
+                         "random_fraction": random_fraction.get(level),
+                         "approximation": exhaustion.approximate_refusal((level + 0.5) / 100)})
+
+    # Occupancy and refusals in each millisecond of traffic, model against design. Both
+    # refusal counts are taken at the probe sample at or before each millisecond mark.
+    design_at = [(row[0], row[column]) for row in probes["sram_samples"]]
+
+    def counts_at(us):
+        sample, count = 0.0, 0
+        for at, value in design_at:
+            if at > us:
+                break
+            sample, count = at, value
+        return bisect.bisect_right(refusal_times, sample), count
+
+    timeline = []
+    millisecond = {}
+    for op_time, occupancy, refused in model.inserts:
+        entry = millisecond.setdefault(int(op_time // 1_000_000), [0, 0, 0, INDEX_ENTRIES, 0])
+        entry[0] += 1
+        entry[1] += int(refused)
+        entry[2] += occupancy
+        entry[3] = min(entry[3], occupancy)
+        entry[4] = max(entry[4], occupancy)
+    for ms, (tried, refused, total, lowest, highest) in sorted(millisecond.items()):
+        model_before, design_before = counts_at(start_us + ms * 1000)
+        model_after, design_after = counts_at(start_us + (ms + 1) * 1000)
+        timeline.append({"ms": ms, "tried": tried, "refused": refused, "mean_occupancy": total / tried,
+                         "lowest": lowest, "highest": highest, "model_refused": model_after - model_before,
+                         "design_refused": design_after - design_before})
+    # A level that holds most inserts is a steady state; compare it with random keys held there
+    steady = None
+    busiest = max(points, key=lambda point: point[1], default=None)
+    if busiest and busiest[1] * 2 > len(model.inserts):
+        held = [(occupancy, refused) for _, occupancy, refused in model.inserts
+                if occupancy * 100 // INDEX_ENTRIES == busiest[0]]
+        target = round(sum(occupancy for occupancy, _ in held) / len(held))
+        tried, refused = steady_refusal(target)
+        steady = {"occupancy": target, "tried": len(held), "refused": sum(r for _, r in held),
+                  "random_tried": tried, "random_refused": refused}
     return {"bands": table, "model_refused": len(refusal_times),
             "design_refused": probes["sram_samples"][-1][column], "largest_gap": worst,
-            "peak_occupancy": max((occupancy for _, occupancy, _ in model.inserts), default=0)}
+            "peak_occupancy": max((occupancy for _, occupancy, _ in model.inserts), default=0),
+            "levels": fine, "timeline": timeline, "steady": steady}
+
+
+def old_block_view(model):
+    """Writes into ring blocks whose 10-bit age had wrapped, and how young each would look."""
+    limit = screen_model.timeout_units(model.config["timeout"]) + 21
+    ports = {}
+    for port, block, units in model.old_blocks:
+        entry = ports.setdefault(f"net{port}", {"entered": 0, "looks_young": 0, "oldest": 0.0,
+                                                "youngest": None, "wrapped_low": None, "wrapped_high": None})
+        entry["entered"] += 1
+        entry["oldest"] = max(entry["oldest"], units)
+        entry["youngest"] = units if entry["youngest"] is None else min(entry["youngest"], units)
+        if units % 1024 < limit:
+            entry["looks_young"] += 1
+            wrapped = units % 1024
+            entry["wrapped_low"] = wrapped if entry["wrapped_low"] is None else min(entry["wrapped_low"], wrapped)
+            entry["wrapped_high"] = wrapped if entry["wrapped_high"] is None else max(entry["wrapped_high"], wrapped)
+    return {"limit_units": limit, "ports": ports}
 
 
 def summarize(folder, case_path):
@@ -238,6 +345,8 @@ def summarize(folder, case_path):
                       "by_gtime": probes["lag_by_gtime"]}
     if any(refused for _, _, refused in model.inserts):
         summary["exhaustion"] = exhaustion_view(model, observed, probes)
+    if model.old_blocks:
+        summary["old_blocks"] = old_block_view(model)
     return summary
 
 
@@ -310,6 +419,35 @@ def markdown(summaries, verdicts, source):
                 lines.append(f"| {row['band']}-{row['band'] + 4}% | {row['tried']} | {row['refused']} | "
                              f"{text(fraction, '{:.3f}')} | {row['random_expected']:.0f} | "
                              f"{row['approximation']:.0f} |")
+            lines += ["", "| Occupancy level | Inserts | Refused | Fraction | Random keys | u^8 |",
+                      "|---|---|---|---|---|---|"]
+            for row in ex["levels"]:
+                lines.append(f"| {row['level']}% | {row['tried']} | {row['refused']} | "
+                             f"{row['refused'] / row['tried']:.3f} | {text(row['random_fraction'], '{:.3f}')} | "
+                             f"{row['approximation']:.3f} |")
+            if ex["steady"]:
+                st = ex["steady"]
+                lines += ["", f"Held near {st['occupancy']} entries, {st['refused']} of {st['tried']} inserts were "
+                          f"refused ({st['refused'] / st['tried']:.3f}); random keys held at the same occupancy, "
+                          f"the oldest entry leaving before each insert, are refused at "
+                          f"{st['random_refused'] / st['random_tried']:.3f} ({st['random_tried']} inserts)."]
+            lines += ["", "| Traffic ms | Occupancy, mean (lowest, highest) | Inserts | Refused | "
+                      "Refused by probe sample, model | Refused by probe sample, design |",
+                      "|---|---|---|---|---|---|"]
+            for row in ex["timeline"]:
+                lines.append(f"| {row['ms']} | {row['mean_occupancy']:.0f} ({row['lowest']}, {row['highest']}) | "
+                             f"{row['tried']} | {row['refused']} | {row['model_refused']} | "
+                             f"{row['design_refused']} |")
+        if "old_blocks" in s:
+            old = s["old_blocks"]
+            lines += ["", f"Ring blocks entered after their 10-bit age wrapped (a block written less than "
+                      f"thr + 21 = {old['limit_units']} units ago, modulo 1,024, would look young):", "",
+                      "| Port | Blocks entered | Would look young | True age, units | Wrapped age, units |",
+                      "|---|---|---|---|---|"]
+            for name, row in old["ports"].items():
+                lines.append(f"| {name} | {row['entered']} | {row['looks_young']} | {row['youngest']:.0f} to "
+                             f"{row['oldest']:.0f} | {text(row['wrapped_low'], '{:.0f}')} to "
+                             f"{text(row['wrapped_high'], '{:.0f}')} |")
     return "\n".join(lines) + "\n"
 
 

@@ -38,6 +38,10 @@ constexpr uint64_t kDomainResetPs = 2 * kPsPerUs;
 constexpr uint64_t kStuckPs = 200 * kPsPerUs;
 constexpr uint64_t kSetupLimitPs = 20000 * kPsPerUs;
 constexpr uint64_t kProgressPs = 100 * kPsPerUs;
+constexpr uint64_t kReleaseLimitPs = 1 * kPsPerUs;
+// A port reset bit set by the DELETE hook is held as long as the CONTROL
+// writes of a port_reset event hold it
+constexpr uint64_t kPortHoldPs = 7600 * kPsPerNs;
 constexpr uint32_t kControl = 0x0008;
 constexpr double kCoreHz = 90e6;
 const char* const kDomainHooks[] = {"core", "sram", "tx"};
@@ -64,6 +68,11 @@ struct EventRecord {
   uint64_t release_ps = 0;  // core reset seen to end
   uint64_t read_ps = 0;     // the read's CS_n fall
   std::vector<uint32_t> words;
+  int int_n = -1;           // host_int_n at the read's CS_n fall or at the sample
+  bool armed = false;       // DELETE hook armed
+  uint32_t fired_before = 0;
+  uint64_t fire_ps = 0;
+  bool fired = false;
 };
 
 // Runs the case: reset, register setup, traffic with events, counter reads
@@ -72,8 +81,9 @@ class Control : public Agent {
   enum class Phase { kReset, kSetup, kTraffic, kCounters, kDone };
 
   Control(Vtb_top* top, const Stimulus* stim, SpiHost* spi, std::vector<RxDriver*> drivers, ResetView* view,
-          ErrorLog* errors)
-      : top_(top), stim_(stim), spi_(spi), drivers_(std::move(drivers)), view_(view), errors_(errors) {
+          HostReleaseCheck* release_check, ErrorLog* errors)
+      : top_(top), stim_(stim), spi_(spi), drivers_(std::move(drivers)), view_(view),
+        release_check_(release_check), errors_(errors) {
     for (const StimEvent& event : stim->events) events_.push_back({event});
     std::stable_sort(events_.begin(), events_.end(),
                      [](const EventRecord& a, const EventRecord& b) { return a.event.at_ns < b.event.at_ns; });
@@ -100,11 +110,23 @@ class Control : public Agent {
 
   uint64_t next() const override { return wake_; }
 
+  // Note the cycle in which an armed DELETE hook fires
+  void observe(uint64_t now) override {
+    for (EventRecord& record : events_) {
+      if (!record.armed || record.fired || hook_fired(pair_of(record)) == record.fired_before) continue;
+      record.fired = true;
+      record.fire_ps = now;
+      std::printf("harness: DELETE hook of %s fired at %.3f us\n", record.event.target.c_str(), now / 1e6);
+      if (phase_ == Phase::kTraffic) wake_ = std::min(wake_, now + kPortHoldPs);
+    }
+  }
+
   void act(uint64_t now) override {
     wake_ = kNever;
     switch (phase_) {
       case Phase::kReset:
         top_->host_rst_n = 1;
+        release_check_->host_released(now);
         std::printf("harness: host_rst_n released at %.3f us\n", now / 1e6);
         phase_ = Phase::kSetup;
         op_ = 0;
@@ -127,6 +149,7 @@ class Control : public Agent {
   SpiHost* spi_;
   std::vector<RxDriver*> drivers_;
   ResetView* view_;
+  HostReleaseCheck* release_check_;
   ErrorLog* errors_;
   std::vector<EventRecord> events_;
   std::vector<ReadRecord> setup_reads_;
@@ -251,12 +274,20 @@ class Control : public Agent {
       EventRecord& record = events_[i];
       if (!pulsed(record) || !record.started || record.pulse_over || now < record.start_ps + kDomainResetPs)
         continue;
-      if (record.event.kind == "host_reset")
+      if (record.event.kind == "host_reset") {
         top_->host_rst_n = 1;
-      else
+        release_check_->host_released(now);
+      } else
         top_->domain_reset = static_cast<uint8_t>(top_->domain_reset & ~(1u << hook_index(record.event.target)));
       record.pulse_over = true;
       if (!record.read_pending) finish_event(now, record);
+    }
+
+    for (EventRecord& record : events_) {
+      if (record.event.kind != "delete_reset" || !record.fired || record.done || now < record.fire_ps + kPortHoldPs)
+        continue;
+      top_->flush_arm = static_cast<uint8_t>(top_->flush_arm & ~(1u << pair_of(record)));
+      finish_event(now, record);
     }
 
     if (now >= next_progress_) {
@@ -272,6 +303,16 @@ class Control : public Agent {
 
     bool drivers_done = std::all_of(drivers_.begin(), drivers_.end(), [](RxDriver* d) { return d->done(); });
     bool events_done = std::all_of(events_.begin(), events_.end(), [](const EventRecord& r) { return r.done; });
+    if (drivers_done && !events_done) {
+      // A DELETE hook whose DELETE never comes would wait forever
+      uint64_t quiet = traffic_ps_;
+      for (RxDriver* driver : drivers_) quiet = std::max(quiet, driver->last_byte_ps());
+      for (const EventRecord& record : events_)
+        if (record.armed && !record.fired && now > std::max(quiet, record.start_ps) + kStuckPs) {
+          fatal(now, "the DELETE hook of " + record.event.target + " never saw a DELETE");
+          return;
+        }
+    }
     if (events_done && !drivers_done) {
       // An access frame that waits for a reset which has already ended would wait forever
       uint64_t last_event = traffic_ps_;
@@ -299,9 +340,15 @@ class Control : public Agent {
       if (!record.started) next = std::min(next, traffic_ps_ + record.event.at_ns * kPsPerNs);
       else if (pulsed(record) && !record.pulse_over)
         next = std::min(next, record.start_ps + kDomainResetPs);
+      else if (record.fired && !record.done)
+        next = std::min(next, record.fire_ps + kPortHoldPs);
     }
     wake_ = std::max(next, now + 1);
   }
+
+  static int pair_of(const EventRecord& record) { return record.event.target[3] - '0'; }
+
+  uint32_t hook_fired(int pair) const { return (top_->flush_probe[pair] >> 24) & 0xFF; }
 
   static bool pulsed(const EventRecord& record) {
     return record.event.kind == "domain_reset" || record.event.kind == "host_reset";
@@ -365,6 +412,41 @@ class Control : public Agent {
       top_->host_rst_n = 0;
       wake_ = now + kDomainResetPs;
       if (event.read_words) arm_reset_read(now, record);
+    } else if (event.kind == "delete_reset") {
+      int pair = pair_of(record);
+      if (!view_->available()) {
+        fatal(now, "a delete_reset event needs the DELETE hook of the rtl build");
+        return;
+      }
+      record.armed = true;
+      record.fired_before = hook_fired(pair);
+      top_->flush_delay = static_cast<uint8_t>(event.value);
+      top_->flush_arm = static_cast<uint8_t>(top_->flush_arm | (1u << pair));
+    } else if (event.kind == "phy_int") {
+      if (event.target == "net") top_->net_phy_int_n = event.value ? 1 : 0;
+      else top_->gw_phy_int_n = event.value ? 1 : 0;
+      finish_event(now, record);
+    } else if (event.kind == "int_sample") {
+      record.read_ps = now;
+      record.int_n = top_->host_int_n;
+      std::printf("harness: host_int_n is %d at %.3f us\n", record.int_n, now / 1e6);
+      finish_event(now, record);
+    } else if (event.kind == "register_read") {
+      if (!spi_->idle()) errors_->add(now, "SPI: busy at a register_read event, the read is late");
+      record.read_ps = now;
+      record.int_n = top_->host_int_n;
+      spi_->read(now, event.read_address, event.read_words,
+                 [this, &record](uint64_t t, const std::vector<uint8_t>& received) {
+                   record.words = SpiHost::words_from(received);
+                   std::printf("harness: register 0x%04X reads 0x%08X, host_int_n %d\n", record.event.read_address,
+                               record.words.empty() ? 0u : record.words[0], record.int_n);
+                   finish_event(t, record);
+                 });
+    } else if (event.kind == "register_write") {
+      if (!spi_->idle()) errors_->add(now, "SPI: busy at a register_write event, the write is late");
+      record.read_ps = now;
+      spi_->write(now, event.read_address, {event.value},
+                  [this, &record](uint64_t t, const std::vector<uint8_t>&) { finish_event(t, record); });
     } else if (event.kind == "counter_read") {
       record.read_ps = now;
       spi_->read(now, event.read_address, 1, [this, &record](uint64_t t, const std::vector<uint8_t>& received) {
@@ -498,6 +580,8 @@ int main(int argc, char** argv) {
   top->gw_mdio_value = 1;
   top->sram_inject_enable = 0;
   top->domain_reset = 0;
+  top->flush_arm = 0;
+  top->flush_delay = 0;
 
   ErrorLog errors;
   std::vector<MdioAccess> mdio_log;
@@ -525,7 +609,11 @@ int main(int argc, char** argv) {
   ResetView reset_view([&top]() { return static_cast<uint32_t>(top->domain_in_reset); },
                        [&top]() { return top->reset_view_built != 0; });
   for (auto& driver : drivers) driver->set_reset_view(&reset_view);
-  Control control(top.get(), &stim, &spi, driver_list, &reset_view, &errors);
+  uint64_t release_limit_ps = kReleaseLimitPs;
+  const char* limit_arg = context->commandArgsPlusMatch("reset_release_limit_ns=");
+  if (limit_arg && *limit_arg) release_limit_ps = std::stoull(std::strchr(limit_arg, '=') + 1) * kPsPerNs;
+  HostReleaseCheck release_check(&reset_view, release_limit_ps, &errors);
+  Control control(top.get(), &stim, &spi, driver_list, &reset_view, &release_check, &errors);
 
   std::vector<Agent*> drive_agents;
   for (auto& driver : drivers) drive_agents.push_back(driver.get());
@@ -533,12 +621,15 @@ int main(int argc, char** argv) {
   drive_agents.push_back(&net_phy);
   drive_agents.push_back(&gw_phy);
   drive_agents.push_back(&control);
+  drive_agents.push_back(&release_check);
   std::vector<Agent*> watch_agents;
   for (auto& monitor : monitors) watch_agents.push_back(monitor.get());
   ProbeRecorder probes([&top](int i) { return static_cast<uint32_t>(top->probe_bus[i]); }, 100 * kPsPerUs);
   watch_agents.push_back(&probes);
   std::vector<Agent*> observers = watch_agents;
   observers.push_back(&reset_view);
+  observers.push_back(&release_check);
+  observers.push_back(&control);
   observers.push_back(&net_phy);
   observers.push_back(&gw_phy);
 
@@ -549,6 +640,10 @@ int main(int argc, char** argv) {
   uint64_t now = 0;
   context->time(0);
   top->eval();
+  if (release_check.available())
+    std::printf("harness: every domain must leave reset within %.3f us of host_rst_n\n", release_limit_ps / 1e6);
+  else
+    std::printf("harness: the reset release check is not built for this design (no reset view)\n");
 
   // Step to the earliest of the model's next time slot and every agent's next act
   while (control.phase() != Control::Phase::kDone) {
@@ -584,6 +679,22 @@ int main(int argc, char** argv) {
   }
   for (auto& monitor : monitors) monitor->finish();
   probes.sample(now);
+  for (const EventRecord& record : control.events()) {
+    if (record.event.kind != "delete_reset" || !record.armed) continue;
+    int pair = record.event.target[3] - '0';
+    uint32_t word = top->flush_probe[pair];
+    uint32_t on_delete = (word >> 8) & 0xFF;
+    if (!record.fired)
+      errors.add(now, "DELETE hook of " + record.event.target + ": never fired");
+    else if (on_delete == 0)
+      errors.add(now, "DELETE hook of " + record.event.target + ": the port flush reached the tracker with no "
+                      "DELETE in the index link (" + std::to_string(word & 0xFF) + " flushes)");
+    else
+      std::printf("harness: DELETE hook of %s: %u flushes, %u found a DELETE in the link, %u aborted a job\n",
+                  record.event.target.c_str(), word & 0xFF, on_delete, (word >> 16) & 0xFF);
+  }
+  for (const HostReleaseCheck::Release& release : release_check.releases())
+    if (!release.reported) errors.add(now, "reset release: the run ended before every domain left reset");
   if (probes.lag_violations() != 0)
     errors.add(now, "tracker lag: " + std::to_string(probes.lag_violations()) + " jobs waited longer than the limit");
   top->final();
@@ -678,9 +789,24 @@ int main(int argc, char** argv) {
     json.field("at_ns", record.event.at_ns);
     json.field("start_ns", record.start_ps / 1e3);
     json.field("done_ns", record.done_ps / 1e3);
+    if (record.event.kind == "register_write" || record.event.kind == "phy_int")
+      json.field("value", static_cast<uint64_t>(record.event.value));
+    if (record.int_n >= 0) json.field("int_n", static_cast<uint64_t>(record.int_n));
+    if (record.event.kind == "int_sample") json.field("read_ns", record.read_ps / 1e3);
+    if (record.event.kind == "delete_reset") {
+      int pair = record.event.target[3] - '0';
+      uint32_t word = top->flush_probe[pair];
+      json.field("delay_cycles", static_cast<uint64_t>(record.event.value));
+      json.field("fired", record.fired);
+      json.field("fire_ns", record.fire_ps / 1e3);
+      json.field("flushes", static_cast<uint64_t>(word & 0xFF));
+      json.field("flushes_on_delete", static_cast<uint64_t>((word >> 8) & 0xFF));
+      json.field("aborts_on_delete", static_cast<uint64_t>((word >> 16) & 0xFF));
+    }
     if (record.event.read_words) {
       json.field("address", static_cast<uint64_t>(record.event.read_address));
-      if (record.event.kind != "counter_read") json.field("release_ns", record.release_ps / 1e3);
+      if (record.event.kind != "counter_read" && record.event.kind != "register_read")
+        json.field("release_ns", record.release_ps / 1e3);
       json.field("read_ns", record.read_ps / 1e3);
       json.key("words");
       json.begin_array();
@@ -704,6 +830,21 @@ int main(int argc, char** argv) {
   }
   json.end_array();
   json.field("sram_injections", static_cast<uint64_t>(top->sram_inject_count));
+  json.field("host_release_check", release_check.available());
+  json.field("reset_release_limit_ns", release_check.limit_ps() / 1e3);
+  json.key("host_releases");
+  json.begin_array();
+  for (const HostReleaseCheck::Release& release : release_check.releases()) {
+    json.begin_object();
+    json.field("host_ns", release.host_ps / 1e3);
+    json.key("after_ns");
+    json.begin_object();
+    for (int d = 0; d < ResetView::kDomains; ++d)
+      if (release.after_ps[d] >= 0) json.field(ResetView::name(d), release.after_ps[d] / 1e3);
+    json.end_object();
+    json.end_object();
+  }
+  json.end_array();
   json.key("probes");
   probes.write(json);
   json.key("errors");

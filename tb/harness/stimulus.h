@@ -33,11 +33,14 @@ struct SetupOp {
 
 struct StimEvent {
   uint64_t at_ns = 0;
-  std::string kind;  // clock_stop, port_reset, domain_reset, host_reset, counter_read
+  // clock_stop, port_reset, domain_reset, host_reset, counter_read, delete_reset, phy_int,
+  // register_read, register_write, int_sample
+  std::string kind;
   std::string target;
   uint64_t duration_ns = 0;
-  uint32_t read_address = 0;  // SPI read at the core's release, or the counter to read
+  uint32_t read_address = 0;  // SPI read at the core's release, the counter or register to read
   uint32_t read_words = 0;
+  uint32_t value = 0;         // register_write value, phy_int level, delete_reset delay in core cycles
 };
 
 struct StimCounter {
@@ -155,6 +158,32 @@ inline Stimulus read_stimulus(const std::string& path) {
         } else if (event.kind == "counter_read") {
           event.read_address = static_cast<uint32_t>(parse_number(event.target));
           event.read_words = 1;
+        } else if (event.kind == "register_read") {
+          std::string count;
+          words >> count;
+          event.read_address = static_cast<uint32_t>(parse_number(event.target));
+          event.read_words = static_cast<uint32_t>(parse_number(count));
+          if (event.read_words < 1 || event.read_words > 64) throw std::runtime_error("register_read of 1 to 64 words");
+        } else if (event.kind == "register_write") {
+          std::string value;
+          words >> value;
+          event.read_address = static_cast<uint32_t>(parse_number(event.target));
+          event.value = static_cast<uint32_t>(parse_number(value));
+        } else if (event.kind == "phy_int") {
+          std::string level;
+          words >> level;
+          event.value = static_cast<uint32_t>(parse_number(level));
+          if ((event.target != "net" && event.target != "gw") || event.value > 1)
+            throw std::runtime_error("phy_int needs net or gw and a level of 0 or 1");
+        } else if (event.kind == "delete_reset") {
+          std::string cycles;
+          words >> cycles;
+          event.value = static_cast<uint32_t>(parse_number(cycles));
+          if (event.target.size() != 4 || event.target.rfind("net", 0) != 0 || event.target[3] < '0' ||
+              event.target[3] > '3' || event.value > 255)
+            throw std::runtime_error("delete_reset needs net0 to net3 and a delay of 0 to 255 core cycles");
+        } else if (event.kind == "int_sample") {
+          if (event.target != "host_int_n") throw std::runtime_error("int_sample samples host_int_n only");
         } else {
           std::string option;
           if (words >> option) {

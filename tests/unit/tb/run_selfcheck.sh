@@ -41,7 +41,7 @@ check_fails() {
 
 echo "selfcheck: comparator unit tests"
 check compare_unit python3 -m pytest -q -p no:cacheprovider "$root/tests/unit/tb/test_compare.py" \
-  "$root/tests/unit/tb/test_compare_resets.py"
+  "$root/tests/unit/tb/test_compare_resets.py" "$root/tests/unit/tb/test_compare_events.py"
 
 echo "selfcheck: link order checks"
 monitor() {

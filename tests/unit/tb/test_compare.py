@@ -46,6 +46,9 @@ def outputs():
                           {"started": True, "first_byte_ns": 1900.0, "sfd_byte": 220, "cut": False}]},
         "counters": {"net0": {"rx_frames": 3, "ct_frames": 3}, "gw0": {"rx_frames": 0}},
         "errors": [], "sim": {"completed": True},
+        "host_release_check": True, "reset_release_limit_ns": 1000.0,
+        "host_releases": [{"host_ns": 1000.0, "after_ns": dict.fromkeys(
+            ["core", "sram", "tx", "net0", "net1", "net2", "net3", "gw0", "gw1", "gw2", "gw3"], 640.0)}],
     }
     observed["ports"]["gw0"]["frames"] = [seen(A, 500.0), seen(PASSED, 800.0), seen(B, 1500.0),
                                           seen(RELEASED, 1700.0), seen(C, 2500.0)]

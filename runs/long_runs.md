@@ -177,3 +177,106 @@ long_run: RTL 239a785
 long_run: 9 cases in 718 s
 check_misses: 9 passed, 0 listed misses, 0 errors
 ```
+
+## Index refusals in a steady state
+
+`long_index_steady_state` holds the index near the knee of its exhaustion curve while time-outs free entries. Every datagram is one first fragment of 122 bytes (MIN_FIRST lowered to 64), which passes at once and leaves its datagram open, so each entry stays until it ages out. TIMEOUT is 17 ms, so thr is 532 units and an entry is free for an insert after thr + 32 units (18.05 ms). The four network ports take turns every 105 byte times (0.84 us), and a turn is used only while fewer entries than a target are younger than thr + 32. The target rises linearly to 13,400 entries (81.8%) over the first 18.05 ms, so the entries of the ramp age out at the rate they were made, and then stays there for 22 ms. After the ramp, new datagrams therefore arrive as fast as time-outs free entries, about 980,000 per second over the four ports.
+
+The model refuses an insert whose candidate entries are within 50 us of thr or thr + 32, because the sweep and the crossings move those boundaries. The generator keeps its own copy of the index and skips a key when any of its eight candidates holds an entry within 60 us of either boundary, or was changed by another port within 1 us. It skipped 2,004 keys, and the model decided every one of the 35,200 inserts. The generator fails when the occupancy stays between 13,070 and 13,400 entries for less than 20 ms. With the load cut to 10 ms after the ramp it stopped with `the index occupancy stays within 13070 to 13400 entries for 10.4 ms, not 20.0 ms`.
+
+The run was made with `tools/long_run.py --only long_index_steady_state long_ring_quiet_spell --jobs 2` on commit 0a79ca5 with the uncommitted model, case and summary changes of this record. The RTL and the testbench are those of 0a79ca5, which are also those of the sign-off commit f1c63b3. Verilator 5.046, on a machine shared with other jobs.
+
+```
+long_run: RTL 0a79ca5 with uncommitted changes
+long_run: the tracker lag check fires with a 5000 ns limit (175 jobs over 5000 ns)
+long_run: pass  long_ring_quiet_spell (801 s)
+long_run: pass  long_index_steady_state (809 s)
+check_misses: 2 passed, 0 listed misses, 0 errors
+```
+
+The case passes. It simulated 61.31 ms in 792 s, and all 175 counters and all 29,733 passing fragments agree with the model. The worst tracker lag was 1.4 us.
+
+| Counter, four network ports | Design | Model |
+|---|---|---|
+| `drop_index_full` | 5,467 | 5,467 |
+| `frag_passed` | 29,733 | 29,733 |
+| `dgram_timeout` | 29,733 | 29,733 |
+
+The occupancy below is the model's count of entries younger than thr + 32 at each insert. The model's refusals are counted once by insert time and once, like the design's, at the probe sample (every 100 us) at or before each millisecond mark. At every sample the running counts of design and model differed by one at most.
+
+| Traffic | Occupancy | Inserts | Refused | Refused between probe marks, model | Same, design |
+|---|---|---|---|---|---|
+| 0-11 ms | 0 to 8,908 | 8,909 | 0 | 0 | 0 |
+| 12-17 ms | 8,909 to 13,363 | 4,709 | 254 | 245 | 245 |
+| 18-19 ms | 13,364 to 13,399 | 1,948 | 465 | 451 | 451 |
+| 20-29 ms | 13,393 to 13,399 | 9,982 | 2,556 | 2,567 | 2,566 |
+| 30-39 ms | 13,394 to 13,399 | 9,609 | 2,186 | 2,180 | 2,181 |
+| 40 ms | 13,398 to 13,399 | 43 | 6 | 24 | 24 |
+
+From 20 ms to the end of the load at 40.05 ms the occupancy stayed between 13,393 and 13,399 entries, and 4,748 of 19,634 inserts were refused. The refusals by occupancy level compare with the model's exhaustion curve as follows.
+
+| Occupancy level | Inserts | Refused | Fraction | Random keys, fill | u^8 |
+|---|---|---|---|---|---|
+| 70-74% | 876 | 57 | 0.065 | 0.043 | 0.078 |
+| 75-79% | 942 | 122 | 0.130 | 0.109 | 0.132 |
+| 80% | 198 | 34 | 0.172 | 0.146 | 0.176 |
+| 81% (held at 13,398) | 21,690 | 5,229 | 0.241 | 0.181 | 0.195 |
+
+The fill column is `model/exhaustion.py`, which fills an empty index with random keys and never frees an entry. It has about 200 inserts per level and rises steeply here (0.146 at 80%, 0.181 at 81%, 0.234 at 82%). Random keys held at 13,398 entries, with the oldest entry leaving before each insert (`steady_refusal` in `tools/long_summary.py`, 40,000 inserts), are refused at 0.223, and the keys of this case at 0.241. The difference of 1.8 points is well outside the sampling spread of either figure and is not explained here. The keys skipped by the generator and the regular keys of the case (consecutive source addresses and identifications on each port) both enter it. The count that decides the case is the model's, which the design matches exactly.
+
+To show that the case sees when entries are freed, it was run once on a copy of the RTL in which an entry becomes free 40 units after thr instead of 32 (`free_age` in `rtl/index/dgram_index.v`), for the sweep and the inserts alike. The first difference came at 19.4 ms, just after the first entries aged out, and the design refused 5,601 inserts against the model's 5,467.
+
+```
+compare: FAIL counter net0.drop_index_full: observed 1381, expected 1345
+compare: FAIL counter net1.drop_index_full: observed 1372, expected 1348
+compare: FAIL counter net2.drop_index_full: observed 1423, expected 1383
+compare: FAIL counter net3.drop_index_full: observed 1425, expected 1391
+compare: verdict FAIL (20 problems)
+```
+
+The model's `index_curve` used to count every entry still in the index as occupied, including entries past thr + 32 that no insert had claimed. It now counts the entries an insert finds taken. In `long_index_exhaustion` this moves the 200 inserts made after every entry had timed out from 96% to 0%, so its 95-99% row holds 1,145 inserts with the same 890 refused. No refusal decision of the model changed.
+
+## Ring blocks after a quiet spell
+
+A ring block keeps the gtime of its last write in 10 bits, so its age wraps after 1,024 units (32.8 ms). A block written just over 32.8 ms ago would look younger than thr + 21 and refuse a record, although it is free. The tracker therefore forgets a block once its age reaches 960 units. `long_ring_quiet_spell` checks this on every network port at once.
+
+A record is checked only when it enters a block other than the one that holds the previous record, and a block never written is free. A quiet spell therefore proves nothing unless the records after it enter blocks written before it. Each port first fills its whole ring once with held last fragments (HELD_COST 32, so 62.5 MB/s, and TIMEOUT 25 ms), stopping where the next record no longer fits and must start again at word 0. One datagram in four is completed and released, and the rest time out during the spell. Every port then stays quiet for 40 ms, and sends held fragments again, each completed by its first fragment at once, at half the held rate, through 30 blocks.
+
+| Port | Held frame | Words per record | Records before the spell | Phase ends | Quiet | Records after the spell |
+|---|---|---|---|---|---|---|
+| net0 | 1,514 bytes | 191 | 514 | 12.14 ms | 40.02 ms | 81 |
+| net1 | 1,130 bytes | 143 | 687 | 12.10 ms | 40.05 ms | 108 |
+| net2 | 746 bytes | 95 | 1,034 | 12.02 ms | 40.13 ms | 162 |
+| net3 | 362 bytes | 47 | 2,091 | 11.79 ms | 40.36 ms | 327 |
+
+Every block that the second burst enters was last written 1,628 to 1,697 units earlier, which is 604 to 673 units after the wrap, against thr + 21 = 803 units. Without the 960-unit rule every one of them would look young. The generator checks this from its own schedule and fails when a port enters fewer than 28 such blocks. With the spell shortened to 20 ms it stopped with `net0 enters only 21 blocks that look young after the wrap, not 28`.
+
+Before the change made with this record, the model refused this case (`net3 ring block 0 was last written 52.106 ms earlier, so its 10-bit age wraps`). Because the specification has the tracker forget a block at 960 units, and thr + 21 is at most 803 units, the model now takes a block written thr + 21 or more ago as free, however old.
+
+The case passes in the same run as above. It simulated 57.73 ms in 795 s. No record was refused (`drop_ring` 0 on every port), all 175 counters agree with the model, and every released record left with its bytes intact. The testbench saw ring words rewritten 52.14 to 54.35 ms after their first write, which confirms that the second burst wrote over the records of the first.
+
+| Counter, four network ports | Design | Model |
+|---|---|---|
+| `frag_held` | 5,004 | 5,004 |
+| `frag_released` | 1,757 | 1,757 |
+| `dgram_complete` | 1,757 | 1,757 |
+| `dgram_timeout` | 3,247 | 3,247 |
+| `drop_ring` | 0 | 0 |
+
+The SRAM demand peaked at 2.80 Gb/s in the busiest millisecond of the first phase, against 3.36 Gb/s, and the worst tracker lag was 43.4 us (net3, 362-byte records).
+
+To show that the case reaches the fault, it was run once on a copy of the RTL in which the block table scan never forgets a block (the write enable of `ST_SCAN_CHECK` in `rtl/track/ring_alloc.v` tied to 0). Every record after the spell was refused. The first one had to start at block 0, which looked about 605 units old against 803, and since a refused record leaves the head where it is, so did every later one.
+
+```
+compare: FAIL counter net0.drop_ring: observed 81, expected 0
+compare: FAIL counter net1.drop_ring: observed 108, expected 0
+compare: FAIL counter net2.drop_ring: observed 162, expected 0
+compare: FAIL counter net3.drop_ring: observed 327, expected 0
+compare: verdict FAIL (20 problems)
+```
+
+## Not checked in these two runs
+
+- Each case ran once, on one draw of its traffic.
+- The steady-state case runs its ports at 0 ppm, so that the turns of different ports stay 0.84 us apart and the model can order every insert. Drifting ports were not tried.
+- In the quiet-spell case the blocks pass 960 units while every tracker is idle, so the block table scan runs freely. A port that stays busy while its blocks pass 960 units is not tested. In `long_index_steady_state` nothing is held, and in `long_rated_load` no block reaches 960 units.
