@@ -7,7 +7,7 @@ module tb_probes (
   input  wire [19:0]  sram_a,
   input  wire         sram_ce_n,
   input  wire         sram_we_n,
-  output wire [991:0] probe_bus
+  output wire [1471:0] probe_bus
 );
 
   localparam integer RING_BASE  = 131072;
@@ -121,6 +121,52 @@ module tb_probes (
   assign index_full     = 32'd0;
 `endif
 
+  // SRAM controller efficiency and the queue at the arbiter
+  wire [31:0]  sram_present;
+  wire [31:0]  sram_busy_cycles, sram_beat_cycles;
+  wire [31:0]  sram_read_after_write, sram_write_after_read;
+  wire [31:0]  queue_deepest, waiting_deepest, queue_violations;
+  wire [31:0]  queue_full_cycles, queue_depth_sum, queue_cycles;
+  wire [127:0] link_deepest;
+
+`ifdef TB_PROBES
+  reg [31:0] queue_limit;
+  initial begin
+    if (!$value$plusargs("sram_queue_limit=%d", queue_limit))
+      queue_limit = 32'd32;
+    $display("tb_probes: SRAM queue limit %0d words", queue_limit);
+  end
+
+  sram_queue_probe queue_probe (
+    .limit            (queue_limit),
+    .busy_cycles      (sram_busy_cycles),
+    .beat_cycles      (sram_beat_cycles),
+    .read_after_write (sram_read_after_write),
+    .write_after_read (sram_write_after_read),
+    .queue_deepest    (queue_deepest),
+    .waiting_deepest  (waiting_deepest),
+    .link_deepest     (link_deepest),
+    .violations       (queue_violations),
+    .full_cycles      (queue_full_cycles),
+    .depth_sum        (queue_depth_sum),
+    .live_cycles      (queue_cycles));
+
+  assign sram_present = 32'd1;
+`else
+  assign sram_present          = 32'd0;
+  assign sram_busy_cycles      = 32'd0;
+  assign sram_beat_cycles      = 32'd0;
+  assign sram_read_after_write = 32'd0;
+  assign sram_write_after_read = 32'd0;
+  assign queue_deepest         = 32'd0;
+  assign waiting_deepest       = 32'd0;
+  assign link_deepest          = 128'd0;
+  assign queue_violations      = 32'd0;
+  assign queue_full_cycles     = 32'd0;
+  assign queue_depth_sum       = 32'd0;
+  assign queue_cycles          = 32'd0;
+`endif
+
   // Probe bus, in 32-bit words, read by tb/harness/probes.h
   //   0        [0] tracker lag check built in
   //   1        jobs whose lag exceeded the limit
@@ -133,7 +179,20 @@ module tb_probes (
   //   22-25    longest such time, ns
   //   26-29    ring words overwritten
   //   30       fragments the trackers dropped for a full index
+  //   31       [0] SRAM controller and queue probes built in
+  //   32       sram_clk cycles with a word ready in the controller or on the pins
+  //   33       sram_clk cycles of those that issue a beat
+  //   34-35    words started after a write and after a read, of the other direction
+  //   36       deepest request queue between the arbiter and the controller
+  //   37       deepest total of that queue and the four pair receive FIFOs
+  //   38-41    deepest receive FIFO of each pair link
+  //   42       core cycles with the request queue deeper than its limit
+  //   43       core cycles with the request queue too full to take a request
+  //   44       request queue depth summed over core cycles
+  //   45       core cycles counted in that sum
   assign probe_bus = {
+    queue_cycles, queue_depth_sum, queue_full_cycles, queue_violations, link_deepest, waiting_deepest, queue_deepest,
+    sram_write_after_read, sram_read_after_write, sram_beat_cycles, sram_busy_cycles, sram_present,
     index_full,
     ring_rewrites[3], ring_rewrites[2], ring_rewrites[1], ring_rewrites[0],
     ring_longest[3], ring_longest[2], ring_longest[1], ring_longest[0],
@@ -146,6 +205,116 @@ module tb_probes (
 endmodule
 
 `ifdef TB_PROBES
+// SRAM controller use and the depth of the queue at the arbiter
+// A cycle counts as busy when the controller holds a word ready to start or
+// is issuing one. Cycles in which the queue word is still crossing into
+// sram_clk are latency rather than lost bandwidth, so they are left out, and
+// busy cycles that issue no beat are then only direction turnarounds, at
+// most one per word.
+module sram_queue_probe (
+  input  wire [31:0]  limit,
+  output reg  [31:0]  busy_cycles,
+  output reg  [31:0]  beat_cycles,
+  output reg  [31:0]  read_after_write,
+  output reg  [31:0]  write_after_read,
+  output reg  [31:0]  queue_deepest,
+  output reg  [31:0]  waiting_deepest,
+  output wire [127:0] link_deepest,
+  output reg  [31:0]  violations,
+  output reg  [31:0]  full_cycles,
+  output reg  [31:0]  depth_sum,
+  output reg  [31:0]  live_cycles
+);
+
+  reg [31:0] link_high [0:3];
+  reg        last_write, any_word;
+
+  integer i;
+  initial begin
+    busy_cycles      = 32'd0;
+    beat_cycles      = 32'd0;
+    read_after_write = 32'd0;
+    write_after_read = 32'd0;
+    queue_deepest    = 32'd0;
+    waiting_deepest  = 32'd0;
+    violations       = 32'd0;
+    full_cycles      = 32'd0;
+    depth_sum        = 32'd0;
+    live_cycles      = 32'd0;
+    last_write       = 1'b0;
+    any_word         = 1'b0;
+    for (i = 0; i < 4; i = i + 1)
+      link_high[i] = 32'd0;
+  end
+
+  // Count busy and issuing cycles in the controller
+  wire sram_clk    = tb_top.dut.memory.ctrl.sram_clk;
+  wire staged      = tb_top.dut.memory.ctrl.staged;
+  wire start       = tb_top.dut.memory.ctrl.start;
+  wire second_beat = tb_top.dut.memory.ctrl.second_beat;
+  wire flushing    = tb_top.dut.memory.ctrl.flushing;
+  wire word_write  = tb_top.dut.memory.ctrl.staged_write;
+
+  always @(posedge sram_clk)
+    if (!flushing) begin
+      if (staged || start || second_beat)
+        busy_cycles <= busy_cycles + 32'd1;
+      if (start || second_beat)
+        beat_cycles <= beat_cycles + 32'd1;
+      if (start) begin
+        any_word   <= 1'b1;
+        last_write <= word_write;
+        if (any_word && word_write && !last_write)
+          write_after_read <= write_after_read + 32'd1;
+        if (any_word && !word_write && last_write)
+          read_after_write <= read_after_write + 32'd1;
+      end
+    end
+
+  // Track the queue depth as the arbiter sees it
+  // Count nothing while a side is in reset, when the pointers mean nothing
+  wire       core_clk   = tb_top.dut.memory.arbiter.clk;
+  wire       queue_live = !tb_top.dut.memory.arbiter.rst && tb_top.dut.memory.arbiter.queue_wr_ready;
+  wire [5:0] queue_free = tb_top.dut.memory.arbiter.queue_wr_free;
+  wire [5:0] queue_used = queue_live ? 6'd32 - queue_free : 6'd0;
+  wire [4:0] link_used [0:3];
+
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : link
+      assign link_used[p] = tb_top.dut.core.pair[p].sram_link.rst ? 5'd0 :
+                            tb_top.dut.core.pair[p].sram_link.tail - tb_top.dut.core.pair[p].sram_link.head;
+      assign link_deepest[32*p +: 32] = link_high[p];
+    end
+  endgenerate
+
+  reg [31:0] waiting;
+
+  always @(posedge core_clk) begin
+    waiting = {26'd0, queue_used} + {27'd0, link_used[0]} + {27'd0, link_used[1]} +
+              {27'd0, link_used[2]} + {27'd0, link_used[3]};
+    if ({26'd0, queue_used} > queue_deepest)
+      queue_deepest <= {26'd0, queue_used};
+    if (waiting > waiting_deepest)
+      waiting_deepest <= waiting;
+    for (i = 0; i < 4; i = i + 1)
+      if ({27'd0, link_used[i]} > link_high[i])
+        link_high[i] <= {27'd0, link_used[i]};
+    if (queue_live) begin
+      live_cycles <= live_cycles + 32'd1;
+      depth_sum   <= depth_sum + {26'd0, queue_used};
+      if (queue_free <= 6'd1)
+        full_cycles <= full_cycles + 32'd1;
+    end
+    if ({26'd0, queue_used} > limit) begin
+      violations <= violations + 32'd1;
+      if (violations < 32'd10)
+        $display("tb_probes: SRAM request queue holds %0d words at %0t ps (limit %0d)", queue_used, $time, limit);
+    end
+  end
+
+endmodule
+
 // One tracker: its lag behind its network port and its index refusals
 // The SFD time of every frame is kept by its byte stamp. Frames start at
 // least 72 byte times apart, so stamp[19:5] names one frame within 8.4 ms of

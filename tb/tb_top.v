@@ -51,7 +51,7 @@ module tb_top (
   input  wire [7:0]  flush_delay,
   /* verilator lint_on UNUSEDSIGNAL */
   output wire [127:0] flush_probe,
-  output wire [991:0] probe_bus
+  output wire [1471:0] probe_bus
 );
 
   // 125 MHz board oscillator

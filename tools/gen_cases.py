@@ -1900,6 +1900,167 @@ def long_ring_quiet_spell():
     return c
 
 
+def large_datagram(port, number):
+    """Four fragments of the largest size behind one VLAN tag: three of 1,534 bytes and a last one of
+    1,536, in order, so that each passes."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 3 * 1464 + 1466 - (20 if kind == TCP else 8), kind,
+                     tags=((TAG_C, 100 + port),))
+    frames = d.cut([1464] * 3)
+    assert [len(f) for f in frames] == [1534, 1534, 1534, 1536]
+    return frames
+
+
+def small_datagram(port, number):
+    """A 314-byte first fragment and twenty 74-byte fragments, in order."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 248 + 20 * 8 - (20 if kind == TCP else 8), kind)
+    return d.cut([248] + [8] * 19)
+
+
+def worst_order(count):
+    """Arrival order of a datagram of `count` fragments, `count` even, in which every fragment after the
+    first is held and arrives before it, fragments 2 and 3 last among them. The order of the others keeps
+    one to three holes moving, so that most held updates write back four descriptor words."""
+    order = [count - 4, count - 1, count - 2, count - 3]
+    for second in range(count - 6, 1, -2):
+        order += [second, second + 1]
+    return order + [count, 1]
+
+
+def worst_mix_cycle(port, keys, companions):
+    """One 16-fragment datagram with its chain split over three fragments, and four passing fragments.
+
+    A 248-byte header fills the first fragment (314 bytes). The next two fragments (250 bytes each) hold
+    45 headers of 8 bytes and the first 8 bytes of the upper-layer header, so the completing first
+    fragment resumes the walk through two held records in 48 reads. Twelve 90-byte fragments and a last
+    one of 87 bytes follow. The held fragments carry 1,667 bytes in 20 fragment times, so both policers
+    are just saturated; the other four fragment times carry passing fragments of other datagrams.
+    """
+    number = next(keys)
+    kind = upper_kind(number)
+    headers = ((DEST_OPTIONS, 248),) + ((DEST_OPTIONS, 8),) * 45
+    upper = 248 + 2 * 184 + 12 * 24 + 21 - (248 + 45 * 8)
+    d = new_datagram(port, number, upper - (20 if kind == TCP else 8), kind, headers=headers)
+    frames = d.cut([248, 184, 184] + [24] * 12)
+    assert len(frames) == 16 and [len(f) for f in frames[:3]] == [314, 250, 250] and len(frames[-1]) == 87
+    cycle = []
+    for position, index in enumerate(worst_order(16)):
+        cycle.append((frames[index - 1], index != 1))
+        if position % 4 == 3:
+            if not companions:
+                companions.extend(small_datagram(port, next(keys)))
+            cycle.append((companions.pop(0), False))
+    return cycle
+
+
+def policed_stream(port, p, cycle, until_ns, rng, numbers, big_period_ns, gap=RATED_GAP, buckets=None,
+                   excess=None, excess_share=0.0):
+    """Fragments from `cycle` sent as soon as both policers admit them, unfragmented frames between.
+
+    A 1,518-byte frame goes out every `big_period_ns` and smaller fill frames use every other gap of 30
+    byte times or more. With `excess`, a gap in which the fragment-rate policer has no token first takes
+    one of its fragments, which the policer refuses, until they make up `excess_share` of the fragments
+    admitted. Whole cycles are sent, so the last one may end after `until_ns`.
+    """
+    rate, held = buckets or (Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH))
+    pending = []
+    admitted = refused = 0
+    next_big = port.now() + big_period_ns // 8
+    while pending or port.ns() < until_ns:
+        if not pending:
+            pending = cycle()
+        if port.now() >= next_big:
+            port.send(sized_ipv4(p, next(numbers) & 0xFFFF, 1518))
+            next_big += big_period_ns // 8
+            continue
+        frame, is_held = pending[0]
+        ready = port.now() + gap + 8
+
+        # Fill the time before the fragment is admitted
+        due = rate.earliest(ready, FRAG_COST)
+        if is_held:
+            due = held.earliest(due, HELD_COST * len(frame))
+        room = due - ready
+        if excess and room >= 74 + 20 and refused < excess_share * admitted and \
+                rate.level_at(ready) < FRAG_COST:
+            port.send(excess(), gap)
+            refused += 1
+            continue
+        if room >= 30:
+            longest = max(64, min(room - 20, 1518))
+            port.send(fill_frame(p, next(numbers), rng.randrange(64, longest + 1), rng))
+            continue
+        port.wait(max(0, room))
+        stamp = port.send(frame, gap)
+        rate.take(stamp, FRAG_COST)
+        if is_held:
+            held.take(stamp, HELD_COST * len(frame))
+        admitted += 1
+        pending.pop(0)
+
+
+@case
+def long_sram_worst_mix():
+    c = Case("long_sram_worst_mix",
+             "The highest SRAM demand that keeps both policers at their rated figures, for 21 ms on all four "
+             "network ports at once: 300,000 fragments per second and 200 Mb/s of held data. Each "
+             "16-fragment datagram has its header chain split over three fragments and its first fragment "
+             "arriving last, so that it resumes the walk through 45 headers in two held records and releases "
+             "fifteen; passing fragments of other datagrams fill every fifth fragment time. "
+             "Unfragmented frames, a 1,518-byte one every 90 us, fill each network port to line rate less "
+             "10 byte times per fragment, and the gateway ports return traffic at line rate. Nothing "
+             "admitted is lost.",
+             seed=410, long=True, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-90, -30, 30, 90)[p])
+        keys = counter()
+        companions = []
+        policed_stream(port, p, lambda: worst_mix_cycle(p, keys, companions), 21_000_000, rng, numbers, 90_000)
+    background(c, GW_NAMES, 21_000_000, rng, numbers)
+    return c
+
+
+@case
+def long_large_fragment_flood():
+    c = Case("long_large_fragment_flood",
+             "Passing fragments of the largest size (1,534 and 1,536 bytes) keep every gateway transmitter "
+             "busy, one in every six fragments, between 74-byte fragments and 1,518-byte unfragmented frames "
+             "on all four network ports at full line rate, for 21 ms. Every fragment of a datagram comes "
+             "as soon as the fragment-rate policer admits it. For the second 10.5 ms, extra 74-byte "
+             "fragments of other datagrams, 12% on top of the rated rate, arrive while the policer has no "
+             "token, and it drops and counts each of them. The shims push the gateway ports past line rate, "
+             "so the egress credit drops a few fragments too. Every 1,518-byte frame must leave within 16 us.",
+             seed=411, long=True, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-70, -20, 20, 70)[p])
+        keys = counter()
+        large, small = [], []
+
+        def group():
+            nonlocal large, small
+            large = large or large_datagram(p, next(keys))
+            frames = [(large.pop(0), False)]
+            for _ in range(5):
+                small = small or small_datagram(p, next(keys))
+                frames.append((small.pop(0), False))
+            return frames
+
+        def excess():
+            d = new_datagram(p, 0x8000 + next(keys), 600)
+            return d.piece(256, 264, more=1)
+
+        buckets = (Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH))
+        policed_stream(port, p, group, 10_500_000, rng, numbers, 80_000, gap=LINE_GAP, buckets=buckets)
+        policed_stream(port, p, group, 21_000_000, rng, numbers, 100_000, gap=LINE_GAP, buckets=buckets,
+                       excess=excess, excess_share=0.12)
+    return c
+
+
 # Output
 
 def case_text(data):

@@ -19,6 +19,15 @@ from check_misses import read_misses  # noqa: E402
 LAG_PROBE_CASE = os.path.join(ROOT, "tests", "cases", "reordered_datagrams.json")
 LAG_PROBE_LIMIT_NS = 5000
 
+# Each testbench check must fail the short case with its limit set below what
+# the case really reaches: name, plusarg, error text, probe count, limit
+PROBE_CHECKS = [
+    ("tracker lag", f"+tracker_lag_limit_ns={LAG_PROBE_LIMIT_NS}", "tracker lag", "lag_violations",
+     f"a {LAG_PROBE_LIMIT_NS} ns limit"),
+    ("SRAM queue", "+sram_queue_limit=8", "SRAM queue", "queue_violations", "an 8-word limit"),
+    ("SRAM efficiency", "+sram_efficiency_floor_permille=990", "SRAM efficiency", None, "a 99% floor"),
+]
+
 
 def say(text):
     print(f"long_run: {text}", flush=True)
@@ -46,24 +55,26 @@ def build_harness():
     return harness
 
 
-def lag_check_fires(harness, folder):
-    """The tracker lag check must fail a short case when its limit is lowered below real lags."""
+def check_fires(harness, folder, plusarg, error_text, count_key):
+    """A testbench check must fail a short case when its limit is set below what the case reaches."""
     os.makedirs(folder, exist_ok=True)
     stim = os.path.join(folder, "stim.txt")
     observed = os.path.join(folder, "observed.json")
     subprocess.run([sys.executable, os.path.join(ROOT, "tools", "case_to_stim.py"), LAG_PROBE_CASE, stim],
                    check=True, capture_output=True)
     with open(os.path.join(folder, "harness.log"), "w") as log:
-        subprocess.run([harness, stim, observed, f"+tracker_lag_limit_ns={LAG_PROBE_LIMIT_NS}"], cwd=folder,
-                       stdout=log, stderr=subprocess.STDOUT)
+        subprocess.run([harness, stim, observed, plusarg], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
     try:
         with open(observed) as handle:
             result = json.load(handle)
     except (OSError, ValueError):
         return False, "the harness wrote no output"
-    errors = [e for e in result.get("errors", []) if "tracker lag" in e]
-    violations = result.get("probes", {}).get("lag_violations", 0)
-    return bool(errors) and violations > 0, f"{violations} jobs over {LAG_PROBE_LIMIT_NS} ns"
+    errors = [e for e in result.get("errors", []) if error_text in e]
+    if count_key is None:
+        return bool(errors), errors[0].split(error_text + ": ", 1)[-1] if errors else "no error reported"
+    violations = result.get("probes", {}).get(count_key, 0)
+    return bool(errors) and violations > 0, f"{violations} {'jobs' if count_key == 'lag_violations' else 'cycles'} " \
+        f"over the limit"
 
 
 def run_one(name, case_path, folder):
@@ -104,11 +115,12 @@ def main():
 
     harness = build_harness()
     say(f"harness {harness}")
-    fires, detail = lag_check_fires(harness, os.path.join(args.out, "lag_check"))
-    if not fires:
-        raise SystemExit(f"long_run: the tracker lag check did not fire with a {LAG_PROBE_LIMIT_NS} ns limit "
-                         f"({detail})")
-    say(f"the tracker lag check fires with a {LAG_PROBE_LIMIT_NS} ns limit ({detail})")
+    for name, plusarg, error_text, count_key, limit in PROBE_CHECKS:
+        fires, detail = check_fires(harness, os.path.join(args.out, name.replace(" ", "_").lower() + "_check"),
+                                    plusarg, error_text, count_key)
+        if not fires:
+            raise SystemExit(f"long_run: the {name} check did not fire with {limit} ({detail})")
+        say(f"the {name} check fires with {limit} ({detail})")
 
     # Longest first, so that the slowest case starts at once
     runs_folder = os.path.join(args.out, "runs")

@@ -21,6 +21,7 @@ INDEX_ENTRIES = exhaustion.INDEX_ENTRIES
 
 SRAM_BUDGET_GBPS = 3.36
 SRAM_RAW_GBPS = 4.8
+SRAM_CLOCK_HZ = 150e6
 RING_SPEC_MS = 26.3
 RING_REQUIREMENT_MS = 30.0
 LAG_LIMIT_NS = 1_000_000
@@ -143,9 +144,22 @@ def sram_demand(probes, start_us, end_us):
     result["ring_gbps"] = result["gbps"] - result["descriptor_gbps"]
     step = max(1, round(1000 / probes["interval_us"]))
     peak = 0.0
+    busiest = None
     for i in range(len(rows) - step):
-        peak = max(peak, words(rows[i], rows[i + step]) * 64 / ((rows[i + step][0] - rows[i][0]) * 1e-6) / 1e9)
+        gbps = words(rows[i], rows[i + step]) * 64 / ((rows[i + step][0] - rows[i][0]) * 1e-6) / 1e9
+        if gbps > peak:
+            peak, busiest = gbps, i
     result["peak_1ms_gbps"] = peak if len(rows) > step else None
+
+    # Efficiency: beats over the sram_clk cycles in which a word was ready
+    def efficiency(a, b):
+        busy = (b[columns.index("sram_busy")] - a[columns.index("sram_busy")]) % (1 << 32)
+        beats = (b[columns.index("sram_beats")] - a[columns.index("sram_beats")]) % (1 << 32)
+        seconds = (b[0] - a[0]) * 1e-6
+        return {"efficiency": beats / busy if busy else None, "busy_share": busy / (seconds * SRAM_CLOCK_HZ)}
+
+    result["controller"] = efficiency(rows[0], rows[-1])
+    result["controller_busiest_1ms"] = efficiency(rows[busiest], rows[busiest + step]) if busiest is not None else None
     result["ring_write_mbps"] = [
         words(rows[0], rows[-1], (f"write_ring{p}",)) * 8 / span_s / 1e6 for p in range(4)]
     return result
@@ -273,6 +287,8 @@ def summarize(folder, case_path):
         raise Incomplete("observed.json has no probe section")
     if not probes.get("lag_check"):
         raise Incomplete("the harness was built without the tracker lag check")
+    if not probes.get("sram_probes") or "sram_busy" not in probes.get("sram_columns", []):
+        raise Incomplete("the harness was built without the SRAM controller and queue probes")
 
     model = TracedModel(case)
     model.run()
@@ -340,6 +356,15 @@ def summarize(folder, case_path):
     summary["ring"] = {"shortest_ms": [None if v is None else v / 1e6 for v in probes["ring_shortest_ns"]],
                        "longest_ms": [v / 1e6 for v in probes["ring_longest_ns"]],
                        "rewrites": probes["ring_rewrites"]}
+    words = probes["sram_beat_cycles"] // 2
+    summary["queue"] = {
+        "deepest": probes["queue_deepest"], "waiting_deepest": probes["waiting_deepest"],
+        "link_deepest": probes["link_deepest"], "violations": probes["queue_violations"],
+        "mean": probes["queue_depth_sum"] / probes["queue_cycles"] if probes["queue_cycles"] else None,
+        "full_share": probes["queue_full_cycles"] / probes["queue_cycles"] if probes["queue_cycles"] else None,
+        "efficiency": probes["sram_beat_cycles"] / probes["sram_busy_cycles"] if probes["sram_busy_cycles"] else None,
+        "switch_share": (probes["sram_read_after_write"] + probes["sram_write_after_read"]) / words
+        if words else None}
     summary["lag"] = {"worst_us": [v / 1000 for v in probes["lag_worst_ns"]],
                       "violations": probes["lag_violations"], "jobs": probes["lag_jobs"],
                       "by_gtime": probes["lag_by_gtime"]}
@@ -356,17 +381,19 @@ def text(value, form="{:.1f}"):
 
 def markdown(summaries, verdicts, source):
     lines = [f"Long runs, RTL {source}", ""]
-    lines += ["| Case | Verdict | Simulated | Wall | Core cycles/s | Lag worst | SRAM mean | SRAM peak 1 ms |",
-              "|---|---|---|---|---|---|---|---|"]
+    lines += ["| Case | Verdict | Simulated | Wall | Core cycles/s | Lag worst | SRAM mean | SRAM peak 1 ms | "
+              "SRAM efficiency | Queue deepest |",
+              "|---|---|---|---|---|---|---|---|---|---|"]
     for s in summaries:
         if "error" in s:
-            lines.append(f"| {s['name']} | {verdicts.get(s['name'], '?')} | summary failed: {s['error']} |||||| ")
+            lines.append(f"| {s['name']} | {verdicts.get(s['name'], '?')} | summary failed: {s['error']} |||||||| ")
             continue
         sram = s["sram"] or {}
         lines.append(
             f"| {s['name']} | {verdicts.get(s['name'], '?')} | {s['sim_us'] / 1000:.2f} ms | {s['wall_s']:.0f} s | "
             f"{s['core_cycles_per_s']:.0f} | {max(s['lag']['worst_us']):.1f} us | "
-            f"{text(sram.get('gbps'), '{:.2f}')} Gb/s | {text(sram.get('peak_1ms_gbps'), '{:.2f}')} Gb/s |")
+            f"{text(sram.get('gbps'), '{:.2f}')} Gb/s | {text(sram.get('peak_1ms_gbps'), '{:.2f}')} Gb/s | "
+            f"{text((sram.get('controller') or {}).get('efficiency'), '{:.1%}')} | {s['queue']['deepest']} |")
     for s in summaries:
         if "error" in s:
             continue
@@ -395,6 +422,18 @@ def markdown(summaries, verdicts, source):
                       f"{SRAM_RAW_GBPS}); the mean is {100 * sram['gbps'] / SRAM_RAW_GBPS:.1f}% of the raw rate. "
                       f"Ring writes per port: "
                       + ", ".join(f"{v:.1f}" for v in sram["ring_write_mbps"]) + " MB/s."]
+            whole, busiest = sram["controller"], sram["controller_busiest_1ms"] or {}
+            lines += ["", f"SRAM controller: {text(whole['efficiency'], '{:.1%}')} of the cycles with a word ready "
+                      f"issue a beat (busiest 1 ms {text(busiest.get('efficiency'), '{:.1%}')}); a word is ready "
+                      f"in {text(whole['busy_share'], '{:.1%}')} of all sram_clk cycles (busiest 1 ms "
+                      f"{text(busiest.get('busy_share'), '{:.1%}')})."]
+        queue = s["queue"]
+        lines += ["", f"SRAM queue at the arbiter: deepest {queue['deepest']} of 32 words, mean "
+                  f"{text(queue['mean'], '{:.2f}')}, too full to take a request in "
+                  f"{text(queue['full_share'], '{:.2%}')} of core cycles; deepest pair receive FIFOs "
+                  + ", ".join(str(v) for v in queue["link_deepest"]) + f" of 16, deepest total "
+                  f"{queue['waiting_deepest']}; {queue['violations']} cycles over the limit. Words after a "
+                  f"direction switch: {text(queue['switch_share'], '{:.1%}')} over the whole run."]
         ring = s["ring"]
         lines += ["", "Time a ring word stays readable before it is overwritten (shortest, longest): "
                   + ", ".join(f"ring {p} {text(ring['shortest_ms'][p], '{:.2f}')} / "

@@ -4,6 +4,7 @@
 #include <chrono>
 #include <cstdint>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <fstream>
 #include <memory>
@@ -697,6 +698,21 @@ int main(int argc, char** argv) {
     if (!release.reported) errors.add(now, "reset release: the run ended before every domain left reset");
   if (probes.lag_violations() != 0)
     errors.add(now, "tracker lag: " + std::to_string(probes.lag_violations()) + " jobs waited longer than the limit");
+  if (probes.queue_violations() != 0)
+    errors.add(now, "SRAM queue: " + std::to_string(probes.queue_violations()) +
+                        " core cycles with the request queue above the limit");
+
+  // Check the controller's efficiency against its floor
+  // Only a direction turnaround may hold a ready word back, one cycle per
+  // two-beat word, so the beats are at least two thirds of the busy cycles.
+  const char* floor_arg = context->commandArgsPlusMatch("sram_efficiency_floor_permille=");
+  uint64_t efficiency_floor = (floor_arg && *floor_arg) ? std::strtoull(std::strchr(floor_arg, '=') + 1, nullptr, 10)
+                                                        : 666;
+  if (probes.sram_checked() && probes.busy_cycles() != 0 &&
+      static_cast<uint64_t>(probes.beat_cycles()) * 1000 < efficiency_floor * probes.busy_cycles())
+    errors.add(now, "SRAM efficiency: " + std::to_string(probes.beat_cycles()) + " beats in " +
+                        std::to_string(probes.busy_cycles()) + " busy cycles, below " +
+                        std::to_string(efficiency_floor) + " per mille");
   top->final();
 #if VM_TRACE
   if (trace) trace->close();

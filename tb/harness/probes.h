@@ -20,6 +20,18 @@ constexpr int kRingShortest = 18;
 constexpr int kRingLongest = 22;
 constexpr int kRingRewrites = 26;
 constexpr int kIndexFull = 30;
+constexpr int kSramPresent = 31;
+constexpr int kSramBusy = 32;
+constexpr int kSramBeats = 33;
+constexpr int kReadAfterWrite = 34;
+constexpr int kWriteAfterRead = 35;
+constexpr int kQueueDeepest = 36;
+constexpr int kWaitingDeepest = 37;
+constexpr int kLinkDeepest = 38;
+constexpr int kQueueViolations = 42;
+constexpr int kQueueFull = 43;
+constexpr int kQueueDepthSum = 44;
+constexpr int kQueueCycles = 45;
 }  // namespace probe
 
 // Samples the SRAM word counts at a fixed interval and keeps the final state
@@ -39,11 +51,17 @@ class ProbeRecorder : public Agent {
     std::vector<uint64_t> row = {now / 1000000};
     for (int i = 0; i < 10; ++i) row.push_back(word_(probe::kSramWords + i));
     row.push_back(word_(probe::kIndexFull));
+    row.push_back(word_(probe::kSramBusy));
+    row.push_back(word_(probe::kSramBeats));
     samples_.push_back(row);
   }
 
   bool lag_checked() const { return word_(probe::kLagPresent) & 1; }
   uint32_t lag_violations() const { return word_(probe::kLagViolations); }
+  bool sram_checked() const { return word_(probe::kSramPresent) & 1; }
+  uint32_t queue_violations() const { return word_(probe::kQueueViolations); }
+  uint32_t busy_cycles() const { return word_(probe::kSramBusy); }
+  uint32_t beat_cycles() const { return word_(probe::kSramBeats); }
 
   void write(JsonWriter& json) const {
     json.begin_object();
@@ -55,12 +73,24 @@ class ProbeRecorder : public Agent {
     list(json, "ring_shortest_ns", probe::kRingShortest, true);
     list(json, "ring_longest_ns", probe::kRingLongest, false);
     list(json, "ring_rewrites", probe::kRingRewrites, false);
+    json.field("sram_probes", sram_checked());
+    json.field("sram_busy_cycles", static_cast<uint64_t>(word_(probe::kSramBusy)));
+    json.field("sram_beat_cycles", static_cast<uint64_t>(word_(probe::kSramBeats)));
+    json.field("sram_read_after_write", static_cast<uint64_t>(word_(probe::kReadAfterWrite)));
+    json.field("sram_write_after_read", static_cast<uint64_t>(word_(probe::kWriteAfterRead)));
+    json.field("queue_deepest", static_cast<uint64_t>(word_(probe::kQueueDeepest)));
+    json.field("waiting_deepest", static_cast<uint64_t>(word_(probe::kWaitingDeepest)));
+    list(json, "link_deepest", probe::kLinkDeepest, false);
+    json.field("queue_violations", static_cast<uint64_t>(word_(probe::kQueueViolations)));
+    json.field("queue_full_cycles", static_cast<uint64_t>(word_(probe::kQueueFull)));
+    json.field("queue_depth_sum", static_cast<uint64_t>(word_(probe::kQueueDepthSum)));
+    json.field("queue_cycles", static_cast<uint64_t>(word_(probe::kQueueCycles)));
     json.field("interval_us", static_cast<uint64_t>(interval_ps_ / 1000000));
     json.key("sram_columns");
     json.begin_array();
     for (const char* name : {"time_us", "read_descriptors", "write_descriptors", "read_ring0", "write_ring0",
                              "read_ring1", "write_ring1", "read_ring2", "write_ring2", "read_ring3",
-                             "write_ring3", "index_full"})
+                             "write_ring3", "index_full", "sram_busy", "sram_beats"})
       json.value(name);
     json.end_array();
     json.key("sram_samples");

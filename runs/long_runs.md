@@ -280,3 +280,97 @@ compare: verdict FAIL (20 problems)
 - Each case ran once, on one draw of its traffic.
 - The steady-state case runs its ports at 0 ppm, so that the turns of different ports stay 0.84 us apart and the model can order every insert. Drifting ports were not tried.
 - In the quiet-spell case the blocks pass 960 units while every tracker is idle, so the block table scan runs freely. A port that stays busy while its blocks pass 960 units is not tested. In `long_index_steady_state` nothing is held, and in `long_rated_load` no block reaches 960 units.
+
+## SRAM worst mix
+
+`long_sram_worst_mix` drives the highest SRAM demand that keeps both policers at their rated figures on all four network ports at once for 21 ms. It was run with `tools/long_run.py --jobs 2 --only long_sram_worst_mix long_large_fragment_flood` on commit 0a79ca5 with uncommitted testbench changes: the RTL and the model are those of the commit, and the case generator, `tb/probes.v`, the harness probe output, `tools/long_run.py` and `tools/long_summary.py` carry the changes that this record introduces. Verilator 5.046, on a machine shared with place-and-route runs.
+
+```
+long_run: the tracker lag check fires with a 5000 ns limit (175 jobs over the limit)
+long_run: the SRAM queue check fires with an 8-word limit (11638 cycles over the limit)
+long_run: the SRAM efficiency check fires with a 99% floor (39446 beats in 44925 busy cycles, below 990 per mille)
+long_run: pass  long_large_fragment_flood (268 s)
+long_run: pass  long_sram_worst_mix (287 s)
+check_misses: 2 passed, 0 listed misses, 0 errors
+```
+
+### The mix
+
+The specification's 3.09 Gb/s adds the largest value of each part of the demand, and no traffic inside the rated figures reaches them all at once. Each 16-fragment datagram of the case has its header chain split over three fragments: a 248-byte header fills the 314-byte first fragment, and fragments 2 and 3 (250 bytes each) hold 45 headers of 8 bytes and the first bytes of the upper-layer header. Every fragment after the first is held and arrives before it, fragments 2 and 3 last among them, so the first fragment resumes the walk through both held records, one read per header, and then releases fifteen records. The other held fragments are 90 bytes and the last one 87, and their order keeps up to three holes moving, so that most held updates write back four descriptor words. The held fragments carry 1,667 bytes in 20 fragment times, which saturates the held-data policer (8,335 byte times) and the fragment-rate policer (8,334 byte times) together, and passing fragments of other datagrams fill the remaining four fragment times.
+
+| Part of the demand, four ports | Specification | This mix | Why they differ |
+|---|---|---|---|
+| Descriptors | 0.92 Gb/s | 0.83 Gb/s | The specification charges 96 bytes to every fragment. A fragment that creates a descriptor writes 64 bytes and reads none, the completing fragment reads 64 and writes none, and an in-order passing fragment rewrites one word. |
+| Held records, written and read once | 1.91 Gb/s | 1.80 Gb/s | The specification takes every held fragment at 87 bytes (104-byte records). Only a last fragment can carry a data length that is not a multiple of 8, so the others are 82 or 90 bytes, and the 250-byte chain records round up less. |
+| Release header reads | 0.07 Gb/s | none extra | The release reads each header in its backward walk and then only the data words, so a record is read once in all. |
+| Resume reads | 0.19 Gb/s | 0.18 Gb/s | Two record headers and 46 walk steps per datagram. |
+| Total | 3.09 Gb/s | 2.82 Gb/s | |
+
+Longer chains buy more resume reads only by giving up held payload records, and every header costs the tracker an SRAM round trip of about 30 to 45 cycles. A search over chain length, payload records and passing fragments, with hold jobs of about 130 cycles and the tracker at most 75% busy, found no shape inside the rated figures above about 2.83 Gb/s. A chain of hundreds of headers in fragments 2 and 3 would make the tracker, not the SRAM, the limit. No case drives such chains.
+
+### Result
+
+The case passes: every frame on every path and every counter agree with the model, no fragment was dropped for any reason, and each port admitted and delivered 6,320 fragments (300,323 to 300,377 per second over 21.04 ms, the excess over 299,985 being the policers' bursts) with 200.3 Mb/s of held data.
+
+| Figure | Value |
+|---|---|
+| SRAM demand, mean from 1 ms to the end of traffic | 2.823 Gb/s (0.833 descriptors, 1.990 rings), 58.8% of the raw 4.8 Gb/s |
+| SRAM demand, busiest 1 ms | 2.852 Gb/s |
+| Controller efficiency, beats in cycles with a word ready | 85.5% (busiest 1 ms 85.9%) |
+| Cycles with a word ready | 68.8% of all `sram_clk` cycles (busiest 1 ms 69.2%) |
+| Words after a direction switch | 33.9% |
+| Request queue at the arbiter | deepest 31 of 32 words, mean 14.2, too full to take a request in 12.0% of core cycles |
+| Pair receive FIFOs of the request links | each reached 16 of 16; all four and the queue together held up to 92 requests |
+| Worst tracker lag | 27.9 us (limit 1 ms), 25,280 jobs, none timed by gtime |
+| Largest cut-through latency, 99.9th percentile | 3.53 us, 3.53 us (39,500 frames); 1,518-byte frames 3.48 us (932 frames) |
+| Drops | none on any port |
+
+The efficiency counts only the `sram_clk` cycles in which the controller holds a word ready to start or is issuing one, so light load does not dilute it. At 85.5% the controller moves 4.1 Gb/s of useful data while words wait, against the 70% (3.36 Gb/s) that the requirements allow for. A word costs 2 + 0.339 cycles here, the idle turnaround cycle accounting for the rest, which is below the 2.817 cycles of the worst interleaving in the I/O budget. The queue fills in bursts: a tracker writes a held record at one word per core cycle (90 M words/s), faster than the 75 M words/s of the pins, so each record write backs up the pair's 16 credits and the shared queue until the pins catch up.
+
+### First pass
+
+The first version of the case used 14-fragment datagrams whose fragments 2 and 3 were 90 bytes with three and two headers, which also saturates both policers without passing fragments. It passed with no drops, and its figures showed where the demand comes from, so the chain was lengthened and passing fragments were added.
+
+| `long_sram_worst_mix` | First pass | This run |
+|---|---|---|
+| Datagram | 14 fragments, 5 headers in fragments 2 and 3 | 16 fragments, 45 headers in fragments 2 and 3, 4 passing fragments per datagram |
+| SRAM demand, mean and busiest 1 ms | 2.760, 2.814 Gb/s | 2.823, 2.852 Gb/s |
+| Controller efficiency | 85.3% | 85.5% |
+| Request queue, deepest and mean | 31, 13.5 | 31, 14.2 |
+| Worst tracker lag | 17.2 us | 27.9 us |
+| Simulator wall time | 293 s | 273 s |
+
+## Large-fragment flood
+
+`long_large_fragment_flood` keeps every gateway transmitter busy with passing fragments of the largest size while 1,518-byte unfragmented frames arrive on all four network ports at full line rate. One fragment in six is 1,534 bytes (behind one VLAN tag) or 1,536 bytes (a last fragment), the others are 74-byte fragments of in-order datagrams, and every fragment comes as soon as the fragment-rate policer admits it. For the second 10.5 ms, extra 74-byte fragments of other datagrams, 12% on top of the rated rate, arrive while the policer has no token, so the policer refuses exactly those. The shims push each gateway port past line rate, and the egress credit drops a few fragments as the specification requires. It was run in the same `long_run.py` call as above.
+
+| Period | Fragments offered per port | Admitted | Transmitter busy, gateway ports | Of it, largest fragments | 1,518-byte frames | Largest latency | 99.9th percentile |
+|---|---|---|---|---|---|---|---|
+| 0 to 10.5 ms, at the rated rate | 300,100/s | all | 100.0% | 60.7% | 524 | 13.04 us | 13.04 us |
+| 10.5 to 21 ms, 12% above | 336,200/s | 300,500/s | 99.1% | 62.5% | 416 | 10.39 us | 10.39 us |
+| Whole run | 318,046 to 318,090/s | 300,194 to 300,236/s | | | 940 | 13.04 us | 13.04 us |
+
+The specification derives 13.4 us for a 1,518-byte frame behind the largest fragment (12.51 us of fragment on the wire, 0.51 us to reach the start threshold and about 0.4 us of pipeline), against the 16 us limit. The largest latency measured was 13.04 us, and 13.23 us over all 2,583 cut-through frames. With 940 samples the 99.9th percentile is the largest value. Five 1,518-byte frames took more than 12.5 us, all in the first period, where the transmitter has a backlog at every moment. The worst tracker lag was 12.7 us. Design and model agree on every frame and counter: `drop_rate` 1,500 (the extra fragments), `drop_egress` 56, `dgram_complete` 2,048, and no other drop. The SRAM carried only descriptors, 0.68 Gb/s, with the controller at 97.4%.
+
+The first version offered the fragments back to back in the second period. The policer then refused mostly the large fragments, because each arrived right after five small ones had drained it, and the gateway transmitters were only 60% busy in that period, with broken datagrams timing out. Its largest latency was 13.17 us for 1,518-byte frames (784 frames). The extra fragments were therefore made separate datagrams that arrive only while the policer has no token.
+
+## SRAM controller and queue probes
+
+`tb/probes.v` gained two probes in the rtl build, written into `probes` of `observed.json` and printed by `tools/long_summary.py`. The first counts, in `sram_clk`, the cycles in which the controller holds a word ready or issues a beat, and the beats among them, and it samples both every 100 us with the word counts. The harness fails the run when the beats fall below 666 per mille of those cycles, because only a direction turnaround may hold a ready word back, one cycle per two-beat word (`+sram_efficiency_floor_permille=N`). The second follows the request queue between the arbiter and the controller as the arbiter sees it and the four pair receive FIFOs, and it fails the run when the queue holds more than its 32 words (`+sram_queue_limit=N`). Neither limit is reached in any run so far; the efficiency floor is a property of the controller, and the queue limit catches an overflow.
+
+Each was seen to fail on `reordered_datagrams` with its limit set past what the case reaches (a queue limit of 8 words, an efficiency floor of 900 per mille), and `tools/long_run.py` repeats this before every long run with 8 words and 990 per mille, as it does for the tracker lag:
+
+```
+tb_probes: SRAM request queue holds 9 words at 58055111 ps (limit 8)
+compare: FAIL testbench: 1499.917 us: SRAM queue: 11638 core cycles with the request queue above the limit
+compare: FAIL testbench: 1499.917 us: SRAM efficiency: 39446 beats in 44925 busy cycles, below 900 per mille
+```
+
+With its default limits `reordered_datagrams` passes with the changed testbench (87.8% efficiency, queue up to 31 words). `tools/long_run.py` already had `--only NAME...` to run named long cases; its default still runs them all.
+
+## Not checked in the SRAM and large-fragment runs
+
+- The nine earlier long cases were not run again on the changed testbench. `tools/long_summary.py` now refuses a run whose harness lacks the new probes.
+- Mixes with longer split chains, which the arithmetic above bounds at about 2.83 Gb/s while the tracker keeps up, are not driven, and the tracker's cost per resume step is estimated, not measured.
+- The efficiency floor was shown to fire only by raising it above the measured value, not on a controller with a real extra stall.
+- In the large-fragment flood, five of 940 frames came within 0.9 us of the derived bound; the exact worst alignment of a 1,518-byte frame behind a 1,536-byte fragment that has just started was not forced.
