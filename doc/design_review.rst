@@ -26,7 +26,7 @@ Plan review
      - A chain split over two fragments whose second fragment reaches the line-rate walker before the paused walk has been read from SRAM. Walking it again there, with re-injected held fragments, needs 91 to 94 million walker cycles per second at 90 MHz, and reading whole held fragments twice raises SRAM traffic to 3.7 to 4.3 Gb/s.
      - high
      - A resume walker beside each tracker continues the walk after the descriptor read, on the fragment's copy in the fragment buffer, and reads only record headers and the words at header boundaries from SRAM. The line-rate walker accepts a minimum frame every 56 cycles, enough for an 8-byte receive gap.
-     - ``split_chain_orders``, ``r3_split_chain_last_first``, long case ``long_split_chains_rated``; walker unit cases ``line_rate`` and ``saturate``. The SRAM demand of the long run against the budget is not reported yet.
+     - ``split_chain_orders``, ``r3_split_chain_last_first``, long case ``long_split_chains_rated`` (2.22 Gb/s of SRAM demand against 3.36 Gb/s, ``runs/long_runs.md``); walker unit cases ``line_rate`` and ``saturate``
    * - R3
      - A chain split over two fragments arriving last first. The first fragment fills the last hole, and the record is freed in the same write that stores the paused walk, so the held fragment is orphaned until it times out.
      - high
@@ -41,7 +41,7 @@ Plan review
      - Two trackers insert in adjacent cycles with keys that hash to the same free slot. With one cycle of read latency both find it free and both claim it, about 1.5 times per second at rated load.
      - high
      - An insert holds port A of all four index banks from its read to its write, so inserts never interleave.
-     - ``r5_bucket_collision``. The model of the index pipeline and the index RTL are not written yet.
+     - ``r5_bucket_collision``; index unit scenario ``r5_adjacent_inserts``; protocol model ``index_pipeline.m`` (variant 1 shows the failure)
    * - R6
      - 1,518-byte unfragmented frames, each followed by a 100-byte passing fragment and 30 idle byte times. The idle time is shorter than the cut-through delay, so a fragment that may start only when the cut-through path is empty and the ingress idle never starts, although the credit admits every one.
      - high
@@ -60,7 +60,7 @@ Plan review
    * - R9
      - A flood of 121-byte held fragments of new datagrams at 200 Mb/s per port uses all 24,576 cells of 128 bytes in 14.9 ms at 75% index occupancy, half the 30 ms of the requirements, and the plan gave no drop reason for it.
      - medium
-     - Cells and free list give way to one record ring per port, reclaimed by age, with an 8-byte header and the frame rounded to 8 bytes. The time-out is capped at 25 ms so that a ring never wraps onto a live record, and a refused write counts ``drop_ring``. The 30 ms hold for fragments of 306 bytes and more, as derived in the specification, section SRAM bandwidth and capacity.
+     - Cells and free list give way to one record ring per port, reclaimed by age, with an 8-byte header and the frame rounded to 8 bytes. The time-out is capped at 25 ms so that a ring never wraps onto a live record, and a refused write counts ``drop_ring``. The ring holds 30 ms for every fragment size from 344 bytes and 26.3 ms at 87 bytes, as derived in the specification, section SRAM bandwidth and capacity.
      - long cases ``long_ring_flood`` and ``long_ring_refusal``; tracker unit scenario ``ring_reuse``
    * - R10
      - First-free insertion into four single-slot candidates refuses about 2% of new datagrams at 50% occupancy and 22% at 72%. A 512 x 36 block RAM is also only pseudo dual-port on ECP5.
@@ -71,7 +71,7 @@ Plan review
      - Three-fragment split chains arriving in reverse at rated load, with whole held fragments read twice and linked-list searches, need 4.1 to 4.3 Gb/s of SRAM. A chain split over 50 fragments needs 3.8 Gb/s for the search alone.
      - high
      - Resume reads take headers only (R2), a chain may use three fragments and a datagram may hold 64 records (each limit counted when exceeded), a record is read once at release, and the descriptor write-back carries only changed words. The specification derives 3.09 Gb/s at worst against 3.36 Gb/s.
-     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load``; SRAM unit test ``subsystem`` (controller efficiency with every requester busy). SRAM demand measured in the rated-load run is not reported yet.
+     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load`` (2.444 Gb/s of SRAM demand against 3.36 Gb/s, ``runs/long_runs.md``); SRAM unit test ``subsystem``, whose throughput phase with every requester busy is reported in the I/O budget but not checked against a bound. No case drives the specification's worst mix of 3.09 Gb/s, which adds the resume reads of split chains at the full rate.
 
 Second review
 -------------
@@ -131,8 +131,8 @@ Faults found while building
    * - B1
      - A ring block left untouched for more than 32.8 ms has a 10-bit age that wraps and looks young again. The next record that enters it after a quiet spell is refused as ``drop_ring`` although the block is free.
      - medium
-     - The tracker scans its block table in idle cycles and marks every block older than ``thr + 21`` free, long before its age can wrap.
-     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``). A quiet spell longer than 32.8 ms is not tested yet.
+     - The tracker scans its block table in idle cycles and marks a block free once its age reaches 960 units (30.7 ms), before its age can wrap.
+     - tracker unit scenario ``ring_reuse`` (reuse after ``thr + 21``), and long case ``long_ring_quiet_spell``: after 40 ms of quiet on every network port, 81 to 327 records per port enter 31 blocks written 1,628 to 1,697 units earlier (604 to 673 units after the wrap, below ``thr + 21`` = 803), with no ``drop_ring``. With the scan's write disabled in a copy of the RTL, every one of those records is refused. No case keeps a tracker busy while its blocks pass 960 units.
    * - B2
      - Minimum frames with receive gaps of 8 bytes, sustained. They arrive every 80 byte times and leave every 83 at the shortened transmit gap, so the cut-through backlog grows until the FIFO overflows.
      - low
@@ -142,7 +142,7 @@ Faults found while building
      - Held records of 87-byte fragments reach 29.9 MB/s per port, and a ring then lasts 26.3 ms, less than the 25 ms time-out, the 1.024 ms free margin of the index and the held-data burst together.
      - medium
      - A ring block is reused once it is ``thr + 21`` units old (0.67 ms after the longest time-out), and ``HELD_DEPTH`` defaults to 8 KiB, which leaves 0.6 ms.
-     - long case ``long_ring_flood``
+     - long case ``long_ring_flood`` passes, but its 89-byte fragments keep a ring for about 26.9 ms, longer than ``thr + 32`` units (26.05 ms), so it does not reach the margin that the fix changed. No case holds 87-byte fragments at a 25 ms time-out or reuses a block between ``thr + 21`` and ``thr + 32`` (``runs/long_runs.md``).
    * - B4
      - After a core reset, a counter kept in a receive or transmit domain and crossing as a Gray count would be counted again from its running value.
      - medium
@@ -162,12 +162,12 @@ Faults found while building
      - Every crossing FIFO sent its flush acknowledge through an OR of its reset and its flush flop into the peer's synchronizer, which the crossing check flagged as logic in front of a synchronizer.
      - low
      - The acknowledge leaves its domain from a flop that the domain reset sets asynchronously, so a stopped clock still acknowledges.
-     - I/O unit tests ``tb_xfifo`` and ``tb_reset``; ``tools/crossing_check.py`` on the next routed run (not run yet)
+     - I/O unit tests ``tb_xfifo`` and ``tb_reset``; ``make crossings`` (``tools/crossing_check.py``, which fails on logic in front of a synchronizer) passes on seed 1 of the sign-off commit f1c63b3 with 1,207 crossings into 294 synchronizers (``runs/closure_runs.md``)
    * - B8
      - The sweep cleared an expired entry in the cycle in which a lookup or insert read the same bucket on port A, so port A decided on undefined data and an insert could count a time-out twice.
      - high
      - A sweep write is dropped when port A reads or writes the bucket at any cycle from the sweep's read to its write.
-     - protocol model ``index_pipeline.m`` (variant 3 shows the failure); index unit scenarios for the sweep hazard
+     - protocol model ``index_pipeline.m`` (variant 3 shows the failure); the eight index unit scenarios ``sweep_hazard_*``, among them ``sweep_hazard_read_final`` and ``sweep_hazard_lookup_final`` (a port A read in the sweep's write cycle)
 
 Link review
 -----------
@@ -187,7 +187,7 @@ The links of section Links to the shared units of the specification were reviewe
      - All four ports release large reordered datagrams at once (45 records of 1,514 bytes each), so the queue serves a pair about every 4.8 cycles. While its tracker waits for a lookup, the release context takes all 16 credits, and each later tracker step waits behind 16 release reads (about 77 cycles). A resume job grows to about 720 cycles against 300.
      - high
      - At most 8 release reads may be in flight per pair, which keeps a release at wire rate (5 are needed) and bounds what stands ahead of a tracker request to 8.
-     - link unit test of ``pair_sram_port`` (limit of 8); long case at rated load with the tracker lag assertion
+     - link unit test of ``pair_sram_port`` (limit of 8); egress unit test ``tb_release_pairs`` (four pairs releasing 64-record datagrams at once beside tracker traffic, with the tracker first and at most 8 release reads in flight); long case ``long_rated_load`` with the tracker lag check (``runs/long_runs.md``). No top-level case releases large datagrams on all four ports at once.
    * - L2
      - ``sram_clk`` held in reset for 3,000 core cycles. The index clear ends first, pair 1 inserts into a slot and queues its new descriptor, and on restart the round robin lets pair 1's words in before pair 0's older write-back to the same slot, which overwrites the new descriptor.
      - high
@@ -202,7 +202,7 @@ The links of section Links to the shared units of the specification were reviewe
      - Read data has no flow control. If the release context asked for reads only by free egress words, 16 reads could be in flight before the first answer returns 30 cycles later.
      - medium
      - No change. The release context reserves its drain buffer space at each read grant, so reads in flight never exceed free space.
-     - egress unit tests
+     - egress unit test ``tb_release_pairs`` (the egress of pair 3 stalls with large records until its drain buffer is full, and every word it releases is compared)
    * - L5
      - A held-record write still waiting in the tracker's register while the release command is written. In a cycle where the tracker presents nothing, a release read could overtake the write and stale ring data would leave with a fresh FCS.
      - medium
@@ -232,12 +232,12 @@ The links of section Links to the shared units of the specification were reviewe
      - Found by the record protocol model. A port flush aborts a job whose DELETE is already in its link. The DELETE removes the entry, but the aborted tracker counts nothing, so the datagram is never counted.
      - medium
      - The answer to a DELETE carries whether it removed the entry, and the tracker counts ``dgram_complete`` on that answer, in the job and in the abort.
-     - protocol model ``record.m`` variant 18; no testbench case drives a DELETE into a port flush yet
+     - protocol model ``record.m`` variant 18, and ``delete_in_port_flush``: a testbench hook sets the port's receive reset request in the core cycle after the link takes the DELETE, and a probe fails the run unless the flush finds the DELETE in the link. The flush aborts the job on network port 0 and finds the fragment already passing on port 1, and ``dgram_complete`` counts each datagram once. With the count removed from the tracker's abort state in a copy of the RTL, the case fails.
 
 Later release
 -------------
 
-The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. None of the CI cases, long cases or unit scenarios named below is written yet. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, but no RTL of the budget has run them yet. The unit scenarios of the budget stage and the walker are not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -252,77 +252,77 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - One source floods network port 0 with 106-byte non-first fragments at about 990,000 per second, while a hundred other sources send 30,000 per second in all, each inside a per-source rate of 3,000 per second. With the budget behind the port policer, the policer admits about 29% of every stream in arrival order, so the other sources lose 71% of their fragments as ``drop_rate`` before the budget sees them, and only 8.6% of their two-fragment datagrams complete.
      - high
      - The budget is step d of the fragment checks, after the walker's own checks and before the fragment-rate policer, which is charged only for fragments that the budget admits. The walker asks the port's budget stage at its close step and waits for the answer, at most 12 cycles, because the stage hashes the prefix while the rest of the frame arrives. A token taken by an admitted fragment stays taken when the policer or the buffer check then drops it.
-     - long case ``long_source_flood`` (one source above the port's rate, at least 50 others completing every datagram) and CI case ``budget_port_policer_order``, to be written; model unit tests ``test_token_taken_when_port_policer_refuses`` and ``test_refused_fragment_does_not_charge_port_policer``
+     - long case ``long_source_flood`` (one source at twice the port's rate, 60 others completing every datagram) and CI case ``budget_port_policer_order``; model unit tests ``test_token_taken_when_port_policer_refuses`` and ``test_refused_fragment_does_not_charge_port_policer``
    * - P2
      - Rate 31,250 per second (one token per 32 us tick of ``gtime``), burst 1, a source sending every 10 us. Tick boundaries at 5 + 32k us pass the fragments at 10, 40 and 70 us, and boundaries at 15 + 32k us pass those at 20, 50 and 80 us. The model knows the stamps, not the phase of ``gtime`` against them.
      - high
      - A bucket's time is the slice ``stamp[s+10:s]`` of the port's own byte stamp at the fragment's SFD, and the refill ``e x R`` uses only differences of those slices, so refills add up exactly.
-     - CI case ``budget_refill_limits``, burst and refill at the smallest and the largest rate settings, to be written; model unit tests ``test_refill_and_refusal``, ``test_burst_cap`` and ``test_ticks_telescope``
+     - CI case ``budget_refill_limits``, burst and refill at the smallest and the largest rate settings; model unit tests ``test_refill_and_refusal``, ``test_burst_cap`` and ``test_ticks_telescope``
    * - P3
      - A 10-bit time wraps every 32.77 ms. Rate 10,000 per second, burst 16, a video sender of eight-fragment datagrams every 33.33 ms: each gap reads as 17.7 ticks, refills 5.65 tokens, and every datagram loses two or three fragments at 2.4% of its budget.
      - high
      - A refresh pass on port B visits every bucket within 22.8 us and sets any bucket at least half a wrap old to full. Burst over rate is at most a quarter of the wrap (B at most 2R, refused at the write), so the pass changes no decision. The specification derives both margins.
-     - CI case ``budget_wrap_periodic`` (slice 4, a wrap of 262 us, a sender every 400 us), to be written; model unit tests ``test_wrap_periodic_sender_by_hand`` and ``test_wrap_periodic_sender_case``
+     - CI case ``budget_wrap_periodic`` (slice 4, a wrap of 262 us, idle gaps of 2,050 and 4,100 ticks); model unit tests ``test_wrap_periodic_sender_by_hand`` and ``test_wrap_periodic_sender_case``
    * - P4
      - Burst two, rate 1,000 per second. Fragment F1 of source S is in its job when the host resets the port. Whether F1's bucket write happened depends on the core cycle of the SPI write, and 100 us after the port returns, S's two-fragment datagram loses its second fragment in one case and not in the other. The receive reset also restarts the port's stamp, so every stored time of that port is meaningless.
      - medium
      - A flush of a port sets that port's table to full, and a storage reset sets all four, so no decision after the clear depends on the cycle of the abort. A fragment decided within 1 us of the clear is open in the model, which keeps the bucket as a range.
-     - CI case ``budget_flush_and_storage_reset``, to be written; model unit tests ``test_port_flush_sets_table_full`` and ``test_fragment_decided_at_a_storage_reset_is_in_doubt``
+     - CI case ``budget_flush_and_storage_reset``; model unit tests ``test_port_flush_sets_table_full`` and ``test_fragment_decided_at_a_storage_reset_is_in_doubt``
    * - P5
      - Rate 3,000 per second. A victim /64 sends 200 fragments per second and an attacker 30,000 per second with sources inside the same /64. The shared bucket admits about 10% of each stream, so about 1% of the victim's two-fragment datagrams complete, where release 1.0 passed them all.
      - medium
      - None. A per-source budget cannot tell a spoofed source from the real one, and admitting fragments over the budget while the port is lightly loaded would let one source fill the shared index below the port's rate. The specification states the limit, and ``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp`` show the shared prefix to the host.
-     - CI case ``budget_shared_prefix``, two sources in one /64 sharing one budget, to be written
+     - CI case ``budget_shared_prefix``, two sources in one /64 sharing one budget, and ``budget_bucket_collision``, two /64s in one bucket
    * - P6
      - The plan clears a table by writing it while the port's fragments wait. Written through port B, 1,024 buckets take 11.4 us. A key write at rated load stops every walker with a fragment at its close step, and a 1,518-byte unfragmented frame behind it leaves after 13.4 + 11.4 = 24.8 us, against the 16 us limit.
      - high
      - Departure. Each bucket carries a generation bit. A clear flips the port's generation in one cycle, a bucket of the old generation reads as full with a refused count of 0, and the refresh pass rewrites each such bucket within 22.8 us. Only a second clear of one port within that time waits, and the interface specification asks the host to leave 25 us between clears. A core reset writes the table through both ports in 512 cycles, before the budget can be enabled again.
-     - CI case ``budget_key_write_latency`` (key written at rated load, unfragmented frames within 16 us) and unit scenario ``clear_flip`` of the budget stage, to be written; model unit test ``test_key_write_sets_table_full``
+     - CI case ``budget_key_write`` (key and three shape writes at rated load, unfragmented frames within 16 us) and model unit test ``test_key_write_sets_table_full``; unit scenario ``clear_flip`` of the budget stage not written
    * - P7
      - The plan clears a table at power-on, storage reset, port flush and key write. The host changes the slice of port 0 from 15 to 4 in mid-traffic. Every stored time holds stamp bits 25:15 and is now compared with bits 14:4, so the elapsed time of a bucket touched 10 ms earlier is arbitrary, and the model cannot follow it.
      - medium
      - Departure. A write of ``BUDGET_SHAPEp`` that is taken also sets port p's table to full. A write that breaks the burst or slice rule is ignored, so a refused write clears nothing.
-     - CI case ``budget_shape_write``, to be written; model unit tests ``test_shape_write_sets_port_table_full`` and ``test_refused_shape_write_changes_nothing``
+     - CI cases ``budget_origin_phase`` and ``budget_key_write``, whose shape writes are taken and clear the table; model unit tests ``test_shape_write_sets_port_table_full`` and ``test_refused_shape_write_changes_nothing``
    * - P8
      - The plan's refresh pass sets buckets older than half the wrap to full, but the core has no time in ticks of the port's stamp while the port is idle. A port idle for 1.2 wraps would show a last-used bucket as 0.2 wraps old to the next fragment, which gets a partial refill where the model gives a full one.
      - medium
      - Departure, a new crossing per network port: bits 31:4 of the byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and the pass slices it as a fragment's stamp is sliced. The count changes once every 16 byte times, so the receiving side never sees two changes at once.
-     - the crossing list of the clock and reset plan and ``make crossings`` on the first routed run with the stage, and CI case ``budget_wrap_periodic``, whose gaps are idle and longer than the wrap, to be written
+     - CI case ``budget_wrap_periodic``, whose gaps are idle and longer than the wrap; the crossing list of the clock and reset plan and ``make crossings`` on the first routed run with the stage, not run yet
    * - P9
      - The pass is harmless only if the next fragment after a pass write is decided long enough after the bucket turned half a wrap old. At slice 0 (8 ns ticks, a wrap of 16.4 us) a 1,536-byte fragment takes 12.5 us from SFD to decision, more than a quarter of the wrap. A bucket that turns half a wrap old and is set full while the fragment is received admits it, where the model, which refills from the stamps for less than the burst, refuses it.
      - medium
      - Departure in an order: the walker decides every fragment within 40 us of its SFD (the longest frame 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us), and the slice is at least 4, so that a quarter of the wrap is at least 65.5 us and covers that delay at every setting.
-     - walker unit scenario ``budget_wait`` measuring the close step with the stage answering late, and CI case ``budget_refill_limits`` at slice 4, to be written
+     - CI case ``budget_refill_limits`` at slice 4; walker unit scenario ``budget_wait`` measuring the close step with the stage answering late, not written
    * - Q1
      - The byte stamp counts from the release of the receive reset, an unknown value N0 at the model's time 0, and restarts at every flush. At s = 13, one token per tick and burst 1, two fragments of one source with SFDs 102 byte times apart admit both when a multiple of 8,192 falls between their stamps and refuse the second when none does, so the model cannot decide ``stamp[s+10:s]``.
      - high
      - The stage latches per port the SFD stamp of the first fragment that reaches step d after each clear (the origin), and the tick is ``(stamp - origin)[s+10:s]``, as is the refresh pass's ``now``. A fragment read whole before its port's flush and decided after the flip is admitted without a bucket update and never sets the origin, because its stamp is of the old count. The model slices stamp less origin and keeps the candidate origins as a range where the first fragment is in doubt.
-     - model unit tests ``test_ticks_count_from_origin``, ``test_ticks_count_from_origin_case``, ``test_origin_in_doubt_gives_a_tick_range`` and ``test_flush_origin_comes_from_new_fragments``; CI case ``budget_origin_phase`` (the same pair at eight phases of the first SFD), to be written
+     - model unit tests ``test_ticks_count_from_origin``, ``test_ticks_count_from_origin_case``, ``test_origin_in_doubt_gives_a_tick_range`` and ``test_flush_origin_comes_from_new_fragments``; CI case ``budget_origin_phase`` (the same pair at eight phases of the first SFD, one of which straddles a tick boundary of the raw count for any start value)
    * - Q2
      - A ``BUDGET_KEY`` write and then a ``BUDGET_SHAPE0`` write 7.1 us later: with one generation bit the second clear waits for the rest of the pass, 22.8 - 7.1 = 15.7 us, so a 1,518-byte frame behind the waiting fragment gains at least 15.7 + 0.9 = 16.6 us, and up to 29.1 us with a fragment in transmission ahead of it, against 16 us. A flush after a key write can hold the walker long enough to overflow the RX FIFO.
      - medium
      - The generation has two bits, taken from the refused count, which is now 9 bits and saturates at 511. A clear advances g mod 4 and starts a count of 1,024 visits, and a flip waits only while the generation it would reuse is still in the table, that is for a fourth clear within one pass. Host writes are at least 7.1 us apart, so the wait is at most 1.5 us and the latency bound 15.1 us. Four clears within 21.3 us need a flush of the port, and that port's frames can then wait up to 36.4 us, as the specification states. The model refuses four clears of one enabled port within 24.8 us.
-     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_clear_burst`` (four clearing writes 7.1 us apart at rated load, unfragmented frames within 16 us), to be written
+     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us). Four clears within one pass, and the wait they cause, cannot be decided by the model and are not covered at the top level; unit scenario ``clear_flip`` of the budget stage, not written
    * - Q3
      - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
      - medium
      - A flip takes effect only in a cycle in which no port-A update of the port is in flight, at most 12 cycles later, so every port-A write after a flip carries the new generation, and a fragment writes back the generation in force at its request. A pass write is dropped if port A holds the bucket, from its read to its write, in any cycle of the pass's read-to-write window. The delay lies inside the 1 us that the model's refusal and doubt windows leave around every clear.
-     - model unit test ``test_settings_taken_at_the_close_request``; unit scenario ``flip_in_flight`` of the budget stage (a flip in each cycle of an update, and a pass visit on the same bucket), to be written
+     - model unit test ``test_settings_taken_at_the_close_request``. A flip inside a 12-cycle update is a core-cycle race that no top-level case can place; unit scenario ``flip_in_flight`` of the budget stage (a flip in each cycle of an update, and a pass visit on the same bucket), not written
    * - Q4
      - A 1,500-byte fragment of source S whose bucket is empty. A ``BUDGET_KEY`` write takes effect 6 us after its SFD, after the prefix handoff and 6 us before its end. The hardware decides it with the old key against the cleared table, where the model takes the new key and the full table, and the two can differ in bucket and in decision.
      - medium
      - A flip or a change of the port's enable bit discards a precomputed hash and slice, and the stage computes them again at the close request, 9 cycles more once per write. Every fragment is decided wholly with the settings in force at its close request. A recomputing fragment takes at most 58 walker cycles, within the 59.8 of the shortest fragment that reaches step d.
-     - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_write_mid_fragment``, to be written
+     - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_key_write`` (the key write takes effect in the middle of a 1,482-byte fragment of a source with an empty bucket, which passes)
    * - Q5
      - At s = 4 a tick is 128 ns. With ``now`` up to 1 us behind, a fragment whose SFD is 0.6 us before the pass reads its bucket has an age of -3 ticks, which is 2,045 modulo 2^11 and at least 1,024, so the pass sets a bucket full that the fragment has just emptied.
      - low
      - The crossed stamp lags by under 0.5 us, bits 3:0 included, as given in the crossing list. The pass writes a bucket full only for ages of 1,024 to 1,983 ticks, and takes 1,984 and above as negative. A bucket that turns half a wrap old is written by an age of 1,206 ticks at s = 4.
-     - unit scenario ``pass_age_negative`` of the budget stage, and ``make crossings`` on the first routed run with the stage, to be written
+     - not covered at the top level, because the pass changes no decision that the ports show; unit scenario ``pass_age_negative`` of the budget stage and ``make crossings`` on the first routed run with the stage, not written or run
    * - Q6
      - A port's budget is disabled for 600 ms at s = 15 (a wrap of 537 ms) and enabled again. If the pass stopped while the budget was off, a bucket last used 600 ms before would show an age of 63 ms, 120 ticks, and refill only 94 tokens in 1/256 where the model fills it.
      - low
      - The specification states that the pass runs whatever ``BUDGET_CONTROL`` holds, and that the model relies on this.
-     - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 400 us), to be written
+     - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 2,064 ticks after the bucket's last update, and twenty fragments passing while it is off)
    * - Q7
      - A source refused 600 times since the last clear shows 511, and the host cannot see refusals after saturation without a clear, which also fills every bucket of the port.
      - low

@@ -43,11 +43,17 @@ A case is one JSON object.
    * - ``after_reset``
      - a domain (``core``, ``sram``, ``tx``, ``net0`` to ``gw3``). The testbench holds the frame back, whatever its gap, and starts its preamble on the first enabled edge after that domain's next reset ends. The model places it at its gap.
    * - ``events``
-     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``), ``register_write`` (``address``, ``value``, ``at_ns``), ``register_read`` (``address``, ``at_ns``) and ``sram_error`` (``region``, ``bits``)
-   * - ``register_write``
-     - an SPI write of one word that starts at ``at_ns`` and takes effect with its last data byte, 7.1 us later. Only the writable budget registers (``BUDGET_CONTROL``, ``BUDGET_KEY``, ``BUDGET_SELECT``, ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3``) may be written this way, and a case with a ``core`` or ``host`` reset writes none.
+     - ``rx_clock_stop`` (``port``, ``at_ns``, ``duration_ns``), ``reset`` (``domain``, ``at_ns``, and for ``core`` or ``host`` optionally ``read`` with ``address`` and ``words``, an SPI read that starts in the first core cycle after the core reset ends), ``counter_read`` (``block``, ``name``, ``at_ns``) and ``sram_error`` (``region``, ``bits``), and the events in the table below
+   * - ``reset`` with ``after_delete_cycles``
+     - a port reset of ``net0`` to ``net3`` timed from a DELETE. From ``at_ns`` the hook waits for the next DELETE that the port's tracker hands to the index link, and ``after_delete_cycles`` (0 to 255) core cycles later it holds the port's receive reset request for 7.6 us, as long as a ``reset`` of the port holds the CONTROL bit. At most one per port.
+   * - ``phy_int``
+     - ``input`` (``net`` or ``gw``), ``level`` (0 or 1) and ``at_ns``: drives ``net_phy_int_n`` or ``gw_phy_int_n``, which are high until the first such event
    * - ``register_read``
-     - an SPI read of one word that starts at ``at_ns``. The register is fetched when its address has arrived, 3.1 us later.
+     - ``address``, ``words`` (1 to 64, default 1) and ``at_ns``: an SPI read whose CS_n falls at ``at_ns``. Word k is fetched at ``at_ns`` + 100 ns + (24 + 32 k) x 125 ns. The testbench also samples ``host_int_n`` as CS_n falls.
+   * - ``register_write``
+     - ``address``, ``value`` and ``at_ns``: an SPI write of one word, which takes effect with its fourth data byte, 7.1 us after ``at_ns``. The model takes writes to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and to the writable budget registers (``BUDGET_CONTROL``, ``BUDGET_KEY``, ``BUDGET_SELECT``, ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3``). A case with a ``core`` or ``host`` reset writes no budget register this way.
+   * - ``int_sample``
+     - ``at_ns``: the testbench samples ``host_int_n``
    * - ``tail_ns``
      - the wait after the last frame and event before the counters are read
 
@@ -64,8 +70,6 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - Reason
    * - An age at a lookup, insert or ring write is within 50 us of ``thr`` or ``thr + 32``
      - ``gtime`` phase, synchronizers and the tracker's delay move the boundary by up to about 40 us
-   * - A ring block would be reused after 32.768 ms or more
-     - its 10-bit age has wrapped (see the interpretations below)
    * - An insert's outcome depends on another port's index operation within 0.5 us, on an entry the sweep may or may not have removed, or on a slot chosen while such a race was open
      - the order of index operations between ports is not fixed
    * - The estimated cut-through backlog of a gateway port passes 12,000 bytes
@@ -74,10 +78,20 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - ``tail_ns`` is too short
    * - An ``sram_error`` event carries a time
      - the model only knows errors injected from the start of traffic
+   * - A ``register_read``, ``int_sample`` or the fetch of a read word is within 500 ns of a change of an interrupt input, of the effect of an ``IRQ_ENABLE`` write or of a core reset that changes what it sees
+     - the synchronizers move the change by a few core cycles
+   * - A ``register_read`` or ``register_write`` starts while another SPI transfer of an event is still running
+     - it would wait, and its time decides what it sees
+   * - A ``register_write`` to any register other than ``IRQ_STATUS``, ``IRQ_ENABLE`` and the writable budget registers
+     - which frames see a setting written during traffic is free
    * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
      - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
-   * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset or a stopped clock), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
+   * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
      - the fourth flip waits until the refresh pass has rewritten the generation that it would reuse, and the pass phase is unknown. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
+   * - Another frame of the port ends less than 32 us before the fragment that completes the datagram of a reset timed from a DELETE, or starts before that reset has ended
+     - the completing fragment's job must start at once and nothing else may meet the flush
+   * - A datagram of the port completes less than 2 us before a reset timed from a DELETE is armed
+     - its DELETE may come before or after the arming
 
 Optional frames and counters not compared
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -119,19 +133,42 @@ Whether an output frame can be queued or on the wire comes from the model's esti
 
 Doubt spreads from an optional fragment to the later fragments of its datagram, and to the port's policers and egress credit, which the model keeps as intervals. A decision that the interval cannot settle makes its frame optional too. A reset of the port's receive domain or of the core ends the spread to the policers and the credit, which start again fresh, but a datagram key once in doubt stays in doubt for the rest of the case.
 
-After a ``core`` or ``host`` reset the counters restart from 0 and the registers return to their defaults, so such a case writes no registers. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``. The ``frag_rewound`` count of a pair is not compared where a ``tx`` or ``host`` reset can meet one of its fragments in the egress merge.
+After a ``core`` or ``host`` reset the counters restart from 0 and the registers return to their defaults, so such a case writes no budget register during traffic. The storage reset that follows counts every index entry present at the reset as ``dgram_flushed``. The ``frag_rewound`` count of a pair is not compared where a ``tx`` or ``host`` reset can meet one of its fragments in the egress merge.
 
 Return FIFO
 ~~~~~~~~~~~
 
 The model follows the occupancy of each return FIFO word by word. A frame's words are written as it arrives and committed at its end. The network transmitter starts a committed frame after the previous one and its gap (11 bytes while more than 256 words wait), and reads up to 10 words ahead of what it has sent. A frame that would find 1,023 words used is dropped as ``rx_overflow``. The model's occupancy is good to 12 words, so a frame that comes closer than that to the limit may go either way, and so may every later one until the FIFO has drained. Those frames are optional, and ``return_forwarded``, ``rx_overflow`` and the network port's ``tx_frames`` are then compared as ranges around the model's own count. The words forwarded over such a run equal the words sent plus the change in occupancy, which the doubt bounds to one frame and 24 words, so the ranges are a few frames wide.
 
-Reads during traffic
-~~~~~~~~~~~~~~~~~~~~
-
-A ``register_read`` event of a budget register is compared unless a budget register write, a clear of the port concerned or a core reset acts within 1 us of the fetch, or a refusal on the bucket or port concerned may be decided after 1 us before the fetch. ``BUDGET_COUNT`` reads the bucket that the last ``BUDGET_SELECT`` write chose, and ``LAST_REFUSED_LOp`` returns the half captured by the last ``LAST_REFUSED_HIp`` read, as the interface specification gives. Reads of other registers are reported and not compared.
+Counter reads during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``counter_read`` event reads one counter over SPI at ``at_ns``. The model compares it only where the specification bounds when the count settles, which today is ``dgram_flushed`` after a storage reset or a port flush with no later flush of that port: after a storage reset the count is final n core cycles after storage is ready again plus 2 us, where n is the number of the port's entries. An earlier read is reported and not compared.
+
+Interrupts and register reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model follows the two interrupt inputs and ``IRQ_ENABLE`` over time. ``IRQ_STATUS`` bit 0 is 1 while ``net_phy_int_n`` is low and bit 1 while ``gw_phy_int_n`` is low. ``IRQ_ENABLE`` keeps bits 1:0 of a write, which takes effect 7.1 us after ``at_ns`` (CS_n, the three header bytes and four data bytes at 8 MHz). A write to ``IRQ_STATUS`` changes nothing. ``host_int_n`` is low exactly while ``IRQ_STATUS`` and ``IRQ_ENABLE`` share a set bit, and high from the start of a ``core`` or ``host`` reset until 1 us after its end, after which ``IRQ_ENABLE`` is 0.
+
+Word k of a ``register_read`` is fetched at ``at_ns`` + 100 ns + (24 + 32 k) x 125 ns, as for the reads after a reset. The model gives ``ID``, ``VERSION`` (0x00020000), ``IRQ_STATUS``, ``IRQ_ENABLE``, the budget registers, unused addresses (0) and, in a case without a core or host reset, the settings written before traffic. ``CONTROL``, ``STATUS``, the MDIO registers and the counters are not compared, and neither is a word read during a core or host reset.
+
+A word of the budget block (0x0100 to 0x013C) is decided at its own fetch time, in time order with the fragments, clears and register writes of the run, so the words of one transfer can differ in what they see. It is compared unless a budget register write, a clear of the port concerned or a core reset acts within 1 us of the fetch, or a refusal on the bucket or port concerned may be decided after 1 us before the fetch. ``BUDGET_COUNT`` reads the bucket that the last ``BUDGET_SELECT`` write chose, and ``LAST_REFUSED_LOp`` returns the half captured by the last ``LAST_REFUSED_HIp`` read, as the interface specification gives.
+
+Port flush timed from a DELETE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review row L10 needs a port flush to reach a tracker while the DELETE of the job is in the index link, a window of a few core cycles. A ``reset`` event with ``after_delete_cycles`` fires a hook in ``tb/tb_top.v`` that counts core cycles from the cycle in which the port's tracker hands a DELETE to its link, and then holds the port's receive reset request in ``reset_ctrl``. With 0 cycles the hook fires in the core cycle after the link takes the DELETE, and the flush reaches the tracker four core cycles later. A probe beside the hook records, for each flush that reaches a tracker, whether a DELETE of that tracker was in the link and whether the job was aborted. The testbench fails the run if the hook never fires or its flush found no DELETE in the link, and ``tools/compare.py`` checks the abort against the model.
+
+The model finds the completing fragment by running the case without the timed resets, because up to that fragment the two runs are the same. It places the reset 2 us after the fragment's end and holds it for 7.6 us. The DELETE completes and counts ``dgram_complete``, so the datagram never counts in ``dgram_flushed``. A completing fragment that the egress credit refuses is aborted and counts nothing. One that passes is already on its way to the egress merge, so its job runs to its end and it counts ``frag_passed`` and leaves.
+
+Reset release after host_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification states that every domain leaves reset within 1 us of the rise of ``host_rst_n``. The harness measures, at each rise (at the start of every case and at the end of a ``host`` reset), the time to the release of each of the eleven domain resets that ``reset_ctrl`` drives, and fails the run if any domain takes longer, was not in reset when ``host_rst_n`` rose, or is still in reset when the run ends. The plusarg ``+reset_release_limit_ns=N`` replaces the 1,000 ns limit, for example to see the check fail::
+
+   tb/run_case.sh tests/cases/forged_shim.json --plusarg +reset_release_limit_ns=500
+
+The check needs the reset view of the rtl build. On the stand-in and the netlist, ``tools/compare.py`` reports it as not built.
 
 Reset accesses in the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -158,13 +195,17 @@ Expected output
    * - ``global.counters``
      - the global counters
    * - ``index_curve``
-     - for each percent of index occupancy, the inserts tried and the inserts refused
+     - for each percent of index occupancy, the inserts tried and the inserts refused. The occupancy of an insert counts the entries that it finds taken, that is those younger than ``thr + 32`` and those of an old epoch.
    * - ``reset_reads``
      - for each read after a ``core`` or ``host`` reset, its address and the words expected, null where not compared
    * - ``counter_reads``
      - for each ``counter_read`` event, the counter and its expected value, null where not compared
    * - ``register_reads``
-     - for each ``register_read`` event, its address and the expected word, null where not compared
+     - for each ``register_read`` event, its time, address, the words expected (null where not compared) and ``host_int_n`` as CS_n falls
+   * - ``int_samples``
+     - for each ``int_sample`` event, its time and the level of ``host_int_n``
+   * - ``delete_flushes``
+     - for each reset timed from a DELETE, the port and whether the flush aborts the job
    * - ``notes``
      - the reason for every optional frame, null counter and refusal margin, and the estimated worst cut-through latency
 
@@ -182,17 +223,23 @@ Where the specification leaves a choice open, the model makes the following one.
 - Every poisoning (overlap, malformed chain, span, 65th record, uncorrectable read) counts the datagram's held records in ``drop_poisoned``.
 - A ring refusal (``drop_ring``) keeps the hole update, as a held-rate refusal does. Both also keep the walk progress made on the refused fragment, so a chain resumed by a fragment that is then refused stays paused beyond it.
 - The ring's age check applies to each block that a record enters other than the block holding the previous record. Read literally, every record after the first in a block would be refused.
-- A ring block's 10-bit age wraps after 32.768 ms, so a block untouched for longer looks young again and a write into it would be refused. The model refuses such cases. The design should treat a block older than ``thr + 32`` as free, for example by letting the sweep clear it.
+- A ring block's 10-bit age wraps after 32.768 ms. Because the tracker forgets a block once its age reaches 960 units, and ``thr + 21`` is at most 803 units, the model treats a block written ``thr + 21`` or more ago as free, however long ago that was.
 - An ``sram_error`` event corrupts every word written to its region from the start of traffic. With double-bit errors in a ring, a release command loses every record to ``drop_poisoned`` without charging the credit, because the record headers cannot be read, and a resume walk through a held record poisons its datagram. With double-bit errors in the descriptors, the first descriptor read of a datagram poisons it. ``sram_corrected`` and ``sram_uncorrectable`` depend on the number of words the design reads and are not compared.
 - ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
 - The per-source budget counts elapsed ticks between stamps, each less the port's origin, without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision and runs it while the budget is disabled too. The table is cleared and the origin released when a reset or flush starts and when a key or shape write takes effect. The bucket's refused count saturates at 511.
+- A port flush that reaches a tracker whose fragment has already been handed to the egress merge does not abort the job, as a storage reset does not. The fragment leaves whole and counts ``frag_passed``.
+- ``IRQ_STATUS`` is not latched. It shows the two inputs as they are, a bit being 1 while its input is low, and it clears only when the PHY releases its input. ``IRQ_ENABLE`` has bits 1:0 only, and ``host_int_n`` is high while ``core_clk`` is in reset.
 
 Test cases
 ~~~~~~~~~~
 
 ``tools/gen_cases.py`` writes the cases in ``tests/cases/`` and the table below from fixed seeds, so that every run produces the same files. Each case names its generator and carries a one-line description, its seed, and ``latency_limit_ns`` where unfragmented frames must leave within 16 us. The long cases, marked ``"long": true``, are written only with ``--long``, into ``build/model/cases-long/`` by default, because they run for milliseconds of traffic and take megabytes each.
+
+Every long case that leaves the per-source budget off is also written as ``<case>_budget``, the same traffic with ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3`` set to R 255, burst 63 and slice 8 (486,000 fragments per second) and ``BUDGET_CONTROL`` set to 0xF. The fragments of these cases come from one source /64 per port, and this setting is above what any of them offers, so the variant must give the same output as its case with ``drop_source_budget`` at 0, while every fragment passes through the budget stage. ``tools/long_run.py`` runs the variants with the other long cases.
+
+The model unit test ``tests/model/test_budget_cases.py`` checks what each budget case claims on the model's expected output: which sources lose fragments and which complete, and ``drop_source_budget`` against a bucket worked apart from the model. It builds ``long_source_flood`` in memory.
 
 .. list-table::
    :header-rows: 1

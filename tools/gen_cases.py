@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import copy
 import itertools
 import json
 import os
@@ -1172,6 +1173,123 @@ def return_fifo_overflow():
     return c
 
 
+# A port flush that meets a DELETE, and the interrupt pins
+
+def flush_on_delete_port(c, p, start_ns, refused, numbers):
+    """Network port p: a datagram left open, one completed, then one whose
+    completing fragment times a port reset from its DELETE; after the reset
+    the open datagram's second fragment and a fresh datagram."""
+    port = c.port(f"net{p}")
+    left_open = new_datagram(p, next(numbers), 580)
+    completed = new_datagram(p, next(numbers), 480)
+    timed = new_datagram(p, next(numbers), 296 + (1100 if refused else 204) - 20)
+    after = new_datagram(p, next(numbers), 480)
+
+    # Space the fragments 8 us apart, and keep the port quiet for 40 us
+    # before the completing fragment and 30 us after it
+    port.until(position_at(port, start_ns))
+    port.send(left_open.cut([296])[0])
+    for frame in completed.cut([296]) + timed.cut([296])[:1]:
+        port.until(port.now() + 1_000)
+        port.send(frame)
+    port.until(port.now() + 5_000)
+    at_ns = round(port.ns(port.now()))
+    port.send(timed.cut([296])[1])
+    c.events.append({"at_ns": at_ns, "kind": "reset", "domain": f"net{p}", "after_delete_cycles": 0})
+    port.until(port.now() + 3_750)
+    for frame in left_open.cut([296])[1:] + after.cut([296]):
+        port.send(frame)
+        port.until(port.now() + 1_000)
+
+
+@case
+def delete_in_port_flush():
+    c = Case("delete_in_port_flush",
+             "A datagram's completing fragment hands its DELETE to the index link, and a testbench hook sets "
+             "the port's receive reset request in the next core cycle, so the flush reaches the tracker while "
+             "the DELETE is in the link, which a probe confirms (review row L10). On network port 0 FAST_CAP refuses the "
+             "completing fragment and the flush aborts the job, which counts nothing for the fragment. On "
+             "network port 1 the fragment is already passing, so it leaves and the job runs to its end. On "
+             "both the DELETE counts dgram_complete, the datagram left open counts dgram_flushed, and its "
+             "second fragment after the reset starts a new datagram and is held.")
+    numbers = counter()
+    # A FAST_CAP of 600 byte times passes fragments up to 572 bytes and
+    # refuses the 1,166-byte completing fragment of port 0
+    c.registers = [[0x002C, 600]]
+    flush_on_delete_port(c, 0, 2_000, True, numbers)
+    flush_on_delete_port(c, 1, 150_000, False, numbers)
+    # Leave the sweep time to count the flushed entries
+    c.tail_ns = 2_250_000
+    return c
+
+
+IRQ_STATUS_ADDRESS = 0x004C
+IRQ_ENABLE_ADDRESS = 0x0050
+
+
+@case
+def phy_interrupts():
+    c = Case("phy_interrupts",
+             "The network and gateway PHY interrupt inputs go low and high in turn while IRQ_STATUS and "
+             "IRQ_ENABLE are read over SPI and host_int_n is sampled: IRQ_STATUS follows the input levels, a "
+             "write to it changes nothing, host_int_n is low exactly while an enabled bit is set, IRQ_ENABLE "
+             "keeps bits 1:0 only, and a host reset holds host_int_n high and clears IRQ_ENABLE.")
+    events = []
+
+    # Events fall on a 2 us grid, so that a two-word read (12.6 us) ends before the next access
+    step_ns = 2_000
+
+    def read(step):
+        events.append({"at_ns": step * step_ns, "kind": "register_read", "address": IRQ_STATUS_ADDRESS,
+                       "words": 2})
+
+    def write(step, address, value):
+        events.append({"at_ns": step * step_ns, "kind": "register_write", "address": address, "value": value})
+
+    def pin(step, source, level):
+        events.append({"at_ns": step * step_ns, "kind": "phy_int", "input": source, "level": level})
+
+    def sample(step):
+        events.append({"at_ns": step * step_ns, "kind": "int_sample"})
+
+    # Status with every bit masked
+    read(5)
+    pin(10, "net", 0)
+    read(15)
+    sample(22)
+
+    # Enable, clear attempts and the second input
+    write(25, IRQ_ENABLE_ADDRESS, 1)
+    read(40)
+    pin(50, "gw", 0)
+    read(55)
+    write(65, IRQ_STATUS_ADDRESS, 3)
+    read(80)
+    pin(85, "net", 1)
+    read(90)
+    sample(97)
+    write(100, IRQ_ENABLE_ADDRESS, 0xFFFFFFFF)
+    read(115)
+    pin(125, "gw", 1)
+    read(130)
+    pin(140, "net", 0)
+    sample(145)
+
+    # Host reset with an enabled interrupt pending
+    events.append({"at_ns": 150 * step_ns, "kind": "reset", "domain": "host"})
+    sample(151)
+    read(160)
+    write(170, IRQ_ENABLE_ADDRESS, 2)
+    read(185)
+    pin(190, "gw", 0)
+    sample(195)
+    pin(200, "net", 1)
+    pin(201, "gw", 1)
+    read(210)
+    c.events = events
+    return c
+
+
 # Further short cases
 
 @case
@@ -1313,6 +1431,425 @@ def fragment_flood():
              "excess, and every unfragmented frame leaves within 16 us.",
              seed=123, latency=16_000)
     flood_traffic(c, 2_000_000, c.random, counter())
+    return c
+
+
+# Per-source budget
+
+BUDGET_CONTROL = 0x0100
+BUDGET_KEY = 0x0104
+BUDGET_SELECT = 0x0108
+BUDGET_COUNT = 0x010C
+BUDGET_SHAPE = 0x0110
+LAST_REFUSED = 0x0120
+# A register write takes effect 7.1 us after CS_n falls, and a read fetches
+# its first word 3.1 us after it
+WRITE_EFFECT_NS = 7_100
+FETCH_NS = 3_100
+# The model refuses a budget write within 1 us of a fragment's decision,
+# which falls from the fragment's end to 2 us after it
+DECISION_CLEAR_NS = 4_000
+BUDGET_DEFAULT_KEY = 0x165667B1
+
+
+def shape(rate, burst, slice_position):
+    return (slice_position << 24) | (burst << 16) | rate
+
+
+def screen_model():
+    sys.path.insert(0, os.path.join(ROOT, "model"))
+    import screen_model as model
+    return model
+
+
+def source_prefix(network):
+    return int.from_bytes(ipv6(network, 0)[:8], "big")
+
+
+def budget_bucket(network, key):
+    return screen_model().budget_bucket(source_prefix(network), key)
+
+
+def distinct_networks(count, key, first=0x100, avoid=()):
+    """Source networks whose /64s fall into different buckets under `key`, and none into a bucket of `avoid`."""
+    taken = {budget_bucket(n, key) for n in avoid}
+    found = []
+    network = first
+    while len(found) < count:
+        bucket = budget_bucket(network, key)
+        if bucket not in taken:
+            taken.add(bucket)
+            found.append(network)
+        network += 1
+    return found
+
+
+def source_datagram(port, network, number, size=300, host=1):
+    """A UDP datagram from 2001:db8:<network>::<host>. Cut at 256 it gives frames of 322 and size - 186 bytes."""
+    source, destination = ipv6(network, host), ipv6(0x100 + port, 1)
+    payload = upper_payload(UDP, source, destination, size, number)
+    ident = ((network & 0xFFF) << 20) | ((host & 0xF) << 16) | (number & 0xFFFF)
+    return Datagram(source, destination, ident, UDP, payload, port=port)
+
+
+def middle_piece(port, network, number, host=1):
+    """An 82-byte fragment from inside a datagram, which the tracker holds."""
+    return source_datagram(port, network, number, host=host).piece(8, 24)
+
+
+def write_event(at_ns, address, value):
+    return {"at_ns": int(round(at_ns)), "kind": "register_write", "address": address, "value": value}
+
+
+def read_event(at_ns, address, words=1):
+    return {"at_ns": int(round(at_ns)), "kind": "register_read", "address": address, "words": words}
+
+
+def send_at(port, stamp, frame):
+    """Sends a frame whose SFD stamp is `stamp` byte times, or as soon after as the line allows."""
+    port.until(stamp - 8)
+    return port.send(frame)
+
+
+def send_schedule(port, items):
+    """Sends (stamp, frame) items in time order."""
+    stamps = []
+    for stamp, frame in sorted(items, key=lambda item: item[0]):
+        stamps.append(send_at(port, stamp, frame))
+    return stamps
+
+
+def datagram_stream(port, network, start, period, count, numbers, host=1):
+    """Two-fragment datagrams of one source, one fragment every `period` byte times."""
+    items = []
+    for n in range(count):
+        first, second = source_datagram(port, network, next(numbers), host=host).cut([256])
+        items += [(start + 2 * n * period, first), (start + (2 * n + 1) * period, second)]
+    return items
+
+
+def clear_of_writes(end_ns, effects):
+    return all(not end_ns - 1_000 - 1_000 <= effect <= end_ns + DECISION_CLEAR_NS for effect in effects)
+
+
+@case
+def budget_source_over_limit():
+    c = Case("budget_source_over_limit",
+             "Per-source budget of 20,027 fragments per second and a burst of 4 (R 168, slice 12) on network "
+             "port 0 for 2 ms: one source sends 50,000 fragments per second and is refused as "
+             "drop_source_budget beyond its budget, while another source of the same port at 10,000 per second "
+             "completes every datagram.", seed=501)
+    heavy, light = 0x11, 0x22
+    assert budget_bucket(heavy, BUDGET_DEFAULT_KEY) != budget_bucket(light, BUDGET_DEFAULT_KEY)
+    c.registers = [[BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    items = datagram_stream(0, heavy, 100, 2_500, 50, numbers)
+    items += datagram_stream(0, light, 1_300, 12_500, 10, numbers)
+    send_schedule(c.port("net0"), items)
+    return c
+
+
+@case
+def budget_port_policer_order():
+    c = Case("budget_port_policer_order",
+             "One source floods network port 0 with 82-byte fragments at 830,000 per second, far above the "
+             "port's rated 300,000, for 1 ms, while ten other sources send 10,000 fragments per second each. "
+             "The budget (30,040 per second, burst 8) refuses the flood before the fragment-rate policer, so "
+             "the policer drops nothing and every datagram of the other sources completes.", seed=502)
+    others = distinct_networks(10, BUDGET_DEFAULT_KEY, first=0x200)
+    flooder = distinct_networks(1, BUDGET_DEFAULT_KEY, first=0x300, avoid=others)[0]
+    c.registers = [[BUDGET_SHAPE, shape(126, 8, 11)], [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    items = []
+    for k, network in enumerate(others):
+        items += datagram_stream(0, network, 200 + 1_250 * k, 12_500, 5, numbers)
+    items += [(100 + 150 * n, middle_piece(0, flooder, next(numbers))) for n in range(830)]
+    send_schedule(c.port("net0"), items)
+    return c
+
+
+@case
+def budget_wrap_periodic():
+    c = Case("budget_wrap_periodic",
+             "Slice 4 (a tick of 128 ns, a wrap of 262 us), R 1 and a burst of 2 on network port 0: one source "
+             "sends two-fragment datagrams 2,050 ticks after its last fragment, and twice 4,100 ticks after it, "
+             "so that every gap is idle and just longer than one or two wraps of the 11-bit time. Each finds its "
+             "bucket full and completes. A last datagram of three fragments loses its third to the burst.", seed=503)
+    c.registers = [[BUDGET_SHAPE, shape(1, 2, 4)], [BUDGET_CONTROL, 1]]
+    port = c.port("net0")
+    numbers = counter()
+    start = 100
+    for ticks in (0, 2050, 2050, 4100, 2050, 2050, 4100, 2050):
+        start += ticks * 16
+        for k, frame in enumerate(source_datagram(0, 0x44, next(numbers)).cut([256])):
+            assert send_at(port, start + 420 * k, frame) == start + 420 * k
+        start += 420
+    start += 2050 * 16
+    for k, frame in enumerate(source_datagram(0, 0x44, next(numbers), size=560).cut([256, 256])):
+        assert send_at(port, start + 420 * k, frame) == start + 420 * k
+    return c
+
+
+@case
+def budget_shared_prefix():
+    c = Case("budget_shared_prefix",
+             "Two sources in one /64 on network port 0 share its budget (20,027 per second, burst 4): the "
+             "victim 2001:db8:0:55::1 sends 5,000 fragments per second and the attacker 2001:db8:0:55::2 "
+             "40,000, so the victim loses fragments too, while a third source in another /64 with the victim's "
+             "pattern completes every datagram. LAST_REFUSED_HI0 and LO0, read in one transfer after the "
+             "traffic, show the shared prefix.", seed=504)
+    c.registers = [[BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_CONTROL, 1]]
+    assert budget_bucket(0x55, BUDGET_DEFAULT_KEY) != budget_bucket(0x66, BUDGET_DEFAULT_KEY)
+    numbers = counter()
+    items = datagram_stream(0, 0x55, 500, 25_000, 5, numbers, host=1)
+    items += datagram_stream(0, 0x66, 900, 25_000, 5, numbers, host=1)
+    items += [(100 + 3_125 * n, middle_piece(0, 0x55, next(numbers), host=2)) for n in range(80)]
+    port = c.port("net0")
+    send_schedule(port, items)
+    c.events = [read_event(port.ns() + 20_000, LAST_REFUSED, 2)]
+    return c
+
+
+@case
+def budget_ports_independent():
+    c = Case("budget_ports_independent",
+             "The same source /64 on all four network ports for 2 ms. Port 0 (20,027 per second, burst 4) "
+             "refuses its 50,000 fragments per second beyond the budget; port 1, with the same shape, passes "
+             "10,000 per second; port 2, with its own shape (30,400 per second, burst 8), passes 25,000 per "
+             "second; port 3 has its budget disabled and passes 50,000 per second.", seed=505)
+    c.registers = [[BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_SHAPE + 4, shape(168, 4, 12)],
+                   [BUDGET_SHAPE + 8, shape(255, 8, 12)], [BUDGET_CONTROL, 0x7]]
+    numbers = counter()
+    for p, period, count in ((0, 2_500, 50), (1, 12_500, 10), (2, 5_000, 25), (3, 2_500, 50)):
+        send_schedule(c.port(f"net{p}"), datagram_stream(p, 0x77, 100 + 40 * p, period, count, numbers))
+    return c
+
+
+@case
+def budget_refill_limits():
+    c = Case("budget_refill_limits",
+             "Burst and refill at the register limits, one setting per network port, with 122-byte first "
+             "fragments that pass at once (MIN_FIRST 64). Port 0 has the smallest rate (R 1, slice 21, 0.23 per "
+             "second) and burst 2: two of ten pass. Port 1 has the largest (R 65,535, slice 4, 2 x 10^9 per "
+             "second) and burst 63: a hundred at the policer's pace all pass. Port 2 has slice 4, R 1 and burst "
+             "2, one token every 256 ticks of 16 byte times from the origin: three fragments one byte time "
+             "before a refill boundary are refused, and those shortly after pass, five of nine in all. Port 3 "
+             "has R 65,535 at slice 21 and burst 63: 63 of 70 pass, because no tick ends within the case.", seed=506)
+    c.registers = [[0x0010, 64], [BUDGET_SHAPE, shape(1, 2, 21)], [BUDGET_SHAPE + 4, shape(65535, 63, 4)],
+                   [BUDGET_SHAPE + 8, shape(1, 2, 4)], [BUDGET_SHAPE + 12, shape(65535, 63, 21)],
+                   [BUDGET_CONTROL, 0xF]]
+    numbers = counter()
+
+    def probe(p):
+        return source_datagram(p, 0x90 + p, next(numbers), size=200).cut([56])[0]
+
+    send_schedule(c.port("net0"), [(100 + 25_000 * n, probe(0)) for n in range(10)])
+    send_schedule(c.port("net1"), [(100 + 420 * n, probe(1)) for n in range(100)])
+    send_schedule(c.port("net3"), [(100 + 420 * n, probe(3)) for n in range(70)])
+
+    # Tokens are 512 + ticks - 256 x admitted, from the origin: admit at 0 and
+    # 420, refuse at 840 and 4,095, admit at 4,096 + 200, refuse at 8,191 and
+    # admit at 8,192, refuse at 12,287 and admit at 12,288
+    port = c.port("net2")
+    origin = 100
+    for offset in (0, 420, 840, 4_095, 4_296, 8_191, 8_400, 12_287, 12_600):
+        assert send_at(port, origin + offset, probe(2)) == origin + offset
+    return c
+
+
+@case
+def budget_bucket_collision():
+    c = Case("budget_bucket_collision",
+             "Two source /64s that fall into one bucket under the key 0x5EED1234, written before traffic, send "
+             "15,000 fragments per second each on network port 0 against a budget of 20,027 per second and a "
+             "burst of 4, so both lose fragments, while a third /64 in another bucket at the same rate completes "
+             "every datagram. BUDGET_COUNT of the shared bucket, read after the traffic, holds every refusal.",
+             seed=507)
+    key = 0x5EED1234
+    buckets = {}
+    network = 0x400
+    while True:
+        bucket = budget_bucket(network, key)
+        if bucket in buckets:
+            first, second = buckets[bucket], network
+            break
+        buckets[bucket] = network
+        network += 1
+    third = distinct_networks(1, key, first=0x500, avoid=(first,))[0]
+    bucket = budget_bucket(first, key)
+    c.registers = [[BUDGET_KEY, key], [BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_SELECT, bucket],
+                   [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    items = []
+    for k, network in enumerate((first, second, third)):
+        items += datagram_stream(0, network, 100 + 2_000 * k, 8_333, 15, numbers)
+    port = c.port("net0")
+    send_schedule(port, items)
+    c.events = [read_event(port.ns() + 20_000, BUDGET_COUNT)]
+    return c
+
+
+def rated_budget_port(c, p, sources, until, big_every, numbers, skip=None):
+    """Two-fragment datagrams of 122 and 130 bytes (MIN_FIRST 64) from `sources` in turn at the port's rated
+    pace, unfragmented fill to line rate, and a 1,518-byte frame every `big_every` byte times. A fragment
+    that `skip` rejects is left out."""
+    port = c.port(f"net{p}")
+    rng = c.random
+    turn = 0
+    pending = {}
+    next_fragment = port.now() + FRAG_SPACING
+    next_big = port.now() + big_every
+    while port.now() < until:
+        if port.now() >= next_big:
+            port.send(sized_ipv4(p, next(numbers) & 0xFFFF, 1518))
+            next_big += big_every
+            continue
+        if port.now() + LINE_GAP + 8 >= next_fragment:
+            network = sources[turn % len(sources)]
+            turn += 1
+            queue = pending.setdefault(network, [])
+            if not queue:
+                queue.extend(source_datagram(p, network, next(numbers), size=112).cut([56]))
+            frame = queue[0]
+            end_ns = (port.now() + LINE_GAP + 8 + len(frame)) * 8.0
+            if skip is None or not skip(end_ns, frame):
+                port.send(queue.pop(0))
+            next_fragment += FRAG_SPACING
+            continue
+        room = next_fragment - port.now() - LINE_GAP - 8 - LINE_GAP
+        port.send(fill_frame(p, next(numbers), max(64, min(room, 600)), rng))
+    return port
+
+
+@case
+def budget_key_write():
+    c = Case("budget_key_write",
+             "BUDGET_KEY written again with its own value in mid-traffic on network port 0, which carries 20 "
+             "sources at the rated 300,000 fragments per second in datagrams of 122 and 130 bytes (MIN_FIRST 64), "
+             "each inside its budget of 20,027 per second and burst 4, and unfragmented fill to line rate. Source "
+             "2001:db8:0:88::1 has emptied its bucket, and the key write takes effect in the middle of its "
+             "1,482-byte fragment. Every key write sets the tables full, so the fragment is decided against the "
+             "cleared table and passes. Three BUDGET_SHAPE0 writes follow, 10, 17.6 and 26 us after the key, "
+             "clearing the table again without a wait. Every unfragmented frame must leave within 16 us.",
+             seed=508, latency=16_000)
+    c.registers = [[0x0010, 64], [BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_CONTROL, 1]]
+    sources = distinct_networks(20, BUDGET_DEFAULT_KEY, first=0x600, avoid=(0x88,))
+    numbers = counter()
+    port = c.port("net0")
+
+    # Rated traffic, then the source's drain and its long fragment on a quiet line
+    rated_budget_port(c, 0, sources, 12_500, 12_500, numbers)
+    port.wait(2_000)
+    for _ in range(5):
+        port.send(middle_piece(0, 0x88, next(numbers)))
+    port.wait(2_500)
+    long = source_datagram(0, 0x88, next(numbers), size=1600).piece(0, 1416)
+    assert len(long) == 1482
+    stamp = port.send(long)
+    middle_ns = (stamp + len(long) / 2) * 8.0
+    effects = [middle_ns, middle_ns + 10_000, middle_ns + 17_600, middle_ns + 26_000]
+    c.events = [write_event(effects[0] - WRITE_EFFECT_NS, BUDGET_KEY, BUDGET_DEFAULT_KEY)]
+    c.events += [write_event(at - WRITE_EFFECT_NS, BUDGET_SHAPE, shape(168, 4, 12)) for at in effects[1:]]
+
+    def near_write(end_ns, frame):
+        return not clear_of_writes(end_ns, effects)
+
+    rated_budget_port(c, 0, sources, 40_000, 12_500, numbers, skip=near_write)
+    return c
+
+
+@case
+def budget_flush_and_storage_reset():
+    c = Case("budget_flush_and_storage_reset",
+             "The budget on network ports 0 and 1 (20,027 per second, burst 4) across a port flush and a "
+             "storage reset. On port 0 a source empties its bucket with eight quick fragments (four refused); "
+             "a port reset of net0 then sets the table full, and six more fragments lose only two. An sram "
+             "reset then sets both tables full, so six more on each port lose two again, where port 1, which "
+             "was not flushed, lost five of its six before the reset.", seed=509)
+    c.registers = [[BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_SHAPE + 4, shape(168, 4, 12)],
+                   [BUDGET_CONTROL, 0x3]]
+    numbers = counter()
+    for p, network in ((0, 0xA0), (1, 0xA1)):
+        port = c.port(f"net{p}")
+        for start, count in ((100, 8), (12_500, 6), (37_500, 6)):
+            send_schedule(port, [(start + 150 * n, middle_piece(p, network, next(numbers))) for n in range(count)])
+    # net0 is held in reset from 47 to 55 us, the storage from 200 to 202 us
+    c.events = [{"at_ns": 40_000, "kind": "reset", "domain": "net0"},
+                {"at_ns": 200_000, "kind": "reset", "domain": "sram"}]
+    c.tail_ns = 300_000
+    return c
+
+
+@case
+def budget_host_reads():
+    c = Case("budget_host_reads",
+             "The host reads the budget while traffic runs on network port 0: one source sends 60,000 "
+             "fragments per second against a budget of 20,027 per second, and another 5,000. BUDGET_SELECT is "
+             "written in mid-traffic to the flooding source's bucket, BUDGET_COUNT is read every 200 us and "
+             "grows, LAST_REFUSED_HI0 and LO0 are read in one transfer and show the flooding /64, and "
+             "LAST_REFUSED_HI1 reads 0. Each read falls between two refusals.", seed=510)
+    flooder, light = distinct_networks(2, BUDGET_DEFAULT_KEY, first=0xB0)
+    c.registers = [[BUDGET_SHAPE, shape(168, 4, 12)], [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    period = 2_083
+    items = [(100 + period * n, middle_piece(0, flooder, next(numbers))) for n in range(120)]
+    items += datagram_stream(0, light, 1_100, 12_500, 10, numbers)
+    send_schedule(c.port("net0"), items)
+
+    # Place each fetch 6 us after the end of a flood fragment
+    def quiet(ns):
+        n = int((ns / 8 - 100) // period)
+        return (100 + period * n + 82) * 8.0 + 6_000 - FETCH_NS
+
+    c.events = [write_event(quiet(150_000) - 20_000, BUDGET_SELECT, budget_bucket(flooder, BUDGET_DEFAULT_KEY))]
+    c.events += [read_event(quiet(t), BUDGET_COUNT) for t in range(200_000, 1_900_000, 200_000)]
+    c.events += [read_event(quiet(1_100_000), LAST_REFUSED, 2), read_event(quiet(1_300_000), LAST_REFUSED + 8)]
+    c.events.sort(key=lambda e: e["at_ns"])
+    return c
+
+
+@case
+def budget_disabled_refill():
+    c = Case("budget_disabled_refill",
+             "Slice 4, R 1 and a burst of 2 on network port 0. A source sends six quick fragments and loses "
+             "four; the budget is then disabled and twenty quick fragments of the same source pass, all of which "
+             "it would refuse; it is enabled again 2,064 ticks after the source's last update, just over one "
+             "wrap, and the next four lose two, because the bucket refilled from its stored time while the "
+             "budget was off.", seed=511)
+    c.registers = [[BUDGET_SHAPE, shape(1, 2, 4)], [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    port = c.port("net0")
+    first = send_schedule(port, [(100 + 150 * n, middle_piece(0, 0xC0, next(numbers))) for n in range(6)])
+    last_update = first[-1]
+    send_schedule(port, [(12_500 + 420 * n, middle_piece(0, 0xC0, next(numbers))) for n in range(20)])
+    again = last_update + 2064 * 16
+    send_schedule(port, [(again + 150 * n, middle_piece(0, 0xC0, next(numbers))) for n in range(4)])
+    c.events = [write_event(port.ns(10_000) - WRITE_EFFECT_NS, BUDGET_CONTROL, 0),
+                write_event(port.ns(again - 1_000) - WRITE_EFFECT_NS, BUDGET_CONTROL, 1)]
+    return c
+
+
+@case
+def budget_origin_phase():
+    c = Case("budget_origin_phase",
+             "The same pair of fragments of one source, 1,100 byte times apart, at eight phases of the first SFD "
+             "spaced 1,024 byte times apart modulo 8,192, on network port 0 with slice 13, R 256 and a burst of "
+             "1. A BUDGET_SHAPE0 write before each pair clears the table, so the first fragment is the origin "
+             "and the second falls in the same tick and is refused, eight times. Sliced from the byte counter "
+             "alone, one pair at least would straddle a tick boundary for any start value, and pass.",
+             seed=512)
+    value = shape(256, 1, 13)
+    c.registers = [[BUDGET_SHAPE, value], [BUDGET_CONTROL, 1]]
+    numbers = counter()
+    port = c.port("net0")
+    start = 100
+    for k in range(8):
+        pair = source_datagram(0, 0xD0, next(numbers)).cut([256])
+        if k:
+            c.events.append(write_event(port.ns(start - 5_000) - WRITE_EFFECT_NS, BUDGET_SHAPE, value))
+        for offset, frame in zip((0, 1_100), pair):
+            assert send_at(port, start + offset, frame) == start + offset
+        start += 3 * 8_192 + 1_024
     return c
 
 
@@ -1544,6 +2081,469 @@ def long_ring_refusal():
     return c
 
 
+# Index in a steady state and the ring after a quiet spell
+
+GTIME_NS = 32_000
+# The model refuses within 50 us of thr and thr + 32 and within 0.5 us of
+# another port's change to a slot; the generator keeps a little more away.
+UNDECIDED_AGE_NS = 60_000
+UNDECIDED_NEAR_NS = 1_000
+
+
+def timeout_units(timeout_ms):
+    return -(-timeout_ms * 125 // 4)
+
+
+class IndexReplica:
+    """The datagram index as the model keeps it, so that a case can steer its keys clear of
+    inserts whose outcome the model cannot decide."""
+
+    def __init__(self, timeout_ms):
+        sys.path.insert(0, os.path.join(ROOT, "model"))
+        import screen_model
+        self.screen = screen_model
+        self.bank_keys = [screen_model.REGISTER_DEFAULTS[0x30 + 4 * b] for b in range(4)]
+        self.thr_ns = timeout_units(timeout_ms) * GTIME_NS
+        self.free_ns = (timeout_units(timeout_ms) + 32) * GTIME_NS
+        self.entries = {}
+        self.changes = {}
+        self.times = []
+        self.oldest = 0
+
+    def slots(self, port, d):
+        words = self.screen.key_words(d.source, d.destination, d.ident, port)
+        return self.screen.candidate_slots([self.screen.bank_hash(words, key)[0] for key in self.bank_keys])
+
+    def busy(self, t):
+        while self.oldest < len(self.times) and t - self.times[self.oldest] >= self.free_ns:
+            self.oldest += 1
+        return len(self.times) - self.oldest
+
+    def undecided(self, slots, port, t, op_ns):
+        for slot in slots:
+            created = self.entries.get(slot)
+            if created is not None and min(abs(t - created - self.thr_ns),
+                                           abs(t - created - self.free_ns)) < UNDECIDED_AGE_NS:
+                return True
+            change = self.changes.get(slot)
+            if change is not None and change[1] != port and abs(change[0] - op_ns) < UNDECIDED_NEAR_NS:
+                return True
+        return False
+
+    def insert(self, slots, port, t, op_ns):
+        for slot in slots:
+            created = self.entries.get(slot)
+            if created is None or t - created >= self.free_ns:
+                self.entries[slot] = t
+                self.changes[slot] = (op_ns, port)
+                self.times.append(t)
+                return True
+        return False
+
+
+def steady_index_traffic(c, timeout_ms, target, load_ns, steady_ns, band):
+    """First fragments of new datagrams, each a 122-byte frame that passes and leaves its datagram
+    open, offered on the four network ports in turn every 105 byte times. A slot is used only while
+    fewer than `target` entries are younger than thr + 32; the target rises linearly over the first
+    thr + 32 and then stays, so that after the ramp new datagrams arrive as fast as time-outs free
+    entries. Returns the replica's occupancy every 100 us."""
+    replica = IndexReplica(timeout_ms)
+    ramp_ns = replica.free_ns
+    ports = [c.port(f"net{p}") for p in range(4)]
+    numbers = [counter() for _ in range(4)]
+    skipped = 0
+    samples = []
+    slot = 0
+    while True:
+        p = slot % 4
+        position = 20 + p * 105 + (slot // 4) * 420
+        slot += 1
+        t = (position + 8) * 8.0
+        if t > load_ns:
+            break
+        busy = replica.busy(t)
+        if not samples or t - samples[-1][0] >= 100_000:
+            samples.append((t, busy))
+        if busy >= target * min(1.0, t / ramp_ns):
+            continue
+
+        # Take the next key whose insert the model can decide
+        while True:
+            d = new_datagram(p, next(numbers[p]), 56 - 8, UDP)
+            frame = d.piece(0, 56, more=1)
+            slots = replica.slots(p, d)
+            if not replica.undecided(slots, p, t, t + len(frame) * 8):
+                break
+            skipped += 1
+        ports[p].until(position)
+        stamp = ports[p].send(frame)
+        assert stamp == position + 8
+        replica.insert(slots, p, t, t + len(frame) * 8)
+
+    # Check that the occupancy is held in the band for the steady time
+    held_from = None
+    longest = 0.0
+    for t, busy in samples:
+        if target - band <= busy <= target:
+            held_from = t if held_from is None else held_from
+            longest = max(longest, t - held_from)
+        else:
+            held_from = None
+    if longest < steady_ns:
+        raise ValueError(f"{c.name}: the index occupancy stays within {target - band} to {target} entries for "
+                         f"{longest / 1e6:.1f} ms, not {steady_ns / 1e6:.1f} ms")
+    tried = sum(len(p.frames) for p in ports)
+    print(f"gen_cases: {c.name}: occupancy held at {target - band} to {target} entries for {longest / 1e6:.1f} ms, "
+          f"{tried} datagrams, {skipped} keys skipped as undecidable", flush=True)
+    return samples
+
+
+@case
+def long_index_steady_state():
+    c = Case("long_index_steady_state",
+             "First fragments of new datagrams (MIN_FIRST lowered to 64) on all four network ports with a "
+             "17 ms time-out, each leaving its datagram open: the occupancy ramps to 13,400 entries (81.8%, "
+             "the knee of the exhaustion curve) over thr + 32, then new datagrams arrive as fast as "
+             "time-outs free entries for 22 ms, and the refusals follow the model. A key is skipped where "
+             "one of its candidates holds an entry within 60 us of thr or thr + 32, so that the model "
+             "can decide every insert.",
+             seed=410, long=True)
+    timeout_ms = 17
+    c.registers = [[0x0014, timeout_ms], [0x0010, 64]]
+    free_ns = (timeout_units(timeout_ms) + 32) * GTIME_NS
+    steady_index_traffic(c, timeout_ms, 13_400, free_ns + 22_000_000, 20_000_000, 330)
+    c.tail_ns = free_ns + 2_400_000
+    return c
+
+
+def ring_pass_length(frame_length):
+    """Records of one size that fill a ring without its head returning to 0."""
+    words = 1 + (frame_length + 2 + 7) // 8
+    return 98_304 // words, words
+
+
+def held_pair(port, number, held_length):
+    """A datagram cut after 256 bytes whose last fragment is a frame of `held_length` bytes."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 256 + held_length - 66 - (20 if kind == TCP else 8), kind)
+    first, last = d.cut([256])
+    assert len(last) == held_length
+    return first, last
+
+
+def send_admitted(port, frame, rate, held, held_cost, spacing=0):
+    """Sends a fragment at the first stamp at which both policers admit it."""
+    ready = port.now() + LINE_GAP + 8 + spacing
+    due = rate.earliest(ready, FRAG_COST)
+    if held is not None:
+        due = held.earliest(due, held_cost * len(frame))
+    port.wait(due - port.now() - LINE_GAP - 8)
+    stamp = port.send(frame)
+    rate.take(stamp, FRAG_COST)
+    if held is not None:
+        held.take(stamp, held_cost * len(frame))
+    return stamp
+
+
+def wrapped_young_blocks(writes, thr_units):
+    """Blocks entered by a record whose last write is more than 1,024 units old and whose age
+    modulo 1,024 units is below thr + 21, by the ring's entry rule."""
+    block_time = {}
+    head = 0
+    head_block = None
+    found = []
+    for t, words in writes:
+        start = 0 if head + words > 98_304 else head
+        blocks = range(start // 512, (start + words - 1) // 512 + 1)
+        for block in blocks:
+            if block == head_block and start == head:
+                continue
+            written = block_time.get(block)
+            if written is None:
+                continue
+            units = (t - written) / GTIME_NS
+            if units >= 1024 and units % 1024 < thr_units + 21 - 4:
+                found.append((block, units))
+        for block in blocks:
+            block_time[block] = t
+        head = start + words
+        head_block = blocks[-1]
+    return found
+
+
+@case
+def long_ring_quiet_spell():
+    c = Case("long_ring_quiet_spell",
+             "Held last fragments fill every network port's ring once, up to the point where the next "
+             "record returns to 0 (HELD_COST 32, 25 ms time-out, one datagram in four completed), then "
+             "every port stays quiet for 40 ms, longer than the 32.8 ms wrap of a ring block's 10-bit "
+             "age, and sends held datagrams, each completed at once, through 30 blocks written before the "
+             "spell, whose wrapped ages are below thr + 21. No record is refused.",
+             seed=411, long=True)
+    timeout_ms, held_cost, spell_ns, second_blocks = 25, 32, 40_000_000, 30
+    c.registers = [[0x0014, timeout_ms], [0x0020, held_cost]]
+    sizes = (1514, 1130, 746, 362)
+    numbers = counter()
+    plans = []
+    for p in range(4):
+        port = c.port(f"net{p}", (-60, -20, 20, 60)[p])
+        rate, held = Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH)
+        count, words = ring_pass_length(sizes[p])
+        writes = []
+        for index in range(count):
+            first, last = held_pair(p, next(numbers), sizes[p])
+            stamp = send_admitted(port, last, rate, held, held_cost)
+            writes.append((port.ns(stamp), words))
+            if index % 4 == 3:
+                send_admitted(port, first, rate, None, held_cost)
+        plans.append((port, rate, held, writes, words))
+
+    # Leave every port quiet, then enter the old blocks at half the held rate
+    restart_ns = max(port.ns() for port, *_ in plans) + spell_ns
+    thr_units = timeout_units(timeout_ms)
+    for p, (port, rate, held, writes, words) in enumerate(plans):
+        port.until(int(restart_ns * (1 + port.ppm * 1e-6) / 8))
+        for _ in range(-(-second_blocks * 512 // words)):
+            first, last = held_pair(p, next(numbers), sizes[p])
+            stamp = send_admitted(port, last, rate, held, held_cost, spacing=held_cost * sizes[p] // 16)
+            writes.append((port.ns(stamp), words))
+            send_admitted(port, first, rate, None, held_cost)
+        young = wrapped_young_blocks(writes, thr_units)
+        if len(young) < second_blocks - 2:
+            raise ValueError(f"{c.name}: net{p} enters only {len(young)} blocks that look young after the "
+                             f"wrap, not {second_blocks - 2}")
+        ages = [units for _, units in young]
+        print(f"gen_cases: {c.name}: net{p} enters {len(young)} blocks aged {min(ages):.0f} to {max(ages):.0f} "
+              f"units, {min(a % 1024 for a in ages):.0f} to {max(a % 1024 for a in ages):.0f} after the wrap",
+              flush=True)
+    c.tail_ns = 1_000_000
+    return c
+
+
+def large_datagram(port, number):
+    """Four fragments of the largest size behind one VLAN tag: three of 1,534 bytes and a last one of
+    1,536, in order, so that each passes."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 3 * 1464 + 1466 - (20 if kind == TCP else 8), kind,
+                     tags=((TAG_C, 100 + port),))
+    frames = d.cut([1464] * 3)
+    assert [len(f) for f in frames] == [1534, 1534, 1534, 1536]
+    return frames
+
+
+def small_datagram(port, number):
+    """A 314-byte first fragment and twenty 74-byte fragments, in order."""
+    kind = upper_kind(number)
+    d = new_datagram(port, number, 248 + 20 * 8 - (20 if kind == TCP else 8), kind)
+    return d.cut([248] + [8] * 19)
+
+
+def worst_order(count):
+    """Arrival order of a datagram of `count` fragments, `count` even, in which every fragment after the
+    first is held and arrives before it, fragments 2 and 3 last among them. The order of the others keeps
+    one to three holes moving, so that most held updates write back four descriptor words."""
+    order = [count - 4, count - 1, count - 2, count - 3]
+    for second in range(count - 6, 1, -2):
+        order += [second, second + 1]
+    return order + [count, 1]
+
+
+def worst_mix_cycle(port, keys, companions):
+    """One 16-fragment datagram with its chain split over three fragments, and four passing fragments.
+
+    A 248-byte header fills the first fragment (314 bytes). The next two fragments (250 bytes each) hold
+    45 headers of 8 bytes and the first 8 bytes of the upper-layer header, so the completing first
+    fragment resumes the walk through two held records in 48 reads. Twelve 90-byte fragments and a last
+    one of 87 bytes follow. The held fragments carry 1,667 bytes in 20 fragment times, so both policers
+    are just saturated; the other four fragment times carry passing fragments of other datagrams.
+    """
+    number = next(keys)
+    kind = upper_kind(number)
+    headers = ((DEST_OPTIONS, 248),) + ((DEST_OPTIONS, 8),) * 45
+    upper = 248 + 2 * 184 + 12 * 24 + 21 - (248 + 45 * 8)
+    d = new_datagram(port, number, upper - (20 if kind == TCP else 8), kind, headers=headers)
+    frames = d.cut([248, 184, 184] + [24] * 12)
+    assert len(frames) == 16 and [len(f) for f in frames[:3]] == [314, 250, 250] and len(frames[-1]) == 87
+    cycle = []
+    for position, index in enumerate(worst_order(16)):
+        cycle.append((frames[index - 1], index != 1))
+        if position % 4 == 3:
+            if not companions:
+                companions.extend(small_datagram(port, next(keys)))
+            cycle.append((companions.pop(0), False))
+    return cycle
+
+
+def policed_stream(port, p, cycle, until_ns, rng, numbers, big_period_ns, gap=RATED_GAP, buckets=None,
+                   excess=None, excess_share=0.0):
+    """Fragments from `cycle` sent as soon as both policers admit them, unfragmented frames between.
+
+    A 1,518-byte frame goes out every `big_period_ns` and smaller fill frames use every other gap of 30
+    byte times or more. With `excess`, a gap in which the fragment-rate policer has no token first takes
+    one of its fragments, which the policer refuses, until they make up `excess_share` of the fragments
+    admitted. Whole cycles are sent, so the last one may end after `until_ns`.
+    """
+    rate, held = buckets or (Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH))
+    pending = []
+    admitted = refused = 0
+    next_big = port.now() + big_period_ns // 8
+    while pending or port.ns() < until_ns:
+        if not pending:
+            pending = cycle()
+        if port.now() >= next_big:
+            port.send(sized_ipv4(p, next(numbers) & 0xFFFF, 1518))
+            next_big += big_period_ns // 8
+            continue
+        frame, is_held = pending[0]
+        ready = port.now() + gap + 8
+
+        # Fill the time before the fragment is admitted
+        due = rate.earliest(ready, FRAG_COST)
+        if is_held:
+            due = held.earliest(due, HELD_COST * len(frame))
+        room = due - ready
+        if excess and room >= 74 + 20 and refused < excess_share * admitted and \
+                rate.level_at(ready) < FRAG_COST:
+            port.send(excess(), gap)
+            refused += 1
+            continue
+        if room >= 30:
+            longest = max(64, min(room - 20, 1518))
+            port.send(fill_frame(p, next(numbers), rng.randrange(64, longest + 1), rng))
+            continue
+        port.wait(max(0, room))
+        stamp = port.send(frame, gap)
+        rate.take(stamp, FRAG_COST)
+        if is_held:
+            held.take(stamp, HELD_COST * len(frame))
+        admitted += 1
+        pending.pop(0)
+
+
+@case
+def long_sram_worst_mix():
+    c = Case("long_sram_worst_mix",
+             "The highest SRAM demand that keeps both policers at their rated figures, for 21 ms on all four "
+             "network ports at once: 300,000 fragments per second and 200 Mb/s of held data. Each "
+             "16-fragment datagram has its header chain split over three fragments and its first fragment "
+             "arriving last, so that it resumes the walk through 45 headers in two held records and releases "
+             "fifteen; passing fragments of other datagrams fill every fifth fragment time. "
+             "Unfragmented frames, a 1,518-byte one every 90 us, fill each network port to line rate less "
+             "10 byte times per fragment, and the gateway ports return traffic at line rate. Nothing "
+             "admitted is lost.",
+             seed=410, long=True, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-90, -30, 30, 90)[p])
+        keys = counter()
+        companions = []
+        policed_stream(port, p, lambda: worst_mix_cycle(p, keys, companions), 21_000_000, rng, numbers, 90_000)
+    background(c, GW_NAMES, 21_000_000, rng, numbers)
+    return c
+
+
+@case
+def long_large_fragment_flood():
+    c = Case("long_large_fragment_flood",
+             "Passing fragments of the largest size (1,534 and 1,536 bytes) keep every gateway transmitter "
+             "busy, one in every six fragments, between 74-byte fragments and 1,518-byte unfragmented frames "
+             "on all four network ports at full line rate, for 21 ms. Every fragment of a datagram comes "
+             "as soon as the fragment-rate policer admits it. For the second 10.5 ms, extra 74-byte "
+             "fragments of other datagrams, 12% on top of the rated rate, arrive while the policer has no "
+             "token, and it drops and counts each of them. The shims push the gateway ports past line rate, "
+             "so the egress credit drops a few fragments too. Every 1,518-byte frame must leave within 16 us.",
+             seed=411, long=True, latency=16_000)
+    rng = c.random
+    numbers = counter()
+    for p in range(4):
+        port = c.port(f"net{p}", (-70, -20, 20, 70)[p])
+        keys = counter()
+        large, small = [], []
+
+        def group():
+            nonlocal large, small
+            large = large or large_datagram(p, next(keys))
+            frames = [(large.pop(0), False)]
+            for _ in range(5):
+                small = small or small_datagram(p, next(keys))
+                frames.append((small.pop(0), False))
+            return frames
+
+        def excess():
+            d = new_datagram(p, 0x8000 + next(keys), 600)
+            return d.piece(256, 264, more=1)
+
+        buckets = (Bucket(FRAG_DEPTH), Bucket(HELD_DEPTH))
+        policed_stream(port, p, group, 10_500_000, rng, numbers, 80_000, gap=LINE_GAP, buckets=buckets)
+        policed_stream(port, p, group, 21_000_000, rng, numbers, 100_000, gap=LINE_GAP, buckets=buckets,
+                       excess=excess, excess_share=0.12)
+    return c
+
+
+@case
+def long_source_flood():
+    c = Case("long_source_flood",
+             "One source /64 floods network port 0 with 82-byte fragments at 625,000 per second, twice the "
+             "port's rated fragment rate, for 31 ms, while 60 other sources on the port each send a two-fragment "
+             "datagram every millisecond (120,000 fragments per second in all). The budget is on for every port "
+             "at its default shape (2,980 per second, burst 16), and no two of the 61 sources share a bucket. "
+             "The others start 100 us after the flood, once its first burst of 16 has passed the budget and "
+             "met the fragment-rate policer. Every datagram of the other sources completes, the flood beyond "
+             "its budget counts drop_source_budget, and 64-byte fill with a 1,518-byte "
+             "frame every 100 us takes port 0 to line rate while the other network ports carry unfragmented "
+             "traffic at line rate. Every unfragmented frame must leave within 16 us.",
+             seed=420, long=True, latency=16_000)
+    c.registers = [[BUDGET_CONTROL, 0xF]]
+    until_ns = 31_000_000
+    others = distinct_networks(60, BUDGET_DEFAULT_KEY, first=0x700)
+    flooder = distinct_networks(1, BUDGET_DEFAULT_KEY, first=0xF00, avoid=others)[0]
+    numbers, floods, fills = counter(), counter(), counter()
+
+    # Fragments by their planned stamps
+    schedule = []
+    for k, network in enumerate(others):
+        stamp = 12_500 + k * 2_083
+        while stamp * 8 < until_ns:
+            first, second = source_datagram(0, network, next(numbers)).cut([256])
+            schedule += [(stamp, first), (stamp + 2_000, second)]
+            stamp += 125_000
+    stamp = 50
+    while stamp * 8 < until_ns:
+        schedule.append((stamp, middle_piece(0, flooder, next(floods))))
+        stamp += 200
+    schedule.sort(key=lambda item: item[0])
+
+    # Fill every gap that takes a 64-byte frame, and a large frame every 100 us
+    port = c.port("net0")
+    next_big = 12_500
+    for stamp, frame in schedule:
+        if port.now() >= next_big:
+            port.send(sized_ipv4(0, next(fills) & 0xFFFF, 1518))
+            next_big += 12_500
+        while stamp - 8 - (port.now() + LINE_GAP + 8 + 64) >= LINE_GAP:
+            port.send(sized_ipv4(0, next(fills) & 0xFFFF, 64))
+        send_at(port, stamp, frame)
+    background(c, ["net1", "net2", "net3"], until_ns, c.random, fills)
+    return c
+
+
+# The long cases again with the budget on. The traffic of every long case comes from
+# one source /64 per port, so the budget is set above what a port offers.
+VARIANT_SHAPE = shape(255, 63, 8)
+
+
+def budget_variant(item):
+    variant = copy.copy(item)
+    variant.name = f"{item.name}_budget"
+    variant.description = (f"{item.name} with the per-source budget on every network port at 486,000 fragments "
+                           f"per second and a burst of 63 (R 255, slice 8), above what the port's one source /64 "
+                           f"offers: every output matches {item.name}, and drop_source_budget stays 0.")
+    variant.registers = list(item.registers) + [[BUDGET_SHAPE + 4 * p, VARIANT_SHAPE] for p in range(4)]
+    variant.registers.append([BUDGET_CONTROL, 0xF])
+    return variant
+
+
 # Output
 
 def case_text(data):
@@ -1598,13 +2598,17 @@ def build(include_long):
     cases = []
     for maker in CASES:
         item = maker()
-        if item.long and not include_long:
+        variants = [item]
+        if item.long and not any(address == BUDGET_CONTROL for address, _ in item.registers):
+            variants.append(budget_variant(item))
+        for item in variants:
+            if item.long and not include_long:
+                cases.append(item)
+                continue
+            frames = sum(len(p.frames) for p in item.ports.values())
+            print(f"gen_cases: {item.name}: seed {item.seed}, {frames} frames on {len(item.ports)} ports, "
+                  f"{traffic_ns(item) / 1000:.0f} us of traffic", flush=True)
             cases.append(item)
-            continue
-        frames = sum(len(p.frames) for p in item.ports.values())
-        print(f"gen_cases: {item.name}: seed {item.seed}, {frames} frames on {len(item.ports)} ports, "
-              f"{traffic_ns(item) / 1000:.0f} us of traffic", flush=True)
-        cases.append(item)
     return cases
 
 

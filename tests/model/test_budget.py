@@ -115,7 +115,8 @@ def test_shape_fields_and_rules():
 def test_refused_shape_write_changes_nothing():
     events = [{"kind": "register_read", "at_ns": 10_000, "address": model.BUDGET_SHAPE}]
     expect = run(budget_case([], registers=[(model.BUDGET_SHAPE, shape(7, 15, 4))], events=events))
-    assert expect["register_reads"] == [{"address": model.BUDGET_SHAPE, "value": model.BUDGET_DEFAULT_SHAPE}]
+    assert expect["register_reads"] == [{"at_ns": 10_000, "address": model.BUDGET_SHAPE,
+                                         "words": [model.BUDGET_DEFAULT_SHAPE], "int_n": 1}]
 
 
 # Refill arithmetic, worked by hand
@@ -226,8 +227,9 @@ def test_flush_origin_comes_from_new_fragments():
 # Generations and clears in one pass
 
 def test_fourth_clear_within_a_pass_is_refused():
-    # Key writes 7.1 us apart: the first and the fourth are 21.3 us apart,
-    # inside one pass of the refresh (22.8 us), so the fourth waits for it
+    # Key writes 7.6 us apart, as close as the testbench's SPI host sends
+    # them: the first and the fourth are 22.8 us apart, inside one pass of
+    # the refresh and the 1 us either side, so the fourth waits for it
     frames = middle_pieces(0, 2)
     registers = [(model.BUDGET_CONTROL, 1)]
 
@@ -236,12 +238,12 @@ def test_fourth_clear_within_a_pass_is_refused():
                  "value": n + 1} for n in range(4)]
 
     with pytest.raises(model.Refused, match="four budget clears"):
-        run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_100)))
+        run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)))
     run(budget_case([item(f) for f in frames], registers=registers, events=writes(8_500)))
     # Three clears never wait
-    run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_100)[:3]))
+    run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)[:3]))
     # A port whose budget is never enabled cannot be affected
-    run(budget_case([item(f) for f in frames], events=writes(7_100)))
+    run(budget_case([item(f) for f in frames], events=writes(7_600)))
 
 
 def test_fourth_clear_counts_flushes_and_storage_resets():
@@ -249,7 +251,7 @@ def test_fourth_clear_counts_flushes_and_storage_resets():
     registers = [(model.BUDGET_CONTROL, 1)]
     events = [{"kind": "reset", "domain": "sram", "at_ns": 20_000},
               {"kind": "register_write", "at_ns": 20_000, "address": model.BUDGET_KEY, "value": 1},
-              {"kind": "register_write", "at_ns": 27_100, "address": model.BUDGET_SHAPE,
+              {"kind": "register_write", "at_ns": 27_600, "address": model.BUDGET_SHAPE,
                "value": shape(200, 16, 14)},
               {"kind": "reset", "domain": "net0", "at_ns": 30_000}]
     with pytest.raises(model.Refused, match="four budget clears"):
@@ -281,19 +283,19 @@ def test_settings_taken_at_the_close_request():
     second = case.port_frames["net0"][1]
     assert second.end_ns - second.sfd_ns > 11_000
     middle = (second.sfd_ns + second.end_ns) / 2
-    write = {"kind": "register_write", "at_ns": middle - model.REGISTER_WRITE_NS,
+    write = {"kind": "register_write", "at_ns": middle - model.SPI_WRITE_NS,
              "address": model.BUDGET_KEY, "value": model.BUDGET_DEFAULT_KEY}
     expect = run(budget_case(items, registers=registers, events=[write]))
     assert counts(expect, "drop_source_budget", "frag_held") == (0, 2)
 
     # An enable that arrives mid-frame decides the fragment as well
-    enable = {"kind": "register_write", "at_ns": middle - model.REGISTER_WRITE_NS,
+    enable = {"kind": "register_write", "at_ns": middle - model.SPI_WRITE_NS,
               "address": model.BUDGET_CONTROL, "value": 1}
     expect = run(budget_case(items, registers=[(model.BUDGET_SHAPE, shape(1, 1, 21))], events=[enable]))
     assert counts(expect, "drop_source_budget", "frag_held") == (0, 2)
 
     # A write that takes effect between the end and the close request is refused
-    write["at_ns"] = second.end_ns + 500 - model.REGISTER_WRITE_NS
+    write["at_ns"] = second.end_ns + 500 - model.SPI_WRITE_NS
     with pytest.raises(model.Refused):
         run(budget_case(items, registers=registers, events=[write]))
 
@@ -395,7 +397,7 @@ def test_write_racing_a_fragment_is_refused():
     frames = middle_pieces(0, 3)
     registers = [(model.BUDGET_CONTROL, 1)]
     # The third fragment ends at 2,448 ns; the write acts 7.1 us after at_ns
-    write = {"kind": "register_write", "at_ns": 2_448 - model.REGISTER_WRITE_NS + 500,
+    write = {"kind": "register_write", "at_ns": 2_448 - model.SPI_WRITE_NS + 500,
              "address": model.BUDGET_KEY, "value": 1}
     with pytest.raises(model.Refused):
         run(budget_case([item(f) for f in frames], registers=registers, events=[write]))
@@ -403,10 +405,19 @@ def test_write_racing_a_fragment_is_refused():
     run(budget_case([item(f) for f in frames], registers=registers, events=[write]))
 
 
-def test_register_write_outside_budget_is_a_case_error():
+def test_register_write_outside_budget_and_interrupts_is_refused():
     write = {"kind": "register_write", "at_ns": 1_000, "address": 0x0018, "value": 1}
-    with pytest.raises(model.CaseError):
+    with pytest.raises(model.Refused):
         run(budget_case([], events=[write]))
+
+
+def test_core_reset_forbids_budget_writes_only():
+    reset = {"kind": "reset", "domain": "core", "at_ns": 50_000}
+    enable = {"kind": "register_write", "at_ns": 10_000, "address": 0x0050, "value": 1}
+    run(budget_case([], events=[enable, reset]))
+    key = {"kind": "register_write", "at_ns": 10_000, "address": model.BUDGET_KEY, "value": 1}
+    with pytest.raises(model.CaseError):
+        run(budget_case([], events=[key, reset]))
 
 
 # Host reads
@@ -421,10 +432,16 @@ def test_host_reads_of_count_and_prefix():
         {"kind": "register_read", "at_ns": 50_000, "address": model.LAST_REFUSED},
         {"kind": "register_read", "at_ns": 60_000, "address": model.LAST_REFUSED + 4},
         {"kind": "register_read", "at_ns": 70_000, "address": model.LAST_REFUSED + 8},
+        # One transfer of both halves, then VERSION and the block's end
+        {"kind": "register_read", "at_ns": 80_000, "address": model.LAST_REFUSED, "words": 2},
+        {"kind": "register_read", "at_ns": 100_000, "address": 0x0004},
+        {"kind": "register_read", "at_ns": 110_000, "address": model.LAST_REFUSED + 24, "words": 3},
     ]
     expect = run(budget_case([item(f) for f in frames], registers=registers, events=events))
     assert counts(expect, "drop_source_budget") == (3,)
-    assert [r["value"] for r in expect["register_reads"]] == [3, 0x20010DB8, 0x00000001, 0]
+    assert [r["words"] for r in expect["register_reads"]] == [[3], [0x20010DB8], [0x00000001], [0],
+                                                              [0x20010DB8, 0x00000001], [0x00020000],
+                                                              [0, 0, 0]]
 
 
 def test_host_read_meeting_a_refusal_is_not_compared():
@@ -433,10 +450,15 @@ def test_host_read_meeting_a_refusal_is_not_compared():
     registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(2, 2, 13)),
                  (model.BUDGET_SELECT, bucket)]
     # The fifth fragment ends at 4,080 ns and is decided by 6,080 ns
-    events = [{"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS, "address": model.BUDGET_COUNT},
-              {"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS, "address": model.LAST_REFUSED}]
+    for address in (model.BUDGET_COUNT, model.LAST_REFUSED):
+        events = [{"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS, "address": address}]
+        expect = run(budget_case([item(f) for f in frames], registers=registers, events=events))
+        assert expect["register_reads"][0]["words"] == [None]
+    # The second word of one transfer is fetched 4 us later, past the refusal
+    events = [{"kind": "register_read", "at_ns": 4_000 - model.REGISTER_FETCH_NS - 4_000,
+               "address": model.BUDGET_SELECT, "words": 2}]
     expect = run(budget_case([item(f) for f in frames], registers=registers, events=events))
-    assert [r["value"] for r in expect["register_reads"]] == [None, None]
+    assert expect["register_reads"][0]["words"] == [bucket, None]
 
 
 # Disabled budget
