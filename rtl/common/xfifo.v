@@ -54,16 +54,28 @@ module xfifo #(
 
   // Write side: flush request from the read side
   (* async_reg = "true" *) reg rd_rst_meta;
-  reg wr_flush, wr_flush_seen, wr_flush_done;
+  reg wr_flush_sync, wr_flush, wr_flush_seen, wr_flush_done;
 
   always @(posedge wr_clk) begin
     rd_rst_meta   <= rd_rst;
-    wr_flush      <= rd_rst_meta;
+    wr_flush_sync <= rd_rst_meta;
+    wr_flush      <= wr_flush_sync;
     wr_flush_seen <= wr_flush;
     wr_flush_done <= wr_flush & wr_flush_seen;
   end
 
-  wire wr_clear = wr_rst | wr_flush;
+  // Serve the write port's ready and free outputs from a copy of the flush
+  // flag, so that the pointer clear, a net of many loads, stays off the path
+  // into the writer's logic. Both copies follow the synchronized flag, never
+  // the first stage.
+  reg wr_flush_port;
+
+  (* keep *)
+  always @(posedge wr_clk)
+    wr_flush_port <= wr_flush_sync;
+
+  wire wr_clear      = wr_rst | wr_flush;
+  wire wr_clear_port = wr_rst | wr_flush_port;
 
   // Write side: read pointer seen through Gray synchronizer
   // After a clear the peer pointer is zero, but the synchronizer may still
@@ -117,8 +129,8 @@ module xfifo #(
     end
   end
 
-  assign wr_free  = wr_clear ? {PTR_BITS{1'b0}} : free_words;
-  assign wr_ready = ~wr_clear;
+  assign wr_free  = wr_clear_port ? {PTR_BITS{1'b0}} : free_words;
+  assign wr_ready = ~wr_clear_port;
 
   // Read side: flush request from the write side
   (* async_reg = "true" *) reg wr_rst_meta;
