@@ -9,7 +9,7 @@ RTL     := $(shell grep -v -e '^\#' -e '^+' flow/rtl.f)
 INCDIRS := $(patsubst +incdir+%,-I%,$(shell grep '^+incdir+' flow/rtl.f))
 CASES   := $(sort $(wildcard tests/cases/*.json))
 
-.PHONY: test lint unit unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host \
+.PHONY: test lint unit unit-io unit-walk unit-track unit-budget unit-index unit-links unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
         flow-selftest pins pins-selftest clocks-check mutants model tools-check release long gate xcheck coverage clean
 
@@ -29,7 +29,7 @@ lint:
 	@echo "lint: clean"
 
 # Unit tests of each block
-unit: unit-io unit-walk unit-track unit-index unit-links unit-sram unit-egress unit-host unit-tb
+unit: unit-io unit-walk unit-track unit-budget unit-index unit-links unit-sram unit-egress unit-host unit-tb
 
 unit-io:
 	cd tests/unit/io && ./run.sh
@@ -37,6 +37,8 @@ unit-walk:
 	$(MAKE) -C tests/unit/walk all
 unit-track:
 	$(MAKE) -C tests/unit/track test
+unit-budget:
+	$(MAKE) -C tests/unit/budget all
 unit-index:
 	$(MAKE) -C tests/unit/index test
 unit-links:

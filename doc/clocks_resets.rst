@@ -44,6 +44,7 @@ From                               To                          Kind             
 ``core_clk``                       ``sram_clk``                FIFO                 SRAM requests
 ``sram_clk``                       ``core_clk``                FIFO                 SRAM read data
 ``core_clk``                       ``net_rxc[n]``              Gray count, 10 bits  gtime
+``net_rxc[n]``                     ``core_clk``                Gray count, 28 bits  byte stamp bits 31:4, budget stage
 ``core_clk``                       ``tx_clk``                  bit                  ``undecided_long[n]``
 ``tx_clk``                         ``core_clk``                Gray counts          transmit frame and underrun counts
 ``gw_rxc[n]``                      ``core_clk``                Gray counts          return-path counters

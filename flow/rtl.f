@@ -44,6 +44,7 @@ rtl/track/hole_update.v
 rtl/track/key_hash.v
 rtl/track/resume_walk.v
 rtl/track/ring_alloc.v
+rtl/track/source_budget.v
 rtl/track/tracker.v
 rtl/walk/frag_buffer.v
 rtl/walk/token_bucket.v

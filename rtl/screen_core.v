@@ -52,6 +52,7 @@ module screen_core (
 
   // Events from the port domains
   input  wire [3:0]   net_rx_overflow,
+  input  wire [111:0] net_stamp_gray,
   input  wire [3:0]   net_tx_frame,
   input  wire [3:0]   net_tx_underrun,
   input  wire [31:0]  gw_rx_events,
@@ -99,6 +100,19 @@ module screen_core (
   wire [23:0]  fast_cap;
   wire [127:0] hash_keys_written;
   wire         storage_reset_request;
+
+  // Per-source budget registers and the stages' answers
+  wire [3:0]   budget_enable;
+  wire [31:0]  budget_key;
+  wire         budget_key_write;
+  wire [107:0] budget_shapes;
+  wire [3:0]   budget_shape_write;
+  wire [9:0]   budget_bucket;
+  wire [3:0]   budget_read, budget_read_valid;
+  wire [1:0]   budget_read_kind;
+  wire [127:0] budget_read_data;
+  wire [39:0]  budget_read_count;
+  wire [3:0]   walker_budget_drop;
 
   // Storage reset requests
   // A core reset, an SRAM domain reset (at both edges) or the CONTROL bit
@@ -237,6 +251,20 @@ module screen_core (
       wire                     credit_request, credit_answer, credit_grant, release_charged;
       wire [11:0]              credit_cost;
 
+      wire                     budget_word_valid, budget_request, budget_frame_end;
+      wire                     budget_answer, budget_admit;
+      wire [31:0]              budget_word;
+      wire [27:0]              budget_stamp;
+
+      // Clear the pair's budget table at a storage reset, at a flush of its
+      // port and at every write of the key or of its shape
+      (* keep *)
+      reg budget_clear;
+
+      always @(posedge clk)
+        budget_clear <= storage_reset | (flush_phase[port] == 2'd0 && net_rx_reset[port]) |
+                        budget_key_write | budget_shape_write[port];
+
       wire                     pass_valid, pass_ready, pass_last;
       wire [31:0]              pass_data, pass_ulp;
       wire [1:0]               pass_bytes;
@@ -279,6 +307,14 @@ module screen_core (
         .frag_cost         (frag_cost),
         .frag_depth        (frag_depth),
         .fresh             (fresh[port]),
+        .budget_enable     (budget_enable[port]),
+        .budget_word_valid (budget_word_valid),
+        .budget_word       (budget_word),
+        .budget_stamp      (budget_stamp),
+        .budget_request    (budget_request),
+        .budget_frame_end  (budget_frame_end),
+        .budget_answer     (budget_answer),
+        .budget_admit      (budget_admit),
         .rx_frames         (walker_events[port][0]),
         .rx_fcs_errors     (walker_events[port][1]),
         .rx_errors         (walker_events[port][2]),
@@ -293,6 +329,7 @@ module screen_core (
         .drop_small_first  (walker_events[port][11]),
         .drop_rate         (walker_events[port][12]),
         .drop_buffer_full  (walker_events[port][13]),
+        .drop_source_budget (walker_budget_drop[port]),
         .rx_overflow       (walker_rx_overflow[port]),
         .charge_overflow   (walker_charge_overflow[port]));
       assign walker_events[port][8]  = 1'b0;
@@ -368,6 +405,23 @@ module screen_core (
         .credit_answer          (credit_answer),
         .credit_grant           (credit_grant),
         .release_charged        (release_charged),
+        .budget_word_valid      (budget_word_valid),
+        .budget_word            (budget_word),
+        .budget_stamp           (budget_stamp),
+        .budget_request         (budget_request),
+        .budget_frame_end       (budget_frame_end),
+        .budget_answer          (budget_answer),
+        .budget_admit           (budget_admit),
+        .budget_key             (budget_key),
+        .budget_shape           (budget_shapes[27*port +: 27]),
+        .budget_clear           (budget_clear),
+        .stamp_gray             (net_stamp_gray[28*port +: 28]),
+        .budget_read            (budget_read[port]),
+        .budget_read_kind       (budget_read_kind),
+        .budget_read_bucket     (budget_bucket),
+        .budget_read_valid      (budget_read_valid[port]),
+        .budget_read_data       (budget_read_data[32*port +: 32]),
+        .budget_read_count      (budget_read_count[10*port +: 10]),
         .drop_index_full        (tracker_events[port][0]),
         .drop_overlap           (tracker_events[port][1]),
         .drop_holes             (tracker_events[port][2]),
@@ -713,7 +767,19 @@ module screen_core (
     .gw_rx_running  (gw_rx_running),
     .net_events     (net_lines),
     .gw_events      (gw_lines),
-    .global_events  (global_lines));
+    .global_events  (global_lines),
+    .budget_enable      (budget_enable),
+    .budget_key         (budget_key),
+    .budget_key_write   (budget_key_write),
+    .budget_shapes      (budget_shapes),
+    .budget_shape_write (budget_shape_write),
+    .budget_bucket      (budget_bucket),
+    .budget_read        (budget_read),
+    .budget_read_kind   (budget_read_kind),
+    .budget_read_valid  (budget_read_valid),
+    .budget_read_data   (budget_read_data),
+    .budget_read_count  (budget_read_count),
+    .budget_events      (walker_budget_drop));
 
   // The credits count in 24 bits, enough for the 16 MB a cap could ask for
   assign credit_cap    = credit_cap_register[23:0];

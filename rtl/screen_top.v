@@ -119,6 +119,7 @@ module screen_top (
   wire [143:0] return_data;
   wire [43:0]  return_count;
   wire [3:0]   net_rx_overflow, net_tx_frame, net_tx_underrun;
+  wire [111:0] net_stamp_gray;
   wire [31:0]  gw_rx_events;
   wire [3:0]   gw_tx_frame, gw_tx_underrun;
 
@@ -144,6 +145,7 @@ module screen_top (
         .rx_fifo_empty     (rx_empty[port]),
         .rx_fifo_count     (rx_count[10*port +: 10]),
         .rx_fifo_ready     (rx_ready[port]),
+        .stamp_gray        (net_stamp_gray[28*port +: 28]),
         .return_read       (return_read[port]),
         .return_data       (return_data[36*port +: 36]),
         .return_empty      (return_empty[port]),
@@ -284,6 +286,7 @@ module screen_top (
     .net_port_reset     (net_port_reset),
     .gw_port_reset      (gw_port_reset),
     .net_rx_overflow    (net_rx_overflow),
+    .net_stamp_gray     (net_stamp_gray),
     .net_tx_frame       (net_tx_frame),
     .net_tx_underrun    (net_tx_underrun),
     .gw_rx_events       (gw_rx_events),

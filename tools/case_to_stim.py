@@ -15,7 +15,7 @@ NETWORK_COUNTERS = [
     "drop_span", "drop_records", "drop_held_rate", "drop_poisoned",
     "drop_egress", "drop_ring", "frag_passed", "frag_held", "frag_released",
     "dgram_complete", "dgram_timeout", "dgram_flushed", "tx_frames",
-    "tx_underruns", "rx_overflow", "frag_rewound",
+    "tx_underruns", "rx_overflow", "frag_rewound", "drop_source_budget",
 ]
 GATEWAY_COUNTERS = [
     "rx_frames", "rx_fcs_errors", "rx_errors", "rx_runts", "rx_giants",

@@ -45,7 +45,21 @@ module host_block (
 
   input  wire [131:0] net_events,
   input  wire [39:0]  gw_events,
-  input  wire [2:0]   global_events
+  input  wire [2:0]   global_events,
+
+  // Per-source budget
+  output wire [3:0]   budget_enable,
+  output wire [31:0]  budget_key,
+  output wire         budget_key_write,
+  output wire [107:0] budget_shapes,
+  output wire [3:0]   budget_shape_write,
+  output wire [9:0]   budget_bucket,
+  output wire [3:0]   budget_read,
+  output wire [1:0]   budget_read_kind,
+  input  wire [3:0]   budget_read_valid,
+  input  wire [127:0] budget_read_data,
+  input  wire [39:0]  budget_read_count,
+  input  wire [3:0]   budget_events
 );
 
   wire        bus_read, bus_write, bus_ack;
@@ -70,6 +84,11 @@ module host_block (
   wire        net_mdio_busy, net_mdio_done, gw_mdio_busy, gw_mdio_done;
   wire [15:0] net_mdio_read_data, gw_mdio_read_data;
 
+  // Each budget stage drives zeros except in the cycle of its answer
+  wire        budget_answer_valid = |budget_read_valid;
+  wire [31:0] budget_answer_data  = budget_read_data[31:0] | budget_read_data[63:32] |
+                                    budget_read_data[95:64] | budget_read_data[127:96];
+
   regs registers (
     .clk(clk), .rst(rst),
     .bus_read(bus_read), .bus_write(bus_write), .bus_address(bus_address),
@@ -79,6 +98,12 @@ module host_block (
     .min_first(min_first), .timeout(timeout), .frag_cost(frag_cost), .frag_depth(frag_depth),
     .held_cost(held_cost), .held_depth(held_depth), .credit_cap(credit_cap), .fast_cap(fast_cap),
     .hash_key(hash_key),
+    .budget_enable(budget_enable), .budget_key(budget_key), .budget_key_write(budget_key_write),
+    .budget_shapes(budget_shapes), .budget_shape_write(budget_shape_write), .budget_bucket(budget_bucket),
+    .budget_read(budget_read), .budget_read_kind(budget_read_kind), .budget_read_valid(budget_answer_valid),
+    .budget_read_data(budget_answer_data),
+    .budget_read_count(budget_read_count[9:0] | budget_read_count[19:10] | budget_read_count[29:20] |
+                       budget_read_count[39:30]),
     .storage_reset(storage_reset), .net_port_reset(net_port_reset), .gw_port_reset(gw_port_reset),
     .net_phy_reset(net_phy_reset), .gw_phy_reset(gw_phy_reset),
     .pll_locked(pll_locked), .storage_ready(storage_ready),
@@ -93,6 +118,7 @@ module host_block (
   stats statistics (
     .clk(clk), .rst(rst),
     .net_events(net_events), .gw_events(gw_events), .global_events(global_events),
+    .budget_events(budget_events),
     .read(counter_read), .address(counter_address), .read_data(counter_data), .read_ack(counter_ack)
   );
 

@@ -30,6 +30,19 @@ module regs (
   output reg  [31:0]  fast_cap,
   output reg  [127:0] hash_key,
 
+  // Per-source budget
+  output reg  [3:0]   budget_enable,
+  output reg  [31:0]  budget_key,
+  output reg          budget_key_write,
+  output wire [107:0] budget_shapes,
+  output reg  [3:0]   budget_shape_write,
+  output wire [9:0]   budget_bucket,
+  output reg  [3:0]   budget_read,
+  output reg  [1:0]   budget_read_kind,
+  input  wire         budget_read_valid,
+  input  wire [31:0]  budget_read_data,
+  input  wire [9:0]   budget_read_count,
+
   output reg          storage_reset,
   output reg  [3:0]   net_port_reset,
   output reg  [3:0]   gw_port_reset,
@@ -86,6 +99,30 @@ module regs (
   wire [5:0] register_index = bus_address[7:2];
   wire is_register = (bus_address[15:8] == 8'h00) && (bus_address[7:2] <= 6'h14);
 
+  // Budget registers at 0x0100 to 0x013C
+  // The bucket counts and the last refused prefixes are kept in the budget
+  // stages, which answer reads of them (kind 0 count, 1 high word, 2 low word).
+  wire [3:0]  budget_index  = bus_address[5:2];
+  wire        is_budget     = (bus_address[15:8] == 8'h01) && (bus_address[7:6] == 2'b00);
+  wire        budget_remote = is_budget && (budget_index == 4'd3 || budget_index[3]);
+  wire [15:0] shape_rate    = bus_write_data[15:0];
+  wire [7:0]  shape_burst   = bus_write_data[23:16];
+  wire [4:0]  shape_slice   = bus_write_data[28:24];
+  wire        shape_taken   = shape_burst != 8'd0 && shape_burst <= 8'd63 &&
+                              {9'd0, shape_burst} <= {shape_rate, 1'b0} &&
+                              shape_slice >= 5'd4 && shape_slice <= 5'd21;
+  reg  [11:0] budget_select;
+  reg  [1:0]  last_high_port;
+  reg  [26:0] shape0, shape1, shape2, shape3;
+
+  assign budget_bucket = budget_select[9:0];
+  assign budget_shapes = {shape3, shape2, shape1, shape0};
+
+  function [31:0] shape_word;
+    input [26:0] shape;
+    shape_word = {3'd0, shape[26:22], 2'd0, shape[21:0]};
+  endfunction
+
   // Read multiplexer
   reg [31:0] register_value;
 
@@ -118,12 +155,34 @@ module regs (
       endcase
   end
 
+  // Budget registers kept here answer a cycle later, on the path of the stages' answers
+  reg        budget_local_valid;
+  reg [31:0] budget_local_data;
+
+  always @(posedge clk) begin
+    budget_local_valid <= bus_read && is_budget && !budget_remote && !rst;
+    case (budget_index)
+      4'd0:    budget_local_data <= {28'd0, budget_enable};
+      4'd1:    budget_local_data <= budget_key;
+      4'd2:    budget_local_data <= {20'd0, budget_select};
+      4'd4:    budget_local_data <= shape_word(shape0);
+      4'd5:    budget_local_data <= shape_word(shape1);
+      4'd6:    budget_local_data <= shape_word(shape2);
+      4'd7:    budget_local_data <= shape_word(shape3);
+      default: budget_local_data <= 32'd0;
+    endcase
+  end
+
   // Serve bus accesses
   always @(posedge clk) begin
     bus_ack       <= 1'b0;
     counter_read  <= 1'b0;
     storage_reset <= 1'b0;
     mdio_start    <= 1'b0;
+
+    budget_key_write   <= 1'b0;
+    budget_shape_write <= 4'd0;
+    budget_read        <= 4'd0;
 
     if (rst) begin
       min_first       <= 16'd256;
@@ -147,19 +206,42 @@ module regs (
       mdio_phy        <= 5'd0;
       mdio_register   <= 5'd0;
       mdio_write_data <= 16'd0;
+      budget_enable   <= 4'd0;
+      budget_key      <= 32'h165667B1;
+      budget_select   <= 12'd0;
+      shape0          <= {5'd15, 6'd16, 16'd200};
+      shape1          <= {5'd15, 6'd16, 16'd200};
+      shape2          <= {5'd15, 6'd16, 16'd200};
+      shape3          <= {5'd15, 6'd16, 16'd200};
+      last_high_port  <= 2'd0;
     end else begin
-      // Read: local registers answer at once, counters through the statistics block
+      // Read: local registers answer at once, counters through the statistics
+      // block, budget registers a cycle later or through the budget stages
       if (bus_read) begin
         if (is_counter) begin
           counter_read    <= 1'b1;
           counter_address <= bus_address;
-        end else begin
+        end else if (budget_remote) begin
+          if (budget_index == 4'd3) begin
+            budget_read      <= 4'd1 << budget_select[11:10];
+            budget_read_kind <= 2'd0;
+          end else if (!budget_index[0]) begin
+            budget_read      <= 4'd1 << budget_index[2:1];
+            budget_read_kind <= 2'd1;
+            last_high_port   <= budget_index[2:1];
+          end else begin
+            budget_read      <= 4'd1 << last_high_port;
+            budget_read_kind <= 2'd2;
+          end
+        end else if (!is_budget) begin
           bus_read_data <= register_value;
           bus_ack       <= 1'b1;
         end
       end
-      if (counter_ack) begin
-        bus_read_data <= counter_data;
+      // A budget stage answers zero except in its answer cycle
+      if (counter_ack || budget_read_valid || budget_local_valid) begin
+        bus_read_data <= (counter_data & {32{counter_ack}}) | budget_read_data |
+                         {22'd0, budget_read_count} | (budget_local_data & {32{budget_local_valid}});
         bus_ack       <= 1'b1;
       end
 
@@ -201,6 +283,28 @@ module regs (
               gw_phy_reset  <= bus_write_data[7:4];
             end
             6'h14: irq_enable <= bus_write_data[1:0];
+            default: ;
+          endcase
+
+        // A shape write that breaks the burst or slice rule is ignored
+        if (is_budget)
+          case (budget_index)
+            4'd0: budget_enable <= bus_write_data[3:0];
+            4'd1: begin
+              budget_key       <= bus_write_data;
+              budget_key_write <= 1'b1;
+            end
+            4'd2: budget_select <= bus_write_data[11:0];
+            4'd4, 4'd5, 4'd6, 4'd7:
+              if (shape_taken) begin
+                budget_shape_write <= 4'd1 << budget_index[1:0];
+                case (budget_index[1:0])
+                  2'd0:    shape0 <= {shape_slice, shape_burst[5:0], shape_rate};
+                  2'd1:    shape1 <= {shape_slice, shape_burst[5:0], shape_rate};
+                  2'd2:    shape2 <= {shape_slice, shape_burst[5:0], shape_rate};
+                  default: shape3 <= {shape_slice, shape_burst[5:0], shape_rate};
+                endcase
+              end
             default: ;
           endcase
       end

@@ -8,6 +8,7 @@ module stats (
   input  wire [131:0] net_events,
   input  wire [39:0]  gw_events,
   input  wire [2:0]   global_events,
+  input  wire [3:0]   budget_events,
 
   input  wire         read,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -18,19 +19,22 @@ module stats (
   output reg          read_ack
 );
 
-  localparam LINES = 175;
+  localparam LINES = 179;
 
-  // Register the event lines
+  // Register the event lines, network counter 33 (drop_source_budget) after
+  // each port's first 33
   reg [LINES-1:0] events;
 
   always @(posedge clk)
     if (rst)
       events <= {LINES{1'b0}};
     else
-      events <= {global_events, gw_events, net_events};
+      events <= {global_events, gw_events,
+                 budget_events[3], net_events[131:99], budget_events[2], net_events[98:66],
+                 budget_events[1], net_events[65:33], budget_events[0], net_events[32:0]};
 
   // Decode the counter address into a line
-  // Lines: network 33 p + c, gateway 132 + 10 p + c, global 172 + c.
+  // Lines: network 34 p + c, gateway 136 + 10 p + c, global 176 + c.
   reg [7:0] request_line;
   reg       request_mapped;
 
@@ -40,15 +44,15 @@ module stats (
     if (address[15:12] == 4'h1) begin
       case (address[11:10])
         2'b00: begin
-          request_line   = {1'b0, address[9:8], 5'd0} + {6'd0, address[9:8]} + {2'd0, address[7:2]};
-          request_mapped = address[7:2] < 6'd33;
+          request_line   = {1'b0, address[9:8], 5'd0} + {5'd0, address[9:8], 1'b0} + {2'd0, address[7:2]};
+          request_mapped = address[7:2] < 6'd34;
         end
         2'b01: begin
-          request_line   = 8'd132 + {3'd0, address[9:8], 3'd0} + {5'd0, address[9:8], 1'b0} + {2'd0, address[7:2]};
+          request_line   = 8'd136 + {3'd0, address[9:8], 3'd0} + {5'd0, address[9:8], 1'b0} + {2'd0, address[7:2]};
           request_mapped = address[7:2] < 6'd10;
         end
         2'b10: begin
-          request_line   = 8'd172 + {6'd0, address[3:2]};
+          request_line   = 8'd176 + {6'd0, address[3:2]};
           request_mapped = (address[9:2] < 8'd3);
         end
         default: ;
@@ -95,12 +99,12 @@ module stats (
 
   // Scanner
   // The lines are split over two banks (line = 2 index + bank), each with its
-  // own counter memory, so every line is visited once per 88 cycles (plus
+  // own counter memory, so every line is visited once per 90 cycles (plus
   // one for each host read) and a count reaches the memory about 1 us after
   // its event. Every memory output is registered before it is used, because
   // the block RAM clock-to-out takes half the cycle.
   localparam BANKS = 2;
-  localparam [6:0] LAST_INDEX = 7'd87;
+  localparam [6:0] LAST_INDEX = 7'd89;
 
   reg  [6:0] scan_index, taken_index;
   reg  [6:0] index_b, index_c, index_d, index_e;
@@ -112,7 +116,7 @@ module stats (
   wire       scan_step = ~read;
   wire [6:0] memory_read_index = read ? request_line[7:1] : scan_index;
   wire [6:0] scan_after = (scan_index == LAST_INDEX) ? 7'd0 : scan_index + 7'd1;
-  localparam GROUPS = 11;
+  localparam GROUPS = 12;
 
   reg [31:0] memory_data [0:BANKS-1];
   reg [7:0]  taken_state [0:BANKS-1];
@@ -161,7 +165,7 @@ module stats (
       end
 
       // Pick the state in two steps
-      // The pre-counters lie all over the die, so an 88-way choice in one
+      // The pre-counters lie all over the die, so a 90-way choice in one
       // cycle missed core_clk. Each group of eight lines has registers that
       // hold the state of its line at the scan index and at the index after
       // it, and the bank then picks a group. A scan step moves the index, so

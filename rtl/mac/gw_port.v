@@ -105,7 +105,7 @@ module gw_port (
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
     .gtime_gray(gtime_gray),
     .wr_en(mac_write), .wr_data(mac_word), .wr_free(3'b111), .wr_ready(return_write_ready),
-    .frame_lost());
+    .frame_lost(), .stamp_gray());
   /* verilator lint_on PINCONNECTEMPTY */
 
   return_check #(.FREE_BITS(11)) return_checks (

@@ -18,7 +18,10 @@ module mac_rx #(
   input  wire [FREE_BITS-1:0] wr_free,
   input  wire                 wr_ready,
 
-  output reg                  frame_lost
+  output reg                  frame_lost,
+
+  // Bits 31:4 of the byte stamp, Gray-coded for the budget stage in core_clk
+  output reg  [27:0]          stamp_gray
 );
 
   localparam [3:0] TAG_SOF  = 4'h1;
@@ -40,6 +43,11 @@ module mac_rx #(
   always @(posedge clk)
     if (rst) stamp <= 32'd0;
     else stamp <= stamp + 1'b1;
+
+  // Gray-code bits 31:4 of the stamp
+  always @(posedge clk)
+    if (rst) stamp_gray <= 28'd0;
+    else stamp_gray <= stamp[31:4] ^ {1'b0, stamp[31:5]};
 
   // Synchronize gtime
   (* async_reg = "true" *) reg [9:0] gtime_meta;

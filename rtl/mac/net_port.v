@@ -23,6 +23,7 @@ module net_port (
   output wire        rx_fifo_empty,
   output wire [9:0]  rx_fifo_count,
   output wire        rx_fifo_ready,
+  output wire [27:0] stamp_gray,
 
   output wire        return_read,
   input  wire [35:0] return_data,
@@ -80,7 +81,7 @@ module net_port (
     .rx_data(rx_data), .rx_valid(rx_valid), .rx_error(rx_error),
     .gtime_gray(gtime_gray),
     .wr_en(rx_write), .wr_data(rx_word), .wr_free(rx_free), .wr_ready(rx_write_ready),
-    .frame_lost(frame_lost));
+    .frame_lost(frame_lost), .stamp_gray(stamp_gray));
 
   // RX FIFO into the core
   wire [35:0] fifo_data;

@@ -87,6 +87,25 @@ module tracker #(
   output reg                      credit_grant,
   input  wire                     release_charged,
 
+  // Source budget stage
+  input  wire                     budget_word_valid,
+  input  wire [31:0]              budget_word,
+  input  wire [27:0]              budget_stamp,
+  input  wire                     budget_request,
+  input  wire                     budget_frame_end,
+  output wire                     budget_answer,
+  output wire                     budget_admit,
+  input  wire [31:0]              budget_key,
+  input  wire [26:0]              budget_shape,
+  input  wire                     budget_clear,
+  input  wire [27:0]              stamp_gray,
+  input  wire                     budget_read,
+  input  wire [1:0]               budget_read_kind,
+  input  wire [9:0]               budget_read_bucket,
+  output wire                     budget_read_valid,
+  output wire [31:0]              budget_read_data,
+  output wire [9:0]               budget_read_count,
+
   // Events
   output reg                      drop_index_full,
   output reg                      drop_overlap,
@@ -419,6 +438,29 @@ module tracker #(
     .alloc_done  (ring_done),
     .alloc_ok    (ring_ok),
     .alloc_start (ring_start)
+  );
+
+  // Source budget
+  source_budget budget (
+    .clk          (clk),
+    .rst          (rst),
+    .word_valid   (budget_word_valid),
+    .word         (budget_word),
+    .frame_stamp  (budget_stamp),
+    .request      (budget_request),
+    .frame_end    (budget_frame_end),
+    .answer       (budget_answer),
+    .admit        (budget_admit),
+    .key          (budget_key),
+    .shape        (budget_shape),
+    .clear        (budget_clear),
+    .stamp_gray   (stamp_gray),
+    .read         (budget_read),
+    .read_kind    (budget_read_kind),
+    .read_bucket  (budget_read_bucket),
+    .read_valid   (budget_read_valid),
+    .read_data    (budget_read_data),
+    .read_count   (budget_read_count)
   );
 
   // Egress credit

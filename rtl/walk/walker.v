@@ -44,6 +44,16 @@ module walker #(
   input  wire [31:0]               frag_depth,
   input  wire                      fresh,
 
+  // Source budget stage
+  input  wire                      budget_enable,
+  output reg                       budget_word_valid,
+  output reg  [31:0]               budget_word,
+  output wire [27:0]               budget_stamp,
+  output reg                       budget_request,
+  output reg                       budget_frame_end,
+  input  wire                      budget_answer,
+  input  wire                      budget_admit,
+
   // Counter events
   output reg                       rx_frames,
   output reg                       rx_fcs_errors,
@@ -59,6 +69,7 @@ module walker #(
   output reg                       drop_small_first,
   output reg                       drop_rate,
   output reg                       drop_buffer_full,
+  output reg                       drop_source_budget,
   output reg                       rx_overflow,
   output reg                       charge_overflow
 );
@@ -104,6 +115,7 @@ module walker #(
   localparam [3:0] V_RATE      = 4'd8;
   localparam [3:0] V_FULL      = 4'd9;
   localparam [3:0] V_JOB       = 4'd10;
+  localparam [3:0] V_BUDGET    = 4'd11;
 
   function is_extension;
     input [7:0] value;
@@ -363,6 +375,31 @@ module walker #(
     end
   end
 
+  // Hand the source /64, the two words after the Payload Length word, to the
+  // budget stage as they arrive, and tell it where each frame ends
+  reg [1:0] prefix_step;
+
+  always @(posedge clk) begin
+    budget_word_valid <= 1'b0;
+    budget_frame_end  <= state == FINISH || state == CUT;
+    if (start) begin
+      prefix_step <= 2'd0;
+    end else if (walking && phase == IP && at_target) begin
+      prefix_step <= 2'd1;
+    end else if (payload && prefix_step != 2'd0) begin
+      budget_word       <= in_word[31:0];
+      budget_word_valid <= 1'b1;
+      prefix_step       <= prefix_step == 2'd1 ? 2'd2 : 2'd0;
+    end
+    if (rst) begin
+      prefix_step       <= 2'd0;
+      budget_word_valid <= 1'b0;
+      budget_frame_end  <= 1'b0;
+    end
+  end
+
+  assign budget_stamp = stamp[31:4];
+
   // Prepare the fragment checks while the frame arrives
   reg [16:0] data_len;
   reg        no_data, ragged, beyond;
@@ -397,9 +434,17 @@ module walker #(
   wire bad_fragment = ~fcs_ok | cut_short | ~packet_fits | no_data | ragged | beyond;
   wire first        = offset == 13'd0;
 
+  // Source budget answer
+  reg budget_asking, budget_answered, budget_admitted;
+
+  always @(posedge clk) begin
+    budget_answered <= budget_answer & ~rst;
+    budget_admitted <= budget_admit;
+  end
+
   // Fragment-rate policer
   wire police_ready, police_done, police_admit;
-  wire police = state == CLOSE && close_step == 2'd2 && verdict == V_POLICE && police_ready;
+  wire police = state == CLOSE && close_step == 2'd2 && verdict == V_POLICE && police_ready && !budget_asking;
 
   token_bucket #(.COST_BITS(24)) policer (
     .clk          (clk),
@@ -424,12 +469,14 @@ module walker #(
 
   // Frame state machine
   always @(posedge clk) begin
+    budget_request <= 1'b0;
     if (rst) begin
-      state      <= IDLE;
-      close_step <= 2'd0;
-      queue_step <= 3'd0;
-      verdict    <= V_RUNT;
-      hold       <= 1'b0;
+      state         <= IDLE;
+      close_step    <= 2'd0;
+      queue_step    <= 3'd0;
+      verdict       <= V_RUNT;
+      hold          <= 1'b0;
+      budget_asking <= 1'b0;
     end else begin
       if (state == FRAME && rx_read && rx_data[35:32] == TAG_EOF)
         hold <= 1'b1;
@@ -446,7 +493,8 @@ module walker #(
             close_step <= 2'd0;
           end
 
-        // Step 1 decides, step 2 starts the policer, step 3 waits for it
+        // Step 1 decides, step 2 asks the budget stage if it is enabled and
+        // then starts the policer, step 3 waits for the policer
         CLOSE: begin
           if (close_step == 2'd0)
             close_step <= 2'd1;
@@ -466,14 +514,26 @@ module walker #(
               verdict <= V_ATOMIC;
             else if (first && below_min)
               verdict <= V_SMALL;
-            else
-              verdict <= V_POLICE;
+            else begin
+              verdict        <= V_POLICE;
+              budget_asking  <= budget_enable;
+              budget_request <= budget_enable;
+            end
           end
           if (close_step == 2'd2) begin
-            if (verdict != V_POLICE)
+            if (verdict != V_POLICE) begin
               state <= FINISH;
-            else if (police_ready)
+            end else if (budget_asking) begin
+              if (budget_answered) begin
+                budget_asking <= 1'b0;
+                if (!budget_admitted) begin
+                  verdict <= V_BUDGET;
+                  state   <= FINISH;
+                end
+              end
+            end else if (police_ready) begin
               close_step <= 2'd3;
+            end
           end
           if (close_step == 2'd3 && police_done) begin
             state <= FINISH;
@@ -792,6 +852,7 @@ module walker #(
     drop_small_first  <= 1'b0;
     drop_rate         <= 1'b0;
     drop_buffer_full  <= 1'b0;
+    drop_source_budget <= 1'b0;
     rx_overflow       <= 1'b0;
     charge_overflow   <= 1'b0;
     undecided_long    <= 1'b0;
@@ -813,6 +874,7 @@ module walker #(
         drop_small_first  <= verdict == V_SMALL;
         drop_rate         <= verdict == V_RATE;
         drop_buffer_full  <= verdict == V_FULL;
+        drop_source_budget <= verdict == V_BUDGET;
         rx_overflow       <= overflow | (verdict == V_CT && ct_over);
         charge_overflow   <= verdict == V_CT && charge_full;
       end

@@ -127,7 +127,8 @@ module tb_host_block;
     .net_port_reset(net_port_reset), .gw_port_reset(gw_port_reset),
     .pll_locked(pll_locked), .storage_ready(storage_ready),
     .net_rx_running(net_rx_running), .gw_rx_running(gw_rx_running),
-    .net_events(net_events), .gw_events(gw_events), .global_events(global_events)
+    .net_events(net_events), .gw_events(gw_events), .global_events(global_events),
+    .budget_read_valid(4'd0), .budget_read_data(128'd0), .budget_read_count(40'd0), .budget_events(4'd0)
   );
 
   mdio_phy_model #(.ADDRESS(5'd3)) net_phy (.mdc(net_mdc), .mdio(net_mdio));

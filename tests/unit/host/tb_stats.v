@@ -20,7 +20,7 @@ module tb_stats;
 
   stats dut (
     .clk(clk), .rst(rst),
-    .net_events(pulse[131:0]), .gw_events(pulse[171:132]), .global_events(pulse[174:172]),
+    .net_events(pulse[131:0]), .gw_events(pulse[171:132]), .global_events(pulse[174:172]), .budget_events(4'd0),
     .read(read), .address(address), .read_data(read_data), .read_ack(read_ack)
   );
 

@@ -3,7 +3,8 @@
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/track
 
-RTL := $(addprefix $(ROOT)/rtl/track/,tracker.v hole_update.v egress_credit.v ring_alloc.v key_hash.v resume_walk.v) \
+RTL := $(addprefix $(ROOT)/rtl/track/,tracker.v hole_update.v egress_credit.v ring_alloc.v key_hash.v resume_walk.v \
+         source_budget.v) \
        $(ROOT)/rtl/walk/token_bucket.v
 INCLUDES := -I$(ROOT)/rtl/walk -I$(ROOT)/rtl/track
 

@@ -593,7 +593,8 @@ def main():
     simulator = os.path.join(build, 'tb_tracker.vvp')
     sources = [os.path.join(root, 'tests/unit/track/tb_tracker.v')]
     sources += [os.path.join(root, 'rtl/track', n) for n in
-                ('tracker.v', 'hole_update.v', 'egress_credit.v', 'ring_alloc.v', 'key_hash.v', 'resume_walk.v')]
+                ('tracker.v', 'hole_update.v', 'egress_credit.v', 'ring_alloc.v', 'key_hash.v', 'resume_walk.v',
+                 'source_budget.v')]
     sources += [os.path.join(root, 'rtl/walk', n) for n in ('token_bucket.v', 'frag_buffer.v')]
     print('compiling the testbench with Icarus', flush=True)
     result = subprocess.run(['iverilog', '-g2005', '-Wall', '-Wno-timescale', '-o', simulator,
