@@ -70,8 +70,8 @@ Plan review
    * - R11
      - Three-fragment split chains arriving in reverse at rated load, with whole held fragments read twice and linked-list searches, need 4.1 to 4.3 Gb/s of SRAM. A chain split over 50 fragments needs 3.8 Gb/s for the search alone.
      - high
-     - Resume reads take headers only (R2), a chain may use three fragments and a datagram may hold 64 records (each limit counted when exceeded), a record is read once at release, and the descriptor write-back carries only changed words. The specification derives 3.09 Gb/s at worst against 3.36 Gb/s.
-     - ``chain_span_four``, ``records_64_and_65``, long case ``long_rated_load`` (2.444 Gb/s of SRAM demand against 3.36 Gb/s, ``runs/long_runs.md``); SRAM unit test ``subsystem``, whose throughput phase with every requester busy is reported in the I/O budget but not checked against a bound. No case drives the specification's worst mix of 3.09 Gb/s, which adds the resume reads of split chains at the full rate.
+     - Resume reads take headers only (R2), a chain may use three fragments and a datagram may hold 64 records (each limit counted when exceeded), a record is read once at release, and the descriptor write-back carries only changed words. The specification derives 3.09 Gb/s at worst against 3.36 Gb/s, a sum of per-part maxima that traffic inside the rated figures never reaches together; the highest such mix needs 2.82 Gb/s.
+     - ``chain_span_four``, ``records_64_and_65``, long cases ``long_rated_load`` (2.444 Gb/s) and ``long_sram_worst_mix`` (16-fragment datagrams with 45-header chains split over three fragments, first fragment last, on all four ports: 2.82 Gb/s useful, 2.85 Gb/s in the busiest millisecond, a beat in 85.5% of the SRAM cycles in which a word was waiting, no drop, ``runs/long_runs.md``); SRAM unit test ``subsystem``. Longer split chains make the tracker's walk the limit and are not driven.
 
 Second review
 -------------
