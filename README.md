@@ -55,25 +55,46 @@ Full-size runs stay outside CI:
 
 `build/` is scratch space. Every result in it is rebuilt from committed files; a stage reruns when the content of its inputs changes.
 
+## Release 1.0
+
+Release 1.0 is commit 0a79ca5. Its RTL is that of the sign-off commit f1c63b3, and `make release` was run once on a clean clone of it with an empty `build/` (`runs/release_1_0.md`). The run took 1 h 56 min on a shared machine and finished on its own; seed 4 was stopped at the per-seed limit.
+
+| Target | Result of the release run | Met |
+|---|---|---|
+| `tools-check` | every tool found | yes |
+| `synth`, `pack` | 53,393 LUT4 equivalents, 38,085 flip-flops, 175 DP16KD; 58,042 of 83,640 logic cells | yes; 1.1% above the 52,800-LUT estimate (known issue 6) |
+| `pnr-seeds` | seeds 1, 2 and 3 meet every clock with no hold violation, `core_clk` 94.12, 97.19 and 102.48 MHz against 90; seed 4 stopped at 3,600 s with 10,252 of 254,814 arcs left | yes for the sign-off seed 1 and two others; seed 4 does not finish (known issue 11) |
+| `crossings` | 1,207 crossings into 294 synchronizers, worst 4.28 of 8.00 ns | yes |
+| `bit` | 2,333,375 bytes, byte for byte the bitstream of the sign-off run | yes |
+| `long` | 9 of 9 long cases pass: rated load at 2.44 Gb/s of SRAM demand, flood with unfragmented latency at most 3.49 us, index exhaustion, time-outs at 1, 10 and 25 ms | yes |
+| `gate` | `forged_shim` passes on the synthesized netlist, 9 frames and 175 counters as the model | yes |
+| `xcheck` | the four-state run passes, 15 outputs known and 11 resets released | yes |
+| `coverage` | 94.6% of 2,955 lines | yes, against 90% |
+| `model` | 9 of 9 protocol model configurations pass | yes |
+
+Still open at release 1.0: seed 4 of the sign-off netlist, whose router stalls beside the datagram index (`runs/slow_seed4.md`), the held-storage figure at small fragments, the SRAM worst mix that rated traffic cannot reach, and the other items of the known issues below.
+
+### Limits a user meets
+
+A datagram may have at most three holes (a fragment that would open a fourth counts `drop_holes`) and hold at most 64 records (a 65th poisons it, `drop_records`), and its header chain may span only its first three fragments (`drop_span`). The index holds 16,384 datagrams, and a new datagram whose eight candidate slots are taken counts `drop_index_full`; such refusals start well below full occupancy. `TIMEOUT` runs from 1 to 25 ms (10 by default), and an incomplete datagram counts `dgram_timeout` once. Each port's 768 KB ring keeps 200 Mb/s of held data for 26.3 ms with 87-byte fragments, short of the requirements' 30 ms (known issue 3); it reaches 30 ms at 306 bytes and holds at least 30 ms for every size from 344 bytes. `doc/interface.rst`, section Limits, gives each limit with its derivation and what you see past it.
+
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The synthesis, place-and-route, crossing and bitstream figures come from commit f1c63b3, whose routing and bitstream are identical to those of 0334f5a (`runs/closure_runs.md`); later commits change documents and run records only.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 and of the sign-off commit f1c63b3; later commits add test cases, testbench probes, flow checks and documents.
 
 | Item | State |
 |---|---|
-| Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested |
+| Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested, and every row of the review table names a test or run that exists or says that none does |
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
 | Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset, and `make model-broken` catches all 20 fault variants (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 44 of 44 CI cases pass against the reference model, none listed as a miss; every domain reset is followed by an access in its first cycle with a stated outcome |
-| Long runs | all nine long cases pass on the RTL of the sign-off commit: rated load for 61 ms with 2.44 Gb/s of SRAM demand, a flood above both rates with unfragmented latency at most 3.49 us, index exhaustion on the model's curve, time-outs at 1, 10 and 25 ms (`runs/long_runs.md`) |
-| Synthesis | 53,393 LUT4 equivalents (39,155 LUT4, 6,243 CCU2C, 438 distributed RAMs), 38,085 flip-flops, 175 DP16KD, 4 MULT18X18D, 2 EHXPLLL, against the 52,800-LUT estimate |
-| Packing | 58,042 of 83,640 logic cells (69.4%), 175 of 208 block RAMs, 177 of 205 I/O, as placed on the sign-off seed |
-| Place and route | signed off on seed 1 of f1c63b3, the `SEED` of the Makefile: every clock meets its target with no hold violation reported, `core_clk` 94.12 MHz against 90, `sram_clk` 165.37 against 150, `tx_clk` 131.49 and the receive clocks 133.76 to 162.68 against 125. Seeds 2 and 3 also meet every clock (`core_clk` 97.19 and 102.48 MHz). Seed 4 did not finish routing (about 10,000 arcs left after 72 minutes) and is not counted. No run used `--timing-allow-fail` (`runs/closure_runs.md`) |
-| Crossings, bitstream | seed 1 of f1c63b3: 1,207 crossings into 294 synchronizers, each on a synchronizer and within its bound, the worst at 4.28 of 8.00 ns; `make bit` packs the seed into a bitstream (not committed) |
-| Release checks | on the RTL of the sign-off commit: line coverage 94.6% of 2,955 lines against 90%, the four-state check passes, `forged_shim` passes on the synthesized netlist (`runs/verification_runs.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; later commits change documents and run records only |
+| Top-level testbench | 46 of 46 CI cases pass against the reference model, none listed as a miss, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
+| Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
+| Synthesis, place and route, crossings, bitstream | as in release 1.0 above (`runs/release_1_0.md`, `runs/closure_runs.md`). No run used `--timing-allow-fail` |
+| Release checks | as in release 1.0 above (`runs/release_1_0.md`) |
+| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit |
+| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; CI_LATEST |
 
 ## Known issues
 
@@ -82,12 +103,13 @@ Each missed target, failing test and part not yet built, with its reason.
 1. **RGMII receive capture is a risk until measured on a board.** The budget of record is the data-sheet window of the centred DDR input with DELAYG in SCLK_CENTERED mode, which leaves 0.58 ns of setup and hold margin. The piece-by-piece sum of the same path fails hold by 0.30 ns; it rests on two assumed figures, the insertion delay of the receive clock and the DELAYG tap delay, which the data sheet does not give separately. A sweep of the delay taps against a frame error count on a board settles it (`doc/io_budget.rst`). nextpnr does not time this path.
 2. **Every I/O figure is assumed.** nextpnr gives no figure for any pin-to-register path, so the RGMII and SRAM budgets use data-sheet and assumed board figures, marked as such. With the idle cycle on every SRAM bus turnaround, the read-to-write margin is 5.35 ns at the FPGA pins (assumed 200 MHz part). The SRAM read data is captured on `sram_clk` in the input registers, not on the phase-shifted capture clock of the architecture, because an ECP5 I/O cell takes one clock for its input, output and tristate registers.
 3. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments. 30 ms is first reached at 306 bytes and holds for every size from 344 bytes; the rounding leaves a few sizes in between just under it (29.8 ms at 311 bytes). The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
-4. **SRAM demand near the bound is not driven by any case.** The rated-load run measured 2.44 Gb/s useful against 3.36 Gb/s. The specification's worst mix (3.09 Gb/s, with resume reads) and the controller's efficiency near saturation are derived in `doc/io_budget.rst` (3.41 Gb/s useful in the worst interleaving) but not simulated.
+4. **SRAM demand stays below the specification's worst case, which no traffic inside the rated figures produces.** The specification's 3.09 Gb/s adds the largest value of each part of the demand. The highest mix that keeps both policers at their rated figures, `long_sram_worst_mix` (16-fragment datagrams whose 45-header chain is split over three fragments, first fragment last, on all four ports for 21 ms), measured 2.82 Gb/s useful on average and 2.85 Gb/s in the busiest millisecond against 3.36 Gb/s, with a beat in 85.5% of the SRAM cycles in which a word was waiting and no fragment dropped (`runs/long_runs.md`). Longer split chains would make the tracker's walk, one SRAM round trip per header, the limit rather than the SRAM, and no case drives them. The arbiter queue reached 31 of its 32 words.
 5. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
 6. **Area above the estimate.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates, and the whole design now takes 53,393 LUT4 equivalents against the 52,800 estimate (1.1% over). The timing fixes of the sign-off netlist added about 900, most of them in the per-group registers of the statistics scan and the register copies. The device still has 25,600 logic cells free after packing, but little room is left for the per-source budgets of the later release.
 7. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
 8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
-9. **Untested at the top level:** a DELETE caught in its link by a port flush (review row L10, covered by the record model only), the PHY interrupt inputs and `host_int_n` (the harness holds the interrupt inputs high), and index refusals in a steady state of inserts and time-outs. The statement that every domain leaves reset within 1 us of `host_rst_n` rests on one observation.
+9. **Tested only in part at the top level.** Ring blocks are forgotten at 960 units only while every tracker is idle in `long_ring_quiet_spell`; no case keeps a tracker busy while its blocks pass that age. The reset-release bound of 1 us and the DELETE hook of `delete_in_port_flush` exist on RTL builds only, not on the stand-in or the netlist. Where `doc/interface.rst` was silent on the interrupt registers (polarity, no latching, the width of `IRQ_ENABLE`, the pin during reset), the interface specification now states the behaviour that `phy_interrupts` checks.
 10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
-11. **Some seeds route several times slower than others.** Seed 3 of two netlists and seed 1 of a third took up to 70 minutes where the others took about 35; the cause was not found, and `make pnr-seeds` has no time limit per seed.
+11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
+13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.

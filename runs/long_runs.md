@@ -374,3 +374,31 @@ With its default limits `reordered_datagrams` passes with the changed testbench 
 - Mixes with longer split chains, which the arithmetic above bounds at about 2.83 Gb/s while the tracker keeps up, are not driven, and the tracker's cost per resume step is estimated, not measured.
 - The efficiency floor was shown to fire only by raising it above the measured value, not on a controller with a real extra stall.
 - In the large-fragment flood, five of 940 frames came within 0.9 us of the derived bound; the exact worst alignment of a 1,518-byte frame behind a 1,536-byte fragment that has just started was not forced.
+
+## All thirteen on e53eb50
+
+`make long` (`tools/long_run.py --jobs 4`) ran every long case on commit e53eb50, whose RTL is that of the sign-off commit and whose testbench carries the SRAM efficiency and queue probes of the two cases above. All thirteen pass, with the nine earlier cases at the figures they gave before, in 1,374 s of simulation on a machine shared with a release run.
+
+```
+long_run: RTL e53eb50
+long_run: 13 cases in 1374 s
+check_misses: 13 passed, 0 listed misses, 0 errors
+```
+
+| Case | Verdict | Simulated | Wall | Core cycles/s | Lag worst | SRAM mean | SRAM peak 1 ms | SRAM efficiency | Queue deepest |
+|---|---|---|---|---|---|---|---|---|---|
+| long_rated_load | pass | 61.03 ms | 712 s | 7714 | 11.9 us | 2.44 Gb/s | 2.47 Gb/s | 87.4% | 31 |
+| long_sram_worst_mix | pass | 22.02 ms | 274 s | 7233 | 27.9 us | 2.82 Gb/s | 2.85 Gb/s | 85.5% | 31 |
+| long_large_fragment_flood | pass | 21.98 ms | 269 s | 7351 | 12.7 us | 0.68 Gb/s | 0.69 Gb/s | 97.4% | 16 |
+| long_fragment_flood | pass | 34.29 ms | 413 s | 7464 | 13.2 us | 2.13 Gb/s | 2.20 Gb/s | 89.5% | 31 |
+| long_index_steady_state | pass | 61.31 ms | 628 s | 8789 | 1.4 us | 0.38 Gb/s | 0.38 Gb/s | 100.0% | 7 |
+| long_ring_quiet_spell | pass | 57.73 ms | 594 s | 8750 | 43.4 us | 0.71 Gb/s | 2.80 Gb/s | 91.0% | 31 |
+| long_index_exhaustion | pass | 35.83 ms | 350 s | 9226 | 3.0 us | 0.53 Gb/s | 1.45 Gb/s | 100.0% | 7 |
+| long_ring_refusal | pass | 8.52 ms | 84 s | 9121 | 12.5 us | 0.86 Gb/s | 1.04 Gb/s | 100.0% | 7 |
+| long_ring_flood | pass | 60.80 ms | 601 s | 9111 | 1.1 us | 0.38 Gb/s | 0.38 Gb/s | 100.0% | 7 |
+| long_split_chains_rated | pass | 3.00 ms | 35 s | 7780 | 2.7 us | 2.22 Gb/s | n/a Gb/s | 100.0% | 31 |
+| long_timeouts_1ms | pass | 16.05 ms | 159 s | 9086 | 3.5 us | 0.39 Gb/s | 0.54 Gb/s | 94.2% | 11 |
+| long_timeouts_25ms | pass | 33.55 ms | 340 s | 8875 | 3.5 us | 0.06 Gb/s | 0.38 Gb/s | 100.0% | 7 |
+| long_timeouts_10ms | pass | 19.04 ms | 182 s | 9396 | 3.5 us | 0.12 Gb/s | 0.38 Gb/s | 100.0% | 7 |
+
+The SRAM efficiency is the share of `sram_clk` cycles with a word waiting in which a beat moved, and the queue is the deepest occupancy of the 32-word request queue at the arbiter. The worst tracker lag of `long_ring_quiet_spell`, 43.4 us, was not traced to the moment it occurred; it stays far below the 1 ms bound.
