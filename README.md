@@ -94,7 +94,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Synthesis, place and route, crossings, bitstream | as in release 1.0 above (`runs/release_1_0.md`, `runs/closure_runs.md`). No run used `--timing-allow-fail` |
 | Release checks | as in release 1.0 above (`runs/release_1_0.md`) |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit |
-| CI | `.ci/run` passed on a clean clone of commit 8e001e9 in 714 s with an empty HOME, every one of the seven live planted bugs caught; CI_LATEST |
+| CI | `.ci/run` passed on a clean clone of commit 545211a in 632 s with an empty HOME, 46 of 46 cases and every one of the seven live planted bugs caught |
 
 ## Known issues
 
