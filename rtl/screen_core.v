@@ -254,7 +254,8 @@ module screen_core (
       wire                     budget_word_valid, budget_request, budget_frame_end;
       wire                     budget_answer, budget_admit;
       wire [31:0]              budget_word;
-      wire [27:0]              budget_stamp;
+      wire [31:0]              budget_stamp;
+      wire                     budget_old;
 
       // Clear the pair's budget table at a storage reset, at a flush of its
       // port and at every write of the key or of its shape
@@ -308,10 +309,12 @@ module screen_core (
         .frag_depth        (frag_depth),
         .fresh             (fresh[port]),
         .budget_enable     (budget_enable[port]),
+        .budget_flush      (flush_phase[port] != 2'd0),
         .budget_word_valid (budget_word_valid),
         .budget_word       (budget_word),
         .budget_stamp      (budget_stamp),
         .budget_request    (budget_request),
+        .budget_old        (budget_old),
         .budget_frame_end  (budget_frame_end),
         .budget_answer     (budget_answer),
         .budget_admit      (budget_admit),
@@ -408,8 +411,10 @@ module screen_core (
         .budget_word_valid      (budget_word_valid),
         .budget_word            (budget_word),
         .budget_stamp           (budget_stamp),
-        .budget_request         (budget_request),
         .budget_frame_end       (budget_frame_end),
+        .budget_enable          (budget_enable[port]),
+        .budget_request         (budget_request),
+        .budget_old             (budget_old),
         .budget_answer          (budget_answer),
         .budget_admit           (budget_admit),
         .budget_key             (budget_key),

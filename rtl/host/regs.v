@@ -72,7 +72,7 @@ module regs (
 );
 
   localparam [31:0] ID_VALUE      = 32'h49505346;
-  localparam [31:0] VERSION_VALUE = 32'h00010000;
+  localparam [31:0] VERSION_VALUE = 32'h00020000;
 
   // Synchronize the status inputs and interrupt pins
   wire [11:0] status_sync;

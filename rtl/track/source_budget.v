@@ -8,9 +8,11 @@ module source_budget (
   // Walker
   input  wire        word_valid,
   input  wire [31:0] word,
-  input  wire [27:0] frame_stamp,
-  input  wire        request,
+  input  wire [31:0] frame_stamp,
   input  wire        frame_end,
+  input  wire        enable,
+  input  wire        request,
+  input  wire        request_old,
   output reg         answer,
   output reg         admit,
 
@@ -28,16 +30,16 @@ module source_budget (
   input  wire [1:0]  read_kind,
   input  wire [9:0]  read_bucket,
   output reg         read_valid,
-  output wire [31:0] read_data,
+  output reg  [31:0] read_data,
   output wire [9:0]  read_count
 );
 
-  // Bucket: [35] generation, [34:25] refused count, [24:14] tick, [13:0] tokens in 1/256
-  localparam [35:0] INIT_WORD = {1'b0, 10'd0, 11'd0, 6'd16, 8'd0};
+  // Bucket: [35:34] generation, [33:25] refused count, [24:14] tick, [13:0] tokens in 1/256
+  localparam [35:0] INIT_WORD = {2'd0, 9'd0, 11'd0, 6'd16, 8'd0};
 
   // Table, two 1K x 18 block RAMs in true dual-port mode
-  // Port A serves the fragments, the host reads and the first half of the
-  // power-on clear, port B the refresh pass and the second half.
+  // Port A serves the fragments and the lower half of the power-on clear,
+  // port B the refresh pass, the host reads and the upper half.
   (* no_rw_check *)
   reg [35:0] table_memory [0:1023];
 
@@ -64,219 +66,249 @@ module source_budget (
       b_read_data <= table_memory[b_address];
     end
 
-  // Frame state
-  // A frame is open from its first prefix word to its end. A clear waits for
-  // the end of an open frame and the key and the shape are copied only when
-  // the generation flips, so a fragment is decided wholly with one key, shape
-  // and table. Every write of the key or a shape asks for a clear.
-  reg         frame_open;
-  reg         low_next;
+  // Settings in force, taken at each generation flip
   reg  [31:0] key_copy;
-  reg  [26:0] shape_copy;
-  reg  [27:0] stamp_copy;
-  reg  [31:0] word_copy;
-  reg         word_step;
-  reg  [63:0] prefix_copy;
+  reg  [21:0] shape_copy;
+  reg  [3:0]  last_pair;
+  reg         phase;
+  reg  [1:0]  generation;
 
   wire [15:0] rate  = shape_copy[15:0];
   wire [5:0]  burst = shape_copy[21:16];
   wire [13:0] cap   = {burst, 8'd0};
 
+  // Origin, the stamp of the first fragment decided after a clear
+  reg  [31:0] origin;
+  reg         origin_valid;
+
+  // Prefix words
+  // The pair rotates through word_low, which feeds the hash lane, so that a
+  // hash can be computed again from the same words. The high word ends in
+  // word_high and the low word in word_low.
+  reg  [31:0] word_low, word_high;
+  reg         first_word, word_step, word_last;
+  reg  [2:0]  redo;
+  wire        rotate = redo[1] || redo[2];
+
+  always @(posedge clk) begin
+    word_step <= word_valid || rotate;
+    word_last <= (word_valid && !first_word) || redo[2];
+    if (word_valid || rotate) begin
+      word_high <= word_low;
+      word_low  <= word_valid ? word : word_high;
+    end
+    if (word_valid)
+      first_word <= 1'b0;
+    if (frame_end || rst)
+      first_word <= 1'b1;
+  end
+
   // Hash lane
-  // The lane is zero while no frame is open and takes the key in the cycle
-  // of the first prefix word. It then takes each word as it arrives and
+  // The lane is zero before it takes the key, then takes each word and
   // applies the three finishing pairs, h ^= h >> 15 and h += rotl(h, 11),
   // one pair per cycle. Every step uses the one adder.
   reg  [1:0]  finish_step;
   reg         hash_done;
   reg  [31:0] hash;
+  wire        key_step  = (word_valid && first_word) || redo[1];
   wire        finishing = finish_step != 2'd0;
-  wire [31:0] mixed     = hash ^ word_copy;
+  wire [31:0] mixed     = hash ^ word_low;
   wire [31:0] folded    = hash ^ {15'd0, hash[31:15]};
   wire [31:0] addend_a  = word_step ? {mixed[24:0], mixed[31:25]} : folded;
   wire [31:0] addend_b  = finishing ? {folded[20:0], folded[31:21]} : key_copy;
 
   always @(posedge clk) begin
-    if (!frame_open && !word_valid)
+    if (frame_end || redo[0] || rst)
       hash <= 32'd0;
-    else if (!hash_done && (word_step || finishing || !frame_open))
+    else if (key_step || word_step || finishing)
       hash <= addend_a + addend_b;
-    if (word_step && !low_next)
+
+    if (word_step && word_last)
       finish_step <= 2'd1;
     else if (finishing)
       finish_step <= finish_step + 2'd1;
     if (finish_step == 2'd3)
       hash_done <= 1'b1;
-    if (frame_end || rst) begin
+    if (key_step || redo[0] || rst)
       finish_step <= 2'd0;
-      hash_done   <= 1'b0;
-    end
+    if (key_step || rst)
+      hash_done <= 1'b0;
   end
 
-  // Decision steps, one-hot: 0 read, 1 register, 2 elapsed, 3 product,
+  // Walk engine
+  // One walk at a time subtracts the origin from a stamp, two bits a cycle
+  // from bit 0 up, and keeps bits s+10 to s of the difference: a fragment's
+  // stamp from its first prefix word, and otherwise the port's current
+  // stamp. The pairs are placed so that the last one ends on bit s+10, the
+  // first taking a zero below bit 0 where s is even. A flip or a new origin
+  // stops the walk, and only a current-stamp walk that started after them
+  // gives a tick.
+  // The current stamp is a snapshot of the Gray count, whose stamp bits 3:0
+  // are zero. With the count's parity as Gray bit 3 they are zero in binary
+  // too, the parity of all Gray bits is zero, and each binary bit is the
+  // parity of the Gray bits below it.
+  reg         walk_busy, walk_fragment, tick_ready, tick_zero, now_valid;
+  reg  [3:0]  pair;
+  reg  [4:0]  odd_pair;
+  reg  [10:0] tick, now_tick;
+  (* async_reg = "true" *) reg [27:0] gray_meta;
+  reg  [27:0] gray_sync, now_gray;
+  wire [31:0] gray_wide  = {now_gray, ^now_gray, 3'd0};
+  wire        walk_start = word_valid && first_word;
+
+  // Even bits, and odd bits over a zero below bit 0
+  wire [15:0] stamp_even, origin_even, gray_even;
+  wire [16:0] stamp_odd, origin_odd, gray_odd;
+
+  assign stamp_odd[0]  = 1'b0;
+  assign origin_odd[0] = 1'b0;
+  assign gray_odd[0]   = 1'b0;
+
+  genvar bit_pair;
+  generate
+    for (bit_pair = 0; bit_pair < 16; bit_pair = bit_pair + 1) begin : pairs
+      assign stamp_even[bit_pair]    = frame_stamp[2 * bit_pair];
+      assign stamp_odd[bit_pair + 1] = frame_stamp[2 * bit_pair + 1];
+      assign origin_even[bit_pair]    = origin[2 * bit_pair];
+      assign origin_odd[bit_pair + 1] = origin[2 * bit_pair + 1];
+      assign gray_even[bit_pair]    = gray_wide[2 * bit_pair];
+      assign gray_odd[bit_pair + 1] = gray_wide[2 * bit_pair + 1];
+    end
+  endgenerate
+
+  // Pick the even and odd bit of each word in one cycle, subtract in the next
+  reg         pick_valid, pick_last, pick_fragment;
+  reg         stamp_even_bit, stamp_odd_bit, origin_even_bit, origin_odd_bit, gray_even_bit, gray_odd_bit;
+
+  // Put the low bit first; the odd bit is the lower where s is even
+  wire        stamp_low   = phase ? stamp_odd_bit : stamp_even_bit;
+  wire        stamp_high  = phase ? stamp_even_bit : stamp_odd_bit;
+  wire        origin_low  = phase ? origin_odd_bit : origin_even_bit;
+  wire        origin_high = phase ? origin_even_bit : origin_odd_bit;
+  wire        gray_low    = phase ? gray_odd_bit : gray_even_bit;
+  wire        gray_high   = phase ? gray_even_bit : gray_odd_bit;
+
+  // Subtraction state
+  reg         walk_borrow, gray_parity;
+  reg  [8:0]  collected;
+
+  // Subtract the pair
+  wire        minuend_low  = pick_fragment ? stamp_low : gray_parity;
+  wire        minuend_high = pick_fragment ? stamp_high : gray_parity ^ gray_low;
+  wire        borrow_mid   = (!minuend_low && origin_low) || (minuend_low == origin_low && walk_borrow);
+  wire        borrow_out   = (!minuend_high && origin_high) || (minuend_high == origin_high && borrow_mid);
+  wire        difference_low  = minuend_low ^ origin_low ^ walk_borrow;
+  wire        difference_high = minuend_high ^ origin_high ^ borrow_mid;
+  wire [10:0] walk_result  = {difference_high, difference_low, collected};
+
+  // Requests and clears
+  // A flip waits while an update of the port is in flight, from its request
+  // to its port-A write, and while the generation that it would reuse can
+  // still be in the table. A request that arrives while a flip waits is
+  // taken after it.
+  // Port A steps, one-hot: 0 read, 1 register, 2 elapsed, 3 product,
   // 4 refill, 5 decide and answer, 6 write
   reg  [6:0]  step;
-  wire        busy   = |step;
-  wire [4:0]  slice  = shape_copy[26:22];
-
-  // Tick state
-  (* async_reg = "true" *) reg [27:0] gray_meta;
-  reg [27:0] gray_sync;
-  reg [27:0] now_snapshot;
-  reg [4:0]  tick_index, now_index;
-  reg        fragment_walk, tick_ready, now_parity, now_loading, now_valid;
-  reg [9:0]  now_shift;
-  reg [10:0] tick, now_tick;
-
-  // Clears and the sweep after each
-  // A sweep ends when the pass has checked the bucket that it checked first
-  // after the flip once more, so every bucket was read after the flip.
-  reg         generation;
-  reg         initializing;
-  reg         clear_pending;
-  reg         sweeping, sweep_marked;
-  reg  [9:0]  sweep_mark;
-  reg         request_pending;
-  reg         slot;
-  wire        flip     = clear_pending && !sweeping && !frame_open && !word_valid && !busy && !initializing;
-  wire        start    = request_pending && hash_done && tick_ready && !(clear_pending && sweeping) &&
-                         !busy && !initializing && slot;
-
-  // Take the prefix words, the stamp, and the key and shape at each flip
-  always @(posedge clk) begin
-    word_step <= word_valid;
-    if (word_valid) begin
-      word_copy  <= word;
-      frame_open <= 1'b1;
-      low_next   <= ~low_next;
-      if (!low_next)
-        stamp_copy <= frame_stamp;
-    end
-    if (word_step) begin
-      if (low_next)
-        prefix_copy[63:32] <= word_copy;
-      else
-        prefix_copy[31:0] <= word_copy;
-    end
-    if (flip || initializing) begin
-      key_copy   <= key;
-      shape_copy <= shape;
-    end
-    if (frame_end) begin
-      frame_open <= 1'b0;
-      low_next   <= 1'b0;
-    end
-    if (rst) begin
-      frame_open <= 1'b0;
-      low_next   <= 1'b0;
-      word_step  <= 1'b0;
-    end
-  end
-
-  // Ticks
-  // Two walks slice the fragment's stamp and the port's current stamp into
-  // ticks, a bit per cycle. The fragment's walk starts with its first prefix
-  // word and takes eleven cycles. The port's stamp arrives as a Gray count,
-  // so its walk goes down from bit 31 and carries the parity of the bits
-  // above, and it starts again as soon as it ends. A flip starts it again
-  // too, and the pass judges ages only by a walk that started after the
-  // last flip. Stamp bits 31:4 sit at positions 31:4.
-  wire [31:0] fragment_bits = {stamp_copy, 4'd0};
-  wire [31:0] now_bits      = {now_snapshot, 4'd0};
-  wire        tick_bit      = fragment_bits[tick_index];
-  wire        now_bit       = now_parity ^ now_bits[now_index];
-
-  always @(posedge clk) begin
-    if (word_valid && !low_next) begin
-      fragment_walk <= 1'b1;
-      tick_ready    <= 1'b0;
-      tick_index    <= slice;
-    end else if (fragment_walk) begin
-      tick       <= {tick_bit, tick[10:1]};
-      tick_index <= tick_index + 5'd1;
-      if (tick_index == slice + 5'd10) begin
-        fragment_walk <= 1'b0;
-        tick_ready    <= 1'b1;
-      end
-    end
-    if (rst) begin
-      fragment_walk <= 1'b0;
-      tick_ready    <= 1'b0;
-    end
-  end
+  reg         request_pending, working, clear_pending, initializing;
+  reg  [1:0]  oldest;
+  reg         discard, enable_seen;
+  wire        a_hold     = |step;
+  wire        flip       = clear_pending && !working && !a_hold && generation + 2'd1 != oldest && !initializing;
+  wire        accept     = request_pending && !clear_pending && !working && !initializing;
+  wire        fire       = working && redo == 3'd0 && !discard && hash_done && (tick_ready || tick_zero);
+  wire        origin_set = accept && !request_old && !origin_valid;
 
   always @(posedge clk) begin
     gray_meta <= stamp_gray;
     gray_sync <= gray_meta;
 
-    if (now_loading) begin
-      now_snapshot <= gray_sync;
-      now_index    <= 5'd31;
-      now_parity   <= 1'b0;
-      now_loading  <= 1'b0;
+    // Start a fragment's walk, or else a current-tick walk when idle
+    if (walk_start) begin
+      walk_busy     <= 1'b1;
+      walk_fragment <= 1'b1;
+      tick_ready    <= 1'b0;
+    end else if (!walk_busy) begin
+      walk_busy     <= 1'b1;
+      walk_fragment <= 1'b0;
+      now_gray      <= gray_sync;
+    end
+
+    // Pick
+    pick_valid      <= walk_busy && !walk_start;
+    pick_last       <= pair == last_pair;
+    pick_fragment   <= walk_fragment;
+    stamp_even_bit  <= stamp_even[pair];
+    stamp_odd_bit   <= stamp_odd[odd_pair];
+    origin_even_bit <= origin_even[pair];
+    origin_odd_bit  <= origin_odd[odd_pair];
+    gray_even_bit   <= gray_even[pair];
+    gray_odd_bit    <= gray_odd[odd_pair];
+    if (walk_start || !walk_busy) begin
+      pair     <= 4'd0;
+      odd_pair <= {4'd0, !phase};
     end else begin
-      now_parity <= now_bit;
-      now_shift  <= {now_shift[8:0], now_bit};
-      now_index  <= now_index - 5'd1;
-      if (now_index == slice) begin
-        now_tick    <= {now_shift, now_bit};
-        now_valid   <= 1'b1;
-        now_loading <= 1'b1;
+      pair     <= pair + 4'd1;
+      odd_pair <= odd_pair + 5'd1;
+      if (pair == last_pair)
+        walk_busy <= 1'b0;
+    end
+
+    // Subtract
+    if (pick_valid) begin
+      collected   <= {difference_high, difference_low, collected[8:2]};
+      walk_borrow <= borrow_out;
+      gray_parity <= gray_parity ^ gray_low ^ gray_high;
+      if (pick_last) begin
+        if (pick_fragment) begin
+          tick       <= walk_result;
+          tick_ready <= 1'b1;
+        end else begin
+          now_tick  <= walk_result;
+          now_valid <= origin_valid;
+        end
       end
     end
-    if (flip || rst) begin
-      now_loading <= 1'b1;
-      now_valid   <= 1'b0;
+
+    // Start from no borrow and even parity
+    if (walk_start || !walk_busy) begin
+      walk_borrow <= 1'b0;
+      gray_parity <= 1'b0;
+    end
+
+    // Stop the walk at a flip or a new origin, whose fragment is at tick 0
+    if (flip || origin_set) begin
+      pick_valid <= 1'b0;
+      now_valid  <= 1'b0;
+      if (!walk_start)
+        walk_busy <= 1'b0;
+    end
+    if (origin_set)
+      tick <= 11'd0;
+    if (rst) begin
+      walk_busy  <= 1'b0;
+      pick_valid <= 1'b0;
+      tick_ready <= 1'b0;
+      now_valid  <= 1'b0;
     end
   end
-
-  // Answers to the host, zero outside the answer cycle
-  reg  [31:0] read_word;
-  reg  [9:0]  count_word;
-
-  assign read_data  = read_word;
-  assign read_count = count_word;
-
-  // Refresh pass state
-  reg  [9:0]  pass_bucket, write_bucket;
-  reg         pass_read, pass_check;
-  reg         read_conflict, write_conflict, write_pending;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // The pass needs no tokens
-  reg  [35:0] pass_word;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  // Host reads of a bucket count go through the decision steps on port A
-  // and write nothing
-  reg         host_pending, host_item;
-  reg  [9:0]  host_bucket;
-  wire        host_start    = host_pending && !start && !busy && !initializing && slot;
-  wire        read_collides = busy && !host_item && a_address == pass_bucket;
-  wire        pass_stale     = pass_word[35] != generation;
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Only the half-wrap bit of the age matters
-  wire [10:0] pass_age       = now_tick - pass_word[24:14];
-  /* verilator lint_on UNUSEDSIGNAL */
-  wire [9:0]  pass_refused   = pass_stale ? 10'd0 : pass_word[34:25];
 
   // Decision datapath
   reg  [35:0] bucket_word;
   reg  [10:0] elapsed;
   reg  [13:0] tokens;
-  reg  [9:0]  refused;
+  reg  [8:0]  refused;
   reg  [26:0] refill;
   reg  [13:0] level;
-  reg  [31:0] low_capture;
   reg  [63:0] last_refused;
 
   // A stale bucket is full. It gets 512 elapsed ticks, which by the burst
   // rule refill any burst from empty.
-  wire        stale        = bucket_word[35] != generation;
+  wire        stale        = bucket_word[35:34] != generation;
   wire [10:0] difference   = tick - bucket_word[24:14];
   wire [14:0] level_sum    = {1'b0, tokens} + {1'b0, refill[13:0]};
   wire        level_capped = (|refill[26:14]) || level_sum[14:8] >= {1'b0, burst};
   wire        take         = |level[13:8];
-  wire [9:0]  refused_next = refused + {9'd0, !take && refused != 10'd1023};
+  wire [8:0]  refused_next = refused + {8'd0, !take && refused != 9'd511};
   wire [5:0]  whole_next   = level[13:8] - {5'd0, take};
 
   always @(posedge clk) begin
@@ -289,9 +321,9 @@ module source_budget (
       elapsed <= {difference[10], difference[9] | stale, difference[8:0]};
       tokens  <= bucket_word[13:0];
       if (stale)
-        refused <= 10'd0;
+        refused <= 9'd0;
       else
-        refused <= bucket_word[34:25];
+        refused <= bucket_word[33:25];
     end
 
     if (step[3])
@@ -305,12 +337,18 @@ module source_budget (
         level[7:0] <= level_sum[7:0];
     end
 
-    if (step[5] && !host_item) begin
+    if (step[5]) begin
       a_write_data <= {generation, refused_next, tick, whole_next, level[7:0]};
       answer       <= 1'b1;
       admit        <= take;
       if (!take)
-        last_refused <= prefix_copy;
+        last_refused <= {word_high, word_low};
+    end
+
+    // Admit a fragment from before its port's flush without touching the table
+    if (accept && request_old) begin
+      answer <= 1'b1;
+      admit  <= 1'b1;
     end
 
     if (rst) begin
@@ -320,7 +358,20 @@ module source_budget (
     end
   end
 
-  // Control: power-on clear, clears, decision steps
+  // Each flip leaves its old generation in the table until the pass has
+  // checked the 1,024 visits from the first read after it. The sweep ends
+  // at the check of the next visit. Sweeps end in the order of their
+  // flips, so only the oldest is compared, and the generations from the
+  // oldest up to the current one are those that a sweep has yet to clear.
+  // The end of the oldest sweep is read into oldest_end a cycle late, so
+  // the check in the cycle after a flip that starts the only sweep is
+  // skipped; that sweep ends 1,024 visits later.
+  reg  [10:0] sweep_end [0:3];
+  reg  [10:0] oldest_end;
+  reg  [10:0] pass_visit, read_visit;
+  reg         pass_check, end_late;
+  wire        sweep_done = pass_check && generation != oldest && !end_late && read_visit == oldest_end;
+
   always @(posedge clk) begin
     a_enable <= 1'b0;
     a_write  <= 1'b0;
@@ -329,143 +380,191 @@ module source_budget (
       request_pending <= 1'b1;
 
     // A clear during the power-on clear is covered by it
-    if (clear)
-      clear_pending <= !initializing;
+    if (clear && !initializing)
+      clear_pending <= 1'b1;
+    if (sweep_done)
+      oldest <= oldest + 2'd1;
+    oldest_end <= sweep_end[oldest];
+    end_late   <= flip && generation == oldest;
     if (flip) begin
-      generation    <= ~generation;
-      sweeping      <= 1'b1;
-      sweep_marked  <= 1'b0;
-      clear_pending <= clear;
-    end else if (pass_check && sweeping) begin
-      sweep_marked <= 1'b1;
-      if (!sweep_marked)
-        sweep_mark <= write_bucket;
-      else if (write_bucket == sweep_mark)
-        sweeping <= 1'b0;
+      generation            <= generation + 2'd1;
+      key_copy              <= key;
+      shape_copy            <= shape[21:0];
+      last_pair             <= shape[26:23] + 4'd5;
+      phase                 <= !shape[22];
+      origin_valid          <= 1'b0;
+      sweep_end[generation] <= {~pass_visit[10], pass_visit[9:0]};
+      clear_pending         <= clear;
+    end
+    if (initializing) begin
+      key_copy   <= key;
+      shape_copy <= shape[21:0];
+      last_pair  <= shape[26:23] + 4'd5;
+      phase      <= !shape[22];
     end
 
-    // Start in a write slot, so that port A is read and written in read slots
-    step <= {step[5:0], start || host_start};
-    if (start) begin
+    // Compute the hash again where a flip or an enable change came after
+    // the prefix was handed over and before the request was taken
+    enable_seen <= enable;
+    if (walk_start)
+      discard <= 1'b0;
+    if ((flip || enable != enable_seen) && !working)
+      discard <= 1'b1;
+    redo <= {redo[1:0], working && discard};
+    if (working && discard)
+      discard <= 1'b0;
+
+    // Take a request, and the first one after a clear as the origin
+    if (accept) begin
       request_pending <= 1'b0;
-      host_item       <= 1'b0;
-      a_address       <= hash[9:0];
-      a_enable        <= 1'b1;
+      working         <= !request_old;
+      tick_zero       <= !origin_valid;
     end
-    if (host_start) begin
-      host_pending <= 1'b0;
-      host_item    <= 1'b1;
-      a_address    <= host_bucket;
-      a_enable     <= 1'b1;
+    if (origin_set) begin
+      origin       <= frame_stamp;
+      origin_valid <= 1'b1;
     end
-    if (step[5] && !host_item) begin
+
+    step <= {step[5:0], fire};
+    if (fire) begin
+      working   <= 1'b0;
+      a_address <= hash[9:0];
+      a_enable  <= 1'b1;
+    end
+    if (step[5]) begin
       a_enable <= 1'b1;
       a_write  <= 1'b1;
     end
-    if (read && read_kind == 2'd0) begin
-      host_bucket  <= read_bucket;
-      host_pending <= !initializing;
-    end
 
-    if (initializing && pass_bucket[8:0] == 9'd511)
+    if (initializing && pass_visit[8:0] == 9'd511)
       initializing <= 1'b0;
 
     if (rst) begin
       a_enable        <= 1'b0;
       a_write         <= 1'b0;
       initializing    <= 1'b1;
-      generation      <= 1'b0;
+      generation      <= 2'd0;
+      oldest          <= 2'd0;
       clear_pending   <= 1'b0;
-      sweeping        <= 1'b0;
       request_pending <= 1'b0;
-      host_pending    <= 1'b0;
+      working         <= 1'b0;
+      origin_valid    <= 1'b0;
+      discard         <= 1'b0;
+      redo            <= 3'd0;
       step            <= 7'd0;
     end
   end
 
   // Refresh pass on port B
-  // A read slot and a write slot alternate. A bucket read in one read slot is
-  // checked two cycles later and written in the next write slot. Port A reads
-  // and writes only in read slots, so the two ports never meet on a bucket
-  // in one cycle. The pass drops its write if a decision on the bucket was
-  // under way in the read slot or the cycle after it. A decision that reads
-  // the bucket later writes it after the pass, and finds the same tokens
-  // and count before the pass write as after it.
-  // The power-on clear writes buckets n and 512 + n in cycle n
+  // A read slot and a write slot alternate, and a host read takes a read
+  // slot without moving the pass on. A bucket read in one read slot is
+  // checked two cycles later and written in the next write slot. The pass
+  // drops its write if port A holds the bucket in the cycle of the read or
+  // of the write. Port A holds a bucket for seven cycles, longer than the
+  // pass's window, so it cannot hold it only in between, and its next update
+  // comes much later, so its address in the write cycle is the one it held.
+  // A host read waits a cycle where port A writes.
+  // The power-on clear writes buckets n and 512 + n together.
+  reg         slot, pass_read, read_hold, check_hold, write_pending;
+  reg         host_pending, host_check, host_answer;
+  reg  [9:0]  host_bucket;
+  reg  [9:0]  check_visit;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The pass needs no tokens
+  reg  [35:0] pass_word;
+  reg  [31:0] low_capture;
+  reg  [8:0]  count_word;
+  wire        host_go    = host_pending && !slot && !a_write && !initializing;
+  wire        pass_go    = !slot && !host_go && !initializing;
+  wire        meets_a    = (check_hold || a_hold) && a_address == check_visit;
+  wire        pass_stale = pass_word[35:34] != generation;
+  wire [10:0] pass_age   = now_tick - pass_word[24:14];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Ages from half the wrap to 1,983 ticks are old; 1,984 and above are a
+  // stamp later than the crossed one, so young
+  wire        pass_old   = now_valid && pass_age[10] && !(&pass_age[9:6]);
+
   assign a_port_enable  = initializing || a_enable;
   assign a_port_write   = initializing || a_write;
-  assign a_port_address = initializing ? {1'b0, pass_bucket[8:0]} : a_address;
-  assign b_enable       = initializing || !slot || (write_pending && !write_conflict);
+  assign a_port_address = initializing ? {1'b0, pass_visit[8:0]} : a_address;
+  assign b_enable       = initializing || !slot || (write_pending && !meets_a);
   assign b_write        = initializing || slot;
-  assign b_address      = initializing ? {1'b1, pass_bucket[8:0]} :
-                          slot ? write_bucket : pass_bucket;
+  assign b_address      = slot ? check_visit : host_go ? host_bucket : pass_visit[9:0];
+  assign read_count     = {1'b0, count_word};
 
   always @(posedge clk) begin
-    pass_read  <= 1'b0;
-    pass_check <= pass_read;
-    read_valid <= 1'b0;
-    read_word  <= 32'd0;
+    pass_read   <= pass_go;
+    pass_check  <= pass_read;
+    host_check  <= host_go;
+    host_answer <= host_check;
+    pass_word   <= b_read_data;
+    read_valid  <= 1'b0;
+    read_data   <= 32'd0;
+    count_word  <= 9'd0;
 
     if (initializing) begin
-      pass_bucket <= pass_bucket[8:0] == 9'd511 ? 10'd0 : pass_bucket + 10'd1;
+      pass_visit <= pass_visit + 11'd1;
     end else begin
-      slot <= ~slot;
-
-      // Read slot
-      if (!slot) begin
-        pass_read     <= 1'b1;
-        read_conflict <= read_collides;
+      if (!host_go)
+        slot <= ~slot;
+      if (pass_go) begin
+        read_visit <= pass_visit;
+        read_hold  <= a_hold;
+        pass_visit <= pass_visit + 11'd1;
       end
-
-      // Write slot: move the bucket just read on to the check
-      if (slot) begin
+      if (slot)
         write_pending <= 1'b0;
-        if (pass_read) begin
-          write_bucket   <= pass_bucket;
-          write_conflict <= read_conflict | read_collides;
-          pass_bucket    <= pass_bucket + 10'd1;
-        end
-      end
     end
-
-    if (pass_read)
-      pass_word <= b_read_data;
 
     // Write a stale bucket full with no count, and one half a wrap old full with its count
     if (pass_check) begin
-      write_pending <= pass_stale || (pass_age[10] && now_valid);
-      b_write_data  <= {generation, pass_refused, now_tick, cap};
-    end
-    count_word <= 10'd0;
-    if (step[3] && host_item) begin
-      read_valid <= 1'b1;
-      count_word <= refused;
+      check_visit   <= read_visit[9:0];
+      check_hold    <= read_hold;
+      write_pending <= pass_stale || pass_old;
+      b_write_data  <= {generation, pass_word[33:25], now_tick, cap};
+      if (pass_stale)
+        b_write_data[33:25] <= 9'd0;
     end
 
-    // Last refused prefix, the low word kept for the read after the high
-    // word. Bucket counts read as zero during the power-on clear.
+    // Bucket counts, zero for a stale bucket and during the power-on clear
+    if (host_go)
+      host_pending <= 1'b0;
+    if (host_answer) begin
+      read_valid <= 1'b1;
+      if (!pass_stale)
+        count_word <= pass_word[33:25];
+    end
+
+    // Last refused prefix, the low word kept for the read after the high word
     if (read) begin
       case (read_kind)
-        2'd0:
-          read_valid <= initializing;
+        2'd0: begin
+          host_bucket  <= read_bucket;
+          host_pending <= !initializing;
+          read_valid   <= initializing;
+        end
         2'd1: begin
           read_valid  <= 1'b1;
-          read_word   <= last_refused[63:32];
+          read_data   <= last_refused[63:32];
           low_capture <= last_refused[31:0];
         end
         default: begin
           read_valid <= 1'b1;
-          read_word  <= low_capture;
+          read_data  <= low_capture;
         end
       endcase
     end
 
     if (rst) begin
       slot          <= 1'b0;
-      pass_bucket   <= 10'd0;
+      pass_visit    <= 11'd512;
       write_pending <= 1'b0;
       pass_read     <= 1'b0;
       pass_check    <= 1'b0;
+      host_pending  <= 1'b0;
+      host_check    <= 1'b0;
+      host_answer   <= 1'b0;
       read_valid    <= 1'b0;
       low_capture   <= 32'd0;
       b_write_data  <= INIT_WORD;

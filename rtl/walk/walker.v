@@ -46,10 +46,12 @@ module walker #(
 
   // Source budget stage
   input  wire                      budget_enable,
+  input  wire                      budget_flush,
   output reg                       budget_word_valid,
   output reg  [31:0]               budget_word,
-  output wire [27:0]               budget_stamp,
+  output wire [31:0]               budget_stamp,
   output reg                       budget_request,
+  output wire                      budget_old,
   output reg                       budget_frame_end,
   input  wire                      budget_answer,
   input  wire                      budget_admit,
@@ -398,7 +400,20 @@ module walker #(
     end
   end
 
-  assign budget_stamp = stamp[31:4];
+  assign budget_stamp = stamp;
+
+  // Mark a frame that met a flush of its port, whose stamp belongs to the
+  // count before the restart. The stage takes the mark when it takes the
+  // request, which can be after the flush starts.
+  reg frame_flushed;
+
+  always @(posedge clk)
+    if (start)
+      frame_flushed <= budget_flush;
+    else if (budget_flush)
+      frame_flushed <= 1'b1;
+
+  assign budget_old = frame_flushed | budget_flush;
 
   // Prepare the fragment checks while the frame arrives
   reg [16:0] data_len;

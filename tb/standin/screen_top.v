@@ -344,7 +344,7 @@ module standin_regs (
     begin
       case (address)
         16'h0000: read_value = 32'h49505346;
-        16'h0004: read_value = 32'h00010000;
+        16'h0004: read_value = 32'h00020000;
         16'h0008: read_value = control;
         16'h000C: read_value = {16'd0, path_running, 6'd0, 2'b11};
         16'h0044: read_value = mdio_status;

@@ -252,7 +252,7 @@ module tb_host_block;
   time    busy_start;
 
   initial begin
-    reset_values[0]  = 32'h49505346; reset_values[1]  = 32'h00010000; reset_values[2]  = 32'h0;
+    reset_values[0]  = 32'h49505346; reset_values[1]  = 32'h00020000; reset_values[2]  = 32'h0;
     reset_values[3]  = 32'h00006B03; reset_values[4]  = 32'd256;      reset_values[5]  = 32'd10;
     reset_values[6]  = 32'd6667;     reset_values[7]  = 32'd53336;    reset_values[8]  = 32'd80;
     reset_values[9]  = 32'd655360;   reset_values[10] = 32'd73728;    reset_values[11] = 32'd4096;

@@ -114,7 +114,7 @@ module tb_walker;
     .charge_read(charge_read), .charge_data(charge_data), .charge_empty(charge_empty),
     .undecided_long(undecided_long),
     .min_first(min_first), .frag_cost(frag_cost), .frag_depth(frag_depth), .fresh(fresh),
-    .budget_enable(1'b0), .budget_answer(1'b0), .budget_admit(1'b0),
+    .budget_enable(1'b0), .budget_flush(1'b0), .budget_answer(1'b0), .budget_admit(1'b0),
     .rx_frames(ev_rx_frames), .rx_fcs_errors(ev_rx_fcs_errors), .rx_errors(ev_rx_errors),
     .rx_runts(ev_rx_runts), .rx_giants(ev_rx_giants), .ct_frames(ev_ct_frames),
     .fragments(ev_fragments), .drop_shim(ev_drop_shim), .drop_malformed(ev_drop_malformed),
