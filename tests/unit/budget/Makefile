@@ -20,16 +20,68 @@ test:
 	cd $(BUILD) && vvp -n tb_source_budget.vvp | tee test.log
 	@grep -q '^PASS' $(BUILD)/test.log
 
-# Take the token at half a token instead of a whole one; the test must fail
+# Plant one fault per rule in a copy of the stage; the test must fail on each
+PLANT := $(BUILD)/planted
+
+define expect_failure
+	@if cmp -s $(STAGE) $(PLANT)/$(1).v; then echo "planted: the $(1) fault did not apply"; exit 1; fi
+	$(IVERILOG) -o $(PLANT)/$(1).vvp tb_source_budget.v $(PLANT)/$(1).v
+	cd $(PLANT) && vvp -n $(1).vvp > $(1).log || true
+	@if grep -q '^PASS' $(PLANT)/$(1).log; then echo "planted: the test passed the $(1) fault"; exit 1; \
+	elif grep -q '^FAIL: tb_source_budget' $(PLANT)/$(1).log; then grep -m 2 '^FAIL' $(PLANT)/$(1).log; \
+		echo "planted: the test caught the $(1) fault"; \
+	else echo "planted: the test of the $(1) fault did not finish"; exit 1; fi
+endef
+
 planted:
-	@echo "== budget stage with a planted error, the test must fail"
-	@mkdir -p $(BUILD)/planted
-	sed 's/wire        take         = |level\[13:8\];/wire        take         = |level[13:7];/' $(STAGE) > $(BUILD)/planted/source_budget.v
-	@! cmp -s $(STAGE) $(BUILD)/planted/source_budget.v || (echo "planted: the error was not planted"; exit 1)
-	$(IVERILOG) -o $(BUILD)/planted/tb_source_budget.vvp tb_source_budget.v $(BUILD)/planted/source_budget.v
-	cd $(BUILD)/planted && vvp -n tb_source_budget.vvp > test.log; grep "^FAIL" test.log | tail -n 3
-	@grep -q '^FAIL: tb_source_budget' $(BUILD)/planted/test.log || (echo "planted: the test missed the planted error"; exit 1)
-	@echo "planted: the test caught the planted error"
+	@echo "== budget stage with planted faults, the test must fail on each"
+	@mkdir -p $(PLANT)
+	sed -e 's/wire        take         = |level\[13:8\];/wire        take         = |level[13:7];/' \
+	  $(STAGE) > $(PLANT)/half_token.v
+	$(call expect_failure,half_token)
+	sed -e 's/wire        origin_set = accept \&\& !request_old \&\& !origin_valid;/wire        origin_set = accept \&\& !origin_valid;/' \
+	  $(STAGE) > $(PLANT)/origin_from_old.v
+	$(call expect_failure,origin_from_old)
+	sed -e 's/= origin\[2 \* bit_pair\];/= 1'"'"'b0;/' -e 's/= origin\[2 \* bit_pair + 1\];/= 1'"'"'b0;/' \
+	  $(STAGE) > $(PLANT)/raw_ticks.v
+	$(call expect_failure,raw_ticks)
+	sed -e 's/wire \[31:0\] gray_wide  = {now_gray, ^now_gray, 3.d0};/wire [31:0] gray_wide  = {now_gray, 4'"'"'d0};/' \
+	  $(STAGE) > $(PLANT)/gray_decode.v
+	$(call expect_failure,gray_decode)
+	sed -e 's/= origin\[2 \* bit_pair\];/= origin[2 * bit_pair] \& (walk_fragment | bit_pair > 1);/' \
+	  -e 's/= origin\[2 \* bit_pair + 1\];/= origin[2 * bit_pair + 1] \& (walk_fragment | bit_pair > 1);/' \
+	  $(STAGE) > $(PLANT)/now_without_origin_low_bits.v
+	$(call expect_failure,now_without_origin_low_bits)
+	sed -e 's/      write_pending <= pass_stale || pass_old;/      write_pending <= pass_old;/' \
+	  $(STAGE) > $(PLANT)/stale_kept.v
+	$(call expect_failure,stale_kept)
+	sed -e 's/generation + 2.d1 != oldest/1'"'"'b1/' $(STAGE) > $(PLANT)/fourth_at_once.v
+	$(call expect_failure,fourth_at_once)
+	sed -e 's/sweep_end\[generation\] <= {~pass_visit\[10\], pass_visit\[9:0\]};/sweep_end[generation] <= pass_visit;/' \
+	  $(STAGE) > $(PLANT)/sweep_short.v
+	$(call expect_failure,sweep_short)
+	sed -e 's/wire        flip       = clear_pending \&\& !working \&\& !a_hold \&\&/wire        flip       = clear_pending \&\&/' \
+	  $(STAGE) > $(PLANT)/flip_in_flight.v
+	$(call expect_failure,flip_in_flight)
+	sed -e 's/if ((flip || enable != enable_seen) \&\& !working)/if (enable != enable_seen \&\& !working)/' \
+	  $(STAGE) > $(PLANT)/keep_hash_on_flip.v
+	$(call expect_failure,keep_hash_on_flip)
+	sed -e 's/if ((flip || enable != enable_seen) \&\& !working)/if (flip \&\& !working)/' \
+	  $(STAGE) > $(PLANT)/keep_hash_on_enable.v
+	$(call expect_failure,keep_hash_on_enable)
+	sed -e 's/wire        pass_old   = now_valid \&\& pass_age\[10\] \&\& !(\&pass_age\[9:6\]);/wire        pass_old   = now_valid \&\& pass_age[10];/' \
+	  $(STAGE) > $(PLANT)/negative_age_old.v
+	$(call expect_failure,negative_age_old)
+	sed -e 's/wire        pass_go    = !slot \&\& !host_go \&\& !initializing;/wire        pass_go    = !slot \&\& !host_go \&\& !initializing \&\& enable;/' \
+	  $(STAGE) > $(PLANT)/pass_when_enabled.v
+	$(call expect_failure,pass_when_enabled)
+	sed -e 's/        count_word <= pass_word\[33:25\];/        count_word <= pass_word[33:25] + 9'"'"'d1;/' \
+	  $(STAGE) > $(PLANT)/count_read.v
+	$(call expect_failure,count_read)
+	sed -e 's/wire        meets_a    = (check_hold || a_hold) \&\& a_address == check_visit;/wire        meets_a    = 1'"'"'b0;/' \
+	  $(STAGE) > $(PLANT)/pass_over_update.v
+	$(call expect_failure,pass_over_update)
+	@echo "planted: the test caught every planted fault"
 
 clean:
 	rm -rf $(BUILD)
