@@ -107,11 +107,11 @@ module source_budget (
   // The lane is zero before it takes the key, then takes each word and
   // applies the three finishing pairs, h ^= h >> 15 and h += rotl(h, 11),
   // one pair per cycle. Every step uses the one adder.
-  reg  [1:0]  finish_step;
+  reg  [2:0]  finish;
   reg         hash_done;
   reg  [31:0] hash;
   wire        key_step  = (word_valid && first_word) || redo[1];
-  wire        finishing = finish_step != 2'd0;
+  wire        finishing = |finish;
   wire [31:0] mixed     = hash ^ word_low;
   wire [31:0] folded    = hash ^ {15'd0, hash[31:15]};
   wire [31:0] addend_a  = word_step ? {mixed[24:0], mixed[31:25]} : folded;
@@ -123,14 +123,11 @@ module source_budget (
     else if (key_step || word_step || finishing)
       hash <= addend_a + addend_b;
 
-    if (word_step && word_last)
-      finish_step <= 2'd1;
-    else if (finishing)
-      finish_step <= finish_step + 2'd1;
-    if (finish_step == 2'd3)
+    finish <= {finish[1:0], word_step && word_last};
+    if (finish[2])
       hash_done <= 1'b1;
     if (key_step || redo[0] || rst)
-      finish_step <= 2'd0;
+      finish <= 3'd0;
     if (key_step || rst)
       hash_done <= 1'b0;
   end
@@ -142,62 +139,59 @@ module source_budget (
   // stamp. The pairs are placed so that the last one ends on bit s+10, the
   // first taking a zero below bit 0 where s is even. A flip or a new origin
   // stops the walk, and only a current-stamp walk that started after them
-  // gives a tick.
+  // gives a tick. A pair is shifted into place in one cycle, picked in the
+  // next and subtracted in the third.
   // The current stamp is a snapshot of the Gray count, whose stamp bits 3:0
   // are zero. With the count's parity as Gray bit 3 they are zero in binary
   // too, the parity of all Gray bits is zero, and each binary bit is the
   // parity of the Gray bits below it.
   reg         walk_busy, walk_fragment, tick_ready, tick_zero, now_valid;
   reg  [3:0]  pair;
-  reg  [4:0]  odd_pair;
   reg  [10:0] tick, now_tick;
   (* async_reg = "true" *) reg [27:0] gray_meta;
   reg  [27:0] gray_sync, now_gray;
   wire [31:0] gray_wide  = {now_gray, ^now_gray, 3'd0};
   wire        walk_start = word_valid && first_word;
 
-  // Even bits, and odd bits over a zero below bit 0
-  wire [15:0] stamp_even, origin_even, gray_even;
-  wire [16:0] stamp_odd, origin_odd, gray_odd;
+  // Shift each half of a word left in a multiplier, so that bits 2j-1 to
+  // 2j+1 of the word land on product bits 16 to 18. The halves carry one
+  // bit below them, a zero for the lower half. The half that does not hold
+  // the pair is multiplied by zero.
+  reg         shift_valid, shift_first, shift_last, shift_fragment;
+  reg  [16:0] shift_lower, shift_upper;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [33:0] stamp_lower  = {frame_stamp[15:0], 1'b0} * shift_lower;
+  wire [33:0] stamp_upper  = frame_stamp[31:15] * shift_upper;
+  wire [33:0] origin_lower = {origin[15:0], 1'b0} * shift_lower;
+  wire [33:0] origin_upper = origin[31:15] * shift_upper;
+  wire [33:0] gray_lower   = {gray_wide[15:0], 1'b0} * shift_lower;
+  wire [33:0] gray_upper   = gray_wide[31:15] * shift_upper;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign stamp_odd[0]  = 1'b0;
-  assign origin_odd[0] = 1'b0;
-  assign gray_odd[0]   = 1'b0;
+  // Bits 2j+1 to 2j-1 of each word
+  reg         pick_valid, pick_first, pick_last, pick_fragment;
+  reg  [2:0]  stamp_bits, origin_bits, gray_bits;
 
-  genvar bit_pair;
-  generate
-    for (bit_pair = 0; bit_pair < 16; bit_pair = bit_pair + 1) begin : pairs
-      assign stamp_even[bit_pair]    = frame_stamp[2 * bit_pair];
-      assign stamp_odd[bit_pair + 1] = frame_stamp[2 * bit_pair + 1];
-      assign origin_even[bit_pair]    = origin[2 * bit_pair];
-      assign origin_odd[bit_pair + 1] = origin[2 * bit_pair + 1];
-      assign gray_even[bit_pair]    = gray_wide[2 * bit_pair];
-      assign gray_odd[bit_pair + 1] = gray_wide[2 * bit_pair + 1];
-    end
-  endgenerate
-
-  // Pick the even and odd bit of each word in one cycle, subtract in the next
-  reg         pick_valid, pick_last, pick_fragment;
-  reg         stamp_even_bit, stamp_odd_bit, origin_even_bit, origin_odd_bit, gray_even_bit, gray_odd_bit;
-
-  // Put the low bit first; the odd bit is the lower where s is even
-  wire        stamp_low   = phase ? stamp_odd_bit : stamp_even_bit;
-  wire        stamp_high  = phase ? stamp_even_bit : stamp_odd_bit;
-  wire        origin_low  = phase ? origin_odd_bit : origin_even_bit;
-  wire        origin_high = phase ? origin_even_bit : origin_odd_bit;
-  wire        gray_low    = phase ? gray_odd_bit : gray_even_bit;
-  wire        gray_high   = phase ? gray_even_bit : gray_odd_bit;
+  // Put the low bit first; the pair is bits 2j-1 and 2j where s is even
+  wire        stamp_low   = phase ? stamp_bits[0] : stamp_bits[1];
+  wire        stamp_high  = phase ? stamp_bits[1] : stamp_bits[2];
+  wire        origin_low  = phase ? origin_bits[0] : origin_bits[1];
+  wire        origin_high = phase ? origin_bits[1] : origin_bits[2];
+  wire        gray_low    = phase ? gray_bits[0] : gray_bits[1];
+  wire        gray_high   = phase ? gray_bits[1] : gray_bits[2];
 
   // Subtraction state
   reg         walk_borrow, gray_parity;
   reg  [8:0]  collected;
 
-  // Subtract the pair
-  wire        minuend_low  = pick_fragment ? stamp_low : gray_parity;
-  wire        minuend_high = pick_fragment ? stamp_high : gray_parity ^ gray_low;
-  wire        borrow_mid   = (!minuend_low && origin_low) || (minuend_low == origin_low && walk_borrow);
+  // Subtract the pair, from no borrow and even parity at the first
+  wire        borrow_in    = walk_borrow && !pick_first;
+  wire        parity_in    = gray_parity && !pick_first;
+  wire        minuend_low  = pick_fragment ? stamp_low : parity_in;
+  wire        minuend_high = pick_fragment ? stamp_high : parity_in ^ gray_low;
+  wire        borrow_mid   = (!minuend_low && origin_low) || (minuend_low == origin_low && borrow_in);
   wire        borrow_out   = (!minuend_high && origin_high) || (minuend_high == origin_high && borrow_mid);
-  wire        difference_low  = minuend_low ^ origin_low ^ walk_borrow;
+  wire        difference_low  = minuend_low ^ origin_low ^ borrow_in;
   wire        difference_high = minuend_high ^ origin_high ^ borrow_mid;
   wire [10:0] walk_result  = {difference_high, difference_low, collected};
 
@@ -233,22 +227,24 @@ module source_budget (
       now_gray      <= gray_sync;
     end
 
-    // Pick
-    pick_valid      <= walk_busy && !walk_start;
-    pick_last       <= pair == last_pair;
-    pick_fragment   <= walk_fragment;
-    stamp_even_bit  <= stamp_even[pair];
-    stamp_odd_bit   <= stamp_odd[odd_pair];
-    origin_even_bit <= origin_even[pair];
-    origin_odd_bit  <= origin_odd[odd_pair];
-    gray_even_bit   <= gray_even[pair];
-    gray_odd_bit    <= gray_odd[odd_pair];
+    // Shift and pick
+    shift_valid    <= walk_busy && !walk_start;
+    shift_first    <= pair == 4'd0;
+    shift_last     <= pair == last_pair;
+    shift_fragment <= walk_fragment;
+    shift_lower    <= pair[3] ? 17'd0 : 17'h10000 >> {pair[2:0], 1'b0};
+    shift_upper    <= pair[3] ? 17'h10000 >> {pair[2:0], 1'b0} : 17'd0;
+    pick_valid     <= shift_valid;
+    pick_first     <= shift_first;
+    pick_last      <= shift_last;
+    pick_fragment  <= shift_fragment;
+    stamp_bits     <= stamp_upper[18:16] | stamp_lower[18:16];
+    origin_bits    <= origin_upper[18:16] | origin_lower[18:16];
+    gray_bits      <= gray_upper[18:16] | gray_lower[18:16];
     if (walk_start || !walk_busy) begin
-      pair     <= 4'd0;
-      odd_pair <= {4'd0, !phase};
+      pair <= 4'd0;
     end else begin
-      pair     <= pair + 4'd1;
-      odd_pair <= odd_pair + 5'd1;
+      pair <= pair + 4'd1;
       if (pair == last_pair)
         walk_busy <= 1'b0;
     end
@@ -257,7 +253,7 @@ module source_budget (
     if (pick_valid) begin
       collected   <= {difference_high, difference_low, collected[8:2]};
       walk_borrow <= borrow_out;
-      gray_parity <= gray_parity ^ gray_low ^ gray_high;
+      gray_parity <= parity_in ^ gray_low ^ gray_high;
       if (pick_last) begin
         if (pick_fragment) begin
           tick       <= walk_result;
@@ -269,14 +265,9 @@ module source_budget (
       end
     end
 
-    // Start from no borrow and even parity
-    if (walk_start || !walk_busy) begin
-      walk_borrow <= 1'b0;
-      gray_parity <= 1'b0;
-    end
-
     // Stop the walk at a flip or a new origin, whose fragment is at tick 0
     if (flip || origin_set) begin
+      shift_valid <= 1'b0;
       pick_valid <= 1'b0;
       now_valid  <= 1'b0;
       if (!walk_start)
@@ -286,6 +277,7 @@ module source_budget (
       tick <= 11'd0;
     if (rst) begin
       walk_busy  <= 1'b0;
+      shift_valid <= 1'b0;
       pick_valid <= 1'b0;
       tick_ready <= 1'b0;
       now_valid  <= 1'b0;
@@ -463,7 +455,7 @@ module source_budget (
   // of the write. Port A holds a bucket for seven cycles, longer than the
   // pass's window, so it cannot hold it only in between, and its next update
   // comes much later, so its address in the write cycle is the one it held.
-  // A host read waits a cycle where port A writes.
+  // A host read waits while port A holds a bucket.
   // The power-on clear writes buckets n and 512 + n together.
   reg         slot, pass_read, read_hold, check_hold, write_pending;
   reg         host_pending, host_check, host_answer;
@@ -474,7 +466,7 @@ module source_budget (
   reg  [35:0] pass_word;
   reg  [31:0] low_capture;
   reg  [8:0]  count_word;
-  wire        host_go    = host_pending && !slot && !a_write && !initializing;
+  wire        host_go    = host_pending && !slot && !a_hold && !initializing;
   wire        pass_go    = !slot && !host_go && !initializing;
   wire        meets_a    = (check_hold || a_hold) && a_address == check_visit;
   wire        pass_stale = pass_word[35:34] != generation;
@@ -522,9 +514,7 @@ module source_budget (
       check_visit   <= read_visit[9:0];
       check_hold    <= read_hold;
       write_pending <= pass_stale || pass_old;
-      b_write_data  <= {generation, pass_word[33:25], now_tick, cap};
-      if (pass_stale)
-        b_write_data[33:25] <= 9'd0;
+      b_write_data  <= {generation, pass_word[33:25] & {9{!pass_stale}}, now_tick, cap};
     end
 
     // Bucket counts, zero for a stale bucket and during the power-on clear

@@ -42,14 +42,13 @@ planted:
 	sed -e 's/wire        origin_set = accept \&\& !request_old \&\& !origin_valid;/wire        origin_set = accept \&\& !origin_valid;/' \
 	  $(STAGE) > $(PLANT)/origin_from_old.v
 	$(call expect_failure,origin_from_old)
-	sed -e 's/= origin\[2 \* bit_pair\];/= 1'"'"'b0;/' -e 's/= origin\[2 \* bit_pair + 1\];/= 1'"'"'b0;/' \
+	sed -e 's/= {origin\[15:0\], 1.b0} \* shift_lower;/= 34'"'"'d0;/' -e 's/= origin\[31:15\] \* shift_upper;/= 34'"'"'d0;/' \
 	  $(STAGE) > $(PLANT)/raw_ticks.v
 	$(call expect_failure,raw_ticks)
 	sed -e 's/wire \[31:0\] gray_wide  = {now_gray, ^now_gray, 3.d0};/wire [31:0] gray_wide  = {now_gray, 4'"'"'d0};/' \
 	  $(STAGE) > $(PLANT)/gray_decode.v
 	$(call expect_failure,gray_decode)
-	sed -e 's/= origin\[2 \* bit_pair\];/= origin[2 * bit_pair] \& (walk_fragment | bit_pair > 1);/' \
-	  -e 's/= origin\[2 \* bit_pair + 1\];/= origin[2 * bit_pair + 1] \& (walk_fragment | bit_pair > 1);/' \
+	sed -e 's/= {origin\[15:0\], 1.b0} \* shift_lower;/= {origin[15:4], origin[3:0] \& {4{shift_fragment}}, 1'"'"'b0} * shift_lower;/' \
 	  $(STAGE) > $(PLANT)/now_without_origin_low_bits.v
 	$(call expect_failure,now_without_origin_low_bits)
 	sed -e 's/      write_pending <= pass_stale || pass_old;/      write_pending <= pass_old;/' \
