@@ -237,7 +237,7 @@ The links of section Links to the shared units of the specification were reviewe
 Later release
 -------------
 
-The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, but no RTL of the budget has run them yet. The unit scenarios of the budget stage and the walker are not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, and every CI case among them passes on the RTL in ``make sim``. The long case ``long_source_flood`` has not been run on the RTL. The unit scenarios of the budget stage named below are in ``tests/unit/budget/tb_source_budget.v`` and pass in ``make unit-budget``, and ``make -C tests/unit/budget planted`` shows each of them failing on a fault planted in a copy of the stage. The walker's scenario ``budget_wait`` is not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - The plan clears a table by writing it while the port's fragments wait. Written through port B, 1,024 buckets take 11.4 us. A key write at rated load stops every walker with a fragment at its close step, and a 1,518-byte unfragmented frame behind it leaves after 13.4 + 11.4 = 24.8 us, against the 16 us limit.
      - high
      - Departure. Each bucket carries a generation bit. A clear flips the port's generation in one cycle, a bucket of the old generation reads as full with a refused count of 0, and the refresh pass rewrites each such bucket within 22.8 us. Only a second clear of one port within that time waits, and the interface specification asks the host to leave 25 us between clears. A core reset writes the table through both ports in 512 cycles, before the budget can be enabled again.
-     - CI case ``budget_key_write`` (key and three shape writes at rated load, unfragmented frames within 16 us) and model unit test ``test_key_write_sets_table_full``; unit scenario ``clear_flip`` of the budget stage not written
+     - CI case ``budget_key_write`` (key and three shape writes at rated load, unfragmented frames within 16 us) and model unit test ``test_key_write_sets_table_full``; unit scenario ``clear_flip`` of the budget stage (a bucket emptied before four clears a pass apart is full after the generation wraps, planted fault ``stale_kept``)
    * - P7
      - The plan clears a table at power-on, storage reset, port flush and key write. The host changes the slice of port 0 from 15 to 4 in mid-traffic. Every stored time holds stamp bits 25:15 and is now compared with bits 14:4, so the elapsed time of a bucket touched 10 ms earlier is arbitrary, and the model cannot follow it.
      - medium
@@ -297,39 +297,39 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - The byte stamp counts from the release of the receive reset, an unknown value N0 at the model's time 0, and restarts at every flush. At s = 13, one token per tick and burst 1, two fragments of one source with SFDs 102 byte times apart admit both when a multiple of 8,192 falls between their stamps and refuse the second when none does, so the model cannot decide ``stamp[s+10:s]``.
      - high
      - The stage latches per port the SFD stamp of the first fragment that reaches step d after each clear (the origin), and the tick is ``(stamp - origin)[s+10:s]``, as is the refresh pass's ``now``. A fragment read whole before its port's flush and decided after the flip is admitted without a bucket update and never sets the origin, because its stamp is of the old count. The model slices stamp less origin and keeps the candidate origins as a range where the first fragment is in doubt.
-     - model unit tests ``test_ticks_count_from_origin``, ``test_ticks_count_from_origin_case``, ``test_origin_in_doubt_gives_a_tick_range`` and ``test_flush_origin_comes_from_new_fragments``; CI case ``budget_origin_phase`` (the same pair at eight phases of the first SFD, one of which straddles a tick boundary of the raw count for any start value)
+     - model unit tests ``test_ticks_count_from_origin``, ``test_ticks_count_from_origin_case``, ``test_origin_in_doubt_gives_a_tick_range`` and ``test_flush_origin_comes_from_new_fragments``; CI case ``budget_origin_phase`` (the same pair at eight phases of the first SFD, one of which straddles a tick boundary of the raw count for any start value); unit scenario ``origin`` of the budget stage, with a flushed fragment first after a clear that must not set the origin (planted faults ``origin_from_old`` and ``raw_ticks``)
    * - Q2
      - A ``BUDGET_KEY`` write and then a ``BUDGET_SHAPE0`` write 7.1 us later: with one generation bit the second clear waits for the rest of the pass, 22.8 - 7.1 = 15.7 us, so a 1,518-byte frame behind the waiting fragment gains at least 15.7 + 0.9 = 16.6 us, and up to 29.1 us with a fragment in transmission ahead of it, against 16 us. A flush after a key write can hold the walker long enough to overflow the RX FIFO.
      - medium
      - The generation has two bits, taken from the refused count, which is now 9 bits and saturates at 511. A clear advances g mod 4 and starts a count of 1,024 visits, and a flip waits only while the generation it would reuse is still in the table, that is for a fourth clear within one pass. Host writes are at least 7.1 us apart, so the wait is at most 1.5 us and the latency bound 15.1 us. Four clears within 21.3 us need a flush of the port, and that port's frames can then wait up to 36.4 us, as the specification states. The model refuses four clears of one enabled port within 24.8 us.
-     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us). Four clears within one pass, and the wait they cause, cannot be decided by the model and are not covered at the top level; unit scenario ``clear_flip`` of the budget stage, not written
+     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us). Four clears within one pass, and the wait they cause, cannot be decided by the model and are not covered at the top level; unit scenario ``clear_flip`` of the budget stage (three clears take effect at once, the fourth and a fragment behind it wait until the pass has swept the first clear's generation, 2,048 to 2,088 cycles after it, planted faults ``fourth_at_once`` and ``sweep_short``)
    * - Q3
      - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
      - medium
      - A flip takes effect only in a cycle in which no port-A update of the port is in flight, at most 12 cycles later, so every port-A write after a flip carries the new generation, and a fragment writes back the generation in force at its request. A pass write is dropped if port A holds the bucket, from its read to its write, in any cycle of the pass's read-to-write window. The delay lies inside the 1 us that the model's refusal and doubt windows leave around every clear.
-     - model unit test ``test_settings_taken_at_the_close_request``. A flip inside a 12-cycle update is a core-cycle race that no top-level case can place; unit scenario ``flip_in_flight`` of the budget stage (a flip in each cycle of an update, and a pass visit on the same bucket), not written
+     - model unit test ``test_settings_taken_at_the_close_request``. A flip inside an update is a core-cycle race that no top-level case can place; unit scenario ``flip_in_flight`` of the budget stage (a clear in each of 12 cycles from the request, the fragment decided on the old table and the next three on the cleared one, and no generation change while an update is in flight, planted fault ``flip_in_flight``) and ``pass_meets_update`` (the pass visiting the bucket of an update from before its read to after its write, planted fault ``pass_over_update``)
    * - Q4
      - A 1,500-byte fragment of source S whose bucket is empty. A ``BUDGET_KEY`` write takes effect 6 us after its SFD, after the prefix handoff and 6 us before its end. The hardware decides it with the old key against the cleared table, where the model takes the new key and the full table, and the two can differ in bucket and in decision.
      - medium
      - A flip or a change of the port's enable bit discards a precomputed hash and slice, and the stage computes them again at the close request, 9 cycles more once per write. Every fragment is decided wholly with the settings in force at its close request. A recomputing fragment takes at most 58 walker cycles, within the 59.8 of the shortest fragment that reaches step d.
-     - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_key_write`` (the key write takes effect in the middle of a 1,482-byte fragment of a source with an empty bucket, which passes)
+     - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_key_write`` (the key write takes effect in the middle of a 1,482-byte fragment of a source with an empty bucket, which passes); unit scenarios ``recompute_flip`` and ``recompute_enable`` of the budget stage (the bucket of the new key, 8 cycles more for the hash, planted faults ``keep_hash_on_flip`` and ``keep_hash_on_enable``)
    * - Q5
      - At s = 4 a tick is 128 ns. With ``now`` up to 1 us behind, a fragment whose SFD is 0.6 us before the pass reads its bucket has an age of -3 ticks, which is 2,045 modulo 2^11 and at least 1,024, so the pass sets a bucket full that the fragment has just emptied.
      - low
      - The crossed stamp lags by under 0.5 us, bits 3:0 included, as given in the crossing list. The pass writes a bucket full only for ages of 1,024 to 1,983 ticks, and takes 1,984 and above as negative. A bucket that turns half a wrap old is written by an age of 1,206 ticks at s = 4.
-     - not covered at the top level, because the pass changes no decision that the ports show; unit scenario ``pass_age_negative`` of the budget stage and ``make crossings`` on the first routed run with the stage, not written or run
+     - not covered at the top level, because the pass changes no decision that the ports show; unit scenario ``pass_age_negative`` of the budget stage (ages of 1,023, 1,024, 1,983 and 1,984 ticks, with the origin 8 byte times past a boundary of the crossed count, planted faults ``negative_age_old`` and ``now_without_origin_low_bits``); ``make crossings`` on the first routed run with the stage, not run
    * - Q6
      - A port's budget is disabled for 600 ms at s = 15 (a wrap of 537 ms) and enabled again. If the pass stopped while the budget was off, a bucket last used 600 ms before would show an age of 63 ms, 120 ticks, and refill only 94 tokens in 1/256 where the model fills it.
      - low
      - The specification states that the pass runs whatever ``BUDGET_CONTROL`` holds, and that the model relies on this.
-     - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 2,064 ticks after the bucket's last update, and twenty fragments passing while it is off)
+     - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 2,064 ticks after the bucket's last update, and twenty fragments passing while it is off); unit scenario ``pass_disabled`` of the budget stage (planted fault ``pass_when_enabled``)
    * - Q7
      - A source refused 600 times since the last clear shows 511, and the host cannot see refusals after saturation without a clear, which also fills every bucket of the port.
      - low
      - None in this release. The count marks heavy buckets and is not an accounting counter. ``drop_source_budget`` counts every refusal exactly, a saturated count still marks the buckets refused most since the last clear, and a clear on read would race the fragment updates of the same bucket. The specification states the limit where it describes what the host sees.
-     - model unit test ``test_refused_count_saturates``
+     - model unit test ``test_refused_count_saturates``; the budget stage's unit test (515 refusals read back as 511)
    * - Q8
      - A host that reads ``VERSION`` cannot tell the budget registers from release 1.0, because it still reads 0x00010000 although the map has grown.
      - low
      - ``VERSION`` reads 0x00020000. With the budget disabled every output matches release 1.0 except that register, which the specification states. The model's reads after a core or host reset and the testbench's setup check expect the new value.
-     - ``reset_core`` and ``reset_host`` (the read after the reset), model unit test ``test_reads_after_core_and_host_resets``, and the testbench setup check of every case
+     - ``reset_core`` and ``reset_host`` (the read after the reset), model unit test ``test_reads_after_core_and_host_resets``, the testbench setup check of every case in ``make sim``, and the host block's unit test

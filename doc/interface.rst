@@ -195,14 +195,14 @@ Requests                                            Outcome
 a fragment and the refresh pass on one bucket       The pass drops its write if port A read or wrote the bucket in any cycle from
                                                     the pass's read to its write. No decision depends on which comes first.
 a ``BUDGET_COUNT`` read and a fragment on the       The read returns the count before or after the fragment's update, never a
-selected bucket                                     mix. The order is free. A read that would meet port A's write of the same
-                                                    bucket in one cycle waits a cycle.
+selected bucket                                     mix. The order is free. A read waits while port A updates a bucket, at
+                                                    most 7 cycles.
 a ``LAST_REFUSED_HIp`` read and a refusal on        The read returns the previous or the new prefix, and the low word read after
 port p                                              it belongs to the same fragment. The order is free.
 a write to ``BUDGET_CONTROL``, ``BUDGET_KEY`` or    Takes effect for fragments whose close request comes after the write, also
 ``BUDGET_SHAPEp`` and a fragment of that port       where the fragment was still arriving when the write took effect. A fragment
                                                     is decided wholly with the key, shape, enable, table and origin in force at
-                                                    its close request. The flip of a clearing write waits up to 12 core cycles
+                                                    its close request. The flip of a clearing write waits up to 17 core cycles
                                                     for an update of the port in flight. Which fragments come before the write
                                                     is free.
 a port flush or storage reset and a fragment at     The fragment is decided against the old table or against the full one. The

@@ -281,22 +281,24 @@ For a fragment with tick t whose source falls in bucket b, the stage reads b on 
 
 Because the time truncates the stamp, refills add up exactly: two updates at ticks t1 and t2 give the same level as one at t2. Tokens arrive in steps of R/256 per tick.
 
-Every fragment is decided wholly with the key, shape, enable, generation and origin in force at its close request. While the port's budget is enabled, the walker hands the stage the prefix as soon as it has latched the second prefix word, with the frame's stamp, and the stage hashes and slices while the rest of the frame goes by. The hash takes 9 cycles (the key, two words, three finishing pairs). In the shortest fragment that can reach step d, 67 bytes, at least 10 stream words follow the prefix, and the walker reads at most one per cycle, so the hash is done by the close step. If the frame is not a fragment or fails steps a to c, the hash is dropped. The walker asks for the decision at its close step if the port's budget is enabled then. A flip of the port's generation or a change of its enable bit between the handoff and the close request discards the hash and the slice, and the stage computes them again from the latched prefix and stamp after the request, which adds 9 cycles. This happens to at most one fragment of a port per register write or flush. One bucket update takes at most 12 core cycles from the request to the answer, or 21 where the hash is computed again:
+Every fragment is decided wholly with the key, shape, enable, generation and origin in force at its close request. The walker hands the stage the two prefix words as they go by, with the frame's stamp, whether or not the port's budget is enabled. The stage latches them, hashes them and walks the fragment's slice while the rest of the frame goes by. The hash takes 7 cycles (the key, two words, three finishing pairs and the result registered). The slice walk subtracts the origin from the stamp two bits a cycle from bit 0 and keeps bits s + 10 to s, in at most 19 cycles from the first prefix word. In the shortest fragment that can reach step d, 67 bytes, at least 10 stream words follow the prefix, and the walker reads at most one per cycle, so the hash is done by the close request, and so is the slice for s up to 13. At s = 20 and 21 the slice is done at most 4 cycles after the request. If the frame is not a fragment or fails steps a to c, both are dropped. The walker asks for the decision at its close step if the port's budget is enabled then. A flip of the port's generation or a change of its enable bit between the handoff and the close request discards the hash, and the stage computes it again from the latched prefix after the request, which adds 8 cycles. The slice needs no second walk. After a flip the fragment is the first to reach step d, so it sets the origin and is at tick 0, and an enable change leaves the origin and the slice as they were. This happens to at most one fragment of a port per register write or flush. One bucket update takes 9 core cycles from the request to the answer at the walker, at most 13 where the slice is done late, and 17 where the hash is computed again:
 
 ======  ===========================================================================
 Cycle   Step
 ======  ===========================================================================
-0       request registered
-1       port A read of the bucket
-2-3     read data, registered
+0       request registered and taken
+1       port A address registered
+2       port A read of the bucket
+3       read data registered
 4       generation check, elapsed ticks, multiplier inputs registered
-5-6     ``e x R`` in a MULT18X18D (11 by 16 bits)
-7       refill and cap at the burst
-8       compare, take the token or count the refusal, port A write
-9-10    answer registered at the stage and at the walker
+5       ``e x R`` in a MULT18X18D (11 by 16 bits), product registered
+6       refill and cap at the burst
+7       compare, take the token or count the refusal, answer and write data registered
+8       port A write
+9       answer registered at the walker
 ======  ===========================================================================
 
-Where the hash is computed again, cycles 0 to 8 of the request compute it and the steps above follow 9 cycles later. Port A holds the bucket from its read to its write for 8 cycles. The walker's unit test puts a short admitted fragment at 30 to 37 cycles, so with the budget on it takes at most 49, within the 56 cycles of a minimum frame and the 59.8 cycles (83 byte times) of the shortest fragment that reaches step d. A fragment whose hash is computed again takes at most 58, still within its own 59.8 cycles, and the 512-word RX FIFO absorbs the 2 cycles that it can cost a minimum frame behind it. A fragment that the budget refuses takes as long. The walker waits for each answer before it reads on, so two fragments of one port never meet on one bucket.
+Where the hash is computed again, cycles 1 to 8 of the request compute it and the steps above from cycle 1 follow 8 cycles later. Where the slice is done late, they follow at most 4 cycles later. Port A holds the bucket from its read to its write for 7 cycles. The walker's unit test puts a short admitted fragment at 30 to 37 cycles, so with the budget on it takes at most 50, within the 56 cycles of a minimum frame and the 59.8 cycles (83 byte times) of the shortest fragment that reaches step d. A fragment whose hash is computed again takes at most 54, also within the 56 cycles. A fragment that the budget refuses takes as long. The walker waits for each answer before it reads on, so two fragments of one port never meet on one bucket.
 
 Refresh pass
 ~~~~~~~~~~~~
@@ -307,12 +309,12 @@ The stored time wraps, so a bucket that has been idle for a whole wrap would loo
 - a bucket whose age ``(now - time) mod 2^11`` is from 1,024 ticks, half the wrap, to 1,983 ticks is written full with its refused count kept;
 - any other bucket is left alone. An age of 1,984 ticks or more is a negative age of at most 64 ticks, a bucket that a fragment wrote with a stamp later than ``now``, and is young.
 
-``now`` is ``(now_stamp - origin) mod 2^32`` sliced as a fragment's stamp is, where ``now_stamp`` is the port's current byte stamp as seen in ``core_clk``. Bits 31:4 of each network port's byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and bits 3:0 are taken as zero. The crossed stamp lags the true one by less than 0.5 us, missing bits included (see the crossing list of the clock and reset plan), which is at most 4 ticks at s = 4, well inside the 64 ticks that the pass reads as negative. The time that the pass writes into a full bucket does not matter, because a full bucket stays full for any elapsed time. A pass write is dropped if port A holds the same bucket, from its read to its write, in any cycle from the pass's read of it to its write. The fragment has then just updated the bucket, and the next pass looks at it again.
+``now`` is ``(now_stamp - origin) mod 2^32`` sliced as a fragment's stamp is, where ``now_stamp`` is the port's current byte stamp as seen in ``core_clk``. Bits 31:4 of each network port's byte stamp cross into ``core_clk`` as a Gray count through a two-flop synchronizer, and bits 3:0 are taken as zero. The stage turns the crossed count into ``now`` with the walk that slices a fragment's stamp, repeated whenever no fragment is being walked. At s = 4 a walk gives ``now`` 10 cycles after its snapshot and the next walk starts 9 cycles after the last, and a fragment's walk can stop one and hold the next back, so ``now`` is at most 37 cycles (0.41 us) older than its snapshot. The crossed count lags the true stamp by under 0.16 us with its missing bits (see the crossing list of the clock and reset plan). ``now`` therefore lags the true stamp by less than 0.6 us, which is at most 5 ticks at s = 4, well inside the 64 ticks that the pass reads as negative. The time that the pass writes into a full bucket does not matter, because a full bucket stays full for any elapsed time. A pass write is dropped if port A holds the same bucket, from its read to its write, in any cycle from the pass's read of it to its write. The fragment has then just updated the bucket, and the next pass looks at it again.
 
 The pass changes no decision, for two reasons.
 
-- A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, 23.3 us in all or 182 ticks at s = 4, so at an age of at most 1,206 ticks, below the 1,984 at which the pass would take it for young and far below the wrap. At larger s the same time is fewer ticks.
-- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us and a flip and a hash computed again 0.2 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
+- A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, 23.4 us in all or 183 ticks at s = 4, so at an age of at most 1,207 ticks, below the 1,984 at which the pass would take it for young and far below the wrap. At larger s the same time is fewer ticks.
+- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us and a flip and a hash computed again 0.3 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
 
 The reference model therefore computes the elapsed ticks without the wrap and never models the pass.
 
@@ -334,7 +336,7 @@ clock)                                   port
 ``BUDGET_SHAPEp`` write that is taken    p        generation flip when the write takes effect
 =======================================  =======  ====================================================
 
-The generation g of a port has two bits. A flip advances it to ``(g + 1) mod 4`` in one cycle, and from then on every bucket of an older generation reads as full with a refused count of 0. A flip takes effect only in a cycle in which no port-A update of that port is in flight, from its request to its write, so it can wait up to 12 cycles, and a request that arrives while a flip waits is taken after it. Every port-A write after a flip therefore carries the new generation. A fragment whose close request comes after the flip sees the cleared table, and one whose request came before sees the old one.
+The generation g of a port has two bits. A flip advances it to ``(g + 1) mod 4`` in one cycle, and from then on every bucket of an older generation reads as full with a refused count of 0. A flip takes effect only in a cycle in which no port-A update of that port is in flight, from its request to its write, so it can wait up to 13 cycles, or 17 where the hash is computed again, and a request that arrives while a flip waits is taken after it. Every port-A write after a flip therefore carries the new generation. A fragment whose close request comes after the flip sees the cleared table, and one whose request came before sees the old one.
 
 Each flip starts a count of 1,024 pass visits, and when the count ends, the pass has rewritten every bucket of the generation before that flip. The stage keeps the pass position of its port's last three flips to follow these counts. A bucket of a generation that a flip is about to reuse would come back with its old tokens, so a flip waits while the generation three flips back is still in the table, that is while a fourth clear of the port comes within 1,024 visits of the first. The stage answers no request of that port in the meantime, so the port's fragments, and the unfragmented frames behind them in the walker, wait with it, for at most 22.8 us less the time since the first of the four. Writes from the host take effect at least 7.1 us apart, so four host writes that clear one port span at least 21.3 us, and the fourth waits at most 1.5 us. Leave at least 25 us between the first and the fourth of any four writes that clear one port, and none waits.
 
@@ -377,7 +379,7 @@ The hash is not a cryptographic function. It keeps a sender that is held to its 
 Cost
 ~~~~
 
-The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one shared subtractor and slicer for the origin, the fragment's stamp and the port's current stamp, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. It is estimated at 340 LUT4 equivalents, 1 MULT18X18D, 2 DP16KD and about 270 flip-flops per port, with the 32-bit origin and the three 10-bit flip positions. The out-of-context run recorded in ``runs/synth_options.md`` packed the release 1.0 tracker into 4,742 logic cells, so the stage comes to about 6% of it; the measurement on the release 1.0 sources decides. The statistics block gains four counter lines and the read path of the new registers, estimated at 120 LUT4 equivalents. The walker gains the prefix latch (64 flip-flops), the request and the new verdict, about 20 LUT4.
+The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one walk engine that subtracts the origin from the fragment's stamp or the port's current stamp two bits a cycle, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. The walk shifts each pair of bits into place in six more MULT18X18D, one for each half of the stamp, the origin and the Gray count, because a 16-way multiplexer for each would cost about 70 LUT4 equivalents more, and the device has multipliers to spare (the design then takes 32 of its 156). The stage was estimated at 340 LUT4 equivalents before the walk engine, the two-bit generation, the sweep positions and the hash computed again were added. Measured alone with ``tools/unit_growth.py``, the tracker takes 5,079 LUT4 equivalents against 4,658 in release 1.0 (9.0% more), with 2 more DP16KD and 7 more MULT18X18D, and the statistics block takes 4,038 against 3,677 (9.8% more). Both measurements move by a few tens of LUT4 equivalents with small changes that leave the function alone, because ABC maps the whole unit at once. The walker gains the hand-off of the prefix words, the flush mark, the request and the new verdict, about 20 LUT4.
 
 Datagram state
 --------------
@@ -533,7 +535,7 @@ Unfragmented latency
 
 The latency of a cut-through frame is measured from its first byte at the receive pins to its first byte at the transmit pins. A fragment can start only while no cut-through frame has reached its threshold and no undecided frame has 64 bytes, so a cut-through frame waits behind at most one fragment. The largest fragment on the wire is 1,536 + 8 (shim) + 8 (preamble) + 12 (gap) = 1,564 byte times, or 12.51 us. The frame itself needs 64 bytes (0.51 us) to reach its threshold, and the pipeline (receive MAC, two crossings, walker, preamble) adds about 0.4 us. The bound is 13.4 us against the 16 us limit. While a backlog from one fragment remains, no further fragment starts, so backlogs never add up.
 
-With the per-source budget on, a fragment at the walker's close step can hold up the frames behind it while the stage waits. A flip waits at most 12 cycles for an update in flight, and a hash computed again costs 9 cycles, 0.2 us together. A flip also waits for the refresh pass when it is the fourth clear of its port within one pass. Host writes alone cannot bring four clears closer than 21.3 us, so that wait is at most 1.5 us, and the bound becomes 13.4 + 1.5 + 0.2 = 15.1 us. Four clears of one port within 21.3 us need a flush of that port among them, from a receive clock that stopped or a port reset, and the frames of that port received up to 22.8 us after such a flush can then wait up to 22.8 us, 36.4 us in all. This is not covered by the 16 us limit. A stopped clock is a link loss of its own port, and the host avoids the rest by leaving 25 us between the first and the fourth of four clears.
+With the per-source budget on, a fragment at the walker's close step can hold up the frames behind it while the stage waits. A flip waits at most 17 cycles for an update in flight, and a hash computed again costs 8 cycles, 0.3 us together. A flip also waits for the refresh pass when it is the fourth clear of its port within one pass. Host writes alone cannot bring four clears closer than 21.3 us, so that wait is at most 1.5 us, and the bound becomes 13.4 + 1.5 + 0.3 = 15.2 us. Four clears of one port within 21.3 us need a flush of that port among them, from a receive clock that stopped or a port reset, and the frames of that port received up to 22.8 us after such a flush can then wait up to 22.8 us, 36.4 us in all. This is not covered by the 16 us limit. A stopped clock is a link loss of its own port, and the host avoids the rest by leaving 25 us between the first and the fourth of four clears.
 
 Tracker budget
 ~~~~~~~~~~~~~~

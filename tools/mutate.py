@@ -50,6 +50,7 @@ CHECKS = [
     ("rtl/host/*", "make -C tests/unit/host host"),
     ("rtl/index/*", "make -C tests/unit/index sim"),
     ("rtl/walk/*", "make -C tests/unit/walk test"),
+    ("rtl/track/source_budget.v", "make -C tests/unit/budget test"),
     ("rtl/track/*", "make -C tests/unit/track test"),
     ("rtl/common/*", "bash tests/unit/io/run.sh"),
     ("rtl/io/*", "bash tests/unit/io/run.sh"),
