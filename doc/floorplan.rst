@@ -43,7 +43,7 @@ A carry chain, wide multiplexer or distributed RAM is placed as one cluster and 
 Pinned block RAMs
 -----------------
 
-Each pair uses 34 block RAMs: 14 in its ports (1 network, 13 gateway) and 20 in the core (walker 3, fragment buffer 8, tracker 3, release context 6). The index uses 32, the SRAM controller 2 and the statistics block 5, which makes 175 of the 208 sites. A band has two rows, or 104 sites. Row 46 cannot take the whole index beside pair 0, because that would need 34 + 32 = 66 sites, so the first half of the index (``way_ram[0]`` to ``way_ram[3]``, banks 0 and 1) goes to row 46 and the second half (banks 2 and 3) to row 70. The upper band then uses 34 + 34 + 16 + 2 = 86 sites and the lower band 84.
+Each pair uses 34 block RAMs: 14 in its ports (1 network, 13 gateway) and 20 in the core (walker 3, fragment buffer 8, tracker 3, release context 6). The index uses 32, the SRAM controller 2 and the statistics block 5, which makes 175 of the 208 sites. A band has two rows, or 104 sites. Row 46 cannot take the whole index beside pair 0, because that would need 34 + 32 = 66 sites, so the first half of the index (``way_ram[0]`` to ``way_ram[3]``, banks 0 and 1) goes to row 46 and the second half (banks 2 and 3) to row 70. The upper band then uses 34 + 34 + 16 + 2 = 86 sites and the lower band 84. The index keeps a register of its port B address, and one of the operation code that selects its write data, for each of the two rows.
 
 Within its row, each group of block RAMs takes the free sites nearest to its column. The groups take their sites in the order of the table, so that the ports and the index keep fixed places and the pair's own groups fill in around them.
 

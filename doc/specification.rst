@@ -302,6 +302,8 @@ In the pair, the tracker has priority over the release context, and a read is ac
 
 A tracker has one index request in flight at most, so its index link has one credit, returned by the answer. A request that has left the tracker is always granted and answered.
 
+The index registers its round-robin grant and selects the granted request into its operation registers from that register. Each index request link therefore also tells the index, from its relay register, that its receive register will hold a request in the next cycle. The index chooses the grant a cycle ahead from these signals and from the requests already waiting, so a request is still granted in the cycle it reaches the receive register, and the latency and the operation rate of the index are the same as with a grant decided in that cycle.
+
 The links keep the following orders.
 
 * Every request of a pair enters the queue in the order the pair accepted it.

@@ -133,7 +133,7 @@ module screen_core (
   wire [123:0] index_rsp_fields;
   wire [3:0]   epoch_request, epoch_done;
   wire [3:0]   sram_writes_idle, writes_queued;
-  wire [3:0]   index_held_valid, index_held_ready;
+  wire [3:0]   index_held_valid, index_held_coming, index_held_ready;
 
   wire [3:0]   tracker_flush_ack;
   wire [3:0]   merge_frame_error;
@@ -497,6 +497,7 @@ module screen_core (
         .writes_idle (writes_queued[port]),
         .answered    (found_valid),
         .out_valid   (index_held_valid[port]),
+        .out_coming  (index_held_coming[port]),
         .out_ready   (index_held_ready[port]),
         .out_data    (index_req_fields[144*port +: 144]));
 
@@ -596,6 +597,7 @@ module screen_core (
     .timeout_ms    (timeout_ms),
     .gtime_now     (gtime),
     .req_valid     (index_req_valid),
+    .req_coming    (index_held_coming),
     .req_ready     (index_req_ready),
     .req_op        (index_req_op),
     .req_port      (index_req_port),

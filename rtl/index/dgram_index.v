@@ -11,6 +11,7 @@ module dgram_index (
 
   // Tracker requests, tracker n in slice n
   input  wire [3:0]   req_valid,
+  input  wire [3:0]   req_coming,
   output wire [3:0]   req_ready,
   input  wire [7:0]   req_op,
   input  wire [7:0]   req_port,
@@ -84,45 +85,160 @@ module dgram_index (
   reg  [1:0]  op_code;
   reg  [1:0]  op_port;
   reg  [9:0]  op_gtime;
-  reg  [43:0] op_buckets;
-  reg  [71:0] op_tags;
   reg  [13:0] op_slot;
+  reg  [7:0]  op_lane;
+  reg  [3:0]  op_banks;
+  reg  [43:0] op_address;
+  reg  [71:0] op_tags;
 
-  wire op_by_slot = (op_code == OP_DELETE) || (op_code == OP_POISON);
-  wire [1:0] slot_bank = op_slot[13:12];
-
-  // Round-robin grant, taken only once the previous operation is writing. No operation starts while the
-  // sweep decides, so none reads a bucket in the cycle the sweep writes it.
+  // Port B stages of the sweep
+  reg         b_load;
   reg         b_decide;
+  reg         b_write;
+
+  // Start the clear once both ports are idle
+  wire clear_start = clear_request && !a_read && !a_load && !a_decide && !a_write &&
+                     !b_load && !b_decide && !b_write;
+  wire clear_request_next = rst || storage_reset || (clear_request && !clear_start);
+  wire clearing_next      = !rst && (clear_start || (clearing && clear_bucket != 11'd2047));
+
+  // Round-robin grant, registered a cycle ahead
+  // The grant is chosen from the requests in the receive registers and those that the link relays
+  // load into them now, so a request is granted in the cycle it arrives, as with a combinational
+  // grant. A grant falls only in a cycle where the previous operation writes or port A is idle, and
+  // never while the sweep decides, so no operation reads a bucket in the cycle the sweep writes it.
+  // The request just taken may be chosen again, but no grant follows an accept.
   reg  [1:0]  last_grant;
   reg  [3:0]  grant;
   reg  [1:0]  grant_index;
-  wire        grant_allowed = !a_read && !a_load && !a_decide && !b_decide && !clear_request && !clearing;
+  reg  [3:0]  next_grant;
+  reg  [1:0]  next_index;
   reg  [1:0]  candidate_port;
   integer     step;
 
+  wire [3:0] waiting       = req_coming | req_valid;
+  wire       accept        = (grant & req_valid) != 4'd0;
+  wire       grant_allowed = !accept && !a_read && !a_load && !b_load && !clear_request_next && !clearing_next;
+
   always @* begin
-    grant          = 4'd0;
-    grant_index    = 2'd0;
+    next_grant     = 4'd0;
+    next_index     = 2'd0;
     candidate_port = 2'd0;
     for (step = 4; step >= 1; step = step - 1) begin
       candidate_port = last_grant + step[1:0];
-      if (req_valid[candidate_port]) begin
-        grant       = 4'd1 << candidate_port;
-        grant_index = candidate_port;
+      if (waiting[candidate_port]) begin
+        next_grant = 4'd1 << candidate_port;
+        next_index = candidate_port;
       end
     end
   end
 
-  assign req_ready = grant_allowed ? grant : 4'd0;
-  wire accept = grant_allowed && (req_valid != 4'd0);
+  always @(posedge clk)
+    grant_index <= next_index;
+
+  assign req_ready = grant;
+
+  // Copy the grant for the ready and each group of operation registers
+  // The copies change together. Each one drives the select of about forty request bits, where a
+  // single grant would reach all 576, and they are marked keep, or synthesis would merge them.
+  reg  [3:0]  select_head;
+  reg  [3:0]  select_address;
+  reg  [3:0]  select_tags_low;
+  reg  [3:0]  select_tags_high;
+
+  (* keep *)
+  always @(posedge clk)
+    grant <= grant_allowed ? next_grant : 4'd0;
+
+  (* keep *)
+  always @(posedge clk)
+    select_head <= grant_allowed ? next_grant : 4'd0;
+
+  (* keep *)
+  always @(posedge clk)
+    select_address <= grant_allowed ? next_grant : 4'd0;
+
+  (* keep *)
+  always @(posedge clk)
+    select_tags_low <= grant_allowed ? next_grant : 4'd0;
+
+  (* keep *)
+  always @(posedge clk)
+    select_tags_high <= grant_allowed ? next_grant : 4'd0;
+
+  // Prepare each request's bank addresses, target lane and banks read
+  wire [159:0] request_head;
+  wire [175:0] request_address;
+
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : request
+      wire [1:0]  code    = req_op[2*g +: 2];
+      wire [13:0] slot    = req_slot[14*g +: 14];
+      wire        by_slot = (code == OP_DELETE) || (code == OP_POISON);
+      wire [7:0]  lane    = 8'd1 << {slot[13:12], slot[0]};
+      wire [3:0]  banks   = by_slot ? 4'd1 << slot[13:12] : 4'hF;
+      genvar b;
+
+      for (b = 0; b < 4; b = b + 1) begin : bank_bucket
+        assign request_address[44*g + 11*b +: 11] = by_slot ? slot[11:1] : req_buckets[44*g + 11*b +: 11];
+      end
+
+      assign request_head[40*g +: 40] = {code, req_port[2*g +: 2], req_gtime[10*g +: 10], slot, lane, banks};
+    end
+  endgenerate
+
+  // Select the granted request
+  reg  [39:0] head_pick;
+  reg  [43:0] address_pick;
+  reg  [71:0] tags_pick;
+  integer     requester;
+
+  always @* begin
+    head_pick    = 40'd0;
+    address_pick = 44'd0;
+    tags_pick    = 72'd0;
+    for (requester = 0; requester < 4; requester = requester + 1) begin
+      head_pick    = head_pick | ({40{select_head[requester]}} & request_head[40*requester +: 40]);
+      address_pick = address_pick | ({44{select_address[requester]}} & request_address[44*requester +: 44]);
+      tags_pick    = tags_pick | {{36{select_tags_high[requester]}} & req_tags[72*requester + 36 +: 36],
+                                  {36{select_tags_low[requester]}} & req_tags[72*requester +: 36]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (select_head != 4'd0)
+      {op_code, op_port, op_gtime, op_slot, op_lane, op_banks} <= head_pick;
+    if (select_address != 4'd0)
+      op_address <= address_pick;
+    if (select_tags_low != 4'd0)
+      op_tags[35:0] <= tags_pick[35:0];
+    if (select_tags_high != 4'd0)
+      op_tags[71:36] <= tags_pick[71:36];
+  end
+
+  // Copy the operation code for the write data of each block RAM row, marked keep as the grant is
+  wire [3:0]  row_code;
+
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : row_operation
+      reg [1:0] code;
+
+      (* keep *)
+      always @(posedge clk)
+        if (select_head != 4'd0)
+          code <= head_pick[39:38];
+
+      assign row_code[2*g +: 2] = code;
+    end
+  endgenerate
 
   // Block RAM ports
-  wire [43:0] port_a_bucket;
+  wire [43:0] port_a_bucket = op_address;
   reg  [3:0]  port_a_enable;
   wire [7:0]  port_a_write;
-  reg  [35:0] port_a_data;
-  wire [10:0] port_b_bucket;
+  reg  [143:0] port_a_data;
+  wire [21:0] port_b_bucket;
   wire        port_b_enable;
   wire [7:0]  port_b_write;
   wire [287:0] a_rdata;
@@ -137,12 +253,7 @@ module dgram_index (
     b_entries <= b_rdata;
   end
 
-  genvar g;
   generate
-    for (g = 0; g < 4; g = g + 1) begin : bank_bucket
-      assign port_a_bucket[11*g +: 11] = op_by_slot ? op_slot[11:1] : op_buckets[11*g +: 11];
-    end
-
     // Bank g/2, way g%2: 2,048 entries in true dual-port block RAM
     for (g = 0; g < 8; g = g + 1) begin : way_ram
       // Collisions between the ports never reach the decisions, so their outcome is left undefined
@@ -159,15 +270,15 @@ module dgram_index (
       always @(posedge clk)
         if (port_a_enable[g/2]) begin
           if (port_a_write[g])
-            cells[port_a_bucket[11*(g/2) +: 11]] <= port_a_data;
+            cells[port_a_bucket[11*(g/2) +: 11]] <= port_a_data[36*(g/2) +: 36];
           a_data <= cells[port_a_bucket[11*(g/2) +: 11]];
         end
 
       always @(posedge clk)
         if (port_b_enable) begin
           if (port_b_write[g])
-            cells[port_b_bucket] <= 36'd0;
-          b_data <= cells[port_b_bucket];
+            cells[port_b_bucket[11*(g/4) +: 11]] <= 36'd0;
+          b_data <= cells[port_b_bucket[11*(g/4) +: 11]];
         end
 
       assign a_rdata[36*g +: 36] = a_data;
@@ -200,12 +311,33 @@ module dgram_index (
     end
   end
 
-  wire [2:0]  target_lane = {slot_bank, op_slot[0]};
-  wire [35:0] target = a_entries[36*target_lane +: 36];
+  // Pick the first free candidate of an insert before the write cycle, because the choice drives
+  // the write enables of every bank
+  reg  [7:0]  first_now;
+  reg         free_below;
+  integer     free_lane;
+
+  always @* begin
+    free_below = 1'b0;
+    for (free_lane = 0; free_lane < 8; free_lane = free_lane + 1) begin
+      first_now[free_lane] = free_now[free_lane] && !free_below;
+      free_below           = free_below || free_now[free_lane];
+    end
+  end
+
+  // Entry named by the slot of a DELETE or POISON
+  reg  [35:0] target;
+  integer     target_lane;
+
+  always @* begin
+    target = 36'd0;
+    for (target_lane = 0; target_lane < 8; target_lane = target_lane + 1)
+      target = target | ({36{op_lane[target_lane]}} & a_entries[36*target_lane +: 36]);
+  end
 
   reg  [7:0]  a_match;
   reg  [7:0]  a_poison;
-  reg  [7:0]  a_free;
+  reg  [7:0]  a_first;
   reg  [7:0]  a_valid;
   reg  [15:0] a_port;
   reg         a_owned;
@@ -214,7 +346,7 @@ module dgram_index (
 
   always @(posedge clk) begin
     a_match  <= match_now;
-    a_free   <= free_now;
+    a_first  <= first_now;
     a_target <= target;
     a_owned  <= target[35] && target[34:33] == op_port;
     for (read_lane = 0; read_lane < 8; read_lane = read_lane + 1) begin
@@ -224,41 +356,47 @@ module dgram_index (
     end
   end
 
-  // First free candidate of an insert
+  // Number the chosen candidate and take its owner
   reg  [2:0]  chosen;
-  reg         any_free;
-  integer     priority_lane;
+  reg  [1:0]  chosen_port;
+  integer     chosen_lane;
+
+  wire any_free      = a_first != 8'd0;
+  wire chosen_claims = (a_first & a_valid & ~a_poison) != 8'd0;
 
   always @* begin
-    chosen   = 3'd0;
-    any_free = 1'b0;
-    for (priority_lane = 7; priority_lane >= 0; priority_lane = priority_lane - 1)
-      if (a_free[priority_lane]) begin
-        chosen   = priority_lane[2:0];
-        any_free = 1'b1;
+    chosen      = 3'd0;
+    chosen_port = 2'd0;
+    for (chosen_lane = 0; chosen_lane < 8; chosen_lane = chosen_lane + 1)
+      if (a_first[chosen_lane]) begin
+        chosen      = chosen | chosen_lane[2:0];
+        chosen_port = chosen_port | a_port[2*chosen_lane +: 2];
       end
   end
 
   // Port A write
+  // Each bank gets write data with its own tag, so the data does not wait for the choice of the
+  // candidate, which only sets the write mask.
   reg  [7:0]  write_mask;
   integer     bank;
 
   always @* begin
     write_mask = 8'd0;
     case (op_code)
-      OP_INSERT: write_mask[chosen] = any_free;
-      OP_DELETE, OP_POISON: write_mask[target_lane] = a_owned;
+      OP_INSERT: write_mask = a_first;
+      OP_DELETE, OP_POISON: write_mask = op_lane & {8{a_owned}};
       default: ;
     endcase
-    case (op_code)
-      OP_INSERT: port_a_data = {1'b1, op_port, epoch_of(epoch, op_port), 1'b0, op_gtime,
-                                op_tags[18*chosen[2:1] +: 18]};
-      OP_POISON: port_a_data = a_target | 36'h010000000;
-      default:   port_a_data = 36'd0;
-    endcase
-    for (bank = 0; bank < 4; bank = bank + 1)
-      port_a_enable[bank] = (a_read && (!op_by_slot || slot_bank == bank[1:0])) ||
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      case (row_code[2*(bank/2) +: 2])
+        OP_INSERT: port_a_data[36*bank +: 36] = {1'b1, op_port, epoch_of(epoch, op_port), 1'b0, op_gtime,
+                                                 op_tags[18*bank +: 18]};
+        OP_POISON: port_a_data[36*bank +: 36] = a_target | 36'h010000000;
+        default:   port_a_data[36*bank +: 36] = 36'd0;
+      endcase
+      port_a_enable[bank] = (a_read && op_banks[bank]) ||
                             (a_write && write_mask[2*bank +: 2] != 2'b00);
+    end
   end
 
   assign port_a_write = a_write ? write_mask : 8'd0;
@@ -287,12 +425,6 @@ module dgram_index (
 
     if (accept) begin
       op_requester <= grant_index;
-      op_code      <= req_op[2*grant_index +: 2];
-      op_port      <= req_port[2*grant_index +: 2];
-      op_gtime     <= req_gtime[10*grant_index +: 10];
-      op_buckets   <= req_buckets[44*grant_index +: 44];
-      op_tags      <= req_tags[72*grant_index +: 72];
-      op_slot      <= req_slot[14*grant_index +: 14];
       last_grant   <= grant_index;
     end
     a_read   <= accept;
@@ -308,9 +440,9 @@ module dgram_index (
       response_poison <= (op_code == OP_LOOKUP) ? (a_match & a_poison) : 8'd0;
       response_full   <= (op_code == OP_INSERT) && !any_free;
       response_slot   <= (op_code == OP_INSERT) ?
-                         {chosen[2:1], op_buckets[11*chosen[2:1] +: 11], chosen[0]} : op_slot;
-      claim_event     <= (op_code == OP_INSERT) && any_free && a_valid[chosen] && !a_poison[chosen];
-      claim_port      <= a_port[2*chosen +: 2];
+                         {chosen[2:1], op_address[11*chosen[2:1] +: 11], chosen[0]} : op_slot;
+      claim_event     <= (op_code == OP_INSERT) && chosen_claims;
+      claim_port      <= chosen_port;
     end
 
     if (rst) begin
@@ -325,8 +457,6 @@ module dgram_index (
 
   // Sweep on port B: read a bucket of every bank, decide, clear what has expired
   reg  [10:0] sweep_bucket;
-  reg         b_load;
-  reg         b_write;
   reg  [7:0]  sweep_clear;
   reg  [7:0]  sweep_old;
   reg  [7:0]  sweep_poison;
@@ -346,7 +476,7 @@ module dgram_index (
   always @* begin
     for (touch_bank = 0; touch_bank < 4; touch_bank = touch_bank + 1)
       port_a_touch[touch_bank] = (a_read || a_load || a_decide || a_write) &&
-                                 (!op_by_slot || slot_bank == touch_bank[1:0]) &&
+                                 op_banks[touch_bank] &&
                                  port_a_bucket[11*touch_bank +: 11] == sweep_bucket;
   end
 
@@ -354,7 +484,22 @@ module dgram_index (
   wire [7:0] sweep_commit = sweep_clear & {{2{sweep_keep[3]}}, {2{sweep_keep[2]}},
                                            {2{sweep_keep[1]}}, {2{sweep_keep[0]}}};
 
-  assign port_b_bucket = clearing ? clear_bucket : sweep_bucket;
+  // Register the port B address once per block RAM row, banks 0 and 1 and banks 2 and 3
+  wire [10:0] sweep_bucket_next = rst ? 11'd0 : (b_write ? sweep_bucket + 11'd1 : sweep_bucket);
+  wire [10:0] clear_bucket_next = clear_start ? 11'd0 : (clearing ? clear_bucket + 11'd1 : clear_bucket);
+
+  generate
+    for (g = 0; g < 2; g = g + 1) begin : row_bucket
+      reg [10:0] bucket;
+
+      (* keep *)
+      always @(posedge clk)
+        bucket <= clearing_next ? clear_bucket_next : sweep_bucket_next;
+
+      assign port_b_bucket[11*g +: 11] = bucket;
+    end
+  endgenerate
+
   assign port_b_enable = clearing || sweep_read || (b_write && sweep_commit != 8'd0);
   assign port_b_write  = clearing ? 8'hFF : (b_write ? sweep_commit : 8'd0);
 
@@ -402,43 +547,27 @@ module dgram_index (
       end
     end
 
-    if (b_write)
-      sweep_bucket <= sweep_bucket + 11'd1;
+    sweep_bucket <= sweep_bucket_next;
 
     if (rst) begin
       b_load       <= 1'b0;
       b_decide     <= 1'b0;
       b_write      <= 1'b0;
-      sweep_bucket <= 11'd0;
     end
   end
 
   // Storage clear: every bucket of every bank in 2,048 cycles, reading the old entries as they are cleared.
   // The last buckets are still being counted for two cycles after ready rises.
-  wire clear_start = clear_request && !a_read && !a_load && !a_decide && !a_write &&
-                     !b_load && !b_decide && !b_write;
-
   always @(posedge clk) begin
-    clear_load  <= clearing;
-    clear_check <= clear_load;
-    if (storage_reset)
-      clear_request <= 1'b1;
-    else if (clear_start)
-      clear_request <= 1'b0;
-    if (clear_start) begin
-      clearing     <= 1'b1;
-      clear_bucket <= 11'd0;
-    end else if (clearing) begin
-      clear_bucket <= clear_bucket + 11'd1;
-      if (clear_bucket == 11'd2047)
-        clearing <= 1'b0;
-    end
+    clear_load    <= clearing;
+    clear_check   <= clear_load;
+    clear_request <= clear_request_next;
+    clearing      <= clearing_next;
+    clear_bucket  <= clear_bucket_next;
 
     if (rst) begin
-      clear_request <= 1'b1;
-      clearing      <= 1'b0;
-      clear_load    <= 1'b0;
-      clear_check   <= 1'b0;
+      clear_load  <= 1'b0;
+      clear_check <= 1'b0;
     end
   end
 

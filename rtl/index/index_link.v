@@ -15,6 +15,7 @@ module index_link #(
   input  wire             answered,
 
   output reg              out_valid,
+  output wire             out_coming,
   input  wire             out_ready,
   output reg  [WIDTH-1:0] out_data
 );
@@ -47,6 +48,10 @@ module index_link #(
       else if (out_ready)
         out_valid <= 1'b0;
     end
+
+  // Announce a request in the cycle before the receive register takes it, so that the index can
+  // register its grant
+  assign out_coming = relay_valid;
 
   always @(posedge clk) begin
     send_data  <= in_data;

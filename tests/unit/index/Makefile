@@ -37,7 +37,8 @@ timing: $(BUILD)/synth/dgram_index.json
 	  --json $< --log $(BUILD)/pnr/pnr_seed$(SEED).log
 	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD" $(BUILD)/pnr/pnr_seed$(SEED).log
 
-# Remove the port A check from the sweep in a copy of the design; the hazard test must fail
+# Remove the port A check from the sweep, and the relays from the grant, in copies of the design;
+# a hazard test must fail on each
 bugcheck:
 	@mkdir -p $(BUILD)/bug
 	sed -e 's/sweep_keep = ~sweep_hazard/sweep_keep = 4'"'"'b1111/' $(RTL) > $(BUILD)/bug/dgram_index.v
@@ -46,6 +47,12 @@ bugcheck:
 		--simulator $(SIM); then \
 		echo "bugcheck: the hazard test passed a design without the port A check"; exit 1; \
 	else echo "bugcheck: the hazard test caught the missing port A check"; fi
+	sed -e 's/waiting       = req_coming | req_valid;/waiting       = req_valid;/' $(RTL) > $(BUILD)/bug/late_grant.v
+	@if cmp -s $(RTL) $(BUILD)/bug/late_grant.v; then echo "bugcheck: the late grant did not apply"; exit 1; fi
+	@if python3 run_tests.py --build $(BUILD)/bug_late --rtl $(BUILD)/bug/late_grant.v \
+		--only sweep_hazard_insert_read_cycle --simulator $(SIM); then \
+		echo "bugcheck: the hazard test passed a grant that ignores the link relays"; exit 1; \
+	else echo "bugcheck: the hazard test caught a grant a cycle late"; fi
 
 clean:
-	rm -rf $(BUILD)/unit-verilator $(BUILD)/unit-icarus $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bug
+	rm -rf $(BUILD)/unit-verilator $(BUILD)/unit-icarus $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bug $(BUILD)/bug_late

@@ -258,21 +258,21 @@ def sweep_epoch(rng):
 # sweep's read of X, write) or must not be seen.
 HAZARDS = [
     ("sweep_hazard_insert_read_cycle", "an insert writes the swept bucket in the sweep's read cycle; "
-     "the sweep write is dropped and the new entry survives", "insert", 2, 3, (0, 1), None),
+     "the sweep write is dropped and the new entry survives", "insert", 2, 2, (0, 1), None),
     ("sweep_hazard_insert_load_cycle", "an insert writes the swept bucket in the cycle after the sweep's read",
-     "insert", 1, 0, (1, 1), None),
+     "insert", 2, 3, (1, 1), None),
     ("sweep_hazard_insert_write_cycle", "an insert writes the swept bucket in the sweep's write cycle",
-     "insert", 1, 1, (3, 1), None),
+     "insert", 1, 0, (3, 1), None),
     ("sweep_hazard_read_load", "an insert reads the swept bucket in the cycle after the sweep's read and "
-     "claims the aged entry, which is counted once", "insert", 1, 3, (1, 0), None),
+     "claims the aged entry, which is counted once", "insert", 1, 2, (1, 0), None),
     ("sweep_hazard_read_decide", "an insert reads the swept bucket while the sweep decides and claims "
-     "the aged entry, which is counted once", "insert", 1, 4, (2, 0), None),
+     "the aged entry, which is counted once", "insert", 1, 3, (2, 0), None),
     ("sweep_hazard_read_final", "an insert that would read the swept bucket in the sweep's write cycle "
-     "waits a cycle and finds the entry cleared", "insert", 1, 5, None, (3, 0)),
+     "waits a cycle and finds the entry cleared", "insert", 1, 4, None, (3, 0)),
     ("sweep_hazard_lookup_final", "a lookup that would read the swept bucket in the sweep's write cycle "
-     "waits a cycle and does not match the aged entry", "lookup", 1, 5, None, (3, 0)),
+     "waits a cycle and does not match the aged entry", "lookup", 1, 4, None, (3, 0)),
     ("sweep_hazard_poison", "a poison of the other way of the swept bucket drops the sweep write, so the "
-     "aged entry stays until the next pass", "poison", 1, 0, (1, 1), None),
+     "aged entry stays until the next pass", "poison", 2, 3, (1, 1), None),
 ]
 
 
@@ -338,8 +338,8 @@ def epoch_unclean(rng):
     live = 0
     s.wait_sweep(bucket + 1)
     s.epoch(1)
-    s.arm(0, bucket - 1)
-    s.poison(0, live)
+    s.arm(0, bucket - 2)
+    s.poison(0, live, delay=3)
     s.epoch(1)
     s.settle()
     s.expect["hits"] = [(1, 1)]

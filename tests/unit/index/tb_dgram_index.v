@@ -14,6 +14,7 @@ module tb_dgram_index;
   reg  [4:0]   timeout_ms = 5'd10;
   reg  [9:0]   gtime_now = 10'd0;
   reg  [3:0]   req_valid = 4'd0;
+  reg  [3:0]   req_coming = 4'd0;
   wire [3:0]   req_ready;
   reg  [7:0]   req_op = 8'd0;
   reg  [7:0]   req_port = 8'd0;
@@ -39,6 +40,7 @@ module tb_dgram_index;
     .timeout_ms    (timeout_ms),
     .gtime_now     (gtime_now),
     .req_valid     (req_valid),
+    .req_coming    (req_coming),
     .req_ready     (req_ready),
     .req_op        (req_op),
     .req_port      (req_port),
@@ -58,6 +60,13 @@ module tb_dgram_index;
     .dgram_timeout (dgram_timeout),
     .dgram_flushed (dgram_flushed)
   );
+
+  // Requests in the link relays, as the testbench issued them
+  reg  [7:0]   relay_op = 8'd0;
+  reg  [39:0]  relay_gtime = 40'd0;
+  reg  [175:0] relay_buckets = 176'd0;
+  reg  [287:0] relay_tags = 288'd0;
+  reg  [55:0]  relay_slot = 56'd0;
 
   // Request queues, one per tracker port, indexed port * QUEUE + number
   reg [2:0]   queue_op      [0:4*QUEUE-1];
@@ -101,7 +110,7 @@ module tb_dgram_index;
     begin
       idle = 1'b1;
       for (k = 0; k < 4; k = k + 1)
-        if (head[k] != tail[k] || outstanding[k] || req_valid[k] || epoch_state[k] != 2'd0)
+        if (head[k] != tail[k] || outstanding[k] || req_coming[k] || req_valid[k] || epoch_state[k] != 2'd0)
           idle = 1'b0;
     end
   endfunction
@@ -136,10 +145,10 @@ module tb_dgram_index;
     end
 
     // Sweep probes: pass starts, and port A on the swept bucket from the sweep's read to its write
-    if (dut.sweep_read && dut.port_b_bucket == 11'd0 && !rst)
+    if (dut.sweep_read && dut.port_b_bucket[10:0] == 11'd0 && !rst)
       $fdisplay(log_file, "P %0d", cycle);
     if (dut.sweep_read && !rst) begin
-      window_bucket = dut.port_b_bucket;
+      window_bucket = dut.port_b_bucket[10:0];
       window_left   = 4;
     end
     if (window_left > 0) begin
@@ -154,13 +163,25 @@ module tb_dgram_index;
     for (b = 0; b < 4; b = b + 1)
       for (w = 0; w < 2; w = w + 1)
         if (dut.port_a_enable[b] && dut.port_b_enable &&
-            dut.port_a_bucket[11*b +: 11] == dut.port_b_bucket && dut.port_b_write[2*b + w]) begin
+            dut.port_a_bucket[11*b +: 11] == dut.port_b_bucket[11*(b/2) +: 11] && dut.port_b_write[2*b + w]) begin
           $fdisplay(log_file, "X %0d port B writes bank %0d way %0d bucket %0d while port A uses it",
-                    cycle, b, w, dut.port_b_bucket);
+                    cycle, b, w, dut.port_b_bucket[11*(b/2) +: 11]);
           errors = errors + 1;
         end
 
     for (p = 0; p < 4; p = p + 1) begin
+      // Link receive register, loaded a cycle after the relay announces the request
+      if (req_coming[p]) begin
+        req_coming[p]           <= 1'b0;
+        req_valid[p]            <= 1'b1;
+        req_op[2*p +: 2]        <= relay_op[2*p +: 2];
+        req_port[2*p +: 2]      <= p[1:0];
+        req_gtime[10*p +: 10]   <= relay_gtime[10*p +: 10];
+        req_buckets[44*p +: 44] <= relay_buckets[44*p +: 44];
+        req_tags[72*p +: 72]    <= relay_tags[72*p +: 72];
+        req_slot[14*p +: 14]    <= relay_slot[14*p +: 14];
+      end
+
       // Handshake
       if (req_valid[p] && req_ready[p]) begin
         i = p * QUEUE + head[p];
@@ -195,7 +216,7 @@ module tb_dgram_index;
 
       // Port flush: wait for the port to go quiet, then hold the request until the bump
       case (epoch_state[p])
-        2'd1: if (!outstanding[p] && !req_valid[p]) begin
+        2'd1: if (!outstanding[p] && !req_coming[p] && !req_valid[p]) begin
           epoch_request[p] <= 1'b1;
           epoch_state[p] = 2'd2;
           $fdisplay(log_file, "Q %0d %0d", cycle, p);
@@ -213,10 +234,11 @@ module tb_dgram_index;
       done_seen[p] = epoch_done[p];
 
       // Next request, after its delay and its sweep trigger
-      if (!outstanding[p] && !req_valid[p] && head[p] != tail[p] && epoch_state[p] == 2'd0 && !rst) begin
+      if (!outstanding[p] && !req_coming[p] && !req_valid[p] && head[p] != tail[p] && epoch_state[p] == 2'd0 &&
+          !rst) begin
         i = p * QUEUE + head[p];
         if (queue_trigger[i] != 12'd0 && !fired[p] && dut.sweep_read &&
-            dut.port_b_bucket == queue_trigger[i][10:0] - 11'd1)
+            dut.port_b_bucket[10:0] == queue_trigger[i][10:0] - 11'd1)
           fired[p] = 1'b1;
         if (queue_trigger[i] == 12'd0 || fired[p]) begin
           if (waited[p] < queue_delay[i]) begin
@@ -231,13 +253,12 @@ module tb_dgram_index;
             waited[p] = 0;
           end else begin
             $fdisplay(log_file, "V %0d %0d", cycle, p);
-            req_valid[p]            <= 1'b1;
-            req_op[2*p +: 2]        <= queue_op[i][1:0];
-            req_port[2*p +: 2]      <= p[1:0];
-            req_gtime[10*p +: 10]   <= gtime_now - queue_lag[i];
-            req_buckets[44*p +: 44] <= queue_buckets[i];
-            req_tags[72*p +: 72]    <= queue_tags[i];
-            req_slot[14*p +: 14]    <= queue_by_ref[i] ? result_slot[p * QUEUE + {18'd0, queue_slot[i]}] :
+            req_coming[p]             <= 1'b1;
+            relay_op[2*p +: 2]        <= queue_op[i][1:0];
+            relay_gtime[10*p +: 10]   <= gtime_now - queue_lag[i];
+            relay_buckets[44*p +: 44] <= queue_buckets[i];
+            relay_tags[72*p +: 72]    <= queue_tags[i];
+            relay_slot[14*p +: 14]    <= queue_by_ref[i] ? result_slot[p * QUEUE + {18'd0, queue_slot[i]}] :
                                        queue_slot[i];
           end
         end
@@ -246,7 +267,7 @@ module tb_dgram_index;
 
     // Stop a run that has hung: no answer, no grant, or no epoch bump for far too long
     for (p = 0; p < 4; p = p + 1) begin
-      if (outstanding[p] || req_valid[p] || epoch_state[p] == 2'd2)
+      if (outstanding[p] || req_coming[p] || req_valid[p] || epoch_state[p] == 2'd2)
         stalled[p] = stalled[p] + 1;
       else
         stalled[p] = 0;
@@ -379,7 +400,7 @@ module tb_dgram_index;
         end
         12: begin
           status = $fscanf(script, "%d", arg0);
-          while (!(dut.sweep_read && dut.port_b_bucket == arg0[10:0]))
+          while (!(dut.sweep_read && dut.port_b_bucket[10:0] == arg0[10:0]))
             @(negedge clk);
         end
         13: begin

@@ -19,7 +19,7 @@ module tb_index_link;
 
   reg              in_valid = 1'b0, in_delete = 1'b0, writes_idle = 1'b1, answered = 1'b0, out_ready = 1'b0;
   reg  [WIDTH-1:0] in_data = {WIDTH{1'b0}};
-  wire             in_ready, out_valid;
+  wire             in_ready, out_valid, out_coming;
   wire [WIDTH-1:0] out_data;
 
   index_link #(.WIDTH(WIDTH)) dut (
@@ -32,6 +32,7 @@ module tb_index_link;
     .writes_idle (writes_idle),
     .answered    (answered),
     .out_valid   (out_valid),
+    .out_coming  (out_coming),
     .out_ready   (out_ready),
     .out_data    (out_data)
   );
@@ -171,9 +172,25 @@ module tb_index_link;
     end
   end
 
+  // The relay must announce every request in the cycle before the receive register holds it
+  reg     coming_before, held_before;
+  integer announced;
+
+  always @(posedge clk)
+    if (rst || !checking) begin
+      coming_before = 1'b0;
+      held_before   = 1'b0;
+    end else begin
+      if (out_valid !== (coming_before || held_before))
+        fail("out_coming does not announce the request one cycle ahead");
+      announced     = announced + out_coming;
+      coming_before = out_coming;
+      held_before   = out_valid && !out_ready;
+    end
+
   // Outputs must not follow the inputs within a cycle, except in_ready on
   // the pair's own delete and writes_idle
-  reg sample_ready, sample_valid;
+  reg sample_ready, sample_valid, sample_coming;
   reg [WIDTH-1:0] sample_data;
   integer probes;
 
@@ -182,13 +199,15 @@ module tb_index_link;
       #100;
       sample_ready = in_ready;
       sample_valid = out_valid;
+      sample_coming = out_coming;
       sample_data  = out_data;
       in_valid  = ~in_valid;
       in_data   = ~in_data;
       answered  = ~answered;
       out_ready = ~out_ready;
       #100;
-      if (in_ready !== sample_ready || out_valid !== sample_valid || out_data !== sample_data)
+      if (in_ready !== sample_ready || out_valid !== sample_valid || out_coming !== sample_coming ||
+          out_data !== sample_data)
         fail("an output follows in_valid, answered or out_ready within a cycle");
       in_valid  = ~in_valid;
       in_data   = ~in_data;
@@ -247,7 +266,7 @@ module tb_index_link;
     accept_cycle = 0; answer_cycle = -1; take_cycle = 0; deletes_held = 0; deletes_released = 0;
     deletes_accepted = 0; held_cycles = 0; longest_hold = 0; latency_seen = -1; credit_return_seen = 0; first_take = -1;
     pending = 1'b0; pending_delete = 1'b0; checking = 1'b0; answer_due = -1; expected_valid = 1'b0;
-    probes = 0; delete_percent = 0; idle_percent = 50; gap_percent = 100; grant_percent = 100;
+    probes = 0; announced = 0; delete_percent = 0; idle_percent = 50; gap_percent = 100; grant_percent = 100;
     $display("index link test: seed %0d", SEED);
 
     repeat (5) @(posedge clk);
@@ -334,6 +353,7 @@ module tb_index_link;
 
     $display("  %0d in-cycle probes of the outputs, %0d requests offered the cycle after an answer",
              probes, credit_return_seen);
+    $display("  %0d requests announced a cycle before they reached the receive register", announced);
     if (failures == 0)
       $display("PASS: index link, %0d requests", accepted);
     else
