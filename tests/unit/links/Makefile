@@ -80,11 +80,13 @@ bugcheck:
 	$(call expect_failure,credit_double,$(CREDIT_LINK),tb_credit_link.v,)
 	sed -e 's/credit_back & credit_marked}/credit_back}/' $(CREDIT_LINK) > $(BUG)/credit_marked.v
 	$(call expect_failure,credit_marked,$(CREDIT_LINK),tb_credit_link.v,)
-	sed -e 's/assign in_ready = credit & (~in_delete | writes_idle);/assign in_ready = credit;/' \
+	sed -e 's/assign in_ready = credit & (~in_delete | writes_idle) & ~rst;/assign in_ready = credit \& ~rst;/' \
 	  $(INDEX_LINK) > $(BUG)/index_delete.v
 	$(call expect_failure,index_delete,$(INDEX_LINK),tb_index_link.v,)
 	sed -e 's/credit      <= (credit & ~accept) | answered;/credit      <= 1'"'"'b1;/' $(INDEX_LINK) > $(BUG)/index_credit.v
 	$(call expect_failure,index_credit,$(INDEX_LINK),tb_index_link.v,)
+	sed -e 's/assign out_coming = relay_valid;/assign out_coming = send_valid;/' $(INDEX_LINK) > $(BUG)/index_coming.v
+	$(call expect_failure,index_coming,$(INDEX_LINK),tb_index_link.v,)
 	sed -e 's/context_want & ~tracker_valid & link_ready/context_want \& link_ready/' \
 	  $(PAIR_PORT) > $(BUG)/port_priority.v
 	$(call expect_failure,port_priority,$(PAIR_PORT),tb_pair_port.v,)
