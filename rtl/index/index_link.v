@@ -53,11 +53,35 @@ module index_link #(
   // register its grant
   assign out_coming = relay_valid;
 
+  // Copy the relay valid for the enables of the receive register
+  // Each copy enables a quarter of the request, where the relay valid alone would reach all of it,
+  // and the copies are marked keep, or synthesis would merge them.
+  localparam COPIES = 4;
+
+  wire [COPIES-1:0] relay_load;
+
+  genvar copy;
+  generate
+    for (copy = 0; copy < COPIES; copy = copy + 1) begin : relay_copy
+      reg load;
+
+      (* keep *)
+      always @(posedge clk)
+        if (rst) load <= 1'b0;
+        else load <= send_valid;
+
+      assign relay_load[copy] = load;
+    end
+  endgenerate
+
+  integer position;
+
   always @(posedge clk) begin
     send_data  <= in_data;
     relay_data <= send_data;
-    if (relay_valid)
-      out_data <= relay_data;
+    for (position = 0; position < WIDTH; position = position + 1)
+      if (relay_load[position * COPIES / WIDTH])
+        out_data[position] <= relay_data[position];
   end
 
 endmodule
