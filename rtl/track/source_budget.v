@@ -220,7 +220,6 @@ module source_budget (
     if (walk_start) begin
       walk_busy     <= 1'b1;
       walk_fragment <= 1'b1;
-      tick_ready    <= 1'b0;
     end else if (!walk_busy) begin
       walk_busy     <= 1'b1;
       walk_fragment <= 1'b0;
@@ -234,7 +233,7 @@ module source_budget (
     shift_fragment <= walk_fragment;
     shift_lower    <= pair[3] ? 17'd0 : 17'h10000 >> {pair[2:0], 1'b0};
     shift_upper    <= pair[3] ? 17'h10000 >> {pair[2:0], 1'b0} : 17'd0;
-    pick_valid     <= shift_valid;
+    pick_valid     <= shift_valid && !walk_start;
     pick_first     <= shift_first;
     pick_last      <= shift_last;
     pick_fragment  <= shift_fragment;
@@ -264,6 +263,11 @@ module source_budget (
         end
       end
     end
+
+    // Drop the pairs in flight of a walk that a fragment's walk stops, and
+    // any tick that the last of them would give
+    if (walk_start)
+      tick_ready <= 1'b0;
 
     // Stop the walk at a flip or a new origin, whose fragment is at tick 0
     if (flip || origin_set) begin

@@ -80,6 +80,9 @@ planted:
 	sed -e 's/wire        meets_a    = (check_hold || a_hold) \&\& a_address == check_visit;/wire        meets_a    = 1'"'"'b0;/' \
 	  $(STAGE) > $(PLANT)/pass_over_update.v
 	$(call expect_failure,pass_over_update)
+	sed -e 's/    pick_valid     <= shift_valid \&\& !walk_start;/    pick_valid     <= shift_valid;/' \
+	  $(STAGE) > $(PLANT)/stale_tick.v
+	$(call expect_failure,stale_tick)
 	@echo "planted: the test caught every planted fault"
 
 clean:

@@ -546,6 +546,21 @@ module tb_source_budget;
     fragment(SOURCE_B, 32'h0040_0000, 1'b0, "tick 1, 129/256 token");
     fragment(SOURCE_B, 32'h0060_0000, 1'b1, "tick 2, 258/256 token");
 
+    // A frame that is no fragment ends before its slice walk does, and
+    // the next fragment's walk starts while the last pairs of the first
+    // are in flight. The fragment must wait for its own tick (2, with
+    // 2/256 token) rather than take the first frame's (1,022, full).
+    $display("walk_overlap: a fragment's walk starts behind another frame's");
+    for (offset = 12; offset < 15; offset = offset + 1) begin
+      set_now(32'h7FE0_0000);
+      hand_over(SOURCE_A, 32'h7FE0_0000);
+      @(negedge clk) frame_end = 1'b1;
+      @(negedge clk) frame_end = 1'b0;
+      repeat (offset) @(negedge clk);
+      hand_over(SOURCE_B, 32'h0060_0000);
+      decide(1'b0, 1'b0, "tick 2 of its own stamp, refused");
+    end
+
     $display("worst answer latency %0d cycles", worst_latency);
     check_true("answer within 14 cycles of the request", worst_latency <= 14);
 
