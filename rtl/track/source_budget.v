@@ -153,12 +153,17 @@ module source_budget (
   wire [31:0] gray_wide  = {now_gray, ^now_gray, 3'd0};
   wire        walk_start = word_valid && first_word;
 
-  // Shift each half of a word left in a multiplier, so that bits 2j-1 to
-  // 2j+1 of the word land on product bits 16 to 18. The halves carry one
-  // bit below them, a zero for the lower half. The half that does not hold
-  // the pair is multiplied by zero.
+  // Shift each half of a word left in a multiplier, so that pair j of the
+  // word lands on product bits 16 and 17. The halves carry one bit below
+  // them, a zero for the lower half. A one moves down a shift register two
+  // places a pair: from bit 31 or 32 down to bit 16 it is the operand of
+  // the lower half, and below bit 17 that of the upper half. Bit 16 of the
+  // lower operand is never needed and is left out, so the half that does
+  // not hold the pair is multiplied by zero.
   reg         shift_valid, shift_first, shift_last, shift_fragment;
-  reg  [16:0] shift_lower, shift_upper;
+  reg  [32:0] shift;
+  wire [16:0] shift_lower = {shift[32:17], 1'b0};
+  wire [16:0] shift_upper = shift[16:0];
   /* verilator lint_off UNUSEDSIGNAL */
   wire [33:0] stamp_lower  = {frame_stamp[15:0], 1'b0} * shift_lower;
   wire [33:0] stamp_upper  = frame_stamp[31:15] * shift_upper;
@@ -168,17 +173,9 @@ module source_budget (
   wire [33:0] gray_upper   = gray_wide[31:15] * shift_upper;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Bits 2j+1 to 2j-1 of each word
+  // Pair j of each word, low bit first
   reg         pick_valid, pick_first, pick_last, pick_fragment;
-  reg  [2:0]  stamp_bits, origin_bits, gray_bits;
-
-  // Put the low bit first; the pair is bits 2j-1 and 2j where s is even
-  wire        stamp_low   = phase ? stamp_bits[0] : stamp_bits[1];
-  wire        stamp_high  = phase ? stamp_bits[1] : stamp_bits[2];
-  wire        origin_low  = phase ? origin_bits[0] : origin_bits[1];
-  wire        origin_high = phase ? origin_bits[1] : origin_bits[2];
-  wire        gray_low    = phase ? gray_bits[0] : gray_bits[1];
-  wire        gray_high   = phase ? gray_bits[1] : gray_bits[2];
+  reg         stamp_low, stamp_high, origin_low, origin_high, gray_low, gray_high;
 
   // Subtraction state
   reg         walk_borrow, gray_parity;
@@ -231,15 +228,14 @@ module source_budget (
     shift_first    <= pair == 4'd0;
     shift_last     <= pair == last_pair;
     shift_fragment <= walk_fragment;
-    shift_lower    <= pair[3] ? 17'd0 : 17'h10000 >> {pair[2:0], 1'b0};
-    shift_upper    <= pair[3] ? 17'h10000 >> {pair[2:0], 1'b0} : 17'd0;
+    shift          <= pair == 4'd0 ? {phase, !phase, 31'd0} : shift >> 2;
     pick_valid     <= shift_valid && !walk_start;
     pick_first     <= shift_first;
     pick_last      <= shift_last;
     pick_fragment  <= shift_fragment;
-    stamp_bits     <= stamp_upper[18:16] | stamp_lower[18:16];
-    origin_bits    <= origin_upper[18:16] | origin_lower[18:16];
-    gray_bits      <= gray_upper[18:16] | gray_lower[18:16];
+    {stamp_high, stamp_low}   <= stamp_upper[17:16] | stamp_lower[17:16];
+    {origin_high, origin_low} <= origin_upper[17:16] | origin_lower[17:16];
+    {gray_high, gray_low}     <= gray_upper[17:16] | gray_lower[17:16];
     if (walk_start || !walk_busy) begin
       pair <= 4'd0;
     end else begin
