@@ -93,7 +93,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
 | Synthesis, place and route, crossings, bitstream | as in release 1.0 above (`runs/release_1_0.md`, `runs/closure_runs.md`). No run used `--timing-allow-fail` |
 | Release checks | as in release 1.0 above (`runs/release_1_0.md`) |
-| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget (commit 63b1ebf) they take 5,079 (+9.0%) and 4,038 (+9.8%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 122.88 and 156.99 MHz (`runs/budget_unit_size.md`) |
+| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget (commit 628a215) they take 5,032 (+8.0%) and 4,038 (+9.8%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 128.55 and 156.99 MHz (`runs/budget_unit_size.md`) |
 | CI | `.ci/run` passed on a clean clone of commit 545211a in 632 s with an empty HOME, 46 of 46 cases and every one of the seven live planted bugs caught |
 
 ## Known issues
