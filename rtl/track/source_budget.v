@@ -156,10 +156,10 @@ module source_budget (
   // Shift each half of a word left in a multiplier, so that pair j of the
   // word lands on product bits 16 and 17. The halves carry one bit below
   // them, a zero for the lower half. A one moves down a shift register two
-  // places a pair: from bit 31 or 32 down to bit 16 it is the operand of
-  // the lower half, and below bit 17 that of the upper half. Bit 16 of the
-  // lower operand is never needed and is left out, so the half that does
-  // not hold the pair is multiplied by zero.
+  // places a pair, from bit 32 or 31: bits 32 to 17 are the lower half's
+  // operand, and bits 16 to 0 the upper half's. The lower half never needs
+  // a shift of 0, so register bit 16 feeds the upper half alone, and the
+  // half that does not hold the pair is multiplied by zero.
   reg         shift_valid, shift_first, shift_last, shift_fragment;
   reg  [32:0] shift;
   wire [16:0] shift_lower = {shift[32:17], 1'b0};
