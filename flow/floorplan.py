@@ -53,6 +53,7 @@ RULES = [
     (r"core\.pair\[(?P<pair>\d)\]\." + PAIR_LINKS, None, None),
     (r"core\.pair\[(?P<pair>\d)\]\..*relay", None, None),
     (r"core\.pair\[(?P<pair>\d)\]\.release_unit\.", "band", "context"),
+    (r"core\.pair\[(?P<pair>\d)\]\.track\.budget\.", "band", "budget"),
     (r"core\.pair\[(?P<pair>\d)\]\.(?P<unit>[a-z_]+)", "band", None),
     (r"core\.releases\.port_context\[(?P<pair>\d)\]\.unit\.", "band", "context"),
 ]
@@ -65,6 +66,11 @@ RULES = [
 PAIR_ROWS = {0: 46, 1: 22, 2: 70, 3: 82}
 INDEX_ROWS = (46, 70)
 MEMORY_ROWS = (22,)
+
+# The budget table of each tracker goes to the outer row of its band
+# Rows 46 and 70 hold the index beside pairs 0 and 2 and have no two sites
+# left on the tracker's side of it.
+BUDGET_ROWS = {0: 22, 1: 22, 2: 82, 3: 82}
 BAND_ROWS = {"upper": (22, 46), "lower": (70, 82)}
 
 # Column that each group of block RAMs gathers round, in the order the groups
@@ -80,9 +86,13 @@ RAM_COLUMNS = [
     ("walk", 2),
     ("buffer", 12),
     ("track", 36),
+    ("budget", 36),
     ("context", 92),
 ]
 OTHER_COLUMN = 60
+
+# Row map labels, the first letter of the group unless it is taken
+LABELS = {"budget": "S"}
 
 # Only these cell types are moved by the placer; I/O cells keep their sites
 PLACED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"}
@@ -226,7 +236,8 @@ def rows_of(group, pair, position, total):
     if group == "memory":
         return list(MEMORY_ROWS)
     band_rows = BAND_ROWS[PAIR_BAND[pair]]
-    return [PAIR_ROWS[pair]] + [row for row in band_rows if row != PAIR_ROWS[pair]]
+    first = BUDGET_ROWS[pair] if group == "budget" else PAIR_ROWS[pair]
+    return [first] + [row for row in band_rows if row != first]
 
 
 def fits(name, x, row):
@@ -262,8 +273,39 @@ for group, pair in sorted(groups, key=lambda key: (order.index(key[0]) if key[0]
         row, site = choice
         free[row].remove(site)
         ctx.cells[name].setAttr("BEL", site[1])
-        layout[(row, site[0])] = group[0].upper() if pair is None else group[0].upper() + str(pair)
+        label = LABELS.get(group, group[0].upper())
+        layout[(row, site[0])] = label if pair is None else label + str(pair)
         pinned += 1
+
+# Pin the multipliers of each tracker to the DSP row of its band
+# The DSP rows lie at y 10, 34 and 58, and row 58 crosses the index window
+# between block RAM rows 46 and 70. Left to the placer, a tracker's
+# multipliers can sit under the index and draw the tracker's logic there, so
+# each pair's go to the free sites nearest the tracker's column.
+MULT_ROWS = {0: 34, 1: 34, 2: 58, 3: 58}
+multiplier_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        location = ctx.getBelLocation(bel)
+        multiplier_sites.setdefault(location.y, []).append((location.x, bel))
+for row in set(MULT_ROWS.values()):
+    if row not in multiplier_sites:
+        raise SystemExit("floorplan: no multiplier row at y %d, the device is not an LFE5U-85F" % row)
+multipliers_pinned = 0
+multiplier_cells = []
+for name, cell in ctx.cells:
+    if cell.type == "MULT18X18D":
+        multiplier_cells.append(name)
+multiplier_cells.sort(key=natural_key)
+for name in multiplier_cells:
+    match = re.match(r"core\.pair\[(\d)\]\.track\.", name)
+    if not match:
+        continue
+    row = MULT_ROWS[int(match.group(1))]
+    site = min(multiplier_sites[row], key=lambda site: (abs(site[0] - column["track"]), site[0]))
+    multiplier_sites[row].remove(site)
+    ctx.cells[name].setAttr("BEL", site[1])
+    multipliers_pinned += 1
 
 # Report, and refuse a netlist that is not the whole design
 for region in list(boxes) + [None]:
@@ -272,6 +314,7 @@ for row in sorted(rows):
     columns = sorted(x for x, _ in rows[row])
     log("row %2d: %s" % (row, " ".join(layout.get((row, x), ".").ljust(2) for x in columns)))
 log("%d block RAMs pinned, %d left to the placer" % (pinned, len(rams) - pinned))
+log("%d multipliers pinned, %d left to the placer" % (multipliers_pinned, len(multiplier_cells) - multipliers_pinned))
 log("%d clusters spanned two regions and took the region of most of their cells" % split_clusters)
 missing = [region for region in REGIONS if counts.get(region, 0) == 0]
 if missing:
