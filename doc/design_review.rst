@@ -251,7 +251,7 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
    * - P1
      - One source floods network port 0 with 106-byte non-first fragments at about 990,000 per second, while a hundred other sources send 30,000 per second in all, each inside a per-source rate of 3,000 per second. With the budget behind the port policer, the policer admits about 29% of every stream in arrival order, so the other sources lose 71% of their fragments as ``drop_rate`` before the budget sees them, and only 8.6% of their two-fragment datagrams complete.
      - high
-     - The budget is step d of the fragment checks, after the walker's own checks and before the fragment-rate policer, which is charged only for fragments that the budget admits. The walker asks the port's budget stage at its close step and waits for the answer, at most 12 cycles, because the stage hashes the prefix while the rest of the frame arrives. A token taken by an admitted fragment stays taken when the policer or the buffer check then drops it.
+     - The budget is step d of the fragment checks, after the walker's own checks and before the fragment-rate policer, which is charged only for fragments that the budget admits. The walker asks the port's budget stage at its close step and waits for the answer, 9 cycles and at most 17, because the stage hashes the prefix and walks the slice while the rest of the frame arrives. A token taken by an admitted fragment stays taken when the policer or the buffer check then drops it.
      - long case ``long_source_flood`` (one source at twice the port's rate, 60 others completing every datagram) and CI case ``budget_port_policer_order``; model unit tests ``test_token_taken_when_port_policer_refuses`` and ``test_refused_fragment_does_not_charge_port_policer``
    * - P2
      - Rate 31,250 per second (one token per 32 us tick of ``gtime``), burst 1, a source sending every 10 us. Tick boundaries at 5 + 32k us pass the fragments at 10, 40 and 70 us, and boundaries at 15 + 32k us pass those at 20, 50 and 80 us. The model knows the stamps, not the phase of ``gtime`` against them.
@@ -306,12 +306,12 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
    * - Q3
      - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
      - medium
-     - A flip takes effect only in a cycle in which no port-A update of the port is in flight, at most 12 cycles later, so every port-A write after a flip carries the new generation, and a fragment writes back the generation in force at its request. A pass write is dropped if port A holds the bucket, from its read to its write, in any cycle of the pass's read-to-write window. The delay lies inside the 1 us that the model's refusal and doubt windows leave around every clear.
+     - A flip takes effect only in a cycle in which no port-A update of the port is in flight, at most 13 cycles later, or 17 where the hash is computed again, so every port-A write after a flip carries the new generation, and a fragment writes back the generation in force at its request. A pass write is dropped if port A holds the bucket, from its read to its write, in any cycle of the pass's read-to-write window. The delay lies inside the 1 us that the model's refusal and doubt windows leave around every clear.
      - model unit test ``test_settings_taken_at_the_close_request``. A flip inside an update is a core-cycle race that no top-level case can place; unit scenario ``flip_in_flight`` of the budget stage (a clear in each of 12 cycles from the request, the fragment decided on the old table and the next three on the cleared one, and no generation change while an update is in flight, planted fault ``flip_in_flight``) and ``pass_meets_update`` (the pass visiting the bucket of an update from before its read to after its write, planted fault ``pass_over_update``)
    * - Q4
      - A 1,500-byte fragment of source S whose bucket is empty. A ``BUDGET_KEY`` write takes effect 6 us after its SFD, after the prefix handoff and 6 us before its end. The hardware decides it with the old key against the cleared table, where the model takes the new key and the full table, and the two can differ in bucket and in decision.
      - medium
-     - A flip or a change of the port's enable bit discards a precomputed hash and slice, and the stage computes them again at the close request, 9 cycles more once per write. Every fragment is decided wholly with the settings in force at its close request. A recomputing fragment takes at most 58 walker cycles, within the 59.8 of the shortest fragment that reaches step d.
+     - A flip or a change of the port's enable bit discards a precomputed hash and slice, and the stage computes the hash again at the close request, 8 cycles more once per write. Every fragment is decided wholly with the settings in force at its close request. A recomputing fragment takes at most 54 walker cycles, within the 56 of a minimum frame.
      - model unit test ``test_settings_taken_at_the_close_request`` (a key write and an enable in the middle of a 1,482-byte fragment, and a write after its end that is refused); CI case ``budget_key_write`` (the key write takes effect in the middle of a 1,482-byte fragment of a source with an empty bucket, which passes); unit scenarios ``recompute_flip`` and ``recompute_enable`` of the budget stage (the bucket of the new key, 8 cycles more for the hash, planted faults ``keep_hash_on_flip`` and ``keep_hash_on_enable``)
    * - Q5
      - At s = 4 a tick is 128 ns. With ``now`` up to 1 us behind, a fragment whose SFD is 0.6 us before the pass reads its bucket has an age of -3 ticks, which is 2,045 modulo 2^11 and at least 1,024, so the pass sets a bucket full that the fragment has just emptied.

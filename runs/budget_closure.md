@@ -1,0 +1,33 @@
+# Closure of the budget netlist
+
+The per-source budget adds a stage with two block RAMs and seven multipliers to each tracker, and release 1.0 left seed 4 unrouted beside the datagram index (`runs/slow_seed4.md`). This record follows the full-device runs towards closing the budget netlist again. Every run used `flow/pnr.sh` through `make pnr-seeds` or beside it, the static placer and router1, no `--timing-allow-fail`, and the per-seed limit of 3,600 s.
+
+## Trial A: tracker block RAMs on the outer rows, release 1.0 netlist
+
+The netlist of 14ab4d1 (the RTL of release 1.0) was placed with a copy of `flow/floorplan.py` that moved each tracker's block RAMs to the outer row of its band (rows 22 and 82), to draw pairs 0 and 2 away from the index on rows 46 and 70. Seeds 4 and 1 ran side by side on a machine shared with two other jobs.
+
+| Seed | HPWL after legalise | Arcs left | Routing time | State |
+|---|---|---|---|---|
+| 4 | 460,014 | 16,117 | 2,185 s | stopped at 3,600 s |
+| 1 | 465,248 | 18,938 | 2,329 s | stopped at 3,600 s |
+
+Seed 1 routes in 33 to 38 minutes with the committed floorplan, and here it did not finish, so the change made routing harder rather than easier. The wire length did not fall, and the trackers, now stretched between their own row and the index, drew more wire across the band. The committed floorplan was kept.
+
+## Run 1: budget netlist with the registered index grant
+
+Commit 3423cf5 merges the budget stage (a5a7eb3) with the index's registered grant (9b2f8fa, `runs/index_grant.md`). It synthesized to 56,289 LUT4 equivalents, 41,897 flip-flops, 183 DP16KD and 32 MULT18X18D, against 53,393, 38,085, 175 and 4 in release 1.0. The four seeds ran side by side with the committed floorplan on a machine also running two helper place-and-route jobs and unit simulations (load 8 to 12).
+
+    Seed  Result      Wall s core_clk MHz  Least slack              State
+    1     FAIL          3600            -  -                        stopped at the 3600 s limit while routing, 44741 of 271016 arcs left after 1927 s of routing
+    2     FAIL          3600            -  -                        stopped at the 3600 s limit while routing, 51984 of 270917 arcs left after 1902 s of routing
+    3     FAIL          3600            -  -                        stopped at the 3600 s limit while routing, 50865 of 271008 arcs left after 1866 s of routing
+    4     FAIL          3600            -  -                        stopped at the 3600 s limit while routing, 47486 of 271096 arcs left after 2103 s of routing
+
+Placement took 25 to 28 minutes of the hour on the shared machine, so the run says little about the router's own pace. Two things in it are plain, though. The HPWL after legalise rose from 460,000 to 465,000 on the release 1.0 netlist to 508,784 to 515,085, 10.5% more wire for 5.4% more logic. And the floorplan log shows that each tracker's fifth block RAM on rows 46 and 70 lands on the far side of the index:
+
+    floorplan: row 46: N0 W0 W0 W0 B0 B0 B0 B0 B0 B0 B0 B0 T0 T0 T0 T0 I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  T0 C0 ...
+    floorplan: row 70: N2 W2 W2 W2 B2 B2 B2 B2 B2 B2 B2 B2 T2 T2 T2 T2 I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  T2 C2 ...
+
+The budget stage of pairs 0 and 2 was then split across the index. The seven multipliers of each stage were left to the placer, and the only DSP row of the lower band, y 58, runs between the index's two block RAM rows.
+
+The fix for the next run, commit a1432a1, pins each budget table to the outer row of its band (22 for pairs 0 and 1, 82 for pairs 2 and 3) and each tracker's multipliers to the DSP row of its band (34 or 58) at the sites nearest the tracker's column, x 36, left of the index.
