@@ -206,6 +206,7 @@ module dgram_index (
     end
   end
 
+  // Load the operation registers
   always @(posedge clk) begin
     if (select_head != 4'd0)
       {op_code, op_port, op_gtime, op_slot, op_lane, op_banks} <= head_pick;

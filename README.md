@@ -110,6 +110,6 @@ Each missed target, failing test and part not yet built, with its reason.
 8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
 9. **Tested only in part at the top level.** Ring blocks are forgotten at 960 units only while every tracker is idle in `long_ring_quiet_spell`; no case keeps a tracker busy while its blocks pass that age. The reset-release bound of 1 us and the DELETE hook of `delete_in_port_flush` exist on RTL builds only, not on the stand-in or the netlist. Where `doc/interface.rst` was silent on the interrupt registers (polarity, no latching, the width of `IRQ_ENABLE`, the pin during reset), the interface specification now states the behaviour that `phy_interrupts` checks.
 10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
-11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist.
+11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist. The next netlist takes the index's grant and request selects from registers (`runs/index_grant.md`). Its seeds 1 and 4 were stopped at the limit on a shared machine before routing reached the point where seed 4 stalled, so this issue stays open until they are run on a machine of their own.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
