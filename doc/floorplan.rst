@@ -43,7 +43,7 @@ A carry chain, wide multiplexer or distributed RAM is placed as one cluster and 
 Pinned block RAMs
 -----------------
 
-Each pair uses 34 block RAMs: 14 in its ports (1 network, 13 gateway) and 20 in the core (walker 3, fragment buffer 8, tracker 3, release context 6). The index uses 32, the SRAM controller 2 and the statistics block 5, which makes 175 of the 208 sites. A band has two rows, or 104 sites. Row 46 cannot take the whole index beside pair 0, because that would need 34 + 32 = 66 sites, so the first half of the index (``way_ram[0]`` to ``way_ram[3]``, banks 0 and 1) goes to row 46 and the second half (banks 2 and 3) to row 70. The upper band then uses 34 + 34 + 16 + 2 = 86 sites and the lower band 84. The index keeps a register of its port B address, and one of the operation code that selects its write data, for each of the two rows.
+Each pair uses 36 block RAMs: 14 in its ports (1 network, 13 gateway) and 22 in the core (walker 3, fragment buffer 8, tracker 3, budget table 2, release context 6). The index uses 32, the SRAM controller 2 and the statistics block 5, which makes 183 of the 208 sites. A band has two rows, or 104 sites. Row 46 cannot take the whole index beside pair 0, because that would need 36 + 32 = 68 sites, so the first half of the index (``way_ram[0]`` to ``way_ram[3]``, banks 0 and 1) goes to row 46 and the second half (banks 2 and 3) to row 70. The upper band then uses 36 + 36 + 16 + 2 = 90 sites and the lower band 88. Rows 46 and 70 would then be full, and the budget table of pairs 0 and 2 would take the last sites on the far side of the index, so every budget table goes to the outer row of its band instead. The index keeps a register of its port B address, and one of the operation code that selects its write data, for each of the two rows.
 
 Within its row, each group of block RAMs takes the free sites nearest to its column. The groups take their sites in the order of the table, so that the ports and the index keep fixed places and the pair's own groups fill in around them.
 
@@ -57,6 +57,7 @@ index                            58      first half 46, second half 70         I
 walker                           2       the pair's row                        W
 fragment buffer                  12      the pair's row                        B
 tracker                          36      the pair's row                        T
+budget table                     36      22 for pairs 0 and 1, 82 for 2 and 3  S
 release context                  92      the pair's row                        C
 other RAM of a pair unit         60      the pair's row                        first letter
 ===============================  ======  ====================================  =====
@@ -65,12 +66,12 @@ A group that finds its row full continues in the other row of its band. The stat
 
 .. code-block:: text
 
-   row 22: N1 W1 W1 W1 B1 B1 B1 B1 B1 B1 B1 B1 .  T1 T1 T1 .  .  .  .  .  .  .  .  .  .  .  M  M  .  .  .  .  C1 C1 C1 C1 C1 C1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1
+   row 22: N1 W1 W1 W1 B1 B1 B1 B1 B1 B1 B1 B1 S0 T1 T1 T1 S0 S1 S1 .  .  .  .  .  .  .  .  M  M  .  .  .  .  C1 C1 C1 C1 C1 C1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1 G1
    row 46: N0 W0 W0 W0 B0 B0 B0 B0 B0 B0 B0 B0 .  T0 T0 T0 I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  .  C0 C0 C0 C0 C0 C0 G0 G0 G0 G0 G0 G0 G0 G0 G0 G0 G0 G0 G0
    row 70: N2 W2 W2 W2 B2 B2 B2 B2 B2 B2 B2 B2 .  T2 T2 T2 I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  I  .  C2 C2 C2 C2 C2 C2 G2 G2 G2 G2 G2 G2 G2 G2 G2 G2 G2 G2 G2
-   row 82: N3 W3 W3 W3 B3 B3 B3 B3 B3 B3 B3 B3 .  T3 T3 T3 .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  .  C3 C3 C3 C3 C3 C3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3
+   row 82: N3 W3 W3 W3 B3 B3 B3 B3 B3 B3 B3 B3 S2 T3 T3 T3 S2 S3 S3 .  .  .  .  .  .  .  .  .  .  .  .  .  .  C3 C3 C3 C3 C3 C3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3 G3
 
-Each row thus runs from the network port through the walker, fragment buffer and tracker to the index, and from the release context to the gateway port. Rows 46 and 70 have 2 free sites each, and rows 22 and 82 have 16 and 18.
+Each row thus runs from the network port through the walker, fragment buffer and tracker to the index, and from the release context to the gateway port. Rows 46 and 70 have 2 free sites each, and rows 22 and 82 have 12 and 14.
 
 Pins instead of regions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,6 +87,11 @@ The SRAM arbiter
 ~~~~~~~~~~~~~~~~
 
 The arbiter is placed in the sram region only when the netlist has the registered pair links, and the script looks for them by name and logs its choice. Without the links, a tracker's request reaches the arbiter and the grant loads a release context in the same cycle, so an arbiter held at the top edge makes the paths of pairs 2 and 3 cross the die twice, and the script leaves the arbiter free. The release context is placed in the band of its pair both under its name in the pair (``core.pair[n].release_unit``) and under its earlier name in the release engine (``core.releases.port_context[n].unit``).
+
+Pinned multipliers
+------------------
+
+Each tracker uses 8 MULT18X18D, 7 of them in its budget stage. The multipliers lie in three DSP rows, at y 10, 34 and 58, and row 58 crosses the index window between block RAM rows 46 and 70. Each tracker's multipliers are pinned to the DSP row of its band, 34 for pairs 0 and 1 and 58 for pairs 2 and 3, at the free sites nearest the tracker's column, so that none sits under the index. The script logs the count pinned.
 
 Placement
 ---------

@@ -2,7 +2,7 @@
 
 This repository holds the production FPGA image of a four-pair inline IPv6 fragment screen for a carrier security gateway. The design runs on a Lattice LFE5U-85F, speed grade 8, in the CABGA381 package, and is written in Verilog-2005 for the open ECP5 flow (Yosys, nextpnr-ecp5, ecppack).
 
-Each of the four network ports walks the IPv6 extension-header chain of every frame, continues the walk across fragment boundaries, and keeps per-datagram state (hole descriptors, the paused walk, held fragments) in an external 1M x 36 ZBT SRAM. Atomic fragments, small first fragments, overlaps, timed-out datagrams and fragments above the rated rates are dropped and counted before the gateway's rules see anything. Fragments that pass carry an eight-byte shim; unfragmented frames pass unchanged and cut-through. A host configures the card through an SPI target.
+Each of the four network ports walks the IPv6 extension-header chain of every frame, continues the walk across fragment boundaries, and keeps per-datagram state (hole descriptors, the paused walk, held fragments) in an external 1M x 36 ZBT SRAM. Atomic fragments, small first fragments, overlaps, timed-out datagrams and fragments above the rated rates are dropped and counted before the gateway's rules see anything. Fragments that pass carry an eight-byte shim; unfragmented frames pass unchanged and cut-through. A host configures the card through an SPI target. From release 2.0 each tracker can also hold every source /64 of its port to a fragment budget of its own, which is off after reset.
 
 ## Documents
 
@@ -78,21 +78,38 @@ Still open at release 1.0: seed 4 of the sign-off netlist, whose router stalls b
 
 A datagram may have at most three holes (a fragment that would open a fourth counts `drop_holes`) and hold at most 64 records (a 65th poisons it, `drop_records`), and its header chain may span only its first three fragments (`drop_span`). The index holds 16,384 datagrams, and a new datagram whose eight candidate slots are taken counts `drop_index_full`; such refusals start well below full occupancy. `TIMEOUT` runs from 1 to 25 ms (10 by default), and an incomplete datagram counts `dgram_timeout` once. Each port's 768 KB ring keeps 200 Mb/s of held data for 26.3 ms with 87-byte fragments, short of the requirements' 30 ms (known issue 3); it reaches 30 ms at 306 bytes and holds at least 30 ms for every size from 344 bytes. `doc/interface.rst`, section Limits, gives each limit with its derivation and what you see past it.
 
+## Release 2.0, in progress
+
+Release 2.0 adds the per-source /64 fragment budgets of the later release to the trackers and the statistics, and the image must close again. Its RTL is on main; the release commit is not yet named, because the budget netlist does not yet meet its clocks.
+
+| Target | State on main | Met |
+|---|---|---|
+| Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q8 of `doc/design_review.rst` | yes |
+| Reference model | decides every budget drop and counter; with the budget disabled a configured shape and key change no output (`test_disabled_budget_leaves_release_1_0`), and the 46 release 1.0 cases pass unchanged | yes |
+| RTL | budget stage in each tracker, the walker's request, the host registers and `drop_source_budget`; off after reset; `VERSION` reads 0x00020000 | yes |
+| CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults | BUDGET_FAULTS_STATE |
+| Growth of each unit, a tenth at most | tracker 4,658 to 5,032 LUT4 equivalents (+8.0%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
+| Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
+| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 23,085 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/budget_closure.md`) | yes |
+| Long cases with the budget on | RUN_LONG_STATE | no, not all run |
+| Every clock on four seeds | two runs of four seeds (3423cf5 and a1432a1) were stopped at the 3,600 s limit with 40,385 to 51,984 of about 271,000 arcs left, on a shared machine (`runs/budget_closure.md`) | no (known issue 15) |
+| Crossings, bitstream, gate, four-state, coverage, `make release` | not run on the budget netlist | no |
+
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 and of the sign-off commit f1c63b3; later commits add test cases, testbench probes, flow checks and documents.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 (the sign-off commit f1c63b3) with the per-source budget, the registered grant of the datagram index (`runs/index_grant.md`) and the crossing FIFOs' write-port outputs served from their own copy of the flush flag. The figures of release 1.0 above come from 0a79ca5; those of the later release come from the commits named in the table above.
 
 | Item | State |
 |---|---|
 | Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested, and every row of the review table names a test or run that exists or says that none does |
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
 | Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset, and `make model-broken` catches all 20 fault variants (`runs/protocol_models.md`) |
-| RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map; every link between a pair and a shared unit registered at both ends |
+| RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map, a 1,024-bucket budget table per tracker; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 46 of 46 CI cases pass against the reference model, none listed as a miss, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
+| Top-level testbench | 58 of 58 CI cases pass against the reference model, none listed as a miss, 12 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
-| Synthesis, place and route, crossings, bitstream | as in release 1.0 above (`runs/release_1_0.md`, `runs/closure_runs.md`). No run used `--timing-allow-fail` |
-| Release checks | as in release 1.0 above (`runs/release_1_0.md`) |
+| Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
+| Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget (commit 628a215) they take 5,032 (+8.0%) and 4,038 (+9.8%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 128.55 and 156.99 MHz (`runs/budget_unit_size.md`) |
 | CI | `.ci/run` passed on a clean clone of commit 545211a in 632 s with an empty HOME, 46 of 46 cases and every one of the seven live planted bugs caught |
 
@@ -105,11 +122,15 @@ Each missed target, failing test and part not yet built, with its reason.
 3. **Held storage lasts 26.3 ms at the worst fragment size, not 30 ms.** The requirements give 30 ms of held traffic from 3 MB. With the 8-byte record header and rounding to 8 bytes, the specification's arithmetic gives 26.3 ms for 87-byte fragments. 30 ms is first reached at 306 bytes and holds for every size from 344 bytes; the rounding leaves a few sizes in between just under it (29.8 ms at 311 bytes). The rated-load run measured 27.29 ms on rings of 90-byte fragments and 30.46 ms on rings of 330-byte fragments (`runs/long_runs.md`).
 4. **SRAM demand stays below the specification's worst case, which no traffic inside the rated figures produces.** The specification's 3.09 Gb/s adds the largest value of each part of the demand. The highest mix that keeps both policers at their rated figures, `long_sram_worst_mix` (16-fragment datagrams whose 45-header chain is split over three fragments, first fragment last, on all four ports for 21 ms), measured 2.82 Gb/s useful on average and 2.85 Gb/s in the busiest millisecond against 3.36 Gb/s, with a beat in 85.5% of the SRAM cycles in which a word was waiting and no fragment dropped (`runs/long_runs.md`). Longer split chains would make the tracker's walk, one SRAM round trip per header, the limit rather than the SRAM, and no case drives them. The arbiter queue reached 31 of its 32 words.
 5. **Hold is checked only as far as nextpnr reports it.** nextpnr 0.11 lists hold violations and no slack for passing paths, takes every global clock network at zero skew and times no path from a pin. "Hold met" in the runs means that nextpnr reported no violation.
-6. **Area above the estimate.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates, and the whole design now takes 53,393 LUT4 equivalents against the 52,800 estimate (1.1% over). The timing fixes of the sign-off netlist added about 900, most of them in the per-group registers of the statistics scan and the register copies. The device still has 25,600 logic cells free after packing, but little room is left for the per-source budgets of the later release.
+6. **Area above the estimate.** The trackers and the egress merges with their release contexts are larger than the requirements' per-unit estimates, and the whole design now takes 53,393 LUT4 equivalents against the 52,800 estimate (1.1% over). The timing fixes of the sign-off netlist added about 900, most of them in the per-group registers of the statistics scan and the register copies. The device still has 25,600 logic cells free after packing, but little room is left for the per-source budgets of the later release. With the per-source budget and the registered index grant the design takes 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (commit a1432a1, `runs/budget_closure.md`).
 7. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
 8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
 9. **Tested only in part at the top level.** Ring blocks are forgotten at 960 units only while every tracker is idle in `long_ring_quiet_spell`; no case keeps a tracker busy while its blocks pass that age. The reset-release bound of 1 us and the DELETE hook of `delete_in_port_flush` exist on RTL builds only, not on the stand-in or the netlist. Where `doc/interface.rst` was silent on the interrupt registers (polarity, no latching, the width of `IRQ_ENABLE`, the pin during reset), the interface specification now states the behaviour that `phy_interrupts` checks.
-10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack; the RTL was not changed.
+10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack. Since release 1.0 the write side's ready and free outputs of each crossing FIFO follow their own copy of the synchronized flush flag, one cycle later, instead of the many-load pointer clear. No routed run of that RTL has finished yet, so its effect on this clock is not measured.
 11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist. The next netlist takes the index's grant and request selects from registers (`runs/index_grant.md`). Its seeds 1 and 4 were stopped at the limit on a shared machine before routing reached the point where seed 4 stalled, so this issue stays open until they are run on a machine of their own.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
+14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measures 5,032. The 91 LUT4 equivalents left are about the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings, and the host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`). A later change anywhere in either unit can cross the limit without adding logic.
+15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
+16. **Not every long case has run with the budget on.** LONG_STATE_SHORT
+17. **BUDGET_FAULTS_ISSUE**

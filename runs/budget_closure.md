@@ -31,3 +31,36 @@ Placement took 25 to 28 minutes of the hour on the shared machine, so the run sa
 The budget stage of pairs 0 and 2 was then split across the index. The seven multipliers of each stage were left to the placer, and the only DSP row of the lower band, y 58, runs between the index's two block RAM rows.
 
 The fix for the next run, commit a1432a1, pins each budget table to the outer row of its band (22 for pairs 0 and 1, 82 for pairs 2 and 3) and each tracker's multipliers to the DSP row of its band (34 or 58) at the sites nearest the tracker's column, x 36, left of the index.
+
+## Run 2: budget tables and multipliers pinned
+
+Commit a1432a1 has the RTL of run 1 with the stage's final commits (1fa5747) and the floorplan above. It synthesized to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D. The row map is as intended, with every budget table (S) on the outer row and the index rows left as in release 1.0:
+
+    floorplan: row 22: N1 W1 W1 W1 B1 B1 B1 B1 B1 B1 B1 B1 S0 T1 T1 T1 S0 S1 S1 .  ...  M  M  ...  C1 ...
+    floorplan: row 46: N0 W0 W0 W0 B0 B0 B0 B0 B0 B0 B0 B0 .  T0 T0 T0 I  I  I  ...  I  .  C0 ...
+    floorplan: 178 block RAMs pinned, 5 left to the placer
+    floorplan: 32 multipliers pinned, 0 left to the placer
+
+The four seeds ran side by side beside the long cases with the budget on and a planted-fault run (load 5 to 15):
+
+    Seed  Result      Wall s core_clk MHz  Least slack              State
+    1     FAIL          3879            -  -                        stopped at the 3600 s limit while routing, 51255 of 271057 arcs left after 2365 s of routing
+    2     FAIL          3879            -  -                        stopped at the 3600 s limit while routing, 50901 of 271135 arcs left after 2556 s of routing
+    3     FAIL          3879            -  -                        stopped at the 3600 s limit while routing, 40385 of 271093 arcs left after 2555 s of routing
+    4     FAIL          3879            -  -                        stopped at the 3600 s limit while routing, 45297 of 271192 arcs left after 2570 s of routing
+
+| Run | Netlist | HPWL after legalise | Arcs left at the limit | Routing time |
+|---|---|---|---|---|
+| release 1.0 (trial A, other floorplan) | 14ab4d1 | 460,014 to 465,248 | 16,117 to 18,938 | 2,185 to 2,329 s |
+| 1 | 3423cf5 | 508,784 to 515,085 | 44,741 to 51,984 | 1,866 to 2,103 s |
+| 2 | a1432a1 | 515,938 to 521,365 | 40,385 to 51,255 | 2,365 to 2,570 s |
+
+Pinning the tables and multipliers did not bring the wire length down, and no seed finished. Both runs shared the machine, and the router's pace per 1,000 arcs varied from 2 s to 22 s with the load, so the arcs left at the limit compare the runs only roughly. `timeout` ended each seed 279 s after its limit; the reason was not looked into. The Wall column is the time that `flow/pnr.sh` measured.
+
+`budget_run2_seed3_placement.png` shows the placement of seed 3, written by `tools/placement_png.py` from nextpnr's placed SVG. Without a routed netlist it shades tiles by the cells they hold, not by pair. The logic fills the die from edge to edge, with no free area left around the index.
+
+## What is open
+
+- Every seed of the budget netlist must be run on a machine of its own before the router's own pace can be judged, and the seeds need the wire that the budget added. The extra 11% of HPWL is more than the stage's logic explains; where it goes (the host's register and counter paths to each tracker, the stamp crossing into each stage, the index's grant copies) was not measured.
+- Router2 was not tried on the budget netlist.
+- No routed run of the budget netlist exists, so its timing, crossings, bitstream and hold are unknown.
