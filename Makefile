@@ -11,7 +11,7 @@ CASES   := $(sort $(wildcard tests/cases/*.json))
 
 .PHONY: test lint unit unit-io unit-walk unit-track unit-budget unit-index unit-links unit-sram unit-egress unit-host \
         unit-tb model-test cases-check sim synth pack pnr pnr-seeds bit timing crossings \
-        flow-selftest pins pins-selftest clocks-check mutants model tools-check release long gate xcheck coverage clean
+        flow-selftest pins pins-selftest clocks-check mutants budget-faults model tools-check release long gate xcheck coverage clean
 
 # Everything CI runs
 test: pins pins-selftest clocks-check flow-selftest lint unit model-test cases-check sim synth pack mutants
@@ -130,6 +130,12 @@ MUTANT_JOBS ?= 3
 
 mutants:
 	$(PYTHON) tools/mutate.py run --jobs $(MUTANT_JOBS)
+
+# Each top-level budget case must fail on its planted fault, outside CI
+BUDGET_FAULT_JOBS ?= 4
+
+budget-faults:
+	$(PYTHON) tools/budget_faults.py --jobs $(BUDGET_FAULT_JOBS)
 
 # Protocol models, outside CI
 model:

@@ -239,7 +239,7 @@ Test cases
 
 Every long case that leaves the per-source budget off is also written as ``<case>_budget``, the same traffic with ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3`` set to R 255, burst 63 and slice 8 (486,000 fragments per second) and ``BUDGET_CONTROL`` set to 0xF. The fragments of these cases come from one source /64 per port, and this setting is above what any of them offers, so the variant must give the same output as its case with ``drop_source_budget`` at 0, while every fragment passes through the budget stage. ``tools/long_run.py`` runs the variants with the other long cases.
 
-The model unit test ``tests/model/test_budget_cases.py`` checks what each budget case claims on the model's expected output: which sources lose fragments and which complete, and ``drop_source_budget`` against a bucket worked apart from the model. It builds ``long_source_flood`` in memory.
+The model unit test ``tests/model/test_budget_cases.py`` checks what each budget case claims on the model's expected output: which sources lose fragments and which complete, and ``drop_source_budget`` against a bucket worked apart from the model. It builds ``long_source_flood`` in memory. Each budget case also fails on a fault planted for it in the RTL, which ``make budget-faults`` shows from ``tests/mutants/budget_cases.tsv``, although none of them yet sees a port flush that leaves the table as it was.
 
 .. list-table::
    :header-rows: 1

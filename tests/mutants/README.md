@@ -74,3 +74,11 @@ Comments, preprocessor lines, system tasks and messages are never changed. No op
 A fault that is shown to be equivalent keeps its row with the status `equivalent`, and another row is drawn from its pool.
 
 To debug one row, `python3 tools/mutate.py apply M5 build/mutants/debug` writes the faulty copy, and `python3 tools/mutate.py run --only M5` runs that row alone without the checks on the table as a whole.
+
+## Budget cases
+
+`budget_cases.tsv` plants one hand-written fault for each of the twelve top-level budget cases (`tests/cases/budget_*.json`), aimed at what that case claims. Its columns are `case`, `file`, `original` and `mutated` (the whole line before and after, escaped as in `table.tsv`) and `reason`, which says why the case must see the fault. A row finds its line by text, and the run stops if the text does not occur exactly once in the file.
+
+`make budget-faults` runs `tools/budget_faults.py --jobs 4` (`BUDGET_FAULT_JOBS`), outside `make test`. It copies the tracked files into `build/budget_faults/clean` and into one copy per distinct fault (`F1`, `F2` and so on, in table order), checks that each fault builds as `make mutants` does, builds the harness once per copy and runs `tb/run_case.sh` on the row's case. A run takes about 17 minutes with four jobs. The step passes only when every case passes on the clean copy and fails on the copy of its fault. A time-out (`MUTATE_TIMEOUT`) or a fault that does not build counts as a miss. Use `--only CASE...` to run some rows alone.
+
+Two natural faults are not in the table because their cases pass with them. Without the overflow term of the refill cap (`|refill[26:14]`), `budget_refill_limits` still passes: R 65,535 is one less than a multiple of 2^14, so the wrapped refill of a short gap is still 63 tokens or more and reaches the burst. Without the port-flush term of the table clear in `rtl/screen_core.v`, `budget_flush_and_storage_reset` still passes, so no top-level case shows that a port flush sets the table full. Why the six fragments after the flush still find a full bucket with this fault has not been traced.
