@@ -81,4 +81,4 @@ To debug one row, `python3 tools/mutate.py apply M5 build/mutants/debug` writes 
 
 `make budget-faults` runs `tools/budget_faults.py --jobs 4` (`BUDGET_FAULT_JOBS`), outside `make test`. It copies the tracked files into `build/budget_faults/clean` and into one copy per distinct fault (`F1`, `F2` and so on, in table order), checks that each fault builds as `make mutants` does, builds the harness once per copy and runs `tb/run_case.sh` on the row's case. A run takes about 17 minutes with four jobs. The step passes only when every case passes on the clean copy and fails on the copy of its fault. A time-out (`MUTATE_TIMEOUT`) or a fault that does not build counts as a miss. Use `--only CASE...` to run some rows alone.
 
-Two natural faults are not in the table because their cases pass with them. Without the overflow term of the refill cap (`|refill[26:14]`), `budget_refill_limits` still passes: R 65,535 is one less than a multiple of 2^14, so the wrapped refill of a short gap is still 63 tokens or more and reaches the burst. Without the port-flush term of the table clear in `rtl/screen_core.v`, `budget_flush_and_storage_reset` still passes, so no top-level case shows that a port flush sets the table full. Why the six fragments after the flush still find a full bucket with this fault has not been traced.
+Two natural faults are not in the table because their cases pass with them. Without the overflow term of the refill cap (`|refill[26:14]`), `budget_refill_limits` still passes: R 65,535 is one less than a multiple of 2^14, so the wrapped refill of a short gap is still 63 tokens or more and reaches the burst. Without the port-flush term of the table clear in `rtl/screen_core.v`, `budget_flush_and_storage_reset` still passes, so no top-level case shows that a port flush sets the table full. With this fault the first fragment after the flush has a stamp (0x162A) below the old origin (0x281E), because the port's byte count restarts at its reset, so the 11-bit tick of the difference is 2,046 and the elapsed ticks refill the bucket as a clear would. A case that shows the flush clear needs the first fragment after the flush to come when the restarted count is a little above the old origin.
