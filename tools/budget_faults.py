@@ -14,23 +14,8 @@ HARNESS = "make -s -f tb/tb.mk TB_DUT=rtl tb-path"
 
 
 def read_table(path):
-    if not os.path.isfile(path):
-        raise SystemExit("budget_faults: no table at %s" % path)
-    with open(path) as handle:
-        lines = handle.read().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise SystemExit("budget_faults: %s does not start with the header %s" % (path, "\t".join(COLUMNS)))
     rows = []
-    for number, line in enumerate(lines[1:], 2):
-        if not line.strip():
-            continue
-        fields = line.split("\t")
-        if len(fields) != len(COLUMNS):
-            raise SystemExit("budget_faults: %s line %d has %d fields, expected %d"
-                             % (path, number, len(fields), len(COLUMNS)))
-        row = dict(zip(COLUMNS, (mutate.unescape(f) for f in fields)))
-        if row["original"] == row["mutated"]:
-            raise SystemExit("budget_faults: %s line %d changes nothing" % (path, number))
+    for number, row in mutate.read_rows(path, COLUMNS, "budget_faults"):
         if not os.path.isfile(os.path.join(mutate.ROOT, "tests", "cases", row["case"] + ".json")):
             raise SystemExit("budget_faults: %s line %d names case %s, which is not in tests/cases"
                              % (path, number, row["case"]))

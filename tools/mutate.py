@@ -105,30 +105,38 @@ def unescape(text):
     return re.sub(r"\\(.)", lambda m: "\t" if m.group(1) == "t" else m.group(1), text)
 
 
-def read_table(path):
+def read_rows(path, columns, program):
+    """Numbered rows of a tab-separated table with the given header; fails on a malformed line."""
     if not os.path.isfile(path):
-        raise SystemExit("mutate: no table at %s" % path)
+        raise SystemExit("%s: no table at %s" % (program, path))
     with open(path) as handle:
         lines = handle.read().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise SystemExit("mutate: %s does not start with the header %s" % (path, "\t".join(COLUMNS)))
+    if not lines or lines[0].split("\t") != columns:
+        raise SystemExit("%s: %s does not start with the header %s" % (program, path, "\t".join(columns)))
     rows = []
     for number, line in enumerate(lines[1:], 2):
         if not line.strip():
             continue
         fields = line.split("\t")
-        if len(fields) != len(COLUMNS):
-            raise SystemExit("mutate: %s line %d has %d fields, expected %d"
-                             % (path, number, len(fields), len(COLUMNS)))
-        row = dict(zip(COLUMNS, (unescape(f) for f in fields)))
+        if len(fields) != len(columns):
+            raise SystemExit("%s: %s line %d has %d fields, expected %d"
+                             % (program, path, number, len(fields), len(columns)))
+        row = dict(zip(columns, (unescape(f) for f in fields)))
+        if row["original"] == row["mutated"]:
+            raise SystemExit("%s: %s line %d changes nothing" % (program, path, number))
+        rows.append((number, row))
+    return rows
+
+
+def read_table(path):
+    rows = []
+    for number, row in read_rows(path, COLUMNS, "mutate"):
         if row["status"] not in STATUSES:
             raise SystemExit("mutate: %s line %d has status %r, expected one of %s"
                              % (path, number, row["status"], ", ".join(STATUSES)))
         if not re.fullmatch(r"\d+/\d+", row["occurrence"]):
             raise SystemExit("mutate: %s line %d has occurrence %r, expected K/N"
                              % (path, number, row["occurrence"]))
-        if row["original"] == row["mutated"]:
-            raise SystemExit("mutate: %s line %d changes nothing" % (path, number))
         if row["operator"] not in OPERATORS[file_kind(row["file"])]:
             raise SystemExit("mutate: %s line %d names operator %r, which is not in the %s list"
                              % (path, number, row["operator"], file_kind(row["file"])))

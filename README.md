@@ -88,11 +88,11 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 | Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q8 of `doc/design_review.rst` | yes |
 | Reference model | decides every budget drop and counter; with the budget disabled a configured shape and key change no output (`test_disabled_budget_leaves_release_1_0`), and the 46 release 1.0 cases pass unchanged | yes |
 | RTL | budget stage in each tracker, the walker's request, the host registers and `drop_source_budget`; off after reset; `VERSION` reads 0x00020000 | yes |
-| CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 17 |
+| CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
 | Growth of each unit, a tenth at most | tracker 4,658 to 5,032 LUT4 equivalents (+8.0%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
 | Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
-| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 23,085 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/budget_closure.md`) | yes |
-| Long cases with the budget on | RUN_LONG_STATE | no, not all run |
+| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 23,085 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
+| Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
 | Every clock on four seeds | two runs of four seeds (3423cf5 and a1432a1) were stopped at the 3,600 s limit with 40,385 to 51,984 of about 271,000 arcs left, on a shared machine (`runs/budget_closure.md`) | no (known issue 15) |
 | Crossings, bitstream, gate, four-state, coverage, `make release` | not run on the budget netlist | no |
 
@@ -133,5 +133,4 @@ Each missed target, failing test and part not yet built, with its reason.
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
 14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measures 5,032. The 91 LUT4 equivalents left are about the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings, and the host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`). A later change anywhere in either unit can cross the limit without adding logic.
 15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
-16. **Not every long case has run with the budget on.** LONG_STATE_SHORT
-17. **Two budget rules have no top-level case that fails without them.** No case shows that a port flush sets its table full: without the flush term of the clear, `budget_flush_and_storage_reset` still passes, because the restarted byte count puts the first fragment after the flush below the old origin and the wrapped tick refills the bucket as a clear would. The refill's overflow cap is not exercised either: at R 65,535 the wrapped refill of a short gap still reaches the burst. Both faults are described in `tests/mutants/README.md`. The stage's unit test checks the burst cap after a long gap and a clear at the stage's own input, but neither fault was tried against it.
+16. **Two budget rules have no top-level case that fails without them.** No case shows that a port flush sets its table full: without the flush term of the clear, `budget_flush_and_storage_reset` still passes, because the restarted byte count puts the first fragment after the flush below the old origin and the wrapped tick refills the bucket as a clear would. The refill's overflow cap is not exercised either: at R 65,535 the wrapped refill of a short gap still reaches the burst. Both faults are described in `tests/mutants/README.md`. The stage's unit test checks the burst cap after a long gap and a clear at the stage's own input, but neither fault was tried against it.
