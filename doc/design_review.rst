@@ -237,7 +237,7 @@ The links of section Links to the shared units of the specification were reviewe
 Later release
 -------------
 
-The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, and every CI case among them passes on the RTL in ``make sim``. The long case ``long_source_flood`` has not been run on the RTL. The unit scenarios of the budget stage named below are in ``tests/unit/budget/tb_source_budget.v`` and pass in ``make unit-budget``, and ``make -C tests/unit/budget planted`` shows each of them failing on a fault planted in a copy of the stage. The walker's scenario ``budget_wait`` is not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, and every CI case among them passes on the RTL in ``make sim``. The long case ``long_source_flood`` passes on the RTL (``runs/long_runs_budget.md``), and ``make budget-faults`` shows each CI budget case failing on a fault planted for it (``tests/mutants/budget_cases.tsv``). The unit scenarios of the budget stage named below are in ``tests/unit/budget/tb_source_budget.v`` and pass in ``make unit-budget``, and ``make -C tests/unit/budget planted`` shows each of them failing on a fault planted in a copy of the stage. The walker's scenario ``budget_wait`` is not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +267,7 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - Burst two, rate 1,000 per second. Fragment F1 of source S is in its job when the host resets the port. Whether F1's bucket write happened depends on the core cycle of the SPI write, and 100 us after the port returns, S's two-fragment datagram loses its second fragment in one case and not in the other. The receive reset also restarts the port's stamp, so every stored time of that port is meaningless.
      - medium
      - A flush of a port sets that port's table to full, and a storage reset sets all four, so no decision after the clear depends on the cycle of the abort. A fragment decided within 1 us of the clear is open in the model, which keeps the bucket as a range.
-     - CI case ``budget_flush_and_storage_reset``; model unit tests ``test_port_flush_sets_table_full`` and ``test_fragment_decided_at_a_storage_reset_is_in_doubt``
+     - CI case ``budget_flush_and_storage_reset``, which fails without the storage-reset term of the clear but passes without the port-flush term, so no top-level case shows the flush clear (``tests/mutants/README.md``); model unit tests ``test_port_flush_sets_table_full`` and ``test_fragment_decided_at_a_storage_reset_is_in_doubt``
    * - P5
      - Rate 3,000 per second. A victim /64 sends 200 fragments per second and an attacker 30,000 per second with sources inside the same /64. The shared bucket admits about 10% of each stream, so about 1% of the victim's two-fragment datagrams complete, where release 1.0 passed them all.
      - medium

@@ -91,7 +91,7 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 | CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
 | Growth of each unit, a tenth at most | tracker 4,658 to 5,032 LUT4 equivalents (+8.0%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
 | Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
-| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 23,085 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
+| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
 | Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
 | Every clock on four seeds | two runs of four seeds (3423cf5 and a1432a1) were stopped at the 3,600 s limit with 40,385 to 51,984 of about 271,000 arcs left, on a shared machine (`runs/budget_closure.md`) | no (known issue 15) |
 | Crossings, bitstream, gate, four-state, coverage, `make release` | not run on the budget netlist | no |

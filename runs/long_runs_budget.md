@@ -14,7 +14,7 @@ One /64 floods network port 0 with 82-byte fragments at 625,000 per second, twic
 | dgram_timeout | 75 | not compared |
 | dgram_flushed | 0 | 0 |
 
-Every one of the 1,855 datagrams of the 60 other sources completes (55 sources send 31 and 5 send 30 in the 31 ms). The flood's fragments beyond its budget count `drop_source_budget`; of the 3,817 fragments that passed the budget, one met the fragment-rate policer. The flood's own datagrams are never whole, so they time out, and the model leaves `dgram_timeout` uncompared because an entry leaves the index too close to the counter read. The largest unfragmented latency was 1,268 ns on port 0 and 995 ns on the others (99.9th percentile 995 ns), against the 16 us limit.
+Every one of the 1,855 datagrams of the 60 other sources completes (55 sources send 31 and 5 send 30 in the 31 ms). Of the flood's 19,375 fragments, the 19,267 beyond its budget count `drop_source_budget`; of the 3,817 fragments that passed the budget, one met the fragment-rate policer. The flood's own datagrams are never whole, so they time out, and the model leaves `dgram_timeout` uncompared because an entry leaves the index too close to the counter read. The largest unfragmented latency was 1,268 ns on port 0 and 995 ns on the others (99.9th percentile 995 ns), against the 16 us limit.
 
 ## Every long case with the budget on
 
