@@ -112,7 +112,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget (commit 628a215) they take 5,032 (+8.0%) and 4,038 (+9.8%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 128.55 and 156.99 MHz (`runs/budget_unit_size.md`) |
-| CI | `.ci/run` passed on a clean clone of commit 545211a in 632 s with an empty HOME, 46 of 46 cases and every one of the seven live planted bugs caught |
+| CI | `.ci/run` passed on a clean clone of commit d708ada in 1,208 s with an empty HOME, on a machine shared with no other run, 58 of 58 cases and every one of the seven live planted bugs caught; later commits change only documents |
 
 ## Known issues
 
