@@ -43,7 +43,8 @@ From                               To                          Kind             
 ``gw_rxc[n]``                      ``tx_clk``                  FIFO, 1,024 x 36     return-path frames
 ``core_clk``                       ``sram_clk``                FIFO                 SRAM requests
 ``sram_clk``                       ``core_clk``                FIFO                 SRAM read data
-``core_clk``                       ``net_rxc[n]``              Gray count, 10 bits  gtime
+``core_clk``                       ``net_rxc[n]``,             Gray count, 10 bits  gtime
+                                   ``gw_rxc[n]``
 ``net_rxc[n]``                     ``core_clk``                Gray count, 28 bits  byte stamp bits 31:4 for the budget's
                                                                                     refresh pass, lagging the stamp by
                                                                                     under 0.5 us with bits 3:0 as zero
@@ -96,7 +97,9 @@ Every arrival is compared with nextpnr's detailed net timings, so the run must b
 Resets
 ------
 
-Each domain has one reset synchronizer with asynchronous assertion and a three-flop synchronous release. Its sources are the host reset pin, PLL lock, and the domain's own: the port reset bits of ``CONTROL`` for the receive domains, the storage-reset bit for ``core_clk`` and ``sram_clk``, and the clock watchdog for the receive domains.
+Each domain has one reset synchronizer with asynchronous assertion and a three-flop synchronous release. Its sources are the host reset pin, PLL lock, and the domain's own: the port reset bits of ``CONTROL`` and the clock watchdog for the receive domains. The synchronizers of ``core_clk``, ``sram_clk`` and ``tx_clk`` take a request input of their own, which the device ties low, so no pin or register resets one of these domains alone.
+
+The storage reset of ``CONTROL`` bit 0 is not a domain reset. It is a sequence in ``core_clk`` that clears the index and empties the rings, while the SRAM controller and its crossing FIFOs keep running.
 
 The watchdog of each receive clock runs in ``core_clk`` and is reset only by PLL lock. It samples a toggle flop of the receive domain through a synchronizer and declares the clock stopped after 90 core cycles (1 us) without a change. A stopped domain is held in reset until its clock has run again for 1 us.
 

@@ -56,7 +56,7 @@ Port               Dir  Bank  Standard  Clock      Pins                         
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reads of unused addresses return zero and writes to them are ignored.
+Registers are 32 bits wide at byte addresses. Unused bits read as zero and writes to them are ignored, and so are reads and writes of unused addresses.
 
 ==========  ===============  ======  ============  ===================================================================================
 Address     Name             Access  Reset         Effect
@@ -79,9 +79,11 @@ Address     Name             Access  Reset         Effect
                                                    (0x85EBCA6B) and 0x003C (0xC2B2AE35); new keys take effect at the next
                                                    storage reset
 0x0040      ``MDIO_CMD``     RW      0             a write starts a frame: [30] bus (0 network, 1 gateway), [29:28] op (01 write,
-                                                   10 read), [25:21] PHY address, [20:16] register, [15:0] write data
+                                                   10 read), [25:21] PHY address, [20:16] register, [15:0] write data. Ops 00
+                                                   and 11 must not be used.
 0x0044      ``MDIO_STATUS``  RO      0             [31] busy, [15:0] data of the last read
-0x0048      ``PHY_RESET``    RW      0             [3:0] network PHY resets asserted, [7:4] gateway PHY resets asserted
+0x0048      ``PHY_RESET``    RW      0             [3:0] network PHY resets asserted, [7:4] gateway PHY resets asserted. The pins are
+                                                   high while ``core_clk`` is in reset.
 0x004C      ``IRQ_STATUS``   RO      n/a           [0] network PHY interrupt, [1] gateway PHY interrupt (pin levels)
 0x0050      ``IRQ_ENABLE``   RW      0             ``host_int_n`` is low while any enabled status bit is set
 ==========  ===============  ======  ============  ===================================================================================
@@ -183,7 +185,7 @@ Address     Name                    Access  Reset         Effect
                                                           Ports 1 to 3 follow in pairs at 0x0128, 0x0130 and 0x0138.
 ==========  ======================  ======  ============  ==========================================================================
 
-Unused bits read as zero. A ``core_clk`` reset returns every register of the block to its reset value and sets all four tables to full. The refresh pass runs on every port whatever ``BUDGET_CONTROL`` holds. The refused count is an indicator of heavy buckets: only a clear of its port returns it to 0, and ``drop_source_budget`` is the exact count of refusals. A storage reset sets all four tables to full, and a flush of a port sets that port's table to full, but neither changes the registers. No read clears anything. Read ``LAST_REFUSED_HIp`` first and then ``LAST_REFUSED_LOp``, so that both halves belong to one fragment.
+A ``core_clk`` reset returns every register of the block to its reset value and sets all four tables to full. The refresh pass runs on every port whatever ``BUDGET_CONTROL`` holds. The refused count is an indicator of heavy buckets: only a clear of its port returns it to 0, and ``drop_source_budget`` is the exact count of refusals. A storage reset sets all four tables to full, and a flush of a port sets that port's table to full, but neither changes the registers. No read clears anything. Read ``LAST_REFUSED_HIp`` first and then ``LAST_REFUSED_LOp``, so that both halves belong to one fragment.
 
 The counter ``drop_source_budget`` (network port counter 33) counts the fragments that the budget of their source refused.
 
@@ -256,7 +258,7 @@ The held storage of each port is a ring of 768 KB, and the figures above are for
 Resets at the ports
 -------------------
 
-No port accepts a transfer while the logic behind it is in reset. A frame whose preamble starts while its receive domain, or the domain that its receive FIFO feeds, is in reset is lost without a count, and a frame that a reset cuts ends as the specification's reset table gives. Each reset ends when its domain's reset is released, which follows the request by a few cycles of that domain once its FIFO peers acknowledge. An access that starts on the first enabled edge after that has the outcome below. For a frame the enabled edge is the first rising edge of the port's receive clock at which the first preamble byte can be set up, a quarter period after the release.
+No port accepts a transfer while the logic behind it is in reset. A frame whose preamble starts while its receive domain, or the domain that its receive FIFO feeds, is in reset is lost without a count, and a frame that a reset cuts ends as the specification's reset table gives. Each reset ends when its domain's reset is released, which follows the request by a few cycles of that domain once its FIFO peers acknowledge. An access that starts on the first enabled edge after that has the outcome below. No pin or register resets ``tx_clk``, ``sram_clk`` or ``core_clk`` alone, so their rows apply to a reset by ``host_rst_n`` or a loss of PLL lock. For a frame the enabled edge is the first rising edge of the port's receive clock at which the first preamble byte can be set up, a quarter period after the release.
 
 ==========================  =====================================  =====================================================
 Reset                       Access on the first enabled edge       Outcome
@@ -279,7 +281,7 @@ gateway port                a frame on that gateway port           checked and f
 SPI target
 ----------
 
-The host reaches the registers through SPI mode 0 (data sampled on the rising edge of SCK, changed on the falling edge), most significant bit first, with SCK up to 8 MHz. SCK, CS_n and MOSI are sampled in ``core_clk`` (90 MHz) through two-flop synchronizers, so SCK must stay high and low for at least 55 ns each.
+The host reaches the registers through SPI mode 0 (data sampled on the rising edge of SCK, changed on the falling edge), most significant bit first, with SCK up to 8 MHz. SCK, CS_n and MOSI are sampled in ``core_clk`` (90 MHz) through two-flop synchronizers, so SCK must stay high and low for at least 55 ns each. CS_n must fall at least 55 ns before the first rising edge of SCK, rise no earlier than its last falling edge, and stay high for at least 55 ns between transfers.
 
 A transfer starts when CS_n falls and ends when it rises.
 
@@ -343,7 +345,7 @@ a read of ``dgram_flushed`` after a storage reset   The count of port p reaches 
                                                     after ``STATUS`` shows storage ready again, plus the 2 us of any counter,
                                                     where n is the number of index entries port p held. With every entry on one
                                                     port this is 182 us + 2 us. Reads before that may return less.
-an SPI access during a ``core_clk`` reset           Ignored; MISO reads as ones.
+an SPI access during a ``core_clk`` reset           Ignored; MISO is high impedance.
 an SPI access right after a ``core_clk`` reset or   An access whose CS_n falls in the first ``core_clk`` cycle after the reset has
 the host reset                                      ended, or later, is served normally. Registers hold their reset values, and
                                                     ``STATUS`` shows storage not ready until the index clear of 2,048 cycles

@@ -32,7 +32,9 @@ Frame path
 Receive
 ~~~~~~~
 
-The receive MAC strips the preamble and SFD, checks the FCS and packs the frame into 36-bit stream words for the core. A frame keeps its FCS. Frames longer than 1,536 bytes (destination address to FCS) are cut at 1,536 bytes and marked truncated.
+The receive MAC strips the preamble and SFD, checks the FCS and packs the frame into 36-bit stream words for the core. A frame keeps its FCS. Frames longer than 1,536 bytes (destination address to FCS) are cut at 1,536 bytes and marked truncated. The FCS is checked over the whole frame, also past a cut at 1,536 bytes.
+
+A frame starts at a 0xD5 received with RX_DV high and no RX_ER, after any number of 0x55 bytes (none included), once RX_DV has been low. RXD is ignored while RX_DV is low, so in-band status and false carrier are ignored.
 
 Every frame inside the core carries two pad bytes of zero in front of the destination address. The IPv6 header therefore starts on a word boundary (padded offset 16, 20 or 24 for zero, one or two VLAN tags), and so does every extension header. The pad never leaves the device.
 
@@ -78,9 +80,9 @@ Each frame meets these decisions in order:
 #. A frame shorter than 64 bytes is a runt. It is dropped and counted in ``rx_runts``, and it never starts on the gateway side.
 #. A frame whose EtherType is 0x88B5, at the outer position or after one or two tags, is dropped and counted in ``drop_shim``. A network sender can therefore never present a forged shim to the gateway.
 #. A frame whose EtherType after the tags is not 0x86DD is unfragmented.
-#. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented. Without extension headers the decision is taken as soon as that byte arrives. After extension headers it is taken when the first word of the upper-layer header has arrived, because only then is the last extension header known to end inside the frame. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment. A fragment header that runs past the packet end makes the frame malformed rather than a bad fragment. Next Header 59 ends the walk and 44 in the fragmentable part is malformed at once, even where the fragment ends before that header's bytes.
+#. For IPv6, the packet ends at the IPv6 header plus 40 plus Payload Length, or at the end of the frame data if that is earlier. The walk starts with the Next Header of the IPv6 header. An upper-layer value makes the frame unfragmented. Without extension headers the decision is taken as soon as that byte arrives. After extension headers it is taken when the first word of the upper-layer header has arrived, because only then is the last extension header known to end inside the frame. A header that runs past the packet end, or an Authentication Header whose length is not a multiple of 8, makes the frame malformed: it is dropped and counted in ``drop_malformed``. A fragment header makes the frame a fragment. A fragment header that runs past the packet end makes the frame malformed rather than a bad fragment. Next Header 59 ends the walk and 44 in the fragmentable part is malformed at once, even where the fragment ends before that header's bytes. A chain that ends exactly at the packet end is unfragmented.
 
-Every frame counts in ``rx_frames``, runts and errored frames included. Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
+Every frame counts in ``rx_frames``, runts and errored frames included. Unfragmented frames go cut-through and leave unchanged, with their original FCS. A bad FCS, RX_ER or truncation is counted (``rx_fcs_errors``, ``rx_errors``, ``rx_giants``) and the frame still goes cut-through. Each of these three counters counts every frame that has its fault, runts included. If its EOF shows RX_ER, truncation or overflow, the gateway transmitter ends it with TX_ER.
 
 Cut-through path
 ~~~~~~~~~~~~~~~~
@@ -197,9 +199,9 @@ Byte   Content
 Transmit
 ~~~~~~~~
 
-The gateway transmitter of pair n chooses between frames. It starts a cut-through frame when the cut-through FIFO is not empty. Otherwise it starts a fragment from the fragment egress FIFO, unless ``undecided_long`` is high. Inside the egress merge, passing fragments go ahead of released records. A frame is sent as seven 0x55 bytes, 0xD5 and the frame bytes, followed by a gap of 12 byte times, or 11 while the cut-through and fragment FIFOs together hold more than 1,024 bytes. The shorter gap absorbs the 200 ppm between a receive clock and ``tx_clk``.
+The gateway transmitter of pair n chooses between frames. It starts a cut-through frame when the cut-through FIFO is not empty. Otherwise it starts a fragment from the fragment egress FIFO, unless ``undecided_long`` is high. Inside the egress merge, passing fragments go ahead of released records. A frame is sent as seven 0x55 bytes, 0xD5 and the frame bytes, followed by a gap of 12 byte times, or 11 while the cut-through and fragment FIFOs together hold more than 1,024 bytes. The shorter gap absorbs the 200 ppm between a receive clock and ``tx_clk``. The network transmitter follows the same gap rule with the return FIFO.
 
-A cut-through underrun or an ABORT word ends the frame with TX_ER for its remaining byte times, and the rest of that frame is discarded (``tx_underruns``).
+A cut-through underrun or an ABORT word ends the frame with TX_ER for its remaining byte times, and the rest of that frame is discarded (``tx_underruns``). How many of the frame's bytes leave before TX_ER is free.
 
 Return path
 ~~~~~~~~~~~
@@ -328,8 +330,8 @@ Cause                                    Ports    Clear
 =======================================  =======  ====================================================
 ``core_clk`` reset, and power-on         all      both ports write every bucket full with generation
                                                   0 in 512 cycles (5.7 us) after the reset ends
-storage reset (``sram_clk`` reset or     all      generation flip when the storage reset starts
-``CONTROL`` bit 0)
+storage reset (``CONTROL`` bit 0, a      all      generation flip when the storage reset starts
+sequence in ``core_clk``)
 port flush (receive reset or stopped     that     generation flip when the flush starts
 clock)                                   port
 ``BUDGET_KEY`` write                     all      generation flip when the write takes effect
@@ -449,14 +451,14 @@ Bits     Header field
 
 Records are written at the ring's head in arrival order, and a record never wraps (the head returns to 0 instead). The ring is reclaimed by age: it is divided into 192 blocks of 512 words, each block keeps the gtime of its last write, and a record that enters a block younger than ``thr + 21`` units is refused and counted as ``drop_ring``. The tracker forgets a block once its age reaches 960 units (30.7 ms), before the 10-bit age can wrap, so an idle block never causes a false refusal. Since ``thr + 21`` is at most 803 units, a block is refused exactly while its true age is below ``thr + 21``. By that age every record in the block has been released or has timed out, and a released record has left the device. The tracker owns its ring and writes its records through its own SRAM port. Its later reads of a held record are therefore always behind the record's write in the controller's single ordered queue.
 
-To release, the release context of the pair follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk loses the chain: every record of the release counts ``drop_poisoned`` and none is charged to the credit.
+To release, the release context of the pair follows the previous-record links back from the last record, reading only headers, then reads the records oldest first as the egress drains. An uncorrectable header during the backward walk breaks the chain at that record. The records whose headers were read before it, which are the newer ones, are released in arrival order and charged as usual. The record with the uncorrectable header and every older one are dropped uncharged, each counted in ``drop_poisoned``.
 
 SRAM controller
 ~~~~~~~~~~~~~~~
 
-The controller issues ZBT cycles back to back and inserts one idle cycle wherever the direction of the data bus changes, between a write and a following read and between a read and a following write, so the FPGA and the SRAM never drive the data pins in adjacent cycles. The arithmetic is in the I/O budget. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves. The decoder takes three more cycles: the syndrome, then the correction and the lookup of the syndrome among the columns, then the flags.
+The controller issues ZBT cycles back to back and inserts one idle cycle wherever the direction of the data bus changes, between a write and a following read and between a read and a following write, so the FPGA and the SRAM never drive the data pins in adjacent cycles. The arithmetic is in the I/O budget. The two beats of a word use consecutive ``sram_clk`` cycles. A codeword is ``{check[7:0], data[63:0]}``, so the first beat carries ``data[35:0]`` and the second ``{check, data[63:36]}``. Read data is captured on ``sram_clk`` in the input registers of the data pins and passes one more register before the decoder, because the data pins span the whole top edge; a read returns six ``sram_clk`` cycles after its address leaves. The decoder takes three more cycles: the syndrome, then the correction and the lookup of the syndrome among the columns, then the flags.
 
-Each pair has one SRAM port, shared by its tracker and its release context. The four ports reach one ordered queue in ``core_clk`` through a round-robin arbiter, and requests are served in the order they enter that queue. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``.
+Each pair has one SRAM port, shared by its tracker and its release context. The four ports reach one ordered queue in ``core_clk`` through a round-robin arbiter, and requests are served in the order they enter that queue. Read data returns to each requester in order. A corrected single-bit error is counted in ``sram_corrected``; an uncorrectable error is flagged with the data and counted in ``sram_uncorrectable``. A released record with an uncorrectable word is dropped whole and counts ``drop_poisoned``. The other records of the release leave.
 
 Links to the shared units
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,8 +470,8 @@ Link                      Stages                                                
 ========================  =============================================================================  =========
 SRAM request              sender register, relay register, 16-entry receive FIFO beside the arbiter      3 cycles
 SRAM read data            arbiter output register, relay register, receive register in the pair          2 cycles
-index request             sender register, relay register, receive register beside the index            3 cycles
-index answer              index output register, relay register, receive register in the pair           2 cycles
+index request             sender register, relay register, receive register beside the index             3 cycles
+index answer              index output register, relay register, receive register in the pair            2 cycles
 ========================  =============================================================================  =========
 
 The SRAM request link runs on credits. The sender starts with 16, spends one per request and gets one back, one cycle after the arbiter takes the request from the receive FIFO, through a relay register. The credit loop is 6 cycles, so one pair can fill the queue at the full SRAM rate. The arbiter grants from the FIFO heads and its own registers only. A credit carries a bit that says whether its request was a write, so the pair knows at any time how many of its writes have not yet entered the queue.
@@ -520,10 +522,13 @@ gateway receive clock      the return FIFO is flushed: return frames queued in i
                            uncounted
 ``sram_clk``               storage reset: index cleared, rings emptied, every valid entry counted as flushed;
                            outstanding reads complete as uncorrectable; cut-through traffic continues
-``core_clk``               storage reset as above, registers and counters return to their defaults; the
+``core_clk``               storage reset as above, registers and counters return to their defaults, and the entries
+                           that it removes then count in ``dgram_flushed``; the
                            cut-through and fragment FIFOs are flushed, so their queued frames are lost and a
                            gateway frame in transmission ends with TX_ER
 =========================  =====================================================================================
+
+The ``tx_clk``, ``sram_clk`` and ``core_clk`` rows follow only from the host reset pin or a loss of PLL lock, which reset the whole device, because no pin or register resets one of these domains alone. The ``CONTROL`` storage reset is not a reset of ``sram_clk``. It clears the index and empties the rings as in the ``sram_clk`` row, while the SRAM controller and its crossing FIFOs keep running.
 
 A transmitter that a reset cuts off ends its frame with one byte of TX_ER and then goes idle, so the PHY never passes on a shortened frame as a good one. A storage reset aborts the trackers' jobs, waits for their answers and writes as described in section Links to the shared units, and then clears the index through port B in 2,048 cycles (23 us). The release contexts discard every record of their commands until the clear starts, and the hash keys written to the registers take effect at the clear. The ``dgram_flushed`` pulses of the cleared entries go out one per cycle per port after that, so when one port held every entry its counter keeps rising for up to 16,384 cycles (182 us) after storage is ready again. A fragment whose job is aborted is dropped without a count, and one that reaches its tracker during a storage reset waits for it to finish and is then taken against the empty index.
 
