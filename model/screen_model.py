@@ -121,7 +121,7 @@ BUDGET_SHAPE = 0x0110
 LAST_REFUSED = 0x0120
 BUDGET_BUCKETS = 1024
 BUDGET_ONE = 256
-BUDGET_COUNT_MAX = 511
+BUDGET_COUNT_MAX = 63
 BUDGET_BURST_MAX = 63
 BUDGET_SLICE_MIN = 4
 BUDGET_SLICE_MAX = 21
@@ -132,10 +132,12 @@ BUDGET_WRITABLE = (BUDGET_CONTROL, BUDGET_KEY, BUDGET_SELECT) + tuple(BUDGET_SHA
 # a register write and a register read act within BUDGET_DOUBT_NS of the time
 # the model gives them, which covers the SPI sampling and the synchronizers.
 BUDGET_DOUBT_NS = 1_000
-# The refresh pass rewrites every bucket in at most 2,048 core cycles. A
-# fourth clear of a port within that time of the first waits for it.
+# A generation comes back 32 flips after it was left, and the refresh pass
+# sweeps the older generations within 2,048 core cycles of a flip. The device
+# cannot clear a port that often (specification, Clears); stimulus that does
+# is refused.
+BUDGET_GENERATIONS = 32
 BUDGET_PASS_NS = 2_048 * 1e9 / 90e6
-BUDGET_CLEAR_SPAN_NS = BUDGET_PASS_NS + 2 * BUDGET_DOUBT_NS
 
 REGISTER_DEFAULTS = {
     0x0010: 256, 0x0014: 10, 0x0018: 6667, 0x001C: 53336,
@@ -1109,14 +1111,16 @@ class ScreenModel:
                 continue
             for port in ports:
                 self.budget_clear_times[port].append(window["at"])
-                if domain not in ("core", "host"):
+                # A storage reset from the sram domain clears at both of its edges
+                if domain == "sram":
+                    self.budget_flips[port].extend([window["at"], window["end"]])
+                elif domain in NET_PORTS:
                     self.budget_flips[port].append(window["at"])
             actions.append((window["at"] + BUDGET_DOUBT_NS, 0, {"kind": "budget_clear", "ports": ports,
                                                                 "flush": domain in NET_PORTS}))
 
         # Which ports' decisions each write changes, in time order
         control = self.registers[BUDGET_CONTROL]
-        ever_enabled = control
         for at_ns, address, value in sorted(self.register_writes):
             if address not in BUDGET_WRITABLE:
                 continue
@@ -1142,9 +1146,8 @@ class ScreenModel:
             for port in cleared:
                 self.budget_clear_times[port].append(effect)
                 self.budget_flips[port].append(effect)
-            ever_enabled |= control
             actions.append((effect, 0, {"kind": "budget_write", "address": address, "value": value}))
-        self.check_clear_spacing(ever_enabled)
+        self.check_flip_rate()
 
         # Budget words of the register reads, each at its own fetch
         for number, (at_ns, address, words) in enumerate(self.register_reads):
@@ -1157,23 +1160,14 @@ class ScreenModel:
                                                              "address": word_address, "word": (number, k)}))
         return actions
 
-    def check_clear_spacing(self, ever_enabled):
-        """Refuse four clears of one port within one refresh pass.
-
-        The generation has four values, so the fourth flip waits until the
-        pass has rewritten every bucket of the first, and its port's
-        fragments wait with it for a time that depends on the pass phase.
-        Core and host resets write the whole table and leave the budget
-        disabled, so they neither count nor matter."""
+    def check_flip_rate(self):
+        span = BUDGET_PASS_NS + 2 * BUDGET_DOUBT_NS
         for port in range(4):
-            if not (ever_enabled >> port) & 1:
-                continue
             times = sorted(self.budget_flips[port])
-            for first, fourth in zip(times, times[3:]):
-                if fourth - first < BUDGET_CLEAR_SPAN_NS:
-                    raise Refused(f"net{port}: four budget clears from {first:.0f} to {fourth:.0f} ns fall "
-                                  f"within {BUDGET_CLEAR_SPAN_NS / 1000:.1f} us, so the fourth waits for "
-                                  f"the refresh pass")
+            for first, last in zip(times, times[BUDGET_GENERATIONS - 1:]):
+                if last - first < span:
+                    raise Refused(f"net{port}: {BUDGET_GENERATIONS} budget clears from {first:.0f} to {last:.0f} ns "
+                                  f"fall within {span / 1000:.1f} us, more than the device can make")
 
     def apply_budget(self, item):
         if item["kind"] == "budget_write":

@@ -34,8 +34,8 @@ module source_budget (
   output wire [9:0]  read_count
 );
 
-  // Bucket: [35:34] generation, [33:25] refused count, [24:14] tick, [13:0] tokens in 1/256
-  localparam [35:0] INIT_WORD = {2'd0, 9'd0, 11'd0, 6'd16, 8'd0};
+  // Bucket: [35:31] generation, [30:25] refused count, [24:14] tick, [13:0] tokens in 1/256
+  localparam [35:0] INIT_WORD = {5'd0, 6'd0, 11'd0, 6'd16, 8'd0};
 
   // Table, two 1K x 18 block RAMs in true dual-port mode
   // Port A serves the fragments and the lower half of the power-on clear,
@@ -71,7 +71,7 @@ module source_budget (
   reg  [21:0] shape_copy;
   reg  [3:0]  last_pair;
   reg         phase;
-  reg  [1:0]  generation;
+  reg  [4:0]  generation;
 
   wire [15:0] rate  = shape_copy[15:0];
   wire [5:0]  burst = shape_copy[21:16];
@@ -194,17 +194,18 @@ module source_budget (
 
   // Requests and clears
   // A flip waits while an update of the port is in flight, from its request
-  // to its port-A write, and while the generation that it would reuse can
-  // still be in the table. A request that arrives while a flip waits is
-  // taken after it.
+  // to its port-A write, and a request that arrives while a flip waits is
+  // taken after it. A flip never waits for the pass. A generation comes
+  // back 32 flips after it was left, and the clears of one port are too
+  // sparse to give 32 flips within a pass, so by then the pass has
+  // rewritten every bucket of it.
   // Port A steps, one-hot: 0 read, 1 register, 2 elapsed, 3 product,
   // 4 refill, 5 decide and answer, 6 write
   reg  [6:0]  step;
   reg         request_pending, working, clear_pending, initializing;
-  reg  [1:0]  oldest;
   reg         discard, enable_seen;
   wire        a_hold     = |step;
-  wire        flip       = clear_pending && !working && !a_hold && generation + 2'd1 != oldest && !initializing;
+  wire        flip       = clear_pending && !working && !a_hold && !initializing;
   wire        accept     = request_pending && !clear_pending && !working && !initializing;
   wire        fire       = working && redo == 3'd0 && !discard && hash_done && (tick_ready || tick_zero);
   wire        origin_set = accept && !request_old && !origin_valid;
@@ -288,19 +289,19 @@ module source_budget (
   reg  [35:0] bucket_word;
   reg  [10:0] elapsed;
   reg  [13:0] tokens;
-  reg  [8:0]  refused;
+  reg  [5:0]  refused;
   reg  [26:0] refill;
   reg  [13:0] level;
   reg  [63:0] last_refused;
 
   // A stale bucket is full. It gets 512 elapsed ticks, which by the burst
   // rule refill any burst from empty.
-  wire        stale        = bucket_word[35:34] != generation;
+  wire        stale        = bucket_word[35:31] != generation;
   wire [10:0] difference   = tick - bucket_word[24:14];
   wire [14:0] level_sum    = {1'b0, tokens} + {1'b0, refill[13:0]};
   wire        level_capped = (|refill[26:14]) || level_sum[14:8] >= {1'b0, burst};
   wire        take         = |level[13:8];
-  wire [8:0]  refused_next = refused + {8'd0, !take && refused != 9'd511};
+  wire [5:0]  refused_next = refused + {5'd0, !take && !(&refused)};
   wire [5:0]  whole_next   = level[13:8] - {5'd0, take};
 
   always @(posedge clk) begin
@@ -313,9 +314,9 @@ module source_budget (
       elapsed <= {difference[10], difference[9] | stale, difference[8:0]};
       tokens  <= bucket_word[13:0];
       if (stale)
-        refused <= 9'd0;
+        refused <= 6'd0;
       else
-        refused <= bucket_word[33:25];
+        refused <= bucket_word[30:25];
     end
 
     if (step[3])
@@ -350,19 +351,9 @@ module source_budget (
     end
   end
 
-  // Each flip leaves its old generation in the table until the pass has
-  // checked the 1,024 visits from the first read after it. The sweep ends
-  // at the check of the next visit. Sweeps end in the order of their
-  // flips, so only the oldest is compared, and the generations from the
-  // oldest up to the current one are those that a sweep has yet to clear.
-  // The end of the oldest sweep is read into oldest_end a cycle late, so
-  // the check in the cycle after a flip that starts the only sweep is
-  // skipped; that sweep ends 1,024 visits later.
-  reg  [10:0] sweep_end [0:3];
-  reg  [10:0] oldest_end;
-  reg  [10:0] pass_visit, read_visit;
-  reg         pass_check, end_late;
-  wire        sweep_done = pass_check && generation != oldest && !end_late && read_visit == oldest_end;
+  // Pass position, also the power-on clear's
+  reg  [9:0]  pass_visit, read_visit;
+  reg         pass_check;
 
   always @(posedge clk) begin
     a_enable <= 1'b0;
@@ -374,18 +365,13 @@ module source_budget (
     // A clear during the power-on clear is covered by it
     if (clear && !initializing)
       clear_pending <= 1'b1;
-    if (sweep_done)
-      oldest <= oldest + 2'd1;
-    oldest_end <= sweep_end[oldest];
-    end_late   <= flip && generation == oldest;
     if (flip) begin
-      generation            <= generation + 2'd1;
+      generation            <= generation + 5'd1;
       key_copy              <= key;
       shape_copy            <= shape[21:0];
       last_pair             <= shape[26:23] + 4'd5;
       phase                 <= !shape[22];
       origin_valid          <= 1'b0;
-      sweep_end[generation] <= {~pass_visit[10], pass_visit[9:0]};
       clear_pending         <= clear;
     end
     if (initializing) begin
@@ -435,8 +421,7 @@ module source_budget (
       a_enable        <= 1'b0;
       a_write         <= 1'b0;
       initializing    <= 1'b1;
-      generation      <= 2'd0;
-      oldest          <= 2'd0;
+      generation      <= 5'd0;
       clear_pending   <= 1'b0;
       request_pending <= 1'b0;
       working         <= 1'b0;
@@ -465,11 +450,11 @@ module source_budget (
   // The pass needs no tokens
   reg  [35:0] pass_word;
   reg  [31:0] low_capture;
-  reg  [8:0]  count_word;
+  reg  [5:0]  count_word;
   wire        host_go    = host_pending && !slot && !a_hold && !initializing;
   wire        pass_go    = !slot && !host_go && !initializing;
   wire        meets_a    = (check_hold || a_hold) && a_address == check_visit;
-  wire        pass_stale = pass_word[35:34] != generation;
+  wire        pass_stale = pass_word[35:31] != generation;
   wire [10:0] pass_age   = now_tick - pass_word[24:14];
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -482,8 +467,8 @@ module source_budget (
   assign a_port_address = initializing ? {1'b0, pass_visit[8:0]} : a_address;
   assign b_enable       = initializing || !slot || (write_pending && !meets_a);
   assign b_write        = initializing || slot;
-  assign b_address      = slot ? check_visit : host_go ? host_bucket : pass_visit[9:0];
-  assign read_count     = {1'b0, count_word};
+  assign b_address      = slot ? check_visit : host_go ? host_bucket : pass_visit;
+  assign read_count     = {4'd0, count_word};
 
   always @(posedge clk) begin
     pass_read   <= pass_go;
@@ -493,17 +478,17 @@ module source_budget (
     pass_word   <= b_read_data;
     read_valid  <= 1'b0;
     read_data   <= 32'd0;
-    count_word  <= 9'd0;
+    count_word  <= 6'd0;
 
     if (initializing) begin
-      pass_visit <= pass_visit + 11'd1;
+      pass_visit <= pass_visit + 10'd1;
     end else begin
       if (!host_go)
         slot <= ~slot;
       if (pass_go) begin
         read_visit <= pass_visit;
         read_hold  <= a_hold;
-        pass_visit <= pass_visit + 11'd1;
+        pass_visit <= pass_visit + 10'd1;
       end
       if (slot)
         write_pending <= 1'b0;
@@ -511,10 +496,10 @@ module source_budget (
 
     // Write a stale bucket full with no count, and one half a wrap old full with its count
     if (pass_check) begin
-      check_visit   <= read_visit[9:0];
+      check_visit   <= read_visit;
       check_hold    <= read_hold;
       write_pending <= pass_stale || pass_old;
-      b_write_data  <= {generation, pass_word[33:25] & {9{!pass_stale}}, now_tick, cap};
+      b_write_data  <= {generation, pass_word[30:25] & {6{!pass_stale}}, now_tick, cap};
     end
 
     // Bucket counts, zero for a stale bucket and during the power-on clear
@@ -523,7 +508,7 @@ module source_budget (
     if (host_answer) begin
       read_valid <= 1'b1;
       if (!pass_stale)
-        count_word <= pass_word[33:25];
+        count_word <= pass_word[30:25];
     end
 
     // Last refused prefix, the low word kept for the read after the high word
@@ -548,7 +533,7 @@ module source_budget (
 
     if (rst) begin
       slot          <= 1'b0;
-      pass_visit    <= 11'd512;
+      pass_visit    <= 10'd512;
       write_pending <= 1'b0;
       pass_read     <= 1'b0;
       pass_check    <= 1'b0;

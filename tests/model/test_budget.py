@@ -151,7 +151,7 @@ def test_refused_count_saturates():
     bucket.event(0, 1, 1)
     for _ in range(1100):
         bucket.event(0, 1, 1)
-    assert (bucket.count_low, bucket.count_high) == (511, 511)
+    assert (bucket.count_low, bucket.count_high) == (63, 63)
 
 
 def test_ticks_telescope():
@@ -226,39 +226,51 @@ def test_flush_origin_comes_from_new_fragments():
 
 # Generations and clears in one pass
 
-def test_fourth_clear_within_a_pass_is_refused():
+def clears_case(events):
+    # Burst 1 at slice 21: the source has one token after each clear. Two
+    # fragments before the clears and two 96 us later, after all of them.
+    frames = middle_pieces(0, 4)
+    items = [item(f, gap=12_000 if n == 2 else 12) for n, f in enumerate(frames)]
+    registers = [(model.BUDGET_CONTROL, 1), (model.BUDGET_SHAPE, shape(1, 1, 21))]
+    return budget_case(items, registers=registers, events=events)
+
+
+def test_clears_within_a_pass_take_effect_at_once():
     # Key writes 7.6 us apart, as close as the testbench's SPI host sends
     # them: the first and the fourth are 22.8 us apart, inside one pass of
-    # the refresh and the 1 us either side, so the fourth waits for it
-    frames = middle_pieces(0, 2)
-    registers = [(model.BUDGET_CONTROL, 1)]
-
-    def writes(spacing):
-        return [{"kind": "register_write", "at_ns": 20_000 + n * spacing, "address": model.BUDGET_KEY,
-                 "value": n + 1} for n in range(4)]
-
-    with pytest.raises(model.Refused, match="four budget clears"):
-        run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)))
-    run(budget_case([item(f) for f in frames], registers=registers, events=writes(8_500)))
-    # Three clears never wait
-    run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)[:3]))
-    # A port whose budget is never enabled cannot be affected
-    run(budget_case([item(f) for f in frames], events=writes(7_600)))
+    # the refresh. No clear waits for the pass, so each fragment is decided.
+    writes = [{"kind": "register_write", "at_ns": 40_000 + n * 7_600, "address": model.BUDGET_KEY,
+               "value": n + 1} for n in range(4)]
+    expect = run(clears_case(writes))
+    assert counts(expect, "drop_source_budget") == (2,)
 
 
-def test_fourth_clear_counts_flushes_and_storage_resets():
-    frames = middle_pieces(0, 2)
-    registers = [(model.BUDGET_CONTROL, 1)]
-    events = [{"kind": "reset", "domain": "sram", "at_ns": 20_000},
-              {"kind": "register_write", "at_ns": 20_000, "address": model.BUDGET_KEY, "value": 1},
-              {"kind": "register_write", "at_ns": 27_600, "address": model.BUDGET_SHAPE,
-               "value": shape(200, 16, 14)},
-              {"kind": "reset", "domain": "net0", "at_ns": 30_000}]
-    with pytest.raises(model.Refused, match="four budget clears"):
-        run(budget_case([item(f) for f in frames], registers=registers, events=events))
-    # The same on port 1 leaves port 0 with three
-    events[2]["address"] = model.BUDGET_SHAPE + 4
-    run(budget_case([item(f) for f in frames], registers=registers, events=events))
+def test_flushes_within_a_pass_take_effect_at_once():
+    # A key write and a shape write 7.6 us apart, then two stops of the
+    # receive clock 3 us apart: four clears of port 0 within 12 us
+    events = [{"kind": "register_write", "at_ns": 40_000, "address": model.BUDGET_KEY, "value": 1},
+              {"kind": "register_write", "at_ns": 47_600, "address": model.BUDGET_SHAPE,
+               "value": shape(1, 1, 21)},
+              {"kind": "rx_clock_stop", "port": "net0", "at_ns": 56_000, "duration_ns": 1_200},
+              {"kind": "rx_clock_stop", "port": "net0", "at_ns": 59_200, "duration_ns": 1_200}]
+    case = clears_case(events)
+    model_run = model.ScreenModel(case)
+    expect = model_run.run()
+    assert counts(expect, "drop_source_budget") == (2,)
+    clears = sorted(model_run.budget_clear_times[0])
+    assert len(clears) == 4 and clears[-1] - clears[0] < 22_000
+
+
+def test_clears_faster_than_the_device_are_refused():
+    # Sixteen sram resets clear the table at both edges. 1.5 us apart they
+    # make 32 clears within one pass, which would bring a generation back
+    # before the pass has swept it; 2.1 us apart they do not.
+    def resets(spacing):
+        return [{"kind": "reset", "domain": "sram", "at_ns": 40_000 + n * spacing} for n in range(16)]
+
+    with pytest.raises(model.Refused, match="32 budget clears"):
+        run(clears_case(resets(1_500)))
+    run(clears_case(resets(2_100)))
 
 
 # Settings in force at the close request

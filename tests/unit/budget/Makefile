@@ -54,11 +54,9 @@ planted:
 	sed -e 's/      write_pending <= pass_stale || pass_old;/      write_pending <= pass_old;/' \
 	  $(STAGE) > $(PLANT)/stale_kept.v
 	$(call expect_failure,stale_kept)
-	sed -e 's/generation + 2.d1 != oldest/1'"'"'b1/' $(STAGE) > $(PLANT)/fourth_at_once.v
-	$(call expect_failure,fourth_at_once)
-	sed -e 's/sweep_end\[generation\] <= {~pass_visit\[10\], pass_visit\[9:0\]};/sweep_end[generation] <= pass_visit;/' \
-	  $(STAGE) > $(PLANT)/sweep_short.v
-	$(call expect_failure,sweep_short)
+	sed -e 's/      generation            <= generation + 5.d1;/      generation            <= {3'"'"'d0, generation[1:0] + 2'"'"'d1};/' \
+	  $(STAGE) > $(PLANT)/generation_four.v
+	$(call expect_failure,generation_four)
 	sed -e 's/wire        flip       = clear_pending \&\& !working \&\& !a_hold \&\&/wire        flip       = clear_pending \&\&/' \
 	  $(STAGE) > $(PLANT)/flip_in_flight.v
 	$(call expect_failure,flip_in_flight)
@@ -74,9 +72,12 @@ planted:
 	sed -e 's/wire        pass_go    = !slot \&\& !host_go \&\& !initializing;/wire        pass_go    = !slot \&\& !host_go \&\& !initializing \&\& enable;/' \
 	  $(STAGE) > $(PLANT)/pass_when_enabled.v
 	$(call expect_failure,pass_when_enabled)
-	sed -e 's/        count_word <= pass_word\[33:25\];/        count_word <= pass_word[33:25] + 9'"'"'d1;/' \
+	sed -e 's/        count_word <= pass_word\[30:25\];/        count_word <= pass_word[30:25] + 6'"'"'d1;/' \
 	  $(STAGE) > $(PLANT)/count_read.v
 	$(call expect_failure,count_read)
+	sed -e 's/  wire \[5:0\]  refused_next = refused + {5.d0, !take \&\& !(\&refused)};/  wire [5:0]  refused_next = refused + {5'"'"'d0, !take};/' \
+	  $(STAGE) > $(PLANT)/count_wraps.v
+	$(call expect_failure,count_wraps)
 	sed -e 's/wire        meets_a    = (check_hold || a_hold) \&\& a_address == check_visit;/wire        meets_a    = 1'"'"'b0;/' \
 	  $(STAGE) > $(PLANT)/pass_over_update.v
 	$(call expect_failure,pass_over_update)

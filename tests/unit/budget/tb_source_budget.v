@@ -210,15 +210,13 @@ module tb_source_budget;
     end
 
   // The generation never changes while a port-A update is in flight
-  reg [1:0] last_generation;
+  reg [4:0] last_generation;
   reg       was_updating;
   integer   flips = 0;
-  time      last_flip;
 
   always @(posedge clk) begin
     if (!rst && dut.generation !== last_generation) begin
-      flips     = flips + 1;
-      last_flip = $time;
+      flips = flips + 1;
       if (was_updating) begin
         errors = errors + 1;
         $display("FAIL: generation flipped at %0t while an update was in flight", $time);
@@ -241,8 +239,8 @@ module tb_source_budget;
     now_at = BASE + 32'd16 * t + 32'd8;
   endfunction
 
-  integer first_clear, saved_worst, normal_latency, flips_before;
-  reg [1:0] start_generation;
+  integer first_clear, normal_latency, flips_before;
+  reg [4:0] start_generation;
 
   initial begin
     $display("tb_source_budget: budget stage alone, core clock 100 MHz in simulation");
@@ -379,6 +377,26 @@ module tb_source_budget;
     fragment(64'd0, now_at(2049), 1'b1, "tick 2049, second token");
     fragment(64'd0, now_at(2049), 1'b0, "tick 2049, empty");
 
+    // The crossed count has odd parity at every odd tick of now_at, so the
+    // pass must decode it at both parities. At ages of 1,100 and 1,101
+    // ticks the bucket is half a wrap old and written full.
+    $display("pass_parity: refresh pass at both parities of the crossed count");
+    for (count = 0; count < 2; count = count + 1) begin
+      wait_pass;
+      clear_table;
+      repeat (5) @(negedge clk);
+      set_now(BASE);
+      fragment(64'd0, BASE, 1'b1, "origin, first token");
+      fragment(64'd0, BASE, 1'b1, "second token");
+      fragment(64'd0, BASE, 1'b0, "tick 0, empty");
+      set_now(now_at(1100 + count));
+      wait_pass;
+      set_now(now_at(2049));
+      repeat (40) @(negedge clk);
+      $display("  age %0d", 1100 + count);
+      fragment(64'd0, now_at(2049), 1'b1, "tick 2049, refreshed bucket");
+    end
+
     // Ages of 1,023 and 1,984 ticks leave the bucket alone, 1,024 and
     // 1,983 set it full. A fragment at tick 2,049 after the last update
     // tells the two apart: one elapsed tick on the stored time, or a full
@@ -421,7 +439,7 @@ module tb_source_budget;
     fragment(64'd0, now_at(2049), 1'b1, "second token");
     fragment(64'd0, now_at(2049), 1'b0, "empty");
 
-    $display("refused count saturates at 511");
+    $display("refused count saturates at 63");
     for (count = 0; count < 515; count = count + 1) begin
       hand_over(64'd0, now_at(2049));
       repeat (gap) @(negedge clk);
@@ -432,7 +450,7 @@ module tb_source_budget;
       @(negedge clk) begin frame_end = 1'b0; asking = 1'b0; end
     end
     host_read(2'd0, 10'h16B);
-    check("refused count at saturation", value, 32'd511);
+    check("refused count at saturation", value, 32'd63);
 
     // A clear at each cycle of an update: the fragment is decided on the
     // old table, and the next ones on the cleared table, so the update's
@@ -476,8 +494,8 @@ module tb_source_budget;
       fragment(64'd0, BASE + 32'd17000, 1'b0, "empty, no refill written by the pass");
     end
 
-    // Each of four clears a pass apart, and the generation is back where
-    // it started. The bucket emptied before the first must be full.
+    // Each of 32 clears a pass apart, and the generation is back where it
+    // started. The bucket emptied before the first must be full.
     $display("clear_flip: generation wrap");
     wait_pass;
     clear_table;
@@ -487,20 +505,22 @@ module tb_source_budget;
     fragment(SOURCE_A, BASE + 32'd20000, 1'b0, "empty");
     flips_before   = flips;
     start_generation = dut.generation;
-    for (count = 0; count < 4; count = count + 1) begin
+    for (count = 0; count < 32; count = count + 1) begin
       wait_pass;
       clear_table;
     end
     repeat (20) @(negedge clk);
-    check("four flips", flips - flips_before, 32'd4);
+    check("32 flips", flips - flips_before, 32'd32);
     check("generation back where it started", dut.generation, start_generation);
     fragment(SOURCE_A, BASE + 32'd20000, 1'b1, "after the wrap, full");
     fragment(SOURCE_A, BASE + 32'd20000, 1'b1, "after the wrap, second token");
 
     // Bucket of SOURCE_A is emptied, the pass is then just past it, and
-    // four clears follow at once. The fourth must wait until the pass has
-    // been round, or the bucket would come back with its old tokens.
-    $display("clear_flip: three clears within a pass take effect at once, the fourth waits");
+    // clears follow about 180 cycles apart, about as fast as a receive clock
+    // can stop, run and stop again. Each takes effect at once, the fragment after it
+    // is answered as usual, and the bucket is still full after the eighth,
+    // before the pass has been round.
+    $display("clear_flip: clears in quick succession take effect at once");
     wait_pass;
     clear_table;
     repeat (5) @(negedge clk);
@@ -508,33 +528,21 @@ module tb_source_budget;
     fragment(SOURCE_A, BASE + 32'd24000, 1'b1, "second token");
     fragment(SOURCE_A, BASE + 32'd24000, 1'b0, "empty");
     wait_pass;
-    saved_worst = worst_latency;
-    first_clear = $time;
+    wait (dut.pass_visit == dut.a_address + 10'd2);
+    first_clear  = $time;
     flips_before = flips;
-    clear_table;
-    repeat (100) @(negedge clk);
-    fragment(64'd0, BASE + 32'd24000, 1'b1, "after the first clear, full");
-    check_true("answer soon after the first clear", latency <= normal_latency + 2);
-    clear_table;
-    repeat (100) @(negedge clk);
-    fragment(64'd0, BASE + 32'd24000, 1'b1, "after the second clear, full");
-    check_true("answer soon after the second clear", latency <= normal_latency + 2);
-    clear_table;
-    repeat (100) @(negedge clk);
-    fragment(64'd0, BASE + 32'd24000, 1'b1, "after the third clear, full");
-    check_true("answer soon after the third clear", latency <= normal_latency + 2);
-    check("three flips", flips - flips_before, 32'd3);
-    clear_table;
-    repeat (20) @(negedge clk);
-    check("the fourth has not flipped yet", flips - flips_before, 32'd3);
-    fragment(SOURCE_A, BASE + 32'd24000, 1'b1, "after the fourth clear, full");
-    check_true("the fourth clear waited for the pass after the first",
-               (last_flip - first_clear) / 10 >= 2048);
-    check_true("and no longer than one pass", (last_flip - first_clear) / 10 <= 2048 + 40);
-    check_true("the fragment waited with it", latency > 1000);
-    fragment(SOURCE_A, BASE + 32'd24000, 1'b1, "after the fourth clear, second token");
-    fragment(SOURCE_A, BASE + 32'd24000, 1'b0, "after the fourth clear, empty");
-    worst_latency = saved_worst;
+    for (count = 0; count < 8; count = count + 1) begin
+      clear_table;
+      repeat (100) @(negedge clk);
+      check("the clear has flipped", flips - flips_before, count + 1);
+      fragment(64'd0, BASE + 32'd24000, 1'b1, "after a quick clear, full");
+      check_true("answer as usual after a quick clear", latency <= normal_latency + 2);
+      repeat (180 - 100 - 40) @(negedge clk);
+    end
+    check_true("eight clears within one pass", ($time - first_clear) / 10 < 2048);
+    fragment(SOURCE_A, BASE + 32'd24000, 1'b1, "after the eighth clear, full");
+    fragment(SOURCE_A, BASE + 32'd24000, 1'b1, "after the eighth clear, second token");
+    fragment(SOURCE_A, BASE + 32'd24000, 1'b0, "after the eighth clear, empty");
     wait_pass;
 
     $display("slice 21");
