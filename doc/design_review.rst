@@ -237,7 +237,7 @@ The links of section Links to the shared units of the specification were reviewe
 Later release
 -------------
 
-The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, and every CI case among them passes on the RTL in ``make sim``. The long case ``long_source_flood`` passes on the RTL (``runs/long_runs_budget.md``), and ``make budget-faults`` shows each CI budget case failing on a fault planted for it (``tests/mutants/budget_cases.tsv``). The unit scenarios of the budget stage named below are in ``tests/unit/budget/tb_source_budget.v`` and pass in ``make unit-budget``, and ``make -C tests/unit/budget planted`` shows each of them failing on a fault planted in a copy of the stage. The walker's scenario ``budget_wait`` is not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
+The plan of the per-source /64 fragment budgets was reviewed against the requirements and the specification of release 1.0, by working cases through it, before its specification was written. Rows P1 to P5 are the faults shown then. Rows P6 to P9 record where the specification departs from that plan in a rate, a table, a crossing or an order, with the case that made the change necessary, so that each departure is reviewed in turn. Rows Q1 to Q8 come from a review of the budget's specification, made before its RTL, and row Q9 from a fault found after it. The top-level cases named below are written and decided by the model, which ``tests/model/test_budget_cases.py`` checks, and every CI case among them passes on the RTL in ``make sim``. The long case ``long_source_flood`` passes on the RTL (``runs/long_runs_budget.md``), and ``make budget-faults`` shows each CI budget case failing on a fault planted for it (``tests/mutants/budget_cases.tsv``). The unit scenarios of the budget stage named below are in ``tests/unit/budget/tb_source_budget.v`` and pass in ``make unit-budget``, and ``make -C tests/unit/budget planted`` shows each of them failing on a fault planted in a copy of the stage. The walker's scenario ``budget_wait`` is not written. The model unit tests in ``tests/model/test_budget.py`` exist and pass.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +276,8 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
    * - P6
      - The plan clears a table by writing it while the port's fragments wait. Written through port B, 1,024 buckets take 11.4 us. A key write at rated load stops every walker with a fragment at its close step, and a 1,518-byte unfragmented frame behind it leaves after 13.4 + 11.4 = 24.8 us, against the 16 us limit.
      - high
-     - Departure. Each bucket carries a generation bit. A clear flips the port's generation in one cycle, a bucket of the old generation reads as full with a refused count of 0, and the refresh pass rewrites each such bucket within 22.8 us. Only a second clear of one port within that time waits, and the interface specification asks the host to leave 25 us between clears. A core reset writes the table through both ports in 512 cycles, before the budget can be enabled again.
-     - CI case ``budget_key_write`` (key and three shape writes at rated load, unfragmented frames within 16 us) and model unit test ``test_key_write_sets_table_full``; unit scenario ``clear_flip`` of the budget stage (a bucket emptied before four clears a pass apart is full after the generation wraps, planted fault ``stale_kept``)
+     - Departure. Each bucket carries a generation. A clear flips the port's generation in one cycle, a bucket of an older generation reads as full with a refused count of 0, and the refresh pass rewrites each such bucket within 22.8 us. No clear waits for the pass (rows Q2 and Q9). A core reset writes the table through both ports in 512 cycles, before the budget can be enabled again.
+     - CI case ``budget_key_write`` (key and three shape writes at rated load, unfragmented frames within 16 us) and model unit test ``test_key_write_sets_table_full``; unit scenario ``clear_flip`` of the budget stage (a bucket emptied before 32 clears a pass apart is full after the generation wraps, planted fault ``stale_kept``)
    * - P7
      - The plan clears a table at power-on, storage reset, port flush and key write. The host changes the slice of port 0 from 15 to 4 in mid-traffic. Every stored time holds stamp bits 25:15 and is now compared with bits 14:4, so the elapsed time of a bucket touched 10 ms earlier is arbitrary, and the model cannot follow it.
      - medium
@@ -291,7 +291,7 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
    * - P9
      - The pass is harmless only if the next fragment after a pass write is decided long enough after the bucket turned half a wrap old. At slice 0 (8 ns ticks, a wrap of 16.4 us) a 1,536-byte fragment takes 12.5 us from SFD to decision, more than a quarter of the wrap. A bucket that turns half a wrap old and is set full while the fragment is received admits it, where the model, which refills from the stamps for less than the burst, refuses it.
      - medium
-     - Departure in an order: the walker decides every fragment within 40 us of its SFD (the longest frame 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us), and the slice is at least 4, so that a quarter of the wrap is at least 65.5 us and covers that delay at every setting.
+     - Departure in an order: the walker decides every fragment within 15 us of its SFD (the longest frame 12.5 us, the RX FIFO and the walker 2 us, a flip and a hash computed again 0.3 us), and the slice is at least 4, so that a quarter of the wrap is at least 65.5 us and covers that delay at every setting.
      - CI case ``budget_refill_limits`` at slice 4; walker unit scenario ``budget_wait`` measuring the close step with the stage answering late, not written
    * - Q1
      - The byte stamp counts from the release of the receive reset, an unknown value N0 at the model's time 0, and restarts at every flush. At s = 13, one token per tick and burst 1, two fragments of one source with SFDs 102 byte times apart admit both when a multiple of 8,192 falls between their stamps and refuse the second when none does, so the model cannot decide ``stamp[s+10:s]``.
@@ -301,8 +301,8 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
    * - Q2
      - A ``BUDGET_KEY`` write and then a ``BUDGET_SHAPE0`` write 7.1 us later: with one generation bit the second clear waits for the rest of the pass, 22.8 - 7.1 = 15.7 us, so a 1,518-byte frame behind the waiting fragment gains at least 15.7 + 0.9 = 16.6 us, and up to 29.1 us with a fragment in transmission ahead of it, against 16 us. A flush after a key write can hold the walker long enough to overflow the RX FIFO.
      - medium
-     - The generation has two bits, taken from the refused count, which is now 9 bits and saturates at 511. A clear advances g mod 4 and starts a count of 1,024 visits, and a flip waits only while the generation it would reuse is still in the table, that is for a fourth clear within one pass. Host writes are at least 7.1 us apart, so the wait is at most 1.5 us and the latency bound 15.1 us. Four clears within 21.3 us need a flush of the port, and that port's frames can then wait up to 36.4 us, as the specification states. The model refuses four clears of one enabled port within 24.8 us.
-     - model unit tests ``test_fourth_clear_within_a_pass_is_refused``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us). Four clears within one pass, and the wait they cause, cannot be decided by the model and are not covered at the top level; unit scenario ``clear_flip`` of the budget stage (three clears take effect at once, the fourth and a fragment behind it wait until the pass has swept the first clear's generation, 2,048 to 2,088 cycles after it, planted faults ``fourth_at_once`` and ``sweep_short``)
+     - The generation takes its bits from the refused count. With two bits a fourth clear within one pass still waited (row Q9), so it has five, and the refused count six, saturating at 63. A clear advances g mod 32 and never waits for the pass.
+     - model unit tests ``test_clears_within_a_pass_take_effect_at_once`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us); unit scenario ``clear_flip`` of the budget stage, as in row Q9
    * - Q3
      - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
      - medium
@@ -324,12 +324,17 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - The specification states that the pass runs whatever ``BUDGET_CONTROL`` holds, and that the model relies on this.
      - CI case ``budget_disabled_refill`` (a wrap of 262 us at s = 4, the budget off for 2,064 ticks after the bucket's last update, and twenty fragments passing while it is off); unit scenario ``pass_disabled`` of the budget stage (planted fault ``pass_when_enabled``)
    * - Q7
-     - A source refused 600 times since the last clear shows 511, and the host cannot see refusals after saturation without a clear, which also fills every bucket of the port.
+     - A source refused 600 times since the last clear shows 63, and the host cannot see refusals after saturation without a clear, which also fills every bucket of the port.
      - low
      - None in this release. The count marks heavy buckets and is not an accounting counter. ``drop_source_budget`` counts every refusal exactly, a saturated count still marks the buckets refused most since the last clear, and a clear on read would race the fragment updates of the same bucket. The specification states the limit where it describes what the host sees.
-     - model unit test ``test_refused_count_saturates``; the budget stage's unit test (515 refusals read back as 511)
+     - model unit test ``test_refused_count_saturates``; the budget stage's unit test (515 refusals read back as 63)
    * - Q8
      - A host that reads ``VERSION`` cannot tell the budget registers from release 1.0, because it still reads 0x00010000 although the map has grown.
      - low
      - ``VERSION`` reads 0x00020000. With the budget disabled every output matches release 1.0 except that register, which the specification states. The model's reads after a core or host reset and the testbench's setup check expect the new value.
      - ``reset_core`` and ``reset_host`` (the read after the reset), model unit test ``test_reads_after_core_and_host_resets``, the testbench setup check of every case in ``make sim``, and the host block's unit test
+   * - Q9
+     - A ``BUDGET_KEY`` write, a ``BUDGET_SHAPE0`` write 7.1 us later and two stops of port 0's receive clock within the next few microseconds clear port 0 four times within one pass. With a two-bit generation the fourth flip waits until the pass has swept the first clear's generation, and the stage answers no request of the port meanwhile, so a short fragment at the walker's close step and a 1,518-byte frame behind it wait up to 22.8 us, 36.4 us in all against 16 us. A stopped clock is a link event that the host cannot space.
+     - high
+     - The generation has five bits (row Q2). A generation comes back 32 flips after the flip that left it, and the clears of one port make at most 20 flips in one pass (flushes from stopped clocks at least 2 us apart, host writes that clear the port at least 7.1 us apart), so the pass has always swept it and no flip waits for the pass. The latency bound is 13.7 us for any sequence of clears. A walker that parks the waiting fragment and reads on was not enough, because a second fragment must be decided after the first and holds the frames behind it. The model refuses stimulus that clears a port 32 times within 24.8 us, which only forced ``sram`` resets can make.
+     - unit scenario ``clear_flip`` of the budget stage (eight clears about 180 cycles apart within one pass, each taking effect at once and the next fragment answered as usual, with a bucket emptied before them still full after the eighth, planted fault ``generation_four``; 32 clears a pass apart bring the generation back, planted fault ``stale_kept``); model unit tests ``test_clears_within_a_pass_take_effect_at_once``, ``test_flushes_within_a_pass_take_effect_at_once`` and ``test_clears_faster_than_the_device_are_refused``. No top-level case yet

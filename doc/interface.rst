@@ -168,7 +168,7 @@ Address     Name                    Access  Reset         Effect
 0x0104      ``BUDGET_KEY``          RW      0x165667B1    hash key of the source /64, one for all four ports. Every write, of the
                                                           same value too, sets all four tables to full.
 0x0108      ``BUDGET_SELECT``       RW      0             [11:10] port and [9:0] bucket that ``BUDGET_COUNT`` reads
-0x010C      ``BUDGET_COUNT``        RO      0             [8:0] refused count of the selected bucket, saturating at 511, read from
+0x010C      ``BUDGET_COUNT``        RO      0             [5:0] refused count of the selected bucket, saturating at 63, read from
                                                           the table when this register is read; 0 for a bucket that a clear has
                                                           reached
 0x0110      ``BUDGET_SHAPE0``       RW      0x0F1000C8    port 0: [15:0] rate R in 1/256 fragment per tick, [23:16] burst B in
@@ -209,10 +209,9 @@ a port flush or storage reset and a fragment at     The fragment is decided agai
 the stage                                           order is free. A fragment that had arrived whole before its port's flush and
                                                     is decided after the flip is admitted without a bucket update and does not
                                                     set the origin.
-a fourth clear of a port within 22.8 us of the      The fourth clear waits until the refresh pass has rewritten every bucket of
-first of four (flush, storage reset, key write,     the generation before the first, and the port's fragments wait with it, for
-shape write that is taken)                          at most 22.8 us less the time since the first. Leave 25 us between the first
-                                                    and the fourth of four writes that clear one port.
+clears of a port in quick succession (flush,        Each takes effect at once, after any update in flight, and no fragment waits
+storage reset, key write, shape write that is       for the refresh pass. No spacing between clears is needed.
+taken)
 a ``BUDGET_COUNT`` read and a clear of the          Returns the count before the clear or 0. The order is free.
 selected port
 ==================================================  ==============================================================================

@@ -223,13 +223,13 @@ Bucket table
 
 Each network port has 1,024 buckets of 36 bits in two DP16KD, each configured as 1K x 18 in true dual-port mode and placed side by side (bits 17:0 in the first, 35:18 in the second). Port A serves the fragments and port B the refresh pass, the clear and the host reads. The four tables use eight DP16KD.
 
-The other organization that fits two block RAMs, 2,048 buckets of 18 bits, does not hold a bucket. The token count needs 6 integer bits, so that a full bucket carries a whole datagram of 64 KB (46 fragments of 1,448 data bytes), and 8 fraction bits, so that the rate can be set to within 0.4%. With the 2-bit generation that is 16 bits, which leaves 2 for the time and none for the refused count. The 36-bit bucket gives 11 bits to the time, which makes the burst rule below B at most 2R, and 9 to the refused count. The price of the larger bucket is a higher collision chance, which is derived below.
+The other organization that fits two block RAMs, 2,048 buckets of 18 bits, does not hold a bucket. The token count needs 6 integer bits, so that a full bucket carries a whole datagram of 64 KB (46 fragments of 1,448 data bytes), and 8 fraction bits, so that the rate can be set to within 0.4%. With the 5-bit generation that is 19 bits, more than the bucket holds. The 36-bit bucket gives 11 bits to the time, which makes the burst rule below B at most 2R, and 6 to the refused count. The price of the larger bucket is a higher collision chance, which is derived below.
 
 =======  ========================================================================
 Bits     Field
 =======  ========================================================================
-35:34    generation; a bucket whose generation differs from the port's is full
-33:25    refused count, saturating at 511
+35:31    generation; a bucket whose generation differs from the port's is full
+30:25    refused count, saturating at 63
 24:14    time of the last update in ticks, bits ``s + 10`` to ``s`` of the
          stamp less the origin
 13:0     tokens in 1/256 of a fragment (0 to 63 255/256)
@@ -276,7 +276,7 @@ For a fragment with tick t whose source falls in bucket b, the stage reads b on 
 
 #. If the bucket's generation is not g, it is taken as full: tokens ``256 B``, refused count 0.
 #. The elapsed time is ``e = (t - time) mod 2^11`` ticks, and the level is ``L = min(256 B, tokens + e x R)``.
-#. If L is at least 256, the fragment is admitted and tokens become ``L - 256``. Otherwise it is refused, tokens become L and the refused count grows by one unless it is at 511.
+#. If L is at least 256, the fragment is admitted and tokens become ``L - 256``. Otherwise it is refused, tokens become L and the refused count grows by one unless it is at 63.
 #. The bucket is written back with time t and generation g, admitted or refused. g is the generation in force at the request, and it is still in force at the write, because a flip never takes effect while an update of the port is in flight (section Clears).
 
 Because the time truncates the stamp, refills add up exactly: two updates at ticks t1 and t2 give the same level as one at t2. Tokens arrive in steps of R/256 per tick.
@@ -314,7 +314,7 @@ The stored time wraps, so a bucket that has been idle for a whole wrap would loo
 The pass changes no decision, for two reasons.
 
 - A fragment never reads a bucket whose true age has reached the wrap. A bucket that turns half a wrap old is written within one pass and the lag of ``now``, 23.4 us in all or 183 ticks at s = 4, so at an age of at most 1,207 ticks, below the 1,984 at which the pass would take it for young and far below the wrap. At larger s the same time is fewer ticks.
-- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 40 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, one clear that waits for a pass 22.8 us and a flip and a hash computed again 0.3 us. So the next fragment finds an age of at least half the wrap less 40 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
+- A bucket that the pass sets full is full for the next fragment anyway. The pass writes only once the age has reached half the wrap. The walker decides every fragment within 15 us of its SFD: the longest frame takes 12.5 us, the RX FIFO and the walker 2 us, and a flip and a hash computed again 0.3 us. So the next fragment finds an age of at least half the wrap less 15 us, which is more than a quarter of the wrap for every s (65.5 us or more at s = 4). By the burst rule a quarter of the wrap refills a whole burst.
 
 The reference model therefore computes the elapsed ticks without the wrap and never models the pass.
 
@@ -336,11 +336,17 @@ clock)                                   port
 ``BUDGET_SHAPEp`` write that is taken    p        generation flip when the write takes effect
 =======================================  =======  ====================================================
 
-The generation g of a port has two bits. A flip advances it to ``(g + 1) mod 4`` in one cycle, and from then on every bucket of an older generation reads as full with a refused count of 0. A flip takes effect only in a cycle in which no port-A update of that port is in flight, from its request to its write, so it can wait up to 13 cycles, or 17 where the hash is computed again, and a request that arrives while a flip waits is taken after it. Every port-A write after a flip therefore carries the new generation. A fragment whose close request comes after the flip sees the cleared table, and one whose request came before sees the old one.
+The generation g of a port has five bits. A flip advances it to ``(g + 1) mod 32`` in one cycle, and from then on every bucket of an older generation reads as full with a refused count of 0. A flip takes effect only in a cycle in which no port-A update of that port is in flight, from its request to its write, so it can wait up to 13 cycles, or 17 where the hash is computed again, and a request that arrives while a flip waits is taken after it. Every port-A write after a flip therefore carries the new generation. A fragment whose close request comes after the flip sees the cleared table, and one whose request came before sees the old one.
 
-Each flip starts a count of 1,024 pass visits, and when the count ends, the pass has rewritten every bucket of the generation before that flip. The stage keeps the pass position of its port's last three flips to follow these counts. A bucket of a generation that a flip is about to reuse would come back with its old tokens, so a flip waits while the generation three flips back is still in the table, that is while a fourth clear of the port comes within 1,024 visits of the first. The stage answers no request of that port in the meantime, so the port's fragments, and the unfragmented frames behind them in the walker, wait with it, for at most 22.8 us less the time since the first of the four. Writes from the host take effect at least 7.1 us apart, so four host writes that clear one port span at least 21.3 us, and the fourth waits at most 1.5 us. Leave at least 25 us between the first and the fourth of any four writes that clear one port, and none waits.
+A flip never waits for the refresh pass. A bucket of a generation that a flip reuses would come back with its old tokens, but after a flip the pass rewrites every bucket of the older generations within one pass, 2,048 core cycles and one more for each host read in it, and a generation comes back only 32 flips after the flip that left it. A stale bucket could therefore come back only if 32 flips of one port fell within one pass, and the clears of one port are far sparser than that:
 
-A core reset returns the budget to disabled, and the earliest SPI write that can enable it takes effect more than 7 us after the reset ends, so no fragment waits for the 512-cycle clear. The generation and the flip counts are cleared with it, and the origin is latched again by the first fragment after it.
+- A flush starts when the port's receive domain enters reset. Its receive clock must then run for 1 us before the domain leaves reset and stop for 1 us before the watchdog sees it stopped again, so flushes from stopped clocks start at least 2 us apart, 12 in one pass at most.
+- Host writes that clear one port take effect at least 7.1 us apart (separate SPI transfers, or words of one transfer three registers apart), 4 in one pass at most, and each clears the port at most twice: a ``CONTROL`` write can start a storage reset and, through the port's reset bit, a flush.
+- On the device an ``sram_clk`` reset comes only with a ``core_clk`` reset, whose clear of the whole table starts the generations again.
+
+At most 20 flips of a port fall within one pass, so no flip waits longer than an update in flight, whatever the sequence of clears.
+
+A core reset returns the budget to disabled, and the earliest SPI write that can enable it takes effect more than 7 us after the reset ends, so no fragment waits for the 512-cycle clear. The generation is cleared with it, and the origin is latched again by the first fragment after it.
 
 Enabling or disabling a port's budget does not clear its table or its origin. Buckets keep their tokens and times while the budget is off, the refresh pass keeps running, and they refill from their stored times when it is on again, so the decisions still follow from the stimulus. If the port has had no fragment at step d since the last clear, the first fragment after the enable sets the origin.
 
@@ -349,7 +355,7 @@ What the host sees
 
 Every refused fragment counts ``drop_source_budget`` of its port, which reaches the counter memory within 2 us like every counter. The stage also keeps the source /64 of the last fragment it refused (``LAST_REFUSED_HIp`` and ``LAST_REFUSED_LOp``, zero after a core reset and kept through the clears), and the host can read the refused count of any bucket through ``BUDGET_SELECT`` and ``BUDGET_COUNT``. A heavy bucket shows where the refusals go, and since the host knows the key it can hash candidate prefixes to find the one behind it. No read clears anything.
 
-The refused count saturates at 511 and only a clear of the port returns it to 0, and the same clear sets every bucket of the port full. The count is an indicator of heavy buckets, not an accounting counter: ``drop_source_budget`` counts every refusal exactly, and a count at saturation still marks the buckets refused most since the last clear. A clear on read would race the fragment updates of the same bucket, so there is none. To measure a new interval, clear the port (for example by writing its shape again) and read the counts again later. The interface specification gives the registers and the outcome where a host read meets an update.
+The refused count saturates at 63 and only a clear of the port returns it to 0, and the same clear sets every bucket of the port full. The count is an indicator of heavy buckets, not an accounting counter: ``drop_source_budget`` counts every refusal exactly, and a count at saturation still marks the buckets refused most since the last clear. A clear on read would race the fragment updates of the same bucket, so there is none. To measure a new interval, clear the port (for example by writing its shape again) and read the counts again later. The interface specification gives the registers and the outcome where a host read meets an update.
 
 Collisions
 ~~~~~~~~~~
@@ -379,7 +385,7 @@ The hash is not a cryptographic function. It keeps a sender that is held to its 
 Cost
 ~~~~
 
-The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one walk engine that subtracts the origin from the fragment's stamp or the port's current stamp two bits a cycle, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. The walk shifts each pair of bits into place in six more MULT18X18D, one for each half of the stamp, the origin and the Gray count, because a 16-way multiplexer for each would cost about 80 LUT4 equivalents more, and the device has multipliers to spare (the design then takes 32 of its 156). The stage was estimated at 340 LUT4 equivalents before the walk engine, the two-bit generation, the sweep positions and the hash computed again were added. Measured alone with ``tools/unit_growth.py``, the tracker takes 5,032 LUT4 equivalents against 4,658 in release 1.0 (8.0% more), with 2 more DP16KD and 7 more MULT18X18D, and the statistics block takes 4,038 against 3,677 (9.8% more). Both measurements move by up to about 60 LUT4 equivalents with small changes that leave the function alone, because ABC maps the whole unit at once. The walker gains the hand-off of the prefix words, the flush mark, the request and the new verdict, about 20 LUT4.
+The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one walk engine that subtracts the origin from the fragment's stamp or the port's current stamp two bits a cycle, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. The walk shifts each pair of bits into place in six more MULT18X18D, one for each half of the stamp, the origin and the Gray count, because a 16-way multiplexer for each would cost about 80 LUT4 equivalents more, and the device has multipliers to spare (the design then takes 32 of its 156). The stage was estimated at 340 LUT4 equivalents before the walk engine, the generation and the hash computed again were added. Measured alone with ``tools/unit_growth.py``, the tracker takes 5,117 LUT4 equivalents against 4,658 in release 1.0 (9.9% more), with 2 more DP16KD and 7 more MULT18X18D, and the statistics block takes 4,038 against 3,677 (9.8% more). Both measurements move by up to about 60 LUT4 equivalents with small changes that leave the function alone, because ABC maps the whole unit at once. The walker gains the hand-off of the prefix words, the flush mark, the request and the new verdict, about 20 LUT4.
 
 Datagram state
 --------------
@@ -537,7 +543,7 @@ Unfragmented latency
 
 The latency of a cut-through frame is measured from its first byte at the receive pins to its first byte at the transmit pins. A fragment can start only while no cut-through frame has reached its threshold and no undecided frame has 64 bytes, so a cut-through frame waits behind at most one fragment. The largest fragment on the wire is 1,536 + 8 (shim) + 8 (preamble) + 12 (gap) = 1,564 byte times, or 12.51 us. The frame itself needs 64 bytes (0.51 us) to reach its threshold, and the pipeline (receive MAC, two crossings, walker, preamble) adds about 0.4 us. The bound is 13.4 us against the 16 us limit. While a backlog from one fragment remains, no further fragment starts, so backlogs never add up.
 
-With the per-source budget on, a fragment at the walker's close step can hold up the frames behind it while the stage waits. A flip waits at most 17 cycles for an update in flight, and a hash computed again costs 8 cycles, 0.3 us together. A flip also waits for the refresh pass when it is the fourth clear of its port within one pass. Host writes alone cannot bring four clears closer than 21.3 us, so that wait is at most 1.5 us, and the bound becomes 13.4 + 1.5 + 0.3 = 15.2 us. Four clears of one port within 21.3 us need a flush of that port among them, from a receive clock that stopped or a port reset, and the frames of that port received up to 22.8 us after such a flush can then wait up to 22.8 us, 36.4 us in all. This is not covered by the 16 us limit. A stopped clock is a link loss of its own port, and the host avoids the rest by leaving 25 us between the first and the fourth of four clears.
+With the per-source budget on, a fragment at the walker's close step holds up the frames behind it while the stage decides it. A flip waits at most 17 cycles for an update in flight, and a hash computed again costs 8 cycles, 0.3 us together. No flip waits for the refresh pass, whatever the sequence of clears (section Clears), so the bound becomes 13.4 + 0.3 = 13.7 us.
 
 Tracker budget
 ~~~~~~~~~~~~~~

@@ -86,8 +86,8 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - which frames see a setting written during traffic is free
    * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
      - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
-   * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
-     - the fourth flip waits until the refresh pass has rewritten the generation that it would reuse, and the pass phase is unknown. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
+   * - 32 clears of one network port fall within 24.8 us. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), both edges of an ``sram`` reset, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
+     - the 32nd flip would bring back a generation that the refresh pass may not yet have swept. The device cannot clear a port that often (specification, Clears); only forced ``sram`` resets can. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
    * - Another frame of the port ends less than 32 us before the fragment that completes the datagram of a reset timed from a DELETE, or starts before that reset has ended
      - the completing fragment's job must start at once and nothing else may meet the flush
    * - A datagram of the port completes less than 2 us before a reset timed from a DELETE is armed
@@ -228,7 +228,7 @@ Where the specification leaves a choice open, the model makes the following one.
 - ``tx_frames`` counts every frame started on the port, TX_ER frames included, and ``tx_underruns`` counts the frames that end with TX_ER.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
-- The per-source budget counts elapsed ticks between stamps, each less the port's origin, without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision and runs it while the budget is disabled too. The table is cleared and the origin released when a reset or flush starts and when a key or shape write takes effect. The bucket's refused count saturates at 511.
+- The per-source budget counts elapsed ticks between stamps, each less the port's origin, without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision and runs it while the budget is disabled too. The table is cleared and the origin released when a reset or flush starts and when a key or shape write takes effect. The bucket's refused count saturates at 63.
 - A port flush that reaches a tracker whose fragment has already been handed to the egress merge does not abort the job, as a storage reset does not. The fragment leaves whole and counts ``frag_passed``.
 - ``IRQ_STATUS`` is not latched. It shows the two inputs as they are, a bit being 1 while its input is low, and it clears only when the PHY releases its input. ``IRQ_ENABLE`` has bits 1:0 only, and ``host_int_n`` is high while ``core_clk`` is in reset.
 

@@ -85,11 +85,11 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 
 | Target | State on main | Met |
 |---|---|---|
-| Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q8 of `doc/design_review.rst` | yes |
+| Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q9 of `doc/design_review.rst` | yes |
 | Reference model | decides every budget drop and counter; with the budget disabled a configured shape and key change no output (`test_disabled_budget_leaves_release_1_0`), and the 46 release 1.0 cases pass unchanged | yes |
 | RTL | budget stage in each tracker, the walker's request, the host registers and `drop_source_budget`; off after reset; `VERSION` reads 0x00020000 | yes |
 | CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
-| Growth of each unit, a tenth at most | tracker 4,658 to 5,032 LUT4 equivalents (+8.0%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
+| Growth of each unit, a tenth at most | tracker 4,658 to 5,117 LUT4 equivalents (+9.9%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`, `runs/budget_generation.md`) | yes, with the caveat of known issue 14 |
 | Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
 | Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
 | Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
@@ -111,7 +111,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
-| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget (commit 628a215) they take 5,032 (+8.0%) and 4,038 (+9.8%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 128.55 and 156.99 MHz (`runs/budget_unit_size.md`) |
+| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget they take 5,117 (+9.9%, commit 8438c5d) and 4,038 (+9.8%, commit 628a215), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 126.65 and 156.99 MHz (`runs/budget_generation.md`, `runs/budget_unit_size.md`) |
 | CI | `.ci/run` passed on a clean clone of commit d708ada in 1,208 s with an empty HOME, on a machine shared with no other run, 58 of 58 cases and every one of the seven live planted bugs caught; later commits change only documents |
 
 ## Known issues
@@ -131,6 +131,6 @@ Each missed target, failing test and part not yet built, with its reason.
 11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist. The next netlist takes the index's grant and request selects from registers (`runs/index_grant.md`). Its seeds 1 and 4 were stopped at the limit on a shared machine before routing reached the point where seed 4 stalled, so this issue stays open until they are run on a machine of their own.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
-14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measures 5,032. The 91 LUT4 equivalents left are about the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings, and the host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`). A later change anywhere in either unit can cross the limit without adding logic.
+14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measured 5,032. With the five-bit generation it measures 5,117, although the stage alone shrank by 20, and 6 LUT4 equivalents are left, far less than the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings. The host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`, `runs/budget_generation.md`). A later change anywhere in either unit can cross the limit without adding logic.
 15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
 16. **Two budget rules have no top-level case that fails without them.** No case shows that a port flush sets its table full: without the flush term of the clear, `budget_flush_and_storage_reset` still passes, because the restarted byte count puts the first fragment after the flush below the old origin and the wrapped tick refills the bucket as a clear would. The refill's overflow cap is not exercised either: at R 65,535 the wrapped refill of a short gap still reaches the burst. Both faults are described in `tests/mutants/README.md`. The stage's unit test checks the burst cap after a long gap and a clear at the stage's own input, but neither fault was tried against it.
