@@ -84,10 +84,10 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - it would wait, and its time decides what it sees
    * - A ``register_write`` to any register other than ``IRQ_STATUS``, ``IRQ_ENABLE`` and the writable budget registers
      - which frames see a setting written during traffic is free
-   * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
+   * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it, or to the end of the hold where a fourth clear holds the fragment)
      - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
-   * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
-     - the fourth flip waits until the refresh pass has rewritten the generation that it would reuse, and the pass phase is unknown. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
+   * - While a fourth clear holds a fragment at its walker's close step, more than 496 words of the port's frames arrive behind it, or a fragment of another network port ends (from 0.5 us before the held fragment's end to 0.5 us after the hold)
+     - the RX FIFO holds 512 words, of which the receive MAC keeps a few free for the EOF word, and the order of index operations between ports is not fixed
    * - Another frame of the port ends less than 32 us before the fragment that completes the datagram of a reset timed from a DELETE, or starts before that reset has ended
      - the completing fragment's job must start at once and nothing else may meet the flush
    * - A datagram of the port completes less than 2 us before a reset timed from a DELETE is armed
@@ -229,6 +229,7 @@ Where the specification leaves a choice open, the model makes the following one.
 - Lookups, inserts and ring writes age against the ``gtime`` latched at the fragment's SFD.
 - ``HASH_KEY0`` to ``HASH_KEY3`` take effect only at a storage reset, so a case that changes them writes CONTROL bit 0 afterwards.
 - The per-source budget counts elapsed ticks between stamps, each less the port's origin, without the 11-bit wrap, and the refresh pass is not modelled, because the specification makes the pass change no decision and runs it while the budget is disabled too. The table is cleared and the origin released when a reset or flush starts and when a key or shape write takes effect. The bucket's refused count saturates at 511.
+- Four clears of one network port within 24.8 us, on a port whose budget is enabled at any time in the case, hold that port's walker. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken, and ``core`` and ``host`` resets do not count. The fourth flip waits until the refresh pass has rewritten the generation that it would reuse, at most one pass (2,048 core cycles) after the first clear, and 24.8 us is that pass with 1 us on each side. A fragment whose decision may fall from 1 us before the fourth clear to 24.8 us after the first may be decided as late as that, and the cut-through frames behind it are ready only 1.2 us after that time. The latency itself is not part of the model; ``tools/compare.py`` measures it.
 - A port flush that reaches a tracker whose fragment has already been handed to the egress merge does not abort the job, as a storage reset does not. The fragment leaves whole and counts ``frag_passed``.
 - ``IRQ_STATUS`` is not latched. It shows the two inputs as they are, a bit being 1 while its input is low, and it clears only when the PHY releases its input. ``IRQ_ENABLE`` has bits 1:0 only, and ``host_int_n`` is high while ``core_clk`` is in reset.
 

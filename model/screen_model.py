@@ -133,9 +133,14 @@ BUDGET_WRITABLE = (BUDGET_CONTROL, BUDGET_KEY, BUDGET_SELECT) + tuple(BUDGET_SHA
 # the model gives them, which covers the SPI sampling and the synchronizers.
 BUDGET_DOUBT_NS = 1_000
 # The refresh pass rewrites every bucket in at most 2,048 core cycles. A
-# fourth clear of a port within that time of the first waits for it.
+# fourth clear of a port within that time of the first waits for it, and so
+# do the port's close requests.
 BUDGET_PASS_NS = 2_048 * 1e9 / 90e6
 BUDGET_CLEAR_SPAN_NS = BUDGET_PASS_NS + 2 * BUDGET_DOUBT_NS
+# While the walker holds a fragment at its close step, the frames behind it
+# wait in the RX FIFO of 512 words. The receive MAC keeps a few words free
+# for the EOF word, so the model allows 496.
+RX_FIFO_WORDS = 496
 
 REGISTER_DEFAULTS = {
     0x0010: 256, 0x0014: 10, 0x0018: 6667, 0x001C: 53336,
@@ -653,6 +658,7 @@ class Frame:
         self.cut = False
         self.after = None
         self.counts_only = False
+        self.held_until = None
 
 
 class Output:
@@ -703,6 +709,8 @@ class ScreenModel:
         self.budget_writes = []
         self.budget_clear_times = {p: [] for p in range(4)}
         self.budget_flips = {p: [] for p in range(4)}
+        self.budget_stalls = {p: [] for p in range(4)}
+        self.walker_holds = {p: [] for p in range(4)}
         self.register_writes = []
         self.register_reads = []
         self.budget_read_values = {}
@@ -1144,7 +1152,7 @@ class ScreenModel:
                 self.budget_flips[port].append(effect)
             ever_enabled |= control
             actions.append((effect, 0, {"kind": "budget_write", "address": address, "value": value}))
-        self.check_clear_spacing(ever_enabled)
+        self.find_budget_stalls(ever_enabled)
 
         # Budget words of the register reads, each at its own fetch
         for number, (at_ns, address, words) in enumerate(self.register_reads):
@@ -1157,23 +1165,46 @@ class ScreenModel:
                                                              "address": word_address, "word": (number, k)}))
         return actions
 
-    def check_clear_spacing(self, ever_enabled):
-        """Refuse four clears of one port within one refresh pass.
+    def find_budget_stalls(self, ever_enabled):
+        """The waits of fourth clears, one list per port.
 
-        The generation has four values, so the fourth flip waits until the
-        pass has rewritten every bucket of the first, and its port's
-        fragments wait with it for a time that depends on the pass phase.
-        Core and host resets write the whole table and leave the budget
-        disabled, so they neither count nor matter."""
+        The generation has four values, so a fourth flip within one refresh
+        pass of the first waits until the pass has rewritten every bucket of
+        the first one's generation, and the stage answers no close request of
+        the port meanwhile. The wait ends at most one pass after the first
+        clear. Core and host resets write the whole table and leave the
+        budget disabled, so they neither count nor matter."""
         for port in range(4):
             if not (ever_enabled >> port) & 1:
                 continue
             times = sorted(self.budget_flips[port])
             for first, fourth in zip(times, times[3:]):
                 if fourth - first < BUDGET_CLEAR_SPAN_NS:
-                    raise Refused(f"net{port}: four budget clears from {first:.0f} to {fourth:.0f} ns fall "
-                                  f"within {BUDGET_CLEAR_SPAN_NS / 1000:.1f} us, so the fourth waits for "
-                                  f"the refresh pass")
+                    self.budget_stalls[port].append((fourth - BUDGET_DOUBT_NS, first + BUDGET_CLEAR_SPAN_NS))
+
+    def hold_walker(self, port, frame, until):
+        """A fragment whose close request meets the wait of a fourth clear is
+        answered after it, and the frames behind it wait in the RX FIFO."""
+        frame.held_until = max(frame.held_until or 0.0, until)
+        self.walker_holds[port].append((frame.end_ns, until))
+        behind = [f for f in self.port_frames[frame.port] if f.number > frame.number and f.start_ns < until]
+        words = sum(2 + (len(f.data) + 5) // 4 for f in behind)
+        if words > RX_FIFO_WORDS:
+            raise Refused(f"{frame.port} fragment {frame.number} waits for a fourth budget clear until "
+                          f"{until:.0f} ns, and the {words} words that arrive behind it would overflow the RX FIFO")
+        for other in self.frames:
+            if other.port in NET_PORTS and other.port != frame.port \
+                    and frame.end_ns - NEAR_OP_NS <= other.end_ns <= until + NEAR_OP_NS \
+                    and classify(other.data[:1536], False, 0)["kind"] == "fragment":
+                raise Refused(f"{frame.port} fragment {frame.number} waits for a fourth budget clear until "
+                              f"{until:.0f} ns while {other.port} fragment {other.number} ends, so the order of "
+                              f"index operations is not fixed")
+        self.note(f"{frame.port}: fragment {frame.number} waits for a fourth budget clear, at most until "
+                  f"{until:.0f} ns, and the frames behind it with it")
+
+    def decided_ns(self, frame):
+        """The latest time at which the walker hands a fragment on."""
+        return max(frame.end_ns, frame.held_until or 0.0)
 
     def apply_budget(self, item):
         if item["kind"] == "budget_write":
@@ -1201,11 +1232,16 @@ class ScreenModel:
         rate, burst, shift = budget_shape(self.registers[BUDGET_SHAPE + 4 * port])
         decided_low = frame.end_ns - BUDGET_DOUBT_NS
         decided_high = frame.end_ns + RX_PIPE_NS + BUDGET_DOUBT_NS
+        for start, end in self.budget_stalls[port]:
+            if start <= decided_high and decided_low <= end:
+                decided_high = max(decided_high, end)
+                self.hold_walker(port, frame, end)
         for effect, ports in self.budget_writes:
             if port in ports and decided_low <= effect <= decided_high:
                 raise Refused(f"net{port} fragment {frame.number} ending at {frame.end_ns:.0f} ns is decided "
-                              f"within {BUDGET_DOUBT_NS / 1000:.0f} us of a budget register write that "
-                              f"acts at {effect:.0f} ns")
+                              f"from {decided_low:.0f} to {decided_high:.0f} ns, within "
+                              f"{BUDGET_DOUBT_NS / 1000:.0f} us of a budget register write that acts at "
+                              f"{effect:.0f} ns")
         prefix = int.from_bytes(job["source"][:8], "big")
         number = budget_bucket(prefix, self.registers[BUDGET_KEY])
 
@@ -1217,7 +1253,7 @@ class ScreenModel:
             if admit is not True:
                 admit = None
         if admit is not True:
-            bucket.refused_end = budget.refused_end = frame.end_ns + RX_PIPE_NS
+            bucket.refused_end = budget.refused_end = decided_high - BUDGET_DOUBT_NS
             if admit is False and not frame.cut:
                 budget.last_refused = prefix
             elif budget.last_refused != prefix:
@@ -1301,6 +1337,10 @@ class ScreenModel:
             state.credit.cut_through(frame.stamp, len(data), frame.cut)
             aborted = frame.rx_er or truncated
             ready = frame.sfd_ns + min(len(data), 64) * frame.period + 1_200
+            # Behind a fragment held at the close step the walker reads on only after it
+            for end, until in self.walker_holds[port]:
+                if end <= frame.start_ns and frame.sfd_ns < until:
+                    ready = max(ready, until + 1_200)
             self.outputs.append(Output(f"gw{port}", "ct", data, bool(doubt), aborted, ready, frame))
             return
 
@@ -1440,7 +1480,7 @@ class ScreenModel:
                 self.count(block, "frag_passed", doubt)
                 out = shimmed_frame(frame.data, first == 0, not job["more"], 0, proto, ulp)
                 self.outputs.append(Output(f"gw{port}", "pass", out, bool(doubt) or outcome is None,
-                                           False, frame.end_ns + 1_500, frame))
+                                           False, self.decided_ns(frame) + 1_500, frame))
             if completed:
                 self.release(port, datagram, frame, doubt)
             if not datagram.holes:
@@ -1513,7 +1553,7 @@ class ScreenModel:
             self.count(block, "frag_released", record_doubt)
             out = shimmed_frame(record.frame.data, record.offset == 0, not record.more, 1, proto, ulp)
             self.outputs.append(Output(f"gw{port}", "released", out, bool(record_doubt), False,
-                                       frame.end_ns + 2_000 + 400 * number, record.frame))
+                                       self.decided_ns(frame) + 2_000 + 400 * number, record.frame))
         datagram.records = []
 
     def poison(self, datagram, doubt, count_records=True):

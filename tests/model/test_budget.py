@@ -226,24 +226,84 @@ def test_flush_origin_comes_from_new_fragments():
 
 # Generations and clears in one pass
 
-def test_fourth_clear_within_a_pass_is_refused():
+def key_writes(spacing, count=4, first=20_000):
+    return [{"kind": "register_write", "at_ns": first + n * spacing, "address": model.BUDGET_KEY,
+             "value": model.BUDGET_DEFAULT_KEY} for n in range(count)]
+
+
+def stalls(case):
+    model_run = model.ScreenModel(case)
+    model_run.run()
+    return model_run.budget_stalls
+
+
+def fragment_at(frame, previous_end, end_ns):
+    """An item whose frame ends at `end_ns`, after a frame that ended at `previous_end` byte times."""
+    gap = int(end_ns / 8) - previous_end - 8 - len(frame)
+    return item(frame, gap=gap), previous_end + gap + 8 + len(frame)
+
+
+def held_case(behind=1, other_port=None, events=None, late_end=51_200):
+    # One token per source: the second fragment is refused, and the third,
+    # which ends 1.3 us after the fourth of four key writes 7.6 us apart,
+    # waits for the refresh pass and then finds the table full
+    frames = middle_pieces(0, 3)
+    items = [item(frames[0]), item(frames[1])]
+    position = sum(12 + 8 + len(f) for f in frames[:2])
+    late, position = fragment_at(frames[2], position, late_end)
+    items.append(late)
+    items += [item(gen.sized_ipv4(0, 1 + n, 1518)) for n in range(behind)]
+    registers = [(model.BUDGET_SHAPE, shape(1, 1, 21)), (model.BUDGET_CONTROL, 1)]
+    case = budget_case(items, registers=registers, events=key_writes(7_600) if events is None else events)
+    if other_port is not None:
+        case["ports"]["net1"] = {"frames": [fragment_at(middle_pieces(1, 1)[0], 0, other_port)[0]]}
+    return case
+
+
+def storage_resets():
+    return [{"kind": "reset", "domain": "sram", "at_ns": 20_000 + 1_000 * n} for n in range(4)]
+
+
+def test_fourth_clear_within_a_pass_holds_the_walker():
     # Key writes 7.6 us apart, as close as the testbench's SPI host sends
     # them: the first and the fourth are 22.8 us apart, inside one pass of
     # the refresh and the 1 us either side, so the fourth waits for it
-    frames = middle_pieces(0, 2)
-    registers = [(model.BUDGET_CONTROL, 1)]
+    model_run = model.ScreenModel(held_case())
+    expect = model_run.run()
+    first = 20_000 + model.SPI_WRITE_NS
+    until = first + model.BUDGET_CLEAR_SPAN_NS
+    assert model_run.budget_stalls[0] == [(first + 3 * 7_600 - model.BUDGET_DOUBT_NS, until)]
+    late = model_run.port_frames["net0"][2]
+    assert model_run.walker_holds[0] == [(late.end_ns, until)] and late.held_until == until
+    assert counts(expect, "drop_source_budget", "frag_held") == (1, 2)
+    behind = [o for o in model_run.outputs if o.path == "ct"]
+    assert len(behind) == 1 and behind[0].ready >= until + 1_200
+    assert any("waits for a fourth budget clear" in note for note in expect["notes"])
 
-    def writes(spacing):
-        return [{"kind": "register_write", "at_ns": 20_000 + n * spacing, "address": model.BUDGET_KEY,
-                 "value": n + 1} for n in range(4)]
+    # Four writes 8.5 us apart, three writes, and a port whose budget is never enabled, wait for nothing
+    assert stalls(held_case(events=key_writes(8_500, first=15_000)))[0] == []
+    assert stalls(held_case(events=key_writes(7_600, 3)))[0] == []
+    disabled = held_case()
+    disabled["registers"] = disabled["registers"][:1]
+    assert stalls(disabled)[0] == []
 
-    with pytest.raises(model.Refused, match="four budget clears"):
-        run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)))
-    run(budget_case([item(f) for f in frames], registers=registers, events=writes(8_500)))
-    # Three clears never wait
-    run(budget_case([item(f) for f in frames], registers=registers, events=writes(7_600)[:3]))
-    # A port whose budget is never enabled cannot be affected
-    run(budget_case([item(f) for f in frames], events=writes(7_600)))
+
+def test_held_fragment_refusals():
+    # Four storage resets 1 us apart hold a fragment that ends at 26 us for
+    # almost 19 us: one 1,518-byte frame behind it fits in the RX FIFO, and
+    # the second, which starts 12.3 us later, does not
+    run(held_case(behind=1, events=storage_resets(), late_end=26_000))
+    with pytest.raises(model.Refused, match="overflow the RX FIFO"):
+        run(held_case(behind=2, events=storage_resets(), late_end=26_000))
+    # Another port's index operations may come before or after the held one
+    with pytest.raises(model.Refused, match="order of index operations"):
+        run(held_case(other_port=52_000))
+    run(held_case(other_port=60_000))
+    # A budget write while the fragment waits may come before or after its decision
+    events = storage_resets() + [{"kind": "register_write", "at_ns": 30_000, "address": model.BUDGET_CONTROL,
+                                  "value": 0}]
+    with pytest.raises(model.Refused, match="budget register write"):
+        run(held_case(events=events, late_end=26_000))
 
 
 def test_fourth_clear_counts_flushes_and_storage_resets():
@@ -254,11 +314,10 @@ def test_fourth_clear_counts_flushes_and_storage_resets():
               {"kind": "register_write", "at_ns": 27_600, "address": model.BUDGET_SHAPE,
                "value": shape(200, 16, 14)},
               {"kind": "reset", "domain": "net0", "at_ns": 30_000}]
-    with pytest.raises(model.Refused, match="four budget clears"):
-        run(budget_case([item(f) for f in frames], registers=registers, events=events))
+    assert len(stalls(budget_case([item(f) for f in frames], registers=registers, events=events))[0]) == 1
     # The same on port 1 leaves port 0 with three
     events[2]["address"] = model.BUDGET_SHAPE + 4
-    run(budget_case([item(f) for f in frames], registers=registers, events=events))
+    assert stalls(budget_case([item(f) for f in frames], registers=registers, events=events))[0] == []
 
 
 # Settings in force at the close request
