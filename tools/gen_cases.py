@@ -1853,6 +1853,185 @@ def budget_origin_phase():
     return c
 
 
+# Four clears of one table within a refresh pass
+
+# One token for each source and no refill within a case
+CLEAR_SHAPE = shape(1, 1, 21)
+CLEAR_KEY_AT_NS = 100_000
+STOP_NS = 1_200
+# A stopped receive clock leaves its domain in reset until 2.3 us after the
+# stop. The model takes the port's frames as optional until 3.2 us after it,
+# and a fragment that ends less than 32 us before a stop as possibly still
+# waiting for its tracker at the flush.
+STOP_RECOVERED_NS = 2_600
+STOP_QUIET_NS = 3_300
+STOP_QUEUE_NS = 32_000
+# The walker hands on a held fragment, and the frame behind it reaches the
+# transmitter, 23.2 us after the first of four clears takes effect. The
+# gateway port starts the first record of a release 19.5 us after the first
+# byte of the completing fragment, and sends one 1,514-byte record every
+# 12.3 us after it. Both are measured on the RTL; the cases time the fourth
+# record to start a few microseconds before the frame is ready.
+CLEAR_READY_NS = 23_200
+RELEASE_FIRST_NS = 19_500
+RECORD_NS = (1514 + 8 + 8 + 12) * 8
+
+
+def stream_position(ns, stops):
+    """Byte position of a time after T0, where each clock stop pauses the byte stream."""
+    return int((ns - sum(STOP_NS for at in stops if at < ns)) / 8)
+
+
+def send_from(port, ns, stops, frame):
+    """Sends a frame whose preamble starts at `ns`, or as soon after as the line allows, and gives its end in ns."""
+    port.until(stream_position(ns, stops))
+    stamp = port.send(frame)
+    return (stamp + len(frame)) * 8 + sum(STOP_NS for at in stops if at < (stamp + len(frame)) * 8)
+
+
+def frame_ns(frame):
+    return (8 + len(frame)) * 8
+
+
+def short_first(network, number):
+    """A 122-byte first fragment that completes its walk and passes at once (MIN_FIRST 64)."""
+    return source_datagram(0, network, number, size=200).cut([56])[0]
+
+
+def clear_stop(at_ns):
+    return {"at_ns": int(round(at_ns)), "kind": "rx_clock_stop", "port": "net0", "duration_ns": STOP_NS}
+
+
+def clear_case(c, order, record_lead_ns=None):
+    """Four clears of port 0's table, then a short fragment of a source that
+    used its token before the last clear, with a 1,518-byte frame behind it.
+
+    `order` places the clears: "writes" is BUDGET_KEY, BUDGET_SHAPE0 at the
+    SPI's pace and two clock stops; "between" is BUDGET_KEY, two stops and
+    BUDGET_SHAPE0, with a fragment of its own source after each of the first
+    three; "host" is four writes at the SPI's pace. With `record_lead_ns` a
+    datagram of four held 1,514-byte records is released on gw0 before the
+    clears, timed so that its fourth record starts that long before the frame
+    is ready, and the budget is enabled only after it."""
+    backlog = record_lead_ns is not None
+    c.registers = [[0x0010, 64], [BUDGET_SHAPE, CLEAR_SHAPE], [BUDGET_CONTROL, 0 if backlog else 1]]
+    numbers = counter()
+    port = c.port("net0")
+    key_at = CLEAR_KEY_AT_NS
+    first = key_at + WRITE_EFFECT_NS
+    writes, stops, between = [(key_at, BUDGET_KEY, BUDGET_DEFAULT_KEY)], [], []
+    middle_ns = frame_ns(middle_piece(0, 0, 0))
+    short_ns = frame_ns(short_first(0, 0))
+
+    # Place the clears, and the short fragment a little after the last
+    if order == "writes":
+        writes.append((key_at + 7_600, BUDGET_SHAPE, CLEAR_SHAPE))
+        last = key_at + 7_600 + WRITE_EFFECT_NS
+        stops = [last + 300, last + 3_300]
+        short_at = stops[1] + STOP_QUIET_NS
+    elif order == "between":
+        stops = [first + 1_500]
+        between.append((first + 1_300 - middle_ns, 0xE1))
+        between.append((stops[0] + STOP_RECOVERED_NS, 0xE2))
+        stops.append(between[1][0] + middle_ns + 200)
+        between.append((stops[1] + STOP_RECOVERED_NS, 0xE3))
+        last = between[2][0] + middle_ns + 4_200
+        writes.append((last - WRITE_EFFECT_NS, BUDGET_SHAPE, CLEAR_SHAPE))
+        short_at = last + 1_300 - short_ns
+    else:
+        for n in (1, 2, 3):
+            writes.append((key_at + 7_600 * n, BUDGET_SHAPE if n % 2 else BUDGET_KEY,
+                           CLEAR_SHAPE if n % 2 else BUDGET_DEFAULT_KEY))
+        last = key_at + 3 * 7_600 + WRITE_EFFECT_NS
+        short_at = last + 1_300 - short_ns
+    source = between[-1][1] if between else 0xE0
+
+    # Held records, then their completing fragment; the budget is enabled after them
+    if backlog:
+        ready = max(first + CLEAR_READY_NS, short_at + short_ns + 1_000)
+        completing = ready - record_lead_ns - RELEASE_FIRST_NS - 3 * RECORD_NS - 8 * 8
+        if stops:
+            assert completing + short_ns <= stops[0] - STOP_QUEUE_NS
+        dgram = source_datagram(0, 0xE8, next(numbers), size=56 + 4 * 1448 - 8)
+        pieces = dgram.cut([56, 1448, 1448, 1448])
+        held_at = completing - sum(frame_ns(p) + 12 * 8 for p in pieces[1:]) - 1_000
+        for piece in pieces[1:]:
+            held_at = send_from(port, held_at, stops, piece) + 12 * 8
+        enable = send_from(port, completing, stops, pieces[0]) + 3_200
+        writes.insert(0, (enable - WRITE_EFFECT_NS, BUDGET_CONTROL, 1))
+        emptied_at = enable + 1_100
+    else:
+        emptied_at = first - 80_000
+
+    # The short fragment's source uses its token: one of two admitted
+    if not between:
+        for n in range(2):
+            end = send_from(port, emptied_at + 3_400 * n, stops, middle_piece(0, source, next(numbers)))
+        assert end + 3_000 < first and (not stops or end <= stops[0] - STOP_QUEUE_NS)
+
+    # A fragment of a source of its own after each of the first three clears
+    for at, network in between:
+        send_from(port, at, stops, middle_piece(0, network, next(numbers)))
+
+    send_from(port, short_at, stops, short_first(source, next(numbers)))
+    port.send(sized_ipv4(0, next(numbers), 1518))
+    c.events = [write_event(at, address, value) for at, address, value in writes]
+    c.events += [clear_stop(at) for at in stops]
+    c.events.sort(key=lambda e: e["at_ns"])
+    return c
+
+
+@case
+def budget_clear_latency():
+    c = Case("budget_clear_latency",
+             "Four clears of network port 0's budget table (R 1, B 1, slice 21) within 12 us: BUDGET_KEY, "
+             "BUDGET_SHAPE0 7.6 us later, and two stops of the port's receive clock for 1.2 us, 3 us apart. A source "
+             "has used its one token before them, and one of its two fragments is refused. Once the port has "
+             "recovered, a 122-byte first fragment of that source reaches the walker's close step with a "
+             "1,518-byte unfragmented frame right behind it. The fourth clear waits for the refresh pass, and the "
+             "fragment with it; it then passes against the cleared table, and the frame must leave within 16 us.",
+             seed=513, latency=16_000)
+    return clear_case(c, "writes")
+
+
+@case
+def budget_clear_latency_release():
+    c = Case("budget_clear_latency_release",
+             "As budget_clear_latency, with the four 1,514-byte held records of a datagram being released on "
+             "gateway port 0 while the fragment waits: the fourth record starts 2.2 us before the walker hands the "
+             "1,518-byte frame on, so the frame waits for the pass and then for the record, and must still leave "
+             "within 16 us. The datagram arrives before the budget is enabled.",
+             seed=514, latency=16_000)
+    return clear_case(c, "writes", record_lead_ns=2_200)
+
+
+@case
+def budget_clear_latency_between():
+    c = Case("budget_clear_latency_between",
+             "Four clears of network port 0's budget table (R 1, B 1, slice 21) with a bucket write between each "
+             "two, so that none can be merged: BUDGET_KEY, two 1.2 us stops of the port's receive clock and "
+             "BUDGET_SHAPE0, with an 82-byte fragment of a source of its own after each of the first three. A "
+             "122-byte first fragment of the third source, with a 1,518-byte frame behind it, follows the shape "
+             "write, waits for the refresh pass and passes, because the fourth clear set the bucket full again. "
+             "Held records are released on gateway port 0 meanwhile, the fourth starting 2.8 us before the walker "
+             "hands the frame on, and the frame must leave within 16 us.",
+             seed=515, latency=16_000)
+    return clear_case(c, "between", record_lead_ns=2_800)
+
+
+@case
+def budget_clear_latency_host():
+    c = Case("budget_clear_latency_host",
+             "Four host writes that clear network port 0's budget table (R 1, B 1, slice 21) at the SPI's pace, "
+             "7.6 us apart: BUDGET_KEY, BUDGET_SHAPE0, BUDGET_KEY, BUDGET_SHAPE0. A 122-byte first fragment of a "
+             "source that used its token before them passes 1.3 us after the last, with a 1,518-byte frame behind "
+             "it, while gateway port 0 releases held records, the fourth starting 1 us before the frame is "
+             "ready. The fourth clear comes a whole pass after the first, so the frame waits only for the record "
+             "and must leave within 16 us.",
+             seed=516, latency=16_000)
+    return clear_case(c, "host", record_lead_ns=1_000)
+
+
 # Long cases, outside CI
 
 @case
