@@ -302,7 +302,7 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - A ``BUDGET_KEY`` write and then a ``BUDGET_SHAPE0`` write 7.1 us later: with one generation bit the second clear waits for the rest of the pass, 22.8 - 7.1 = 15.7 us, so a 1,518-byte frame behind the waiting fragment gains at least 15.7 + 0.9 = 16.6 us, and up to 29.1 us with a fragment in transmission ahead of it, against 16 us. A flush after a key write can hold the walker long enough to overflow the RX FIFO.
      - medium
      - The generation has two bits, taken from the refused count, which is now 9 bits and saturates at 511. A clear advances g mod 4 and starts a count of 1,024 visits, and a flip waits only while the generation it would reuse is still in the table, that is for a fourth clear within one pass. Host writes are at least 7.1 us apart, so the wait is at most 1.5 us and the latency bound 15.1 us. Four clears within 21.3 us need a flush of the port, and that port's frames can then wait up to 36.4 us, as the specification states. The model holds the port's close requests from the fourth clear until 24.8 us after the first, and the frames behind them with them.
-     - model unit tests ``test_fourth_clear_within_a_pass_holds_the_walker``, ``test_held_fragment_refusals``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us). Four clears within one pass, and the wait they cause, are not covered at the top level; unit scenario ``clear_flip`` of the budget stage (three clears take effect at once, the fourth and a fragment behind it wait until the pass has swept the first clear's generation, 2,048 to 2,088 cycles after it, planted faults ``fourth_at_once`` and ``sweep_short``)
+     - model unit tests ``test_fourth_clear_within_a_pass_holds_the_walker``, ``test_held_fragment_refusals``, ``test_fourth_clear_counts_flushes_and_storage_resets`` and ``test_refused_count_saturates``; CI case ``budget_key_write`` (four clearing writes at rated load, the fourth 26 us after the first, unfragmented frames within 16 us); CI cases ``budget_clear_latency`` (two writes and two stopped clocks, the frame behind the held fragment at 7.9 us) and ``budget_clear_latency_host`` (four writes at the SPI's pace and a record ahead, 12.2 us) pass, and ``budget_clear_latency_release`` and ``budget_clear_latency_between`` (the same clears with a released record ahead of the frame, 18.0 and 18.7 us) are listed misses of the 16 us limit; unit scenario ``clear_flip`` of the budget stage (three clears take effect at once, the fourth and a fragment behind it wait until the pass has swept the first clear's generation, 2,048 to 2,088 cycles after it, planted faults ``fourth_at_once`` and ``sweep_short``)
    * - Q3
      - A fragment reads its bucket at generation 0, a flip moves the port to 1, the pass then visits the bucket and writes it full at 1, and the fragment writes it back with generation 0 and 2 tokens. The next flip back to 0 revives the 2 tokens where the model gives a full bucket.
      - medium

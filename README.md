@@ -88,7 +88,7 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 | Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q8 of `doc/design_review.rst` | yes |
 | Reference model | decides every budget drop and counter; with the budget disabled a configured shape and key change no output (`test_disabled_budget_leaves_release_1_0`), and the 46 release 1.0 cases pass unchanged | yes |
 | RTL | budget stage in each tracker, the walker's request, the host registers and `drop_source_budget`; off after reset; `VERSION` reads 0x00020000 | yes |
-| CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
+| CI cases | 60 of 62 pass against the model and the other 2 are listed misses of the 16 us latency limit (known issue 17), 16 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases in its table failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`), where the four cases of clears within one pass have no row | yes, except known issues 16 and 17 |
 | Growth of each unit, a tenth at most | tracker 4,658 to 5,032 LUT4 equivalents (+8.0%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
 | Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
 | Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
@@ -107,7 +107,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset, and `make model-broken` catches all 20 fault variants (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map, a 1,024-bucket budget table per tracker; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 58 of 58 CI cases pass against the reference model, none listed as a miss, 12 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
+| Top-level testbench | 60 of 62 CI cases pass against the reference model and the other 2 are listed misses (known issue 17), 16 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
@@ -134,3 +134,4 @@ Each missed target, failing test and part not yet built, with its reason.
 14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measures 5,032. The 91 LUT4 equivalents left are about the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings, and the host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`). A later change anywhere in either unit can cross the limit without adding logic.
 15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
 16. **Two budget rules have no top-level case that fails without them.** No case shows that a port flush sets its table full: without the flush term of the clear, `budget_flush_and_storage_reset` still passes, because the restarted byte count puts the first fragment after the flush below the old origin and the wrapped tick refills the bucket as a clear would. The refill's overflow cap is not exercised either: at R 65,535 the wrapped refill of a short gap still reaches the burst. Both faults are described in `tests/mutants/README.md`. The stage's unit test checks the burst cap after a long gap and a clear at the stage's own input, but neither fault was tried against it.
+17. **The 16 us latency limit is missed after four clears of a port's budget table within one refresh pass.** The fourth flip waits until the refresh pass has rewritten the generation of the first clear, up to 22.8 us after it, and the budget stage answers no close request of that port meanwhile. The walker reads its RX FIFO only in its idle and frame states, so the unfragmented frames behind a fragment at its close step wait with it. Host writes alone cannot bring four clears that close, but two writes and two stopped receive clocks can. A 1,518-byte frame behind the waiting fragment then left after 7.90 us (`budget_clear_latency`), and with a released record on the wire ahead of it after 18.01 us and 18.71 us (`budget_clear_latency_release`, `budget_clear_latency_between`), the two listed misses. The specification derives up to 36.4 us (`runs/budget_clear_latency.md`).

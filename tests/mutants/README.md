@@ -77,7 +77,7 @@ To debug one row, `python3 tools/mutate.py apply M5 build/mutants/debug` writes 
 
 ## Budget cases
 
-`budget_cases.tsv` plants one hand-written fault for each of the twelve top-level budget cases (`tests/cases/budget_*.json`), aimed at what that case claims. Its columns are `case`, `file`, `original` and `mutated` (the whole line before and after, escaped as in `table.tsv`) and `reason`, which says why the case must see the fault. A row finds its line by text, and the run stops if the text does not occur exactly once in the file.
+`budget_cases.tsv` plants one hand-written fault for each of twelve of the sixteen top-level budget cases (`tests/cases/budget_*.json`), aimed at what that case claims. The four `budget_clear_latency` cases have no row, and two of them fail on the design as it is, as listed misses of the latency limit. Its columns are `case`, `file`, `original` and `mutated` (the whole line before and after, escaped as in `table.tsv`) and `reason`, which says why the case must see the fault. A row finds its line by text, and the run stops if the text does not occur exactly once in the file.
 
 `make budget-faults` runs `tools/budget_faults.py --jobs 4` (`BUDGET_FAULT_JOBS`), outside `make test`. It copies the tracked files into `build/budget_faults/clean` and into one copy per distinct fault (`F1`, `F2` and so on, in table order), checks that each fault builds as `make mutants` does, builds the harness once per copy and runs `tb/run_case.sh` on the row's case. A run takes about 17 minutes with four jobs. The step passes only when every case passes on the clean copy and fails on the copy of its fault. A time-out (`MUTATE_TIMEOUT`) or a fault that does not build counts as a miss. Use `--only CASE...` to run some rows alone.
 
