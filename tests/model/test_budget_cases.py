@@ -232,13 +232,12 @@ def test_long_source_flood():
 
 
 def test_clear_latency():
-    # After four clears within one pass the short fragment waits for the
-    # fourth, then passes, because its source's emptied bucket is full again
+    # After four clears within one pass the short fragment passes, because
+    # its source's emptied bucket is full again
     for name, refused in (("budget_clear_latency", 1), ("budget_clear_latency_release", 1),
                           ("budget_clear_latency_between", 0), ("budget_clear_latency_host", 1)):
         case = load(name)
         expect = run(case)
         short = [f for _, f in fragments(case, "net0") if len(f) == 122 and network(f) != 0xE8]
         assert len(short) == 1 and short[0][:-4] in delivered(expect, "net0")
-        assert any("waits for a fourth budget clear" in note for note in expect["notes"])
         assert counters(expect)["drop_source_budget"] == refused

@@ -23,8 +23,20 @@ With host writes alone the fourth clear came a whole pass after the first, so th
 
 Both flushes of each case cleared the table. The first flush found no recent epoch increment and completed at once, so the second began with the flush sequence idle, which is when a flush clears. Only the second flush's epoch increment waited for a clean sweep pass of the index. The short fragment's tracker job waited for that increment, so its shim frame left about 91 us after it arrived, and, as the RTL reads, the walker marked the fragment as read before the flush, so the stage admitted it without reading its bucket. In the scratch copy without the flip's wait, `budget_clear_latency` still passed with the short fragment's source in each of 16 buckets spread over the table, although for some of them the pass cannot yet have rewritten the bucket when the generation came round again, and the emptied bucket would have refused the fragment. On this RTL the fragment's decision in the three cases with stopped clocks therefore checks nothing. The latency does not depend on it.
 
+## With the five-bit generation
+
+With the five-bit generation of `runs/budget_generation.md` no flip waits, and the same four cases, run with `tb/run_cases.sh -j 4 tests/cases/budget_clear_latency*.json`, all pass against the model:
+
+| Case | Before | After |
+|---|---|---|
+| `budget_clear_latency` | 7.90 us | 0.79 us |
+| `budget_clear_latency_release` | 18.01 us, listed miss | 5.68 us |
+| `budget_clear_latency_between` | 18.71 us, listed miss | 6.38 us |
+| `budget_clear_latency_host` | 12.20 us | 12.20 us |
+
+The two listed misses were taken out of `tests/known_misses.tsv`.
+
 ## Not checked
 
-- The cases were not run on a design in which a flush no longer waits, nor on one in which the walker no longer holds frames behind a waiting fragment.
 - No case places the fourth of four host writes within 1.5 us of the end of the pass, because the testbench's SPI host writes at most every 7.6 us, not every 7.1 us.
 - `budget_clear_latency_host` passes with the flip's wait taken out, so it shows no hazard of a generation used again, and no top-level case does.
