@@ -170,6 +170,11 @@ The interface specification states that every domain leaves reset within 1 us of
 
 The check needs the reset view of the rtl build. On the stand-in and the netlist, ``tools/compare.py`` reports it as not built.
 
+Pointer skew at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RTL simulation changes every bit of a Gray pointer at the same instant, so it cannot show a reader that takes a pointer with some bits old and some new. The I/O test ``tests/unit/io/tb_xfifo_skew.v`` gives each bit of the published write pointer, and of the read pointer going the other way, its own delay across the crossing. The delay is drawn again at every change, between 0 and a bound below the faster clock period (6.0 to 7.0 ns), and the first flop of each synchronizer is forced to take the delayed copy at its clock edge. The writer sends frames of 1 to 384 words, each committed at its end, rewound, or committed from its 16th word on as the cut-through FIFO does. The reader checks that ``rd_count`` never exceeds the words committed and not yet read, that every committed word comes out once and in order, and that no rewound word comes out. ``tests/unit/io/run.sh`` runs it at depths of 32 to 4,096 in both commit modes, with clocks of 8.0 and 7.9 ns or 11.1 and 8.0 ns, for 1 ms of traffic each. The test also fails when the forced flop does not follow the model or no sample caught a bit in flight. It names the synchronizer's first flop and the register that launches into it through defines (``XFIFO_WR_FIRST``, ``XFIFO_WR_LAUNCH`` and the read-side pair), which you can set for a crossing with other names.
+
 Reset accesses in the unit tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

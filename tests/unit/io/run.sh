@@ -73,6 +73,19 @@ for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9
 done
 
 simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v
+
+# Let each pointer bit cross after its own delay, up to the bound:
+# address bits, auto commit, half periods of the write and read clocks, bound, seed
+for config in "10 0 4000 3950 6500 1" "10 0 4000 3950 6500 2" "10 0 3950 4000 6000 3" \
+              "5 0 4000 3950 6500 4" "12 0 5555 4000 7000 5" "10 0 5555 4000 7000 6" \
+              "10 1 4000 3950 6500 7" "5 1 3950 4000 6500 8"; do
+  set -- $config
+  simulate "xfifo_skew_a$1_c$2_w$3_r$4_s$6" tb_xfifo_skew 300 \
+    -Ptb_xfifo_skew.ADDR_BITS=$1 -Ptb_xfifo_skew.AUTO_COMMIT=$2 -Ptb_xfifo_skew.WR_HALF=$3 \
+    -Ptb_xfifo_skew.RD_HALF=$4 -Ptb_xfifo_skew.BOUND=$5 -Ptb_xfifo_skew.SEED=$6 \
+    tests/unit/io/tb_xfifo_skew.v rtl/common/xfifo.v
+done
+
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
 simulate port_resets tb_port_resets 900 tests/unit/io/tb_port_resets.v tests/unit/io/rgmii_models.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models
