@@ -180,6 +180,8 @@ Reset accesses in the unit tests
 
 Two unit tests make the same kind of access inside the design. The SRAM test ``tests/unit/sram/tb_first_cycle.v`` presents a write in the first core cycle after a core reset, an SRAM clock reset and both together end, and reads it back. The I/O test ``tests/unit/io/tb_xfifo_first.v`` writes a crossing FIFO in the first write clock after a reset of its write side, its read side and both, and checks that every word taken while ``wr_ready`` is high comes out once and in order, and that the write side refuses for at most three write clocks after a read-side reset. The release context test ``tests/unit/egress/tb_context_flush.v`` gives a single-cycle flush pulse at 400 different points of its work and checks that every record of a taken command ends as exactly one of ``frag_released``, ``drop_egress`` and ``drop_poisoned``, and that no record from before the pulse starts to leave after it.
 
+The I/O test ``tests/unit/io/tb_rx_after_reset.v`` checks that a frame whose preamble starts while its port is in reset is lost without a count, on a network port and on a gateway port. With the port's reset bit set, a 285-byte frame arrives whose payload holds 160 bytes of 0x55, one 0xD5 and a whole 64-byte frame with a good FCS. The bit is cleared so that the receive MAC leaves reset at six points in the run of 0x55 and at one in the preamble. A 100-byte frame with a 0xD5 at byte 14 is released at nine points around that byte, at least one of them on it. Every time, the network port must hand nothing to the core and count no lost frame, and the gateway port must count nothing and send nothing. The test prints the wire byte at which each MAC left reset, and fails if a release misses its place. Two frames are then timed against the release of the domain reset in ``reset_ctrl``. One has its first preamble byte on the wire 2 ns before the release, sampled by the edge that releases it, and must be lost as well. The other starts on the first enabled edge, 8 ns later, and must be received whole.
+
 Expected output
 ~~~~~~~~~~~~~~~
 

@@ -88,6 +88,7 @@ done
 
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
 simulate port_resets tb_port_resets 900 tests/unit/io/tb_port_resets.v tests/unit/io/rgmii_models.v $rtl $models
+simulate rx_after_reset tb_rx_after_reset 600 tests/unit/io/tb_rx_after_reset.v tests/unit/io/rgmii_models.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models
 
 # Run one testbench in Verilator with --timing and look for its PASS line
