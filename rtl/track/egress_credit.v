@@ -30,7 +30,6 @@ module egress_credit (
   reg               charging;
   reg        [1:0]  kind;
   reg signed [25:0] cost;
-  reg signed [25:0] floor_bound;
   reg signed [25:0] slow_filled;
   reg signed [25:0] fast_filled;
 
@@ -38,14 +37,27 @@ module egress_credit (
   wire signed [25:0] fast_cap_signed = {2'b00, fast_cap};
   wire        [31:0] elapsed = event_stamp - last_stamp;
 
-  // Headroom below each cap, never negative because a credit never exceeds its cap
-  wire        [25:0] slow_room = slow_cap - credit_slow;
-  wire        [25:0] fast_room = fast_cap_signed - credit_fast;
+  // Headroom below each cap
+  // The headroom is negative after the host lowers a cap below a credit, and
+  // the credit is then set to the cap at its next event.
+  wire signed [25:0] slow_room = slow_cap - credit_slow;
+  wire signed [25:0] fast_room = fast_cap_signed - credit_fast;
+  wire               slow_over = slow_room < 0;
+  wire               fast_over = fast_room < 0;
+  wire               long_gap  = |elapsed[31:26];
+  wire               slow_full = slow_over || long_gap || elapsed[25:0] >= $unsigned(slow_room);
+  wire               fast_full = fast_over || long_gap || elapsed[25:0] >= $unsigned(fast_room);
 
   wire signed [25:0] slow_left = slow_filled - cost;
   wire signed [25:0] fast_left = fast_filled - cost;
-  wire               slow_pays = slow_filled >= cost;
-  wire               fast_pays = fast_filled >= cost;
+  wire               slow_pays = !slow_left[25];
+  wire               fast_pays = !fast_left[25];
+
+  // Floor each credit
+  // A difference never falls more than 4,095 below the floor, so it is below
+  // the floor exactly when its sign is set and bits 24:20 are not all ones.
+  wire               slow_below = slow_left[25] && !(&slow_left[24:20]);
+  wire               fast_below = fast_left[25] && !(&fast_left[24:20]);
 
   // Refill on the first cycle, charge on the second
   always @(posedge clk) begin
@@ -56,17 +68,12 @@ module egress_credit (
       charging <= 1'b1;
       kind     <= event_kind;
       cost     <= {14'd0, event_cost};
-      // A charge would cross the floor exactly when the credit is below floor + cost
-      floor_bound <= FLOOR + {14'd0, event_cost};
+      // Releases pay from C1 alone
       if (event_kind == KIND_RELEASE) begin
-        slow_filled <= credit_slow;
-        fast_filled <= credit_fast;
-      end else if (is_fresh) begin
-        slow_filled <= slow_cap;
-        fast_filled <= fast_cap_signed;
+        slow_filled <= slow_over ? slow_cap : credit_slow;
       end else begin
-        slow_filled <= (elapsed >= {6'd0, slow_room}) ? slow_cap : credit_slow + $signed(elapsed[25:0]);
-        fast_filled <= (elapsed >= {6'd0, fast_room}) ? fast_cap_signed : credit_fast + $signed(elapsed[25:0]);
+        slow_filled <= (is_fresh || slow_full) ? slow_cap : credit_slow + $signed(elapsed[25:0]);
+        fast_filled <= (is_fresh || fast_full) ? fast_cap_signed : credit_fast + $signed(elapsed[25:0]);
       end
       if (event_kind != KIND_RELEASE) begin
         last_stamp <= event_stamp;
@@ -80,8 +87,8 @@ module egress_credit (
       case (kind)
         KIND_CUT_THROUGH: begin
           event_grant <= 1'b1;
-          credit_slow <= (slow_filled < floor_bound) ? FLOOR : slow_left;
-          credit_fast <= (fast_filled < floor_bound) ? FLOOR : fast_left;
+          credit_slow <= slow_below ? FLOOR : slow_left;
+          credit_fast <= fast_below ? FLOOR : fast_left;
         end
         KIND_FRAGMENT: begin
           event_grant <= slow_pays && fast_pays;

@@ -102,11 +102,15 @@ class Scenario:
     def ring_clear(self):
         self.items.append(('ringclear',))
 
+    def caps(self, credit_cap, fast_cap):
+        self.items.append(('caps', credit_cap, fast_cap))
+
     def write(self, path):
         c = self.config
+        line = 'cfg %x %x %x %x %x %x %x %x %x\n'
         with open(path, 'w') as out:
-            out.write('cfg %x %x %x %x %x %x %x %x %x\n' % (
-                c['timeout'], c['held_cost'], c['held_depth'], c['credit_cap'], c['fast_cap'], *c['keys']))
+            out.write(line % (c['timeout'], c['held_cost'], c['held_depth'], c['credit_cap'], c['fast_cap'],
+                              *c['keys']))
             for item in self.items:
                 if item[0] == 'job':
                     _, f, stamp, gtime, seq, flags = item
@@ -128,6 +132,10 @@ class Scenario:
                     out.write('block %x\n' % item[1])
                 elif item[0] == 'ringclear':
                     out.write('ringclear\n')
+                elif item[0] == 'caps':
+                    # Change the caps once every earlier event has been decided
+                    out.write('wait\n')
+                    out.write(line % (c['timeout'], c['held_cost'], c['held_depth'], item[1], item[2], *c['keys']))
             out.write('end\n')
 
     def expect(self, flushes):
@@ -153,6 +161,8 @@ class Scenario:
                 model.cut_through(*item[1:])
             elif item[0] == 'ringclear':
                 model.ring_clear()
+            elif item[0] == 'caps':
+                model.credit_cap, model.fast_cap = item[1:]
         return model
 
     @staticmethod
@@ -233,6 +243,14 @@ def check_held_rate_capped(scenario, log):
     if held > allowed:
         problems.append('held %d bytes, more than the %d the policer allows' % (held, allowed))
     return problems
+
+
+def check_lowered_caps(scenario, log):
+    """Each lowered cap refuses the fragment or record that exceeds it."""
+    counts = (log['events'].count('drop_egress'), log['events'].count('frag_passed'), log['denied'])
+    if counts != (2, 3, 1):
+        return ['drop_egress, frag_passed and release denials %s, expected (2, 3, 1)' % (counts,)]
+    return []
 
 
 def check_decided_while_blocked(scenario, log):
@@ -470,6 +488,30 @@ def scenario_credit():
     return [s, t]
 
 
+def scenario_lowered_caps():
+    s = Scenario('credit_lowered_caps')
+    # C2 sits at its cap when FAST_CAP drops below a fragment's cost
+    s.cut_through(64, idle=2500)
+    s.caps(73728, 1000)
+    fragments = simple_datagram(1250, 2, size=1448)
+    s.frag(fragments[0], idle=2500)
+    s.caps(73728, 4096)
+    s.frag(fragments[1], idle=2500)
+    # The same with C1 and CREDIT_CAP
+    s.caps(1000, 4096)
+    fragments = simple_datagram(1251, 2, size=1448)
+    s.frag(fragments[0], idle=2500)
+    s.caps(73728, 4096)
+    s.frag(fragments[1], idle=2500)
+    # C1 capped at 2,000 pays the completing fragment but not its held record
+    fragments = simple_datagram(1252, 2, size=1448)
+    s.frag(fragments[1], idle=2500)
+    s.caps(2000, 4096)
+    s.frag(fragments[0], idle=2500)
+    s.checks = (check_lowered_caps,)
+    return s
+
+
 def scenario_egress_blocked():
     s = Scenario('egress_blocked')
     s.block(60000)
@@ -575,6 +617,7 @@ def all_scenarios():
                  scenario_skip_and_span(), scenario_malformed(), scenario_records()]
     scenarios += scenario_held_policer()
     scenarios += scenario_credit()
+    scenarios += [scenario_lowered_caps()]
     scenarios += [scenario_egress_blocked(), scenario_errors(), scenario_index(), scenario_ring(), scenario_flush()]
     return scenarios
 

@@ -339,6 +339,7 @@ class TrackerModel:
                 passed = False
             if completed and datagram.records:
                 for record in datagram.records:
+                    self.c1 = min(self.credit_cap, self.c1)
                     cost = record['frag'].length + 28
                     if self.c1 >= cost:
                         self.c1 -= cost
