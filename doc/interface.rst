@@ -56,7 +56,7 @@ Port               Dir  Bank  Standard  Clock      Pins                         
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reads of unused addresses return zero and writes to them are ignored.
+Registers are 32 bits wide at byte addresses. Reads of unused addresses return zero and writes to them are ignored. Where a row gives a register's width as bits [n:0], the bits above n read as zero and writes to them are ignored.
 
 ==========  ===============  ======  ============  ===================================================================================
 Address     Name             Access  Reset         Effect
@@ -70,11 +70,11 @@ Address     Name             Access  Reset         Effect
 0x0010      ``MIN_FIRST``    RW      256           smallest Payload Length of a first fragment, bits [15:0]
 0x0014      ``TIMEOUT``      RW      10            datagram time-out in ms; writes outside 1 to 25 are clamped
 0x0018      ``FRAG_COST``    RW      6,667         fragment-rate policer cost, 1/16 byte times, bits [23:0]
-0x001C      ``FRAG_DEPTH``   RW      53,336        fragment-rate policer depth
+0x001C      ``FRAG_DEPTH``   RW      53,336        fragment-rate policer depth, bits [31:0]
 0x0020      ``HELD_COST``    RW      80            held-data policer cost per byte, 1/16 byte times, bits [15:0]
-0x0024      ``HELD_DEPTH``   RW      655,360       held-data policer depth
-0x0028      ``CREDIT_CAP``   RW      73,728        egress credit C1 cap, byte times
-0x002C      ``FAST_CAP``     RW      4,096         egress credit C2 cap, byte times
+0x0024      ``HELD_DEPTH``   RW      655,360       held-data policer depth, bits [31:0]
+0x0028      ``CREDIT_CAP``   RW      73,728        egress credit C1 cap, byte times, bits [23:0]
+0x002C      ``FAST_CAP``     RW      4,096         egress credit C2 cap, byte times, bits [23:0]
 0x0030      ``HASH_KEY0``    RW      0x9E3779B9    hash key of bank 0; keys 1 to 3 follow at 0x0034 (0x7F4A7C15), 0x0038
                                                    (0x85EBCA6B) and 0x003C (0xC2B2AE35); new keys take effect at the next
                                                    storage reset

@@ -732,7 +732,6 @@ module screen_core (
   assign global_lines = {charge_overflow_line, sram_uncorrectable, sram_corrected};
 
   // Host side
-  wire [31:0] credit_cap_register, fast_cap_register;
   wire [3:0]  net_phy_reset, gw_phy_reset;
 
   host_block host (
@@ -762,8 +761,8 @@ module screen_core (
     .frag_depth     (frag_depth),
     .held_cost      (held_cost),
     .held_depth     (held_depth),
-    .credit_cap     (credit_cap_register),
-    .fast_cap       (fast_cap_register),
+    .credit_cap     (credit_cap),
+    .fast_cap       (fast_cap),
     .hash_key       (hash_keys_written),
     .storage_reset  (storage_reset_request),
     .net_port_reset (net_port_reset),
@@ -788,16 +787,12 @@ module screen_core (
     .budget_read_count  (budget_read_count),
     .budget_events      (walker_budget_drop));
 
-  // The credits count in 24 bits, enough for the 16 MB a cap could ask for
-  assign credit_cap    = credit_cap_register[23:0];
-  assign fast_cap      = fast_cap_register[23:0];
   assign net_phy_rst_n = ~net_phy_reset;
   assign gw_phy_rst_n  = ~gw_phy_reset;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // Gateway receive resets need no action in the core; the cap registers
-  // are wider than the credits
-  wire unused = |{gw_rx_reset, credit_cap_register[31:24], fast_cap_register[31:24]};
+  // Gateway receive resets need no action in the core
+  wire unused = |gw_rx_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -26,8 +26,8 @@ module regs (
   output reg  [31:0]  frag_depth,
   output reg  [15:0]  held_cost,
   output reg  [31:0]  held_depth,
-  output reg  [31:0]  credit_cap,
-  output reg  [31:0]  fast_cap,
+  output reg  [23:0]  credit_cap,
+  output reg  [23:0]  fast_cap,
   output reg  [127:0] hash_key,
 
   // Per-source budget
@@ -140,8 +140,8 @@ module regs (
         6'h07: register_value = frag_depth;
         6'h08: register_value = {16'd0, held_cost};
         6'h09: register_value = held_depth;
-        6'h0A: register_value = credit_cap;
-        6'h0B: register_value = fast_cap;
+        6'h0A: register_value = {8'd0, credit_cap};
+        6'h0B: register_value = {8'd0, fast_cap};
         6'h0C: register_value = hash_key[31:0];
         6'h0D: register_value = hash_key[63:32];
         6'h0E: register_value = hash_key[95:64];
@@ -191,8 +191,8 @@ module regs (
       frag_depth      <= 32'd53336;
       held_cost       <= 16'd80;
       held_depth      <= 32'd655360;
-      credit_cap      <= 32'd73728;
-      fast_cap        <= 32'd4096;
+      credit_cap      <= 24'd73728;
+      fast_cap        <= 24'd4096;
       hash_key        <= {32'hC2B2AE35, 32'h85EBCA6B, 32'h7F4A7C15, 32'h9E3779B9};
       net_port_reset  <= 4'd0;
       gw_port_reset   <= 4'd0;
@@ -261,8 +261,8 @@ module regs (
             6'h07: frag_depth <= bus_write_data;
             6'h08: held_cost  <= bus_write_data[15:0];
             6'h09: held_depth <= bus_write_data;
-            6'h0A: credit_cap <= bus_write_data;
-            6'h0B: fast_cap   <= bus_write_data;
+            6'h0A: credit_cap <= bus_write_data[23:0];
+            6'h0B: fast_cap   <= bus_write_data[23:0];
             6'h0C: hash_key[31:0]   <= bus_write_data;
             6'h0D: hash_key[63:32]  <= bus_write_data;
             6'h0E: hash_key[95:64]  <= bus_write_data;

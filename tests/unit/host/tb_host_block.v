@@ -110,7 +110,8 @@ module tb_host_block;
   wire [15:0] min_first, held_cost;
   wire [4:0]  timeout;
   wire [23:0] frag_cost;
-  wire [31:0] frag_depth, held_depth, credit_cap, fast_cap;
+  wire [31:0] frag_depth, held_depth;
+  wire [23:0] credit_cap, fast_cap;
   wire [127:0] hash_key;
 
   host_block dut (
@@ -273,7 +274,7 @@ module tb_host_block;
 
     // Burst write of the policer and credit registers, read back
     words[0] = 32'h1234ABCD; words[1] = 32'd0;        words[2] = 32'hFF123456; words[3] = 32'd99;
-    words[4] = 32'hFFFF0051; words[5] = 32'd1000000;  words[6] = 32'd90000;    words[7] = 32'd5000;
+    words[4] = 32'hFFFF0051; words[5] = 32'hC00F4240;  words[6] = 32'h81015F90; words[7] = 32'hFF001388;
     spi_write(16'h0010, 8);
     spi_read(16'h0010, 8);
     expect_value("MIN_FIRST", words[0], 32'h0000ABCD);
@@ -281,12 +282,14 @@ module tb_host_block;
     expect_value("FRAG_COST", words[2], 32'h00123456);
     expect_value("FRAG_DEPTH", words[3], 32'd99);
     expect_value("HELD_COST", words[4], 32'h00000051);
-    expect_value("HELD_DEPTH", words[5], 32'd1000000);
+    expect_value("HELD_DEPTH", words[5], 32'hC00F4240);
     expect_value("CREDIT_CAP", words[6], 32'd90000);
     expect_value("FAST_CAP", words[7], 32'd5000);
     expect_value("min_first pins", {16'd0, min_first}, 32'h0000ABCD);
-    expect_value("credit_cap pins", credit_cap, 32'd90000);
-    $display("  burst write and read back of eight registers");
+    expect_value("held_depth pins", held_depth, 32'hC00F4240);
+    expect_value("credit_cap pins", {8'd0, credit_cap}, 32'd90000);
+    expect_value("fast_cap pins", {8'd0, fast_cap}, 32'd5000);
+    $display("  burst write of eight registers, read back within their fields");
 
     // Timeout clamp
     write_one(16'h0014, 32'd26);       read_one(16'h0014); expect_value("TIMEOUT 26", read_value, 32'd25);
