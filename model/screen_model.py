@@ -33,6 +33,12 @@ FLUSH_QUEUE_NS = 30_000
 # A storage reset clears the index in 2,048 cycles once the reset has ended.
 STORAGE_CLEAR_NS = 2_048 * 1e9 / 90e6
 CORE_CYCLE_NS = 1e9 / 90e6
+# A network frame meets the egress credit within CREDIT_LAG_NS of its end,
+# after the receive pipeline and the jobs queued ahead of it. The records that
+# a fragment releases are charged once their headers have been read, at most
+# 64 SRAM reads of up to 80 cycles under load, so within RELEASE_LAG_NS more.
+CREDIT_LAG_NS = RX_PIPE_NS + FLUSH_QUEUE_NS
+RELEASE_LAG_NS = 64 * 80 * CORE_CYCLE_NS
 # A count reaches the counter memory within 2 us of its event.
 COUNT_STALE_NS = 2_000
 # SPI host of the testbench: 8 MHz, 100 ns from CS_n low to the first edge
@@ -146,6 +152,10 @@ REGISTER_DEFAULTS = {
     BUDGET_SHAPE: BUDGET_DEFAULT_SHAPE, BUDGET_SHAPE + 4: BUDGET_DEFAULT_SHAPE,
     BUDGET_SHAPE + 8: BUDGET_DEFAULT_SHAPE, BUDGET_SHAPE + 12: BUDGET_DEFAULT_SHAPE,
 }
+CREDIT_CAP = 0x0028
+FAST_CAP = 0x002C
+# Registers narrower than 32 bits keep only their field
+REGISTER_MASKS = {0x0010: 0xFFFF, 0x0018: 0xFFFFFF, 0x0020: 0xFFFF, CREDIT_CAP: 0xFFFFFF, FAST_CAP: 0xFFFFFF}
 REGISTER_NAMES = {
     "min_first": 0x0010, "timeout": 0x0014, "frag_cost": 0x0018,
     "frag_depth": 0x001C, "held_cost": 0x0020, "held_depth": 0x0024,
@@ -313,6 +323,8 @@ class EgressCredit:
         return outcome
 
     def release(self, length, doubtful=False):
+        self.low[0] = min(self.caps[0], self.low[0])
+        self.high[0] = min(self.caps[0], self.high[0])
         cost = length + 28
         outcome = self._decide((0,), cost)
         self._spend((0,), cost, outcome, doubtful)
@@ -706,6 +718,7 @@ class ScreenModel:
         self.register_writes = []
         self.register_reads = []
         self.budget_read_values = {}
+        self.cap_writes = []
         self.refused_shadow = 0
         self.read_config()
         self.ports = [NetPort(p, self.config) for p in range(4)]
@@ -744,8 +757,10 @@ class ScreenModel:
         if address == 0x0014:
             value = min(25, max(1, value))
         if address in REGISTER_DEFAULTS:
-            self.registers[address] = value
+            self.registers[address] = value & REGISTER_MASKS.get(address, 0xFFFFFFFF)
         self.read_config()
+        for port in self.ports:
+            port.credit.caps = (self.config["credit_cap"], self.config["fast_cap"])
 
     def write_budget(self, address, value):
         if address == BUDGET_CONTROL:
@@ -831,7 +846,7 @@ class ScreenModel:
                 self.phy_changes.append((float(event["at_ns"]), event["input"], int(event["level"])))
             elif kind == "register_write":
                 address, value = int(event["address"]), int(event["value"]) & 0xFFFFFFFF
-                if address not in (IRQ_STATUS, IRQ_ENABLE) + BUDGET_WRITABLE:
+                if address not in (IRQ_STATUS, IRQ_ENABLE, CREDIT_CAP, FAST_CAP) + BUDGET_WRITABLE:
                     raise Refused(f"register_write to 0x{address:04X} during traffic: which frames see it is free")
                 self.register_writes.append((float(event["at_ns"]), address, value))
             elif kind == "register_read":
@@ -849,9 +864,10 @@ class ScreenModel:
                 self.sram_errors[region] = bits
             else:
                 raise CaseError(f"unknown event kind {kind}")
-        budget_writes = [address for _, address, _ in self.register_writes if address in BUDGET_WRITABLE]
-        if budget_writes and any(domain in ("core", "host") for _, domain in self.resets):
-            raise CaseError("a case with a core or host reset writes no budget registers")
+        kept_writes = [address for _, address, _ in self.register_writes
+                       if address in BUDGET_WRITABLE + (CREDIT_CAP, FAST_CAP)]
+        if kept_writes and any(domain in ("core", "host") for _, domain in self.resets):
+            raise CaseError("a case with a core or host reset writes no budget or cap registers")
         self.stops = stops
         self.frames = []
         self.port_frames = {}
@@ -995,6 +1011,7 @@ class ScreenModel:
             raise CaseError(f"malformed register list: {error!r}") from error
         for address, value in registers:
             self.write_register(address, value)
+        self.start_registers = dict(self.registers)
         self.ports = [NetPort(p, self.config) for p in range(4)]
         self.completions = []
         self.delete_flushes = []
@@ -1012,6 +1029,7 @@ class ScreenModel:
             if window["domain"] not in ("sram", "tx") and not window["domain"].startswith("gw"):
                 actions.append((window["fresh"], 0, {"kind": "fresh", "domain": window["domain"]}))
         actions.extend(self.budget_actions())
+        actions.extend(self.cap_actions())
         for frame in self.frames:
             actions.append((frame.end_ns, 1, frame))
         actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
@@ -1019,6 +1037,8 @@ class ScreenModel:
         for _, kind, item in actions:
             if kind == 0 and item["kind"].startswith("budget"):
                 self.apply_budget(item)
+            elif kind == 0 and item["kind"] == "cap_write":
+                self.write_register(item["address"], item["value"])
             elif kind == 0:
                 self.apply_window(item)
             elif item.port.startswith("net"):
@@ -1156,6 +1176,29 @@ class ScreenModel:
                 actions.append((fetch + BUDGET_DOUBT_NS, 0, {"kind": "budget_read", "fetch": fetch,
                                                              "address": word_address, "word": (number, k)}))
         return actions
+
+    # Egress credit caps written during traffic
+
+    def cap_actions(self):
+        """Writes of CREDIT_CAP and FAST_CAP during traffic, each acting with
+        its fourth data byte."""
+        self.cap_writes = []
+        actions = []
+        for at_ns, address, value in sorted(self.register_writes):
+            if address in (CREDIT_CAP, FAST_CAP):
+                effect = at_ns + SPI_WRITE_NS
+                self.cap_writes.append((effect, address, value & REGISTER_MASKS[address]))
+                actions.append((effect, 0, {"kind": "cap_write", "address": address, "value": value}))
+        return actions
+
+    def check_cap_writes(self, frame, lag_ns):
+        """Refuse a credit event that may come on either side of a cap write."""
+        low = frame.start_ns - BUDGET_DOUBT_NS
+        high = frame.end_ns + lag_ns + BUDGET_DOUBT_NS
+        for effect, address, _ in self.cap_writes:
+            if low <= effect <= high:
+                raise Refused(f"{frame.port} frame {frame.number} may meet the egress credit on either side of "
+                              f"the write to 0x{address:04X} that acts at {effect:.0f} ns")
 
     def check_clear_spacing(self, ever_enabled):
         """Refuse four clears of one port within one refresh pass.
@@ -1298,6 +1341,7 @@ class ScreenModel:
             return
         if kind == "ct":
             self.count(block, "ct_frames", walker_doubt)
+            self.check_cap_writes(frame, CREDIT_LAG_NS)
             state.credit.cut_through(frame.stamp, len(data), frame.cut)
             aborted = frame.rx_er or truncated
             ready = frame.sfd_ns + min(len(data), 64) * frame.period + 1_200
@@ -1415,6 +1459,7 @@ class ScreenModel:
 
         if datagram.walk[0] == "done":
             proto, ulp = datagram.walk[1], datagram.walk[2]
+            self.check_cap_writes(frame, CREDIT_LAG_NS)
             outcome = state.credit.passing(frame.stamp, len(frame.data), bool(doubt))
             if outcome is None:
                 self.null(block, ("frag_passed", "drop_egress", "frag_released", "tx_frames"))
@@ -1498,6 +1543,8 @@ class ScreenModel:
         state = self.ports[port]
         proto, ulp = datagram.walk[1], datagram.walk[2]
         bits = self.sram_errors.get(f"ring{port}", 0)
+        if datagram.records and bits != 2:
+            self.check_cap_writes(frame, CREDIT_LAG_NS + RELEASE_LAG_NS)
         for number, record in enumerate(datagram.records):
             if bits == 2:
                 self.count(block, "drop_poisoned", doubt)
@@ -2129,7 +2176,16 @@ class ScreenModel:
         if address == IRQ_ENABLE:
             return self.settled(self.irq_enable_at, t, "an IRQ_ENABLE read")
         if address in REGISTER_DEFAULTS:
-            return None if self.core_resets() else self.registers[address]
+            if self.core_resets():
+                return None
+            value = self.registers[address]
+            writes = [(effect, v) for effect, a, v in self.cap_writes if a == address]
+            if writes:
+                value = self.start_registers[address]
+                for effect, written in writes:
+                    if effect <= t:
+                        value = written
+            return value
         return 0
 
     def expected_register_reads(self):

@@ -166,6 +166,30 @@ def test_credit_largest_release():
     assert credit.low[0] == 4_338
 
 
+def test_credit_lowered_cap():
+    # C2 is 4,012 when FAST_CAP drops to 1,000, so the next event caps it at
+    # 1,000, below the cost of 1,494; C1 is capped the same way at a release
+    credit = model.EgressCredit(73_728, 4_096)
+    credit.cut_through(0, 64)
+    credit.caps = (73_728, 1_000)
+    assert credit.passing(2_500, 1_466) is False
+    assert credit.low == [73_728, 1_000]
+    credit.caps = (1_000, 1_000)
+    assert credit.release(1_466) is False
+    assert credit.low == [1_000, 1_000]
+
+
+def test_register_fields():
+    screen = model.ScreenModel({"name": "t", "ports": {}, "events": []})
+    writes = {0x0010: 0xFFFF_0100, 0x0018: 0xFF00_1A0B, 0x001C: 0xF000_0063, 0x0020: 0x0001_0050,
+              0x0024: 0x8000_0001, 0x0028: 0x8000_0400, 0x002C: 0x0100_0000}
+    for address, value in writes.items():
+        screen.write_register(address, value)
+    assert [screen.registers[a] for a in writes] == [0x100, 0x1A0B, 0xF000_0063, 0x50, 0x8000_0001, 0x400, 0]
+    assert (screen.config["credit_cap"], screen.config["fast_cap"]) == (1_024, 0)
+    assert screen.ports[0].credit.caps == (1_024, 0)
+
+
 # Holes
 
 def test_holes_in_order_and_reversed():

@@ -177,3 +177,44 @@ def test_insert_claims_aged_entry():
     entry = screen.insert(0, key, late, late, model.Datagram(0, key), False)
     assert entry.slot == slots[0]
     assert screen.counters["net1"]["dgram_timeout"] == 1
+
+
+# Egress credit caps from the registers
+
+def capped_fragment_case(registers=(), write_at=None, value=1_000, idle=7_000, read_at=()):
+    """A 64-byte cut-through frame, then a first fragment of 1,466 bytes
+    (cost 1,494) whose walk is done in it, idle bytes later."""
+    first, _ = gen.new_datagram(0, 40, 2_000).cut([1_400])
+    assert len(first) == 1_466
+    events = [{"kind": "register_read", "at_ns": at, "address": model.FAST_CAP} for at in read_at]
+    if write_at is not None:
+        events.append({"kind": "register_write", "at_ns": write_at, "address": model.FAST_CAP, "value": value})
+    return single_port([item(gen.sized_ipv4(0, 1, 64)), item(first, gap=idle)], events=events,
+                       registers=registers)
+
+
+def passed_and_dropped(expect):
+    counters = expect["ports"]["net0"]["counters"]
+    return counters["frag_passed"], counters["drop_egress"]
+
+
+def test_lowered_fast_cap_during_traffic():
+    assert passed_and_dropped(run(capped_fragment_case())) == (1, 0)
+    expect = run(capped_fragment_case(write_at=40_000, read_at=(20_000, 60_000)))
+    assert passed_and_dropped(expect) == (0, 1)
+    assert [read["words"] for read in expect["register_reads"]] == [[4_096], [1_000]]
+
+
+def test_cap_write_near_a_credit_event_is_refused():
+    with pytest.raises(model.Refused, match="either side"):
+        run(capped_fragment_case(write_at=20_000))
+    with pytest.raises(model.Refused, match="either side"):
+        run(capped_fragment_case(write_at=40_000, idle=5_000))
+
+
+def test_cap_bits_above_the_field():
+    expect = run(capped_fragment_case(registers=[(model.FAST_CAP, 0x8000_0400)], read_at=(20_000,)))
+    assert passed_and_dropped(expect) == (0, 1)
+    assert expect["register_reads"][0]["words"] == [1_024]
+    expect = run(capped_fragment_case(write_at=40_000, value=0x0100_1000))
+    assert passed_and_dropped(expect) == (1, 0)
