@@ -51,7 +51,7 @@ A case is one JSON object.
    * - ``register_read``
      - ``address``, ``words`` (1 to 64, default 1) and ``at_ns``: an SPI read whose CS_n falls at ``at_ns``. Word k is fetched at ``at_ns`` + 100 ns + (24 + 32 k) x 125 ns. The testbench also samples ``host_int_n`` as CS_n falls.
    * - ``register_write``
-     - ``address``, ``value`` and ``at_ns``: an SPI write of one word, which takes effect with its fourth data byte, 7.1 us after ``at_ns``. The model takes writes to ``IRQ_STATUS`` and ``IRQ_ENABLE`` and to the writable budget registers (``BUDGET_CONTROL``, ``BUDGET_KEY``, ``BUDGET_SELECT``, ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3``). A case with a ``core`` or ``host`` reset writes no budget register this way.
+     - ``address``, ``value`` and ``at_ns``: an SPI write of one word, which takes effect with its fourth data byte, 7.1 us after ``at_ns``. The model takes writes to ``IRQ_STATUS`` and ``IRQ_ENABLE``, to the writable budget registers (``BUDGET_CONTROL``, ``BUDGET_KEY``, ``BUDGET_SELECT``, ``BUDGET_SHAPE0`` to ``BUDGET_SHAPE3``) and to ``CREDIT_CAP`` and ``FAST_CAP``. A new cap acts on every credit event after it, on every pair, and a read of a cap returns what the last write left in it. A case with a ``core`` or ``host`` reset writes no budget register and no cap this way.
    * - ``int_sample``
      - ``at_ns``: the testbench samples ``host_int_n``
    * - ``tail_ns``
@@ -82,8 +82,10 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - the synchronizers move the change by a few core cycles
    * - A ``register_read`` or ``register_write`` starts while another SPI transfer of an event is still running
      - it would wait, and its time decides what it sees
-   * - A ``register_write`` to any register other than ``IRQ_STATUS``, ``IRQ_ENABLE`` and the writable budget registers
+   * - A ``register_write`` to any register other than ``IRQ_STATUS``, ``IRQ_ENABLE``, the writable budget registers and the egress caps
      - which frames see a setting written during traffic is free
+   * - A ``register_write`` to ``CREDIT_CAP`` or ``FAST_CAP`` takes effect from 1 us before a network frame starts to 31 us after it ends, on any port. A read of a cap within 1 us of such a write is not compared
+     - the frame's credit event comes after its first bytes and can wait up to 30 us behind the tracker's queue, so it may meet the old or the new cap
    * - A ``register_write`` to a budget register takes effect within 1 us of the time in which the walker may decide a fragment of a port whose decisions it changes (from the fragment's end to 2 us after it)
      - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
    * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count

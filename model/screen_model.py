@@ -153,6 +153,11 @@ REGISTER_NAMES = {
 }
 CONTROL = 0x0008
 VERSION_VALUE = 0x00020000
+# The egress caps may be written during traffic. A write acts on every credit
+# event after it, so no frame of any network port may be decided near it: a
+# frame's event comes after its first bytes and, behind the tracker's queue,
+# up to FLUSH_QUEUE_NS after its end.
+EGRESS_CAPS = (0x0028, 0x002C)
 
 NET_PORTS = tuple(f"net{p}" for p in range(4))
 GW_PORTS = tuple(f"gw{p}" for p in range(4))
@@ -831,7 +836,7 @@ class ScreenModel:
                 self.phy_changes.append((float(event["at_ns"]), event["input"], int(event["level"])))
             elif kind == "register_write":
                 address, value = int(event["address"]), int(event["value"]) & 0xFFFFFFFF
-                if address not in (IRQ_STATUS, IRQ_ENABLE) + BUDGET_WRITABLE:
+                if address not in (IRQ_STATUS, IRQ_ENABLE) + BUDGET_WRITABLE + EGRESS_CAPS:
                     raise Refused(f"register_write to 0x{address:04X} during traffic: which frames see it is free")
                 self.register_writes.append((float(event["at_ns"]), address, value))
             elif kind == "register_read":
@@ -849,9 +854,10 @@ class ScreenModel:
                 self.sram_errors[region] = bits
             else:
                 raise CaseError(f"unknown event kind {kind}")
-        budget_writes = [address for _, address, _ in self.register_writes if address in BUDGET_WRITABLE]
+        budget_writes = [address for _, address, _ in self.register_writes
+                         if address in BUDGET_WRITABLE + EGRESS_CAPS]
         if budget_writes and any(domain in ("core", "host") for _, domain in self.resets):
-            raise CaseError("a case with a core or host reset writes no budget registers")
+            raise CaseError("a case with a core or host reset writes no budget or egress cap registers")
         self.stops = stops
         self.frames = []
         self.port_frames = {}
@@ -995,6 +1001,7 @@ class ScreenModel:
             raise CaseError(f"malformed register list: {error!r}") from error
         for address, value in registers:
             self.write_register(address, value)
+        self.cap_history = [(float("-inf"), address, self.registers[address]) for address in EGRESS_CAPS]
         self.ports = [NetPort(p, self.config) for p in range(4)]
         self.completions = []
         self.delete_flushes = []
@@ -1012,6 +1019,7 @@ class ScreenModel:
             if window["domain"] not in ("sram", "tx") and not window["domain"].startswith("gw"):
                 actions.append((window["fresh"], 0, {"kind": "fresh", "domain": window["domain"]}))
         actions.extend(self.budget_actions())
+        actions.extend(self.cap_actions())
         for frame in self.frames:
             actions.append((frame.end_ns, 1, frame))
         actions.sort(key=lambda a: (a[0], a[1], getattr(a[2], "port", ""), getattr(a[2], "number", 0)))
@@ -1019,6 +1027,8 @@ class ScreenModel:
         for _, kind, item in actions:
             if kind == 0 and item["kind"].startswith("budget"):
                 self.apply_budget(item)
+            elif kind == 0 and item["kind"] == "cap_write":
+                self.apply_cap_write(item)
             elif kind == 0:
                 self.apply_window(item)
             elif item.port.startswith("net"):
@@ -1156,6 +1166,40 @@ class ScreenModel:
                 actions.append((fetch + BUDGET_DOUBT_NS, 0, {"kind": "budget_read", "fetch": fetch,
                                                              "address": word_address, "word": (number, k)}))
         return actions
+
+    def cap_actions(self):
+        """CREDIT_CAP and FAST_CAP writes during traffic, refused where a frame may be decided near one."""
+        actions = []
+        for at_ns, address, value in self.register_writes:
+            if address not in EGRESS_CAPS:
+                continue
+            effect = at_ns + SPI_WRITE_NS
+            for frame in self.frames:
+                if not frame.port.startswith("net"):
+                    continue
+                if frame.start_ns - BUDGET_DOUBT_NS <= effect <= frame.end_ns + FLUSH_QUEUE_NS + BUDGET_DOUBT_NS:
+                    raise Refused(f"register write to 0x{address:04X} acts at {effect:.0f} ns, while "
+                                  f"{frame.port} frame {frame.number} may still meet the egress credit")
+            actions.append((effect, 0, {"kind": "cap_write", "at": effect, "address": address, "value": value}))
+        return actions
+
+    def apply_cap_write(self, item):
+        self.write_register(item["address"], item["value"])
+        self.cap_history.append((item["at"], item["address"], self.registers[item["address"]]))
+        for state in self.ports:
+            state.credit.caps = (self.config["credit_cap"], self.config["fast_cap"])
+
+    def cap_at(self, address, t):
+        """An egress cap as a read at t finds it, or None within BUDGET_DOUBT_NS of a write."""
+        value = None
+        for effect, written, stored in self.cap_history:
+            if written != address:
+                continue
+            if abs(effect - t) <= BUDGET_DOUBT_NS:
+                return None
+            if effect < t:
+                value = stored
+        return value
 
     def check_clear_spacing(self, ever_enabled):
         """Refuse four clears of one port within one refresh pass.
@@ -2128,6 +2172,8 @@ class ScreenModel:
             return self.settled(self.irq_status_at, t, "an IRQ_STATUS read")
         if address == IRQ_ENABLE:
             return self.settled(self.irq_enable_at, t, "an IRQ_ENABLE read")
+        if address in EGRESS_CAPS and not self.core_resets():
+            return self.cap_at(address, t)
         if address in REGISTER_DEFAULTS:
             return None if self.core_resets() else self.registers[address]
         return 0

@@ -177,3 +177,41 @@ def test_insert_claims_aged_entry():
     entry = screen.insert(0, key, late, late, model.Datagram(0, key), False)
     assert entry.slot == slots[0]
     assert screen.counters["net1"]["dgram_timeout"] == 1
+
+
+# Egress caps written during traffic
+
+def lowered_cap_case(address, write_ns, read_ns=None):
+    """A 64-byte cut-through frame, a cap write of 1,000 at write_ns, a 1,466-byte first fragment at 60 us."""
+    first = gen.new_datagram(0, 1, 2 * 1400 - 20).cut([1400])[0]
+    assert len(first) == 1466
+    events = [{"at_ns": write_ns, "kind": "register_write", "address": address, "value": 1000}]
+    if read_ns is not None:
+        events.append({"at_ns": read_ns, "kind": "register_read", "address": 0x0028, "words": 2})
+    frames = [item(gen.sized_ipv4(0, 1, 64)), item(first, gap=60_000 // 8)]
+    return single_port(frames, events=events)
+
+
+def test_lowered_cap_caps_the_credit_held():
+    for address in model.EGRESS_CAPS:
+        counters = run(lowered_cap_case(address, 30_000))["ports"]["net0"]["counters"]
+        assert (counters["drop_egress"], counters["frag_passed"]) == (1, 0)
+
+
+def test_cap_written_after_the_fragment_leaves_it_alone():
+    counters = run(lowered_cap_case(0x002C, 100_000))["ports"]["net0"]["counters"]
+    assert (counters["drop_egress"], counters["frag_passed"]) == (0, 1)
+
+
+def test_cap_reads_follow_the_writes():
+    reads = run(lowered_cap_case(0x002C, 30_000, read_ns=5_000))["register_reads"]
+    assert reads[0]["words"] == [73_728, 4_096]
+    reads = run(lowered_cap_case(0x002C, 30_000, read_ns=40_000))["register_reads"]
+    assert reads[0]["words"] == [73_728, 1_000]
+
+
+def test_cap_write_near_a_decision_is_refused():
+    with pytest.raises(model.Refused, match="egress credit"):
+        run(lowered_cap_case(0x002C, 60_000 - model.SPI_WRITE_NS + 10_000))
+    with pytest.raises(model.Refused, match="egress credit"):
+        run(lowered_cap_case(0x0028, 5_000))
