@@ -1853,6 +1853,91 @@ def budget_origin_phase():
     return c
 
 
+# Port flushes close together
+
+def port_reset_event(at_ns, name):
+    return {"at_ns": int(round(at_ns)), "kind": "reset", "domain": name}
+
+
+def after_port_reset(at_ns):
+    """Time at which a frame can start 2 us after a port reset requested at `at_ns` has ended."""
+    return reset_timing(NET_NAMES[0], at_ns)[1] + 2_000
+
+
+@case
+def flush_repeated_epochs():
+    c = Case("flush_repeated_epochs",
+             "Port resets by the CONTROL bits, 44 or 45 us apart, well within one sweep pass, with the budget off "
+             "and both policers admitting every fragment. Network port 1 is reset five times, and 2 us after each "
+             "of the first four resets the first fragment of a new datagram (offset 0, M = 1, 264 data bytes, walk "
+             "done in it) passes. After the fifth the last fragment (offset 33, M = 0, 264 data bytes) of each of "
+             "the four arrives. Network port 3 is reset eight times. After each of the first seven resets the first "
+             "fragment of a new datagram (122 bytes, MIN_FIRST 64) passes, and after the next reset the "
+             "datagram's 74-byte last fragment arrives. Every flush moves its port to a new epoch, so each last "
+             "fragment starts a new datagram and is held, nothing completes, and every old datagram counts "
+             "dgram_flushed once the sweep has passed.",
+             seed=601)
+    c.registers = [[0x0010, 64]]
+    numbers = counter()
+
+    # Each first fragment ends more than 30 us before the next reset, so that
+    # the tracker takes it before that reset
+    port = c.port("net1")
+    resets = [10_000 + 45_000 * k for k in range(5)]
+    datagrams = [new_datagram(1, next(numbers), 2 * 264 - 20) for _ in range(4)]
+    for at_ns, dgram in zip(resets, datagrams):
+        c.events.append(port_reset_event(at_ns, "net1"))
+        port.until(position_at(port, after_port_reset(at_ns)))
+        port.send(dgram.cut([264])[0])
+    c.events.append(port_reset_event(resets[-1], "net1"))
+    port.until(position_at(port, after_port_reset(resets[-1])))
+    port.last_fragment = None
+    for dgram in datagrams:
+        port.fragment(dgram.cut([264])[1])
+
+    # Two-fragment datagrams of 122 and 74 bytes, each split by one reset
+    port = c.port("net3")
+    previous = None
+    for k in range(8):
+        at_ns = 300_000 + 44_000 * k
+        c.events.append(port_reset_event(at_ns, "net3"))
+        port.until(position_at(port, after_port_reset(at_ns) - 800))
+        if previous is not None:
+            port.send(previous.cut([56])[1])
+        if k < 7:
+            previous = new_datagram(3, next(numbers), 64 - 20)
+            port.send(previous.cut([56])[0])
+
+    # Leave the sweep time to count the flushed entries
+    c.tail_ns = 2_250_000
+    return c
+
+
+@case
+def budget_flush_rounds():
+    c = Case("budget_flush_rounds",
+             "Five rounds, 140 us apart, each a reset of network port 2 by its CONTROL bit and then five fragments "
+             "of one source /64, 20 us apart, against a budget of one token and no refill within the case (R 1, "
+             "B 1, s 21). Every flush sets the port's table full, so every round admits its first fragment and "
+             "refuses the other four as drop_source_budget. BUDGET_COUNT of the source's bucket, read at the end "
+             "of each round, shows the four refusals since the last flush.", seed=602)
+    network = 0xF2
+    bucket = budget_bucket(network, BUDGET_DEFAULT_KEY)
+    c.registers = [[BUDGET_SHAPE + 8, shape(1, 1, 21)], [BUDGET_SELECT, (2 << 10) | bucket],
+                   [BUDGET_CONTROL, 1 << 2]]
+    numbers = counter()
+    port = c.port("net2")
+    for k in range(5):
+        at_ns = 10_000 + 140_000 * k
+        c.events.append(port_reset_event(at_ns, "net2"))
+        start = after_port_reset(at_ns)
+        for n in range(5):
+            port.until(position_at(port, start + 20_000 * n))
+            port.send(middle_piece(2, network, next(numbers)))
+        c.events.append(read_event(at_ns + 115_000, BUDGET_COUNT))
+    return c
+
+
 # Long cases, outside CI
 
 @case
