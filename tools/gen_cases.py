@@ -1938,6 +1938,36 @@ def budget_flush_rounds():
     return c
 
 
+@case
+def budget_last_refused_split_reads():
+    c = Case("budget_last_refused_split_reads",
+             "The budget is on for every network port with one token and no refill (R 1, B 1, s 21), and each port "
+             "refuses the second of two fragments from its own source /64. LAST_REFUSED_HIp and LAST_REFUSED_LOp "
+             "are then read in separate one-word transfers, and between the two of a port other one-word reads of "
+             "0x0118 to 0x0134 (the shapes of ports 2 and 3 and the low words of other ports) are made. Only a "
+             "read of a LAST_REFUSED_HI register moves the captured low word, so every LAST_REFUSED_LOp read "
+             "returns the low word of port p's refused prefix.", seed=603)
+    networks = [0x45B0C9F0 + p for p in range(4)]
+    c.registers = [[BUDGET_SHAPE + 4 * p, shape(1, 1, 21)] for p in range(4)] + [[BUDGET_CONTROL, 0xF]]
+    numbers = counter()
+    for p, network in enumerate(networks):
+        port = c.port(f"net{p}")
+        port.wait(100 + 40 * p)
+        for _ in range(2):
+            port.fragment(middle_piece(p, network, next(numbers)))
+
+    # High word, the reads between, low word
+    high = [LAST_REFUSED + 8 * p for p in range(4)]
+    groups = [(0, ()), (3, (0x0118,)), (3, (0x011C,)), (3, (0x0124,)), (3, (0x012C,)), (1, (0x0134,)),
+              (2, (0x0118, 0x0124))]
+    at_ns = 30_000
+    for p, between in groups:
+        for address in (high[p],) + between + (high[p] + 4,):
+            c.events.append(read_event(at_ns, address))
+            at_ns += 10_000
+    return c
+
+
 # Long cases, outside CI
 
 @case
