@@ -1968,6 +1968,72 @@ def budget_last_refused_split_reads():
     return c
 
 
+# Egress caps written during traffic
+
+CREDIT_CAP = 0x0028
+FAST_CAP = 0x002C
+
+
+def first_fragment(port, number, data_bytes):
+    """A first fragment whose walk is done in it, of data_bytes + 66 bytes (cost data_bytes + 94)."""
+    return new_datagram(port, number, 2 * data_bytes - 20).cut([data_bytes])[0]
+
+
+@case
+def egress_cap_lowered():
+    c = Case("egress_cap_lowered",
+             "A 64-byte cut-through frame on network ports 1 and 2, then 36 us idle, so that both credits sit at "
+             "their caps. FAST_CAP is then written to 1,000, and a 1,466-byte first fragment (cost 1,494) whose "
+             "walk is done in it arrives on port 1. The refill caps C2 at the new value, so the fragment counts "
+             "drop_egress. FAST_CAP is written back to 4,096 and CREDIT_CAP to 1,000, and the same fragment on "
+             "port 2 counts drop_egress against C1.", seed=604)
+    numbers = counter()
+    events = [(30_000, FAST_CAP, 1_000), (80_000, FAST_CAP, 4_096), (90_000, CREDIT_CAP, 1_000)]
+    c.events = [write_event(at_ns, address, value) for at_ns, address, value in events]
+    for p, start_ns in ((1, 40_000), (2, 100_000)):
+        port = c.port(f"net{p}")
+        port.send(sized_ipv4(p, next(numbers), 64))
+        port.until(position_at(port, start_ns))
+        frame = first_fragment(p, next(numbers), 1_400)
+        assert len(frame) + 28 == 1_494
+        port.send(frame)
+    return c
+
+
+@case
+def egress_cap_width():
+    c = Case("egress_cap_width",
+             "CREDIT_CAP and FAST_CAP keep bits 23:0 of a write, read back what they keep and act on it. Each of "
+             "the two is written in turn to 0x01000000, which reads back 0 and acts as 0, and to 0x80000400, "
+             "which reads back 0x400 and acts as 1,024, while the other holds its default. Both registers are "
+             "read back after each write, and network port 0 is then reset by its CONTROL bit, so that its "
+             "credits start fresh at their caps. A cap of 0 refuses a 1,466-byte first fragment (cost 1,494) "
+             "whose walk is done in it. A cap of 1,024 refuses a first fragment of cost 1,030 and then passes "
+             "one of cost 1,022.", seed=605)
+    numbers = counter()
+    port = c.port("net0")
+    steps = [
+        ([(CREDIT_CAP, 0x01000000)], (1_400,)),
+        ([(CREDIT_CAP, 0x80000400)], (936, 928)),
+        ([(CREDIT_CAP, 73_728), (FAST_CAP, 0x01000000)], (1_400,)),
+        ([(FAST_CAP, 0x80000400)], (936, 928)),
+    ]
+    at_ns = 10_000
+    for writes, sizes in steps:
+        for address, value in writes:
+            c.events.append(write_event(at_ns, address, value))
+            at_ns += 10_000
+        c.events.append(read_event(at_ns, CREDIT_CAP, 2))
+        c.events.append(port_reset_event(at_ns + 15_000, "net0"))
+        port.until(position_at(port, after_port_reset(at_ns + 15_000)))
+        port.last_fragment = None
+        for data_bytes in sizes:
+            port.fragment(first_fragment(0, next(numbers), data_bytes))
+        # Leave the tracker its 30 us before the next write
+        at_ns = -(-round(port.ns() + 32_000) // 1_000) * 1_000
+    return c
+
+
 # Long cases, outside CI
 
 @case
