@@ -2032,6 +2032,187 @@ def budget_clear_latency_host():
     return clear_case(c, "host", record_lead_ns=1_000)
 
 
+# Port flushes close together
+
+def port_reset_event(at_ns, name):
+    return {"at_ns": int(round(at_ns)), "kind": "reset", "domain": name}
+
+
+def after_port_reset(at_ns):
+    """Time at which a frame can start 2 us after a port reset requested at `at_ns` has ended."""
+    return reset_timing(NET_NAMES[0], at_ns)[1] + 2_000
+
+
+@case
+def flush_repeated_epochs():
+    c = Case("flush_repeated_epochs",
+             "Port resets by the CONTROL bits, 44 or 45 us apart, well within one sweep pass, with the budget off "
+             "and both policers admitting every fragment. Network port 1 is reset five times, and 2 us after each "
+             "of the first four resets the first fragment of a new datagram (offset 0, M = 1, 264 data bytes, walk "
+             "done in it) passes. After the fifth the last fragment (offset 33, M = 0, 264 data bytes) of each of "
+             "the four arrives. Network port 3 is reset eight times. After each of the first seven resets the first "
+             "fragment of a new datagram (122 bytes, MIN_FIRST 64) passes, and after the next reset the "
+             "datagram's 74-byte last fragment arrives. Every flush moves its port to a new epoch, so each last "
+             "fragment starts a new datagram and is held, nothing completes, and every old datagram counts "
+             "dgram_flushed once the sweep has passed.",
+             seed=601)
+    c.registers = [[0x0010, 64]]
+    numbers = counter()
+
+    # Each first fragment ends more than 30 us before the next reset, so that
+    # the tracker takes it before that reset
+    port = c.port("net1")
+    resets = [10_000 + 45_000 * k for k in range(5)]
+    datagrams = [new_datagram(1, next(numbers), 2 * 264 - 20) for _ in range(4)]
+    for at_ns, dgram in zip(resets, datagrams):
+        c.events.append(port_reset_event(at_ns, "net1"))
+        port.until(position_at(port, after_port_reset(at_ns)))
+        port.send(dgram.cut([264])[0])
+    c.events.append(port_reset_event(resets[-1], "net1"))
+    port.until(position_at(port, after_port_reset(resets[-1])))
+    port.last_fragment = None
+    for dgram in datagrams:
+        port.fragment(dgram.cut([264])[1])
+
+    # Two-fragment datagrams of 122 and 74 bytes, each split by one reset
+    port = c.port("net3")
+    previous = None
+    for k in range(8):
+        at_ns = 300_000 + 44_000 * k
+        c.events.append(port_reset_event(at_ns, "net3"))
+        port.until(position_at(port, after_port_reset(at_ns) - 800))
+        if previous is not None:
+            port.send(previous.cut([56])[1])
+        if k < 7:
+            previous = new_datagram(3, next(numbers), 64 - 20)
+            port.send(previous.cut([56])[0])
+
+    # Leave the sweep time to count the flushed entries
+    c.tail_ns = 2_250_000
+    return c
+
+
+@case
+def budget_flush_rounds():
+    c = Case("budget_flush_rounds",
+             "Five rounds, 140 us apart, each a reset of network port 2 by its CONTROL bit and then five fragments "
+             "of one source /64, 20 us apart, against a budget of one token and no refill within the case (R 1, "
+             "B 1, s 21). Every flush sets the port's table full, so every round admits its first fragment and "
+             "refuses the other four as drop_source_budget. BUDGET_COUNT of the source's bucket, read at the end "
+             "of each round, shows the four refusals since the last flush.", seed=602)
+    network = 0xF2
+    bucket = budget_bucket(network, BUDGET_DEFAULT_KEY)
+    c.registers = [[BUDGET_SHAPE + 8, shape(1, 1, 21)], [BUDGET_SELECT, (2 << 10) | bucket],
+                   [BUDGET_CONTROL, 1 << 2]]
+    numbers = counter()
+    port = c.port("net2")
+    for k in range(5):
+        at_ns = 10_000 + 140_000 * k
+        c.events.append(port_reset_event(at_ns, "net2"))
+        start = after_port_reset(at_ns)
+        for n in range(5):
+            port.until(position_at(port, start + 20_000 * n))
+            port.send(middle_piece(2, network, next(numbers)))
+        c.events.append(read_event(at_ns + 115_000, BUDGET_COUNT))
+    return c
+
+
+@case
+def budget_last_refused_split_reads():
+    c = Case("budget_last_refused_split_reads",
+             "The budget is on for every network port with one token and no refill (R 1, B 1, s 21), and each port "
+             "refuses the second of two fragments from its own source /64. LAST_REFUSED_HIp and LAST_REFUSED_LOp "
+             "are then read in separate one-word transfers, and between the two of a port other one-word reads of "
+             "0x0118 to 0x0134 (the shapes of ports 2 and 3 and the low words of other ports) are made. Only a "
+             "read of a LAST_REFUSED_HI register moves the captured low word, so every LAST_REFUSED_LOp read "
+             "returns the low word of port p's refused prefix.", seed=603)
+    networks = [0x45B0C9F0 + p for p in range(4)]
+    c.registers = [[BUDGET_SHAPE + 4 * p, shape(1, 1, 21)] for p in range(4)] + [[BUDGET_CONTROL, 0xF]]
+    numbers = counter()
+    for p, network in enumerate(networks):
+        port = c.port(f"net{p}")
+        port.wait(100 + 40 * p)
+        for _ in range(2):
+            port.fragment(middle_piece(p, network, next(numbers)))
+
+    # High word, the reads between, low word
+    high = [LAST_REFUSED + 8 * p for p in range(4)]
+    groups = [(0, ()), (3, (0x0118,)), (3, (0x011C,)), (3, (0x0124,)), (3, (0x012C,)), (1, (0x0134,)),
+              (2, (0x0118, 0x0124))]
+    at_ns = 30_000
+    for p, between in groups:
+        for address in (high[p],) + between + (high[p] + 4,):
+            c.events.append(read_event(at_ns, address))
+            at_ns += 10_000
+    return c
+
+
+# Egress caps written during traffic
+
+CREDIT_CAP = 0x0028
+FAST_CAP = 0x002C
+
+
+def first_fragment(port, number, data_bytes):
+    """A first fragment whose walk is done in it, of data_bytes + 66 bytes (cost data_bytes + 94)."""
+    return new_datagram(port, number, 2 * data_bytes - 20).cut([data_bytes])[0]
+
+
+@case
+def egress_cap_lowered():
+    c = Case("egress_cap_lowered",
+             "A 64-byte cut-through frame on network ports 1 and 2, then 36 us idle, so that both credits sit at "
+             "their caps. FAST_CAP is then written to 1,000, and a 1,466-byte first fragment (cost 1,494) whose "
+             "walk is done in it arrives on port 1. The refill caps C2 at the new value, so the fragment counts "
+             "drop_egress. FAST_CAP is written back to 4,096 and CREDIT_CAP to 1,000, and the same fragment on "
+             "port 2 counts drop_egress against C1.", seed=604)
+    numbers = counter()
+    events = [(30_000, FAST_CAP, 1_000), (80_000, FAST_CAP, 4_096), (90_000, CREDIT_CAP, 1_000)]
+    c.events = [write_event(at_ns, address, value) for at_ns, address, value in events]
+    for p, start_ns in ((1, 40_000), (2, 100_000)):
+        port = c.port(f"net{p}")
+        port.send(sized_ipv4(p, next(numbers), 64))
+        port.until(position_at(port, start_ns))
+        frame = first_fragment(p, next(numbers), 1_400)
+        assert len(frame) + 28 == 1_494
+        port.send(frame)
+    return c
+
+
+@case
+def egress_cap_width():
+    c = Case("egress_cap_width",
+             "CREDIT_CAP and FAST_CAP keep bits 23:0 of a write, read back what they keep and act on it. Each of "
+             "the two is written in turn to 0x01000000, which reads back 0 and acts as 0, and to 0x80000400, "
+             "which reads back 0x400 and acts as 1,024, while the other holds its default. Both registers are "
+             "read back after each write, and network port 0 is then reset by its CONTROL bit, so that its "
+             "credits start fresh at their caps. A cap of 0 refuses a 1,466-byte first fragment (cost 1,494) "
+             "whose walk is done in it. A cap of 1,024 refuses a first fragment of cost 1,030 and then passes "
+             "one of cost 1,022.", seed=605)
+    numbers = counter()
+    port = c.port("net0")
+    steps = [
+        ([(CREDIT_CAP, 0x01000000)], (1_400,)),
+        ([(CREDIT_CAP, 0x80000400)], (936, 928)),
+        ([(CREDIT_CAP, 73_728), (FAST_CAP, 0x01000000)], (1_400,)),
+        ([(FAST_CAP, 0x80000400)], (936, 928)),
+    ]
+    at_ns = 10_000
+    for writes, sizes in steps:
+        for address, value in writes:
+            c.events.append(write_event(at_ns, address, value))
+            at_ns += 10_000
+        c.events.append(read_event(at_ns, CREDIT_CAP, 2))
+        c.events.append(port_reset_event(at_ns + 15_000, "net0"))
+        port.until(position_at(port, after_port_reset(at_ns + 15_000)))
+        port.last_fragment = None
+        for data_bytes in sizes:
+            port.fragment(first_fragment(0, next(numbers), data_bytes))
+        # Leave the tracker its 30 us before the next write
+        at_ns = -(-round(port.ns() + 32_000) // 1_000) * 1_000
+    return c
+
+
 # Long cases, outside CI
 
 @case
