@@ -56,8 +56,11 @@ module dgram_index (
 
   // Port epochs
   reg  [15:0] epoch;
-  reg  [7:0]  bump_guard;
-  reg         pass_clean;
+  reg  [3:0]  inserted;
+  reg  [3:0]  epoch_owed;
+  reg  [15:0] retired;
+  reg  [15:0] pass_retired;
+  reg  [3:0]  pass_clean;
 
   function [3:0] epoch_of;
     input [15:0] epochs;
@@ -90,6 +93,7 @@ module dgram_index (
   reg  [3:0]  op_banks;
   reg  [43:0] op_address;
   reg  [71:0] op_tags;
+  reg         op_blocked;
 
   // Port B stages of the sweep
   reg         b_load;
@@ -345,9 +349,11 @@ module dgram_index (
   reg  [35:0] a_target;
   integer     read_lane;
 
+  // A blocked operation matches nothing and finds no free candidate. The clear of a_match and
+  // a_first maps to the flops' synchronous reset, off the path through the age compares.
   always @(posedge clk) begin
-    a_match  <= match_now;
-    a_first  <= first_now;
+    a_match  <= op_blocked ? 8'd0 : match_now;
+    a_first  <= op_blocked ? 8'd0 : first_now;
     a_target <= target;
     a_owned  <= target[35] && target[34:33] == op_port;
     for (read_lane = 0; read_lane < 8; read_lane = read_lane + 1) begin
@@ -428,6 +434,10 @@ module dgram_index (
       op_requester <= grant_index;
       last_grant   <= grant_index;
     end
+
+    // Refuse every operation of a port whose epoch move is owed
+    if (a_read)
+      op_blocked <= epoch_owed[op_port];
     a_read   <= accept;
     a_load   <= a_read;
     a_decide <= a_load;
@@ -572,39 +582,74 @@ module dgram_index (
     end
   end
 
-  // Epoch bump, once a full clean pass has followed the previous one
-  integer flush_port;
+  // Epoch moves
+  // A flush moves its port's epoch only if the port has inserted since the last move, because
+  // otherwise the current epoch holds none of its entries. Each value left behind stays retired
+  // until a clean pass has started and ended after it, and a move onto a retired value is owed
+  // instead: the port's operations are refused until the value is free. Values are left and freed
+  // in order, so the retired ones are always the retired count just below the current value, and
+  // the values that the current pass sweeps are the oldest pass_retired of them.
+  wire [3:0]  insert_port = (a_write && op_code == OP_INSERT && any_free) ? 4'd1 << op_port : 4'd0;
+  wire [7:0]  dropped_old = sweep_clear & sweep_old & ~sweep_commit;
+  reg  [3:0]  move;
+  reg  [3:0]  want;
+  reg  [3:0]  asked;
+  reg  [15:0] retired_kept;
+  integer     flush_port;
+  integer     drop_lane;
+
+  always @* begin
+    for (flush_port = 0; flush_port < 4; flush_port = flush_port + 1) begin
+      asked[flush_port] = epoch_request[flush_port] && !epoch_done[flush_port];
+      want[flush_port]  = (asked[flush_port] && (inserted[flush_port] || insert_port[flush_port])) ||
+                          epoch_owed[flush_port];
+      move[flush_port]  = want[flush_port] && retired[4*flush_port +: 4] != 4'd15;
+      retired_kept[4*flush_port +: 4] = retired[4*flush_port +: 4] -
+                                        ((pass_start && pass_clean[flush_port]) ? pass_retired[4*flush_port +: 4]
+                                                                                : 4'd0);
+    end
+  end
 
   always @(posedge clk) begin
+    // Free the values that a clean pass has swept, and note those it must sweep next
     if (pass_start) begin
-      pass_clean <= 1'b1;
-      for (flush_port = 0; flush_port < 4; flush_port = flush_port + 1)
-        if (bump_guard[2*flush_port +: 2] == 2'd2)
-          bump_guard[2*flush_port +: 2] <= 2'd1;
-        else if (bump_guard[2*flush_port +: 2] == 2'd1 && pass_clean)
-          bump_guard[2*flush_port +: 2] <= 2'd0;
+      pass_retired <= retired_kept;
+      pass_clean   <= 4'hF;
     end
-    if (b_write && (sweep_clear & sweep_old & ~sweep_commit) != 8'd0)
-      pass_clean <= 1'b0;
-    if (clearing && clear_bucket == 11'd2047)
-      bump_guard <= 8'd0;
+    if (b_write)
+      for (drop_lane = 0; drop_lane < 8; drop_lane = drop_lane + 1)
+        if (dropped_old[drop_lane])
+          pass_clean[sweep_port[2*drop_lane +: 2]] <= 1'b0;
 
     // Take each request level once. It must be held until epoch_done, which stays high until it falls.
     for (flush_port = 0; flush_port < 4; flush_port = flush_port + 1) begin
-      if (!epoch_request[flush_port]) begin
+      if (!epoch_request[flush_port])
         epoch_done[flush_port] <= 1'b0;
-      end else if (!epoch_done[flush_port] && bump_guard[2*flush_port +: 2] == 2'd0) begin
-        epoch[4*flush_port +: 4]      <= epoch[4*flush_port +: 4] + 4'd1;
-        bump_guard[2*flush_port +: 2] <= 2'd2;
-        epoch_done[flush_port]        <= 1'b1;
-      end
+      else if (asked[flush_port])
+        epoch_done[flush_port] <= 1'b1;
+
+      inserted[flush_port]          <= (inserted[flush_port] || insert_port[flush_port]) && !move[flush_port];
+      epoch_owed[flush_port]        <= want[flush_port] && !move[flush_port];
+      retired[4*flush_port +: 4]    <= retired_kept[4*flush_port +: 4] + {3'd0, move[flush_port]};
+      if (move[flush_port])
+        epoch[4*flush_port +: 4] <= epoch[4*flush_port +: 4] + 4'd1;
+    end
+
+    if (clearing && clear_bucket == 11'd2047) begin
+      inserted     <= 4'd0;
+      epoch_owed   <= 4'd0;
+      retired      <= 16'd0;
+      pass_retired <= 16'd0;
     end
 
     if (rst) begin
-      epoch      <= 16'd0;
-      bump_guard <= 8'd0;
-      pass_clean <= 1'b1;
-      epoch_done <= 4'd0;
+      epoch        <= 16'd0;
+      inserted     <= 4'd0;
+      epoch_owed   <= 4'd0;
+      retired      <= 16'd0;
+      pass_retired <= 16'd0;
+      pass_clean   <= 4'hF;
+      epoch_done   <= 4'd0;
     end
   end
 

@@ -37,8 +37,8 @@ timing: $(BUILD)/synth/dgram_index.json
 	  --json $< --log $(BUILD)/pnr/pnr_seed$(SEED).log
 	grep -E "Max frequency|TRELLIS_COMB|TRELLIS_FF|DP16KD" $(BUILD)/pnr/pnr_seed$(SEED).log
 
-# Remove the port A check from the sweep, and the relays from the grant, in copies of the design;
-# a hazard test must fail on each
+# Remove the port A check from the sweep, the relays from the grant, the clean-pass rule and the
+# retired-value check from the epoch moves, in copies of the design; a test must fail on each
 bugcheck:
 	@mkdir -p $(BUILD)/bug
 	sed -e 's/sweep_keep = ~sweep_hazard/sweep_keep = 4'"'"'b1111/' $(RTL) > $(BUILD)/bug/dgram_index.v
@@ -53,6 +53,19 @@ bugcheck:
 		--only sweep_hazard_insert_read_cycle --simulator $(SIM); then \
 		echo "bugcheck: the hazard test passed a grant that ignores the link relays"; exit 1; \
 	else echo "bugcheck: the hazard test caught a grant a cycle late"; fi
+	sed -e 's/((pass_start \&\& pass_clean\[flush_port\]) ?/(pass_start ?/' $(RTL) > $(BUILD)/bug/dirty_pass.v
+	@if cmp -s $(RTL) $(BUILD)/bug/dirty_pass.v; then echo "bugcheck: the dirty pass bug did not apply"; exit 1; fi
+	@if python3 run_tests.py --build $(BUILD)/bug_dirty --rtl $(BUILD)/bug/dirty_pass.v \
+		--only epoch_unclean_pass --simulator $(SIM); then \
+		echo "bugcheck: the epoch test passed a design that frees a value after a pass with a dropped write"; exit 1; \
+	else echo "bugcheck: the epoch test caught a value freed after a dirty pass"; fi
+	sed -e 's/= want\[flush_port\] && retired.*;/= want[flush_port];/' $(RTL) > $(BUILD)/bug/reuse.v
+	@if cmp -s $(RTL) $(BUILD)/bug/reuse.v; then echo "bugcheck: the epoch reuse bug did not apply"; exit 1; fi
+	@if python3 run_tests.py --build $(BUILD)/bug_reuse --rtl $(BUILD)/bug/reuse.v \
+		--only epoch_burst --simulator $(SIM); then \
+		echo "bugcheck: the epoch test passed a design that reuses a retired value"; exit 1; \
+	else echo "bugcheck: the epoch test caught a retired value reused"; fi
 
 clean:
-	rm -rf $(BUILD)/unit-verilator $(BUILD)/unit-icarus $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bug $(BUILD)/bug_late
+	rm -rf $(BUILD)/unit-verilator $(BUILD)/unit-icarus $(BUILD)/synth $(BUILD)/pnr $(BUILD)/bug $(BUILD)/bug_late \
+	  $(BUILD)/bug_dirty $(BUILD)/bug_reuse

@@ -125,6 +125,8 @@ class Checker:
         self.passes = []
         self.epoch_requests = [[] for _ in range(4)]
         self.epoch_done = [[] for _ in range(4)]
+        self.bumps = [[] for _ in range(4)]
+        self.owed = [Timeline(0) for _ in range(4)]
         self.gtime = Timeline(0)
         self.timeout = Timeline(10)
         self.ready = Timeline(1)
@@ -169,6 +171,10 @@ class Checker:
                 self.epoch_requests[int(args[0])].append(cycle)
             elif kind == "E":
                 self.epoch_done[int(args[0])].append(cycle)
+            elif kind == "B":
+                self.bumps[int(args[0])].append(cycle)
+            elif kind == "O":
+                self.owed[int(args[0])].set(cycle, int(args[1]))
             elif kind == "S":
                 self.resets.append(cycle)
             elif kind == "Y":
@@ -198,7 +204,12 @@ class Checker:
     # Time-dependent state
 
     def epoch_at(self, port, cycle):
-        return sum(1 for d in self.epoch_done[port] if d <= cycle)
+        """Moves of the port's epoch seen by this cycle, counted without the wrap of the 4-bit value."""
+        return sum(1 for b in self.bumps[port] if b <= cycle)
+
+    def blocked(self, op):
+        """An operation is refused when its port's epoch move is owed in the cycle after its grant."""
+        return bool(self.owed[op["port"]].value_at(op["cycle"] + 1))
 
     def free_age(self, cycle):
         return threshold(self.timeout.value_at(cycle)) + FREE_MARGIN
@@ -216,7 +227,7 @@ class Checker:
         points = {low, high}
         points.update(self.gtime.points(low, high))
         points.update(self.timeout.points(low, high))
-        points.update(d for d in self.epoch_done[entry.port] if low < d <= high)
+        points.update(b for b in self.bumps[entry.port] if low < b <= high)
         if entry.poisoned_at is not None and low < entry.poisoned_at <= high:
             points.add(entry.poisoned_at)
         return sorted(points)
@@ -250,12 +261,13 @@ class Checker:
         port, response = op["port"], op["response"]
         thr_low, thr_high = threshold(self.timeout.value_at(low)), threshold(self.timeout.value_at(high))
         epoch_low, epoch_high = self.epoch_at(port, low), self.epoch_at(port, high)
+        blocked = self.blocked(op)
         for i in range(8):
             slot = candidate_slot(i, op["buckets"])
             entry = self.table.get(slot)
             got_match = response["match"] >> i & 1
             got_poison = response["poison"] >> i & 1
-            if entry is None:
+            if entry is None or blocked:
                 options = {(0, 0)}
             else:
                 options = set()
@@ -288,6 +300,11 @@ class Checker:
         port, response = op["port"], op["response"]
         slots = [candidate_slot(i, op["buckets"]) for i in range(8)]
         status = [self.insert_status(self.table.get(s), low, high) for s in slots]
+        if self.blocked(op):
+            if not response["full"]:
+                self.fail(f"INSERT port {port} at {op['cycle']}: took slot {response['slot']} while the "
+                          f"port's epoch move was owed")
+            return
         if response["full"]:
             if "free" in status:
                 self.fail(f"INSERT port {port} at {op['cycle']}: full, but candidate "
@@ -300,7 +317,7 @@ class Checker:
         chosen = slots.index(slot)
         if status[chosen] == "busy" or "free" in status[:chosen]:
             self.fail(f"INSERT port {port} at {op['cycle']}: took candidate {chosen}, statuses {status}")
-        if any(d >= low and d <= high for d in self.epoch_done[port]):
+        if any(low <= b <= high for b in self.bumps[port]):
             self.fail(f"INSERT port {port} at {op['cycle']}: the port's epoch changed during the insert")
         old = self.table.get(slot)
         if old is not None:
@@ -456,23 +473,45 @@ class Checker:
                 self.fail(f"a request was accepted at {busy[0]} while the index was not ready")
 
     def check_epochs(self):
-        limit = self.expect.get("epoch_wait_limit", 3 * CYCLES_PER_MS)
+        """Every flush is answered at once and leaves the port's earlier entries behind; a value comes
+        back only after two pass starts, the first after the move that left it."""
+        limit = self.expect.get("epoch_wait_limit", 8)
+        need = self.expect.get("passes_between_bumps", 2)
+        clears = self.clear_ends()
         for port in range(4):
-            requests, dones = self.epoch_requests[port], self.epoch_done[port]
+            requests, dones, bumps = self.epoch_requests[port], self.epoch_done[port], self.bumps[port]
             if len(requests) != len(dones):
-                self.fail(f"port {port}: {len(requests)} epoch requests but {len(dones)} bumps")
-            for n, (request, done) in enumerate(zip(requests, dones)):
+                self.fail(f"port {port}: {len(requests)} epoch requests but {len(dones)} answers")
+            for request, done in zip(requests, dones):
                 if done <= request:
-                    self.fail(f"port {port}: epoch bump at {done} before its request at {request}")
+                    self.fail(f"port {port}: epoch answer at {done} before its request at {request}")
                 if done - request > limit:
-                    self.fail(f"port {port}: epoch bump took {done - request} cycles")
-                cleared = any(dones[n - 1] < c <= done for c in self.clear_ends()) if n else False
-                if n and not cleared:
-                    between = sum(1 for p in self.passes if dones[n - 1] < p < done)
-                    need = self.expect.get("passes_between_bumps", 2)
-                    if between < need:
-                        self.fail(f"port {port}: bump at {done} only {between} sweep pass starts after "
-                                  f"the previous bump at {dones[n - 1]} (needs {need})")
+                    self.fail(f"port {port}: epoch answer took {done - request} cycles")
+                self.check_separation(port, done, clears)
+            for cycle, value in self.owed[port].changes[1:]:
+                near = [b for b in bumps if abs(b - cycle) <= 1] + [c for c in clears if abs(c - cycle) <= 3]
+                if not value and not near:
+                    self.fail(f"port {port}: owed epoch move dropped at {cycle} with neither a move nor a clear")
+            for n in range(15, len(bumps)):
+                left, back = bumps[n - 15], bumps[n]
+                if any(left < c <= back for c in clears):
+                    continue
+                between = sum(1 for p in self.passes if left <= p < back - 1)
+                if between < need:
+                    self.fail(f"port {port}: move {n + 1} at {back} returns to the value left at {left} "
+                              f"after {between} sweep pass starts (needs {need})")
+
+    def check_separation(self, port, done, clears):
+        """A flush with no move and no owed move is right only if the port inserted nothing since the last move."""
+        if any(abs(b - done) <= 2 for b in self.bumps[port]) or self.owed[port].value_at(done + 1):
+            return
+        since = max([b for b in self.bumps[port] if b < done] + [c for c in clears if c < done] + [0])
+        for op in self.accepts:
+            if (op["port"] == port and op["op"] == OP_INSERT and "response" in op
+                    and since < op["response"]["cycle"] < done and not op["response"]["full"]):
+                self.fail(f"port {port}: flush answered at {done} without a move, but the insert accepted at "
+                          f"{op['cycle']} wrote the current epoch")
+                return
 
     def clear_ends(self):
         return [c for c in self.ready.points(-1, 1 << 62) if self.ready.value_at(c)]
@@ -507,11 +546,6 @@ class Checker:
             got = self.results[(port, number)]["response"]["match"]
             if got != mask:
                 self.fail(f"port {port} request {number} should have matched {mask:02x}, got {got:02x}")
-        for port, number, bump in expect.get("before_bump", []):
-            dones = self.epoch_done[port]
-            op = self.results.get((port, number))
-            if op is None or bump >= len(dones) or op["response"]["cycle"] >= dones[bump]:
-                self.fail(f"port {port} request {number} was not answered before epoch bump {bump}")
         for kind, port, start, stop in expect.get("quiet", []):
             low, high = self.marks[start], self.marks[stop]
             seen = [c for c in self.pulses[kind][port] if low <= c <= high]

@@ -91,10 +91,6 @@ class Stimulus:
     def core_reset(self, cycles):
         self.lines.append(f"13 {cycles}")
 
-    def force_epoch(self, port):
-        """Raise the port's epoch request at once, with its requests still in flight."""
-        self.lines.append(f"14 {port}")
-
     def add(self, key, value):
         self.expect.setdefault(key, []).append(value)
 
@@ -326,8 +322,40 @@ def fairness(rng):
     return s
 
 
+def epoch_burst(rng):
+    s = Stimulus("epoch_burst", "flushes soon after each other each move the epoch at once, and the sixteenth "
+                 "within two passes is owed until the sweep has cleared the value it returns to")
+    s.timeout(10)
+    s.gtime(20)
+    s.wait_sweep(10)
+    # Flushes with nothing inserted leave the epoch where it is
+    for _ in range(20):
+        s.epoch(2)
+    s.idle()
+    keys = [crowded_key(rng, 2048) for _ in range(17)]
+    for key in keys[:16]:
+        s.insert(1, key)
+        s.flush(1)
+    s.idle()
+    s.add("match", (1, s.lookup(1, keys[15]), 0))
+    s.add("full", (1, s.insert(1, keys[16])))
+    other = crowded_key(rng, 2048)
+    s.insert(0, other)
+    s.add("found", (0, s.lookup(0, other)))
+    s.idle()
+    s.wait(20_000)
+    for key in keys[:16]:
+        s.add("match", (1, s.lookup(1, key), 0))
+    s.insert(1, keys[16])
+    s.add("found", (1, s.lookup(1, keys[16])))
+    s.settle()
+    s.add("total", (FLUSHED, 1, 16))
+    s.add("total", (FLUSHED, 2, 0))
+    return s
+
+
 def epoch_unclean(rng):
-    s = Stimulus("epoch_unclean_pass", "a dropped flush write keeps the pass from counting, so the next bump waits")
+    s = Stimulus("epoch_unclean_pass", "a dropped flush write keeps its epoch value retired for one more pass")
     s.timeout(10)
     s.gtime(50)
     bucket = 700
@@ -340,11 +368,18 @@ def epoch_unclean(rng):
     s.epoch(1)
     s.arm(0, bucket - 2)
     s.poison(0, live, delay=3)
-    s.epoch(1)
+    s.idle()
+    for _ in range(14):
+        s.insert(1, crowded_key(rng, 2048))
+        s.flush(1)
+    s.idle()
+    s.wait_sweep(bucket + 2)
+    s.insert(1, crowded_key(rng, 2048))
+    s.flush(1)
     s.settle()
     s.expect["hits"] = [(1, 1)]
     s.expect["passes_between_bumps"] = 3
-    s.add("total", (FLUSHED, 1, 1))
+    s.add("total", (FLUSHED, 1, 16))
     return s
 
 
@@ -372,30 +407,35 @@ def old_epoch_busy(rng):
     return s
 
 
-def flush_in_flight(rng):
-    s = Stimulus("flush_in_flight", "requests of a port whose epoch request is waiting are still served")
+def epoch_owed(rng):
+    s = Stimulus("epoch_owed", "a port whose epoch move is owed is refused while the other ports are served, "
+                 "and a storage reset ends the wait")
     s.timeout(10)
     s.gtime(20)
     s.ready()
-    s.epoch(1)
-    keys = [crowded_key(rng, 2048) for _ in range(4)]
+    s.wait_sweep(10)
+    keys = [crowded_key(rng, 2048) for _ in range(16)]
     for key in keys:
-        s.insert(1, key)
+        s.insert(3, key)
+        s.flush(3)
     s.idle()
-    for p in (0, 2, 3):
-        for _ in range(4):
-            s.lookup(p, crowded_key(rng, 2048))
-    waiting = [s.lookup(1, keys[0])]
-    s.wait(1)
-    s.force_epoch(1)
+    others = {p: [crowded_key(rng, 2048) for _ in range(4)] for p in (0, 1, 2)}
+    for p, pool in others.items():
+        for key in pool:
+            s.insert(p, key)
+    s.add("full", (3, s.insert(3, keys[0])))
+    for p, pool in others.items():
+        for key in pool:
+            s.add("found", (p, s.lookup(p, key)))
+    s.add("match", (3, s.lookup(3, keys[15]), 0))
     s.idle()
-    for number in waiting:
-        s.add("match", (1, number, 1))
-        s.add("before_bump", (1, number, 1))
-    for key in keys:
-        s.add("match", (1, s.lookup(1, key), 0))
+    s.storage_reset()
+    s.ready()
+    fresh = crowded_key(rng, 2048)
+    s.insert(3, fresh)
+    s.add("found", (3, s.lookup(3, fresh)))
     s.settle()
-    s.add("total", (FLUSHED, 1, 4))
+    s.expect["epoch_wait_limit"] = 8
     return s
 
 
@@ -496,7 +536,7 @@ SCENARIOS = [
     basic, adjacent_inserts, exhaustion, aging, sweep_epoch,
     *[lambda rng, case=case: hazard(rng, case) for case in HAZARDS],
     fairness,
-    epoch_unclean, old_epoch_busy, flush_in_flight,
+    epoch_burst, epoch_unclean, epoch_owed, old_epoch_busy,
     storage_reset, sweep_rate,
     lambda rng: random_mix(rng, "random_crowded", "four ports on a few crowded buckets", 12, 3, 3000),
     lambda rng: random_mix(rng, "random_hashed", "four ports with hashed keys", 40, 2048, 2000, hashed=True),

@@ -103,6 +103,8 @@ module tb_dgram_index;
   integer    window_left = 0;
   reg [3:0]  done_seen = 4'd0;
   reg        ready_seen = 1'b1;
+  reg [15:0] epoch_seen = 16'd0;
+  reg [3:0]  owed_seen = 4'd0;
 
   function idle;
     input dummy;
@@ -214,7 +216,7 @@ module tb_dgram_index;
         fired[p] = 1'b0;
       end
 
-      // Port flush: wait for the port to go quiet, then hold the request until the bump
+      // Port flush: wait for the port to go quiet, then hold the request until the index answers
       case (epoch_state[p])
         2'd1: if (!outstanding[p] && !req_coming[p] && !req_valid[p]) begin
           epoch_request[p] <= 1'b1;
@@ -232,6 +234,14 @@ module tb_dgram_index;
       if (epoch_done[p] && !done_seen[p])
         $fdisplay(log_file, "E %0d %0d", cycle, p);
       done_seen[p] = epoch_done[p];
+
+      // Epoch moves and owed moves, seen a cycle after the index decides them
+      if (dut.epoch[4*p +: 4] !== epoch_seen[4*p +: 4] && !rst)
+        $fdisplay(log_file, "B %0d %0d %0d", cycle, p, dut.epoch[4*p +: 4]);
+      epoch_seen[4*p +: 4] = dut.epoch[4*p +: 4];
+      if (dut.epoch_owed[p] !== owed_seen[p] && !rst)
+        $fdisplay(log_file, "O %0d %0d %0d", cycle, p, dut.epoch_owed[p]);
+      owed_seen[p] = dut.epoch_owed[p];
 
       // Next request, after its delay and its sweep trigger
       if (!outstanding[p] && !req_coming[p] && !req_valid[p] && head[p] != tail[p] && epoch_state[p] == 2'd0 &&
@@ -409,12 +419,6 @@ module tb_dgram_index;
           $fdisplay(log_file, "S %0d", cycle + 1);
           repeat (arg0) @(negedge clk);
           rst = 1'b0;
-        end
-        14: begin
-          status = $fscanf(script, "%d", arg0);
-          epoch_request[arg0] = 1'b1;
-          epoch_state[arg0] = 2'd2;
-          $fdisplay(log_file, "Q %0d %0d", cycle + 1, arg0);
         end
         -1: ;
         default: begin
