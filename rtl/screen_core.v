@@ -257,14 +257,21 @@ module screen_core (
       wire [31:0]              budget_stamp;
       wire                     budget_old;
 
-      // Clear the pair's budget table at a storage reset, at a flush of its
-      // port and at every write of the key or of its shape
+      // Clear the pair's budget table at a storage reset, at the start of
+      // each flush of its port and at every write of the key or of its shape
       (* keep *)
       reg budget_clear;
+      reg flush_again;
+      reg flush_start;
 
       always @(posedge clk)
         budget_clear <= storage_reset | (flush_phase[port] == 2'd0 && net_rx_reset[port]) |
+                        (flush_phase[port] == 2'd0 && flush_again) |
                         budget_key_write | budget_shape_write[port];
+
+      // Mark the frame that the walker holds when a flush starts
+      always @(posedge clk)
+        flush_start <= flush_phase[port] == 2'd0 && (net_rx_reset[port] || flush_again);
 
       wire                     pass_valid, pass_ready, pass_last;
       wire [31:0]              pass_data, pass_ulp;
@@ -309,7 +316,7 @@ module screen_core (
         .frag_depth        (frag_depth),
         .fresh             (fresh[port]),
         .budget_enable     (budget_enable[port]),
-        .budget_flush      (flush_phase[port] != 2'd0),
+        .budget_flush      (flush_start),
         .budget_word_valid (budget_word_valid),
         .budget_word       (budget_word),
         .budget_stamp      (budget_stamp),
@@ -600,19 +607,31 @@ module screen_core (
       // Port flush sequence
       // Abort the tracker and let its SRAM writes enter the queue, move the
       // port to a new epoch, then wait for the receive domain to leave reset;
-      // the policers and credit start fresh.
+      // the policers and credit start fresh. The index answers the epoch
+      // request at once. A receive reset that rises again while the sequence
+      // runs is kept in flush_again and starts a sequence of its own after it,
+      // because the port's byte count restarts at each one.
+      reg reset_seen;
+
       always @(posedge clk)
         if (pair_reset) begin
           flush_phase[port] <= 2'd0;
           fresh[port]       <= 1'b1;
+          reset_seen        <= 1'b0;
+          flush_again       <= 1'b0;
         end else begin
           fresh[port] <= 1'b0;
+          reset_seen  <= net_rx_reset[port];
+          if (flush_phase[port] == 2'd0)
+            flush_again <= 1'b0;
+          else if (net_rx_reset[port] && !reset_seen)
+            flush_again <= 1'b1;
           case (flush_phase[port])
-            2'd0: if (net_rx_reset[port]) flush_phase[port] <= 2'd1;
+            2'd0: if (net_rx_reset[port] || flush_again) flush_phase[port] <= 2'd1;
             2'd1: if (tracker_flush_ack[port] && writes_queued[port]) flush_phase[port] <= 2'd2;
             2'd2: if (epoch_done[port]) flush_phase[port] <= 2'd3;
             default:
-              if (!net_rx_reset[port]) begin
+              if (!net_rx_reset[port] || flush_again) begin
                 flush_phase[port] <= 2'd0;
                 fresh[port]       <= 1'b1;
               end

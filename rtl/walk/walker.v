@@ -402,9 +402,10 @@ module walker #(
 
   assign budget_stamp = stamp;
 
-  // Mark a frame that met a flush of its port, whose stamp belongs to the
-  // count before the restart. The stage takes the mark when it takes the
-  // request, which can be after the flush starts.
+  // Mark the frame in progress when its port's flush starts (a one-cycle
+  // budget_flush), because its stamp belongs to the count before the
+  // restart. Frames that start later are not marked. The stage takes the
+  // mark when it takes the request, which can be after the flush starts.
   reg frame_flushed;
 
   always @(posedge clk)
