@@ -32,6 +32,14 @@ RX_PIPE_NS = 2_000
 FLUSH_QUEUE_NS = 30_000
 # A storage reset clears the index in 2,048 cycles once the reset has ended.
 STORAGE_CLEAR_NS = 2_048 * 1e9 / 90e6
+# Each flush moves the port's epoch to the next of 16 values, and a value stays
+# retired until a sweep pass has started and ended after the move that left it.
+# A pass takes at most about 190 us, so the sixteenth flush within two passes
+# of the first, or three where a dropped sweep write costs one more, can find
+# its value retired, and the port's fragments are then refused for a time that
+# the model cannot know.
+EPOCH_VALUES = 16
+EPOCH_SPAN_NS = 600_000
 CORE_CYCLE_NS = 1e9 / 90e6
 # A count reaches the counter memory within 2 us of its event.
 COUNT_STALE_NS = 2_000
@@ -945,6 +953,7 @@ class ScreenModel:
                     raise Refused(f"{frame.port} frame {other.number} is too close to the reset timed from the "
                                   f"DELETE of frame {frame.number}")
         self.windows.sort(key=lambda w: w["low"])
+        self.check_flush_spacing()
 
         for frame in self.frames:
             fragment = False
@@ -965,6 +974,16 @@ class ScreenModel:
                     frame.cut = window["domain"] != "sram"
                     if not frame.counts_only:
                         break
+
+    def check_flush_spacing(self):
+        """Refuse sixteen flushes of one network port within EPOCH_SPAN_NS."""
+        for port in NET_PORTS:
+            times = sorted(w["at"] for w in self.windows if w["domain"] == port)
+            for first, last in zip(times, times[EPOCH_VALUES - 1:]):
+                if last - first < EPOCH_SPAN_NS:
+                    raise Refused(f"{port}: {EPOCH_VALUES} flushes from {first:.0f} to {last:.0f} ns fall within "
+                                  f"{EPOCH_SPAN_NS / 1000:.0f} us, so the last may find its epoch value "
+                                  f"still retired")
 
     @staticmethod
     def window_hits_frame(window, frame, fragment):

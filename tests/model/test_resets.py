@@ -3,6 +3,8 @@
 import os
 import sys
 
+import pytest
+
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "tools"))
@@ -56,6 +58,18 @@ def test_fragment_after_the_write_meets_the_new_epoch():
     expect = run(case({"net0": {"frames": [item(f) for f in frames]}}, [reset(at, "net0")]))
     assert expect["ports"]["gw0"]["released"] == []
     assert expect["ports"]["net0"]["counters"]["frag_released"] in (0, None)
+
+
+def test_sixteen_flushes_within_the_epoch_span_are_refused():
+    frames = [item(gen.sized_ipv4(0, n, 1000)) for n in range(4)]
+    spacing = model.EPOCH_SPAN_NS / 15
+    close = [reset(20_000 + n * (spacing - 1_000), "net0") for n in range(16)]
+    with pytest.raises(model.Refused, match="16 flushes"):
+        run(case({"net0": {"frames": frames}}, close, tail_ns=1_000_000))
+    apart = [reset(20_000 + n * (spacing + 1_000), "net0") for n in range(16)]
+    run(case({"net0": {"frames": frames}}, apart, tail_ns=1_000_000))
+    fifteen = [reset(20_000 + n * 20_000, "net0") for n in range(15)]
+    run(case({"net0": {"frames": frames}}, fifteen, tail_ns=1_000_000))
 
 
 def test_gateway_reset_exposes_return_frames_on_the_wire():
