@@ -13,9 +13,11 @@ events does not finish in five minutes.
 The models were first checked before the tracker and index RTL was written.
 They were checked again after each pair was given registered links to the
 index and the SRAM queue (section Links to the shared units of the
-specification), and this document describes the models as they are now.
-Section Changes for the pair links lists what the links changed and what the
-second check found.
+specification), and the record model once more when a port's epoch came to
+move at every flush (section Port flush of the specification). This document
+describes the models as they are now. Sections Changes for the pair links and
+Changes for the epoch moves list what each change did and what its check
+found.
 
 You run the models from the ``protocol`` folder:
 
@@ -75,7 +77,8 @@ the hardware.
      - one per pair with two commands. Each reads a released record through
        its pair's link, then counts it released.
    * - Ports and host
-     - port flush (epoch bump), storage reset, gtime steps
+     - port flush (epoch move, kept epoch or owed move), storage reset, gtime
+       steps
 
 Time is a count of gtime steps. An entry is live below 1 step, and an entry
 and a ring block are free from 3 steps (threshold 1 plus a margin of 2). A
@@ -108,7 +111,8 @@ and POISON.
    * - Every removed datagram is counted once (complete, timeout, flushed)
      - invariant on a ghost state per datagram
    * - A flushed datagram never matches again
-     - invariant on a ghost flag set at the epoch bump
+     - invariant on a ghost flag set at every flush, allowed only while the
+       port's move is owed, and an assertion at every lookup match
    * - The protocol can always return to rest
      - rumur liveness property, with stuck-state detection
 
@@ -131,8 +135,9 @@ and POISON.
      - port 0 two fragments, one storage reset
      - reset with both trackers busy
    * - ``record-epoch``
-     - one fragment per port, two flushes
-     - epoch reuse with one epoch bit
+     - port 0 three fragments, port 1 none, two flushes
+     - epoch reuse with one epoch bit, a flush with nothing to move, an owed
+       move and the refusals while it is owed
    * - ``record-flush-reset``
      - port 0 two fragments, one flush and one storage reset
      - both events in one run
@@ -239,8 +244,12 @@ models take them as stated here.
 * A storage reset also aborts the release contexts. Every record of a release
   command that has not been streamed counts ``drop_poisoned``, and each
   context discards the answer to its outstanding read.
-* A sweep pass allows the next epoch bump of a port only if none of its
-  writes for an old-epoch entry was dropped.
+* A port's retired epoch value is freed only at the end of a sweep pass that
+  started after the move and dropped none of its writes for an old-epoch
+  entry of that port. A flush of a port that has inserted nothing since its
+  last move keeps the epoch, because no entry of the port has the current
+  value. A move onto a retired value is owed, and the index refuses the
+  port's lookups and inserts until it is made.
 * The sweep write is also dropped when port A reads the same bucket in the
   cycle of that write. The rule in section Datagram index only covers port A
   writes.
@@ -349,6 +358,67 @@ The record model has fewer states than before, because a request no longer
 waits in a shared queue once it has left its link. The time saved pays for
 the ``record-flush-reset`` configuration.
 
+Changes for the epoch moves
+---------------------------
+
+The index used to hold a port's epoch request until a whole clean sweep pass
+had followed its previous move. It now answers every flush at once, and the
+record model changed with it.
+
+.. list-table:: Changes for the epoch moves
+   :header-rows: 1
+
+   * - Before
+     - After
+   * - a bump guard per port, cleared by a clean pass after the pass in
+       progress, held the flush open
+     - the flush is answered at once. The epoch moves if the port has
+       inserted since its last move, and the value left stays retired until a
+       clean pass that started after the move has ended
+   * - one clean flag for the pass
+     - one per port, cleared by a dropped write to an old-epoch entry of that
+       port
+   * - none
+     - a move onto the retired value is owed, and the port's LOOKUP and
+       INSERT are answered with a miss and a full table until it is made
+   * - the ghost flag of a flushed datagram was set at the bump
+     - it is set at every flush, and may meet the current epoch only while
+       the move is owed
+   * - ``record-epoch`` with one fragment per port
+     - port 0 three fragments, so that a flush can find nothing to move, a
+       second move can be owed and a fragment can be refused while it is
+
+``make model`` passed in every configuration with every witness hit,
+including the three new ones (a flush with nothing to move, an owed move and
+a refused request), and ``make model-broken`` caught all 36 runs, among them
+the three new variants. With port 1's fragment as well, ``record-epoch`` did
+not finish in 300 s, so port 1 sends nothing there. The figures come from
+Protocol model runs, section Results after the epoch moves.
+
+.. list-table:: State counts and check times after the epoch moves
+   :header-rows: 1
+
+   * - Configuration
+     - States and check time
+   * - ``record-timing``
+     - 888,732 states, 16 s
+   * - ``record-flush``
+     - 1,036,749 states, 15 s
+   * - ``record-reset``
+     - 54,512 states, 1 s
+   * - ``record-reset-pair``
+     - 235,377 states, 4 s
+   * - ``record-epoch``
+     - 1,196,938 states, 19 s
+   * - ``record-flush-reset``
+     - 2,843,550 states, 45 s
+   * - ``index-table``
+     - 1,194,316 states, 32 s
+   * - ``index-keyed``
+     - 513,360 states, 10 s
+   * - ``index-flush``
+     - 171,417 states, 4 s
+
 Counterexamples and the rules they gave
 ---------------------------------------
 
@@ -426,8 +496,8 @@ Every other rule is shown by a fault variant that breaks it.
      - an aborted tracker does not wait for its index answer
      - the next job receives an index answer it does not expect
    * - record 11
-     - a pass with a dropped write still counts as full
-     - a flushed datagram matches again after the second bump
+     - a pass with a dropped write still frees the port's retired value
+     - a flushed datagram matches again after the second move
    * - record 12
      - a storage reset leaves the release contexts running
      - a release context reads a ring block reused after the reset
@@ -460,6 +530,16 @@ Every other rule is shown by a fault variant that breaks it.
      - the index is cleared before every job running at the reset has ended
      - an aborted job's INSERT creates an entry after the clear, and a later
        LOOKUP reads a descriptor that belongs to another datagram
+   * - record 21
+     - a flush moves the epoch onto a value that is still retired
+     - a flushed datagram has the current epoch again
+   * - record 22
+     - a flush keeps the epoch although the port has inserted since its last
+       move
+     - a flushed datagram keeps the current epoch
+   * - record 23
+     - the index serves the LOOKUP and INSERT of a port whose move is owed
+     - a flushed datagram matches a LOOKUP
    * - index 1
      - the next operation reads before the previous one has written
      - two inserts claim one slot
@@ -552,10 +632,14 @@ What the models leave out
   modelled, because the clear waits for its conditions anyway.
 * Ages saturate at the margin. The 10-bit wrap of gtime is left out, so an
   entry that the sweep misses for 6.7 ms is not modelled.
-* The record model has one flush and one storage reset in one run at most,
-  and the index pipeline model flushes port 0 only, once.
+* The record model has at most two flushes and one storage reset in one run,
+  and the index pipeline model flushes port 0 only, once, always with a
+  move.
 * The index pipeline model has one bucket per bank and at most two keys per
   tracker, and its 2 x 2 table runs with one key per tracker. It leaves out
   POISON, which is a port A write to a held slot like DELETE, and the
   storage reset.
-* The bump waits for a clean pass only in the record model.
+* The retired value, the owed move and the refusals are only in the record
+  model, with one epoch bit, so one value can be retired. The 16 values of
+  the hardware and its count of retired values are left to the index unit
+  tests.

@@ -8,7 +8,7 @@ TIMING = FLUSHES=0 RESETS=0
 FLUSH = JOBS=2 FLUSHES=1 RESETS=0
 RESET = OTHER_JOBS=0 FLUSHES=0 RESETS=1
 RESET_PAIR = JOBS=2 FLUSHES=0 RESETS=1
-EPOCH = JOBS=1 FLUSHES=2 RESETS=0
+EPOCH = JOBS=3 OTHER_JOBS=0 FLUSHES=2 RESETS=0
 FLUSH_RESET = JOBS=2 FLUSHES=1 RESETS=1
 
 # Index pipeline configurations
@@ -64,6 +64,9 @@ model-broken-record: rumur-check
 	$(CHECK) record-broken-18 record first "every removed datagram is counted once" $(FLUSH) BROKEN=18
 	$(CHECK) record-broken-19 record first "a descriptor create overwrote a live datagram's descriptor" $(RESET_PAIR) BROKEN=19
 	$(CHECK) record-broken-20 record first "descriptor read returned another datagram" $(RESET) BROKEN=20
+	$(CHECK) record-broken-21 record first "a flushed datagram never matches again" $(EPOCH) BROKEN=21
+	$(CHECK) record-broken-22 record first "a flushed datagram never matches again" $(EPOCH) BROKEN=22
+	$(CHECK) record-broken-23 record first "a flushed datagram never matches again" $(EPOCH) BROKEN=23
 
 model-broken-index: rumur-check
 	$(CHECK) index-broken-1 index_pipeline first "insert claimed a slot that another tracker still holds" $(TABLE) BROKEN=1

@@ -34,7 +34,7 @@ const
   -- 8  a storage reset drops release commands without counting their records
   -- 9  a storage reset counts release records as dropped but keeps their commands
   -- 10 an aborted tracker does not wait for the answer to its index request
-  -- 11 a sweep pass with a dropped write still counts as full
+  -- 11 a sweep pass with a dropped write still frees the port's retired epoch
   -- 12 a storage reset leaves the release contexts running
   -- 13 DELETE and POISON act on any valid entry of their slot
   -- 14 a port flush bumps the epoch while a write of the pair is outside the queue
@@ -44,6 +44,9 @@ const
   -- 18 the tracker counts dgram_complete on the DELETE answer, and an aborted one counts nothing
   -- 19 the index is cleared while a write of a pair is outside the queue
   -- 20 the index is cleared before every job that was running at the reset has ended
+  -- 21 a port flush moves the epoch onto a value that is still retired
+  -- 22 a port flush leaves the epoch where it is although the port has inserted since its last move
+  -- 23 the index serves the lookups and inserts of a port whose epoch move is owed
   BROKEN: 0;
 
   FREE_AGE: (BROKEN = 1) ? THRESHOLD : ((BROKEN = 2) ? THRESHOLD + TRACKER_TICKS : THRESHOLD + MARGIN);
@@ -130,7 +133,8 @@ type
                   SEEN_LATE_WRITE_BACK, SEEN_RESUME, SEEN_RELEASE, SEEN_RING_REFUSED,
                   SEEN_DRAIN, SEEN_RESET_COMMAND, SEEN_BUMP, SEEN_OVERLAP_HELD,
                   SEEN_COMPLETE, SEEN_DELETE_HELD, SEEN_ACK_WITH_WRITE, SEEN_RESET_WRITE,
-                  SEEN_HOLD_INSERT, SEEN_FOREIGN_SLOT, SEEN_DRAIN_INDEX };
+                  SEEN_HOLD_INSERT, SEEN_FOREIGN_SLOT, SEEN_DRAIN_INDEX, SEEN_SKIP,
+                  SEEN_OWED, SEEN_OWED_REFUSED };
 
   RecordState: enum { RECORD_NONE, RECORD_HELD, RECORD_RELEASING, RECORD_DONE, RECORD_DEAD };
 
@@ -168,14 +172,21 @@ type
     generation: Generation;
     flushed: boolean;
     port_a_wrote: boolean;
-    clean: boolean;
   end;
 
 var
   -- index
   entry: array [Slot] of Entry;
   epoch: array [Port] of Epoch;
-  bump_guard: array [Port] of 0..2;
+  -- One epoch bit gives one value that can be retired. The port has inserted
+  -- since its last move (used), its move waits for the retired value (owed),
+  -- and the sweep frees the retired value of a pass that started after the
+  -- move (pass_retired) if no write of the port's old entries was dropped.
+  epoch_used: array [Port] of boolean;
+  epoch_owed: array [Port] of boolean;
+  retired: array [Port] of 0..1;
+  pass_retired: array [Port] of 0..1;
+  pass_clean: array [Port] of boolean;
   sweep: Sweep;
   index_request: array [Port] of IndexMessage;
   index_response: array [Port] of IndexMessage;
@@ -227,7 +238,10 @@ begin
   case SEEN_RING_REFUSED:     cover "the ring refuses a young block" true;
   case SEEN_DRAIN:            cover "an aborted tracker discards a read response" true;
   case SEEN_RESET_COMMAND:    cover "a storage reset drops a release command" true;
-  case SEEN_BUMP:             cover "a port epoch is bumped" true;
+  case SEEN_BUMP:             cover "a port epoch moves" true;
+  case SEEN_SKIP:             cover "a port flush finds no entry of the current epoch" true;
+  case SEEN_OWED:             cover "a port epoch move is owed" true;
+  case SEEN_OWED_REFUSED:     cover "a request of a port whose move is owed is refused" true;
   case SEEN_OVERLAP_HELD:     cover "an overlap poisons a datagram with a held record" true;
   case SEEN_COMPLETE:         cover "a datagram completes" true;
   case SEEN_DELETE_HELD:      cover "an insert is granted while the other port's DELETE waits for its link" true;
@@ -243,8 +257,12 @@ end;
 function Reachable(event: Witness): boolean;
 begin
   switch event
-  case SEEN_FLUSH, SEEN_BUMP, SEEN_ACK_WITH_WRITE:
+  case SEEN_FLUSH, SEEN_BUMP, SEEN_ACK_WITH_WRITE, SEEN_SKIP:
     return FLUSHES > 0;
+  case SEEN_OWED:
+    return FLUSHES >= 2 & JOBS >= 2;
+  case SEEN_OWED_REFUSED:
+    return FLUSHES >= 2 & JOBS >= 3;
   case SEEN_DRAIN:
     return (FLUSHES > 0 | RESETS > 0) & JOBS >= 2;
   case SEEN_DRAIN_INDEX:
@@ -591,6 +609,12 @@ begin
       ClearEntry(s);
     endif;
   endfor;
+  for p: Port do
+    epoch_used[p] := false;
+    epoch_owed[p] := false;
+    retired[p] := 0;
+    pass_retired[p] := 0;
+  endfor;
   undefine sweep.slot;
   undefine sweep.port;
   undefine sweep.generation;
@@ -651,9 +675,18 @@ begin
   endfor;
 end;
 
-function BumpWaiting(): boolean;
+function PassesCount(): boolean;
 begin
-  return exists p: Port do bump_guard[p] != 0 endexists;
+  return exists p: Port do retired[p] != 0 endexists;
+end;
+
+procedure MoveEpoch(p: Port);
+begin
+  Saw(SEEN_BUMP);
+  epoch[p] := 1 - epoch[p];
+  retired[p] := 1;
+  epoch_used[p] := false;
+  epoch_owed[p] := false;
 end;
 
 -- A request crosses its link in tens of cycles, far less than a gtime step,
@@ -682,7 +715,11 @@ begin
   endfor;
   for p: Port do
     epoch[p] := 0;
-    bump_guard[p] := 0;
+    epoch_used[p] := false;
+    epoch_owed[p] := false;
+    retired[p] := 0;
+    pass_retired[p] := 0;
+    pass_clean[p] := true;
     ClearIndexMessage(index_request[p]);
     ClearIndexMessage(index_response[p]);
     EndJob(p);
@@ -717,7 +754,6 @@ begin
   undefine sweep;
   sweep.position := 0;
   sweep.pending := false;
-  sweep.clean := true;
   flushes_left := FLUSHES;
   resets_left := RESETS;
   for event: Witness do
@@ -815,87 +851,97 @@ ruleset p: Port do
     ClearIndexMessage(index_request[p]);
     found := false;
     undefine chosen;
-    switch request.operation
-    case OP_LOOKUP:
-      for s: Slot do
-        if Live(s) & entry[s].port = p then
-          assert !found "key held in two live slots";
-          found := true;
-          chosen := s;
-        endif;
-      endfor;
-      if !found then
-        outcome := RESULT_MISS;
-      elsif entry[chosen].poison then
-        outcome := RESULT_POISONED;
-      else
-        outcome := RESULT_MATCH;
-        if tracker[p].phase != DRAIN then
-          tracker[p].timed := true;
-          tracker[p].ticks := 0;
-        endif;
-      endif;
-    case OP_INSERT:
-      for s: Slot do
-        if !found & FreeForInsert(s) then
-          found := true;
-          chosen := s;
-        endif;
-      endfor;
-      if !found then
-        outcome := RESULT_FULL;
-      else
-        if entry[chosen].valid then
-          Saw(SEEN_CLAIM);
-          CountRemoval(chosen);
-        endif;
-        if storage_hold & tracker[p].phase = DRAIN then
-          Saw(SEEN_HOLD_INSERT);
-        endif;
-        for q: Port do
-          if q != p & tracker[q].phase = DELETE & index_request[q].active & LinkHasWrite(q) then
-            Saw(SEEN_DELETE_HELD);
+    if epoch_owed[p] & (request.operation = OP_LOOKUP | request.operation = OP_INSERT) & BROKEN != 23 then
+      -- refused while the port's move is owed
+      Saw(SEEN_OWED_REFUSED);
+      outcome := (request.operation = OP_LOOKUP) ? RESULT_MISS : RESULT_FULL;
+    else
+      switch request.operation
+      case OP_LOOKUP:
+        for s: Slot do
+          if Live(s) & entry[s].port = p then
+            assert !found "key held in two live slots";
+            found := true;
+            chosen := s;
           endif;
         endfor;
-        inserted[p] := inserted[p] + 1;
-        datagram_state[p][inserted[p]] := DATAGRAM_LIVE;
-        entry[chosen].valid := true;
-        entry[chosen].port := p;
-        entry[chosen].epoch := epoch[p];
-        entry[chosen].poison := false;
-        entry[chosen].age := 0;
-        entry[chosen].generation := inserted[p];
-        entry[chosen].stale := false;
-        NoteIndexWrite();
-        outcome := RESULT_SLOT;
-        if tracker[p].phase != DRAIN then
-          tracker[p].timed := true;
-          tracker[p].ticks := 0;
+        if found then
+          assert !entry[chosen].stale "a flushed datagram never matches again";
         endif;
-      endif;
-    case OP_DELETE, OP_POISON:
-      -- by slot, acting only on a valid entry of the requester's own port
-      chosen := request.slot;
-      found := true;
-      if entry[chosen].valid & (entry[chosen].port = p | BROKEN = 13) then
-        assert entry[chosen].port = p & entry[chosen].generation = request.generation
-               "DELETE or POISON reached a slot that was reused";
-        if request.operation = OP_DELETE then
-          assert record_state[p][request.generation] != RECORD_HELD "held record lost at DELETE";
-          Saw(SEEN_COMPLETE);
-          ClearEntry(chosen);
+        if !found then
+          outcome := RESULT_MISS;
+        elsif entry[chosen].poison then
+          outcome := RESULT_POISONED;
         else
-          entry[chosen].poison := true;
+          outcome := RESULT_MATCH;
+          if tracker[p].phase != DRAIN then
+            tracker[p].timed := true;
+            tracker[p].ticks := 0;
+          endif;
         endif;
-        NoteIndexWrite();
-        outcome := RESULT_DONE;
-      else
-        if entry[chosen].valid then
-          Saw(SEEN_FOREIGN_SLOT);
+      case OP_INSERT:
+        for s: Slot do
+          if !found & FreeForInsert(s) then
+            found := true;
+            chosen := s;
+          endif;
+        endfor;
+        if !found then
+          outcome := RESULT_FULL;
+        else
+          if entry[chosen].valid then
+            Saw(SEEN_CLAIM);
+            CountRemoval(chosen);
+          endif;
+          if storage_hold & tracker[p].phase = DRAIN then
+            Saw(SEEN_HOLD_INSERT);
+          endif;
+          for q: Port do
+            if q != p & tracker[q].phase = DELETE & index_request[q].active & LinkHasWrite(q) then
+              Saw(SEEN_DELETE_HELD);
+            endif;
+          endfor;
+          inserted[p] := inserted[p] + 1;
+          epoch_used[p] := true;
+          datagram_state[p][inserted[p]] := DATAGRAM_LIVE;
+          entry[chosen].valid := true;
+          entry[chosen].port := p;
+          entry[chosen].epoch := epoch[p];
+          entry[chosen].poison := false;
+          entry[chosen].age := 0;
+          entry[chosen].generation := inserted[p];
+          entry[chosen].stale := false;
+          NoteIndexWrite();
+          outcome := RESULT_SLOT;
+          if tracker[p].phase != DRAIN then
+            tracker[p].timed := true;
+            tracker[p].ticks := 0;
+          endif;
         endif;
-        outcome := RESULT_IGNORED;
-      endif;
-    endswitch;
+      case OP_DELETE, OP_POISON:
+        -- by slot, acting only on a valid entry of the requester's own port
+        chosen := request.slot;
+        found := true;
+        if entry[chosen].valid & (entry[chosen].port = p | BROKEN = 13) then
+          assert entry[chosen].port = p & entry[chosen].generation = request.generation
+                 "DELETE or POISON reached a slot that was reused";
+          if request.operation = OP_DELETE then
+            assert record_state[p][request.generation] != RECORD_HELD "held record lost at DELETE";
+            Saw(SEEN_COMPLETE);
+            ClearEntry(chosen);
+          else
+            entry[chosen].poison := true;
+          endif;
+          NoteIndexWrite();
+          outcome := RESULT_DONE;
+        else
+          if entry[chosen].valid then
+            Saw(SEEN_FOREIGN_SLOT);
+          endif;
+          outcome := RESULT_IGNORED;
+        endif;
+      endswitch;
+    endif;
     index_response[p].active := true;
     index_response[p].operation := request.operation;
     index_response[p].outcome := outcome;
@@ -910,13 +956,14 @@ ruleset p: Port do
   end;
 end;
 
--- Epoch bump after the tracker has acknowledged the flush and every write of
--- the pair has entered the queue
+-- A port flush is answered once the tracker has acknowledged it and every
+-- write of the pair has entered the queue. Every entry of the port then
+-- present must never match again. The epoch moves only if the port has
+-- inserted since its last move, and a move onto the retired value is owed.
 
 ruleset p: Port do
-  rule "index bumps port epoch"
-    flush_request[p] & (flush_ack[p] | BROKEN = 6) & bump_guard[p] = 0
-    & (!LinkHasWrite(p) | BROKEN = 14)
+  rule "index answers port flush"
+    flush_request[p] & (flush_ack[p] | BROKEN = 6) & (!LinkHasWrite(p) | BROKEN = 14)
   ==>
   begin
     for s: Slot do
@@ -924,42 +971,55 @@ ruleset p: Port do
         entry[s].stale := true;
       endif;
     endfor;
-    Saw(SEEN_BUMP);
-    epoch[p] := 1 - epoch[p];
-    bump_guard[p] := 2;
+    if !epoch_used[p] | BROKEN = 22 then
+      Saw(SEEN_SKIP);
+    elsif retired[p] = 0 | BROKEN = 21 then
+      MoveEpoch(p);
+    else
+      Saw(SEEN_OWED);
+      epoch_owed[p] := true;
+    endif;
     flush_request[p] := false;
     flush_ack[p] := false;
+  end;
+
+  rule "index takes owed epoch move"
+    epoch_owed[p] & retired[p] = 0
+  ==>
+  begin
+    MoveEpoch(p);
   end;
 end;
 
 -- Sweep on port B, read then write
 
 -- The sweep takes the slots in any order, which covers every pace of the
--- real one, except while an epoch bump waits for whole passes in order.
+-- real one, except while a port has a retired epoch value, when it takes
+-- whole passes in order.
 ruleset s: Slot do
   rule "sweep reads"
     !sweep.pending
-    & (BumpWaiting() ? s = sweep.position
+    & (PassesCount() ? s = sweep.position
                      : entry[s].valid & (entry[s].epoch != epoch[entry[s].port] | entry[s].age >= FREE_AGE))
   ==>
   begin
     -- close the previous pass and open a new one
-    if BumpWaiting() & s = 0 then
+    if PassesCount() & s = 0 then
       for p: Port do
-        if bump_guard[p] = 1 & (sweep.clean | BROKEN = 11) then
-          bump_guard[p] := 0;
+        if pass_clean[p] | BROKEN = 11 then
+          retired[p] := retired[p] - pass_retired[p];
         endif;
-        if bump_guard[p] = 2 then
-          bump_guard[p] := 1;
-        endif;
+        pass_retired[p] := retired[p];
+        pass_clean[p] := true;
       endfor;
-      sweep.clean := true;
     endif;
-    if BumpWaiting() then
+    if PassesCount() then
       sweep.position := (s + 1) % SLOTS;
     else
       sweep.position := 0;
-      sweep.clean := true;
+      for p: Port do
+        pass_clean[p] := true;
+      endfor;
     endif;
 
     if entry[s].valid
@@ -980,7 +1040,7 @@ rule "sweep writes"
 begin
   if sweep.port_a_wrote & BROKEN != 3 then
     if sweep.flushed then
-      sweep.clean := false;
+      pass_clean[sweep.port] := false;
     endif;
     if BROKEN = 4 then
       CountRemoval(sweep.slot);
@@ -1262,7 +1322,7 @@ invariant "a held record belongs to a datagram in the index"
 
 invariant "a flushed datagram never matches again"
   forall s: Slot do
-    entry[s].valid & entry[s].stale -> entry[s].epoch != epoch[entry[s].port]
+    entry[s].valid & entry[s].stale -> entry[s].epoch != epoch[entry[s].port] | epoch_owed[entry[s].port]
   endforall;
 
 invariant "a record being released has its command"

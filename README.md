@@ -104,7 +104,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 |---|---|
 | Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested, and every row of the review table names a test or run that exists or says that none does |
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
-| Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset, and `make model-broken` catches all 20 fault variants (`runs/protocol_models.md`) |
+| Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset and one an owed epoch move, and `make model-broken` catches all 23 fault variants of the record model and 8 of the index model (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map, a 1,024-bucket budget table per tracker; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
 | Top-level testbench | 58 of 58 CI cases pass against the reference model, none listed as a miss, 12 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |

@@ -2,6 +2,42 @@
 
 The two Murphi models in `protocol/` were checked with Rumur v2025.02.02-1 (Debian package `rumur`). Each verifier was generated with `--deadlock-detection stuck --pack-state off` and compiled with `cc -O2 -mcx16 -lpthread`. The runs below were made with `make model` and `make model-broken` in `protocol/` on the 15-core project machine. Passing runs and runs that collect every error use three verifier threads. Since the second check, a run that must stop on a given first error uses one thread.
 
+## Results after the epoch moves
+
+The index now answers every port flush at once (`runs/port_flush_epoch.md`), and the record model was changed to match: the bump guard is replaced by the port's `epoch_used` flag, a retired value per port (one epoch bit gives one), its pass snapshot, a clean flag per port and the `epoch_owed` flag, with the owed port's LOOKUP and INSERT answered as a miss and a full table. The ghost flag of a flushed datagram is set at every flush, the invariant allows it on the current epoch only while the move is owed, and every LOOKUP match asserts that its entry is not flushed. `record-epoch` now gives port 0 three fragments and port 1 none, so that a second move can be owed and a fragment refused while it is.
+
+`make model` passed in 268 s with every witness hit, among them the three new ones:
+
+```
+PASS record-epoch: 1196938 states, 19 s, no error
+PASS record-flush-reset: 2843550 states, 45 s, no error
+```
+
+| Configuration | States after the links | Check (s) | States after the epoch moves | Check (s) |
+|---|---|---|---|---|
+| record-timing | 888,732 | 18 | 888,732 | 16 |
+| record-flush | 1,372,328 | 24 | 1,036,749 | 15 |
+| record-reset | 54,052 | 1 | 54,512 | 1 |
+| record-reset-pair | 228,664 | 4 | 235,377 | 4 |
+| record-epoch | 384,699 | 5 | 1,196,938 | 19 |
+| record-flush-reset | 3,696,649 | 64 | 2,843,550 | 45 |
+| index-table | 1,194,316 | 35 | 1,194,316 | 32 |
+| index-keyed | 513,360 | 11 | 513,360 | 10 |
+| index-flush | 171,417 | 5 | 171,417 | 4 |
+
+`record-flush` and `record-flush-reset` have fewer states because a flush no longer waits for whole passes in order. A first `record-epoch` with port 1's one fragment as well timed out at 300 s with three threads, and port 1 sends nothing in the committed configuration, which leaves the other port's claims of a flushed slot to `record-flush`.
+
+`make model-broken` passed in 556 s: all 36 runs stopped on the failure expected of their fault. The new variants and variant 11, whose fault is now a dirty pass that frees the retired value:
+
+```
+PASS record-broken-11: 151769 states, 3 s, caught: invariant "a flushed datagram never matches again" failed
+PASS record-broken-21: 25750 states, 0 s, caught: invariant "a flushed datagram never matches again" failed
+PASS record-broken-22: 557 states, 0 s, caught: invariant "a flushed datagram never matches again" failed
+PASS record-broken-23: 65259 states, 1 s, caught: Assertion failed: ...: a flushed datagram never matches again
+```
+
+The index pipeline model was not changed. It flushes port 0 once, which always moves the epoch, and the 16 values, the retired count and the owed move of the hardware are left to the index unit tests.
+
 ## Results after the pair links
 
 The models were checked again after each pair was given registered links to the index and the SRAM queue. The record model now has one link per pair into the queue, one release context per pair, no withdrawal of index requests, the own-port rule of DELETE and POISON, the write conditions of DELETE and of the epoch bump, and a storage reset that clears the index only after the aborted jobs and the links have drained. The index model changed only in its port flush, which now leaves a request in the receive register to be granted.
