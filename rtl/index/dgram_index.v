@@ -463,6 +463,7 @@ module dgram_index (
       a_write    <= 1'b0;
       rsp_valid  <= 4'd0;
       last_grant <= 2'd0;
+      op_blocked <= 1'b0;
     end
   end
 
