@@ -1,7 +1,7 @@
 Design Review
 =============
 
-Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B8 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL, and rows L9 and L10 from the record protocol model rerun on the links.
+Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B9 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL, and rows L9 and L10 from the record protocol model rerun on the links.
 
 Test cases are named as in ``tests/cases`` (CI) or as the long cases that ``tools/gen_cases.py --long`` writes. Unit tests are named by their folder under ``tests/unit`` and their scenario, case or target, and the protocol model by its file under ``protocol``. Where no test exists yet, the row says so.
 
@@ -168,6 +168,11 @@ Faults found while building
      - high
      - A sweep write is dropped when port A reads or writes the bucket at any cycle from the sweep's read to its write.
      - protocol model ``index_pipeline.m`` (variant 3 shows the failure); the eight index unit scenarios ``sweep_hazard_*``, among them ``sweep_hazard_read_final`` and ``sweep_hazard_lookup_final`` (a port A read in the sweep's write cycle)
+   * - B9
+     - Network port 0 is reset through ``CONTROL`` five times, 22 us apart, with the first fragment of a new datagram after each of the first four resets and the last fragments of all four after the fifth. The index moved an epoch only after a whole clean sweep pass since its last move, so the second flush waited in its sequence for about 70 us, the tracker stayed in its flush, and the later resets started no flush, moved no epoch and cleared no budget table. Three of the four last fragments completed their old datagrams, and every fragment read while the sequence was open was marked as read before the flush and passed the budget without a bucket update.
+     - high
+     - The index answers every flush in the next cycle. A flush moves the epoch when the port has inserted since its last move, each value left stays retired until a clean pass that started after the move has ended, and a move onto a retired value is owed while the port's lookups and inserts are refused. Every receive reset starts a flush of its own, and the walker marks only the frame in progress when a flush starts.
+     - index unit scenarios ``epoch_burst``, ``epoch_owed``, ``epoch_unclean_pass`` and ``sweep_epoch``, which fail on the previous index, and ``make -C tests/unit/index bugcheck``; protocol model ``record.m`` in ``record-epoch`` (variants 11, 21, 22 and 23 show the failures); model unit test ``test_sixteen_flushes_within_the_epoch_span_are_refused``. No top-level case is written yet.
 
 Link review
 -----------

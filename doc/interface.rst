@@ -108,7 +108,8 @@ c    Network port counter    Counts
 11   ``drop_small_first``    first fragments below ``MIN_FIRST``
 12   ``drop_rate``           fragments refused by the fragment-rate policer
 13   ``drop_buffer_full``    fragments with no room in the fragment buffer
-14   ``drop_index_full``     new datagrams with no free index slot
+14   ``drop_index_full``     new datagrams with no free index slot, and fragments refused while the port
+                             waits for a free epoch value
 15   ``drop_overlap``        fragments that overlap, poisoning their datagram
 16   ``drop_holes``          fragments that would need more than three holes
 17   ``drop_span``           header chains that need a fourth fragment
@@ -263,7 +264,12 @@ Reset                       Access on the first enabled edge       Outcome
 ==========================  =====================================  =====================================================
 network port (``CONTROL``   a frame on that network port           received. The policers and the egress credit start
 bit or stopped clock)                                              fresh, and a fragment starts a new datagram in the
-                                                                   port's new epoch.
+                                                                   port's new epoch. Where this flush is the 16th of the
+                                                                   port within two sweep passes, each after new
+                                                                   datagrams, the port's fragments are dropped and
+                                                                   counted in ``drop_index_full`` until the sweep frees
+                                                                   the epoch value, normally within 380 us of the first
+                                                                   of those flushes (specification, Port flush).
 gateway port                a frame on that gateway port           checked and forwarded to its network port
 ``tx_clk``                  a frame on any network or gateway      sent on the paired port
                             port
@@ -330,6 +336,11 @@ a port flush and that port's fragments in flight    The tracker aborts its job (
 a port flush and a DELETE in the index link         The DELETE completes against the old epoch and counts ``dgram_complete``,
                                                     whether or not the flush aborts its job, so the datagram never counts in
                                                     ``dgram_flushed``.
+two flushes of one network port close together      Each is a flush of its own, however close: the port's later fragments
+                                                    start new datagrams, and its budget table is set full before its next
+                                                    fragment is decided. A reset that begins while the previous flush still
+                                                    runs starts its flush when that one has ended. Only the 16th within two
+                                                    sweep passes can wait, as given under Resets at the ports.
 a resume read and the write of the same record      The tracker issues both on its own SRAM port, and the controller serves
                                                     requests in the order accepted, so the read always returns the new record.
 two requesters on one SRAM word                     Cannot happen: descriptors belong to the tracker of their port and rings to

@@ -412,6 +412,8 @@ The index pipeline and the datagram record protocol were model-checked in Murphi
 
 Port B serves the sweep, which reads every entry at least once per millisecond. It clears a valid entry of an old epoch (``dgram_flushed``) and a valid entry whose age is at least ``thr + 32`` (``dgram_timeout`` unless poisoned). A sweep write is dropped if port A wrote the same bucket between the sweep's read and write, or reads it in the cycle of the sweep's write, and the entry is looked at again on the next pass. The sweep counts an entry only when its write goes through.
 
+A sweep pass reads the 2,048 buckets one every 4 cycles, 8,192 cycles (91 us), if nothing holds it up. The events that the sweep and the inserts count go to the statistics one per cycle per port, and the sweep waits while any port has 16 or more of them pending. A step can add eight events to one port, so a pass that clears a table full of one port's entries is paced by that port's events: 16,384 cycles (182 us), plus one cycle for each entry that the trackers add during the pass, which at the rated 1.2 million fragments per second is under 3 us. A pass therefore takes at most 190 us, unless a storage clear falls in it. The clear holds the sweep for its 2,048 cycles and then while the events of the entries it cleared drain, up to 16,384 cycles, but it leaves the table empty, so the rest of that pass and the whole next pass take about 91 us each.
+
 An entry is timed out for lookups at ``thr`` but becomes free only at ``thr + 32`` (1.024 ms later). A tracker is never more than 1 ms behind its input, so a tracker that is in the middle of a descriptor read-modify-write can never see its slot claimed by another tracker.
 
 External SRAM
@@ -485,7 +487,7 @@ The links keep the following orders.
 * Every request of a pair enters the queue in the order the pair accepted it.
 * The tracker writes a release command only when its own request register is empty, so every word of the released records is in the link before the release context can read any of them.
 * A DELETE waits in the pair until none of the pair's writes is outside the queue, waiting in the tracker's register included. The tracker issues nothing while it waits for the answer, so the wait ends within the link's drain time. The last write-back of the datagram is then in the queue ahead of any descriptor write of the slot's next owner.
-* A port flush moves the epoch only after the tracker has acknowledged and none of the pair's writes is outside the queue.
+* A port flush moves the epoch, or sets it owed, only after the tracker has acknowledged and none of the pair's writes is outside the queue. While a move is owed the port's new jobs are refused at the index, so none of them writes the SRAM.
 * A storage reset first aborts every tracker's job as a port flush does, and the index answers the requests already sent against the old table. The index is cleared and the rings are emptied only when every tracker has acknowledged and no pair has a write outside the queue, so no job from before the reset meets the cleared index and no old write lands on a new descriptor. DELETE and POISON act only on a valid entry of their own port.
 
 Every link is reset with the core, both ends together. A port flush and a storage reset leave the links running, so that every request in them completes.
@@ -503,7 +505,24 @@ Because ages are counted in 32 us units and the receive ports drift against ``co
 Port flush
 ~~~~~~~~~~
 
-When a receive clock stops (no edge seen by a watchdog in ``core_clk`` for 1 us), or the host sets a port's reset bit, that port's receive domain is held in reset. The tracker of a network port aborts its work, and then the index increments the port's 4-bit epoch. Lookups match only the current epoch, so the port resumes as soon as its clock returns, and the sweep clears the old entries and counts each in ``dgram_flushed``. A second increment waits for one full sweep pass in which no write to an old-epoch entry was dropped, so an epoch value is never reused while old entries remain. None of this uses the SRAM, so the other ports see no change.
+When a receive clock stops (no edge seen by a watchdog in ``core_clk`` for 1 us), or the host sets a port's reset bit, that port's receive domain is held in reset. The tracker of a network port aborts its work, and the index then answers the flush in the following cycle, normally by moving the port's 4-bit epoch to its next value. Lookups match only the current epoch, so the port resumes as soon as its clock returns, and the sweep clears the old entries and counts each in ``dgram_flushed``. The flush also sets the port's budget table full (section Clears). Every reset and every stopped clock starts a flush of its own, and one that begins while the port's previous flush is still running starts its flush as soon as that one has ended. None of this uses the SRAM, so the other ports see no change.
+
+An epoch value must not come back while entries of the port with that value remain. The index keeps four registers per port for this.
+
+================  ==================================================================================
+Register          Meaning
+================  ==================================================================================
+``inserted``      the port has written an entry since its epoch last moved
+``retired``       how many of the values just below the current one may still be in the table, 0 to 15
+``pass_retired``  how many of those the current sweep pass clears
+``epoch_owed``    the move of the port's last flush waits for a free value
+================  ==================================================================================
+
+A flush of a port that has inserted nothing since its last move leaves the epoch as it is, because the current epoch then holds none of the port's entries. Any other flush moves the epoch and adds one to ``retired``. At the start of each sweep pass, the ``pass_retired`` oldest values are freed if the pass that has just ended dropped no sweep write to an old-epoch entry of the port, and ``pass_retired`` is then set to the number still retired, not counting a value retired in that cycle. A value is therefore free once a whole pass that started after the move that left it has ended clean. A storage clear frees every value and clears the four registers.
+
+A move has to wait only when it would return to the value that the port left 15 moves earlier and that value is still retired. So no flush waits unless 16 moves of one port fall within two sweep passes, which is 182 us when the sweep runs at its own pace and at most 380 us, also across a storage clear, plus one pass of up to 190 us for each pass that dropped a sweep write to one of the port's old entries. Only a flush that follows a new datagram of the port moves the epoch, so a port can take 15 flushes in quick succession, each after new datagrams of its own, without any wait.
+
+A flush whose move has to wait ends at once all the same, and ``epoch_owed`` is set. Until the value is free the index refuses the port's lookups and inserts: a lookup matches nothing and an insert finds no free candidate, so each fragment of the port is dropped and counted in ``drop_index_full``. The move is made in the first cycle in which the value is free, at most two sweep passes after the first of the 16 moves and one more for each pass that dropped a write to one of the port's old entries. Refusing keeps the tracker in step with its input, where holding the port for the same time would leave the tracker up to 380 us behind it, and longer after dropped sweep writes, against the 1 ms that the free margin of the index allows and the 0.6 ms in which an admitted fragment must leave (section Buffers).
 
 Resets
 ~~~~~~

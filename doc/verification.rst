@@ -88,6 +88,8 @@ The model refuses a case when a decision depends on a timing that the stimulus d
      - the fragment may be decided with the old or the new key, shape, enable and table. A fragment is decided with the settings in force at its close request, and the flip of a clear waits at most 12 core cycles for an update in flight, so a write outside this window has a known outcome, also one that takes effect while the fragment arrives
    * - Four clears of one network port fall within 24.8 us, on a port whose budget is enabled at any time in the case. Clears are port flushes (a port reset, a stopped clock or a reset timed from a DELETE), ``sram`` resets, ``BUDGET_KEY`` writes and ``BUDGET_SHAPEp`` writes that are taken; ``core`` and ``host`` resets do not count
      - the fourth flip waits until the refresh pass has rewritten the generation that it would reuse, and the pass phase is unknown. 24.8 us is one pass (2,048 core cycles) and 1 us on each side
+   * - Sixteen flushes of one network port fall within 600 us. Flushes are port resets, stopped clocks and resets timed from a DELETE, counted whether or not the port inserted between them
+     - the 16th can find its epoch value still retired, and the port's fragments are then refused for a time that depends on the position of the sweep. 600 us is two sweep passes of at most 190 us and one more for a dropped sweep write
    * - Another frame of the port ends less than 32 us before the fragment that completes the datagram of a reset timed from a DELETE, or starts before that reset has ended
      - the completing fragment's job must start at once and nothing else may meet the flush
    * - A datagram of the port completes less than 2 us before a reset timed from a DELETE is armed
