@@ -56,6 +56,12 @@ any domain                         each FIFO peer              bit, both ways   
 SCK, CS_n, MOSI                    ``core_clk``                bit                  SPI target inputs
 =================================  ==========================  ===================  ==================================
 
+A synchronizer can take each bit that is changing as old or new, so a Gray value that crosses must change in at most one bit per clock of its source. Every such value is a count that steps by one at most once per source clock: the FIFO read pointers, the write pointers of the FIFOs that publish every write, ``gtime``, bits 31:4 of the byte stamp and the event counts of the receive and transmit domains.
+
+The return, cut-through and fragment FIFOs publish their write pointer only when the writer commits, and one commit can move the committed pointer by a whole frame. Their write side therefore shows the reader a second pointer, which steps one word per write clock towards the committed pointer and never passes it. A rewind goes back to the committed pointer, so it never takes back a word that the reader can see.
+
+A reset or flush clears a pointer to zero in one clock, which the rule does not cover. Each FIFO side holds its view of the peer's pointer at zero for seven clocks after its own clear, while that change crosses. The event counts are taken up again from their synchronized value after a reset of either side (specification, section Receive).
+
 Crossing check
 ~~~~~~~~~~~~~~
 
@@ -80,7 +86,7 @@ Crossing between                                           Bound
 a 125 MHz clock and ``core_clk`` or another 125 MHz clock  8.00 ns
 =========================================================  ========
 
-For a Gray-coded pointer or count the bound keeps the bits of one value within one period of each other, so the receiving side never samples two changes at once. For a single bit and for the asynchronous assertion of a reset it keeps the latency of the crossing to a known number of cycles.
+For a Gray-coded pointer or count the bound is at most one period of the source clock. Each value differs from the last in one bit (section Clock crossings), so every change arrives before the next one starts, and the receiving side samples either the old value or the new one. For a single bit and for the asynchronous assertion of a reset it keeps the latency of the crossing to a known number of cycles.
 
 Two kinds of crossing have no bound. Crossings from a pin or from PLL lock have no launch clock, and they enter only reset synchronizers and bit synchronizers as levels. The storage read of a crossing FIFO (LUT RAM written in one clock, read into ``head_slice`` in the other) has no routed delay, because nextpnr does not time a LUT RAM from its write clock to its read output. The FIFO shows a word to the reader at least three reading-clock edges after its write and reads the head word again at every edge, which leaves the storage path at least two periods of the reading clock. Note that nextpnr does not time a path through the asynchronous set or reset of a flop to its output, and neither does the check.
 

@@ -8,7 +8,7 @@ This document gives the behaviour you can see at the ports and registers, the fo
 Clocks and time
 ---------------
 
-Eleven clocks run in the design. They are unrelated for timing purposes, and every crossing between them is an asynchronous FIFO with Gray-coded pointers or a two-flop synchronizer on one bit or on a Gray-coded count.
+Eleven clocks run in the design. They are unrelated for timing purposes, and every crossing between them is an asynchronous FIFO with Gray-coded pointers or a two-flop synchronizer on one bit or on a Gray-coded count. A Gray value that crosses changes in at most one bit per clock of its source. A crossing FIFO whose writer commits several words at once therefore shows them to the reader one per write clock, faster than a transmitter reads them.
 
 ========================  =========  ============================================================
 Clock                     Frequency  Logic
@@ -85,7 +85,7 @@ Every frame counts in ``rx_frames``, runts and errored frames included. Unfragme
 Cut-through path
 ~~~~~~~~~~~~~~~~
 
-The walker writes every word of every frame into the cut-through FIFO of its pair (4,096 words) and into its fragment buffer at the same time. A word in the cut-through FIFO becomes visible to the transmit side only when the walker commits it. On a cut-through decision the walker commits once 64 bytes are written or the frame has ended, and then after every word. On any other decision it rewinds the words it wrote. The transmit MAC therefore sees a cut-through frame only once it has reached its start threshold, and runts never start.
+The walker writes every word of every frame into the cut-through FIFO of its pair (4,096 words) and into its fragment buffer at the same time. A word in the cut-through FIFO becomes visible to the transmit side only when the walker commits it. On a cut-through decision the walker commits once 64 bytes are written or the frame has ended, and then after every word. On any other decision it rewinds the words it wrote. The transmit MAC therefore sees a cut-through frame only once it has reached its start threshold, and runts never start. The FIFO's write side shows the first word of a commit to the reader one ``core_clk`` cycle after the commit, and all 16 words of the commit at 64 bytes 16 cycles after it.
 
 While the current frame is undecided and 64 or more of its bytes have arrived, the walker raises ``undecided_long``. The transmit MAC starts no fragment while this signal is high, so a frame with a long extension-header chain waits behind at most one fragment, just like any other unfragmented frame. A frame that is known to be a fragment does not count as undecided here, because it can never go cut-through and would otherwise keep fragments from leaving at line rate.
 

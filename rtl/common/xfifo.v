@@ -116,18 +116,43 @@ module xfifo #(
       wr_ptr      <= {PTR_BITS{1'b0}};
       wr_ptr_inc  <= {{ADDR_BITS{1'b0}}, 1'b1};
       wr_pub      <= {PTR_BITS{1'b0}};
-      wr_pub_gray <= {PTR_BITS{1'b0}};
       free_words  <= DEPTH;
       wr_full     <= 1'b0;
     end else begin
       wr_ptr      <= wr_ptr_next;
       wr_ptr_inc  <= wr_ptr_next + 1'b1;
       wr_pub      <= wr_pub_next;
-      wr_pub_gray <= to_gray(wr_pub_next);
       free_words  <= wr_limit - wr_ptr_next;
       wr_full     <= wr_ptr_next == wr_limit;
     end
   end
+
+  // Write side: pointer shown to the reader
+  // The reader's synchronizer may take each changing bit of wr_pub_gray old
+  // or new, so the Gray value must change in at most one bit per clock. A
+  // commit can move wr_pub by many words, and the shown pointer then steps
+  // towards it one word per clock. It never passes wr_pub, so a rewind never
+  // takes back a word that the reader can see.
+  generate
+    if (AUTO_COMMIT != 0) begin : show_each_write
+      always @(posedge wr_clk)
+        if (wr_clear) wr_pub_gray <= {PTR_BITS{1'b0}};
+        else wr_pub_gray <= to_gray(wr_pub_next);
+    end else begin : show_by_steps
+      reg [PTR_BITS-1:0] wr_shown, wr_shown_inc;
+
+      always @(posedge wr_clk)
+        if (wr_clear) begin
+          wr_shown     <= {PTR_BITS{1'b0}};
+          wr_shown_inc <= {{ADDR_BITS{1'b0}}, 1'b1};
+          wr_pub_gray  <= {PTR_BITS{1'b0}};
+        end else if (wr_shown != wr_pub) begin
+          wr_shown     <= wr_shown_inc;
+          wr_shown_inc <= wr_shown_inc + 1'b1;
+          wr_pub_gray  <= to_gray(wr_shown_inc);
+        end
+    end
+  endgenerate
 
   assign wr_free  = wr_clear_port ? {PTR_BITS{1'b0}} : free_words;
   assign wr_ready = ~wr_clear_port;
