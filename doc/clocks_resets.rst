@@ -56,7 +56,7 @@ any domain                         each FIFO peer              bit, both ways   
 SCK, CS_n, MOSI                    ``core_clk``                bit                  SPI target inputs
 =================================  ==========================  ===================  ==================================
 
-A synchronizer can take each bit that is changing as old or new, so a Gray value that crosses must change in at most one bit per clock of its source. Every such value is a count that steps by one at most once per source clock: the FIFO read pointers, the write pointers of the FIFOs that publish every write, ``gtime``, bits 31:4 of the byte stamp and the event counts of the receive and transmit domains.
+A synchronizer can take each bit that is changing as old or new, so a Gray value that crosses must change in at most one bit per clock of its source. Every such value is a count that steps by one at most once per source clock: the FIFO read pointers, the write pointers of the FIFOs that publish every write, ``gtime``, bits 31:4 of the byte stamp and the event counts of the receive and transmit domains. A simulation check at each of them stops the run when the value changes in more than one bit (verification document, section Gray step check).
 
 The return, cut-through and fragment FIFOs publish their write pointer only when the writer commits, and one commit can move the committed pointer by a whole frame. Their write side therefore shows the reader a second pointer, which steps one word per write clock towards the committed pointer and never passes it. A rewind goes back to the committed pointer, so it never takes back a word that the reader can see.
 

@@ -175,6 +175,13 @@ Reset accesses in the unit tests
 
 Two unit tests make the same kind of access inside the design. The SRAM test ``tests/unit/sram/tb_first_cycle.v`` presents a write in the first core cycle after a core reset, an SRAM clock reset and both together end, and reads it back. The I/O test ``tests/unit/io/tb_xfifo_first.v`` writes a crossing FIFO in the first write clock after a reset of its write side, its read side and both, and checks that every word taken while ``wr_ready`` is high comes out once and in order, and that the write side refuses for at most three write clocks after a read-side reset. The release context test ``tests/unit/egress/tb_context_flush.v`` gives a single-cycle flush pulse at 400 different points of its work and checks that every record of a taken command ends as exactly one of ``frag_released``, ``drop_egress`` and ``drop_poisoned``, and that no record from before the pulse starts to leave after it.
 
+Gray step check
+~~~~~~~~~~~~~~~
+
+Every Gray value that crosses clocks is checked at its source by ``rtl/common/gray_step_check.v``: both pointers of every crossing FIFO, each ``gray_counter``, ``gtime`` and the Gray count of the byte stamp. The check stops the run with ``$fatal`` when the value differs from the one a clock earlier in more than one bit, except in the clock that follows a reset or clear of its side. The module and its instances sit inside ``ifndef SYNTHESIS``, so Verilator and Icarus build the check into every unit test, top-level case and four-state run that holds one of these sources, and synthesis leaves it out. The gate-level run has none.
+
+In an RTL simulation every bit of a value changes at the same instant, so the check shows only that no source offers its synchronizer more than one changing bit. It does not model a bit that lands a clock late. On a crossing FIFO that shows each commit to the reader in one step, the check stops the I/O unit tests ``tb_xfifo`` in commit mode, ``tb_port_resets`` and ``tb_loopback``, and the top-level case ``forged_shim``, at the first commit of a frame of several words.
+
 Expected output
 ~~~~~~~~~~~~~~~
 

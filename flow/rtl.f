@@ -7,6 +7,7 @@ rtl/common/event_merge.v
 rtl/common/fwft_stage.v
 rtl/common/gray_count_sync.v
 rtl/common/gray_counter.v
+rtl/common/gray_step_check.v
 rtl/common/gtime_counter.v
 rtl/common/reset_sync.v
 rtl/common/sync_bit.v

@@ -23,6 +23,10 @@ module gray_counter #(
 
   assign gray = count_gray;
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(WIDTH)) gray_step (.clk(clk), .rst(rst), .gray(count_gray));
+`endif
+
 endmodule
 
 `default_nettype wire

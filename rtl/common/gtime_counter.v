@@ -27,5 +27,9 @@ module gtime_counter #(
       gtime_gray <= gtime ^ (gtime >> 1);
     end
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(10)) gray_step (.clk(clk), .rst(rst), .gray(gtime_gray));
+`endif
+
 endmodule
 `default_nettype wire

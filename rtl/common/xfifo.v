@@ -246,6 +246,12 @@ module xfifo #(
   assign rd_count = rd_clear ? {PTR_BITS{1'b0}} : wr_seen - rd_ptr;
   assign rd_ready = ~rd_clear;
 
+`ifndef SYNTHESIS
+  // Check that each crossing pointer steps one bit at a time
+  gray_step_check #(.WIDTH(PTR_BITS)) wr_gray_step (.clk(wr_clk), .rst(wr_clear), .gray(wr_pub_gray));
+  gray_step_check #(.WIDTH(PTR_BITS)) rd_gray_step (.clk(rd_clk), .rst(rd_clear), .gray(rd_gray));
+`endif
+
   // Flush acknowledges, raised one cycle after the side cleared its pointer
   // Each leaves its own domain from a flop that the domain reset sets
   // asynchronously, so a side whose clock has stopped still acknowledges

@@ -49,6 +49,10 @@ module mac_rx #(
     if (rst) stamp_gray <= 28'd0;
     else stamp_gray <= stamp[31:4] ^ {1'b0, stamp[31:5]};
 
+`ifndef SYNTHESIS
+  gray_step_check #(.WIDTH(28)) stamp_gray_step (.clk(clk), .rst(rst), .gray(stamp_gray));
+`endif
+
   // Synchronize gtime
   (* async_reg = "true" *) reg [9:0] gtime_meta;
   reg [9:0] gtime_sync;

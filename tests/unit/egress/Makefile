@@ -24,7 +24,7 @@ merge:
 	@mkdir -p $(BUILD)/merge
 	python3 gen_merge_vectors.py $(BUILD)/merge 240 1
 	$(IVERILOG) -o $(BUILD)/merge/tb.vvp tb_egress_merge.v $(RTL)/egress/egress_merge.v \
-	  $(RTL)/common/crc32.v $(RTL)/common/xfifo.v
+	  $(RTL)/common/crc32.v $(RTL)/common/xfifo.v $(RTL)/common/gray_step_check.v
 	cd $(BUILD)/merge && vvp -n tb.vvp $$(cat plusargs) | tee run.log
 	@grep -q '^PASS' $(BUILD)/merge/run.log
 

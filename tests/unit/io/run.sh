@@ -69,10 +69,11 @@ for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9
   set -- $config
   simulate "xfifo_a$1_c$2_w$3_r$4" tb_xfifo 600 \
     -Ptb_xfifo.ADDR_BITS=$1 -Ptb_xfifo.AUTO_COMMIT=$2 -Ptb_xfifo.WR_HALF=$3 -Ptb_xfifo.RD_HALF=$4 \
-    tests/unit/io/tb_xfifo.v rtl/common/xfifo.v
+    tests/unit/io/tb_xfifo.v rtl/common/xfifo.v rtl/common/gray_step_check.v
 done
 
-simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v
+simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v \
+  rtl/common/gray_step_check.v
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
 simulate port_resets tb_port_resets 900 tests/unit/io/tb_port_resets.v tests/unit/io/rgmii_models.v $rtl $models
 simulate loopback tb_loopback 1800 tests/unit/io/tb_loopback.v tests/unit/io/rgmii_models.v $rtl $models

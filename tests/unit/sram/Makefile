@@ -6,8 +6,9 @@ RTL   := $(ROOT)/rtl
 IVERILOG := iverilog -g2012 -Wall -Wno-timescale
 
 SOURCES := $(RTL)/sram/sram_subsystem.v $(RTL)/sram/sram_arbiter.v $(RTL)/sram/sram_ctrl.v \
-           $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v
-CONTROLLER := $(RTL)/sram/sram_ctrl.v $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v
+           $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v $(RTL)/common/gray_step_check.v
+CONTROLLER := $(RTL)/sram/sram_ctrl.v $(RTL)/sram/sram_phy.v $(RTL)/sram/secded72.v $(RTL)/common/xfifo.v \
+              $(RTL)/common/gray_step_check.v
 MODELS  := $(ROOT)/tb/models/zbt_sram.v $(ROOT)/tb/sim/ecp5_prims.v \
            $(RTL)/common/reset_sync.v
 LINKS   := $(RTL)/sram/pair_sram_port.v $(RTL)/common/credit_link.v $(RTL)/common/relay_pipe.v

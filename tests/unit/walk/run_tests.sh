@@ -13,7 +13,7 @@ done
 echo "== generating cases"
 python3 "$here/gen_cases.py" "$build/cases" || exit 1
 
-sources="$root/rtl/walk/walker.v $root/rtl/walk/token_bucket.v $root/rtl/walk/frag_buffer.v $root/rtl/common/xfifo.v $here/tb_walker.v"
+sources="$root/rtl/walk/walker.v $root/rtl/walk/token_bucket.v $root/rtl/walk/frag_buffer.v $root/rtl/common/xfifo.v $root/rtl/common/gray_step_check.v $here/tb_walker.v"
 for bits in 12 6; do
   echo "== compiling the testbench with a CT FIFO of 2^$bits words"
   iverilog -g2005 -Wall -Wno-timescale -I "$root/rtl/walk" -DCT_BITS=$bits -s tb_walker \
