@@ -186,6 +186,13 @@ Two unit tests make the same kind of access inside the design. The SRAM test ``t
 
 The I/O test ``tests/unit/io/tb_rx_after_reset.v`` checks that a frame whose preamble starts while its port is in reset is lost without a count, on a network port and on a gateway port. With the port's reset bit set, a 285-byte frame arrives whose payload holds 160 bytes of 0x55, one 0xD5 and a whole 64-byte frame with a good FCS. The bit is cleared so that the receive MAC leaves reset at six points in the run of 0x55 and at one in the preamble. A 100-byte frame with a 0xD5 at byte 14 is released at nine points around that byte, at least one of them on it. Every time, the network port must hand nothing to the core and count no lost frame, and the gateway port must count nothing and send nothing. The test prints the wire byte at which each MAC left reset, and fails if a release misses its place. Two frames are then timed against the release of the domain reset in ``reset_ctrl``. One has its first preamble byte on the wire 2 ns before the release, sampled by the edge that releases it, and must be lost as well. The other starts on the first enabled edge, 8 ns later, and must be received whole.
 
+Gray step check
+~~~~~~~~~~~~~~~
+
+Every Gray value that crosses clocks is checked at its source by ``rtl/common/gray_step_check.v``: both pointers of every crossing FIFO, each ``gray_counter``, ``gtime`` and the Gray count of the byte stamp. The check stops the run with ``$fatal`` when the value differs from the one a clock earlier in more than one bit, except in the clock that follows a reset or clear of its side. The module and its instances sit inside ``ifndef SYNTHESIS``, so Verilator and Icarus build the check into every unit test, top-level case and four-state run that holds one of these sources, and synthesis leaves it out. The gate-level run has none.
+
+In an RTL simulation every bit of a value changes at the same instant, so the check shows only that no source offers its synchronizer more than one changing bit. It does not model a bit that lands a clock late, which ``tests/unit/io/tb_xfifo_skew.v`` does for the crossing FIFOs. On a crossing FIFO that shows each commit to the reader in one step, the check stops the I/O unit tests ``tb_xfifo`` in commit mode, ``tb_port_resets`` and ``tb_loopback``, and the top-level case ``forged_shim``, at the first commit of a frame of several words.
+
 Expected output
 ~~~~~~~~~~~~~~~
 

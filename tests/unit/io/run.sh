@@ -69,10 +69,11 @@ for config in "4 1 4000 5555" "4 0 4000 5555" "4 1 5555 3333" "4 0 5555 3333" "9
   set -- $config
   simulate "xfifo_a$1_c$2_w$3_r$4" tb_xfifo 600 \
     -Ptb_xfifo.ADDR_BITS=$1 -Ptb_xfifo.AUTO_COMMIT=$2 -Ptb_xfifo.WR_HALF=$3 -Ptb_xfifo.RD_HALF=$4 \
-    tests/unit/io/tb_xfifo.v rtl/common/xfifo.v
+    tests/unit/io/tb_xfifo.v rtl/common/xfifo.v rtl/common/gray_step_check.v
 done
 
-simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v
+simulate xfifo_first tb_xfifo_first 120 tests/unit/io/tb_xfifo_first.v rtl/common/xfifo.v \
+  rtl/common/gray_step_check.v
 
 # Let each pointer bit cross after its own delay, up to the bound:
 # address bits, auto commit, half periods of the write and read clocks, bound, seed
@@ -83,7 +84,7 @@ for config in "10 0 4000 3950 6500 1" "10 0 4000 3950 6500 2" "10 0 3950 4000 60
   simulate "xfifo_skew_a$1_c$2_w$3_r$4_s$6" tb_xfifo_skew 300 \
     -Ptb_xfifo_skew.ADDR_BITS=$1 -Ptb_xfifo_skew.AUTO_COMMIT=$2 -Ptb_xfifo_skew.WR_HALF=$3 \
     -Ptb_xfifo_skew.RD_HALF=$4 -Ptb_xfifo_skew.BOUND=$5 -Ptb_xfifo_skew.SEED=$6 \
-    tests/unit/io/tb_xfifo_skew.v rtl/common/xfifo.v
+    tests/unit/io/tb_xfifo_skew.v rtl/common/xfifo.v rtl/common/gray_step_check.v
 done
 
 simulate reset tb_reset 600 tests/unit/io/tb_reset.v $rtl $models
