@@ -32,7 +32,7 @@ Frame path
 Receive
 ~~~~~~~
 
-The receive MAC strips the preamble and SFD, checks the FCS and packs the frame into 36-bit stream words for the core. A frame keeps its FCS. Frames longer than 1,536 bytes (destination address to FCS) are cut at 1,536 bytes and marked truncated.
+The receive MAC strips the preamble and SFD, checks the FCS and packs the frame into 36-bit stream words for the core. A frame keeps its FCS. Frames longer than 1,536 bytes (destination address to FCS) are cut at 1,536 bytes and marked truncated. A frame whose first preamble byte is captured at or before the receive clock edge that releases the domain reset is ignored up to the end of its RX_DV and counts nothing, so the MAC never takes a 0xD5 byte inside it for the SFD. A frame that starts on any later edge is received.
 
 Every frame inside the core carries two pad bytes of zero in front of the destination address. The IPv6 header therefore starts on a word boundary (padded offset 16, 20 or 24 for zero, one or two VLAN tags), and so does every extension header. The pad never leaves the device.
 

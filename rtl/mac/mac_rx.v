@@ -84,6 +84,17 @@ module mac_rx #(
   always @(posedge clk)
     room <= wr_free >= 5;
 
+  // Hold off frames that started in reset
+  // RX_DV reaches this MAC three cycles after the pins, and its reset ends a
+  // cycle after the domain reset, so for two cycles after the reset RX_DV
+  // still shows bytes that arrived in reset. A frame seen then is discarded
+  // whole, or it would be entered at a 0xD5 byte inside it.
+  reg [1:0] settling;
+
+  always @(posedge clk)
+    if (rst) settling <= 2'b11;
+    else settling <= {settling[0], 1'b0};
+
   // Frame state
   reg [1:0]  state;
   reg [31:0] sof_stamp;
@@ -120,7 +131,9 @@ module mac_rx #(
       case (state)
         IDLE:
           if (rx_valid) begin
-            if (rx_data == 8'hD5 && !rx_error) begin
+            if (settling[1]) begin
+              state <= DISCARD;
+            end else if (rx_data == 8'hD5 && !rx_error) begin
               state     <= BODY;
               sof_stamp <= stamp;
               sof_gtime <= gray_to_binary(gtime_sync);
