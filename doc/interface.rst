@@ -178,7 +178,8 @@ Address     Name                    Access  Reset         Effect
                                                           fragments per second and a burst of 16. Ports 1 to 3 follow at 0x0114,
                                                           0x0118 and 0x011C.
 0x0120      ``LAST_REFUSED_HI0``    RO      0             source bits 127:96 of the last fragment that the budget of port 0 refused.
-                                                          A read also captures bits 95:64 of the same fragment for the low word.
+                                                          A read made by the host (section SPI target) also captures bits 95:64 of
+                                                          the same fragment for the low word.
 0x0124      ``LAST_REFUSED_LO0``    RO      0             source bits 95:64 captured by the last read of any ``LAST_REFUSED_HIp``.
                                                           Ports 1 to 3 follow in pairs at 0x0128, 0x0130 and 0x0138.
 ==========  ======================  ======  ============  ==========================================================================
@@ -294,7 +295,7 @@ Byte    Write               Read
         per word
 ======  ==================  ===================================================================
 
-Address bits [1:0] are ignored. Each further word in the same transfer goes to the next address (plus 4). A write takes effect when its fourth data byte has been received. A transfer cut short by CS_n leaves any incomplete word unwritten. An unknown command byte makes the target ignore the rest of the transfer.
+Address bits [1:0] are ignored. Each further word in the same transfer goes to the next address (plus 4). The target fetches each word of a read 8 SCK cycles before its first bit, so a read also fetches the word after its last one, but a fetch changes nothing. A read of a word counts as made by the host at the first rising edge of SCK in that word, where the host samples its bit 31, and only such a read has an effect (``LAST_REFUSED_HIp``). A write takes effect when its fourth data byte has been received. A transfer cut short by CS_n leaves any incomplete word unwritten. An unknown command byte makes the target ignore the rest of the transfer.
 
 MDIO
 ----

@@ -62,14 +62,14 @@ module host_block (
   input  wire [3:0]   budget_events
 );
 
-  wire        bus_read, bus_write, bus_ack;
+  wire        bus_read, bus_take, bus_write, bus_ack;
   wire [15:0] bus_address;
   wire [31:0] bus_write_data, bus_read_data;
 
   spi_target spi (
     .clk(clk), .rst(rst),
     .sck(host_sck), .cs_n(host_cs_n), .mosi(host_mosi), .miso(host_miso), .miso_oe(host_miso_oe),
-    .bus_read(bus_read), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_read(bus_read), .bus_take(bus_take), .bus_write(bus_write), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_read_data(bus_read_data), .bus_ack(bus_ack)
   );
 
@@ -91,7 +91,7 @@ module host_block (
 
   regs registers (
     .clk(clk), .rst(rst),
-    .bus_read(bus_read), .bus_write(bus_write), .bus_address(bus_address),
+    .bus_read(bus_read), .bus_take(bus_take), .bus_write(bus_write), .bus_address(bus_address),
     .bus_write_data(bus_write_data), .bus_read_data(bus_read_data), .bus_ack(bus_ack),
     .counter_read(counter_read), .counter_address(counter_address),
     .counter_data(counter_data), .counter_ack(counter_ack),

@@ -6,6 +6,7 @@ module regs (
   input  wire         rst,
 
   input  wire         bus_read,
+  input  wire         bus_take,
   input  wire         bus_write,
   /* verilator lint_off UNUSEDSIGNAL */
   // Byte lanes are ignored, registers are whole words
@@ -102,6 +103,8 @@ module regs (
   // Budget registers at 0x0100 to 0x013C
   // The bucket counts and the last refused prefixes are kept in the budget
   // stages, which answer reads of them (kind 0 count, 1 high word, 2 low word).
+  // Kind 3 gets no answer. It tells the stage that the host has taken the
+  // high word, so the low word of the same fragment becomes the one read.
   wire [3:0]  budget_index  = bus_address[5:2];
   wire        is_budget     = (bus_address[15:8] == 8'h01) && (bus_address[7:6] == 2'b00);
   wire        budget_remote = is_budget && (budget_index == 4'd3 || budget_index[3]);
@@ -228,7 +231,6 @@ module regs (
           end else if (!budget_index[0]) begin
             budget_read      <= 4'd1 << budget_index[2:1];
             budget_read_kind <= 2'd1;
-            last_high_port   <= budget_index[2:1];
           end else begin
             budget_read      <= 4'd1 << last_high_port;
             budget_read_kind <= 2'd2;
@@ -238,6 +240,13 @@ module regs (
           bus_ack       <= 1'b1;
         end
       end
+      // Hand the low word over once the host takes LAST_REFUSED_HIp
+      if (bus_take && is_budget && budget_index[3] && !budget_index[0]) begin
+        budget_read      <= 4'd1 << budget_index[2:1];
+        budget_read_kind <= 2'd3;
+        last_high_port   <= budget_index[2:1];
+      end
+
       // A budget stage answers zero except in its answer cycle
       if (counter_ack || budget_read_valid || budget_local_valid) begin
         bus_read_data <= (counter_data & {32{counter_ack}}) | budget_read_data |

@@ -12,6 +12,7 @@ module spi_target (
   output reg         miso_oe,
 
   output reg         bus_read,
+  output reg         bus_take,
   output reg         bus_write,
   output reg  [15:0] bus_address,
   output reg  [31:0] bus_write_data,
@@ -51,6 +52,7 @@ module spi_target (
 
   always @(posedge clk) begin
     bus_read  <= 1'b0;
+    bus_take  <= 1'b0;
     bus_write <= 1'b0;
 
     if (bus_ack)
@@ -96,8 +98,19 @@ module spi_target (
           end
 
         DATA:
-          // Write each complete word
-          if (bit_count == 5'd31 && !reading) begin
+          if (reading) begin
+            // Take each word at its first bit, fetch the next 8 bits ahead
+            // A fetch has no side effect, so the word after the last one can
+            // be fetched too. Only the take, once the host has clocked in the
+            // first bit of a word, acts on a register.
+            if (bit_count == 5'd0)
+              bus_take <= 1'b1;
+            if (bit_count == 5'd23) begin
+              bus_read    <= 1'b1;
+              bus_address <= bus_address + 16'd4;
+            end
+          end else if (bit_count == 5'd31) begin
+            // Write each complete word
             bus_write      <= 1'b1;
             bus_write_data <= word_in;
           end
@@ -105,12 +118,10 @@ module spi_target (
         default: ;
       endcase
     end else if (active && fall && phase == DATA && reading) begin
-      // Load the next word at its first bit and fetch the one after it
+      // Load the next word at its first bit
       if (bit_count == 5'd0) begin
-        miso        <= read_word[31];
-        shift_out   <= {read_word[30:0], 1'b0};
-        bus_read    <= 1'b1;
-        bus_address <= bus_address + 16'd4;
+        miso      <= read_word[31];
+        shift_out <= {read_word[30:0], 1'b0};
       end else begin
         miso      <= shift_out[31];
         shift_out <= {shift_out[30:0], 1'b0};

@@ -24,8 +24,9 @@ module source_budget (
   // Bits 31:4 of the port's byte stamp, Gray-coded in the receive clock
   input  wire [27:0] stamp_gray,
 
-  // Host reads: kind 0 bucket count, 1 and 2 last refused prefix. The
-  // answers are zero outside the cycle of read_valid.
+  // Host reads: kind 0 bucket count, 1 and 2 last refused prefix, 3 the
+  // host took the high word. The answers are zero outside the cycle of
+  // read_valid, and kind 3 has none.
   input  wire        read,
   input  wire [1:0]  read_kind,
   input  wire [9:0]  read_bucket,
@@ -464,7 +465,7 @@ module source_budget (
   /* verilator lint_off UNUSEDSIGNAL */
   // The pass needs no tokens
   reg  [35:0] pass_word;
-  reg  [31:0] low_capture;
+  reg  [31:0] low_pending, low_capture;
   reg  [8:0]  count_word;
   wire        host_go    = host_pending && !slot && !a_hold && !initializing;
   wire        pass_go    = !slot && !host_go && !initializing;
@@ -527,6 +528,9 @@ module source_budget (
     end
 
     // Last refused prefix, the low word kept for the read after the high word
+    // A fetch of the high word only sets the low word aside, because the
+    // host target fetches ahead of the host. The word read as low is
+    // replaced when the host takes the high word.
     if (read) begin
       case (read_kind)
         2'd0: begin
@@ -537,12 +541,14 @@ module source_budget (
         2'd1: begin
           read_valid  <= 1'b1;
           read_data   <= last_refused[63:32];
-          low_capture <= last_refused[31:0];
+          low_pending <= last_refused[31:0];
         end
-        default: begin
+        2'd2: begin
           read_valid <= 1'b1;
           read_data  <= low_capture;
         end
+        default:
+          low_capture <= low_pending;
       endcase
     end
 

@@ -83,6 +83,9 @@ planted:
 	sed -e 's/    pick_valid     <= shift_valid \&\& !walk_start;/    pick_valid     <= shift_valid;/' \
 	  $(STAGE) > $(PLANT)/stale_tick.v
 	$(call expect_failure,stale_tick)
+	sed -e 's/          low_pending <= last_refused\[31:0\];/          low_capture <= last_refused[31:0];/' \
+	  $(STAGE) > $(PLANT)/low_word_on_fetch.v
+	$(call expect_failure,low_word_on_fetch)
 	@echo "planted: the test caught every planted fault"
 
 clean:

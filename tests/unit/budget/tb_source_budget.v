@@ -180,6 +180,24 @@ module tb_source_budget;
     end
   endtask
 
+  // The host takes the high word: kind 3, which gets no answer
+  task host_take;
+    begin
+      @(negedge clk) begin
+        read_kind = 2'd3;
+        read      = 1'b1;
+      end
+      @(negedge clk) read = 1'b0;
+      repeat (4) begin
+        @(negedge clk);
+        if (read_valid) begin
+          errors = errors + 1;
+          $display("FAIL: the take of the high word got an answer");
+        end
+      end
+    end
+  endtask
+
   task clear_table;
     begin
       @(negedge clk) clear = 1'b1;
@@ -276,6 +294,9 @@ module tb_source_budget;
     host_read(2'd1, 10'd0);
     check("last refused prefix, high word", value, 32'd0);
     host_read(2'd2, 10'd0);
+    check("low word before the host takes the high word", value, 32'd0);
+    host_take;
+    host_read(2'd2, 10'd0);
     check("last refused prefix, low word", value, 32'd1);
 
     $display("burst cap after a long gap");
@@ -339,6 +360,9 @@ module tb_source_budget;
     check("refused count of bucket 0x16B", value, 32'd1);
     host_read(2'd1, 10'd0);
     check("last refused prefix, high word", value, 32'd0);
+    host_read(2'd2, 10'd0);
+    check("low word kept until the host takes the high word", value, 32'd1);
+    host_take;
     host_read(2'd2, 10'd0);
     check("last refused prefix, low word", value, 32'd0);
 

@@ -112,6 +112,8 @@ module tb_host_block;
   wire [23:0] frag_cost;
   wire [31:0] frag_depth, held_depth, credit_cap, fast_cap;
   wire [127:0] hash_key;
+  wire [3:0]  budget_read;
+  wire [1:0]  budget_read_kind;
 
   host_block dut (
     .clk(clk), .rst(rst),
@@ -128,6 +130,7 @@ module tb_host_block;
     .pll_locked(pll_locked), .storage_ready(storage_ready),
     .net_rx_running(net_rx_running), .gw_rx_running(gw_rx_running),
     .net_events(net_events), .gw_events(gw_events), .global_events(global_events),
+    .budget_read(budget_read), .budget_read_kind(budget_read_kind),
     .budget_read_valid(4'd0), .budget_read_data(128'd0), .budget_read_count(40'd0), .budget_events(4'd0)
   );
 
@@ -246,6 +249,16 @@ module tb_host_block;
     end
   endtask
 
+  // Count the takes of a LAST_REFUSED_HIp word and note their ports
+  integer   takes = 0;
+  reg [3:0] take_ports = 4'd0;
+
+  always @(posedge clk)
+    if (budget_read != 4'd0 && budget_read_kind == 2'd3) begin
+      takes      = takes + 1;
+      take_ports = take_ports | budget_read;
+    end
+
   reg [31:0] reset_values [0:20];
   reg [7:0]  scratch;
   integer i, pulses;
@@ -340,6 +353,20 @@ module tb_host_block;
     spi_end;
     read_one(16'h0010); expect_value("after unknown cmd", read_value, 32'h0000ABCD);
     $display("  unused addresses read zero, an unknown command is ignored");
+
+    // Only a word the host clocks in is taken, never one fetched ahead
+    read_one(16'h011C);
+    read_one(16'h0124);
+    expect_value("takes, 0x011C 0x0124", takes, 0);
+    read_one(16'h0130);
+    expect_value("takes of HI2", takes, 1);
+    expect_value("port of HI2", {28'd0, take_ports}, 32'b0100);
+    takes = 0;
+    take_ports = 4'd0;
+    spi_read(16'h0118, 4);
+    expect_value("takes, 0x0118-0x0124", takes, 1);
+    expect_value("port of HI0", {28'd0, take_ports}, 32'b0001);
+    $display("  a LAST_REFUSED_HIp word is taken only when the host clocks it in");
 
     // Counters through SPI
     for (i = 0; i < 1000; i = i + 1) begin
