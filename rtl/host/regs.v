@@ -279,7 +279,7 @@ module regs (
             6'h10:
               // A command written while a frame runs is dropped
               if (!mdio_busy) begin
-                mdio_command    <= bus_write_data;
+                mdio_command    <= {1'b0, bus_write_data[30:28], 2'b00, bus_write_data[25:0]};
                 mdio_start      <= 1'b1;
                 mdio_bus        <= bus_write_data[30];
                 mdio_op         <= bus_write_data[29:28];
