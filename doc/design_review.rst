@@ -1,7 +1,7 @@
 Design Review
 =============
 
-Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B9 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL, and rows L9 and L10 from the record protocol model rerun on the links.
+Before design work the plan of the screen was checked by working concrete cases through it (rates, buffer depths, clock crossings, resources and pins) and by recomputing its budgets. Each row below is a case that failed, with its severity, the fix that the architecture now carries, and the test or run that covers it. Rows R1 to R11 come from the first pass over the plan, rows S1 to S6 from a second pass over the revised plan, rows B1 to B14 from faults found while building the design, and rows L1 to L8 from a review of the registered links between the pairs and the shared units, made on the link plan before its RTL, and rows L9 and L10 from the record protocol model rerun on the links.
 
 Test cases are named as in ``tests/cases`` (CI) or as the long cases that ``tools/gen_cases.py --long`` writes. Unit tests are named by their folder under ``tests/unit`` and their scenario, case or target, and the protocol model by its file under ``protocol``. Where no test exists yet, the row says so.
 
@@ -172,7 +172,32 @@ Faults found while building
      - Network port 0 is reset through ``CONTROL`` five times, 22 us apart, with the first fragment of a new datagram after each of the first four resets and the last fragments of all four after the fifth. The index moved an epoch only after a whole clean sweep pass since its last move, so the second flush waited in its sequence for about 70 us, the tracker stayed in its flush, and the later resets started no flush, moved no epoch and cleared no budget table. Three of the four last fragments completed their old datagrams, and every fragment read while the sequence was open was marked as read before the flush and passed the budget without a bucket update.
      - high
      - The index answers every flush in the next cycle. A flush moves the epoch when the port has inserted since its last move, each value left stays retired until a clean pass that started after the move has ended, and a move onto a retired value is owed while the port's lookups and inserts are refused. Every receive reset starts a flush of its own, and the walker marks only the frame in progress when a flush starts.
-     - index unit scenarios ``epoch_burst``, ``epoch_owed``, ``epoch_unclean_pass`` and ``sweep_epoch``, which fail on the previous index, and ``make -C tests/unit/index bugcheck``; protocol model ``record.m`` in ``record-epoch`` (variants 11, 21, 22 and 23 show the failures); model unit test ``test_sixteen_flushes_within_the_epoch_span_are_refused``. No top-level case is written yet.
+     - index unit scenarios ``epoch_burst``, ``epoch_owed``, ``epoch_unclean_pass`` and ``sweep_epoch``, which fail on the previous index, and ``make -C tests/unit/index bugcheck``; protocol model ``record.m`` in ``record-epoch`` (variants 11, 21, 22 and 23 show the failures); model unit test ``test_sixteen_flushes_within_the_epoch_span_are_refused``; CI cases ``flush_repeated_epochs`` and ``budget_flush_rounds``, which fail on the previous index and flush sequence
+   * - B10
+     - A crossing FIFO that publishes its write pointer only at a commit (the return, cut-through and fragment FIFOs) moved the published Gray pointer from the last commit to the current pointer in one write clock. A 17-word frame committed at pointer 0 changes three bits at once (Gray 0 to Gray 17), and a reading edge that takes bit 4 new and bits 3 and 0 old sees Gray 31, 14 words that were never committed.
+     - high
+     - The FIFO shows the committed pointer to the reader one word per write clock, never past the committed one, so every published Gray value differs from the last in one bit. A simulation check at each Gray source that crosses clocks stops the run on a step of more than one bit.
+     - I/O unit test ``tb_xfifo_skew`` (each pointer bit crosses after its own random delay below the bound; 30 of 30 seeds fail in commit mode on the previous FIFO); the Gray step check, which stops ``tb_xfifo`` in commit mode, ``tb_port_resets``, ``tb_loopback`` and the CI case ``forged_shim`` on the previous FIFO
+   * - B11
+     - A network port held in reset by its ``CONTROL`` bit receives a 285-byte frame whose payload holds 160 bytes of 0x55, one 0xD5 and a whole 64-byte frame, and the bit is cleared during the run of 0x55. The receive MAC left reset in its idle state and took the inner 0xD5 for an SFD, so the inner frame was received and forwarded with 20 more bytes, and a gateway port counted such frames in ``rx_frames`` and ``rx_fcs_errors``.
+     - medium
+     - A frame that the MAC sees in its first two cycles after reset, which started at or before the edge that released the domain, is discarded up to the end of its RX_DV.
+     - I/O unit test ``tb_rx_after_reset`` (releases at seven points in the preamble and the run of 0x55 and nine around a 0xD5 at byte 14, on a network and a gateway port, and a frame on the first enabled edge; 33 errors on the previous MAC)
+   * - B12
+     - A one-word SPI read of ``LAST_REFUSED_HI0`` and then a one-word read of ``LAST_REFUSED_LO0`` returned another port's low word. The SPI target fetched the next address at the start of every data word and once more after the last, so a read of A also read A + 4 and A + 8, and the read of ``LAST_REFUSED_HI1`` that nobody asked for moved the capture to port 1.
+     - medium
+     - Fetches have no side effect. A fetch of ``LAST_REFUSED_HIp`` copies the fragment's low word into a pending register of the stage, and only the take, at the first rising SCK edge of that word, sets the port of the low word and moves the pending word to the capture. The next word is fetched 8 SCK cycles before its first bit, so no fetch falls between a fetch and its take.
+     - CI case ``budget_last_refused_split_reads`` (fails on the previous target); host unit check of takes on one-word and four-word reads; budget stage planted fault ``low_word_on_fetch``
+   * - B13
+     - A 64-byte cut-through frame, 20 us idle so that C2 sits near its cap of 4,096, then ``FAST_CAP`` = 1,000 and a first fragment of cost 1,494. The credit took the headroom, cap less credit, as unsigned, so below a lowered cap it read as a large number and the fragment passed against a credit above the cap. ``CREDIT_CAP`` behaved the same.
+     - medium
+     - Each event caps both credits at their registers, min(cap, credit + elapsed), and a released record caps C1 before it pays.
+     - tracker unit scenario ``credit_lowered_caps``; CI case ``egress_cap_lowered`` (fails on the previous credit)
+   * - B14
+     - ``CREDIT_CAP`` = 0x01000000 read back as written, while the trackers acted on bits 23:0, so a cap that reads as 16,777,216 acted as 0.
+     - low
+     - ``CREDIT_CAP`` and ``FAST_CAP`` keep bits 23:0 and read zeros above. The register table gives the width of every field, and unused bits read as zero.
+     - host unit test (both caps written with bits 31:24 set); CI case ``egress_cap_width`` (fails on the previous registers)
 
 Link review
 -----------
@@ -342,4 +367,4 @@ The plan of the per-source /64 fragment budgets was reviewed against the require
      - A ``BUDGET_KEY`` write, a ``BUDGET_SHAPE0`` write 7.1 us later and two stops of port 0's receive clock within the next few microseconds clear port 0 four times within one pass. With a two-bit generation the fourth flip waits until the pass has swept the first clear's generation, and the stage answers no request of the port meanwhile, so a short fragment at the walker's close step and a 1,518-byte frame behind it wait up to 22.8 us, 36.4 us in all against 16 us. A stopped clock is a link event that the host cannot space.
      - high
      - The generation has five bits (row Q2). A generation comes back 32 flips after the flip that left it, and the clears of one port make at most 20 flips in one pass (flushes from stopped clocks at least 2 us apart, host writes that clear the port at least 7.1 us apart), so the pass has always swept it and no flip waits for the pass. The latency bound is 13.7 us for any sequence of clears. A walker that parks the waiting fragment and reads on was not enough, because a second fragment must be decided after the first and holds the frames behind it. The model refuses stimulus that clears a port 32 times within 24.8 us, which only forced ``sram`` resets can make.
-     - unit scenario ``clear_flip`` of the budget stage (eight clears about 180 cycles apart within one pass, each taking effect at once and the next fragment answered as usual, with a bucket emptied before them still full after the eighth, planted fault ``generation_four``; 32 clears a pass apart bring the generation back, planted fault ``stale_kept``); model unit tests ``test_clears_within_a_pass_take_effect_at_once``, ``test_flushes_within_a_pass_take_effect_at_once`` and ``test_clears_faster_than_the_device_are_refused``. No top-level case yet
+     - unit scenario ``clear_flip`` of the budget stage (eight clears about 180 cycles apart within one pass, each taking effect at once and the next fragment answered as usual, with a bucket emptied before them still full after the eighth, planted fault ``generation_four``; 32 clears a pass apart bring the generation back, planted fault ``stale_kept``); model unit tests ``test_clears_within_a_pass_take_effect_at_once``, ``test_flushes_within_a_pass_take_effect_at_once`` and ``test_clears_faster_than_the_device_are_refused``; CI cases ``budget_clear_latency``, ``budget_clear_latency_release``, ``budget_clear_latency_between`` and ``budget_clear_latency_host``, of which ``_release`` and ``_between`` missed the limit with the two-bit generation (18.0 and 18.7 us) and pass with five bits (5.7 and 6.4 us, ``runs/budget_clear_latency.md``)

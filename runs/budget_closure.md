@@ -59,8 +59,30 @@ Pinning the tables and multipliers did not bring the wire length down, and no se
 
 `budget_run2_seed3_placement.png` shows the placement of seed 3, written by `tools/placement_png.py` from nextpnr's placed SVG. Without a routed netlist it shades tiles by the cells they hold, not by pair. The logic fills the die from edge to edge, with no free area left around the index.
 
+## Run 3: the same netlist on a machine with little else running
+
+The netlist of 617d1dc (the RTL of a1432a1 with one comment added) was synthesized again (56,180 LUT4 equivalents, 41,953 flip-flops, as before) and placed and routed with `flow/pnr.sh` on seeds 1 and 3 side by side, with router1 and, as a second attempt, router2 (`PNR_OPTIONS="--router router2"`) on the same two seeds. Four nextpnr runs and the helpers' simulations shared 15 cores (load 7 to 17), and the static placer took about 8 minutes where runs 1 and 2 took 22 to 28.
+
+Router2 did not converge, as on the release 1.0 netlist (`runs/slow_seed4.md`): the overused wires fell to 6,855 (seed 1) and 6,919 (seed 3) at iteration 10 and rose again to 8,865 and 9,742 by iteration 17, when both runs were stopped.
+
+    Info:     iter=10 wires=1137246 overused=6855 overuse=6905 archfail=NA
+    Info:     iter=17 wires=1159322 overused=8865 overuse=8965 archfail=NA
+
+Router1 finished both seeds, and both meet every clock with no hold violation reported:
+
+| Seed | HPWL after legalise | Routing | Wall | `core_clk` | Thinnest slack |
+|---|---|---|---|---|---|
+| 1 | 520,994 | 1,645 s | 2,255 s | 104.87 MHz | 0.008 ns, `gw_rx_clk[3]` |
+| 3 | 521,356 | 1,568 s | 2,108 s | 101.75 MHz | 0.372 ns, `gw_rx_clk[3]` |
+
+    Info:     421000 |   104563     305630 |  477   523 |     38621|       3.00    1040.41|
+    Info:     541000 |   155291     372870 |  422   530 |      5872|       6.23    1598.08|
+    Info:     553069 |   158595     380567 |   20    45 |         0|       1.04    1644.98|
+    timing_report: PASS, every clock meets its target and nextpnr reported no hold violation
+
+The wire length after placement is that of run 2, and at 1,040 s of routing seed 1 had 38,621 arcs left where runs 1 and 2 still had 40,000 to 52,000 after 1,900 to 2,600 s. The router's pace, not the placement, stopped runs 1 and 2: on a machine loaded with simulations each batch of 1,000 arcs took several times longer. The 11% of extra wire against release 1.0 stays unexplained, but it routes. The thinnest path of seed 1 runs from the gateway receive reset to the return checks' FCS flag, seven logic levels in `gw_rx_clk[3]`.
+
 ## What is open
 
-- Every seed of the budget netlist must be run on a machine of its own before the router's own pace can be judged, and the seeds need the wire that the budget added. The extra 11% of HPWL is more than the stage's logic explains; where it goes (the host's register and counter paths to each tracker, the stamp crossing into each stage, the index's grant copies) was not measured.
-- Router2 was not tried on the budget netlist.
-- No routed run of the budget netlist exists, so its timing, crossings, bitstream and hold are unknown.
+- The extra 11% of HPWL is more than the stage's logic explains; where it goes (the host's register and counter paths to each tracker, the stamp crossing into each stage, the index's grant copies) was not measured.
+- Seeds 2 and 4 of this netlist were not run, and neither were the crossing check, the bitstream, gate or four-state runs.
