@@ -131,7 +131,18 @@ module regs (
 
   always @(*) begin
     register_value = 32'd0;
-    if (is_register)
+    if (is_budget)
+      case (budget_index)
+        4'd0:    register_value = {28'd0, budget_enable};
+        4'd1:    register_value = budget_key;
+        4'd2:    register_value = {20'd0, budget_select};
+        4'd4:    register_value = shape_word(shape0);
+        4'd5:    register_value = shape_word(shape1);
+        4'd6:    register_value = shape_word(shape2);
+        4'd7:    register_value = shape_word(shape3);
+        default: register_value = 32'd0;
+      endcase
+    else if (is_register)
       case (register_index)
         6'h00: register_value = ID_VALUE;
         6'h01: register_value = VERSION_VALUE;
@@ -156,24 +167,6 @@ module regs (
         6'h14: register_value = {30'd0, irq_enable};
         default: register_value = 32'd0;
       endcase
-  end
-
-  // Budget registers kept here answer a cycle later, on the path of the stages' answers
-  reg        budget_local_valid;
-  reg [31:0] budget_local_data;
-
-  always @(posedge clk) begin
-    budget_local_valid <= bus_read && is_budget && !budget_remote && !rst;
-    case (budget_index)
-      4'd0:    budget_local_data <= {28'd0, budget_enable};
-      4'd1:    budget_local_data <= budget_key;
-      4'd2:    budget_local_data <= {20'd0, budget_select};
-      4'd4:    budget_local_data <= shape_word(shape0);
-      4'd5:    budget_local_data <= shape_word(shape1);
-      4'd6:    budget_local_data <= shape_word(shape2);
-      4'd7:    budget_local_data <= shape_word(shape3);
-      default: budget_local_data <= 32'd0;
-    endcase
   end
 
   // Serve bus accesses
@@ -235,7 +228,7 @@ module regs (
             budget_read      <= 4'd1 << last_high_port;
             budget_read_kind <= 2'd2;
           end
-        end else if (!is_budget) begin
+        end else begin
           bus_read_data <= register_value;
           bus_ack       <= 1'b1;
         end
@@ -248,9 +241,9 @@ module regs (
       end
 
       // A budget stage answers zero except in its answer cycle
-      if (counter_ack || budget_read_valid || budget_local_valid) begin
+      if (counter_ack || budget_read_valid) begin
         bus_read_data <= (counter_data & {32{counter_ack}}) | budget_read_data |
-                         {22'd0, budget_read_count} | (budget_local_data & {32{budget_local_valid}});
+                         {22'd0, budget_read_count};
         bus_ack       <= 1'b1;
       end
 
