@@ -387,7 +387,7 @@ The hash is not a cryptographic function. It keeps a sender that is held to its 
 Cost
 ~~~~
 
-The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one walk engine that subtracts the origin from the fragment's stamp or the port's current stamp two bits a cycle, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. The walk shifts each pair of bits into place in six more MULT18X18D, one for each half of the stamp, the origin and the Gray count, because a 16-way multiplexer for each would cost about 80 LUT4 equivalents more, and the device has multipliers to spare (the design then takes 32 of its 156). The stage was estimated at 340 LUT4 equivalents before the walk engine, the generation and the hash computed again were added. Measured alone with ``tools/unit_growth.py``, the tracker takes 5,117 LUT4 equivalents against 4,658 in release 1.0 (9.9% more), with 2 more DP16KD and 7 more MULT18X18D, and the statistics block takes 4,038 against 3,677 (9.8% more). Both measurements move by up to about 60 LUT4 equivalents with small changes that leave the function alone, because ABC maps the whole unit at once. The walker gains the hand-off of the prefix words, the flush mark, the request and the new verdict, about 20 LUT4.
+The requirements let the trackers and the statistics block grow by a tenth, measured in LUT4 equivalents on each unit alone, before and after. The stage is a small sequential datapath: one hash lane that takes one word per cycle, one walk engine that subtracts the origin from the fragment's stamp or the port's current stamp two bits a cycle, one MULT18X18D for ``e x R``, narrow adders for the refill, the cap, the count and the age, and the pass and clear counters. The walk shifts each pair of bits into place in six more MULT18X18D, one for each half of the stamp, the origin and the Gray count, because a 16-way multiplexer for each would cost about 80 LUT4 equivalents more, and the device has multipliers to spare (the design then takes 32 of its 156). The stage was estimated at 340 LUT4 equivalents before the walk engine, the generation and the hash computed again were added. Measured alone with ``tools/unit_growth.py``, the tracker takes 5,038 LUT4 equivalents against 4,658 in release 1.0 (8.2% more), with 2 more DP16KD and 7 more MULT18X18D, and the statistics block takes 3,958 against 3,677 (7.6% more). Both measurements move by up to about 100 LUT4 equivalents with small changes that leave the function alone, because ABC maps the whole unit at once. The walker gains the hand-off of the prefix words, the flush mark, the request and the new verdict, about 20 LUT4.
 
 Datagram state
 --------------

@@ -31,7 +31,7 @@ The stage part counts the LUT4 equivalents whose first register downstream is on
 
     unit_growth: PASS, every unit within 10% of its LUT4 equivalents
 
-The figures of the commit column are in `runs/unit_size_budget.json`. The four stages take 28 more multipliers, 32 of the device's 156 in all.
+The four stages take 28 more multipliers, 32 of the device's 156 in all.
 
 ## Out of context at 120 MHz
 
@@ -42,6 +42,34 @@ The figures of the commit column are in `runs/unit_size_budget.json`. The four s
 
 The tracker's critical path runs through the descriptor and job logic of release 1.0; the multiplier paths are not near it. The tracker gave 128.68 MHz with the multiplexers, 122.88 MHz at 63b1ebf and 128.01 MHz at 2b44886, each with its critical path in release 1.0 logic.
 
+## After the build faults were mended
+
+The RTL faults mended before the budget netlist was laid out again touch both units: the egress credit caps at every event and the budget stage gets a five-bit generation and a pending low word (tracker), and the caps keep bits 23:0, the SPI target takes a word only when the host clocks it, and `MDIO_CMD` keeps its defined fields (host block). Measured alone at each step by the same method:
+
+| Commit | Change | Tracker | Host block |
+|---|---|---|---|
+| 617d1dc | as 628a215, measured again | 5,072 | 4,038 |
+| 7559f51 | every mend merged | 5,053 | 4,051 |
+| 757ad0d | local budget registers read through the main register multiplexer | 5,038 | 3,958 |
+
+Each mend measured alone gave a smaller host block (3,986 and 4,010), and together they measured 4,051, above the limit, and 4,078 without the `MDIO_CMD` mask. The local budget registers then answered through a register and an AND-OR of their own, a cycle after the others. Read through the main multiplexer like every other local register, the block lost 93 LUT4 equivalents and 33 flip-flops, and it passes out of context at 154.15 MHz against 120.
+
+| Unit | Release 1.0 | 757ad0d | Limit |
+|---|---|---|---|
+| tracker, LUT4 equivalents | 4,658 | 5,038 (+8.2%) | 5,123 |
+| tracker, flip-flops | 2,479 | 3,291 | |
+| host_block, LUT4 equivalents | 3,677 | 3,958 (+7.6%) | 4,044 |
+| host_block, flip-flops | 3,345 | 3,564 | |
+
+    unit_growth: PASS, every unit within 10% of its LUT4 equivalents
+
+The figures of 757ad0d are in `runs/unit_size_budget.json`. Out of context at 120 MHz (`flow/ooc.sh UNIT 120`, seed 1) on 757ad0d:
+
+    ooc: tracker: Info: Max frequency for clock 'clk': 122.29 MHz (PASS at 120.00 MHz)
+    ooc: host_block: Info: Max frequency for clock 'clk': 154.15 MHz (PASS at 120.00 MHz)
+    ooc: dgram_index: Info: Max frequency for clock 'clk': 133.44 MHz (PASS at 120.00 MHz)
+    ooc: walker: Info: Max frequency for clock 'clk': 143.27 MHz (PASS at 120.00 MHz)
+
 ## Not checked
 
-The margin under the tracker's limit, 91 LUT4 equivalents, is about the spread of the rest of the tracker seen above, so a later change anywhere in the tracker can cross the limit without adding logic. The host block is 6 under its limit, and its growth came before this stage's rules: VERSION alone moved it by 44. The whole design was not synthesized or placed with the stage, and no seed other than 1 was run out of context.
+The tracker is 85 LUT4 equivalents under its limit and the host block 86, about the spread that ABC gives either unit between equivalent codings, so a later change anywhere in them can cross the limit without adding logic. The tracker's out-of-context figure moved between 118.25 MHz (617d1dc) and 133.32 MHz between versions of the egress credit, and 122.29 MHz leaves less than the third in hand that the other units have. The whole design was not synthesized or placed with the stage, and no seed other than 1 was run out of context.
