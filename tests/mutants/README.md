@@ -77,8 +77,8 @@ To debug one row, `python3 tools/mutate.py apply M5 build/mutants/debug` writes 
 
 ## Budget cases
 
-`budget_cases.tsv` plants one hand-written fault for each of twelve of the sixteen top-level budget cases (`tests/cases/budget_*.json`), aimed at what that case claims. The four `budget_clear_latency` cases have no row, and two of them fail on the design as it is, as listed misses of the latency limit. Its columns are `case`, `file`, `original` and `mutated` (the whole line before and after, escaped as in `table.tsv`) and `reason`, which says why the case must see the fault. A row finds its line by text, and the run stops if the text does not occur exactly once in the file.
+`budget_cases.tsv` plants one hand-written fault for each of thirteen of the eighteen top-level budget cases (`tests/cases/budget_*.json`), aimed at what that case claims. The four `budget_clear_latency` cases and `budget_last_refused_split_reads` have no row. Each of these five failed on the RTL before the fault it was written for was mended (`doc/design_review.rst`, rows B12 and Q9). Its columns are `case`, `file`, `original` and `mutated` (the whole line before and after, escaped as in `table.tsv`) and `reason`, which says why the case must see the fault. A row finds its line by text, and the run stops if the text does not occur exactly once in the file.
 
 `make budget-faults` runs `tools/budget_faults.py --jobs 4` (`BUDGET_FAULT_JOBS`), outside `make test`. It copies the tracked files into `build/budget_faults/clean` and into one copy per distinct fault (`F1`, `F2` and so on, in table order), checks that each fault builds as `make mutants` does, builds the harness once per copy and runs `tb/run_case.sh` on the row's case. A run takes about 17 minutes with four jobs. The step passes only when every case passes on the clean copy and fails on the copy of its fault. A time-out (`MUTATE_TIMEOUT`) or a fault that does not build counts as a miss. Use `--only CASE...` to run some rows alone.
 
-Two natural faults are not in the table because their cases pass with them. Without the overflow term of the refill cap (`|refill[26:14]`), `budget_refill_limits` still passes: R 65,535 is one less than a multiple of 2^14, so the wrapped refill of a short gap is still 63 tokens or more and reaches the burst. Without the port-flush term of the table clear in `rtl/screen_core.v`, `budget_flush_and_storage_reset` still passes, so no top-level case shows that a port flush sets the table full. With this fault the first fragment after the flush has a stamp (0x162A) below the old origin (0x281E), because the port's byte count restarts at its reset, so the 11-bit tick of the difference is 2,046 and the elapsed ticks refill the bucket as a clear would. A case that shows the flush clear needs the first fragment after the flush to come when the restarted count is a little above the old origin.
+One natural fault is not in the table because its case passes with it. Without the overflow term of the refill cap (`|refill[26:14]`), `budget_refill_limits` still passes: R 65,535 is one less than a multiple of 2^14, so the wrapped refill of a short gap is still 63 tokens or more and reaches the burst. The port-flush term of the table clear in `rtl/screen_core.v` is caught by `budget_flush_rounds`, whose five rounds each reset the port and then send five fragments of one source against a budget of one token and no refill: without the clear every round after the first refuses all five (`frag_held` 1 of 5). `budget_flush_and_storage_reset` alone passes with that fault, because the first fragment after its flush has a stamp (0x162A) below the old origin (0x281E), so the 11-bit tick of the difference is 2,046 and the elapsed ticks refill the bucket as a clear would.
