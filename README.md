@@ -77,20 +77,20 @@ Still open at release 1.0: seed 4 of the sign-off netlist, whose router stalls b
 
 ### Limits a user meets
 
-A datagram may have at most three holes (a fragment that would open a fourth counts `drop_holes`) and hold at most 64 records (a 65th poisons it, `drop_records`), and its header chain may span only its first three fragments (`drop_span`). The index holds 16,384 datagrams, and a new datagram whose eight candidate slots are taken counts `drop_index_full`; such refusals start well below full occupancy. `TIMEOUT` runs from 1 to 25 ms (10 by default), and an incomplete datagram counts `dgram_timeout` once. Each port's 768 KB ring keeps 200 Mb/s of held data for 26.3 ms with 87-byte fragments, short of the requirements' 30 ms (known issue 3); it reaches 30 ms at 306 bytes and holds at least 30 ms for every size from 344 bytes. `doc/interface.rst`, section Limits, gives each limit with its derivation and what you see past it.
+A datagram may have at most three holes (a fragment that would open a fourth counts `drop_holes`) and hold at most 64 records (a 65th poisons it, `drop_records`), and its header chain may span only its first three fragments (`drop_span`). The index holds 16,384 datagrams, and a new datagram whose eight candidate slots are taken counts `drop_index_full`; such refusals start well below full occupancy. `TIMEOUT` runs from 1 to 25 ms (10 by default), and an incomplete datagram counts `dgram_timeout` once. Each port's 768 KB ring keeps 200 Mb/s of held data for 26.3 ms with 87-byte fragments, short of the requirements' 30 ms (known issue 3); it reaches 30 ms at 306 bytes and holds at least 30 ms for every size from 344 bytes. With the per-source budget on, a bucket's refused count saturates at 63. A network port whose flushes move its epoch 16 times, each after a new datagram of the port, within two sweep passes of the index (182 to 380 us) has its fragments refused as `drop_index_full` until the sweep frees an epoch value (specification, Port flush). `doc/interface.rst`, section Limits, gives each limit with its derivation and what you see past it.
 
 ## Release 2.0, in progress
 
-Release 2.0 adds the per-source /64 fragment budgets of the later release to the trackers and the statistics, and the image must close again. Its RTL is on main; the release commit is not yet named, because the budget netlist does not yet meet its clocks.
+Release 2.0 adds the per-source /64 fragment budgets of the later release to the trackers and the statistics, and the image must close again. Its RTL is on main; the release commit is not yet named, because the release runs (`make release` from a clean checkout, coverage, the long cases on the final RTL) have not been made.
 
 | Target | State on main | Met |
 |---|---|---|
 | Specification, interface, review | the budget stage, its registers and counters, the refresh pass, the clears and the host's view in `doc/specification.rst` and `doc/interface.rst`; rows P1 to P9 and Q1 to Q9 of `doc/design_review.rst` | yes |
 | Reference model | decides every budget drop and counter; with the budget disabled a configured shape and key change no output (`test_disabled_budget_leaves_release_1_0`), and the 46 release 1.0 cases pass unchanged | yes |
 | RTL | budget stage in each tracker, the walker's request, the host registers and `drop_source_budget`; off after reset; `VERSION` reads 0x00020000 | yes |
-| CI cases | 58 of 58 pass against the model, 12 of them budget cases; the stage's unit test catches all 16 of its planted faults, and `make budget-faults` showed each of the 12 budget cases failing on a fault of its own and passing without it (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
-| Growth of each unit, a tenth at most | tracker 4,658 to 5,117 LUT4 equivalents (+9.9%), host block 3,677 to 4,038 (+9.8%), each synthesized alone (`runs/budget_unit_size.md`, `runs/budget_generation.md`) | yes, with the caveat of known issue 14 |
-| Units alone at 120 MHz | tracker 128.55 MHz, host block 156.99 MHz, index 135.19 to 141.96 MHz on three seeds (`runs/budget_unit_size.md`, `runs/index_grant.md`) | yes |
+| CI cases | 67 of 67 pass against the model, none listed as a miss, 18 of them budget cases; the stage's unit test catches all 17 of its planted faults; `make budget-faults` showed each of the 12 budget cases of its table failing on a fault of its own and passing without it, and `tools/budget_faults.py` the same for the thirteenth row, the port-flush clear against `budget_flush_rounds` (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
+| Growth of each unit, a tenth at most | tracker 4,658 to 5,038 LUT4 equivalents (+8.2%), host block 3,677 to 3,958 (+7.6%), each synthesized alone on 757ad0d (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
+| Units alone at 120 MHz | on 757ad0d, seed 1: tracker 122.29 MHz, host block 154.15 MHz, index 133.44 MHz, walker 143.27 MHz (`runs/budget_unit_size.md`) | yes; the tracker has less than a third in hand |
 | Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
 | Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
 | Every clock on four seeds | two runs of four seeds (3423cf5 and a1432a1) were stopped at the 3,600 s limit with 40,385 to 51,984 of about 271,000 arcs left, on a shared machine (`runs/budget_closure.md`) | no (known issue 15) |
@@ -98,7 +98,7 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 (the sign-off commit f1c63b3) with the per-source budget, the registered grant of the datagram index (`runs/index_grant.md`) and the crossing FIFOs' write-port outputs served from their own copy of the flush flag. The figures of release 1.0 above come from 0a79ca5; those of the later release come from the commits named in the table above.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 (the sign-off commit f1c63b3) with the per-source budget, the registered grant of the datagram index (`runs/index_grant.md`) the crossing FIFOs' write-port outputs served from their own copy of the flush flag, and the mends of the faults found after the budget was built, rows B9 to B14 and Q9 of `doc/design_review.rst`. The figures of release 1.0 above come from 0a79ca5; those of the later release come from the commits named in the table above.
 
 | Item | State |
 |---|---|
@@ -106,12 +106,12 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
 | Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset and one an owed epoch move, and `make model-broken` catches all 23 fault variants of the record model and 8 of the index model (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map, a 1,024-bucket budget table per tracker; every link between a pair and a shared unit registered at both ends |
-| Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug |
-| Top-level testbench | 58 of 58 CI cases pass against the reference model, none listed as a miss, 12 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
+| Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug; in every simulation a check stops the run when a Gray value that crosses clocks changes in more than one bit per clock, and `tb_xfifo_skew` lets each bit of a crossing FIFO's pointers land old or new |
+| Top-level testbench | 67 of 67 CI cases pass against the reference model, none listed as a miss, 18 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
-| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget they take 5,117 (+9.9%, commit 8438c5d) and 4,038 (+9.8%, commit 628a215), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 126.65 and 156.99 MHz (`runs/budget_generation.md`, `runs/budget_unit_size.md`) |
+| Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget and the mends of the build faults (757ad0d) they take 5,038 (+8.2%) and 3,958 (+7.6%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 122.29 and 154.15 MHz (`runs/budget_unit_size.md`, `runs/unit_size_budget.json`) |
 | CI | `.ci/run` passed on a clean clone of commit d708ada in 1,208 s with an empty HOME, on a machine shared with no other run, 58 of 58 cases and every one of the seven live planted bugs caught; later commits change only documents |
 
 ## Known issues
@@ -131,6 +131,8 @@ Each missed target, failing test and part not yet built, with its reason.
 11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist. The next netlist takes the index's grant and request selects from registers (`runs/index_grant.md`). Its seeds 1 and 4 were stopped at the limit on a shared machine before routing reached the point where seed 4 stalled, so this issue stays open until they are run on a machine of their own.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
-14. **The tracker meets its growth limit only with multipliers as shifters, and with little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count, and then measured 5,032. With the five-bit generation it measures 5,117, although the stage alone shrank by 20, and 6 LUT4 equivalents are left, far less than the spread that ABC gives the unchanged release 1.0 logic of the tracker between codings. The host block is 6 under its limit of 4,044 (`runs/budget_unit_size.md`, `runs/budget_generation.md`). A later change anywhere in either unit can cross the limit without adding logic.
+14. **The tracker meets its growth limit only with multipliers as shifters, and both units have little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count. With the mends of the build faults the tracker measures 5,038 and the host block 3,958, 85 and 86 under their limits (757ad0d, `runs/budget_unit_size.md`). That is about the spread that ABC gives either unit between equivalent codings: the mends of the host block measured 3,986 and 4,010 alone and 4,051 merged, above the limit, until the local budget registers were read through the main register multiplexer. A later change anywhere in either unit can cross the limit without adding logic.
 15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
-16. **Two budget rules have no top-level case that fails without them.** No case shows that a port flush sets its table full: without the flush term of the clear, `budget_flush_and_storage_reset` still passes, because the restarted byte count puts the first fragment after the flush below the old origin and the wrapped tick refills the bucket as a clear would. The refill's overflow cap is not exercised either: at R 65,535 the wrapped refill of a short gap still reaches the burst. Both faults are described in `tests/mutants/README.md`. The stage's unit test checks the burst cap after a long gap and a clear at the stage's own input, but neither fault was tried against it.
+16. **The refill's overflow cap has no top-level case that fails without it.** At R 65,535 the wrapped refill of a short gap still reaches the burst, so `budget_refill_limits` passes without the cap term `|refill[26:14]` (`tests/mutants/README.md`). The stage's unit test checks the burst cap after a long gap, but that fault was not tried against it. The port-flush clear of the table, which no case showed before, is caught by `budget_flush_rounds`.
+17. **A port flushed 16 times within two sweep passes refuses its fragments for a while.** Every flush now takes effect at once, and the index moves the port's epoch at a flush when the port has inserted since the last move. A value left behind stays retired until a clean sweep pass that started after the move has ended, 182 us at the sweep's own pace and at most 380 us, plus one pass for each pass that dropped a sweep write to the port's old entries, which has no fixed bound. A 16th move within that time would reuse a value that may still have entries, so the move is owed and the port's lookups match nothing and its inserts count `drop_index_full` until the value is free. The reference model refuses cases with 16 flushes of one port within 600 us, so no top-level case shows the refusals; the index unit scenario `epoch_owed` does (`runs/port_flush_epoch.md`).
+18. **Weak points found while mending the build faults, not tested.** The receive MAC discards a frame seen in its first two cycles after reset; that window rests on the two register stages of the simulation model of IDDRX1F, so on the device the boundary can move by one byte time. A frame whose preamble starts in the last cycles of a reset of the domain that its FIFO feeds (`core_clk`, or `tx_clk` for a gateway port) can still be received, where the interface specification says it is lost. A core reset moves `gtime`, and a network port reset the port's byte stamp, to zero in one clock, which the one-step rule of the Gray crossings does not cover; the same resets flush whatever could carry a mixed sample, but no test shows it. The crossing check's bound between two 125 MHz clocks is the nominal 8.00 ns period, 0.8 ps longer than the period of a clock 100 ppm fast. The model's window around a cap write during traffic includes 57 us for the release of a datagram's records, an estimate of 64 header reads, not a measurement. `budget_clear_latency_release` and `budget_clear_latency_between` time a released record against the moment the walker hands a frame on, from release timing measured on the RTL with about 2 us of margin, and would pass without a fault if that path moved more. No top-level case catches a reused budget generation.
