@@ -406,6 +406,13 @@ module tb_host_block;
     while (read_value[31]) read_one(16'h0044);
     expect_value("gw PHY reads", gw_phy.reads, 1);
     expect_value("MDIO read data", read_value, 32'h0000A002);
+
+    // Bits outside the fields of MDIO_CMD read as zero
+    write_one(16'h0040, {1'b1, 1'b1, 2'b10, 2'b11, 5'd9, 5'd2, 16'h0000});
+    read_one(16'h0040);
+    expect_value("MDIO_CMD fields", read_value, {1'b0, 1'b1, 2'b10, 2'b00, 5'd9, 5'd2, 16'h0000});
+    read_value = 32'h80000000;
+    while (read_value[31]) read_one(16'h0044);
     $display("  MDIO: write frame on the network bus, read frame on the gateway bus, %0d MDC edges timed", mdc_checked);
 
     // Reset during a write, then an access in the first cycle after reset
