@@ -1,8 +1,8 @@
 # Fragment screen build and test
 BUILD   ?= build
 PYTHON  ?= python3
-# Sign-off seed of place and route (runs/closure_runs.md)
-SEED    ?= 1
+# Sign-off seed of place and route (runs/mended_layout.md)
+SEED    ?= 2
 SEEDS   ?= 1 2 3 4
 SIM_JOBS ?= 8
 RTL     := $(shell grep -v -e '^\#' -e '^+' flow/rtl.f)

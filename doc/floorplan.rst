@@ -96,10 +96,10 @@ Each tracker uses 8 MULT18X18D, 7 of them in its budget stage. The multipliers l
 Placement
 ---------
 
-.. image:: ../runs/signoff_seed1_placement.png
+.. image:: ../runs/mended_seed2_placement.png
    :alt: placed logic of the sign-off seed, coloured by pair
 
-The picture shows seed 1 of commit 0334f5a, which meets every clock and is placed exactly as the sign-off seed of f1c63b3 (``runs/closure_runs.md``). Each tile is coloured by the pair that holds most of its cells: pair 0 red, pair 1 orange, pair 2 blue, pair 3 green, shared logic grey, darker where the tile is fuller. Block RAM and I/O sites in use are black. The pairs lie in horizontal bands from the left edge to the right edge, with pair 1 above pair 0 and pair 2 above pair 3, as their block RAM rows set. The index, the SRAM controller and the host block share the column in the middle, and the receivers of the pair links gather next to the arbiter at the top.
+The picture shows seed 2 of commit 757ad0d, the sign-off seed of the budget netlist, which meets every clock (``runs/mended_layout.md``). Each tile is coloured by the pair that holds most of its cells: pair 0 red, pair 1 orange, pair 2 blue, pair 3 green, shared logic grey, darker where the tile is fuller. Block RAM and I/O sites in use are black. The pairs lie in horizontal bands from the left edge to the right edge, with pair 1 above pair 0 and pair 2 above pair 3, as their block RAM rows set. The index, the SRAM controller and the host block share the column in the middle, and the receivers of the pair links gather next to the arbiter at the top. With the budget stages the logic fills the die from edge to edge, and shared logic also spreads to the right of pair 0's band.
 
 The band floorplan was first measured on the netlist of commit 19d2509, which has the registered pair links (``runs/floorplan_runs.md``, picture ``runs/floorplan_bands.png``). There the bands raised ``core_clk`` from 73.44 and 71.77 MHz with the earlier floorplan (core left free) to 82.26 and 83.75 MHz on seeds 1 and 2, and every other clock met its target on all four runs. The spread of each pair's core logic in y on seed 1 of that netlist is as follows (link instances excluded).
 

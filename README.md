@@ -93,8 +93,9 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 | Units alone at 120 MHz | on 757ad0d, seed 1: tracker 122.29 MHz, host block 154.15 MHz, index 133.44 MHz, walker 143.27 MHz (`runs/budget_unit_size.md`) | yes; the tracker has less than a third in hand |
 | Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
 | Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
-| Every clock on four seeds | two runs of four seeds (3423cf5 and a1432a1) were stopped at the 3,600 s limit with 40,385 to 51,984 of about 271,000 arcs left, on a shared machine (`runs/budget_closure.md`) | no (known issue 15) |
-| Crossings, bitstream, gate, four-state, coverage, `make release` | not run on the budget netlist | no |
+| Every clock on four seeds | on 757ad0d, with the mends of the build faults: seeds 2 and 3 meet every clock with no hold violation, `core_clk` 92.04 and 93.77 MHz against 90; seed 1 misses `core_clk` by 0.043 ns and seed 4 `gw_rx_clk[0]` by 0.141 ns; every seed routed within 1,600 s (`runs/mended_layout.md`). The unmended netlist of 617d1dc met every clock on seeds 1 and 3 at 104.87 and 101.75 MHz (`runs/budget_closure.md`, run 3) | yes for the sign-off seed, now 2, and seed 3 (known issue 15) |
+| Crossings, bitstream, gate, four-state | on seed 2 of 757ad0d: 1,325 crossings into 304 synchronizers, worst 4.07 of 8.00 ns; the bitstream packs (2,351,919 bytes); `forged_shim` passes on the synthesized netlist; the four-state run passes (`runs/mended_layout.md`) | yes |
+| Coverage, `make release` | not run on the budget RTL | no |
 
 ## Status
 
@@ -109,7 +110,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug; in every simulation a check stops the run when a Gray value that crosses clocks changes in more than one bit per clock, and `tb_xfifo_skew` lets each bit of a crossing FIFO's pointers land old or new |
 | Top-level testbench | 67 of 67 CI cases pass against the reference model, none listed as a miss, 18 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
 | Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
-| Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist synthesizes to 56,180 LUT4 equivalents, 41,953 flip-flops, 183 DP16KD and 32 MULT18X18D (a1432a1) and packs; no seed of it has finished routing (`runs/budget_closure.md`). No run used `--timing-allow-fail` |
+| Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist of 757ad0d synthesizes to 56,096 LUT4 equivalents, 42,299 flip-flops, 183 DP16KD and 32 MULT18X18D and meets every clock on the sign-off seed 2 and on seed 3, with the crossing check, bitstream, gate-level and four-state runs passing (`runs/mended_layout.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget and the mends of the build faults (757ad0d) they take 5,038 (+8.2%) and 3,958 (+7.6%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 122.29 and 154.15 MHz (`runs/budget_unit_size.md`, `runs/unit_size_budget.json`) |
 | CI | `.ci/run` passed on a clean clone of commit d708ada in 1,208 s with an empty HOME, on a machine shared with no other run, 58 of 58 cases and every one of the seven live planted bugs caught; later commits change only documents |
@@ -127,12 +128,12 @@ Each missed target, failing test and part not yet built, with its reason.
 7. **Tracker lag is checked by the testbench, not bounded by the RTL.** `tb/probes.v` fails every RTL run in which a tracker falls more than 1 ms behind its input; the worst lag in the long runs was 12.9 us. Nothing in the tracker itself enforces the bound.
 8. **Protocol models are cut down:** two trackers, at most two fragments and one held record per datagram, no SRAM errors, no gtime wrap; the link latency, credits and the 8-read limit are not modelled, and gtime does not advance while a write waits in a link (`doc/protocol_models.rst`). The release order rule of the links (a release command only after its records are in the link) cannot be broken in the model and is covered by the pair port's unit test alone.
 9. **Tested only in part at the top level.** Ring blocks are forgotten at 960 units only while every tracker is idle in `long_ring_quiet_spell`; no case keeps a tracker busy while its blocks pass that age. The reset-release bound of 1 us and the DELETE hook of `delete_in_port_flush` exist on RTL builds only, not on the stand-in or the netlist. Where `doc/interface.rst` was silent on the interrupt registers (polarity, no latching, the width of `IRQ_ENABLE`, the pin during reset), the interface specification now states the behaviour that `phy_interrupts` checks.
-10. **`gw_rx_clk[0]` has been the thinnest receive clock.** Before the sign-off netlist it missed by 0.071 ns on one seed and passed by 0.007 ns on another. Its worst path runs from the return FIFO's flush flag through the FIFO's clear LUT, a high-fanout net that the placer sets between the FIFO and the receive MAC. On the sign-off runs it has 0.418 to 1.293 ns of slack. Since release 1.0 the write side's ready and free outputs of each crossing FIFO follow their own copy of the synchronized flush flag, one cycle later, instead of the many-load pointer clear. No routed run of that RTL has finished yet, so its effect on this clock is not measured.
-11. **Seed 4 of the sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects, which fan out to a 4-to-1 multiplexer of every request field, and the trackers placed around it, pair 2's on every seed (`runs/slow_seed4.md`). The sign-off netlist and floorplan were left as they are; the fix belongs in the next netlist. The next netlist takes the index's grant and request selects from registers (`runs/index_grant.md`). Its seeds 1 and 4 were stopped at the limit on a shared machine before routing reached the point where seed 4 stalled, so this issue stays open until they are run on a machine of their own.
+10. **`gw_rx_clk[0]` is the thinnest receive clock.** Its worst path runs from the return FIFO's flush flag through the FIFO's clear logic into the receive MAC, a high-fanout net that the placer sets between the FIFO and the MAC. Release 1.0 met it with 0.418 to 1.293 ns of slack on its sign-off runs. Since then the write side's ready and free outputs of each crossing FIFO follow their own copy of the synchronized flush flag. On the mended budget netlist (757ad0d) seed 4 misses it by 0.141 ns (122.84 MHz) on that path, and seeds 1 to 3 meet it at 136.50 to 138.75 MHz (`runs/mended_layout.md`). A registered fan-out of the flag is the next step.
+11. **Seed 4 of the release 1.0 sign-off netlist does not finish routing.** Router1 stalls with about 10,000 of 254,814 arcs left, and the release run stopped it at the 3,600 s limit of `make pnr-seeds` with 10,252 left. Router2 on the same placement does not converge either. Its overused wires sit beside the datagram index: the index's combinational grant and slot selects and the trackers placed around it (`runs/slow_seed4.md`). The budget netlist takes the index's grant and request selects from registers (`runs/index_grant.md`), and all four of its seeds now finish routing in 1,277 to 1,588 s on a machine that is not loaded with simulations (`runs/mended_layout.md`). Release 1.0 itself was not placed again.
 12. **Planted-bug row M7 does not build.** Its fault shortens a part select, which the design's width lint refuses, so it left the active set and M8 was drawn from the same pool (`tests/mutants/README.md`).
 13. **The index hash spreads sequential identifications poorly.** Found by reasoning while the budget hash was specified and confirmed on the model: 256 datagrams that differ only in consecutive identifications fall into 128 of the 2,048 buckets of each bank under every key tried, where random keys give about 240. The finishing step runs once; the budget hash runs it three times for this reason. Index refusals for one busy host pair can therefore start earlier than the random-key curve in `runs/long_runs.md` shows; no case measures it. Changing the hash changes every index decision and was not done in release 1.0.
 14. **The tracker meets its growth limit only with multipliers as shifters, and both units have little margin.** With the budget stage's bit selects built as 16-way multiplexers the tracker measured 5,132 to 5,254 LUT4 equivalents against the limit of 5,123. The committed stage shifts each pair of bits into place with MULT18X18D blocks instead, seven per tracker, which the LUT4 measure does not count. With the mends of the build faults the tracker measures 5,038 and the host block 3,958, 85 and 86 under their limits (757ad0d, `runs/budget_unit_size.md`). That is about the spread that ABC gives either unit between equivalent codings: the mends of the host block measured 3,986 and 4,010 alone and 4,051 merged, above the limit, until the local budget registers were read through the main register multiplexer. A later change anywhere in either unit can cross the limit without adding logic.
-15. **The budget netlist does not yet meet its clocks.** No seed of it has finished routing within the 3,600 s limit: two runs of four seeds, on commits 3423cf5 and a1432a1, each stopped with 40,000 to 52,000 of about 271,000 arcs left, on a machine shared with simulations. Pinning each tracker's budget table to the outer row of its band and its multipliers to the DSP row of its band (a1432a1) did not shorten the wire (`runs/budget_closure.md`). Its wire length after placement is about 11% above that of release 1.0 for 5% more logic, and the cause has not been found. Until it closes, release 2.0 has no crossing check, bitstream, gate, four-state or coverage run of its own.
+15. **The budget netlist meets its clocks on two seeds of four, with little margin in `core_clk`.** Seeds 2 and 3 of 757ad0d meet every clock at 92.04 and 93.77 MHz. Seed 1, the sign-off seed of release 1.0, misses `core_clk` by 0.043 ns on the tracker's comparison of job and charge sequence numbers, and seed 4 misses `gw_rx_clk[0]` (known issue 10), so the sign-off seed is now 2. The unmended netlist met `core_clk` at 101.75 and 104.87 MHz, so the mends and the placement together took about 10% of its margin, and nothing was done to win it back. The two earlier runs of four seeds (3423cf5, a1432a1) were stopped at the 3,600 s limit on a machine loaded with simulations, where the router's pace fell several times; router2 does not converge on this netlist. The wire length after placement stays about 11% above release 1.0 for 5% more logic, for a reason not found (`runs/budget_closure.md`, `runs/mended_layout.md`). Coverage and `make release` have not been run on the budget RTL.
 16. **The refill's overflow cap has no top-level case that fails without it.** At R 65,535 the wrapped refill of a short gap still reaches the burst, so `budget_refill_limits` passes without the cap term `|refill[26:14]` (`tests/mutants/README.md`). The stage's unit test checks the burst cap after a long gap, but that fault was not tried against it. The port-flush clear of the table, which no case showed before, is caught by `budget_flush_rounds`.
 17. **A port flushed 16 times within two sweep passes refuses its fragments for a while.** Every flush now takes effect at once, and the index moves the port's epoch at a flush when the port has inserted since the last move. A value left behind stays retired until a clean sweep pass that started after the move has ended, 182 us at the sweep's own pace and at most 380 us, plus one pass for each pass that dropped a sweep write to the port's old entries, which has no fixed bound. A 16th move within that time would reuse a value that may still have entries, so the move is owed and the port's lookups match nothing and its inserts count `drop_index_full` until the value is free. The reference model refuses cases with 16 flushes of one port within 600 us, so no top-level case shows the refusals; the index unit scenario `epoch_owed` does (`runs/port_flush_epoch.md`).
 18. **Weak points found while mending the build faults, not tested.** The receive MAC discards a frame seen in its first two cycles after reset; that window rests on the two register stages of the simulation model of IDDRX1F, so on the device the boundary can move by one byte time. A frame whose preamble starts in the last cycles of a reset of the domain that its FIFO feeds (`core_clk`, or `tx_clk` for a gateway port) can still be received, where the interface specification says it is lost. A core reset moves `gtime`, and a network port reset the port's byte stamp, to zero in one clock, which the one-step rule of the Gray crossings does not cover; the same resets flush whatever could carry a mixed sample, but no test shows it. The crossing check's bound between two 125 MHz clocks is the nominal 8.00 ns period, 0.8 ps longer than the period of a clock 100 ppm fast. The model's window around a cap write during traffic includes 57 us for the release of a datagram's records, an estimate of 64 header reads, not a measurement. `budget_clear_latency_release` and `budget_clear_latency_between` time a released record against the moment the walker hands a frame on, from release timing measured on the RTL with about 2 us of margin, and would pass without a fault if that path moved more. No top-level case catches a reused budget generation.
