@@ -163,6 +163,7 @@ module tb_xfifo_skew;
   reg [1:0]  fate [0:QUEUE-1];
   reg [35:0] committed_words [0:QUEUE-1];
   integer    committed_total = 0, pending_first = 0, taken = 0, serial = 0;
+  integer    drain_cycles;
   integer    frames_committed = 0, frames_rewound = 0, words_rewound = 0;
 
   // Record what the FIFO takes at each write edge
@@ -316,14 +317,22 @@ module tb_xfifo_skew;
     writing = 0;
     read_rate = 100;
     settle = 0;
-    while (settle < 1000) begin
+    drain_cycles = 0;
+    while (settle < 1000 && drain_cycles < 200000) begin
       @(posedge rd_clk);
+      drain_cycles = drain_cycles + 1;
       if (written == length && closing == 0 && !wr_en && !wr_commit && !wr_rewind && rd_empty)
         settle = settle + 1;
       else
         settle = 0;
     end
     report("drain");
+
+    // End a drain that makes no progress, so a stuck FIFO fails at once
+    if (settle < 1000) begin
+      $display("ERROR: the FIFO did not drain within %0d read clocks", drain_cycles);
+      error_seen;
+    end
 
     if (words_read != committed_total) begin
       $display("ERROR: %0d words read of %0d committed", words_read, committed_total);
