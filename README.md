@@ -91,8 +91,8 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 | CI cases | 67 of 67 pass against the model, none listed as a miss, 18 of them budget cases; the stage's unit test catches all 17 of its planted faults; `make budget-faults` showed each of the 12 budget cases of its table failing on a fault of its own and passing without it, and `tools/budget_faults.py` the same for the thirteenth row, the port-flush clear against `budget_flush_rounds` (`tests/mutants/budget_cases.tsv`) | yes, except known issue 16 |
 | Growth of each unit, a tenth at most | tracker 4,658 to 5,038 LUT4 equivalents (+8.2%), host block 3,677 to 3,958 (+7.6%), each synthesized alone on 757ad0d (`runs/budget_unit_size.md`) | yes, with the caveat of known issue 14 |
 | Units alone at 120 MHz | on 757ad0d, seed 1: tracker 122.29 MHz, host block 154.15 MHz, index 133.44 MHz, walker 143.27 MHz (`runs/budget_unit_size.md`) | yes; the tracker has less than a third in hand |
-| Long source flood | `long_source_flood` passes on a1432a1: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (`runs/long_runs_budget.md`) | yes |
-| Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget (`runs/long_runs_budget.md`) | yes |
+| Long source flood | `long_source_flood` passes on a1432a1 and again on 757ad0d: one /64 at twice the port's rated fragment rate for 31 ms beside 60 others, all 1,855 datagrams of the others complete, 19,267 of the flood's 19,375 fragments count `drop_source_budget`, worst unfragmented latency 1.27 us (a1432a1, `runs/long_runs_budget.md`) | yes |
+| Long cases with the budget on | the `_budget` variant of each of the 13 long cases passes on a1432a1 or 6582952 (the same RTL), with the budget on every port above what the case offers; at rated load 2.445 Gb/s of SRAM demand and a largest latency of 3.66 us, as without the budget. All 27 long cases pass again on the mended RTL of 757ad0d (`runs/long_runs_budget.md`) | yes |
 | Every clock on four seeds | on 757ad0d, with the mends of the build faults: seeds 2 and 3 meet every clock with no hold violation, `core_clk` 92.04 and 93.77 MHz against 90; seed 1 misses `core_clk` by 0.043 ns and seed 4 `gw_rx_clk[0]` by 0.141 ns; every seed routed within 1,600 s (`runs/mended_layout.md`). The unmended netlist of 617d1dc met every clock on seeds 1 and 3 at 104.87 and 101.75 MHz (`runs/budget_closure.md`, run 3) | yes for the sign-off seed, now 2, and seed 3 (known issue 15) |
 | Crossings, bitstream, gate, four-state | on seed 2 of 757ad0d: 1,325 crossings into 304 synchronizers, worst 4.07 of 8.00 ns; the bitstream packs (2,351,919 bytes); `forged_shim` passes on the synthesized netlist; the four-state run passes (`runs/mended_layout.md`) | yes |
 | Coverage, `make release` | not run on the budget RTL | no |

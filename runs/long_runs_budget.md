@@ -41,7 +41,24 @@ All fourteen pass. Simulated is the time the harness simulated, and Wall the sim
     long_run: the SRAM queue check fires with an 8-word limit (11638 cycles over the limit)
     long_run: the SRAM efficiency check fires with a 99% floor (39446 beats in 44925 busy cycles, below 990 per mille)
 
+## On the mended RTL
+
+All 27 long cases (the 13 of release 1.0, their `_budget` variants and `long_source_flood`) were run again with `tools/long_run.py --jobs 6` on the RTL of 757ad0d, which carries the mends of rows B9 to B14 and Q9 of `doc/design_review.rst`, beside the place-and-route runs of `runs/mended_layout.md`. 23 passed. The other four never started: their harness was being rebuilt when a file of the design was edited for a moment during the run (a check of the host unit test on the old `MDIO_CMD` register), and the build failed. Run again alone with `--jobs 4`, all four passed:
+
+| Case | Verdict | Simulated | Lag worst | SRAM mean | Notes |
+|---|---|---|---|---|---|
+| long_rated_load | pass | 61.04 ms | 11.9 us | 2.44 Gb/s | 1,518-byte frames within 3.65 us, all frames within 3.67 us |
+| long_rated_load_budget | pass | 61.11 ms | 12.1 us | 2.44 Gb/s | |
+| long_source_flood | pass | 32.03 ms | 3.1 us | 0.07 Gb/s | |
+| long_sram_worst_mix | pass | 22.04 ms | 27.9 us | 2.82 Gb/s | 85.5% SRAM efficiency, as before |
+| long_fragment_flood | pass (second run) | 34.31 ms | 13.2 us | 2.13 Gb/s | |
+| long_fragment_flood_budget | pass (second run) | 34.38 ms | 13.4 us | 2.13 Gb/s | |
+| long_large_fragment_flood_budget | pass (second run) | 22.07 ms | 12.8 us | 0.68 Gb/s | |
+| long_index_steady_state_budget | pass (second run) | 61.39 ms | 1.5 us | 0.38 Gb/s | |
+
+The other 19 (index exhaustion, ring refusal, ring flood, the quiet spell, split chains and the three time-outs, each with its variant, and the large-fragment flood and the steady state without the budget) passed in the first run; their figures were not compared one by one with those of a1432a1. The tracker lag, SRAM queue and SRAM efficiency checks were again seen to fire on a short case with a limit below what it reaches.
+
 ## Not checked
 
 - The variants keep the budget above what each port offers, so they show that the budget changes nothing at rated load; they do not load the budget table with many sources.
-- The runs used the RTL, not a routed netlist, because the budget netlist has not finished routing.
+- The runs used the RTL, not a routed netlist.
