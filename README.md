@@ -81,7 +81,7 @@ A datagram may have at most three holes (a fragment that would open a fourth cou
 
 ## Release 2.0, in progress
 
-Release 2.0 adds the per-source /64 fragment budgets of the later release to the trackers and the statistics, and the image must close again. Its RTL is on main; the release commit is not yet named, because the release runs (`make release` from a clean checkout, coverage, the long cases on the final RTL) have not been made.
+Release 2.0 adds the per-source /64 fragment budgets of the later release to the trackers and the statistics, and the image must close again. Its RTL is on main; the release commit is not yet named, because the release runs (`make release` from a clean checkout and coverage) have not been made on its final RTL.
 
 | Target | State on main | Met |
 |---|---|---|
@@ -99,17 +99,17 @@ Release 2.0 adds the per-source /64 fragment budgets of the later release to the
 
 ## Status
 
-This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 (the sign-off commit f1c63b3) with the per-source budget, the registered grant of the datagram index (`runs/index_grant.md`) the crossing FIFOs' write-port outputs served from their own copy of the flush flag, and the mends of the faults found after the budget was built, rows B9 to B14 and Q9 of `doc/design_review.rst`. The figures of release 1.0 above come from 0a79ca5; those of the later release come from the commits named in the table above.
+This section is updated at every landing. Figures name the run record in `runs/` that produced them. The RTL of main is that of release 1.0 (the sign-off commit f1c63b3) with the per-source budget, the registered grant of the datagram index (`runs/index_grant.md`), the crossing FIFOs' write-port outputs served from their own copy of the flush flag, and the mends of the faults found after the budget was built, rows B9 to B14 and Q9 of `doc/design_review.rst`. The figures of release 1.0 above come from 0a79ca5; those of the later release come from the commits named in the table above.
 
 | Item | State |
 |---|---|
 | Specification, interface, pin plan, clock and reset plan, floorplan, I/O budget, review table | written; the documents agree with the RTL as tested, and every row of the review table names a test or run that exists or says that none does |
 | Pin plan | 177 of 205 I/O; `make pins` passes and fails on a wrong site, a pin moved to a free pin, a mixed bank, a clock off a PCLKT pin and a flash pin |
-| Protocol models | `make model` passes nine configurations, one of them a port flush with a storage reset and one an owed epoch move, and `make model-broken` catches all 23 fault variants of the record model and 8 of the index model (`runs/protocol_models.md`) |
+| Protocol models | `make model` passes nine configurations (run again on 757ad0d), one of them a port flush with a storage reset and one an owed epoch move, and `make model-broken` catches all 23 fault variants of the record model and 8 of the index model (`runs/protocol_models.md`) |
 | RTL | every unit of the architecture at full size: eight ports, 16,384-entry index, the 4 MB SRAM map, a 1,024-bucket budget table per tracker; every link between a pair and a shared unit registered at both ends |
 | Unit tests | every unit and every link has its own self-checking tests, each shown failing once on a planted bug; in every simulation a check stops the run when a Gray value that crosses clocks changes in more than one bit per clock, and `tb_xfifo_skew` lets each bit of a crossing FIFO's pointers land old or new |
 | Top-level testbench | 67 of 67 CI cases pass against the reference model, none listed as a miss, 18 of them budget cases, among them a DELETE caught in its link by a port flush and the PHY interrupts with `host_int_n`; every case asserts that each domain leaves reset within 1 us of `host_rst_n` |
-| Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring` |
+| Long runs | all thirteen long cases pass on commit e53eb50, whose RTL is that of release 1.0 (`runs/long_runs.md`). Among them: the highest SRAM mix inside the rated figures, 2.82 Gb/s useful with a beat in 85.5% of the SRAM cycles in which a word waited; 1,518-byte frames within 13.04 us under a flood of the largest fragments, against the derived 13.4 us and the 16 us limit; the index held at 81.8% for 20 ms with 5,467 refusals in design and model; 40 ms of quiet past the ring age wrap with no `drop_ring`. All 27 long cases, the 13 and their `_budget` variants with `long_source_flood`, pass on the mended RTL of 757ad0d (`runs/long_runs_budget.md`) |
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist of 757ad0d synthesizes to 56,096 LUT4 equivalents, 42,299 flip-flops, 183 DP16KD and 32 MULT18X18D and meets every clock on the sign-off seed 2 and on seed 3, with the crossing check, bitstream, gate-level and four-state runs passing (`runs/mended_layout.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget and the mends of the build faults (757ad0d) they take 5,038 (+8.2%) and 3,958 (+7.6%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 122.29 and 154.15 MHz (`runs/budget_unit_size.md`, `runs/unit_size_budget.json`) |

@@ -43,4 +43,4 @@ Every seed finished routing well inside the limit, and nextpnr reported no hold 
 
 ## Not run
 
-Coverage, `make release` from a clean checkout and `make model` were not run on this commit.
+Coverage and `make release` from a clean checkout were not run on this commit. `make model` passes its nine configurations on it, and the 27 long cases pass on its RTL (`runs/long_runs_budget.md`).
