@@ -113,7 +113,7 @@ This section is updated at every landing. Figures name the run record in `runs/`
 | Synthesis, place and route, crossings, bitstream | release 1.0 as above (`runs/release_1_0.md`, `runs/closure_runs.md`). The budget netlist of 757ad0d synthesizes to 56,096 LUT4 equivalents, 42,299 flip-flops, 183 DP16KD and 32 MULT18X18D and meets every clock on the sign-off seed 2 and on seed 3, with the crossing check, bitstream, gate-level and four-state runs passing (`runs/mended_layout.md`). No run used `--timing-allow-fail` |
 | Release checks | release 1.0 as above (`runs/release_1_0.md`); not run on the budget RTL |
 | Unit size | the tracker takes 4,658 LUT4 equivalents and the register, statistics and MDIO block 3,677, each synthesized alone (`runs/unit_size_release1.json`, written by `tools/unit_growth.py`), the baseline of the later release's growth limit. With the per-source budget and the mends of the build faults (757ad0d) they take 5,038 (+8.2%) and 3,958 (+7.6%), within the limits of 5,123 and 4,044, and pass 120 MHz out of context at 122.29 and 154.15 MHz (`runs/budget_unit_size.md`, `runs/unit_size_budget.json`) |
-| CI | `.ci/run` passed on a clean clone of commit d708ada in 1,208 s with an empty HOME, on a machine shared with no other run, 58 of 58 cases and every one of the seven live planted bugs caught; later commits change only documents |
+| CI | `.ci/run` passed on a clean clone of commit f397de6 in 530 s with an empty HOME, on a machine running no other job, 67 of 67 cases and every one of the seven live planted bugs caught; later commits change only documents |
 
 ## Known issues
 

@@ -15,7 +15,7 @@ Seed 1 routes in 33 to 38 minutes with the committed floorplan, and here it did 
 
 ## Run 1: budget netlist with the registered index grant
 
-Commit 3423cf5 merges the budget stage (a5a7eb3) with the index's registered grant (9b2f8fa, `runs/index_grant.md`). It synthesized to 56,289 LUT4 equivalents, 41,897 flip-flops, 183 DP16KD and 32 MULT18X18D, against 53,393, 38,085, 175 and 4 in release 1.0. The four seeds ran side by side with the committed floorplan on a machine also running two helper place-and-route jobs and unit simulations (load 8 to 12).
+Commit 3423cf5 merges the budget stage (a5a7eb3) with the index's registered grant (9b2f8fa, `runs/index_grant.md`). It synthesized to 56,289 LUT4 equivalents, 41,897 flip-flops, 183 DP16KD and 32 MULT18X18D, against 53,393, 38,085, 175 and 4 in release 1.0. The four seeds ran side by side with the committed floorplan on a machine also running two other place-and-route jobs and unit simulations (load 8 to 12).
 
     Seed  Result      Wall s core_clk MHz  Least slack              State
     1     FAIL          3600            -  -                        stopped at the 3600 s limit while routing, 44741 of 271016 arcs left after 1927 s of routing
@@ -61,7 +61,7 @@ Pinning the tables and multipliers did not bring the wire length down, and no se
 
 ## Run 3: the same netlist on a machine with little else running
 
-The netlist of 617d1dc (the RTL of a1432a1 with one comment added) was synthesized again (56,180 LUT4 equivalents, 41,953 flip-flops, as before) and placed and routed with `flow/pnr.sh` on seeds 1 and 3 side by side, with router1 and, as a second attempt, router2 (`PNR_OPTIONS="--router router2"`) on the same two seeds. Four nextpnr runs and the helpers' simulations shared 15 cores (load 7 to 17), and the static placer took about 8 minutes where runs 1 and 2 took 22 to 28.
+The netlist of 617d1dc (the RTL of a1432a1 with one comment added) was synthesized again (56,180 LUT4 equivalents, 41,953 flip-flops, as before) and placed and routed with `flow/pnr.sh` on seeds 1 and 3 side by side, with router1 and, as a second attempt, router2 (`PNR_OPTIONS="--router router2"`) on the same two seeds. Four nextpnr runs and unit and case simulations shared 15 cores (load 7 to 17), and the static placer took about 8 minutes where runs 1 and 2 took 22 to 28.
 
 Router2 did not converge, as on the release 1.0 netlist (`runs/slow_seed4.md`): the overused wires fell to 6,855 (seed 1) and 6,919 (seed 3) at iteration 10 and rose again to 8,865 and 9,742 by iteration 17, when both runs were stopped.
 

@@ -39,7 +39,7 @@ Every seed finished routing well inside the limit, and nextpnr reported no hold 
 | gate-level smoke run | `make gate` | `forged_shim` passes on the synthesized netlist of 757ad0d, 12 frames and 179 counters as the model |
 | four-state run | `make xcheck` | PASS, 15 outputs known and 11 resets released |
 
-`mended_seed2_placement.png` shows the placement of seed 2, coloured by pair from the routed netlist.
+`mended_seed2_placement.png` shows the placement of seed 2, coloured by pair from the routed netlist, written by `tools/placement_png.py` from the placed SVG of the run.
 
 ## Not run
 
